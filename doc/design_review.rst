@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were
+given only the requirements and the plan. A second reading of the plan and the
+requirements added the cases S1 to S5. Each row gives the failing case, its severity,
+the fix now in the specification and the test or run that covers it. A row stays
+open until its test exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 26 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - high
+     - Two rows of a new group reach one engine on consecutive clocks. The second
+       reads the directory before the first one's allocation is written and takes a
+       second heap. On a hit, the second row compares against a root the first is
+       about to replace (N = 1, root 10, rows 20 then 15 leave 15).
+     - Speculative probe. An accept squashes younger rows of the same set and tag, an
+       allocation or eviction those of the same set, and squashed rows are re-issued
+       in order.
+     - Engine pipeline model; top-level cases ``burst_new_group`` and
+       ``burst_accept``; key-sorted input; hot-group rate run.
+     - open
+   * - R2
+     - high
+     - A half sends 13 rows. The second frame needs three padding rows and every
+       128-bit pattern is a legal row, so padding becomes data.
+     - The frame header carries a row count from 1 to 8.
+     - Top-level case ``odd_totals``.
+     - open
+   * - R3
+     - high
+     - The end frame bypasses the row FIFO. Credits derived from the read pointer lose
+       one frame per query and the 33rd query hangs, and the end event can overtake
+       the last rows.
+     - The end frame is a FIFO marker that takes a credit and becomes an end token at
+       every engine. The query ends when both halves' tokens have left all engines.
+     - Link protocol model; top-level cases ``queries_40`` and ``end_after_full``.
+     - open
+   * - R4
+     - medium
+     - With unique tags per set, two hot groups of equal set and tag evict each other
+       on every other row.
+     - Tags may repeat. Every matching way is checked against the key store.
+     - Engine pipeline model; top-level case ``same_set_tag``.
+     - open
+   * - R5
+     - medium
+     - N = 4, rows of value 9 and 7 leave slots [S, 7, S, 9] with f = 2. Re-injecting
+       the first f slots merges a sentinel, re-injecting only non-zero slots drops a
+       real rank-zero row.
+     - The merge re-injects every non-zero slot, then as many zero entries as f
+       exceeds that count.
+     - Merge test with rank-zero rows and f < N (spill and merge not built).
+     - open
+   * - R6
+     - high
+     - Half A loses its clock and the query aborts. Clearing half B's FIFO drops its
+       credit limit while its transmitter keeps counting, so it overruns the FIFO or
+       stalls until reconfiguration.
+     - An abort and a half's return from reset retrain the half. Training resets the
+       sequence, acknowledgment and credit counters on both ends.
+     - Link protocol model; top-level cases ``clock_loss_a`` and ``clock_loss_b``.
+     - open
+   * - R7
+     - high
+     - The clock monitor's toggle is held in reset with its half, so after the clock
+       returns the reset is never released.
+     - The toggle, ECLKSYNCB and CLKDIVF are outside the half's reset. The reset is
+       released after the toggle has run for 64 core clocks.
+     - Top-level cases ``clock_loss_a`` and ``clock_loss_b``.
+     - open
+   * - R8
+     - high
+     - A reset of the SDRAM domain alone drops a queued fragment write, and the merge
+       later uses a stale fragment.
+     - A reset of a link half, the core or the SDRAM domain alone during a query aborts
+       it with a status naming the domain. The SDRAM controller repeats its
+       initialization.
+     - Top-level cases ``reset_link_a``, ``reset_link_b``, ``reset_core``,
+       ``reset_sdram``, ``reset_eth_rx``, ``reset_eth_tx``.
+     - open
+   * - R9
+     - medium
+     - The host drops result frame 17 of 40. Its groups were already cleared, so the
+       query must be streamed again.
+     - Cumulative acknowledgment, retention of unacknowledged frames and resend. A
+       repeated register request gets the stored response.
+     - Top-level cases ``drop_result`` and ``drop_response``.
+     - open
+   * - R10
+     - high
+     - 768 groups spread by hash leave the fullest engine with about 142 groups,
+       evicting about 1.2 M times per second.
+     - 768 is a ceiling. The specification gives the spill-free figure.
+     - Top-level case ``groups_700`` (expects spill and exact results).
+     - open
+   * - R11
+     - high
+     - No EBR port is wider than 36 bits, so the plan's 21 EBRs per engine do not hold
+       its words.
+     - 27 EBRs per engine, metadata and small FIFOs in distributed RAM.
+     - Utilization of the full-size placement and routing run, per unit.
+     - open
+   * - R12
+     - medium
+     - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
+       end.
+     - 256,256 evictions guaranteed, with the arithmetic against the external figure.
+     - Overflow test at exactly the guaranteed count (spill not built).
+     - open
+   * - R13
+     - medium
+     - A sift step that first finds the lower child and then compares it with the
+       moving entry takes about 12.6 ns of the 11.43 ns period.
+     - Three compares in parallel, engines placed along the EBR rows.
+     - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
+     - open
+   * - R14
+     - medium
+     - With a per-group row count, every row updates its group, so a hot group would
+       squash every younger row and run at half rate.
+     - The probe forwards the newest count to younger rows of the same group.
+     - Applies to the later change; not built.
+     - open
+   * - S1
+     - high
+     - Rows of two new groups in one set, with different tags, enter the probe on
+       consecutive clocks. Both see the same free way and the second allocation
+       overwrites the first, so the first group's heap loses its directory entry.
+     - An allocation or eviction squashes every younger row of the same set, whatever
+       its tag.
+     - Engine pipeline model (planted variant that squashes on set and tag fails);
+       top-level case ``same_set_new_groups``.
+     - open
+   * - S2
+     - high
+     - Two accepted rows of one group sit just ahead of the last end token. The second
+       is squashed and waits while the token leaves, so the query ends without it.
+     - An end token stops issue and leaves only when the probe pipeline, the re-issue
+       queue and the sift pipeline are empty.
+     - Engine pipeline model; top-level case ``accept_before_token``.
+     - open
+   * - S3
+     - medium
+     - With 256 sets, 600 groups leave about 8% of queries with a set of five or more
+       groups, which evicts while heaps are free and can exhaust the spill store.
+     - 512 sets in the same three EBRs and an overflow store of eight ways per
+       engine. The spill-free figure is recomputed with both limits.
+     - Engine unit test of a full set; top-level case ``same_set_tag``.
+     - open
+   * - S4
+     - high
+     - Lane alignment is lost in mid-query and training zeroes the sequence counters.
+       Resuming replays accepted frames as duplicates, dropping the rest hangs the
+       query.
+     - A loss of alignment during a query aborts it with the half's status before the
+       counters are reset.
+     - Top-level case ``align_loss``.
+     - open
+   * - S5
+     - high
+     - The core alone is reset between queries. The FIFO's read pointer returns to
+       zero while the transmitter keeps counting, so the next query hangs.
+     - Both halves retrain after every core reset, and a query leaves armed only when
+       both are aligned.
+     - Top-level case ``reset_core_idle``.
+     - open
