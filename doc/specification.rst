@@ -395,8 +395,10 @@ Spill and merge
 ---------------
 
 The spill store and the SDRAM controller are specified by the plan and are not yet
-built. Until they are, an eviction ends the query with status 0x03 (spill not built)
-and no records.
+built. Until they are, the spill port of every engine is taken by a stub that
+discards the fragment and marks the query. The query then runs to its end frames as
+usual, and its end frame carries status 0x03 (eviction needed, spill not built) and
+no records.
 
 Ethernet
 --------
@@ -494,6 +496,23 @@ Address Name            Kind Meaning
 0x03A   FLASH_STATUS    RO
 0x040   MAC_LOW         RW   MAC address bits 31:0
 0x041   MAC_HIGH        RW   MAC address bits 47:32
+0x050   ECC_INJECT      RW   error injection, see below
+======= =============== ==== ==========================================================
+
+ECC_INJECT makes the next write to one memory of one engine store a word with one or
+two bits flipped, so that the error is found when the word is next read. The
+register clears its arm bit when the write has happened.
+
+======= =============== ==========================================================
+Bits    Field           Meaning
+======= =============== ==========================================================
+2:0     engine          0 to 5
+6:4     memory          0 directory, 1 key store, 2 level 0, 3 level 1, 4 level 2,
+                        5 level 3, 6 level 4, 7 metadata
+8       arm             set by the host, cleared by the card after the write
+9       double          flip the second bit too
+23:16   first           bit position of the first flip in the stored code word
+31:24   second          bit position of the second flip
 ======= =============== ==== ==========================================================
 
 A read of an unused address returns 0. A write to QUERY_LIMIT or QUERY_TAG while a
@@ -543,8 +562,10 @@ Status Meaning
 0x43   SDRAM reset
 ====== ==================================
 
-After an abort the status is kept until the next arm. An abort, a record count and
-the end frame are reported in the end frame's status too, where an end frame is sent.
+After an abort the status is kept until the next arm. An aborted query sends no end
+frame, so the host learns of it from QUERY_STATE and QUERY_STATUS. A query that ends
+normally sends its records and an end frame with status 0x01, or with 0x02 or 0x03
+and no records.
 
 Clocks
 ------
@@ -634,6 +655,18 @@ event_evict       out   1     pulse, an eviction started
 event_ecc_fixed   out   1     pulse, a correctable error was fixed
 event_ecc_fatal   out   1     pulse, uncorrectable error
 ================= ===== ===== ==========================================
+
+Engine error injection (core clock, from the register file): ``inject_arm`` (held
+until ``inject_done``), ``inject_memory`` (3), ``inject_double``, ``inject_first`` (8),
+``inject_second`` (8), and ``inject_done`` (pulse) from the engine. Each engine gets
+its own ``inject_arm``.
+
+Control to drain (core clock): ``drain_go`` (pulse, query ended), ``drain_status`` (8,
+status for the end frame), ``query_tag`` (8), ``result_ack`` (16), ``resend`` (pulse)
+with ``resend_sequence`` (16), ``abort`` (level, drop everything); from the drain
+``drain_finished`` (pulse, end frame acknowledged), ``next_sequence`` (16),
+``groups_sent`` and ``rows_sent`` (32 each). The drain reads out the engines itself
+through their ``drain_start`` and ``drain_done`` ports, one engine at a time.
 
 Engine read-out to drain: ``out_valid``, ``out_ready``, ``out_header`` (1 for the
 header beat), ``out_key`` (64), ``out_fill`` (5), ``out_rank`` (64). A header beat
