@@ -50,12 +50,11 @@ module async_fifo #(
     reg [ADDRESS_BITS:0] read_pointer;
     reg [ADDRESS_BITS:0] read_pointer_gray;
 
-    // write side
+    // write side, full found by comparing Gray codes so that no conversion sits before write_ready
     wire [ADDRESS_BITS:0] read_pointer_gray_synced;
-    wire [ADDRESS_BITS:0] read_pointer_at_write = from_gray(read_pointer_gray_synced);
     wire [ADDRESS_BITS:0] write_pointer_next = write_pointer + 1'b1;
-    wire [ADDRESS_BITS:0] write_used = write_pointer - read_pointer_at_write;
-    wire write_full = write_used[ADDRESS_BITS];
+    wire write_full = write_pointer_gray ==
+        {~read_pointer_gray_synced[ADDRESS_BITS:ADDRESS_BITS-1], read_pointer_gray_synced[ADDRESS_BITS-2:0]};
 
     assign write_ready = read_side_up && !write_full;
     wire write_enable = write_valid && write_ready;
@@ -65,17 +64,21 @@ module async_fifo #(
             memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
     end
 
+    // level lags by one cycle and is for status only
+    reg [ADDRESS_BITS:0] read_pointer_at_write;
     always @(posedge write_clock or negedge write_reset_n) begin
         if (!write_reset_n) begin
             write_pointer <= 0;
             write_pointer_gray <= 0;
+            read_pointer_at_write <= 0;
             write_level <= 0;
         end else begin
             if (write_enable) begin
                 write_pointer <= write_pointer_next;
                 write_pointer_gray <= to_gray(write_pointer_next);
             end
-            write_level <= write_used + write_enable;
+            read_pointer_at_write <= from_gray(read_pointer_gray_synced);
+            write_level <= write_pointer - read_pointer_at_write;
         end
     end
 
@@ -86,8 +89,7 @@ module async_fifo #(
 
     // read side, one prefetch register so that read_data is a flop output
     wire [ADDRESS_BITS:0] write_pointer_gray_synced;
-    wire [ADDRESS_BITS:0] write_pointer_at_read = from_gray(write_pointer_gray_synced);
-    wire read_empty = read_pointer == write_pointer_at_read;
+    wire read_empty = read_pointer_gray == write_pointer_gray_synced;
 
     reg             output_valid;
     reg [WIDTH-1:0] output_data;
