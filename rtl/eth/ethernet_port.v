@@ -1,0 +1,268 @@
+module ethernet_port #(
+    parameter PHY_RESET_CYCLES = 1 << 20,
+    parameter MDC_HALF_PERIOD = 18
+) (
+    input  wire        clock_core,
+    input  wire        reset_core_n,
+    input  wire        clock_eth_tx,
+    input  wire        clock_eth_tx90,
+    input  wire        reset_eth_tx_n,
+    input  wire        reset_eth_rx_n,
+    output wire        clock_eth_rx,
+
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    input  wire        rgmii_rxc,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+
+    output wire        mdio_mdc,
+    output wire        mdio_out,
+    output wire        mdio_output_enable,
+    input  wire        mdio_in,
+    output wire        phy_reset_n,
+
+    output wire        reg_valid,
+    output wire        reg_write,
+    output wire [11:0] reg_address,
+    output wire [31:0] reg_write_data,
+    input  wire        reg_ready,
+    input  wire [31:0] reg_read_data,
+
+    input  wire        result_valid,
+    output wire        result_ready,
+    input  wire [31:0] result_data,
+    input  wire        result_last,
+    input  wire [1:0]  result_bytes,
+
+    input  wire [47:0] card_mac,
+    output wire [47:0] host_mac,
+    output wire        host_known,
+
+    input  wire        mdio_start,
+    input  wire        mdio_write,
+    input  wire [4:0]  mdio_phy,
+    input  wire [4:0]  mdio_register,
+    input  wire [15:0] mdio_write_data,
+    output wire        mdio_busy,
+    output wire [15:0] mdio_read_data,
+
+    output wire        event_frame_received,
+    output wire        event_frame_dropped,
+    output wire        event_frame_sent
+);
+
+    // resets
+    wire core_reset_n;
+    wire rx_reset_n;
+    wire tx_reset_n;
+    wire rx_path_reset_n;
+    wire tx_path_reset_n;
+    wire rx_fifo_reset_n = reset_eth_rx_n & reset_core_n;
+    wire tx_fifo_reset_n = reset_eth_tx_n & reset_core_n;
+
+    sync_reset core_reset_sync (.clock(clock_core), .reset_in_n(reset_core_n), .reset_out_n(core_reset_n));
+    sync_reset rx_reset_sync (.clock(clock_eth_rx), .reset_in_n(reset_eth_rx_n), .reset_out_n(rx_reset_n));
+    sync_reset tx_reset_sync (.clock(clock_eth_tx), .reset_in_n(reset_eth_tx_n), .reset_out_n(tx_reset_n));
+    sync_reset rx_path_reset_sync (.clock(clock_core), .reset_in_n(rx_fifo_reset_n), .reset_out_n(rx_path_reset_n));
+    sync_reset tx_path_reset_sync (.clock(clock_core), .reset_in_n(tx_fifo_reset_n), .reset_out_n(tx_path_reset_n));
+
+    // receive pins
+    assign clock_eth_rx = rgmii_rxc;
+
+    wire [3:0] rxd_rise;
+    wire [3:0] rxd_fall;
+    wire       rx_ctl_rise;
+    wire       rx_ctl_fall;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : receive_lane
+            IDDRX1F rxd_iddr (.D(rgmii_rxd[lane]), .SCLK(clock_eth_rx), .RST(1'b0),
+                              .Q0(rxd_rise[lane]), .Q1(rxd_fall[lane]));
+        end
+    endgenerate
+    IDDRX1F rx_ctl_iddr (.D(rgmii_rx_ctl), .SCLK(clock_eth_rx), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+
+    reg [7:0] rx_byte;
+    reg       rx_dv;
+    reg       rx_er;
+    always @(posedge clock_eth_rx or negedge rx_reset_n) begin
+        if (!rx_reset_n) begin
+            rx_byte <= 8'd0;
+            rx_dv <= 1'b0;
+            rx_er <= 1'b0;
+        end else begin
+            rx_byte <= {rxd_fall, rxd_rise};
+            rx_dv <= rx_ctl_rise;
+            rx_er <= rx_ctl_rise ^ rx_ctl_fall;
+        end
+    end
+
+    // receive mac and fifo
+    wire        rx_write_valid;
+    wire        rx_write_ready;
+    wire [35:0] rx_write_data;
+    wire        rx_read_valid;
+    wire        rx_read_ready;
+    wire [35:0] rx_read_data;
+    wire [9:0]  rx_write_level;
+
+    ethernet_rx_mac receive_mac (
+        .clock(clock_eth_rx), .reset_n(rx_reset_n),
+        .rx_data(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er),
+        .fifo_valid(rx_write_valid), .fifo_ready(rx_write_ready), .fifo_data(rx_write_data)
+    );
+
+    async_fifo #(.WIDTH(36), .ADDRESS_BITS(9)) receive_fifo (
+        .reset_n(rx_fifo_reset_n),
+        .write_clock(clock_eth_rx), .write_valid(rx_write_valid), .write_ready(rx_write_ready),
+        .write_data(rx_write_data), .write_level(rx_write_level),
+        .read_clock(clock_core), .read_valid(rx_read_valid), .read_ready(rx_read_ready),
+        .read_data(rx_read_data)
+    );
+
+    // filter and register requests
+    wire        store_free;
+    wire        store_write;
+    wire [7:0]  store_address;
+    wire [31:0] store_data;
+    wire        request_valid;
+    wire [15:0] request_sequence;
+    wire [6:0]  request_count;
+    wire        request_malformed;
+    wire [47:0] request_source;
+
+    ethernet_frame_filter frame_filter (
+        .clock(clock_core), .reset_n(rx_path_reset_n),
+        .card_mac(card_mac),
+        .rx_valid(rx_read_valid), .rx_ready(rx_read_ready), .rx_data(rx_read_data),
+        .store_free(store_free), .store_write(store_write), .store_address(store_address),
+        .store_data(store_data),
+        .request_valid(request_valid), .request_sequence(request_sequence),
+        .request_count(request_count), .request_malformed(request_malformed),
+        .request_source(request_source),
+        .event_received(event_frame_received), .event_dropped(event_frame_dropped)
+    );
+
+    wire        response_valid;
+    wire [7:0]  response_length;
+    wire        response_done;
+    wire [7:0]  transmit_address;
+    wire [31:0] transmit_data;
+
+    register_request request_processor (
+        .clock(clock_core), .reset_n(core_reset_n),
+        .card_mac(card_mac), .host_mac(host_mac), .host_known(host_known),
+        .store_free(store_free), .store_write(store_write), .store_address(store_address),
+        .store_data(store_data),
+        .request_valid(request_valid), .request_sequence(request_sequence),
+        .request_count(request_count), .request_malformed(request_malformed),
+        .request_source(request_source),
+        .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
+        .reg_write_data(reg_write_data), .reg_ready(reg_ready), .reg_read_data(reg_read_data),
+        .response_valid(response_valid), .response_length(response_length),
+        .response_done(response_done), .transmit_address(transmit_address),
+        .transmit_data(transmit_data)
+    );
+
+    // transmit arbiter and fifos
+    wire        tx_write_valid;
+    wire        tx_write_ready;
+    wire [34:0] tx_write_data;
+    wire        tx_read_valid;
+    wire        tx_read_ready;
+    wire [34:0] tx_read_data;
+    wire [9:0]  tx_write_level;
+    wire        token_write_valid;
+    wire        token_write_ready;
+    wire        token_read_valid;
+    wire        token_read_ready;
+    wire        token_read_data;
+    wire [4:0]  token_write_level;
+
+    ethernet_transmit_arbiter transmit_arbiter (
+        .clock(clock_core), .reset_n(core_reset_n), .path_reset_n(tx_path_reset_n),
+        .response_valid(response_valid), .response_length(response_length),
+        .response_done(response_done), .transmit_address(transmit_address),
+        .transmit_data(transmit_data),
+        .result_valid(result_valid), .result_ready(result_ready), .result_data(result_data),
+        .result_last(result_last), .result_bytes(result_bytes),
+        .fifo_valid(tx_write_valid), .fifo_ready(tx_write_ready), .fifo_data(tx_write_data),
+        .token_valid(token_write_valid), .token_ready(token_write_ready)
+    );
+
+    async_fifo #(.WIDTH(35), .ADDRESS_BITS(9)) transmit_fifo (
+        .reset_n(tx_fifo_reset_n),
+        .write_clock(clock_core), .write_valid(tx_write_valid), .write_ready(tx_write_ready),
+        .write_data(tx_write_data), .write_level(tx_write_level),
+        .read_clock(clock_eth_tx), .read_valid(tx_read_valid), .read_ready(tx_read_ready),
+        .read_data(tx_read_data)
+    );
+
+    // one token per complete frame, for store and forward
+    async_fifo #(.WIDTH(1), .ADDRESS_BITS(4)) token_fifo (
+        .reset_n(tx_fifo_reset_n),
+        .write_clock(clock_core), .write_valid(token_write_valid), .write_ready(token_write_ready),
+        .write_data(1'b1), .write_level(token_write_level),
+        .read_clock(clock_eth_tx), .read_valid(token_read_valid), .read_ready(token_read_ready),
+        .read_data(token_read_data)
+    );
+
+    // transmit mac
+    wire [7:0] tx_data;
+    wire       tx_en;
+    wire       tx_er;
+    wire       frame_sent;
+
+    ethernet_tx_mac transmit_mac (
+        .clock(clock_eth_tx), .reset_n(tx_reset_n),
+        .token_valid(token_read_valid), .token_ready(token_read_ready),
+        .fifo_valid(tx_read_valid), .fifo_ready(tx_read_ready), .fifo_data(tx_read_data),
+        .tx_data(tx_data), .tx_en(tx_en), .tx_er(tx_er), .frame_sent(frame_sent)
+    );
+
+    sync_pulse frame_sent_sync (
+        .reset_n(tx_fifo_reset_n),
+        .source_clock(clock_eth_tx), .source_pulse(frame_sent),
+        .target_clock(clock_core), .target_pulse(event_frame_sent)
+    );
+
+    // transmit pins
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : transmit_lane
+            ODDRX1F txd_oddr (.SCLK(clock_eth_tx), .RST(1'b0), .D0(tx_data[lane]), .D1(tx_data[lane+4]),
+                              .Q(rgmii_txd[lane]));
+        end
+    endgenerate
+    ODDRX1F tx_ctl_oddr (.SCLK(clock_eth_tx), .RST(1'b0), .D0(tx_en), .D1(tx_en ^ tx_er), .Q(rgmii_tx_ctl));
+
+    // TXC rises a quarter period after the data changes, in the middle of the bit
+    ODDRX1F txc_oddr (.SCLK(clock_eth_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
+    // mdio
+    mdio_master #(.HALF_PERIOD(MDC_HALF_PERIOD)) management (
+        .clock(clock_core), .reset_n(core_reset_n),
+        .start(mdio_start), .write(mdio_write), .phy(mdio_phy), .register(mdio_register),
+        .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
+        .mdc(mdio_mdc), .mdio_out(mdio_out), .mdio_output_enable(mdio_output_enable),
+        .mdio_in(mdio_in)
+    );
+
+    // the PHY reset counts from configuration and has no reset, so that no domain
+    // reset takes the link down
+    localparam [20:0] PHY_RESET_END = PHY_RESET_CYCLES;
+    reg [20:0] phy_reset_count;
+    initial phy_reset_count = 21'd0;
+    always @(posedge clock_core) begin
+        if (phy_reset_count != PHY_RESET_END)
+            phy_reset_count <= phy_reset_count + 1'b1;
+    end
+    assign phy_reset_n = phy_reset_count == PHY_RESET_END;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, rx_write_level, tx_write_level, token_write_level, token_read_data};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
