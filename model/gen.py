@@ -1,0 +1,228 @@
+import argparse
+import os
+import random
+import sys
+from itertools import accumulate
+
+from model import qoc
+from model.casefiles import HalfQuery, split_frames, write_row_file
+
+RANK_ZERO = (0, 0xFFFFFFFF)
+
+
+def _value(rng):
+    # a narrow range now and then, so that values tie and row ids decide
+    return rng.randrange(16) if rng.random() < 0.2 else rng.getrandbits(32)
+
+
+def _row_id(rng, used):
+    if used and rng.random() < 0.05:
+        return rng.choice(used)
+    row_id = rng.getrandbits(32)
+    used.append(row_id)
+    return row_id
+
+
+def _random_rows(rng, keys, count, weights=None):
+    used = []
+    rows = []
+    cumulative = list(accumulate(weights)) if weights else None
+    for _ in range(count):
+        key = rng.choices(keys, cum_weights=cumulative)[0] if weights else rng.choice(keys)
+        if rows and rng.random() < 0.03:
+            rows.append(rng.choice(rows))
+        else:
+            rows.append((key, _value(rng), _row_id(rng, used)))
+    return rows
+
+
+def _split_halves(rng, rows):
+    halves = ([], [])
+    for row in rows:
+        halves[rng.getrandbits(1)].append(row)
+    return halves
+
+
+def _query(rng, limit, rows):
+    half_a, half_b = _split_halves(rng, rows)
+    return limit, split_frames(half_a), split_frames(half_b)
+
+
+def _default_groups(rows, rows_per_group, least=1):
+    # capped to keep long runs free of evictions
+    return max(least, min(300, rows // rows_per_group))
+
+
+def _random_keys(rng, count):
+    return sorted({rng.getrandbits(64) for _ in range(count)})
+
+
+# patterns
+
+def random_groups(rng, rows, limit, groups):
+    keys = _random_keys(rng, groups or _default_groups(rows, 8))
+    weights = [rng.choice((1, 1, 1, 4, 16)) for _ in keys]
+    return [_query(rng, limit or 4, _random_rows(rng, keys, rows, weights))]
+
+
+def hot_group(rng, rows, limit, groups):
+    # each half leads with its N best rows and the rest rank below all of them
+    limit = limit or 4
+    key = rng.getrandbits(64)
+    halves = []
+    for share in (rows // 2, rows - rows // 2):
+        head = [(key, 0xF0000000 | rng.getrandbits(28), rng.getrandbits(32)) for _ in range(min(limit, share))]
+        tail = [(key, rng.getrandbits(31), rng.getrandbits(32)) for _ in range(share - len(head))]
+        halves.append(split_frames(head + tail))
+    return [(limit, halves[0], halves[1])]
+
+
+def back_to_back(rng, rows, limit, groups):
+    queries = []
+    for query_limit in (1, limit or 4):
+        keys = _random_keys(rng, groups or _default_groups(rows, 24, 2))
+        values = {key: 0x100 for key in keys}
+        halves = ([], [])
+        for half in halves:
+            while len(half) < rows // 4:
+                key = rng.choice(keys)
+                for _ in range(rng.randint(2, 6)):
+                    values[key] += rng.randint(1, 0x1000)
+                    half.append((key, values[key], rng.getrandbits(32)))
+        if query_limit == 1:
+            key = rng.getrandbits(64)
+            halves[0].extend([(key, 10, 1), (key, 20, 2), (key, 15, 3)])
+        queries.append((query_limit, split_frames(halves[0]), split_frames(halves[1])))
+    return queries
+
+
+def remainder(rng, rows, limit, groups):
+    keys = _random_keys(rng, groups or 12)
+    scale = max(1, rows // 80)
+    shapes = [(13 * scale, 21 * scale), (16 * scale, 1), (0, 7 * scale), (8 * scale + 5, 0)]
+    queries = []
+    for count_a, count_b in shapes:
+        halves = []
+        for count in (count_a, count_b):
+            half = _random_rows(rng, keys, count)
+            breaks = set(rng.sample(range(count), 2)) if count > 8 and count % 8 else set()
+            halves.append(split_frames(half, breaks))
+        queries.append((limit or 3, halves[0], halves[1]))
+    return queries
+
+
+def same_tag(rng, rows, limit, groups):
+    keys = qoc.keys_sharing_tag(groups or 3, rng)
+    return [_query(rng, limit or 4, _random_rows(rng, keys, rows))]
+
+
+def shared_set(rng, rows, limit, groups):
+    keys = qoc.keys_sharing_set(groups or 6, rng)
+    return [_query(rng, limit or 4, _random_rows(rng, keys, rows))]
+
+
+def rank_zero(rng, rows, limit, groups):
+    limit = limit or 8
+    rows_out = []
+    for _ in range(groups or _default_groups(rows, 12, 4)):
+        key = rng.getrandbits(64)
+        zeros = rng.randint(1, limit + 2)
+        others = rng.choice((0, rng.randint(0, limit - 1), rng.randint(limit, 2 * limit)))
+        group = [(key,) + RANK_ZERO] * zeros + [(key, rng.getrandbits(32), rng.getrandbits(32)) for _ in range(others)]
+        rng.shuffle(group)
+        rows_out += group
+    return [_query(rng, limit, rows_out)]
+
+
+def limit_one(rng, rows, limit, groups):
+    return random_groups(rng, rows, 1, groups)
+
+
+def limit_max(rng, rows, limit, groups):
+    keys = _random_keys(rng, groups or _default_groups(rows, 50))
+    return [_query(rng, qoc.LIMIT_MAX, _random_rows(rng, keys, max(rows, 40 * len(keys))))]
+
+
+def many_groups(rng, rows, limit, groups):
+    # load one engine past its 128 heaps, so the query must evict
+    groups = groups or 700
+    crowded = qoc.HEAPS_PER_ENGINE + 12
+    keys = qoc.keys_on_engine(min(groups, crowded), rng, rng.randrange(qoc.ENGINES))
+    keys += _random_keys(rng, groups - len(keys))
+    rows_out = [(key, _value(rng), rng.getrandbits(32)) for key in keys]
+    rows_out += _random_rows(rng, keys, max(0, rows - len(keys)))
+    rng.shuffle(rows_out)
+    return [_query(rng, limit or 2, rows_out)]
+
+
+def key_sorted(rng, rows, limit, groups):
+    keys = _random_keys(rng, groups or _default_groups(rows, 10))
+    limit, half_a, half_b = _query(rng, limit or 4, _random_rows(rng, keys, rows))
+    ordered = []
+    for frames in (half_a, half_b):
+        flat = sorted(row for frame in frames for row in frame)
+        ordered.append(split_frames(flat))
+    return [(limit, ordered[0], ordered[1])]
+
+
+def many_queries(rng, rows, limit, groups):
+    queries = []
+    for _ in range(34):
+        keys = _random_keys(rng, rng.randint(1, 4))
+        count = rng.randint(0, max(1, rows // 17))
+        queries.append(_query(rng, limit or rng.randint(1, qoc.LIMIT_MAX), _random_rows(rng, keys, count)))
+    return queries
+
+
+PATTERNS = {
+    "random": (random_groups, "random groups of uneven size"),
+    "hot": (hot_group, "one group, rejected at the root after the first N rows of each half"),
+    "back-to-back": (back_to_back, "runs of rising rows of new and accepted groups, N = 1 and N"),
+    "remainder": (remainder, "row totals not a multiple of eight, early frame ends, empty halves"),
+    "same-tag": (same_tag, "groups on one engine, set and tag"),
+    "shared-set": (shared_set, "groups on one set with different tags"),
+    "rank-zero": (rank_zero, "rows of rank word zero, groups with f < N"),
+    "limit-one": (limit_one, "random groups with N = 1"),
+    "limit-max": (limit_max, "groups of 40 or more rows with N = 31"),
+    "many-groups": (many_groups, "700 groups, one engine past 128, so the query evicts"),
+    "key-sorted": (key_sorted, "random groups, each half sorted by key"),
+    "many-queries": (many_queries, "34 small queries back to back"),
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.gen", description="Generate a pair of row files.")
+    parser.add_argument("pattern", choices=sorted(PATTERNS))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rows", type=int, default=240, help="about this many rows in the case")
+    parser.add_argument("--limit", type=int, help="N, 1 to 31 (the pattern chooses if omitted)")
+    parser.add_argument("--groups", type=int, help="number of groups (the pattern chooses if omitted)")
+    parser.add_argument("--tag", type=lambda text: int(text, 16), default=0x01, help="first query tag, hex")
+    parser.add_argument("--out", required=True, help="folder for half_a.rows and half_b.rows")
+    args = parser.parse_args(argv)
+    if args.limit is not None and not 1 <= args.limit <= qoc.LIMIT_MAX:
+        parser.error("--limit must be 1 to 31")
+    if args.rows < 1 or (args.groups is not None and args.groups < 1):
+        parser.error("--rows and --groups must be positive")
+
+    rng = random.Random(args.seed)
+    function, _ = PATTERNS[args.pattern]
+    queries = function(rng, args.rows, args.limit, args.groups)
+
+    comment = f"generated by model/gen.py: {args.pattern} seed {args.seed} rows {args.rows}"
+    if args.limit is not None:
+        comment += f" limit {args.limit}"
+    if args.groups is not None:
+        comment += f" groups {args.groups}"
+    os.makedirs(args.out, exist_ok=True)
+    for half in (0, 1):
+        half_queries = [HalfQuery((args.tag + index) & 0xFF, limit, None, frames[half])
+                        for index, (limit, *frames) in enumerate(queries)]
+        write_row_file(os.path.join(args.out, ("half_a.rows", "half_b.rows")[half]), half_queries, [comment])
+    total = sum(len(frame) for _, *frames in queries for half in frames for frame in half)
+    print(f"gen: {args.pattern}, {len(queries)} queries, {total} rows in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
