@@ -64,14 +64,20 @@ four link words 0x88888888, 0x00000000, 0xFFFFFFFF, 0x00000000. Each lane theref
 sees the 16-bit sequence 1000 0000 1111 0000. The receiver finds, for each lane, the
 bit offset (0 to 15) at which this sequence starts on a block boundary, which
 removes lane skew of up to seven bit times either way and fixes the word boundary.
-The half is aligned when every lane has decoded the block at its offset for 16
-consecutive blocks. The receiver then clears the training request and sets the
+After it requests training, the receiver ignores the link for 1,024 SCLK cycles
+(6.8 us) before it looks for the training block. The wait is longer than a
+back-channel word and the forward flight time together, so every block it then
+counts was sent by a transmitter that has seen the request. Without it, a receiver
+that retrains soon after aligning can align on stale blocks still in flight and then
+accept a frame of the aborted query. The half is aligned when every lane has decoded
+the block at its offset for 16 consecutive blocks. The receiver then clears the training request and sets the
 aligned flag in the back channel. The transmitter finishes its current block and
 starts the first frame with sequence number 0.
 
 Training resets, on both ends, the frame sequence number, the acknowledgment, the
 credit count, the row-frame count of the current query and the row FIFO. The
-transmitter drops every frame it still holds.
+transmitter drops every frame it still holds. Training does not end the query at the
+source, which the run rule of the back channel does.
 
 The receiver requests training:
 
@@ -173,15 +179,23 @@ Bits   Field        Meaning
 55     train        training request
 54     aligned      lanes and word boundary aligned
 53:52  replay       replay count, incremented for each new replay request
-51:48  reserved     zero
+51     run          the query state is run
+50:48  reserved     zero
 47:32  limit        cumulative credit limit L
 31:16  ack          expected sequence number E
-15:8   reserved     zero
+15:8   tag          query tag while run is set, otherwise zero
 7:0    crc          CRC-8 (polynomial 0x07, initial value 0) over bits 63:8
 ====== ============ ==================================================
 
 Every field is cumulative or idempotent, so a transmitter discards a word with a bad
-CRC-8 and keeps its last good values. A word takes 0.85 us, and the credit round trip
+CRC-8 and keeps its last good values.
+
+The source makes a new frame of the query with tag t only while its last good word
+shows run with tag t. When a good word shows anything else after the source has made
+the query's first frame, the rest of the query is dropped. Frames already sent are
+kept and replayed until they are acknowledged. Without this rule a transmitter still
+finishing its training when a query is armed and aborted never sees the abort, and
+sends a frame of the aborted query into the next one. A word takes 0.85 us, and the credit round trip
 is under 2 us, about 9 full frames against 32 frames of FIFO space.
 
 Row FIFO
@@ -537,8 +551,10 @@ A write of arm in idle or done moves to armed. The engines clear, and once both
 halves are aligned the state is run. When both end tokens have left all engines the
 state is drain (merge first if anything was spilled), and after the end frame is
 acknowledged, done. An abort from any state but idle and done moves to abort, which
-clears the engines, the row FIFOs and the spill store, retrains both halves and then
-moves to done with the status code. The Ethernet domains and the registers stay up.
+clears the engines, the row FIFOs and the spill store, retrains both halves and
+moves to done with the status code once both halves are aligned again. A reset or a
+clock loss of a half, or a loss of alignment, aborts a query that is armed as well as
+one that runs. The Ethernet domains and the registers stay up.
 
 ====== ==================================
 Status Meaning
