@@ -330,12 +330,17 @@ Squash and re-issue
 The probe is speculative. When a row commits at S4 in cycle t:
 
 * an accept squashes every row in S1, S2 and S3 in cycle t with the same set and tag.
-* an allocation or an eviction squashes every row in S1, S2 and S3 in cycle t with
-  the same set, whatever its tag.
+* an allocation or an eviction squashes every row in S1, S2 and S3 in cycle t,
+  whatever its set and tag. The free-heap pool and the overflow store are shared by
+  every set, so a younger miss in another set could otherwise take the heap or way
+  that this allocation used. An allocation happens once per group and query, so the
+  cost is a few cycles per new group.
 
 A squashed row goes on as a bubble and is put into the re-issue queue (eight
-entries) when it reaches S4, so the queue keeps the rows' order. Rows of other
-groups go on.
+entries) when it reaches S4. Every row carries its arrival number from the input
+FIFO (5 bits), and a squashed row is inserted in arrival order, so the head of the
+queue is always the oldest squashed row even when a re-issued row is squashed again.
+Rows of other groups go on after an accept.
 
 Scoreboard
 ~~~~~~~~~~
@@ -345,7 +350,8 @@ A row may issue at S1 only when:
 * no sift is in flight for its set and tag (the scoreboard records set and tag at S4
   and clears them when the sift has written its last level), and
 * no row with the same set is in the re-issue queue, unless it is the head of that
-  queue.
+  queue, and
+* no squashed row of its set is in S2, S3 or S4 on its way to the queue.
 
 The head of the re-issue queue issues ahead of the input FIFO whenever it may issue.
 A row at the head of the input FIFO that may not issue is held, and a held row stalls
