@@ -695,8 +695,9 @@ header beat), ``out_key`` (64), ``out_fill`` (5), ``out_rank`` (64). A header be
 carries key and f; each following entry beat carries one rank word, f of them in
 ascending rank.
 
-Engine eviction to spill: ``spill_valid``, ``spill_ready``, ``spill_key`` (64),
-``spill_fill`` (5), ``spill_slots`` (31 x 64, slot i in bits ``64i+63:64i``).
+Engine eviction to spill: ``spill_valid``, ``spill_ready``, ``spill_header`` (1 for
+the header beat), ``spill_key`` (64) and ``spill_fill`` (5) on the header beat, then
+exactly N beats of ``spill_rank`` (64), slot 0 first in heap array order.
 
 Frames between the core and the MAC (core clock): ``valid``, ``ready``, ``data``
 (32), ``last``, ``bytes`` (2, valid bytes in the last word, 0 meaning 4). Byte 0 of a

@@ -1,0 +1,238 @@
+module query_control (
+    input  wire       clock,
+    input  wire       reset_n,
+    input  wire       core_cold,
+
+    input  wire       arm,
+    input  wire       abort_request,
+    input  wire       link_a_reset_write,
+    input  wire       link_b_reset_write,
+    input  wire       sdram_reset_write,
+
+    output wire [2:0] query_state,
+    output wire [7:0] query_status,
+    output wire       query_start,
+
+    input  wire       link_a_aligned,
+    input  wire       link_a_clock_present,
+    input  wire       link_a_crc_burst,
+    input  wire       link_a_align_lost,
+    input  wire       link_a_protocol_error,
+    output reg        link_a_retrain,
+
+    input  wire       link_b_aligned,
+    input  wire       link_b_clock_present,
+    input  wire       link_b_crc_burst,
+    input  wire       link_b_align_lost,
+    input  wire       link_b_protocol_error,
+    output reg        link_b_retrain,
+
+    output wire       dispatch_run,
+    output wire       dispatch_flush,
+    input  wire       dispatch_tag_error,
+
+    output reg        engine_clear,
+    input  wire [5:0] engine_busy,
+    input  wire [5:0] engine_token_out,
+    input  wire [5:0] engine_ecc_fatal,
+
+    input  wire       spill_flag,
+    output wire       spill_clear,
+
+    output reg        drain_go,
+    output reg  [7:0] drain_status,
+    output wire       drain_abort,
+    input  wire       drain_finished
+);
+
+    localparam IDLE = 3'd0;
+    localparam ARMED = 3'd1;
+    localparam RUN = 3'd2;
+    localparam MERGE = 3'd3;
+    localparam DRAIN = 3'd4;
+    localparam DONE = 3'd5;
+    localparam ABORT = 3'd6;
+
+    localparam STATUS_NONE = 8'h00;
+    localparam STATUS_DONE = 8'h01;
+    localparam STATUS_SPILL_NOT_BUILT = 8'h03;
+    localparam STATUS_CLOCK_LOST_A = 8'h10;
+    localparam STATUS_CLOCK_LOST_B = 8'h11;
+    localparam STATUS_CRC_BURST_A = 8'h12;
+    localparam STATUS_CRC_BURST_B = 8'h13;
+    localparam STATUS_ALIGN_LOST_A = 8'h14;
+    localparam STATUS_ALIGN_LOST_B = 8'h15;
+    localparam STATUS_ECC = 8'h20;
+    localparam STATUS_PROTOCOL = 8'h21;
+    localparam STATUS_HOST_ABORT = 8'h30;
+    localparam STATUS_RESET_LINK_A = 8'h40;
+    localparam STATUS_RESET_LINK_B = 8'h41;
+    localparam STATUS_RESET_CORE = 8'h42;
+    localparam STATUS_RESET_SDRAM = 8'h43;
+
+    localparam CLEAR_WAIT = 4'd8;
+
+    reg [2:0] state;
+    reg [7:0] status;
+    reg       started;
+    reg [2:0] startup;
+
+    // The first cycle after a core reset already reads as idle or done, so that a
+    // register access in that cycle sees the state that follows.
+    assign query_state = started ? state : core_cold ? IDLE : DONE;
+    assign query_status = started ? status : core_cold ? STATUS_NONE : STATUS_RESET_CORE;
+
+    wire active = state == ARMED || state == RUN || state == MERGE || state == DRAIN;
+    wire can_arm = state == IDLE || state == DONE;
+    assign query_start = started && arm && can_arm;
+
+    // abort causes, lowest code first
+    reg link_a_present_last;
+    reg link_b_present_last;
+
+    wire lost_a = link_a_present_last && !link_a_clock_present;
+    wire lost_b = link_b_present_last && !link_b_clock_present;
+
+    reg [7:0] abort_code;
+    always @(*) begin
+        if (lost_a)
+            abort_code = STATUS_CLOCK_LOST_A;
+        else if (lost_b)
+            abort_code = STATUS_CLOCK_LOST_B;
+        else if (link_a_crc_burst)
+            abort_code = STATUS_CRC_BURST_A;
+        else if (link_b_crc_burst)
+            abort_code = STATUS_CRC_BURST_B;
+        else if (link_a_align_lost)
+            abort_code = STATUS_ALIGN_LOST_A;
+        else if (link_b_align_lost)
+            abort_code = STATUS_ALIGN_LOST_B;
+        else if (|engine_ecc_fatal)
+            abort_code = STATUS_ECC;
+        else if (link_a_protocol_error || link_b_protocol_error || dispatch_tag_error)
+            abort_code = STATUS_PROTOCOL;
+        else if (abort_request)
+            abort_code = STATUS_HOST_ABORT;
+        else if (link_a_reset_write)
+            abort_code = STATUS_RESET_LINK_A;
+        else if (link_b_reset_write)
+            abort_code = STATUS_RESET_LINK_B;
+        else if (sdram_reset_write)
+            abort_code = STATUS_RESET_SDRAM;
+        else
+            abort_code = STATUS_NONE;
+    end
+
+    wire abort_now = started && active && abort_code != STATUS_NONE;
+
+    // end of query, two tokens from every engine
+    reg [11:0] tokens;
+    integer    engine;
+
+    wire all_tokens = tokens == {6{2'd2}};
+
+    // halves must read aligned after a retrain has had time to take effect
+    reg [5:0] retrain_hold;
+    reg [3:0] clear_wait;
+    wire      engines_idle = clear_wait == 4'd0 && engine_busy == 6'd0;
+    wire      links_ready = retrain_hold == 6'd0 && link_a_aligned && link_b_aligned;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= IDLE;
+            status <= STATUS_NONE;
+            started <= 1'b0;
+            startup <= 3'd0;
+            link_a_retrain <= 1'b0;
+            link_b_retrain <= 1'b0;
+            engine_clear <= 1'b0;
+            drain_go <= 1'b0;
+            drain_status <= STATUS_NONE;
+            link_a_present_last <= 1'b0;
+            link_b_present_last <= 1'b0;
+            retrain_hold <= 6'd0;
+            clear_wait <= 4'd0;
+            tokens <= 12'd0;
+        end else begin
+            link_a_retrain <= 1'b0;
+            link_b_retrain <= 1'b0;
+            engine_clear <= 1'b0;
+            drain_go <= 1'b0;
+            link_a_present_last <= link_a_clock_present;
+            link_b_present_last <= link_b_clock_present;
+            if (retrain_hold != 6'd0)
+                retrain_hold <= retrain_hold - 1'b1;
+            if (clear_wait != 4'd0)
+                clear_wait <= clear_wait - 1'b1;
+
+            for (engine = 0; engine < 6; engine = engine + 1)
+                if (engine_token_out[engine] && tokens[2*engine +: 2] != 2'd2)
+                    tokens[2*engine +: 2] <= tokens[2*engine +: 2] + 1'b1;
+
+            // Both halves are retrained after every core reset. The request waits until
+            // the halves' own crossings have left the same reset, which takes a few cycles.
+            if (startup != 3'd7)
+                startup <= startup + 1'b1;
+            if (startup == 3'd6) begin
+                link_a_retrain <= 1'b1;
+                link_b_retrain <= 1'b1;
+                retrain_hold <= 6'h3f;
+            end
+
+            if (!started) begin
+                started <= 1'b1;
+                state <= query_state;
+                status <= query_status;
+                retrain_hold <= 6'h3f;
+            end else if (abort_now) begin
+                state <= ABORT;
+                status <= abort_code;
+                engine_clear <= 1'b1;
+                clear_wait <= CLEAR_WAIT;
+                link_a_retrain <= 1'b1;
+                link_b_retrain <= 1'b1;
+                retrain_hold <= 6'h3f;
+            end else begin
+                case (state)
+                    IDLE, DONE: begin
+                        if (arm) begin
+                            state <= ARMED;
+                            status <= STATUS_NONE;
+                            engine_clear <= 1'b1;
+                            clear_wait <= CLEAR_WAIT;
+                            tokens <= 12'd0;
+                        end
+                    end
+                    ARMED: begin
+                        if (engines_idle && links_ready)
+                            state <= RUN;
+                    end
+                    RUN: begin
+                        if (all_tokens) begin
+                            state <= DRAIN;
+                            drain_go <= 1'b1;
+                            drain_status <= spill_flag ? STATUS_SPILL_NOT_BUILT : STATUS_DONE;
+                        end
+                    end
+                    DRAIN: begin
+                        if (drain_finished) begin
+                            state <= DONE;
+                            status <= drain_status;
+                        end
+                    end
+                    ABORT: begin
+                        if (engines_idle && links_ready)
+                            state <= DONE;
+                    end
+                    default: state <= IDLE;
+                endcase
+            end
+        end
+    end
+
+    assign dispatch_run = state == RUN;
+    assign dispatch_flush = state == ABORT;
+    assign drain_abort = state == ABORT;
+    assign spill_clear = query_start || abort_now;
+
+endmodule

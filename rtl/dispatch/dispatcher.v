@@ -1,0 +1,247 @@
+module dispatcher (
+    input  wire         clock,
+    input  wire         reset_n,
+
+    input  wire         run,
+    input  wire         start,
+    input  wire         flush,
+    input  wire [7:0]   query_tag,
+
+    input  wire         link_a_row_valid,
+    output wire         link_a_row_ready,
+    input  wire [137:0] link_a_row_entry,
+
+    input  wire         link_b_row_valid,
+    output wire         link_b_row_ready,
+    input  wire [137:0] link_b_row_entry,
+
+    output wire [5:0]   engine_in_valid,
+    input  wire [5:0]   engine_in_ready,
+    output reg          in_token,
+    output reg  [63:0]  in_key,
+    output reg  [63:0]  in_rank,
+    output reg  [8:0]   in_set,
+    output reg  [15:0]  in_tag,
+
+    output wire         row_dispatched,
+    output reg          tag_error
+);
+
+    localparam ENTRY_END = 128;
+    localparam ENTRY_TAG = 130;
+    localparam FIFO_BITS = 4;
+    localparam FIFO_DEPTH = 1 << FIFO_BITS;
+
+    // side registers of each half
+    wire         a_valid;
+    wire [137:0] a_entry;
+    wire         b_valid;
+    wire [137:0] b_entry;
+    wire         take_a;
+    wire         take_b;
+
+    dispatch_side side_a (
+        .clock(clock), .reset_n(reset_n), .flush(flush),
+        .row_valid(link_a_row_valid), .row_ready(link_a_row_ready), .row_entry(link_a_row_entry),
+        .entry_valid(a_valid), .entry(a_entry), .entry_take(take_a)
+    );
+
+    dispatch_side side_b (
+        .clock(clock), .reset_n(reset_n), .flush(flush),
+        .row_valid(link_b_row_valid), .row_ready(link_b_row_ready), .row_entry(link_b_row_entry),
+        .entry_valid(b_valid), .entry(b_entry), .entry_take(take_b)
+    );
+
+    // take, alternating between the halves
+    // Entries are counted from the take until an engine accepts them, and the count
+    // never exceeds the output FIFO, so the hash pipeline itself never stalls. An entry
+    // dropped for its tag leaves the count a cycle later, through tag_error.
+    reg [FIFO_BITS:0] reserved;
+    reg               a_ended;
+    reg               b_ended;
+    reg               prefer_b;
+
+    wire room = reserved != FIFO_DEPTH;
+    wire a_eligible = a_valid && !a_ended;
+    wire b_eligible = b_valid && !b_ended;
+    assign take_a = run && !flush && room && a_eligible && (!b_eligible || !prefer_b);
+    assign take_b = run && !flush && room && b_eligible && !take_a;
+
+    wire [137:0] taken = take_a ? a_entry : b_entry;
+    wire         taken_end = taken[ENTRY_END];
+    wire         tag_match = taken[ENTRY_TAG +: 8] == query_tag;
+    wire         take = take_a || take_b;
+    wire         admit = take && tag_match;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            a_ended <= 1'b0;
+            b_ended <= 1'b0;
+            prefer_b <= 1'b0;
+            tag_error <= 1'b0;
+        end else begin
+            if (start || flush) begin
+                a_ended <= 1'b0;
+                b_ended <= 1'b0;
+            end else begin
+                if (take_a && taken_end)
+                    a_ended <= 1'b1;
+                if (take_b && taken_end)
+                    b_ended <= 1'b1;
+            end
+            if (take_a)
+                prefer_b <= 1'b1;
+            else if (take_b)
+                prefer_b <= 1'b0;
+            tag_error <= take && !tag_match;
+        end
+    end
+
+    // stage 0, the taken entry
+    reg        stage_valid [0:5];
+    reg        stage_token [0:5];
+    reg [63:0] stage_key [0:5];
+    reg [63:0] stage_rank [0:5];
+    reg [31:0] stage_left [0:4];
+    reg [31:0] stage_right [0:4];
+
+    wire [63:0] taken_key = taken_end ? {63'd0, take_b} : taken[127:64];
+    wire [63:0] taken_rank = taken_end ? 64'd0 : {taken[63:32], ~taken[31:0]};
+
+    always @(posedge clock) begin
+        stage_token[0] <= taken_end;
+        stage_key[0] <= taken_key;
+        stage_rank[0] <= taken_rank;
+        stage_left[0] <= taken[127:96];
+        stage_right[0] <= taken[95:64];
+    end
+
+    // hash rounds, one per stage
+    function [31:0] round_function(input [31:0] right, input [31:0] round_key);
+        round_function = ((right + round_key) ^ {right[24:0], right[31:25]}) + {right[12:0], right[31:13]};
+    endfunction
+
+    function [31:0] round_key(input integer round);
+        case (round)
+            0: round_key = 32'h9E3779B9;
+            1: round_key = 32'h7F4A7C15;
+            2: round_key = 32'h85EBCA6B;
+            default: round_key = 32'hC2B2AE35;
+        endcase
+    endfunction
+
+    genvar round;
+    generate
+        for (round = 0; round < 4; round = round + 1) begin : rounds
+            always @(posedge clock) begin
+                stage_token[round+1] <= stage_token[round];
+                stage_key[round+1] <= stage_key[round];
+                stage_rank[round+1] <= stage_rank[round];
+                stage_left[round+1] <= stage_right[round];
+                stage_right[round+1] <= stage_left[round] ^ round_function(stage_right[round], round_key(round));
+            end
+        end
+    endgenerate
+
+    // stage 5, engine, set and tag
+    function [1:0] add_mod3(input [1:0] first, input [1:0] second);
+        case ({1'b0, first} + {1'b0, second})
+            3'd1, 3'd4: add_mod3 = 2'd1;
+            3'd2, 3'd5: add_mod3 = 2'd2;
+            default: add_mod3 = 2'd0;
+        endcase
+    endfunction
+
+    // h mod 6 is 2 (h/2 mod 3) + h[0], and h/2 mod 3 is the sum of its base-4 digits mod 3
+    function [2:0] engine_of(input [15:0] hash);
+        reg [1:0] low;
+        reg [1:0] high;
+        begin
+            low = add_mod3(add_mod3(hash[2:1], hash[4:3]), add_mod3(hash[6:5], hash[8:7]));
+            high = add_mod3(add_mod3(hash[10:9], hash[12:11]), add_mod3(hash[14:13], {1'b0, hash[15]}));
+            engine_of = {add_mod3(low, high), hash[0]};
+        end
+    endfunction
+
+    reg [2:0]  stage_engine;
+    reg [8:0]  stage_set;
+    reg [15:0] stage_tag;
+
+    wire [40:0] hash = {stage_left[4][8:0], stage_right[4]};
+
+    always @(posedge clock) begin
+        stage_token[5] <= stage_token[4];
+        stage_key[5] <= stage_key[4];
+        stage_rank[5] <= stage_rank[4];
+        stage_engine <= engine_of(hash[15:0]);
+        stage_set <= hash[24:16];
+        stage_tag <= hash[40:25];
+    end
+
+    integer stage;
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (stage = 0; stage < 6; stage = stage + 1)
+                stage_valid[stage] <= 1'b0;
+        end else if (flush) begin
+            for (stage = 0; stage < 6; stage = stage + 1)
+                stage_valid[stage] <= 1'b0;
+        end else begin
+            stage_valid[0] <= admit;
+            for (stage = 1; stage < 6; stage = stage + 1)
+                stage_valid[stage] <= stage_valid[stage-1];
+        end
+    end
+
+    // output FIFO and the register that feeds all six engines
+    localparam FIFO_WIDTH = 1 + 64 + 64 + 9 + 16 + 3;
+
+    wire                  fifo_valid;
+    wire                  fifo_ready;
+    wire [FIFO_WIDTH-1:0] fifo_data;
+    // the reserved count keeps the FIFO from filling, so its full flag is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire                  fifo_write_ready;
+    wire [FIFO_BITS:0]    fifo_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sync_fifo #(.WIDTH(FIFO_WIDTH), .ADDRESS_BITS(FIFO_BITS)) output_fifo (
+        .clock(clock), .reset_n(reset_n), .clear(flush),
+        .write_valid(stage_valid[5]), .write_ready(fifo_write_ready),
+        .write_data({stage_token[5], stage_key[5], stage_rank[5], stage_set, stage_tag, stage_engine}),
+        .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_data),
+        .level(fifo_level)
+    );
+
+    reg       out_valid;
+    reg [5:0] out_select;
+
+    wire accept = out_valid && (in_token ? &engine_in_ready : |(out_select & engine_in_ready));
+    assign fifo_ready = !out_valid || accept;
+    assign engine_in_valid = {6{out_valid}} & (in_token ? {6{&engine_in_ready}} : out_select);
+    assign row_dispatched = accept && !in_token;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            out_valid <= 1'b0;
+            out_select <= 6'd0;
+            reserved <= 0;
+        end else if (flush) begin
+            out_valid <= 1'b0;
+            out_select <= 6'd0;
+            reserved <= 0;
+        end else begin
+            if (fifo_ready) begin
+                out_valid <= fifo_valid;
+                out_select <= 6'd1 << fifo_data[2:0];
+            end
+            reserved <= reserved + take - accept - tag_error;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (fifo_ready)
+            {in_token, in_key, in_rank, in_set, in_tag} <= fifo_data[FIFO_WIDTH-1:3];
+    end
+
+endmodule

@@ -1,0 +1,38 @@
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/top/unit
+
+LIB := $(ROOT)/rtl/lib
+DISPATCH := $(LIB)/sync_fifo.v $(ROOT)/rtl/dispatch/dispatch_side.v $(ROOT)/rtl/dispatch/dispatcher.v
+CONTROL := $(LIB)/sync_bits.v $(LIB)/sync_reset.v $(LIB)/sync_pulse.v \
+	$(wildcard $(ROOT)/rtl/control/*.v) $(ROOT)/sim/prim/EHXPLLL.v $(ROOT)/sim/prim/USRMCLK.v
+
+.PHONY: test test-verilator dispatcher control
+
+test: dispatcher control
+	@python3 summary.py $(BUILD)/dispatcher.log $(BUILD)/control.log
+
+dispatcher: $(BUILD)/hash_vectors.hex
+	rm -f $(BUILD)/dispatcher.log
+	iverilog -g2005 -Wall -o $(BUILD)/dispatcher.vvp -P tb_dispatcher.VECTORS='"$(BUILD)/hash_vectors.hex"' \
+		tb_dispatcher.v $(DISPATCH)
+	vvp -n $(BUILD)/dispatcher.vvp > $(BUILD)/dispatcher.log || true
+
+control:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/control.log
+	iverilog -g2005 -Wall -o $(BUILD)/control.vvp tb_control.v $(CONTROL)
+	vvp -n $(BUILD)/control.vvp > $(BUILD)/control.log || true
+
+$(BUILD)/hash_vectors.hex: hash_vectors.py
+	mkdir -p $(BUILD)
+	python3 hash_vectors.py $@
+
+test-verilator: $(BUILD)/hash_vectors.hex
+	rm -f $(BUILD)/dispatcher.log $(BUILD)/control.log
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator_dispatcher \
+		--top-module tb_dispatcher -GVECTORS='"$(BUILD)/hash_vectors.hex"' tb_dispatcher.v $(DISPATCH) -o dispatcher
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator_control \
+		--top-module tb_control tb_control.v $(CONTROL) -o control
+	$(BUILD)/verilator_dispatcher/dispatcher > $(BUILD)/dispatcher.log || true
+	$(BUILD)/verilator_control/control > $(BUILD)/control.log || true
+	@python3 summary.py $(BUILD)/dispatcher.log $(BUILD)/control.log

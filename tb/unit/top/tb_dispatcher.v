@@ -1,0 +1,393 @@
+`timescale 1ns / 1ps
+module tb_dispatcher;
+
+    parameter VECTORS = "hash_vectors.hex";
+    localparam VECTOR_COUNT = 4096;
+    localparam HALF_ROWS = 2048;
+
+    reg clock = 1'b0;
+    reg reset_n = 1'b0;
+    always #5.714 clock = !clock;
+
+    reg         run = 1'b0;
+    reg         start = 1'b0;
+    reg         flush = 1'b0;
+    reg  [7:0]  query_tag = 8'h5A;
+
+    reg          link_a_row_valid = 1'b0;
+    wire         link_a_row_ready;
+    reg  [137:0] link_a_row_entry = 138'd0;
+    reg          link_b_row_valid = 1'b0;
+    wire         link_b_row_ready;
+    reg  [137:0] link_b_row_entry = 138'd0;
+
+    wire [5:0]  engine_in_valid;
+    reg  [5:0]  engine_in_ready = 6'h3f;
+    wire        in_token;
+    wire [63:0] in_key;
+    wire [63:0] in_rank;
+    wire [8:0]  in_set;
+    wire [15:0] in_tag;
+    wire        row_dispatched;
+    wire        tag_error;
+
+    dispatcher dut (
+        .clock(clock), .reset_n(reset_n),
+        .run(run), .start(start), .flush(flush), .query_tag(query_tag),
+        .link_a_row_valid(link_a_row_valid), .link_a_row_ready(link_a_row_ready), .link_a_row_entry(link_a_row_entry),
+        .link_b_row_valid(link_b_row_valid), .link_b_row_ready(link_b_row_ready), .link_b_row_entry(link_b_row_entry),
+        .engine_in_valid(engine_in_valid), .engine_in_ready(engine_in_ready),
+        .in_token(in_token), .in_key(in_key), .in_rank(in_rank), .in_set(in_set), .in_tag(in_tag),
+        .row_dispatched(row_dispatched), .tag_error(tag_error)
+    );
+
+    // results
+    integer passed = 0;
+    integer failed = 0;
+
+    task check(input condition, input [8*48-1:0] name);
+        begin
+            if (condition) begin
+                passed = passed + 1;
+                $display("pass %0s", name);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s", name);
+            end
+        end
+    endtask
+
+    // vectors
+    reg [159:0] vectors [0:VECTOR_COUNT-1];
+    initial $readmemh(VECTORS, vectors);
+
+    function [63:0] vector_key(input integer index);
+        vector_key = vectors[index][159:96];
+    endfunction
+
+    // row queues of each half, fed as a link FIFO would
+    reg [137:0] queue_a [0:4095];
+    reg [137:0] queue_b [0:4095];
+    integer     count_a = 0;
+    integer     count_b = 0;
+    integer     head_a = 0;
+    integer     head_b = 0;
+    integer     valid_percent = 100;
+
+    function [137:0] row_entry(input integer index, input [7:0] tag);
+        row_entry = {tag, 1'b1, 1'b0, vector_key(index), index[15:0] * 16'd3 + 16'd7, 16'hC000, ~index[31:0]};
+    endfunction
+
+    function [137:0] end_entry(input [7:0] tag, input [15:0] frames);
+        end_entry = {tag, 1'b1, 1'b1, 112'd0, frames};
+    endfunction
+
+    always @(posedge clock) begin
+        if (link_a_row_valid && link_a_row_ready)
+            head_a = head_a + 1;
+        if (link_b_row_valid && link_b_row_ready)
+            head_b = head_b + 1;
+        #1;
+        link_a_row_valid = head_a < count_a && ($random % 100 + 100) % 100 < valid_percent;
+        link_a_row_entry = queue_a[head_a % 4096];
+        link_b_row_valid = head_b < count_b && ($random % 100 + 100) % 100 < valid_percent;
+        link_b_row_entry = queue_b[head_b % 4096];
+    end
+
+    // engine side
+    integer ready_percent [0:5];
+    integer engine;
+
+    initial
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 100;
+
+    always @(posedge clock) begin
+        #1;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            engine_in_ready[engine] = ($random % 100 + 100) % 100 < ready_percent[engine];
+    end
+
+    // scoreboard
+    reg     received [0:VECTOR_COUNT-1];
+    integer last_index [0:5][0:1];
+    integer rows_received = 0;
+    integer tokens_received [0:1];
+    integer bad_fields = 0;
+    integer bad_order = 0;
+    integer duplicates = 0;
+    integer partial_tokens = 0;
+    integer dispatched_pulses = 0;
+    integer tag_errors = 0;
+    integer index;
+    integer half;
+    integer accepted_engines;
+
+    task clear_scoreboard;
+        begin
+            for (index = 0; index < VECTOR_COUNT; index = index + 1)
+                received[index] = 1'b0;
+            for (engine = 0; engine < 6; engine = engine + 1) begin
+                last_index[engine][0] = -1;
+                last_index[engine][1] = -1;
+            end
+            rows_received = 0;
+            tokens_received[0] = 0;
+            tokens_received[1] = 0;
+            bad_fields = 0;
+            bad_order = 0;
+            duplicates = 0;
+            partial_tokens = 0;
+            dispatched_pulses = 0;
+            tag_errors = 0;
+        end
+    endtask
+
+    always @(posedge clock) begin
+        if (row_dispatched)
+            dispatched_pulses = dispatched_pulses + 1;
+        if (tag_error)
+            tag_errors = tag_errors + 1;
+        accepted_engines = 0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            if (engine_in_valid[engine] && engine_in_ready[engine])
+                accepted_engines = accepted_engines + 1;
+        if (engine_in_valid != 6'd0 && in_token) begin
+            if (engine_in_valid != 6'h3f || engine_in_ready != 6'h3f)
+                partial_tokens = partial_tokens + 1;
+            else
+                tokens_received[in_key[0]] = tokens_received[in_key[0]] + 1;
+        end else if (accepted_engines > 1) begin
+            bad_fields = bad_fields + 1;
+        end else if (accepted_engines == 1) begin
+            index = in_rank[31:0];
+            half = index >= HALF_ROWS;
+            rows_received = rows_received + 1;
+            if (index < 0 || index >= VECTOR_COUNT) begin
+                bad_fields = bad_fields + 1;
+            end else begin
+                if (received[index])
+                    duplicates = duplicates + 1;
+                received[index] = 1'b1;
+                for (engine = 0; engine < 6; engine = engine + 1)
+                    if (engine_in_valid[engine]) begin
+                        if (engine != vectors[index][31:28] || in_key != vectors[index][159:96]
+                            || in_set != vectors[index][24:16] || in_tag != vectors[index][15:0]
+                            || in_rank[63:32] != {index[15:0] * 16'd3 + 16'd7, 16'hC000}) begin
+                            if (bad_fields < 3)
+                                $display("  row %0d at engine %0d: key %h set %h tag %h rank %h, expected %h",
+                                         index, engine, in_key, in_set, in_tag, in_rank, vectors[index]);
+                            bad_fields = bad_fields + 1;
+                        end
+                        if (index <= last_index[engine][half])
+                            bad_order = bad_order + 1;
+                        last_index[engine][half] = index;
+                    end
+            end
+        end
+    end
+
+    task push_rows(input integer first, input integer count, input integer to_half, input [7:0] tag);
+        integer row;
+        begin
+            for (row = first; row < first + count; row = row + 1) begin
+                if (to_half == 0) begin
+                    queue_a[count_a % 4096] = row_entry(row, tag);
+                    count_a = count_a + 1;
+                end else begin
+                    queue_b[count_b % 4096] = row_entry(row, tag);
+                    count_b = count_b + 1;
+                end
+            end
+        end
+    endtask
+
+    task push_end(input integer to_half, input [7:0] tag);
+        begin
+            if (to_half == 0) begin
+                queue_a[count_a % 4096] = end_entry(tag, 16'd99);
+                count_a = count_a + 1;
+            end else begin
+                queue_b[count_b % 4096] = end_entry(tag, 16'd99);
+                count_b = count_b + 1;
+            end
+        end
+    endtask
+
+    task wait_drained(input integer limit);
+        integer cycles;
+        begin
+            cycles = 0;
+            while ((head_a < count_a || head_b < count_b || dut.reserved != 0) && cycles < limit) begin
+                @(posedge clock);
+                cycles = cycles + 1;
+            end
+            repeat (20) @(posedge clock);
+        end
+    endtask
+
+    task restart_queues;
+        begin
+            count_a = 0;
+            count_b = 0;
+            head_a = 0;
+            head_b = 0;
+        end
+    endtask
+
+    function all_received(input integer first, input integer count);
+        integer row;
+        begin
+            all_received = 1'b1;
+            for (row = first; row < first + count; row = row + 1)
+                if (!received[row])
+                    all_received = 1'b0;
+        end
+    endfunction
+
+    // the FIFO never overflows: the reserved count covers everything in flight
+    integer fifo_overflows = 0;
+    always @(posedge clock)
+        if (dut.stage_valid[5] && !dut.fifo_write_ready)
+            fifo_overflows = fifo_overflows + 1;
+
+    // alternation and rate, measured at the take
+    reg     [1:0] take_history [0:63];
+    integer take_count = 0;
+    integer take_first_cycle = 0;
+    integer take_last_cycle = 0;
+    integer cycle = 0;
+    always @(posedge clock) begin
+        cycle = cycle + 1;
+        if (dut.take_a || dut.take_b) begin
+            if (take_count < 64)
+                take_history[take_count] = {dut.take_b, dut.take_a};
+            if (take_count == 0)
+                take_first_cycle = cycle;
+            take_last_cycle = cycle;
+            take_count = take_count + 1;
+        end
+    end
+
+    integer step;
+    integer alternating;
+    integer taken_before;
+
+    initial begin
+        clear_scoreboard;
+        repeat (5) @(posedge clock);
+        reset_n = 1'b1;
+        repeat (5) @(posedge clock);
+
+        // nothing is taken outside run
+        push_rows(0, 4, 0, 8'h5A);
+        push_rows(HALF_ROWS, 4, 1, 8'h5A);
+        repeat (50) @(posedge clock);
+        check(rows_received == 0 && take_count == 0, "no take outside run");
+        check(head_a == 2 && head_b == 2, "side registers hold two entries each");
+
+        // full rate, both halves, no stalls
+        push_rows(4, 1020, 0, 8'h5A);
+        push_rows(HALF_ROWS + 4, 1020, 1, 8'h5A);
+        @(negedge clock);
+        run = 1'b1;
+        wait_drained(20000);
+        check(rows_received == 2048 && all_received(0, 1024) && all_received(HALF_ROWS, 1024),
+              "every row delivered once");
+        check(duplicates == 0, "no duplicates");
+        check(bad_fields == 0, "engine, set, tag, key and rank fields");
+        check(bad_order == 0, "order kept per half and engine");
+        check(dispatched_pulses == 2048, "row_dispatched pulses");
+        alternating = 1;
+        for (step = 0; step < 64; step = step + 1)
+            if (take_history[step] != (step % 2 == 0 ? 2'b01 : 2'b10))
+                alternating = 0;
+        check(alternating == 1, "halves alternate when both have rows");
+        $display("  2048 takes in %0d cycles", take_last_cycle - take_first_cycle + 1);
+        check(take_last_cycle - take_first_cycle + 1 <= 2048 + 8, "one entry per clock");
+
+        // random gaps and engine stalls
+        clear_scoreboard;
+        restart_queues;
+        valid_percent = 70;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 20 + 15 * engine;
+        push_rows(0, 2048, 0, 8'h5A);
+        push_rows(HALF_ROWS, 2048, 1, 8'h5A);
+        wait_drained(200000);
+        check(rows_received == 4096 && all_received(0, 4096), "stalls: every row delivered once");
+        check(duplicates == 0 && bad_fields == 0 && bad_order == 0, "stalls: fields and order");
+        check(fifo_overflows == 0, "output FIFO never written when full");
+
+        // one engine stopped holds the whole dispatcher
+        clear_scoreboard;
+        restart_queues;
+        valid_percent = 100;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 100;
+        ready_percent[vectors[0][31:28]] = 0;
+        push_rows(0, 200, 0, 8'h5A);
+        repeat (300) @(posedge clock);
+        check(!received[0] && rows_received < 200, "stopped engine stalls the dispatcher");
+        ready_percent[vectors[0][31:28]] = 100;
+        wait_drained(20000);
+        check(all_received(0, 200) && bad_order == 0, "stalled rows delivered in order");
+
+        // end markers reach all six engines together
+        clear_scoreboard;
+        restart_queues;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 60;
+        push_rows(0, 40, 0, 8'h5A);
+        push_end(0, 8'h5A);
+        push_rows(40, 10, 0, 8'h5A);
+        push_rows(HALF_ROWS, 30, 1, 8'h5A);
+        push_end(1, 8'h5A);
+        wait_drained(5000);
+        check(tokens_received[0] == 1 && tokens_received[1] == 1, "one token per half, half in key bit 0");
+        check(partial_tokens == 0, "token never offered to part of the engines");
+        check(all_received(0, 40) && !received[40] && all_received(HALF_ROWS, 30),
+              "rows after an end marker wait for the next query");
+
+        // the next query takes the waiting rows
+        @(negedge clock);
+        start = 1'b1;
+        @(negedge clock);
+        start = 1'b0;
+        wait_drained(5000);
+        check(all_received(40, 10), "start releases the half after its end marker");
+
+        // a wrong tag is a protocol error and the entry is dropped
+        clear_scoreboard;
+        restart_queues;
+        push_rows(0, 3, 0, 8'h5A);
+        push_rows(3, 1, 0, 8'h33);
+        push_rows(4, 3, 0, 8'h5A);
+        wait_drained(5000);
+        check(tag_errors == 1 && !received[3] && all_received(0, 3) && all_received(4, 3), "tag mismatch");
+
+        // flush empties the pipeline
+        clear_scoreboard;
+        restart_queues;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 0;
+        push_rows(0, 100, 0, 8'h5A);
+        repeat (40) @(posedge clock);
+        @(negedge clock);
+        flush = 1'b1;
+        run = 1'b0;
+        taken_before = head_a;
+        repeat (4) @(negedge clock);
+        flush = 1'b0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 100;
+        repeat (40) @(posedge clock);
+        $display("  flush: %0d rows received, %0d reserved, %0d taken before, %0d after", rows_received, dut.reserved,
+                 taken_before, head_a);
+        check(rows_received == 0 && dut.reserved == 0 && head_a == taken_before + 2, "flush drops entries in flight");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
