@@ -402,7 +402,8 @@ PROSE_CHECKS = [
     "The constraints file is generated and checked by the same script, which reads the Trellis "
     "database of the device (iodb.json) at run time. ``scripts/pinplan.py --check`` fails when the "
     "constraints file contains a line it cannot parse, a site that the package does not have, a "
-    "site used twice (the N pin of a pair counts), a port missing or unknown, an IO_TYPE that "
+    "site used twice (the N pin of a pair counts), a port missing or unknown, a site other than "
+    "the one derived here, an IO_TYPE that "
     "differs from this table or from the bank VCCIO, a port outside its bank, an LVDS input on an "
     "N pin, an LVDS output off an A/B pair of banks 2, 3, 6 or 7, or a clock port off its required "
     "pin function. The required functions are PCLKT of the same bank on an A pin for the link "
@@ -511,6 +512,13 @@ def check(lpf_path, pins):
         rule_error = check_rule(port, pin)
         if rule_error:
             errors.append("line %d: %s on %s: %s" % (number, bit, site, rule_error))
+
+    # sites against the plan derived from the database
+    plan = make_plan(pins)
+    for bit, pin in plan.items():
+        if bit in locations and locations[bit][1] != pin.name:
+            errors.append("line %d: %s on %s, the plan places it on %s"
+                          % (locations[bit][0], bit, locations[bit][1], pin.name))
 
     port_frequencies = {name: float(value) for _, (name, value) in entries["frequency_port"]}
     for name, frequency in PORT_CLOCKS.items():

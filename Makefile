@@ -1,0 +1,112 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+PYTHON ?= python3
+RTL_LIST ?= flow/rtl.f
+RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
+export RTL_LIST
+
+.PHONY: ci lint test synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck clean
+
+ci: pincheck flowcheck lint test synth pack
+
+# pin plan
+pinplan:
+	$(PYTHON) scripts/pinplan.py
+
+pincheck:
+	$(PYTHON) scripts/pinplan.py --check
+	mkdir -p build/pinplan
+	$(PYTHON) scripts/pinplan.py --lpf build/pinplan/card.lpf --rst build/pinplan/pinout.rst
+	diff -u constraints/card.lpf build/pinplan/card.lpf
+	diff -u doc/pinout.rst build/pinplan/pinout.rst
+
+flowcheck:
+	$(PYTHON) scripts/flow_check.py
+
+# lint
+PRIM_MODELS := $(wildcard sim/prim/*.v)
+
+lint:
+	verilator --lint-only -Wall -Irtl --top-module card_top $(PRIM_MODELS) $(RTL_FILES)
+
+# tests
+test: scripts/run_tests.py
+	mkdir -p build/test
+	$(PYTHON) scripts/run_tests.py --rtl-list $(RTL_LIST) | tee build/test/run_tests.log
+	tail -n 1 build/test/run_tests.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
+# synthesis
+SYNTH_INPUTS := flow/read_rtl.tcl $(RTL_LIST) $(RTL_FILES)
+
+build/synth/card_top.json: flow/synth.tcl $(SYNTH_INPUTS)
+	mkdir -p build/synth
+	yosys -q -l build/synth/synth.log -c flow/synth.tcl
+
+build/synth/units_stat.json: flow/units.tcl $(SYNTH_INPUTS)
+	mkdir -p build/synth
+	yosys -q -l build/synth/units.log -c flow/units.tcl
+
+build/synth/units.txt: build/synth/units_stat.json build/synth/card_top.json scripts/synth_report.py
+	$(PYTHON) scripts/synth_report.py build/synth/units_stat.json build/synth/card_top_stat.json > $@
+
+synth:
+	$(MAKE) -j2 build/synth/card_top.json build/synth/units_stat.json
+	$(MAKE) build/synth/units.txt
+	cat build/synth/units.txt
+
+# packing
+DEVICE := --85k --package CABGA381 --speed 8
+
+# nextpnr ignores a LOCATE for a port the design lacks, so the netlist ports are checked against the plan
+pack: build/synth/card_top.json
+	mkdir -p build/pack
+	$(PYTHON) scripts/pinplan.py --check --netlist $<
+	nextpnr-ecp5 -q --Werror $(DEVICE) --json $< --lpf constraints/card.lpf --pack-only \
+	    --report build/pack/report.json -l build/pack/pack.log
+	$(PYTHON) scripts/pnr_report.py --pack build/pack/report.json
+
+# placement and routing
+PNR_FLAGS := --placer static --threads 1
+SEED ?= 1
+SEEDS := $(SEED) 2 3 4
+SEED_JOBS ?= 4
+
+# a timing failure still leaves the report, so the summary is written before the exit status is returned
+pnr-seed-%: build/synth/card_top.json
+	rm -rf build/pnr/seed$*
+	mkdir -p build/pnr/seed$*
+	status=0; \
+	nextpnr-ecp5 -q $(DEVICE) --json $< --lpf constraints/card.lpf $(PNR_FLAGS) --seed $* \
+	    --report build/pnr/seed$*/report.json --textcfg build/pnr/seed$*/card_top.config \
+	    -l build/pnr/seed$*/pnr.log || status=$$?; \
+	ecppack --compress --input build/pnr/seed$*/card_top.config --bit build/pnr/seed$*/card_top.bit; \
+	$(PYTHON) scripts/placement_png.py build/pnr/seed$*/card_top.config build/pnr/seed$*/placement.png; \
+	$(PYTHON) scripts/pnr_report.py build/pnr/seed$*/report.json --log build/pnr/seed$*/pnr.log \
+	    | tee build/pnr/seed$*/summary.txt; \
+	exit $$status
+
+pnr: pnr-seed-$(SEED)
+
+pnr-seeds: build/synth/card_top.json
+	$(MAKE) -k -j$(SEED_JOBS) $(addprefix pnr-seed-,$(SEEDS)) || true
+	$(PYTHON) scripts/pnr_report.py --seeds $(addprefix build/pnr/seed,$(SEEDS))
+
+# out of context
+UNIT ?=
+OOC_FREQ ?= 117
+
+ooc:
+	test -n "$(UNIT)" || { echo "make ooc needs UNIT=<module>"; exit 1; }
+	rm -rf build/ooc/$(UNIT)
+	mkdir -p build/ooc/$(UNIT)
+	UNIT=$(UNIT) yosys -q -l build/ooc/$(UNIT)/synth.log -c flow/ooc.tcl
+	status=0; \
+	nextpnr-ecp5 -q $(DEVICE) --json build/ooc/$(UNIT)/$(UNIT).json --out-of-context --freq $(OOC_FREQ) \
+	    $(PNR_FLAGS) --report build/ooc/$(UNIT)/report.json -l build/ooc/$(UNIT)/pnr.log || status=$$?; \
+	$(PYTHON) scripts/pnr_report.py build/ooc/$(UNIT)/report.json --log build/ooc/$(UNIT)/pnr.log \
+	    --target $(OOC_FREQ) | tee build/ooc/$(UNIT)/summary.txt; \
+	exit $$status
+
+clean:
+	rm -rf build/pinplan build/synth build/pack build/pnr build/ooc build/test

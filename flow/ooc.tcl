@@ -1,0 +1,7 @@
+yosys -import
+source flow/read_rtl.tcl
+
+set unit $::env(UNIT)
+read_rtl
+synth_ecp5 -top $unit -nowidelut -json build/ooc/$unit/$unit.json
+tee -q -o build/ooc/$unit/stat.json stat -json

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+REQUIRED = [
+    ("Makefile", r"^DEVICE := --85k --package CABGA381 --speed 8$", "device LFE5U-85F, CABGA381, speed 8"),
+    ("Makefile", r"^PNR_FLAGS := --placer static --threads 1$", "static placer on one thread"),
+    ("Makefile", r"^SEED \?= 1$", "committed seed 1"),
+    ("Makefile", r"^SEEDS := \$\(SEED\) 2 3 4$", "seeds 2, 3 and 4 beside the committed one"),
+    ("Makefile", r"^OOC_FREQ \?= 117$", "out-of-context target of 117 MHz"),
+    ("Makefile", r"^ci: pincheck flowcheck lint test synth pack$", "ci runs pincheck, flowcheck, lint, test, synth and pack"),
+    ("Makefile", r"--pack-only", "pack step with --pack-only"),
+    ("Makefile", r"nextpnr-ecp5 -q --Werror \$\(DEVICE\)", "pack step with --Werror"),
+    ("Makefile", r"verilator --lint-only -Wall ", "lint with -Wall"),
+    ("flow/synth.tcl", r"^synth_ecp5 -top card_top -nowidelut -json build/synth/card_top.json$", "flat synthesis of card_top"),
+    ("flow/units.tcl", r"^synth_ecp5 -top card_top -nowidelut -noflatten$", "hierarchical synthesis of card_top"),
+    ("flow/ooc.tcl", r"^synth_ecp5 -top \$unit -nowidelut -json ", "unit synthesis"),
+]
+
+FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk",
+             "--no-tmdriv", "-Wno-fatal", "--force"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", type=Path, default=ROOT)
+    args = parser.parse_args()
+
+    errors = []
+    texts = {}
+    for name in sorted({name for name, _, _ in REQUIRED}):
+        try:
+            texts[name] = (args.root / name).read_text()
+        except OSError as error:
+            errors.append("cannot read %s: %s" % (name, error))
+
+    for name, pattern, meaning in REQUIRED:
+        if name in texts and not re.search(pattern, texts[name], re.M):
+            errors.append("%s lacks %s (%s)" % (name, meaning, pattern))
+
+    makefile = texts.get("Makefile", "")
+    for option in FORBIDDEN:
+        if option in makefile:
+            errors.append("Makefile uses %s" % option)
+    for number, line in enumerate(makefile.splitlines(), 1):
+        if "nextpnr-ecp5" in line and "$(DEVICE)" not in line:
+            errors.append("Makefile line %d runs nextpnr-ecp5 without $(DEVICE)" % number)
+
+    for error in errors:
+        print("flow_check: %s" % error)
+    if errors:
+        print("flow_check: FAIL, %d error%s" % (len(errors), "" if len(errors) == 1 else "s"))
+        return 1
+    print("flow_check: flow settings as committed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# targets in MHz by clock net
+TARGETS = {
+    "clk_osc": 25.0,
+    "clk_core": 87.5,
+    "clk_sdram": 100.0,
+    "clk_sdram_capture": 100.0,
+    "clk_eth_tx": 125.0,
+    "clk_eth_tx90": 125.0,
+    "clk_eth_rx": 125.0,
+    "rgmii_rxc": 125.0,
+    "link_a_clk": 300.0,
+    "link_b_clk": 300.0,
+    "link_a_eclk": 300.0,
+    "link_b_eclk": 300.0,
+    "link_a_sclk": 150.0,
+    "link_b_sclk": 150.0,
+}
+EXPECTED_CLOCKS = [("clk_core",), ("clk_sdram",), ("clk_sdram_capture",), ("clk_eth_tx",), ("clk_eth_tx90",),
+                   ("clk_eth_rx", "rgmii_rxc"), ("link_a_sclk",), ("link_b_sclk",), ("link_a_eclk",), ("link_b_eclk",)]
+# derived constraints come out slightly off the round figure (150.015 MHz for 300 / 2)
+TOLERANCE = 1e-3
+
+UTILIZATION = [("LUT4", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"), ("I/O", "TRELLIS_IO")]
+PACKAGE_IO = 205
+
+MAX_FREQUENCY = re.compile(r"Info: Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+LOG_END = "Info: Program finished normally."
+
+
+class ReportError(Exception):
+    pass
+
+
+def clock_name(raw):
+    name = raw.split()[-1]
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    name = name.split("$")[0]
+    for candidate in (name.replace(".", "_"), name.split(".")[-1]):
+        if candidate in TARGETS:
+            return candidate
+    return name
+
+
+def number(value, where):
+    if not isinstance(value, (int, float)):
+        raise ReportError("%s is not a number: %r" % (where, value))
+    return float(value)
+
+
+def load_report(path):
+    try:
+        report = json.loads(Path(path).read_text())
+    except OSError as error:
+        raise ReportError("cannot read %s: %s" % (path, error))
+    except ValueError as error:
+        raise ReportError("%s is not valid JSON: %s" % (path, error))
+    for section in ("fmax", "utilization", "critical_paths"):
+        if section not in report:
+            raise ReportError("%s has no %s section" % (path, section))
+    return report
+
+
+def read_log(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReportError("cannot read %s: %s" % (path, error))
+    errors = [line for line in lines if line.startswith("ERROR:")]
+    warnings = [line for line in lines if line.startswith("Warning:")]
+    fmax_lines = 0
+    for line in lines:
+        if "Max frequency for clock" in line and not line.startswith("ERROR:"):
+            if not MAX_FREQUENCY.match(line):
+                raise ReportError("%s: cannot parse: %s" % (path, line))
+            fmax_lines += 1
+    if LOG_END not in lines:
+        raise ReportError("%s does not end normally, so the run did not finish" % path)
+    return errors, warnings, fmax_lines
+
+
+def utilization(report):
+    entries = report["utilization"]
+    failures = []
+    for cell, entry in sorted(entries.items()):
+        if not isinstance(entry, dict) or "used" not in entry or "available" not in entry:
+            raise ReportError("utilization entry %s cannot be parsed: %r" % (cell, entry))
+        used = number(entry["used"], "%s used" % cell)
+        available = number(entry["available"], "%s available" % cell)
+        if used > available:
+            failures.append("%s uses %d of %d" % (cell, used, available))
+
+    lines = ["%-6s %-13s %7s %7s %7s" % ("use", "cell", "used", "of", "%")]
+    for label, cell in UTILIZATION:
+        if cell not in entries:
+            raise ReportError("utilization has no %s entry" % cell)
+        used = entries[cell]["used"]
+        available = entries[cell]["available"]
+        lines.append("%-6s %-13s %7d %7d %6.1f%%" % (label, cell, used, available, 100.0 * used / available))
+    lines.append("I/O sites include unbonded pads and an LVDS pair is one site. The package has %d user I/O." % PACKAGE_IO)
+    return lines, failures
+
+
+def analyse(report_path, log_path, fixed_target=None):
+    report = load_report(report_path)
+    failures = []
+    rows = []
+
+    # clocks
+    seen = set()
+    for raw, entry in sorted(report["fmax"].items()):
+        if not isinstance(entry, dict) or "achieved" not in entry or "constraint" not in entry:
+            raise ReportError("fmax entry %s cannot be parsed: %r" % (raw, entry))
+        achieved = number(entry["achieved"], "fmax of %s" % raw)
+        constraint = number(entry["constraint"], "constraint of %s" % raw)
+        if achieved <= 0 or constraint <= 0:
+            raise ReportError("fmax entry %s is not positive: %r" % (raw, entry))
+        name = clock_name(raw)
+        seen.add(name)
+        target = fixed_target if fixed_target is not None else TARGETS.get(name)
+        if target is None:
+            failures.append("clock %s has no target" % raw)
+            rows.append((name, "-", constraint, achieved, "-", "no target"))
+            continue
+        result = "pass" if achieved >= target else "FAIL"
+        if abs(constraint - target) > TOLERANCE * target:
+            failures.append("clock %s constrained at %.2f MHz instead of %.2f MHz" % (name, constraint, target))
+            result = "FAIL"
+        elif achieved < target:
+            failures.append("clock %s reaches %.2f MHz of %.2f MHz" % (name, achieved, target))
+        slack = 1000.0 / target - 1000.0 / achieved
+        rows.append((name, "%.2f" % target, constraint, achieved, "%.3f" % slack, result))
+    if not rows:
+        failures.append("no clock has a timing result")
+
+    lines = ["%-18s %10s %14s %9s %9s  %s" % ("clock", "target MHz", "constraint MHz", "fmax MHz", "slack ns", "result")]
+    for name, target, constraint, achieved, slack, result in rows:
+        lines.append("%-18s %10s %14.2f %9.2f %9s  %s" % (name, target, constraint, achieved, slack, result))
+    unreported = []
+    if fixed_target is None:
+        unreported = [names[0] for names in EXPECTED_CLOCKS if not seen & set(names)]
+        if unreported:
+            lines.append("no path inside the domain, not checked: %s" % ", ".join(unreported))
+
+    # crossings
+    crossings = []
+    for path in report["critical_paths"]:
+        if not isinstance(path, dict) or not {"from", "to", "path"} <= set(path):
+            raise ReportError("critical path entry cannot be parsed: %r" % (path,))
+        source = path["from"].split()[-1]
+        sink = path["to"].split()[-1]
+        if source == sink:
+            continue
+        delay = sum(number(step.get("delay"), "path delay from %s" % source) for step in path["path"])
+        crossings.append((clock_name(source) if source != "<async>" else source,
+                          clock_name(sink) if sink != "<async>" else sink, delay))
+    if crossings:
+        lines += ["", "%-18s %-18s %9s" % ("from", "to", "delay ns")]
+        for source, sink, delay in crossings:
+            lines.append("%-18s %-18s %9.3f" % (source, sink, delay))
+
+    # utilization
+    table, over = utilization(report)
+    lines += [""] + table
+    failures += over
+
+    # log
+    errors, warnings, fmax_lines = read_log(log_path)
+    timing_errors = [line for line in errors if "Max frequency for clock" in line]
+    other_errors = [line for line in errors if line not in timing_errors]
+    failures += ["log: %s" % line for line in other_errors]
+    if fmax_lines == 0 and not timing_errors:
+        failures.append("log %s has no timing result" % log_path)
+    lines += ["", "log: %d warnings, %d errors" % (len(warnings), len(errors))]
+    lines.append("hold: not analysed by nextpnr-ecp5, not checked")
+
+    verdict = "FAIL" if failures else "PASS"
+    lines += failures
+    lines.append("setup %s on %d clocks, %d clocks not checked, hold not checked" % (verdict, len(rows), len(unreported)))
+    return not failures, lines, rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", nargs="?")
+    parser.add_argument("--log")
+    parser.add_argument("--target", type=float)
+    parser.add_argument("--seeds", nargs="+")
+    parser.add_argument("--pack", action="store_true")
+    args = parser.parse_args()
+
+    if args.seeds:
+        return seeds(args.seeds)
+    if args.pack:
+        return pack(args.report)
+    if not args.report or not args.log:
+        parser.error("needs a report and --log")
+    try:
+        passed, lines, _ = analyse(args.report, args.log, args.target)
+    except ReportError as error:
+        print("pnr_report: FAIL: %s" % error)
+        return 1
+    print("\n".join(lines))
+    return 0 if passed else 1
+
+
+def pack(report_path):
+    try:
+        table, over = utilization(load_report(report_path))
+    except ReportError as error:
+        print("pnr_report: FAIL: %s" % error)
+        return 1
+    print("\n".join(table + over))
+    print("packed design %s the device" % ("exceeds" if over else "fits"))
+    return 1 if over else 0
+
+
+def seeds(folders):
+    names = [Path(folder).name for folder in folders]
+    results = []
+    fmax = {}
+    targets = {}
+    problems = []
+    for folder, seed in zip(folders, names):
+        try:
+            passed, _, rows = analyse(Path(folder) / "report.json", Path(folder) / "pnr.log")
+        except ReportError as error:
+            passed, rows = False, []
+            problems.append("%s: %s" % (seed, error))
+        results.append(passed)
+        for name, target, _, achieved, _, _ in rows:
+            fmax.setdefault(name, {})[seed] = achieved
+            targets[name] = target
+
+    print("%-18s %10s " % ("clock", "target MHz") + " ".join("%9s" % seed for seed in names))
+    for name in sorted(fmax):
+        print("%-18s %10s " % (name, targets[name])
+              + " ".join("%9s" % ("%.2f" % fmax[name][seed] if seed in fmax[name] else "-") for seed in names))
+    print("%-18s %10s " % ("result", "") + " ".join("%9s" % ("pass" if r else "FAIL") for r in results))
+    for problem in problems:
+        print(problem)
+    verdict = results[0] and any(results[1:])
+    print("committed %s %s, %d of %d other seeds pass: %s"
+          % (names[0], "passes" if results[0] else "fails", sum(results[1:]), len(results) - 1,
+             "PASS" if verdict else "FAIL"))
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
