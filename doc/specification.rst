@@ -7,8 +7,33 @@ heap engines in an LFE5U-85F-8 (CABGA381). Each engine holds 128 resident groups
 min-heaps in block RAM and rejects most rows with a single compare against the
 group's root. At the end of a query the engines are read out in rank order and the
 result drain sends one record per group to the host over gigabit Ethernet, which
-also carries the register bus. Heaps that do not fit on chip are spilled to SDRAM
-and merged at query end.
+also carries the register bus. Heaps that do not fit on chip are to be spilled to
+SDRAM and merged at query end. In this build the spill unit is a stub, so a query
+that needs an eviction ends with status 0x03 and no records.
+
+The formats and rules seen at the ports and registers are given in the Query offload
+card interface. The pin sites are in the Pinout document.
+
+======================= ===== ====================== =========== ==============================
+Unit                    Count Module                 Clock       Job
+======================= ===== ====================== =========== ==============================
+link receiver half      2     ``link_rx_half``       half SCLK,  capture, alignment, frames,
+                                                     core        replay, credits, back channel
+hash and dispatch       1     ``dispatcher``         core        merge of the halves, hash,
+                                                                 route to the engines
+heap engine             6     ``heap_engine``        core        directory, probe, sift,
+                                                                 scoreboard, eviction, read-out
+spill stub              1     ``spill_stub``         core        takes and drops fragments
+SDRAM controller        1     ``sdram_controller``   SDRAM, core 32-bit SDR SDRAM
+result drain            1     ``result_drain``       core        records, result frames, window
+Ethernet port           1     ``ethernet_port``      Ethernet,   RGMII MAC, register requests,
+                                                     core        MDIO, PHY reset
+control                 1     ``query_control``,     core        query state, registers
+                              ``register_file``
+reset controller        1     ``reset_controller``   oscillator  domain resets, RESET_CAUSE
+clock generation        1     ``clock_generator``    oscillator  two PLLs
+flash access            1     ``flash_access``       core        SPI master on the boot flash
+======================= ===== ====================== =========== ==============================
 
 Rows and rank order
 -------------------
@@ -41,168 +66,52 @@ record holds the key, f and the f best rows in descending rank. Record content i
 function of the multiset of rows sent, so it must equal the reference model bit for
 bit. The order of records in the result is free.
 
-Link
-----
+Link receiver half
+------------------
 
-Physical layer
-~~~~~~~~~~~~~~
+Each half (``link_rx_half``) holds its I/O primitives and ``link_rx_core``, which
+holds all of its fabric logic so that the fabric can be placed out of context. The
+wire protocol that the half implements is given in the Query offload card interface,
+section Link.
 
-Each half has eight data pairs at 600 Mb/s and a forwarded 300 MHz clock, centre
-aligned. The clock enters a PCLK pin, drives ECLKSYNCB and is divided by CLKDIVF to
-the 150 MHz half clock (SCLK). Every data pair goes through DELAYF and IDDRX2F, so
-the half receives one 32-bit link word per SCLK cycle.
+Clocking and capture
+~~~~~~~~~~~~~~~~~~~~
 
-Lane i (0 to 7) carries bits ``W[4i+3:4i]`` of link word W, sent in the time order
-``W[4i+3], W[4i+2], W[4i+1], W[4i]``. The halves are independent and are never
-deskewed against each other.
+The forwarded clock enters a PCLK pin and drives ECLKSYNCB (STOP low), and CLKDIVF
+(DIV 2.0, RST and ALIGNWD low) divides it to SCLK. Every data pair passes DELAYF in
+mode ECLK_CENTERED with its fixed delay, loaded at each reset of the half through
+LOADN, and IDDRX2F with RST and ALIGNWD low. There is no eye scan, and the word
+boundary is found in the fabric. The back-channel clock and data leave through two
+ODDRX1F on SCLK with equal data inputs.
 
-Training
-~~~~~~~~
+Alignment
+~~~~~~~~~
 
-While the receiver requests training, the transmitter repeats the training block of
-four link words 0x88888888, 0x00000000, 0xFFFFFFFF, 0x00000000. Each lane therefore
-sees the 16-bit sequence 1000 0000 1111 0000. The receiver finds, for each lane, the
-bit offset (0 to 15) at which this sequence starts on a block boundary, which
-removes lane skew of up to seven bit times either way and fixes the word boundary.
-After it requests training, the receiver ignores the link for 1,024 SCLK cycles
-(6.8 us) before it looks for the training block. The wait is longer than a
-back-channel word and the forward flight time together, so every block it then
-counts was sent by a transmitter that has seen the request. Without it, a receiver
-that retrains soon after aligning can align on stale blocks still in flight and then
-accept a frame of the aborted query. The half is aligned when every lane has decoded
-the block at its offset for 16 consecutive blocks. The receiver then clears the training request and sets the
-aligned flag in the back channel. The transmitter finishes its current block and
-starts the first frame with sequence number 0.
+Each lane keeps 23 bits of history. In a window of four SCLK cycles the aligner
+looks for the 16-bit training sequence at four bit offsets per cycle, which gives
+the lane's offset (0 to 15) against a common block counter. The lane's delay is lane
+0's bit phase plus 8, plus the lane's signed distance from lane 0 (-8 to +7), so
+each delay is 0 to 18 bits and stays out of the neighbouring blocks. The delay
+is applied as a whole-cycle select followed by a bit select, in two register stages.
 
-Training resets, on both ends, the frame sequence number, the acknowledgment, the
-credit count, the row-frame count of the current query and the row FIFO. The
-transmitter drops every frame it still holds. Training does not end the query at the
-source, which the run rule of the back channel does.
+Frames and commit
+~~~~~~~~~~~~~~~~~
 
-The receiver requests training:
+The deframer classifies each word, checks headers and computes the CRC-32 one word
+per SCLK cycle with flat XOR trees. The rows of the frame being received are written
+beyond a commit pointer into a 16-entry ring of 138-bit entries in distributed RAM.
+An accepted frame moves the commit pointer and a dropped frame is simply
+overwritten, so the row FIFO only receives committed frames. A row that would
+overwrite an entry not yet moved into the FIFO marks its frame unusable, and the
+frame is treated as a loss. The protocol block keeps the expected sequence number,
+the replay count and its timeout, the end-frame count and the CRC window.
 
-* after its own reset ends,
-* after an abort of a query (both halves),
-* after a reset of the core domain, whether or not a query is running (both halves),
-* after a loss of alignment.
+Row FIFO and credits
+~~~~~~~~~~~~~~~~~~~~
 
-Alignment is lost when four consecutive link words outside a frame are neither
-IDLE, a valid header nor part of the training block. A loss of alignment while a
-query runs aborts it with the status code of that half (0x14 or 0x15), before the
-counters are reset.
-
-Frames
-~~~~~~
-
-Between frames the transmitter sends the IDLE word 0xC5C5C5C5. A frame is a header
-word, a body and a CRC word.
-
-====== ============== =====================================================
-Bits   Field          Meaning
-====== ============== =====================================================
-31:28  type           1 row frame, 2 end frame; other values are not headers
-27:24  count          row frame: rows in the body, 1 to 8; end frame: 0
-23:16  tag            query tag
-15:0   sequence       frame sequence number, modulo 65,536
-====== ============== =====================================================
-
-A row frame's body is four words per row: ``key[63:32]``, ``key[31:0]``, ``value``,
-``row_id``. An end frame's body is one word holding, in bits 15:0, the number of row
-frames the half sent in this query. The CRC word is CRC-32/MPEG-2 (polynomial
-0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no final inversion) over the
-header and body words, each word most significant bit first.
-
-A full row frame is 34 words, so a half carries 150 MHz x 8 / 34 = 35.3 M rows/s
-and the two halves 70.6 M rows/s.
-
-Sequence, acknowledgment and replay
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The receiver keeps the expected sequence number E. A frame whose CRC is good and
-whose sequence number S equals E is accepted: its rows, or its end marker, are
-written into the row FIFO and E is incremented. Every other frame is dropped:
-
-* a frame with a bad CRC, or with ``(S - E) mod 65,536`` from 1 to 32,767, is a loss.
-  If no replay request is pending, the receiver makes one by incrementing its 2-bit
-  replay count; the request is then pending.
-* a frame with ``(S - E) mod 65,536`` of 32,768 or more is a duplicate and is dropped
-  silently.
-
-A pending request is cleared when a frame is accepted, or when 512 SCLK cycles pass
-without an accepted frame, so a lost replay is requested again.
-
-The acknowledgment sent back is E, the number of frames accepted since training
-(modulo 65,536). The transmitter keeps every sent frame until it is acknowledged.
-When the replay count it receives changes, it goes back to the acknowledgment and
-sends again from there (go-back-N). It also goes back when the acknowledgment has not
-moved for 4,096 of its own clock cycles while frames are outstanding.
-
-Credits
-~~~~~~~
-
-Credits count frames, whatever their row count; the end frame takes one too. The
-receiver grants the cumulative credit limit ``L = P + 32`` (modulo 65,536), where P
-is the number of frames whose last FIFO entry the core has read since training. The
-transmitter sends a new frame with sequence number S only while ``(L - S) mod 65,536``
-is from 1 to 32,768. Replayed frames use the credit they were first sent with. A
-frame uses at most eight FIFO entries, so 32 frames never exceed the 256 entries of
-the row FIFO and no row is ever dropped for lack of space.
-
-CRC errors
-~~~~~~~~~~
-
-A CRC burst is eight or more frames dropped for a bad CRC within a window of 256
-received frames. A CRC burst while a query runs aborts it with the status code of
-the half.
-
-End of query
-~~~~~~~~~~~~
-
-The end frame enters the row FIFO as a marker entry. The receiver compares the frame
-count it carries with the number of row frames accepted in the query; a mismatch
-aborts the query with a protocol error. The dispatcher passes the marker to every
-engine as an end token. A query has ended when the tokens of both halves have left
-all six engines.
-
-Back channel
-~~~~~~~~~~~~
-
-Each half drives two LVDS output pairs made by ODDRX1F from its SCLK: a 75 MHz
-back-channel clock and a 75 Mb/s data line. Data changes on the falling edge of the
-back-channel clock and is sampled on the rising edge. The receiver sends 64-bit
-words back to back, most significant bit first.
-
-====== ============ ==================================================
-Bits   Field        Meaning
-====== ============ ==================================================
-63:56  sync         0x5A
-55     train        training request
-54     aligned      lanes and word boundary aligned
-53:52  replay       replay count, incremented for each new replay request
-51     run          the query state is run
-50:48  reserved     zero
-47:32  limit        cumulative credit limit L
-31:16  ack          expected sequence number E
-15:8   tag          query tag while run is set, otherwise zero
-7:0    crc          CRC-8 (polynomial 0x07, initial value 0) over bits 63:8
-====== ============ ==================================================
-
-Every field is cumulative or idempotent, so a transmitter discards a word with a bad
-CRC-8 and keeps its last good values.
-
-The source makes a new frame of the query with tag t only while its last good word
-shows run with tag t. When a good word shows anything else after the source has made
-the query's first frame, the rest of the query is dropped. Frames already sent are
-kept and replayed until they are acknowledged. Without this rule a transmitter still
-finishing its training when a query is armed and aborted never sees the abort, and
-sends a frame of the aborted query into the next one. A word takes 0.85 us, and the credit round trip
-is under 2 us, about 9 full frames against 32 frames of FIFO space.
-
-Row FIFO
-~~~~~~~~
-
-Each half's row FIFO is asynchronous (Gray-coded pointers), 256 entries of 144 bits
-in four EBRs, written on SCLK and read on the core clock.
+Each half's row FIFO is an ``async_fifo`` of 256 entries of 144 bits, written on SCLK
+and read on the core clock. No EBR port is wider than 36 bits, so the 144-bit entry
+takes four EBRs side by side, where the plan counted two per half.
 
 ======== ===== ========================================================
 Bits     Name  Meaning
@@ -214,13 +123,49 @@ Bits     Name  Meaning
 143:138        zero
 ======== ===== ========================================================
 
+The FIFO is reset on both sides while the core is in reset, for eight core cycles
+after each retrain request, and while the half is not aligned. The core counts the
+entries it reads with ``last`` set (P) and passes P to SCLK as a 16-bit Gray code.
+The half registers ``L = P + 32`` for the back channel.
+
+Statistics
+~~~~~~~~~~
+
+The counts of bad-CRC frames, replay requests and accepted frames are kept on SCLK
+and read in the core domain through two-flop synchronizers as Gray codes. They
+restart with the half's reset and read 0 after a core reset until the next sample.
+They can read a mixed value for a sample or two while the half's reset clears them.
+
+Clock monitor
+~~~~~~~~~~~~~
+
+A toggle flop on SCLK, outside the half's reset together with ECLKSYNCB and CLKDIVF,
+is sampled in the core domain (``link_rx_monitor``). The clock is lost when the toggle
+has not changed for 64 core cycles. It is present again when the toggle has changed
+in each of 64 consecutive windows of four core cycles. ``clock_present`` is set by
+the core reset, so that a core reset alone does not hold the half in reset. The half's
+reset input is the AND of its domain reset and ``clock_present``, released through a
+synchronizer on SCLK. The query state and tag reach SCLK through a level synchronizer
+for the back channel only. The tag does not change while the state is run, because
+QUERY_TAG is written only in idle or done.
+
 Hash and dispatch
 -----------------
 
-The dispatcher takes one entry per core clock from the two row FIFOs, alternating
-when both have one, and only while the query state is run. An entry whose tag is not
-the query tag aborts the query with a protocol error. The two FIFO outputs are
-registered near their own side before they cross the die.
+Each half's row port ends in a two-entry side register (``dispatch_side``) whose
+``row_ready`` comes from a flop, so that the take decision made across the die does not
+reach the link FIFO in the same cycle. The side registers fill whenever they have
+room. The dispatcher takes one entry per core clock from them, alternating when both
+halves have one, and only while the query state is run. After a half's end marker it
+takes nothing more from that half until the next arm. An entry whose tag is not the
+query tag is dropped and raises the protocol error.
+
+A taken entry passes one cycle of tag check, four hash rounds and one cycle that
+forms the engine, set and tag fields. It then enters a 16-entry FIFO and the register
+that drives all six engines. An entry is counted from its take until an engine
+accepts it, or for one cycle when it is dropped for its tag, and no entry is taken
+while 16 are counted. The hash pipeline therefore never stalls, and the dispatcher
+sustains one entry per core clock.
 
 The group hash is a four-round Feistel network on the two 32-bit halves of the key,
 so it is a bijection on 64-bit keys. With ``(l, r) = (key[63:32], key[31:0])`` each
@@ -233,7 +178,9 @@ round i computes
 
 with ``K = {0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B, 0xC2B2AE35}``, all arithmetic
 modulo 2^32, and the hash is ``h = {l, r}`` after round 3. One round is one pipeline
-stage.
+stage. The engine number ``h[15:0] mod 6`` is formed without a divider as
+``2 x ((h[15:1]) mod 3) + h[0]``, where the residue mod 3 is the sum of the base-4
+digits of ``h[15:1]``.
 
 ========== =============== ===========================================
 Field      Bits of h       Use
@@ -245,9 +192,22 @@ partition  h[50:41]        spill partition, 1,024 partitions
 sub-pass   h[51] upwards   merge sub-pass filter, one more bit per split
 ========== =============== ===========================================
 
+The partition and sub-pass fields are reserved for the spill unit.
+
+================== ================== ====== ===== ====== =========
+Key                h                  engine set   tag    partition
+================== ================== ====== ===== ====== =========
+0x0000000000000000 0xACE82224F8BB33EC 2      187   0x127C 17
+0x0000000000000001 0xBA8E406FF1D4F411 3      468   0x37F8 800
+0xFFFFFFFFFFFFFFFF 0xEB1B1453E912A116 0      274   0x29F4 394
+0x0123456789ABCDEF 0x6B1F96D785632DDD 5      355   0x6BC2 971
+0x8000000000000000 0xACE842C465E6E30D 3      486   0x6232 33
+================== ================== ====== ===== ====== =========
+
 Rows go to a 16-entry input FIFO in each engine. A full engine FIFO stalls the
-dispatcher. An end marker is written to all six engine FIFOs as an end token, and
-waits until all six have space.
+dispatcher. An end marker becomes an end token with the half in bit 0 of the key.
+It is offered to all six engines only in a cycle in which all six are ready, through
+a combinational path from all six ``in_ready`` to all six ``in_valid``.
 
 Engine input entry:
 
@@ -273,8 +233,8 @@ overall parity bit (72,64 for 64-bit data).
 ============== ========= ================================ ======
 Memory         Words     Word                             EBRs
 ============== ========= ================================ ======
-directory      512       4 ways x {valid, tag 16, heap 7}, 2
-                         96 data bits and 8 check bits    3
+directory      512       4 x {valid, tag 16, heap 7},     3
+                         96 data bits and 8 check bits
 key store      128       key, 64 + 8                      2
 level 0        128       root rank, 64 + 8                2
 level 1        2 x 128   left and right children          4
@@ -310,6 +270,11 @@ S4    commit: directory, key store and metadata writes, sift launch
 ===== ===============================================================
 
 A write made at S4 in cycle t is seen by every read issued in cycle t+1 or later.
+S4 writes the whole directory word, built from the word the row read at S1 with its
+own way changed. The free way is chosen at S3 from that word, or from the overflow
+store as read at S2. The free-heap pool is a FIFO of heap numbers, filled in heap
+order by the clear and refilled by evictions, and an allocation takes its head at
+S4.
 
 The decision at S3 is one of:
 
@@ -363,8 +328,9 @@ End token
 
 An end token stops issue from the input FIFO. It leaves the engine, and the engine
 reports it, when the probe pipeline, the re-issue queue and the sift pipeline are all
-empty. Issue from the input FIFO then resumes. A token therefore never leaves ahead
-of a row that was sent before it, squashed or not.
+empty. The probe pipeline counts as empty only when it holds no squashed row either.
+Issue from the input FIFO then resumes. A token therefore never leaves ahead of a row
+that was sent before it, squashed or not.
 
 Sift pipeline
 ~~~~~~~~~~~~~
@@ -374,7 +340,9 @@ An accepted row replaces the root and moves down one level per stage. Stage L (0
 level L+1, and in one cycle compares the left child with the right, the left with m
 and the right with m, writes the smallest of the three at level L position p, and
 passes m to stage L+1 at the position of the child that won, or ends the sift when m
-won. Stage 4 writes m at level 4. The stages of different heaps run concurrently.
+won. When m equals the winning child, m wins and the sift ends. Stage 4 writes m at
+level 4. The stages of different heaps run concurrently, and the scoreboard entry of
+a sift is cleared in the cycle after its last write.
 
 The compares use the raw words while the syndromes are computed in parallel. A
 non-zero syndrome in any word a stage read stalls the whole sift pipeline for one
@@ -388,9 +356,10 @@ Eviction
 ~~~~~~~~
 
 An eviction stops issue, squashes the row that started it and every younger row into
-the re-issue queue, and waits until the sift pipeline is empty. The victim is a way
-of the row's set when the set and the overflow store are full, otherwise the heap at
-the engine's round-robin victim pointer. The victim's key, f and N slots are read,
+the re-issue queue, and starts only when the probe pipeline holds no row and no
+squashed row and the sift pipeline is empty. The victim is a way of the row's set
+when the set and the overflow store are full, otherwise the heap at the engine's
+round-robin victim pointer. The victim's key, f and N slots are read,
 the slots are written back as sentinels, the way is freed and the heap returns to the
 pool. The fragment is handed to the spill unit, and issue resumes.
 
@@ -408,234 +377,658 @@ Clear
 ~~~~~
 
 A clear writes sentinels to every level, invalidates every directory way, the
-overflow store and the metadata, and fills the free pool. It takes 1,024 core
-cycles and runs at arm, after an abort and after the engine's reset.
+overflow store and the metadata, and fills the free pool. It takes 1,026 core
+cycles and runs at arm, after an abort and after the engine's reset. A clear request
+may arrive while the engine is busy. It abandons any read-out or eviction, empties
+the input FIFO, the probe and sift pipelines and the re-issue queue, and drops any end
+token not yet reported. ``in_ready`` is low until the clear has finished.
 
-Spill and merge
+Spill stub
+----------
+
+The spill store of the plan is not built. Until it is, a stub (``spill_stub``) takes
+the spill ports of the engines, keeps ``spill_ready`` high after reset, drops each
+fragment and marks the query. The mark is cleared at arm and at abort. A marked query
+runs to its end frames as usual and ends with status 0x03 (eviction needed, spill not
+built) and no records. The merge state is not entered.
+
+SDRAM controller
+----------------
+
+Two 256 Mbit x16 SDR SDRAMs share the command and address lines and form one 32-bit
+memory of 16,777,216 words (64 MB). The controller (``sdram_controller``) runs on
+clk_sdram at 100 MHz with CAS latency 2 and burst length 1. Every command is opened
+with ACTIVE, carried out as one READ or WRITE per word on consecutive cycles and
+closed with an explicit PRECHARGE of its bank, so no row stays open between commands
+and the banks are not interleaved. Commands are carried out one at a time in the
+order they were accepted, so a read returns the data of every write accepted before
+it. In this build the core side is tied off (no command, read data always taken)
+until the spill unit exists.
+
+========= =======
+Word bits SDRAM
+========= =======
+23:11     row
+10:9      bank
+8:0       column
+========= =======
+
+An aligned 64-word fragment is therefore one burst in one row.
+
+Command and data paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core side reaches the SDRAM domain through three ``async_fifo`` instances: a
+command FIFO of 16 commands and write and read FIFOs of 512 words (one EBR each).
+Write words may be sent before or after their command. A write command is held on
+the core side until all its words are in the write FIFO, so a write burst does not
+wait for data. A read command starts only when the read FIFO has room for 66 words
+beyond those already in it or on their way, so no read data is dropped and
+``read_ready`` may stay low for any time. A length of 0 or more than 64, or a command
+that crosses a row, must not be sent and is not checked. A burst that crosses a row
+wraps to column 0 of the same row.
+
+Initialization and refresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either clk_core or clk_sdram resets the whole controller, both sides of
+its FIFOs included, because a command cut off on one side would otherwise consume
+data or return words on the other. Every queued command, write word and unread read
+word is dropped, and a write cut by the reset leaves its row partly written. After
+each reset the controller repeats the power-up sequence before it accepts a command.
+
+======================================= ========== ===============================
+Step                                    Cycles     Figure
+======================================= ========== ===============================
+CKE low, COMMAND INHIBIT                in reset
+CKE high, NOP                           20,100     201 us, 200 us with margin
+PRECHARGE ALL, then NOP                 2          tRP
+8 x (AUTO REFRESH, NOP)                 8 x 7      tRFC
+LOAD MODE REGISTER 0x020, then NOP      2          tMRD
+======================================= ========== ===============================
+
+Mode 0x020 is burst length 1, sequential, CAS latency 2 and programmed-length write
+bursts. DQM is high until the mode register is loaded. ``initialized`` rises two core
+clocks after the sequence ends, and ``command_ready`` and ``write_ready`` stay low
+until then.
+
+A refresh timer starts when initialization ends and requests one AUTO REFRESH every
+780 cycles (7.80 us), so 8,192 refreshes take 63.9 ms of the 64 ms. A request waits
+for the current command to finish its PRECHARGE and tRP, and up to three requests are
+kept. The gap between two refreshes is at most 780 cycles plus one write command (69
+cycles), about 8.5 us, and 7.80 us on average.
+
+========================================= ====== ===============================
+Interval                                  Cycles Figure at 100 MHz
+========================================= ====== ===============================
+ACTIVE to first READ or WRITE             2      tRCD 20 ns
+last WRITE to PRECHARGE                   2      tWR 15 ns
+last READ to PRECHARGE                    1      CL - 1
+ACTIVE to PRECHARGE, at least             5      tRAS 45 ns
+PRECHARGE to ACTIVE or AUTO REFRESH       2      tRP 20 ns
+ACTIVE to ACTIVE, at least                7      tRC 70 ns
+AUTO REFRESH to next command              7      tRFC 70 ns
+READ to data in the read FIFO             9      two output stages, the devices,
+                                                 IDDRX1F and two flops
+========================================= ====== ===============================
+
+A 64-word write takes 69 cycles from ACTIVE to the next ACTIVE and a 64-word read
+takes 68. Alternating fragments move 128 words in 137 cycles (93.4%), and refresh
+takes 7 of every 780 cycles, which leaves 92.6% of 3.2 Gb/s.
+
+I/O structure
+~~~~~~~~~~~~~
+
+======================================== ============================================ ===================
+Pins                                     Register                                     Clock
+======================================== ============================================ ===================
+commands, address, DQM, CKE              ODDRX1F, D0 = D1                             clk_sdram
+sdram_clk                                ODDRX1F, D0 = 0, D1 = 1                      clk_sdram
+sdram_dq output                          ODDRX1F, D0 = D1, from a flop on the falling clk_sdram_capture
+                                         edge of clk_sdram
+sdram_dq enable                          fabric flop, no reset                        clk_sdram
+sdram_dq input                           IDDRX1F, Q0 only, then a fabric flop on      clk_sdram_capture
+                                         clk_sdram
+======================================== ============================================ ===================
+
+An ECP5 I/O cell has one clock, so the DQ output register uses the capture clock of
+the IDDRX1F in the same cell. Every output passes one fabric register stage before
+its I/O register. The DQ enable rises one cycle before the first write word and falls
+one cycle after the last. It has no reset, so that a reset does not cut a WRITE that is
+already in the output registers. clk_sdram_capture lags clk_sdram by 0.75 VCO cycles
+(1.07 ns), the centre of the read window below. A 180 degree capture phase places
+the edge outside the window and must not be used.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every figure in this table is assumed and must be checked against the parts fitted.
+The device figures are those of a common -7/-75 speed grade 256 Mbit x16 SDR SDRAM
+at CAS latency 2.
+
+============================================= ===================== ========
+Figure                                        Value                 Source
+============================================= ===================== ========
+tRCD, tRP                                     20 ns                 device
+tRC                                           70 ns                 device
+tRAS                                          45 ns min, 100 us max device
+tWR                                           15 ns                 device
+tRFC                                          70 ns                 device
+tRRD                                          15 ns                 device
+tMRD                                          2 cycles              device
+refresh                                       8,192 in 64 ms        device
+power-up wait                                 200 us                device
+tAC (CL 2), tOH                               6.0 ns, 2.7 ns        device
+tLZ, tHZ                                      1.0 ns, 6.0 ns        device
+tIS, tIH (command, address, DQM, DQ)          1.5 ns, 0.8 ns        device
+ODDRX1F clock to pad                          3.5 to 5.0 ns         FPGA
+skew between ODDRX1F outputs on one clock     0.5 ns                FPGA
+pad to IDDRX1F, against its clock             1.0 to 2.0 ns         FPGA
+IDDRX1F setup and hold                        0.5 ns each           FPGA
+phase error of clk_sdram_capture              0.2 ns                PLL
+trace delay of any SDRAM net                  0.2 to 0.8 ns         board
+============================================= ===================== ========
+
+Commands, address and DQM change at the rising edge of clk_sdram and the devices
+sample them at the rising edge of the inverted sdram_clk, 5 ns later. Both leave
+through ODDRX1F, so only their skew (0.5 ns) and the trace mismatch (0.6 ns) count.
+
+================================================ ================================ ================================
+Path                                             Setup margin                     Hold margin
+================================================ ================================ ================================
+command, address, DQM at the devices             5.0 - 0.5 - 0.6 - 1.5 = 2.4 ns   5.0 - 0.5 - 0.6 - 0.8 = 3.1 ns
+write data at the devices                        5.0 - 1.07 - 0.2 - 0.5 - 0.6 -   5.0 + 1.07 - 0.2 - 0.5 - 0.6 -
+                                                 1.5 = 1.13 ns                    0.8 = 3.97 ns
+read data at the IDDRX1F                         31.07 - 0.2 - 29.6 - 0.5 =       32.6 - 31.07 - 0.2 - 0.5 =
+                                                 0.77 ns                          0.83 ns
+falling clk_sdram to the DQ ODDRX1F              6.07 ns less the routed delay    3.93 ns plus the routed delay
+IDDRX1F Q0 to the clk_sdram flop                 8.93 ns less the routed delay    1.07 ns plus the routed delay
+================================================ ================================ ================================
+
+The read window is counted from the clk_sdram edge at which the READ leaves its
+ODDRX1F. The devices see that edge at 5 ns plus clock to pad plus trace, put the word
+out at most tAC after the next edge and hold it until tOH after the one after that.
+At the IDDRX1F the word is stable from 5 + 5.0 + 0.8 + 10 + 6.0 + 0.8 + 2.0 = 29.6 ns
+at the latest until 5 + 3.5 + 0.2 + 20 + 2.7 + 0.2 + 1.0 = 32.6 ns at the earliest.
+Less 0.5 ns of setup and of hold, the capture edge must fall between 30.1 and 32.1
+ns, that is 0.1 to 2.1 ns after a clk_sdram edge. The centre is 1.1 ns, and 1.07 ns
+is the nearest PLL step (0.179 ns).
+
+The bus turns around without overlap. After a read the devices release DQ by 36.8 ns
+after the last READ left its register, and the controller drives DQ no earlier than
+40 ns after it. After a write the controller releases DQ a cycle after the last word,
+and the next READ is at least 60 ns later.
+
+Result drain
+------------
+
+The drain (``result_drain``) reads the engines out, builds result records and frames
+into a frame store, and sends the frames inside the acknowledgment window given in
+the Query offload card interface, section Ethernet.
+
+Read-out
+~~~~~~~~
+
+The drain reads the engines in the order 0 to 5, one at a time. It pulses an engine's
+``drain_start`` for one cycle, takes beats, and moves to the next engine once that
+engine has pulsed ``drain_done``. The pulse is remembered from the cycle after
+``drain_start``, and a valid beat is always taken first, so ``drain_done`` may come
+before or with the last beat. A header beat with f = 0 makes no record.
+``out_ready`` is high while the drain waits for a beat, and low while it writes a
+record (3 + 2f cycles) or waits for the window to open a frame. With a drain status
+other than 0x01 no engine is read out and only the end frame is sent.
+
+Frame store
+~~~~~~~~~~~
+
+The f rank beats of a record go into a 31-entry buffer in distributed RAM. The record
+is then written into the frame store one word per cycle (key, the f word, then value
+and inverted row id from the buffer, highest rank first), and the record CRC is
+updated from the registered store word. The frame store holds 1,024 words of 32 bits
+in two EBRs, divided into three slots of 341 words at words 0, 341 and 682, and frame
+s is held in slot s mod 3. A slot of 341 words is 1,364 bytes from the destination
+address, which leaves 1,350 payload bytes. Three frames of the Ethernet maximum of
+1,514 bytes would need 1,137 words.
+
+Records are placed in read-out order. A record goes into the open frame when the
+frame's payload stays at or below 1,350 bytes, otherwise the frame is closed and the
+record starts the next one. The record count is written when the frame closes. The
+end frame is a frame by itself. Each result frame is a whole number of words (a
+data frame is 20 + 12r + 8n bytes for r records of n rows in all, the end frame 32
+bytes), so ``bytes`` is always 0 on the last word. The MAC addresses and the query
+tag are taken when a frame is written into the store (the tag at ``drain_go``), so a
+frame sent again is identical to its first copy.
+
+The sender finds a frame by the low two bits of its sequence number in a four-entry
+table of slot and length, reads it from the store and passes it through a two-word
+queue to the result port. The drain does not write into the slot of a frame that is
+still being sent.
+
+Counters, abort and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``next_sequence`` (RESULT_NEXT) is the number of frames written in the current or last
+query. ``groups_sent`` and ``rows_sent`` count records and their rows as they are
+written into a frame. All three are set to 0 at ``drain_go``.
+
+While ``abort`` is high the drain stops building at once, drops all frames and reads
+no engine. A frame that has begun to leave is sent to its last word, because the
+transmit arbiter takes whole frames. ``drain_go`` is taken only while the drain is
+idle, and when a frame of an aborted query is still leaving, the new query starts
+after its last word. A core reset clears the drain. ``result_valid``, ``out_ready``
+and ``drain_start`` are low while it is in reset, and a ``drain_go`` in the first
+cycle after the reset is taken.
+
+Ethernet port
+-------------
+
+The Ethernet port (``ethernet_port``) holds the RGMII pins, the MAC in both
+directions, the frame filter, the register request processor, the transmit arbiter,
+the MDIO master and the PHY reset. The frame formats are given in the Query offload
+card interface, section Ethernet.
+
+Receive
+~~~~~~~
+
+The receive pins pass IDDRX1F on rgmii_rxc, which is used directly as clk_eth_rx. Q0
+is the rising-edge bit and holds the low nibble. The receive MAC on clk_eth_rx finds
+the SFD, checks and strips the FCS, drops runts and frames with RX_ER, packs bytes
+into words and writes them into an ``async_fifo`` of 512 words of 36 bits (2,048
+bytes). A frame that finds the FIFO full is ended with ``error`` on its last word and
+dropped. The frame filter in the core domain registers each FIFO word before its
+checks, drops each frame with ``error`` on its last word, and writes a register
+request into the request store.
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+The request processor (``register_request``) owns a store of 512 words of 32 bits in
+two banks of 256. One bank holds the stored response and the other receives the next
+request, and the banks swap when a good request has been answered. The longest
+request is 133 words, so each bank holds one. Operations are read from the store,
+issued on the register bus one at a time, and the read data are written back in
+place. The response header is then written in front, and the frame is passed to the
+transmit arbiter from the store. The stored sequence number is compared before the
+request is parsed.
+
+Transmit
+~~~~~~~~
+
+The transmit arbiter takes whole frames, a waiting register response before the next
+result frame, and writes them into an ``async_fifo`` of 512 words of 35 bits. A second
+``async_fifo`` of 16 x 1 carries one token per complete frame to clk_eth_tx. The
+transmit MAC starts a frame only when its token has arrived, so the longest frame
+(1,514 bytes, 379 words) is in the FIFO before its first byte leaves. It copies each
+word into a register and computes the CRC one stage after the byte is chosen. A word
+missing in mid-frame is sent with TX_ER, so the PHY corrupts the frame. The data and
+control pins leave through ODDRX1F on clk_eth_tx, and rgmii_txc through ODDRX1F on
+clk_eth_tx90 with D0 = 1 and D1 = 0. ``result_ready`` is low while the transmit path
+is in reset. When the transmit path is reset inside a result frame, the arbiter reads
+and drops the rest of that frame from the drain.
+
+The receive FIFO holds one longest frame and more while a request executes. The core
+reads it at up to 87.5 M words/s against 31.25 M words/s from the wire.
+
+Management and PHY reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MDIO master runs on the core clock with MDC at the core clock divided by 36. The
+top level makes the MDIO tristate from ``mdio_out`` and ``mdio_output_enable``.
+``phy_reset_n`` is driven by a counter that starts at configuration from its initial
+value and has no reset, so no domain reset takes the PHY down.
+
+
+
+Control
+-------
+
+Query control
+~~~~~~~~~~~~~
+
+``query_control`` holds the query state machine of the Query offload card interface,
+section Query states and status codes. A query is active in armed, run, merge and drain.
+The loss of a forwarded clock is the change of ``clock_present`` from 1 to 0. The
+RESET_CONTROL writes of the link halves and of the SDRAM domain are abort causes
+(0x40, 0x41, 0x43), taken in the cycle of the write.
+
+At arm the engines are cleared and the dispatcher again accepts entries from both
+halves. The state moves from armed to run when the engines have finished clearing
+(``busy`` low and at least eight cycles after the clear pulse), both halves report
+aligned and 64 core cycles have passed since the last retrain request. The query ends
+when every engine has reported two tokens. The state then moves to drain with the
+drain status 0x01, or 0x03 when any engine offered a fragment to the spill port
+during the query.
+
+Abort clears the engines, retrains both halves, flushes the dispatcher, holds the
+drain in abort and clears the spill mark. It ends, in done, when the engines have
+finished clearing and both halves report aligned, at the earliest 64 core cycles
+after the retrain request.
+
+After a core reset the state machine takes idle with status 0x00 when the reset was
+the power-up reset (``core_cold`` from the reset controller), and done with 0x42
+otherwise. Both already read so in the first cycle after the reset ends. Both halves
+are asked to retrain seven core cycles after the reset ends, when their
+crossings have left the same reset.
+
+Register file
+~~~~~~~~~~~~~
+
+``register_file`` is the slave of the register bus and holds the register map of the
+Query offload card interface. A register access takes two core cycles, one for the request and
+one for ``reg_ready``. An access to FLASH_DATA waits until the byte before it has been
+sent, and a RESET_CONTROL write waits until 32 core cycles have passed since the
+previous one, so that two pulses are not merged on their way to the oscillator
+clock. The register file also counts ROWS_IN, EVICTIONS and ECC_CORRECTED, holds the
+ECC_INJECT fields and drives one ``inject_arm`` per engine. RESET_CAUSE bits that have
+been read are hidden until the reset controller has acknowledged their clear. A bit
+that is set in the few oscillator cycles between a read and that clear can be lost.
+
+Clock generation
+----------------
+
+============================ ========= ====================================================
+Clock                        Frequency Source
+============================ ========= ====================================================
+clk_osc                      25 MHz    oscillator, pin A6
+link_a_eclk, link_b_eclk     300 MHz   forwarded clock through ECLKSYNCB
+link_a_sclk, link_b_sclk     150 MHz   CLKDIVF (divide by 2) of the edge clock
+clk_core                     87.5 MHz  PLL 1, CLKOP
+clk_sdram                    100 MHz   PLL 1, CLKOS
+clk_sdram_capture            100 MHz   PLL 1, CLKOS2, 1.07 ns after clk_sdram
+clk_eth_tx                   125 MHz   PLL 2, CLKOP
+clk_eth_tx90                 125 MHz   PLL 2, CLKOS, 2 ns (90 degrees) after clk_eth_tx
+clk_eth_rx                   125 MHz   rgmii_rxc from the PHY
+============================ ========= ====================================================
+
+``clock_generator`` holds two EHXPLLL, both with feedback from CLKOP (FEEDBK_PATH
+CLKOP), so that nextpnr derives their output frequencies from the 25 MHz input.
+
+============= ================= ======== ========= ======= ====== ====== ======
+Output        Clock             CLKI_DIV CLKFB_DIV VCO     Divide CPHASE FPHASE
+============= ================= ======== ========= ======= ====== ====== ======
+PLL 1, CLKOP  clk_core          2        7         700 MHz 8      4      0
+PLL 1, CLKOS  clk_sdram         2        7         700 MHz 7      4      0
+PLL 1, CLKOS2 clk_sdram_capture 2        7         700 MHz 7      4      6
+PLL 2, CLKOP  clk_eth_tx        1        5         500 MHz 4      2      0
+PLL 2, CLKOS  clk_eth_tx90      1        5         500 MHz 4      3      0
+============= ================= ======== ========= ======= ====== ====== ======
+
+CPHASE follows the convention of half the divider for zero phase. CLKOS2 of PLL 1
+lags CLKOS by 0.75 VCO cycles (CPHASE 4 and FPHASE 6 against CPHASE 4), and CLKOS of
+PLL 2 lags CLKOP by one VCO cycle. PLL 1 is placed at the upper left PLL site
+(X1/Y4/EHXPLL_UL), which the oscillator pin reaches on dedicated routing. PLL 2 is
+fed through the global network.
+
+Clock crossings
 ---------------
 
-The spill store and the SDRAM controller are specified by the plan and are not yet
-built. Until they are, the spill port of every engine is taken by a stub that
-discards the fragment and marks the query. The query then runs to its end frames as
-usual, and its end frame carries status 0x03 (eviction needed, spill not built) and
-no records.
+Every crossing is an asynchronous FIFO with Gray-coded pointers, a level
+synchronizer (``sync_bits``, two flops) for quasi-static values and Gray codes, a
+toggle synchronizer (``sync_pulse``) for events, or a reset synchronizer
+(``sync_reset``). Every ``async_fifo`` also holds one ``sync_reset`` per side and a
+two-flop flag per side that keeps it closed until the other side has left reset.
+The routed-delay bound of each crossing is one period of the faster clock. The
+routed figure of each is taken from the full-size run.
 
-Ethernet
---------
+Link half A is shown. Half B is the same with ``link_b`` in place of ``link_a``.
 
-The RGMII port runs at 1,000 Mb/s. Frames for the card carry the card's MAC address
-(register MAC_LOW and MAC_HIGH, reset value 02:00:00:00:00:01) as destination, or
-the broadcast address, and the EtherType 0x88B5. The MAC checks and strips the FCS,
-pads short frames to 60 bytes before the FCS, and drops frames with a bad FCS or
-another destination or EtherType. Every multi-byte field is big-endian. The payload
-starts with a one-byte kind.
+============ ======= ==================== =============== ================== =========================== =====
+Source       Target  Signal               Synchronizer    File               Instance                    Bound
+============ ======= ==================== =============== ================== =========================== =====
+SCLK A       core    row FIFO entries     async_fifo      link_rx_core.v     link_a.core.row_fifo        6.67
+                                          144 x 256
+core         SCLK A  frames read P, Gray, sync_bits       link_rx_core.v     link_a.core.credit_sync     6.67
+                     16 bits
+SCLK A       core    statistics, Gray,    sync_bits       link_rx_core.v     link_a.core.count_sync      6.67
+                     3 x 32 bits
+SCLK A       core    aligned              sync_bits       link_rx_core.v     link_a.core.aligned_sync    6.67
+SCLK A       core    CRC burst event      sync_pulse      link_rx_core.v     link_a.core.burst_sync      6.67
+SCLK A       core    alignment lost event sync_pulse      link_rx_core.v     link_a.core.lost_sync       6.67
+SCLK A       core    protocol error event sync_pulse      link_rx_core.v     link_a.core.protocol_sync   6.67
+core         SCLK A  retrain              sync_pulse      link_rx_core.v     link_a.core.retrain_sync    6.67
+core         SCLK A  query run and tag    sync_bits       link_rx_core.v     link_a.core.query_sync      6.67
+SCLK A       core    clock monitor toggle sync_bits       link_rx_monitor.v  link_a.core.monitor.        6.67
+                                                                             toggle_sync
+osc, core    SCLK A  half reset and       sync_reset      link_rx_core.v     link_a.core.half_reset_sync 6.67
+                     clock present
+core         SCLK A  core reset, forces   sync_reset      link_rx_core.v     link_a.core.core_reset_sync 6.67
+                     training
+SCLK A, core core    row FIFO reset, for  sync_reset      link_rx_core.v     link_a.core.read_reset_sync 6.67
+                     the count P
+PLL          osc     PLL 1 and PLL 2      sync_bits       reset_controller.v resets.status_sync          none
+                     lock
+core         osc     clock present of     sync_bits       reset_controller.v resets.status_sync          11.43
+                     both halves
+core         osc     RESET_CONTROL event  sync_pulse      reset_controller.v resets.control_sync         11.43
+core         osc     RESET_CONTROL        none, held 32   reset_controller.v resets.control_domains      11.43
+                     domain mask          core cycles
+core         osc     RESET_CAUSE clear    sync_bits       reset_controller.v resets.clear_request_sync   11.43
+                     request
+core         osc     RESET_CAUSE clear    none, held with reset_controller.v resets.cause_clear_mask     11.43
+                     mask                 the request
+osc          core    RESET_CAUSE clear    sync_bits       reset_controller.v resets.acknowledge_sync     11.43
+                     acknowledge
+osc          core    RESET_CAUSE bits     sync_bits       reset_controller.v resets.cause_sync           11.43
+osc          core    core_cold            sync_bits,      reset_controller.v resets.cold_sync            11.43
+                                          no reset
+osc          core    core reset           sync_reset      reset_controller.v resets.core_reset_sync      11.43
+osc          SDRAM   SDRAM reset          sync_reset      reset_controller.v resets.sdram_reset_sync     10.00
+Eth rx       core    received words       async_fifo      ethernet_port.v    ethernet.receive_fifo       8.00
+                                          512 x 36
+core         Eth tx  transmitted words    async_fifo      ethernet_port.v    ethernet.transmit_fifo      8.00
+                                          512 x 35
+core         Eth tx  frame tokens         async_fifo      ethernet_port.v    ethernet.token_fifo         8.00
+                                          16 x 1
+Eth tx       core    frame sent event     sync_pulse      ethernet_port.v    ethernet.frame_sent_sync    8.00
+pin          core    MDIO input           sync_bits       mdio_master.v      ethernet.management.        none
+                                                                             mdio_in_sync
+core         core    core reset           sync_reset      ethernet_port.v    ethernet.core_reset_sync    11.43
+osc          Eth rx  receive reset        sync_reset      ethernet_port.v    ethernet.rx_reset_sync      8.00
+osc          Eth tx  transmit reset       sync_reset      ethernet_port.v    ethernet.tx_reset_sync      8.00
+osc, core    core    receive path         sync_reset      ethernet_port.v    ethernet.rx_path_reset_sync 11.43
+                     reset
+osc, core    core    transmit path        sync_reset      ethernet_port.v    ethernet.tx_path_reset_sync 11.43
+                     reset
+core         SDRAM   commands             async_fifo      sdram_controller.v sdram.command_fifo          10.00
+                                          16 x 32
+core         SDRAM   write data           async_fifo      sdram_controller.v sdram.write_fifo            10.00
+                                          512 x 32
+SDRAM        core    read data            async_fifo      sdram_controller.v sdram.read_fifo             10.00
+                                          512 x 32
+SDRAM        core    initialized          sync_bits       sdram_controller.v sdram.initialized_sync      10.00
+core, SDRAM  core    controller reset     sync_reset      sdram_controller.v sdram.core_reset_sync       10.00
+core, SDRAM  SDRAM   controller reset     sync_reset      sdram_controller.v sdram.sdram_reset_sync      10.00
+SDRAM fall   capture write data to the    fixed phase,    sdram_io.v         sdram.io.dq_retimed to      5.5
+                     DQ ODDRX1F           6.07 ns                            sdram.io.dq_flops
+capture      SDRAM   captured read        fixed phase,    sdram_io.v         sdram.io.input_flops to     8.4
+                     data                 8.93 ns                            sdram.io.capture_data
+============ ======= ==================== =============== ================== =========================== =====
 
-========= ============================================================
-Kind      Frame
-========= ============================================================
-0x01      register request, host to card
-0x02      register response, card to host
-0x10      result data, card to host
-0x11      result end, card to host
-========= ============================================================
+Files are in rtl/, and instances are named from ``card_top``. Bounds are in ns, one
+period of the faster clock of the pair, and the routed figure of each crossing comes
+from the full-size run. The two crossings marked none start at an asynchronous input
+and have no routed bound. The two fixed-phase crossings of the SDRAM controller have
+the tighter bounds that its timing budget leaves. The domain mask of RESET_CONTROL
+and the clear mask of RESET_CAUSE have no synchronizer, because the register file
+holds each of them while its event or request crosses. The controller resets of the
+SDRAM controller come from the AND of the core and SDRAM resets, so either one resets
+both sides.
 
-Register request and response:
+Reset controller
+----------------
 
-======= ===== ==========================================================
-Offset  Bytes Field
-======= ===== ==========================================================
-0       1     kind
-1       1     status (response: 0 good, 1 malformed request); request: 0
-2       2     request sequence number
-4       2     operation count, 1 to 64
-6       8n    operations: op (1 byte, 0 read, 1 write), zero byte,
-              address (2 bytes), data (4 bytes)
-======= ===== ==========================================================
+Each clock domain has an active-low reset of its own, asserted asynchronously and
+released synchronously through two flops of that domain. The reset controller
+(``reset_controller``) runs on the 25 MHz oscillator clock and starts from the
+configuration state, which no register resets. It holds all domains in reset for
+the first 32 oscillator cycles. The core and SDRAM domains are also held while PLL 1
+is unlocked, and the Ethernet transmit domain while PLL 2 is unlocked. A link half
+is held in reset while its forwarded clock is missing. The link halves and the
+Ethernet domains receive their reset straight from a flop of the controller and
+synchronize it themselves. The core and SDRAM resets are released through a
+synchronizer in the controller.
 
-Operations are done in order. A response repeats the operations with the read data
-filled in (writes echo their data). The source address of the latest good request
-becomes the host address, to which responses and results are sent. A request whose
-sequence number equals the previous request's gets the stored previous response
-again and no operation is repeated.
-
-Result data frame: kind (1), query tag (1), frame sequence number (2), record count
-(1), zero (1), then whole records. A record is key (8), f (1), three zero bytes, and
-f rows of value (4) and row id (4), in descending rank. A frame carries at most 1,500
-payload bytes, so up to five full records.
-
-Result end frame: kind (1), query tag (1), frame sequence number (2), status (1),
-zero (1), group count (4), row count (4), record CRC (4). The record CRC is the
-Ethernet CRC-32 over all record bytes of the query in frame sequence order.
-
-The drain keeps every result frame until the host acknowledges it. The host writes
-the cumulative acknowledgment RESULT_ACK (the number of frames received in order),
-and the drain sends frame s only while ``s < RESULT_ACK + 3``, the frames its buffer
-holds. A write of RESULT_RESEND = s sends again from frame s. The query leaves the
-drain state when the end frame is acknowledged.
-
-Registers
----------
-
-Registers are 32 bits at word addresses.
-
-======= =============== ==== ==========================================================
-Address Name            Kind Meaning
-======= =============== ==== ==========================================================
-0x000   ID              RO   0x514F4331; bit 0 of IMAGE tells golden (0) or update (1)
-0x001   IMAGE           RO   running image, 0 golden, 1 update
-0x002   SCRATCH         RW   no effect
-0x004   QUERY_CONTROL   WO   bit 0 arm, bit 1 abort
-0x005   QUERY_LIMIT     RW   N, 1 to 31, written while idle or done
-0x006   QUERY_TAG       RW   bits 7:0 query tag, written while idle or done
-0x008   QUERY_STATE     RO   state code
-0x009   QUERY_STATUS    RO   status code of the current or last query
-0x00A   ROWS_IN         RO   rows dispatched in the current or last query
-0x00B   GROUPS_OUT      RO   records sent
-0x00C   ROWS_OUT        RO   rows sent in records
-0x00D   EVICTIONS       RO   evictions in the current or last query
-0x00E   ECC_CORRECTED   RO   corrected errors since reset
-0x010   LINK_A_STATUS   RO   bit 0 aligned, bit 1 clock present, bit 2 training
-0x011   LINK_A_CRC      RO   frames dropped for a bad CRC since reset
-0x012   LINK_A_REPLAY   RO   replay requests since reset
-0x013   LINK_A_FRAMES   RO   frames accepted since reset
-0x018   LINK_B_STATUS   RO   as half A
-0x019   LINK_B_CRC      RO
-0x01A   LINK_B_REPLAY   RO
-0x01B   LINK_B_FRAMES   RO
-0x020   RESULT_ACK      RW   cumulative result frame acknowledgment
-0x021   RESULT_RESEND   WO   resend from this frame sequence number
-0x022   RESULT_NEXT     RO   next result frame sequence number to be made
-0x028   RESET_CONTROL   WO   bit 0 link A, 1 link B, 2 core, 3 SDRAM, 4 Ethernet
-                             receive, 5 Ethernet transmit: pulse that domain's reset
-0x029   RESET_CAUSE     RO   bits set by the last reset of each domain, cleared on read
-0x030   MDIO_CONTROL    RW   bit 31 start, bit 30 write, 25:21 PHY, 20:16 register,
-                             15:0 write data
-0x031   MDIO_STATUS     RO   bit 31 busy, 15:0 read data
-0x038   FLASH_CONTROL   RW   flash access, see Boot
-0x039   FLASH_DATA      RW
-0x03A   FLASH_STATUS    RO
-0x040   MAC_LOW         RW   MAC address bits 31:0
-0x041   MAC_HIGH        RW   MAC address bits 47:32
-0x050   ECC_INJECT      RW   error injection, see below
-======= =============== ==== ==========================================================
-
-ECC_INJECT makes the next write to one memory of one engine store a word with one or
-two bits flipped, so that the error is found when the word is next read. The
-register clears its arm bit when the write has happened.
-
-======= =============== ==========================================================
-Bits    Field           Meaning
-======= =============== ==========================================================
-2:0     engine          0 to 5
-6:4     memory          0 directory, 1 key store, 2 level 0, 3 level 1, 4 level 2,
-                        5 level 3, 6 level 4, 7 metadata
-8       arm             set by the host, cleared by the card after the write
-9       double          flip the second bit too
-23:16   first           bit position of the first flip in the stored code word
-31:24   second          bit position of the second flip
-======= =============== ==== ==========================================================
-
-A read of an unused address returns 0. A write to QUERY_LIMIT or QUERY_TAG while a
-query is armed or running is ignored.
-
-Query states and status codes
------------------------------
-
-===== ======== ===============================================================
-Code  State    Meaning
-===== ======== ===============================================================
-0     idle     after reset
-1     armed    engines clearing, waiting for both halves aligned
-2     run      rows are dispatched
-3     merge    spilled fragments are merged
-4     drain    records are sent
-5     done     query ended, status valid
-6     abort    engines, FIFOs and spill store are being cleared
-===== ======== ===============================================================
-
-A write of arm in idle or done moves to armed. The engines clear, and once both
-halves are aligned the state is run. When both end tokens have left all engines the
-state is drain (merge first if anything was spilled), and after the end frame is
-acknowledged, done. An abort from any state but idle and done moves to abort, which
-clears the engines, the row FIFOs and the spill store, retrains both halves and
-moves to done with the status code once both halves are aligned again. A reset or a
-clock loss of a half, or a loss of alignment, aborts a query that is armed as well as
-one that runs. The Ethernet domains and the registers stay up.
-
-====== ==================================
-Status Meaning
-====== ==================================
-0x00   query running or none yet
-0x01   done
-0x02   spill store overflow
-0x03   eviction needed, spill not built
-0x10   link A forwarded clock lost
-0x11   link B forwarded clock lost
-0x12   link A CRC burst
-0x13   link B CRC burst
-0x14   link A alignment lost
-0x15   link B alignment lost
-0x20   uncorrectable ECC error
-0x21   protocol error (tag, frame count)
-0x30   host abort
-0x40   link A reset
-0x41   link B reset
-0x42   core reset
-0x43   SDRAM reset
-====== ==================================
-
-After an abort the status is kept until the next arm. An aborted query sends no end
-frame, so the host learns of it from QUERY_STATE and QUERY_STATUS. A query that ends
-normally sends its records and an end frame with status 0x01, or with 0x02 or 0x03
-and no records.
-
-Clocks
-------
-
-============== ========= ==================================================
-Clock          Frequency Source
-============== ========= ==================================================
-link_a_eclk    300 MHz   forwarded clock A through ECLKSYNCB
-link_a_sclk    150 MHz   CLKDIVF (divide by 2) of link_a_eclk
-link_b_eclk    300 MHz   as half A
-link_b_sclk    150 MHz   as half A
-clk_core       87.5 MHz  PLL 1, 25 MHz / 2 x 7, VCO 700 MHz, CLKOP divide 8
-clk_sdram      100 MHz   PLL 1, CLKOS divide 7
-clk_sdram_capture 100 MHz PLL 1, CLKOS2, phase-shifted read capture
-clk_eth_tx     125 MHz   PLL 2, 25 MHz x 5, VCO 500 MHz, CLKOP divide 4
-clk_eth_tx90   125 MHz   PLL 2, CLKOS, 90 degrees after clk_eth_tx
-clk_eth_rx     125 MHz   RGMII receive clock from the PHY
-============== ========= ==================================================
+A RESET_CONTROL write pulses each named domain for 16 oscillator cycles. The core
+pulse starts 1,024 oscillator cycles (40.96 us) after the write, so that the register
+response of that write has left the card before the core reset clears the Ethernet
+FIFOs. The longest wait is a full result frame already on the wire (12.3 us)
+followed by the longest response (532 bytes, 4.4 us). The controller also keeps the
+RESET_CAUSE bits and ``core_cold``, which tells the query control whether the core
+left a power-up reset. ``core_cold`` is synchronized outside the core reset, so that
+it holds through the reset it describes.
 
 Resets
 ------
 
-Every clock domain has its own active-low reset, asserted asynchronously and
-released synchronously through two flops of that domain. A reset controller on the
-25 MHz oscillator clock, which no register resets, produces each domain's reset from
-power-up, its PLL's lock and the RESET_CONTROL pulse (16 oscillator cycles). No port
-accepts a transfer while the logic behind it is in reset, and an asynchronous FIFO is
-reset on both sides together.
+No port accepts a transfer while the logic behind it is in reset, and an
+asynchronous FIFO is reset on both sides together. The table gives what a reset of
+one domain alone does. A reset of a link half, the core or the SDRAM domain during a
+query aborts it, and a reset of an Ethernet domain does not.
 
-=============== ===============================================================
-Domain reset    Effect
-=============== ===============================================================
-link half       its receiver, row FIFO and back channel restart and request
-                training; a running query aborts with 0x40 or 0x41
-core            query state to done with status 0x42, engines cleared, both halves
-                retrained; the Ethernet domains keep running
-SDRAM           a running query aborts with 0x43; the controller repeats its
-                initialization before it accepts a command
-Ethernet rx/tx  frames in flight are dropped; the host recovers by request retry and
-                result resend
-=============== ===============================================================
+================= =========================================== ====================================
+Domain reset      Effect                                      First cycle after the reset
+================= =========================================== ====================================
+link half         its receiver, row FIFO, back channel and    no row until the half is aligned
+                  counters restart, and it requests training. again. The back channel starts with
+                  An active query aborts with 0x40 or 0x41    a new word.
+                  when the reset was asked for through
+                  RESET_CONTROL, and with 0x10 or 0x11 when
+                  the forwarded clock was lost.
+core              the query state is done with 0x42 and       QUERY_STATE and QUERY_STATUS read
+                  the engines, dispatcher, drain, register    done and 0x42, and the drain takes
+                  file and Ethernet FIFOs are cleared.        ``drain_go``. An SDRAM command waits
+                  Registers return to their reset values,     for ``initialized``.
+                  the MAC address too. The stored response
+                  and the host address are forgotten, both
+                  halves retrain and the SDRAM controller
+                  initializes again.
+SDRAM             queued commands and data are dropped and    a waiting command is accepted only
+                  the controller repeats its initialization   after the initialization.
+                  (201 us). An active query aborts with
+                  0x43 when the reset was asked for
+                  through RESET_CONTROL.
+Ethernet receive  the frame being received is dropped. The    the first bytes of the next frame
+                  stored response and the host address are    are received.
+                  kept.
+Ethernet transmit the frame on the wire is cut and reaches    ``result_ready`` rises, and the next
+                  the host with a bad FCS, and frames in the  result frame is sent whole.
+                  transmit FIFO are lost. A response still
+                  being written into the FIFO is written
+                  again in full, and the rest of a result
+                  frame from the drain is read and dropped.
+================= =========================================== ====================================
 
-A link half is also held in reset while its forwarded clock is missing. A toggle
-flop on the half's SCLK, outside the half's reset together with ECLKSYNCB and
-CLKDIVF, is sampled in the core domain. The clock is lost when the toggle has not
-changed for 64 core cycles, and present again when it has changed in each of 64
-consecutive windows of 4 core cycles; the half's reset is then released through a
-synchronizer on SCLK. A loss during a query aborts it with 0x10 or 0x11.
+A loss of PLL 1 lock resets the core and the SDRAM domain together, and a loss of
+PLL 2 lock resets the Ethernet transmit domain.
+
+Flash access and boot
+---------------------
+
+The boot flash holds the golden image at address 0 and the update image from
+0x400000. ``card_top`` has a parameter IMAGE (0 golden, 1 update), which the IMAGE
+register returns, so no flash read is needed to tell which image runs. An update
+image is built with ``chparam -set IMAGE 1 card_top`` before synthesis.
+
+``flash_access`` is an SPI master in mode 0 on the configuration flash. Its clock is
+the core clock divided by 8 (10.9 MHz), driven onto the configuration clock pin
+through USRMCLK, and the chip select, MOSI and MISO are the configuration pins
+released to user logic. The host drives it one byte at a time through the FLASH
+registers. The guard decides on the opcode and, for program and erase, on the first
+address byte, which must be 0x40 or more. A refused command has its chip select
+raised before the refused byte, which makes the flash drop it. The golden image
+therefore cannot be erased or programmed through the card. The flow packs the golden
+image only, and the update image and the multiboot image that places both in the
+flash are not built by it.
+
+Derived budgets
+---------------
+
+================================ =================================== =======================
+Figure                           Derivation                          Value
+================================ =================================== =======================
+link rate                        2 x 8 x 600 Mb/s                    9.6 Gb/s
+row rate after framing           2 x 150 MHz x 8 rows / 34 words     70.6 M rows/s
+engine probe load, one hot group 70.6 / 87.5                         81%
+SDRAM fragment rate, requirement 3.2 Gb/s x 0.7 / (2 x 2,048 bits)   about 540,000/s
+SDRAM fragment rate, controller  3.2 Gb/s x 0.926 / (2 x 2,048 bits) 723,000/s
+spill store slots                65,024 chunks x 4                   260,096
+spill capacity, guaranteed       260,096 - 1,024 x 3 - 768           256,256 evictions
+resident groups                  6 x 128                             768
+spill-free groups                binomial tail, below                600 in 99.3% of queries
+EBRs                             2 x 4 + 6 x 27 + 3 + 2 + 2          177 of 208
+user I/O                         22 + 22 + 58 + 15                   117 of 205
+================================ =================================== =======================
+
+Link and engine rates
+~~~~~~~~~~~~~~~~~~~~~
+
+A half carries 8 x 600 Mb/s = 4.8 Gb/s, one 32-bit word per SCLK cycle. A full row
+frame is 34 words for 8 rows, so a half delivers 35.3 M rows/s and the pair 70.6 M
+rows/s. The dispatcher takes one entry per core clock, 87.5 M/s. When all rows hit
+one group and are rejected at its root, one engine takes the whole stream at 81% of
+its clocks, which leaves 19% for retries and squashes. Accepted rows of one group
+wait for the sift, and the credits then throttle the source.
+
+SDRAM and spill store
+~~~~~~~~~~~~~~~~~~~~~
+
+A fragment is 256 bytes (2,048 bits), written once during the query and read once
+during the merge, so both count against one budget. At the requirement's 70% of 3.2
+Gb/s this allows about 540,000 evictions per second, which stays the target. The
+controller's unit test measured 92.6% on alternating 64-word fragments with refresh,
+which gives about 723,000 evictions per second before the chunk-header traffic of
+the spill unit.
+
+The spill store is not built, and its capacity follows the plan's layout. The 64 MB
+hold 65,536 chunks of 1 KB, each of four fragments. The chunk header table takes 8
+bytes per chunk (0.5 MB, 512 chunks), which leaves 65,024 chunks and 260,096
+fragment slots. This is the external figure of about 260,000. At most three slots of
+each of the 1,024 partitions stay unused in its tail chunk, and up to 768 resident
+heaps are spilled at query end, so 256,256 evictions are guaranteed before overflow,
+1.4% less than the external figure. Overflow is to be tested at this count.
+
+Resident groups
+~~~~~~~~~~~~~~~
+
+Six engines of 128 heaps hold 768 groups, but the engine is chosen by hash, so 768 is
+a ceiling. With 512 sets and the eight-way overflow store, 600 groups are spill-free
+in 99.3% of queries. The 128-heap limit dominates. From the binomial tail with p =
+1/6, an engine receives more than 128 of 600 groups with probability 1.23e-3, and
+any of the six with 0.74%. A set with five or more groups occurs with 1.03e-3 per
+engine, and the overflow store absorbs all such cases.
+
+Resources
+~~~~~~~~~
+
+================== ===== ============== ========= ============ =========
+Unit               Count LUTs estimated LUTs each EBRs planned EBRs each
+================== ===== ============== ========= ============ =========
+link receiver half 2     3,000          2,226     2            4
+hash and dispatch  1     2,500          1,062     6            0
+heap engine        6     33,000         15,123    27           27
+spill and merge    1     3,000          stub      6            0
+SDRAM controller   1     1,500          510       2            2
+result drain       1     1,500          1,803     2            2
+Ethernet port      1     2,500          1,445     4            3
+control and status 1     800            1,216     0            0
+total                    47,800         101,229   186          177
+================== ===== ============== ========= ============ =========
+
+The estimated LUTs are the customer's figures for all instances of a unit, and the
+planned EBRs are the plan's per instance. The synthesized LUTs count LUT4 plus two
+per CCU2C, from the first synthesis of the whole card with the hierarchy kept. The
+flattened netlist has 80,374 LUTs and 175 EBRs. After packing, the card needs 88,641
+logic cells of the device's 83,640, so it does not fit while a heap engine is near
+three times its estimate.
+
+Each link half needs four EBRs rather than the plan's two, because no EBR port is
+wider than 36 bits and a row FIFO entry is 144 bits. The dispatcher keeps its FIFO in
+distributed RAM, and the Ethernet port needs three EBRs (receive FIFO, transmit FIFO
+and request store). The user I/O count leaves out the three configuration pins of
+the flash, which the Pinout document counts as well.
+
+The requirements' rule that shares an IR-drop limit between the levels of a hierarchy
+has no meaning for an FPGA image, whose supply network is fixed by the device.
 
 Unit interfaces
 ---------------
@@ -657,6 +1050,12 @@ event_crc_burst   out   1     one-cycle pulse
 event_align_lost  out   1     one-cycle pulse
 event_protocol    out   1     one-cycle pulse, end frame count mismatch
 retrain           in    1     one-cycle pulse, request training
+query_run         in    1     query state is run (level)
+query_tag         in    8     query tag, stable while query_run is high
+crc_errors        out   32    frames dropped for a bad CRC since the half's reset
+replay_requests   out   32    replay requests since the half's reset
+frames_accepted   out   32    frames accepted since the half's reset
+sclk              out   1     the half's SCLK (link_a_sclk or link_b_sclk)
 ================= ===== ===== ==========================================
 
 Dispatcher to engine e (core clock): ``in_valid``, ``in_ready`` and the engine input
@@ -717,3 +1116,89 @@ reg_write_data    out   32
 reg_ready         in    1     one-cycle completion
 reg_read_data     in    32    valid with reg_ready
 ================= ===== ===== ==========================================
+
+Ethernet port, beyond the frame and register bus ports:
+
+======================================= ===== ========== ======= ===========================================
+Port                                    Dir   Bits       Clock   Meaning
+======================================= ===== ========== ======= ===========================================
+clock_eth_tx, clock_eth_tx90            in    1          clock   125 MHz, clock_eth_tx90 lags by 90 degrees
+reset_eth_tx_n, reset_eth_rx_n          in    1          async   synchronized inside the unit
+clock_eth_rx                            out   1          clock   rgmii_rxc, used as clk_eth_rx
+mdio_out, mdio_output_enable            out   1          core    the top level makes the tristate
+mdio_in                                 in    1          async   synchronized inside the unit
+phy_reset_n                             out   1          core    low for 2^20 core cycles after
+                                                                 configuration
+card_mac                                in    48         core    from MAC_LOW and MAC_HIGH
+host_mac, host_known                    out   48, 1      core    source of the latest good request
+mdio_start                              in    1          core    pulse, ignored while busy
+mdio_write, mdio_phy, mdio_register     in    1, 5, 5    core    held with mdio_start
+mdio_write_data                         in    16         core    held with mdio_start
+mdio_busy, mdio_read_data               out   1, 16      core
+event_frame_received                    out   1          core    pulse, a register request passed the filter
+event_frame_dropped                     out   1          core    pulse, a frame was dropped by the MAC or
+                                                                 the filter
+event_frame_sent                        out   1          core    pulse, the FCS of a frame has been sent
+======================================= ===== ========== ======= ===========================================
+
+The parameters PHY_RESET_CYCLES (2^20) and MDC_HALF_PERIOD (18 core cycles) set the
+PHY reset and the MDC period.
+
+SDRAM controller (``command``, ``write`` and ``read`` ports on the core clock):
+
+======================================= ======= ========= ============================================
+Port                                    Dir     Bits      Meaning
+======================================= ======= ========= ============================================
+clock_core, reset_core_n                in      1         core clock and its reset (asynchronous)
+command_valid, command_ready            in, out 1         command handshake
+command_write                           in      1         1 write, 0 read
+command_address                         in      24        first word address
+command_length                          in      7         words, 1 to 64, within one 512-word row
+write_valid, write_ready                in, out 1         write data handshake
+write_data                              in      32        words of the write commands, in command order
+read_valid, read_ready                  out, in 1         read data handshake
+read_data                               out     32        words of the read commands, in command order
+initialized                             out     1         power-up sequence done, commands accepted
+clock_sdram, clock_sdram_capture        in      1         clk_sdram and clk_sdram_capture
+reset_sdram_n                           in      1         SDRAM domain reset (asynchronous)
+sdram_dq_out, sdram_dq_output_enable    out     32, 1     DQ output data and drivers on
+sdram_dq_in                             in      32        DQ pins
+======================================= ======= ========= ============================================
+
+The pin outputs are those of the top level. ``card_top`` makes the DQ tristate from
+``sdram_dq_out`` and ``sdram_dq_output_enable``.
+
+Spill stub (core clock): ``spill_valid`` and ``spill_ready`` of the six engines,
+``clear`` (pulse, at arm and abort) and ``spilled`` (level, a fragment was taken since
+the last clear).
+
+Build flow
+----------
+
+The pin plan and the constraints file are generated from the Trellis database of the
+device by the pin plan script, and the Pinout document gives the result. The
+constraints file constrains the four clock ports only (clk_osc 25 MHz, link_a_clk and
+link_b_clk 300 MHz, rgmii_rxc 125 MHz). nextpnr derives the PLL, ECLKSYNCB and
+CLKDIVF output from them, which needs FEEDBK_PATH CLKOP or INT_OP on each EHXPLLL.
+With USERCLOCK feedback nextpnr leaves the outputs at its 12 MHz default, and the
+timing summary fails. LVDS inputs use the on-chip 100 ohm termination, and the flash
+pins are released to user logic after configuration (MASTER_SPI_PORT=DISABLE).
+
+flow/rtl.f lists all RTL files, one path from the repository root per line, leaves
+before the modules that instantiate them and rtl/card_top.v last. The ECP5 primitive
+models in sim/prim are added for lint and simulation only, and synthesis uses the
+primitives built into Yosys. Lint runs Verilator with -Wall on card_top, and any
+warning fails it. A waiver is a lint_off and lint_on pair around the lines concerned.
+Per-unit utilization comes from a second synthesis that keeps the hierarchy, because
+the cells of the flattened netlist can no longer be attributed to a unit. The
+flattened netlist is the one placed and routed.
+
+Every clock that nextpnr reports must be one of the clocks of the clock generation
+table, clk_osc or rgmii_rxc (the same net as clk_eth_rx). Its constraint must equal
+the target within 0.1%, and its fmax must reach the target. A clock without a
+register-to-register path has no fmax and is listed as not checked. nextpnr-ecp5 0.11
+does not analyse hold, so hold is reported as not checked in every run. The worst
+routed path between each pair of clocks is listed from the report for the crossing
+bounds. The committed seed is 1. The seed run places and routes seeds 1 to 4 with
+the static placer and passes when seed 1 and at least one other seed meet every
+clock. An out-of-context run constrains all clocks of the unit at 117 MHz.

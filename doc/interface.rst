@@ -1,0 +1,772 @@
+Query offload card interface
+============================
+
+The card is seen through two LVDS link halves, which carry rows in from the storage
+controller and flow control back to it, and a gigabit Ethernet port, which carries
+register requests in and responses and query results out. A query is armed through
+registers, receives rows on both halves until each half has sent its end frame, and
+returns one record per group in result frames that the host acknowledges. The SDRAM,
+the PHY management lines and the configuration flash are the remaining ports. This
+document gives what a testbench or a host needs at these ports. The internal
+structure is in the Query offload card specification.
+
+Ports
+-----
+
+Pin sites and banks are in the Pinout document. LVDS inputs use the on-chip 100 ohm
+termination. A clock given as "both edges" carries one bit on each edge.
+
+Link half A (bank 7, left side):
+
+============== ===== ======= ============ ==============================================
+Port           Dir   Width   I/O standard Clock
+============== ===== ======= ============ ==============================================
+link_a_clk     in    1 pair  LVDS         forwarded clock, 300 MHz, centre aligned
+link_a_data    in    8 pairs LVDS         link_a_clk, both edges (600 Mb/s)
+link_a_bc_clk  out   1 pair  LVDS         75 MHz, link_a_sclk divided by 2
+link_a_bc_data out   1 pair  LVDS         75 Mb/s, changes on the falling edge of
+                                          link_a_bc_clk
+============== ===== ======= ============ ==============================================
+
+Link half B (bank 2, right side) has the same ports with ``link_b`` in place of
+``link_a``.
+
+SDRAM and oscillator (banks 0 and 1, top side):
+
+============ ===== ===== ============ ==============================================
+Port         Dir   Width I/O standard Clock
+============ ===== ===== ============ ==============================================
+clk_osc      in    1     LVCMOS33     25 MHz
+sdram_clk    out   1     LVCMOS33     clk_sdram inverted, 100 MHz
+sdram_cke    out   1     LVCMOS33     clk_sdram, sampled on the rising edge of
+                                      sdram_clk
+sdram_cs_n   out   1     LVCMOS33     as sdram_cke
+sdram_ras_n  out   1     LVCMOS33     as sdram_cke
+sdram_cas_n  out   1     LVCMOS33     as sdram_cke
+sdram_we_n   out   1     LVCMOS33     as sdram_cke
+sdram_ba     out   2     LVCMOS33     as sdram_cke
+sdram_a      out   13    LVCMOS33     as sdram_cke
+sdram_dqm    out   4     LVCMOS33     as sdram_cke
+sdram_dq     inout 32    LVCMOS33     clk_sdram_capture in both directions
+============ ===== ===== ============ ==============================================
+
+Ethernet PHY (bank 6, left side):
+
+============= ===== ===== ============ ==================================================
+Port          Dir   Width I/O standard Clock
+============= ===== ===== ============ ==================================================
+rgmii_txc     out   1     LVCMOS25     clk_eth_tx90, 125 MHz, 2 ns after the data
+rgmii_tx_ctl  out   1     LVCMOS25     clk_eth_tx, both edges
+rgmii_txd     out   4     LVCMOS25     clk_eth_tx, both edges
+rgmii_rxc     in    1     LVCMOS25     125 MHz from the PHY
+rgmii_rx_ctl  in    1     LVCMOS25     rgmii_rxc, both edges
+rgmii_rxd     in    4     LVCMOS25     rgmii_rxc, both edges
+mdio_mdc      out   1     LVCMOS25     clk_core divided by 36 (2.43 MHz)
+mdio_io       inout 1     LVCMOS25     changes just after the falling edge of mdio_mdc
+phy_reset_n   out   1     LVCMOS25     clk_core, low for 2^20 cycles (12.0 ms) after
+                                       configuration, then high
+============= ===== ===== ============ ==================================================
+
+Configuration flash (bank 8, bottom side):
+
+========== ===== ===== ============ ==================================================
+Port       Dir   Width I/O standard Clock
+========== ===== ===== ============ ==================================================
+flash_cs_n out   1     LVCMOS33     clk_core
+flash_mosi out   1     LVCMOS33     SPI mode 0, clock clk_core divided by 8 (10.9 MHz)
+flash_miso in    1     LVCMOS33     as flash_mosi
+========== ===== ===== ============ ==================================================
+
+The flash clock leaves on the dedicated configuration clock pin through USRMCLK and
+has no port. The flash pins are configuration pins that are released to
+user logic after configuration.
+
+Link
+----
+
+Physical layer
+~~~~~~~~~~~~~~
+
+Each half has eight data pairs at 600 Mb/s and a forwarded 300 MHz clock. The half
+receives one 32-bit link word per cycle of its 150 MHz half clock (SCLK). Lane i (0
+to 7) carries bits ``W[4i+3:4i]`` of link word W, sent in the time order
+``W[4i+3], W[4i+2], W[4i+1], W[4i]``. The halves are independent streams and are
+not deskewed against each other.
+
+Training
+~~~~~~~~
+
+While the receiver requests training, the transmitter repeats the training block of
+four link words 0x88888888, 0x00000000, 0xFFFFFFFF, 0x00000000, so each lane sees the
+16-bit sequence 1000 0000 1111 0000. After it requests training, and after its
+reset, the receiver ignores the link for 1,024 SCLK cycles (6.8 us) before it looks
+for the training block. The wait is longer than a back-channel word and the forward
+flight time together, so the blocks it then counts was sent by a transmitter that
+has seen the request. Without it, a receiver that retrains soon after aligning can
+align on stale blocks still in flight and accept a frame of the aborted query.
+
+The receiver measures each lane's bit offset against lane 0, which removes lane skew
+of up to seven bit times either way and fixes the word boundary. It then checks the
+aligned words against the training block, starting at a word 0x88888888. The half is
+aligned after 16 consecutive correct blocks, and a wrong word restarts the search.
+The receiver then clears the training request and sets the aligned flag in the back
+channel. The transmitter finishes its current block and starts the first frame with
+sequence number 0. While training is requested the receiver ignores frames. Once it
+is aligned, the words 0x88888888, 0x00000000 and 0xFFFFFFFF outside a frame count as
+part of the training block and are ignored.
+
+Training resets, on both ends, the frame sequence number, the acknowledgment, the
+credit count and the row-frame count of the end-frame check, and it empties the row
+FIFO. The transmitter drops the frames it still holds. Training does not reset the
+replay count, and it does not end the query at the source, which the run rule of the
+back channel does.
+
+The receiver requests training:
+
+* after its reset ends, including the return of its forwarded clock,
+* after an abort of a query (both halves),
+* after a reset of the core domain, whether or not a query is running (both halves),
+* after a loss of alignment.
+
+Alignment is lost when four consecutive link words outside a frame are neither IDLE,
+a valid header nor a training word. The count restarts at each good word. A
+loss of alignment while a query is active aborts it with the status code of that
+half (0x14 or 0x15) before the counters are reset.
+
+Frames
+~~~~~~
+
+Between frames the transmitter sends the IDLE word 0xC5C5C5C5. A frame is a header
+word, a body and a CRC word. Frames may also follow each other without IDLE words.
+
+====== ============== =====================================================
+Bits   Field          Meaning
+====== ============== =====================================================
+31:28  type           1 row frame, 2 end frame
+27:24  count          row frame: rows in the body, 1 to 8; end frame: 0
+23:16  tag            query tag
+15:0   sequence       frame sequence number, modulo 65,536
+====== ============== =====================================================
+
+A valid header is a word of type 1 with a count from 1 to 8, or of type 2 with a
+count of 0. The receiver does not check the tag, which is checked in the core. A row
+frame's body is four words per row: ``key[63:32]``, ``key[31:0]``, ``value``,
+``row_id``. An end frame's body is one word whose bits 15:0 hold the number of row
+frames the half sent in the query, with bits 31:16 zero. The CRC word is
+CRC-32/MPEG-2 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no
+final inversion) over the header and body words, each word most significant bit
+first.
+
+The row frame with tag 0x01, sequence number 0 and the single row (key
+0x0123456789ABCDEF, value 5, row id 7), and the end frame with tag 0x5A, sequence
+number 3 and a count of 2, are sent as these link words:
+
+=========== ======================================================
+Frame       Link words
+=========== ======================================================
+row frame   11010000 01234567 89ABCDEF 00000005 00000007 C7CC0785
+end frame   205A0003 00000002 7B8CDF60
+=========== ======================================================
+
+Sequence, acknowledgment and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver keeps the expected sequence number E. A frame whose CRC is good and
+whose sequence number S equals E is accepted. Its rows, or its end marker, are
+written into the row FIFO and E is incremented. Every other frame is dropped.
+
+* A frame with a bad CRC, or with ``(S - E) mod 65,536`` from 1 to 32,767, is a loss.
+  If no replay request is pending, the receiver makes one by incrementing its 2-bit
+  replay count, and the request is then pending.
+* A frame with ``(S - E) mod 65,536`` of 32,768 or more is a duplicate and is dropped
+  without a replay request.
+
+A pending request is cleared when a frame is accepted, or 512 SCLK cycles after it
+was made, so a lost replay is requested again. The replay count is reset only by the
+half's own reset.
+
+The acknowledgment sent back is E. The transmitter keeps each sent frame until it is
+acknowledged. When the replay count it receives changes, it goes back to the
+acknowledgment and sends again from there (go-back-N). It also goes back when the
+acknowledgment has not moved for 4,096 of its clock cycles while a sent frame is
+unacknowledged. When an acknowledgment passes the next frame the transmitter would
+send, it continues from the acknowledgment.
+
+Credits
+~~~~~~~
+
+Credits count frames, whatever their row count, and the end frame takes one too. The
+receiver grants the cumulative credit limit ``L = P + 32`` (modulo 65,536), where P
+is the number of frames whose last FIFO entry the core has read since training. The
+transmitter sends a new frame with sequence number S only while ``(L - S) mod 65,536``
+is from 1 to 32,768. Replayed frames use the credit they were first sent with. A
+frame takes at most eight entries of the 256-entry row FIFO, so 32 frames always fit
+and no row is dropped for lack of space. A frame that finds no room in the receiver's
+frame buffer is treated as a loss, which the credit limit prevents.
+
+CRC errors
+~~~~~~~~~~
+
+A CRC burst is eight or more frames dropped for a bad CRC within a window of 256
+received frames. A received frame is any frame whose CRC word was checked,
+duplicates included. The window slides by one frame and restarts empty at training.
+A burst is reported once when the count reaches eight, and again only after the
+count has fallen below eight. A CRC burst while a query is active aborts it with the
+status code of the half (0x12 or 0x13).
+
+End of query
+~~~~~~~~~~~~
+
+The end frame enters the row FIFO behind the rows sent before it. The receiver
+compares the frame count it carries with the number of row frames accepted since
+training or since the previous accepted end frame, and a mismatch aborts the query
+with the protocol error 0x21. A query has ended when the end markers of both halves
+have passed all rows ahead of them through all six heap engines. A half can carry
+no rows in a query and then sends only its end frame, with a count of 0.
+
+Back channel
+~~~~~~~~~~~~
+
+Each half sends 64-bit words back to back on its back-channel pair, most
+significant bit first, from the end of the half's reset. One bit lasts two SCLK
+cycles. The data line changes on the falling edge of the back-channel clock and is
+sampled on the rising edge. The clock output stays low while the half is in reset
+or its forwarded clock is stopped.
+
+====== ============ ==================================================
+Bits   Field        Meaning
+====== ============ ==================================================
+63:56  sync         0x5A
+55     train        training request
+54     aligned      lanes and word boundary aligned
+53:52  replay       replay count, incremented for each new replay request
+51     run          the query state is run
+50:48  reserved     zero
+47:32  limit        cumulative credit limit L
+31:16  ack          expected sequence number E
+15:8   tag          query tag while run is set, otherwise zero
+7:0    crc          CRC-8 (polynomial 0x07, initial value 0) over bits 63:8
+====== ============ ==================================================
+
+For example, the word with aligned set, replay count 1, limit 0x0020 and
+acknowledgment 0 is 0x5A500020000000E3. Every field is cumulative or idempotent, so
+a transmitter discards a word with a bad CRC-8 and keeps its last good values. The
+word in flight at a reset of the half is cut short, and the transmitter must hunt
+for the sync byte with a good CRC-8 again.
+
+Source rules
+~~~~~~~~~~~~
+
+The source makes a new frame of the query with tag t only while its last good
+back-channel word shows run with tag t. When a good word shows anything else after
+the source has made the query's first frame, the rest of the query is dropped.
+Frames already sent are kept and replayed until they are acknowledged. Without this
+rule a transmitter that is still finishing its training when a query is armed and
+aborted does not see the abort, and sends a frame of the aborted query into the next
+one.
+
+After a reset the transmitter sends nothing until it sees the training request.
+It then sends training blocks and leaves training on the first good word with the
+request clear and the aligned flag set. It takes the replay count and the credit
+limit from that word, which carries an acknowledgment of 0. A reset of the
+transmitter stops its forwarded clock for at least 2 us, longer than the receiver's
+loss detection, so the receiver is held in reset and retrains when the clock returns.
+
+A back-channel word takes 0.85 us. The credit round trip is under 2 us, about nine
+full frames against the 32 frames of the credit limit.
+
+Ethernet
+--------
+
+MAC
+~~~
+
+The port runs RGMII at 1,000 Mb/s. Multi-byte fields are big-endian, and each
+payload starts with a one-byte kind. The card's MAC address is held in MAC_LOW and
+MAC_HIGH (reset value 02:00:00:00:00:01), and the EtherType is 0x88B5.
+
+A received frame is accepted when it starts with any number of preamble bytes (0x55)
+and the SFD (0xD5) after RX_DV has been low, its FCS is good, RX_ER is not asserted
+in any of its bytes, it is at least 64 bytes long with the FCS, and the receive FIFO
+(2,048 bytes) has room for it. There is no upper length limit, but only the first
+1,024 bytes are kept. A frame is a register request when its destination is the
+card's address or the broadcast address, its EtherType is 0x88B5 and its kind is
+0x01. Every other frame is dropped.
+
+A transmitted frame has seven preamble bytes and the SFD, is padded with zero bytes
+to 60 bytes before the FCS, and is followed by at least 12 idle byte times. A frame
+is sent only when all its words are in the transmit FIFO. Whole frames are taken in
+turn, and a waiting register response goes before the next result frame. A payload
+shorter than 46 bytes therefore arrives with zero padding, and a host takes the
+length of a response or result frame from its content.
+
+========= ============================================================
+Kind      Frame
+========= ============================================================
+0x01      register request, host to card
+0x02      register response, card to host
+0x10      result data, card to host
+0x11      result end, card to host
+========= ============================================================
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+======= ===== ==========================================================
+Offset  Bytes Field
+======= ===== ==========================================================
+0       1     kind
+1       1     status (response: 0 good, 1 malformed request); request: ignored
+2       2     request sequence number
+4       2     operation count, 1 to 64
+6       8n    operations: op (1 byte, 0 read, 1 write), zero byte,
+              address (2 bytes), data (4 bytes)
+======= ===== ==========================================================
+
+Operations are issued to the register bus one at a time, in the order of the
+request. The response repeats the operations with the read data filled in, and
+writes echo their data. The zero byte of an operation and any bytes after the last
+operation are ignored. The longest request is 14 + 6 + 64 x 8 = 532 bytes.
+
+A request is malformed when any of these holds:
+
+* its operation count is 0 or more than 64,
+* the frame is shorter than 20 + 8n bytes without the FCS, where n is the count,
+* one of its n op bytes is neither 0 nor 1,
+* one of its n addresses is above 0x0FFF.
+
+A malformed request executes no operation and is answered with kind 0x02, status 1,
+its own sequence number and an operation count of 0. It is not stored, does not
+change the host address, and its sequence number may be used again by the next
+request.
+
+The source address of the latest good request is the host address, to which
+responses and results are sent. A response is sent from the card's address at the
+time the response was built. The sequence number is compared before the request is
+checked. A request whose sequence number equals that of the last good request gets
+the stored response again, byte for byte and whatever the new request holds, and no
+operation is repeated. It also becomes the latest good request for the host address.
+After a reset of the core domain no response is stored and no host is known, so the
+first request always executes.
+
+Result frames
+~~~~~~~~~~~~~
+
+Result data frame:
+
+======= ===== ==========================================================
+Offset  Bytes Field
+======= ===== ==========================================================
+0       1     kind 0x10
+1       1     query tag
+2       2     frame sequence number
+4       1     record count
+5       1     zero
+6             records
+======= ===== ==========================================================
+
+A record is the key (8 bytes), f (1 byte), three zero bytes, then f rows of value (4
+bytes) and row id (4 bytes) in descending rank. A data frame holds at least one
+record and at most 1,350 payload bytes, which is up to five records of 31 rows (1,306
+bytes). The limit comes from the drain's frame store, which holds three frames of at
+most 341 words (1,364 bytes from the destination address) in two block RAMs. Three
+frames of the Ethernet maximum would need 1,137 words.
+
+Result end frame:
+
+======= ===== ==========================================================
+Offset  Bytes Field
+======= ===== ==========================================================
+0       1     kind 0x11
+1       1     query tag
+2       2     frame sequence number
+4       1     status
+5       1     zero
+6       4     group count
+10      4     row count
+14      4     record CRC
+======= ===== ==========================================================
+
+The frame sequence number starts at 0 in each query and runs without a gap, modulo
+65,536, up to the end frame, which is the last frame of the query. The record CRC is
+the CRC-32 of Ethernet over all record bytes of the query in frame sequence order. It
+is written big-endian like the other fields, which is not the byte order of an FCS.
+The group and row counts equal the records sent.
+
+A query that ends with status 0x01 sends its records and an end frame with status
+0x01. A query without records, and one that ends with status 0x02 or 0x03, sends
+only the end frame, with sequence number 0, counts 0 and record CRC 0x00000000. An
+aborted query sends no end frame, and the host learns of it from QUERY_STATE and
+QUERY_STATUS.
+
+The same row as the only record of query 0x01 gives these payloads:
+
+=========== ====================================================================
+Frame       Payload bytes
+=========== ====================================================================
+data        10 01 0000 01 00 0123456789ABCDEF 01 000000 00000005 00000007
+end         11 01 0001 01 00 00000001 00000001 4AA8F5CD
+=========== ====================================================================
+
+Acknowledgment and resend
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sequence numbers are compared modulo 65,536, and frame a is before frame b when
+``(a - b) mod 65,536`` is 32,768 or more. The host writes the cumulative
+acknowledgment RESULT_ACK, the number of frames of the query it has received in
+order. The card keeps each result frame until RESULT_ACK has passed it. It builds
+frame s only while ``s < RESULT_ACK + 3`` and sends frame s when it has been built
+and ``RESULT_ACK <= s < RESULT_ACK + 3``, in sequence order and each frame whole. A
+send pointer that falls behind RESULT_ACK moves up to it.
+
+A write of RESULT_RESEND = s takes effect when the frame being sent, if any, has
+left. Sending then continues from s, or from RESULT_ACK when s is before it. When s
+has not been built yet, the card waits for it. A frame sent again is identical byte
+for byte to its first copy. The query leaves the drain state when RESULT_ACK has
+passed the end frame.
+
+A full result frame takes 1,388 byte times on the wire with preamble, FCS and gap
+(11.1 us). Frame s + 3 can be built only after RESULT_ACK has passed frame s, so the
+line stays busy when the host's turnaround (from the end of frame s on the wire to
+its RESULT_ACK write) plus the time to build frame s + 3 is at most two frame times
+(22.2 us). Building a record takes 3 + 2f core cycles (0.74 us for 31 rows) after the
+engine has read it out.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. A read of an unused address, of a
+write-only register or of an unused bit returns 0. A write to a read-only register or
+an unused address has no effect. A register access takes two core cycles, except
+the waits given for FLASH_DATA and RESET_CONTROL.
+
+======= =============== ==== ============= ================================================
+Address Name            Kind Reset         Meaning
+======= =============== ==== ============= ================================================
+0x000   ID              RO   0x514F4331    card identity
+0x001   IMAGE           RO   0 or 1        running image, 0 golden, 1 update
+0x002   SCRATCH         RW   0             no effect
+0x004   QUERY_CONTROL   WO                 bit 0 arm, bit 1 abort
+0x005   QUERY_LIMIT     RW   1             bits 4:0 N, 1 to 31
+0x006   QUERY_TAG       RW   0             bits 7:0 query tag
+0x008   QUERY_STATE     RO                 state code
+0x009   QUERY_STATUS    RO                 status code of the current or last query
+0x00A   ROWS_IN         RO   0             rows accepted by an engine, cleared at arm
+0x00B   GROUPS_OUT      RO   0             records written into result frames
+0x00C   ROWS_OUT        RO   0             rows written into result records
+0x00D   EVICTIONS       RO   0             evictions, cleared at arm
+0x00E   ECC_CORRECTED   RO   0             corrected errors since the core reset
+0x010   LINK_A_STATUS   RO                 bit 0 aligned, bit 1 clock present,
+                                           bit 2 training (the inverse of bit 0)
+0x011   LINK_A_CRC      RO   0             frames dropped for a bad CRC
+0x012   LINK_A_REPLAY   RO   0             replay requests
+0x013   LINK_A_FRAMES   RO   0             frames accepted
+0x018   LINK_B_STATUS   RO                 as half A
+0x019   LINK_B_CRC      RO   0             as half A
+0x01A   LINK_B_REPLAY   RO   0             as half A
+0x01B   LINK_B_FRAMES   RO   0             as half A
+0x020   RESULT_ACK      RW   0             bits 15:0 result frame acknowledgment,
+                                           cleared at arm
+0x021   RESULT_RESEND   WO                 bits 15:0 resend from this sequence number
+0x022   RESULT_NEXT     RO   0             bits 15:0 result frames built
+0x028   RESET_CONTROL   WO                 bits 5:0 domains to reset
+0x029   RESET_CAUSE     RO   0x111111      causes of the last resets, cleared on read
+0x030   MDIO_CONTROL    RW   0             PHY management operation
+0x031   MDIO_STATUS     RO                 bit 31 busy, bits 15:0 last read data
+0x038   FLASH_CONTROL   RW   0             bit 0 select
+0x039   FLASH_DATA      RW   0             bits 7:0 byte to send or byte received
+0x03A   FLASH_STATUS    RO                 bit 0 busy, bit 1 refused
+0x040   MAC_LOW         RW   0x00000001    card MAC address bits 31:0
+0x041   MAC_HIGH        RW   0x00000200    bits 15:0 card MAC address bits 47:32
+0x050   ECC_INJECT      RW   0             error injection
+======= =============== ==== ============= ================================================
+
+Query registers
+~~~~~~~~~~~~~~~
+
+Both bits of QUERY_CONTROL may be written together. Arm is taken only in the states
+idle and done, and abort only while a query is active (armed, run, merge or drain).
+A write of QUERY_LIMIT or QUERY_TAG is taken only in idle or done. A QUERY_LIMIT
+write of 0 or of a value above 31 is ignored, and bits 31:8 of a QUERY_TAG write are
+ignored.
+
+GROUPS_OUT, ROWS_OUT and RESULT_NEXT are set to 0 when the query enters drain and
+keep their values after it ends or is aborted. At the end of a query GROUPS_OUT and
+ROWS_OUT equal the counts of the end frame.
+
+The link counters count since the half's reset, which includes a loss of its
+forwarded clock. They read 0 after a core reset until the next sample from the half.
+
+Reset registers
+~~~~~~~~~~~~~~~
+
+A write of RESET_CONTROL pulses the reset of each domain whose bit is set, for 16
+cycles of the 25 MHz oscillator. A write with bits 5:0 all zero does nothing. The
+core reset starts 1,024 oscillator cycles (40.96 us) after the write, so that the
+response of the write leaves the card first. A RESET_CONTROL write completes at the
+earliest 32 core cycles after the previous one.
+
+===== ======================
+Bit d Domain
+===== ======================
+0     link half A
+1     link half B
+2     core
+3     SDRAM
+4     Ethernet receive
+5     Ethernet transmit
+===== ======================
+
+RESET_CAUSE has four bits per domain, at bits 4d+3 to 4d.
+
+====== ======================================================================
+Bit    Cause
+====== ======================================================================
+4d     power-up
+4d+1   clock lost: PLL 1 unlocked (core, SDRAM), PLL 2 unlocked (Ethernet
+       transmit), forwarded clock absent (link halves)
+4d+2   RESET_CONTROL
+4d+3   zero
+====== ======================================================================
+
+A read returns the bits set since they were last read and clears them.
+
+PHY management
+~~~~~~~~~~~~~~
+
+======= ====== ==================================================================
+Bits    Field  Meaning
+======= ====== ==================================================================
+31      start  1 starts the operation, reads as 0
+30      write  1 write, 0 read
+25:21   phy    PHY address
+20:16   reg    register address
+15:0    data   write data
+======= ====== ==================================================================
+
+This is MDIO_CONTROL. A write while MDIO_STATUS shows busy is ignored. The operation
+is a clause 22 frame with a preamble of 32 ones. Busy is high from the start to the
+end of the frame, and the read data keeps the last value read.
+
+Flash access
+~~~~~~~~~~~~
+
+The host drives the configuration flash one byte at a time. Writing select 1 starts
+a command, and the chip select is asserted with its first byte. Each FLASH_DATA write
+while select is 1 sends bits 7:0. A read of FLASH_DATA returns the byte received
+during the last byte sent. A FLASH_DATA access completes only after the byte before
+it has been sent, so a request may list a whole command without polling. Writing
+select 0 ends the command and raises the chip select, which then stays high for at
+least 8 core cycles.
+
+The first byte of a command is its opcode. Only these opcodes are sent: 0x03, 0x0B
+(read), 0x05, 0x35 (status), 0x9F, 0x90, 0xAB, 0x4B, 0x5A (identification), 0x06,
+0x04 (write enable and disable), 0x66, 0x99 (reset), 0x02 (page program) and 0x20,
+0x52, 0xD8 (erase). For program and erase the first address byte must be 0x40 or
+more, which places the address in the update image at 0x400000 and above. A refused
+opcode is not sent. A refused address byte is not sent either, and the chip select
+is raised after the opcode, so the flash drops the command. A refusal sets refused,
+and further FLASH_DATA writes are ignored until select is written 0 and then 1, which
+clears refused.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+ECC_INJECT makes the next write to one memory of one engine store a word with one or
+two bits flipped, so that the error is found when the word is next read. The card
+clears the arm bit when the write has happened.
+
+======= =============== ==========================================================
+Bits    Field           Meaning
+======= =============== ==========================================================
+2:0     engine          0 to 5
+6:4     memory          0 directory, 1 key store, 2 level 0, 3 level 1, 4 level 2,
+                        5 level 3, 6 level 4, 7 metadata
+8       arm             set by the host, cleared by the card after the write
+9       double          flip the second bit too
+23:16   first           bit position of the first flip in the stored code word
+31:24   second          bit position of the second flip
+======= =============== ==========================================================
+
+A write while arm is set is ignored. A write that sets arm with engine 6 or 7 stores
+the other fields and leaves arm clear. The flip lands on the next write of the chosen
+memory, which can be a write of the clear that arm starts, so an injection meant for
+a query's data is written once the state is run.
+
+Query states and status codes
+-----------------------------
+
+===== ======== ===============================================================
+Code  State    Meaning
+===== ======== ===============================================================
+0     idle     after power-up
+1     armed    engines clearing, waiting for both halves aligned
+2     run      rows are dispatched
+3     merge    spilled fragments are merged (not entered while the spill unit
+               is a stub)
+4     drain    records are sent
+5     done     query ended, status valid
+6     abort    engines, FIFOs and spill state are being cleared
+===== ======== ===============================================================
+
+A write of arm in idle or done moves to armed and sets QUERY_STATUS, ROWS_IN,
+EVICTIONS and RESULT_ACK to zero. The engines clear, and the state is run once the
+clear has finished, both halves report aligned and 64 core cycles have passed since
+the last retrain request. When both end markers have left all six engines the state
+is drain, and when RESULT_ACK has passed the end frame it is done.
+
+An abort cause while a query is active moves to abort. Causes outside an active
+query are ignored, and so are all causes while the state is abort. Abort clears the
+engines, the row FIFOs and the dispatcher, retrains both halves, drops the results,
+and moves to done once the engines have cleared and both halves are aligned again.
+When several causes occur in one cycle, the status is the lowest of their codes.
+After an abort the status is kept until the next arm. The Ethernet domains and the
+registers stay up throughout.
+
+====== ===========================================================================
+Status Meaning
+====== ===========================================================================
+0x00   query running, or none since power-up
+0x01   done
+0x02   spill store overflow (reserved for the spill unit)
+0x03   eviction needed, spill not built
+0x10   link A forwarded clock lost
+0x11   link B forwarded clock lost
+0x12   link A CRC burst
+0x13   link B CRC burst
+0x14   link A alignment lost
+0x15   link B alignment lost
+0x20   uncorrectable ECC error
+0x21   protocol error: wrong tag at the dispatcher or end frame count mismatch
+0x30   host abort
+0x40   link A reset by RESET_CONTROL
+0x41   link B reset by RESET_CONTROL
+0x42   core reset
+0x43   SDRAM reset by RESET_CONTROL
+====== ===========================================================================
+
+After a core reset the state is done with status 0x42, whether or not a query was
+running, and both halves retrain. This already reads so in the first cycle after the
+reset ends. Only the power-up reset leaves the state idle with status 0x00. A link
+half that loses its forwarded clock is reset and aborts an active query with 0x10 or
+0x11. A loss of PLL 1 lock resets the core and the SDRAM domain, which reads as a
+core reset.
+
+Ordering and concurrency
+------------------------
+
+Rows and end frames
+~~~~~~~~~~~~~~~~~~~
+
+========================================= ===========================================================
+Case                                      Outcome
+========================================= ===========================================================
+two rows of one group on one half         processed in the order sent. The record is the top N of
+                                          the rows sent and does not depend on their order.
+two rows of one group, one on each half   the order between the halves is free. The record is the
+                                          same for either order, because rows with equal rank words
+                                          are equal in every output bit.
+an end frame and the rows before it       every row accepted before the half's end frame is in the
+                                          result. The end marker travels behind those rows through
+                                          the row FIFO and each engine.
+end frame of one half, rows of the other  the other half's rows are still taken and are in the
+                                          result. The query ends only after both end markers have
+                                          left all six engines.
+entries of a half after its end frame     held until the next arm. An entry whose tag is not that
+                                          query's tag then aborts it with 0x21.
+========================================= ===========================================================
+
+Results
+~~~~~~~
+
+========================================= ===========================================================
+Case                                      Outcome
+========================================= ===========================================================
+order of records in the result            free. It depends on hash placement and eviction history.
+                                          The rows within a record are in descending rank.
+resend written while a frame is sent      the frame runs to its last word. Sending then continues
+                                          from the resend number, or from RESULT_ACK when that is
+                                          later.
+RESULT_ACK past the frames received       the frames in between are skipped, because the send
+                                          pointer moves up to RESULT_ACK. The host must write only
+                                          the count of frames it has received in order.
+RESULT_ACK lower than its last value      not handled. A slot can then be rebuilt while it is being
+                                          sent, so the host must not move RESULT_ACK backwards
+                                          within a query.
+abort during drain                        building stops and all frames are dropped. A frame that
+                                          has begun to leave is sent whole. No end frame follows,
+                                          and the state moves to done with the abort status.
+========================================= ===========================================================
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+Requests are executed one at a time in the order they arrive. A request that arrives
+while another executes waits in the receive FIFO, and a frame for which the FIFO has
+no room is dropped whole. A request whose sequence number equals that of the last
+good request is answered from the stored response and executes nothing. Within a
+request each operation completes before the next is issued, so a read sees the
+writes listed before it.
+
+========================== ===============================================================
+Register                   Write during a query
+========================== ===============================================================
+SCRATCH                    takes effect at once
+QUERY_CONTROL              arm is ignored unless the state is idle or done. Abort is taken
+                           in armed, run, merge and drain, and ignored in idle, done and
+                           abort.
+QUERY_LIMIT, QUERY_TAG     ignored unless the state is idle or done, also when the write
+                           follows an arm in the same request
+RESULT_ACK                 takes effect at once in any state. It is cleared at arm.
+RESULT_RESEND              takes effect when the frame being sent has left. It is of use
+                           only in drain.
+RESET_CONTROL              takes effect in any state. A link or SDRAM bit aborts an active
+                           query with 0x40, 0x41 or 0x43, and a core bit ends it with 0x42
+                           after the delay.
+MDIO_CONTROL               ignored while busy, otherwise taken at once. It does not affect
+                           the query.
+FLASH_CONTROL, FLASH_DATA  taken at once. They do not affect the query.
+MAC_LOW, MAC_HIGH          take effect at once for the destination filter and for frames
+                           built later. Result frames already built and the stored response
+                           keep the address they were built with.
+ECC_INJECT                 ignored while arm is set. Otherwise the flip lands on the next
+                           write of the chosen memory.
+========================== ===============================================================
+
+Resets
+~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. The table gives
+the outcome of a reset of one domain alone.
+
+================== ======================================= ==========================================
+Domain             During a register request               During a result frame
+================== ======================================= ==========================================
+link half          the request completes                   no effect on the frame. When the reset
+                                                           comes from RESET_CONTROL or a clock loss
+                                                           during drain, the query aborts as in
+                                                           abort during drain.
+core               the request in progress is lost, the    frames in the transmit FIFO are lost, and
+                   stored response and the host address    a frame on the wire when the FIFO is
+                   are forgotten. A retry executes again.  cleared is sent with TX_ER, so the host
+                                                           drops it. The query ends with 0x42 and no
+                                                           end frame.
+SDRAM              the request completes. A RESET_CONTROL  the query aborts with 0x43 as in abort
+                   write aborts an active query with       during drain.
+                   0x43.
+Ethernet receive   the frame being received is dropped.    no effect
+                   The stored response and the host
+                   address are kept, so a retry of an
+                   executed request gets the stored
+                   response.
+Ethernet transmit  a response still being written into     the frame on the wire is cut and reaches
+                   the FIFO is written again in full       the host with a bad FCS, and frames in
+                   after the reset. A response cut on the  the transmit FIFO are lost. The rest of a
+                   wire is recovered by a retry, which     frame the drain is still sending is read
+                   gets the stored response.               and dropped. The host recovers with
+                                                           RESULT_RESEND.
+================== ======================================= ==========================================
+
+After a core reset the first request always executes, because no response is
+stored. A RESET_CONTROL write that asks for a core reset is answered before the
+reset starts.
