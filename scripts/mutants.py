@@ -12,7 +12,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants.tsv")
-COLUMNS = ["id", "file", "operator", "occurrence", "anchor", "mutant", "status"]
+COLUMNS = ["id", "file", "operator", "occurrence", "anchor", "mutant", "status", "note"]
 
 # fixed operator list: name, pattern, replacement, file kinds
 OPERATORS = [
@@ -106,7 +106,7 @@ def candidate_lines(path):
             continue
         if kind == "verilog" and re.match(r"(module|input|output|inout|wire|reg|localparam|parameter|integer)\b", stripped):
             continue
-        if lines.count(text) != 1:
+        if [line.strip() for line in lines].count(stripped) != 1:
             continue
         for operator, pattern, _, kinds in OPERATORS:
             if kinds == kind and re.search(pattern, text):
@@ -131,7 +131,7 @@ def draw(arguments):
         mutant = mutate_line(anchor, operator, occurrence)
         new_rows.append({"id": f"M{next_id}", "file": path, "operator": operator,
                          "occurrence": str(occurrence), "anchor": anchor.strip(),
-                         "mutant": mutant.strip(), "status": "drawn"})
+                         "mutant": mutant.strip(), "status": "drawn", "note": ""})
         next_id += 1
     write_header = not os.path.exists(TABLE)
     with open(TABLE, "a") as handle:
@@ -163,6 +163,9 @@ def apply(tree, row):
     with open(path) as handle:
         lines = handle.read().split("\n")
     hits = [index for index, text in enumerate(lines) if text.strip() == row["anchor"]]
+    # rows drawn before draws required a unique stripped line keep their unique indentation
+    if len(hits) > 1:
+        hits = [index for index in hits if lines.count(lines[index]) == 1]
     if len(hits) != 1:
         return f"anchor found {len(hits)} times"
     text = lines[hits[0]]
