@@ -162,15 +162,16 @@ def apply(tree, row):
     path = os.path.join(tree, row["file"])
     with open(path) as handle:
         lines = handle.read().split("\n")
-    hits = [index for index, text in enumerate(lines) if text.strip() == row["anchor"]]
-    # rows drawn before draws required a unique stripped line keep their unique indentation
-    if len(hits) > 1:
-        hits = [index for index in hits if lines.count(lines[index]) == 1]
+    # an anchor kept with its indentation matches the whole line
+    if row["anchor"] != row["anchor"].lstrip():
+        hits = [index for index, text in enumerate(lines) if text.rstrip() == row["anchor"]]
+    else:
+        hits = [index for index, text in enumerate(lines) if text.strip() == row["anchor"]]
     if len(hits) != 1:
         return f"anchor found {len(hits)} times"
     text = lines[hits[0]]
     mutant = mutate_line(text, row["operator"], int(row["occurrence"]))
-    if mutant is None or mutant.strip() != row["mutant"]:
+    if mutant is None or mutant.strip() != row["mutant"].strip():
         return "operator no longer applies to the anchor"
     lines[hits[0]] = mutant
     with open(path, "w") as handle:

@@ -365,6 +365,7 @@ module tb_result_drain;
     integer    ack_delay = 20;
     integer    ack_wait = 0;
     integer    resend_timeout = 2000;
+    integer    explicit_resends = 0;
     integer    quiet = 0;
     integer    resends = 0;
     integer    resend_now = -1;
@@ -474,6 +475,7 @@ module tb_result_drain;
             resend <= 1'b1;
             resend_sequence <= resend_now[15:0];
             resend_now = -1;
+            explicit_resends = explicit_resends + 1;
         end else if (reset_n) begin
             if (acknowledging && result_ack != in_order[15:0]) begin
                 ack_wait = ack_wait + 1;
@@ -520,6 +522,7 @@ module tb_result_drain;
             bytes_errors = 0;
             drops = 0;
             resends = 0;
+            explicit_resends = 0;
             quiet = 0;
             stale_below = -1;
             finished_count = 0;
@@ -551,6 +554,9 @@ module tb_result_drain;
             if (in_order != frame_total)
                 $display("  %0d of %0d frames in order, %0d seen", in_order, frame_total, frames_seen);
             check(window_errors == 0 && bytes_errors == 0, {name, ": window and frame size"});
+            if (drops == 0 && explicit_resends == 0)
+                check(resends == 0 && frames_seen == frame_total,
+                      {name, ": without loss every frame once, in order"});
             check(next_sequence == frame_total && groups_sent == expected_groups && rows_sent == expected_rows,
                   {name, ": next_sequence, groups_sent, rows_sent"});
             if (drain_status == 8'h01) begin
@@ -632,6 +638,19 @@ module tb_result_drain;
         resend_now = result_ack - 2;
         finish_query("held acknowledgment", 200000);
         check(stale_errors == 0, "resend behind the acknowledgment moves up to it");
+
+        // a resend in one query must not carry into the next
+        clear_engines;
+        add_random_heaps(2, 30, 31);
+        start_query(8'h12, 8'h01);
+        while (in_order < 3)
+            @(posedge clock);
+        resend_now = 1;
+        finish_query("resend from frame 1", 200000);
+        clear_engines;
+        add_random_heaps(4, 30, 31);
+        start_query(8'h13, 8'h01);
+        finish_query("query after a resend", 200000);
 
         // lost frames recovered by resend
         clear_engines;
