@@ -1,0 +1,1238 @@
+`timescale 1ps/1ps
+
+module rgmii_host #(
+    parameter MAX_QUERIES = 256,
+    parameter MAX_EVENTS = 16,
+    parameter MAX_RESULT_FRAMES = 8192
+) (
+    output reg        rgmii_rxc,
+    output reg        rgmii_rx_ctl,
+    output reg [3:0]  rgmii_rxd,
+    input  wire       rgmii_txc,
+    input  wire       rgmii_tx_ctl,
+    input  wire [3:0] rgmii_txd,
+
+    output reg [31:0] queries_released,
+    output reg [31:0] queries_finished,
+    input  wire [31:0] a_sent_query,
+    input  wire [31:0] a_sent_rows,
+    input  wire [31:0] b_sent_query,
+    input  wire [31:0] b_sent_rows,
+
+    output reg        finished,
+    output reg [31:0] errors
+);
+
+    localparam [47:0] CARD_MAC = 48'h02_00_00_00_00_01;
+    localparam [47:0] HOST_MAC = 48'h02_00_00_00_00_FE;
+    localparam [15:0] ETHERTYPE = 16'h88B5;
+
+    localparam [11:0] ID = 12'h000;
+    localparam [11:0] SCRATCH = 12'h002;
+    localparam [11:0] QUERY_CONTROL = 12'h004;
+    localparam [11:0] QUERY_LIMIT = 12'h005;
+    localparam [11:0] QUERY_TAG = 12'h006;
+    localparam [11:0] QUERY_STATE = 12'h008;
+    localparam [11:0] QUERY_STATUS = 12'h009;
+    localparam [11:0] ROWS_IN = 12'h00A;
+    localparam [11:0] GROUPS_OUT = 12'h00B;
+    localparam [11:0] ROWS_OUT = 12'h00C;
+    localparam [11:0] EVICTIONS = 12'h00D;
+    localparam [11:0] ECC_CORRECTED = 12'h00E;
+    localparam [11:0] LINK_A_CRC = 12'h011;
+    localparam [11:0] LINK_A_REPLAY = 12'h012;
+    localparam [11:0] LINK_A_FRAMES = 12'h013;
+    localparam [11:0] LINK_B_CRC = 12'h019;
+    localparam [11:0] LINK_B_REPLAY = 12'h01A;
+    localparam [11:0] LINK_B_FRAMES = 12'h01B;
+    localparam [11:0] RESULT_ACK = 12'h020;
+    localparam [11:0] RESULT_RESEND = 12'h021;
+    localparam [11:0] RESULT_NEXT = 12'h022;
+    localparam [11:0] RESET_CONTROL = 12'h028;
+    localparam [11:0] ECC_INJECT = 12'h050;
+
+    localparam [31:0] ID_VALUE = 32'h514F4331;
+
+    localparam STATE_IDLE = 0;
+    localparam STATE_RUN = 2;
+    localparam STATE_DRAIN = 4;
+    localparam STATE_DONE = 5;
+
+    // timing in ps
+    localparam real RESPONSE_TIMEOUT = 60.0e6;
+    localparam real POLL_INTERVAL = 5.0e6;
+    localparam real RESEND_TIMEOUT = 40.0e6;
+    localparam real QUERY_TIMEOUT = 4.0e9;
+    localparam RETRIES = 6;
+
+    // queries from half A's row file
+    reg [7:0] query_tag [0:MAX_QUERIES-1];
+    integer   query_limit [0:MAX_QUERIES-1];
+    integer   query_total;
+
+    // case events
+    real    ppm;
+    real    drift_ppm;
+    real    drift_period_ps;
+
+    integer reset_count;
+    integer reset_bit [0:MAX_EVENTS-1];
+    integer reset_query [0:MAX_EVENTS-1];
+    integer reset_half [0:MAX_EVENTS-1];
+    integer reset_row [0:MAX_EVENTS-1];
+    integer reset_gap [0:MAX_EVENTS-1];
+    reg     reset_done [0:MAX_EVENTS-1];
+    integer abort_count;
+    integer abort_query [0:MAX_EVENTS-1];
+    integer abort_half [0:MAX_EVENTS-1];
+    integer abort_row [0:MAX_EVENTS-1];
+    reg     abort_done [0:MAX_EVENTS-1];
+    integer drop_response_count;
+    integer drop_response_query [0:MAX_EVENTS-1];
+    integer drop_response_half [0:MAX_EVENTS-1];
+    integer drop_response_row [0:MAX_EVENTS-1];
+    reg     drop_response_done [0:MAX_EVENTS-1];
+    integer drop_result_count;
+    integer drop_result_query [0:MAX_EVENTS-1];
+    integer drop_result_sequence [0:MAX_EVENTS-1];
+    reg     drop_result_done [0:MAX_EVENTS-1];
+    integer ecc_count;
+    integer ecc_query [0:MAX_EVENTS-1];
+    reg [31:0] ecc_value [0:MAX_EVENTS-1];
+    integer write_count;
+    integer write_query [0:MAX_EVENTS-1];
+    reg [11:0] write_address [0:MAX_EVENTS-1];
+    reg [31:0] write_value [0:MAX_EVENTS-1];
+    integer check_count;
+    integer check_query [0:MAX_EVENTS-1];
+    reg [11:0] check_address [0:MAX_EVENTS-1];
+    reg [31:0] check_value [0:MAX_EVENTS-1];
+
+    integer dump;
+    reg     trace;
+    reg [31:0] reset_cause_expected;
+    integer tail_us;
+
+    function [7:0] first_char(input [8*64-1:0] text);
+        integer byte_index;
+        begin
+            first_char = 8'h00;
+            for (byte_index = 0; byte_index < 64; byte_index = byte_index + 1)
+                if (text[8*byte_index +: 8] != 8'h00)
+                    first_char = text[8*byte_index +: 8];
+        end
+    endfunction
+
+    function [31:0] crc32_byte(input [31:0] crc_in, input [7:0] data);
+        integer bit_index;
+        reg [31:0] crc;
+        begin
+            crc = crc_in ^ {24'h0, data};
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+            crc32_byte = crc;
+        end
+    endfunction
+
+    task fail(input [8*120-1:0] message);
+        begin
+            errors = errors + 1;
+            $display("%0t ps: host: ERROR %0s", $time, message);
+        end
+    endtask
+
+    function integer domain_bit(input [8*64-1:0] name);
+        begin
+            if (name == "link_a")
+                domain_bit = 0;
+            else if (name == "link_b")
+                domain_bit = 1;
+            else if (name == "core")
+                domain_bit = 2;
+            else if (name == "sdram")
+                domain_bit = 3;
+            else if (name == "eth_rx")
+                domain_bit = 4;
+            else if (name == "eth_tx")
+                domain_bit = 5;
+            else
+                domain_bit = -1;
+        end
+    endfunction
+
+    function integer trigger_source(input [8*64-1:0] name);
+        begin
+            if (name == "b")
+                trigger_source = 1;
+            else if (name == "r")
+                trigger_source = 2;
+            else if (name == "w")
+                trigger_source = 3;
+            else
+                trigger_source = 0;
+        end
+    endfunction
+
+    task read_files;
+        reg [8*512-1:0] path;
+        reg [8*64-1:0] item;
+        reg [8*64-1:0] name;
+        reg [8*512-1:0] rest;
+        integer file;
+        integer count;
+        integer values [0:4];
+        begin
+            ppm = 0.0;
+            drift_ppm = 0.0;
+            drift_period_ps = 1.0e8;
+            reset_count = 0;
+            abort_count = 0;
+            drop_response_count = 0;
+            drop_result_count = 0;
+            ecc_count = 0;
+            write_count = 0;
+            check_count = 0;
+            tail_us = 0;
+            reset_cause_expected = 32'h00111111;
+
+            path = 0;
+            if ($value$plusargs("case=%s", path) == 0) begin
+                $display("host: ERROR no case file given (+case=)");
+                $finish;
+            end
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                $display("host: ERROR cannot open %0s", path);
+                $finish;
+            end
+            while ($fscanf(file, "%s", item) == 1) begin
+                name = 0;
+                if (item == "clock") begin
+                    count = $fscanf(file, "%s %d %d %d", name, values[0], values[1], values[2]);
+                    if (name == "host") begin
+                        ppm = values[0];
+                        drift_ppm = values[1];
+                        drift_period_ps = values[2] * 1.0e6;
+                    end
+                end else if (item == "reset") begin
+                    count = $fscanf(file, "%s %d %s %d %d", name, values[0], item, values[1], values[2]);
+                    reset_bit[reset_count] = domain_bit(name);
+                    if (count != 5 || reset_bit[reset_count] < 0) begin
+                        $display("host: ERROR malformed reset line in %0s", path);
+                        $finish;
+                    end
+                    reset_query[reset_count] = values[0];
+                    reset_half[reset_count] = trigger_source(item);
+                    reset_row[reset_count] = values[1];
+                    reset_gap[reset_count] = values[2];
+                    reset_done[reset_count] = 0;
+                    reset_count = reset_count + 1;
+                end else if (item == "abort") begin
+                    count = $fscanf(file, "%d %s %d", values[0], name, values[1]);
+                    abort_query[abort_count] = values[0];
+                    abort_half[abort_count] = trigger_source(name);
+                    abort_row[abort_count] = values[1];
+                    abort_done[abort_count] = 0;
+                    abort_count = abort_count + 1;
+                end else if (item == "drop_response") begin
+                    count = $fscanf(file, "%d %s %d", values[0], name, values[1]);
+                    drop_response_query[drop_response_count] = values[0];
+                    drop_response_half[drop_response_count] = trigger_source(name);
+                    drop_response_row[drop_response_count] = values[1];
+                    drop_response_done[drop_response_count] = 0;
+                    drop_response_count = drop_response_count + 1;
+                end else if (item == "drop_result") begin
+                    count = $fscanf(file, "%d %d", values[0], values[1]);
+                    drop_result_query[drop_result_count] = values[0];
+                    drop_result_sequence[drop_result_count] = values[1];
+                    drop_result_done[drop_result_count] = 0;
+                    drop_result_count = drop_result_count + 1;
+                end else if (item == "ecc") begin
+                    count = $fscanf(file, "%d %h", values[0], values[1]);
+                    ecc_query[ecc_count] = values[0];
+                    ecc_value[ecc_count] = values[1];
+                    ecc_count = ecc_count + 1;
+                end else if (item == "clock_stop_time") begin
+                    count = $fscanf(file, "%s %d %d", name, values[0], values[1]);
+                    if (values[0] + values[1] < 20000 && values[1] >= 1000)
+                        reset_cause_expected = reset_cause_expected | ((name == "b") ? 32'h20 : 32'h2);
+                end else if (item == "write") begin
+                    count = $fscanf(file, "%d %h %h", values[0], values[1], values[2]);
+                    write_query[write_count] = values[0];
+                    write_address[write_count] = values[1];
+                    write_value[write_count] = values[2];
+                    write_count = write_count + 1;
+                end else if (item == "tail") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    tail_us = values[0];
+                end else if (item == "register") begin
+                    count = $fscanf(file, "%d %h %h", values[0], values[1], values[2]);
+                    check_query[check_count] = values[0];
+                    check_address[check_count] = values[1];
+                    check_value[check_count] = values[2];
+                    check_count = check_count + 1;
+                end
+                count = $fgets(rest, file);
+            end
+            $fclose(file);
+
+            // tags and limits come from half A
+            path = 0;
+            if ($value$plusargs("rows_a=%s", path) == 0) begin
+                $display("host: ERROR no row file given (+rows_a=)");
+                $finish;
+            end
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                $display("host: ERROR cannot open %0s", path);
+                $finish;
+            end
+            query_total = 0;
+            while ($fscanf(file, "%s", item) == 1) begin
+                if (item == "Q") begin
+                    count = $fscanf(file, "%h", values[0]);
+                    query_tag[query_total] = values[0];
+                    query_limit[query_total] = 0;
+                end else if (item == "N") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    query_limit[query_total] = values[0];
+                end else if (item == "E") begin
+                    query_total = query_total + 1;
+                end
+                count = $fgets(rest, file);
+            end
+            $fclose(file);
+
+            path = 0;
+            if ($value$plusargs("dump=%s", path) == 0) begin
+                $display("host: ERROR no dump file given (+dump=)");
+                $finish;
+            end
+            dump = $fopen(path, "w");
+            if (dump == 0) begin
+                $display("host: ERROR cannot write %0s", path);
+                $finish;
+            end
+        end
+    endtask
+
+    // transmit toward the card
+    reg [7:0] wire_byte [0:2047];
+    integer   wire_length;
+    integer   wire_index;
+    reg       wire_start;
+    reg       wire_busy;
+    integer   wire_gap;
+    real      wire_done_time;
+
+    reg [7:0] payload [0:1599];
+
+    task send_payload(input integer length);
+        integer index;
+        integer frame_length;
+        reg [31:0] crc;
+        begin
+            while (wire_busy || wire_start)
+                #8000;
+            for (index = 0; index < 7; index = index + 1)
+                wire_byte[index] = 8'h55;
+            wire_byte[7] = 8'hD5;
+            for (index = 0; index < 6; index = index + 1) begin
+                wire_byte[8 + index] = CARD_MAC[47 - 8 * index -: 8];
+                wire_byte[14 + index] = HOST_MAC[47 - 8 * index -: 8];
+            end
+            wire_byte[20] = ETHERTYPE[15:8];
+            wire_byte[21] = ETHERTYPE[7:0];
+            for (index = 0; index < length; index = index + 1)
+                wire_byte[22 + index] = payload[index];
+            frame_length = 14 + length;
+            while (frame_length < 60) begin
+                wire_byte[8 + frame_length] = 8'h00;
+                frame_length = frame_length + 1;
+            end
+            crc = 32'hFFFFFFFF;
+            for (index = 0; index < frame_length; index = index + 1)
+                crc = crc32_byte(crc, wire_byte[8 + index]);
+            crc = ~crc;
+            for (index = 0; index < 4; index = index + 1)
+                wire_byte[8 + frame_length + index] = crc[8 * index +: 8];
+            wire_length = 8 + frame_length + 4;
+            if (trace)
+                $display("%0t ps: host: frame out, request %0d, %0d operations", $time, {payload[2], payload[3]},
+                         payload[5]);
+            wire_start = 1;
+            while (wire_start || wire_busy)
+                #8000;
+        end
+    endtask
+
+    function real clock_period(input real now);
+        real phase;
+        real offset;
+        begin
+            offset = ppm;
+            if (drift_period_ps > 0.0) begin
+                phase = now / drift_period_ps;
+                phase = phase - $floor(phase);
+                offset = offset + drift_ppm * ((phase < 0.5) ? (4.0 * phase - 1.0) : (3.0 - 4.0 * phase));
+            end
+            clock_period = 8000.0 / (1.0 + offset * 1.0e-6);
+        end
+    endfunction
+
+    // receive clock toward the card, data centred on both edges
+    real    edge_time;
+    real    quarter;
+    reg [7:0] line_byte;
+    reg     line_valid;
+    initial begin
+        rgmii_rxc = 0;
+        rgmii_rx_ctl = 0;
+        rgmii_rxd = 0;
+        wire_start = 0;
+        wire_busy = 0;
+        wire_gap = 0;
+        edge_time = 0.0;
+        #1;
+        forever begin
+            line_valid = 0;
+            line_byte = 8'h00;
+            if (wire_gap > 0) begin
+                wire_gap = wire_gap - 1;
+            end else if (wire_busy) begin
+                line_valid = 1;
+                line_byte = wire_byte[wire_index];
+                wire_index = wire_index + 1;
+                if (wire_index == wire_length) begin
+                    wire_busy = 0;
+                    wire_gap = 12;
+                end
+            end else if (wire_start) begin
+                wire_start = 0;
+                wire_busy = 1;
+                wire_index = 1;
+                line_valid = 1;
+                line_byte = wire_byte[0];
+            end
+
+            quarter = clock_period(edge_time) / 4.0;
+            rgmii_rxd = line_byte[3:0];
+            rgmii_rx_ctl = line_valid;
+            edge_time = edge_time + quarter;
+            #(edge_time - $realtime);
+            rgmii_rxc = 1;
+            edge_time = edge_time + quarter;
+            #(edge_time - $realtime);
+            rgmii_rxd = line_byte[7:4];
+            rgmii_rx_ctl = line_valid;
+            edge_time = edge_time + quarter;
+            #(edge_time - $realtime);
+            rgmii_rxc = 0;
+            edge_time = edge_time + quarter;
+            #(edge_time - $realtime);
+        end
+    end
+
+    // receive from the card
+    reg [7:0]  frame_byte [0:2047];
+    integer    frame_length;
+    reg        frame_error;
+    integer    idle_cycles;
+    reg        rise_valid;
+    reg [3:0]  rise_data;
+    reg [7:0]  received_byte;
+
+    reg [7:0]  response [0:1599];
+    integer    response_length;
+    integer    responses;
+    reg [15:0] drop_sequence;
+    reg [15:0] watch_sequence;
+    reg        watch_answered;
+    reg        drop_armed;
+    reg        drop_happened;
+
+    integer    result_query;
+    reg [7:0]  result_tag;
+    reg [7:0]  previous_tag;
+    integer    previous_frames;
+    reg        result_seen [0:MAX_RESULT_FRAMES-1];
+    integer    in_order;
+    integer    highest_seen;
+    integer    end_sequence;
+    reg        gap_seen;
+    real       last_result_time;
+    integer    result_frames;
+    integer    query_results;
+    integer    query_results_started;
+    integer    frames_received;
+    reg [7:0]  end_status;
+    integer    requests_extra;
+
+    // a transmit or core reset cuts the frame on the wire, which the host drops like any bad frame
+    reg        transmit_reset;
+
+    always @(posedge rgmii_txc) begin
+        rise_valid = rgmii_tx_ctl;
+        rise_data = rgmii_txd;
+    end
+
+    always @(negedge rgmii_txc) begin
+        received_byte = {rgmii_txd, rise_data};
+        if (rise_valid) begin
+            if ((rise_valid ^ rgmii_tx_ctl) != 1'b0)
+                frame_error = 1;
+            if (frame_length == 0 && idle_cycles < 12)
+                fail("inter-frame gap shorter than 12 bytes");
+            if (frame_length < 2048)
+                frame_byte[frame_length] = received_byte;
+            frame_length = frame_length + 1;
+            if (frame_length == 23 && (received_byte == 8'h10 || received_byte == 8'h11))
+                query_results_started = query_results_started + 1;
+        end else begin
+            if (frame_length > 0) begin
+                if (!frame_error)
+                    take_frame;
+                else if (transmit_reset)
+                    $display("%0t ps: host: frame with TX_ER during a reset dropped", $time);
+                else
+                    fail("transmit error signalled on TX_CTL");
+                frame_length = 0;
+                frame_error = 0;
+                idle_cycles = 0;
+            end
+            if (idle_cycles < 1000)
+                idle_cycles = idle_cycles + 1;
+        end
+    end
+
+    task take_frame;
+        integer index;
+        integer length;
+        reg [31:0] crc;
+        reg [47:0] destination;
+        reg [15:0] ethertype;
+        begin
+            frames_received = frames_received + 1;
+            length = frame_length - 8;
+            if (frame_length > 2048) begin
+                fail("frame longer than 2,048 bytes");
+            end else if (length < 64) begin
+                if (transmit_reset)
+                    $display("%0t ps: host: frame cut by the transmit reset dropped", $time);
+                else
+                    fail("frame shorter than 64 bytes");
+            end else begin
+                for (index = 0; index < 7; index = index + 1)
+                    if (frame_byte[index] != 8'h55)
+                        fail("bad preamble");
+                if (frame_byte[7] != 8'hD5)
+                    fail("bad start of frame delimiter");
+                crc = 32'hFFFFFFFF;
+                for (index = 0; index < length - 4; index = index + 1)
+                    crc = crc32_byte(crc, frame_byte[8 + index]);
+                crc = ~crc;
+                if (crc != {frame_byte[8 + length - 1], frame_byte[8 + length - 2],
+                            frame_byte[8 + length - 3], frame_byte[8 + length - 4]}) begin
+                    if (transmit_reset)
+                        $display("%0t ps: host: frame cut by the transmit reset dropped", $time);
+                    else
+                        fail("bad FCS on a frame from the card");
+                end else begin
+                    for (index = 0; index < 6; index = index + 1)
+                        destination[47 - 8 * index -: 8] = frame_byte[8 + index];
+                    ethertype = {frame_byte[20], frame_byte[21]};
+                    if (destination != HOST_MAC || ethertype != ETHERTYPE)
+                        fail("frame for another address or EtherType");
+                    else
+                        take_payload(length - 18);
+                end
+            end
+        end
+    endtask
+
+    task take_payload(input integer length);
+        integer index;
+        integer event_index;
+        integer sequence_number;
+        reg     dropped;
+        begin
+            if (trace)
+                $display("%0t ps: host: frame in, kind %02x, number %0d, %0d payload bytes", $time, frame_byte[22],
+                         {frame_byte[24], frame_byte[25]}, length);
+            if (frame_byte[22] == 8'h02) begin
+                if (drop_armed && {frame_byte[24], frame_byte[25]} == drop_sequence) begin
+                    drop_armed = 0;
+                    drop_happened = 1;
+                    $display("%0t ps: host: response %0d dropped", $time, drop_sequence);
+                end else begin
+                    for (index = 0; index < length; index = index + 1)
+                        response[index] = frame_byte[22 + index];
+                    response_length = length;
+                    responses = responses + 1;
+                    if ({frame_byte[24], frame_byte[25]} == watch_sequence)
+                        watch_answered = 1;
+                end
+            end else if (frame_byte[22] == 8'h10 || frame_byte[22] == 8'h11) begin
+                sequence_number = {frame_byte[24], frame_byte[25]};
+                if (frame_byte[23] != result_tag) begin
+                    if (frame_byte[23] == previous_tag && sequence_number < previous_frames)
+                        $display("%0t ps: host: late copy of frame %0d of tag %02x ignored", $time, sequence_number, previous_tag);
+                    else
+                        fail("result frame with a tag that is not the current query's");
+                end else if (sequence_number >= MAX_RESULT_FRAMES) begin
+                    fail("result frame sequence number beyond the host's table");
+                end else begin
+                    dropped = 0;
+                    for (event_index = 0; event_index < drop_result_count; event_index = event_index + 1)
+                        if (!drop_result_done[event_index] && drop_result_query[event_index] == result_query
+                                && drop_result_sequence[event_index] == sequence_number) begin
+                            drop_result_done[event_index] = 1;
+                            dropped = 1;
+                        end
+                    if (dropped) begin
+                        $display("%0t ps: host: result frame %0d dropped", $time, sequence_number);
+                    end else begin
+                        $fwrite(dump, "P ");
+                        for (index = 0; index < length; index = index + 1)
+                            $fwrite(dump, "%02x", frame_byte[22 + index]);
+                        $fwrite(dump, "\n");
+                        result_frames = result_frames + 1;
+                        query_results = query_results + 1;
+                        last_result_time = $realtime;
+                        result_seen[sequence_number] = 1;
+                        if (frame_byte[22] == 8'h11) begin
+                            end_sequence = sequence_number;
+                            end_status = frame_byte[26];
+                        end
+                        if (sequence_number > in_order)
+                            gap_seen = 1;
+                        if (sequence_number > highest_seen)
+                            highest_seen = sequence_number;
+                        while (in_order < MAX_RESULT_FRAMES && result_seen[in_order])
+                            in_order = in_order + 1;
+                    end
+                end
+            end else begin
+                fail("frame of an unknown kind from the card");
+            end
+        end
+    endtask
+
+    // register requests
+    reg        op_write [0:63];
+    reg [11:0] op_address [0:63];
+    reg [31:0] op_data [0:63];
+    reg [31:0] op_result [0:63];
+    reg [15:0] request_sequence;
+    integer    request_total;
+    integer    retry_total;
+
+    task build_request(input integer op_count, input [15:0] sequence_number);
+        integer index;
+        begin
+            payload[0] = 8'h01;
+            payload[1] = 8'h00;
+            payload[2] = sequence_number[15:8];
+            payload[3] = sequence_number[7:0];
+            payload[4] = 8'h00;
+            payload[5] = op_count;
+            for (index = 0; index < op_count; index = index + 1) begin
+                payload[6 + 8 * index] = op_write[index];
+                payload[7 + 8 * index] = 8'h00;
+                payload[8 + 8 * index] = {4'h0, op_address[index][11:8]};
+                payload[9 + 8 * index] = op_address[index][7:0];
+                payload[10 + 8 * index] = op_data[index][31:24];
+                payload[11 + 8 * index] = op_data[index][23:16];
+                payload[12 + 8 * index] = op_data[index][15:8];
+                payload[13 + 8 * index] = op_data[index][7:0];
+            end
+        end
+    endtask
+
+    // wait for the response to one sequence number, 1 if it came
+    task await_response(input [15:0] sequence_number, input real timeout, output reg arrived);
+        real start;
+        integer seen;
+        begin
+            start = $realtime;
+            seen = responses;
+            arrived = 0;
+            while (!arrived && $realtime - start < timeout) begin
+                #8000;
+                if (responses != seen) begin
+                    seen = responses;
+                    if ({response[2], response[3]} == sequence_number)
+                        arrived = 1;
+                    else
+                        $display("%0t ps: host: stale response %0d ignored", $time, {response[2], response[3]});
+                end
+            end
+        end
+    endtask
+
+    task check_response(input integer op_count, input [15:0] sequence_number);
+        integer index;
+        reg bad;
+        begin
+            bad = 0;
+            if (response_length < 6 + 8 * op_count || response[1] != 8'h00
+                    || {response[4], response[5]} != op_count)
+                bad = 1;
+            for (index = 0; index < op_count && !bad; index = index + 1) begin
+                if (response[6 + 8 * index] != op_write[index] || response[7 + 8 * index] != 8'h00
+                        || {response[8 + 8 * index], response[9 + 8 * index]} != {4'h0, op_address[index]})
+                    bad = 1;
+                op_result[index] = {response[10 + 8 * index], response[11 + 8 * index],
+                                    response[12 + 8 * index], response[13 + 8 * index]};
+                if (op_write[index] && op_result[index] != op_data[index])
+                    bad = 1;
+            end
+            if (bad) begin
+                $display("%0t ps: host: response %0d: status %0d, %0d operations, %0d bytes", $time, sequence_number,
+                         response[1], {response[4], response[5]}, response_length);
+                fail("register response does not match its request");
+            end
+        end
+    endtask
+
+    task transact(input integer op_count);
+        integer attempt;
+        reg arrived;
+        begin
+            request_sequence = request_sequence + 1;
+            request_total = request_total + 1;
+            build_request(op_count, request_sequence);
+            arrived = 0;
+            for (attempt = 0; attempt <= RETRIES && !arrived; attempt = attempt + 1) begin
+                if (attempt > 0) begin
+                    retry_total = retry_total + 1;
+                    $display("%0t ps: host: request %0d sent again", $time, request_sequence);
+                    build_request(op_count, request_sequence);
+                end
+                send_payload(6 + 8 * op_count);
+                await_response(request_sequence, RESPONSE_TIMEOUT, arrived);
+            end
+            if (!arrived) begin
+                fail("no response after every retry");
+                finish_run;
+            end
+            check_response(op_count, request_sequence);
+        end
+    endtask
+
+    task read_register(input [11:0] address, output [31:0] value);
+        begin
+            op_write[0] = 0;
+            op_address[0] = address;
+            op_data[0] = 0;
+            transact(1);
+            value = op_result[0];
+        end
+    endtask
+
+    task write_register(input [11:0] address, input [31:0] value);
+        begin
+            op_write[0] = 1;
+            op_address[0] = address;
+            op_data[0] = value;
+            transact(1);
+        end
+    endtask
+
+    function reached(input integer query, input integer half, input integer row);
+        begin
+            if (half == 2)
+                reached = result_query == query && query_results >= row;
+            else if (half == 3)
+                reached = result_query == query && query_results_started >= row;
+            else if (half == 0)
+                reached = a_sent_query > query || (a_sent_query == query && a_sent_rows >= row);
+            else
+                reached = b_sent_query > query || (b_sent_query == query && b_sent_rows >= row);
+        end
+    endfunction
+
+    // domain reset with an access right behind it
+    task domain_reset(input integer event_index);
+        reg [15:0] reset_sequence;
+        reg [15:0] access_sequence;
+        reg reset_answered;
+        reg access_answered;
+        integer attempt;
+        integer seen;
+        real start;
+        reg [31:0] pattern;
+        begin
+            $display("%0t ps: host: reset of domain bit %0d, access %0d ns behind", $time,
+                     reset_bit[event_index], reset_gap[event_index]);
+            request_sequence = request_sequence + 1;
+            reset_sequence = request_sequence;
+            op_write[0] = 1;
+            op_address[0] = RESET_CONTROL;
+            op_data[0] = 32'h1 << reset_bit[event_index];
+            build_request(1, reset_sequence);
+            transmit_reset = reset_bit[event_index] == 2 || reset_bit[event_index] == 5;
+            watch_sequence = reset_sequence;
+            watch_answered = 0;
+            send_payload(14);
+            #(reset_gap[event_index] * 1000);
+
+            request_sequence = request_sequence + 1;
+            access_sequence = request_sequence;
+            pattern = 32'hC0DE0000 + event_index;
+            op_write[0] = 0;
+            op_address[0] = ID;
+            op_data[0] = 0;
+            op_write[1] = 1;
+            op_address[1] = SCRATCH;
+            op_data[1] = pattern;
+            op_write[2] = 0;
+            op_address[2] = SCRATCH;
+            op_data[2] = 0;
+            build_request(3, access_sequence);
+            send_payload(30);
+
+            // collect both responses, retrying only the access
+            access_answered = 0;
+            for (attempt = 0; attempt <= RETRIES && !access_answered; attempt = attempt + 1) begin
+                if (attempt > 0) begin
+                    retry_total = retry_total + 1;
+                    $display("%0t ps: host: request %0d sent again", $time, access_sequence);
+                    build_request(3, access_sequence);
+                    send_payload(30);
+                end
+                start = $realtime;
+                seen = responses;
+                while (!access_answered && $realtime - start < RESPONSE_TIMEOUT) begin
+                    #8000;
+                    if (responses != seen) begin
+                        seen = responses;
+                        if ({response[2], response[3]} == access_sequence)
+                            access_answered = 1;
+                    end
+                end
+            end
+            transmit_reset = 0;
+            reset_answered = watch_answered;
+            if (!access_answered) begin
+                fail("no response to the access behind a reset");
+                finish_run;
+            end
+            check_response(3, access_sequence);
+            if (op_result[0] != ID_VALUE)
+                fail("ID read behind a reset is wrong");
+            if (op_result[2] != pattern)
+                fail("SCRATCH read behind a reset does not hold the value written");
+            if (!reset_answered && reset_bit[event_index] != 5)
+                fail("reset write got no response, which only a transmit reset may cut");
+            if (!reset_answered)
+                $display("%0t ps: host: reset write unanswered", $time);
+            requests_extra = requests_extra + 2;
+        end
+    endtask
+
+    // a response lost on the way must be repeated, not the write
+    task response_drop(input integer query);
+        reg [31:0] old_value;
+        reg [31:0] new_value;
+        reg arrived;
+        integer attempt;
+        begin
+            read_register(SCRATCH, old_value);
+            new_value = old_value ^ (32'h5A5A0000 + query + 1);
+            request_sequence = request_sequence + 1;
+            request_total = request_total + 1;
+            op_write[0] = 0;
+            op_address[0] = SCRATCH;
+            op_data[0] = 0;
+            op_write[1] = 1;
+            op_address[1] = SCRATCH;
+            op_data[1] = new_value;
+            drop_sequence = request_sequence;
+            drop_armed = 1;
+            drop_happened = 0;
+            arrived = 0;
+            for (attempt = 0; attempt <= RETRIES && !arrived; attempt = attempt + 1) begin
+                if (attempt > 0) begin
+                    retry_total = retry_total + 1;
+                    $display("%0t ps: host: request %0d sent again", $time, request_sequence);
+                end
+                build_request(2, request_sequence);
+                send_payload(22);
+                await_response(request_sequence, RESPONSE_TIMEOUT, arrived);
+            end
+            drop_armed = 0;
+            if (!drop_happened)
+                fail("the response planned for dropping never came");
+            if (!arrived) begin
+                fail("no stored response after a dropped response");
+                finish_run;
+            end
+            check_response(2, request_sequence);
+            if (op_result[0] != old_value)
+                fail("retry of a request was executed again instead of answered from the stored response");
+            read_register(SCRATCH, op_result[0]);
+            if (op_result[0] != new_value)
+                fail("SCRATCH does not hold the value written by the request with the dropped response");
+        end
+    endtask
+
+    reg [31:0] value;
+    reg [31:0] state;
+    reg [31:0] status;
+    integer query;
+    integer event_index;
+    integer acked;
+    real last_poll;
+    real query_start;
+    reg query_over;
+    reg aborted;
+
+    task finish_run;
+        begin
+            $fclose(dump);
+            finished = 1;
+            #1000000;
+        end
+    endtask
+
+    // every register with a reset value, read once after power-up
+    reg [31:0] reset_expected [0:63];
+    integer    read_count;
+
+    task add_read(input [11:0] address, input [31:0] value);
+        begin
+            op_write[read_count] = 0;
+            op_address[read_count] = address;
+            op_data[read_count] = 0;
+            reset_expected[read_count] = value;
+            read_count = read_count + 1;
+        end
+    endtask
+
+    task reset_values;
+        integer index;
+        begin
+            read_count = 0;
+            add_read(12'h001, 32'h0);
+            add_read(12'h002, 32'h0);
+            add_read(12'h003, 32'h0);
+            add_read(12'h004, 32'h0);
+            add_read(12'h005, 32'h1);
+            add_read(12'h006, 32'h0);
+            add_read(12'h008, 32'h0);
+            add_read(12'h009, 32'h0);
+            add_read(12'h00A, 32'h0);
+            add_read(12'h00B, 32'h0);
+            add_read(12'h00C, 32'h0);
+            add_read(12'h00D, 32'h0);
+            add_read(12'h00E, 32'h0);
+            add_read(12'h011, 32'h0);
+            add_read(12'h012, 32'h0);
+            add_read(12'h013, 32'h0);
+            add_read(12'h019, 32'h0);
+            add_read(12'h01A, 32'h0);
+            add_read(12'h01B, 32'h0);
+            add_read(12'h020, 32'h0);
+            add_read(12'h021, 32'h0);
+            add_read(12'h022, 32'h0);
+            add_read(12'h029, reset_cause_expected);
+            add_read(12'h030, 32'h0);
+            add_read(12'h038, 32'h0);
+            add_read(12'h039, 32'h0);
+            add_read(12'h040, 32'h00000001);
+            add_read(12'h041, 32'h00000200);
+            add_read(12'h050, 32'h0);
+            add_read(12'hFFF, 32'h0);
+            transact(read_count);
+            for (index = 0; index < read_count; index = index + 1)
+                if (op_result[index] !== reset_expected[index]) begin
+                    $display("%0t ps: host: register %03x reads %08x after power-up, %08x expected", $time,
+                             op_address[index], op_result[index], reset_expected[index]);
+                    fail("register reset value");
+                end
+        end
+    endtask
+
+    task wait_idle_or_done;
+        real start;
+        begin
+            start = $realtime;
+            read_register(QUERY_STATE, state);
+            while (state != STATE_IDLE && state != STATE_DONE) begin
+                if ($realtime - start > QUERY_TIMEOUT) begin
+                    fail("card never returned to idle or done");
+                    finish_run;
+                end
+                #(POLL_INTERVAL);
+                read_register(QUERY_STATE, state);
+            end
+        end
+    endtask
+
+    task run_query(input integer query);
+        begin
+            wait_idle_or_done;
+
+            for (event_index = 0; event_index < reset_count; event_index = event_index + 1)
+                if (reset_query[event_index] == query && reset_row[event_index] < 0) begin
+                    reset_done[event_index] = 1;
+                    domain_reset(event_index);
+                    wait_idle_or_done;
+                end
+
+            for (event_index = 0; event_index < write_count; event_index = event_index + 1)
+                if (write_query[event_index] == query) begin
+                    $display("%0t ps: host: register %03x written with %08x", $time, write_address[event_index],
+                             write_value[event_index]);
+                    write_register(write_address[event_index], write_value[event_index]);
+                end
+
+            // limit and tag, then arm
+            op_write[0] = 1;
+            op_address[0] = QUERY_LIMIT;
+            op_data[0] = query_limit[query];
+            op_write[1] = 1;
+            op_address[1] = QUERY_TAG;
+            op_data[1] = query_tag[query];
+            op_write[2] = 0;
+            op_address[2] = QUERY_LIMIT;
+            op_data[2] = 0;
+            op_write[3] = 0;
+            op_address[3] = QUERY_TAG;
+            op_data[3] = 0;
+            transact(4);
+            if (op_result[2] != query_limit[query] || op_result[3] != query_tag[query])
+                fail("QUERY_LIMIT or QUERY_TAG does not read back");
+
+            if (query > 0) begin
+                previous_tag = result_tag;
+                previous_frames = end_sequence + 1;
+            end
+            result_query = query;
+            result_tag = query_tag[query];
+            for (event_index = 0; event_index < MAX_RESULT_FRAMES; event_index = event_index + 1)
+                result_seen[event_index] = 0;
+            in_order = 0;
+            highest_seen = -1;
+            end_sequence = -1;
+            gap_seen = 0;
+            acked = 0;
+            query_results = 0;
+            query_results_started = 0;
+
+            op_write[0] = 1;
+            op_address[0] = QUERY_CONTROL;
+            op_data[0] = 32'h1;
+            op_write[1] = 0;
+            op_address[1] = QUERY_STATE;
+            op_data[1] = 0;
+            transact(2);
+            if (op_result[1] == STATE_IDLE || op_result[1] == STATE_DONE)
+                fail("arm was not taken");
+            query_start = $realtime;
+            $display("%0t ps: host: query %0d armed, tag %02x, N %0d", $time, query, query_tag[query],
+                     query_limit[query]);
+
+            // error injection before any row is sent
+            for (event_index = 0; event_index < ecc_count; event_index = event_index + 1)
+                if (ecc_query[event_index] == query) begin
+                    read_register(QUERY_STATE, state);
+                    while (state != STATE_RUN && $realtime - query_start < QUERY_TIMEOUT) begin
+                        #(POLL_INTERVAL);
+                        read_register(QUERY_STATE, state);
+                    end
+                    write_register(ECC_INJECT, ecc_value[event_index]);
+                    $display("%0t ps: host: ECC_INJECT %08x", $time, ecc_value[event_index]);
+                end
+
+            queries_released = query + 1;
+
+            query_over = 0;
+            aborted = 0;
+            last_poll = $realtime;
+            last_result_time = $realtime;
+            while (!query_over) begin
+                if ($realtime - query_start > QUERY_TIMEOUT) begin
+                    fail("query did not end in time");
+                    finish_run;
+                end
+
+                events_due(query);
+
+                if (waiting_for_wire(query)) begin
+                    #8000;
+                end else if (in_order > acked) begin
+                    acked = in_order;
+                    write_register(RESULT_ACK, acked);
+                end else if (gap_seen) begin
+                    gap_seen = 0;
+                    if (highest_seen > in_order) begin
+                        $display("%0t ps: host: gap at result frame %0d, resend", $time, in_order);
+                        write_register(RESULT_RESEND, in_order);
+                        last_result_time = $realtime;
+                    end
+                end else if (end_sequence >= 0 && acked > end_sequence) begin
+                    wait_idle_or_done;
+                    read_register(QUERY_STATUS, status);
+                    if (status[7:0] != end_status)
+                        fail("QUERY_STATUS differs from the end frame status");
+                    query_over = 1;
+                end else if ($realtime - last_poll > POLL_INTERVAL) begin
+                    last_poll = $realtime;
+                    read_register(QUERY_STATE, state);
+                    if (state == STATE_IDLE || state == STATE_DONE) begin
+                        read_register(QUERY_STATUS, status);
+                        $display("%0t ps: host: query %0d ended without an end frame, status %02x", $time,
+                                 query, status[7:0]);
+                        $fwrite(dump, "S %02x %02x\n", query_tag[query], status[7:0]);
+                        aborted = 1;
+                        query_over = 1;
+                    end else if (state == STATE_DRAIN && $realtime - last_result_time > RESEND_TIMEOUT) begin
+                        read_register(RESULT_NEXT, value);
+                        if (value > in_order) begin
+                            $display("%0t ps: host: no result frame for a while, resend from %0d", $time, in_order);
+                            write_register(RESULT_RESEND, in_order);
+                        end
+                        last_result_time = $realtime;
+                    end
+                end else begin
+                    #8000;
+                end
+            end
+            $fwrite(dump, "X\n");
+            $fflush(dump);
+            queries_finished = query + 1;
+
+            for (event_index = 0; event_index < abort_count; event_index = event_index + 1)
+                if (abort_query[event_index] == query && !abort_done[event_index])
+                    fail("abort event never ran");
+            for (event_index = 0; event_index < reset_count; event_index = event_index + 1)
+                if (reset_query[event_index] == query && !reset_done[event_index])
+                    fail("reset event never ran");
+            for (event_index = 0; event_index < drop_response_count; event_index = event_index + 1)
+                if (drop_response_query[event_index] == query && !drop_response_done[event_index])
+                    fail("response drop never ran");
+            for (event_index = 0; event_index < drop_result_count; event_index = event_index + 1)
+                if (drop_result_query[event_index] == query && !drop_result_done[event_index] && !aborted)
+                    fail("planned result frame drop never happened");
+
+            for (event_index = 0; event_index < check_count; event_index = event_index + 1)
+                if (check_query[event_index] == query) begin
+                    read_register(check_address[event_index], value);
+                    $display("%0t ps: host: register %03x reads %08x, expected %08x", $time,
+                             check_address[event_index], value, check_value[event_index]);
+                    if (value != check_value[event_index])
+                        fail("register check after the query failed");
+                end
+            $display("%0t ps: host: query %0d over after %0.1f us", $time, query, ($realtime - query_start) / 1.0e6);
+        end
+    endtask
+
+    // requests would queue behind result frames, so the host stays quiet until the frame starts
+    function waiting_for_wire(input integer query);
+        integer index;
+        begin
+            waiting_for_wire = 0;
+            for (index = 0; index < reset_count; index = index + 1)
+                if (reset_query[index] == query && !reset_done[index] && reset_half[index] == 3)
+                    waiting_for_wire = 1;
+            for (index = 0; index < abort_count; index = index + 1)
+                if (abort_query[index] == query && !abort_done[index] && abort_half[index] == 3)
+                    waiting_for_wire = 1;
+            for (index = 0; index < drop_response_count; index = index + 1)
+                if (drop_response_query[index] == query && !drop_response_done[index]
+                        && drop_response_half[index] == 3)
+                    waiting_for_wire = 1;
+        end
+    endfunction
+
+    task events_due(input integer query);
+        integer index;
+        begin
+            for (index = 0; index < abort_count; index = index + 1)
+                if (abort_query[index] == query && !abort_done[index]
+                        && reached(query, abort_half[index], abort_row[index])) begin
+                    abort_done[index] = 1;
+                    $display("%0t ps: host: abort", $time);
+                    write_register(QUERY_CONTROL, 32'h2);
+                end
+            for (index = 0; index < reset_count; index = index + 1)
+                if (reset_query[index] == query && !reset_done[index] && reset_row[index] >= 0
+                        && reached(query, reset_half[index], reset_row[index])) begin
+                    reset_done[index] = 1;
+                    domain_reset(index);
+                end
+            for (index = 0; index < drop_response_count; index = index + 1)
+                if (drop_response_query[index] == query && !drop_response_done[index]
+                        && reached(query, drop_response_half[index], drop_response_row[index])) begin
+                    drop_response_done[index] = 1;
+                    response_drop(query);
+                end
+        end
+    endtask
+
+    initial begin
+        queries_released = 0;
+        queries_finished = 0;
+        finished = 0;
+        errors = 0;
+        frame_length = 0;
+        frame_error = 0;
+        idle_cycles = 1000;
+        responses = 0;
+        response_length = 0;
+        drop_armed = 0;
+        drop_happened = 0;
+        watch_sequence = 0;
+        watch_answered = 0;
+        transmit_reset = 0;
+        result_query = -1;
+        result_tag = 8'h00;
+        previous_tag = 8'h00;
+        previous_frames = 0;
+        in_order = 0;
+        highest_seen = -1;
+        end_sequence = -1;
+        gap_seen = 0;
+        result_frames = 0;
+        query_results = 0;
+        query_results_started = 0;
+        frames_received = 0;
+        request_sequence = 16'h0100;
+        request_total = 0;
+        retry_total = 0;
+        requests_extra = 0;
+        end_status = 0;
+
+        trace = $test$plusargs("trace");
+        read_files;
+        $display("host: %0d queries", query_total);
+
+        // the first requests can be lost while the card leaves reset
+        #(20.0e6);
+        read_register(ID, value);
+        if (value != ID_VALUE)
+            fail("ID register does not read 0x514F4331");
+        reset_values;
+
+        for (query = 0; query < query_total; query = query + 1)
+            run_query(query);
+
+        read_register(LINK_A_CRC, value);
+        $display("host: LINK_A_CRC %0d", value);
+        read_register(LINK_A_REPLAY, value);
+        $display("host: LINK_A_REPLAY %0d", value);
+        read_register(LINK_B_CRC, value);
+        $display("host: LINK_B_CRC %0d", value);
+        read_register(LINK_B_REPLAY, value);
+        $display("host: LINK_B_REPLAY %0d", value);
+        read_register(ECC_CORRECTED, value);
+        $display("host: ECC_CORRECTED %0d", value);
+        $display("host: %0d requests, %0d sent again, %0d frames received, %0d result frames dumped",
+                 request_total + requests_extra, retry_total, frames_received, result_frames);
+        #(tail_us * 1.0e6);
+        finish_run;
+    end
+
+endmodule

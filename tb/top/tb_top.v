@@ -1,0 +1,331 @@
+`timescale 1ps/1ps
+
+module tb_top;
+
+    wire       link_a_clk;
+    wire [7:0] link_a_data;
+    wire       link_a_bc_clk;
+    wire       link_a_bc_data;
+    wire       link_b_clk;
+    wire [7:0] link_b_data;
+    wire       link_b_bc_clk;
+    wire       link_b_bc_data;
+
+    wire        sdram_clk;
+    wire        sdram_cke;
+    wire        sdram_cs_n;
+    wire        sdram_ras_n;
+    wire        sdram_cas_n;
+    wire        sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [31:0] sdram_dq;
+    wire [3:0]  sdram_dqm;
+
+    wire       rgmii_txc;
+    wire       rgmii_tx_ctl;
+    wire [3:0] rgmii_txd;
+    wire       rgmii_rxc;
+    wire       rgmii_rx_ctl;
+    wire [3:0] rgmii_rxd;
+    wire       mdio_mdc;
+    wire       mdio_io;
+    wire       phy_reset_n;
+    wire       flash_cs_n;
+    wire       flash_mosi;
+
+    reg clk_osc;
+
+    wire [31:0] queries_released;
+    wire [31:0] queries_finished;
+    wire [31:0] a_sent_query;
+    wire [31:0] a_sent_rows;
+    wire [31:0] b_sent_query;
+    wire [31:0] b_sent_rows;
+    wire [31:0] a_rows_total;
+    wire [31:0] b_rows_total;
+    wire [63:0] a_first_row;
+    wire [63:0] a_last_row;
+    wire [63:0] b_first_row;
+    wire [63:0] b_last_row;
+    wire [31:0] a_errors;
+    wire [31:0] b_errors;
+    wire [31:0] host_errors;
+    wire        host_finished;
+    reg         report;
+
+    pullup (mdio_io);
+
+    // sdram devices behind the board delay
+    // dq is joined without delay, because its drive enable is not visible here and no
+    // case reads the SDRAM while the spill unit is not built.
+    reg        board_clk;
+    reg        board_cke;
+    reg        board_cs_n;
+    reg        board_ras_n;
+    reg        board_cas_n;
+    reg        board_we_n;
+    reg [1:0]  board_ba;
+    reg [12:0] board_a;
+    reg [3:0]  board_dqm;
+
+    always @(sdram_clk)
+        board_clk <= #4750 sdram_clk;
+
+    always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_ba or sdram_a or sdram_dqm)
+        {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba, board_a, board_dqm} <= #4750
+            {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
+
+    sdr_sdram sdram_low (
+        .clk(board_clk), .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n),
+        .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm[1:0]), .dq(sdram_dq[15:0])
+    );
+
+    sdr_sdram sdram_high (
+        .clk(board_clk), .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n),
+        .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm[3:2]), .dq(sdram_dq[31:16])
+    );
+
+    card_top dut (
+        .link_a_clk(link_a_clk),
+        .link_a_data(link_a_data),
+        .link_a_bc_clk(link_a_bc_clk),
+        .link_a_bc_data(link_a_bc_data),
+        .link_b_clk(link_b_clk),
+        .link_b_data(link_b_data),
+        .link_b_bc_clk(link_b_bc_clk),
+        .link_b_bc_data(link_b_bc_data),
+        .clk_osc(clk_osc),
+        .sdram_clk(sdram_clk),
+        .sdram_cke(sdram_cke),
+        .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n),
+        .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba),
+        .sdram_a(sdram_a),
+        .sdram_dq(sdram_dq),
+        .sdram_dqm(sdram_dqm),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd(rgmii_txd),
+        .rgmii_rxc(rgmii_rxc),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rgmii_rxd(rgmii_rxd),
+        .mdio_mdc(mdio_mdc),
+        .mdio_io(mdio_io),
+        .phy_reset_n(phy_reset_n),
+        .flash_cs_n(flash_cs_n),
+        .flash_mosi(flash_mosi),
+        .flash_miso(1'b1)
+    );
+
+    link_transmitter #(.HALF("a")) link_a (
+        .link_clk(link_a_clk),
+        .link_data(link_a_data),
+        .bc_clk(link_a_bc_clk),
+        .bc_data(link_a_bc_data),
+        .queries_released(queries_released),
+        .queries_finished(queries_finished),
+        .report(report),
+        .sent_query(a_sent_query),
+        .sent_rows(a_sent_rows),
+        .rows_total(a_rows_total),
+        .first_row_ps(a_first_row),
+        .last_row_ps(a_last_row),
+        .errors(a_errors)
+    );
+
+    link_transmitter #(.HALF("b")) link_b (
+        .link_clk(link_b_clk),
+        .link_data(link_b_data),
+        .bc_clk(link_b_bc_clk),
+        .bc_data(link_b_bc_data),
+        .queries_released(queries_released),
+        .queries_finished(queries_finished),
+        .report(report),
+        .sent_query(b_sent_query),
+        .sent_rows(b_sent_rows),
+        .rows_total(b_rows_total),
+        .first_row_ps(b_first_row),
+        .last_row_ps(b_last_row),
+        .errors(b_errors)
+    );
+
+    rgmii_host host (
+        .rgmii_rxc(rgmii_rxc),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rgmii_rxd(rgmii_rxd),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd(rgmii_txd),
+        .queries_released(queries_released),
+        .queries_finished(queries_finished),
+        .a_sent_query(a_sent_query),
+        .a_sent_rows(a_sent_rows),
+        .b_sent_query(b_sent_query),
+        .b_sent_rows(b_sent_rows),
+        .finished(host_finished),
+        .errors(host_errors)
+    );
+
+    // case settings for the card itself
+    real    osc_ppm;
+    real    deadline_ps;
+    real    rate_minimum;
+    integer sdram_inits;
+    integer values [0:3];
+
+    task read_case;
+        reg [8*512-1:0] path;
+        reg [8*64-1:0] item;
+        reg [8*64-1:0] name;
+        reg [8*512-1:0] rest;
+        integer file;
+        integer count;
+        begin
+            osc_ppm = 0.0;
+            deadline_ps = 2.0e9;
+            rate_minimum = 0.0;
+            sdram_inits = -1;
+            path = 0;
+            if ($value$plusargs("case=%s", path) == 0) begin
+                $display("tb: ERROR no case file given (+case=)");
+                $finish;
+            end
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                $display("tb: ERROR cannot open %0s", path);
+                $finish;
+            end
+            while ($fscanf(file, "%s", item) == 1) begin
+                name = 0;
+                if (item == "clock") begin
+                    count = $fscanf(file, "%s %d %d %d", name, values[0], values[1], values[2]);
+                    if (name == "osc")
+                        osc_ppm = values[0];
+                end else if (item == "deadline") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    deadline_ps = values[0] * 1.0e6;
+                end else if (item == "rate") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    rate_minimum = values[0];
+                end else if (item == "sdram_inits") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    sdram_inits = values[0];
+                end
+                count = $fgets(rest, file);
+            end
+            $fclose(file);
+        end
+    endtask
+
+    // 25 MHz oscillator
+    real osc_half;
+    real osc_edge;
+    initial begin
+        clk_osc = 0;
+        report = 0;
+        read_case;
+        osc_half = 20000.0 / (1.0 + osc_ppm * 1.0e-6);
+        osc_edge = 0.0;
+        forever begin
+            osc_edge = osc_edge + osc_half;
+            #(osc_edge - $realtime);
+            clk_osc = ~clk_osc;
+        end
+    end
+
+    integer errors;
+    integer late;
+    real    span;
+    real    rate;
+    reg [63:0] first;
+    reg [63:0] last;
+
+    task finish_run;
+        begin
+            report = 1;
+            #1;
+            errors = a_errors + b_errors + host_errors + late + sdram_low.errors + sdram_high.errors;
+            $display("tb: SDRAM %0d mode loads, %0d refreshes, %0d activates, %0d errors", sdram_low.mode_loads,
+                     sdram_low.refreshes, sdram_low.activates, sdram_low.errors + sdram_high.errors);
+            if (sdram_inits >= 0 && (sdram_low.mode_loads != sdram_inits || sdram_high.mode_loads != sdram_inits)) begin
+                $display("tb: ERROR %0d SDRAM mode loads, %0d expected", sdram_low.mode_loads, sdram_inits);
+                errors = errors + 1;
+            end
+            if (rate_minimum > 0.0) begin
+                first = (a_first_row < b_first_row) ? a_first_row : b_first_row;
+                last = (a_last_row > b_last_row) ? a_last_row : b_last_row;
+                span = last - first;
+                rate = (span > 0.0) ? (a_rows_total + b_rows_total) / span * 1.0e6 : 0.0;
+                $display("tb: %0d rows in %0.1f us, %0.2f M rows/s (minimum %0.2f)", a_rows_total + b_rows_total,
+                         span / 1.0e6, rate, rate_minimum);
+                if (rate < rate_minimum) begin
+                    $display("tb: ERROR row rate below the minimum");
+                    errors = errors + 1;
+                end
+            end
+            if (errors == 0)
+                $display("tb: PASS at %0.1f us", $realtime / 1.0e6);
+            else
+                $display("tb: FAIL, %0d errors, at %0.1f us", errors, $realtime / 1.0e6);
+            $finish;
+        end
+    endtask
+
+    always @(posedge host_finished)
+        finish_run;
+
+`ifdef STALL_PROBE
+    // debug only, names the card's internal nets
+    always @(posedge report)
+        $display("probe: row valid %b %b, ready %b %b, engine in valid %b ready %b busy %b, run %b, state %0d",
+                 dut.link_a_row_valid, dut.link_b_row_valid, dut.link_a_row_ready, dut.link_b_row_ready,
+                 dut.engine_in_valid, dut.engine_in_ready, dut.engine_busy, dut.dispatch_run, dut.query_state);
+
+    reg engine_unknown_seen = 0;
+    always @(posedge dut.clk_core)
+        if (!engine_unknown_seen && ^{dut.engines[5].heap.issue_open, dut.engines[5].heap.queue_may,
+                dut.engines[5].heap.fifo_may, dut.engines[5].heap.evicting, dut.engines[5].heap.repairing,
+                dut.engines[5].heap.stall, dut.engines[5].heap.s3_retry, dut.engines[5].heap.fifo_valid} === 1'bx) begin
+            engine_unknown_seen = 1;
+            $display("%0t ps: probe: engine 5 control unknown: issue_open %b queue_may %b fifo_may %b evicting %b repairing %b stall %b s3_retry %b fifo_valid %b",
+                     $time, dut.engines[5].heap.issue_open, dut.engines[5].heap.queue_may, dut.engines[5].heap.fifo_may,
+                     dut.engines[5].heap.evicting, dut.engines[5].heap.repairing, dut.engines[5].heap.stall,
+                     dut.engines[5].heap.s3_retry, dut.engines[5].heap.fifo_valid);
+        end
+
+    always @(posedge report)
+        $display("probe: engine 5 issue_open %b queue_may %b fifo_may %b evicting %b repairing %b stall %b s3_retry %b fifo_valid %b",
+                 dut.engines[5].heap.issue_open, dut.engines[5].heap.queue_may, dut.engines[5].heap.fifo_may,
+                 dut.engines[5].heap.evicting, dut.engines[5].heap.repairing, dut.engines[5].heap.stall,
+                 dut.engines[5].heap.s3_retry, dut.engines[5].heap.fifo_valid);
+`endif
+
+`ifdef RESET_PROBE
+    // debug only, names the card's internal nets
+    always @(dut.reset_link_a_n or dut.reset_link_b_n or dut.reset_core_n or dut.reset_sdram_n
+             or dut.reset_eth_rx_n or dut.reset_eth_tx_n)
+        $display("%0t ps: probe: resets link a %b, link b %b, core %b, sdram %b, eth rx %b, eth tx %b", $time,
+                 dut.reset_link_a_n, dut.reset_link_b_n, dut.reset_core_n, dut.reset_sdram_n,
+                 dut.reset_eth_rx_n, dut.reset_eth_tx_n);
+
+    always @(posedge dut.clk_core)
+        if (dut.reg_valid && dut.reg_ready)
+            $display("%0t ps: probe: register %s %03x data %08x", $time, dut.reg_write ? "write" : "read",
+                     dut.reg_address, dut.reg_write ? dut.reg_write_data : dut.reg_read_data);
+`endif
+
+    initial begin
+        late = 0;
+        #1;
+        #(deadline_ps);
+        late = 1;
+        $display("tb: ERROR simulated time limit of %0.0f us reached", deadline_ps / 1.0e6);
+        $display("%0t ps: queries released %0d, finished %0d, half a at query %0d row %0d, half b at query %0d row %0d",
+                 $time, queries_released, queries_finished, a_sent_query, a_sent_rows, b_sent_query, b_sent_rows);
+        finish_run;
+    end
+
+endmodule
