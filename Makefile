@@ -6,9 +6,9 @@ RTL_LIST ?= flow/rtl.f
 RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
 export RTL_LIST
 
-.PHONY: ci lint test synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck clean
+.PHONY: ci lint test test-model test-units synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
 
-ci: pincheck flowcheck lint test synth pack
+ci: pincheck flowcheck lint test mutants synth pack
 
 # pin plan
 pinplan:
@@ -24,6 +24,10 @@ pincheck:
 flowcheck:
 	$(PYTHON) scripts/flow_check.py
 
+# planted faults, each of which its check must catch
+mutants:
+	$(PYTHON) scripts/mutants.py run
+
 # lint
 PRIM_MODELS := $(wildcard sim/prim/*.v)
 
@@ -31,10 +35,22 @@ lint:
 	verilator --lint-only -Wall -Irtl --top-module card_top $(PRIM_MODELS) $(RTL_FILES)
 
 # tests
-test: scripts/run_tests.py
+UNITS := link engine eth drain top sdram
+
+test-model:
+	$(PYTHON) -m unittest discover -s tests/unit
+
+test-units:
+	for unit in $(UNITS); do $(MAKE) -C tb/unit/$$unit test; done
+
+# the top-level runner goes last so that its closing line ends the output
+test: test-model test-units
 	mkdir -p build/test
-	$(PYTHON) scripts/run_tests.py --rtl-list $(RTL_LIST) | tee build/test/run_tests.log
+	$(PYTHON) scripts/run_tests.py --set ci --simulator verilator --jobs $(TEST_JOBS) | tee build/test/run_tests.log
 	tail -n 1 build/test/run_tests.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
+include tb/top/tb.mk
+include models/model.mk
 
 # synthesis
 SYNTH_INPUTS := flow/read_rtl.tcl $(RTL_LIST) $(RTL_FILES)

@@ -1,9 +1,9 @@
 TEST_JOBS ?= 4
 TEST_CASES ?=
 
-.PHONY: test test-icarus test-long test-coverage
+.PHONY: test-top test-icarus test-long test-coverage
 
-test:
+test-top:
 	python3 scripts/run_tests.py --set ci --simulator verilator --jobs $(TEST_JOBS) $(TEST_CASES)
 
 test-icarus:

@@ -1,0 +1,502 @@
+module engine_sift (
+    input  wire         clock,
+    input  wire         reset_n,
+    input  wire         clear,
+    input  wire [4:0]   limit,
+
+    input  wire         launch_valid,
+    input  wire [6:0]   launch_heap,
+    input  wire [71:0]  launch_moving,
+    input  wire [24:0]  launch_group,
+    output reg          hold,
+    output wire         empty,
+
+    output wire [8:0]   busy_valid,
+    output wire [224:0] busy_group,
+
+    input  wire         root_read_enable,
+    input  wire [6:0]   root_read_address,
+    output wire [71:0]  root_read_data,
+    input  wire         root_write,
+    input  wire [6:0]   root_write_heap,
+    input  wire [71:0]  root_write_data,
+
+    input  wire         access,
+    input  wire         access_write,
+    input  wire         access_sweep,
+    input  wire [6:0]   access_heap,
+    input  wire [9:0]   access_count,
+    output wire [511:0] access_fixed,
+    output wire [7:0]   access_error,
+    output wire [7:0]   access_uncorrectable,
+
+    input  wire [4:0]   inject_level,
+    input  wire [71:0]  inject_flip,
+    output wire [4:0]   inject_written,
+
+    output reg          event_fixed,
+    output reg          event_fatal
+);
+
+    localparam RUN         = 3'd0;
+    localparam ROLLBACK    = 3'd1;
+    localparam WRITE_LEFT  = 3'd2;
+    localparam WRITE_RIGHT = 3'd3;
+    localparam REREAD      = 3'd4;
+
+    reg [2:0] state;
+    reg       running;
+    reg       follow;
+    reg       fatal;
+
+    // stages 0 to 4 sift, entries stay two more places so that a rollback
+    // can take every stage back two cycles
+    reg [6:0]  entry_valid;
+    reg [4:0]  entry_active;
+    reg [6:0]  entry_heap     [0:6];
+    reg [3:0]  entry_position [0:6];
+    reg [71:0] entry_moving   [0:6];
+    reg [24:0] entry_group    [0:6];
+    reg [4:0]  previous_active;
+    reg [4:0]  earlier_active;
+
+    reg [1:0]  pending_valid;
+    reg [6:0]  pending_heap   [0:1];
+    reg [71:0] pending_moving [0:1];
+    reg [24:0] pending_group  [0:1];
+
+    // compare results and the words they were made on
+    reg [3:0]  chose_right;
+    reg [3:0]  chose_child;
+    reg [71:0] raw_left  [0:3];
+    reg [71:0] raw_right [0:3];
+    reg [7:0]  raw_used;
+
+    // level writes land two cycles after the compare so that a late error can stop them
+    reg [4:0]  commit1_valid;
+    reg [4:0]  commit1_bank;
+    reg [9:0]  commit1_address [0:4];
+    reg [4:0]  commit2_valid;
+    reg [4:0]  commit2_bank;
+    reg [9:0]  commit2_address [0:4];
+    reg [71:0] commit2_data    [0:4];
+
+    reg [71:0] held_word     [0:7];
+    reg [7:0]  held_syndrome [0:7];
+    reg [7:0]  held_error;
+
+    reg [9:0]  alternative_address [1:4];
+
+    // memories
+    wire [71:0] read_left  [1:4];
+    wire [71:0] read_right [1:4];
+    wire [9:0]  read_address [1:4];
+
+    wire        level_write_left  [0:4];
+    wire        level_write_right [0:4];
+    wire [9:0]  level_write_address [0:4];
+    wire [71:0] level_write_left_data  [0:4];
+    wire [71:0] level_write_right_data [0:4];
+
+    engine_ram #(.WIDTH(72), .ADDRESS_BITS(7)) level0 (
+        .clock(clock),
+        .write_enable(level_write_left[0]),
+        .write_address(level_write_address[0][6:0]),
+        .write_data(level_write_left_data[0]),
+        .read_enable(root_read_enable),
+        .read_address(root_read_address),
+        .read_data(root_read_data)
+    );
+
+    genvar level;
+    generate
+        for (level = 1; level <= 4; level = level + 1) begin : bank
+            engine_ram #(.WIDTH(72), .ADDRESS_BITS(6 + level)) left (
+                .clock(clock),
+                .write_enable(level_write_left[level]),
+                .write_address(level_write_address[level][5+level:0]),
+                .write_data(level_write_left_data[level]),
+                .read_enable(1'b1),
+                .read_address(read_address[level][5+level:0]),
+                .read_data(read_left[level])
+            );
+            engine_ram #(.WIDTH(72), .ADDRESS_BITS(6 + level)) right (
+                .clock(clock),
+                .write_enable(level_write_right[level]),
+                .write_address(level_write_address[level][5+level:0]),
+                .write_data(level_write_right_data[level]),
+                .read_enable(1'b1),
+                .read_address(read_address[level][5+level:0]),
+                .read_data(read_right[level])
+            );
+        end
+    endgenerate
+
+    // write ports, slots from N on hold the all-ones rank so that they never win a compare
+    wire [7:0]  ones_check;
+    wire [71:0] ones_word = {ones_check, {64{1'b1}}};
+
+    secded_encode #(.DATA_BITS(64), .CHECK_BITS(8)) ones (
+        .data({64{1'b1}}),
+        .check(ones_check)
+    );
+
+    wire blocked = state == ROLLBACK;
+
+    generate
+        for (level = 0; level <= 4; level = level + 1) begin : port
+            localparam [9:0] ADDRESS_MASK = level == 0 ? 10'd127 : (10'd64 << level) - 10'd1;
+            localparam [9:0] SLOTS = level == 0 ? 10'd1 : 10'd1 << (level - 1);
+            localparam [2:0] LOW_MASK = SLOTS[2:0] - 3'd1;
+
+            wire [9:0] sweep_address = access_count & ADDRESS_MASK;
+            wire [9:0] slot_address = level == 0 ? {3'b000, access_heap}
+                                    : ({3'b000, access_heap} << (level - 1)) | {7'd0, access_count[2:0]};
+            wire slot_write = access_write && access_count < SLOTS;
+            wire sweep_write = access_write && (access_count & ~ADDRESS_MASK) == 10'd0;
+            wire access_enable = access_sweep ? sweep_write : slot_write;
+            wire [9:0] address = access ? (access_sweep ? sweep_address : slot_address)
+                               : level == 0 && root_write ? {3'b000, root_write_heap}
+                               : commit2_address[level];
+
+            // slots 2^L - 1 + 2q and the next one share sub-bank address q within the heap
+            wire [5:0] left_slot = (6'd1 << level) - 6'd1 + {2'b00, address[2:0] & LOW_MASK, 1'b0};
+            wire left_absent = left_slot >= {1'b0, limit};
+            wire right_absent = left_slot + 6'd1 >= {1'b0, limit};
+
+            wire write_left = access ? access_enable
+                            : level == 0 && root_write ? 1'b1
+                            : commit2_valid[level] && !commit2_bank[level] && !blocked;
+            wire write_right = access ? access_enable && level != 0
+                                      : commit2_valid[level] && commit2_bank[level] && !blocked;
+            wire [71:0] flip = inject_level[level] ? inject_flip : 72'd0;
+
+            assign level_write_left[level] = write_left;
+            assign level_write_right[level] = write_right;
+            assign level_write_address[level] = address;
+            assign level_write_left_data[level] = flip ^ (access ? (left_absent ? ones_word : 72'd0)
+                                                         : level == 0 && root_write ? root_write_data
+                                                         : commit2_data[level]);
+            assign level_write_right_data[level] = flip ^ (!access ? commit2_data[level]
+                                                          : right_absent ? ones_word : 72'd0);
+            assign inject_written[level] = inject_level[level] && (write_left || write_right);
+        end
+    endgenerate
+
+    // next stage 0 entry
+    wire        take_pending = pending_valid[0];
+    wire        take_launch = launch_valid && !hold;
+    wire        next_valid = running && (take_pending || take_launch);
+    wire [6:0]  next_heap = take_pending ? pending_heap[0] : launch_heap;
+    wire [71:0] next_moving = take_pending ? pending_moving[0] : launch_moving;
+    wire [24:0] next_group = take_pending ? pending_group[0] : launch_group;
+
+    // stage compares
+    wire [3:0] right_first;
+    wire [3:0] child_wins;
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < 4; stage = stage + 1) begin : compare
+            wire [63:0] left = read_left[stage + 1][63:0];
+            wire [63:0] right = read_right[stage + 1][63:0];
+            wire [63:0] moving = entry_moving[stage][63:0];
+
+            wire right_before_left = right < left;
+            wire left_before_moving = left < moving;
+            wire right_before_moving = right < moving;
+
+            assign right_first[stage] = right_before_left;
+            assign child_wins[stage] = right_before_left ? right_before_moving : left_before_moving;
+        end
+    endgenerate
+
+    // read addresses, the low bit comes straight from the compare of the stage above
+    generate
+        for (level = 1; level <= 4; level = level + 1) begin : reader
+            if (level == 1) begin : first
+                assign read_address[level] = follow ? {3'b000, next_heap} : alternative_address[level];
+            end else begin : later
+                localparam [3:0] PARENT_MASK = (4'd1 << (level - 2)) - 4'd1;
+                wire [8:0] parent = ({2'b00, entry_heap[level - 2]} << (level - 2))
+                                  | {5'd0, entry_position[level - 2] & PARENT_MASK};
+                assign read_address[level] = {follow ? parent : alternative_address[level][9:1],
+                                              follow ? right_first[level - 2] : alternative_address[level][0]};
+            end
+        end
+    endgenerate
+
+    // syndrome check of the words used one cycle earlier
+    wire [7:0] word_syndrome [0:7];
+    wire [7:0] word_error;
+
+    genvar word;
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : check
+            wire [71:0] raw = word % 2 == 1 ? raw_right[word / 2] : raw_left[word / 2];
+            wire syndrome_error;
+            secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) decoder (
+                .data(raw[63:0]),
+                .check(raw[71:64]),
+                .syndrome(word_syndrome[word]),
+                .error(syndrome_error)
+            );
+            assign word_error[word] = raw_used[word] && syndrome_error;
+        end
+    endgenerate
+
+    wire detected = running && !fatal && |word_error;
+
+    // correction of the held words during the rollback
+    wire [71:0] corrected_word [0:7];
+    wire [7:0]  word_uncorrectable;
+
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : fix
+            wire uncorrectable;
+            assign access_fixed[64*word+63:64*word] = corrected_word[word][63:0];
+            assign access_error[word] = held_syndrome[word] != 8'd0;
+            assign access_uncorrectable[word] = uncorrectable;
+            secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) correct (
+                .data(held_word[word][63:0]),
+                .check(held_word[word][71:64]),
+                .syndrome(held_syndrome[word]),
+                .data_out(corrected_word[word][63:0]),
+                .check_out(corrected_word[word][71:64]),
+                .uncorrectable(uncorrectable)
+            );
+            assign word_uncorrectable[word] = held_error[word] && uncorrectable;
+        end
+    endgenerate
+
+    // groups with a sift in flight
+    generate
+        for (stage = 0; stage < 7; stage = stage + 1) begin : busy
+            assign busy_valid[stage] = entry_valid[stage];
+            assign busy_group[25*stage+24:25*stage] = entry_group[stage];
+        end
+    endgenerate
+
+    assign busy_valid[8:7] = pending_valid;
+    assign busy_group[199:175] = pending_group[0];
+    assign busy_group[224:200] = pending_group[1];
+
+    assign empty = running && entry_valid == 7'd0 && commit1_valid == 5'd0 && commit2_valid == 5'd0
+                && pending_valid == 2'd0;
+
+    integer index;
+    integer step;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= RUN;
+            running <= 1'b1;
+            follow <= 1'b1;
+            fatal <= 1'b0;
+            hold <= 1'b0;
+            entry_valid <= 7'd0;
+            entry_active <= 5'd0;
+            previous_active <= 5'd0;
+            earlier_active <= 5'd0;
+            pending_valid <= 2'd0;
+            commit1_valid <= 5'd0;
+            commit2_valid <= 5'd0;
+            raw_used <= 8'd0;
+            held_error <= 8'd0;
+            event_fixed <= 1'b0;
+            event_fatal <= 1'b0;
+        end else if (clear) begin
+            state <= RUN;
+            running <= 1'b1;
+            follow <= !access;
+            fatal <= 1'b0;
+            hold <= 1'b0;
+            entry_valid <= 7'd0;
+            entry_active <= 5'd0;
+            previous_active <= 5'd0;
+            earlier_active <= 5'd0;
+            pending_valid <= 2'd0;
+            commit1_valid <= 5'd0;
+            commit2_valid <= 5'd0;
+            raw_used <= 8'd0;
+            held_error <= 8'd0;
+            event_fixed <= 1'b0;
+            event_fatal <= 1'b0;
+        end else begin
+            event_fixed <= 1'b0;
+            event_fatal <= 1'b0;
+            raw_used <= running ? {{2{entry_active[3]}}, {2{entry_active[2]}},
+                                   {2{entry_active[1]}}, {2{entry_active[0]}}}
+                                : 8'd0;
+
+            // the words of the failing cycle stay held once the rollback starts
+            if (running) begin
+                held_error <= word_error;
+                for (index = 0; index < 8; index = index + 1)
+                    held_syndrome[index] <= word_syndrome[index];
+            end
+
+            case (state)
+                RUN: begin
+                    follow <= !access && !detected;
+                    entry_valid <= {entry_valid[5:0], next_valid};
+                    entry_active <= {entry_active[3:0] & child_wins, next_valid};
+                    previous_active <= entry_active;
+                    earlier_active <= previous_active;
+                    commit1_valid <= entry_active;
+                    commit2_valid <= commit1_valid;
+
+                    if (take_pending)
+                        pending_valid <= {1'b0, pending_valid[1]};
+                    hold <= take_pending && pending_valid[1];
+
+                    if (detected) begin
+                        state <= ROLLBACK;
+                        running <= 1'b0;
+                        hold <= 1'b1;
+                    end
+                end
+
+                ROLLBACK: begin
+                    state <= WRITE_LEFT;
+                    if (|word_uncorrectable) begin
+                        fatal <= 1'b1;
+                        event_fatal <= 1'b1;
+                    end else begin
+                        event_fixed <= 1'b1;
+                    end
+
+                    // every stage goes back two cycles and the two launches
+                    // made since then are queued again in order
+                    entry_valid <= {2'b00, earlier_active};
+                    entry_active <= earlier_active;
+                    commit1_valid <= 5'd0;
+                    commit2_valid <= {held_error[6] && !word_uncorrectable[6],
+                                      held_error[4] && !word_uncorrectable[4],
+                                      held_error[2] && !word_uncorrectable[2],
+                                      held_error[0] && !word_uncorrectable[0], 1'b0};
+                    pending_valid <= {entry_valid[1] && entry_valid[0], entry_valid[1] || entry_valid[0]};
+                end
+
+                WRITE_LEFT: begin
+                    state <= WRITE_RIGHT;
+                    commit2_valid <= {held_error[7] && !word_uncorrectable[7],
+                                      held_error[5] && !word_uncorrectable[5],
+                                      held_error[3] && !word_uncorrectable[3],
+                                      held_error[1] && !word_uncorrectable[1], 1'b0};
+                end
+
+                WRITE_RIGHT: begin
+                    state <= REREAD;
+                    commit2_valid <= 5'd0;
+                end
+
+                default: begin
+                    state <= RUN;
+                    running <= 1'b1;
+                    follow <= !access;
+                    hold <= pending_valid != 2'd0;
+                end
+            endcase
+        end
+    end
+
+    // data registers without reset
+    always @(posedge clock) begin
+        for (step = 0; step < 4; step = step + 1) begin
+            raw_left[step] <= read_left[step + 1];
+            raw_right[step] <= read_right[step + 1];
+        end
+        chose_right <= right_first;
+        chose_child <= child_wins;
+
+        for (step = 1; step <= 4; step = step + 1)
+            alternative_address[step] <= access
+                ? ({3'b000, access_heap} << (step - 1)) | {7'd0, access_count[2:0]}
+                : ({3'b000, entry_heap[step - 1]} << (step - 1))
+                  | ({6'd0, entry_position[step - 1]} & ((10'd1 << (step - 1)) - 10'd1));
+
+        if (running)
+            for (step = 0; step < 4; step = step + 1) begin
+                held_word[2*step] <= raw_left[step];
+                held_word[2*step + 1] <= raw_right[step];
+            end
+
+        case (state)
+            RUN: begin
+                entry_heap[0] <= next_heap;
+                entry_position[0] <= 4'd0;
+                entry_moving[0] <= next_moving;
+                entry_group[0] <= next_group;
+                for (step = 0; step < 6; step = step + 1) begin
+                    entry_heap[step + 1] <= entry_heap[step];
+                    entry_moving[step + 1] <= entry_moving[step];
+                    entry_group[step + 1] <= entry_group[step];
+                end
+                for (step = 0; step < 4; step = step + 1)
+                    entry_position[step + 1] <= {entry_position[step][2:0], right_first[step]};
+                entry_position[5] <= entry_position[4];
+                entry_position[6] <= entry_position[5];
+
+                // stage L writes level L at its own position, the winner is
+                // picked from the held words one cycle after the compare
+                commit1_bank[0] <= 1'b0;
+                commit1_address[0] <= {3'b000, entry_heap[0]};
+                for (step = 1; step < 5; step = step + 1) begin
+                    commit1_bank[step] <= entry_position[step][0];
+                    commit1_address[step] <= ({3'b000, entry_heap[step]} << (step - 1))
+                                            | ({6'd0, entry_position[step]} >> 1);
+                end
+                commit2_bank <= commit1_bank;
+                for (step = 0; step < 5; step = step + 1)
+                    commit2_address[step] <= commit1_address[step];
+                for (step = 0; step < 4; step = step + 1)
+                    commit2_data[step] <= !chose_child[step] ? entry_moving[step + 1]
+                                         : chose_right[step] ? raw_right[step] : raw_left[step];
+                commit2_data[4] <= entry_moving[5];
+
+                if (take_pending) begin
+                    pending_heap[0] <= pending_heap[1];
+                    pending_moving[0] <= pending_moving[1];
+                    pending_group[0] <= pending_group[1];
+                end
+            end
+
+            ROLLBACK: begin
+                for (step = 0; step < 5; step = step + 1) begin
+                    entry_heap[step] <= entry_heap[step + 2];
+                    entry_moving[step] <= entry_moving[step + 2];
+                    entry_group[step] <= entry_group[step + 2];
+                end
+                for (step = 0; step < 3; step = step + 1)
+                    entry_position[step] <= entry_position[step + 2] >> 2;
+                entry_position[3] <= entry_position[5] >> 1;
+                entry_position[4] <= entry_position[6];
+
+                pending_heap[0] <= entry_valid[1] ? entry_heap[1] : entry_heap[0];
+                pending_moving[0] <= entry_valid[1] ? entry_moving[1] : entry_moving[0];
+                pending_group[0] <= entry_valid[1] ? entry_group[1] : entry_group[0];
+                pending_heap[1] <= entry_heap[0];
+                pending_moving[1] <= entry_moving[0];
+                pending_group[1] <= entry_group[0];
+
+                commit2_bank <= 5'b00000;
+                for (step = 0; step < 3; step = step + 1)
+                    commit2_address[step + 1] <= ({3'b000, entry_heap[step + 2]} << step)
+                                                | ({6'd0, entry_position[step + 2]} >> 2);
+                commit2_address[4] <= ({3'b000, entry_heap[5]} << 3) | ({6'd0, entry_position[5]} >> 1);
+                for (step = 0; step < 4; step = step + 1)
+                    commit2_data[step + 1] <= corrected_word[2*step];
+            end
+
+            WRITE_LEFT: begin
+                commit2_bank <= 5'b11110;
+                for (step = 0; step < 4; step = step + 1)
+                    commit2_data[step + 1] <= corrected_word[2*step + 1];
+            end
+
+            default: ;
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,1326 @@
+module heap_engine (
+    input  wire          clock,
+    input  wire          reset_n,
+
+    input  wire          in_valid,
+    output wire          in_ready,
+    input  wire          in_token,
+    input  wire [63:0]   in_key,
+    input  wire [63:0]   in_rank,
+    input  wire [8:0]    in_set,
+    input  wire [15:0]   in_tag,
+
+    input  wire [4:0]    query_limit,
+    input  wire          clear,
+    output wire          busy,
+    output reg           token_out,
+    input  wire          drain_start,
+    output reg           drain_done,
+    output reg           event_evict,
+    output wire          event_ecc_fixed,
+    output wire          event_ecc_fatal,
+
+    input  wire          inject_arm,
+    input  wire [2:0]    inject_memory,
+    input  wire          inject_double,
+    input  wire [7:0]    inject_first,
+    input  wire [7:0]    inject_second,
+    output reg           inject_done,
+
+    output reg           out_valid,
+    input  wire          out_ready,
+    output reg           out_header,
+    output reg  [63:0]   out_key,
+    output reg  [4:0]    out_fill,
+    output reg  [63:0]   out_rank,
+
+    output reg           spill_valid,
+    input  wire          spill_ready,
+    output reg  [63:0]   spill_key,
+    output reg  [4:0]    spill_fill,
+    output reg  [1983:0] spill_slots
+);
+
+    localparam REJECT   = 2'd0;
+    localparam ACCEPT   = 2'd1;
+    localparam ALLOCATE = 2'd2;
+    localparam EVICT    = 2'd3;
+
+    localparam NO_MATCH = 4'd12;
+
+    // memory numbers of the error injection register
+    localparam MEMORY_DIRECTORY = 3'd0;
+    localparam MEMORY_KEY       = 3'd1;
+    localparam MEMORY_METADATA  = 3'd7;
+
+    wire [4:0] limit = query_limit;
+
+    // clear, after reset and on request
+    reg        clearing;
+    reg [10:0] clear_count;
+    wire       clear_start = clear || (!clearing && clear_count == 11'd0);
+
+    // engine state
+    reg        evicting;
+    reg        reading;
+    reg        repairing;
+    reg        probe_fatal;
+
+    // error injection
+    reg         inject_taken;
+    wire        inject_open = inject_arm && !inject_taken;
+    wire [103:0] inject_mask = (104'd1 << inject_first) | (inject_double ? 104'd1 << inject_second : 104'd0);
+    wire        inject_directory = inject_open && inject_memory == MEMORY_DIRECTORY;
+    wire        inject_key = inject_open && inject_memory == MEMORY_KEY;
+    wire        inject_metadata = inject_open && inject_memory == MEMORY_METADATA;
+    wire [4:0]  inject_level = inject_open && inject_memory >= 3'd2 && inject_memory <= 3'd6
+                             ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
+
+    // ------------------------------------------------------------------
+    // input FIFO
+
+    wire         fifo_ready;
+    wire         fifo_valid;
+    wire [153:0] fifo_head;
+    wire         fifo_pop;
+    wire [4:0]   fifo_level;
+
+    sync_fifo #(.WIDTH(154), .ADDRESS_BITS(4)) input_fifo (
+        .clock(clock),
+        .reset_n(reset_n),
+        .clear(clear_start),
+        .write_valid(in_valid && !clearing),
+        .write_ready(fifo_ready),
+        .write_data({in_token, in_key, in_rank, in_set, in_tag}),
+        .read_valid(fifo_valid),
+        .read_ready(fifo_pop),
+        .read_data(fifo_head),
+        .level(fifo_level)
+    );
+
+    assign in_ready = fifo_ready && !clearing;
+
+    wire        head_token = fifo_head[153];
+    wire [63:0] head_key = fifo_head[152:89];
+    wire [63:0] head_rank = fifo_head[88:25];
+    wire [8:0]  head_set = fifo_head[24:16];
+    wire [15:0] head_tag = fifo_head[15:0];
+
+    // ------------------------------------------------------------------
+    // free heap pool
+
+    wire       pool_pop;
+    wire       pool_push;
+    wire [6:0] pool_push_heap;
+    wire [6:0] pool_head;
+    wire       pool_nonempty;
+    wire       pool_ready;
+    wire [7:0] pool_level;
+
+    sync_fifo #(.WIDTH(7), .ADDRESS_BITS(7)) free_pool (
+        .clock(clock),
+        .reset_n(reset_n),
+        .clear(clear_start),
+        .write_valid(pool_push),
+        .write_ready(pool_ready),
+        .write_data(pool_push_heap),
+        .read_valid(pool_nonempty),
+        .read_ready(pool_pop),
+        .read_data(pool_head),
+        .level(pool_level)
+    );
+
+    // ------------------------------------------------------------------
+    // directory, key store and metadata
+
+    wire         directory_read_enable;
+    wire [8:0]   directory_read_address;
+    wire [103:0] directory_read_data;
+    wire         directory_write;
+    wire [8:0]   directory_write_address;
+    wire [103:0] directory_write_word;
+    reg          control_directory_write;
+    reg  [8:0]   control_directory_address;
+    reg  [103:0] control_directory_word;
+
+    engine_ram #(.WIDTH(104), .ADDRESS_BITS(9)) directory (
+        .clock(clock),
+        .write_enable(directory_write),
+        .write_address(directory_write_address),
+        .write_data(directory_write_word ^ (inject_directory ? inject_mask : 104'd0)),
+        .read_enable(directory_read_enable),
+        .read_address(directory_read_address),
+        .read_data(directory_read_data)
+    );
+
+    wire        key_read_enable;
+    wire [6:0]  key_read_address;
+    wire [71:0] key_read_data;
+    wire        key_write;
+    wire [6:0]  key_write_address;
+    wire [71:0] key_write_word;
+    reg         control_key_write;
+    reg  [6:0]  control_key_address;
+    reg  [71:0] control_key_word;
+
+    engine_ram #(.WIDTH(72), .ADDRESS_BITS(7)) key_store (
+        .clock(clock),
+        .write_enable(key_write),
+        .write_address(key_write_address),
+        .write_data(key_write_word ^ (inject_key ? inject_mask[71:0] : 72'd0)),
+        .read_enable(key_read_enable),
+        .read_address(key_read_address),
+        .read_data(key_read_data)
+    );
+
+    // metadata word: valid, f, set, overflow flag and way of the heap's entry
+    (* ram_style = "distributed" *)
+    reg  [24:0] metadata [0:127];
+    wire [6:0]  metadata_read_address;
+    wire [24:0] metadata_word = metadata[metadata_read_address];
+    wire        metadata_write;
+    wire [6:0]  metadata_write_address;
+    wire [24:0] metadata_write_word;
+    reg         control_metadata_write;
+    reg  [6:0]  control_metadata_address;
+    reg  [24:0] control_metadata_word;
+
+    always @(posedge clock)
+        if (metadata_write)
+            metadata[metadata_write_address] <= metadata_write_word
+                                               ^ (inject_metadata ? inject_mask[24:0] : 25'd0);
+
+    wire [5:0]  metadata_syndrome;
+    wire        metadata_error;
+
+    secded_syndrome #(.DATA_BITS(19), .CHECK_BITS(6)) metadata_decoder (
+        .data(metadata_word[18:0]),
+        .check(metadata_word[24:19]),
+        .syndrome(metadata_syndrome),
+        .error(metadata_error)
+    );
+
+    // overflow store
+    reg [7:0]  overflow_valid;
+    reg [8:0]  overflow_set  [0:7];
+    reg [15:0] overflow_tag  [0:7];
+    reg [6:0]  overflow_heap [0:7];
+
+    // ------------------------------------------------------------------
+    // sift pipeline and heap levels
+
+    wire         launch_valid;
+    wire [6:0]   launch_heap;
+    wire [71:0]  launch_moving;
+    wire [24:0]  launch_group;
+    wire         sift_hold;
+    wire         sift_empty;
+    wire [8:0]   busy_valid;
+    wire [224:0] busy_group;
+    wire         root_read_enable;
+    wire [6:0]   root_read_address;
+    wire [71:0]  root_read_data;
+    reg          root_write;
+    reg  [6:0]   root_write_heap;
+    reg  [71:0]  root_write_word;
+    reg          access;
+    reg          access_write;
+    reg          access_sweep;
+    reg  [6:0]   access_heap;
+    reg  [9:0]   access_count;
+    wire [511:0] access_fixed;
+    wire [7:0]   access_error;
+    wire [7:0]   access_uncorrectable;
+    wire [4:0]   level_injected;
+    wire         sift_fixed;
+    wire         sift_fatal;
+
+    engine_sift sift (
+        .clock(clock),
+        .reset_n(reset_n),
+        .clear(clear_start),
+        .limit(limit),
+        .launch_valid(launch_valid),
+        .launch_heap(launch_heap),
+        .launch_moving(launch_moving),
+        .launch_group(launch_group),
+        .hold(sift_hold),
+        .empty(sift_empty),
+        .busy_valid(busy_valid),
+        .busy_group(busy_group),
+        .root_read_enable(root_read_enable),
+        .root_read_address(root_read_address),
+        .root_read_data(root_read_data),
+        .root_write(root_write),
+        .root_write_heap(root_write_heap),
+        .root_write_data(root_write_word),
+        .access(access),
+        .access_write(access_write),
+        .access_sweep(access_sweep),
+        .access_heap(access_heap),
+        .access_count(access_count),
+        .access_fixed(access_fixed),
+        .access_error(access_error),
+        .access_uncorrectable(access_uncorrectable),
+        .inject_level(inject_level),
+        .inject_flip(inject_mask[71:0]),
+        .inject_written(level_injected),
+        .event_fixed(sift_fixed),
+        .event_fatal(sift_fatal)
+    );
+
+    // ------------------------------------------------------------------
+    // probe pipeline
+
+    reg         s1_valid;
+    reg         s1_squashed;
+    reg  [63:0] s1_key;
+    reg  [63:0] s1_rank;
+    reg  [8:0]  s1_set;
+    reg  [15:0] s1_tag;
+    reg  [4:0]  s1_arrival;
+    reg         s1_again;
+
+    reg         s2_valid;
+    reg         s2_squashed;
+    reg  [63:0] s2_key;
+    reg  [63:0] s2_rank;
+    reg  [8:0]  s2_set;
+    reg  [15:0] s2_tag;
+    reg  [4:0]  s2_arrival;
+    reg         s2_again;
+    reg         s2_retry;
+    reg  [7:0]  s2_overflow_match;
+    reg  [6:0]  s2_default_heap;
+
+    // copy of the S3 row, used by S2 in the cycle after a retry
+    reg  [63:0] retry_key;
+    reg  [63:0] retry_rank;
+    reg  [8:0]  retry_set;
+    reg  [15:0] retry_tag;
+    reg  [4:0]  retry_arrival;
+    reg         retry_again;
+    reg  [103:0] retry_word;
+    reg  [11:0] retry_mask;
+    reg  [7:0]  retry_spill_free;
+
+    reg         s3_valid;
+    reg         s3_squashed;
+    reg  [63:0] s3_key;
+    reg  [63:0] s3_rank;
+    reg  [8:0]  s3_set;
+    reg  [15:0] s3_tag;
+    reg  [4:0]  s3_arrival;
+    reg         s3_again;
+    reg  [103:0] s3_word;
+    reg  [11:0] s3_mask;
+    reg  [6:0]  s3_heap;
+    reg  [7:0]  s3_spill_free;
+    reg         s3_multiple;
+    reg         s3_retried;
+
+    reg         s4_valid;
+    reg         s4_squashed;
+    reg  [63:0] s4_key;
+    reg  [63:0] s4_rank;
+    reg  [8:0]  s4_set;
+    reg  [15:0] s4_tag;
+    reg  [4:0]  s4_arrival;
+    reg         s4_again;
+    reg  [1:0]  s4_decision;
+    reg         s4_found;
+    reg  [103:0] s4_word;
+    reg  [6:0]  s4_heap;
+    reg  [3:0]  s4_target;
+    reg         s4_in_set;
+    reg  [71:0] s4_key_raw;
+    reg  [71:0] s4_root_raw;
+    reg  [7:0]  s4_key_syndrome;
+    reg  [7:0]  s4_root_syndrome;
+    reg  [24:0] s4_metadata;
+    reg         s4_directory_error;
+    reg  [5:0]  s4_metadata_syndrome;
+    reg  [7:0]  s4_rank_check;
+    reg  [7:0]  s4_key_check;
+
+    reg  [4:0]  arrival_count;
+
+    wire stall = sift_hold;
+
+    // the control paths own the read ports once the probe is empty
+    wire      probe_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
+    reg [8:0] control_set;
+    reg [6:0] control_heap;
+    wire      control_owns = clearing || reading || evicting && probe_empty;
+
+    // S2: tag match on the directory word, first matching way, reads
+    wire [63:0] s2_row_key = s2_retry ? retry_key : s2_key;
+    wire [63:0] s2_row_rank = s2_retry ? retry_rank : s2_rank;
+    wire [8:0]  s2_row_set = s2_retry ? retry_set : s2_set;
+    wire [15:0] s2_row_tag = s2_retry ? retry_tag : s2_tag;
+    wire [4:0]  s2_row_arrival = s2_retry ? retry_arrival : s2_arrival;
+    wire        s2_row_again = s2_retry ? retry_again : s2_again;
+
+    // the overflow store is matched in S1, its contents change only with an
+    // allocation or an eviction, both of which squash S1
+    wire [7:0] s1_overflow_match;
+    reg  [6:0] s1_overflow_heap;
+    integer    candidate;
+
+    genvar way;
+    generate
+        for (way = 0; way < 8; way = way + 1) begin : overflow_way
+            assign s1_overflow_match[way] = overflow_valid[way] && overflow_set[way] == s1_set
+                                         && overflow_tag[way] == s1_tag;
+        end
+    endgenerate
+
+    always @(*) begin
+        s1_overflow_heap = 7'd0;
+        for (candidate = 0; candidate < 8; candidate = candidate + 1)
+            if (s1_overflow_match[candidate])
+                s1_overflow_heap = s1_overflow_heap | overflow_heap[candidate];
+    end
+
+    // S2 reads at the OR of the matching heaps, which is exact for a single match;
+    // a row with more matches goes round again for each of them
+    wire        s2_gate = s2_retry || control_owns;
+    wire [3:0]  s2_directory_match;
+    wire [27:0] s2_directory_heaps;
+
+    generate
+        for (way = 0; way < 4; way = way + 1) begin : directory_way
+            wire        valid = directory_read_data[24*way+23] && !s2_gate;
+            wire [15:0] tag = directory_read_data[24*way+22:24*way+7];
+            wire [6:0]  heap = directory_read_data[24*way+6:24*way];
+            assign s2_directory_match[way] = valid && tag == s2_row_tag;
+            assign s2_directory_heaps[7*way+6:7*way] = s2_directory_match[way] ? heap : 7'd0;
+        end
+    endgenerate
+
+    wire [6:0]  s2_found_heap = s2_directory_heaps[6:0] | s2_directory_heaps[13:7]
+                              | s2_directory_heaps[20:14] | s2_directory_heaps[27:21] | s2_default_heap;
+    wire [11:0] s2_found_mask = s2_retry ? retry_mask : {s2_overflow_match, s2_directory_match};
+    wire [103:0] s2_found_word = s2_retry ? retry_word : directory_read_data;
+
+    // a second match may send the row round again, so nothing issues behind it
+    reg [3:0] s2_match_count;
+    integer other;
+    always @(*) begin
+        s2_match_count = 4'd0;
+        for (other = 0; other < 12; other = other + 1)
+            s2_match_count = s2_match_count + {3'd0, s2_found_mask[other]};
+    end
+    wire s2_multiple = s2_match_count > 4'd1;
+
+    // S3: key and rank compares, decision
+    reg  [3:0]  s3_first;
+    always @(*) begin
+        s3_first = NO_MATCH;
+        for (candidate = 11; candidate >= 0; candidate = candidate - 1)
+            if (s3_mask[candidate])
+                s3_first = candidate[3:0];
+    end
+
+    wire        s3_found = s3_first != NO_MATCH;
+    wire        s3_exact = s3_retried || !s3_multiple;
+    wire        s3_key_equal = key_read_data[63:0] == s3_key;
+    wire        s3_above_root = root_read_data[63:0] < s3_rank;
+    wire [4:0]  s3_fill = metadata_word[5:1];
+    wire        s3_room = s3_fill < limit;
+    wire [11:0] s3_after = s3_mask & ~((12'd2 << s3_first) - 12'd1);
+    wire        s3_later = s3_after != 12'd0;
+    wire [3:0]  s3_way_free = ~{s3_word[95], s3_word[71], s3_word[47], s3_word[23]};
+
+    reg [3:0] s3_next_first;
+    reg [3:0] s3_target;
+    integer   later;
+    always @(*) begin
+        s3_next_first = NO_MATCH;
+        for (later = 11; later >= 0; later = later - 1)
+            if (s3_after[later])
+                s3_next_first = later[3:0];
+        s3_target = 4'd15;
+        for (later = 7; later >= 0; later = later - 1)
+            if (s3_spill_free[later])
+                s3_target = 4'd4 + later[3:0];
+        for (later = 3; later >= 0; later = later - 1)
+            if (s3_way_free[later])
+                s3_target = later[3:0];
+    end
+
+    wire [3:0] s3_round_first = s3_exact ? s3_next_first : s3_first;
+    wire [11:0] s3_round_mask = s3_exact ? s3_after : s3_mask;
+
+    reg [6:0] s3_next_heap;
+    always @(*) begin
+        case (s3_round_first)
+            4'd0: s3_next_heap = s3_word[6:0];
+            4'd1: s3_next_heap = s3_word[30:24];
+            4'd2: s3_next_heap = s3_word[54:48];
+            4'd3: s3_next_heap = s3_word[78:72];
+            4'd4: s3_next_heap = overflow_heap[0];
+            4'd5: s3_next_heap = overflow_heap[1];
+            4'd6: s3_next_heap = overflow_heap[2];
+            4'd7: s3_next_heap = overflow_heap[3];
+            4'd8: s3_next_heap = overflow_heap[4];
+            4'd9: s3_next_heap = overflow_heap[5];
+            4'd10: s3_next_heap = overflow_heap[6];
+            default: s3_next_heap = overflow_heap[7];
+        endcase
+    end
+
+    wire s3_live = s3_valid && !s3_squashed;
+    wire s3_hit = s3_found && s3_key_equal;
+    wire [1:0] s3_decision = s3_hit ? (s3_room || s3_above_root ? ACCEPT : REJECT)
+                           : pool_nonempty && s3_target != 4'd15 ? ALLOCATE : EVICT;
+
+    wire [7:0] s3_word_syndrome;
+    wire       s3_word_error;
+    secded_syndrome #(.DATA_BITS(96), .CHECK_BITS(8)) directory_decoder (
+        .data(s3_word[95:0]), .check(s3_word[103:96]),
+        .syndrome(s3_word_syndrome), .error(s3_word_error));
+
+    wire [7:0] s3_rank_check;
+    wire [7:0] s3_key_check;
+    secded_encode #(.DATA_BITS(64), .CHECK_BITS(8)) rank_encoder (.data(s3_rank), .check(s3_rank_check));
+    secded_encode #(.DATA_BITS(64), .CHECK_BITS(8)) key_encoder (.data(s3_key), .check(s3_key_check));
+
+    wire [7:0] s3_key_syndrome;
+    wire [7:0] s3_root_syndrome;
+    wire       s3_key_error;
+    wire       s3_root_error;
+    secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) key_decoder (
+        .data(key_read_data[63:0]), .check(key_read_data[71:64]),
+        .syndrome(s3_key_syndrome), .error(s3_key_error));
+    secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) root_decoder (
+        .data(root_read_data[63:0]), .check(root_read_data[71:64]),
+        .syndrome(s3_root_syndrome), .error(s3_root_error));
+
+    // S4: commit
+    wire        s4_key_error = s4_key_syndrome != 8'd0;
+    wire        s4_root_error = s4_root_syndrome != 8'd0;
+    wire [63:0] s4_key_fixed;
+    wire [63:0] s4_root_fixed;
+    wire [7:0]  s4_key_fixed_check;
+    wire [7:0]  s4_root_fixed_check;
+    wire        s4_key_bad;
+    wire        s4_root_bad;
+    wire [7:0]  s4_word_syndrome;
+    wire        s4_word_error_again;
+    wire [95:0] s4_word_fixed;
+    wire [7:0]  s4_word_fixed_check;
+    wire        s4_word_bad;
+
+    secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) s4_key_corrector (
+        .data(s4_key_raw[63:0]), .check(s4_key_raw[71:64]), .syndrome(s4_key_syndrome),
+        .data_out(s4_key_fixed), .check_out(s4_key_fixed_check), .uncorrectable(s4_key_bad));
+    secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) s4_root_corrector (
+        .data(s4_root_raw[63:0]), .check(s4_root_raw[71:64]), .syndrome(s4_root_syndrome),
+        .data_out(s4_root_fixed), .check_out(s4_root_fixed_check), .uncorrectable(s4_root_bad));
+    secded_syndrome #(.DATA_BITS(96), .CHECK_BITS(8)) s4_directory_decoder (
+        .data(s4_word[95:0]), .check(s4_word[103:96]),
+        .syndrome(s4_word_syndrome), .error(s4_word_error_again));
+    secded_correct #(.DATA_BITS(96), .CHECK_BITS(8)) s4_directory_corrector (
+        .data(s4_word[95:0]), .check(s4_word[103:96]), .syndrome(s4_word_syndrome),
+        .data_out(s4_word_fixed), .check_out(s4_word_fixed_check), .uncorrectable(s4_word_bad));
+
+    wire        s4_metadata_error = s4_metadata_syndrome != 6'd0;
+    wire [18:0] s4_metadata_fixed;
+    wire [5:0]  s4_metadata_fixed_check;
+    wire        s4_metadata_bad;
+    secded_correct #(.DATA_BITS(19), .CHECK_BITS(6)) s4_metadata_corrector (
+        .data(s4_metadata[18:0]), .check(s4_metadata[24:19]), .syndrome(s4_metadata_syndrome),
+        .data_out(s4_metadata_fixed), .check_out(s4_metadata_fixed_check),
+        .uncorrectable(s4_metadata_bad));
+
+    wire s4_live = s4_valid && !s4_squashed;
+    wire s4_read_error = s4_directory_error
+                      || s4_found && (s4_key_error || s4_root_error || s4_metadata_error);
+    wire s4_error = s4_live && !probe_fatal && s4_read_error;
+    wire s4_bad = s4_directory_error && s4_word_bad
+               || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
+                               || s4_metadata_error && s4_metadata_bad);
+    wire s4_commit = s4_live && !s4_error && !stall;
+    wire s4_accept = s4_commit && s4_decision == ACCEPT;
+    wire s4_allocate = s4_commit && s4_decision == ALLOCATE;
+    wire s4_evict = s4_commit && s4_decision == EVICT;
+    wire s4_push = !stall && s4_valid && (s4_squashed || s4_error || s4_decision == EVICT);
+    wire squash_all = s4_allocate || s4_evict || s4_error;
+    wire [24:0] s4_group = {s4_set, s4_tag};
+
+    wire [4:0]  s4_fill = s4_metadata[5:1];
+    wire [4:0]  s4_fill_next = s4_fill < limit ? s4_fill + 5'd1 : s4_fill;
+
+    assign pool_pop = s4_allocate;
+
+    // squashes by the row in S4 this cycle
+    wire s1_squash = s1_valid && !s1_squashed && (squash_all || s4_accept && {s1_set, s1_tag} == s4_group);
+    wire s2_squash = s2_valid && !s2_squashed && (squash_all || s4_accept && {s2_row_set, s2_row_tag} == s4_group);
+    wire s3_squash = s3_valid && !s3_squashed && (squash_all || s4_accept && {s3_set, s3_tag} == s4_group);
+    wire s3_retry = s3_live && !s3_squash && !stall
+                 && (!s3_exact || s3_found && !s3_key_equal && s3_later);
+    wire hold_issue = s3_live && s3_multiple;
+
+    // ------------------------------------------------------------------
+    // re-issue queue and issue
+
+    wire         queue_valid;
+    wire [143:0] queue_row;
+    wire [8:0]   queue_set;
+    wire [4:0]   queue_arrival;
+    wire [3:0]   queue_count;
+    wire [7:0]   queue_slot_valid;
+    wire [71:0]  queue_slot_sets;
+    wire         queue_pop;
+
+    // rows for the queue wait one cycle in a register
+    reg         pushed_valid;
+    reg [143:0] pushed_row;
+    reg [8:0]   pushed_set;
+    reg [4:0]   pushed_arrival;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            pushed_valid <= 1'b0;
+        else
+            pushed_valid <= s4_push && !clear_start;
+
+    always @(posedge clock) begin
+        pushed_row <= {s4_key, s4_rank, s4_tag};
+        pushed_set <= s4_set;
+        pushed_arrival <= s4_arrival;
+    end
+
+    engine_reissue reissue (
+        .clock(clock),
+        .reset_n(reset_n),
+        .clear(clear_start),
+        .push_valid(pushed_valid),
+        .push_row(pushed_row),
+        .push_set(pushed_set),
+        .push_arrival(pushed_arrival),
+        .pop(queue_pop),
+        .head_valid(queue_valid),
+        .head_row(queue_row),
+        .head_set(queue_set),
+        .head_arrival(queue_arrival),
+        .count(queue_count),
+        .slot_valid(queue_slot_valid),
+        .slot_sets(queue_slot_sets)
+    );
+
+    wire [15:0] queue_tag = queue_row[15:0];
+
+    // a group is busy while its sift is in flight or being launched, and a set is
+    // held while a squashed row of it is still on its way to the queue
+    wire s4_launching = s4_live && (s4_decision == ACCEPT || s4_decision == ALLOCATE);
+    wire [24:0] queue_group = {queue_set, queue_tag};
+    wire [24:0] head_group = {head_set, head_tag};
+
+    reg queue_busy;
+    reg head_busy;
+    reg head_queued;
+    integer entry;
+
+    always @(*) begin
+        queue_busy = s4_launching && s4_group == queue_group;
+        head_busy = s4_launching && s4_group == head_group;
+        for (entry = 0; entry < 9; entry = entry + 1) begin
+            if (busy_valid[entry] && busy_group[25*entry +: 25] == queue_group)
+                queue_busy = 1'b1;
+            if (busy_valid[entry] && busy_group[25*entry +: 25] == head_group)
+                head_busy = 1'b1;
+        end
+        head_queued = s4_push && s4_set == head_set || pushed_valid && pushed_set == head_set;
+        for (entry = 0; entry < 8; entry = entry + 1)
+            if (queue_slot_valid[entry] && queue_slot_sets[9*entry +: 9] == head_set)
+                head_queued = 1'b1;
+    end
+
+    wire s1_bubble = s1_valid && (s1_squashed || s1_squash);
+    wire s2_bubble = s2_valid && (s2_squashed || s2_squash);
+    wire s3_bubble = s3_valid && (s3_squashed || s3_squash);
+    wire queue_bubble = s1_bubble && s1_set == queue_set || s2_bubble && s2_row_set == queue_set
+                     || s3_bubble && s3_set == queue_set;
+    wire head_bubble = s1_bubble && s1_set == head_set || s2_bubble && s2_row_set == head_set
+                    || s3_bubble && s3_set == head_set;
+
+    wire engine_idle = !clearing && !reading;
+    wire issue_open = engine_idle && !evicting && !repairing && !stall && !hold_issue
+                   && !(s4_live && s4_decision == EVICT);
+
+    // the head's busy check is made one cycle ahead, counting the S3 row as launching,
+    // and a head that has just changed waits one cycle for it. A row of the head's set
+    // going into the queue now may be older than the head.
+    reg queue_busy_held;
+    reg queue_head_new;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            queue_busy_held <= 1'b1;
+            queue_head_new <= 1'b1;
+        end else begin
+            queue_busy_held <= queue_busy || s3_valid && {s3_set, s3_tag} == queue_group;
+            queue_head_new <= queue_pop || pushed_valid || clear_start;
+        end
+
+    wire queue_may = queue_valid && !queue_head_new && !queue_busy_held && !queue_bubble
+                  && !(s4_push && s4_set == queue_set) && !(pushed_valid && pushed_set == queue_set);
+    wire queue_room = {1'b0, queue_count} + {4'd0, s4_push} + {4'd0, pushed_valid} <= 5'd4;
+    wire fifo_row = fifo_valid && !head_token;
+    // arrival numbers are compared modulo 32, so a new row waits while a re-issued row
+    // is eleven or more arrivals behind
+    wire [4:0] queue_lag = arrival_count - queue_arrival;
+    wire [4:0] s1_lag = arrival_count - s1_arrival;
+    wire [4:0] s2_lag = arrival_count - s2_row_arrival;
+    wire [4:0] s3_lag = arrival_count - s3_arrival;
+    wire [4:0] s4_lag = arrival_count - s4_arrival;
+    wire [4:0] pushed_lag = arrival_count - pushed_arrival;
+    wire arrival_window = !(queue_valid && queue_lag > 5'd10)
+                       && !(s1_valid && s1_again && s1_lag > 5'd10)
+                       && !(s2_valid && s2_row_again && s2_lag > 5'd10)
+                       && !(s3_valid && s3_again && s3_lag > 5'd10)
+                       && !(s4_valid && s4_again && s4_lag > 5'd10)
+                       && !(pushed_valid && pushed_lag > 5'd10);
+
+    wire fifo_may = fifo_row && queue_room && arrival_window && !head_busy && !head_bubble && !head_queued;
+
+    wire issue_queue = issue_open && queue_may;
+    wire issue_fifo = issue_open && !queue_may && fifo_may;
+    assign queue_pop = issue_queue;
+
+    // the end token leaves once everything ahead of it is finished
+    wire token_leaves = engine_idle && fifo_valid && head_token && !evicting && !repairing
+                     && probe_empty && !queue_valid && !pushed_valid && sift_empty;
+
+    assign fifo_pop = issue_fifo || token_leaves;
+
+
+    // ------------------------------------------------------------------
+    // memory read ports
+
+
+    assign directory_read_enable = !stall;
+    assign directory_read_address = control_owns ? control_set : s1_set;
+    assign key_read_enable = !stall;
+    assign key_read_address = s2_found_heap;
+    assign root_read_enable = !stall;
+    assign root_read_address = s2_found_heap;
+    assign metadata_read_address = s3_heap;
+
+    // ------------------------------------------------------------------
+    // probe registers
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+            s1_squashed <= 1'b0;
+            s2_squashed <= 1'b0;
+            s3_squashed <= 1'b0;
+            s4_squashed <= 1'b0;
+            s2_retry <= 1'b0;
+            arrival_count <= 5'd0;
+        end else if (clear_start) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+            s1_squashed <= 1'b0;
+            s2_squashed <= 1'b0;
+            s3_squashed <= 1'b0;
+            s4_squashed <= 1'b0;
+            s2_retry <= 1'b0;
+            arrival_count <= 5'd0;
+        end else if (!stall) begin
+            if (issue_fifo)
+                arrival_count <= arrival_count + 5'd1;
+
+            // on a retry the S3 row goes back to S2, the S2 row moves on and S1
+            // keeps its row, which was held from issue while S3 could retry
+            s1_valid <= hold_issue ? s1_valid && s3_retry : issue_queue || issue_fifo;
+            s1_squashed <= hold_issue && s3_retry && (s1_squashed || s1_squash);
+            s2_valid <= s3_retry || s1_valid;
+            s2_squashed <= !s3_retry && (s1_squashed || s1_squash);
+            s2_retry <= s3_retry;
+            s3_valid <= s2_valid;
+            s3_squashed <= s2_squashed || s2_squash;
+            s4_valid <= s3_valid && !s3_retry;
+            s4_squashed <= s3_squashed || s3_squash;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (!stall) begin
+            if (issue_queue) begin
+                s1_key <= queue_row[143:80];
+                s1_rank <= queue_row[79:16];
+                s1_set <= queue_set;
+                s1_tag <= queue_tag;
+                s1_arrival <= queue_arrival;
+                s1_again <= 1'b1;
+            end else if (issue_fifo) begin
+                s1_key <= head_key;
+                s1_rank <= head_rank;
+                s1_set <= head_set;
+                s1_tag <= head_tag;
+                s1_arrival <= arrival_count;
+                s1_again <= 1'b0;
+            end
+
+            s2_key <= s1_key;
+            s2_rank <= s1_rank;
+            s2_set <= s1_set;
+            s2_tag <= s1_tag;
+            s2_arrival <= s1_arrival;
+            s2_again <= s1_again;
+            s2_overflow_match <= s1_overflow_match;
+            s2_default_heap <= s3_retry ? s3_next_heap : control_owns ? control_heap : s1_overflow_heap;
+
+            retry_key <= s3_key;
+            retry_rank <= s3_rank;
+            retry_set <= s3_set;
+            retry_tag <= s3_tag;
+            retry_arrival <= s3_arrival;
+            retry_again <= s3_again;
+            retry_word <= s3_word;
+            retry_mask <= s3_round_mask;
+            retry_spill_free <= s3_spill_free;
+
+            s3_key <= s2_row_key;
+            s3_rank <= s2_row_rank;
+            s3_set <= s2_row_set;
+            s3_tag <= s2_row_tag;
+            s3_arrival <= s2_row_arrival;
+            s3_again <= s2_row_again;
+            s3_word <= s2_found_word;
+            s3_mask <= s2_found_mask;
+            s3_heap <= s2_found_heap;
+            s3_retried <= s2_retry;
+            s3_spill_free <= s2_retry ? retry_spill_free : ~overflow_valid;
+            s3_multiple <= s2_multiple;
+
+            s4_key <= s3_key;
+            s4_rank <= s3_rank;
+            s4_set <= s3_set;
+            s4_tag <= s3_tag;
+            s4_arrival <= s3_arrival;
+            s4_again <= s3_again;
+            s4_decision <= s3_decision;
+            s4_found <= s3_found;
+            s4_word <= s3_word;
+            s4_heap <= s3_heap;
+            s4_target <= s3_target;
+            s4_in_set <= s3_target == 4'd15;
+            s4_key_raw <= key_read_data;
+            s4_root_raw <= root_read_data;
+            s4_key_syndrome <= s3_key_syndrome;
+            s4_root_syndrome <= s3_root_syndrome;
+            s4_metadata <= metadata_word;
+            s4_directory_error <= s3_word_error;
+            s4_metadata_syndrome <= metadata_syndrome;
+            s4_rank_check <= s3_rank_check;
+            s4_key_check <= s3_key_check;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // commits, eviction, read-out, clear and repair
+
+    localparam EVICT_WAIT  = 2'd0;
+    localparam EVICT_READ  = 2'd1;
+    localparam EVICT_WRITE = 2'd2;
+    localparam EVICT_HAND  = 2'd3;
+
+    reg [1:0]   evict_phase;
+    reg [4:0]   evict_step;
+    reg [6:0]   evict_heap;
+    reg [6:0]   victim_pointer;
+    reg [18:0]  evict_metadata;
+
+    localparam READ_NEXT   = 3'd0;
+    localparam READ_META   = 3'd1;
+    localparam READ_KEY    = 3'd2;
+    localparam READ_WAIT   = 3'd3;
+    localparam READ_ROOT   = 3'd4;
+    localparam READ_BEAT   = 3'd5;
+    localparam READ_LAUNCH = 3'd6;
+
+    reg [2:0]   read_phase;
+    reg [7:0]   read_heap;
+    reg [4:0]   read_pop;
+    reg [4:0]   read_fill;
+    reg [1:0]   read_delay;
+
+    reg         repair_directory;
+    reg         repair_key;
+    reg         repair_root;
+    reg         repair_metadata;
+    reg [8:0]   repair_set;
+    reg [6:0]   repair_heap;
+    reg [103:0] repair_word;
+    reg [71:0]  repair_key_word;
+    reg [71:0]  repair_root_word;
+    reg [24:0]  repair_metadata_word;
+
+    reg         probe_fixed;
+    reg         probe_bad;
+    reg         control_fixed;
+    reg         control_bad;
+
+    assign event_ecc_fixed = sift_fixed || probe_fixed || control_fixed;
+    assign event_ecc_fatal = sift_fatal || probe_bad || control_bad;
+    assign busy = clearing || reading || evicting;
+
+    // encoders for the words the engine writes
+    reg  [95:0] directory_new;
+    wire [7:0]  directory_new_check;
+    reg  [18:0] metadata_new;
+    wire [5:0]  metadata_new_check;
+
+    secded_encode #(.DATA_BITS(96), .CHECK_BITS(8)) directory_encoder (
+        .data(directory_new), .check(directory_new_check));
+    secded_encode #(.DATA_BITS(19), .CHECK_BITS(6)) metadata_encoder (
+        .data(metadata_new), .check(metadata_new_check));
+
+    wire [7:0]  ones_check;
+    secded_encode #(.DATA_BITS(64), .CHECK_BITS(8)) ones_encoder (
+        .data({64{1'b1}}), .check(ones_check));
+
+    wire [2:0] s4_way = s4_target[2:0];
+    wire       s4_overflow = s4_target >= 4'd4;
+    wire [2:0] s4_spill = s4_target[2:0] - 3'd4;
+    wire [1:0] evict_way = evict_metadata[17:16];
+
+    always @(*) begin
+        directory_new = s4_word[95:0];
+        if (evicting) begin
+            directory_new = s4_word_fixed;
+            case (evict_way)
+                2'd0: directory_new[23] = 1'b0;
+                2'd1: directory_new[47] = 1'b0;
+                2'd2: directory_new[71] = 1'b0;
+                default: directory_new[95] = 1'b0;
+            endcase
+        end else if (!s4_overflow)
+            case (s4_way[1:0])
+                2'd0: directory_new[23:0] = {1'b1, s4_tag, pool_head};
+                2'd1: directory_new[47:24] = {1'b1, s4_tag, pool_head};
+                2'd2: directory_new[71:48] = {1'b1, s4_tag, pool_head};
+                default: directory_new[95:72] = {1'b1, s4_tag, pool_head};
+            endcase
+
+        if (s4_allocate)
+            metadata_new = {s4_overflow ? s4_spill : s4_way, s4_overflow, s4_set, 5'd1, 1'b1};
+        else
+            metadata_new = {s4_metadata[18:6], s4_fill_next, 1'b1};
+    end
+
+    // commits of the row in S4 take effect at the end of the cycle
+    assign directory_write = s4_allocate && !s4_overflow || control_directory_write;
+    assign directory_write_address = control_directory_write ? control_directory_address : s4_set;
+    assign directory_write_word = control_directory_write ? control_directory_word
+                                : {directory_new_check, directory_new};
+
+    assign key_write = s4_allocate || control_key_write;
+    assign key_write_address = control_key_write ? control_key_address : pool_head;
+    assign key_write_word = control_key_write ? control_key_word : {s4_key_check, s4_key};
+
+    assign metadata_write = s4_accept || s4_allocate || control_metadata_write;
+    assign metadata_write_address = control_metadata_write ? control_metadata_address
+                                  : s4_allocate ? pool_head : s4_heap;
+    assign metadata_write_word = control_metadata_write ? control_metadata_word
+                               : {metadata_new_check, metadata_new};
+
+    wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
+    assign launch_valid = s4_accept || s4_allocate || read_launch;
+    assign launch_heap = reading ? read_heap[6:0] : s4_decision == ALLOCATE ? pool_head : s4_heap;
+    assign launch_moving = reading ? {ones_check, {64{1'b1}}} : {s4_rank_check, s4_rank};
+    assign launch_group = reading ? 25'd0 : s4_group;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            clearing <= 1'b0;
+            clear_count <= 11'd0;
+            evicting <= 1'b0;
+            reading <= 1'b0;
+            repairing <= 1'b0;
+            probe_fatal <= 1'b0;
+            inject_taken <= 1'b0;
+            inject_done <= 1'b0;
+            overflow_valid <= 8'd0;
+            token_out <= 1'b0;
+            drain_done <= 1'b0;
+            event_evict <= 1'b0;
+            out_valid <= 1'b0;
+            spill_valid <= 1'b0;
+            access <= 1'b0;
+            access_write <= 1'b0;
+            access_sweep <= 1'b0;
+            control_directory_write <= 1'b0;
+            control_key_write <= 1'b0;
+            control_metadata_write <= 1'b0;
+            root_write <= 1'b0;
+            evict_phase <= EVICT_WAIT;
+            victim_pointer <= 7'd0;
+            read_phase <= READ_NEXT;
+            probe_fixed <= 1'b0;
+            probe_bad <= 1'b0;
+            control_fixed <= 1'b0;
+            control_bad <= 1'b0;
+            repair_directory <= 1'b0;
+            repair_key <= 1'b0;
+            repair_root <= 1'b0;
+            repair_metadata <= 1'b0;
+        end else begin
+            token_out <= token_leaves;
+            drain_done <= 1'b0;
+            event_evict <= 1'b0;
+            inject_done <= 1'b0;
+            control_directory_write <= 1'b0;
+            control_key_write <= 1'b0;
+            control_metadata_write <= 1'b0;
+            root_write <= 1'b0;
+            probe_fixed <= 1'b0;
+            probe_bad <= 1'b0;
+            control_fixed <= 1'b0;
+            control_bad <= 1'b0;
+
+            // the armed flip lands on the next write of the chosen memory
+            if (!inject_arm)
+                inject_taken <= 1'b0;
+            if (inject_directory && directory_write || inject_key && key_write
+                    || inject_metadata && metadata_write || level_injected != 5'd0) begin
+                inject_taken <= 1'b1;
+                inject_done <= 1'b1;
+            end
+
+            if (clear_start) begin
+                clearing <= 1'b1;
+                clear_count <= 11'd0;
+                evicting <= 1'b0;
+                reading <= 1'b0;
+                repairing <= 1'b0;
+                probe_fatal <= 1'b0;
+                overflow_valid <= 8'd0;
+                out_valid <= 1'b0;
+                spill_valid <= 1'b0;
+                access <= 1'b1;
+                access_write <= 1'b0;
+                access_sweep <= 1'b1;
+                access_count <= 10'd0;
+                evict_phase <= EVICT_WAIT;
+                read_phase <= READ_NEXT;
+                repair_directory <= 1'b0;
+                repair_key <= 1'b0;
+                repair_root <= 1'b0;
+                repair_metadata <= 1'b0;
+            end else if (clearing) begin
+                // sentinels in every level, every way invalid, every heap free
+                clear_count <= clear_count + 11'd1;
+                access_write <= clear_count < 11'd1024;
+                access_count <= clear_count[9:0];
+                control_directory_write <= clear_count < 11'd512;
+                control_directory_address <= clear_count[8:0];
+                control_directory_word <= 104'd0;
+                control_metadata_write <= clear_count < 11'd128;
+                control_metadata_address <= clear_count[6:0];
+                control_metadata_word <= 25'd0;
+                if (clear_count == 11'd1025) begin
+                    clearing <= 1'b0;
+                    access <= 1'b0;
+                    access_write <= 1'b0;
+                    access_sweep <= 1'b0;
+                end
+            end else begin
+                if (s4_allocate && s4_overflow) begin
+                    overflow_valid[s4_spill] <= 1'b1;
+                    overflow_set[s4_spill] <= s4_set;
+                    overflow_tag[s4_spill] <= s4_tag;
+                    overflow_heap[s4_spill] <= pool_head;
+                end
+
+                if (s4_evict) begin
+                    evicting <= 1'b1;
+                    event_evict <= 1'b1;
+                    evict_phase <= EVICT_WAIT;
+                    evict_heap <= !s4_in_set ? victim_pointer
+                                : victim_pointer[1:0] == 2'd0 ? s4_word[6:0]
+                                : victim_pointer[1:0] == 2'd1 ? s4_word[30:24]
+                                : victim_pointer[1:0] == 2'd2 ? s4_word[54:48] : s4_word[78:72];
+                    victim_pointer <= victim_pointer + 7'd1;
+                end
+
+                // a probe read error sends the row and every younger row back and mends the words
+                if (s4_error) begin
+                    if (s4_bad) begin
+                        probe_fatal <= 1'b1;
+                        probe_bad <= 1'b1;
+                    end else begin
+                        probe_fixed <= 1'b1;
+                        repairing <= 1'b1;
+                        repair_set <= s4_set;
+                        repair_heap <= s4_heap;
+                        repair_directory <= s4_directory_error;
+                        repair_key <= s4_found && s4_key_error;
+                        repair_root <= s4_found && s4_root_error;
+                        repair_metadata <= s4_found && s4_metadata_error;
+                        repair_word <= {s4_word_fixed_check, s4_word_fixed};
+                        repair_key_word <= {s4_key_fixed_check, s4_key_fixed};
+                        repair_root_word <= {s4_root_fixed_check, s4_root_fixed};
+                        repair_metadata_word <= {s4_metadata_fixed_check, s4_metadata_fixed};
+                    end
+                end
+
+                if (repairing && probe_empty && sift_empty) begin
+                    repairing <= 1'b0;
+                    control_directory_write <= repair_directory;
+                    control_directory_address <= repair_set;
+                    control_directory_word <= repair_word;
+                    control_key_write <= repair_key;
+                    control_key_address <= repair_heap;
+                    control_key_word <= repair_key_word;
+                    root_write <= repair_root;
+                    root_write_heap <= repair_heap;
+                    root_write_word <= repair_root_word;
+                    control_metadata_write <= repair_metadata;
+                    control_metadata_address <= repair_heap;
+                    control_metadata_word <= repair_metadata_word;
+                end
+
+                // eviction once the probe and the sift are empty
+                if (evicting) begin
+                    case (evict_phase)
+                        EVICT_WAIT: begin
+                            if (probe_empty && sift_empty) begin
+                                evict_phase <= EVICT_READ;
+                                evict_step <= 5'd0;
+                                control_heap <= evict_heap;
+                                access <= 1'b1;
+                                access_sweep <= 1'b0;
+                                access_heap <= evict_heap;
+                                access_count <= 10'd0;
+                            end
+                        end
+
+                        EVICT_READ: begin
+                            evict_step <= evict_step + 5'd1;
+                            if (evict_step < 5'd7)
+                                access_count <= {5'd0, evict_step + 5'd1};
+
+                            // metadata at once, key and root one cycle later, the way's set after that
+                            if (evict_step == 5'd3) begin
+                                evict_metadata <= s4_metadata_fixed;
+                                control_set <= s4_metadata_fixed[14:6];
+                                if (s4_metadata_error) begin
+                                    control_fixed <= !s4_metadata_bad;
+                                    control_bad <= s4_metadata_bad;
+                                end
+                            end
+                            if (evict_step == 5'd3) begin
+                                spill_key <= s4_key_fixed;
+                                spill_fill <= s4_metadata_fixed[5:1];
+                                if (s4_key_error || s4_root_error) begin
+                                    control_fixed <= !(s4_key_error && s4_key_bad || s4_root_error && s4_root_bad);
+                                    control_bad <= s4_key_error && s4_key_bad || s4_root_error && s4_root_bad;
+                                end
+                            end
+
+                            // level words come out four cycles after their access address
+                            if (evict_step >= 5'd4 && evict_step < 5'd12) begin
+                                if (access_error != 8'd0) begin
+                                    control_fixed <= (access_error & access_uncorrectable) == 8'd0;
+                                    control_bad <= (access_error & access_uncorrectable) != 8'd0;
+                                end
+                            end
+
+                            if (evict_step == 5'd12) begin
+                                evict_phase <= EVICT_WRITE;
+                                evict_step <= 5'd0;
+                                access_write <= 1'b1;
+                                access_count <= 10'd0;
+                                if (s4_word_error_again) begin
+                                    control_fixed <= !s4_word_bad;
+                                    control_bad <= s4_word_bad;
+                                end
+                            end
+                        end
+
+                        EVICT_WRITE: begin
+                            evict_step <= evict_step + 5'd1;
+                            access_count <= {5'd0, evict_step + 5'd1};
+                            if (evict_step == 5'd0) begin
+                                // free the way and the heap
+                                if (evict_metadata[15])
+                                    overflow_valid[evict_metadata[18:16]] <= 1'b0;
+                                else begin
+                                    control_directory_write <= 1'b1;
+                                    control_directory_address <= evict_metadata[14:6];
+                                    control_directory_word <= {directory_new_check, directory_new};
+                                end
+                                control_metadata_write <= 1'b1;
+                                control_metadata_address <= evict_heap;
+                                control_metadata_word <= 25'd0;
+                            end
+                            if (evict_step == 5'd7) begin
+                                evict_phase <= EVICT_HAND;
+                                access <= 1'b0;
+                                access_write <= 1'b0;
+                                spill_valid <= 1'b1;
+                            end
+                        end
+
+                        default: begin
+                            if (spill_ready) begin
+                                spill_valid <= 1'b0;
+                                evicting <= 1'b0;
+                                evict_phase <= EVICT_WAIT;
+                            end
+                        end
+                    endcase
+                end
+
+                // read-out by N pops of every valid heap
+                if (drain_start && !reading && !evicting) begin
+                    reading <= 1'b1;
+                    read_phase <= READ_NEXT;
+                    read_heap <= 8'd0;
+                end
+
+                if (reading) begin
+                    case (read_phase)
+                        READ_NEXT: begin
+                            if (read_heap == 8'd128) begin
+                                if (!out_valid) begin
+                                    reading <= 1'b0;
+                                    drain_done <= 1'b1;
+                                end
+                            end else if (sift_empty) begin
+                                control_heap <= read_heap[6:0];
+                                read_phase <= READ_META;
+                                read_delay <= 2'd0;
+                            end
+                        end
+
+                        // the heap number reaches the metadata read three cycles later
+                        READ_META: begin
+                            read_delay <= read_delay + 2'd1;
+                            if (read_delay == 2'd3) begin
+                                read_fill <= s4_metadata_fixed[5:1];
+                                read_pop <= 5'd0;
+                                read_delay <= 2'd0;
+                                if (s4_metadata_error) begin
+                                    control_fixed <= !s4_metadata_bad;
+                                    control_bad <= s4_metadata_bad;
+                                end
+                                if (s4_metadata_fixed[0])
+                                    read_phase <= READ_KEY;
+                                else begin
+                                    read_heap <= read_heap + 8'd1;
+                                    read_phase <= READ_NEXT;
+                                end
+                            end
+                        end
+
+                        READ_KEY: begin
+                            if (read_delay != 2'd2)
+                                read_delay <= read_delay + 2'd1;
+                            if (read_delay == 2'd2 && !out_valid) begin
+                                out_valid <= 1'b1;
+                                out_header <= 1'b1;
+                                out_key <= s4_key_fixed;
+                                out_fill <= read_fill;
+                                out_rank <= 64'd0;
+                                if (s4_key_error) begin
+                                    control_fixed <= !s4_key_bad;
+                                    control_bad <= s4_key_bad;
+                                end
+                                read_phase <= READ_WAIT;
+                            end
+                        end
+
+                        READ_WAIT: begin
+                            read_delay <= 2'd0;
+                            if (sift_empty && !sift_hold)
+                                read_phase <= READ_ROOT;
+                        end
+
+                        READ_ROOT: begin
+                            read_delay <= read_delay + 2'd1;
+                            if (read_delay == 2'd1)
+                                read_phase <= READ_BEAT;
+                        end
+
+                        READ_BEAT: begin
+                            // the first N - f pops are sentinels
+                            if (!out_valid) begin
+                                if (s4_root_error) begin
+                                    control_fixed <= !s4_root_bad;
+                                    control_bad <= s4_root_bad;
+                                end
+                                if ({1'b0, read_pop} + {1'b0, read_fill} >= {1'b0, limit}) begin
+                                    out_valid <= 1'b1;
+                                    out_header <= 1'b0;
+                                    out_rank <= s4_root_fixed;
+                                end
+                                read_phase <= READ_LAUNCH;
+                            end
+                        end
+
+                        default: begin
+                            if (read_launch) begin
+                                read_pop <= read_pop + 5'd1;
+                                if (read_pop + 5'd1 == limit) begin
+                                    read_heap <= read_heap + 8'd1;
+                                    read_phase <= READ_NEXT;
+                                end else
+                                    read_phase <= READ_WAIT;
+                            end
+                        end
+                    endcase
+                end
+
+                if (out_valid && out_ready)
+                    out_valid <= 1'b0;
+            end
+        end
+    end
+
+    // fragment slots, each loaded once from its own level word, slots from N on stay zero
+    wire evict_start = evicting && evict_phase == EVICT_WAIT && probe_empty && sift_empty;
+    wire evict_reading = evicting && evict_phase == EVICT_READ;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 31; slot = slot + 1) begin : fragment
+            localparam integer LEVEL = slot >= 15 ? 4 : slot >= 7 ? 3 : slot >= 3 ? 2 : slot >= 1 ? 1 : 0;
+            localparam integer POSITION = slot + 1 - (1 << LEVEL);
+            localparam integer WORD = LEVEL == 0 ? 0 : 2 * (LEVEL - 1) + POSITION % 2;
+            localparam integer STEP = LEVEL == 0 ? 3 : 4 + POSITION / 2;
+            localparam integer INDEX = slot;
+            wire load = evict_reading && evict_step == STEP[4:0] && INDEX[5:0] < {1'b0, limit};
+
+            always @(posedge clock)
+                if (evict_start)
+                    spill_slots[64*slot +: 64] <= 64'd0;
+                else if (load)
+                    spill_slots[64*slot +: 64] <= LEVEL == 0 ? s4_root_fixed : access_fixed[64*WORD +: 64];
+        end
+    endgenerate
+
+    // outputs of shared decoders that this engine has no use for
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = ^{s3_key_error, s3_root_error, metadata_error, fifo_level, pool_ready, pool_level,
+                    s3_word_syndrome, s4_word_error_again,
+                    evict_metadata[5:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // the pool fills during the clear and takes back evicted heaps
+    assign pool_push = clearing && clear_count >= 11'd1 && clear_count <= 11'd128
+                    || evicting && evict_phase == EVICT_WRITE && evict_step == 5'd0;
+    assign pool_push_heap = clearing ? clear_count[6:0] - 7'd1 : evict_heap;
+
+endmodule

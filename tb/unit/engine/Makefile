@@ -1,0 +1,42 @@
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/engine/unit
+LIB := $(ROOT)/rtl/lib
+ENGINE := $(ROOT)/rtl/engine
+
+SECDED := $(LIB)/secded_encode.v $(LIB)/secded_syndrome.v $(LIB)/secded_correct.v
+SIFT := $(SECDED) $(ENGINE)/engine_ram.v $(ENGINE)/engine_sift.v
+HEAP := $(SIFT) $(LIB)/sync_fifo.v $(ENGINE)/engine_reissue.v $(ENGINE)/heap_engine.v
+
+SEED ?= 1
+
+.PHONY: test test-verilator sift engine lint
+
+test: sift engine
+	python3 summary.py $(BUILD)/sift.log $(BUILD)/engine.log
+
+sift:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/sift.log
+	iverilog -g2005 -Wall -Wno-timescale -s sift_tb -o $(BUILD)/sift.vvp sift_tb.v $(SIFT)
+	vvp -n $(BUILD)/sift.vvp +seed=$(SEED) > $(BUILD)/sift.log || true
+
+engine:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/engine.log
+	iverilog -g2005 -Wall -Wno-timescale -s engine_tb -o $(BUILD)/engine.vvp engine_tb.v $(HEAP)
+	vvp -n $(BUILD)/engine.vvp +seed=$(SEED) > $(BUILD)/engine.log || true
+
+lint:
+	verilator --lint-only -Wall --top-module heap_engine $(HEAP)
+
+# the same benches compiled by Verilator, for long runs and other seeds
+test-verilator:
+	mkdir -p $(BUILD)/verilator
+	rm -f $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/sift \
+		--top-module sift_tb -o sift_tb sift_tb.v $(SIFT) > $(BUILD)/verilator/sift-build.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/engine \
+		--top-module engine_tb -o engine_tb engine_tb.v $(HEAP) > $(BUILD)/verilator/engine-build.log
+	$(BUILD)/verilator/sift/sift_tb +seed=$(SEED) > $(BUILD)/sift-verilator.log || true
+	$(BUILD)/verilator/engine/engine_tb +seed=$(SEED) > $(BUILD)/engine-verilator.log || true
+	python3 summary.py $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log
