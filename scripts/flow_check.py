@@ -12,13 +12,13 @@ REQUIRED = [
     ("Makefile", r"^SEED \?= 1$", "committed seed 1"),
     ("Makefile", r"^SEEDS := \$\(SEED\) 2 3 4$", "seeds 2, 3 and 4 beside the committed one"),
     ("Makefile", r"^OOC_FREQ \?= 117$", "out-of-context target of 117 MHz"),
-    ("Makefile", r"^ci: pincheck flowcheck lint test synth pack$", "ci runs pincheck, flowcheck, lint, test, synth and pack"),
+    ("Makefile", r"^ci: pincheck flowcheck lint test mutants synth pack$", "ci runs pincheck, flowcheck, lint, test, mutants, synth and pack"),
     ("Makefile", r"--pack-only", "pack step with --pack-only"),
     ("Makefile", r"nextpnr-ecp5 -q --Werror \$\(DEVICE\)", "pack step with --Werror"),
     ("Makefile", r"verilator --lint-only -Wall ", "lint with -Wall"),
-    ("flow/synth.tcl", r"^synth_ecp5 -top card_top -nowidelut -json build/synth/card_top.json$", "flat synthesis of card_top"),
-    ("flow/units.tcl", r"^synth_ecp5 -top card_top -nowidelut -noflatten$", "hierarchical synthesis of card_top"),
-    ("flow/ooc.tcl", r"^synth_ecp5 -top \$unit -nowidelut -json ", "unit synthesis"),
+    ("flow/synth.tcl", r"^synth_ecp5 -top card_top -nowidelut -abc9 -json build/synth/card_top.json$", "flat synthesis of card_top"),
+    ("flow/units.tcl", r"^synth_ecp5 -top card_top -nowidelut -abc9 -noflatten$", "hierarchical synthesis of card_top"),
+    ("flow/ooc.tcl", r"^synth_ecp5 -top \$unit -nowidelut -abc9 -json ", "unit synthesis"),
 ]
 
 FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk",
