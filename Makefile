@@ -6,9 +6,15 @@ RTL_LIST ?= flow/rtl.f
 RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
 export RTL_LIST
 
-.PHONY: ci lint test test-model test-units synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
+.PHONY: ci ci-tests lint test test-model test-units synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
 
-ci: pincheck flowcheck lint test mutants synth pack
+# synthesis runs beside the tests, and the tests' closing line is repeated last
+ci: pincheck flowcheck lint
+	$(MAKE) -j2 ci-tests build/synth/card_top.json
+	$(MAKE) pack
+	tail -n 1 build/test/run_tests.log
+
+ci-tests: test mutants
 
 # pin plan
 pinplan:
@@ -40,8 +46,10 @@ UNITS := link engine eth drain top sdram
 test-model:
 	$(PYTHON) -m unittest discover -s tests/unit
 
+# the engine's Icarus run takes about ten minutes, so CI runs its Verilator build
 test-units:
-	for unit in $(UNITS); do $(MAKE) -C tb/unit/$$unit test; done
+	for unit in $(filter-out engine,$(UNITS)); do $(MAKE) -C tb/unit/$$unit test; done
+	$(MAKE) -C tb/unit/engine test-verilator
 
 # the top-level runner goes last so that its closing line ends the output
 test: test-model test-units

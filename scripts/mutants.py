@@ -38,7 +38,7 @@ OPERATORS = [
 CHECKS = [
     ("rtl/eth/", "make -C tb/unit/eth test"),
     ("rtl/drain/", "make -C tb/unit/drain test"),
-    ("rtl/engine/", "make -C tb/unit/engine test"),
+    ("rtl/engine/", "make -C tb/unit/engine test-verilator"),
     ("rtl/link/", "make -C tb/unit/link test"),
     ("rtl/control/", "make -C tb/unit/top test"),
     ("rtl/dispatch/", "make -C tb/unit/top test"),
