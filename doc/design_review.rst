@@ -24,18 +24,21 @@ open until its test exists and passes.
        second heap. On a hit, the second row compares against a root the first is
        about to replace (N = 1, root 10, rows 20 then 15 leave 15).
      - Speculative probe. An accept squashes younger rows of the same set and tag, an
-       allocation or eviction those of the same set, and squashed rows are re-issued
-       in order.
-     - Engine pipeline model; top-level cases ``burst_new_group`` and
-       ``burst_accept``; key-sorted input; hot-group rate run.
-     - open
+       allocation or eviction every younger row, and squashed rows are re-issued in
+       arrival order. The pipeline model added the last two rules and a scoreboard
+       hold behind a squashed row of the same set.
+     - Engine pipeline model; top-level cases ``burst_new_group``, ``burst_accept`` and
+       ``key_sorted``; long case ``rate_hot``; the model's counterexamples as engine
+       unit scenarios (a row meeting a squashed row of its set, three rows of a new
+       group then a new group in another set, two new groups taking the last heap).
+     - passes
    * - R2
      - high
      - A half sends 13 rows. The second frame needs three padding rows and every
        128-bit pattern is a legal row, so padding becomes data.
      - The frame header carries a row count from 1 to 8.
      - Top-level case ``odd_totals``.
-     - open
+     - passes
    * - R3
      - high
      - The end frame bypasses the row FIFO. Credits derived from the read pointer lose
@@ -43,15 +46,18 @@ open until its test exists and passes.
        the last rows.
      - The end frame is a FIFO marker that takes a credit and becomes an end token at
        every engine. The query ends when both halves' tokens have left all engines.
-     - Link protocol model; top-level cases ``queries_40`` and ``end_after_full``.
-     - open
+     - Link protocol model; top-level cases ``queries_40`` and ``end_after_full``;
+       the model's counterexamples as top-level cases ``abort_after_training``,
+       ``abort_before_rows`` and ``retrain_early``.
+     - passes
    * - R4
      - medium
      - With unique tags per set, two hot groups of equal set and tag evict each other
        on every other row.
      - Tags may repeat. Every matching way is checked against the key store.
-     - Engine pipeline model; top-level case ``same_set_tag``.
-     - open
+     - Engine pipeline model; top-level case ``same_set_tag``; engine unit scenario of
+       two groups on one set and tag.
+     - passes
    * - R5
      - medium
      - N = 4, rows of value 9 and 7 leave slots [S, 7, S, 9] with f = 2. Re-injecting
@@ -68,8 +74,9 @@ open until its test exists and passes.
        stalls until reconfiguration.
      - An abort and a half's return from reset retrain the half. Training resets the
        sequence, acknowledgment and credit counters on both ends.
-     - Link protocol model; top-level cases ``clock_loss_a`` and ``clock_loss_b``.
-     - open
+     - Link protocol model; top-level cases ``clock_loss_a``, ``clock_loss_b`` and
+       ``reset_link_a_armed``.
+     - passes
    * - R7
      - high
      - The clock monitor's toggle is held in reset with its half, so after the clock
@@ -77,7 +84,7 @@ open until its test exists and passes.
      - The toggle, ECLKSYNCB and CLKDIVF are outside the half's reset. The reset is
        released after the toggle has run for 64 core clocks.
      - Top-level cases ``clock_loss_a`` and ``clock_loss_b``.
-     - open
+     - passes
    * - R8
      - high
      - A reset of the SDRAM domain alone drops a queued fragment write, and the merge
@@ -87,7 +94,8 @@ open until its test exists and passes.
        initialization.
      - Top-level cases ``reset_link_a``, ``reset_link_b``, ``reset_core``,
        ``reset_sdram``, ``reset_eth_rx``, ``reset_eth_tx``.
-     - open
+     - passes for the built
+       units; no spill traffic exists yet
    * - R9
      - medium
      - The host drops result frame 17 of 40. Its groups were already cleared, so the
@@ -95,21 +103,23 @@ open until its test exists and passes.
      - Cumulative acknowledgment, retention of unacknowledged frames and resend. A
        repeated register request gets the stored response.
      - Top-level cases ``drop_result`` and ``drop_response``.
-     - open
+     - passes
    * - R10
      - high
      - 768 groups spread by hash leave the fullest engine with about 142 groups,
        evicting about 1.2 M times per second.
      - 768 is a ceiling. The specification gives the spill-free figure.
      - Top-level case ``groups_700`` (expects spill and exact results).
-     - open
+     - open: known
+       miss, spill not built
    * - R11
      - high
      - No EBR port is wider than 36 bits, so the plan's 21 EBRs per engine do not hold
        its words.
      - 27 EBRs per engine, metadata and small FIFOs in distributed RAM.
      - Utilization of the full-size placement and routing run, per unit.
-     - open
+     - open: 27 EBRs
+       per engine in synthesis; no full-size run yet
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -123,7 +133,8 @@ open until its test exists and passes.
        moving entry takes about 12.6 ns of the 11.43 ns period.
      - Three compares in parallel, engines placed along the EBR rows.
      - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
-     - open
+     - open: the
+       engine reaches 57 to 71 MHz out of context
    * - R14
      - medium
      - With a per-group row count, every row updates its group, so a hot group would
@@ -136,27 +147,30 @@ open until its test exists and passes.
      - Rows of two new groups in one set, with different tags, enter the probe on
        consecutive clocks. Both see the same free way and the second allocation
        overwrites the first, so the first group's heap loses its directory entry.
-     - An allocation or eviction squashes every younger row of the same set, whatever
-       its tag.
+     - An allocation or eviction squashes every younger row, whatever its set and tag
+       (the pipeline model showed that the same race exists across sets for the last
+       free heap).
      - Engine pipeline model (planted variant that squashes on set and tag fails);
-       top-level case ``same_set_new_groups``.
-     - open
+       top-level case ``same_set_new_groups``; engine unit scenario.
+     - passes
    * - S2
      - high
      - Two accepted rows of one group sit just ahead of the last end token. The second
        is squashed and waits while the token leaves, so the query ends without it.
      - An end token stops issue and leaves only when the probe pipeline, the re-issue
        queue and the sift pipeline are empty.
-     - Engine pipeline model; top-level case ``accept_before_token``.
-     - open
+     - Engine pipeline model; top-level case ``accept_before_token``; engine unit
+       scenario of two rows of a new group and the token behind.
+     - passes
    * - S3
      - medium
      - With 256 sets, 600 groups leave about 8% of queries with a set of five or more
        groups, which evicts while heaps are free and can exhaust the spill store.
      - 512 sets in the same three EBRs and an overflow store of eight ways per
        engine. The spill-free figure is recomputed with both limits.
-     - Engine unit test of a full set; top-level case ``same_set_tag``.
-     - open
+     - Engine unit scenario of a full set and a full overflow store; top-level case
+       ``same_set_tag``.
+     - passes
    * - S4
      - high
      - Lane alignment is lost in mid-query and training zeroes the sequence counters.
@@ -165,7 +179,7 @@ open until its test exists and passes.
      - A loss of alignment during a query aborts it with the half's status before the
        counters are reset.
      - Top-level case ``align_loss``.
-     - open
+     - passes
    * - S5
      - high
      - The core alone is reset between queries. The FIFO's read pointer returns to
@@ -173,4 +187,4 @@ open until its test exists and passes.
      - Both halves retrain after every core reset, and a query leaves armed only when
        both are aligned.
      - Top-level case ``reset_core_idle``.
-     - open
+     - passes
