@@ -13,7 +13,7 @@ module engine_ram #(
     output reg  [WIDTH-1:0]        read_data
 );
 
-    // the engine never reads a word in the cycle it is written, so no
+    // a read that meets a write of the same word is never used, so no
     // collision logic is wanted in front of the block RAM
     (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:(1 << ADDRESS_BITS) - 1];

@@ -26,9 +26,10 @@ module engine_sift (
     input  wire         access_sweep,
     input  wire [6:0]   access_heap,
     input  wire [9:0]   access_count,
-    output wire [511:0] access_fixed,
-    output wire [7:0]   access_error,
-    output wire [7:0]   access_uncorrectable,
+    input  wire [2:0]   access_select,
+    output wire [63:0]  access_fixed,
+    output wire         access_error,
+    output wire         access_uncorrectable,
 
     input  wire [4:0]   inject_level,
     input  wire [71:0]  inject_flip,
@@ -38,13 +39,14 @@ module engine_sift (
     output reg          event_fatal
 );
 
-    localparam RUN         = 3'd0;
-    localparam ROLLBACK    = 3'd1;
-    localparam WRITE_LEFT  = 3'd2;
-    localparam WRITE_RIGHT = 3'd3;
-    localparam REREAD      = 3'd4;
+    localparam RUN       = 3'd0;
+    localparam ROLLBACK  = 3'd1;
+    localparam WRITE     = 3'd2;
+    localparam WRITE_END = 3'd3;
+    localparam REREAD    = 3'd4;
 
     reg [2:0] state;
+    reg [2:0] rollback_word;
     reg       running;
     reg       follow;
     reg       fatal;
@@ -65,7 +67,7 @@ module engine_sift (
     reg [71:0] pending_moving [0:1];
     reg [24:0] pending_group  [0:1];
 
-    // compare results and the words they were made on
+    // compare results and raw words
     reg [3:0]  chose_right;
     reg [3:0]  chose_child;
     reg [71:0] raw_left  [0:3];
@@ -87,7 +89,7 @@ module engine_sift (
 
     reg [9:0]  alternative_address [1:4];
 
-    // memories
+    // level memories
     wire [71:0] read_left  [1:4];
     wire [71:0] read_right [1:4];
     wire [9:0]  read_address [1:4];
@@ -226,7 +228,7 @@ module engine_sift (
         end
     endgenerate
 
-    // syndrome check of the words used one cycle earlier
+    // syndromes one cycle later
     wire [7:0] word_syndrome [0:7];
     wire [7:0] word_error;
 
@@ -247,29 +249,41 @@ module engine_sift (
 
     wire detected = running && !fatal && |word_error;
 
-    // correction of the held words during the rollback
-    wire [71:0] corrected_word [0:7];
-    wire [7:0]  word_uncorrectable;
+    // one corrector, shared by the rollback and the engine's slot reads
+    wire [2:0]  fix_select = state == RUN ? access_select : rollback_word;
+    wire [71:0] fix_word = held_word[fix_select];
+    wire [7:0]  fix_syndrome = held_syndrome[fix_select];
+    wire [71:0] corrected;
+    wire        corrected_bad;
+
+    secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) correct (
+        .data(fix_word[63:0]),
+        .check(fix_word[71:64]),
+        .syndrome(fix_syndrome),
+        .data_out(corrected[63:0]),
+        .check_out(corrected[71:64]),
+        .uncorrectable(corrected_bad)
+    );
+
+    assign access_fixed = corrected[63:0];
+    assign access_error = fix_syndrome != 8'd0;
+    assign access_uncorrectable = corrected_bad;
+
+    // the abort is decided for all words at once from the syndromes alone, by the
+    // same rule as the corrector (odd with a pointer past position 71, or even and non-zero)
+    wire [7:0] word_uncorrectable;
 
     generate
-        for (word = 0; word < 8; word = word + 1) begin : fix
-            wire uncorrectable;
-            assign access_fixed[64*word+63:64*word] = corrected_word[word][63:0];
-            assign access_error[word] = held_syndrome[word] != 8'd0;
-            assign access_uncorrectable[word] = uncorrectable;
-            secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) correct (
-                .data(held_word[word][63:0]),
-                .check(held_word[word][71:64]),
-                .syndrome(held_syndrome[word]),
-                .data_out(corrected_word[word][63:0]),
-                .check_out(corrected_word[word][71:64]),
-                .uncorrectable(uncorrectable)
-            );
+        for (word = 0; word < 8; word = word + 1) begin : grade
+            wire [7:0] syndrome = held_syndrome[word];
+            wire uncorrectable = syndrome[7] ? syndrome[6:0] > 7'd71 : syndrome[6:0] != 7'd0;
             assign word_uncorrectable[word] = held_error[word] && uncorrectable;
         end
     endgenerate
 
-    // groups with a sift in flight
+    wire [7:0] word_repair = held_error & ~word_uncorrectable;
+
+    // scoreboard list
     generate
         for (stage = 0; stage < 7; stage = stage + 1) begin : busy
             assign busy_valid[stage] = entry_valid[stage];
@@ -290,6 +304,7 @@ module engine_sift (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= RUN;
+            rollback_word <= 3'd0;
             running <= 1'b1;
             follow <= 1'b1;
             fatal <= 1'b0;
@@ -307,6 +322,7 @@ module engine_sift (
             event_fatal <= 1'b0;
         end else if (clear) begin
             state <= RUN;
+            rollback_word <= 3'd0;
             running <= 1'b1;
             follow <= !access;
             fatal <= 1'b0;
@@ -358,7 +374,8 @@ module engine_sift (
                 end
 
                 ROLLBACK: begin
-                    state <= WRITE_LEFT;
+                    state <= WRITE;
+                    rollback_word <= 3'd1;
                     if (|word_uncorrectable) begin
                         fatal <= 1'b1;
                         event_fatal <= 1'b1;
@@ -371,22 +388,20 @@ module engine_sift (
                     entry_valid <= {2'b00, earlier_active};
                     entry_active <= earlier_active;
                     commit1_valid <= 5'd0;
-                    commit2_valid <= {held_error[6] && !word_uncorrectable[6],
-                                      held_error[4] && !word_uncorrectable[4],
-                                      held_error[2] && !word_uncorrectable[2],
-                                      held_error[0] && !word_uncorrectable[0], 1'b0};
+                    commit2_valid <= {4'd0, word_repair[0]} << 1;
                     pending_valid <= {entry_valid[1] && entry_valid[0], entry_valid[1] || entry_valid[0]};
                 end
 
-                WRITE_LEFT: begin
-                    state <= WRITE_RIGHT;
-                    commit2_valid <= {held_error[7] && !word_uncorrectable[7],
-                                      held_error[5] && !word_uncorrectable[5],
-                                      held_error[3] && !word_uncorrectable[3],
-                                      held_error[1] && !word_uncorrectable[1], 1'b0};
+                // corrected words go back one per cycle, word w is level w/2 + 1
+                WRITE: begin
+                    rollback_word <= rollback_word + 3'd1;
+                    if (rollback_word == 3'd7)
+                        state <= WRITE_END;
+                    commit2_valid <= {4'd0, word_repair[rollback_word]}
+                                     << ({1'b0, rollback_word[2:1]} + 3'd1);
                 end
 
-                WRITE_RIGHT: begin
+                WRITE_END: begin
                     state <= REREAD;
                     commit2_valid <= 5'd0;
                 end
@@ -401,7 +416,7 @@ module engine_sift (
         end
     end
 
-    // data registers without reset
+    // data registers
     always @(posedge clock) begin
         for (step = 0; step < 4; step = step + 1) begin
             raw_left[step] <= read_left[step + 1];
@@ -481,18 +496,17 @@ module engine_sift (
                 pending_group[1] <= entry_group[0];
 
                 commit2_bank <= 5'b00000;
+                commit2_data[1] <= corrected;
                 for (step = 0; step < 3; step = step + 1)
                     commit2_address[step + 1] <= ({3'b000, entry_heap[step + 2]} << step)
                                                 | ({6'd0, entry_position[step + 2]} >> 2);
                 commit2_address[4] <= ({3'b000, entry_heap[5]} << 3) | ({6'd0, entry_position[5]} >> 1);
-                for (step = 0; step < 4; step = step + 1)
-                    commit2_data[step + 1] <= corrected_word[2*step];
             end
 
-            WRITE_LEFT: begin
-                commit2_bank <= 5'b11110;
-                for (step = 0; step < 4; step = step + 1)
-                    commit2_data[step + 1] <= corrected_word[2*step + 1];
+            WRITE: begin
+                commit2_bank <= {4{rollback_word[0]}} << 1;
+                for (step = 1; step <= 4; step = step + 1)
+                    commit2_data[step] <= corrected;
             end
 
             default: ;

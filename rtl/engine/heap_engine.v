@@ -48,14 +48,14 @@ module heap_engine (
 
     localparam NO_MATCH = 4'd12;
 
-    // memory numbers of the error injection register
+    // injection memory numbers
     localparam MEMORY_DIRECTORY = 3'd0;
     localparam MEMORY_KEY       = 3'd1;
     localparam MEMORY_METADATA  = 3'd7;
 
     wire [4:0] limit = query_limit;
 
-    // clear, after reset and on request
+    // clear after reset and on request
     reg        clearing;
     reg [10:0] clear_count;
     wire       clear_start = clear || (!clearing && clear_count == 11'd0);
@@ -76,7 +76,6 @@ module heap_engine (
     wire [4:0]  inject_level = inject_open && inject_memory >= 3'd2 && inject_memory <= 3'd6
                              ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
 
-    // ------------------------------------------------------------------
     // input FIFO
 
     wire         fifo_ready;
@@ -100,13 +99,18 @@ module heap_engine (
 
     assign in_ready = fifo_ready && !clearing;
 
-    wire        head_token = fifo_head[153];
-    wire [63:0] head_key = fifo_head[152:89];
-    wire [63:0] head_rank = fifo_head[88:25];
-    wire [8:0]  head_set = fifo_head[24:16];
-    wire [15:0] head_tag = fifo_head[15:0];
+    // the next row waits in a register so that its busy check is made a cycle ahead
+    reg         head_valid;
+    reg         head_token;
+    reg  [63:0] head_key;
+    reg  [63:0] head_rank;
+    reg  [8:0]  head_set;
+    reg  [15:0] head_tag;
+    reg         head_busy;
+    wire        head_leaves;
+    wire        head_load = fifo_valid && (!head_valid || head_leaves);
+    assign      fifo_pop = head_load;
 
-    // ------------------------------------------------------------------
     // free heap pool
 
     wire       pool_pop;
@@ -130,7 +134,6 @@ module heap_engine (
         .level(pool_level)
     );
 
-    // ------------------------------------------------------------------
     // directory, key store and metadata
 
     wire         directory_read_enable;
@@ -173,7 +176,7 @@ module heap_engine (
         .read_data(key_read_data)
     );
 
-    // metadata word: valid, f, set, overflow flag and way of the heap's entry
+    // metadata {way, overflow, set, f, valid}
     (* ram_style = "distributed" *)
     reg  [24:0] metadata [0:127];
     wire [6:0]  metadata_read_address;
@@ -206,7 +209,6 @@ module heap_engine (
     reg [15:0] overflow_tag  [0:7];
     reg [6:0]  overflow_heap [0:7];
 
-    // ------------------------------------------------------------------
     // sift pipeline and heap levels
 
     wire         launch_valid;
@@ -228,9 +230,10 @@ module heap_engine (
     reg          access_sweep;
     reg  [6:0]   access_heap;
     reg  [9:0]   access_count;
-    wire [511:0] access_fixed;
-    wire [7:0]   access_error;
-    wire [7:0]   access_uncorrectable;
+    wire [2:0]   access_select;
+    wire [63:0]  access_fixed;
+    wire         access_error;
+    wire         access_uncorrectable;
     wire [4:0]   level_injected;
     wire         sift_fixed;
     wire         sift_fatal;
@@ -259,6 +262,7 @@ module heap_engine (
         .access_sweep(access_sweep),
         .access_heap(access_heap),
         .access_count(access_count),
+        .access_select(access_select),
         .access_fixed(access_fixed),
         .access_error(access_error),
         .access_uncorrectable(access_uncorrectable),
@@ -269,7 +273,6 @@ module heap_engine (
         .event_fatal(sift_fatal)
     );
 
-    // ------------------------------------------------------------------
     // probe pipeline
 
     reg         s1_valid;
@@ -291,6 +294,7 @@ module heap_engine (
     reg         s2_again;
     reg         s2_retry;
     reg  [7:0]  s2_overflow_match;
+    reg         s2_overflow_several;
     reg  [6:0]  s2_default_heap;
 
     // copy of the S3 row, used by S2 in the cycle after a retry
@@ -302,6 +306,7 @@ module heap_engine (
     reg         retry_again;
     reg  [103:0] retry_word;
     reg  [11:0] retry_mask;
+    reg         retry_multiple;
     reg  [7:0]  retry_spill_free;
 
     reg         s3_valid;
@@ -347,13 +352,13 @@ module heap_engine (
 
     wire stall = sift_hold;
 
-    // the control paths own the read ports once the probe is empty
+    // read port owner
     wire      probe_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
     reg [8:0] control_set;
     reg [6:0] control_heap;
     wire      control_owns = clearing || reading || evicting && probe_empty;
 
-    // S2: tag match on the directory word, first matching way, reads
+    // S2 tag match and reads
     wire [63:0] s2_row_key = s2_retry ? retry_key : s2_key;
     wire [63:0] s2_row_rank = s2_retry ? retry_rank : s2_rank;
     wire [8:0]  s2_row_set = s2_retry ? retry_set : s2_set;
@@ -375,11 +380,15 @@ module heap_engine (
         end
     endgenerate
 
+    reg [3:0] s1_overflow_count;
     always @(*) begin
         s1_overflow_heap = 7'd0;
-        for (candidate = 0; candidate < 8; candidate = candidate + 1)
+        s1_overflow_count = 4'd0;
+        for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
             if (s1_overflow_match[candidate])
                 s1_overflow_heap = s1_overflow_heap | overflow_heap[candidate];
+            s1_overflow_count = s1_overflow_count + {3'd0, s1_overflow_match[candidate]};
+        end
     end
 
     // S2 reads at the OR of the matching heaps, which is exact for a single match;
@@ -393,7 +402,7 @@ module heap_engine (
             wire        valid = directory_read_data[24*way+23] && !s2_gate;
             wire [15:0] tag = directory_read_data[24*way+22:24*way+7];
             wire [6:0]  heap = directory_read_data[24*way+6:24*way];
-            assign s2_directory_match[way] = valid && tag == s2_row_tag;
+            assign s2_directory_match[way] = valid && tag == s2_tag;
             assign s2_directory_heaps[7*way+6:7*way] = s2_directory_match[way] ? heap : 7'd0;
         end
     endgenerate
@@ -404,16 +413,18 @@ module heap_engine (
     wire [103:0] s2_found_word = s2_retry ? retry_word : directory_read_data;
 
     // a second match may send the row round again, so nothing issues behind it
-    reg [3:0] s2_match_count;
+    reg [2:0] directory_count;
     integer other;
     always @(*) begin
-        s2_match_count = 4'd0;
-        for (other = 0; other < 12; other = other + 1)
-            s2_match_count = s2_match_count + {3'd0, s2_found_mask[other]};
+        directory_count = 3'd0;
+        for (other = 0; other < 4; other = other + 1)
+            directory_count = directory_count + {2'd0, s2_directory_match[other]};
     end
-    wire s2_multiple = s2_match_count > 4'd1;
+    wire s2_multiple = s2_retry ? retry_multiple
+                     : directory_count > 3'd1 || s2_overflow_several
+                       || directory_count != 3'd0 && s2_overflow_match != 8'd0;
 
-    // S3: key and rank compares, decision
+    // S3 compares and decision
     reg  [3:0]  s3_first;
     always @(*) begin
         s3_first = NO_MATCH;
@@ -451,6 +462,14 @@ module heap_engine (
 
     wire [3:0] s3_round_first = s3_exact ? s3_next_first : s3_first;
     wire [11:0] s3_round_mask = s3_exact ? s3_after : s3_mask;
+
+    reg [3:0] s3_round_count;
+    integer   remaining;
+    always @(*) begin
+        s3_round_count = 4'd0;
+        for (remaining = 0; remaining < 12; remaining = remaining + 1)
+            s3_round_count = s3_round_count + {3'd0, s3_round_mask[remaining]};
+    end
 
     reg [6:0] s3_next_heap;
     always @(*) begin
@@ -497,7 +516,7 @@ module heap_engine (
         .data(root_read_data[63:0]), .check(root_read_data[71:64]),
         .syndrome(s3_root_syndrome), .error(s3_root_error));
 
-    // S4: commit
+    // S4 commit
     wire        s4_key_error = s4_key_syndrome != 8'd0;
     wire        s4_root_error = s4_root_syndrome != 8'd0;
     wire [63:0] s4_key_fixed;
@@ -506,8 +525,7 @@ module heap_engine (
     wire [7:0]  s4_root_fixed_check;
     wire        s4_key_bad;
     wire        s4_root_bad;
-    wire [7:0]  s4_word_syndrome;
-    wire        s4_word_error_again;
+    reg  [7:0]  s4_word_syndrome;
     wire [95:0] s4_word_fixed;
     wire [7:0]  s4_word_fixed_check;
     wire        s4_word_bad;
@@ -518,9 +536,6 @@ module heap_engine (
     secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) s4_root_corrector (
         .data(s4_root_raw[63:0]), .check(s4_root_raw[71:64]), .syndrome(s4_root_syndrome),
         .data_out(s4_root_fixed), .check_out(s4_root_fixed_check), .uncorrectable(s4_root_bad));
-    secded_syndrome #(.DATA_BITS(96), .CHECK_BITS(8)) s4_directory_decoder (
-        .data(s4_word[95:0]), .check(s4_word[103:96]),
-        .syndrome(s4_word_syndrome), .error(s4_word_error_again));
     secded_correct #(.DATA_BITS(96), .CHECK_BITS(8)) s4_directory_corrector (
         .data(s4_word[95:0]), .check(s4_word[103:96]), .syndrome(s4_word_syndrome),
         .data_out(s4_word_fixed), .check_out(s4_word_fixed_check), .uncorrectable(s4_word_bad));
@@ -554,15 +569,14 @@ module heap_engine (
 
     assign pool_pop = s4_allocate;
 
-    // squashes by the row in S4 this cycle
+    // squashes from S4
     wire s1_squash = s1_valid && !s1_squashed && (squash_all || s4_accept && {s1_set, s1_tag} == s4_group);
     wire s2_squash = s2_valid && !s2_squashed && (squash_all || s4_accept && {s2_row_set, s2_row_tag} == s4_group);
     wire s3_squash = s3_valid && !s3_squashed && (squash_all || s4_accept && {s3_set, s3_tag} == s4_group);
-    wire s3_retry = s3_live && !s3_squash && !stall
-                 && (!s3_exact || s3_found && !s3_key_equal && s3_later);
+    // a row squashed in the cycle of its retry goes round as a bubble
+    wire s3_retry = s3_live && !stall && (!s3_exact || s3_found && !s3_key_equal && s3_later);
     wire hold_issue = s3_live && s3_multiple;
 
-    // ------------------------------------------------------------------
     // re-issue queue and issue
 
     wire         queue_valid;
@@ -574,7 +588,7 @@ module heap_engine (
     wire [71:0]  queue_slot_sets;
     wire         queue_pop;
 
-    // rows for the queue wait one cycle in a register
+    // queue push register
     reg         pushed_valid;
     reg [143:0] pushed_row;
     reg [8:0]   pushed_set;
@@ -617,20 +631,28 @@ module heap_engine (
     wire s4_launching = s4_live && (s4_decision == ACCEPT || s4_decision == ALLOCATE);
     wire [24:0] queue_group = {queue_set, queue_tag};
     wire [24:0] head_group = {head_set, head_tag};
+    wire [24:0] fifo_group = fifo_head[24:0];
+    wire [24:0] s3_group = {s3_set, s3_tag};
 
+    // an S3 row about to launch counts as busy, it is in S4 by the time the check is used
+    wire s3_launching = s3_live && !s3_retry && (s3_decision == ACCEPT || s3_decision == ALLOCATE);
     reg queue_busy;
-    reg head_busy;
+    reg head_busy_next;
+    reg fifo_busy_next;
     reg head_queued;
     integer entry;
 
     always @(*) begin
         queue_busy = s4_launching && s4_group == queue_group;
-        head_busy = s4_launching && s4_group == head_group;
+        head_busy_next = s4_launching && s4_group == head_group || s3_launching && s3_group == head_group;
+        fifo_busy_next = s4_launching && s4_group == fifo_group || s3_launching && s3_group == fifo_group;
         for (entry = 0; entry < 9; entry = entry + 1) begin
             if (busy_valid[entry] && busy_group[25*entry +: 25] == queue_group)
                 queue_busy = 1'b1;
             if (busy_valid[entry] && busy_group[25*entry +: 25] == head_group)
-                head_busy = 1'b1;
+                head_busy_next = 1'b1;
+            if (busy_valid[entry] && busy_group[25*entry +: 25] == fifo_group)
+                fifo_busy_next = 1'b1;
         end
         head_queued = s4_push && s4_set == head_set || pushed_valid && pushed_set == head_set;
         for (entry = 0; entry < 8; entry = entry + 1)
@@ -668,7 +690,7 @@ module heap_engine (
     wire queue_may = queue_valid && !queue_head_new && !queue_busy_held && !queue_bubble
                   && !(s4_push && s4_set == queue_set) && !(pushed_valid && pushed_set == queue_set);
     wire queue_room = {1'b0, queue_count} + {4'd0, s4_push} + {4'd0, pushed_valid} <= 5'd4;
-    wire fifo_row = fifo_valid && !head_token;
+    wire fifo_row = head_valid && !head_token;
     // arrival numbers are compared modulo 32, so a new row waits while a re-issued row
     // is eleven or more arrivals behind
     wire [4:0] queue_lag = arrival_count - queue_arrival;
@@ -690,14 +712,35 @@ module heap_engine (
     wire issue_fifo = issue_open && !queue_may && fifo_may;
     assign queue_pop = issue_queue;
 
-    // the end token leaves once everything ahead of it is finished
-    wire token_leaves = engine_idle && fifo_valid && head_token && !evicting && !repairing
+    // end token
+    wire token_leaves = engine_idle && head_valid && head_token && !evicting && !repairing
                      && probe_empty && !queue_valid && !pushed_valid && sift_empty;
 
-    assign fifo_pop = issue_fifo || token_leaves;
+    assign head_leaves = issue_fifo || token_leaves;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            head_valid <= 1'b0;
+            head_busy <= 1'b1;
+        end else if (clear_start) begin
+            head_valid <= 1'b0;
+            head_busy <= 1'b1;
+        end else begin
+            if (head_load || head_leaves)
+                head_valid <= head_load;
+            head_busy <= head_load ? fifo_busy_next : head_busy_next;
+        end
+
+    always @(posedge clock)
+        if (head_load) begin
+            head_token <= fifo_head[153];
+            head_key <= fifo_head[152:89];
+            head_rank <= fifo_head[88:25];
+            head_set <= fifo_head[24:16];
+            head_tag <= fifo_head[15:0];
+        end
 
 
-    // ------------------------------------------------------------------
     // memory read ports
 
 
@@ -709,7 +752,6 @@ module heap_engine (
     assign root_read_address = s2_found_heap;
     assign metadata_read_address = s3_heap;
 
-    // ------------------------------------------------------------------
     // probe registers
 
     always @(posedge clock or negedge reset_n) begin
@@ -744,7 +786,7 @@ module heap_engine (
             s1_valid <= hold_issue ? s1_valid && s3_retry : issue_queue || issue_fifo;
             s1_squashed <= hold_issue && s3_retry && (s1_squashed || s1_squash);
             s2_valid <= s3_retry || s1_valid;
-            s2_squashed <= !s3_retry && (s1_squashed || s1_squash);
+            s2_squashed <= s3_retry ? s3_squash : s1_squashed || s1_squash;
             s2_retry <= s3_retry;
             s3_valid <= s2_valid;
             s3_squashed <= s2_squashed || s2_squash;
@@ -778,6 +820,7 @@ module heap_engine (
             s2_arrival <= s1_arrival;
             s2_again <= s1_again;
             s2_overflow_match <= s1_overflow_match;
+            s2_overflow_several <= s1_overflow_count > 4'd1;
             s2_default_heap <= s3_retry ? s3_next_heap : control_owns ? control_heap : s1_overflow_heap;
 
             retry_key <= s3_key;
@@ -788,6 +831,7 @@ module heap_engine (
             retry_again <= s3_again;
             retry_word <= s3_word;
             retry_mask <= s3_round_mask;
+            retry_multiple <= s3_round_count > 4'd1;
             retry_spill_free <= s3_spill_free;
 
             s3_key <= s2_row_key;
@@ -821,13 +865,13 @@ module heap_engine (
             s4_root_syndrome <= s3_root_syndrome;
             s4_metadata <= metadata_word;
             s4_directory_error <= s3_word_error;
+            s4_word_syndrome <= s3_word_syndrome;
             s4_metadata_syndrome <= metadata_syndrome;
             s4_rank_check <= s3_rank_check;
             s4_key_check <= s3_key_check;
         end
     end
 
-    // ------------------------------------------------------------------
     // commits, eviction, read-out, clear and repair
 
     localparam EVICT_WAIT  = 2'd0;
@@ -836,7 +880,7 @@ module heap_engine (
     localparam EVICT_HAND  = 2'd3;
 
     reg [1:0]   evict_phase;
-    reg [4:0]   evict_step;
+    reg [5:0]   evict_step;
     reg [6:0]   evict_heap;
     reg [6:0]   victim_pointer;
     reg [18:0]  evict_metadata;
@@ -875,7 +919,7 @@ module heap_engine (
     assign event_ecc_fatal = sift_fatal || probe_bad || control_bad;
     assign busy = clearing || reading || evicting;
 
-    // encoders for the words the engine writes
+    // write encoders
     reg  [95:0] directory_new;
     wire [7:0]  directory_new_check;
     reg  [18:0] metadata_new;
@@ -894,6 +938,27 @@ module heap_engine (
     wire       s4_overflow = s4_target >= 4'd4;
     wire [2:0] s4_spill = s4_target[2:0] - 3'd4;
     wire [1:0] evict_way = evict_metadata[17:16];
+
+    // slot k of a heap is at sub-bank address q and sift word w, as {q, w}
+    function [5:0] slot_place;
+        input [4:0] slot;
+        reg [3:0] first;
+        reg [3:0] position;
+        reg [2:0] level;
+        begin
+            level = slot >= 5'd15 ? 3'd4 : slot >= 5'd7 ? 3'd3 : slot >= 5'd3 ? 3'd2 : slot >= 5'd1 ? 3'd1 : 3'd0;
+            first = (4'd1 << level) - 4'd1;
+            position = slot[3:0] - first;
+            slot_place = level == 3'd0 ? 6'd0 : {position[3:1], level[1:0] - 2'd1, position[0]};
+        end
+    endfunction
+
+    wire [5:0] issue_place = slot_place(evict_step[4:0] + 5'd2);
+    wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd3);
+    assign     access_select = taken_place[2:0];
+
+    // the directory word is checked no earlier than step 12
+    wire [5:0] evict_end = limit > 5'd9 ? {1'b0, limit} + 6'd3 : 6'd12;
 
     always @(*) begin
         directory_new = s4_word[95:0];
@@ -919,7 +984,7 @@ module heap_engine (
             metadata_new = {s4_metadata[18:6], s4_fill_next, 1'b1};
     end
 
-    // commits of the row in S4 take effect at the end of the cycle
+    // memory write ports
     assign directory_write = s4_allocate && !s4_overflow || control_directory_write;
     assign directory_write_address = control_directory_write ? control_directory_address : s4_set;
     assign directory_write_word = control_directory_write ? control_directory_word
@@ -989,7 +1054,7 @@ module heap_engine (
             control_fixed <= 1'b0;
             control_bad <= 1'b0;
 
-            // the armed flip lands on the next write of the chosen memory
+            // error injection
             if (!inject_arm)
                 inject_taken <= 1'b0;
             if (inject_directory && directory_write || inject_key && key_write
@@ -1019,7 +1084,7 @@ module heap_engine (
                 repair_root <= 1'b0;
                 repair_metadata <= 1'b0;
             end else if (clearing) begin
-                // sentinels in every level, every way invalid, every heap free
+                // clear sweep
                 clear_count <= clear_count + 11'd1;
                 access_write <= clear_count < 11'd1024;
                 access_count <= clear_count[9:0];
@@ -1054,7 +1119,7 @@ module heap_engine (
                     victim_pointer <= victim_pointer + 7'd1;
                 end
 
-                // a probe read error sends the row and every younger row back and mends the words
+                // probe read error
                 if (s4_error) begin
                     if (s4_bad) begin
                         probe_fatal <= 1'b1;
@@ -1091,13 +1156,13 @@ module heap_engine (
                     control_metadata_word <= repair_metadata_word;
                 end
 
-                // eviction once the probe and the sift are empty
+                // eviction
                 if (evicting) begin
                     case (evict_phase)
                         EVICT_WAIT: begin
                             if (probe_empty && sift_empty) begin
                                 evict_phase <= EVICT_READ;
-                                evict_step <= 5'd0;
+                                evict_step <= 6'd0;
                                 control_heap <= evict_heap;
                                 access <= 1'b1;
                                 access_sweep <= 1'b0;
@@ -1106,13 +1171,13 @@ module heap_engine (
                             end
                         end
 
+                        // slot k is read at step k - 1 and taken at step k + 3, one
+                        // word per cycle through the shared corrector
                         EVICT_READ: begin
-                            evict_step <= evict_step + 5'd1;
-                            if (evict_step < 5'd7)
-                                access_count <= {5'd0, evict_step + 5'd1};
+                            evict_step <= evict_step + 6'd1;
+                            access_count <= {7'd0, issue_place[5:3]};
 
-                            // metadata at once, key and root one cycle later, the way's set after that
-                            if (evict_step == 5'd3) begin
+                            if (evict_step == 6'd3) begin
                                 evict_metadata <= s4_metadata_fixed;
                                 control_set <= s4_metadata_fixed[14:6];
                                 if (s4_metadata_error) begin
@@ -1120,7 +1185,7 @@ module heap_engine (
                                     control_bad <= s4_metadata_bad;
                                 end
                             end
-                            if (evict_step == 5'd3) begin
+                            if (evict_step == 6'd3) begin
                                 spill_key <= s4_key_fixed;
                                 spill_fill <= s4_metadata_fixed[5:1];
                                 if (s4_key_error || s4_root_error) begin
@@ -1130,19 +1195,17 @@ module heap_engine (
                             end
 
                             // level words come out four cycles after their access address
-                            if (evict_step >= 5'd4 && evict_step < 5'd12) begin
-                                if (access_error != 8'd0) begin
-                                    control_fixed <= (access_error & access_uncorrectable) == 8'd0;
-                                    control_bad <= (access_error & access_uncorrectable) != 8'd0;
-                                end
+                            if (evict_step >= 6'd4 && evict_step < evict_end && access_error) begin
+                                control_fixed <= !access_uncorrectable;
+                                control_bad <= access_uncorrectable;
                             end
 
-                            if (evict_step == 5'd12) begin
+                            if (evict_step == evict_end) begin
                                 evict_phase <= EVICT_WRITE;
-                                evict_step <= 5'd0;
+                                evict_step <= 6'd0;
                                 access_write <= 1'b1;
                                 access_count <= 10'd0;
-                                if (s4_word_error_again) begin
+                                if (s4_directory_error) begin
                                     control_fixed <= !s4_word_bad;
                                     control_bad <= s4_word_bad;
                                 end
@@ -1150,10 +1213,10 @@ module heap_engine (
                         end
 
                         EVICT_WRITE: begin
-                            evict_step <= evict_step + 5'd1;
-                            access_count <= {5'd0, evict_step + 5'd1};
-                            if (evict_step == 5'd0) begin
-                                // free the way and the heap
+                            evict_step <= evict_step + 6'd1;
+                            access_count <= {4'd0, evict_step + 6'd1};
+                            if (evict_step == 6'd0) begin
+                                // free way and heap
                                 if (evict_metadata[15])
                                     overflow_valid[evict_metadata[18:16]] <= 1'b0;
                                 else begin
@@ -1165,7 +1228,7 @@ module heap_engine (
                                 control_metadata_address <= evict_heap;
                                 control_metadata_word <= 25'd0;
                             end
-                            if (evict_step == 5'd7) begin
+                            if (evict_step == 6'd7) begin
                                 evict_phase <= EVICT_HAND;
                                 access <= 1'b0;
                                 access_write <= 1'b0;
@@ -1183,7 +1246,7 @@ module heap_engine (
                     endcase
                 end
 
-                // read-out by N pops of every valid heap
+                // read-out
                 if (drain_start && !reading && !evicting) begin
                     reading <= 1'b1;
                     read_phase <= READ_NEXT;
@@ -1289,38 +1352,34 @@ module heap_engine (
         end
     end
 
-    // fragment slots, each loaded once from its own level word, slots from N on stay zero
+    // fragment slots, zero from slot N on
     wire evict_start = evicting && evict_phase == EVICT_WAIT && probe_empty && sift_empty;
     wire evict_reading = evicting && evict_phase == EVICT_READ;
 
     genvar slot;
     generate
         for (slot = 0; slot < 31; slot = slot + 1) begin : fragment
-            localparam integer LEVEL = slot >= 15 ? 4 : slot >= 7 ? 3 : slot >= 3 ? 2 : slot >= 1 ? 1 : 0;
-            localparam integer POSITION = slot + 1 - (1 << LEVEL);
-            localparam integer WORD = LEVEL == 0 ? 0 : 2 * (LEVEL - 1) + POSITION % 2;
-            localparam integer STEP = LEVEL == 0 ? 3 : 4 + POSITION / 2;
+            localparam integer STEP = slot + 3;
             localparam integer INDEX = slot;
-            wire load = evict_reading && evict_step == STEP[4:0] && INDEX[5:0] < {1'b0, limit};
+            wire load = evict_reading && evict_step == STEP[5:0] && INDEX[5:0] < {1'b0, limit};
 
             always @(posedge clock)
                 if (evict_start)
                     spill_slots[64*slot +: 64] <= 64'd0;
                 else if (load)
-                    spill_slots[64*slot +: 64] <= LEVEL == 0 ? s4_root_fixed : access_fixed[64*WORD +: 64];
+                    spill_slots[64*slot +: 64] <= slot == 0 ? s4_root_fixed : access_fixed;
         end
     endgenerate
 
-    // outputs of shared decoders that this engine has no use for
+    // unused decoder outputs
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = ^{s3_key_error, s3_root_error, metadata_error, fifo_level, pool_ready, pool_level,
-                    s3_word_syndrome, s4_word_error_again,
-                    evict_metadata[5:0]};
+                    evict_metadata[5:0], issue_place[2:0], taken_place[5:3]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // the pool fills during the clear and takes back evicted heaps
+    // free pool pushes
     assign pool_push = clearing && clear_count >= 11'd1 && clear_count <= 11'd128
-                    || evicting && evict_phase == EVICT_WRITE && evict_step == 5'd0;
+                    || evicting && evict_phase == EVICT_WRITE && evict_step == 6'd0;
     assign pool_push_heap = clearing ? clear_count[6:0] - 7'd1 : evict_heap;
 
 endmodule

@@ -23,9 +23,10 @@ module sift_tb;
     reg         access_sweep = 1'b0;
     reg  [6:0]  access_heap = 7'd0;
     reg  [9:0]  access_count = 10'd0;
-    wire [511:0] access_fixed;
-    wire [7:0]  access_error;
-    wire [7:0]  access_uncorrectable;
+    reg  [2:0]  access_select = 3'd0;
+    wire [63:0] access_fixed;
+    wire        access_error;
+    wire        access_uncorrectable;
     reg  [4:0]  inject_level = 5'd0;
     reg  [71:0] inject_flip = 72'd0;
     wire [4:0]  inject_written;
@@ -40,7 +41,8 @@ module sift_tb;
         .root_read_enable(1'b1), .root_read_address(root_read_address), .root_read_data(root_read_data),
         .root_write(1'b0), .root_write_heap(7'd0), .root_write_data(72'd0),
         .access(access), .access_write(access_write), .access_sweep(access_sweep),
-        .access_heap(access_heap), .access_count(access_count), .access_fixed(access_fixed),
+        .access_heap(access_heap), .access_count(access_count), .access_select(access_select),
+        .access_fixed(access_fixed),
         .access_error(access_error), .access_uncorrectable(access_uncorrectable),
         .inject_level(inject_level), .inject_flip(inject_flip), .inject_written(inject_written),
         .event_fixed(event_fixed), .event_fatal(event_fatal)
@@ -262,7 +264,7 @@ module sift_tb;
 
     integer row;
     integer seed;
-    integer before;
+    integer fixed_before;
     integer level;
     reg [63:0] rank;
 
@@ -306,7 +308,7 @@ module sift_tb;
         // single flips in every level, corrected in flight
         limit = 5'd31;
         sweep_clear;
-        before = fixed_count;
+        fixed_before = fixed_count;
         for (row = 0; row < 3000; row = row + 1) begin
             if (row % 150 == 75) begin
                 level = (row / 150) % 5;
@@ -317,11 +319,11 @@ module sift_tb;
         end
         inject_level = 5'd0;
         wait_empty;
-        check(fixed_count > before, "single flips were found and corrected");
+        check(fixed_count > fixed_before, "single flips were found and corrected");
         check(fatal_count == 0, "no uncorrectable error on single flips");
         pop_all("pops after single flips");
 
-        $display("%0d corrected events", fixed_count - before);
+        $display("%0d corrected events", fixed_count - fixed_before);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
