@@ -83,12 +83,15 @@ synth:
 DEVICE := --85k --package CABGA381 --speed 8
 
 # nextpnr ignores a LOCATE for a port the design lacks, so the netlist ports are checked against the plan
+# a reason here lists an overfull pack as a known miss, as the README must then say
+PACK_KNOWN_MISS :=
+
 pack: build/synth/card_top.json
 	mkdir -p build/pack
 	$(PYTHON) scripts/pinplan.py --check --netlist $<
 	nextpnr-ecp5 -q --Werror $(DEVICE) --json $< --lpf constraints/card.lpf --pack-only \
 	    --report build/pack/report.json -l build/pack/pack.log
-	$(PYTHON) scripts/pnr_report.py --pack build/pack/report.json
+	$(PYTHON) scripts/pnr_report.py --pack build/pack/report.json --known-miss "$(PACK_KNOWN_MISS)"
 
 # placement and routing
 PNR_FLAGS := --placer static --threads 1

@@ -194,12 +194,13 @@ def main():
     parser.add_argument("--target", type=float)
     parser.add_argument("--seeds", nargs="+")
     parser.add_argument("--pack", action="store_true")
+    parser.add_argument("--known-miss", help="reason under which an overfull pack is a listed miss")
     args = parser.parse_args()
 
     if args.seeds:
         return seeds(args.seeds)
     if args.pack:
-        return pack(args.report)
+        return pack(args.report, args.known_miss)
     if not args.report or not args.log:
         parser.error("needs a report and --log")
     try:
@@ -211,7 +212,7 @@ def main():
     return 0 if passed else 1
 
 
-def pack(report_path):
+def pack(report_path, known_miss=None):
     try:
         table, over = utilization(load_report(report_path))
     except ReportError as error:
@@ -219,6 +220,13 @@ def pack(report_path):
         return 1
     print("\n".join(table + over))
     print("packed design %s the device" % ("exceeds" if over else "fits"))
+    # a listed miss keeps being reported, and a design that fits again must drop the listing
+    if known_miss and over:
+        print("KNOWN-MISS capacity: %s" % known_miss)
+        return 0
+    if known_miss:
+        print("UNEXPECTED-PASS capacity: the design fits, remove the known miss")
+        return 1
     return 1 if over else 0
 
 
