@@ -401,9 +401,9 @@ module heap_engine (
         for (way = 0; way < 4; way = way + 1) begin : directory_way
             wire        valid = directory_read_data[24*way+23] && !s2_gate;
             wire [15:0] tag = directory_read_data[24*way+22:24*way+7];
-            wire [6:0]  heap = directory_read_data[24*way+6:24*way];
+            wire [6:0]  way_heap = directory_read_data[24*way+6:24*way];
             assign s2_directory_match[way] = valid && tag == s2_tag;
-            assign s2_directory_heaps[7*way+6:7*way] = s2_directory_match[way] ? heap : 7'd0;
+            assign s2_directory_heaps[7*way+6:7*way] = s2_directory_match[way] ? way_heap : 7'd0;
         end
     endgenerate
 
