@@ -214,8 +214,8 @@ def run(arguments):
             verdict = "SURVIVED"
             failures += 1
         print(f"{row['id']} {verdict} {row['file']}: {row['operator']} ({seconds:.0f} s): {' '.join(tail)[:160]}")
-    caught = len(rows) - failures
-    print(f"{caught} passed, {failures} failed")
+    equivalent = sum(1 for row in rows if row["status"] == "equivalent")
+    print(f"{len(rows) - equivalent - failures} passed, {failures} failed, {equivalent} skipped")
     return 1 if failures else 0
 
 
