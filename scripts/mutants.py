@@ -2,6 +2,7 @@
 """Planted faults: draw rows into tests/mutants.tsv, or run each row on a copy of the tree."""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -179,43 +180,51 @@ def apply(tree, row):
     return None
 
 
+def run_row(row, timeout):
+    tree = os.path.join(ROOT, "build", "mutants", row["id"])
+    copy_tree(tree)
+    problem = apply(tree, row)
+    if problem:
+        return "ERROR", f"{row['id']} ERROR {row['file']}: {problem}"
+    command = check_for(row["file"])
+    start = time.time()
+    try:
+        result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
+                                timeout=timeout)
+        status = result.returncode
+        tail = (result.stdout + result.stderr).strip().split("\n")[-1:]
+    except subprocess.TimeoutExpired:
+        status, tail = None, ["time-out"]
+    seconds = time.time() - start
+    if status is None:
+        verdict = "ERROR"
+    elif status != 0:
+        verdict = "CAUGHT"
+    else:
+        verdict = "SURVIVED"
+    line = f"{row['id']} {verdict} {row['file']}: {row['operator']} ({seconds:.0f} s): {' '.join(tail)[:160]}"
+    return verdict, line
+
+
 def run(arguments):
     rows = [row for row in read_table() if not arguments.ids or row["id"] in arguments.ids]
     if not rows:
         sys.exit("mutants: the table has no rows to run")
+    live = [row for row in rows if row["status"] != "equivalent"]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = dict(zip([row["id"] for row in live],
+                           pool.map(lambda row: run_row(row, arguments.timeout), live)))
     failures = 0
     for row in rows:
         if row["status"] == "equivalent":
             print(f"{row['id']} EQUIVALENT {row['file']}: {row['operator']} (listed, not run)")
             continue
-        tree = os.path.join(ROOT, "build", "mutants", row["id"])
-        copy_tree(tree)
-        problem = apply(tree, row)
-        if problem:
-            print(f"{row['id']} ERROR {row['file']}: {problem}")
+        verdict, line = results[row["id"]]
+        print(line)
+        if verdict != "CAUGHT":
             failures += 1
-            continue
-        command = check_for(row["file"])
-        start = time.time()
-        try:
-            result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
-                                    timeout=arguments.timeout)
-            status = result.returncode
-            tail = (result.stdout + result.stderr).strip().split("\n")[-1:]
-        except subprocess.TimeoutExpired:
-            status, tail = None, ["time-out"]
-        seconds = time.time() - start
-        if status is None:
-            verdict = "ERROR"
-            failures += 1
-        elif status != 0:
-            verdict = "CAUGHT"
-        else:
-            verdict = "SURVIVED"
-            failures += 1
-        print(f"{row['id']} {verdict} {row['file']}: {row['operator']} ({seconds:.0f} s): {' '.join(tail)[:160]}")
-    equivalent = sum(1 for row in rows if row["status"] == "equivalent")
-    print(f"{len(rows) - equivalent - failures} passed, {failures} failed, {equivalent} skipped")
+    equivalent = len(rows) - len(live)
+    print(f"{len(live) - failures} passed, {failures} failed, {equivalent} skipped")
     return 1 if failures else 0
 
 
@@ -227,6 +236,7 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("ids", nargs="*")
     arguments = parser.parse_args()
     if arguments.command == "draw":
