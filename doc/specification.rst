@@ -1005,21 +1005,23 @@ Unit               Count LUTs estimated LUTs each EBRs planned EBRs each
 ================== ===== ============== ========= ============ =========
 link receiver half 2     3,000          2,226     2            4
 hash and dispatch  1     2,500          1,062     6            0
-heap engine        6     33,000         15,123    27           27
+heap engine        6     33,000         11,471    27           27
 spill and merge    1     3,000          stub      6            0
 SDRAM controller   1     1,500          510       2            2
 result drain       1     1,500          1,803     2            2
 Ethernet port      1     2,500          1,445     4            3
-control and status 1     800            1,216     0            0
-total                    47,800         101,229   186          177
+control and status 1     800            1,219     0            0
+total                    47,800         79,325    186          177
 ================== ===== ============== ========= ============ =========
 
 The estimated LUTs are the customer's figures for all instances of a unit, and the
 planned EBRs are the plan's per instance. The synthesized LUTs count LUT4 plus two
-per CCU2C, from the first synthesis of the whole card with the hierarchy kept. The
-flattened netlist has 80,374 LUTs and 175 EBRs. After packing, the card needs 88,641
-logic cells of the device's 83,640, so it does not fit while a heap engine is near
-three times its estimate.
+per CCU2C, from the synthesis of commit 9f934f8 with the hierarchy kept (the record
+of the first full-size run in runs/ gives the table). The flattened netlist has
+74,162 LUTs, 1,060 distributed-RAM cells and 175 EBRs, and packs into 82,577 of the
+device's 83,640 logic cells (98.7%), because every distributed-RAM cell takes about
+eight logic cells. A heap engine is about twice its estimate, and the spill and merge
+unit will not fit beside six engines of this size.
 
 Each link half needs four EBRs rather than the plan's two, because no EBR port is
 wider than 36 bits and a row FIFO entry is 144 bits. The dispatcher keeps its FIFO in
@@ -1094,9 +1096,12 @@ header beat), ``out_key`` (64), ``out_fill`` (5), ``out_rank`` (64). A header be
 carries key and f; each following entry beat carries one rank word, f of them in
 ascending rank.
 
-Engine eviction to spill: ``spill_valid``, ``spill_ready``, ``spill_header`` (1 for
-the header beat), ``spill_key`` (64) and ``spill_fill`` (5) on the header beat, then
-exactly N beats of ``spill_rank`` (64), slot 0 first in heap array order.
+Engine eviction to spill: ``spill_valid``, ``spill_ready``, ``spill_key`` (64),
+``spill_fill`` (5) and ``spill_slots`` (31 x 64, slot i in bits ``64i+63:64i``). The
+spill stub ignores the slots, so synthesis of the flattened card removes the slot
+register. The bus is to become a stream of one header beat and N rank beats when the
+spill unit is built, because in the hierarchical count it costs 1,984 flip-flops and
+their load multiplexers per engine.
 
 Frames between the core and the MAC (core clock): ``valid``, ``ready``, ``data``
 (32), ``last``, ``bytes`` (2, valid bytes in the last word, 0 meaning 4). Byte 0 of a
