@@ -345,9 +345,13 @@ level 4. The stages of different heaps run concurrently, and the scoreboard entr
 a sift is cleared in the cycle after its last write.
 
 The compares use the raw words while the syndromes are computed in parallel. A
-non-zero syndrome in any word a stage read stalls the whole sift pipeline for one
-cycle. The stage repeats its step with the corrected words and writes the corrected
-word back. An uncorrectable error aborts the query with the ECC status code. The
+non-zero syndrome in any word a stage read stalls the whole sift pipeline and starts
+a rollback. The sift has one corrector, so the held words are corrected and written
+back one per cycle in word order (level 1 left, level 1 right, level 2 left and so on
+up to level 4 right), and a rollback takes ten cycles before the words are read again
+and the step is repeated. Whether the query is aborted is decided in the first
+rollback cycle from the eight syndromes, and a word with an uncorrectable error is not
+written back. An uncorrectable error aborts the query with the ECC status code. The
 probe handles a correctable error in the directory, key store, root or metadata by
 squashing the row and every younger row, writing the corrected word back at S4 and
 re-issuing.
@@ -362,6 +366,11 @@ when the set and the overflow store are full, otherwise the heap at the engine's
 round-robin victim pointer. The victim's key, f and N slots are read,
 the slots are written back as sentinels, the way is freed and the heap returns to the
 pool. The fragment is handed to the spill unit, and issue resumes.
+
+The victim's slots are read one per cycle through the sift's corrector. Slot k (1 to
+N-1) is addressed at step k - 1 of the read and taken at step k + 3, and the root
+(slot 0), the key and f are taken at step 3. The read ends at step N + 3, or at step
+12 when N is 9 or less. An error is reported once for each slot word that has one.
 
 Read-out
 ~~~~~~~~
