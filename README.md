@@ -56,7 +56,7 @@ Met, with the run that shows it:
 | top-level testbench, CI set (Verilator) | 39 passed, 0 failed, 1 known miss | `make ci` on a clean clone of ff03d44, empty HOME, 12 min 15 s |
 | unit testbenches | link 49, engine 316, Ethernet 98, drain 79, control and dispatch 141, SDRAM 24 checks passed | same run |
 | model unit tests | 37 passed | same run |
-| planted faults | every drawn row caught or shown equivalent (M3, M5, M10 equivalent with their reasons in tests/mutants.tsv) | `scripts/mutants.py run`, same run for M1 to M9, by hand for M10 to M14 |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | `make ci` on a clean clone of 249a530 |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 249a530 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
