@@ -53,7 +53,7 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 39 passed, 0 failed, 1 known miss | `make ci` on a clean clone of ff03d44, empty HOME, 12 min 15 s |
+| top-level testbench, CI set (Verilator) | 39 passed, 0 failed, 1 known miss | `make ci` on clean clones of ff03d44 (12 min 15 s) and 249a530 (with all planted faults), empty HOME |
 | unit testbenches | link 49, engine 316, Ethernet 98, drain 79, control and dispatch 141, SDRAM 24 checks passed | same run |
 | model unit tests | 37 passed | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | `make ci` on a clean clone of 249a530 |
@@ -75,9 +75,9 @@ Met, with the run that shows it:
    probe's S4 error decision through the squash and re-issue to the issue enable.
    The post-placement estimate of the full card is 35 to 40 MHz on the four seeds.
 3. The full-size run has no routed result. All four seeds placed legally but routing
-   at 98.7% logic-cell use had not finished when the session ended (about 240,000
-   of 356,768 arcs left after 19 minutes), so there is no routed fmax per clock, no
-   bitstream from a full run and no placement picture yet.
+   at 98.7% logic-cell use had not finished when the session ended (195,000 to
+   268,000 of 356,768 arcs left after 34 to 42 minutes), so there is no routed fmax
+   per clock, no bitstream from a full run and no placement picture yet.
 4. A heap engine takes 11,471 LUTs and 147 distributed-RAM cells, about twice the
    requirements' estimate, and the card fills 98.7% of the logic cells. The spill
    unit will not fit until the engine is smaller.

@@ -52,12 +52,14 @@ are placement estimates only and do not count as timing results.
 ## Routing
 
 Routing had not finished when the session ended. The router started with 356,768
-arcs; after about 19 minutes of routing the seeds still had 240,000 to 312,000 arcs
-to route:
+arcs. After 34 to 42 minutes of routing the seeds still had 195,000 to 268,000 arcs
+to route, and the count fell more slowly as congestion grew:
 
 ```
-seed 3: Info:     267000 |    46317     220674 |  237   763 |    239549|       4.34    1143.33|
-seed 2: Info:     110000 |    21818      88181 |  143   857 |    311946|      10.93     793.42|
+seed 1: Info:     325000 |    65339     259660 |  227   773 |    244362|      17.45    2124.40|
+seed 2: Info:     236000 |    46975     189024 |  236   764 |    267902|      11.16    2043.38|
+seed 3: Info:     423000 |    87578     335265 |  312   688 |    199123|       7.27    2377.86|
+seed 4: Info:     400000 |    87102     312745 |  337   663 |    195777|      10.95    2493.34|
 ```
 
 So no routed fmax, no hold figure (nextpnr-ecp5 0.11 does not analyse hold), no
