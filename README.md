@@ -102,3 +102,10 @@ Met, with the run that shows it:
    a transmit-domain reset could in a rare race let the tail of a cut result frame
    leave as a frame of its own (not simulated). Verilator reports 0% coverage of the
    SEC-DED modules although corrections are observed, which was not explained.
+11. Ordering weakness in the committed engine: arrival numbers are 5 bits compared
+   modulo 32, so a row squashed again and again while 21 newer rows pass can be
+   queued behind a younger row of its own group, which then commits first. The engine
+   unit bench showed it on seed 2 (single flip in level 0). A fix that keeps every row
+   in flight within sixteen arrivals exists but was not committed, because the full
+   synthesis and CI could not be repeated on it before this landing. Its retry,
+   issue-register and early-squash rules are also not covered by the Murphi model.
