@@ -287,50 +287,55 @@ The decision at S3 is one of:
 * evict: a miss that finds no free heap, or no free way in the set or the overflow
   store, starts an eviction (below).
 * retry: the key does not match but another way matched the tag; the row goes back
-  to S2 with the next matching way, and S1 and S2 hold for one cycle.
+  to S2 with the next matching way.
 
-Squash and re-issue
-~~~~~~~~~~~~~~~~~~~
+Squash and replay
+~~~~~~~~~~~~~~~~~
 
-The probe is speculative. When a row commits at S4 in cycle t:
+The probe is speculative and strictly in order. The input FIFO is also the replay
+buffer. It has a write pointer, an issue pointer and a retire pointer, and an entry is
+freed only when its row retires at S4. Every row in the probe pipeline carries its
+FIFO index.
 
-* an accept squashes every row in S1, S2 and S3 in cycle t with the same set and tag.
-* an allocation or an eviction squashes every row in S1, S2 and S3 in cycle t,
-  whatever its set and tag. The free-heap pool and the overflow store are shared by
-  every set, so a younger miss in another set could otherwise take the heap or way
-  that this allocation used. An allocation happens once per group and query, so the
-  cost is a few cycles per new group.
+A decision at S4 in cycle t that changes state squashes every row in S1, S2 and S3,
+whatever its set and tag, and moves the issue pointer back so that those rows issue
+again in their order:
 
-A squashed row goes on as a bubble and is put into the re-issue queue (eight
-entries) when it reaches S4. Every row carries its arrival number from the input
-FIFO (5 bits), and a squashed row is inserted in arrival order, so the head of the
-queue is always the oldest squashed row even when a re-issued row is squashed again.
-Rows of other groups go on after an accept.
+=============== ============================= ======================================
+Decision at S4  S4 row                        Issue pointer after cycle t
+=============== ============================= ======================================
+reject          retires                       unchanged
+accept          retires, sift launched        S4 index + 1
+allocate        retires, sift launched        S4 index + 1
+evict           kept, eviction started        S4 index
+read error      kept, corrected words queued  S4 index
+=============== ============================= ======================================
+
+A retry at S3 squashes the rows in S1 and S2 and moves the issue pointer to the S3
+index + 1, while the S3 row goes back to S2 with its next way. A squash at S4 in the
+same cycle overrides the retry. No row issues in a cycle with a squash. Squashed rows
+go on as bubbles and do nothing at S4. An accept, an allocation or an eviction can
+change the directory, the free-heap pool, the overflow store or the root of any later
+row, so every younger row is redone. A hot group whose rows are rejected at the root
+never squashes, and stays at one row per clock.
 
 Scoreboard
 ~~~~~~~~~~
 
-A row may issue at S1 only when:
-
-* no sift is in flight for its set and tag (the scoreboard records set and tag at S4
-  and clears them when the sift has written its last level), and
-* no row with the same set is in the re-issue queue, unless it is the head of that
-  queue, and
-* no squashed row of its set is in S2, S3 or S4 on its way to the queue.
-
-The head of the re-issue queue issues ahead of the input FIFO whenever it may issue.
-A row at the head of the input FIFO that may not issue is held, and a held row stalls
-the input FIFO, so rows of one group are never reordered. The input FIFO also stalls
-while the re-issue queue has fewer than four free entries.
+A row may issue at S1 only when no sift is in flight for its set and tag. The
+scoreboard records set and tag when the sift is launched at S4 and clears them in the
+cycle after the sift has written its last level. A row that may not issue holds the
+issue pointer, so rows are never reordered. An older row of the same group still in
+the probe pipeline needs no check, because its accept would squash the younger row.
 
 End token
 ~~~~~~~~~
 
-An end token stops issue from the input FIFO. It leaves the engine, and the engine
-reports it, when the probe pipeline, the re-issue queue and the sift pipeline are all
-empty. The probe pipeline counts as empty only when it holds no squashed row either.
-Issue from the input FIFO then resumes. A token therefore never leaves ahead of a row
-that was sent before it, squashed or not.
+An end token stops issue. It leaves the engine, and the engine reports it, when every
+row before it has retired (the retire pointer has reached the token), the sift
+pipeline is empty and no eviction, repair, read-out or clear is in progress. Issue
+then resumes behind it. A token therefore never leaves ahead of a row that was sent
+before it.
 
 Sift pipeline
 ~~~~~~~~~~~~~
@@ -1105,12 +1110,32 @@ header beat), ``out_key`` (64), ``out_fill`` (5), ``out_rank`` (64). A header be
 carries key and f; each following entry beat carries one rank word, f of them in
 ascending rank.
 
-Engine eviction to spill: ``spill_valid``, ``spill_ready``, ``spill_key`` (64),
-``spill_fill`` (5) and ``spill_slots`` (31 x 64, slot i in bits ``64i+63:64i``). The
-spill stub ignores the slots, so synthesis of the flattened card removes the slot
-register. The bus is to become a stream of one header beat and N rank beats when the
-spill unit is built, because in the hierarchical count it costs 1,984 flip-flops and
-their load multiplexers per engine.
+Engine eviction to spill (core clock). An engine asks for the port with
+``spill_request`` and starts its fragment in a cycle where ``spill_request`` and
+``spill_grant`` are both high. The spill side grants at most one engine at a time and
+keeps every grant low from that start until the fragment's last beat. Beats carry no
+ready, so the spill side takes every beat it has granted.
+
+================= ===== ===== ==========================================
+Port              Dir   Bits  Meaning
+================= ===== ===== ==========================================
+spill_request     out   1     a fragment waits, held until its start
+spill_grant       in    1     the engine may start a fragment
+spill_valid       out   1     beat
+spill_first       out   1     header beat, ``spill_data`` is the key
+spill_last        out   1     last beat of the fragment
+spill_data        out   64    key, then one rank word per beat
+spill_fill        out   5     f, valid with the header beat
+flush_start       in    1     pulse, spill every valid heap
+flush_done        out   1     pulse, the flush has ended
+================= ===== ===== ==========================================
+
+A fragment is one header beat and then exactly N rank beats, slots 0 to N-1 in slot
+order, each a corrected rank word. Slots not filled hold the sentinel (zero). Beats
+of a fragment may have gaps. A clear abandons a fragment in flight without its last
+beat, and the spill side is cleared at the same time. A flush is started only while
+the engine holds no row, and it spills the valid heaps in heap order, each freed as
+by an eviction, without raising ``event_evict``.
 
 Frames between the core and the MAC (core clock): ``valid``, ``ready``, ``data``
 (32), ``last``, ``bytes`` (2, valid bytes in the last word, 0 meaning 4). Byte 0 of a
