@@ -6,11 +6,11 @@ RTL_LIST ?= flow/rtl.f
 RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
 export RTL_LIST
 
-.PHONY: ci ci-tests lint test test-model test-units synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
+.PHONY: FORCE ci ci-tests lint test test-model test-units synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
 
-# synthesis runs beside the tests, and the tests' closing line is repeated last
+# tests, planted faults and synthesis run side by side, and the tests' closing line is repeated last
 ci: pincheck flowcheck lint
-	$(MAKE) -j2 ci-tests build/synth/card_top.json
+	$(MAKE) -j3 ci-tests build/synth/card_top.json
 	$(MAKE) pack
 	tail -n 1 build/test/run_tests.log
 
@@ -63,11 +63,20 @@ include models/model.mk
 # synthesis
 SYNTH_INPUTS := flow/read_rtl.tcl $(RTL_LIST) $(RTL_FILES)
 
-build/synth/card_top.json: flow/synth.tcl $(SYNTH_INPUTS)
+# a fresh checkout gives every file a new date, so stages are redone on content only
+FORCE:
+
+build/stamps/synth.sha: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/synth.tcl $(SYNTH_INPUTS) --tool "yosys -V"
+
+build/stamps/units.sha: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/units.tcl $(SYNTH_INPUTS) --tool "yosys -V"
+
+build/synth/card_top.json: build/stamps/synth.sha
 	mkdir -p build/synth
 	yosys -q -l build/synth/synth.log -c flow/synth.tcl
 
-build/synth/units_stat.json: flow/units.tcl $(SYNTH_INPUTS)
+build/synth/units_stat.json: build/stamps/units.sha
 	mkdir -p build/synth
 	yosys -q -l build/synth/units.log -c flow/units.tcl
 
@@ -136,4 +145,4 @@ ooc:
 	exit $$status
 
 clean:
-	rm -rf build/pinplan build/synth build/pack build/pnr build/ooc build/test
+	rm -rf build/pinplan build/stamps build/synth build/pack build/pnr build/ooc build/test

@@ -14,7 +14,7 @@ REQUIRED = [
     ("Makefile", r"^OOC_FREQ \?= 117$", "out-of-context target of 117 MHz"),
     ("Makefile", r"^ci: pincheck flowcheck lint$", "ci runs pincheck, flowcheck and lint first"),
     ("Makefile", r"^ci-tests: test mutants$", "ci runs the tests and the planted faults"),
-    ("Makefile", r"^\t\$\(MAKE\) -j2 ci-tests build/synth/card_top.json$", "ci synthesizes beside the tests"),
+    ("Makefile", r"^\t\$\(MAKE\) -j3 ci-tests build/synth/card_top.json$", "ci runs tests, planted faults and synthesis side by side"),
     ("Makefile", r"^\t\$\(MAKE\) pack$", "ci packs for the device"),
     ("Makefile", r"--pack-only", "pack step with --pack-only"),
     ("Makefile", r"nextpnr-ecp5 -q --Werror \$\(DEVICE\)", "pack step with --Werror"),
