@@ -238,6 +238,8 @@ module tb_top;
 
     integer errors;
     integer late;
+    reg     card_responding = 0;
+    integer unknown_outputs = 0;
     real    span;
     real    rate;
     reg [63:0] first;
@@ -247,7 +249,8 @@ module tb_top;
         begin
             report = 1;
             #1;
-            errors = a_errors + b_errors + host_errors + late + sdram_low.errors + sdram_high.errors;
+            errors = a_errors + b_errors + host_errors + late + sdram_low.errors + sdram_high.errors
+                   + (unknown_outputs != 0);
             $display("tb: SDRAM %0d mode loads, %0d refreshes, %0d activates, %0d errors", sdram_low.mode_loads,
                      sdram_low.refreshes, sdram_low.activates, sdram_low.errors + sdram_high.errors);
             if (sdram_inits >= 0 && (sdram_low.mode_loads != sdram_inits || sdram_high.mode_loads != sdram_inits)) begin
@@ -277,31 +280,26 @@ module tb_top;
     always @(posedge host_finished)
         finish_run;
 
-`ifdef STALL_PROBE
-    // debug only, names the card's internal nets
-    always @(posedge report)
-        $display("probe: row valid %b %b, ready %b %b, engine in valid %b ready %b busy %b, run %b, state %0d",
-                 dut.link_a_row_valid, dut.link_b_row_valid, dut.link_a_row_ready, dut.link_b_row_ready,
-                 dut.engine_in_valid, dut.engine_in_ready, dut.engine_busy, dut.dispatch_run, dut.query_state);
+    // unknown control outputs, seen only by a four-state simulator
+    wire [14:0] control_outputs = {link_a_bc_data, link_b_bc_data, sdram_cke, sdram_cs_n, sdram_ras_n,
+                                   sdram_cas_n, sdram_we_n, sdram_dqm, rgmii_tx_ctl, mdio_mdc, phy_reset_n,
+                                   flash_cs_n};
 
-    reg engine_unknown_seen = 0;
-    always @(posedge dut.clk_core)
-        if (!engine_unknown_seen && ^{dut.engines[5].heap.issue_open, dut.engines[5].heap.queue_may,
-                dut.engines[5].heap.fifo_may, dut.engines[5].heap.evicting, dut.engines[5].heap.repairing,
-                dut.engines[5].heap.stall, dut.engines[5].heap.s3_retry, dut.engines[5].heap.fifo_valid} === 1'bx) begin
-            engine_unknown_seen = 1;
-            $display("%0t ps: probe: engine 5 control unknown: issue_open %b queue_may %b fifo_may %b evicting %b repairing %b stall %b s3_retry %b fifo_valid %b",
-                     $time, dut.engines[5].heap.issue_open, dut.engines[5].heap.queue_may, dut.engines[5].heap.fifo_may,
-                     dut.engines[5].heap.evicting, dut.engines[5].heap.repairing, dut.engines[5].heap.stall,
-                     dut.engines[5].heap.s3_retry, dut.engines[5].heap.fifo_valid);
+    // the first frame the card sends marks the end of its resets
+    reg tx_ctl_low = 0;
+
+    always @(posedge rgmii_txc) begin
+        if (tx_ctl_low && rgmii_tx_ctl === 1'b1)
+            card_responding = 1;
+        tx_ctl_low = rgmii_tx_ctl === 1'b0;
+    end
+
+    always @(posedge clk_osc or posedge rgmii_txc)
+        if (card_responding && ^control_outputs === 1'bx) begin
+            if (unknown_outputs == 0)
+                $display("%0t ps: tb: ERROR unknown control output %b", $time, control_outputs);
+            unknown_outputs = unknown_outputs + 1;
         end
-
-    always @(posedge report)
-        $display("probe: engine 5 issue_open %b queue_may %b fifo_may %b evicting %b repairing %b stall %b s3_retry %b fifo_valid %b",
-                 dut.engines[5].heap.issue_open, dut.engines[5].heap.queue_may, dut.engines[5].heap.fifo_may,
-                 dut.engines[5].heap.evicting, dut.engines[5].heap.repairing, dut.engines[5].heap.stall,
-                 dut.engines[5].heap.s3_retry, dut.engines[5].heap.fifo_valid);
-`endif
 
 `ifdef RESET_PROBE
     // debug only, names the card's internal nets
