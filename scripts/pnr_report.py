@@ -32,6 +32,7 @@ PACKAGE_IO = 205
 
 MAX_FREQUENCY = re.compile(r"Info: Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 LOG_END = "Info: Program finished normally."
+HOLD_COUNT = re.compile(r"Info: (\d+) Hold/min time violations \(showing")
 
 
 class ReportError(Exception):
@@ -83,7 +84,16 @@ def read_log(path):
             fmax_lines += 1
     if LOG_END not in lines:
         raise ReportError("%s does not end normally, so the run did not finish" % path)
-    return errors, warnings, fmax_lines
+    # nextpnr prints the hold count only when it is not zero
+    hold = 0
+    for line in lines:
+        match = HOLD_COUNT.match(line)
+        if match:
+            hold = max(hold, int(match.group(1)))
+        elif "Hold/min time violation" in line and not line.startswith("ERROR:") \
+                and not line.startswith("Warning:"):
+            raise ReportError("%s: cannot parse: %s" % (path, line))
+    return errors, warnings, fmax_lines, hold
 
 
 def utilization(report):
@@ -172,18 +182,22 @@ def analyse(report_path, log_path, fixed_target=None):
     failures += over
 
     # log
-    errors, warnings, fmax_lines = read_log(log_path)
+    errors, warnings, fmax_lines, hold = read_log(log_path)
     timing_errors = [line for line in errors if "Max frequency for clock" in line]
-    other_errors = [line for line in errors if line not in timing_errors]
+    hold_errors = [line for line in errors if "Hold/min time violation" in line]
+    other_errors = [line for line in errors if line not in timing_errors and line not in hold_errors]
     failures += ["log: %s" % line for line in other_errors]
     if fmax_lines == 0 and not timing_errors:
         failures.append("log %s has no timing result" % log_path)
+    if hold or hold_errors:
+        failures.append("hold: %d violations in the log" % max(hold, len(hold_errors)))
     lines += ["", "log: %d warnings, %d errors" % (len(warnings), len(errors))]
-    lines.append("hold: not analysed by nextpnr-ecp5, not checked")
+    lines.append("hold: %d violations reported by nextpnr's min-delay check of the routed design" % hold)
 
     verdict = "FAIL" if failures else "PASS"
     lines += failures
-    lines.append("setup %s on %d clocks, %d clocks not checked, hold not checked" % (verdict, len(rows), len(unreported)))
+    lines.append("timing %s on %d clocks, %d clocks not checked, %d hold violations"
+                 % (verdict, len(rows), len(unreported), hold))
     return not failures, lines, rows
 
 
