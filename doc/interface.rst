@@ -394,7 +394,7 @@ is written big-endian like the other fields, which is not the byte order of an F
 The group and row counts equal the records sent.
 
 A query that ends with status 0x01 sends its records and an end frame with status
-0x01. A query without records, and one that ends with status 0x02 or 0x03, sends
+0x01. A query without records, and one that ends with status 0x02, sends
 only the end frame, with sequence number 0, counts 0 and record CRC 0x00000000. An
 aborted query sends no end frame, and the host learns of it from QUERY_STATE and
 QUERY_STATUS.
@@ -490,9 +490,9 @@ A write of QUERY_LIMIT or QUERY_TAG is taken only in idle or done. A QUERY_LIMIT
 write of 0 or of a value above 31 is ignored, and bits 31:8 of a QUERY_TAG write are
 ignored.
 
-GROUPS_OUT, ROWS_OUT and RESULT_NEXT are set to 0 when the query enters drain and
-keep their values after it ends or is aborted. At the end of a query GROUPS_OUT and
-ROWS_OUT equal the counts of the end frame.
+GROUPS_OUT, ROWS_OUT and RESULT_NEXT are set to 0 when the query enters merge or
+drain and keep their values after it ends or is aborted. At the end of a query
+GROUPS_OUT and ROWS_OUT equal the counts of the end frame.
 
 The link counters count since the half's reset, which includes a loss of its
 forwarded clock. They read 0 after a core reset until the next sample from the half.
@@ -602,8 +602,7 @@ Code  State    Meaning
 0     idle     after power-up
 1     armed    engines clearing, waiting for both halves aligned
 2     run      rows are dispatched
-3     merge    spilled fragments are merged (not entered while the spill unit
-               is a stub)
+3     merge    spilled fragments are merged and their records sent
 4     drain    records are sent
 5     done     query ended, status valid
 6     abort    engines, FIFOs and spill state are being cleared
@@ -613,7 +612,9 @@ A write of arm in idle or done moves to armed and sets QUERY_STATUS, ROWS_IN,
 EVICTIONS and RESULT_ACK to zero. The engines clear, and the state is run once the
 clear has finished, both halves report aligned and 64 core cycles have passed since
 the last retrain request. When both end markers have left all six engines the state
-is drain, and when RESULT_ACK has passed the end frame it is done.
+is merge if the query has spilled without overflow, and drain otherwise. In merge the
+records are sent while the spilled groups are merged, and the state is drain once the
+last of them has been read out. When RESULT_ACK has passed the end frame it is done.
 
 An abort cause while a query is active moves to abort. Causes outside an active
 query are ignored, and so are all causes while the state is abort. Abort clears the
@@ -628,8 +629,7 @@ Status Meaning
 ====== ===========================================================================
 0x00   query running, or none since power-up
 0x01   done
-0x02   spill store overflow (reserved for the spill unit)
-0x03   eviction needed, spill not built
+0x02   spill store overflow, which does not occur below 256,256 evictions
 0x10   link A forwarded clock lost
 0x11   link B forwarded clock lost
 0x12   link A CRC burst
@@ -693,7 +693,7 @@ RESULT_ACK past the frames received       the frames in between are skipped, bec
 RESULT_ACK lower than its last value      not handled. A slot can then be rebuilt while it is being
                                           sent, so the host must not move RESULT_ACK backwards
                                           within a query.
-abort during drain                        building stops and all frames are dropped. A frame that
+abort during merge or drain               building stops and all frames are dropped. A frame that
                                           has begun to leave is sent whole. No end frame follows,
                                           and the state moves to done with the abort status.
 ========================================= ===========================================================
@@ -719,7 +719,7 @@ QUERY_LIMIT, QUERY_TAG     ignored unless the state is idle or done, also when t
                            follows an arm in the same request
 RESULT_ACK                 takes effect at once in any state. It is cleared at arm.
 RESULT_RESEND              takes effect when the frame being sent has left. It is of use
-                           only in drain.
+                           only in merge and drain.
 RESET_CONTROL              takes effect in any state. A link or SDRAM bit aborts an active
                            query with 0x40, 0x41 or 0x43, and a core bit ends it with 0x42
                            after the delay.

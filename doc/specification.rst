@@ -7,9 +7,8 @@ heap engines in an LFE5U-85F-8 (CABGA381). Each engine holds 128 resident groups
 min-heaps in block RAM and rejects most rows with a single compare against the
 group's root. At the end of a query the engines are read out in rank order and the
 result drain sends one record per group to the host over gigabit Ethernet, which
-also carries the register bus. Heaps that do not fit on chip are to be spilled to
-SDRAM and merged at query end. In this build the spill unit is a stub, so a query
-that needs an eviction ends with status 0x03 and no records.
+also carries the register bus. Heaps that do not fit on chip are spilled to SDRAM
+and merged at query end.
 
 The formats and rules seen at the ports and registers are given in the Query offload
 card interface. The pin sites are in the Pinout document.
@@ -23,7 +22,8 @@ hash and dispatch       1     ``dispatcher``         core        merge of the ha
                                                                  route to the engines
 heap engine             6     ``heap_engine``        core        directory, probe, sift,
                                                                  scoreboard, eviction, read-out
-spill stub              1     ``spill_stub``         core        takes and drops fragments
+spill and merge         1     ``spill_merge``        core        fragment store, partition
+                                                                 chains, merge passes
 SDRAM controller        1     ``sdram_controller``   SDRAM, core 32-bit SDR SDRAM
 result drain            1     ``result_drain``       core        records, result frames, window
 Ethernet port           1     ``ethernet_port``      Ethernet,   RGMII MAC, register requests,
@@ -192,7 +192,16 @@ partition  h[50:41]        spill partition, 1,024 partitions
 sub-pass   h[51] upwards   merge sub-pass filter, one more bit per split
 ========== =============== ===========================================
 
-The partition and sub-pass fields are reserved for the spill unit.
+The partition and sub-pass fields are used by the spill and merge unit. In the merge
+state (input ``merge``) the dispatcher takes re-injected entries from that unit
+(``merge_valid``, ``merge_ready``, ``merge_end``, ``merge_key``, ``merge_rank``) in
+place of the halves, one per core clock while fewer than 16 entries are counted, and
+without a tag check. An entry carries its rank word, and an entry with ``merge_end``
+becomes an end token with key 0. It passes the hash rounds like a row, and at the
+last stage an entry whose hash fails the sub-pass filter (``merge_mask``,
+``merge_pattern``, Spill and merge) is dropped. Re-injected entries are not counted
+in ROWS_IN. A ``merge_flush`` pulse empties the hash pipeline, the FIFO and the
+output register, but not the side registers.
 
 ================== ================== ====== ===== ====== =========
 Key                h                  engine set   tag    partition
@@ -236,6 +245,8 @@ Memory         Words     Word                             EBRs
 directory      512       4 x {valid, tag 16, heap 7},     3
                          96 data bits and 8 check bits
 key store      128       key, 64 + 8                      2
+metadata       128       {valid, f 5, set 9, overflow,    1
+                         way 3}, 19 + 6
 level 0        128       root rank, 64 + 8                2
 level 1        2 x 128   left and right children          4
 level 2        2 x 256                                    4
@@ -243,10 +254,9 @@ level 3        2 x 512                                    4
 level 4        2 x 1,024                                  8
 ============== ========= ================================ ======
 
-That is 27 EBRs per engine and 162 for six. The heap metadata (valid, f) and the
-free-heap pool are in distributed RAM and registers, the metadata with its own
-SEC-DED code. An overflow store of eight fully associative ways per engine, each
-``{valid, set 9, tag 16, heap 7}``, is held in registers.
+That is 28 EBRs per engine and 168 for six. The input FIFO and the free-heap pool
+are in distributed RAM. An overflow store of eight fully associative ways per
+engine, each ``{valid, set 9, tag 16, heap 7}``, is held in registers.
 
 Heap slot i (0 to N-1) is at level ``L = floor(log2(i + 1))``, position
 ``p = i + 1 - 2^L`` within the level. Its children are at level L+1, positions 2p
@@ -270,6 +280,14 @@ S4    commit: directory, key store and metadata writes, sift launch
 ===== ===============================================================
 
 A write made at S4 in cycle t is seen by every read issued in cycle t+1 or later.
+The key store, the root and the metadata are read at S2 at one heap address, and
+their words reach S3 together. A read in the cycle of an S4 write to the same heap
+can return the old word, and no bypass is needed: every S4 write belongs to an accept
+or an allocation, which squashes every younger row, and the writes of a repair, an
+eviction or a clear are made only while the probe pipeline is empty. A row carries
+its FIFO index, set and tag through the stages, and its key and rank are read from
+the input FIFO at its index at S3.
+
 S4 writes the whole directory word, built from the word the row read at S1 with its
 own way changed. The free way is chosen at S3 from that word, or from the overflow
 store as read at S2. The free-heap pool is a FIFO of heap numbers, filled in heap
@@ -328,6 +346,13 @@ cycle after the sift has written its last level. A row that may not issue holds 
 issue pointer, so rows are never reordered. An older row of the same group still in
 the probe pipeline needs no check, because its accept would squash the younger row.
 
+The set and tag of the row at the issue pointer are compared with the scoreboard in
+the cycle of issue, and the result travels with the row into S1. A row found busy is
+dropped in S1 before it reaches S2, and the issue pointer returns to its index, which
+takes one cycle from any row issued behind it. A launch in the cycle of issue squashes
+the issuing row, so the scoreboard as it stood at the start of that cycle is enough,
+and the compare stays off the issue enable.
+
 End token
 ~~~~~~~~~
 
@@ -364,18 +389,27 @@ re-issuing.
 Eviction
 ~~~~~~~~
 
-An eviction stops issue, squashes the row that started it and every younger row into
-the re-issue queue, and starts only when the probe pipeline holds no row and no
-squashed row and the sift pipeline is empty. The victim is a way of the row's set
-when the set and the overflow store are full, otherwise the heap at the engine's
-round-robin victim pointer. The victim's key, f and N slots are read,
-the slots are written back as sentinels, the way is freed and the heap returns to the
-pool. The fragment is handed to the spill unit, and issue resumes.
+An eviction stops issue. The row that started it stays at the issue pointer and the
+younger rows are squashed (Squash and replay). When the probe and sift pipelines are
+empty, the engine raises ``spill_request`` and waits for the start of its fragment.
+The victim is a way of the row's set when the set and the overflow store are full,
+otherwise the heap at the engine's round-robin victim pointer. The victim's key, f
+and N slots are read and sent as one fragment, the slots are written back as
+sentinels, the way is freed and the heap returns to the pool. Issue then resumes at
+the row that started the eviction.
 
-The victim's slots are read one per cycle through the sift's corrector. Slot k (1 to
-N-1) is addressed at step k - 1 of the read and taken at step k + 3, and the root
-(slot 0), the key and f are taken at step 3. The read ends at step N + 3, or at step
-12 when N is 9 or less. An error is reported once for each slot word that has one.
+The read begins in the cycle after the start. The victim's slots are read one per
+cycle through the sift's corrector. Slot k (1 to N-1) is addressed at step k of the
+read and leaves the corrector at step k + 4, and the root (slot 0), the key and f are
+taken from the S4 registers of the probe. The header beat follows step 3, the root
+beat step 4 and the beat of slot k step k + 4, so a fragment has no gaps and its last
+beat follows step N + 3. The read ends at step N + 3, or at step 12 when N is 9 or
+less, and the write-back of the sentinels takes eight more cycles. An error is
+reported once for each slot word that has one.
+
+A flush stops issue and walks the heaps in heap order. The metadata of each heap is
+read through the probe, and a valid heap is evicted as above without
+``event_evict``. ``flush_done`` pulses once the walk has passed heap 127.
 
 Read-out
 ~~~~~~~~
@@ -393,18 +427,261 @@ Clear
 A clear writes sentinels to every level, invalidates every directory way, the
 overflow store and the metadata, and fills the free pool. It takes 1,026 core
 cycles and runs at arm, after an abort and after the engine's reset. A clear request
-may arrive while the engine is busy. It abandons any read-out or eviction, empties
-the input FIFO, the probe and sift pipelines and the re-issue queue, and drops any end
-token not yet reported. ``in_ready`` is low until the clear has finished.
+may arrive while the engine is busy. It abandons any read-out, eviction or flush and
+any fragment in flight, empties the input FIFO (all three pointers return to zero)
+and the probe and sift pipelines, and drops any end token not yet reported.
+``in_ready`` is low from the engine's reset and from the cycle of a clear request
+until the clear has finished.
 
 Spill stub
 ----------
 
 The spill store of the plan is not built. Until it is, a stub (``spill_stub``) takes
-the spill ports of the engines, keeps ``spill_ready`` high after reset, drops each
-fragment and marks the query. The mark is cleared at arm and at abort. A marked query
-runs to its end frames as usual and ends with status 0x03 (eviction needed, spill not
-built) and no records. The merge state is not entered.
+the spill ports of the engines and grants one requesting engine at a time, in
+round-robin order from the engine after the last one served. A grant lasts one cycle,
+and no grant is raised from a fragment's start until its last beat. The stub drops
+the beats and marks the query at the first beat. The mark is cleared at arm and at
+abort, and so is a fragment in flight. A marked query runs to its end frames as usual
+and ends with status 0x03 (eviction needed, spill not built) and no records. The
+merge state is not entered, and ``flush_start`` is held low.
+
+Spill and merge
+---------------
+
+The spill and merge unit (``spill_merge``) keeps the heaps that the engines evict in
+SDRAM and merges them back into records at query end. During run it takes each
+fragment from the engines' spill ports, finds its partition from the group hash of
+the key and appends the fragment to that partition's chain of chunks. A query that
+has spilled moves to the merge state at its end. The unit then flushes every engine,
+so that every group of the query is in the store, and merges the store in passes. A
+pass re-injects the fragments of one or more partitions through the dispatcher into
+the empty engines, has the drain read the engines out and clears them. A query that
+has not spilled is read out by the drain directly.
+
+Spill store
+~~~~~~~~~~~
+
+The SDRAM is divided into 65,536 chunks of 1 KB (256 words). Chunk c starts at word
+256c and has four fragment slots of 64 words, slot i at word 256c + 64i. Chunks 0 to
+511 hold the chunk header table and chunks 512 to 65,535 hold fragments.
+
+===================== =====================================================
+Words                 Content
+===================== =====================================================
+0 to 1,023            not used
+1,024 to 131,071      chunk header table, words 2c and 2c + 1 of chunk c
+131,072 to 16,777,215 data chunks 512 to 65,535
+===================== =====================================================
+
+A fragment of a query with limit N is written as 2 + 2N words from the start of its
+slot. The rest of the slot is not written.
+
+========== =====================================
+Word       Content
+========== =====================================
+0          key bits 63:32
+1          key bits 31:0
+2 + 2k     rank word of slot k, bits 63:32
+3 + 2k     rank word of slot k, bits 31:0
+========== =====================================
+
+The header of chunk c holds the chain link and the f of each fragment. Bits not
+listed are written as 0.
+
+========= ====== ===================================================
+Word      Bits   Content
+========= ====== ===================================================
+2c        15:0   previous chunk of the partition, 0 for its oldest
+2c        20:16  f of fragment 0
+2c + 1    4:0    f of fragment 1
+2c + 1    9:5    f of fragment 2
+2c + 1    14:10  f of fragment 3
+========= ====== ===================================================
+
+Word 2c is written once, with fragment 0. Word 2c + 1 is written again with each of
+fragments 1 to 3, and then holds the f of that fragment and of those before it in the
+chunk. The merge uses only the fields of fragments that the chunk holds, so header
+bits left from an earlier query are never used.
+
+Partition table and chunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fragment belongs to the partition h[50:41] of the group hash of its key (Hash and
+dispatch). The unit computes the hash itself from the header beat, one Feistel round
+per cycle, because the dispatcher is busy with rows during run and the four rounds
+cost less than a second port on it.
+
+A partition's chain runs from its newest chunk back to its oldest. The order in which
+a partition's fragments are merged does not change the result, so the chain needs no
+head. The partition table has one entry per partition in two EBRs.
+
+====== ====== ===================================================
+Field  Bits   Content
+====== ====== ===================================================
+tail   15:0   newest chunk of the partition, 0 when it is empty
+count  17:16  fragments in the tail chunk, less one
+fill 1 22:18  f of fragment 1 of the tail chunk
+fill 2 27:23  f of fragment 2 of the tail chunk
+====== ====== ===================================================
+
+Chunks are handed out in increasing order from chunk 512 by a counter, and none is
+freed during a query. A fragment takes a new chunk when its partition is empty or its
+tail chunk holds four fragments, and the new chunk's link is the old tail. At arm, at
+abort and after the unit's reset the counter returns to 512 and the table is cleared,
+which takes 1,024 cycles and frees every chunk. The parameter CHUNKS sets the number
+of data chunks (65,024).
+
+Write path
+~~~~~~~~~~
+
+``spill_grant`` is a register. The unit raises one grant at a time when no fragment
+is in progress, the table is not being cleared, ``initialized`` is high and no merge
+pass runs. It goes to the first requesting engine after the engine served last, in
+the order 0 to 5 and around, and stays until that engine starts. All grants are low
+from the cycle after the start until the fragment has been sent to the SDRAM
+controller. The unit takes a beat of the started engine in every cycle in which its
+``spill_valid`` is high, the start cycle included, up to the beat with
+``spill_last``. Beat 0 carries the key and f, and beat k + 1 carries slot k. The beats
+go into a fragment buffer of 32 words of 64 bits in two EBRs.
+
+The hash is computed while the beats arrive. After the last beat the table entry of
+the partition is read and written back, and then the unit sends two write commands
+with their words in the same order: the fragment (2 + 2N words at its slot) and one
+header word (word 2c for fragment 0, word 2c + 1 otherwise). A fragment reaches the
+controller only once it is complete and placed, and it is then sent to its last word
+even through a clear. The controller holds a write command until all its words have
+arrived, so a write cut short would take the words of the next one.
+
+At N = 31 a fragment keeps the write path busy for 32 beats, 3 cycles of lookup, 65
+words and the next grant, about 105 core cycles or 830,000 fragments per second. In
+the SDRAM a fragment costs 69 cycles for its write, 7 for its header word, 68 for its
+read at merge and a quarter of the 7-cycle header read of its chunk, 146 cycles in
+all. With refresh that is 679,000 evictions per second, above the requirement's
+540,000.
+
+Merge
+~~~~~
+
+When both tokens have left every engine, a query that has spilled and not overflowed
+moves to merge and the unit receives ``merge_start``. It pulses ``flush_start`` to
+all six engines, takes their fragments as in run and waits for ``flush_done`` of each
+and for its last write. Every group of the query is then in the store, and every
+engine is empty.
+
+The merge then runs in passes. A pass starts at the lowest partition not yet merged
+and takes the following partitions, skipping empty ones, until the fragments it has
+read reach the pass limit or it has taken partition 1,023. The limit starts at 512.
+For each partition the unit reads the chain from the tail chunk. It reads the two
+header words of a chunk and then each fragment in slot order (2 + 2N words), and
+sends the reads of the previous chunk once the header words have arrived. Each
+fragment gives the dispatcher's merge input these entries, all with the fragment's
+key:
+
+1. the rank word of every slot that is not zero, in slot order,
+2. then as many zero rank words as f exceeds the number of those slots.
+
+A zero slot is either a sentinel or a real row of rank word zero, and only f tells
+how many of them are real. After the last fragment of the pass the unit sends an
+entry with ``merge_end`` high, which becomes an end token for all six engines. The
+dispatcher hashes the entries, applies the sub-pass filter and routes them to the
+engines, which take them like rows. When every engine has reported the token, the
+unit pulses ``pass_go``, the drain reads the six engines out (Result drain) and
+answers with ``pass_done``, and the unit pulses ``pass_clear``, which clears the
+engines and the dispatcher pipeline. The next pass starts when ``busy`` of every
+engine is low, at least 16 cycles after the clear. After the pass that takes
+partition 1,023, or when a pass finds no fragment left, the unit pulses
+``merge_done``, the state moves to drain and the drain sends the end frame.
+
+A pass takes several partitions because each pass costs an engine clear of 1,026
+cycles and a read-out of all six engines. 512 fragments are at most 512 groups, about
+85 per engine against 128 heaps, so a full pass is not expected to evict. A group's
+fragments all lie in one partition and share one hash, so every group is merged in
+exactly one completed pass.
+
+Abandoned passes
+~~~~~~~~~~~~~~~~
+
+An engine that must evict during a pass raises ``spill_request``, which is never
+granted in a pass. The unit then abandons the pass. It stops reading, discards the
+read words still due, pulses ``pass_clear`` and, once the engines have cleared,
+repeats the work in smaller parts:
+
+* A pass that read fragments of two or more partitions is repeated from its first
+  non-empty partition with half the limit. At a limit of 1 a pass takes one
+  partition.
+* A pass of one partition is repeated as two sub-passes, filtered on the next hash
+  bit. Each sub-pass reads the whole chain again, and the dispatcher drops every
+  entry whose hash does not match.
+
+Every completed pass doubles the limit again, up to 512. Sub-pass bits are taken in
+the order h[51] to h[63] and then h[0] to h[40]. The dispatcher passes an entry when
+``(g ^ merge_pattern) & merge_mask`` is zero, with ``g = {h[40:0], h[63:51]}``.
+``merge_mask`` holds ones in its lowest d bits at split depth d, and is zero outside
+a split. A split adds the next mask bit with pattern bit 0. After a sub-pass has
+completed, the highest mask bit is removed, together with its pattern bit, for as
+long as that pattern bit is 1. When the mask is then zero the partition is merged,
+otherwise the pattern bit of the highest mask bit is set and the next sub-pass runs.
+At depth 54 all 64 hash bits are fixed, so a sub-pass admits a single key, which an
+engine always holds, and the merge always ends. Splits happen only when one partition
+holds more groups than an engine, a directory set or the overflow store can take,
+and each costs one more read of that partition's chain.
+
+Overflow
+~~~~~~~~
+
+A fragment that needs a new chunk when all CHUNKS chunks are taken sets the overflow
+mark. That fragment and every later one of the query are taken from the engines and
+dropped, so that the engines never wait for the port and rows are still consumed until
+both end frames. A query with the mark at the end of run moves to drain with status
+0x02 and sends no records. An overflow during the flush ends the merge before its first
+pass with the same status. The mark is cleared at arm and at abort.
+
+Capacity
+~~~~~~~~
+
+The 64 MB hold 65,536 chunks, and the header table takes 8 bytes per chunk (512 KB,
+512 chunks). That leaves 65,024 data chunks and 260,096 fragment slots, the external
+figure of about 260,000. The tail chunk of each partition can leave three slots
+unused, and up to 768 resident heaps are flushed at query end, so
+260,096 - 1,024 x 3 - 768 = 256,256 evictions are guaranteed before overflow, 1.4%
+below the external figure. In general 4 x CHUNKS - 3P - R evictions are guaranteed
+for P partitions in use and R heaps flushed. Overflow is to be tested at exactly the
+guaranteed count, arranged so that every partition's tail chunk holds one fragment
+after the flush, and with one eviction more.
+
+Resets
+~~~~~~
+
+A core reset resets the unit together with the engines, the dispatcher, the drain and
+the whole SDRAM controller, and the query reads done with 0x42. The store is lost with
+it, which does no harm because no query outlives the reset. After the reset the unit
+clears its table and grants nothing until ``initialized`` is high, 201 us later.
+
+A reset of the SDRAM domain alone comes only from RESET_CONTROL, and the write aborts
+an active query with 0x43 before the reset reaches the controller. The abort clears
+the unit. A fragment not yet sent to the controller is dropped, and one being sent is
+finished unless ``initialized`` falls first, in which case its remaining words are
+dropped too, because the controller has lost the earlier ones. Read words still due
+are discarded, and those lost in the controller are written off when
+``initialized`` falls. The next query may run at once, and its first fragment waits
+for ``initialized``. Outside a query such a reset loses nothing, because the store is
+emptied at arm.
+
+While the unit is in reset, ``spill_grant``, ``merge_valid``, ``command_valid``,
+``write_valid``, ``read_ready``, ``pass_go``, ``pass_clear`` and ``flush_start`` are
+low.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesized alone (``yosys synth_ecp5 -nowidelut -abc9``, top ``spill_merge``, the
+files of this landing over commit 98bb490), the unit takes 1,628 LUT4, 94 CCU2C (1,816
+LUTs), 714 flip-flops, no distributed RAM and 4 EBRs: two for the partition table and
+two for the fragment buffer. Placed and routed out of context (``nextpnr-ecp5 --85k
+--package CABGA381 --speed 8 --out-of-context --freq 117 --placer static``, seed 1) it
+reaches 126.2 MHz against the 117 MHz target. The worst path runs in the chain reader,
+from a rank word through the count of non-zero slots to the number of zero entries
+still owed to the fragment.
 
 SDRAM controller
 ----------------
@@ -416,8 +693,7 @@ with ACTIVE, carried out as one READ or WRITE per word on consecutive cycles and
 closed with an explicit PRECHARGE of its bank, so no row stays open between commands
 and the banks are not interleaved. Commands are carried out one at a time in the
 order they were accepted, so a read returns the data of every write accepted before
-it. In this build the core side is tied off (no command, read data always taken)
-until the spill unit exists.
+it. The core side is driven by the spill and merge unit.
 
 ========= =======
 Word bits SDRAM
@@ -592,6 +868,13 @@ before or with the last beat. A header beat with f = 0 makes no record.
 record (3 + 2f cycles) or waits for the window to open a frame. With a drain status
 other than 0x01 no engine is read out and only the end frame is sent.
 
+When ``drain_merge`` is high with ``drain_go``, the drain reads the six engines once
+for every ``pass_go`` pulse of the spill unit and answers each with a ``pass_done``
+pulse after engine 5. Between passes it keeps the open frame, the counters and the
+record CRC. A ``merge_end`` pulse then takes the drain status again, closes the open
+frame and sends the end frame. Both pulses are remembered when they arrive before the
+drain is ready for them, and an abort forgets them.
+
 Frame store
 ~~~~~~~~~~~
 
@@ -709,12 +992,24 @@ At arm the engines are cleared and the dispatcher again accepts entries from bot
 halves. The state moves from armed to run when the engines have finished clearing
 (``busy`` low and at least eight cycles after the clear pulse), both halves report
 aligned and 64 core cycles have passed since the last retrain request. The query ends
-when every engine has reported two tokens. The state then moves to drain with the
-drain status 0x01, or 0x03 when any engine offered a fragment to the spill port
-during the query.
+when every engine has reported two tokens, and ``drain_go`` is then pulsed in every
+case:
+
+===================================== ======== ============ ===========================
+Spill unit at the end of run          Next     Drain status Drain
+===================================== ======== ============ ===========================
+nothing spilled                       drain    0x01         reads the engines once
+overflow                              drain    0x02         sends the end frame only
+spilled, no overflow                  merge    0x01         reads once per merge pass
+===================================== ======== ============ ===========================
+
+In merge the control pulses ``merge_start`` with the state change and turns each
+``pass_clear`` of the spill unit into an engine clear. On ``merge_done`` the state
+moves to drain, the drain status becomes 0x02 if the flush overflowed, and
+``merge_end`` tells the drain, in the cycle after, to send the end frame.
 
 Abort clears the engines, retrains both halves, flushes the dispatcher, holds the
-drain in abort and clears the spill mark. It ends, in done, when the engines have
+drain in abort and clears the spill unit. It ends, in done, when the engines have
 finished clearing and both halves report aligned, at the earliest 64 core cycles
 after the retrain request.
 
@@ -991,15 +1286,11 @@ during the merge, so both count against one budget. At the requirement's 70% of 
 Gb/s this allows about 540,000 evictions per second, which stays the target. The
 controller's unit test measured 92.6% on alternating 64-word fragments with refresh,
 which gives about 723,000 evictions per second before the chunk-header traffic of
-the spill unit.
+the spill unit. With that traffic a fragment costs 146 SDRAM cycles and the rate is
+679,000 per second (Spill and merge, Write path).
 
-The spill store is not built, and its capacity follows the plan's layout. The 64 MB
-hold 65,536 chunks of 1 KB, each of four fragments. The chunk header table takes 8
-bytes per chunk (0.5 MB, 512 chunks), which leaves 65,024 chunks and 260,096
-fragment slots. This is the external figure of about 260,000. At most three slots of
-each of the 1,024 partitions stay unused in its tail chunk, and up to 768 resident
-heaps are spilled at query end, so 256,256 evictions are guaranteed before overflow,
-1.4% less than the external figure. Overflow is to be tested at this count.
+The capacity of the spill store, 256,256 evictions guaranteed against the external
+figure of about 260,000 fragments, is derived in Spill and merge, Capacity.
 
 Resident groups
 ~~~~~~~~~~~~~~~
@@ -1020,7 +1311,7 @@ Unit               Count LUTs estimated LUTs each EBRs planned EBRs each
 link receiver half 2     3,000          2,226     2            4
 hash and dispatch  1     2,500          1,062     6            0
 heap engine        6     33,000         11,471    27           27
-spill and merge    1     3,000          stub      6            0
+spill and merge    1     3,000          1,816     6            4
 SDRAM controller   1     1,500          510       2            2
 result drain       1     1,500          1,803     2            2
 Ethernet port      1     2,500          1,445     4            3
@@ -1031,11 +1322,14 @@ total                    47,800         79,325    186          177
 The estimated LUTs are the customer's figures for all instances of a unit, and the
 planned EBRs are the plan's per instance. The synthesized LUTs count LUT4 plus two
 per CCU2C, from the synthesis of commit 9f934f8 with the hierarchy kept (the record
-of the first full-size run in runs/ gives the table). The flattened netlist has
+of the first full-size run in runs/ gives the table). The spill and merge figures
+come from the unit's own run (Spill and merge) and are not in the totals. The flattened netlist has
 74,162 LUTs, 1,060 distributed-RAM cells and 175 EBRs, and packs into 82,577 of the
 device's 83,640 logic cells (98.7%), because every distributed-RAM cell takes about
-eight logic cells. A heap engine is about twice its estimate, and the spill and merge
-unit will not fit beside six engines of this size.
+eight logic cells. A heap engine of that commit is about twice its estimate. With the
+engines and the spill and merge unit of this landing, the card packs into 71,671
+logic cells (85.7%) and 187 EBRs (run record "Spill and merge unit, out of context
+and first integration").
 
 Each link half needs four EBRs rather than the plan's two, because no EBR port is
 wider than 36 bits and a row FIFO entry is 144 bits. The dispatcher keeps its FIFO in
@@ -1103,7 +1397,10 @@ status for the end frame), ``query_tag`` (8), ``result_ack`` (16), ``resend`` (p
 with ``resend_sequence`` (16), ``abort`` (level, drop everything); from the drain
 ``drain_finished`` (pulse, end frame acknowledged), ``next_sequence`` (16),
 ``groups_sent`` and ``rows_sent`` (32 each). The drain reads out the engines itself
-through their ``drain_start`` and ``drain_done`` ports, one engine at a time.
+through their ``drain_start`` and ``drain_done`` ports, one engine at a time. For a
+merge the control adds ``drain_merge`` (level, valid with ``drain_go``) and
+``merge_end`` (pulse), and the spill unit ``pass_go`` (pulse), which the drain answers
+with ``pass_done`` (pulse).
 
 Engine read-out to drain: ``out_valid``, ``out_ready``, ``out_header`` (1 for the
 header beat), ``out_key`` (64), ``out_fill`` (5), ``out_rank`` (64). A header beat
@@ -1207,9 +1504,60 @@ sdram_dq_in                             in      32        DQ pins
 The pin outputs are those of the top level. ``card_top`` makes the DQ tristate from
 ``sdram_dq_out`` and ``sdram_dq_output_enable``.
 
-Spill stub (core clock): ``spill_valid`` and ``spill_ready`` of the six engines,
-``clear`` (pulse, at arm and abort) and ``spilled`` (level, a fragment was taken since
-the last clear).
+Spill and merge unit (core clock). The engine ports are those of the engine eviction
+port above, one per engine, with engine e in bit e, in bits 64e + 63 to 64e of
+``spill_data`` and in bits 5e + 4 to 5e of ``spill_fill``. The SDRAM ports are the
+core-side ports of the SDRAM controller.
+
+================= ===== ===== ===============================================================
+Port              Dir   Bits  Meaning
+================= ===== ===== ===============================================================
+clock             in    1     core clock
+reset_n           in    1     core reset (asynchronous)
+clear             in    1     pulse at arm and abort, empties the store
+query_limit       in    5     N, stable from arm to the end of the query
+spilled           out   1     a fragment has started since the last clear
+overflow          out   1     a fragment found no chunk since the last clear
+merge_start       in    1     pulse, start the flush and the merge
+merge_done        out   1     pulse, the merge has ended
+spill_request     in    6     engine fragment waits
+spill_grant       out   6     at most one bit high
+spill_valid       in    6     beat
+spill_first       in    6     header beat
+spill_last        in    6     last beat
+spill_data        in    384   key, then rank words
+spill_fill        in    30    f, with the header beat
+flush_start       out   1     pulse to all six engines
+flush_done        in    6     pulse per engine
+token_out         in    6     pulse per engine, an end token left it
+engine_busy       in    6     ``busy`` of each engine
+pass_clear        out   1     pulse, clear the engines and the dispatcher pipeline
+pass_go           out   1     pulse, the drain reads the engines out once
+pass_done         in    1     pulse from the drain, read-out finished
+merge_valid       out   1     re-injected entry
+merge_ready       in    1     the dispatcher takes the entry
+merge_end         out   1     the entry is the end marker of a pass
+merge_key         out   64    key of the entry
+merge_rank        out   64    rank word of the entry, 0 with the end marker
+merge_mask        out   54    sub-pass filter mask, stable during a pass
+merge_pattern     out   54    sub-pass filter pattern, stable during a pass
+command_valid     out   1     SDRAM command handshake
+command_ready     in    1
+command_write     out   1     1 write, 0 read
+command_address   out   24    first word address
+command_length    out   7     words, 1 to 64
+write_valid       out   1     SDRAM write data handshake
+write_ready       in    1
+write_data        out   32    write words, in command order
+read_valid        in    1     SDRAM read data handshake
+read_ready        out   1
+read_data         in    32    read words, in command order
+initialized       in    1     the SDRAM controller accepts commands
+================= ===== ===== ===============================================================
+
+Spill stub (core clock): ``spill_request``, ``spill_grant``, ``spill_valid`` and
+``spill_last`` of the six engines, ``clear`` (pulse, at arm and abort) and ``spilled``
+(level, a beat was taken since the last clear).
 
 Build flow
 ----------

@@ -17,7 +17,6 @@ rtl/link/link_rx_half.v
 rtl/dispatch/dispatch_side.v
 rtl/dispatch/dispatcher.v
 rtl/engine/engine_ram.v
-rtl/engine/engine_reissue.v
 rtl/engine/engine_sift.v
 rtl/engine/heap_engine.v
 rtl/drain/result_drain.v
@@ -37,5 +36,7 @@ rtl/control/flash_access.v
 rtl/control/query_control.v
 rtl/control/register_file.v
 rtl/control/reset_controller.v
-rtl/control/spill_stub.v
+rtl/spill/spill_writer.v
+rtl/spill/spill_reader.v
+rtl/spill/spill_merge.v
 rtl/card_top.v

@@ -187,6 +187,15 @@ module card_top #(
     );
 
     // dispatcher
+    wire               dispatch_merge;
+    wire               pass_clear;
+    wire               merge_valid;
+    wire               merge_ready;
+    wire               merge_end;
+    wire [63:0]        merge_key;
+    wire [63:0]        merge_rank;
+    wire [53:0]        merge_mask;
+    wire [53:0]        merge_pattern;
     wire               dispatch_flush;
     wire               dispatch_tag_error;
     wire               query_start;
@@ -206,6 +215,15 @@ module card_top #(
         .start(query_start),
         .flush(dispatch_flush),
         .query_tag(query_tag),
+        .merge(dispatch_merge),
+        .merge_flush(pass_clear),
+        .merge_valid(merge_valid),
+        .merge_ready(merge_ready),
+        .merge_end(merge_end),
+        .merge_key(merge_key),
+        .merge_rank(merge_rank),
+        .merge_mask(merge_mask),
+        .merge_pattern(merge_pattern),
         .link_a_row_valid(link_a_row_valid),
         .link_a_row_ready(link_a_row_ready),
         .link_a_row_entry(link_a_row_entry),
@@ -245,19 +263,19 @@ module card_top #(
     wire [64*ENGINES-1:0] engine_out_key;
     wire [5*ENGINES-1:0]  engine_out_fill;
     wire [64*ENGINES-1:0] engine_out_rank;
+    wire [ENGINES-1:0]    spill_request;
+    wire [ENGINES-1:0]    spill_grant;
     wire [ENGINES-1:0]    spill_valid;
-    wire [ENGINES-1:0]    spill_ready;
+    wire [ENGINES-1:0]    spill_first;
+    wire [ENGINES-1:0]    spill_last;
+    wire [64*ENGINES-1:0] spill_data;
+    wire [5*ENGINES-1:0]  spill_fill;
+    wire                  flush_start;
+    wire [ENGINES-1:0]    flush_done;
 
     genvar engine;
     generate
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : engines
-            // the stub drops every fragment, so only the handshake is used
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [63:0]   spill_key;
-            wire [4:0]    spill_fill;
-            wire [1983:0] spill_slots;
-            /* verilator lint_on UNUSEDSIGNAL */
-
             heap_engine heap (
                 .clock(clk_core),
                 .reset_n(reset_core_n),
@@ -289,31 +307,89 @@ module card_top #(
                 .out_key(engine_out_key[64*engine +: 64]),
                 .out_fill(engine_out_fill[5*engine +: 5]),
                 .out_rank(engine_out_rank[64*engine +: 64]),
+                .spill_request(spill_request[engine]),
+                .spill_grant(spill_grant[engine]),
                 .spill_valid(spill_valid[engine]),
-                .spill_ready(spill_ready[engine]),
-                .spill_key(spill_key),
-                .spill_fill(spill_fill),
-                .spill_slots(spill_slots)
+                .spill_first(spill_first[engine]),
+                .spill_last(spill_last[engine]),
+                .spill_data(spill_data[64*engine +: 64]),
+                .spill_fill(spill_fill[5*engine +: 5]),
+                .flush_start(flush_start),
+                .flush_done(flush_done[engine])
             );
         end
     endgenerate
 
-    // spill stub
-    wire spill_clear;
-    wire spilled;
+    // spill and merge
+    wire        spill_clear;
+    wire        spilled;
+    wire        spill_overflow;
+    wire        merge_start;
+    wire        merge_done;
+    wire        pass_go;
+    wire        pass_done;
+    wire        sdram_command_valid;
+    wire        sdram_command_ready;
+    wire        sdram_command_write;
+    wire [23:0] sdram_command_address;
+    wire [6:0]  sdram_command_length;
+    wire        sdram_write_valid;
+    wire        sdram_write_ready;
+    wire [31:0] sdram_write_data;
+    wire        sdram_read_valid;
+    wire        sdram_read_ready;
+    wire [31:0] sdram_read_data;
+    wire        sdram_initialized;
 
-    spill_stub spill (
+    spill_merge spill (
         .clock(clk_core),
         .reset_n(reset_core_n),
         .clear(spill_clear),
+        .query_limit(query_limit),
+        .spilled(spilled),
+        .overflow(spill_overflow),
+        .merge_start(merge_start),
+        .merge_done(merge_done),
+        .spill_request(spill_request),
+        .spill_grant(spill_grant),
         .spill_valid(spill_valid),
-        .spill_ready(spill_ready),
-        .spilled(spilled)
+        .spill_first(spill_first),
+        .spill_last(spill_last),
+        .spill_data(spill_data),
+        .spill_fill(spill_fill),
+        .flush_start(flush_start),
+        .flush_done(flush_done),
+        .token_out(engine_token_out),
+        .engine_busy(engine_busy),
+        .pass_clear(pass_clear),
+        .pass_go(pass_go),
+        .pass_done(pass_done),
+        .merge_valid(merge_valid),
+        .merge_ready(merge_ready),
+        .merge_end(merge_end),
+        .merge_key(merge_key),
+        .merge_rank(merge_rank),
+        .merge_mask(merge_mask),
+        .merge_pattern(merge_pattern),
+        .command_valid(sdram_command_valid),
+        .command_ready(sdram_command_ready),
+        .command_write(sdram_command_write),
+        .command_address(sdram_command_address),
+        .command_length(sdram_command_length),
+        .write_valid(sdram_write_valid),
+        .write_ready(sdram_write_ready),
+        .write_data(sdram_write_data),
+        .read_valid(sdram_read_valid),
+        .read_ready(sdram_read_ready),
+        .read_data(sdram_read_data),
+        .initialized(sdram_initialized)
     );
 
     // result drain
     wire        drain_go;
     wire [7:0]  drain_status;
+    wire        drain_merge;
+    wire        drain_merge_end;
     wire        drain_abort;
     wire        drain_finished;
     wire [15:0] result_ack;
@@ -335,6 +411,10 @@ module card_top #(
         .reset_n(reset_core_n),
         .drain_go(drain_go),
         .drain_status(drain_status),
+        .drain_merge(drain_merge),
+        .merge_end(drain_merge_end),
+        .pass_go(pass_go),
+        .pass_done(pass_done),
         .query_tag(query_tag),
         .result_ack(result_ack),
         .resend(resend),
@@ -463,16 +543,23 @@ module card_top #(
         .link_b_protocol_error(link_b_protocol_error),
         .link_b_retrain(link_b_retrain),
         .dispatch_run(dispatch_run),
+        .dispatch_merge(dispatch_merge),
         .dispatch_flush(dispatch_flush),
         .dispatch_tag_error(dispatch_tag_error),
         .engine_clear(engine_clear),
         .engine_busy(engine_busy),
         .engine_token_out(engine_token_out),
         .engine_ecc_fatal(engine_ecc_fatal),
-        .spill_flag(spilled),
+        .spill_spilled(spilled),
+        .spill_overflow(spill_overflow),
         .spill_clear(spill_clear),
+        .merge_start(merge_start),
+        .merge_done(merge_done),
+        .merge_clear(pass_clear),
         .drain_go(drain_go),
         .drain_status(drain_status),
+        .drain_merge(drain_merge),
+        .drain_merge_end(drain_merge_end),
         .drain_abort(drain_abort),
         .drain_finished(drain_finished)
     );
@@ -561,21 +648,7 @@ module card_top #(
         .flash_miso(flash_miso)
     );
 
-    // sdram controller, core side idle until the spill unit exists
-    wire        sdram_command_valid = 1'b0;
-    wire        sdram_command_write = 1'b0;
-    wire [23:0] sdram_command_address = 24'd0;
-    wire [6:0]  sdram_command_length = 7'd1;
-    wire        sdram_write_valid = 1'b0;
-    wire [31:0] sdram_write_data = 32'd0;
-    wire        sdram_read_ready = 1'b1;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        sdram_command_ready;
-    wire        sdram_write_ready;
-    wire        sdram_read_valid;
-    wire [31:0] sdram_read_data;
-    wire        sdram_initialized;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // sdram controller, core side from the spill unit
     wire [31:0] sdram_dq_out;
     wire        sdram_dq_output_enable;
 

@@ -28,6 +28,7 @@ module query_control (
     output reg        link_b_retrain,
 
     output wire       dispatch_run,
+    output wire       dispatch_merge,
     output wire       dispatch_flush,
     input  wire       dispatch_tag_error,
 
@@ -36,11 +37,17 @@ module query_control (
     input  wire [5:0] engine_token_out,
     input  wire [5:0] engine_ecc_fatal,
 
-    input  wire       spill_flag,
+    input  wire       spill_spilled,
+    input  wire       spill_overflow,
     output wire       spill_clear,
+    output reg        merge_start,
+    input  wire       merge_done,
+    input  wire       merge_clear,
 
     output reg        drain_go,
     output reg  [7:0] drain_status,
+    output reg        drain_merge,
+    output reg        drain_merge_end,
     output wire       drain_abort,
     input  wire       drain_finished
 );
@@ -55,7 +62,7 @@ module query_control (
 
     localparam STATUS_NONE = 8'h00;
     localparam STATUS_DONE = 8'h01;
-    localparam STATUS_SPILL_NOT_BUILT = 8'h03;
+    localparam STATUS_OVERFLOW = 8'h02;
     localparam STATUS_CLOCK_LOST_A = 8'h10;
     localparam STATUS_CLOCK_LOST_B = 8'h11;
     localparam STATUS_CRC_BURST_A = 8'h12;
@@ -146,8 +153,11 @@ module query_control (
             link_a_retrain <= 1'b0;
             link_b_retrain <= 1'b0;
             engine_clear <= 1'b0;
+            merge_start <= 1'b0;
             drain_go <= 1'b0;
             drain_status <= STATUS_NONE;
+            drain_merge <= 1'b0;
+            drain_merge_end <= 1'b0;
             link_a_present_last <= 1'b0;
             link_b_present_last <= 1'b0;
             retrain_hold <= 6'd0;
@@ -157,7 +167,9 @@ module query_control (
             link_a_retrain <= 1'b0;
             link_b_retrain <= 1'b0;
             engine_clear <= 1'b0;
+            merge_start <= 1'b0;
             drain_go <= 1'b0;
+            drain_merge_end <= 1'b0;
             link_a_present_last <= link_a_clock_present;
             link_b_present_last <= link_b_clock_present;
             if (retrain_hold != 6'd0)
@@ -208,10 +220,27 @@ module query_control (
                             state <= RUN;
                     end
                     RUN: begin
+                        // a spilled query is read out pass by pass during merge
                         if (all_tokens) begin
-                            state <= DRAIN;
                             drain_go <= 1'b1;
-                            drain_status <= spill_flag ? STATUS_SPILL_NOT_BUILT : STATUS_DONE;
+                            drain_status <= spill_overflow ? STATUS_OVERFLOW : STATUS_DONE;
+                            drain_merge <= spill_spilled && !spill_overflow;
+                            if (spill_spilled && !spill_overflow) begin
+                                state <= MERGE;
+                                merge_start <= 1'b1;
+                            end else begin
+                                state <= DRAIN;
+                            end
+                        end
+                    end
+                    MERGE: begin
+                        if (merge_clear)
+                            engine_clear <= 1'b1;
+                        if (merge_done) begin
+                            state <= DRAIN;
+                            if (spill_overflow)
+                                drain_status <= STATUS_OVERFLOW;
+                            drain_merge_end <= 1'b1;
                         end
                     end
                     DRAIN: begin
@@ -231,6 +260,7 @@ module query_control (
     end
 
     assign dispatch_run = state == RUN;
+    assign dispatch_merge = state == MERGE;
     assign dispatch_flush = state == ABORT;
     assign drain_abort = state == ABORT;
     assign spill_clear = query_start || abort_now;

@@ -7,6 +7,16 @@ module dispatcher (
     input  wire         flush,
     input  wire [7:0]   query_tag,
 
+    input  wire         merge,
+    input  wire         merge_flush,
+    input  wire         merge_valid,
+    output wire         merge_ready,
+    input  wire         merge_end,
+    input  wire [63:0]  merge_key,
+    input  wire [63:0]  merge_rank,
+    input  wire [53:0]  merge_mask,
+    input  wire [53:0]  merge_pattern,
+
     input  wire         link_a_row_valid,
     output wire         link_a_row_ready,
     input  wire [137:0] link_a_row_entry,
@@ -26,6 +36,9 @@ module dispatcher (
     output wire         row_dispatched,
     output reg          tag_error
 );
+
+    // a merge flush empties the pipeline but keeps the side registers
+    wire pipeline_flush = flush || merge_flush;
 
     localparam ENTRY_END = 128;
     localparam ENTRY_TAG = 130;
@@ -66,12 +79,14 @@ module dispatcher (
     wire b_eligible = b_valid && !b_ended;
     assign take_a = run && !flush && room && a_eligible && (!b_eligible || !prefer_b);
     assign take_b = run && !flush && room && b_eligible && !take_a;
+    assign merge_ready = merge && !pipeline_flush && room;
+    wire take_merge = merge_valid && merge_ready;
 
     wire [137:0] taken = take_a ? a_entry : b_entry;
     wire         taken_end = taken[ENTRY_END];
     wire         tag_match = taken[ENTRY_TAG +: 8] == query_tag;
     wire         take = take_a || take_b;
-    wire         admit = take && tag_match;
+    wire         admit = take && tag_match || take_merge;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -105,15 +120,18 @@ module dispatcher (
     reg [31:0] stage_left [0:4];
     reg [31:0] stage_right [0:4];
 
-    wire [63:0] taken_key = taken_end ? {63'd0, take_b} : taken[127:64];
-    wire [63:0] taken_rank = taken_end ? 64'd0 : {taken[63:32], ~taken[31:0]};
+    // re-injected entries carry rank words, and a merge end marker has key 0
+    wire        entry_end = merge ? merge_end : taken_end;
+    wire [63:0] entry_key = merge ? (merge_end ? 64'd0 : merge_key) :
+                            taken_end ? {63'd0, take_b} : taken[127:64];
+    wire [63:0] entry_rank = merge ? merge_rank : taken_end ? 64'd0 : {taken[63:32], ~taken[31:0]};
 
     always @(posedge clock) begin
-        stage_token[0] <= taken_end;
-        stage_key[0] <= taken_key;
-        stage_rank[0] <= taken_rank;
-        stage_left[0] <= taken[127:96];
-        stage_right[0] <= taken[95:64];
+        stage_token[0] <= entry_end;
+        stage_key[0] <= entry_key;
+        stage_rank[0] <= entry_rank;
+        stage_left[0] <= entry_key[63:32];
+        stage_right[0] <= entry_key[31:0];
     end
 
     // hash rounds, one per stage
@@ -169,6 +187,11 @@ module dispatcher (
 
     wire [40:0] hash = {stage_left[4][8:0], stage_right[4]};
 
+    // sub-pass filter of a merge pass, on h[51] upwards and then from h[0]
+    wire [53:0] subpass = {stage_left[4][8:0], stage_right[4], stage_left[4][31:19]};
+    wire        subpass_match = stage_token[4] || ((subpass ^ merge_pattern) & merge_mask) == 54'd0;
+    reg         filtered;
+
     always @(posedge clock) begin
         stage_token[5] <= stage_token[4];
         stage_key[5] <= stage_key[4];
@@ -183,13 +206,17 @@ module dispatcher (
         if (!reset_n) begin
             for (stage = 0; stage < 6; stage = stage + 1)
                 stage_valid[stage] <= 1'b0;
-        end else if (flush) begin
+            filtered <= 1'b0;
+        end else if (pipeline_flush) begin
             for (stage = 0; stage < 6; stage = stage + 1)
                 stage_valid[stage] <= 1'b0;
+            filtered <= 1'b0;
         end else begin
             stage_valid[0] <= admit;
-            for (stage = 1; stage < 6; stage = stage + 1)
+            for (stage = 1; stage < 5; stage = stage + 1)
                 stage_valid[stage] <= stage_valid[stage-1];
+            stage_valid[5] <= stage_valid[4] && subpass_match;
+            filtered <= stage_valid[4] && !subpass_match;
         end
     end
 
@@ -206,7 +233,7 @@ module dispatcher (
     /* verilator lint_on UNUSEDSIGNAL */
 
     sync_fifo #(.WIDTH(FIFO_WIDTH), .ADDRESS_BITS(FIFO_BITS)) output_fifo (
-        .clock(clock), .reset_n(reset_n), .clear(flush),
+        .clock(clock), .reset_n(reset_n), .clear(pipeline_flush),
         .write_valid(stage_valid[5]), .write_ready(fifo_write_ready),
         .write_data({stage_token[5], stage_key[5], stage_rank[5], stage_set, stage_tag, stage_engine}),
         .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_data),
@@ -219,14 +246,14 @@ module dispatcher (
     wire accept = out_valid && (in_token ? &engine_in_ready : |(out_select & engine_in_ready));
     assign fifo_ready = !out_valid || accept;
     assign engine_in_valid = {6{out_valid}} & (in_token ? {6{&engine_in_ready}} : out_select);
-    assign row_dispatched = accept && !in_token;
+    assign row_dispatched = accept && !in_token && !merge;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             out_valid <= 1'b0;
             out_select <= 6'd0;
             reserved <= 0;
-        end else if (flush) begin
+        end else if (pipeline_flush) begin
             out_valid <= 1'b0;
             out_select <= 6'd0;
             reserved <= 0;
@@ -235,7 +262,7 @@ module dispatcher (
                 out_valid <= fifo_valid;
                 out_select <= 6'd1 << fifo_data[2:0];
             end
-            reserved <= reserved + take - accept - tag_error;
+            reserved <= reserved + (take || take_merge) - accept - tag_error - filtered;
         end
     end
 

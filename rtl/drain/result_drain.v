@@ -4,6 +4,10 @@ module result_drain (
 
     input  wire         drain_go,
     input  wire [7:0]   drain_status,
+    input  wire         drain_merge,
+    input  wire         merge_end,
+    input  wire         pass_go,
+    output reg          pass_done,
     input  wire [7:0]   query_tag,
     input  wire [15:0]  result_ack,
     input  wire         resend,
@@ -51,6 +55,7 @@ module result_drain (
     localparam END_WAIT     = 4'd8;
     localparam END_WRITE    = 4'd9;
     localparam ACK_WAIT     = 4'd10;
+    localparam PASS_WAIT    = 4'd11;
 
     localparam EMIT_KEY_HIGH = 2'd0;
     localparam EMIT_KEY_LOW  = 2'd1;
@@ -92,6 +97,9 @@ module result_drain (
 
     reg  [3:0]  state;
     reg         go_pending;
+    reg         merging;
+    reg         pass_pending;
+    reg         end_pending;
     reg  [7:0]  tag;
     reg  [7:0]  status;
 
@@ -230,6 +238,10 @@ module result_drain (
         if (!reset_n) begin
             state <= IDLE;
             go_pending <= 1'b0;
+            merging <= 1'b0;
+            pass_pending <= 1'b0;
+            end_pending <= 1'b0;
+            pass_done <= 1'b0;
             key <= 64'd0;
             tag <= 8'd0;
             status <= 8'd0;
@@ -254,6 +266,7 @@ module result_drain (
             drain_finished <= 1'b0;
         end else begin
             drain_finished <= 1'b0;
+            pass_done <= 1'b0;
 
             // made trails build_sequence by one cycle, so the last word of a frame is
             // in the store before the sender can see the frame
@@ -270,9 +283,17 @@ module result_drain (
             if (drain_go && state == IDLE)
                 go_pending <= 1'b1;
 
+            // merge passes may be asked for before the drain has left idle
+            if (pass_go)
+                pass_pending <= 1'b1;
+            if (merge_end)
+                end_pending <= 1'b1;
+
             if (abort) begin
                 state <= IDLE;
                 go_pending <= 1'b0;
+                pass_pending <= 1'b0;
+                end_pending <= 1'b0;
                 frame_open <= 1'b0;
             end else begin
                 case (state)
@@ -282,6 +303,7 @@ module result_drain (
                             go_pending <= 1'b0;
                             tag <= query_tag;
                             status <= drain_status;
+                            merging <= drain_merge;
                             engine <= 3'd0;
                             build_sequence <= 16'd0;
                             made <= 16'd0;
@@ -292,7 +314,24 @@ module result_drain (
                             groups_sent <= 32'd0;
                             rows_sent <= 32'd0;
                             header_index <= 3'd0;
-                            state <= drain_status == STATUS_DONE ? ENGINE_START : END_WAIT;
+                            if (drain_status != STATUS_DONE)
+                                state <= END_WAIT;
+                            else if (drain_merge)
+                                state <= PASS_WAIT;
+                            else
+                                state <= ENGINE_START;
+                        end
+
+                    PASS_WAIT:
+                        if (pass_pending) begin
+                            pass_pending <= 1'b0;
+                            engine <= 3'd0;
+                            state <= ENGINE_START;
+                        end else if (end_pending) begin
+                            end_pending <= 1'b0;
+                            status <= drain_status;
+                            engines_finished <= 1'b1;
+                            state <= frame_open ? CLOSE : END_WAIT;
                         end
 
                     ENGINE_START:
@@ -308,7 +347,10 @@ module result_drain (
                                     state <= RANKS;
                             end
                         end else if (engine_done_seen) begin
-                            if (engine == LAST_ENGINE) begin
+                            if (engine == LAST_ENGINE && merging) begin
+                                pass_done <= 1'b1;
+                                state <= PASS_WAIT;
+                            end else if (engine == LAST_ENGINE) begin
                                 engines_finished <= 1'b1;
                                 state <= frame_open ? CLOSE : END_WAIT;
                             end else begin

@@ -34,11 +34,15 @@ module heap_engine (
     output reg  [4:0]    out_fill,
     output reg  [63:0]   out_rank,
 
+    output reg           spill_request,
+    input  wire          spill_grant,
     output reg           spill_valid,
-    input  wire          spill_ready,
-    output reg  [63:0]   spill_key,
+    output reg           spill_first,
+    output reg           spill_last,
+    output reg  [63:0]   spill_data,
     output reg  [4:0]    spill_fill,
-    output reg  [1983:0] spill_slots
+    input  wire          flush_start,
+    output reg           flush_done
 );
 
     localparam REJECT   = 2'd0;
@@ -56,13 +60,15 @@ module heap_engine (
     wire [4:0] limit = query_limit;
 
     // clear after reset and on request
+    reg        cleared;
     reg        clearing;
     reg [10:0] clear_count;
-    wire       clear_start = clear || (!clearing && clear_count == 11'd0);
+    wire       clear_start = clear || !cleared;
 
     // engine state
     reg        evicting;
     reg        reading;
+    reg        flushing;
     reg        repairing;
     reg        probe_fatal;
 
@@ -76,40 +82,30 @@ module heap_engine (
     wire [4:0]  inject_level = inject_open && inject_memory >= 3'd2 && inject_memory <= 3'd6
                              ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
 
-    // input FIFO
+    // input FIFO, kept as the replay buffer until each row retires
 
-    wire         fifo_ready;
-    wire         fifo_valid;
-    wire [153:0] fifo_head;
-    wire         fifo_pop;
-    wire [4:0]   fifo_level;
+    (* ram_style = "distributed" *)
+    reg  [25:0]  row_group [0:15];
+    (* ram_style = "distributed" *)
+    reg  [127:0] row_data [0:15];
+    reg  [4:0]   write_pointer;
+    reg  [4:0]   issue_pointer;
+    reg  [4:0]   retire_pointer;
 
-    sync_fifo #(.WIDTH(154), .ADDRESS_BITS(4)) input_fifo (
-        .clock(clock),
-        .reset_n(reset_n),
-        .clear(clear_start),
-        .write_valid(in_valid && !clearing),
-        .write_ready(fifo_ready),
-        .write_data({in_token, in_key, in_rank, in_set, in_tag}),
-        .read_valid(fifo_valid),
-        .read_ready(fifo_pop),
-        .read_data(fifo_head),
-        .level(fifo_level)
-    );
+    wire fifo_full = write_pointer[3:0] == retire_pointer[3:0] && write_pointer[4] != retire_pointer[4];
+    assign in_ready = !fifo_full && !clearing && !clear_start;
+    wire row_write = in_valid && in_ready;
 
-    assign in_ready = fifo_ready && !clearing;
+    always @(posedge clock)
+        if (row_write) begin
+            row_group[write_pointer[3:0]] <= {in_token, in_set, in_tag};
+            row_data[write_pointer[3:0]] <= {in_key, in_rank};
+        end
 
-    // the next row waits in a register so that its busy check is made a cycle ahead
-    reg         head_valid;
-    reg         head_token;
-    reg  [63:0] head_key;
-    reg  [63:0] head_rank;
-    reg  [8:0]  head_set;
-    reg  [15:0] head_tag;
-    reg         head_busy;
-    wire        head_leaves;
-    wire        head_load = fifo_valid && (!head_valid || head_leaves);
-    assign      fifo_pop = head_load;
+    wire [25:0] head_entry = row_group[issue_pointer[3:0]];
+    wire        head_token = head_entry[25];
+    wire [24:0] head_group = head_entry[24:0];
+    wire        head_waiting = issue_pointer != write_pointer;
 
     // free heap pool
 
@@ -176,11 +172,10 @@ module heap_engine (
         .read_data(key_read_data)
     );
 
-    // metadata {way, overflow, set, f, valid}
-    (* ram_style = "distributed" *)
+    // metadata {way, overflow, set, f, valid}, read with the key store
+    (* ram_style = "block", no_rw_check *)
     reg  [24:0] metadata [0:127];
-    wire [6:0]  metadata_read_address;
-    wire [24:0] metadata_word = metadata[metadata_read_address];
+    reg  [24:0] metadata_word;
     wire        metadata_write;
     wire [6:0]  metadata_write_address;
     wire [24:0] metadata_write_word;
@@ -188,10 +183,13 @@ module heap_engine (
     reg  [6:0]  control_metadata_address;
     reg  [24:0] control_metadata_word;
 
-    always @(posedge clock)
+    always @(posedge clock) begin
         if (metadata_write)
             metadata[metadata_write_address] <= metadata_write_word
                                                ^ (inject_metadata ? inject_mask[24:0] : 25'd0);
+        if (key_read_enable)
+            metadata_word <= metadata[key_read_address];
+    end
 
     wire [5:0]  metadata_syndrome;
     wire        metadata_error;
@@ -273,50 +271,27 @@ module heap_engine (
         .event_fatal(sift_fatal)
     );
 
-    // probe pipeline
+    // probe pipeline, every stage carries the FIFO index of its row
 
     reg         s1_valid;
-    reg         s1_squashed;
-    reg  [63:0] s1_key;
-    reg  [63:0] s1_rank;
+    reg  [4:0]  s1_index;
     reg  [8:0]  s1_set;
     reg  [15:0] s1_tag;
-    reg  [4:0]  s1_arrival;
-    reg         s1_again;
+    reg         s1_busy;
 
     reg         s2_valid;
-    reg         s2_squashed;
-    reg  [63:0] s2_key;
-    reg  [63:0] s2_rank;
+    reg         s2_retry;
+    reg  [4:0]  s2_index;
     reg  [8:0]  s2_set;
     reg  [15:0] s2_tag;
-    reg  [4:0]  s2_arrival;
-    reg         s2_again;
-    reg         s2_retry;
     reg  [7:0]  s2_overflow_match;
     reg         s2_overflow_several;
     reg  [6:0]  s2_default_heap;
 
-    // copy of the S3 row, used by S2 in the cycle after a retry
-    reg  [63:0] retry_key;
-    reg  [63:0] retry_rank;
-    reg  [8:0]  retry_set;
-    reg  [15:0] retry_tag;
-    reg  [4:0]  retry_arrival;
-    reg         retry_again;
-    reg  [103:0] retry_word;
-    reg  [11:0] retry_mask;
-    reg         retry_multiple;
-    reg  [7:0]  retry_spill_free;
-
     reg         s3_valid;
-    reg         s3_squashed;
-    reg  [63:0] s3_key;
-    reg  [63:0] s3_rank;
+    reg  [4:0]  s3_index;
     reg  [8:0]  s3_set;
     reg  [15:0] s3_tag;
-    reg  [4:0]  s3_arrival;
-    reg         s3_again;
     reg  [103:0] s3_word;
     reg  [11:0] s3_mask;
     reg  [6:0]  s3_heap;
@@ -325,13 +300,11 @@ module heap_engine (
     reg         s3_retried;
 
     reg         s4_valid;
-    reg         s4_squashed;
+    reg  [4:0]  s4_index;
     reg  [63:0] s4_key;
     reg  [63:0] s4_rank;
     reg  [8:0]  s4_set;
     reg  [15:0] s4_tag;
-    reg  [4:0]  s4_arrival;
-    reg         s4_again;
     reg  [1:0]  s4_decision;
     reg         s4_found;
     reg  [103:0] s4_word;
@@ -348,23 +321,13 @@ module heap_engine (
     reg  [7:0]  s4_rank_check;
     reg  [7:0]  s4_key_check;
 
-    reg  [4:0]  arrival_count;
-
     wire stall = sift_hold;
 
     // read port owner
     wire      probe_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
     reg [8:0] control_set;
     reg [6:0] control_heap;
-    wire      control_owns = clearing || reading || evicting && probe_empty;
-
-    // S2 tag match and reads
-    wire [63:0] s2_row_key = s2_retry ? retry_key : s2_key;
-    wire [63:0] s2_row_rank = s2_retry ? retry_rank : s2_rank;
-    wire [8:0]  s2_row_set = s2_retry ? retry_set : s2_set;
-    wire [15:0] s2_row_tag = s2_retry ? retry_tag : s2_tag;
-    wire [4:0]  s2_row_arrival = s2_retry ? retry_arrival : s2_arrival;
-    wire        s2_row_again = s2_retry ? retry_again : s2_again;
+    wire      control_owns = clearing || reading || (evicting || flushing) && probe_empty;
 
     // the overflow store is matched in S1, its contents change only with an
     // allocation or an eviction, both of which squash S1
@@ -409,10 +372,7 @@ module heap_engine (
 
     wire [6:0]  s2_found_heap = s2_directory_heaps[6:0] | s2_directory_heaps[13:7]
                               | s2_directory_heaps[20:14] | s2_directory_heaps[27:21] | s2_default_heap;
-    wire [11:0] s2_found_mask = s2_retry ? retry_mask : {s2_overflow_match, s2_directory_match};
-    wire [103:0] s2_found_word = s2_retry ? retry_word : directory_read_data;
 
-    // a second match may send the row round again, so nothing issues behind it
     reg [2:0] directory_count;
     integer other;
     always @(*) begin
@@ -420,11 +380,14 @@ module heap_engine (
         for (other = 0; other < 4; other = other + 1)
             directory_count = directory_count + {2'd0, s2_directory_match[other]};
     end
-    wire s2_multiple = s2_retry ? retry_multiple
-                     : directory_count > 3'd1 || s2_overflow_several
-                       || directory_count != 3'd0 && s2_overflow_match != 8'd0;
+    wire s2_multiple = directory_count > 3'd1 || s2_overflow_several
+                    || directory_count != 3'd0 && s2_overflow_match != 8'd0;
 
-    // S3 compares and decision
+    // S3 compares and decision, key and rank come from the FIFO at the row's index
+    wire [127:0] s3_entry = row_data[s3_index[3:0]];
+    wire [63:0]  s3_key = s3_entry[127:64];
+    wire [63:0]  s3_rank = s3_entry[63:0];
+
     reg  [3:0]  s3_first;
     always @(*) begin
         s3_first = NO_MATCH;
@@ -489,10 +452,13 @@ module heap_engine (
         endcase
     end
 
-    wire s3_live = s3_valid && !s3_squashed;
     wire s3_hit = s3_found && s3_key_equal;
     wire [1:0] s3_decision = s3_hit ? (s3_room || s3_above_root ? ACCEPT : REJECT)
                            : pool_nonempty && s3_target != 4'd15 ? ALLOCATE : EVICT;
+
+    // a row with several matching ways, or whose key differs from a way while a
+    // later way matches, goes back to S2 with the next way
+    wire s3_retry = s3_valid && !stall && (!s3_exact || s3_found && !s3_key_equal && s3_later);
 
     wire [7:0] s3_word_syndrome;
     wire       s3_word_error;
@@ -549,19 +515,17 @@ module heap_engine (
         .data_out(s4_metadata_fixed), .check_out(s4_metadata_fixed_check),
         .uncorrectable(s4_metadata_bad));
 
-    wire s4_live = s4_valid && !s4_squashed;
     wire s4_read_error = s4_directory_error
                       || s4_found && (s4_key_error || s4_root_error || s4_metadata_error);
-    wire s4_error = s4_live && !probe_fatal && s4_read_error;
+    wire s4_error = s4_valid && !probe_fatal && s4_read_error;
     wire s4_bad = s4_directory_error && s4_word_bad
                || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
                                || s4_metadata_error && s4_metadata_bad);
-    wire s4_commit = s4_live && !s4_error && !stall;
+    wire s4_commit = s4_valid && !s4_error && !stall;
     wire s4_accept = s4_commit && s4_decision == ACCEPT;
     wire s4_allocate = s4_commit && s4_decision == ALLOCATE;
     wire s4_evict = s4_commit && s4_decision == EVICT;
-    wire s4_push = !stall && s4_valid && (s4_squashed || s4_error || s4_decision == EVICT);
-    wire squash_all = s4_allocate || s4_evict || s4_error;
+    wire s4_retire = s4_commit && s4_decision != EVICT;
     wire [24:0] s4_group = {s4_set, s4_tag};
 
     wire [4:0]  s4_fill = s4_metadata[5:1];
@@ -569,290 +533,126 @@ module heap_engine (
 
     assign pool_pop = s4_allocate;
 
-    // squashes from S4
-    wire s1_squash = s1_valid && !s1_squashed && (squash_all || s4_accept && {s1_set, s1_tag} == s4_group);
-    wire s2_squash = s2_valid && !s2_squashed && (squash_all || s4_accept && {s2_row_set, s2_row_tag} == s4_group);
-    wire s3_squash = s3_valid && !s3_squashed && (squash_all || s4_accept && {s3_set, s3_tag} == s4_group);
-    // a row squashed in the cycle of its retry goes round as a bubble
-    wire s3_retry = s3_live && !stall && (!s3_exact || s3_found && !s3_key_equal && s3_later);
-    wire hold_issue = s3_live && s3_multiple;
+    // every decision but a reject squashes S1 to S3, an evicted or failed row issues again
+    wire       s4_squash = s4_valid && !stall && (s4_decision != REJECT || s4_error);
+    wire [4:0] s4_replay = s4_error || s4_decision == EVICT ? s4_index : s4_index + 5'd1;
 
-    // re-issue queue and issue
+    // issue, the busy check of the issuing row takes effect in S1
+    wire issue_open = !clearing && !reading && !flushing && !evicting && !repairing && !stall;
+    wire issue = issue_open && head_waiting && !head_token;
+    wire s1_bounce = s1_valid && s1_busy;
 
-    wire         queue_valid;
-    wire [143:0] queue_row;
-    wire [8:0]   queue_set;
-    wire [4:0]   queue_arrival;
-    wire [3:0]   queue_count;
-    wire [7:0]   queue_slot_valid;
-    wire [71:0]  queue_slot_sets;
-    wire         queue_pop;
-
-    // queue push register
-    reg         pushed_valid;
-    reg [143:0] pushed_row;
-    reg [8:0]   pushed_set;
-    reg [4:0]   pushed_arrival;
-
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            pushed_valid <= 1'b0;
-        else
-            pushed_valid <= s4_push && !clear_start;
-
-    always @(posedge clock) begin
-        pushed_row <= {s4_key, s4_rank, s4_tag};
-        pushed_set <= s4_set;
-        pushed_arrival <= s4_arrival;
-    end
-
-    engine_reissue reissue (
-        .clock(clock),
-        .reset_n(reset_n),
-        .clear(clear_start),
-        .push_valid(pushed_valid),
-        .push_row(pushed_row),
-        .push_set(pushed_set),
-        .push_arrival(pushed_arrival),
-        .pop(queue_pop),
-        .head_valid(queue_valid),
-        .head_row(queue_row),
-        .head_set(queue_set),
-        .head_arrival(queue_arrival),
-        .count(queue_count),
-        .slot_valid(queue_slot_valid),
-        .slot_sets(queue_slot_sets)
-    );
-
-    wire [15:0] queue_tag = queue_row[15:0];
-
-    // a group is busy while its sift is in flight or being launched, and a set is
-    // held while a squashed row of it is still on its way to the queue
-    wire s4_launching = s4_live && (s4_decision == ACCEPT || s4_decision == ALLOCATE);
-    wire [24:0] queue_group = {queue_set, queue_tag};
-    wire [24:0] head_group = {head_set, head_tag};
-    wire [24:0] fifo_group = fifo_head[24:0];
-    wire [24:0] s3_group = {s3_set, s3_tag};
-
-    // an S3 row about to launch counts as busy, it is in S4 by the time the check is used
-    wire s3_launching = s3_live && !s3_retry && (s3_decision == ACCEPT || s3_decision == ALLOCATE);
-    reg queue_busy;
-    reg head_busy_next;
-    reg fifo_busy_next;
-    reg head_queued;
+    reg head_busy;
     integer entry;
-
     always @(*) begin
-        queue_busy = s4_launching && s4_group == queue_group;
-        head_busy_next = s4_launching && s4_group == head_group || s3_launching && s3_group == head_group;
-        fifo_busy_next = s4_launching && s4_group == fifo_group || s3_launching && s3_group == fifo_group;
-        for (entry = 0; entry < 9; entry = entry + 1) begin
-            if (busy_valid[entry] && busy_group[25*entry +: 25] == queue_group)
-                queue_busy = 1'b1;
+        head_busy = 1'b0;
+        for (entry = 0; entry < 9; entry = entry + 1)
             if (busy_valid[entry] && busy_group[25*entry +: 25] == head_group)
-                head_busy_next = 1'b1;
-            if (busy_valid[entry] && busy_group[25*entry +: 25] == fifo_group)
-                fifo_busy_next = 1'b1;
-        end
-        head_queued = s4_push && s4_set == head_set || pushed_valid && pushed_set == head_set;
-        for (entry = 0; entry < 8; entry = entry + 1)
-            if (queue_slot_valid[entry] && queue_slot_sets[9*entry +: 9] == head_set)
-                head_queued = 1'b1;
+                head_busy = 1'b1;
     end
-
-    wire s1_bubble = s1_valid && (s1_squashed || s1_squash);
-    wire s2_bubble = s2_valid && (s2_squashed || s2_squash);
-    wire s3_bubble = s3_valid && (s3_squashed || s3_squash);
-    wire queue_bubble = s1_bubble && s1_set == queue_set || s2_bubble && s2_row_set == queue_set
-                     || s3_bubble && s3_set == queue_set;
-    wire head_bubble = s1_bubble && s1_set == head_set || s2_bubble && s2_row_set == head_set
-                    || s3_bubble && s3_set == head_set;
-
-    wire engine_idle = !clearing && !reading;
-    wire issue_open = engine_idle && !evicting && !repairing && !stall && !hold_issue
-                   && !(s4_live && s4_decision == EVICT);
-
-    // the head's busy check is made one cycle ahead, counting the S3 row as launching,
-    // and a head that has just changed waits one cycle for it. A row of the head's set
-    // going into the queue now may be older than the head.
-    reg queue_busy_held;
-    reg queue_head_new;
-
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n) begin
-            queue_busy_held <= 1'b1;
-            queue_head_new <= 1'b1;
-        end else begin
-            queue_busy_held <= queue_busy || s3_valid && {s3_set, s3_tag} == queue_group;
-            queue_head_new <= queue_pop || pushed_valid || clear_start;
-        end
-
-    wire queue_may = queue_valid && !queue_head_new && !queue_busy_held && !queue_bubble
-                  && !(s4_push && s4_set == queue_set) && !(pushed_valid && pushed_set == queue_set);
-    wire queue_room = {1'b0, queue_count} + {4'd0, s4_push} + {4'd0, pushed_valid} <= 5'd4;
-    wire fifo_row = head_valid && !head_token;
-    // arrival numbers are compared modulo 32, so a new row waits while a re-issued row
-    // is eleven or more arrivals behind
-    wire [4:0] queue_lag = arrival_count - queue_arrival;
-    wire [4:0] s1_lag = arrival_count - s1_arrival;
-    wire [4:0] s2_lag = arrival_count - s2_row_arrival;
-    wire [4:0] s3_lag = arrival_count - s3_arrival;
-    wire [4:0] s4_lag = arrival_count - s4_arrival;
-    wire [4:0] pushed_lag = arrival_count - pushed_arrival;
-    wire arrival_window = !(queue_valid && queue_lag > 5'd10)
-                       && !(s1_valid && s1_again && s1_lag > 5'd10)
-                       && !(s2_valid && s2_row_again && s2_lag > 5'd10)
-                       && !(s3_valid && s3_again && s3_lag > 5'd10)
-                       && !(s4_valid && s4_again && s4_lag > 5'd10)
-                       && !(pushed_valid && pushed_lag > 5'd10);
-
-    wire fifo_may = fifo_row && queue_room && arrival_window && !head_busy && !head_bubble && !head_queued;
-
-    wire issue_queue = issue_open && queue_may;
-    wire issue_fifo = issue_open && !queue_may && fifo_may;
-    assign queue_pop = issue_queue;
 
     // end token
-    wire token_leaves = engine_idle && head_valid && head_token && !evicting && !repairing
-                     && probe_empty && !queue_valid && !pushed_valid && sift_empty;
-
-    assign head_leaves = issue_fifo || token_leaves;
-
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n) begin
-            head_valid <= 1'b0;
-            head_busy <= 1'b1;
-        end else if (clear_start) begin
-            head_valid <= 1'b0;
-            head_busy <= 1'b1;
-        end else begin
-            if (head_load || head_leaves)
-                head_valid <= head_load;
-            head_busy <= head_load ? fifo_busy_next : head_busy_next;
-        end
-
-    always @(posedge clock)
-        if (head_load) begin
-            head_token <= fifo_head[153];
-            head_key <= fifo_head[152:89];
-            head_rank <= fifo_head[88:25];
-            head_set <= fifo_head[24:16];
-            head_tag <= fifo_head[15:0];
-        end
-
+    wire token_leaves = !clearing && !reading && !flushing && !evicting && !repairing
+                     && head_waiting && head_token && retire_pointer == issue_pointer
+                     && probe_empty && sift_empty;
 
     // memory read ports
-
-
     assign directory_read_enable = !stall;
     assign directory_read_address = control_owns ? control_set : s1_set;
     assign key_read_enable = !stall;
     assign key_read_address = s2_found_heap;
     assign root_read_enable = !stall;
     assign root_read_address = s2_found_heap;
-    assign metadata_read_address = s3_heap;
 
-    // probe registers
+    // FIFO pointers and probe registers
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            write_pointer <= 5'd0;
+            issue_pointer <= 5'd0;
+            retire_pointer <= 5'd0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
             s4_valid <= 1'b0;
-            s1_squashed <= 1'b0;
-            s2_squashed <= 1'b0;
-            s3_squashed <= 1'b0;
-            s4_squashed <= 1'b0;
             s2_retry <= 1'b0;
-            arrival_count <= 5'd0;
         end else if (clear_start) begin
+            write_pointer <= 5'd0;
+            issue_pointer <= 5'd0;
+            retire_pointer <= 5'd0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
             s4_valid <= 1'b0;
-            s1_squashed <= 1'b0;
-            s2_squashed <= 1'b0;
-            s3_squashed <= 1'b0;
-            s4_squashed <= 1'b0;
             s2_retry <= 1'b0;
-            arrival_count <= 5'd0;
-        end else if (!stall) begin
-            if (issue_fifo)
-                arrival_count <= arrival_count + 5'd1;
+        end else begin
+            if (row_write)
+                write_pointer <= write_pointer + 5'd1;
 
-            // on a retry the S3 row goes back to S2, the S2 row moves on and S1
-            // keeps its row, which was held from issue while S3 could retry
-            s1_valid <= hold_issue ? s1_valid && s3_retry : issue_queue || issue_fifo;
-            s1_squashed <= hold_issue && s3_retry && (s1_squashed || s1_squash);
-            s2_valid <= s3_retry || s1_valid;
-            s2_squashed <= s3_retry ? s3_squash : s1_squashed || s1_squash;
-            s2_retry <= s3_retry;
-            s3_valid <= s2_valid;
-            s3_squashed <= s2_squashed || s2_squash;
-            s4_valid <= s3_valid && !s3_retry;
-            s4_squashed <= s3_squashed || s3_squash;
+            if (token_leaves) begin
+                issue_pointer <= issue_pointer + 5'd1;
+                retire_pointer <= retire_pointer + 5'd1;
+            end else if (!stall) begin
+                if (s4_squash)
+                    issue_pointer <= s4_replay;
+                else if (s3_retry)
+                    issue_pointer <= s3_index + 5'd1;
+                else if (s1_bounce)
+                    issue_pointer <= s1_index;
+                else if (issue)
+                    issue_pointer <= issue_pointer + 5'd1;
+
+                if (s4_retire)
+                    retire_pointer <= retire_pointer + 5'd1;
+            end
+
+            // on a retry the S3 row goes back to S2 and S3 is left empty for a cycle
+            if (!stall) begin
+                s1_valid <= issue && !s4_squash && !s3_retry && !s1_bounce;
+                s2_valid <= !s4_squash && (s3_retry || s1_valid && !s1_busy);
+                s2_retry <= s3_retry && !s4_squash;
+                s3_valid <= s2_valid && !s4_squash && !s3_retry;
+                s4_valid <= s3_valid && !s4_squash && !s3_retry;
+            end
         end
     end
 
     always @(posedge clock) begin
         if (!stall) begin
-            if (issue_queue) begin
-                s1_key <= queue_row[143:80];
-                s1_rank <= queue_row[79:16];
-                s1_set <= queue_set;
-                s1_tag <= queue_tag;
-                s1_arrival <= queue_arrival;
-                s1_again <= 1'b1;
-            end else if (issue_fifo) begin
-                s1_key <= head_key;
-                s1_rank <= head_rank;
-                s1_set <= head_set;
-                s1_tag <= head_tag;
-                s1_arrival <= arrival_count;
-                s1_again <= 1'b0;
-            end
+            s1_index <= issue_pointer;
+            s1_set <= head_group[24:16];
+            s1_tag <= head_group[15:0];
+            s1_busy <= head_busy;
 
-            s2_key <= s1_key;
-            s2_rank <= s1_rank;
+            s2_index <= s3_retry ? s3_index : s1_index;
             s2_set <= s1_set;
             s2_tag <= s1_tag;
-            s2_arrival <= s1_arrival;
-            s2_again <= s1_again;
             s2_overflow_match <= s1_overflow_match;
             s2_overflow_several <= s1_overflow_count > 4'd1;
             s2_default_heap <= s3_retry ? s3_next_heap : control_owns ? control_heap : s1_overflow_heap;
 
-            retry_key <= s3_key;
-            retry_rank <= s3_rank;
-            retry_set <= s3_set;
-            retry_tag <= s3_tag;
-            retry_arrival <= s3_arrival;
-            retry_again <= s3_again;
-            retry_word <= s3_word;
-            retry_mask <= s3_round_mask;
-            retry_multiple <= s3_round_count > 4'd1;
-            retry_spill_free <= s3_spill_free;
-
-            s3_key <= s2_row_key;
-            s3_rank <= s2_row_rank;
-            s3_set <= s2_row_set;
-            s3_tag <= s2_row_tag;
-            s3_arrival <= s2_row_arrival;
-            s3_again <= s2_row_again;
-            s3_word <= s2_found_word;
-            s3_mask <= s2_found_mask;
+            // a row that goes round again keeps its S3 word and set, with the ways left
+            s3_index <= s2_index;
             s3_heap <= s2_found_heap;
-            s3_retried <= s2_retry;
-            s3_spill_free <= s2_retry ? retry_spill_free : ~overflow_valid;
-            s3_multiple <= s2_multiple;
+            if (s3_retry) begin
+                s3_mask <= s3_round_mask;
+                s3_multiple <= s3_round_count > 4'd1;
+                s3_retried <= 1'b1;
+            end else if (!s2_retry) begin
+                s3_set <= s2_set;
+                s3_tag <= s2_tag;
+                s3_word <= directory_read_data;
+                s3_mask <= {s2_overflow_match, s2_directory_match};
+                s3_multiple <= s2_multiple;
+                s3_retried <= 1'b0;
+                s3_spill_free <= ~overflow_valid;
+            end
 
+            s4_index <= s3_index;
             s4_key <= s3_key;
             s4_rank <= s3_rank;
             s4_set <= s3_set;
             s4_tag <= s3_tag;
-            s4_arrival <= s3_arrival;
-            s4_again <= s3_again;
             s4_decision <= s3_decision;
             s4_found <= s3_found;
             s4_word <= s3_word;
@@ -877,13 +677,19 @@ module heap_engine (
     localparam EVICT_WAIT  = 2'd0;
     localparam EVICT_READ  = 2'd1;
     localparam EVICT_WRITE = 2'd2;
-    localparam EVICT_HAND  = 2'd3;
 
     reg [1:0]   evict_phase;
     reg [5:0]   evict_step;
     reg [6:0]   evict_heap;
     reg [6:0]   victim_pointer;
     reg [18:0]  evict_metadata;
+
+    localparam FLUSH_NEXT = 1'b0;
+    localparam FLUSH_META = 1'b1;
+
+    reg         flush_phase;
+    reg [7:0]   flush_heap;
+    reg [1:0]   flush_delay;
 
     localparam READ_NEXT   = 3'd0;
     localparam READ_META   = 3'd1;
@@ -953,12 +759,13 @@ module heap_engine (
         end
     endfunction
 
-    wire [5:0] issue_place = slot_place(evict_step[4:0] + 5'd2);
-    wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd3);
+    wire [5:0] issue_place = slot_place(evict_step[4:0] + 5'd1);
+    wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd4);
     assign     access_select = taken_place[2:0];
 
     // the directory word is checked no earlier than step 12
-    wire [5:0] evict_end = limit > 5'd9 ? {1'b0, limit} + 6'd3 : 6'd12;
+    wire [5:0] evict_last = {1'b0, limit} + 6'd3;
+    wire [5:0] evict_end = limit > 5'd9 ? evict_last : 6'd12;
 
     always @(*) begin
         directory_new = s4_word[95:0];
@@ -1008,6 +815,7 @@ module heap_engine (
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            cleared <= 1'b0;
             clearing <= 1'b0;
             clear_count <= 11'd0;
             evicting <= 1'b0;
@@ -1021,7 +829,10 @@ module heap_engine (
             drain_done <= 1'b0;
             event_evict <= 1'b0;
             out_valid <= 1'b0;
+            spill_request <= 1'b0;
             spill_valid <= 1'b0;
+            flushing <= 1'b0;
+            flush_done <= 1'b0;
             access <= 1'b0;
             access_write <= 1'b0;
             access_sweep <= 1'b0;
@@ -1043,6 +854,10 @@ module heap_engine (
         end else begin
             token_out <= token_leaves;
             drain_done <= 1'b0;
+            flush_done <= 1'b0;
+            spill_valid <= 1'b0;
+            spill_first <= 1'b0;
+            spill_last <= 1'b0;
             event_evict <= 1'b0;
             inject_done <= 1'b0;
             control_directory_write <= 1'b0;
@@ -1064,6 +879,7 @@ module heap_engine (
             end
 
             if (clear_start) begin
+                cleared <= 1'b1;
                 clearing <= 1'b1;
                 clear_count <= 11'd0;
                 evicting <= 1'b0;
@@ -1072,7 +888,8 @@ module heap_engine (
                 probe_fatal <= 1'b0;
                 overflow_valid <= 8'd0;
                 out_valid <= 1'b0;
-                spill_valid <= 1'b0;
+                spill_request <= 1'b0;
+                flushing <= 1'b0;
                 access <= 1'b1;
                 access_write <= 1'b0;
                 access_sweep <= 1'b1;
@@ -1160,7 +977,8 @@ module heap_engine (
                 if (evicting) begin
                     case (evict_phase)
                         EVICT_WAIT: begin
-                            if (probe_empty && sift_empty) begin
+                            if (spill_request && spill_grant) begin
+                                spill_request <= 1'b0;
                                 evict_phase <= EVICT_READ;
                                 evict_step <= 6'd0;
                                 control_heap <= evict_heap;
@@ -1168,11 +986,12 @@ module heap_engine (
                                 access_sweep <= 1'b0;
                                 access_heap <= evict_heap;
                                 access_count <= 10'd0;
-                            end
+                            end else if (probe_empty && sift_empty)
+                                spill_request <= 1'b1;
                         end
 
-                        // slot k is read at step k - 1 and taken at step k + 3, one
-                        // word per cycle through the shared corrector
+                        // slot k is addressed at step k and leaves the shared corrector at
+                        // step k + 4, right behind the header at step 3 and the root at step 4
                         EVICT_READ: begin
                             evict_step <= evict_step + 6'd1;
                             access_count <= {7'd0, issue_place[5:3]};
@@ -1186,16 +1005,26 @@ module heap_engine (
                                 end
                             end
                             if (evict_step == 6'd3) begin
-                                spill_key <= s4_key_fixed;
-                                spill_fill <= s4_metadata_fixed[5:1];
                                 if (s4_key_error || s4_root_error) begin
                                     control_fixed <= !(s4_key_error && s4_key_bad || s4_root_error && s4_root_bad);
                                     control_bad <= s4_key_error && s4_key_bad || s4_root_error && s4_root_bad;
                                 end
                             end
 
-                            // level words come out four cycles after their access address
-                            if (evict_step >= 6'd4 && evict_step < evict_end && access_error) begin
+                            // fragment beats
+                            if (evict_step == 6'd3) begin
+                                spill_valid <= 1'b1;
+                                spill_first <= 1'b1;
+                                spill_data <= s4_key_fixed;
+                                spill_fill <= s4_metadata_fixed[5:1];
+                            end
+                            if (evict_step >= 6'd4 && evict_step <= evict_last) begin
+                                spill_valid <= 1'b1;
+                                spill_last <= evict_step == evict_last;
+                                spill_data <= evict_step == 6'd4 ? s4_root_fixed : access_fixed;
+                            end
+
+                            if (evict_step >= 6'd5 && evict_step <= evict_last && access_error) begin
                                 control_fixed <= !access_uncorrectable;
                                 control_bad <= access_uncorrectable;
                             end
@@ -1212,7 +1041,7 @@ module heap_engine (
                             end
                         end
 
-                        EVICT_WRITE: begin
+                        default: begin
                             evict_step <= evict_step + 6'd1;
                             access_count <= {4'd0, evict_step + 6'd1};
                             if (evict_step == 6'd0) begin
@@ -1229,18 +1058,49 @@ module heap_engine (
                                 control_metadata_word <= 25'd0;
                             end
                             if (evict_step == 6'd7) begin
-                                evict_phase <= EVICT_HAND;
+                                evicting <= 1'b0;
+                                evict_phase <= EVICT_WAIT;
                                 access <= 1'b0;
                                 access_write <= 1'b0;
-                                spill_valid <= 1'b1;
+                            end
+                        end
+                    endcase
+                end
+
+                // flush, every valid heap is evicted in heap order
+                if (flush_start && !flushing) begin
+                    flushing <= 1'b1;
+                    flush_phase <= FLUSH_NEXT;
+                    flush_heap <= 8'd0;
+                end
+
+                if (flushing && !evicting) begin
+                    case (flush_phase)
+                        FLUSH_NEXT: begin
+                            if (flush_heap == 8'd128) begin
+                                flushing <= 1'b0;
+                                flush_done <= 1'b1;
+                            end else if (probe_empty && sift_empty) begin
+                                control_heap <= flush_heap[6:0];
+                                flush_phase <= FLUSH_META;
+                                flush_delay <= 2'd0;
                             end
                         end
 
                         default: begin
-                            if (spill_ready) begin
-                                spill_valid <= 1'b0;
-                                evicting <= 1'b0;
-                                evict_phase <= EVICT_WAIT;
+                            flush_delay <= flush_delay + 2'd1;
+                            if (flush_delay == 2'd3) begin
+                                flush_heap <= flush_heap + 8'd1;
+                                flush_phase <= FLUSH_NEXT;
+                                if (s4_metadata_error) begin
+                                    control_fixed <= !s4_metadata_bad;
+                                    control_bad <= s4_metadata_bad;
+                                end
+                                if (s4_metadata_fixed[0]) begin
+                                    evicting <= 1'b1;
+                                    evict_phase <= EVICT_WAIT;
+                                    evict_heap <= flush_heap[6:0];
+                                end
                             end
                         end
                     endcase
@@ -1352,28 +1212,9 @@ module heap_engine (
         end
     end
 
-    // fragment slots, zero from slot N on
-    wire evict_start = evicting && evict_phase == EVICT_WAIT && probe_empty && sift_empty;
-    wire evict_reading = evicting && evict_phase == EVICT_READ;
-
-    genvar slot;
-    generate
-        for (slot = 0; slot < 31; slot = slot + 1) begin : fragment
-            localparam integer STEP = slot + 3;
-            localparam integer INDEX = slot;
-            wire load = evict_reading && evict_step == STEP[5:0] && INDEX[5:0] < {1'b0, limit};
-
-            always @(posedge clock)
-                if (evict_start)
-                    spill_slots[64*slot +: 64] <= 64'd0;
-                else if (load)
-                    spill_slots[64*slot +: 64] <= slot == 0 ? s4_root_fixed : access_fixed;
-        end
-    endgenerate
-
     // unused decoder outputs
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{s3_key_error, s3_root_error, metadata_error, fifo_level, pool_ready, pool_level,
+    wire unused = ^{s3_key_error, s3_root_error, metadata_error, pool_ready, pool_level,
                     evict_metadata[5:0], issue_place[2:0], taken_place[5:3]};
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -57,8 +57,6 @@ module tb_top;
     pullup (mdio_io);
 
     // sdram devices behind the board delay
-    // dq is joined without delay, because its drive enable is not visible here and no
-    // case reads the SDRAM while the spill unit is not built.
     reg        board_clk;
     reg        board_cke;
     reg        board_cs_n;
@@ -76,14 +74,40 @@ module tb_top;
         {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba, board_a, board_dqm} <= #4750
             {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
 
+    // DQ is delayed in both directions. The card's value is passed on only while the
+    // devices do not drive, and the echo of their own data that this passes back after
+    // a read ends is harmless, because the next write is at least 60 ns later.
+    wire [31:0] board_dq;
+    wire [3:0]  device_drive = {sdram_high.drive_enable, sdram_low.drive_enable};
+    reg  [3:0]  device_drive_late = 4'd0;
+    reg  [31:0] device_to_card = 32'd0;
+    reg  [31:0] card_to_board = 32'd0;
+    genvar      lane;
+
+    always @(device_drive)
+        device_drive_late <= #4750 device_drive;
+
+    always @(board_dq)
+        device_to_card <= #4750 board_dq;
+
+    always @(sdram_dq)
+        card_to_board <= #4750 sdram_dq;
+
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : dq_lanes
+            assign sdram_dq[8*lane +: 8] = device_drive_late[lane] ? device_to_card[8*lane +: 8] : 8'hzz;
+            assign board_dq[8*lane +: 8] = device_drive[lane] ? 8'hzz : card_to_board[8*lane +: 8];
+        end
+    endgenerate
+
     sdr_sdram sdram_low (
         .clk(board_clk), .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n),
-        .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm[1:0]), .dq(sdram_dq[15:0])
+        .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm[1:0]), .dq(board_dq[15:0])
     );
 
     sdr_sdram sdram_high (
         .clk(board_clk), .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n),
-        .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm[3:2]), .dq(sdram_dq[31:16])
+        .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm[3:2]), .dq(board_dq[31:16])
     );
 
     card_top dut (

@@ -16,6 +16,10 @@ module tb_result_drain;
     reg          reset_n = 1'b0;
     reg          drain_go = 1'b0;
     reg  [7:0]   drain_status = 8'h01;
+    reg          drain_merge = 1'b0;
+    reg          merge_end = 1'b0;
+    reg          pass_go = 1'b0;
+    wire         pass_done;
     reg  [7:0]   query_tag = 8'h00;
     reg  [15:0]  result_ack = 16'd0;
     reg          resend = 1'b0;
@@ -44,6 +48,7 @@ module tb_result_drain;
     result_drain drain (
         .clock(clock), .reset_n(reset_n),
         .drain_go(drain_go), .drain_status(drain_status), .query_tag(query_tag),
+        .drain_merge(drain_merge), .merge_end(merge_end), .pass_go(pass_go), .pass_done(pass_done),
         .result_ack(result_ack), .resend(resend), .resend_sequence(resend_sequence), .abort(abort),
         .drain_finished(drain_finished), .next_sequence(next_sequence),
         .groups_sent(groups_sent), .rows_sent(rows_sent),
@@ -87,11 +92,17 @@ module tb_result_drain;
     integer    start_order_errors = 0;
     integer    engines_busy = 0;
 
+    // merge passes, the heaps of pass p of engine e end at pass_end[8e + p]
+    localparam PASSES_MAX = 8;
+    integer    passes = 0;
+    integer    pass_end [0:6*PASSES_MAX-1];
+
     genvar e;
     generate
         for (e = 0; e < 6; e = e + 1) begin : engine
             reg     active = 1'b0;
             integer position = 0;
+            integer read_end = 0;
             integer done_wait = -1;
 
             always @(posedge clock) begin
@@ -106,7 +117,13 @@ module tb_result_drain;
                         start_order_errors = start_order_errors + 1;
                     engines_busy = engines_busy + 1;
                     active = 1'b1;
-                    position = 0;
+                    if (drain_merge) begin
+                        position = start_count[e] == 1 ? 0 : pass_end[PASSES_MAX * e + start_count[e] - 2];
+                        read_end = pass_end[PASSES_MAX * e + start_count[e] - 1];
+                    end else begin
+                        position = 0;
+                        read_end = beat_count[e];
+                    end
                     done_wait = -1;
                     engine_out_valid[e] <= 1'b0;
                 end else if (active) begin
@@ -114,7 +131,7 @@ module tb_result_drain;
                         position = position + 1;
                         engine_out_valid[e] <= 1'b0;
                     end
-                    if (position == beat_count[e]) begin
+                    if (position == read_end) begin
                         active = 1'b0;
                         done_wait = $unsigned($random(seed)) % 4;
                     end else if ((!engine_out_valid[e] || engine_out_ready[e]) && chance(valid_percent)) begin
@@ -123,7 +140,7 @@ module tb_result_drain;
                         engine_out_fill[5 * e +: 5] <= beats[e * ENGINE_BEATS + position][68:64];
                         engine_out_key[64 * e +: 64] <= beats[e * ENGINE_BEATS + position][63:0];
                         engine_out_rank[64 * e +: 64] <= beats[e * ENGINE_BEATS + position][63:0];
-                        if (done_early && position == beat_count[e] - 1) begin
+                        if (done_early && position == read_end - 1) begin
                             engine_drain_done[e] <= 1'b1;
                             done_wait = -2;
                         end
@@ -155,6 +172,16 @@ module tb_result_drain;
                 beat_count[index] = 0;
                 start_count[index] = 0;
             end
+            passes = 0;
+        end
+    endtask
+
+    task close_pass;
+        integer index;
+        begin
+            for (index = 0; index < 6; index = index + 1)
+                pass_end[PASSES_MAX * index + passes] = beat_count[index];
+            passes = passes + 1;
         end
     endtask
 
@@ -320,7 +347,9 @@ module tb_result_drain;
     task build_expected;
         integer engine_index;
         integer beat;
+        integer last_beat;
         integer fill;
+        integer pass;
         begin
             fill_position = 0;
             frame_total = 0;
@@ -330,15 +359,17 @@ module tb_result_drain;
             frame_open = 0;
             payload = 0;
             if (drain_status == 8'h01) begin
-                for (engine_index = 0; engine_index < 6; engine_index = engine_index + 1) begin
-                    beat = 0;
-                    while (beat < beat_count[engine_index]) begin
-                        fill = beats[engine_index * ENGINE_BEATS + beat][68:64];
-                        if (fill != 0)
-                            put_record(engine_index * ENGINE_BEATS + beat, fill);
-                        beat = beat + 1 + fill;
+                for (pass = 0; pass < (drain_merge ? passes : 1); pass = pass + 1)
+                    for (engine_index = 0; engine_index < 6; engine_index = engine_index + 1) begin
+                        beat = drain_merge && pass > 0 ? pass_end[PASSES_MAX * engine_index + pass - 1] : 0;
+                        last_beat = drain_merge ? pass_end[PASSES_MAX * engine_index + pass] : beat_count[engine_index];
+                        while (beat < last_beat) begin
+                            fill = beats[engine_index * ENGINE_BEATS + beat][68:64];
+                            if (fill != 0)
+                                put_record(engine_index * ENGINE_BEATS + beat, fill);
+                            beat = beat + 1 + fill;
+                        end
                     end
-                end
                 if (frame_open)
                     close_data_frame;
             end
@@ -562,7 +593,7 @@ module tb_result_drain;
             if (drain_status == 8'h01) begin
                 done = start_order_errors == 0;
                 for (i = 0; i < 6; i = i + 1)
-                    if (start_count[i] != 1)
+                    if (start_count[i] != (drain_merge ? passes : 1))
                         done = 0;
                 check(done, {name, ": engines read out in turn, once each"});
             end else begin
@@ -576,6 +607,42 @@ module tb_result_drain;
             $fwrite(heaps_file, "X\n");
             $display("  %0s: %0d frames, %0d groups, %0d rows, %0d copies seen, %0d dropped, %0d resends",
                      name, frame_total, expected_groups, expected_rows, frames_seen, drops, resends);
+        end
+    endtask
+
+    // merge passes, the first asked for together with drain_go
+    integer pass_errors = 0;
+    integer passes_done = 0;
+    integer pass_gap = 0;
+
+    always @(posedge clock)
+        if (pass_done)
+            passes_done = passes_done + 1;
+
+    task merge_passes(input integer count);
+        integer pass;
+        integer waited;
+        integer starts;
+        begin
+            for (pass = 0; pass < count; pass = pass + 1) begin
+                #1 pass_go = 1'b1;
+                @(posedge clock);
+                #1 pass_go = 1'b0;
+                waited = 0;
+                while (passes_done <= pass && waited < 200000) begin
+                    @(posedge clock);
+                    waited = waited + 1;
+                end
+                if (passes_done != pass + 1 || start_count[5] != pass + 1)
+                    pass_errors = pass_errors + 1;
+                starts = start_count[0];
+                wait_cycles(pass_gap);
+                if (start_count[0] != starts)
+                    pass_errors = pass_errors + 1;
+            end
+            #1 merge_end = 1'b1;
+            @(posedge clock);
+            #1 merge_end = 1'b0;
         end
     endtask
 
@@ -670,10 +737,49 @@ module tb_result_drain;
         add_random_heaps(0, 5, 3);
         start_query(8'h33, 8'h02);
         finish_query("overflow", 100000);
+
+        // merge, records of three passes in one frame sequence
         clear_engines;
-        add_random_heaps(4, 5, 3);
-        start_query(8'h34, 8'h03);
-        finish_query("spill not built", 100000);
+        drain_merge = 1'b1;
+        add_random_heaps(0, 6, 0);
+        add_random_heaps(3, 4, 31);
+        close_pass;
+        add_random_heaps(5, 9, 0);
+        add_heap(1, 64'h0000000000000042, 0, 0);
+        close_pass;
+        add_random_heaps(0, 3, 2);
+        add_random_heaps(2, 20, 0);
+        close_pass;
+        passes_done = 0;
+        pass_gap = 300;
+        start_query(8'h36, 8'h01);
+        merge_passes(3);
+        finish_query("merge in three passes", 400000);
+        check(pass_errors == 0 && passes_done == 3, "merge: pass_done once per pass, no read-out between passes");
+
+        // merge whose flush overflowed, no pass and the status of merge_end
+        clear_engines;
+        passes_done = 0;
+        pass_gap = 0;
+        query_tag = 8'h37;
+        drain_status = 8'h02;
+        build_expected;
+        $fwrite(heaps_file, "Q %02h %02h\n", query_tag, drain_status);
+        in_order = 0;
+        frames_seen = 0;
+        finished_count = 0;
+        result_ack <= 16'd0;
+        drain_status = 8'h01;
+        @(posedge clock);
+        #1 drain_go = 1'b1;
+        @(posedge clock);
+        #1 drain_go = 1'b0;
+        wait_cycles(40);
+        drain_status = 8'h02;
+        merge_passes(0);
+        finish_query("merge ended by an overflow", 100000);
+        check(passes_done == 0, "merge overflow: no pass_done");
+        drain_merge = 1'b0;
 
         // end frame lost, then asked for again
         clear_engines;

@@ -5,11 +5,11 @@ ENGINE := $(ROOT)/rtl/engine
 
 SECDED := $(LIB)/secded_encode.v $(LIB)/secded_syndrome.v $(LIB)/secded_correct.v
 SIFT := $(SECDED) $(ENGINE)/engine_ram.v $(ENGINE)/engine_sift.v
-HEAP := $(SIFT) $(LIB)/sync_fifo.v $(ENGINE)/engine_reissue.v $(ENGINE)/heap_engine.v
+HEAP := $(SIFT) $(LIB)/sync_fifo.v $(ENGINE)/heap_engine.v
 
 SEED ?= 1
 
-.PHONY: test test-verilator sift engine lint
+.PHONY: test test-verilator sift engine lint replay replay-build
 
 test: sift engine
 	python3 summary.py $(BUILD)/sift.log $(BUILD)/engine.log
@@ -30,13 +30,30 @@ lint:
 	verilator --lint-only -Wall --top-module heap_engine $(HEAP)
 
 # the same benches compiled by Verilator, for long runs and other seeds
-test-verilator:
+test-verilator: replay-build
 	mkdir -p $(BUILD)/verilator
-	rm -f $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log
+	rm -f $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log $(REPLAY_LOGS)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/sift \
 		--top-module sift_tb -o sift_tb sift_tb.v $(SIFT) > $(BUILD)/verilator/sift-build.log
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/engine \
 		--top-module engine_tb -o engine_tb engine_tb.v $(HEAP) > $(BUILD)/verilator/engine-build.log
 	$(BUILD)/verilator/sift/sift_tb +seed=$(SEED) > $(BUILD)/sift-verilator.log || true
 	$(BUILD)/verilator/engine/engine_tb +seed=$(SEED) > $(BUILD)/engine-verilator.log || true
-	python3 summary.py $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log
+	for seed in $(REPLAY_SEEDS); do \
+		$(BUILD)/verilator/replay/replay_tb +seed=$$seed > $(BUILD)/replay-seed$$seed.log || true; done
+	python3 summary.py $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log $(REPLAY_LOGS)
+
+# replay and spill bench, Verilator only
+REPLAY_SEEDS ?= 1 2 3
+REPLAY_LOGS = $(foreach seed,$(REPLAY_SEEDS),$(BUILD)/replay-seed$(seed).log)
+
+replay-build:
+	mkdir -p $(BUILD)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/replay \
+		--top-module replay_tb -o replay_tb replay_tb.v $(HEAP) > $(BUILD)/verilator/replay-build.log
+
+replay: replay-build
+	rm -f $(REPLAY_LOGS)
+	for seed in $(REPLAY_SEEDS); do \
+		$(BUILD)/verilator/replay/replay_tb +seed=$$seed > $(BUILD)/replay-seed$$seed.log || true; done
+	python3 summary.py $(REPLAY_LOGS)

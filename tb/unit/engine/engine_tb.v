@@ -34,11 +34,16 @@ module engine_tb;
     wire [63:0]  out_key;
     wire [4:0]   out_fill;
     wire [63:0]  out_rank;
+    wire         spill_request;
+    reg          spill_grant = 1'b0;
+    reg          fragment_open = 1'b0;
     wire         spill_valid;
-    reg          spill_ready = 1'b0;
-    wire [63:0]  spill_key;
+    wire         spill_first;
+    wire         spill_last;
+    wire [63:0]  spill_data;
     wire [4:0]   spill_fill;
-    wire [1983:0] spill_slots;
+    reg          flush_start = 1'b0;
+    wire         flush_done;
 
     heap_engine dut (
         .clock(clock), .reset_n(reset_n),
@@ -51,8 +56,9 @@ module engine_tb;
         .inject_first(inject_first), .inject_second(inject_second), .inject_done(inject_done),
         .out_valid(out_valid), .out_ready(out_ready), .out_header(out_header), .out_key(out_key),
         .out_fill(out_fill), .out_rank(out_rank),
-        .spill_valid(spill_valid), .spill_ready(spill_ready), .spill_key(spill_key),
-        .spill_fill(spill_fill), .spill_slots(spill_slots)
+        .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
+        .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data),
+        .spill_fill(spill_fill), .flush_start(flush_start), .flush_done(flush_done)
     );
 
     localparam GROUPS = 1024;
@@ -158,7 +164,7 @@ module engine_tb;
         end else
             in_valid <= 1'b0;
         out_ready <= ({$random(seed)} % 100) < out_ready_percent;
-        spill_ready <= ({$random(seed)} % 100) < spill_ready_percent;
+        spill_grant <= !fragment_open && ({$random(seed)} % 100) < spill_ready_percent;
     end
 
     task send_row;
@@ -258,8 +264,9 @@ module engine_tb;
         end
     endfunction
 
-    // read-out beats and fragments
+    // read-out beats and fragments, a grant is held low from a fragment's start to its last beat
     integer spill_index;
+    integer fragment_beats;
 
     always @(posedge clock) begin
         if (reset_n && out_valid && out_ready) begin
@@ -273,13 +280,21 @@ module engine_tb;
                 record_beats[record_count - 1] = record_beats[record_count - 1] + 1;
             end
         end
-        if (reset_n && spill_valid && spill_ready) begin
-            fragment_key[fragment_count] = spill_key;
+        if (reset_n && spill_request && spill_grant)
+            fragment_open = 1'b1;
+        if (reset_n && spill_valid && spill_first) begin
+            fragment_key[fragment_count] = spill_data;
             fragment_fill[fragment_count] = spill_fill;
             for (spill_index = 0; spill_index < 31; spill_index = spill_index + 1)
-                fragment_slot[fragment_count * 31 + spill_index] = spill_slots[64*spill_index +: 64];
+                fragment_slot[fragment_count * 31 + spill_index] = 64'd0;
+            fragment_beats = 0;
             fragment_count = fragment_count + 1;
+        end else if (reset_n && spill_valid && fragment_count > 0 && fragment_beats < 31) begin
+            fragment_slot[(fragment_count - 1) * 31 + fragment_beats] = spill_data;
+            fragment_beats = fragment_beats + 1;
         end
+        if (reset_n && spill_valid && spill_last || clear)
+            fragment_open = 1'b0;
     end
 
     // ------------------------------------------------------------------

@@ -62,7 +62,10 @@ module tb_control;
     reg  [5:0] engine_evict = 6'd0;
     reg  [5:0] engine_ecc_fixed = 6'd0;
     reg  [5:0] inject_done = 6'd0;
-    reg  [5:0] spill_valid = 6'd0;
+    reg        spill_spilled = 1'b0;
+    reg        spill_overflow = 1'b0;
+    reg        merge_done = 1'b0;
+    reg        merge_clear = 1'b0;
     reg        drain_finished = 1'b0;
     reg [31:0] link_a_crc_errors = 32'd11;
     reg [31:0] link_b_frames_accepted = 32'd22;
@@ -71,13 +74,15 @@ module tb_control;
     wire       link_a_retrain;
     wire       link_b_retrain;
     wire       dispatch_run;
+    wire       dispatch_merge;
     wire       dispatch_flush;
     wire       engine_clear;
     wire       spill_clear;
-    wire       spilled;
-    wire [5:0] spill_ready;
+    wire       merge_start;
     wire       drain_go;
     wire [7:0] drain_status;
+    wire       drain_merge;
+    wire       drain_merge_end;
     wire       drain_abort;
     wire [2:0] query_state;
     wire [7:0] query_status;
@@ -109,18 +114,23 @@ module tb_control;
         .link_b_aligned(link_b_aligned), .link_b_clock_present(link_b_clock_present),
         .link_b_crc_burst(link_b_crc_burst), .link_b_align_lost(link_b_align_lost),
         .link_b_protocol_error(link_b_protocol_error), .link_b_retrain(link_b_retrain),
-        .dispatch_run(dispatch_run), .dispatch_flush(dispatch_flush), .dispatch_tag_error(dispatch_tag_error),
+        .dispatch_run(dispatch_run), .dispatch_merge(dispatch_merge), .dispatch_flush(dispatch_flush),
+        .dispatch_tag_error(dispatch_tag_error),
         .engine_clear(engine_clear), .engine_busy(engine_busy), .engine_token_out(engine_token_out),
         .engine_ecc_fatal(engine_ecc_fatal),
-        .spill_flag(spilled), .spill_clear(spill_clear),
-        .drain_go(drain_go), .drain_status(drain_status), .drain_abort(drain_abort),
+        .spill_spilled(spill_spilled), .spill_overflow(spill_overflow), .spill_clear(spill_clear),
+        .merge_start(merge_start), .merge_done(merge_done), .merge_clear(merge_clear),
+        .drain_go(drain_go), .drain_status(drain_status), .drain_merge(drain_merge),
+        .drain_merge_end(drain_merge_end), .drain_abort(drain_abort),
         .drain_finished(drain_finished)
     );
 
-    spill_stub spill (
-        .clock(clk_core), .reset_n(reset_core_n), .clear(spill_clear),
-        .spill_valid(spill_valid), .spill_ready(spill_ready), .spilled(spilled)
-    );
+    // spill unit stand-in, its marks are cleared at arm and abort
+    always @(posedge clk_core)
+        if (spill_clear) begin
+            spill_spilled <= 1'b0;
+            spill_overflow <= 1'b0;
+        end
 
     reg         reg_valid = 1'b0;
     reg         reg_write = 1'b0;
@@ -216,12 +226,17 @@ module tb_control;
         end
     end
 
-    // drain stand-in
+    // drain stand-in, a merged query ends after merge_end
+    reg [7:0] end_status = 8'h00;
     always @(posedge clk_core) begin
         drain_finished <= 1'b0;
         if (drain_go)
             fork
                 begin
+                    if (drain_merge)
+                        while (!drain_merge_end && !drain_abort)
+                            @(posedge clk_core);
+                    end_status = drain_status;
                     repeat (20) @(posedge clk_core);
                     if (!drain_abort)
                         drain_finished <= 1'b1;
@@ -295,6 +310,9 @@ module tb_control;
     integer retrain_pulses_a = 0;
     integer retrain_pulses_b = 0;
     integer drain_go_pulses = 0;
+    integer merge_start_pulses = 0;
+    integer end_pulses = 0;
+    integer spill_clears = 0;
     integer flush_cycles = 0;
     integer run_cycles = 0;
     always @(posedge clk_core) begin
@@ -306,6 +324,12 @@ module tb_control;
             retrain_pulses_b = retrain_pulses_b + 1;
         if (drain_go)
             drain_go_pulses = drain_go_pulses + 1;
+        if (merge_start)
+            merge_start_pulses = merge_start_pulses + 1;
+        if (drain_merge_end)
+            end_pulses = end_pulses + 1;
+        if (spill_clear)
+            spill_clears = spill_clears + 1;
         if (dispatch_flush && drain_abort)
             flush_cycles = flush_cycles + 1;
         if (dispatch_run)
@@ -569,21 +593,74 @@ module tb_control;
         read_register(12'h009);
         check(query_state == 3'd5 && read_data == 32'h01, "done with status 0x01");
 
-        // a spilled fragment ends the query with 0x03
+        // a spilled query merges, and the drain reads it out pass by pass
         start_query;
         read_register(12'h00A);
         check(read_data == 32'd0 && result_ack == 16'd0, "arm clears ROWS_IN and RESULT_ACK");
+        spill_spilled = 1'b1;
+        drain_go_pulses = 0;
+        merge_start_pulses = 0;
+        pulse_tokens(6'h3f);
+        pulse_tokens(6'h3f);
+        repeat (3) @(posedge clk_core);
+        check(query_state == 3'd3 && merge_start_pulses == 1 && drain_go_pulses == 1 && drain_merge &&
+              drain_status == 8'h01 && dispatch_merge && !dispatch_run, "merge after all tokens of a spilled query");
+        clear_pulses = 0;
         @(posedge clk_core);
-        #1 spill_valid = 6'b001000;
+        #1 merge_clear = 1'b1;
         @(posedge clk_core);
-        #1 spill_valid = 6'd0;
-        finish_query;
+        #1 merge_clear = 1'b0;
+        repeat (3) @(posedge clk_core);
+        check(clear_pulses == 1 && query_state == 3'd3, "merge: a pass clear clears the engines");
+        repeat (200) @(posedge clk_core);
+        check(query_state == 3'd3 && end_pulses == 0, "merge: no drain state before merge_done");
+        end_pulses = 0;
+        #1 merge_done = 1'b1;
+        @(posedge clk_core);
+        #1 merge_done = 1'b0;
+        repeat (2) @(posedge clk_core);
+        #1;
+        check(query_state == 3'd4 && end_pulses == 1 && drain_status == 8'h01, "merge_done: drain, then merge_end");
+        wait_state(3'd5, 200);
         read_register(12'h009);
-        check(read_data == 32'h03 && spilled == 1'b1, "spill ends the query with 0x03");
+        check(read_data == 32'h01, "merged query done with 0x01");
+
+        // overflow in run, and overflow in the flush of a merge
         start_query;
+        check(!spill_spilled && !spill_overflow, "spill marks cleared at arm");
+        spill_spilled = 1'b1;
+        spill_overflow = 1'b1;
+        merge_start_pulses = 0;
         finish_query;
         read_register(12'h009);
-        check(read_data == 32'h01, "spill mark cleared at the next arm");
+        check(read_data == 32'h02 && merge_start_pulses == 0 && end_status == 8'h02,
+              "overflow in run: drain with 0x02, no merge");
+        start_query;
+        spill_spilled = 1'b1;
+        pulse_tokens(6'h3f);
+        pulse_tokens(6'h3f);
+        wait_state(3'd3, 10);
+        spill_overflow = 1'b1;
+        #1 merge_done = 1'b1;
+        @(posedge clk_core);
+        #1 merge_done = 1'b0;
+        wait_state(3'd5, 200);
+        read_register(12'h009);
+        check(read_data == 32'h02 && end_status == 8'h02, "overflow in the flush: 0x02 at merge_end");
+
+        // abort while merging
+        start_query;
+        spill_spilled = 1'b1;
+        pulse_tokens(6'h3f);
+        pulse_tokens(6'h3f);
+        wait_state(3'd3, 10);
+        clear_pulses = 0;
+        spill_clears = 0;
+        write_register(12'h004, 32'h2);
+        wait_state(3'd5, 1000);
+        read_register(12'h009);
+        check(read_data == 32'h30 && clear_pulses == 1 && spill_clears == 1 && !spill_spilled,
+              "host abort in merge: engines and spill unit cleared");
 
         // abort causes
         abort_case(0, 8'h10, "link A clock lost");

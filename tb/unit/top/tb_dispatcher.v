@@ -14,6 +14,16 @@ module tb_dispatcher;
     reg         flush = 1'b0;
     reg  [7:0]  query_tag = 8'h5A;
 
+    reg         merge = 1'b0;
+    reg         merge_flush = 1'b0;
+    reg         merge_valid = 1'b0;
+    wire        merge_ready;
+    reg         merge_end = 1'b0;
+    reg  [63:0] merge_key = 64'd0;
+    reg  [63:0] merge_rank = 64'd0;
+    reg  [53:0] merge_mask = 54'd0;
+    reg  [53:0] merge_pattern = 54'd0;
+
     reg          link_a_row_valid = 1'b0;
     wire         link_a_row_ready;
     reg  [137:0] link_a_row_entry = 138'd0;
@@ -34,6 +44,9 @@ module tb_dispatcher;
     dispatcher dut (
         .clock(clock), .reset_n(reset_n),
         .run(run), .start(start), .flush(flush), .query_tag(query_tag),
+        .merge(merge), .merge_flush(merge_flush), .merge_valid(merge_valid), .merge_ready(merge_ready),
+        .merge_end(merge_end), .merge_key(merge_key), .merge_rank(merge_rank),
+        .merge_mask(merge_mask), .merge_pattern(merge_pattern),
         .link_a_row_valid(link_a_row_valid), .link_a_row_ready(link_a_row_ready), .link_a_row_entry(link_a_row_entry),
         .link_b_row_valid(link_b_row_valid), .link_b_row_ready(link_b_row_ready), .link_b_row_entry(link_b_row_entry),
         .engine_in_valid(engine_in_valid), .engine_in_ready(engine_in_ready),
@@ -93,6 +106,28 @@ module tb_dispatcher;
         link_b_row_valid = head_b < count_b && ($random % 100 + 100) % 100 < valid_percent;
         link_b_row_entry = queue_b[head_b % 4096];
     end
+
+    // re-injected entries of a merge pass: end flag, key and rank
+    reg [128:0] queue_m [0:4095];
+    integer     count_m = 0;
+    integer     head_m = 0;
+
+    always @(posedge clock) begin
+        if (merge_valid && merge_ready)
+            head_m = head_m + 1;
+        #1;
+        merge_valid = head_m < count_m && ($random % 100 + 100) % 100 < valid_percent;
+        {merge_end, merge_key, merge_rank} = queue_m[head_m % 4096];
+    end
+
+    // sub-pass bits of vector i, h[51] upwards and then from h[0]
+    function [53:0] subpass(input integer index);
+        reg [63:0] hash;
+        begin
+            hash = vectors[index][95:32];
+            subpass = {hash[40:0], hash[63:51]};
+        end
+    endfunction
 
     // engine side
     integer ready_percent [0:5];
@@ -202,6 +237,36 @@ module tb_dispatcher;
         end
     endtask
 
+    task push_merge(input integer first, input integer count);
+        integer row;
+        begin
+            for (row = first; row < first + count; row = row + 1) begin
+                queue_m[count_m % 4096] = {1'b0, vector_key(row), row[15:0] * 16'd3 + 16'd7, 16'hC000, row[31:0]};
+                count_m = count_m + 1;
+            end
+        end
+    endtask
+
+    task push_merge_end;
+        begin
+            queue_m[count_m % 4096] = {1'b1, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0};
+            count_m = count_m + 1;
+        end
+    endtask
+
+    function filtered_ok(input integer first, input integer count);
+        integer row;
+        reg     expected;
+        begin
+            filtered_ok = 1'b1;
+            for (row = first; row < first + count; row = row + 1) begin
+                expected = ((subpass(row) ^ merge_pattern) & merge_mask) == 54'd0;
+                if (received[row] != expected)
+                    filtered_ok = 1'b0;
+            end
+        end
+    endfunction
+
     task push_end(input integer to_half, input [7:0] tag);
         begin
             if (to_half == 0) begin
@@ -218,7 +283,7 @@ module tb_dispatcher;
         integer cycles;
         begin
             cycles = 0;
-            while ((head_a < count_a || head_b < count_b || dut.reserved != 0) && cycles < limit) begin
+            while ((head_a < count_a || head_b < count_b || head_m < count_m || dut.reserved != 0) && cycles < limit) begin
                 @(posedge clock);
                 cycles = cycles + 1;
             end
@@ -385,6 +450,71 @@ module tb_dispatcher;
         $display("  flush: %0d rows received, %0d reserved, %0d taken before, %0d after", rows_received, dut.reserved,
                  taken_before, head_a);
         check(rows_received == 0 && dut.reserved == 0 && head_a == taken_before + 2, "flush drops entries in flight");
+
+        // merge: re-injected entries in place of the halves, not counted, no tag check
+        clear_scoreboard;
+        restart_queues;
+        query_tag = 8'h77;
+        push_rows(0, 6, 0, 8'h77);
+        repeat (20) @(posedge clock);
+        check(!merge_ready && rows_received == 0, "merge input closed outside merge");
+        taken_before = head_a;
+        @(negedge clock);
+        merge = 1'b1;
+        valid_percent = 80;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 50 + 10 * engine;
+        push_merge(100, 900);
+        push_merge_end;
+        while (head_m < count_m || dut.reserved != 0)
+            @(posedge clock);
+        repeat (20) @(posedge clock);
+        check(rows_received == 900 && all_received(100, 900) && duplicates == 0 && bad_fields == 0
+              && bad_order == 0, "merge: every entry delivered once, fields and order");
+        check(dispatched_pulses == 0 && head_a == taken_before, "merge: entries not counted, halves not taken");
+        check(tokens_received[0] == 1 && partial_tokens == 0, "merge: end marker is a token with key 0");
+
+        // sub-pass filter on two bits, then on all 54
+        clear_scoreboard;
+        merge_mask = 54'h3;
+        merge_pattern = 54'h2;
+        push_merge(1000, 1000);
+        wait_drained(40000);
+        check(filtered_ok(1000, 1000) && rows_received > 150 && rows_received < 350 && bad_fields == 0,
+              "merge: filter on h[52:51] = 10");
+        $display("  %0d of 1000 entries passed the two-bit filter", rows_received);
+        check(dut.reserved == 0, "merge: dropped entries leave the count");
+        clear_scoreboard;
+        merge_mask = {54{1'b1}};
+        merge_pattern = subpass(2345);
+        push_merge(2000, 1000);
+        push_merge_end;
+        wait_drained(40000);
+        check(rows_received == 1 && received[2345] && tokens_received[0] == 1,
+              "merge: full filter admits one key, and the token");
+
+        // a merge flush drops entries in flight and keeps the side registers
+        clear_scoreboard;
+        merge_mask = 54'd0;
+        merge_pattern = 54'd0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 0;
+        push_merge(3000, 100);
+        repeat (40) @(posedge clock);
+        @(negedge clock);
+        merge_flush = 1'b1;
+        check(!merge_ready, "merge: input closed during a merge flush");
+        count_m = head_m;
+        merge_valid = 1'b0;
+        @(negedge clock);
+        merge_flush = 1'b0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 100;
+        repeat (40) @(posedge clock);
+        $display("  merge flush: %0d received, %0d reserved, head %0d, before %0d, side %0d", rows_received,
+                 dut.reserved, head_a, taken_before, dut.a_valid);
+        check(rows_received == 0 && dut.reserved == 0 && head_a == taken_before && dut.a_valid,
+              "merge flush: pipeline emptied, sides kept");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

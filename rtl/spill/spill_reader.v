@@ -1,0 +1,266 @@
+module spill_reader (
+    input  wire        clock,
+    input  wire        reset_n,
+    input  wire [4:0]  query_limit,
+
+    input  wire        start,
+    input  wire [15:0] start_chunk,
+    input  wire [1:0]  start_count,
+    input  wire        abandon,
+    input  wire        marker,
+    output wire        busy,
+    output wire        fragment_issued,
+
+    output reg         command_valid,
+    input  wire        command_ready,
+    output reg  [23:0] command_address,
+    output reg  [6:0]  command_length,
+
+    input  wire        read_valid,
+    output wire        read_ready,
+    input  wire [31:0] read_data,
+    input  wire        initialized,
+
+    output reg         entry_valid,
+    input  wire        entry_ready,
+    output reg         entry_end,
+    output reg  [63:0] entry_key,
+    output wire [63:0] entry_rank
+);
+
+    localparam ISSUE_IDLE     = 2'd0;
+    localparam ISSUE_HEADER   = 2'd1;
+    localparam ISSUE_FRAGMENT = 2'd2;
+    localparam ISSUE_LINK     = 2'd3;
+
+    localparam PARSE_IDLE      = 3'd0;
+    localparam PARSE_HEADER    = 3'd1;
+    localparam PARSE_FILLS     = 3'd2;
+    localparam PARSE_KEY_HIGH  = 3'd3;
+    localparam PARSE_KEY_LOW   = 3'd4;
+    localparam PARSE_RANK_HIGH = 3'd5;
+    localparam PARSE_RANK_LOW  = 3'd6;
+    localparam PARSE_ZEROS     = 3'd7;
+
+    wire [6:0] fragment_words = {1'b0, query_limit, 1'b0} + 7'd2;
+
+    // chain reads, at most one chunk ahead of the words parsed
+    reg [1:0]  issue_state;
+    reg [15:0] issue_chunk;
+    reg [1:0]  issue_last;
+    reg [1:0]  issue_fragment;
+    reg [15:0] link;
+    reg        link_known;
+
+    wire command_taken = command_valid && command_ready;
+    wire load_command = !command_valid || command_ready;
+
+    assign fragment_issued = issue_state == ISSUE_FRAGMENT && load_command && !abandon;
+
+    // words still due from commands already accepted
+    reg  [9:0] outstanding;
+    wire       word = read_valid && read_ready;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            outstanding <= 10'd0;
+        else if (!initialized)
+            outstanding <= 10'd0;
+        else
+            outstanding <= outstanding + (command_taken ? {3'd0, command_length} : 10'd0) - {9'd0, word};
+    end
+
+    // parser
+    reg  [2:0]  parse_state;
+    reg         discarding;
+    reg  [1:0]  parse_last;
+    reg  [1:0]  parse_fragment;
+    reg  [19:0] fills;
+    reg  [4:0]  slot;
+    reg  [4:0]  nonzero;
+    reg  [4:0]  zeros;
+    reg  [31:0] rank_high;
+    reg  [31:0] rank_low;
+    wire [4:0]  fill = fills[5*parse_fragment +: 5];
+
+    assign entry_rank = {rank_high, rank_low};
+
+    // a word is taken only when the entry register is free or being emptied, because
+    // key and rank registers are shared with the entry
+    wire entry_free = !entry_valid || entry_ready;
+    wire parsing = parse_state != PARSE_IDLE && parse_state != PARSE_ZEROS;
+    assign read_ready = discarding || (parsing && entry_free);
+
+    wire        rank_nonzero = rank_high != 32'd0 || read_data != 32'd0;
+    wire [4:0]  nonzero_next = nonzero + {4'd0, rank_nonzero};
+    wire        last_slot = slot == query_limit - 5'd1;
+    wire        last_fragment = parse_fragment == parse_last;
+
+    assign busy = issue_state != ISSUE_IDLE || parse_state != PARSE_IDLE || discarding ||
+                  command_valid || entry_valid;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            issue_state <= ISSUE_IDLE;
+            issue_chunk <= 16'd0;
+            issue_last <= 2'd0;
+            issue_fragment <= 2'd0;
+            command_valid <= 1'b0;
+            command_address <= 24'd0;
+            command_length <= 7'd0;
+            link <= 16'd0;
+            link_known <= 1'b0;
+            parse_state <= PARSE_IDLE;
+            discarding <= 1'b0;
+            parse_last <= 2'd0;
+            parse_fragment <= 2'd0;
+            fills <= 20'd0;
+            slot <= 5'd0;
+            nonzero <= 5'd0;
+            zeros <= 5'd0;
+            rank_high <= 32'd0;
+            rank_low <= 32'd0;
+            entry_valid <= 1'b0;
+            entry_end <= 1'b0;
+            entry_key <= 64'd0;
+        end else if (abandon) begin
+            // a command already offered is withdrawn, one being taken is counted
+            issue_state <= ISSUE_IDLE;
+            command_valid <= 1'b0;
+            link_known <= 1'b0;
+            parse_state <= PARSE_IDLE;
+            discarding <= 1'b1;
+            entry_valid <= 1'b0;
+            entry_end <= 1'b0;
+        end else begin
+            if (command_taken)
+                command_valid <= 1'b0;
+
+            if (entry_valid && entry_ready) begin
+                entry_valid <= 1'b0;
+                entry_end <= 1'b0;
+            end
+
+            // issue
+            case (issue_state)
+                ISSUE_IDLE:
+                    if (start) begin
+                        issue_chunk <= start_chunk;
+                        issue_last <= start_count;
+                        issue_state <= ISSUE_HEADER;
+                    end
+
+                ISSUE_HEADER:
+                    if (load_command) begin
+                        command_valid <= 1'b1;
+                        command_address <= {7'd0, issue_chunk, 1'b0};
+                        command_length <= 7'd2;
+                        issue_fragment <= 2'd0;
+                        issue_state <= ISSUE_FRAGMENT;
+                    end
+
+                ISSUE_FRAGMENT:
+                    if (load_command) begin
+                        command_valid <= 1'b1;
+                        command_address <= {issue_chunk, issue_fragment, 6'd0};
+                        command_length <= fragment_words;
+                        issue_fragment <= issue_fragment + 2'd1;
+                        if (issue_fragment == issue_last)
+                            issue_state <= ISSUE_LINK;
+                    end
+
+                default:
+                    if (link_known) begin
+                        link_known <= 1'b0;
+                        issue_chunk <= link;
+                        issue_last <= 2'd3;
+                        issue_state <= link == 16'd0 ? ISSUE_IDLE : ISSUE_HEADER;
+                    end
+            endcase
+
+            // parse
+            if (discarding && outstanding == 10'd0 && !command_valid)
+                discarding <= 1'b0;
+
+            if (start) begin
+                parse_last <= start_count;
+                parse_state <= PARSE_HEADER;
+            end
+
+            if (marker) begin
+                entry_valid <= 1'b1;
+                entry_end <= 1'b1;
+                rank_high <= 32'd0;
+                rank_low <= 32'd0;
+            end
+
+            if (word && !discarding)
+                case (parse_state)
+                    PARSE_HEADER: begin
+                        link <= read_data[15:0];
+                        link_known <= 1'b1;
+                        fills[4:0] <= read_data[20:16];
+                        parse_state <= PARSE_FILLS;
+                    end
+
+                    PARSE_FILLS: begin
+                        fills[19:5] <= read_data[14:0];
+                        parse_fragment <= 2'd0;
+                        parse_state <= PARSE_KEY_HIGH;
+                    end
+
+                    PARSE_KEY_HIGH: begin
+                        entry_key[63:32] <= read_data;
+                        parse_state <= PARSE_KEY_LOW;
+                    end
+
+                    PARSE_KEY_LOW: begin
+                        entry_key[31:0] <= read_data;
+                        slot <= 5'd0;
+                        nonzero <= 5'd0;
+                        parse_state <= PARSE_RANK_HIGH;
+                    end
+
+                    PARSE_RANK_HIGH: begin
+                        rank_high <= read_data;
+                        parse_state <= PARSE_RANK_LOW;
+                    end
+
+                    default: begin
+                        rank_low <= read_data;
+                        if (rank_nonzero)
+                            entry_valid <= 1'b1;
+                        nonzero <= nonzero_next;
+                        slot <= slot + 5'd1;
+                        if (!last_slot)
+                            parse_state <= PARSE_RANK_HIGH;
+                        else begin
+                            zeros <= fill > nonzero_next ? fill - nonzero_next : 5'd0;
+                            parse_state <= PARSE_ZEROS;
+                        end
+                    end
+                endcase
+
+            // real rows of rank word zero, told from sentinels by f
+            if (parse_state == PARSE_ZEROS && entry_free) begin
+                if (zeros != 5'd0) begin
+                    entry_valid <= 1'b1;
+                    rank_high <= 32'd0;
+                    rank_low <= 32'd0;
+                    zeros <= zeros - 5'd1;
+                end else begin
+                    parse_fragment <= parse_fragment + 2'd1;
+                    if (!last_fragment)
+                        parse_state <= PARSE_KEY_HIGH;
+                    else if (link == 16'd0)
+                        parse_state <= PARSE_IDLE;
+                    else begin
+                        parse_last <= 2'd3;
+                        parse_state <= PARSE_HEADER;
+                    end
+                end
+            end
+        end
+    end
+
+endmodule

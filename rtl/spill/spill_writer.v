@@ -1,0 +1,369 @@
+module spill_writer #(
+    parameter CHUNKS = 65024
+) (
+    input  wire         clock,
+    input  wire         reset_n,
+    input  wire         clear,
+    input  wire         enable,
+    input  wire [4:0]   query_limit,
+
+    input  wire [5:0]   spill_request,
+    output reg  [5:0]   spill_grant,
+    input  wire [5:0]   spill_valid,
+    input  wire [5:0]   spill_first,
+    input  wire [5:0]   spill_last,
+    input  wire [383:0] spill_data,
+    input  wire [29:0]  spill_fill,
+
+    output reg          spilled,
+    output reg          overflow,
+    output wire         idle,
+
+    output wire         table_read,
+    output wire [9:0]   table_address,
+    input  wire [27:0]  table_read_data,
+    output wire         table_write,
+    output wire [27:0]  table_write_data,
+
+    output reg          command_valid,
+    input  wire         command_ready,
+    output reg  [23:0]  command_address,
+    output reg  [6:0]   command_length,
+
+    output reg          write_valid,
+    input  wire         write_ready,
+    output reg  [31:0]  write_data,
+
+    input  wire         initialized
+);
+
+    localparam FIRST_CHUNK = 17'd512;
+    localparam [16:0] END_CHUNK = FIRST_CHUNK + CHUNKS[16:0];
+
+    localparam IDLE    = 3'd0;
+    localparam RECEIVE = 3'd1;
+    localparam LOOKUP  = 3'd2;
+    localparam ENTRY   = 3'd3;
+    localparam PLACE   = 3'd4;
+    localparam SEND    = 3'd5;
+
+    reg [2:0] state;
+
+    // beats of the granted engine, or of the owner once started
+    reg  [5:0]  owner;
+    wire [5:0]  select = state == RECEIVE ? owner : spill_grant;
+    wire        start = state == IDLE && |(spill_grant & spill_request);
+    wire        taking = start || state == RECEIVE;
+
+    reg         beat_valid;
+    reg         beat_first;
+    reg         beat_last;
+    reg  [63:0] beat_data;
+    reg  [4:0]  beat_fill;
+    integer     engine;
+
+    always @(*) begin
+        beat_valid = 1'b0;
+        beat_first = 1'b0;
+        beat_last = 1'b0;
+        beat_data = 64'd0;
+        beat_fill = 5'd0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            if (select[engine]) begin
+                beat_valid = beat_valid | spill_valid[engine];
+                beat_first = beat_first | spill_first[engine];
+                beat_last = beat_last | spill_last[engine];
+                beat_data = beat_data | spill_data[64*engine +: 64];
+                beat_fill = beat_fill | spill_fill[5*engine +: 5];
+            end
+    end
+
+    wire beat = taking && beat_valid;
+
+    // round robin from the engine served last
+    reg [2:0] last_served;
+    reg [5:0] choice;
+    reg       chosen;
+    reg [3:0] candidate;
+    integer   offset;
+
+    always @(*) begin
+        choice = 6'd0;
+        chosen = 1'b0;
+        for (offset = 1; offset <= 6; offset = offset + 1) begin
+            candidate = {1'b0, last_served} + offset[3:0];
+            if (candidate >= 4'd6)
+                candidate = candidate - 4'd6;
+            if (!chosen && spill_request[candidate[2:0]]) begin
+                choice[candidate[2:0]] = 1'b1;
+                chosen = 1'b1;
+            end
+        end
+    end
+
+    function [2:0] engine_number(input [5:0] onehot);
+        integer index;
+        begin
+            engine_number = 3'd0;
+            for (index = 0; index < 6; index = index + 1)
+                if (onehot[index])
+                    engine_number = index[2:0];
+        end
+    endfunction
+
+    // fragment buffer, 32 words of 64 bits
+    (* no_rw_check, ram_style = "block" *)
+    reg [63:0] buffer [0:31];
+    reg [4:0]  beat_index;
+    reg [4:0]  buffer_address;
+    reg [63:0] buffer_data;
+    wire [4:0] beat_address = beat_first ? 5'd0 : beat_index;
+
+    always @(posedge clock) begin
+        if (beat)
+            buffer[beat_address] <= beat_data;
+        buffer_data <= buffer[buffer_address];
+    end
+
+    // group hash, one round per cycle
+    reg  [31:0] hash_left;
+    reg  [31:0] hash_right;
+    reg  [2:0]  hash_round;
+    reg  [31:0] round_key;
+
+    always @(*) begin
+        case (hash_round[1:0])
+            2'd0:    round_key = 32'h9E3779B9;
+            2'd1:    round_key = 32'h7F4A7C15;
+            2'd2:    round_key = 32'h85EBCA6B;
+            default: round_key = 32'hC2B2AE35;
+        endcase
+    end
+
+    wire [31:0] round_value = ((hash_right + round_key) ^ {hash_right[24:0], hash_right[31:25]}) +
+                              {hash_right[12:0], hash_right[31:13]};
+    wire        hashed = hash_round[2];
+    wire [9:0]  partition = hash_left[18:9];
+
+    // placement from the table entry, registered first because the block RAM output is late
+    reg  [15:0] entry_tail;
+    reg  [1:0]  entry_count;
+    reg  [4:0]  entry_fill1;
+    reg  [4:0]  entry_fill2;
+    reg         new_chunk;
+    reg         store_full;
+
+    reg  [16:0] next_chunk;
+    reg  [4:0]  fill;
+    reg  [15:0] chunk;
+    reg  [1:0]  slot;
+    reg  [31:0] header_word;
+
+    wire [1:0]  place_slot = new_chunk ? 2'd0 : entry_count + 2'd1;
+    wire [15:0] place_chunk = new_chunk ? next_chunk[15:0] : entry_tail;
+    wire        no_chunk = new_chunk && store_full;
+
+    assign table_read = state == LOOKUP && hashed;
+    assign table_address = partition;
+    assign table_write = state == PLACE && !clear && !overflow && !no_chunk;
+    assign table_write_data = {place_slot == 2'd2 ? fill : entry_fill2,
+                               place_slot == 2'd1 ? fill : entry_fill1,
+                               place_slot, place_chunk};
+
+    // words and commands of one fragment
+    // seven bits, because the header word follows as word 2N + 2, which is 64 at N = 31
+    wire [6:0] fragment_words = {1'b0, query_limit, 1'b0} + 7'd2;
+    reg  [6:0] issue_word;
+    reg  [6:0] fetched_word;
+    reg        fetched;
+    reg        issuing;
+    reg        header_sent;
+    reg        header_command;
+
+    wire advance = !write_valid || write_ready;
+    wire sent_last = write_valid && write_ready && !issuing && !fetched;
+    wire commands_done = header_command && !command_valid;
+
+    always @(*) begin
+        if (advance && issuing)
+            buffer_address = issue_word[5:1];
+        else
+            buffer_address = fetched_word[5:1];
+    end
+
+    assign idle = state == IDLE && spill_grant == 6'd0;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= IDLE;
+            spill_grant <= 6'd0;
+            owner <= 6'd0;
+            last_served <= 3'd5;
+            spilled <= 1'b0;
+            overflow <= 1'b0;
+            beat_index <= 5'd0;
+            hash_left <= 32'd0;
+            hash_right <= 32'd0;
+            hash_round <= 3'd4;
+            fill <= 5'd0;
+            entry_tail <= 16'd0;
+            entry_count <= 2'd0;
+            entry_fill1 <= 5'd0;
+            entry_fill2 <= 5'd0;
+            new_chunk <= 1'b0;
+            store_full <= END_CHUNK == FIRST_CHUNK;
+            next_chunk <= FIRST_CHUNK;
+            chunk <= 16'd0;
+            slot <= 2'd0;
+            header_word <= 32'd0;
+            issue_word <= 7'd0;
+            fetched_word <= 7'd0;
+            fetched <= 1'b0;
+            issuing <= 1'b0;
+            header_sent <= 1'b0;
+            header_command <= 1'b0;
+            command_valid <= 1'b0;
+            command_address <= 24'd0;
+            command_length <= 7'd0;
+            write_valid <= 1'b0;
+            write_data <= 32'd0;
+        end else begin
+            if (!hashed) begin
+                hash_left <= hash_right;
+                hash_right <= hash_left ^ round_value;
+                hash_round <= hash_round + 3'd1;
+            end
+
+            if (beat) begin
+                beat_index <= beat_address + 5'd1;
+                if (beat_first) begin
+                    hash_left <= beat_data[63:32];
+                    hash_right <= beat_data[31:0];
+                    hash_round <= 3'd0;
+                    fill <= beat_fill;
+                end
+            end
+
+            if (clear) begin
+                spilled <= 1'b0;
+                overflow <= 1'b0;
+                store_full <= END_CHUNK == FIRST_CHUNK;
+                next_chunk <= FIRST_CHUNK;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        spill_grant <= 6'd0;
+                        owner <= spill_grant;
+                        last_served <= engine_number(spill_grant);
+                        if (!clear) begin
+                            spilled <= 1'b1;
+                            state <= beat && beat_last ? LOOKUP : RECEIVE;
+                        end
+                    end else if (clear || !enable) begin
+                        spill_grant <= 6'd0;
+                    end else if (spill_grant == 6'd0 && chosen) begin
+                        spill_grant <= choice;
+                    end
+                end
+
+                RECEIVE:
+                    if (clear)
+                        state <= IDLE;
+                    else if (beat && beat_last)
+                        state <= LOOKUP;
+
+                LOOKUP:
+                    if (clear || overflow)
+                        state <= IDLE;
+                    else if (hashed)
+                        state <= ENTRY;
+
+                ENTRY: begin
+                    entry_tail <= table_read_data[15:0];
+                    entry_count <= table_read_data[17:16];
+                    entry_fill1 <= table_read_data[22:18];
+                    entry_fill2 <= table_read_data[27:23];
+                    new_chunk <= table_read_data[15:0] == 16'd0 || table_read_data[17:16] == 2'd3;
+                    state <= clear ? IDLE : PLACE;
+                end
+
+                PLACE:
+                    if (clear || overflow) begin
+                        state <= IDLE;
+                    end else if (no_chunk) begin
+                        overflow <= 1'b1;
+                        state <= IDLE;
+                    end else begin
+                        chunk <= place_chunk;
+                        slot <= place_slot;
+                        if (new_chunk) begin
+                            next_chunk <= next_chunk + 17'd1;
+                            store_full <= next_chunk == END_CHUNK - 17'd1;
+                        end
+                        case (place_slot)
+                            2'd0:    header_word <= {11'd0, fill, entry_tail};
+                            2'd1:    header_word <= {27'd0, fill};
+                            2'd2:    header_word <= {22'd0, fill, entry_fill1};
+                            default: header_word <= {17'd0, fill, entry_fill2, entry_fill1};
+                        endcase
+                        command_valid <= 1'b1;
+                        command_address <= {place_chunk, place_slot, 6'd0};
+                        command_length <= fragment_words;
+                        issue_word <= 7'd0;
+                        issuing <= 1'b1;
+                        fetched <= 1'b0;
+                        header_sent <= 1'b0;
+                        header_command <= 1'b0;
+                        state <= SEND;
+                    end
+
+                SEND: begin
+                    // a controller reset has dropped the words already sent
+                    if (!initialized) begin
+                        command_valid <= 1'b0;
+                        write_valid <= 1'b0;
+                        issuing <= 1'b0;
+                        fetched <= 1'b0;
+                        state <= IDLE;
+                    end else begin
+                        if (command_valid && command_ready) begin
+                            if (header_command) begin
+                                command_valid <= 1'b0;
+                            end else begin
+                                header_command <= 1'b1;
+                                command_address <= {7'd0, chunk, slot != 2'd0};
+                                command_length <= 7'd1;
+                            end
+                        end
+
+                        // words: the buffer is read a cycle ahead, the header word last
+                        if (advance) begin
+                            write_valid <= fetched;
+                            if (fetched)
+                                write_data <= fetched_word == fragment_words ? header_word :
+                                              fetched_word[0] ? buffer_data[31:0] : buffer_data[63:32];
+                            fetched <= issuing;
+                            fetched_word <= issue_word;
+                            if (issuing) begin
+                                issue_word <= issue_word + 7'd1;
+                                if (issue_word == fragment_words)
+                                    issuing <= 1'b0;
+                            end
+                        end
+
+                        if (sent_last)
+                            header_sent <= 1'b1;
+                        if ((header_sent || sent_last) && commands_done)
+                            state <= IDLE;
+                    end
+                end
+
+                default:
+                    state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule

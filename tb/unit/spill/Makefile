@@ -1,0 +1,57 @@
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/h5/unit
+
+UNIT := $(wildcard $(ROOT)/rtl/spill/*.v)
+CONTROLLER := $(addprefix $(ROOT)/rtl/sdram/, sdram_controller.v sdram_sequencer.v sdram_io.v) \
+	$(addprefix $(ROOT)/rtl/lib/, async_fifo.v sync_bits.v sync_reset.v) \
+	$(addprefix $(ROOT)/sim/prim/, ODDRX1F.v IDDRX1F.v) $(ROOT)/tb/models/sdr_sdram.v
+BENCH := spill_merge_tb.v engine_models.v merge_dispatch_model.v sdram_port_model.v spill_checker.v
+HEADERS := group_hash.vh spill_scenarios.vh
+
+SEED ?= 1
+SMALL_CHUNKS ?= 10
+ICARUS := iverilog -g2005 -Wall -Wno-timescale -I. -s spill_merge_tb
+VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I. \
+	--top-module spill_merge_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
+.PHONY: test four-state compile verilator main capacity controller planted
+
+# behavioral controller under Verilator, and the four-state runs under Icarus
+test:
+	rm -f $(BUILD)/main.log $(BUILD)/capacity.log $(BUILD)/controller.log
+	$(MAKE) -j2 main four-state
+	python3 summary.py $(BUILD)/main.log $(BUILD)/capacity.log $(BUILD)/controller.log
+
+four-state: capacity controller
+
+compile:
+	mkdir -p $(BUILD)
+	$(ICARUS) -o $(BUILD)/compile.vvp $(BENCH) $(UNIT)
+
+$(BUILD)/verilator/spill_merge_tb: $(BENCH) $(HEADERS) $(UNIT)
+	mkdir -p $(BUILD)/verilator
+	$(VERILATOR) --Mdir $(BUILD)/verilator -o spill_merge_tb $(BENCH) $(UNIT) > $(BUILD)/verilator-build.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/verilator-build.log; false)
+
+verilator: $(BUILD)/verilator/spill_merge_tb
+
+main: $(BUILD)/verilator/spill_merge_tb
+	timeout 170 $(BUILD)/verilator/spill_merge_tb +seed=$(SEED) | grep -v '^- ' > $(BUILD)/main.log || true
+	cat $(BUILD)/main.log
+
+capacity:
+	mkdir -p $(BUILD)
+	$(ICARUS) -P spill_merge_tb.CHUNKS=$(SMALL_CHUNKS) -o $(BUILD)/capacity.vvp $(BENCH) $(UNIT)
+	timeout 170 vvp -n $(BUILD)/capacity.vvp +seed=$(SEED) > $(BUILD)/capacity.log || true
+	cat $(BUILD)/capacity.log
+
+controller:
+	mkdir -p $(BUILD)
+	$(ICARUS) -DREAL_SDRAM -o $(BUILD)/controller.vvp $(BENCH) $(UNIT) $(CONTROLLER)
+	timeout 170 vvp -n $(BUILD)/controller.vvp +seed=$(SEED) > $(BUILD)/controller.log || true
+	cat $(BUILD)/controller.log
+
+# every planted fault must make its check fail
+planted: $(BUILD)/verilator/spill_merge_tb
+	$(ICARUS) -P spill_merge_tb.CHUNKS=$(SMALL_CHUNKS) -o $(BUILD)/capacity.vvp $(BENCH) $(UNIT)
+	python3 planted.py $(BUILD) > $(BUILD)/planted.log; status=$$?; cat $(BUILD)/planted.log; exit $$status
