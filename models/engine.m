@@ -1,9 +1,9 @@
 const
   PLANTED : 0;
-  BUBBLE_BLOCKS : 1;
-  SQUASH_EVERY_SET : 1;
-  QUEUE_BY_AGE : 1;
   LAYOUT : 0;
+  ERRORS : 1;
+  SCOREBOARD : 1;
+  SIFT_DRAIN : 1;
 
   ROWS : 4;
   GROUPS : 3;
@@ -13,15 +13,13 @@ const
   WAYS : 1;
   OVERFLOW : 1;
   HEAPS : 2;
-  QUEUE : 8;
-  QUEUE_RESERVE : 4;
-  SIFTS : 3;
+  DEPTH : 4;
 
 type
   group_t : 0..GROUPS-1;
   rank_t : 0..RANKS-1;
   row_t : 0..ROWS-1;
-  count_t : 0..ROWS;
+  entry_t : 0..ROWS;
   heap_t : 0..HEAPS-1;
   set_t : 0..SETS-1;
   tag_t : 0..1;
@@ -33,7 +31,7 @@ type
   -- candidates are the set's ways, then the overflow ways
   candidate_t : 0..WAYS+OVERFLOW;
 
-  decision_t : enum { REJECT, ACCEPT, ALLOCATE, EVICT, RETRY };
+  decision_t : enum { REJECT, ACCEPT, ALLOCATE, EVICT, RETRY, READ_ERROR };
   evict_t : enum { VICTIM_IN_SET, VICTIM_ANY };
 
   way_t : record
@@ -53,10 +51,12 @@ type
   spill_ways_t : array [spill_index] of spill_way_t;
   slots_t : array [slot_t] of rank_t;
 
+  -- squashed is only kept by the variant that retires bubbles
   probe_t : record
     valid : boolean;
-    row : row_t;
     squashed : boolean;
+    row : row_t;
+    busy : boolean;
     ways : ways_t;
     start : candidate_t;
     spill : spill_ways_t;
@@ -65,17 +65,24 @@ type
     key : group_t;
     root : rank_t;
     fill : fill_t;
+    corrupt : boolean;
     decision : decision_t;
     target : candidate_t;
     victim : evict_t;
   end;
 
   sift_t : record
+    valid : boolean;
     heap : heap_t;
     set : set_t;
     tag : tag_t;
     rank : rank_t;
-    started : boolean;
+  end;
+
+  score_t : record
+    valid : boolean;
+    set : set_t;
+    tag : tag_t;
   end;
 
   best_t : record
@@ -84,19 +91,19 @@ type
   end;
 
 var
-  -- rows sent so far, in arrival order
+  -- replay buffer by arrival index, the token at index sent
   row_group : array [row_t] of group_t;
   row_rank : array [row_t] of rank_t;
-  sent : count_t;
+  sent : entry_t;
   token_sent : boolean;
   token_left : boolean;
-  input_next : count_t;
+  issue : entry_t;
+  retire : entry_t;
   committed : array [row_t] of boolean;
+  errors_left : 0..ERRORS;
 
-  -- probe pipeline, S2 to S4
-  pipe : array [2..4] of probe_t;
-  queue : array [0..QUEUE-1] of row_t;
-  queue_count : 0..QUEUE;
+  -- probe pipeline, S1 to S4
+  pipe : array [1..4] of probe_t;
 
   -- tables
   directory : array [set_t] of ways_t;
@@ -106,15 +113,25 @@ var
   slots : array [heap_t] of slots_t;
   free : array [heap_t] of boolean;
 
-  sifts : array [0..SIFTS-1] of sift_t;
-  sift_count : 0..SIFTS;
+  -- sift stages 0 and 1, and scoreboard entries in their clearing cycle
+  sift : array [0..1] of sift_t;
+  ending : array [0..1] of score_t;
 
   evicting : boolean;
   evict_case : evict_t;
   evict_set : set_t;
 
-  -- fragments handed to the spill unit, merged per group
+  -- the directory word before the last S4 write, read by one planted variant
+  stale : record
+    valid : boolean;
+    age : 1..2;
+    set : set_t;
+    word : ways_t;
+  end;
+
+  -- fragments handed to the spill unit, and the top N sent, per group
   spilled : array [group_t] of best_t;
+  expected : array [group_t] of best_t;
 
 -- group layout
 
@@ -149,10 +166,27 @@ end;
 
 -- top-N bookkeeping
 
-procedure best_add(var b : best_t; r : rank_t);
+procedure sort_slots(var s : slots_t);
 var
   low : rank_t;
+begin
+  for pass : slot_t do
+    for i : slot_t do
+      if i + 1 < N then
+        if s[i] > s[i + 1] then
+          low := s[i + 1];
+          s[i + 1] := s[i];
+          s[i] := low;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure best_add(var b : best_t; r : rank_t);
+var
   position : slot_t;
+  low : rank_t;
 begin
   if b.count < N then
     b.ranks[b.count] := r;
@@ -169,7 +203,7 @@ begin
     end;
   end;
 
-  -- keep ascending so that equal multisets compare equal
+  -- kept ascending so that equal multisets compare equal
   for pass : slot_t do
     for i : slot_t do
       if i + 1 < b.count then
@@ -183,31 +217,32 @@ begin
   end;
 end;
 
-procedure heap_replace_root(h : heap_t; r : rank_t);
+-- the f highest slots are the heap's rows, the rest sentinels or equal to them
+procedure heap_rows(var b : best_t; h : heap_t);
 var
-  low : rank_t;
+  sorted : slots_t;
 begin
-  slots[h][0] := r;
-  for pass : slot_t do
-    for i : slot_t do
-      if i + 1 < N then
-        if slots[h][i] > slots[h][i + 1] then
-          low := slots[h][i + 1];
-          slots[h][i + 1] := slots[h][i];
-          slots[h][i] := low;
-        end;
-      end;
+  sorted := slots[h];
+  sort_slots(sorted);
+  for i : slot_t do
+    if i >= N - fill[h] then
+      best_add(b, sorted[i]);
     end;
   end;
 end;
 
--- scoreboard and issue
+-- scoreboard
 
 function sift_busy(s : set_t; t : tag_t) : boolean;
 begin
-  for i : 0..SIFTS-1 do
-    if i < sift_count then
-      if sifts[i].set = s & sifts[i].tag = t then
+  for i : 0..1 do
+    if sift[i].valid then
+      if sift[i].set = s & sift[i].tag = t then
+        return true;
+      end;
+    end;
+    if ending[i].valid then
+      if ending[i].set = s & ending[i].tag = t then
         return true;
       end;
     end;
@@ -215,105 +250,47 @@ begin
   return false;
 end;
 
-function queued_in_set(s : set_t) : boolean;
+function sift_empty() : boolean;
 begin
-  for i : 0..QUEUE-1 do
-    if i < queue_count then
-      if row_set(queue[i]) = s then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return !sift[0].valid & !sift[1].valid;
 end;
 
-function bubble_in_set(s : set_t) : boolean;
+function probe_empty() : boolean;
 begin
-  for stage : 2..4 do
+  for stage : 1..4 do
     if pipe[stage].valid then
-      if pipe[stage].squashed & row_set(pipe[stage].row) = s then
-        return true;
-      end;
+      return false;
     end;
-  end;
-  return false;
-end;
-
-function may_issue(r : row_t; head : boolean) : boolean;
-begin
-  if sift_busy(row_set(r), row_tag(r)) then
-    return false;
-  end;
-  if !head & queued_in_set(row_set(r)) then
-    return false;
-  end;
-  if BUBBLE_BLOCKS = 1 & bubble_in_set(row_set(r)) then
-    return false;
   end;
   return true;
 end;
 
-function engine_drained() : boolean;
+function in_flight(r : row_t) : boolean;
 begin
-  for stage : 2..4 do
-    if pipe[stage].valid then
-      return false;
-    end;
-  end;
-  return sift_count = 0;
-end;
-
-function token_at_head() : boolean;
-begin
-  return token_sent & !token_left & input_next = sent;
-end;
-
-function engine_empty() : boolean;
-begin
-  for stage : 2..4 do
-    if pipe[stage].valid then
-      return false;
-    end;
-  end;
-  if PLANTED != 2 & queue_count > 0 then
-    return false;
-  end;
-  return sift_count = 0 & !evicting;
-end;
-
-procedure queue_pop();
-begin
-  for i : 0..QUEUE-2 do
-    if i + 1 < queue_count then
-      queue[i] := queue[i + 1];
-    end;
-  end;
-  queue_count := queue_count - 1;
-  undefine queue[queue_count];
-end;
-
-procedure queue_push(r : row_t);
-var
-  position : 0..QUEUE;
-begin
-  assert queue_count < QUEUE "re-issue queue overflow";
-  position := queue_count;
-  if QUEUE_BY_AGE = 1 then
-    for i : 0..QUEUE-1 do
-      if i < queue_count & position = queue_count then
-        if queue[i] > r then
-          position := i;
-        end;
+  for stage : 1..4 do
+    if pipe[stage].valid & !pipe[stage].squashed then
+      if pipe[stage].row = r then
+        return true;
       end;
     end;
   end;
-  for i : 0..QUEUE-1 do
-    if QUEUE - 1 - i > position & QUEUE - 1 - i <= queue_count then
-      queue[QUEUE - 1 - i] := queue[QUEUE - 2 - i];
-    end;
+  return false;
+end;
+
+function write_pointer() : 0..ROWS+1;
+begin
+  if token_sent then
+    return sent + 1;
   end;
-  queue[position] := r;
-  queue_count := queue_count + 1;
+  return sent;
+end;
+
+function in_ready() : boolean;
+begin
+  if PLANTED = 6 then
+    return write_pointer() - issue < DEPTH;
+  end;
+  return write_pointer() - retire < DEPTH;
 end;
 
 -- S2: tag match on the S1 directory word and the overflow store, then reads
@@ -336,7 +313,7 @@ begin
           p.match := c;
           p.heap := p.ways[c].heap;
         end;
-      else
+      elsif PLANTED != 13 then
         if p.spill[c - WAYS].valid & p.spill[c - WAYS].set = s
            & p.spill[c - WAYS].tag = t then
           found := true;
@@ -378,6 +355,12 @@ begin
   s := row_set(p.row);
   t := row_tag(p.row);
 
+  -- a row that read a bad word does not act on it, not even by a retry
+  if p.corrupt then
+    p.decision := READ_ERROR;
+    return;
+  end;
+
   -- hit
   if p.match < WAYS + OVERFLOW then
     if p.key = row_group[p.row] then
@@ -396,7 +379,7 @@ begin
           if p.ways[c].valid & p.ways[c].tag = t then
             later := true;
           end;
-        else
+        elsif PLANTED != 13 then
           if p.spill[c - WAYS].valid & p.spill[c - WAYS].set = s
              & p.spill[c - WAYS].tag = t then
             later := true;
@@ -428,7 +411,7 @@ begin
     end;
   end;
 
-  if pool_has_heap() & (way_free | spill_free) then
+  if (pool_has_heap() | PLANTED = 10) & (way_free | spill_free) then
     p.decision := ALLOCATE;
   else
     undefine p.target;
@@ -441,88 +424,101 @@ begin
   end;
 end;
 
--- S4 commit steps
+-- S4 steps
 
-procedure check_commit(r : row_t);
+-- a retired row is only needed again by the result check, which keeps its own copy
+procedure retire_row(r : row_t);
 begin
-  assert !committed[r] "row committed twice";
-  for j : row_t do
-    if j < r then
-      if row_group[j] = row_group[r] then
-        assert committed[j] "rows of one group committed out of order";
-      end;
-    end;
-  end;
   committed[r] := true;
+  retire := retire + 1;
+  undefine row_group[r];
+  undefine row_rank[r];
 end;
 
 procedure launch_sift(h : heap_t; r : row_t);
 begin
-  assert sift_count < SIFTS "sift pipeline overflow";
-  sifts[sift_count].heap := h;
-  sifts[sift_count].set := row_set(r);
-  sifts[sift_count].tag := row_tag(r);
-  sifts[sift_count].rank := row_rank[r];
-  sifts[sift_count].started := false;
-  sift_count := sift_count + 1;
+  sift[0].valid := true;
+  sift[0].heap := h;
+  sift[0].set := row_set(r);
+  sift[0].tag := row_tag(r);
+  sift[0].rank := row_rank[r];
 end;
 
-procedure squash(var p : probe_t; s : set_t; t : tag_t; any_tag : boolean; everything : boolean);
+-- younger rows that a state change squashes
+function squashed_by(p : probe_t; d : decision_t; s : set_t; t : tag_t) : boolean;
 begin
-  if p.valid & !p.squashed then
-    if everything | (row_set(p.row) = s & (any_tag | row_tag(p.row) = t)) then
+  if !p.valid | p.squashed then
+    return false;
+  end;
+  if PLANTED = 1 & d = ACCEPT then
+    return row_set(p.row) = s & row_tag(p.row) = t;
+  end;
+  return true;
+end;
+
+procedure drop(var p : probe_t);
+var
+  r : row_t;
+begin
+  if p.valid then
+    r := p.row;
+    undefine p;
+    p.valid := PLANTED = 5;
+    if PLANTED = 5 then
+      p.row := r;
       p.squashed := true;
     end;
   end;
 end;
 
-procedure bubble(var p : probe_t);
-var
-  r : row_t;
-begin
-  r := p.row;
-  undefine p;
-  p.valid := true;
-  p.row := r;
-  p.squashed := true;
-end;
-
--- sift stages: the root and the heap contents are written at the first stage
+-- sift stages: stage 0 compares m with the level 1 child, stage 1 writes m there
 
 procedure sift_step();
 var
-  kept : 0..SIFTS;
-  moving_wins : boolean;
+  child : rank_t;
+  moving : sift_t;
 begin
-  kept := 0;
-  for i : 0..SIFTS-1 do
-    if i < sift_count then
-      if !sifts[i].started then
-        moving_wins := N = 1 | sifts[i].rank <= slots[sifts[i].heap][N - 1];
-        heap_replace_root(sifts[i].heap, sifts[i].rank);
-        if !moving_wins then
-          sifts[kept] := sifts[i];
-          sifts[kept].started := true;
-          kept := kept + 1;
-        end;
-      end;
+  child := 0;
+  if sift[0].valid & N > 1 then
+    child := slots[sift[0].heap][1];
+  end;
+
+  undefine ending;
+  for i : 0..1 do
+    ending[i].valid := false;
+  end;
+
+  if sift[1].valid then
+    slots[sift[1].heap][1] := sift[1].rank;
+    ending[1].valid := true;
+    ending[1].set := sift[1].set;
+    ending[1].tag := sift[1].tag;
+  end;
+  undefine sift[1];
+  sift[1].valid := false;
+
+  if sift[0].valid then
+    moving := sift[0];
+    if N = 1 | moving.rank <= child then
+      slots[moving.heap][0] := moving.rank;
+      ending[0].valid := true;
+      ending[0].set := moving.set;
+      ending[0].tag := moving.tag;
+    else
+      slots[moving.heap][0] := child;
+      sift[1] := moving;
     end;
   end;
-  for i : 0..SIFTS-1 do
-    if i >= kept then
-      undefine sifts[i];
-    end;
-  end;
-  sift_count := kept;
+  undefine sift[0];
+  sift[0].valid := false;
 end;
 
 -- checks when the token leaves
 
 procedure check_results();
 var
-  expect : best_t;
   have : best_t;
-  resident : boolean;
+  same : boolean;
 begin
   for r : row_t do
     if r < sent then
@@ -531,162 +527,232 @@ begin
   end;
 
   for g : group_t do
-    undefine expect;
-    expect.count := 0;
-    for r : row_t do
-      if r < sent then
-        if row_group[r] = g then
-          best_add(expect, row_rank[r]);
-        end;
-      end;
-    end;
-
     have := spilled[g];
-    resident := false;
     for h : heap_t do
       if !free[h] then
         if key_store[h] = g then
-          assert !resident "group holds two heaps";
-          resident := true;
-          for i : slot_t do
-            if i >= N - fill[h] then
-              best_add(have, slots[h][i]);
-            end;
-          end;
+          heap_rows(have, h);
         end;
       end;
     end;
-    assert have.count = expect.count "kept row count differs from the rows sent";
+    same := have.count = expected[g].count;
     for i : slot_t do
-      if i < have.count then
-        assert have.ranks[i] = expect.ranks[i] "kept rows differ from the top N sent";
+      if same & i < have.count then
+        same := have.ranks[i] = expected[g].ranks[i];
       end;
     end;
+    assert same "kept rows differ from the top N sent";
   end;
 end;
 
 -- one core clock
 
-procedure clock();
+procedure clock(read_error : boolean);
 var
+  s1 : probe_t;
   s2 : probe_t;
   s3 : probe_t;
   s4 : probe_t;
-  s1 : probe_t;
-  hold : boolean;
+  fresh : probe_t;
+  busy : boolean;
+  squash : boolean;
+  retry : boolean;
+  held : boolean;
+  next_issue : entry_t;
   s : set_t;
   t : tag_t;
   h : heap_t;
   found : boolean;
   word : ways_t;
 begin
+  s1 := pipe[1];
   s2 := pipe[2];
   s3 := pipe[3];
   s4 := pipe[4];
-  undefine s1;
-  s1.valid := false;
 
-  -- S3 decides on the words read at S2
+  -- the token leaves on the pointers as they stand at the start of the cycle
+  if token_sent & issue = sent & (retire = sent | PLANTED = 4)
+     & sift_empty() & !evicting then
+    check_results();
+    token_left := true;
+    return;
+  end;
+
+  -- S3 decides on the words read at S1 and S2
   if s3.valid & !s3.squashed then
     probe_decide(s3);
   end;
-  hold := s3.valid & !s3.squashed & s3.decision = RETRY;
 
   -- S2 reads
   if s2.valid & !s2.squashed then
     probe_read(s2);
+    if read_error then
+      s2.corrupt := true;
+      errors_left := errors_left - 1;
+    end;
   end;
 
-  -- S1 issue
-  if token_at_head() & engine_empty() then
-    check_results();
-    token_left := true;
-  elsif !evicting & !hold then
-    if queue_count > 0 & may_issue(queue[0], true) then
-      s1.valid := true;
-      s1.row := queue[0];
-      queue_pop();
-    elsif input_next < sent & QUEUE - queue_count >= QUEUE_RESERVE
-          & may_issue(input_next, false) then
-      s1.valid := true;
-      s1.row := input_next;
-      input_next := input_next + 1;
-    end;
-    if s1.valid then
-      s1.squashed := false;
+  -- S1 reads the directory unless the scoreboard found the row busy at issue
+  held := false;
+  if s1.valid & !s1.squashed then
+    if s1.busy then
+      held := true;
+    else
       s1.ways := directory[row_set(s1.row)];
-      s1.start := 0;
+      if PLANTED = 9 & stale.valid then
+        if stale.set = row_set(s1.row) then
+          s1.ways := stale.word;
+        end;
+      end;
     end;
+    undefine s1.busy;
+  end;
+
+  -- scoreboard as it stands at the start of the cycle
+  busy := false;
+  if issue < sent & SCOREBOARD = 1 then
+    busy := sift_busy(row_set(issue), row_tag(issue));
   end;
 
   -- sift stages of earlier launches
   sift_step();
 
-  -- S4 commit
-  if s4.valid then
-    if s4.squashed then
-      queue_push(s4.row);
+  if PLANTED = 9 & stale.valid then
+    if stale.age = 2 then
+      stale.age := 1;
     else
-      s := row_set(s4.row);
-      t := row_tag(s4.row);
-      switch s4.decision
-      case REJECT:
-        check_commit(s4.row);
+      undefine stale;
+      stale.valid := false;
+    end;
+  end;
 
-      case ACCEPT:
-        check_commit(s4.row);
-        if s4.fill < N then
-          fill[s4.heap] := s4.fill + 1;
-        end;
-        launch_sift(s4.heap, s4.row);
-        squash(s3, s, t, false, false);
-        squash(s2, s, t, false, false);
-        squash(s1, s, t, false, false);
+  -- S4 commit
+  squash := false;
+  next_issue := issue;
+  if s4.valid & s4.squashed then
+    -- bubbles are kept only by variant 5, which retires them
+    retire := retire + 1;
+  elsif s4.valid then
+    s := row_set(s4.row);
+    t := row_tag(s4.row);
+    switch s4.decision
+    case REJECT:
+      retire_row(s4.row);
+      if PLANTED = 11 then
+        retire := retire - 1;
+      end;
 
-      case ALLOCATE:
-        check_commit(s4.row);
-        found := false;
-        for candidate : heap_t do
-          if !found & free[candidate] then
-            found := true;
-            h := candidate;
-          end;
-        end;
-        assert found "allocation from an empty heap pool";
-        if s4.target < WAYS then
-          word := s4.ways;
-          word[s4.target].valid := true;
-          word[s4.target].tag := t;
-          word[s4.target].heap := h;
-          directory[s] := word;
-        else
-          spill_store[s4.target - WAYS].valid := true;
-          spill_store[s4.target - WAYS].set := s;
-          spill_store[s4.target - WAYS].tag := t;
-          spill_store[s4.target - WAYS].heap := h;
-        end;
-        free[h] := false;
-        key_store[h] := row_group[s4.row];
-        fill[h] := 1;
-        launch_sift(h, s4.row);
-        squash(s3, s, t, PLANTED != 1, SQUASH_EVERY_SET = 1 & PLANTED != 1);
-        squash(s2, s, t, PLANTED != 1, SQUASH_EVERY_SET = 1 & PLANTED != 1);
-        squash(s1, s, t, PLANTED != 1, SQUASH_EVERY_SET = 1 & PLANTED != 1);
+    case ACCEPT:
+      if s4.fill < N then
+        fill[s4.heap] := s4.fill + 1;
+      end;
+      launch_sift(s4.heap, s4.row);
+      retire_row(s4.row);
+      squash := true;
+      next_issue := s4.row + 1;
+      if PLANTED = 7 then
+        next_issue := s4.row;
+      end;
 
-      case EVICT:
-        evicting := true;
-        evict_case := s4.victim;
-        evict_set := s;
-        queue_push(s4.row);
-        squash(s3, s, t, true, true);
-        squash(s2, s, t, true, true);
-        squash(s1, s, t, true, true);
+    case ALLOCATE:
+      found := false;
+      for candidate : heap_t do
+        if !found & free[candidate] then
+          found := true;
+          h := candidate;
+        end;
+      end;
+      assert found "allocation from an empty heap pool";
+      if s4.target < WAYS then
+        word := s4.ways;
+        word[s4.target].valid := true;
+        word[s4.target].tag := t;
+        word[s4.target].heap := h;
+        if PLANTED = 9 then
+          stale.valid := true;
+          stale.age := 2;
+          stale.set := s;
+          stale.word := directory[s];
+        end;
+        directory[s] := word;
+      else
+        spill_store[s4.target - WAYS].valid := true;
+        spill_store[s4.target - WAYS].set := s;
+        spill_store[s4.target - WAYS].tag := t;
+        spill_store[s4.target - WAYS].heap := h;
+      end;
+      free[h] := false;
+      key_store[h] := row_group[s4.row];
+      fill[h] := 1;
+      launch_sift(h, s4.row);
+      retire_row(s4.row);
+      squash := true;
+      next_issue := s4.row + 1;
+
+    case EVICT:
+      evicting := true;
+      evict_case := s4.victim;
+      evict_set := s;
+      squash := true;
+      next_issue := s4.row;
+      if PLANTED = 3 then
+        next_issue := s4.row + 1;
+      end;
+
+    case READ_ERROR:
+      if PLANTED = 8 then
+        retire_row(s4.row);
+      else
+        -- the words read are still current, because a change after the read squashes the row
+        directory[s] := s4.ways;
+        if s4.match < WAYS + OVERFLOW then
+          key_store[s4.heap] := s4.key;
+          slots[s4.heap][0] := s4.root;
+          fill[s4.heap] := s4.fill;
+        end;
+        squash := true;
+        next_issue := s4.row;
       end;
     end;
   end;
 
+  -- S3 retry, overridden by a squash from S4
+  retry := !squash & s3.valid & !s3.squashed & s3.decision = RETRY;
+
+  -- issue
+  undefine fresh;
+  fresh.valid := false;
+  if !squash & !retry & !held & !evicting & issue < sent then
+    fresh.valid := true;
+    fresh.squashed := false;
+    fresh.row := issue;
+    fresh.busy := busy;
+    fresh.start := 0;
+    fresh.corrupt := false;
+  end;
+
   -- advance
-  if hold & !s3.squashed then
+  if squash then
+    if squashed_by(s3, s4.decision, s, t) then
+      drop(s3);
+    end;
+    if squashed_by(s2, s4.decision, s, t) then
+      drop(s2);
+    end;
+    if held | squashed_by(s1, s4.decision, s, t) then
+      drop(s1);
+    end;
+    pipe[4] := s3;
+    pipe[3] := s2;
+    pipe[2] := s1;
+    issue := next_issue;
+  elsif retry then
+    undefine pipe[4];
+    pipe[4].valid := false;
+    if PLANTED != 2 then
+      drop(s2);
+    end;
+    pipe[3] := s2;
     s3.start := s3.match + 1;
     undefine s3.spill;
     undefine s3.match;
@@ -696,18 +762,63 @@ begin
     undefine s3.fill;
     undefine s3.decision;
     pipe[2] := s3;
+    issue := s3.row + 1;
+  elsif held then
+    -- a busy row is dropped and the pointer returns to it
+    pipe[4] := s3;
     pipe[3] := s2;
-    undefine pipe[4];
-    pipe[4].valid := false;
+    undefine pipe[2];
+    pipe[2].valid := false;
+    issue := s1.row;
   else
     pipe[4] := s3;
     pipe[3] := s2;
     pipe[2] := s1;
-  end;
-  for stage : 2..4 do
-    if pipe[stage].valid & pipe[stage].squashed then
-      bubble(pipe[stage]);
+    if fresh.valid then
+      issue := issue + 1;
     end;
+  end;
+  pipe[1] := fresh;
+
+  -- fields that S4 no longer needs
+  if pipe[4].valid & !pipe[4].squashed then
+    switch pipe[4].decision
+    case REJECT:
+      undefine pipe[4].ways;
+      undefine pipe[4].spill;
+      undefine pipe[4].match;
+      undefine pipe[4].heap;
+      undefine pipe[4].key;
+      undefine pipe[4].root;
+      undefine pipe[4].fill;
+    case ACCEPT:
+      undefine pipe[4].ways;
+      undefine pipe[4].spill;
+      undefine pipe[4].match;
+      undefine pipe[4].key;
+      undefine pipe[4].root;
+    case ALLOCATE:
+      undefine pipe[4].spill;
+      undefine pipe[4].match;
+      undefine pipe[4].heap;
+      undefine pipe[4].key;
+      undefine pipe[4].root;
+      undefine pipe[4].fill;
+    case EVICT:
+      undefine pipe[4].ways;
+      undefine pipe[4].spill;
+      undefine pipe[4].match;
+      undefine pipe[4].heap;
+      undefine pipe[4].key;
+      undefine pipe[4].root;
+      undefine pipe[4].fill;
+    case READ_ERROR:
+      undefine pipe[4].spill;
+    end;
+    undefine pipe[4].start;
+    undefine pipe[4].corrupt;
+  end;
+  for stage : 1..4 do
     if !pipe[stage].valid then
       undefine pipe[stage];
       pipe[stage].valid := false;
@@ -722,17 +833,17 @@ begin
   sent := 0;
   token_sent := false;
   token_left := false;
-  input_next := 0;
+  issue := 0;
+  retire := 0;
   for r : row_t do
     committed[r] := false;
   end;
+  errors_left := ERRORS;
 
   undefine pipe;
-  for stage : 2..4 do
+  for stage : 1..4 do
     pipe[stage].valid := false;
   end;
-  undefine queue;
-  queue_count := 0;
 
   undefine directory;
   for s : set_t do
@@ -753,19 +864,27 @@ begin
     free[h] := true;
   end;
 
-  undefine sifts;
-  sift_count := 0;
+  undefine sift;
+  undefine ending;
+  for i : 0..1 do
+    sift[i].valid := false;
+    ending[i].valid := false;
+  end;
   evicting := false;
   undefine evict_case;
   undefine evict_set;
+  undefine stale;
+  stale.valid := false;
 
   undefine spilled;
+  undefine expected;
   for g : group_t do
     spilled[g].count := 0;
+    expected[g].count := 0;
   end;
 end;
 
--- eviction step, once the probe and sift pipelines are empty
+-- eviction, once the probe and sift pipelines are empty
 
 function victim_allowed(v : heap_t) : boolean;
 begin
@@ -783,18 +902,18 @@ begin
   return false;
 end;
 
+function evict_ready() : boolean;
+begin
+  return evicting & probe_empty() & (sift_empty() | SIFT_DRAIN = 0);
+end;
+
 ruleset v : heap_t do
   rule "eviction takes victim"
-    evicting & engine_drained() & victim_allowed(v)
+    evict_ready() & victim_allowed(v)
   ==>
-  var
-    g : group_t;
   begin
-    g := key_store[v];
+    heap_rows(spilled[key_store[v]], v);
     for i : slot_t do
-      if i >= N - fill[v] then
-        best_add(spilled[g], slots[v][i]);
-      end;
       slots[v][i] := 0;
     end;
     undefine fill[v];
@@ -803,7 +922,7 @@ ruleset v : heap_t do
 
     for s : set_t do
       for w : way_index do
-        if directory[s][w].valid then
+        if directory[s][w].valid & PLANTED != 12 then
           if directory[s][w].heap = v then
             undefine directory[s][w];
             directory[s][w].valid := false;
@@ -826,33 +945,59 @@ ruleset v : heap_t do
   end;
 end;
 
--- inputs arrive with the clock edge and are seen from the next cycle
+-- inputs are written with the clock edge and seen from the next cycle
 
-rule "clock"
-  !token_left & !(evicting & engine_drained())
-==>
+function can_clock(read_error : boolean) : boolean;
 begin
-  clock();
+  if token_left | evict_ready() then
+    return false;
+  end;
+  if read_error then
+    return errors_left > 0 & pipe[2].valid & !pipe[2].squashed;
+  end;
+  return true;
 end;
 
-ruleset g : group_t; r : rank_t do
-  rule "clock, row arrives"
-    !token_left & !token_sent & sent < ROWS & !(evicting & engine_drained())
-  ==>
-  begin
-    clock();
-    row_group[sent] := g;
-    row_rank[sent] := r;
-    sent := sent + 1;
+procedure write_entry();
+var
+  w : entry_t;
+begin
+  w := write_pointer();
+  if w >= DEPTH then
+    assert committed[w - DEPTH] "input FIFO overflow";
   end;
 end;
 
-rule "clock, end token arrives"
-  !token_left & !token_sent & !(evicting & engine_drained())
-==>
-begin
-  clock();
-  token_sent := true;
+ruleset read_error : boolean do
+  rule "clock"
+    can_clock(read_error)
+  ==>
+  begin
+    clock(read_error);
+  end;
+
+  ruleset g : group_t; r : rank_t do
+    rule "clock, row arrives"
+      can_clock(read_error) & !token_sent & sent < ROWS & in_ready()
+    ==>
+    begin
+      clock(read_error);
+      write_entry();
+      row_group[sent] := g;
+      row_rank[sent] := r;
+      best_add(expected[g], r);
+      sent := sent + 1;
+    end;
+  end;
+
+  rule "clock, end token arrives"
+    can_clock(read_error) & !token_sent & in_ready()
+  ==>
+  begin
+    clock(read_error);
+    write_entry();
+    token_sent := true;
+  end;
 end;
 
 rule "finished"
@@ -931,5 +1076,36 @@ invariant "one heap per group"
     end
   end;
 
+-- replay buffer
+
+invariant "probe pipeline out of FIFO order"
+  forall younger : 1..4 do
+    forall older : 1..4 do
+      (younger < older & pipe[younger].valid & !pipe[younger].squashed
+       & pipe[older].valid & !pipe[older].squashed)
+      -> pipe[younger].row > pipe[older].row
+    end
+  end;
+
+invariant "row in flight at or beyond the issue pointer"
+  forall stage : 1..4 do
+    (pipe[stage].valid & !pipe[stage].squashed) -> pipe[stage].row < issue
+  end;
+
+invariant "issue pointer behind the retire pointer"
+  retire <= issue;
+
+invariant "retire pointer passed a row that has not taken effect"
+  forall r : row_t do
+    r < retire -> committed[r]
+  end;
+
+invariant "issue pointer passed a row that is neither in flight nor retired"
+  forall r : row_t do
+    r < issue -> (committed[r] | in_flight(r))
+  end;
+
+-- the token can be sent from any state where the FIFO has room, so this is as strong as
+-- asking for the token to leave from every state, and much faster to prove
 liveness "end token leaves"
-  token_left;
+  token_left | (!token_sent & in_ready());

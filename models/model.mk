@@ -14,8 +14,16 @@ model-planted:
 	$(MODEL_RUN) link-end-credit models/link.m "credit count matches the row FIFO" PLANTED=2
 	$(MODEL_RUN) link-tx-keeps-count models/link.m "both ends count from the same training" PLANTED=3
 	$(MODEL_RUN) link-no-training-wait models/link.m "entry of another query" TRAINING_WAIT=0
-	$(MODEL_RUN) engine-squash-same-tag models/engine.m "every live heap has exactly one way" PLANTED=1 LAYOUT=0
-	$(MODEL_RUN) engine-token-early models/engine.m "end token left ahead of a row" PLANTED=2 LAYOUT=0
-	$(MODEL_RUN) engine-bubble-overtaken models/engine.m "committed out of order" BUBBLE_BLOCKS=0 LAYOUT=0
-	$(MODEL_RUN) engine-squash-one-set models/engine.m "allocation from an empty heap pool" SQUASH_EVERY_SET=0 LAYOUT=1
-	$(MODEL_RUN) engine-queue-at-tail models/engine.m "committed out of order" QUEUE_BY_AGE=0 LAYOUT=1
+	$(MODEL_RUN) engine-accept-squashes-group models/engine.m "row in flight at or beyond the issue pointer" PLANTED=1
+	$(MODEL_RUN) engine-retry-keeps-s2 models/engine.m "probe pipeline out of FIFO order" PLANTED=2
+	$(MODEL_RUN) engine-evict-skips-row models/engine.m "issue pointer passed a row that is neither in flight nor retired" PLANTED=3
+	$(MODEL_RUN) engine-token-early models/engine.m "end token left ahead of a row" PLANTED=4
+	$(MODEL_RUN) engine-bubble-retires models/engine.m "retire pointer passed a row that has not taken effect" PLANTED=5
+	$(MODEL_RUN) engine-ready-at-issue models/engine.m "input FIFO overflow" PLANTED=6
+	$(MODEL_RUN) engine-accept-repeats models/engine.m "issue pointer behind the retire pointer" PLANTED=7
+	$(MODEL_RUN) engine-error-retires models/engine.m "kept rows differ from the top N sent" PLANTED=8
+	$(MODEL_RUN) engine-stale-directory models/engine.m "every live heap has exactly one way" PLANTED=9
+	$(MODEL_RUN) engine-miss-ignores-pool models/engine.m "allocation from an empty heap pool" PLANTED=10 LAYOUT=1
+	$(MODEL_RUN) engine-reject-holds-retire models/engine.m "property \"end token leaves\" violated" PLANTED=11 ERRORS=0
+	$(MODEL_RUN) engine-evict-keeps-way models/engine.m "every way points at a live heap of its set and tag" PLANTED=12
+	$(MODEL_RUN) engine-no-overflow-match models/engine.m "one heap per group" PLANTED=13

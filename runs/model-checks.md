@@ -17,7 +17,20 @@ models/link.m is one link half as messages (section Link). It contains the trans
 
 A modulus of twice the credit count is the smallest that keeps the duplicate window of the specification exact. Sequence numbers in flight then lie within one credit window either side of the expected number.
 
-models/engine.m is one heap engine, cycle by cycle (section Heap engine). It contains the S2 to S4 registers, the issue mux at S1 with the scoreboard, the re-issue queue (8 entries, input stall below 4 free), the directory, overflow store, key store, metadata, heap slots, free pool, the sift pipeline and the eviction step. The sift writes the root and the heap contents at its first stage. It takes a second stage when the moving entry loses to the child, as a 2-slot heap does in hardware. Inputs are up to 4 rows, one per clock at any gap, of 3 groups with rank words 0 to 2, then the end token. The eviction victim is any heap that the rule allows, so every round-robin position is covered.
+models/engine.m is one heap engine, cycle by cycle (section Heap engine, with the replay rules of sections Squash and replay, Scoreboard and End token). It contains the input FIFO as the replay buffer with its write, issue and retire pointers, the issue cycle with the scoreboard compare, the S1 to S4 registers, the directory, overflow store, key store, metadata, heap slots and free pool, the two sift stages of a 2-slot heap with their scoreboard entries, and the eviction step. Rows arrive one per clock at any gap while the FIFO has room, up to 4 rows of 3 groups with rank words 0 to 2, and then the end token, which takes a FIFO entry of its own. A correctable error can strike the S2 reads of any one row, once per run, and it stands for an error in the directory word that the row read at S1 as well. The eviction victim is any heap that the rule allows, so every round-robin position is covered.
+
+| Size | Model | Hardware |
+|---|---|---|
+| input FIFO entries | 4 | 16 |
+| rows before the token | 4 | any number |
+| groups | 3 | 128 resident per engine |
+| rank words | 0 to 2, with 0 the sentinel | 64 bits |
+| N | 2 | 1 to 31 |
+| sift stages | 2 | 5 |
+| ways per set, sets | 1, 2 | 4, 512 |
+| overflow ways | 1 | 8 |
+| heaps | 2 | 128 |
+| probe read errors | 1 per run | any number |
 
 | Layout | Groups (set, tag) | Collisions it reaches |
 |---|---|---|
@@ -26,14 +39,16 @@ models/engine.m is one heap engine, cycle by cycle (section Heap engine). It con
 
 Both layouts use N = 2, one way per set, one overflow way and two heaps. Every miss that finds no way or no heap therefore evicts.
 
+Two reductions keep the state count down. Squashed rows leave the model at once instead of running to S4 as bubbles, because a bubble does nothing there. A retired row's key and rank are forgotten, and the top N sent to each group is kept from the row's arrival for the final check instead.
+
 ## Results
 
 | Command | Configuration | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
 | make model | link | 5,209,514 | 34,096,621 | 244 s | no error |
-| make model | engine, one set | 842,400 | 1,613,959 | 57 s | no error |
-| make model | engine, two sets | 1,443,528 | 2,624,071 | 87 s | no error |
-| make model-planted | all nine variants below | | | 134 s in total | each caught |
+| make model | engine, one set | 1,468,218 | 3,305,629 | 125 s | no error |
+| make model | engine, two sets | 1,649,442 | 3,652,375 | 123 s | no error |
+| make model-planted | all seventeen variants below | | | 330 s in total | each caught |
 
 The properties checked are listed below.
 
@@ -45,14 +60,18 @@ The properties checked are listed below.
 | link | after training both ends count from the same point | invariant, and assertions on every back-channel word |
 | link | a query completes from every state once faults stop | liveness |
 | engine | every live heap has one way, every way points at a live heap of its set and tag, one heap per group | invariants |
-| engine | rows of one group commit in arrival order, each once | assertions at S4 |
-| engine | when the token leaves, every row has committed and each group's kept rows plus its spilled fragments are the top N of its rows | assertions at token exit |
-| engine | no allocation from an empty pool, no queue or sift overflow | assertions |
+| engine | the rows in S1 to S4 are in FIFO order, and all of them are below the issue pointer | invariants |
+| engine | every row below the issue pointer is in the probe pipeline or has retired | invariant |
+| engine | every row below the retire pointer has retired, and the retire pointer never passes the issue pointer | invariants |
+| engine | when the token leaves, every row has retired and each group's kept rows plus its spilled fragments are the top N of its rows | assertions at token exit |
+| engine | no allocation from an empty pool, and no FIFO write over an entry that has not retired | assertions |
 | engine | the token leaves from every state | liveness |
+
+The pointer invariants carry the order property. A row that retires while an older row has not would need that older row behind it in the pipeline, and a row that takes effect twice would need the issue pointer behind the retire pointer. The liveness property is written as "the token has left, or it has not been sent and the FIFO has room". The token can be sent from every state of the second kind, so this is as strong as asking that the token leave from every state, and it leaves fewer states for rumur to prove after the search.
 
 ## Protocol errors found
 
-The rules as first written fail in five ways. The models carry the corrected rules, which the specification does not yet state. Each superseded rule stays selectable by a constant and is run by `make model-planted`.
+The rules as first written fail in five ways. The link model carries the corrected rules, which the specification does not yet state, and each superseded link rule stays selectable by a constant and is run by `make model-planted`. The three engine findings were made on an earlier engine model with a re-issue queue, which the specification has since replaced by replay from the input FIFO (next section). That model and its constants are gone.
 
 Training completes on stale blocks (TRAINING_WAIT = 0). The transmitter sends training blocks for a round trip after the receiver aligns. A receiver that requests training again soon after can align at once on the tail and accept a frame of the aborted query:
 
@@ -65,7 +84,7 @@ The fix is a wait of 1,024 SCLK cycles after each training request before blocks
 
 A transmitter that is still training when a query is armed and aborted never sees the abort, and sends the aborted query afterwards. Dropping the query whenever training starts is no cure, because it drops a query that was armed before its first frame and leaves the card armed for ever. The fix adds the query state to the back channel. Bit 51 (run) and bits 15:8 (query tag) are taken from the reserved fields. The source makes frames of query t only while the last good word shows run with tag t. Once it has made the first frame, it drops the rest of the query when a word shows anything else. A reset or clock loss of a half then aborts an armed query as well as a running one, and an abort ends only when both halves are aligned again.
 
-A squashed row is overtaken by a younger row of its group (BUBBLE_BLOCKS = 0). A squashed row enters the re-issue queue only at S4, so for three cycles the scoreboard sees neither a sift nor a queued row:
+A squashed row is overtaken by a younger row of its group (re-issue queue). A squashed row enters the re-issue queue only at S4, so for three cycles the scoreboard sees neither a sift nor a queued row:
 
     clock   r0 (G0) ALLOCATE at S4, r1 (G2, same set, other tag) squashed at S1
     clock   r2 (G2) issues, no sift for set 0 tag 1 and the queue is empty
@@ -74,7 +93,7 @@ A squashed row is overtaken by a younger row of its group (BUBBLE_BLOCKS = 0). A
 
 The fix blocks issue while a squashed row of the same set is in S2, S3 or S4.
 
-Allocations in different sets share the last heap (SQUASH_EVERY_SET = 0). The same-set squash does not protect the free pool or the overflow store, which every set shares. A row of set 0 that decides at S3 in the cycle a set-1 row allocates at S4 reaches S4 with an empty pool:
+Allocations in different sets share the last heap (re-issue queue). The same-set squash does not protect the free pool or the overflow store, which every set shares. A row of set 0 that decides at S3 in the cycle a set-1 row allocates at S4 reaches S4 with an empty pool:
 
     clock   r1 (G2, set 1) ALLOCATE at S4, r2 (G1, set 0) decides ALLOCATE at S3
     clock   r2 at S4, free[0] and free[1] both false
@@ -82,15 +101,42 @@ Allocations in different sets share the last heap (SQUASH_EVERY_SET = 0). The sa
 
 The fix is that an allocation or an eviction squashes every row in S1 to S3, whatever its set.
 
-The re-issue queue loses order (QUEUE_BY_AGE = 0). A row that re-issues from the head and is squashed again returns to the tail, behind younger rows of its own group. The fix inserts squashed rows in arrival order, using a 5-bit arrival number carried with each row.
+The re-issue queue loses order. A row that re-issues from the head and is squashed again returns to the tail, behind younger rows of its own group. The fix inserts squashed rows in arrival order, using a 5-bit arrival number carried with each row.
 
 | Rule | Before | After |
 |---|---|---|
 | training | link fails after 4,137 states | passes, 5,209,514 states |
 | query end at the source | link fails after 12,629 states | passes |
-| scoreboard and squashed rows | engine one set fails after 395,622 states | passes, 842,400 states |
-| allocation squash | engine two sets fails after 361,134 states | passes |
-| re-issue order | engine two sets fails after 1,008,867 states | passes, 1,443,528 states |
+| scoreboard and squashed rows | queue model, one set, fails after 395,622 states | passes, 842,400 states |
+| allocation squash | queue model, two sets, fails after 361,134 states | passes |
+| re-issue order | queue model, two sets, fails after 1,008,867 states | passes, 1,443,528 states |
+
+## Replay from the input FIFO
+
+The revised rules pass in both layouts, and the model needed no rule beyond those of the specification. Every state change at S4 now squashes every younger row, so the allocation squash that the queue model needed is part of the rule, and a squashed row can no longer be overtaken because it issues again from its own FIFO entry.
+
+| make model | Rules | One set | Two sets |
+|---|---|---|---|
+| earlier model | re-issue queue, no read errors | 842,400 states, 57 s | 1,443,528 states, 87 s |
+| this model | replay buffer, one read error | 1,468,218 states, 125 s | 1,649,442 states, 123 s |
+
+The specification leaves the following open, and the model had to decide each one:
+
+* Issue and S1. The stage table calls S1 the issue stage, but section Scoreboard makes the compare in the cycle of issue and carries the result "into S1", where a busy row is dropped. The model takes issue as the cycle that loads S1 from the FIFO entry at the issue pointer, and the directory read as the work of S1, so a row reaches S4 four cycles after it issues. The stage table should say so.
+* Cycles without issue. No row issues in a cycle with a squash at S4, with a retry at S3, or with a busy row dropped in S1. The specification states the first. The second follows from the retry's squash of S1, and the third from the drop taking one cycle from the row behind it.
+* Scoreboard clear. An entry "cleared in the cycle after the last write" is taken to still block a compare made in that cycle. A row of the same group right behind an accept is then dropped in S1 once and issues for good three cycles after the launch when the sift ends at stage 0. When the sift ends at stage 1, the row is dropped twice and issues five cycles after the launch.
+* Read error and retry. A row whose read had an error takes the read-error decision at S3 whatever it would have decided, a retry included. Acting on a word with an error, even only to choose the next way, would be wrong.
+* Repair write. The specification gives three rules for the corrected words. They are "queued" in the table of section Squash and replay, written back "at S4" in section Sift pipeline, and written only while the probe pipeline is empty in section Probe pipeline. The repeated row issues in the cycle after the read error and reads the directory one cycle later, so a repair that waits for an empty probe pipeline has one cycle, and none if bubbles count as rows. The specification should either stop issue until the repair is written, as an eviction does, or write the repair in the cycle after the read error. The model writes at S4. Its memories hold true values and the error belongs to the read, so the model checks the squash and the repeat of the row but cannot see when the repair lands.
+* Input FIFO. `in_ready` is taken from the write and retire pointers as they stand at the start of the cycle, so an entry freed by a retire is offered in the next cycle. The end token takes an entry until it leaves. The specification does not say whether the token counts against the 16 entries.
+* Free pool. An allocation takes the lowest free heap rather than the head of a FIFO. Free heaps hold only sentinels and no way points at them, so the order changes only heap numbers.
+* Victim words. Section Eviction takes the victim's root, key and f from the S4 registers of the probe. The row that starts an eviction is a miss, and at S2 it read the heap of its first tag match, if it had one, rather than the victim. The model reads the victim's words directly, and the specification should say how the eviction gets them.
+
+Two stalls that the specification states are never needed at these sizes. The one-set layout passes without the scoreboard (SCOREBOARD = 0), and also with the eviction started before the sift pipeline is empty (SIFT_DRAIN = 0), which explores exactly the states of the normal run:
+
+    engine-no-scoreboard: pass, 1365069 states, 3165688 rules fired in 112s.
+    engine-no-sift-drain: pass, 1468218 states, 3305629 rules fired in 132s.
+
+Each launch squashes every younger row, so the next launch or eviction comes at least five cycles later, and a 2-slot sift has ended by then. By the same count a full-size sift of five stages has ended too, and a later sift of the same heap starts five cycles behind it and moves one level per cycle. Without a rollback the scoreboard therefore only delays rows. It is needed while a rollback stalls the sift pipeline, and section Sift pipeline does not say what S4 does with an accept or an allocation during the ten rollback cycles, when stage 0 cannot take a launch. The model leaves the rollback out. These two runs used `models/run_model.sh` directly and are not part of `make model`.
 
 ## Planted bugs
 
@@ -99,8 +145,19 @@ The re-issue queue loses order (QUEUE_BY_AGE = 0). A row that re-issues from the
 | a replayed frame takes a new credit (link PLANTED = 1) | invariant "transmitter holds at most the credit window", 3,959 states | two replays carry the credit counter round the modulus, so the credit check passes again and the transmitter holds three frames against two credits |
 | the end marker returns no credit (link PLANTED = 2) | invariant "credit count matches the row FIFO", 10,266 states | after the first query's end marker is read, the FIFO is empty but one credit is still out |
 | training resets only the receiver (link PLANTED = 3) | invariant "both ends count from the same training", 8,574 states | after an abort the receiver expects 0 while the transmitter resumes at 1 |
-| allocation squashes only the same set and tag (engine PLANTED = 1) | invariant "every live heap has exactly one way", 58,277 states | G0 and then G2, new and back to back, both take way 0 of set 0, and G0's heap loses its way |
-| the token ignores the re-issue queue (engine PLANTED = 2) | assertion "end token left ahead of a row", 135,697 states | two rows of a new group and the token. The second row is in the queue when the token leaves |
+| an accept squashes only rows of its own set and tag (engine PLANTED = 1) | invariant "row in flight at or beyond the issue pointer", 587,927 states | r1 (G0) accepts at S4 while r2 (G2) is in S1. r2 goes on to S2, and the issue pointer returns to r2, which would issue twice |
+| a retry does not squash S2 (engine PLANTED = 2) | invariant "probe pipeline out of FIFO order", 1,065,902 states | r2 (G1) retries from G0's way, and r3 moves to S3 ahead of it |
+| an evict sets the issue pointer to S4 index + 1 (engine PLANTED = 3) | invariant "issue pointer passed a row that is neither in flight nor retired", 863,352 states | r2 (G1) finds the set and the overflow store full, evicts and is skipped |
+| the token leaves when the issue pointer reaches it (engine PLANTED = 4) | assertion "end token left ahead of a row", 221 states | one row and the token, and the row is still in S1 |
+| a squashed row advances the retire pointer at S4 (engine PLANTED = 5) | invariant "retire pointer passed a row that has not taken effect", 282,985 states | r0 allocates and r1 is squashed in S3. As a bubble at S4 it moves the retire pointer to 2 |
+| `in_ready` counts entries from the issue pointer (engine PLANTED = 6) | assertion "input FIFO overflow", 23,466 states | four rows and the token arrive back to back, and the token is written over r0 while r0 is still in the probe pipeline |
+| an accept sets the issue pointer to S4 index (engine PLANTED = 7) | invariant "issue pointer behind the retire pointer", 587,772 states | the accepted row retires and would issue again |
+| a read error retires the row as a reject (engine PLANTED = 8) | assertion "kept rows differ from the top N sent", 202,742 states | the only row of G0 has a read error, so G0 ends with no row |
+| the directory write reaches the RAM two cycles after S4 (engine PLANTED = 9) | invariant "every live heap has exactly one way", 440,310 states | r0 (G0) takes way 0 of set 0, r1 (G2) reads the old word in S1 and takes way 0 as well |
+| a miss ignores the pool at S3 (engine PLANTED = 10, two sets) | assertion "allocation from an empty heap pool", 928,087 states | G0 and G1 hold both heaps, and G2 finds the free way of set 1 |
+| a reject does not advance the retire pointer (engine PLANTED = 11, no read error) | liveness "end token leaves", 543,540 states | the retire pointer never reaches the token |
+| an eviction leaves the victim's way valid (engine PLANTED = 12) | invariant "every way points at a live heap of its set and tag", 922,144 states | the way points at a heap back in the pool |
+| S2 does not match the overflow store (engine PLANTED = 13) | invariant "one heap per group", 1,305,985 states | G2 in the overflow way misses its heap, evicts G0 from way 0 and takes a second heap |
 
 The second planted bug passed at first. The liveness check could complete a query through a retrain, which repairs the leaked credit, and so hid the leak. The "faults stop" event and the credit invariant were added, and the bug is now caught.
 
@@ -109,9 +166,10 @@ The second planted bug passed at first. The liveness check could complete a quer
 The models leave out the following, and the results above say nothing about them:
 
 * the CRC burst count and the frame-count mismatch abort (the model asserts the count always matches), frames of more than one FIFO entry, the second link half and the deskew of 16 blocks
-* ECC stalls of the sift pipeline and the probe's correctable-error squash
-* drain read-out, clear, and a spill unit that is not ready
-* more than 4 rows, heaps larger than N = 2, more than one way per set. The input FIFO never fills, and the 4-entry reserve of the re-issue queue is never reached.
+* the rollback of the sift pipeline, the timing of the probe's repair write, uncorrectable errors and more than one read error per query
+* drain read-out, clear, flush, and a spill side that is slow to grant
+* more than 4 rows, heaps larger than N = 2 with sifts of more than two stages, and more than one way per set. Only the end token ever waits for a free FIFO entry.
 * the eviction step in hardware takes several cycles. The model takes it between two clocks, which is only exact because issue is stopped and both pipelines are empty.
+* that the scoreboard and the eviction's wait for the sift pipeline are needed (section Replay from the input FIFO)
 
 A link model with a forward depth of 1 passed in 80 s with 1,881,456 states. It is not part of `make model`.
