@@ -41,7 +41,7 @@ lint:
 	verilator --lint-only -Wall -Irtl --top-module card_top $(PRIM_MODELS) $(RTL_FILES)
 
 # tests
-UNITS := link engine eth drain top sdram
+UNITS := link engine eth drain top sdram spill
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests/unit

@@ -44,6 +44,7 @@ CHECKS = [
     ("rtl/control/", "make -C tb/unit/top test"),
     ("rtl/dispatch/", "make -C tb/unit/top test"),
     ("rtl/sdram/", "make -C tb/unit/sdram test"),
+    ("rtl/spill/", "make -C tb/unit/spill test"),
     ("constraints/", "python3 scripts/pinplan.py --check"),
     ("Makefile", "python3 scripts/flow_check.py"),
 ]

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/h5/unit
+BUILD ?= $(ROOT)/build/spill/unit
 
 UNIT := $(wildcard $(ROOT)/rtl/spill/*.v)
 CONTROLLER := $(addprefix $(ROOT)/rtl/sdram/, sdram_controller.v sdram_sequencer.v sdram_io.v) \
