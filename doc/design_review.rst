@@ -23,14 +23,15 @@ open until its test exists and passes.
        reads the directory before the first one's allocation is written and takes a
        second heap. On a hit, the second row compares against a root the first is
        about to replace (N = 1, root 10, rows 20 then 15 leave 15).
-     - Speculative probe. An accept squashes younger rows of the same set and tag, an
-       allocation or eviction every younger row, and squashed rows are re-issued in
-       arrival order. The pipeline model added the last two rules and a scoreboard
-       hold behind a squashed row of the same set.
-     - Engine pipeline model; top-level cases ``burst_new_group``, ``burst_accept`` and
-       ``key_sorted``; long case ``rate_hot``; the model's counterexamples as engine
-       unit scenarios (a row meeting a squashed row of its set, three rows of a new
-       group then a new group in another set, two new groups taking the last heap).
+     - Speculative probe in strict order. Every accept, allocation, eviction or read
+       error squashes all younger rows, and the input FIFO replays them from the
+       oldest squashed row. A scoreboard holds a row while its group's sift is in
+       flight.
+     - Engine pipeline model with its replay variants; top-level cases
+       ``burst_new_group``, ``burst_accept`` and ``key_sorted``; long case
+       ``rate_hot``; engine replay bench scenarios of accepts with rows of the same
+       and other groups behind, new groups back to back and a row squashed while
+       more than 21 newer rows pass.
      - passes
    * - R2
      - high
@@ -65,8 +66,8 @@ open until its test exists and passes.
        real rank-zero row.
      - The merge re-injects every non-zero slot, then as many zero entries as f
        exceeds that count.
-     - Merge test with rank-zero rows and f < N (spill and merge not built).
-     - open
+     - Spill unit bench scenario of groups holding real rank-zero rows with f < N.
+     - passes
    * - R6
      - high
      - Half A loses its clock and the query aborts. Clearing half B's FIFO drops its
@@ -93,9 +94,10 @@ open until its test exists and passes.
        it with a status naming the domain. The SDRAM controller repeats its
        initialization.
      - Top-level cases ``reset_link_a``, ``reset_link_b``, ``reset_core``,
-       ``reset_sdram``, ``reset_eth_rx``, ``reset_eth_tx``.
-     - passes for the built
-       units; no spill traffic exists yet
+       ``reset_sdram``, ``reset_eth_rx``, ``reset_eth_tx``, and ``reset_sdram_merge``
+       and ``reset_core_merge`` during a merge, each followed by a spilling query.
+     - passes; the merge
+       resets land while no SDRAM read is due
    * - R9
      - medium
      - The host drops result frame 17 of 40. Its groups were already cleared, so the
@@ -109,9 +111,8 @@ open until its test exists and passes.
      - 768 groups spread by hash leave the fullest engine with about 142 groups,
        evicting about 1.2 M times per second.
      - 768 is a ceiling. The specification gives the spill-free figure.
-     - Top-level case ``groups_700`` (expects spill and exact results).
-     - open: known
-       miss, spill not built
+     - Top-level case ``groups_700`` (expects spill, merge and exact results).
+     - passes
    * - R11
      - high
      - No EBR port is wider than 36 bits, so the plan's 21 EBRs per engine do not hold
@@ -125,8 +126,12 @@ open until its test exists and passes.
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
        end.
      - 256,256 evictions guaranteed, with the arithmetic against the external figure.
-     - Overflow test at exactly the guaranteed count (spill not built).
-     - open
+     - Spill unit bench scenario at a store of 10 chunks: no overflow at exactly
+       4 x CHUNKS - 3P - R evictions with every tail chunk holding one fragment,
+       overflow with one more.
+     - passes at the
+       reduced size; the full
+       65,024 chunks not run
    * - R13
      - medium
      - A sift step that first finds the lower child and then compares it with the
@@ -157,8 +162,8 @@ open until its test exists and passes.
      - high
      - Two accepted rows of one group sit just ahead of the last end token. The second
        is squashed and waits while the token leaves, so the query ends without it.
-     - An end token stops issue and leaves only when the probe pipeline, the re-issue
-       queue and the sift pipeline are empty.
+     - An end token stops issue and leaves only when every row before it has retired
+       and the sift pipeline is empty.
      - Engine pipeline model; top-level case ``accept_before_token``; engine unit
        scenario of two rows of a new group and the token behind.
      - passes

@@ -433,18 +433,6 @@ and the probe and sift pipelines, and drops any end token not yet reported.
 ``in_ready`` is low from the engine's reset and from the cycle of a clear request
 until the clear has finished.
 
-Spill stub
-----------
-
-The spill store of the plan is not built. Until it is, a stub (``spill_stub``) takes
-the spill ports of the engines and grants one requesting engine at a time, in
-round-robin order from the engine after the last one served. A grant lasts one cycle,
-and no grant is raised from a fragment's start until its last beat. The stub drops
-the beats and marks the query at the first beat. The mark is cleared at arm and at
-abort, and so is a fragment in flight. A marked query runs to its end frames as usual
-and ends with status 0x03 (eviction needed, spill not built) and no records. The
-merge state is not entered, and ``flush_start`` is held low.
-
 Spill and merge
 ---------------
 
@@ -1554,10 +1542,6 @@ read_ready        out   1
 read_data         in    32    read words, in command order
 initialized       in    1     the SDRAM controller accepts commands
 ================= ===== ===== ===============================================================
-
-Spill stub (core clock): ``spill_request``, ``spill_grant``, ``spill_valid`` and
-``spill_last`` of the six engines, ``clear`` (pulse, at arm and abort) and ``spilled``
-(level, a beat was taken since the last clear).
 
 Build flow
 ----------

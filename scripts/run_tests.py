@@ -26,7 +26,6 @@ KEYWORDS = {
     "rows": [r"\S+", r"\S+"],
     "known_miss": None,
     "status": [INTEGER, HEX],
-    "spill": [r"built"],
     "timeout": [INTEGER],
     "deadline": [INTEGER],
     "rate": [INTEGER],
@@ -63,7 +62,6 @@ class Case:
         self.sets = []
         self.generators = []
         self.statuses = {}
-        self.spill_built = False
         self.known_miss = None
         self.timeout = 300
         with open(path) as stream:
@@ -98,8 +96,6 @@ class Case:
             self.known_miss = " ".join(arguments)
         elif keyword == "status":
             self.statuses[int(arguments[0])] = int(arguments[1], 16)
-        elif keyword == "spill":
-            self.spill_built = True
         elif keyword == "timeout":
             self.timeout = int(arguments[0])
 
@@ -186,8 +182,6 @@ def prepare(case, folder, log):
 
     command = [python, "-m", "model.expect", os.path.join(folder, "half_a.rows"),
                os.path.join(folder, "half_b.rows"), "-o", os.path.join(folder, "expected.results")]
-    if case.spill_built:
-        command += ["--spill", "built"]
     if run(command, log, 120) != 0:
         raise CaseError("expect failed")
 

@@ -80,12 +80,11 @@ class ToolTest(unittest.TestCase):
         self.assertTrue(any(len(frame) < 8 for frame in remainder[0].frames[:-1]))
 
         many = read_results(self.case("many-groups") / "expected.results")
-        self.assertEqual(many[0].status, qoc.STATUS_SPILL_ABSENT)
-        folder = self.folder / "many-groups"
-        code, _ = run(expect, folder / "half_a.rows", folder / "half_b.rows", "-o", folder / "built.results",
-                      "--spill", "built")
-        built = read_results(folder / "built.results")
-        self.assertEqual((code, built[0].status, built[0].groups), (0, qoc.STATUS_DONE, 700))
+        self.assertEqual((many[0].status, many[0].groups), (qoc.STATUS_DONE, 700))
+        many_rows = read_row_file(self.case("many-groups") / "half_a.rows")
+        many_rows += read_row_file(self.case("many-groups") / "half_b.rows")
+        keys = [row[0] for query in many_rows for frame in query.frames for row in frame]
+        self.assertTrue(qoc.eviction_needed(keys))
 
         self.assertEqual(len(read_results(self.case("many-queries") / "expected.results")), 34)
         limits = [query.limit for query in read_row_file(self.case("back-to-back") / "half_a.rows")]
