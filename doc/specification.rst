@@ -1252,7 +1252,7 @@ spill store slots                65,024 chunks x 4                   260,096
 spill capacity, guaranteed       260,096 - 1,024 x 3 - 768           256,256 evictions
 resident groups                  6 x 128                             768
 spill-free groups                binomial tail, below                600 in 99.3% of queries
-EBRs                             2 x 4 + 6 x 27 + 3 + 2 + 2          177 of 208
+EBRs                             2 x 4 + 6 x 28 + 4 + 3 + 2 + 2      187 of 208
 user I/O                         22 + 22 + 58 + 15                   117 of 205
 ================================ =================================== =======================
 
@@ -1297,27 +1297,27 @@ Resources
 Unit               Count LUTs estimated LUTs each EBRs planned EBRs each
 ================== ===== ============== ========= ============ =========
 link receiver half 2     3,000          2,226     2            4
-hash and dispatch  1     2,500          1,062     6            0
-heap engine        6     33,000         11,471    27           27
-spill and merge    1     3,000          1,816     6            4
+hash and dispatch  1     2,500          1,271     6            0
+heap engine        6     33,000         9,677     21           28
+spill and merge    1     3,000          1,830     6            4
 SDRAM controller   1     1,500          510       2            2
-result drain       1     1,500          1,803     2            2
-Ethernet port      1     2,500          1,445     4            3
-control and status 1     800            1,219     0            0
-total                    47,800         79,325    186          177
+result drain       1     1,500          1,814     2            2
+Ethernet port      1     2,500          1,441     4            3
+control and status 1     800            1,227     0            0
+total                    47,800         70,610    186          187
 ================== ===== ============== ========= ============ =========
 
 The estimated LUTs are the customer's figures for all instances of a unit, and the
 planned EBRs are the plan's per instance. The synthesized LUTs count LUT4 plus two
-per CCU2C, from the synthesis of commit 9f934f8 with the hierarchy kept (the record
-of the first full-size run in runs/ gives the table). The spill and merge figures
-come from the unit's own run (Spill and merge) and are not in the totals. The flattened netlist has
-74,162 LUTs, 1,060 distributed-RAM cells and 175 EBRs, and packs into 82,577 of the
-device's 83,640 logic cells (98.7%), because every distributed-RAM cell takes about
-eight logic cells. A heap engine of that commit is about twice its estimate. With the
-engines and the spill and merge unit of this landing, the card packs into 71,671
-logic cells (85.7%) and 187 EBRs (run record "Spill and merge unit, out of context
-and first integration").
+per CCU2C, from the synthesis of commit d0869d2 with the hierarchy kept (``make
+synth``). Control and status is the register file, query control, reset controller
+and flash access together. The flattened netlist has 66,593 LUTs, 516
+distributed-RAM cells, 36,525 flip-flops and 187 EBRs, and packs into 71,628 of the
+device's 83,640 logic cells (85.6%), because every distributed-RAM cell takes about
+eight logic cells. A heap engine is 1.8 times its estimate. Its 28 EBRs are the 27 of
+the memories table and one for the metadata. The previous engine, with its re-issue
+queue, metadata in distributed RAM and a 1,984-bit fragment register, took 11,471
+LUTs and 147 distributed-RAM cells, and the card packed into 82,577 cells (98.7%).
 
 Each link half needs four EBRs rather than the plan's two, because no EBR port is
 wider than 36 bits and a row FIFO entry is 144 bits. The dispatcher keeps its FIFO in
