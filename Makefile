@@ -104,6 +104,7 @@ pack: build/synth/card_top.json
 
 # placement and routing
 PNR_FLAGS := --placer static --threads 1
+FLOORPLAN := --pre-place flow/floorplan.py
 SEED ?= 1
 SEEDS := $(SEED) 2 3 4
 SEED_JOBS ?= 4
@@ -113,7 +114,7 @@ pnr-seed-%: build/synth/card_top.json
 	rm -rf build/pnr/seed$*
 	mkdir -p build/pnr/seed$*
 	status=0; \
-	nextpnr-ecp5 -q $(DEVICE) --json $< --lpf constraints/card.lpf $(PNR_FLAGS) --seed $* \
+	nextpnr-ecp5 -q $(DEVICE) --json $< --lpf constraints/card.lpf $(PNR_FLAGS) $(FLOORPLAN) --seed $* \
 	    --report build/pnr/seed$*/report.json --textcfg build/pnr/seed$*/card_top.config \
 	    -l build/pnr/seed$*/pnr.log || status=$$?; \
 	ecppack --compress --input build/pnr/seed$*/card_top.config --bit build/pnr/seed$*/card_top.bit; \
