@@ -37,10 +37,14 @@ test-verilator: replay-build
 		--top-module sift_tb -o sift_tb sift_tb.v $(SIFT) > $(BUILD)/verilator/sift-build.log
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/engine \
 		--top-module engine_tb -o engine_tb engine_tb.v $(HEAP) > $(BUILD)/verilator/engine-build.log
+	# each log is checked as soon as its bench ends, so a failing bench stops the rest
 	$(BUILD)/verilator/sift/sift_tb +seed=$(SEED) > $(BUILD)/sift-verilator.log || true
+	python3 summary.py $(BUILD)/sift-verilator.log
 	$(BUILD)/verilator/engine/engine_tb +seed=$(SEED) > $(BUILD)/engine-verilator.log || true
+	python3 summary.py $(BUILD)/engine-verilator.log
 	for seed in $(REPLAY_SEEDS); do \
-		$(BUILD)/verilator/replay/replay_tb +seed=$$seed > $(BUILD)/replay-seed$$seed.log || true; done
+		$(BUILD)/verilator/replay/replay_tb +seed=$$seed > $(BUILD)/replay-seed$$seed.log || true; \
+		python3 summary.py $(BUILD)/replay-seed$$seed.log || exit 1; done
 	python3 summary.py $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log $(REPLAY_LOGS)
 
 # replay and spill bench, Verilator only
