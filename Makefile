@@ -58,6 +58,7 @@ test: test-model test-units
 	tail -n 1 build/test/run_tests.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
 
 include tb/top/tb.mk
+include tb/gate/gate.mk
 include models/model.mk
 
 # synthesis
@@ -146,4 +147,4 @@ ooc:
 	exit $$status
 
 clean:
-	rm -rf build/pinplan build/stamps build/synth build/pack build/pnr build/ooc build/test
+	rm -rf build/pinplan build/stamps build/synth build/pack build/pnr build/ooc build/test build/gate

@@ -3,6 +3,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -254,7 +255,7 @@ def sources(rtl_list):
     return models + files + [os.path.join(ROOT, path) for path in TESTBENCH]
 
 
-def build(simulator, work, files, jobs, coverage=False, defines=(), timeout=1800):
+def build(simulator, work, files, jobs, coverage=False, options=(), timeout=1800):
     os.makedirs(work, exist_ok=True)
     log = os.path.join(work, "build.log")
     if os.path.exists(log):
@@ -271,7 +272,7 @@ def build(simulator, work, files, jobs, coverage=False, defines=(), timeout=1800
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
                    "--top-module", "tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                    "-Mdir", os.path.join(work, "obj"), "-o", "tb_top"] + (["--coverage-line"] if coverage else []) + files
-    command[1:1] = [f"-D{name}" for name in defines]
+    command[1:1] = options
     if shutil.which(command[0]) is None:
         raise CaseError(f"{command[0]} is not on PATH")
     code = run(command, log, timeout)
@@ -289,8 +290,8 @@ def main():
     parser.add_argument("--rtl-list", default=os.path.join(ROOT, "flow", "rtl.f"))
     parser.add_argument("--work", help="build folder (default build/tb/<simulator>)")
     parser.add_argument("--coverage", action="store_true", help="Verilator line coverage of rtl/, summed over the cases")
-    parser.add_argument("--define", action="append", default=[], metavar="NAME[=VALUE]",
-                        help="macro given to the simulator for every source, repeatable")
+    parser.add_argument("--build-options", default="", metavar="OPTIONS",
+                        help="options added to the simulator's build command, such as -DNAME")
     parser.add_argument("--time-factor", type=float, default=1.0,
                         help="factor on the wall-clock limits of the build and of every case (default 1)")
     args = parser.parse_args()
@@ -311,8 +312,8 @@ def main():
             raise CaseError(f"no case in set '{args.set}'")
         for case in cases:
             case.timeout = round(case.timeout * args.time_factor)
-        binary = build(args.simulator, work, sources(args.rtl_list), args.jobs, args.coverage, args.define,
-                       round(1800 * args.time_factor))
+        binary = build(args.simulator, work, sources(args.rtl_list), args.jobs, args.coverage,
+                       shlex.split(args.build_options), round(1800 * args.time_factor))
     except (CaseError, OSError) as error:
         print(f"run_tests: {error}")
         print("0 passed, 1 failed")
