@@ -272,15 +272,16 @@ The probe pipeline takes one row per clock in four stages.
 ===== ===============================================================
 Stage Work
 ===== ===============================================================
-S1    issue: the directory set is read
-S2    the four ways and the overflow store are matched on the tag; the
-      key, root and metadata of the first matching heap are read
+S1    the four ways of the set and the overflow store are matched on
+      the tag
+S2    the key, root and metadata of the first matching heap are read
 S3    key compare, rank compare against the root, f < N; decision
 S4    commit: directory, key store and metadata writes, sift launch
 ===== ===============================================================
 
-A write made at S4 in cycle t is seen by every read issued in cycle t+1 or later.
-The key store, the root and the metadata are read at S2 at one heap address, and
+The directory read of a row is made in its cycle of issue, so that its word is in
+S1 and the heap address of S2 comes from a register. A write made at S4 in cycle t is
+seen by every read issued in cycle t+1 or later. The key store, the root and the metadata are read at S2 at one heap address, and
 their words reach S3 together. A read in the cycle of an S4 write to the same heap
 can return the old word, and no bypass is needed: every S4 write belongs to an accept
 or an allocation, which squashes every younger row, and the writes of a repair, an
@@ -288,9 +289,9 @@ eviction or a clear are made only while the probe pipeline is empty. A row carri
 its FIFO index, set and tag through the stages, and its key and rank are read from
 the input FIFO at its index at S3.
 
-S4 writes the whole directory word, built from the word the row read at S1 with its
-own way changed. The free way is chosen at S3 from that word, or from the overflow
-store as read at S2. The free-heap pool is a FIFO of heap numbers, filled in heap
+S4 writes the whole directory word, built from the word the row read at issue with
+its own way changed. The free way is chosen at S3 from that word, or from the
+overflow store as read at S2. The free-heap pool is a FIFO of heap numbers, filled in heap
 order by the clear and refilled by evictions, and an allocation takes its head at
 S4.
 
@@ -1314,8 +1315,8 @@ synth``). Control and status is the register file, query control, reset controll
 and flash access together. The flattened netlist has 66,593 LUTs, 516
 distributed-RAM cells, 36,525 flip-flops and 187 EBRs, and packs into 71,628 of the
 device's 83,640 logic cells (85.6%), because every distributed-RAM cell takes about
-eight logic cells. A heap engine is 1.8 times its estimate. Its 28 EBRs are the 27 of
-the memories table and one for the metadata. The previous engine, with its re-issue
+eight logic cells. A heap engine is 1.8 times its estimate. Its 28 EBRs are those of
+the memories table, the metadata included. The previous engine, with its re-issue
 queue, metadata in distributed RAM and a 1,984-bit fragment register, took 11,471
 LUTs and 147 distributed-RAM cells, and the card packed into 82,577 cells (98.7%).
 

@@ -18,6 +18,9 @@ rtl/dispatch/dispatch_side.v
 rtl/dispatch/dispatcher.v
 rtl/engine/engine_ram.v
 rtl/engine/engine_sift.v
+rtl/engine/engine_select.v
+rtl/engine/engine_match.v
+rtl/engine/engine_equal.v
 rtl/engine/heap_engine.v
 rtl/drain/result_drain.v
 rtl/sdram/sdram_io.v

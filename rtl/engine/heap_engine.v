@@ -50,8 +50,6 @@ module heap_engine (
     localparam ALLOCATE = 2'd2;
     localparam EVICT    = 2'd3;
 
-    localparam NO_MATCH = 4'd12;
-
     // injection memory numbers
     localparam MEMORY_DIRECTORY = 3'd0;
     localparam MEMORY_KEY       = 3'd1;
@@ -129,6 +127,13 @@ module heap_engine (
         .read_data(pool_head),
         .level(pool_level)
     );
+
+    // the head is read a cycle early, it cannot change in the four cycles before an
+    // allocation reaches S4 because the last pop squashed every younger row
+    reg [6:0] free_heap;
+
+    always @(posedge clock)
+        free_heap <= pool_head;
 
     // directory, key store and metadata
 
@@ -284,9 +289,10 @@ module heap_engine (
     reg  [4:0]  s2_index;
     reg  [8:0]  s2_set;
     reg  [15:0] s2_tag;
-    reg  [7:0]  s2_overflow_match;
-    reg         s2_overflow_several;
-    reg  [6:0]  s2_default_heap;
+    reg  [103:0] s2_word;
+    reg  [11:0] s2_mask;
+    reg  [6:0]  s2_heap;
+    reg  [6:0]  s2_first_heap;
 
     reg         s3_valid;
     reg  [4:0]  s3_index;
@@ -296,8 +302,8 @@ module heap_engine (
     reg  [11:0] s3_mask;
     reg  [6:0]  s3_heap;
     reg  [7:0]  s3_spill_free;
-    reg         s3_multiple;
     reg         s3_retried;
+    reg  [6:0]  s3_next_heap;
 
     reg         s4_valid;
     reg  [4:0]  s4_index;
@@ -320,6 +326,11 @@ module heap_engine (
     reg  [5:0]  s4_metadata_syndrome;
     reg  [7:0]  s4_rank_check;
     reg  [7:0]  s4_key_check;
+    reg  [95:0] s4_directory_new;
+    reg  [7:0]  s4_directory_check;
+    reg  [11:0] s4_round_mask;
+    reg  [7:0]  s4_spill_free;
+    reg  [6:0]  s4_round_heap;
 
     wire stall = sift_hold;
 
@@ -343,77 +354,78 @@ module heap_engine (
         end
     endgenerate
 
-    reg [3:0] s1_overflow_count;
     always @(*) begin
         s1_overflow_heap = 7'd0;
-        s1_overflow_count = 4'd0;
-        for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
+        for (candidate = 0; candidate < 8; candidate = candidate + 1)
             if (s1_overflow_match[candidate])
                 s1_overflow_heap = s1_overflow_heap | overflow_heap[candidate];
-            s1_overflow_count = s1_overflow_count + {3'd0, s1_overflow_match[candidate]};
-        end
     end
 
-    // S2 reads at the OR of the matching heaps, which is exact for a single match;
-    // a row with more matches goes round again for each of them
-    wire        s2_gate = s2_retry || control_owns;
-    wire [3:0]  s2_directory_match;
-    wire [27:0] s2_directory_heaps;
+    // the directory is read in the cycle of issue and matched in S1, and S2 reads at
+    // the OR of the matching heaps, which is exact for a single match; a row with more
+    // matches goes round again for each of them
+    wire [3:0]  s1_directory_match;
+    wire [6:0]  s1_found_heap;
 
-    generate
-        for (way = 0; way < 4; way = way + 1) begin : directory_way
-            wire        valid = directory_read_data[24*way+23] && !s2_gate;
-            wire [15:0] tag = directory_read_data[24*way+22:24*way+7];
-            wire [6:0]  way_heap = directory_read_data[24*way+6:24*way];
-            assign s2_directory_match[way] = valid && tag == s2_tag;
-            assign s2_directory_heaps[7*way+6:7*way] = s2_directory_match[way] ? way_heap : 7'd0;
-        end
-    endgenerate
+    engine_match directory_match (
+        .word(directory_read_data[95:0]), .tag(s1_tag), .control(control_owns),
+        .control_heap(control_heap), .overflow_heap(s1_overflow_heap),
+        .match(s1_directory_match), .heap(s1_found_heap));
 
-    wire [6:0]  s2_found_heap = s2_directory_heaps[6:0] | s2_directory_heaps[13:7]
-                              | s2_directory_heaps[20:14] | s2_directory_heaps[27:21] | s2_default_heap;
 
-    reg [2:0] directory_count;
-    integer other;
+    // heap of the first matching way, tried first by a row with several matches
+    integer way_index;
+
     always @(*) begin
-        directory_count = 3'd0;
-        for (other = 0; other < 4; other = other + 1)
-            directory_count = directory_count + {2'd0, s2_directory_match[other]};
+        s2_first_heap = 7'd0;
+        for (way_index = 11; way_index >= 0; way_index = way_index - 1)
+            if (s2_mask[way_index])
+                s2_first_heap = way_index < 4 ? s2_word[24*way_index +: 7] : overflow_heap[way_index - 4];
     end
-    wire s2_multiple = directory_count > 3'd1 || s2_overflow_several
-                    || directory_count != 3'd0 && s2_overflow_match != 8'd0;
 
     // S3 compares and decision, key and rank come from the FIFO at the row's index
     wire [127:0] s3_entry = row_data[s3_index[3:0]];
     wire [63:0]  s3_key = s3_entry[127:64];
     wire [63:0]  s3_rank = s3_entry[63:0];
 
-    reg  [3:0]  s3_first;
+    // first matching way as a one-hot vector, and the match count up to two
+    reg  [11:0] s3_first;
+    reg  [1:0]  s3_count;
+
     always @(*) begin
-        s3_first = NO_MATCH;
-        for (candidate = 11; candidate >= 0; candidate = candidate - 1)
-            if (s3_mask[candidate])
-                s3_first = candidate[3:0];
+        s3_first = 12'd0;
+        s3_count = 2'd0;
+        for (way_index = 0; way_index < 12; way_index = way_index + 1)
+            if (s3_mask[way_index]) begin
+                s3_first[way_index] = s3_count == 2'd0;
+                if (s3_count != 2'd2)
+                    s3_count = s3_count + 2'd1;
+            end
     end
 
-    wire        s3_found = s3_first != NO_MATCH;
-    wire        s3_exact = s3_retried || !s3_multiple;
-    wire        s3_key_equal = key_read_data[63:0] == s3_key;
+    wire        s3_found = s3_count != 2'd0;
+    wire        s3_later = s3_count[1];
+    wire        s3_exact = s3_retried || !s3_later;
+    wire        s3_key_equal;
+    wire        s3_key_differs;
+
+    // a row with several matching ways, or whose key differs from a way while a
+    // later way matches, goes back to S2 with the next way
+    wire s3_retry_any = s3_valid && !stall && !s3_exact;
+    wire s3_retry_miss = s3_valid && !stall && s3_found && s3_later;
+
+    engine_equal #(.WIDTH(64)) key_compare (
+        .a(key_read_data[63:0]), .b(s3_key), .enable(s3_retry_miss),
+        .equal(s3_key_equal), .differ(s3_key_differs));
+
     wire        s3_above_root = root_read_data[63:0] < s3_rank;
     wire [4:0]  s3_fill = metadata_word[5:1];
     wire        s3_room = s3_fill < limit;
-    wire [11:0] s3_after = s3_mask & ~((12'd2 << s3_first) - 12'd1);
-    wire        s3_later = s3_after != 12'd0;
     wire [3:0]  s3_way_free = ~{s3_word[95], s3_word[71], s3_word[47], s3_word[23]};
 
-    reg [3:0] s3_next_first;
     reg [3:0] s3_target;
     integer   later;
     always @(*) begin
-        s3_next_first = NO_MATCH;
-        for (later = 11; later >= 0; later = later - 1)
-            if (s3_after[later])
-                s3_next_first = later[3:0];
         s3_target = 4'd15;
         for (later = 7; later >= 0; later = later - 1)
             if (s3_spill_free[later])
@@ -423,42 +435,44 @@ module heap_engine (
                 s3_target = later[3:0];
     end
 
-    wire [3:0] s3_round_first = s3_exact ? s3_next_first : s3_first;
-    wire [11:0] s3_round_mask = s3_exact ? s3_after : s3_mask;
+    // the ways left after a retry, and the heap of the second of them, which the row
+    // tries if it goes round once more
+    wire [11:0] s3_round_mask = s3_exact ? s3_mask & ~s3_first : s3_mask;
+    reg  [6:0]  s3_round_heap;
+    reg  [1:0]  round_count;
 
-    reg [3:0] s3_round_count;
-    integer   remaining;
     always @(*) begin
-        s3_round_count = 4'd0;
-        for (remaining = 0; remaining < 12; remaining = remaining + 1)
-            s3_round_count = s3_round_count + {3'd0, s3_round_mask[remaining]};
-    end
-
-    reg [6:0] s3_next_heap;
-    always @(*) begin
-        case (s3_round_first)
-            4'd0: s3_next_heap = s3_word[6:0];
-            4'd1: s3_next_heap = s3_word[30:24];
-            4'd2: s3_next_heap = s3_word[54:48];
-            4'd3: s3_next_heap = s3_word[78:72];
-            4'd4: s3_next_heap = overflow_heap[0];
-            4'd5: s3_next_heap = overflow_heap[1];
-            4'd6: s3_next_heap = overflow_heap[2];
-            4'd7: s3_next_heap = overflow_heap[3];
-            4'd8: s3_next_heap = overflow_heap[4];
-            4'd9: s3_next_heap = overflow_heap[5];
-            4'd10: s3_next_heap = overflow_heap[6];
-            default: s3_next_heap = overflow_heap[7];
-        endcase
+        s3_round_heap = 7'd0;
+        round_count = 2'd0;
+        for (way_index = 0; way_index < 12; way_index = way_index + 1)
+            if (s3_round_mask[way_index]) begin
+                if (round_count == 2'd1)
+                    s3_round_heap = way_index < 4 ? s3_word[24*way_index +: 7] : overflow_heap[way_index - 4];
+                if (round_count != 2'd2)
+                    round_count = round_count + 2'd1;
+            end
     end
 
     wire s3_hit = s3_found && s3_key_equal;
     wire [1:0] s3_decision = s3_hit ? (s3_room || s3_above_root ? ACCEPT : REJECT)
                            : pool_nonempty && s3_target != 4'd15 ? ALLOCATE : EVICT;
 
-    // a row with several matching ways, or whose key differs from a way while a
-    // later way matches, goes back to S2 with the next way
-    wire s3_retry = s3_valid && !stall && (!s3_exact || s3_found && !s3_key_equal && s3_later);
+    // directory word of an allocation into a free way of the set
+    reg  [95:0] s3_directory_new;
+    wire [7:0]  s3_directory_check;
+
+    always @(*) begin
+        s3_directory_new = s3_word[95:0];
+        case (s3_target[1:0])
+            2'd0: s3_directory_new[23:0] = {1'b1, s3_tag, free_heap};
+            2'd1: s3_directory_new[47:24] = {1'b1, s3_tag, free_heap};
+            2'd2: s3_directory_new[71:48] = {1'b1, s3_tag, free_heap};
+            default: s3_directory_new[95:72] = {1'b1, s3_tag, free_heap};
+        endcase
+    end
+
+    secded_encode #(.DATA_BITS(96), .CHECK_BITS(8)) directory_encoder (
+        .data(s3_directory_new), .check(s3_directory_check));
 
     wire [7:0] s3_word_syndrome;
     wire       s3_word_error;
@@ -485,6 +499,7 @@ module heap_engine (
     // S4 commit
     wire        s4_key_error = s4_key_syndrome != 8'd0;
     wire        s4_root_error = s4_root_syndrome != 8'd0;
+    wire        s4_metadata_error = s4_metadata_syndrome != 6'd0;
     wire [63:0] s4_key_fixed;
     wire [63:0] s4_root_fixed;
     wire [7:0]  s4_key_fixed_check;
@@ -506,7 +521,6 @@ module heap_engine (
         .data(s4_word[95:0]), .check(s4_word[103:96]), .syndrome(s4_word_syndrome),
         .data_out(s4_word_fixed), .check_out(s4_word_fixed_check), .uncorrectable(s4_word_bad));
 
-    wire        s4_metadata_error = s4_metadata_syndrome != 6'd0;
     wire [18:0] s4_metadata_fixed;
     wire [5:0]  s4_metadata_fixed_check;
     wire        s4_metadata_bad;
@@ -556,64 +570,66 @@ module heap_engine (
                      && head_waiting && head_token && retire_pointer == issue_pointer
                      && probe_empty && sift_empty;
 
+    // the late squash and retry only choose between values made early, a clear zeroes
+    // both choices, and a token leaves only with the sift empty, so never in a stall
+    wire [1:0] late = {s4_squash || s3_retry_any, s3_key_differs};
+    wire       pointer_step = !stall && (issue || token_leaves);
+    wire [4:0] pointer_replay = clear_start ? 5'd0 : s4_squash ? s4_replay : s3_index + 5'd1;
+    wire [4:0] pointer_next = clear_start ? 5'd0 : s1_bounce && !stall ? s1_index
+                            : issue_pointer + {4'd0, pointer_step};
+    wire [4:0] pointer_chosen;
+
+    engine_select #(.WIDTH(5)) pointer_select (
+        .late(late), .when_late(pointer_replay), .otherwise(pointer_next), .result(pointer_chosen));
+
+    // S1 to S4 valid bits and the S2 retry flag; on a retry the S3 row goes back to S2
+    // and S3 is left empty for a cycle
+    wire [4:0] valid_late = clear_start ? 5'd0 : {1'b0, !s4_squash, !s4_squash, 1'b0, 1'b0};
+    wire [4:0] valid_next = clear_start ? 5'd0 : {issue && !s1_bounce, s1_valid && !s1_busy, 1'b0,
+                                                  s2_valid, s3_valid};
+    wire [4:0] valid_chosen;
+
+    engine_select #(.WIDTH(5)) valid_select (
+        .late(late), .when_late(valid_late), .otherwise(valid_next), .result(valid_chosen));
+
+    wire [11:0] s2_chosen;
+
+    engine_select #(.WIDTH(12)) s2_select (
+        .late({s3_retry_any, s3_key_differs}), .when_late({s3_index, s3_next_heap}),
+        .otherwise({s1_index, s1_found_heap}), .result(s2_chosen));
+
     // memory read ports
     assign directory_read_enable = !stall;
-    assign directory_read_address = control_owns ? control_set : s1_set;
+    assign directory_read_address = control_owns ? control_set : head_group[24:16];
     assign key_read_enable = !stall;
-    assign key_read_address = s2_found_heap;
+    assign key_read_address = s2_heap;
     assign root_read_enable = !stall;
-    assign root_read_address = s2_found_heap;
+    assign root_read_address = s2_heap;
 
     // FIFO pointers and probe registers
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            issue_pointer <= 5'd0;
+            {s1_valid, s2_valid, s2_retry, s3_valid, s4_valid} <= 5'd0;
+        end else begin
+            issue_pointer <= pointer_chosen;
+            if (clear_start || !stall)
+                {s1_valid, s2_valid, s2_retry, s3_valid, s4_valid} <= valid_chosen;
+        end
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             write_pointer <= 5'd0;
-            issue_pointer <= 5'd0;
             retire_pointer <= 5'd0;
-            s1_valid <= 1'b0;
-            s2_valid <= 1'b0;
-            s3_valid <= 1'b0;
-            s4_valid <= 1'b0;
-            s2_retry <= 1'b0;
         end else if (clear_start) begin
             write_pointer <= 5'd0;
-            issue_pointer <= 5'd0;
             retire_pointer <= 5'd0;
-            s1_valid <= 1'b0;
-            s2_valid <= 1'b0;
-            s3_valid <= 1'b0;
-            s4_valid <= 1'b0;
-            s2_retry <= 1'b0;
         end else begin
             if (row_write)
                 write_pointer <= write_pointer + 5'd1;
-
-            if (token_leaves) begin
-                issue_pointer <= issue_pointer + 5'd1;
+            if (token_leaves || s4_retire)
                 retire_pointer <= retire_pointer + 5'd1;
-            end else if (!stall) begin
-                if (s4_squash)
-                    issue_pointer <= s4_replay;
-                else if (s3_retry)
-                    issue_pointer <= s3_index + 5'd1;
-                else if (s1_bounce)
-                    issue_pointer <= s1_index;
-                else if (issue)
-                    issue_pointer <= issue_pointer + 5'd1;
-
-                if (s4_retire)
-                    retire_pointer <= retire_pointer + 5'd1;
-            end
-
-            // on a retry the S3 row goes back to S2 and S3 is left empty for a cycle
-            if (!stall) begin
-                s1_valid <= issue && !s4_squash && !s3_retry && !s1_bounce;
-                s2_valid <= !s4_squash && (s3_retry || s1_valid && !s1_busy);
-                s2_retry <= s3_retry && !s4_squash;
-                s3_valid <= s2_valid && !s4_squash && !s3_retry;
-                s4_valid <= s3_valid && !s4_squash && !s3_retry;
-            end
         end
     end
 
@@ -624,27 +640,31 @@ module heap_engine (
             s1_tag <= head_group[15:0];
             s1_busy <= head_busy;
 
-            s2_index <= s3_retry ? s3_index : s1_index;
+            s2_index <= s2_chosen[11:7];
             s2_set <= s1_set;
             s2_tag <= s1_tag;
-            s2_overflow_match <= s1_overflow_match;
-            s2_overflow_several <= s1_overflow_count > 4'd1;
-            s2_default_heap <= s3_retry ? s3_next_heap : control_owns ? control_heap : s1_overflow_heap;
+            s2_word <= directory_read_data;
+            s2_mask <= {s1_overflow_match, s1_directory_match};
+            s2_heap <= s2_chosen[6:0];
 
-            // a row that goes round again keeps its S3 word and set, with the ways left
+            // S4 holds a copy of the S3 row in every cycle, from which a row that went
+            // round again takes back its word, set and remaining ways, so that the late
+            // retry drives no enable of the S3 registers
             s3_index <= s2_index;
-            s3_heap <= s2_found_heap;
-            if (s3_retry) begin
-                s3_mask <= s3_round_mask;
-                s3_multiple <= s3_round_count > 4'd1;
-                s3_retried <= 1'b1;
-            end else if (!s2_retry) begin
+            s3_heap <= s2_heap;
+            s3_retried <= s2_retry;
+            s3_next_heap <= s2_retry ? s4_round_heap : s2_first_heap;
+            if (s2_retry) begin
+                s3_set <= s4_set;
+                s3_tag <= s4_tag;
+                s3_word <= s4_word;
+                s3_mask <= s4_round_mask;
+                s3_spill_free <= s4_spill_free;
+            end else begin
                 s3_set <= s2_set;
                 s3_tag <= s2_tag;
-                s3_word <= directory_read_data;
-                s3_mask <= {s2_overflow_match, s2_directory_match};
-                s3_multiple <= s2_multiple;
-                s3_retried <= 1'b0;
+                s3_word <= s2_word;
+                s3_mask <= s2_mask;
                 s3_spill_free <= ~overflow_valid;
             end
 
@@ -669,6 +689,11 @@ module heap_engine (
             s4_metadata_syndrome <= metadata_syndrome;
             s4_rank_check <= s3_rank_check;
             s4_key_check <= s3_key_check;
+            s4_directory_new <= s3_directory_new;
+            s4_directory_check <= s3_directory_check;
+            s4_round_mask <= s3_round_mask;
+            s4_round_heap <= s3_round_heap;
+            s4_spill_free <= s3_spill_free;
         end
     end
 
@@ -720,19 +745,54 @@ module heap_engine (
     reg         probe_bad;
     reg         control_fixed;
     reg         control_bad;
+    reg         report_metadata;
+    reg         report_key;
+    reg         report_root;
+    reg         report_directory;
+    reg         report_slot;
+    reg         slot_error;
+    reg         slot_bad;
+    reg         evict_beats;
+    reg         evict_root_step;
+
+    // a control read is checked in the cycle after its report strobe, while its word
+    // is still held, so that the corrector flags reach no sequencer
+    wire report_error = report_metadata && s4_metadata_error || report_key && s4_key_error
+                     || report_root && s4_root_error || report_directory && s4_directory_error
+                     || report_slot && slot_error;
+    wire report_bad = report_metadata && s4_metadata_error && s4_metadata_bad
+                   || report_key && s4_key_error && s4_key_bad
+                   || report_root && s4_root_error && s4_root_bad
+                   || report_directory && s4_directory_error && s4_word_bad
+                   || report_slot && slot_error && slot_bad;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            control_fixed <= 1'b0;
+            control_bad <= 1'b0;
+        end else begin
+            control_fixed <= report_error && !report_bad;
+            control_bad <= report_bad;
+        end
+
+    always @(posedge clock) begin
+        slot_error <= access_error;
+        slot_bad <= access_uncorrectable;
+    end
 
     assign event_ecc_fixed = sift_fixed || probe_fixed || control_fixed;
     assign event_ecc_fatal = sift_fatal || probe_bad || control_bad;
     assign busy = clearing || reading || evicting;
 
     // write encoders
-    reg  [95:0] directory_new;
-    wire [7:0]  directory_new_check;
+    reg  [95:0] evict_way_bit;
+    wire [7:0]  evict_way_check;
     reg  [18:0] metadata_new;
     wire [5:0]  metadata_new_check;
 
-    secded_encode #(.DATA_BITS(96), .CHECK_BITS(8)) directory_encoder (
-        .data(directory_new), .check(directory_new_check));
+    // clearing one valid bit flips the check bits of that bit alone
+    secded_encode #(.DATA_BITS(96), .CHECK_BITS(8)) way_encoder (
+        .data(evict_way_bit), .check(evict_way_check));
     secded_encode #(.DATA_BITS(19), .CHECK_BITS(6)) metadata_encoder (
         .data(metadata_new), .check(metadata_new_check));
 
@@ -760,32 +820,30 @@ module heap_engine (
     endfunction
 
     wire [5:0] issue_place = slot_place(evict_step[4:0] + 5'd1);
-    wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd4);
-    assign     access_select = taken_place[2:0];
+    wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd3);
+    reg  [2:0] evict_select;
+    assign     access_select = evict_select;
 
     // the directory word is checked no earlier than step 12
-    wire [5:0] evict_last = {1'b0, limit} + 6'd3;
-    wire [5:0] evict_end = limit > 5'd9 ? evict_last : 6'd12;
+    reg  [5:0] evict_last;
+    reg  [5:0] evict_end;
+
+    always @(posedge clock) begin
+        evict_select <= taken_place[2:0];
+        evict_last <= {1'b0, limit} + 6'd3;
+        evict_end <= limit > 5'd9 ? {1'b0, limit} + 6'd3 : 6'd12;
+    end
 
     always @(*) begin
-        directory_new = s4_word[95:0];
-        if (evicting) begin
-            directory_new = s4_word_fixed;
-            case (evict_way)
-                2'd0: directory_new[23] = 1'b0;
-                2'd1: directory_new[47] = 1'b0;
-                2'd2: directory_new[71] = 1'b0;
-                default: directory_new[95] = 1'b0;
-            endcase
-        end else if (!s4_overflow)
-            case (s4_way[1:0])
-                2'd0: directory_new[23:0] = {1'b1, s4_tag, pool_head};
-                2'd1: directory_new[47:24] = {1'b1, s4_tag, pool_head};
-                2'd2: directory_new[71:48] = {1'b1, s4_tag, pool_head};
-                default: directory_new[95:72] = {1'b1, s4_tag, pool_head};
-            endcase
+        evict_way_bit = 96'd0;
+        case (evict_way)
+            2'd0: evict_way_bit[23] = s4_word_fixed[23];
+            2'd1: evict_way_bit[47] = s4_word_fixed[47];
+            2'd2: evict_way_bit[71] = s4_word_fixed[71];
+            default: evict_way_bit[95] = s4_word_fixed[95];
+        endcase
 
-        if (s4_allocate)
+        if (s4_decision == ALLOCATE)
             metadata_new = {s4_overflow ? s4_spill : s4_way, s4_overflow, s4_set, 5'd1, 1'b1};
         else
             metadata_new = {s4_metadata[18:6], s4_fill_next, 1'b1};
@@ -795,21 +853,21 @@ module heap_engine (
     assign directory_write = s4_allocate && !s4_overflow || control_directory_write;
     assign directory_write_address = control_directory_write ? control_directory_address : s4_set;
     assign directory_write_word = control_directory_write ? control_directory_word
-                                : {directory_new_check, directory_new};
+                                : {s4_directory_check, s4_directory_new};
 
     assign key_write = s4_allocate || control_key_write;
-    assign key_write_address = control_key_write ? control_key_address : pool_head;
+    assign key_write_address = control_key_write ? control_key_address : free_heap;
     assign key_write_word = control_key_write ? control_key_word : {s4_key_check, s4_key};
 
     assign metadata_write = s4_accept || s4_allocate || control_metadata_write;
     assign metadata_write_address = control_metadata_write ? control_metadata_address
-                                  : s4_allocate ? pool_head : s4_heap;
+                                  : s4_allocate ? free_heap : s4_heap;
     assign metadata_write_word = control_metadata_write ? control_metadata_word
                                : {metadata_new_check, metadata_new};
 
     wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
     assign launch_valid = s4_accept || s4_allocate || read_launch;
-    assign launch_heap = reading ? read_heap[6:0] : s4_decision == ALLOCATE ? pool_head : s4_heap;
+    assign launch_heap = reading ? read_heap[6:0] : s4_decision == ALLOCATE ? free_heap : s4_heap;
     assign launch_moving = reading ? {ones_check, {64{1'b1}}} : {s4_rank_check, s4_rank};
     assign launch_group = reading ? 25'd0 : s4_group;
 
@@ -845,8 +903,13 @@ module heap_engine (
             read_phase <= READ_NEXT;
             probe_fixed <= 1'b0;
             probe_bad <= 1'b0;
-            control_fixed <= 1'b0;
-            control_bad <= 1'b0;
+            report_metadata <= 1'b0;
+            report_key <= 1'b0;
+            report_root <= 1'b0;
+            report_directory <= 1'b0;
+            report_slot <= 1'b0;
+            evict_beats <= 1'b0;
+            evict_root_step <= 1'b0;
             repair_directory <= 1'b0;
             repair_key <= 1'b0;
             repair_root <= 1'b0;
@@ -866,8 +929,12 @@ module heap_engine (
             root_write <= 1'b0;
             probe_fixed <= 1'b0;
             probe_bad <= 1'b0;
-            control_fixed <= 1'b0;
-            control_bad <= 1'b0;
+            report_metadata <= 1'b0;
+            report_key <= 1'b0;
+            report_root <= 1'b0;
+            report_directory <= 1'b0;
+            report_slot <= 1'b0;
+            evict_root_step <= 1'b0;
 
             // error injection
             if (!inject_arm)
@@ -890,6 +957,7 @@ module heap_engine (
                 out_valid <= 1'b0;
                 spill_request <= 1'b0;
                 flushing <= 1'b0;
+                evict_beats <= 1'b0;
                 access <= 1'b1;
                 access_write <= 1'b0;
                 access_sweep <= 1'b1;
@@ -922,7 +990,7 @@ module heap_engine (
                     overflow_valid[s4_spill] <= 1'b1;
                     overflow_set[s4_spill] <= s4_set;
                     overflow_tag[s4_spill] <= s4_tag;
-                    overflow_heap[s4_spill] <= pool_head;
+                    overflow_heap[s4_spill] <= free_heap;
                 end
 
                 if (s4_evict) begin
@@ -996,37 +1064,27 @@ module heap_engine (
                             evict_step <= evict_step + 6'd1;
                             access_count <= {7'd0, issue_place[5:3]};
 
+                            // header beat, then the root and one slot per step
                             if (evict_step == 6'd3) begin
                                 evict_metadata <= s4_metadata_fixed;
                                 control_set <= s4_metadata_fixed[14:6];
-                                if (s4_metadata_error) begin
-                                    control_fixed <= !s4_metadata_bad;
-                                    control_bad <= s4_metadata_bad;
-                                end
-                            end
-                            if (evict_step == 6'd3) begin
-                                if (s4_key_error || s4_root_error) begin
-                                    control_fixed <= !(s4_key_error && s4_key_bad || s4_root_error && s4_root_bad);
-                                    control_bad <= s4_key_error && s4_key_bad || s4_root_error && s4_root_bad;
-                                end
-                            end
-
-                            // fragment beats
-                            if (evict_step == 6'd3) begin
+                                report_metadata <= 1'b1;
+                                report_key <= 1'b1;
+                                report_root <= 1'b1;
+                                evict_beats <= 1'b1;
+                                evict_root_step <= 1'b1;
                                 spill_valid <= 1'b1;
                                 spill_first <= 1'b1;
                                 spill_data <= s4_key_fixed;
                                 spill_fill <= s4_metadata_fixed[5:1];
                             end
-                            if (evict_step >= 6'd4 && evict_step <= evict_last) begin
+                            if (evict_beats) begin
                                 spill_valid <= 1'b1;
                                 spill_last <= evict_step == evict_last;
-                                spill_data <= evict_step == 6'd4 ? s4_root_fixed : access_fixed;
-                            end
-
-                            if (evict_step >= 6'd5 && evict_step <= evict_last && access_error) begin
-                                control_fixed <= !access_uncorrectable;
-                                control_bad <= access_uncorrectable;
+                                spill_data <= evict_root_step ? s4_root_fixed : access_fixed;
+                                report_slot <= !evict_root_step;
+                                if (evict_step == evict_last)
+                                    evict_beats <= 1'b0;
                             end
 
                             if (evict_step == evict_end) begin
@@ -1034,10 +1092,7 @@ module heap_engine (
                                 evict_step <= 6'd0;
                                 access_write <= 1'b1;
                                 access_count <= 10'd0;
-                                if (s4_directory_error) begin
-                                    control_fixed <= !s4_word_bad;
-                                    control_bad <= s4_word_bad;
-                                end
+                                report_directory <= 1'b1;
                             end
                         end
 
@@ -1051,7 +1106,8 @@ module heap_engine (
                                 else begin
                                     control_directory_write <= 1'b1;
                                     control_directory_address <= evict_metadata[14:6];
-                                    control_directory_word <= {directory_new_check, directory_new};
+                                    control_directory_word <= {s4_word_fixed_check ^ evict_way_check,
+                                                               s4_word_fixed ^ evict_way_bit};
                                 end
                                 control_metadata_write <= 1'b1;
                                 control_metadata_address <= evict_heap;
@@ -1092,10 +1148,7 @@ module heap_engine (
                             if (flush_delay == 2'd3) begin
                                 flush_heap <= flush_heap + 8'd1;
                                 flush_phase <= FLUSH_NEXT;
-                                if (s4_metadata_error) begin
-                                    control_fixed <= !s4_metadata_bad;
-                                    control_bad <= s4_metadata_bad;
-                                end
+                                report_metadata <= 1'b1;
                                 if (s4_metadata_fixed[0]) begin
                                     evicting <= 1'b1;
                                     evict_phase <= EVICT_WAIT;
@@ -1135,10 +1188,7 @@ module heap_engine (
                                 read_fill <= s4_metadata_fixed[5:1];
                                 read_pop <= 5'd0;
                                 read_delay <= 2'd0;
-                                if (s4_metadata_error) begin
-                                    control_fixed <= !s4_metadata_bad;
-                                    control_bad <= s4_metadata_bad;
-                                end
+                                report_metadata <= 1'b1;
                                 if (s4_metadata_fixed[0])
                                     read_phase <= READ_KEY;
                                 else begin
@@ -1157,10 +1207,7 @@ module heap_engine (
                                 out_key <= s4_key_fixed;
                                 out_fill <= read_fill;
                                 out_rank <= 64'd0;
-                                if (s4_key_error) begin
-                                    control_fixed <= !s4_key_bad;
-                                    control_bad <= s4_key_bad;
-                                end
+                                report_key <= 1'b1;
                                 read_phase <= READ_WAIT;
                             end
                         end
@@ -1180,10 +1227,7 @@ module heap_engine (
                         READ_BEAT: begin
                             // the first N - f pops are sentinels
                             if (!out_valid) begin
-                                if (s4_root_error) begin
-                                    control_fixed <= !s4_root_bad;
-                                    control_bad <= s4_root_bad;
-                                end
+                                report_root <= 1'b1;
                                 if ({1'b0, read_pop} + {1'b0, read_fill} >= {1'b0, limit}) begin
                                     out_valid <= 1'b1;
                                     out_header <= 1'b0;

@@ -243,7 +243,7 @@ module engine_tb;
             fatal_events = fatal_events + 1;
         if (event_evict)
             evict_events = evict_events + 1;
-        if (dut.s3_retry)
+        if (dut.s3_retry_any || dut.s3_key_differs)
             retry_events = retry_events + 1;
         if (inject_done)
             inject_arm <= 1'b0;
