@@ -117,10 +117,13 @@ open until its test exists and passes.
      - high
      - No EBR port is wider than 36 bits, so the plan's 21 EBRs per engine do not hold
        its words.
-     - 27 EBRs per engine, metadata and small FIFOs in distributed RAM.
+     - 27 EBRs per engine for the directory, keys and levels, one more for the heap
+       metadata, small FIFOs in distributed RAM.
      - Utilization of the full-size placement and routing run, per unit.
-     - open: 27 EBRs
-       per engine in synthesis; no full-size run yet
+     - open: 28 EBRs per
+       engine and 187 of 208
+       in all after packing;
+       routing not finished
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -139,7 +142,9 @@ open until its test exists and passes.
      - Three compares in parallel, engines placed along the EBR rows.
      - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
      - open: the
-       engine reaches 57 to 71 MHz out of context
+       engine reaches 69 MHz
+       out of context
+       (d0869d2)
    * - R14
      - medium
      - With a per-group row count, every row updates its group, so a hot group would

@@ -34,78 +34,98 @@ Outside CI:
 
 | Target | Run |
 |---|---|
-| make pnr SEED=n | full placement and routing of the card, summary and placement PNG |
+| make pnr SEED=n | full placement (with the link floorplan) and routing of the card, summary and placement PNG |
 | make pnr-seeds | the committed seed 1 and seeds 2, 3 and 4 side by side |
 | make ooc UNIT=module | one unit out of context at 117 MHz |
 | make test-long | full-rate runs for the row rate |
 | make test-coverage | line coverage of rtl/ over the CI cases |
 | make test-icarus | the short cases in Icarus |
+| make test-gate | the smoke case on the synthesized netlist (Verilator, about 19 minutes) |
 | make model | Murphi models of the link protocol and the engine pipeline |
 | make model-planted | the same models with planted protocol bugs, each of which must fail |
 
 ## Status
 
-Figures below come from commit 249a530 unless a run is named. The full-size
-placement record is in runs/ (2026-12-21-full-size-pnr), with the synthesis fit
-record and the protocol model checks beside it.
+Figures below name the commit or run that made them. The run records are in runs/:
+the second full-size placement (2026-12-21-second-full-size-pnr), the spill and
+merge unit, the four-state run, the synthesis fit and the protocol model checks.
 
 Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 39 passed, 0 failed, 1 known miss | `make ci` on clean clones of ff03d44 (12 min 15 s) and 249a530 (with all planted faults), empty HOME |
-| unit testbenches | link 49, engine 316, Ethernet 98, drain 79, control and dispatch 141, SDRAM 24 checks passed | same run |
+| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of 40e9f52 with an empty HOME, 12 min 26 s |
+| unit testbenches | link 49, engine 2,575 (sift, engine and replay benches, replay on seeds 1 to 3), Ethernet 98, drain 88, control and dispatch 157, SDRAM 24, spill and merge 42 checks passed | same run |
 | model unit tests | 37 passed | same run |
-| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | `make ci` on a clean clone of 249a530 |
-| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 249a530 |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M11 caught in 365 s) |
+| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
-| protocol model checks | link 5.2 M states in 244 s, engine 0.8 M and 1.4 M states, nine planted protocol bugs caught | `make model`, `make model-planted` (runs/ model checks) |
-| fit | 82,577 of 83,640 logic cells, 175 of 208 EBRs, 117 of 205 user I/O plus three flash pins | `make pack` on 9f934f8 |
-| line coverage of rtl/ over the CI set | 91.2% | `make test-coverage` on the RTL before 908a90c |
+| spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
+| protocol model checks | link 5.2 M states in 239 s, engine 1.47 M and 1.65 M states in about 125 s each, 4 link and 13 engine planted variants caught | `make model`, `make model-planted` (runs/ model checks) |
+| fit | 71,628 of 83,640 logic cells (85.6%), 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack of the d0869d2 netlist |
+| line coverage of rtl/ over the CI set | 92.9% (2,915 of 3,138 lines) | `make test-coverage` on d0869d2 |
+| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on c910aa6 (runs/ four-state run) |
+| link half clocks after placement | 157 to 174 MHz on seeds 1, 2 and 4, link B 125 MHz on seed 3 (150 MHz target) | placement estimates with the link floorplan, d0869d2 netlist |
 
 ## Known issues
 
-1. Spill and merge are not built. The engines hand evicted fragments to a stub that
-   discards them, and a query that evicts ends with status 0x03 and no records. The
-   700-group case (R10) is therefore a known miss, and R5 and R12 have no test. The
-   SDRAM controller is built and tested but carries no traffic yet.
-2. The core clock is not met. A heap engine reaches 58 to 67 MHz out of context
-   against the 117 MHz margin target (87.5 MHz core), with the critical path from the
-   probe's S4 error decision through the squash and re-issue to the issue enable.
-   The post-placement estimate of the full card is 35 to 40 MHz on the four seeds.
-3. The full-size run has no routed result. All four seeds placed legally but routing
-   at 98.7% logic-cell use had not finished when the session ended (195,000 to
-   268,000 of 356,768 arcs left after 34 to 42 minutes), so there is no routed fmax
-   per clock, no bitstream from a full run and no placement picture yet.
-4. A heap engine takes 11,471 LUTs and 147 distributed-RAM cells, about twice the
-   requirements' estimate, and the card fills 98.7% of the logic cells. The spill
-   unit will not fit until the engine is smaller.
-5. The link half clocks are estimated at 66 to 127 MHz after placement against
-   150 MHz. Out of context a half reaches 196 to 202 MHz.
-6. Hold is not analysed by nextpnr-ecp5 0.11 and is not checked anywhere. Clocks
-   without register-to-register paths (clk_sdram_capture, clk_eth_tx90 and the link
-   edge clocks) get no timing figure, so the I/O registers on them are not timed.
-7. External timing budgets rest on assumed figures: the SDRAM budget uses assumed
+1. The full-size run has no routed result. The d0869d2 card placed legally on
+   four seeds with the link floorplan, but router1 had not finished when this
+   landing was made: 134,000 and 137,000 of 304,600 arcs were left on seeds 1 and 3
+   after about 100 minutes of routing, and 116,000 after 160 minutes on seed 1
+   without the floorplan (seeds 2 and 4 were stopped to free the machine). The
+   first run's netlist (98.7% full) did not route either. There is no routed fmax per
+   clock, no bitstream from a full run and no placement picture yet. Router2 and the
+   HeAP placer were tried on the same netlist and did better in neither case (run
+   record 2026-12-21-second-full-size-pnr).
+2. The core clock is not met. The heap engine of c4d7a72 reaches 86.7 and 88.1 MHz
+   out of context on seeds 1 and 2 against the 117 MHz margin target (87.5 MHz
+   core), up from 69.0 MHz for d0869d2 (`make ooc UNIT=heap_engine`, seed 1), whose
+   worst path ran from the eviction step counter through the slot decode to the
+   spill beat register (14.5 ns, 11.3 ns of it routing). The full card's
+   post-placement estimate is 33 to 45 MHz on four seeds (d0869d2), well below its
+   engine alone, so a longer path crosses the device. It is not yet identified, because
+   nextpnr prints paths only after routing.
+3. A heap engine takes 9,677 LUTs (d0869d2, hierarchy kept), 1.8 times the
+   requirements' estimate, and the card fills 85.6% of the logic cells, which is what
+   makes routing slow. The engine of c4d7a72 was not synthesized with the whole card
+   in this landing.
+4. Link B reaches only 125 MHz after placement on seed 3 (the other seeds and link A
+   are above 150 MHz with the floorplan). These are estimates, not routed figures.
+5. Hold: nextpnr's final timing analysis checks min delay against the cells' hold
+   times and prints a violation count only when it is not zero, and the report script
+   fails on any such line. No design with a known hold violation was run to show that
+   nextpnr-ecp5 reports one. Clocks without register-to-register paths
+   (clk_sdram_capture, clk_eth_tx90 and the link edge clocks) get no timing figure, so
+   the I/O registers on them are not timed.
+6. External timing budgets rest on assumed figures: the SDRAM budget uses assumed
    device and board delays, RGMII has no input or output delay constraint and assumes
    the PHY delays RXC, and the 600 Mb/s link sampling window is not analysed.
    DELAYF uses one fixed tap with no eye scan.
-8. Not built or not run: the multiboot image (ecpmulti is not called by the flow),
-   a flash model for the flash guard, loss of PLL lock in simulation, the gate-level
-   smoke test, the four-state Icarus run, and the later bottom-N and row-count
-   change (R14).
-9. The model counterexamples E1 to E3 and the L1 timing window cannot be forced from
-   the pins; E1 to E3 run as engine unit scenarios.
-10. Weaknesses found and not fixed: RESULT_ACK written backwards is not handled (the
+7. Not built or not run: the multiboot image (ecpmulti is not called by the flow,
+   because it needs a routed golden and update bitstream), a flash model for the
+   flash guard, loss of PLL lock in simulation, the gate-level run of any case but few_groups (`make test-gate` passes on the
+   netlist of 4b5b688, not yet on the final one), overflow at the full
+   65,024 chunks (the spill bench runs it on a store of 10 chunks), and the later
+   bottom-N and row-count change (R14).
+8. The model checks run at the smallest sizes (N = 2, two heaps, one way per set).
+   At that size neither the scoreboard nor the eviction's wait for the sift pipeline
+   can be shown to be needed: the model passes without them, because its sift writes
+   at its first stage. Sift rollback, read-out, clear and flush are not modelled.
+   The link model's L1 timing window cannot be forced from the pins.
+9. Weaknesses found and not fixed: RESULT_ACK written backwards is not handled (the
    interface document makes it a host rule), a RESET_CAUSE bit set just after a read
    can be lost, link statistics can read a mixed value while the half is reset, and
    a transmit-domain reset could in a rare race let the tail of a cut result frame
-   leave as a frame of its own (not simulated). Verilator reports 0% coverage of the
-   SEC-DED modules although corrections are observed, which was not explained.
-11. Ordering weakness in the committed engine: arrival numbers are 5 bits compared
-   modulo 32, so a row squashed again and again while 21 newer rows pass can be
-   queued behind a younger row of its own group, which then commits first. The engine
-   unit bench showed it on seed 2 (single flip in level 0). A fix that keeps every row
-   in flight within sixteen arrivals exists but was not committed, because the full
-   synthesis and CI could not be repeated on it before this landing. Its retry,
-   issue-register and early-squash rules are also not covered by the Murphi model.
+   leave as a frame of its own (not simulated). The spill unit takes the fragment
+   length from the current query limit, which is safe only because an abort lasts
+   at least the 1,026-cycle engine clear. The two reset-in-merge cases land while no
+   SDRAM read is due, so the count of read words still due is not exercised there.
+   Sub-pass splitting runs only in the spill unit bench, and with the skewed
+   groups_700 a pass of 512 fragments can be abandoned once (not measured).
+   EVICTIONS also counts evictions of abandoned merge passes.
+10. Line coverage shows the SEC-DED modules at 0%: the only lines Verilator
+   instruments there are constant functions evaluated at elaboration, and the
+   continuous assignments that do the work carry no line points. Corrections are seen
+   in the ECC cases.
