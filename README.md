@@ -64,6 +64,7 @@ Met, with the run that shows it:
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | protocol model checks | link 5.2 M states in 239 s, engine 1.47 M and 1.65 M states in about 125 s each, 4 link and 13 engine planted variants caught | `make model`, `make model-planted` (runs/ model checks) |
 | fit | 71,628 of 83,640 logic cells (85.6%), 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack of the d0869d2 netlist |
+| fit with the faster engine | 72,582 of 83,640 logic cells (86.8%), 38,115 flip-flops, 187 EBRs | pack step of `make ci` on a clean clone of 8f7b351 (11 min 32 s, all checks passed) |
 | line coverage of rtl/ over the CI set | 92.9% (2,915 of 3,138 lines) | `make test-coverage` on d0869d2 |
 | four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on c910aa6 (runs/ four-state run) |
 | link half clocks after placement | 157 to 174 MHz on seeds 1, 2 and 4, link B 125 MHz on seed 3 (150 MHz target) | placement estimates with the link floorplan, d0869d2 netlist |
@@ -89,8 +90,8 @@ Met, with the run that shows it:
    nextpnr prints paths only after routing.
 3. A heap engine takes 9,677 LUTs (d0869d2, hierarchy kept), 1.8 times the
    requirements' estimate, and the card fills 85.6% of the logic cells, which is what
-   makes routing slow. The engine of c4d7a72 was not synthesized with the whole card
-   in this landing.
+   makes routing slow. With the faster engine of c4d7a72 the card packs into 72,582
+   cells (86.8%, CI on 8f7b351), and that netlist has not been placed.
 4. Link B reaches only 125 MHz after placement on seed 3 (the other seeds and link A
    are above 150 MHz with the floorplan). These are estimates, not routed figures.
 5. Hold: nextpnr's final timing analysis checks min delay against the cells' hold
