@@ -128,8 +128,9 @@ module heap_engine (
         .level(pool_level)
     );
 
-    // the head is read a cycle early, it cannot change in the four cycles before an
-    // allocation reaches S4 because the last pop squashed every younger row
+    // The pool head is used from a register. It cannot change in the four cycles
+    // before an allocation reaches S4, because the pop before it squashed every
+    // younger row.
     reg [6:0] free_heap;
 
     always @(posedge clock)
@@ -371,7 +372,6 @@ module heap_engine (
         .word(directory_read_data[95:0]), .tag(s1_tag), .control(control_owns),
         .control_heap(control_heap), .overflow_heap(s1_overflow_heap),
         .match(s1_directory_match), .heap(s1_found_heap));
-
 
     // heap of the first matching way, tried first by a row with several matches
     integer way_index;

@@ -125,7 +125,12 @@ Met, with the run that shows it:
    SDRAM read is due, so the count of read words still due is not exercised there.
    Sub-pass splitting runs only in the spill unit bench, and with the skewed
    groups_700 a pass of 512 fragments can be abandoned once (not measured).
-   EVICTIONS also counts evictions of abandoned merge passes.
+   EVICTIONS also counts evictions of abandoned merge passes. Since c4d7a72 the
+   error events of the engine's control reads (eviction and read-out) pulse two
+   cycles later than before, which no document states. `scripts/synth_report.py`
+   counts only card_top's own cells in its flattened row, so the cells of the small
+   engine modules kept through synthesis (about 1,850 LUT4 for six engines) fall into
+   "other" there.
 10. Line coverage shows the SEC-DED modules at 0%: the only lines Verilator
    instruments there are constant functions evaluated at elaboration, and the
    continuous assignments that do the work carry no line points. Corrections are seen
