@@ -38,7 +38,7 @@ mutants:
 PRIM_MODELS := $(wildcard sim/prim/*.v)
 
 lint:
-	verilator --lint-only -Wall -Irtl --top-module card_top $(PRIM_MODELS) $(RTL_FILES)
+	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl --top-module card_top $(PRIM_MODELS) $(RTL_FILES)
 
 # tests
 UNITS := link engine eth drain top sdram spill
@@ -101,7 +101,8 @@ pack: build/synth/card_top.json
 	$(PYTHON) scripts/pinplan.py --check --netlist $<
 	nextpnr-ecp5 -q --Werror $(DEVICE) --json $< --lpf constraints/card.lpf --pack-only \
 	    --report build/pack/report.json -l build/pack/pack.log
-	$(PYTHON) scripts/pnr_report.py --pack build/pack/report.json --known-miss "$(PACK_KNOWN_MISS)"
+	$(PYTHON) scripts/pnr_report.py --pack build/pack/report.json --pack-log build/pack/pack.log \
+	    --known-miss "$(PACK_KNOWN_MISS)"
 
 # placement and routing
 PNR_FLAGS := --placer static --threads 1

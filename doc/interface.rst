@@ -55,7 +55,7 @@ Ethernet PHY (bank 6, left side):
 ============= ===== ===== ============ ==================================================
 Port          Dir   Width I/O standard Clock
 ============= ===== ===== ============ ==================================================
-rgmii_txc     out   1     LVCMOS25     clk_eth_tx90, 125 MHz, 2 ns after the data
+rgmii_txc     out   1     LVCMOS25     clk_eth_tx, 125 MHz, 2 ns after the data
 rgmii_tx_ctl  out   1     LVCMOS25     clk_eth_tx, both edges
 rgmii_txd     out   4     LVCMOS25     clk_eth_tx, both edges
 rgmii_rxc     in    1     LVCMOS25     125 MHz from the PHY
@@ -66,6 +66,10 @@ mdio_io       inout 1     LVCMOS25     changes just after the falling edge of md
 phy_reset_n   out   1     LVCMOS25     clk_core, low for 2^20 cycles (12.0 ms) after
                                        configuration, then high
 ============= ===== ===== ============ ==================================================
+
+The 2 ns of rgmii_txc is the output delay of its I/O cell, 80 steps at an assumed
+25 ps per step, so it must be measured on the card and the step count set to suit the
+PHY. No output or input delay of the RGMII pins is constrained in the timing run.
 
 Configuration flash (bank 8, bottom side):
 

@@ -948,7 +948,9 @@ transmit MAC starts a frame only when its token has arrived, so the longest fram
 word into a register and computes the CRC one stage after the byte is chosen. A word
 missing in mid-frame is sent with TX_ER, so the PHY corrupts the frame. The data and
 control pins leave through ODDRX1F on clk_eth_tx, and rgmii_txc through ODDRX1F on
-clk_eth_tx90 with D0 = 1 and D1 = 0. ``result_ready`` is low while the transmit path
+clk_eth_tx with D0 = 1 and D1 = 0 followed by the fixed output delay (DELAYG) of its
+I/O cell, set to 80 steps. At the assumed step of 25 ps the TXC edges come 2 ns (90
+degrees) after the data. ``result_ready`` is low while the transmit path
 is in reset. When the transmit path is reset inside a result frame, the arbiter reads
 and drops the rest of that frame from the drain.
 
@@ -1034,7 +1036,6 @@ clk_core                     87.5 MHz  PLL 1, CLKOP
 clk_sdram                    100 MHz   PLL 1, CLKOS
 clk_sdram_capture            100 MHz   PLL 1, CLKOS2, 1.07 ns after clk_sdram
 clk_eth_tx                   125 MHz   PLL 2, CLKOP
-clk_eth_tx90                 125 MHz   PLL 2, CLKOS, 2 ns (90 degrees) after clk_eth_tx
 clk_eth_rx                   125 MHz   rgmii_rxc from the PHY
 ============================ ========= ====================================================
 
@@ -1048,14 +1049,23 @@ PLL 1, CLKOP  clk_core          2        7         700 MHz 8      4      0
 PLL 1, CLKOS  clk_sdram         2        7         700 MHz 7      4      0
 PLL 1, CLKOS2 clk_sdram_capture 2        7         700 MHz 7      4      6
 PLL 2, CLKOP  clk_eth_tx        1        5         500 MHz 4      2      0
-PLL 2, CLKOS  clk_eth_tx90      1        5         500 MHz 4      3      0
 ============= ================= ======== ========= ======= ====== ====== ======
 
 CPHASE follows the convention of half the divider for zero phase. CLKOS2 of PLL 1
-lags CLKOS by 0.75 VCO cycles (CPHASE 4 and FPHASE 6 against CPHASE 4), and CLKOS of
-PLL 2 lags CLKOP by one VCO cycle. PLL 1 is placed at the upper left PLL site
-(X1/Y4/EHXPLL_UL), which the oscillator pin reaches on dedicated routing. PLL 2 is
-fed through the global network.
+lags CLKOS by 0.75 VCO cycles (CPHASE 4 and FPHASE 6 against CPHASE 4). PLL 1 is placed
+at the upper left PLL site (X1/Y4/EHXPLL_UL), which the oscillator pin reaches on
+dedicated routing. PLL 2 is fed through the global network.
+
+Eight clocks are on the global network: clk_osc, clk_core, clk_sdram,
+clk_sdram_capture, clk_eth_tx, clk_eth_rx and the two link SCLKs. No more may be added.
+nextpnr-ecp5 gives a clock that also drives a block RAM clock or a PLL input only one of
+the global networks 0 to 7, and it hands these out to the promoted clocks in its own
+order, so a ninth clock can leave clk_core on general routing with no warning. This
+happened in the first full-size runs, whose transmit clock at the pin was a ninth clock
+(a second output of PLL 2, 90 degrees after clk_eth_tx). That clock was replaced by the
+output delay of the TXC pin. The pack check fails when more than eight clocks are
+promoted, and the report of a routed run fails when a promoted clock is not routed on a
+global network.
 
 Clock crossings
 ---------------
@@ -1447,7 +1457,7 @@ Ethernet port, beyond the frame and register bus ports:
 ======================================= ===== ========== ======= ===========================================
 Port                                    Dir   Bits       Clock   Meaning
 ======================================= ===== ========== ======= ===========================================
-clock_eth_tx, clock_eth_tx90            in    1          clock   125 MHz, clock_eth_tx90 lags by 90 degrees
+clock_eth_tx                            in    1          clock   125 MHz
 reset_eth_tx_n, reset_eth_rx_n          in    1          async   synchronized inside the unit
 clock_eth_rx                            out   1          clock   rgmii_rxc, used as clk_eth_rx
 mdio_out, mdio_output_enable            out   1          core    the top level makes the tristate

@@ -45,7 +45,6 @@ module card_top #(
     wire clk_core;
     wire clk_sdram;
     wire clk_eth_tx;
-    wire clk_eth_tx90;
     wire core_pll_locked;
     wire eth_pll_locked;
 
@@ -65,7 +64,6 @@ module card_top #(
         .clock_sdram_capture(clk_sdram_capture),
         .core_pll_locked(core_pll_locked),
         .clock_eth_tx(clk_eth_tx),
-        .clock_eth_tx90(clk_eth_tx90),
         .eth_pll_locked(eth_pll_locked)
     );
 
@@ -469,7 +467,6 @@ module card_top #(
         .clock_core(clk_core),
         .reset_core_n(reset_core_n),
         .clock_eth_tx(clk_eth_tx),
-        .clock_eth_tx90(clk_eth_tx90),
         .reset_eth_tx_n(reset_eth_tx_n),
         .reset_eth_rx_n(reset_eth_rx_n),
         .clock_eth_rx(clk_eth_rx),

@@ -357,7 +357,7 @@ PROSE_DESIGN = [
 
 PROSE_CLOCKS = [
     "Only the clock ports carry a FREQUENCY constraint. nextpnr derives the PLL outputs "
-    "(clk_core, clk_sdram, clk_sdram_capture, clk_eth_tx, clk_eth_tx90) from the 25 MHz input "
+    "(clk_core, clk_sdram, clk_sdram_capture, clk_eth_tx) from the 25 MHz input "
     "and the PLL dividers, and the link clocks (link_a_eclk, link_a_sclk and the same for half B) "
     "through ECLKSYNCB and CLKDIVF. The Ethernet receive clock (clk_eth_rx) is rgmii_rxc itself.",
     "",

@@ -12,7 +12,6 @@ TARGETS = {
     "clk_sdram": 100.0,
     "clk_sdram_capture": 100.0,
     "clk_eth_tx": 125.0,
-    "clk_eth_tx90": 125.0,
     "clk_eth_rx": 125.0,
     "rgmii_rxc": 125.0,
     "link_a_clk": 300.0,
@@ -22,7 +21,7 @@ TARGETS = {
     "link_a_sclk": 150.0,
     "link_b_sclk": 150.0,
 }
-EXPECTED_CLOCKS = [("clk_core",), ("clk_sdram",), ("clk_sdram_capture",), ("clk_eth_tx",), ("clk_eth_tx90",),
+EXPECTED_CLOCKS = [("clk_core",), ("clk_sdram",), ("clk_sdram_capture",), ("clk_eth_tx",),
                    ("clk_eth_rx", "rgmii_rxc"), ("link_a_sclk",), ("link_b_sclk",), ("link_a_eclk",), ("link_b_eclk",)]
 # derived constraints come out slightly off the round figure (150.015 MHz for 300 / 2)
 TOLERANCE = 1e-3
@@ -33,6 +32,12 @@ PACKAGE_IO = 205
 MAX_FREQUENCY = re.compile(r"Info: Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 LOG_END = "Info: Program finished normally."
 HOLD_COUNT = re.compile(r"Info: (\d+) Hold/min time violations \(showing")
+PROMOTED = re.compile(r"Info:\s+promoting clock net (\S+) to global network$")
+ROUTED_GLOBAL = re.compile(r"Info:\s+routing clock net \$glbnet\$(\S+) using global (\d+)$")
+# nextpnr-ecp5 gives a clock that also drives block RAM or PLL inputs one of globals 0 to 7
+# only, and hands them out in its own order to every promoted clock, so a ninth promoted
+# clock can be left off the global network with no warning and routed on the fabric
+FABRIC_GLOBALS = 8
 
 
 class ReportError(Exception):
@@ -69,11 +74,50 @@ def load_report(path):
     return report
 
 
-def read_log(path):
+def read_lines(path):
     try:
-        lines = Path(path).read_text().splitlines()
+        return Path(path).read_text().splitlines()
     except OSError as error:
         raise ReportError("cannot read %s: %s" % (path, error))
+
+
+def promoted_clocks(lines, path):
+    promoted = []
+    for line in lines:
+        if "promoting clock net" in line:
+            match = PROMOTED.match(line)
+            if not match:
+                raise ReportError("%s: cannot parse: %s" % (path, line))
+            promoted.append(match.group(1))
+    if not promoted:
+        raise ReportError("%s has no promoted clock" % path)
+    return promoted
+
+
+def global_failures(lines, path, routed_run):
+    """Every promoted clock must be on a global network: at most eight are promoted, and in a
+    routed run each one is routed onto a global."""
+    promoted = promoted_clocks(lines, path)
+    failures = []
+    if len(promoted) > FABRIC_GLOBALS:
+        failures.append("%d clocks promoted to globals, more than the %d that nextpnr can give to clocks "
+                        "driving block RAM or PLL inputs: %s" % (len(promoted), FABRIC_GLOBALS, ", ".join(promoted)))
+    if routed_run:
+        routed = {}
+        for line in lines:
+            if "routing clock net" in line:
+                match = ROUTED_GLOBAL.match(line)
+                if not match:
+                    raise ReportError("%s: cannot parse: %s" % (path, line))
+                routed[match.group(1)] = int(match.group(2))
+        missing = [name for name in promoted if name not in routed]
+        if missing:
+            failures.append("promoted clock not routed on a global network: %s" % ", ".join(missing))
+    return failures
+
+
+def read_log(path, card_run=True):
+    lines = read_lines(path)
     errors = [line for line in lines if line.startswith("ERROR:")]
     warnings = [line for line in lines if line.startswith("Warning:")]
     fmax_lines = 0
@@ -93,7 +137,9 @@ def read_log(path):
         elif "Hold/min time violation" in line and not line.startswith("ERROR:") \
                 and not line.startswith("Warning:"):
             raise ReportError("%s: cannot parse: %s" % (path, line))
-    return errors, warnings, fmax_lines, hold
+    # a unit out of context has no global network
+    clock_failures = global_failures(lines, path, True) if card_run else []
+    return errors, warnings, fmax_lines, hold, clock_failures
 
 
 def utilization(report):
@@ -182,7 +228,8 @@ def analyse(report_path, log_path, fixed_target=None):
     failures += over
 
     # log
-    errors, warnings, fmax_lines, hold = read_log(log_path)
+    errors, warnings, fmax_lines, hold, clock_failures = read_log(log_path, fixed_target is None)
+    failures += clock_failures
     timing_errors = [line for line in errors if "Max frequency for clock" in line]
     hold_errors = [line for line in errors if "Hold/min time violation" in line]
     other_errors = [line for line in errors if line not in timing_errors and line not in hold_errors]
@@ -193,6 +240,8 @@ def analyse(report_path, log_path, fixed_target=None):
         failures.append("hold: %d violations in the log" % max(hold, len(hold_errors)))
     lines += ["", "log: %d warnings, %d errors" % (len(warnings), len(errors))]
     lines.append("hold: %d violations reported by nextpnr's min-delay check of the routed design" % hold)
+    if fixed_target is None and not clock_failures:
+        lines.append("globals: every promoted clock is routed on a global network")
 
     verdict = "FAIL" if failures else "PASS"
     lines += failures
@@ -209,12 +258,13 @@ def main():
     parser.add_argument("--seeds", nargs="+")
     parser.add_argument("--pack", action="store_true")
     parser.add_argument("--known-miss", help="reason under which an overfull pack is a listed miss")
+    parser.add_argument("--pack-log", help="pack log, whose promoted clocks are checked")
     args = parser.parse_args()
 
     if args.seeds:
         return seeds(args.seeds)
     if args.pack:
-        return pack(args.report, args.known_miss)
+        return pack(args.report, args.known_miss, args.pack_log)
     if not args.report or not args.log:
         parser.error("needs a report and --log")
     try:
@@ -226,13 +276,22 @@ def main():
     return 0 if passed else 1
 
 
-def pack(report_path, known_miss=None):
+def pack(report_path, known_miss=None, log_path=None):
     try:
         table, over = utilization(load_report(report_path))
+        if log_path is None:
+            raise ReportError("the pack check needs the pack log (--pack-log)")
+        clock_failures = global_failures(read_lines(log_path), log_path, False)
     except ReportError as error:
         print("pnr_report: FAIL: %s" % error)
         return 1
     print("\n".join(table + over))
+    if clock_failures:
+        print("\n".join(clock_failures))
+        print("pnr_report: FAIL: global clocks")
+        return 1
+    print("globals: %d promoted clocks, within the %d for clocks that drive block RAM"
+          % (len(promoted_clocks(read_lines(log_path), log_path)), FABRIC_GLOBALS))
     print("packed design %s the device" % ("exceeds" if over else "fits"))
     # a listed miss keeps being reported, and a design that fits again must drop the listing
     if known_miss and over:

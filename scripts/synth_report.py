@@ -86,7 +86,8 @@ def main():
             lines.append(row(unit_name(name), count, totals(cells, name, cache)))
     lines.append(row(TOP + " own cells", 1, own))
     lines.append(row("total, hierarchy kept", "", totals(cells, TOP, cache)))
-    lines.append(row("total, flattened netlist", "", flat[TOP]))
+    # modules marked keep_hierarchy stay apart in the flattened netlist too
+    lines.append(row("total, flattened netlist", "", totals(flat, TOP, {})))
     lines.append("")
     lines.append("Unit rows give one instance. LUTs counts LUT4 plus two per CCU2C. "
                  "FF is TRELLIS_FF, DPR16X4 is TRELLIS_DPR16X4 and tbuf counts tristate "

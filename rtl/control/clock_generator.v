@@ -7,7 +7,6 @@ module clock_generator (
     output wire core_pll_locked,
 
     output wire clock_eth_tx,
-    output wire clock_eth_tx90,
     output wire eth_pll_locked
 );
 
@@ -79,12 +78,14 @@ module clock_generator (
     assign clock_core = core_feedback;
 
     // ethernet transmit pll, vco 500 MHz
-    // clock_eth_tx90 lags by one vco cycle, a quarter of its divider of 4
+    // Only CLKOP is used. The transmit clock at the pin is delayed by the output delay of
+    // its I/O cell (ethernet_port), not by a second PLL output, so that the card needs no
+    // more than the eight global clocks that the placer gives to nets that also drive
+    // block RAM and PLL inputs (Clocks in the specification).
     wire eth_feedback;
 
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
-    (* FREQUENCY_PIN_CLKOS = "125" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
@@ -95,10 +96,6 @@ module clock_generator (
         .CLKOP_DIV(4),
         .CLKOP_CPHASE(2),
         .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"),
-        .CLKOS_DIV(4),
-        .CLKOS_CPHASE(3),
-        .CLKOS_FPHASE(0),
         .OUTDIVIDER_MUXA("DIVA"),
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
@@ -123,8 +120,8 @@ module clock_generator (
         .ENCLKOS2(1'b0),
         .ENCLKOS3(1'b0),
         .CLKOP(eth_feedback),
-        .CLKOS(clock_eth_tx90),
         /* verilator lint_off PINCONNECTEMPTY */
+        .CLKOS(),
         .CLKOS2(),
         .CLKOS3(),
         .LOCK(eth_pll_locked),

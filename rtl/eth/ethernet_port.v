@@ -5,7 +5,6 @@ module ethernet_port #(
     input  wire        clock_core,
     input  wire        reset_core_n,
     input  wire        clock_eth_tx,
-    input  wire        clock_eth_tx90,
     input  wire        reset_eth_tx_n,
     input  wire        reset_eth_rx_n,
     output wire        clock_eth_rx,
@@ -238,8 +237,14 @@ module ethernet_port #(
     endgenerate
     ODDRX1F tx_ctl_oddr (.SCLK(clock_eth_tx), .RST(1'b0), .D0(tx_en), .D1(tx_en ^ tx_er), .Q(rgmii_tx_ctl));
 
-    // TXC rises a quarter period after the data changes, in the middle of the bit
-    ODDRX1F txc_oddr (.SCLK(clock_eth_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+    // TXC is made on clock_eth_tx like the data and leaves through the output delay of
+    // its I/O cell, TXC_DELAY_STEPS steps of about 25 ps each (an assumed figure, see the
+    // RGMII timing budget in the interface document), so it rises 2 ns, a quarter period,
+    // after the data changes
+    localparam integer TXC_DELAY_STEPS = 80;
+    wire txc_undelayed;
+    ODDRX1F txc_oddr (.SCLK(clock_eth_tx), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc_undelayed));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TXC_DELAY_STEPS)) txc_delay (.A(txc_undelayed), .Z(rgmii_txc));
 
     // mdio
     mdio_master #(.HALF_PERIOD(MDC_HALF_PERIOD)) management (

@@ -2,7 +2,7 @@ ROOT := ../../..
 BUILD := $(ROOT)/build/eth
 SOURCES := $(ROOT)/rtl/lib/sync_reset.v $(ROOT)/rtl/lib/sync_bits.v $(ROOT)/rtl/lib/sync_pulse.v \
     $(ROOT)/rtl/lib/async_fifo.v $(wildcard $(ROOT)/rtl/eth/*.v) \
-    $(ROOT)/sim/prim/IDDRX1F.v $(ROOT)/sim/prim/ODDRX1F.v ethernet_port_tb.v
+    $(ROOT)/sim/prim/IDDRX1F.v $(ROOT)/sim/prim/ODDRX1F.v $(ROOT)/sim/prim/DELAYG.v ethernet_port_tb.v
 
 .PHONY: test verilator
 

@@ -22,14 +22,9 @@ module ethernet_port_tb;
     // clocks
     reg clock_core = 1'b0;
     reg clock_eth_tx = 1'b0;
-    reg clock_eth_tx90 = 1'b0;
     reg host_clock = 1'b0;
     always #5.714 clock_core = ~clock_core;
     always #4 clock_eth_tx = ~clock_eth_tx;
-    initial begin
-        #2;
-        forever #4 clock_eth_tx90 = ~clock_eth_tx90;
-    end
     // the host runs 125 ppm slow and the PHY delays RXC by a quarter period
     always #4.0005 host_clock = ~host_clock;
     wire rgmii_rxc;
@@ -77,7 +72,7 @@ module ethernet_port_tb;
 
     ethernet_port #(.PHY_RESET_CYCLES(200)) dut (
         .clock_core(clock_core), .reset_core_n(reset_core_n),
-        .clock_eth_tx(clock_eth_tx), .clock_eth_tx90(clock_eth_tx90),
+        .clock_eth_tx(clock_eth_tx),
         .reset_eth_tx_n(reset_eth_tx_n), .reset_eth_rx_n(reset_eth_rx_n),
         .clock_eth_rx(clock_eth_rx),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
@@ -331,6 +326,19 @@ module ethernet_port_tb;
             end
         end
     endtask
+
+    // TXC must rise 2 ns after the transmit clock edge that changes the data
+    realtime tx_edge = 0.0;
+    realtime txc_lag_min = 100.0;
+    realtime txc_lag_max = 0.0;
+    always @(posedge clock_eth_tx)
+        tx_edge = $realtime;
+    always @(posedge rgmii_txc) begin
+        if ($realtime - tx_edge < txc_lag_min)
+            txc_lag_min = $realtime - tx_edge;
+        if ($realtime - tx_edge > txc_lag_max)
+            txc_lag_max = $realtime - tx_edge;
+    end
 
     always @(posedge rgmii_txc) begin
         low_nibble <= rgmii_txd;
@@ -926,6 +934,7 @@ module ethernet_port_tb;
         check(underruns == 0, "no transmit underrun");
         check(bus_protocol_errors == 0, "register bus requests held until ready");
         check(card_bad == 2, "no bad frame from the card but the two cut ones");
+        check(txc_lag_min > 1.999 && txc_lag_max < 2.001, "TXC rises 2 ns after the data clock edge");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);

@@ -9,14 +9,13 @@ module tb_control;
     wire clk_sdram;
     wire clk_sdram_capture;
     wire clk_eth_tx;
-    wire clk_eth_tx90;
     wire core_pll_locked;
     wire eth_pll_locked;
 
     clock_generator clocks (
         .clock_oscillator(clk_osc), .clock_core(clk_core), .clock_sdram(clk_sdram),
         .clock_sdram_capture(clk_sdram_capture), .core_pll_locked(core_pll_locked),
-        .clock_eth_tx(clk_eth_tx), .clock_eth_tx90(clk_eth_tx90), .eth_pll_locked(eth_pll_locked)
+        .clock_eth_tx(clk_eth_tx), .eth_pll_locked(eth_pll_locked)
     );
 
     wire        reset_link_a_n;
@@ -445,7 +444,6 @@ module tb_control;
     realtime capture_lag = 0.0;
     realtime tx_edge = 0.0;
     realtime tx_period = 0.0;
-    realtime tx90_lag = 0.0;
     always @(posedge clk_core) begin
         core_period = $realtime - core_edge;
         core_edge = $realtime;
@@ -460,8 +458,6 @@ module tb_control;
         tx_period = $realtime - tx_edge;
         tx_edge = $realtime;
     end
-    always @(posedge clk_eth_tx90)
-        tx90_lag = $realtime - tx_edge;
 
     function near(input real value, input real target);
         near = value > target - 0.002 && value < target + 0.002;
@@ -480,7 +476,7 @@ module tb_control;
         repeat (4) @(posedge clk_osc);
         check(near(core_period, 11.429) && near(sdram_period, 10.0) && near(tx_period, 8.0),
               "pll model: 87.5, 100 and 125 MHz");
-        check(near(capture_lag, 1.071) && near(tx90_lag, 2.0), "pll model: capture 1.07 ns and tx90 2 ns late");
+        check(near(capture_lag, 1.071), "pll model: capture 1.07 ns late");
         wait (reset_core_n);
         @(posedge clk_core);
         #1;

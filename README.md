@@ -98,11 +98,12 @@ Met, with the run that shows it:
    times and prints a violation count only when it is not zero, and the report script
    fails on any such line. No design with a known hold violation was run to show that
    nextpnr-ecp5 reports one. Clocks without register-to-register paths
-   (clk_sdram_capture, clk_eth_tx90 and the link edge clocks) get no timing figure, so
+   (clk_sdram_capture and the link edge clocks) get no timing figure, so
    the I/O registers on them are not timed.
 6. External timing budgets rest on assumed figures: the SDRAM budget uses assumed
-   device and board delays, RGMII has no input or output delay constraint and assumes
-   the PHY delays RXC, and the 600 Mb/s link sampling window is not analysed.
+   device and board delays, RGMII has no input or output delay constraint, assumes
+   the PHY delays RXC and takes the 2 ns of TXC from 80 output delay steps of an
+   assumed 25 ps, and the 600 Mb/s link sampling window is not analysed.
    DELAYF uses one fixed tap with no eye scan.
 7. Not built or not run: the multiboot image (ecpmulti is not called by the flow,
    because it needs a routed golden and update bitstream), a flash model for the
