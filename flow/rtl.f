@@ -6,6 +6,7 @@ rtl/lib/secded_correct.v
 rtl/lib/secded_encode.v
 rtl/lib/secded_syndrome.v
 rtl/lib/async_fifo.v
+rtl/lib/group_hash_round.v
 rtl/link/link_rx_align.v
 rtl/link/link_rx_back.v
 rtl/link/link_rx_commit.v

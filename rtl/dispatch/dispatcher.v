@@ -135,28 +135,22 @@ module dispatcher (
     end
 
     // hash rounds, one per stage
-    function [31:0] round_function(input [31:0] right, input [31:0] round_key);
-        round_function = ((right + round_key) ^ {right[24:0], right[31:25]}) + {right[12:0], right[31:13]};
-    endfunction
-
-    function [31:0] round_key(input integer round);
-        case (round)
-            0: round_key = 32'h9E3779B9;
-            1: round_key = 32'h7F4A7C15;
-            2: round_key = 32'h85EBCA6B;
-            default: round_key = 32'hC2B2AE35;
-        endcase
-    endfunction
-
     genvar round;
     generate
         for (round = 0; round < 4; round = round + 1) begin : rounds
+            localparam [1:0] NUMBER = round;
+            wire [31:0] round_value;
+
+            group_hash_round round_function (
+                .round(NUMBER), .right(stage_right[round]), .round_value(round_value)
+            );
+
             always @(posedge clock) begin
                 stage_token[round+1] <= stage_token[round];
                 stage_key[round+1] <= stage_key[round];
                 stage_rank[round+1] <= stage_rank[round];
                 stage_left[round+1] <= stage_right[round];
-                stage_right[round+1] <= stage_left[round] ^ round_function(stage_right[round], round_key(round));
+                stage_right[round+1] <= stage_left[round] ^ round_value;
             end
         end
     endgenerate

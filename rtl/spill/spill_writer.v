@@ -129,19 +129,12 @@ module spill_writer #(
     reg  [31:0] hash_left;
     reg  [31:0] hash_right;
     reg  [2:0]  hash_round;
-    reg  [31:0] round_key;
+    wire [31:0] round_value;
 
-    always @(*) begin
-        case (hash_round[1:0])
-            2'd0:    round_key = 32'h9E3779B9;
-            2'd1:    round_key = 32'h7F4A7C15;
-            2'd2:    round_key = 32'h85EBCA6B;
-            default: round_key = 32'hC2B2AE35;
-        endcase
-    end
+    group_hash_round round_function (
+        .round(hash_round[1:0]), .right(hash_right), .round_value(round_value)
+    );
 
-    wire [31:0] round_value = ((hash_right + round_key) ^ {hash_right[24:0], hash_right[31:25]}) +
-                              {hash_right[12:0], hash_right[31:13]};
     wire        hashed = hash_round[2];
     wire [9:0]  partition = hash_left[18:9];
 

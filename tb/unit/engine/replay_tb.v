@@ -912,6 +912,28 @@ module replay_tb;
         end
     endtask
 
+    task interrupt_in_flight;
+        input use_reset;
+        begin
+            begin_scenario(use_reset ? "reset with rows and a fragment in flight"
+                                     : "clear with rows and a fragment in flight");
+            grant_percent = 20;
+            grant_delay = 30;
+            start_query(8);
+            for (row = 0; row < 4000; row = row + 1)
+                send_row({$random(seed)} % 300, {$random(seed), $random(seed)});
+            count = 0;
+            while (!(spill_open && spill_header && driven_count > 1500) && count < TIMEOUT) begin
+                @(negedge clock);
+                count = count + 1;
+            end
+            check(spill_open && spill_header, "a fragment is in flight");
+            interrupt(use_reset, 300);
+            finish_drain;
+            end_scenario;
+        end
+    endtask
+
     initial begin
         if ($value$plusargs("seed=%d", seed_number))
             $display("seed %0d", seed_number);
@@ -1222,35 +1244,8 @@ module replay_tb;
         finish_drain;
         end_scenario;
 
-        begin_scenario("clear with rows and a fragment in flight");
-        grant_percent = 20;
-        grant_delay = 30;
-        start_query(8);
-        for (row = 0; row < 4000; row = row + 1)
-            send_row({$random(seed)} % 300, {$random(seed), $random(seed)});
-        count = 0;
-        while (!(spill_open && spill_header && driven_count > 1500) && count < TIMEOUT) begin
-            @(negedge clock);
-            count = count + 1;
-        end
-        check(spill_open && spill_header, "a fragment is in flight");
-        interrupt(1'b0, 300);
-        finish_drain;
-        end_scenario;
-
-        begin_scenario("reset with rows and a fragment in flight");
-        start_query(8);
-        for (row = 0; row < 4000; row = row + 1)
-            send_row({$random(seed)} % 300, {$random(seed), $random(seed)});
-        count = 0;
-        while (!(spill_open && spill_header && driven_count > 1500) && count < TIMEOUT) begin
-            @(negedge clock);
-            count = count + 1;
-        end
-        check(spill_open && spill_header, "a fragment is in flight");
-        interrupt(1'b1, 300);
-        finish_drain;
-        end_scenario;
+        interrupt_in_flight(1'b0);
+        interrupt_in_flight(1'b1);
 
         begin_scenario("random mix with stalls");
         for (count = 0; count < 3; count = count + 1) begin

@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/spill/unit
 
-UNIT := $(wildcard $(ROOT)/rtl/spill/*.v)
+UNIT := $(ROOT)/rtl/lib/group_hash_round.v $(wildcard $(ROOT)/rtl/spill/*.v)
 CONTROLLER := $(addprefix $(ROOT)/rtl/sdram/, sdram_controller.v sdram_sequencer.v sdram_io.v) \
 	$(addprefix $(ROOT)/rtl/lib/, async_fifo.v sync_bits.v sync_reset.v) \
 	$(addprefix $(ROOT)/sim/prim/, ODDRX1F.v IDDRX1F.v) $(ROOT)/tb/models/sdr_sdram.v

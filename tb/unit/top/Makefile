@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/top/unit
 
 LIB := $(ROOT)/rtl/lib
-DISPATCH := $(LIB)/sync_fifo.v $(ROOT)/rtl/dispatch/dispatch_side.v $(ROOT)/rtl/dispatch/dispatcher.v
+DISPATCH := $(LIB)/sync_fifo.v $(LIB)/group_hash_round.v $(ROOT)/rtl/dispatch/dispatch_side.v $(ROOT)/rtl/dispatch/dispatcher.v
 CONTROL := $(LIB)/sync_bits.v $(LIB)/sync_reset.v $(LIB)/sync_pulse.v \
 	$(wildcard $(ROOT)/rtl/control/*.v) $(ROOT)/sim/prim/EHXPLLL.v $(ROOT)/sim/prim/USRMCLK.v
 
