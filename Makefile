@@ -134,17 +134,25 @@ pnr-seeds: build/synth/card_top.json
 # out of context
 UNIT ?=
 OOC_FREQ ?= 117
+# nextpnr places I/O registers and delays only at a top-level port, so these units are
+# synthesized with fabric flops in their place
+OOC_SYNTH = $(if $(filter ethernet_port sdram_controller,$(UNIT)),flow/ooc/io.tcl,flow/ooc.tcl)
+# units with more than one clock name each clock's target in a pre-pack script
+OOC_CLOCKS = $(wildcard flow/ooc/$(UNIT).py)
+OOC_PREPACK = $(if $(OOC_CLOCKS),--pre-pack $(OOC_CLOCKS))
+OOC_TARGETS = $(if $(OOC_CLOCKS),--clock-file $(OOC_CLOCKS),--target $(OOC_FREQ))
 
 ooc:
 	test -n "$(UNIT)" || { echo "make ooc needs UNIT=<module>"; exit 1; }
 	rm -rf build/ooc/$(UNIT)
 	mkdir -p build/ooc/$(UNIT)
-	UNIT=$(UNIT) yosys -q -l build/ooc/$(UNIT)/synth.log -c flow/ooc.tcl
+	UNIT=$(UNIT) yosys -q -l build/ooc/$(UNIT)/synth.log -c $(OOC_SYNTH)
 	status=0; \
 	nextpnr-ecp5 -q $(DEVICE) --json build/ooc/$(UNIT)/$(UNIT).json --out-of-context --freq $(OOC_FREQ) \
-	    $(PNR_FLAGS) --report build/ooc/$(UNIT)/report.json -l build/ooc/$(UNIT)/pnr.log || status=$$?; \
+	    $(OOC_PREPACK) $(PNR_FLAGS) --seed $(SEED) --report build/ooc/$(UNIT)/report.json \
+	    -l build/ooc/$(UNIT)/pnr.log || status=$$?; \
 	$(PYTHON) scripts/pnr_report.py build/ooc/$(UNIT)/report.json --log build/ooc/$(UNIT)/pnr.log \
-	    --target $(OOC_FREQ) | tee build/ooc/$(UNIT)/summary.txt; \
+	    $(OOC_TARGETS) | tee build/ooc/$(UNIT)/summary.txt; \
 	exit $$status
 
 clean:

@@ -1583,4 +1583,10 @@ does not analyse hold, so hold is reported as not checked in every run. The wors
 routed path between each pair of clocks is listed from the report for the crossing
 bounds. The committed seed is 1. The seed run places and routes seeds 1 to 4 with
 the static placer and passes when seed 1 and at least one other seed meet every
-clock. An out-of-context run constrains all clocks of the unit at 117 MHz.
+clock. An out-of-context run constrains every clock of the unit a third above its
+frequency: 117 MHz for clk_core, 200 MHz for a link SCLK, 133 MHz for clk_sdram and
+clk_sdram_capture, 167 MHz for clk_eth_tx and rgmii_rxc and 33.3 MHz for clk_osc. A
+unit with more than one clock names them in its pre-pack script under flow/ooc. The
+link half is timed through link_rx_core, and the Ethernet port and the SDRAM controller
+are synthesized with fabric flip-flops in place of their I/O registers and delay,
+because nextpnr places those only at a top-level port.

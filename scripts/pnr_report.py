@@ -142,6 +142,23 @@ def read_log(path, card_run=True):
     return errors, warnings, fmax_lines, hold, clock_failures
 
 
+CLOCK_LINE = re.compile(r'^ctx\.addClock\("([^"]+)", ([0-9.]+)\)$')
+
+
+def clock_targets(path):
+    targets = {}
+    for line in read_lines(path):
+        if not line.strip():
+            continue
+        match = CLOCK_LINE.match(line.strip())
+        if not match:
+            raise ReportError("%s: cannot parse: %s" % (path, line))
+        targets[match.group(1)] = float(match.group(2))
+    if not targets:
+        raise ReportError("%s names no clock" % path)
+    return targets
+
+
 def utilization(report):
     entries = report["utilization"]
     failures = []
@@ -180,7 +197,10 @@ def analyse(report_path, log_path, fixed_target=None):
             raise ReportError("fmax entry %s is not positive: %r" % (raw, entry))
         name = clock_name(raw)
         seen.add(name)
-        target = fixed_target if fixed_target is not None else TARGETS.get(name)
+        if isinstance(fixed_target, dict):
+            target = fixed_target.get(raw.split("$")[-1] if raw.startswith("$glbnet$") else raw)
+        else:
+            target = fixed_target if fixed_target is not None else TARGETS.get(name)
         if target is None:
             failures.append("clock %s has no target" % raw)
             rows.append((name, "-", constraint, achieved, "-", "no target"))
@@ -255,6 +275,7 @@ def main():
     parser.add_argument("report", nargs="?")
     parser.add_argument("--log")
     parser.add_argument("--target", type=float)
+    parser.add_argument("--clock-file", help="pre-pack script whose ctx.addClock lines give each clock's target")
     parser.add_argument("--seeds", nargs="+")
     parser.add_argument("--pack", action="store_true")
     parser.add_argument("--known-miss", help="reason under which an overfull pack is a listed miss")
@@ -267,8 +288,11 @@ def main():
         return pack(args.report, args.known_miss, args.pack_log)
     if not args.report or not args.log:
         parser.error("needs a report and --log")
+    target = args.target
     try:
-        passed, lines, _ = analyse(args.report, args.log, args.target)
+        if args.clock_file:
+            target = clock_targets(args.clock_file)
+        passed, lines, _ = analyse(args.report, args.log, target)
     except ReportError as error:
         print("pnr_report: FAIL: %s" % error)
         return 1

@@ -80,8 +80,14 @@ module link_rx_commit (
     reg [4:0]  commit_after;
     wire       drain_step = entry_ready && fifo_ready;
     wire [4:0] commit_next = accept ? commit_after : commit_pointer;
-    wire       ready_if_step = read_following != commit_next;
-    wire       ready_if_hold = read_pointer != commit_next;
+
+    // accept arrives late, so the pointer compares are made for both of its outcomes
+    wire       step_if_accept = read_following != commit_after;
+    wire       step_if_not = read_following != commit_pointer;
+    wire       hold_if_accept = read_pointer != commit_after;
+    wire       hold_if_not = read_pointer != commit_pointer;
+    wire       ready_if_step = accept ? step_if_accept : step_if_not;
+    wire       ready_if_hold = accept ? hold_if_accept : hold_if_not;
 
     assign fifo_valid = entry_ready;
     assign fifo_data = {6'd0, read_flags, read_flags[0] ? {112'd0, read_row[15:0]} : read_row};

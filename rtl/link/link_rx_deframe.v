@@ -40,17 +40,14 @@ module link_rx_deframe (
         end
     endfunction
 
-    // CRC taps per output bit
-    function [63:0] crc_taps;
+    // CRC taps per output bit, on crc ^ data
+    function [31:0] crc_taps;
         input [4:0] output_bit;
         integer input_bit;
         reg [31:0] column;
         begin
-            for (input_bit = 0; input_bit < 64; input_bit = input_bit + 1) begin
-                if (input_bit >= 32)
-                    column = crc_step(32'd1 << (input_bit - 32), 32'd0);
-                else
-                    column = crc_step(32'd0, 32'd1 << input_bit);
+            for (input_bit = 0; input_bit < 32; input_bit = input_bit + 1) begin
+                column = crc_step(32'd1 << input_bit, 32'd0);
                 crc_taps[input_bit] = column[output_bit];
             end
         end
@@ -82,38 +79,42 @@ module link_rx_deframe (
     reg [1:0]  state;
     reg [1:0]  state_next;
     reg [4:0]  remaining;
+    reg        body_last;
 
     always @(*) begin
         case (state)
             OUTSIDE: state_next = header ? BODY : OUTSIDE;
-            BODY:    state_next = remaining == 5'd0 ? CHECK : BODY;
+            BODY:    state_next = body_last ? CHECK : BODY;
             default: state_next = OUTSIDE;
         endcase
         if (!active)
             state_next = OUTSIDE;
     end
 
-    // the CRC register is loaded on a flag set one word early and holds the initial value otherwise
+    // the CRC register is loaded on a flag set one word early and holds the initial value otherwise.
+    // It is kept XORed with current (crc_sum), because a whole word moves the CRC as the zero
+    // word moves crc ^ word. Every next bit is then one XOR over crc_sum, and the check of the
+    // last word is a test for zero.
     reg        crc_load;
-    reg [31:0] crc;
+    reg [31:0] crc_sum;
     wire [31:0] crc_next;
 
     // flat XOR per bit, so that synthesis builds balanced trees
     genvar output_bit;
     generate
         for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1) begin : crc_bits
-            localparam [63:0] TAPS = crc_taps(output_bit);
-            assign crc_next[output_bit] = ^({crc, current} & TAPS);
+            localparam [31:0] TAPS = crc_taps(output_bit);
+            assign crc_next[output_bit] = ^(crc_sum & TAPS);
         end
     endgenerate
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             crc_load <= 1'b0;
-            crc <= 32'hFFFFFFFF;
+            crc_sum <= 32'hFFFFFFFF;
         end else begin
             crc_load <= state_next == BODY || (state_next == OUTSIDE && active && (word_row_header || word_end_header));
-            crc <= crc_load ? crc_next : 32'hFFFFFFFF;
+            crc_sum <= (crc_load ? crc_next : 32'hFFFFFFFF) ^ word;
         end
     end
 
@@ -121,6 +122,7 @@ module link_rx_deframe (
         if (!reset_n) begin
             state <= OUTSIDE;
             remaining <= 5'd0;
+            body_last <= 1'b1;
             frame_start <= 1'b0;
             body_valid <= 1'b0;
             body_index <= 5'd0;
@@ -137,6 +139,7 @@ module link_rx_deframe (
             frame_start <= 1'b0;
             body_valid <= 1'b0;
             frame_done <= 1'b0;
+            frame_crc_good <= 1'b0;
             body_word <= current;
 
             if (active) begin
@@ -149,6 +152,7 @@ module link_rx_deframe (
                             frame_tag <= current[23:16];
                             frame_sequence <= current[15:0];
                             remaining <= end_header ? 5'd0 : {current_count[2:0] - 3'd1, 2'b11};
+                            body_last <= end_header;
                             body_index <= 5'd31;
                         end
                     end
@@ -159,11 +163,12 @@ module link_rx_deframe (
                         if (frame_end)
                             frame_end_count <= current[15:0];
                         remaining <= remaining - 5'd1;
+                        body_last <= remaining == 5'd1;
                     end
 
                     default: begin
                         frame_done <= 1'b1;
-                        frame_crc_good <= crc == current;
+                        frame_crc_good <= crc_sum == 32'd0;
                     end
                 endcase
             end

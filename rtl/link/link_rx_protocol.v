@@ -40,7 +40,8 @@ module link_rx_protocol (
         end
     end
 
-    assign accept = active && frame_done && frame_crc_good && in_order && room;
+    // frame_crc_good is a pulse within frame_done
+    assign accept = active && frame_crc_good && in_order && room;
     wire loss = frame_done && !accept && !(frame_crc_good && duplicate);
 
     // sequence, replay request and end frame count

@@ -1,0 +1,2 @@
+ctx.addClock("clock_core", 117)
+ctx.addClock("sclk", 200)

@@ -36,7 +36,7 @@ Outside CI:
 |---|---|
 | make pnr SEED=n | full placement (with the link floorplan) and routing of the card, summary and placement PNG |
 | make pnr-seeds | the committed seed 1 and seeds 2, 3 and 4 side by side |
-| make ooc UNIT=module | one unit out of context at 117 MHz |
+| make ooc UNIT=module | one unit out of context, each clock a third above its frequency |
 | make test-long | full-rate runs for the row rate |
 | make test-coverage | line coverage of rtl/ over the CI cases |
 | make test-icarus | the short cases in Icarus |
