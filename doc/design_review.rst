@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were
-given only the requirements and the plan. A second reading of the plan and the
-requirements added the cases S1 to S5. Each row gives the failing case, its severity,
+The rows R1 to R14 are the findings of the plan's design review. A second reading of
+the plan and the requirements added the cases S1 to S5. Each row gives the failing case, its severity,
 the fix now in the specification and the test or run that covers it. A row stays
 open until its test exists and passes.
 

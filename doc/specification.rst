@@ -215,8 +215,11 @@ Key                h                  engine set   tag    partition
 
 Rows go to a 16-entry input FIFO in each engine. A full engine FIFO stalls the
 dispatcher. An end marker becomes an end token with the half in bit 0 of the key.
-It is offered to all six engines only in a cycle in which all six are ready, through
-a combinational path from all six ``in_ready`` to all six ``in_valid``.
+The output register holds a token until every engine has taken it. The token is
+offered to each engine that has not yet taken it, an engine takes it in the first cycle
+in which its ``in_ready`` is high, and the entries behind the token wait. No
+``in_valid`` depends on an ``in_ready``, so no combinational path runs from one engine
+to another through the dispatcher.
 
 Engine input entry:
 

@@ -234,12 +234,15 @@ module dispatcher (
         .level(fifo_level)
     );
 
+    // A token is held until every engine has taken it. out_select then marks the
+    // engines still to take it, so no in_valid depends on an in_ready.
     reg       out_valid;
     reg [5:0] out_select;
 
-    wire accept = out_valid && (in_token ? &engine_in_ready : |(out_select & engine_in_ready));
+    wire [5:0] token_left = out_select & ~engine_in_ready;
+    wire accept = out_valid && (in_token ? token_left == 6'd0 : |(out_select & engine_in_ready));
     assign fifo_ready = !out_valid || accept;
-    assign engine_in_valid = {6{out_valid}} & (in_token ? {6{&engine_in_ready}} : out_select);
+    assign engine_in_valid = {6{out_valid}} & out_select;
     assign row_dispatched = accept && !in_token && !merge;
 
     always @(posedge clock or negedge reset_n) begin
@@ -254,7 +257,9 @@ module dispatcher (
         end else begin
             if (fifo_ready) begin
                 out_valid <= fifo_valid;
-                out_select <= 6'd1 << fifo_data[2:0];
+                out_select <= fifo_data[FIFO_WIDTH-1] ? 6'b111111 : 6'd1 << fifo_data[2:0];
+            end else if (in_token) begin
+                out_select <= token_left;
             end
             reserved <= reserved + (take || take_merge) - accept - tag_error - filtered;
         end

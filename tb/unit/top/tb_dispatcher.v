@@ -58,7 +58,7 @@ module tb_dispatcher;
     integer passed = 0;
     integer failed = 0;
 
-    task check(input condition, input [8*48-1:0] name);
+    task check(input condition, input [8*64-1:0] name);
         begin
             if (condition) begin
                 passed = passed + 1;
@@ -147,16 +147,30 @@ module tb_dispatcher;
     reg     received [0:VECTOR_COUNT-1];
     integer last_index [0:5][0:1];
     integer rows_received = 0;
-    integer tokens_received [0:1];
     integer bad_fields = 0;
     integer bad_order = 0;
     integer duplicates = 0;
-    integer partial_tokens = 0;
     integer dispatched_pulses = 0;
     integer tag_errors = 0;
     integer index;
     integer half;
     integer accepted_engines;
+
+    // token handshake
+    reg  [5:0]  token_pending = 6'd0;
+    reg  [63:0] token_key = 64'd0;
+    reg         token_first_offer;
+    integer     tokens_taken [0:5][0:1];
+    integer     tokens_whole = 0;
+    integer     tokens_spread = 0;
+    integer     offers_missing = 0;
+    integer     offers_extra = 0;
+    integer     token_bad_keys = 0;
+    integer     rows_during_token = 0;
+    integer     rows_behind_token = 0;
+    integer     valid_follows_ready = 0;
+    integer     marker_position [0:2];
+    integer     merge_first = 0;
 
     task clear_scoreboard;
         begin
@@ -167,16 +181,75 @@ module tb_dispatcher;
                 last_index[engine][1] = -1;
             end
             rows_received = 0;
-            tokens_received[0] = 0;
-            tokens_received[1] = 0;
             bad_fields = 0;
             bad_order = 0;
             duplicates = 0;
-            partial_tokens = 0;
             dispatched_pulses = 0;
             tag_errors = 0;
+            for (engine = 0; engine < 6; engine = engine + 1) begin
+                tokens_taken[engine][0] = 0;
+                tokens_taken[engine][1] = 0;
+            end
+            token_pending = 6'd0;
+            tokens_whole = 0;
+            tokens_spread = 0;
+            offers_missing = 0;
+            offers_extra = 0;
+            token_bad_keys = 0;
+            rows_during_token = 0;
+            rows_behind_token = 0;
+            valid_follows_ready = 0;
+            merge_first = count_m;
         end
     endtask
+
+    // rows queued ahead of the end marker of half 0 or 1, or of the merge (source 2), that
+    // have not reached the engine yet; wrong tags and filtered keys never reach one
+    function integer rows_not_delivered(input integer engine_number, input integer source);
+        integer     position;
+        integer     floor;
+        integer     row;
+        reg [137:0] entry;
+        reg [128:0] merge_entry;
+        reg         done;
+        begin
+            rows_not_delivered = 0;
+            floor = source == 2 ? merge_first : 0;
+            done = 1'b0;
+            for (position = marker_position[source] - 1; position >= floor && !done; position = position - 1) begin
+                if (source == 2) begin
+                    merge_entry = queue_m[position % 4096];
+                    row = merge_entry[31:0];
+                    if (merge_entry[128])
+                        done = 1'b1;
+                    else if (((subpass(row) ^ merge_pattern) & merge_mask) == 54'd0
+                             && vectors[row][31:28] == engine_number && !received[row])
+                        rows_not_delivered = rows_not_delivered + 1;
+                end else begin
+                    entry = source == 0 ? queue_a[position % 4096] : queue_b[position % 4096];
+                    row = ~entry[31:0];
+                    if (entry[128])
+                        done = 1'b1;
+                    else if (entry[137:130] == query_tag && vectors[row][31:28] == engine_number && !received[row])
+                        rows_not_delivered = rows_not_delivered + 1;
+                end
+            end
+        end
+    endfunction
+
+    function tokens_each(input integer half_number, input integer expected);
+        integer engine_number;
+        begin
+            tokens_each = 1'b1;
+            for (engine_number = 0; engine_number < 6; engine_number = engine_number + 1)
+                if (tokens_taken[engine_number][half_number] != expected)
+                    tokens_each = 1'b0;
+        end
+    endfunction
+
+    wire token_handshake_clean = token_pending == 6'd0 && offers_missing == 0 && offers_extra == 0
+                                 && rows_during_token == 0 && rows_behind_token == 0 && token_bad_keys == 0
+                                 && valid_follows_ready == 0;
 
     always @(posedge clock) begin
         if (row_dispatched)
@@ -187,14 +260,46 @@ module tb_dispatcher;
         for (engine = 0; engine < 6; engine = engine + 1)
             if (engine_in_valid[engine] && engine_in_ready[engine])
                 accepted_engines = accepted_engines + 1;
+
+        // held token, first offered to all six
+        token_first_offer = 1'b0;
+        if (token_pending != 6'd0) begin
+            if (!in_token || in_key != token_key) begin
+                offers_missing = offers_missing + 1;
+            end else begin
+                if ((token_pending & ~engine_in_valid) != 6'd0)
+                    offers_missing = offers_missing + 1;
+                if ((engine_in_valid & ~token_pending) != 6'd0)
+                    offers_extra = offers_extra + 1;
+            end
+        end else if (engine_in_valid != 6'd0 && in_token) begin
+            token_pending = 6'h3f;
+            token_key = in_key;
+            token_first_offer = 1'b1;
+            if (engine_in_valid != 6'h3f)
+                offers_missing = offers_missing + 1;
+            if (merge && in_key != 64'd0)
+                token_bad_keys = token_bad_keys + 1;
+        end
+
         if (engine_in_valid != 6'd0 && in_token) begin
-            if (engine_in_valid != 6'h3f || engine_in_ready != 6'h3f)
-                partial_tokens = partial_tokens + 1;
-            else
-                tokens_received[in_key[0]] = tokens_received[in_key[0]] + 1;
+            for (engine = 0; engine < 6; engine = engine + 1)
+                if (engine_in_valid[engine] && engine_in_ready[engine]) begin
+                    tokens_taken[engine][in_key[0]] = tokens_taken[engine][in_key[0]] + 1;
+                    rows_behind_token = rows_behind_token + rows_not_delivered(engine, merge ? 2 : in_key[0]);
+                    token_pending[engine] = 1'b0;
+                end
+            if (token_pending == 6'd0) begin
+                if (token_first_offer)
+                    tokens_whole = tokens_whole + 1;
+                else
+                    tokens_spread = tokens_spread + 1;
+            end
         end else if (accepted_engines > 1) begin
             bad_fields = bad_fields + 1;
         end else if (accepted_engines == 1) begin
+            if (token_pending != 6'd0)
+                rows_during_token = rows_during_token + 1;
             index = in_rank[31:0];
             half = index >= HALF_ROWS;
             rows_received = rows_received + 1;
@@ -220,6 +325,22 @@ module tb_dispatcher;
                     end
             end
         end
+
+        // either flush empties the output register, held token included
+        if (flush || merge_flush)
+            token_pending = 6'd0;
+    end
+
+    // in_ready changes 1 ns after the edge, so in_valid is sampled on both sides of it
+    reg [5:0] valid_early;
+    reg [5:0] ready_early;
+    always @(posedge clock) begin
+        #0.5;
+        valid_early = engine_in_valid;
+        ready_early = engine_in_ready;
+        #1;
+        if (engine_in_ready != ready_early && engine_in_valid != valid_early)
+            valid_follows_ready = valid_follows_ready + 1;
     end
 
     task push_rows(input integer first, input integer count, input integer to_half, input [7:0] tag);
@@ -249,6 +370,7 @@ module tb_dispatcher;
 
     task push_merge_end;
         begin
+            marker_position[2] = count_m;
             queue_m[count_m % 4096] = {1'b1, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0};
             count_m = count_m + 1;
         end
@@ -269,6 +391,7 @@ module tb_dispatcher;
 
     task push_end(input integer to_half, input [7:0] tag);
         begin
+            marker_position[to_half] = to_half == 0 ? count_a : count_b;
             if (to_half == 0) begin
                 queue_a[count_a % 4096] = end_entry(tag, 16'd99);
                 count_a = count_a + 1;
@@ -398,7 +521,7 @@ module tb_dispatcher;
         wait_drained(20000);
         check(all_received(0, 200) && bad_order == 0, "stalled rows delivered in order");
 
-        // end markers reach all six engines together
+        // end markers, taken by each engine when it is ready
         clear_scoreboard;
         restart_queues;
         for (engine = 0; engine < 6; engine = engine + 1)
@@ -409,8 +532,14 @@ module tb_dispatcher;
         push_rows(HALF_ROWS, 30, 1, 8'h5A);
         push_end(1, 8'h5A);
         wait_drained(5000);
-        check(tokens_received[0] == 1 && tokens_received[1] == 1, "one token per half, half in key bit 0");
-        check(partial_tokens == 0, "token never offered to part of the engines");
+        check(tokens_each(0, 1) && tokens_each(1, 1), "every engine takes each half's token once, half in key bit 0");
+        check(offers_missing == 0 && token_pending == 6'd0, "token offered until each engine has taken it");
+        check(offers_extra == 0, "token withdrawn from each engine that took it");
+        check(rows_during_token == 0, "no row reaches an engine while a token is held");
+        check(rows_behind_token == 0, "rows ahead of a token reach their engines first");
+        check(tokens_spread > 0, "engines take a token in different cycles");
+        check(valid_follows_ready == 0, "in_valid independent of in_ready");
+        $display("  %0d tokens taken in one cycle, %0d over several", tokens_whole, tokens_spread);
         check(all_received(0, 40) && !received[40] && all_received(HALF_ROWS, 30),
               "rows after an end marker wait for the next query");
 
@@ -472,7 +601,9 @@ module tb_dispatcher;
         check(rows_received == 900 && all_received(100, 900) && duplicates == 0 && bad_fields == 0
               && bad_order == 0, "merge: every entry delivered once, fields and order");
         check(dispatched_pulses == 0 && head_a == taken_before, "merge: entries not counted, halves not taken");
-        check(tokens_received[0] == 1 && partial_tokens == 0, "merge: end marker is a token with key 0");
+        check(tokens_each(0, 1) && tokens_each(1, 0) && token_bad_keys == 0,
+              "merge: end marker is a token with key 0, taken once per engine");
+        check(token_handshake_clean, "merge: token handshake and rows ahead of it");
 
         // sub-pass filter on two bits, then on all 54
         clear_scoreboard;
@@ -490,8 +621,19 @@ module tb_dispatcher;
         push_merge(2000, 1000);
         push_merge_end;
         wait_drained(40000);
-        check(rows_received == 1 && received[2345] && tokens_received[0] == 1,
-              "merge: full filter admits one key, and the token");
+        check(rows_received == 1 && received[2345] && tokens_each(0, 1) && tokens_each(1, 0)
+              && token_handshake_clean, "merge: full filter admits one key, and the token");
+
+        // with every engine ready a token takes one cycle
+        clear_scoreboard;
+        merge_mask = 54'd0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 100;
+        push_merge(400, 60);
+        push_merge_end;
+        wait_drained(5000);
+        check(rows_received == 60 && all_received(400, 60) && tokens_each(0, 1) && tokens_whole == 1
+              && tokens_spread == 0 && token_handshake_clean, "token with every engine ready taken in one cycle");
 
         // a merge flush drops entries in flight and keeps the side registers
         clear_scoreboard;
