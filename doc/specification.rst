@@ -275,8 +275,8 @@ The probe pipeline takes one row per clock in four stages.
 ===== ===============================================================
 Stage Work
 ===== ===============================================================
-S1    the four ways of the set and the overflow store are matched on
-      the tag
+S1    the four ways of the set are matched on the tag, and the match of
+      the overflow store, made in the cycle of issue, comes with the row
 S2    the key, root and metadata of the first matching heap are read
 S3    key compare, rank compare against the root, f < N; decision
 S4    commit: directory, key store and metadata writes, sift launch
@@ -296,7 +296,7 @@ S4 writes the whole directory word, built from the word the row read at issue wi
 its own way changed. The free way is chosen at S3 from that word, or from the
 overflow store as read at S2. The free-heap pool is a FIFO of heap numbers, filled in heap
 order by the clear and refilled by evictions, and an allocation takes its head at
-S4.
+S4. The pool pointer moves in the cycle after the allocation.
 
 The decision at S3 is one of:
 

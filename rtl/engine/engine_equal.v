@@ -7,11 +7,13 @@ module engine_equal #(
     input  wire [WIDTH-1:0] a,
     input  wire [WIDTH-1:0] b,
     input  wire             enable,
-    output wire             equal,
-    output wire             differ
+    output wire             differ,
+    output wire [1:0]       halves_differ
 );
 
-    assign equal = a == b;
+    localparam HALF = WIDTH / 2;
+
     assign differ = enable && a != b;
+    assign halves_differ = {a[WIDTH-1:HALF] != b[WIDTH-1:HALF], a[HALF-1:0] != b[HALF-1:0]};
 
 endmodule

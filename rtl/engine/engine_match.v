@@ -21,7 +21,9 @@ module engine_match (
         end
     endgenerate
 
-    assign heap = control ? control_heap
-                : heaps[6:0] | heaps[13:7] | heaps[20:14] | heaps[27:21] | overflow_heap;
+    // every way misses while the control port owns the read, so the late way heaps
+    // meet only one early term
+    assign heap = heaps[6:0] | heaps[13:7] | heaps[20:14] | heaps[27:21]
+                | (control ? control_heap : overflow_heap);
 
 endmodule

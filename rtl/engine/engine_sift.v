@@ -47,6 +47,12 @@ module engine_sift (
 
     reg [2:0] state;
     reg [2:0] rollback_word;
+
+    // one-hot copies of the state for the selects behind the compares and the
+    // corrector, where a decode of state would add a level and its fan-out
+    reg       in_run;
+    reg       in_rollback;
+    reg       in_write;
     reg       running;
     reg       follow;
     reg       fatal;
@@ -69,7 +75,6 @@ module engine_sift (
 
     // compare results and raw words
     reg [3:0]  chose_right;
-    reg [3:0]  chose_child;
     reg [71:0] raw_left  [0:3];
     reg [71:0] raw_right [0:3];
     reg [7:0]  raw_used;
@@ -193,7 +198,10 @@ module engine_sift (
     wire [71:0] next_moving = take_pending ? pending_moving[0] : launch_moving;
     wire [24:0] next_group = take_pending ? pending_group[0] : launch_group;
 
-    // stage compares
+    // Each compare is the top bit of a 66-bit difference, so the inversion stays in
+    // the carry chain, and the place above the words takes the address select or the
+    // active enable that would otherwise be a LUT after it. The right-first bit is
+    // read only for active entries, and they never meet a cycle without follow.
     wire [3:0] right_first;
     wire [3:0] child_wins;
 
@@ -203,13 +211,24 @@ module engine_sift (
             wire [63:0] left = read_left[stage + 1][63:0];
             wire [63:0] right = read_right[stage + 1][63:0];
             wire [63:0] moving = entry_moving[stage][63:0];
+            wire        active = entry_active[stage] && in_run && !clear;
+            wire        alternative;
 
-            wire right_before_left = right < left;
-            wire left_before_moving = left < moving;
-            wire right_before_moving = right < moving;
+            if (stage < 3) begin : address
+                assign alternative = alternative_address[stage + 2][0];
+            end else begin : last
+                assign alternative = 1'b0;
+            end
 
-            assign right_first[stage] = right_before_left;
-            assign child_wins[stage] = right_before_left ? right_before_moving : left_before_moving;
+            // only the top bit of each difference is used
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [65:0] right_left = {1'b0, follow || !alternative, right} - {1'b0, follow || alternative, left};
+            wire [65:0] left_moving = {2'b01, left} - {1'b0, active, moving};
+            wire [65:0] right_moving = {2'b01, right} - {1'b0, active, moving};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign right_first[stage] = right_left[65];
+            assign child_wins[stage] = right_first[stage] ? right_moving[65] : left_moving[65];
         end
     endgenerate
 
@@ -223,12 +242,43 @@ module engine_sift (
                 wire [8:0] parent = ({2'b00, entry_heap[level - 2]} << (level - 2))
                                   | {5'd0, entry_position[level - 2] & PARENT_MASK};
                 assign read_address[level] = {follow ? parent : alternative_address[level][9:1],
-                                              follow ? right_first[level - 2] : alternative_address[level][0]};
+                                              right_first[level - 2]};
             end
         end
     endgenerate
 
-    // syndromes one cycle later
+    // data bit i sits at the i-th Hamming position that is not a power of two
+    function integer position;
+        input integer index;
+        integer candidate;
+        integer count;
+        begin
+            candidate = 2;
+            count = -1;
+            while (count < index) begin
+                candidate = candidate + 1;
+                if ((candidate & (candidate - 1)) != 0)
+                    count = count + 1;
+            end
+            position = candidate;
+        end
+    endfunction
+
+    function [63:0] even_mask;
+        input integer width;
+        integer index;
+        begin
+            even_mask = 64'd0;
+            for (index = 0; index < width; index = index + 1)
+                even_mask[index] = position(index) % 2 == 0;
+        end
+    endfunction
+
+    localparam [63:0] EVEN_POSITIONS = even_mask(64);
+
+    // Syndromes one cycle later. The error test replaces the overall parity by its
+    // sum with the first Hamming bit, which is zero for exactly the same words and
+    // takes half the inputs.
     wire [7:0] word_syndrome [0:7];
     wire [7:0] word_error;
 
@@ -236,21 +286,25 @@ module engine_sift (
     generate
         for (word = 0; word < 8; word = word + 1) begin : check
             wire [71:0] raw = word % 2 == 1 ? raw_right[word / 2] : raw_left[word / 2];
-            wire syndrome_error;
+            /* verilator lint_off PINCONNECTEMPTY */
             secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) decoder (
                 .data(raw[63:0]),
                 .check(raw[71:64]),
                 .syndrome(word_syndrome[word]),
-                .error(syndrome_error)
+                .error()
             );
-            assign word_error[word] = raw_used[word] && syndrome_error;
+            /* verilator lint_on PINCONNECTEMPTY */
+            wire even_parity = ^{raw[63:0] & EVEN_POSITIONS, raw[71:65]};
+            assign word_error[word] = raw_used[word] && (word_syndrome[word][6:0] != 7'd0 || even_parity);
         end
     endgenerate
 
     wire detected = running && !fatal && |word_error;
 
     // one corrector, shared by the rollback and the engine's slot reads
-    wire [2:0]  fix_select = state == RUN ? access_select : rollback_word;
+    // The engine holds access_select at zero outside RUN, and rollback_word is zero
+    // in RUN, so the two are ORed into the first level of the word mux.
+    wire [2:0]  fix_select = access_select | rollback_word;
     wire [71:0] fix_word = held_word[fix_select];
     wire [7:0]  fix_syndrome = held_syndrome[fix_select];
     wire [71:0] corrected;
@@ -300,17 +354,31 @@ module engine_sift (
 
     integer index;
     integer step;
+    integer place;
+
+    // the clear and the state reach the active bits ahead of the compares, so that
+    // each carry out meets one LUT
+    wire [4:0] active_next = {child_wins, next_valid && !clear}
+                           | (in_rollback && !clear ? earlier_active : 5'd0);
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            entry_active <= 5'd0;
+        else if (clear || in_run || in_rollback)
+            entry_active <= active_next;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= RUN;
+            in_run <= 1'b1;
+            in_rollback <= 1'b0;
+            in_write <= 1'b0;
             rollback_word <= 3'd0;
             running <= 1'b1;
             follow <= 1'b1;
             fatal <= 1'b0;
             hold <= 1'b0;
             entry_valid <= 7'd0;
-            entry_active <= 5'd0;
             previous_active <= 5'd0;
             earlier_active <= 5'd0;
             pending_valid <= 2'd0;
@@ -322,13 +390,15 @@ module engine_sift (
             event_fatal <= 1'b0;
         end else if (clear) begin
             state <= RUN;
+            in_run <= 1'b1;
+            in_rollback <= 1'b0;
+            in_write <= 1'b0;
             rollback_word <= 3'd0;
             running <= 1'b1;
             follow <= !access;
             fatal <= 1'b0;
             hold <= 1'b0;
             entry_valid <= 7'd0;
-            entry_active <= 5'd0;
             previous_active <= 5'd0;
             earlier_active <= 5'd0;
             pending_valid <= 2'd0;
@@ -356,7 +426,6 @@ module engine_sift (
                 RUN: begin
                     follow <= !access && !detected;
                     entry_valid <= {entry_valid[5:0], next_valid};
-                    entry_active <= {entry_active[3:0] & child_wins, next_valid};
                     previous_active <= entry_active;
                     earlier_active <= previous_active;
                     commit1_valid <= entry_active;
@@ -368,6 +437,8 @@ module engine_sift (
 
                     if (detected) begin
                         state <= ROLLBACK;
+                        in_run <= 1'b0;
+                        in_rollback <= 1'b1;
                         running <= 1'b0;
                         hold <= 1'b1;
                     end
@@ -375,6 +446,8 @@ module engine_sift (
 
                 ROLLBACK: begin
                     state <= WRITE;
+                    in_rollback <= 1'b0;
+                    in_write <= 1'b1;
                     rollback_word <= 3'd1;
                     if (|word_uncorrectable) begin
                         fatal <= 1'b1;
@@ -386,7 +459,6 @@ module engine_sift (
                     // every stage goes back two cycles and the two launches
                     // made since then are queued again in order
                     entry_valid <= {2'b00, earlier_active};
-                    entry_active <= earlier_active;
                     commit1_valid <= 5'd0;
                     commit2_valid <= {4'd0, word_repair[0]} << 1;
                     pending_valid <= {entry_valid[1] && entry_valid[0], entry_valid[1] || entry_valid[0]};
@@ -395,8 +467,10 @@ module engine_sift (
                 // corrected words go back one per cycle, word w is level w/2 + 1
                 WRITE: begin
                     rollback_word <= rollback_word + 3'd1;
-                    if (rollback_word == 3'd7)
+                    if (rollback_word == 3'd7) begin
                         state <= WRITE_END;
+                        in_write <= 1'b0;
+                    end
                     commit2_valid <= {4'd0, word_repair[rollback_word]}
                                      << ({1'b0, rollback_word[2:1]} + 3'd1);
                 end
@@ -408,6 +482,7 @@ module engine_sift (
 
                 default: begin
                     state <= RUN;
+                    in_run <= 1'b1;
                     running <= 1'b1;
                     follow <= !access;
                     hold <= pending_valid != 2'd0;
@@ -416,6 +491,18 @@ module engine_sift (
         end
     end
 
+    // Level write data, the winner in RUN and corrected words in a rollback. The
+    // active bit of the next stage tells whether a child won, because an entry
+    // that reaches a commit was active in the cycle of its compare.
+    always @(posedge clock)
+        for (place = 0; place < 5; place = place + 1)
+            if (in_run)
+                commit2_data[place] <= place == 4 ? entry_moving[5]
+                                     : !entry_active[place + 1] ? entry_moving[place + 1]
+                                     : chose_right[place] ? raw_right[place] : raw_left[place];
+            else if (in_write && place != 0 || in_rollback && place == 1)
+                commit2_data[place] <= corrected;
+
     // data registers
     always @(posedge clock) begin
         for (step = 0; step < 4; step = step + 1) begin
@@ -423,7 +510,6 @@ module engine_sift (
             raw_right[step] <= read_right[step + 1];
         end
         chose_right <= right_first;
-        chose_child <= child_wins;
 
         for (step = 1; step <= 4; step = step + 1)
             alternative_address[step] <= access
@@ -437,80 +523,65 @@ module engine_sift (
                 held_word[2*step + 1] <= raw_right[step];
             end
 
-        case (state)
-            RUN: begin
-                entry_heap[0] <= next_heap;
-                entry_position[0] <= 4'd0;
-                entry_moving[0] <= next_moving;
-                entry_group[0] <= next_group;
-                for (step = 0; step < 6; step = step + 1) begin
-                    entry_heap[step + 1] <= entry_heap[step];
-                    entry_moving[step + 1] <= entry_moving[step];
-                    entry_group[step + 1] <= entry_group[step];
-                end
-                for (step = 0; step < 4; step = step + 1)
-                    entry_position[step + 1] <= {entry_position[step][2:0], right_first[step]};
-                entry_position[5] <= entry_position[4];
-                entry_position[6] <= entry_position[5];
-
-                // stage L writes level L at its own position, the winner is
-                // picked from the held words one cycle after the compare
-                commit1_bank[0] <= 1'b0;
-                commit1_address[0] <= {3'b000, entry_heap[0]};
-                for (step = 1; step < 5; step = step + 1) begin
-                    commit1_bank[step] <= entry_position[step][0];
-                    commit1_address[step] <= ({3'b000, entry_heap[step]} << (step - 1))
-                                            | ({6'd0, entry_position[step]} >> 1);
-                end
-                commit2_bank <= commit1_bank;
-                for (step = 0; step < 5; step = step + 1)
-                    commit2_address[step] <= commit1_address[step];
-                for (step = 0; step < 4; step = step + 1)
-                    commit2_data[step] <= !chose_child[step] ? entry_moving[step + 1]
-                                         : chose_right[step] ? raw_right[step] : raw_left[step];
-                commit2_data[4] <= entry_moving[5];
-
-                if (take_pending) begin
-                    pending_heap[0] <= pending_heap[1];
-                    pending_moving[0] <= pending_moving[1];
-                    pending_group[0] <= pending_group[1];
-                end
+        if (in_run) begin
+            entry_heap[0] <= next_heap;
+            entry_position[0] <= 4'd0;
+            entry_moving[0] <= next_moving;
+            entry_group[0] <= next_group;
+            for (step = 0; step < 6; step = step + 1) begin
+                entry_heap[step + 1] <= entry_heap[step];
+                entry_moving[step + 1] <= entry_moving[step];
+                entry_group[step + 1] <= entry_group[step];
             end
+            for (step = 0; step < 4; step = step + 1)
+                entry_position[step + 1] <= {entry_position[step][2:0], right_first[step]};
+            entry_position[5] <= entry_position[4];
+            entry_position[6] <= entry_position[5];
 
-            ROLLBACK: begin
-                for (step = 0; step < 5; step = step + 1) begin
-                    entry_heap[step] <= entry_heap[step + 2];
-                    entry_moving[step] <= entry_moving[step + 2];
-                    entry_group[step] <= entry_group[step + 2];
-                end
-                for (step = 0; step < 3; step = step + 1)
-                    entry_position[step] <= entry_position[step + 2] >> 2;
-                entry_position[3] <= entry_position[5] >> 1;
-                entry_position[4] <= entry_position[6];
-
-                pending_heap[0] <= entry_valid[1] ? entry_heap[1] : entry_heap[0];
-                pending_moving[0] <= entry_valid[1] ? entry_moving[1] : entry_moving[0];
-                pending_group[0] <= entry_valid[1] ? entry_group[1] : entry_group[0];
-                pending_heap[1] <= entry_heap[0];
-                pending_moving[1] <= entry_moving[0];
-                pending_group[1] <= entry_group[0];
-
-                commit2_bank <= 5'b00000;
-                commit2_data[1] <= corrected;
-                for (step = 0; step < 3; step = step + 1)
-                    commit2_address[step + 1] <= ({3'b000, entry_heap[step + 2]} << step)
-                                                | ({6'd0, entry_position[step + 2]} >> 2);
-                commit2_address[4] <= ({3'b000, entry_heap[5]} << 3) | ({6'd0, entry_position[5]} >> 1);
+            // stage L writes level L at its own position, the winner is
+            // picked from the held words one cycle after the compare
+            commit1_bank[0] <= 1'b0;
+            commit1_address[0] <= {3'b000, entry_heap[0]};
+            for (step = 1; step < 5; step = step + 1) begin
+                commit1_bank[step] <= entry_position[step][0];
+                commit1_address[step] <= ({3'b000, entry_heap[step]} << (step - 1))
+                                        | ({6'd0, entry_position[step]} >> 1);
             end
+            commit2_bank <= commit1_bank;
+            for (step = 0; step < 5; step = step + 1)
+                commit2_address[step] <= commit1_address[step];
 
-            WRITE: begin
-                commit2_bank <= {4{rollback_word[0]}} << 1;
-                for (step = 1; step <= 4; step = step + 1)
-                    commit2_data[step] <= corrected;
+            if (take_pending) begin
+                pending_heap[0] <= pending_heap[1];
+                pending_moving[0] <= pending_moving[1];
+                pending_group[0] <= pending_group[1];
             end
+        end else if (in_rollback) begin
+            for (step = 0; step < 5; step = step + 1) begin
+                entry_heap[step] <= entry_heap[step + 2];
+                entry_moving[step] <= entry_moving[step + 2];
+                entry_group[step] <= entry_group[step + 2];
+            end
+            for (step = 0; step < 3; step = step + 1)
+                entry_position[step] <= entry_position[step + 2] >> 2;
+            entry_position[3] <= entry_position[5] >> 1;
+            entry_position[4] <= entry_position[6];
 
-            default: ;
-        endcase
+            pending_heap[0] <= entry_valid[1] ? entry_heap[1] : entry_heap[0];
+            pending_moving[0] <= entry_valid[1] ? entry_moving[1] : entry_moving[0];
+            pending_group[0] <= entry_valid[1] ? entry_group[1] : entry_group[0];
+            pending_heap[1] <= entry_heap[0];
+            pending_moving[1] <= entry_moving[0];
+            pending_group[1] <= entry_group[0];
+
+            commit2_bank <= 5'b00000;
+            for (step = 0; step < 3; step = step + 1)
+                commit2_address[step + 1] <= ({3'b000, entry_heap[step + 2]} << step)
+                                            | ({6'd0, entry_position[step + 2]} >> 2);
+            commit2_address[4] <= ({3'b000, entry_heap[5]} << 3) | ({6'd0, entry_position[5]} >> 1);
+        end else if (in_write) begin
+            commit2_bank <= {4{rollback_word[0]}} << 1;
+        end
     end
 
 endmodule

@@ -107,7 +107,7 @@ module heap_engine (
 
     // free heap pool
 
-    wire       pool_pop;
+    reg        pool_pop;
     wire       pool_push;
     wire [6:0] pool_push_heap;
     wire [6:0] pool_head;
@@ -130,7 +130,9 @@ module heap_engine (
 
     // The pool head is used from a register. It cannot change in the four cycles
     // before an allocation reaches S4, because the pop before it squashed every
-    // younger row.
+    // younger row. The pop is made a cycle late to keep the pool pointers off the S4
+    // error logic, and the new head is still registered before the next allocation
+    // reaches S3.
     reg [6:0] free_heap;
 
     always @(posedge clock)
@@ -292,7 +294,9 @@ module heap_engine (
     reg  [15:0] s2_tag;
     reg  [103:0] s2_word;
     reg  [11:0] s2_mask;
-    reg  [6:0]  s2_heap;
+    reg  [6:0]  s2_found_heap;
+    reg  [6:0]  s2_next_heap;
+    reg         s2_heap_back;
     reg  [6:0]  s2_first_heap;
 
     reg         s3_valid;
@@ -331,7 +335,6 @@ module heap_engine (
     reg  [7:0]  s4_directory_check;
     reg  [11:0] s4_round_mask;
     reg  [7:0]  s4_spill_free;
-    reg  [6:0]  s4_round_heap;
 
     wire stall = sift_hold;
 
@@ -341,25 +344,28 @@ module heap_engine (
     reg [6:0] control_heap;
     wire      control_owns = clearing || reading || (evicting || flushing) && probe_empty;
 
-    // the overflow store is matched in S1, its contents change only with an
-    // allocation or an eviction, both of which squash S1
-    wire [7:0] s1_overflow_match;
+    // The overflow store is matched in the cycle of issue and the result is held in
+    // S1. Its contents change only with an allocation or an eviction, and no row
+    // issues in the cycle of either.
+    wire [7:0] head_overflow_match;
+    reg  [6:0] head_overflow_heap;
+    reg  [7:0] s1_overflow_match;
     reg  [6:0] s1_overflow_heap;
     integer    candidate;
 
     genvar way;
     generate
         for (way = 0; way < 8; way = way + 1) begin : overflow_way
-            assign s1_overflow_match[way] = overflow_valid[way] && overflow_set[way] == s1_set
-                                         && overflow_tag[way] == s1_tag;
+            assign head_overflow_match[way] = overflow_valid[way] && overflow_set[way] == head_group[24:16]
+                                           && overflow_tag[way] == head_group[15:0];
         end
     endgenerate
 
     always @(*) begin
-        s1_overflow_heap = 7'd0;
+        head_overflow_heap = 7'd0;
         for (candidate = 0; candidate < 8; candidate = candidate + 1)
-            if (s1_overflow_match[candidate])
-                s1_overflow_heap = s1_overflow_heap | overflow_heap[candidate];
+            if (head_overflow_match[candidate])
+                head_overflow_heap = head_overflow_heap | overflow_heap[candidate];
     end
 
     // the directory is read in the cycle of issue and matched in S1, and S2 reads at
@@ -388,26 +394,30 @@ module heap_engine (
     wire [63:0]  s3_key = s3_entry[127:64];
     wire [63:0]  s3_rank = s3_entry[63:0];
 
-    // first matching way as a one-hot vector, and the match count up to two
+    // first matching way as a one-hot vector, and the match count up to two, found
+    // in S2 from the mask that the row takes into S3
+    wire [11:0] s2_next_mask = s2_retry ? s4_round_mask : s2_mask;
+    reg  [11:0] s2_next_first;
+    reg  [1:0]  s2_next_count;
     reg  [11:0] s3_first;
     reg  [1:0]  s3_count;
 
     always @(*) begin
-        s3_first = 12'd0;
-        s3_count = 2'd0;
+        s2_next_first = 12'd0;
+        s2_next_count = 2'd0;
         for (way_index = 0; way_index < 12; way_index = way_index + 1)
-            if (s3_mask[way_index]) begin
-                s3_first[way_index] = s3_count == 2'd0;
-                if (s3_count != 2'd2)
-                    s3_count = s3_count + 2'd1;
+            if (s2_next_mask[way_index]) begin
+                s2_next_first[way_index] = s2_next_count == 2'd0;
+                if (s2_next_count != 2'd2)
+                    s2_next_count = s2_next_count + 2'd1;
             end
     end
 
     wire        s3_found = s3_count != 2'd0;
     wire        s3_later = s3_count[1];
     wire        s3_exact = s3_retried || !s3_later;
-    wire        s3_key_equal;
     wire        s3_key_differs;
+    wire [1:0]  s3_key_halves;
 
     // a row with several matching ways, or whose key differs from a way while a
     // later way matches, goes back to S2 with the next way
@@ -416,11 +426,14 @@ module heap_engine (
 
     engine_equal #(.WIDTH(64)) key_compare (
         .a(key_read_data[63:0]), .b(s3_key), .enable(s3_retry_miss),
-        .equal(s3_key_equal), .differ(s3_key_differs));
+        .differ(s3_key_differs), .halves_differ(s3_key_halves));
 
-    wire        s3_above_root = root_read_data[63:0] < s3_rank;
+    // the room test is the borrow of one difference, taken without an inverting LUT
     wire [4:0]  s3_fill = metadata_word[5:1];
-    wire        s3_room = s3_fill < limit;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0]  s3_fill_difference = {1'b0, s3_fill} - {1'b0, limit};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        s3_room = s3_fill_difference[5];
     wire [3:0]  s3_way_free = ~{s3_word[95], s3_word[71], s3_word[47], s3_word[23]};
 
     reg [3:0] s3_target;
@@ -435,35 +448,57 @@ module heap_engine (
                 s3_target = later[3:0];
     end
 
-    // the ways left after a retry, and the heap of the second of them, which the row
-    // tries if it goes round once more
+    // The ways left after a retry. The heap of the second of them, which the row
+    // tries if it goes round once more, is taken from the S4 copy while the row is
+    // back in S2, so that it is not searched for behind the S3 mask.
     wire [11:0] s3_round_mask = s3_exact ? s3_mask & ~s3_first : s3_mask;
-    reg  [6:0]  s3_round_heap;
+    reg  [6:0]  s2_round_heap;
     reg  [1:0]  round_count;
 
     always @(*) begin
-        s3_round_heap = 7'd0;
+        s2_round_heap = 7'd0;
         round_count = 2'd0;
         for (way_index = 0; way_index < 12; way_index = way_index + 1)
-            if (s3_round_mask[way_index]) begin
+            if (s4_round_mask[way_index]) begin
                 if (round_count == 2'd1)
-                    s3_round_heap = way_index < 4 ? s3_word[24*way_index +: 7] : overflow_heap[way_index - 4];
+                    s2_round_heap = way_index < 4 ? s4_word[24*way_index +: 7] : overflow_heap[way_index - 4];
                 if (round_count != 2'd2)
                     round_count = round_count + 2'd1;
             end
     end
 
-    wire s3_hit = s3_found && s3_key_equal;
-    wire [1:0] s3_decision = s3_hit ? (s3_room || s3_above_root ? ACCEPT : REJECT)
-                           : pool_nonempty && s3_target != 4'd15 ? ALLOCATE : EVICT;
+    // The root compare is the top bit of one difference. The two places above the
+    // words turn it into the low decision bit (room, then match or allocation test),
+    // and the key compare picks it or the miss value in the last LUT.
+    wire s3_allocate_ok = pool_nonempty && s3_target != 4'd15;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [66:0] s3_root_difference = {1'b0, s3_found || s3_allocate_ok, 1'b0, root_read_data[63:0]}
+                                   - {1'b0, s3_found || !s3_allocate_ok, s3_room, s3_rank};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0] s3_decision;
 
-    // directory word of an allocation into a free way of the set
+    engine_select #(.WIDTH(2)) decision_select (
+        .late(s3_key_halves), .when_late({1'b1, !s3_allocate_ok}),
+        .otherwise({!s3_found, s3_root_difference[66]}), .result(s3_decision));
+
+    // Directory word of an allocation into a free way of the set. The way is the
+    // first free one of the set alone, which is the target whenever the directory is
+    // written, so the encoder does not wait for the search of the overflow store.
+    reg  [1:0]  s3_free_way;
     reg  [95:0] s3_directory_new;
     wire [7:0]  s3_directory_check;
+    integer     free_index;
+
+    always @(*) begin
+        s3_free_way = 2'd3;
+        for (free_index = 2; free_index >= 0; free_index = free_index - 1)
+            if (s3_way_free[free_index])
+                s3_free_way = free_index[1:0];
+    end
 
     always @(*) begin
         s3_directory_new = s3_word[95:0];
-        case (s3_target[1:0])
+        case (s3_free_way)
             2'd0: s3_directory_new[23:0] = {1'b1, s3_tag, free_heap};
             2'd1: s3_directory_new[47:24] = {1'b1, s3_tag, free_heap};
             2'd2: s3_directory_new[71:48] = {1'b1, s3_tag, free_heap};
@@ -489,9 +524,13 @@ module heap_engine (
     wire [7:0] s3_root_syndrome;
     wire       s3_key_error;
     wire       s3_root_error;
+    // the decoders of block RAM words are kept whole so that the syndrome trees are
+    // not merged into the logic behind them
+    (* keep_hierarchy *)
     secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) key_decoder (
         .data(key_read_data[63:0]), .check(key_read_data[71:64]),
         .syndrome(s3_key_syndrome), .error(s3_key_error));
+    (* keep_hierarchy *)
     secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) root_decoder (
         .data(root_read_data[63:0]), .check(root_read_data[71:64]),
         .syndrome(s3_root_syndrome), .error(s3_root_error));
@@ -545,7 +584,11 @@ module heap_engine (
     wire [4:0]  s4_fill = s4_metadata[5:1];
     wire [4:0]  s4_fill_next = s4_fill < limit ? s4_fill + 5'd1 : s4_fill;
 
-    assign pool_pop = s4_allocate;
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            pool_pop <= 1'b0;
+        else
+            pool_pop <= s4_allocate && !clear_start;
 
     // every decision but a reject squashes S1 to S3, an evicted or failed row issues again
     wire       s4_squash = s4_valid && !stall && (s4_decision != REJECT || s4_error);
@@ -570,9 +613,13 @@ module heap_engine (
                      && head_waiting && head_token && retire_pointer == issue_pointer
                      && probe_empty && sift_empty;
 
-    // the late squash and retry only choose between values made early, a clear zeroes
-    // both choices, and a token leaves only with the sift empty, so never in a stall
-    wire [1:0] late = {s4_squash || s3_retry_any, s3_key_differs};
+    // The late squash and retry only choose between values made early, a clear zeroes
+    // both choices, and a token leaves only with the sift empty, so never in a stall.
+    // Where both choices are early, each is made twice beforehand, once for a key
+    // that matches and once for one that differs, and the halves of the key compare
+    // pick between them in the last LUT.
+    wire       squash_or_retry = s4_squash || s3_retry_any;
+    wire       key_decides = squash_or_retry || s3_retry_miss;
     wire       pointer_step = !stall && (issue || token_leaves);
     wire [4:0] pointer_replay = clear_start ? 5'd0 : s4_squash ? s4_replay : s3_index + 5'd1;
     wire [4:0] pointer_next = clear_start ? 5'd0 : s1_bounce && !stall ? s1_index
@@ -580,7 +627,8 @@ module heap_engine (
     wire [4:0] pointer_chosen;
 
     engine_select #(.WIDTH(5)) pointer_select (
-        .late(late), .when_late(pointer_replay), .otherwise(pointer_next), .result(pointer_chosen));
+        .late(s3_key_halves), .when_late(key_decides ? pointer_replay : pointer_next),
+        .otherwise(squash_or_retry ? pointer_replay : pointer_next), .result(pointer_chosen));
 
     // S1 to S4 valid bits and the S2 retry flag; on a retry the S3 row goes back to S2
     // and S3 is left empty for a cycle
@@ -590,13 +638,24 @@ module heap_engine (
     wire [4:0] valid_chosen;
 
     engine_select #(.WIDTH(5)) valid_select (
-        .late(late), .when_late(valid_late), .otherwise(valid_next), .result(valid_chosen));
+        .late(s3_key_halves), .when_late(key_decides ? valid_late : valid_next),
+        .otherwise(squash_or_retry ? valid_late : valid_next), .result(valid_chosen));
 
-    wire [11:0] s2_chosen;
+    // The heap of a row in S2 comes late from the directory and the choice of row
+    // late from the key compare, so both heaps are registered and chosen behind
+    // the registers, on the way to the read addresses.
+    wire [4:0] s2_index_chosen;
+    wire       s2_back_chosen;
 
-    engine_select #(.WIDTH(12)) s2_select (
-        .late({s3_retry_any, s3_key_differs}), .when_late({s3_index, s3_next_heap}),
-        .otherwise({s1_index, s1_found_heap}), .result(s2_chosen));
+    engine_select #(.WIDTH(5)) s2_index_select (
+        .late(s3_key_halves), .when_late(s3_retry_any || s3_retry_miss ? s3_index : s1_index),
+        .otherwise(s3_retry_any ? s3_index : s1_index), .result(s2_index_chosen));
+
+    engine_select #(.WIDTH(1)) s2_back_select (
+        .late(s3_key_halves), .when_late(s3_retry_any || s3_retry_miss),
+        .otherwise(s3_retry_any), .result(s2_back_chosen));
+
+    wire [6:0] s2_heap = s2_heap_back ? s2_next_heap : s2_found_heap;
 
     // memory read ports
     assign directory_read_enable = !stall;
@@ -639,13 +698,17 @@ module heap_engine (
             s1_set <= head_group[24:16];
             s1_tag <= head_group[15:0];
             s1_busy <= head_busy;
+            s1_overflow_match <= head_overflow_match;
+            s1_overflow_heap <= head_overflow_heap;
 
-            s2_index <= s2_chosen[11:7];
+            s2_index <= s2_index_chosen;
             s2_set <= s1_set;
             s2_tag <= s1_tag;
             s2_word <= directory_read_data;
             s2_mask <= {s1_overflow_match, s1_directory_match};
-            s2_heap <= s2_chosen[6:0];
+            s2_found_heap <= s1_found_heap;
+            s2_next_heap <= s3_next_heap;
+            s2_heap_back <= s2_back_chosen;
 
             // S4 holds a copy of the S3 row in every cycle, from which a row that went
             // round again takes back its word, set and remaining ways, so that the late
@@ -653,7 +716,9 @@ module heap_engine (
             s3_index <= s2_index;
             s3_heap <= s2_heap;
             s3_retried <= s2_retry;
-            s3_next_heap <= s2_retry ? s4_round_heap : s2_first_heap;
+            s3_next_heap <= s2_retry ? s2_round_heap : s2_first_heap;
+            s3_first <= s2_next_first;
+            s3_count <= s2_next_count;
             if (s2_retry) begin
                 s3_set <= s4_set;
                 s3_tag <= s4_tag;
@@ -692,7 +757,6 @@ module heap_engine (
             s4_directory_new <= s3_directory_new;
             s4_directory_check <= s3_directory_check;
             s4_round_mask <= s3_round_mask;
-            s4_round_heap <= s3_round_heap;
             s4_spill_free <= s3_spill_free;
         end
     end
@@ -780,6 +844,19 @@ module heap_engine (
         slot_bad <= access_uncorrectable;
     end
 
+    // The repair words follow S4 until a repair starts and are then held, so that
+    // the error decision reaches only the repair flags. No other read error can
+    // reach S4 while a repair waits, because the failing row squashed the rest.
+    always @(posedge clock)
+        if (!repairing) begin
+            repair_set <= s4_set;
+            repair_heap <= s4_heap;
+            repair_word <= {s4_word_fixed_check, s4_word_fixed};
+            repair_key_word <= {s4_key_fixed_check, s4_key_fixed};
+            repair_root_word <= {s4_root_fixed_check, s4_root_fixed};
+            repair_metadata_word <= {s4_metadata_fixed_check, s4_metadata_fixed};
+        end
+
     assign event_ecc_fixed = sift_fixed || probe_fixed || control_fixed;
     assign event_ecc_fatal = sift_fatal || probe_bad || control_bad;
     assign busy = clearing || reading || evicting;
@@ -828,8 +905,10 @@ module heap_engine (
     reg  [5:0] evict_last;
     reg  [5:0] evict_end;
 
+    // the sift ORs this select with its own rollback select, so it is held at zero
+    // outside the slot reads
     always @(posedge clock) begin
-        evict_select <= taken_place[2:0];
+        evict_select <= evicting && evict_phase == EVICT_READ ? taken_place[2:0] : 3'd0;
         evict_last <= {1'b0, limit} + 6'd3;
         evict_end <= limit > 5'd9 ? {1'b0, limit} + 6'd3 : 6'd12;
     end
@@ -1012,16 +1091,10 @@ module heap_engine (
                     end else begin
                         probe_fixed <= 1'b1;
                         repairing <= 1'b1;
-                        repair_set <= s4_set;
-                        repair_heap <= s4_heap;
                         repair_directory <= s4_directory_error;
                         repair_key <= s4_found && s4_key_error;
                         repair_root <= s4_found && s4_root_error;
                         repair_metadata <= s4_found && s4_metadata_error;
-                        repair_word <= {s4_word_fixed_check, s4_word_fixed};
-                        repair_key_word <= {s4_key_fixed_check, s4_key_fixed};
-                        repair_root_word <= {s4_root_fixed_check, s4_root_fixed};
-                        repair_metadata_word <= {s4_metadata_fixed_check, s4_metadata_fixed};
                     end
                 end
 
@@ -1075,13 +1148,17 @@ module heap_engine (
                                 evict_root_step <= 1'b1;
                                 spill_valid <= 1'b1;
                                 spill_first <= 1'b1;
-                                spill_data <= s4_key_fixed;
                                 spill_fill <= s4_metadata_fixed[5:1];
                             end
+
+                            // the slot word from the corrector comes last, into one LUT
+                            if (evict_step == 6'd3 || evict_beats)
+                                spill_data <= evict_beats && !evict_root_step ? access_fixed
+                                            : evict_beats ? s4_root_fixed : s4_key_fixed;
+
                             if (evict_beats) begin
                                 spill_valid <= 1'b1;
                                 spill_last <= evict_step == evict_last;
-                                spill_data <= evict_root_step ? s4_root_fixed : access_fixed;
                                 report_slot <= !evict_root_step;
                                 if (evict_step == evict_last)
                                     evict_beats <= 1'b0;
@@ -1256,10 +1333,11 @@ module heap_engine (
         end
     end
 
-    // unused decoder outputs
+    // Unused decoder outputs. The whole-key retry flag is kept for observation only,
+    // since the selects take the halves of the compare.
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = ^{s3_key_error, s3_root_error, metadata_error, pool_ready, pool_level,
-                    evict_metadata[5:0], issue_place[2:0], taken_place[5:3]};
+                    evict_metadata[5:0], issue_place[2:0], taken_place[5:3], s3_key_differs};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // free pool pushes
