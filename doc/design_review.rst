@@ -123,6 +123,7 @@ open until its test exists and passes.
        engine and 187 of 208
        in all after packing;
        routing not finished
+       (0f06a4d)
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -141,9 +142,9 @@ open until its test exists and passes.
      - Three compares in parallel, engines placed along the EBR rows.
      - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
      - open: the
-       engine reaches 69 MHz
-       out of context
-       (d0869d2)
+       engine reaches 100.3
+       and 96.6 MHz out of
+       context (463106a)
    * - R14
      - medium
      - With a per-group row count, every row updates its group, so a hot group would

@@ -1310,25 +1310,27 @@ Resources
 ================== ===== ============== ========= ============ =========
 Unit               Count LUTs estimated LUTs each EBRs planned EBRs each
 ================== ===== ============== ========= ============ =========
-link receiver half 2     3,000          2,226     2            4
-hash and dispatch  1     2,500          1,271     6            0
-heap engine        6     33,000         9,677     21           28
-spill and merge    1     3,000          1,830     6            4
+link receiver half 2     3,000          2,069     2            4
+hash and dispatch  1     2,500          1,328     6            0
+heap engine        6     33,000         10,048    21           28
+spill and merge    1     3,000          1,838     6            4
 SDRAM controller   1     1,500          510       2            2
 result drain       1     1,500          1,814     2            2
 Ethernet port      1     2,500          1,441     4            3
 control and status 1     800            1,227     0            0
-total                    47,800         70,610    186          187
+total                    47,800         72,584    186          187
 ================== ===== ============== ========= ============ =========
 
 The estimated LUTs are the customer's figures for all instances of a unit, and the
 planned EBRs are the plan's per instance. The synthesized LUTs count LUT4 plus two
-per CCU2C, from the synthesis of commit d0869d2 with the hierarchy kept (``make
+per CCU2C, from the synthesis of commit 463106a with the hierarchy kept (``make
 synth``). Control and status is the register file, query control, reset controller
-and flash access together. The flattened netlist has 66,593 LUTs, 516
-distributed-RAM cells, 36,525 flip-flops and 187 EBRs, and packs into 71,628 of the
-device's 83,640 logic cells (85.6%), because every distributed-RAM cell takes about
-eight logic cells. A heap engine is 1.8 times its estimate. Its 28 EBRs are those of
+and flash access together. The flattened netlist has 68,343 LUTs, 516
+distributed-RAM cells, 38,291 flip-flops and 187 EBRs, and packs into 73,582 of the
+device's 83,640 logic cells (88.0%). The distributed RAM takes 3,096 of them
+(nextpnr's RAM and RAMW LUTs), and the rest of the difference is LUTs that nextpnr
+adds to pass signals into flip-flops and carry chains. A heap engine is 1.8 times its estimate, and its error injection
+datapath alone takes about 800 logic cells. Its 28 EBRs are those of
 the memories table, the metadata included. The previous engine, with its re-issue
 queue, metadata in distributed RAM and a 1,984-bit fragment register, took 11,471
 LUTs and 147 distributed-RAM cells, and the card packed into 82,577 cells (98.7%).

@@ -47,59 +47,74 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the second full-size placement (2026-12-21-second-full-size-pnr), the spill and
-merge unit, the four-state run, the synthesis fit and the protocol model checks.
+the third full-size placement (2026-12-21-third-full-size-pnr), the engine timing,
+the unit timing, the second full-size placement, the spill and merge unit, the
+four-state run, the synthesis fit and the protocol model checks.
 
 Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of 40e9f52 with an empty HOME, 12 min 26 s |
-| unit testbenches | link 49, engine 2,575 (sift, engine and replay benches, replay on seeds 1 to 3), Ethernet 98, drain 88, control and dispatch 157, SDRAM 24, spill and merge 42 checks passed | same run |
+| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of 463106a with an empty HOME, 11 min 39 s |
+| unit testbenches | link 49, engine 2,575 (sift, engine and replay benches, replay on seeds 1 to 3), Ethernet 99, drain 88, control and dispatch 164, SDRAM 24, spill and merge 42 checks passed | same run |
 | model unit tests | 37 passed | same run |
-| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M11 caught in 365 s) |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
+| fit | 73,582 of 83,640 logic cells (88.0%), 38,291 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| global clocks | 8 promoted clocks, clk_core routed on global 7 | pack check of the same run, and the routing logs of 0f06a4d |
+| units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | protocol model checks | link 5.2 M states in 239 s, engine 1.47 M and 1.65 M states in about 125 s each, 4 link and 13 engine planted variants caught | `make model`, `make model-planted` (runs/ model checks) |
-| fit | 71,628 of 83,640 logic cells (85.6%), 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack of the d0869d2 netlist |
-| fit with the faster engine | 72,582 of 83,640 logic cells (86.8%), 38,115 flip-flops, 187 EBRs | pack step of `make ci` on a clean clone of 8f7b351 (11 min 32 s, all checks passed) |
 | line coverage of rtl/ over the CI set | 92.9% (2,915 of 3,138 lines) | `make test-coverage` on d0869d2 |
+| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on the netlist of 463106a |
 | four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on c910aa6 (runs/ four-state run) |
-| link half clocks after placement | 157 to 174 MHz on seeds 1, 2 and 4, link B 125 MHz on seed 3 (150 MHz target) | placement estimates with the link floorplan, d0869d2 netlist |
+| link half clocks after placement | 152 to 180 MHz for link A, 156 to 174 MHz for link B on seeds 1 to 3 (150 MHz target) | placement estimates of 0f06a4d with the link floorplan |
 
 ## Known issues
 
-1. The full-size run has no routed result. The d0869d2 card placed legally on
-   four seeds with the link floorplan, but router1 had not finished when this
-   landing was made: 134,000 and 137,000 of 304,600 arcs were left on seeds 1 and 3
-   after about 100 minutes of routing, and 116,000 after 160 minutes on seed 1
-   without the floorplan (seeds 2 and 4 were stopped to free the machine). The
-   first run's netlist (98.7% full) did not route either. There is no routed fmax per
-   clock, no bitstream from a full run and no placement picture yet. Router2 and the
-   HeAP placer were tried on the same netlist and did better in neither case (run
-   record 2026-12-21-second-full-size-pnr).
-2. The core clock is not met. The heap engine of c4d7a72 reaches 86.7 and 88.1 MHz
-   out of context on seeds 1 and 2 against the 117 MHz margin target (87.5 MHz
-   core), up from 69.0 MHz for d0869d2 (`make ooc UNIT=heap_engine`, seed 1), whose
-   worst path ran from the eviction step counter through the slot decode to the
-   spill beat register (14.5 ns, 11.3 ns of it routing). The full card's
-   post-placement estimate is 33 to 45 MHz on four seeds (d0869d2), well below its
-   engine alone, so a longer path crosses the device. It is not yet identified, because
-   nextpnr prints paths only after routing.
-3. A heap engine takes 9,677 LUTs (d0869d2, hierarchy kept), 1.8 times the
-   requirements' estimate, and the card fills 85.6% of the logic cells, which is what
-   makes routing slow. With the faster engine of c4d7a72 the card packs into 72,582
-   cells (86.8%, CI on 8f7b351), and that netlist has not been placed.
-4. Link B reaches only 125 MHz after placement on seed 3 (the other seeds and link A
+1. The full-size run has no routed result. The card of 0f06a4d packs into 72,554 of
+   83,640 logic cells (86.7%) and 187 of 208 block RAMs, above the 70% density that
+   the static placer spreads to, and router1 still had 137,000 to 205,000 of its
+   310,600 arcs to route on seeds 1 to 4 after 107 minutes, falling by about 600 a
+   minute. Router2 diverged after five iterations on seeds 1 and 2 (overuse 64,000
+   to 72,000, spread over the whole die and carried by the six engines), and the
+   HeAP placer with a density target of 0.8 failed to legalize a carry chain. So
+   there is no routed fmax per clock, no bitstream from a full run and no routed
+   picture; the picture in runs/ is of the second run's placement (run record
+   2026-12-21-third-full-size-pnr). Putting clk_core back on the global network
+   (it had been left on the fabric) did not make routing faster.
+2. The core clock is not met. The heap engine reaches 100.25 and 96.56 MHz out of
+   context on seeds 1 and 2 (463106a, runs/ engine timing) against the 117 MHz
+   margin target. Its worst paths are the metadata read into the S4 decision (9.97
+   and 10.36 ns), the key compares into the probe selects and the sift step (9.68 ns,
+   4.10 ns of it the block RAM's clock-to-output). Faster figures need a change of the
+   engine's cycle behaviour, for example an output register on the level memories
+   (about 6.0 ns for the sift step). The card's post-placement estimate stays at 39
+   to 44 MHz on four seeds (0f06a4d), which nextpnr cannot explain before routing.
+   Combinational paths between units were found in the netlist: engine `in_ready`
+   from the engine's `clear` input, and the spill clear of query control from the
+   error inputs. The third, from every engine's `in_ready` to every `in_valid` of the
+   dispatcher, was removed in f02d1bf (not yet placed).
+3. A heap engine of 0f06a4d packs into 10,087 logic cells out of context
+   (`nextpnr-ecp5 --pack-only`), and at 463106a it takes 10,048 LUTs with the
+   hierarchy kept, 1.8 times the requirements' estimate. The six engines are about
+   60,500 of the card's 72,554 cells (0f06a4d). The ECC_INJECT datapath alone is
+   818 of them per engine (measured with `inject_arm` tied low, run record
+   2026-12-21-third-full-size-pnr). The engine's area has to come down before the
+   card can route.
+4. Link B reaches only 145 MHz after placement on seed 4 (the other seeds and link A
    are above 150 MHz with the floorplan). These are estimates, not routed figures.
+   The link's SCLK logic alone passes its 200 MHz margin target by 0.2% and 0.7%.
 5. Hold: nextpnr's final timing analysis checks min delay against the cells' hold
    times and prints a violation count only when it is not zero, and the report script
    fails on any such line. No design with a known hold violation was run to show that
    nextpnr-ecp5 reports one. Clocks without register-to-register paths
    (clk_sdram_capture and the link edge clocks) get no timing figure, so
-   the I/O registers on them are not timed.
+   the I/O registers on them are not timed. Out of context, the link half is timed
+   through link_rx_core and the Ethernet port and SDRAM controller with fabric
+   stand-ins for their I/O registers, so the I/O cells themselves are not timed there.
 6. External timing budgets rest on assumed figures: the SDRAM budget uses assumed
    device and board delays, RGMII has no input or output delay constraint, assumes
    the PHY delays RXC and takes the 2 ns of TXC from 80 output delay steps of an
@@ -107,8 +122,8 @@ Met, with the run that shows it:
    DELAYF uses one fixed tap with no eye scan.
 7. Not built or not run: the multiboot image (ecpmulti is not called by the flow,
    because it needs a routed golden and update bitstream), a flash model for the
-   flash guard, loss of PLL lock in simulation, the gate-level run of any case but few_groups (`make test-gate` passes on the
-   netlist of 4b5b688, not yet on the final one), overflow at the full
+   flash guard, loss of PLL lock in simulation, the gate-level run of any case but
+   few_groups, overflow at the full
    65,024 chunks (the spill bench runs it on a store of 10 chunks), and the later
    bottom-N and row-count change (R14).
 8. The model checks run at the smallest sizes (N = 2, two heaps, one way per set).
@@ -128,10 +143,12 @@ Met, with the run that shows it:
    groups_700 a pass of 512 fragments can be abandoned once (not measured).
    EVICTIONS also counts evictions of abandoned merge passes. Since c4d7a72 the
    error events of the engine's control reads (eviction and read-out) pulse two
-   cycles later than before, which no document states. `scripts/synth_report.py`
-   counts only card_top's own cells in its flattened row, so the cells of the small
-   engine modules kept through synthesis (about 1,850 LUT4 for six engines) fall into
-   "other" there.
+   cycles later than before, which no document states. Three timing changes of
+   463106a rest on rules that no check states: the engine holds the sift's
+   `access_select` low outside its run state (the sift bench always drives it low),
+   every directory way misses while the control port owns the read, and an active
+   sift entry never meets a cycle in which its stage does not follow its own address.
+   The benches pass with them, but no assertion checks them.
 10. Line coverage shows the SEC-DED modules at 0%: the only lines Verilator
    instruments there are constant functions evaluated at elaboration, and the
    continuous assignments that do the work carry no line points. Corrections are seen
