@@ -67,7 +67,7 @@ Met, with the run that shows it:
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | protocol model checks | link 5.2 M states in 239 s, engine 1.47 M and 1.65 M states in about 125 s each, 4 link and 13 engine planted variants caught | `make model`, `make model-planted` (runs/ model checks) |
-| line coverage of rtl/ over the CI set | 92.9% (2,915 of 3,138 lines) | `make test-coverage` on d0869d2 |
+| line coverage of rtl/ over the CI set | 93.2% (2,957 of 3,172 lines) | `make test-coverage` on fda7d83 (the RTL of 463106a) |
 | gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on the netlist of 463106a |
 | four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on c910aa6 (runs/ four-state run) |
 | link half clocks after placement | 152 to 180 MHz for link A, 156 to 174 MHz for link B on seeds 1 to 3 (150 MHz target) | placement estimates of 0f06a4d with the link floorplan |
@@ -82,9 +82,11 @@ Met, with the run that shows it:
    to 72,000, spread over the whole die and carried by the six engines), and the
    HeAP placer with a density target of 0.8 failed to legalize a carry chain. So
    there is no routed fmax per clock, no bitstream from a full run and no routed
-   picture; the picture in runs/ is of the second run's placement (run record
+   picture; the picture in runs/ is the placement of seed 1 (run record
    2026-12-21-third-full-size-pnr). Putting clk_core back on the global network
-   (it had been left on the fabric) did not make routing faster.
+   (it had been left on the fabric) did not make routing faster. A build-folder
+   experiment with the error injection datapath tied off (81.8% full) had 90,000
+   to 133,000 arcs left after an hour, about half the full card's figure.
 2. The core clock is not met. The heap engine reaches 100.25 and 96.56 MHz out of
    context on seeds 1 and 2 (463106a, runs/ engine timing) against the 117 MHz
    margin target. Its worst paths are the metadata read into the S4 decision (9.97
