@@ -150,7 +150,10 @@ Met, with the run that shows it:
    `access_select` low outside its run state (the sift bench always drives it low),
    every directory way misses while the control port owns the read, and an active
    sift entry never meets a cycle in which its stage does not follow its own address.
-   The benches pass with them, but no assertion checks them.
+   The benches pass with them, but no assertion checks them. The function that
+   places a data bit at its Hamming position is written four times, in the three
+   SEC-DED modules and in the sift's check-bit masks, where one include file could
+   serve.
 10. Line coverage shows the SEC-DED modules at 0%: the only lines Verilator
    instruments there are constant functions evaluated at elaboration, and the
    continuous assignments that do the work carry no line points. Corrections are seen
