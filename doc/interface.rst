@@ -593,9 +593,10 @@ Bits    Field           Meaning
 ======= =============== ==========================================================
 
 A write while arm is set is ignored. A write that sets arm with engine 6 or 7 stores
-the other fields and leaves arm clear. The flip lands on the next write of the chosen
-memory, which can be a write of the clear that arm starts, so an injection meant for
-a query's data is written once the state is run.
+the other fields and leaves arm clear. The flip lands on the first write of the chosen
+memory that is made four or more core cycles after the ECC_INJECT write is taken.
+That can be a write of the clear that arm starts, so an injection meant for a query's
+data is written once the state is run.
 
 Query states and status codes
 -----------------------------
@@ -733,8 +734,8 @@ FLASH_CONTROL, FLASH_DATA  taken at once. They do not affect the query.
 MAC_LOW, MAC_HIGH          take effect at once for the destination filter and for frames
                            built later. Result frames already built and the stored response
                            keep the address they were built with.
-ECC_INJECT                 ignored while arm is set. Otherwise the flip lands on the next
-                           write of the chosen memory.
+ECC_INJECT                 ignored while arm is set. Otherwise the flip lands on the first
+                           write of the chosen memory four or more core cycles later.
 ========================== ===============================================================
 
 Resets

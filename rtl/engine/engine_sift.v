@@ -176,7 +176,19 @@ module engine_sift (
                             : commit2_valid[level] && !commit2_bank[level] && !blocked;
             wire write_right = access ? access_enable && level != 0
                                       : commit2_valid[level] && commit2_bank[level] && !blocked;
-            wire [71:0] flip = inject_level[level] ? inject_flip : 72'd0;
+            reg         flip_armed;
+            reg  [71:0] flip;
+            wire        flip_load = inject_level[level] && !inject_written[level];
+
+            initial begin
+                flip_armed = 1'b0;
+                flip = 72'd0;
+            end
+
+            always @(posedge clock) begin
+                flip_armed <= flip_load;
+                flip <= flip_load ? inject_flip : 72'd0;
+            end
 
             assign level_write_left[level] = write_left;
             assign level_write_right[level] = write_right;
@@ -186,7 +198,7 @@ module engine_sift (
                                                          : commit2_data[level]);
             assign level_write_right_data[level] = flip ^ (!access ? commit2_data[level]
                                                           : right_absent ? ones_word : 72'd0);
-            assign inject_written[level] = inject_level[level] && (write_left || write_right);
+            assign inject_written[level] = flip_armed && (write_left || write_right);
         end
     endgenerate
 

@@ -73,12 +73,86 @@ module heap_engine (
     // error injection
     reg         inject_taken;
     wire        inject_open = inject_arm && !inject_taken;
-    wire [103:0] inject_mask = (104'd1 << inject_first) | (inject_double ? 104'd1 << inject_second : 104'd0);
-    wire        inject_directory = inject_open && inject_memory == MEMORY_DIRECTORY;
-    wire        inject_key = inject_open && inject_memory == MEMORY_KEY;
-    wire        inject_metadata = inject_open && inject_memory == MEMORY_METADATA;
-    wire [4:0]  inject_level = inject_open && inject_memory >= 3'd2 && inject_memory <= 3'd6
+    wire [6:0]   first_high = 7'd1 << inject_first[7:4];
+    wire [15:0]  first_low = 16'd1 << inject_first[3:0];
+    wire [6:0]   second_high = inject_double ? 7'd1 << inject_second[7:4] : 7'd0;
+    wire [15:0]  second_low = 16'd1 << inject_second[3:0];
+    wire         same_high = inject_first[7:4] == inject_second[7:4];
+
+    // The flip pattern is built over two cycles, one flip position each, in a register
+    // whose groups of 16 bits are enabled by the high half of the position. No bit
+    // then needs a decode LUT of its own.
+    reg          pattern_second;
+    reg          pattern_ready;
+    reg  [103:0] inject_mask;
+    wire         pattern_first = !pattern_second && !pattern_ready;
+    wire [6:0]   group_enable = pattern_first ? first_high : pattern_second ? second_high : 7'd0;
+    wire [15:0]  group_data = pattern_first ? first_low : second_low | (same_high ? first_low : 16'd0);
+
+    initial inject_mask = 104'd0;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            pattern_second <= 1'b0;
+            pattern_ready <= 1'b0;
+        end else begin
+            pattern_second <= inject_open && pattern_first;
+            pattern_ready <= inject_open && (pattern_second || pattern_ready);
+        end
+
+    genvar group;
+    generate
+        for (group = 0; group < 7; group = group + 1) begin : pattern
+            localparam WIDTH = group == 6 ? 8 : 16;
+
+            always @(posedge clock)
+                if (!inject_open)
+                    inject_mask[16 * group +: WIDTH] <= {WIDTH{1'b0}};
+                else if (group_enable[group])
+                    inject_mask[16 * group +: WIDTH] <= group_data[WIDTH - 1:0];
+        end
+    endgenerate
+
+    wire        inject_ready = inject_open && pattern_ready;
+    wire        inject_directory = inject_ready && inject_memory == MEMORY_DIRECTORY;
+    wire        inject_key = inject_ready && inject_memory == MEMORY_KEY;
+    wire        inject_metadata = inject_ready && inject_memory == MEMORY_METADATA;
+    wire [4:0]  inject_level = inject_ready && inject_memory >= 3'd2 && inject_memory <= 3'd6
                              ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
+
+    // The flips of each memory are held in flops whose sync reset clears them, so that
+    // a write data bit takes one flop into its mux LUT. They are loaded in the third
+    // cycle of arm, so the first write that can be flipped is in the fourth.
+    reg          directory_armed;
+    reg          key_armed;
+    reg          metadata_armed;
+    reg  [103:0] directory_flip;
+    reg  [71:0]  key_flip;
+    reg  [24:0]  metadata_flip;
+    wire         directory_injected;
+    wire         key_injected;
+    wire         metadata_injected;
+    wire         directory_load = inject_directory && !directory_injected;
+    wire         key_load = inject_key && !key_injected;
+    wire         metadata_load = inject_metadata && !metadata_injected;
+
+    initial begin
+        directory_armed = 1'b0;
+        key_armed = 1'b0;
+        metadata_armed = 1'b0;
+        directory_flip = 104'd0;
+        key_flip = 72'd0;
+        metadata_flip = 25'd0;
+    end
+
+    always @(posedge clock) begin
+        directory_armed <= directory_load;
+        key_armed <= key_load;
+        metadata_armed <= metadata_load;
+        directory_flip <= directory_load ? inject_mask : 104'd0;
+        key_flip <= key_load ? inject_mask[71:0] : 72'd0;
+        metadata_flip <= metadata_load ? inject_mask[24:0] : 25'd0;
+    end
 
     // input FIFO, kept as the replay buffer until each row retires
 
@@ -154,7 +228,7 @@ module heap_engine (
         .clock(clock),
         .write_enable(directory_write),
         .write_address(directory_write_address),
-        .write_data(directory_write_word ^ (inject_directory ? inject_mask : 104'd0)),
+        .write_data(directory_write_word ^ directory_flip),
         .read_enable(directory_read_enable),
         .read_address(directory_read_address),
         .read_data(directory_read_data)
@@ -174,7 +248,7 @@ module heap_engine (
         .clock(clock),
         .write_enable(key_write),
         .write_address(key_write_address),
-        .write_data(key_write_word ^ (inject_key ? inject_mask[71:0] : 72'd0)),
+        .write_data(key_write_word ^ key_flip),
         .read_enable(key_read_enable),
         .read_address(key_read_address),
         .read_data(key_read_data)
@@ -193,8 +267,7 @@ module heap_engine (
 
     always @(posedge clock) begin
         if (metadata_write)
-            metadata[metadata_write_address] <= metadata_write_word
-                                               ^ (inject_metadata ? inject_mask[24:0] : 25'd0);
+            metadata[metadata_write_address] <= metadata_write_word ^ metadata_flip;
         if (key_read_enable)
             metadata_word <= metadata[key_read_address];
     end
@@ -939,6 +1012,9 @@ module heap_engine (
     assign key_write_word = control_key_write ? control_key_word : {s4_key_check, s4_key};
 
     assign metadata_write = s4_accept || s4_allocate || control_metadata_write;
+    assign directory_injected = directory_armed && directory_write;
+    assign key_injected = key_armed && key_write;
+    assign metadata_injected = metadata_armed && metadata_write;
     assign metadata_write_address = control_metadata_write ? control_metadata_address
                                   : s4_allocate ? free_heap : s4_heap;
     assign metadata_write_word = control_metadata_write ? control_metadata_word
@@ -1018,8 +1094,7 @@ module heap_engine (
             // error injection
             if (!inject_arm)
                 inject_taken <= 1'b0;
-            if (inject_directory && directory_write || inject_key && key_write
-                    || inject_metadata && metadata_write || level_injected != 5'd0) begin
+            if (directory_injected || key_injected || metadata_injected || level_injected != 5'd0) begin
                 inject_taken <= 1'b1;
                 inject_done <= 1'b1;
             end
