@@ -1329,8 +1329,11 @@ and flash access together. The flattened netlist has 68,343 LUTs, 516
 distributed-RAM cells, 38,291 flip-flops and 187 EBRs, and packs into 73,582 of the
 device's 83,640 logic cells (88.0%). The distributed RAM takes 3,096 of them
 (nextpnr's RAM and RAMW LUTs), and the rest of the difference is LUTs that nextpnr
-adds to pass signals into flip-flops and carry chains. A heap engine is 1.8 times its estimate, and its error injection
-datapath alone takes about 800 logic cells. Its 28 EBRs are those of
+adds to pass signals into flip-flops and carry chains. A heap engine is 1.8 times its estimate. Its error injection datapath took about
+800 logic cells at that commit. It now holds each memory's flip pattern in
+flip-flops, so that the flip folds into the write-data LUTs, and takes about 120
+(9,436 packed cells against 9,318 with ``inject_arm`` tied low, out-of-context packs
+of ``heap_engine`` at commit 2cc1c86). Its 28 EBRs are those of
 the memories table, the metadata included. The previous engine, with its re-issue
 queue, metadata in distributed RAM and a 1,984-bit fragment register, took 11,471
 LUTs and 147 distributed-RAM cells, and the card packed into 82,577 cells (98.7%).

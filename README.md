@@ -55,11 +55,11 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of 463106a with an empty HOME, 11 min 39 s |
+| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of 2cc1c86 with an empty HOME, 9 min 46 s |
 | unit testbenches | link 49, engine 2,575 (sift, engine and replay benches, replay on seeds 1 to 3), Ethernet 99, drain 88, control and dispatch 164, SDRAM 24, spill and merge 42 checks passed | same run |
 | model unit tests | 37 passed | same run |
-| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
-| fit | 73,582 of 83,640 logic cells (88.0%), 38,291 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M12 caught in 482 s) |
+| fit | 69,847 of 83,640 logic cells (83.5%), 42,341 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, clk_core routed on global 7 | pack check of the same run, and the routing logs of 0f06a4d |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
@@ -77,8 +77,8 @@ Met, with the run that shows it:
 1. The full-size run has no routed result. The card of 0f06a4d packs into 72,554 of
    83,640 logic cells (86.7%) and 187 of 208 block RAMs, above the 70% density that
    the static placer spreads to, and router1 still had 137,000 to 205,000 of its
-   310,600 arcs to route on seeds 1 to 4 after 107 minutes, falling by about 600 a
-   minute. Router2 diverged after five iterations on seeds 1 and 2 (overuse 64,000
+   310,600 arcs to route on seeds 1 to 4 after 107 minutes and 100,000 to 137,000
+   after 233 minutes on seeds 1, 2 and 4, falling by fewer than 300 a minute. Router2 diverged after five iterations on seeds 1 and 2 (overuse 64,000
    to 72,000, spread over the whole die and carried by the six engines), and the
    HeAP placer with a density target of 0.8 failed to legalize a carry chain. So
    there is no routed fmax per clock, no bitstream from a full run and no routed
@@ -86,7 +86,8 @@ Met, with the run that shows it:
    2026-12-21-third-full-size-pnr). Putting clk_core back on the global network
    (it had been left on the fabric) did not make routing faster. A build-folder
    experiment with the error injection datapath tied off (81.8% full) had 90,000
-   to 133,000 arcs left after an hour, about half the full card's figure.
+   to 133,000 arcs left after an hour, about half the full card's figure, and 45,000
+   to 68,000 after 130 minutes, still slowing.
 2. The core clock is not met. The heap engine reaches 100.25 and 96.56 MHz out of
    context on seeds 1 and 2 (463106a, runs/ engine timing) against the 117 MHz
    margin target. Its worst paths are the metadata read into the S4 decision (9.97
@@ -102,10 +103,14 @@ Met, with the run that shows it:
 3. A heap engine of 0f06a4d packs into 10,087 logic cells out of context
    (`nextpnr-ecp5 --pack-only`), and at 463106a it takes 10,048 LUTs with the
    hierarchy kept, 1.8 times the requirements' estimate. The six engines are about
-   60,500 of the card's 72,554 cells (0f06a4d). The ECC_INJECT datapath alone is
-   818 of them per engine (measured with `inject_arm` tied low, run record
-   2026-12-21-third-full-size-pnr). The engine's area has to come down before the
-   card can route.
+   60,500 of the card's 72,554 cells (0f06a4d). The ECC_INJECT datapath was 818 of
+   them per engine (measured with `inject_arm` tied low, run record
+   2026-12-21-third-full-size-pnr). Since 2cc1c86 it holds its flip patterns in
+   flip-flops and takes about 120 (9,436 packed cells per engine against 10,100,
+   out of context), which brings the card from 73,582 cells (88.0%, 463106a) to 69,847 (83.5%, pack step of the CI run on 2cc1c86).
+   That card has not been placed. The engine's area has to come down further before
+   the card can route; the sift (4,466 LUT4, 412 CCU2C and 2,717 flip-flops of the
+   engine at 0f06a4d) is the largest part.
 4. Link B reaches only 145 MHz after placement on seed 4 (the other seeds and link A
    are above 150 MHz with the floorplan). These are estimates, not routed figures.
    The link's SCLK logic alone passes its 200 MHz margin target by 0.2% and 0.7%.

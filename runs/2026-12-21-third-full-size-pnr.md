@@ -81,6 +81,7 @@ Router1, arcs still to route (of about 310,600):
 | 60 min | 201,707 | 194,090 | 220,447 | 163,717 |
 | 90 min | 184,212 | 175,047 | 207,275 | 145,914 |
 | 107 min | 181,130 | 167,221 | 205,136 | 137,355 |
+| 233 min | 137,274 | 133,999 | stopped | 99,769 |
 
 This is no faster than the second run with the clock on the fabric (134,000 left
 after 100 minutes on its best seed), so the clock was not what made routing slow
@@ -120,9 +121,15 @@ above:
 |---|---|---|---|---|---|
 | 30 min | 209,315 | 157,809 | 147,952 | 164,747 | 195,138 |
 | 55 to 59 min | 133,084 | 115,836 | 89,569 | 105,712 | 163,717 (60 min) |
+| 128 to 132 min | 65,152 | 68,437 | 44,863 | 62,657 | 137,355 (107 min) |
 
-Five points less of the device fill almost halve what is left after an hour. The
-runs were still going when this record was written.
+Five points less of the device fill almost halve what is left after an hour, but
+this variant slows down too, to about 400 arcs a minute after two hours, and none
+of its runs had finished when this record was written.
+
+Commit 2cc1c86 keeps the injection function and brings its datapath down to about
+120 cells per engine (flip patterns held in flip-flops), so the committed card is
+now close to this variant in size. It has not been placed.
 
 ## Next
 
