@@ -259,38 +259,7 @@ module engine_sift (
         end
     endgenerate
 
-    // data bit i sits at the i-th Hamming position that is not a power of two
-    function integer position;
-        input integer index;
-        integer candidate;
-        integer count;
-        begin
-            candidate = 2;
-            count = -1;
-            while (count < index) begin
-                candidate = candidate + 1;
-                if ((candidate & (candidate - 1)) != 0)
-                    count = count + 1;
-            end
-            position = candidate;
-        end
-    endfunction
-
-    function [63:0] even_mask;
-        input integer width;
-        integer index;
-        begin
-            even_mask = 64'd0;
-            for (index = 0; index < width; index = index + 1)
-                even_mask[index] = position(index) % 2 == 0;
-        end
-    endfunction
-
-    localparam [63:0] EVEN_POSITIONS = even_mask(64);
-
-    // Syndromes one cycle later. The error test replaces the overall parity by its
-    // sum with the first Hamming bit, which is zero for exactly the same words and
-    // takes half the inputs.
+    // syndromes one cycle later
     wire [7:0] word_syndrome [0:7];
     wire [7:0] word_error;
 
@@ -298,16 +267,14 @@ module engine_sift (
     generate
         for (word = 0; word < 8; word = word + 1) begin : check
             wire [71:0] raw = word % 2 == 1 ? raw_right[word / 2] : raw_left[word / 2];
-            /* verilator lint_off PINCONNECTEMPTY */
+            wire syndrome_error;
             secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) decoder (
                 .data(raw[63:0]),
                 .check(raw[71:64]),
                 .syndrome(word_syndrome[word]),
-                .error()
+                .error(syndrome_error)
             );
-            /* verilator lint_on PINCONNECTEMPTY */
-            wire even_parity = ^{raw[63:0] & EVEN_POSITIONS, raw[71:65]};
-            assign word_error[word] = raw_used[word] && (word_syndrome[word][6:0] != 7'd0 || even_parity);
+            assign word_error[word] = raw_used[word] && syndrome_error;
         end
     endgenerate
 

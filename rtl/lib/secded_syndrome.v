@@ -45,6 +45,13 @@ module secded_syndrome #(
 
     // top bit is the overall parity of the whole code word
     assign syndrome[HAMMING_BITS] = ^{data, check};
-    assign error = |syndrome;
+
+    // The error test replaces the overall parity by its sum with the first Hamming
+    // bit, which is zero for exactly the same words and takes half the inputs.
+    localparam [DATA_BITS-1:0] FIRST_MASK = parity_mask(0);
+
+    wire even_parity = ^{data & ~FIRST_MASK, check[CHECK_BITS-1:1]};
+
+    assign error = |syndrome[HAMMING_BITS-1:0] || even_parity;
 
 endmodule
