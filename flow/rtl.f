@@ -18,6 +18,7 @@ rtl/link/link_rx_half.v
 rtl/dispatch/dispatch_side.v
 rtl/dispatch/dispatcher.v
 rtl/engine/engine_ram.v
+rtl/engine/engine_flip.v
 rtl/engine/engine_sift.v
 rtl/engine/engine_select.v
 rtl/engine/engine_match.v

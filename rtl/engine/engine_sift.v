@@ -176,19 +176,11 @@ module engine_sift (
                             : commit2_valid[level] && !commit2_bank[level] && !blocked;
             wire write_right = access ? access_enable && level != 0
                                       : commit2_valid[level] && commit2_bank[level] && !blocked;
-            reg         flip_armed;
-            reg  [71:0] flip;
-            wire        flip_load = inject_level[level] && !inject_written[level];
+            wire [71:0] flip;
 
-            initial begin
-                flip_armed = 1'b0;
-                flip = 72'd0;
-            end
-
-            always @(posedge clock) begin
-                flip_armed <= flip_load;
-                flip <= flip_load ? inject_flip : 72'd0;
-            end
+            engine_flip #(.WIDTH(72)) flips (
+                .clock(clock), .select(inject_level[level]), .pattern(inject_flip),
+                .write(write_left || write_right), .flip(flip), .written(inject_written[level]));
 
             assign level_write_left[level] = write_left;
             assign level_write_right[level] = write_right;
@@ -198,7 +190,6 @@ module engine_sift (
                                                          : commit2_data[level]);
             assign level_write_right_data[level] = flip ^ (!access ? commit2_data[level]
                                                           : right_absent ? ones_word : 72'd0);
-            assign inject_written[level] = flip_armed && (write_left || write_right);
         end
     endgenerate
 

@@ -120,39 +120,14 @@ module heap_engine (
     wire [4:0]  inject_level = inject_ready && inject_memory >= 3'd2 && inject_memory <= 3'd6
                              ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
 
-    // The flips of each memory are held in flops whose sync reset clears them, so that
-    // a write data bit takes one flop into its mux LUT. They are loaded in the third
-    // cycle of arm, so the first write that can be flipped is in the fourth.
-    reg          directory_armed;
-    reg          key_armed;
-    reg          metadata_armed;
-    reg  [103:0] directory_flip;
-    reg  [71:0]  key_flip;
-    reg  [24:0]  metadata_flip;
+    // flips of the directory, key store and metadata, loaded in the third cycle of
+    // arm, so the first write that can be flipped is in the fourth
+    wire [103:0] directory_flip;
+    wire [71:0]  key_flip;
+    wire [24:0]  metadata_flip;
     wire         directory_injected;
     wire         key_injected;
     wire         metadata_injected;
-    wire         directory_load = inject_directory && !directory_injected;
-    wire         key_load = inject_key && !key_injected;
-    wire         metadata_load = inject_metadata && !metadata_injected;
-
-    initial begin
-        directory_armed = 1'b0;
-        key_armed = 1'b0;
-        metadata_armed = 1'b0;
-        directory_flip = 104'd0;
-        key_flip = 72'd0;
-        metadata_flip = 25'd0;
-    end
-
-    always @(posedge clock) begin
-        directory_armed <= directory_load;
-        key_armed <= key_load;
-        metadata_armed <= metadata_load;
-        directory_flip <= directory_load ? inject_mask : 104'd0;
-        key_flip <= key_load ? inject_mask[71:0] : 72'd0;
-        metadata_flip <= metadata_load ? inject_mask[24:0] : 25'd0;
-    end
 
     // input FIFO, kept as the replay buffer until each row retires
 
@@ -271,6 +246,18 @@ module heap_engine (
         if (key_read_enable)
             metadata_word <= metadata[key_read_address];
     end
+
+    engine_flip #(.WIDTH(104)) directory_flips (
+        .clock(clock), .select(inject_directory), .pattern(inject_mask), .write(directory_write),
+        .flip(directory_flip), .written(directory_injected));
+
+    engine_flip #(.WIDTH(72)) key_flips (
+        .clock(clock), .select(inject_key), .pattern(inject_mask[71:0]), .write(key_write),
+        .flip(key_flip), .written(key_injected));
+
+    engine_flip #(.WIDTH(25)) metadata_flips (
+        .clock(clock), .select(inject_metadata), .pattern(inject_mask[24:0]), .write(metadata_write),
+        .flip(metadata_flip), .written(metadata_injected));
 
     wire [5:0]  metadata_syndrome;
     wire        metadata_error;
@@ -1012,9 +999,6 @@ module heap_engine (
     assign key_write_word = control_key_write ? control_key_word : {s4_key_check, s4_key};
 
     assign metadata_write = s4_accept || s4_allocate || control_metadata_write;
-    assign directory_injected = directory_armed && directory_write;
-    assign key_injected = key_armed && key_write;
-    assign metadata_injected = metadata_armed && metadata_write;
     assign metadata_write_address = control_metadata_write ? control_metadata_address
                                   : s4_allocate ? free_heap : s4_heap;
     assign metadata_write_word = control_metadata_write ? control_metadata_word
