@@ -55,11 +55,11 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of 2cc1c86 with an empty HOME, 9 min 46 s |
+| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of b7a82fd with an empty HOME, 14 min 10 s |
 | unit testbenches | link 49, engine 2,575 (sift, engine and replay benches, replay on seeds 1 to 3), Ethernet 99, drain 88, control and dispatch 164, SDRAM 24, spill and merge 42 checks passed | same run |
 | model unit tests | 37 passed | same run |
-| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M12 caught in 482 s) |
-| fit | 69,847 of 83,640 logic cells (83.5%), 42,341 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M11 caught in 426 s) |
+| fit | 70,029 of 83,640 logic cells (83.7%), 42,341 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins (69,847 at 2cc1c86, before the two refactors after it) | pack step of the same run |
 | global clocks | 8 promoted clocks, clk_core routed on global 7 | pack check of the same run, and the routing logs of 0f06a4d |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
@@ -156,9 +156,8 @@ Met, with the run that shows it:
    every directory way misses while the control port owns the read, and an active
    sift entry never meets a cycle in which its stage does not follow its own address.
    The benches pass with them, but no assertion checks them. The function that
-   places a data bit at its Hamming position is written four times, in the three
-   SEC-DED modules and in the sift's check-bit masks, where one include file could
-   serve.
+   places a data bit at its Hamming position is written three times, once in each
+   SEC-DED module, where one include file could serve.
 10. Line coverage shows the SEC-DED modules at 0%: the only lines Verilator
    instruments there are constant functions evaluated at elaboration, and the
    continuous assignments that do the work carry no line points. Corrections are seen
