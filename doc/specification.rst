@@ -434,8 +434,13 @@ cycles and runs at arm, after an abort and after the engine's reset. A clear req
 may arrive while the engine is busy. It abandons any read-out, eviction or flush and
 any fragment in flight, empties the input FIFO (all three pointers return to zero)
 and the probe and sift pipelines, and drops any end token not yet reported.
-``in_ready`` is low from the engine's reset and from the cycle of a clear request
-until the clear has finished.
+``in_ready`` comes from a flop. It is low from the engine's reset and from the cycle
+after a clear request until the clear has finished. A row offered in the cycle of the
+request is dropped with the rest of the FIFO. The card offers a row in that cycle only
+at an abort, when the dispatcher is flushed in the same cycle. Outside a clear,
+``in_ready`` is high when the FIFO was not full at the start of the cycle, counting
+the retires of the cycle before it, so an entry freed by a retire is offered to the
+port one cycle later than it could be.
 
 Spill and merge
 ---------------
@@ -533,8 +538,9 @@ the order 0 to 5 and around, and stays until that engine starts. All grants are 
 from the cycle after the start until the fragment has been sent to the SDRAM
 controller. The unit takes a beat of the started engine in every cycle in which its
 ``spill_valid`` is high, the start cycle included, up to the beat with
-``spill_last``. Beat 0 carries the key and f, and beat k + 1 carries slot k. The beats
-go into a fragment buffer of 32 words of 64 bits in two EBRs.
+``spill_last``. Beat 0 carries the key and f, and beat k + 1 carries slot k. The beat
+of the started engine is taken into flops first and goes a cycle later into a
+fragment buffer of 32 words of 64 bits in two EBRs.
 
 The hash is computed while the beats arrive. After the last beat the table entry of
 the partition is read and written back, and then the unit sends two write commands
@@ -980,7 +986,11 @@ Query control
 section Query states and status codes. A query is active in armed, run, merge and drain.
 The loss of a forwarded clock is the change of ``clock_present`` from 1 to 0. The
 RESET_CONTROL writes of the link halves and of the SDRAM domain are abort causes
-(0x40, 0x41, 0x43), taken in the cycle of the write.
+(0x40, 0x41, 0x43). Every abort cause comes from another unit and is taken into a
+flop first, so an abort is decided one core cycle after its cause (for a
+RESET_CONTROL write, in the cycle after the write). The spill unit's ``clear`` is
+registered too and follows the arm or the abort decision by one cycle, in the cycle
+in which the state reads armed or abort.
 
 At arm the engines are cleared and the dispatcher again accepts entries from both
 halves. The state moves from armed to run when the engines have finished clearing
@@ -1021,7 +1031,8 @@ Query offload card interface. A register access takes two core cycles, one for t
 one for ``reg_ready``. An access to FLASH_DATA waits until the byte before it has been
 sent, and a RESET_CONTROL write waits until 32 core cycles have passed since the
 previous one, so that two pulses are not merged on their way to the oscillator
-clock. The register file also counts ROWS_IN, EVICTIONS and ECC_CORRECTED, holds the
+clock. The register file also counts ROWS_IN (one cycle after the engine takes the
+row, from a flop of the dispatcher), EVICTIONS and ECC_CORRECTED, holds the
 ECC_INJECT fields and drives one ``inject_arm`` per engine. RESET_CAUSE bits that have
 been read are hidden until the reset controller has acknowledged their clear. A bit
 that is set in the few oscillator cycles between a read and that clear can be lost.

@@ -683,4 +683,11 @@ module card_top #(
         .sdram_dqm(sdram_dqm)
     );
 
+`ifndef SYNTHESIS
+    // an engine drops a row offered in the cycle of its clear, which only an abort may cause
+    always @(posedge clk_core)
+        if (reset_core_n && engine_clear && |engine_in_valid && !dispatch_flush)
+            $fatal(1, "card_top: row offered to an engine in the cycle of a clear outside an abort");
+`endif
+
 endmodule

@@ -39,7 +39,7 @@ module query_control (
 
     input  wire       spill_spilled,
     input  wire       spill_overflow,
-    output wire       spill_clear,
+    output reg        spill_clear,
     output reg        merge_start,
     input  wire       merge_done,
     input  wire       merge_clear,
@@ -93,12 +93,43 @@ module query_control (
     wire can_arm = state == IDLE || state == DONE;
     assign query_start = started && arm && can_arm;
 
-    // abort causes, lowest code first
-    reg link_a_present_last;
-    reg link_b_present_last;
+    // The abort causes come from every side of the die, so each is taken into a flop
+    // here first and an abort is decided one cycle after its cause.
+    reg       link_a_present_now;
+    reg       link_b_present_now;
+    reg       link_a_present_last;
+    reg       link_b_present_last;
+    reg [1:0] crc_burst;
+    reg [1:0] align_lost;
+    reg       protocol_error;
+    reg       ecc_fatal;
+    reg       host_abort;
+    reg [2:0] reset_write;
 
-    wire lost_a = link_a_present_last && !link_a_clock_present;
-    wire lost_b = link_b_present_last && !link_b_clock_present;
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            link_a_present_now <= 1'b0;
+            link_b_present_now <= 1'b0;
+            crc_burst <= 2'd0;
+            align_lost <= 2'd0;
+            protocol_error <= 1'b0;
+            ecc_fatal <= 1'b0;
+            host_abort <= 1'b0;
+            reset_write <= 3'd0;
+        end else begin
+            link_a_present_now <= link_a_clock_present;
+            link_b_present_now <= link_b_clock_present;
+            crc_burst <= {link_b_crc_burst, link_a_crc_burst};
+            align_lost <= {link_b_align_lost, link_a_align_lost};
+            protocol_error <= link_a_protocol_error || link_b_protocol_error || dispatch_tag_error;
+            ecc_fatal <= |engine_ecc_fatal;
+            host_abort <= abort_request;
+            reset_write <= {sdram_reset_write, link_b_reset_write, link_a_reset_write};
+        end
+
+    // abort causes, lowest code first
+    wire lost_a = link_a_present_last && !link_a_present_now;
+    wire lost_b = link_b_present_last && !link_b_present_now;
 
     reg [7:0] abort_code;
     always @(*) begin
@@ -106,25 +137,25 @@ module query_control (
             abort_code = STATUS_CLOCK_LOST_A;
         else if (lost_b)
             abort_code = STATUS_CLOCK_LOST_B;
-        else if (link_a_crc_burst)
+        else if (crc_burst[0])
             abort_code = STATUS_CRC_BURST_A;
-        else if (link_b_crc_burst)
+        else if (crc_burst[1])
             abort_code = STATUS_CRC_BURST_B;
-        else if (link_a_align_lost)
+        else if (align_lost[0])
             abort_code = STATUS_ALIGN_LOST_A;
-        else if (link_b_align_lost)
+        else if (align_lost[1])
             abort_code = STATUS_ALIGN_LOST_B;
-        else if (|engine_ecc_fatal)
+        else if (ecc_fatal)
             abort_code = STATUS_ECC;
-        else if (link_a_protocol_error || link_b_protocol_error || dispatch_tag_error)
+        else if (protocol_error)
             abort_code = STATUS_PROTOCOL;
-        else if (abort_request)
+        else if (host_abort)
             abort_code = STATUS_HOST_ABORT;
-        else if (link_a_reset_write)
+        else if (reset_write[0])
             abort_code = STATUS_RESET_LINK_A;
-        else if (link_b_reset_write)
+        else if (reset_write[1])
             abort_code = STATUS_RESET_LINK_B;
-        else if (sdram_reset_write)
+        else if (reset_write[2])
             abort_code = STATUS_RESET_SDRAM;
         else
             abort_code = STATUS_NONE;
@@ -153,6 +184,7 @@ module query_control (
             link_a_retrain <= 1'b0;
             link_b_retrain <= 1'b0;
             engine_clear <= 1'b0;
+            spill_clear <= 1'b0;
             merge_start <= 1'b0;
             drain_go <= 1'b0;
             drain_status <= STATUS_NONE;
@@ -167,11 +199,12 @@ module query_control (
             link_a_retrain <= 1'b0;
             link_b_retrain <= 1'b0;
             engine_clear <= 1'b0;
+            spill_clear <= query_start || abort_now;
             merge_start <= 1'b0;
             drain_go <= 1'b0;
             drain_merge_end <= 1'b0;
-            link_a_present_last <= link_a_clock_present;
-            link_b_present_last <= link_b_clock_present;
+            link_a_present_last <= link_a_present_now;
+            link_b_present_last <= link_b_present_now;
             if (retrain_hold != 6'd0)
                 retrain_hold <= retrain_hold - 1'b1;
             if (clear_wait != 4'd0)
@@ -263,6 +296,5 @@ module query_control (
     assign dispatch_merge = state == MERGE;
     assign dispatch_flush = state == ABORT;
     assign drain_abort = state == ABORT;
-    assign spill_clear = query_start || abort_now;
 
 endmodule

@@ -33,7 +33,7 @@ module dispatcher (
     output reg  [8:0]   in_set,
     output reg  [15:0]  in_tag,
 
-    output wire         row_dispatched,
+    output reg          row_dispatched,
     output reg          tag_error
 );
 
@@ -243,7 +243,6 @@ module dispatcher (
     wire accept = out_valid && (in_token ? token_left == 6'd0 : |(out_select & engine_in_ready));
     assign fifo_ready = !out_valid || accept;
     assign engine_in_valid = {6{out_valid}} & out_select;
-    assign row_dispatched = accept && !in_token && !merge;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -264,6 +263,13 @@ module dispatcher (
             reserved <= reserved + (take || take_merge) - accept - tag_error - filtered;
         end
     end
+
+    // counted a cycle after the accept, so that the engines' in_ready ends here
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            row_dispatched <= 1'b0;
+        else
+            row_dispatched <= accept && !in_token && !merge;
 
     always @(posedge clock) begin
         if (fifo_ready)

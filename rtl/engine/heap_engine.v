@@ -139,9 +139,23 @@ module heap_engine (
     reg  [4:0]   issue_pointer;
     reg  [4:0]   retire_pointer;
 
-    wire fifo_full = write_pointer[3:0] == retire_pointer[3:0] && write_pointer[4] != retire_pointer[4];
-    assign in_ready = !fifo_full && !clearing && !clear_start;
-    wire row_write = in_valid && in_ready;
+    // in_ready leaves from a flop, so the dispatcher sees none of this engine's logic.
+    // A retire frees its entry for the port a cycle later, and a row offered in the
+    // cycle of a clear request is dropped with the rest of the FIFO.
+    reg  in_ready_flop;
+    wire row_write = in_valid && in_ready_flop && !clear_start;
+    wire [4:0] write_pointer_next = write_pointer + {4'd0, row_write};
+    wire fifo_full_next = write_pointer_next[3:0] == retire_pointer[3:0]
+                       && write_pointer_next[4] != retire_pointer[4];
+    wire clearing_next = clear_start || clearing && clear_count != 11'd1025;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            in_ready_flop <= 1'b0;
+        else
+            in_ready_flop <= !clearing_next && !fifo_full_next;
+
+    assign in_ready = in_ready_flop;
 
     always @(posedge clock)
         if (row_write) begin

@@ -55,30 +55,49 @@ module spill_writer #(
     wire        start = state == IDLE && |(spill_grant & spill_request);
     wire        taking = start || state == RECEIVE;
 
-    reg         beat_valid;
+    reg         select_valid;
+    reg         select_first;
+    reg         select_last;
+    reg  [63:0] select_data;
+    reg  [4:0]  select_fill;
+    integer     engine;
+
+    always @(*) begin
+        select_valid = 1'b0;
+        select_first = 1'b0;
+        select_last = 1'b0;
+        select_data = 64'd0;
+        select_fill = 5'd0;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            if (select[engine]) begin
+                select_valid = select_valid | spill_valid[engine];
+                select_first = select_first | spill_first[engine];
+                select_last = select_last | spill_last[engine];
+                select_data = select_data | spill_data[64*engine +: 64];
+                select_fill = select_fill | spill_fill[5*engine +: 5];
+            end
+    end
+
+    // The selected beat is taken into flops before it is used, because the engines'
+    // spill ports are spread over the die. A fragment therefore lands a cycle later.
+    reg         beat;
     reg         beat_first;
     reg         beat_last;
     reg  [63:0] beat_data;
     reg  [4:0]  beat_fill;
-    integer     engine;
 
-    always @(*) begin
-        beat_valid = 1'b0;
-        beat_first = 1'b0;
-        beat_last = 1'b0;
-        beat_data = 64'd0;
-        beat_fill = 5'd0;
-        for (engine = 0; engine < 6; engine = engine + 1)
-            if (select[engine]) begin
-                beat_valid = beat_valid | spill_valid[engine];
-                beat_first = beat_first | spill_first[engine];
-                beat_last = beat_last | spill_last[engine];
-                beat_data = beat_data | spill_data[64*engine +: 64];
-                beat_fill = beat_fill | spill_fill[5*engine +: 5];
-            end
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            beat <= 1'b0;
+        else
+            beat <= taking && select_valid && !clear;
+
+    always @(posedge clock) begin
+        beat_first <= select_first;
+        beat_last <= select_last;
+        beat_data <= select_data;
+        beat_fill <= select_fill;
     end
-
-    wire beat = taking && beat_valid;
 
     // round robin from the engine served last
     reg [2:0] last_served;
