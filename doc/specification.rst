@@ -196,7 +196,9 @@ The partition and sub-pass fields are used by the spill and merge unit. In the m
 state (input ``merge``) the dispatcher takes re-injected entries from that unit
 (``merge_valid``, ``merge_ready``, ``merge_end``, ``merge_key``, ``merge_rank``) in
 place of the halves, one per core clock while fewer than 16 entries are counted, and
-without a tag check. An entry carries its rank word, and an entry with ``merge_end``
+without a tag check. ``merge_ready`` comes from a flop that counts the entries after
+the current cycle, so an entry taken in the first cycle of a flush is dropped with the
+pipeline. An entry carries its rank word, and an entry with ``merge_end``
 becomes an end token with key 0. It passes the hash rounds like a row, and at the
 last stage an entry whose hash fails the sub-pass filter (``merge_mask``,
 ``merge_pattern``, Spill and merge) is dropped. Re-injected entries are not counted
@@ -1028,7 +1030,9 @@ Register file
 
 ``register_file`` is the slave of the register bus and holds the register map of the
 Query offload card interface. A register access takes two core cycles, one for the request and
-one for ``reg_ready``. An access to FLASH_DATA waits until the byte before it has been
+one for ``reg_ready``. The link statistics and status, GROUPS_OUT, ROWS_OUT, RESULT_NEXT
+and MDIO_STATUS are read through flops of the register file, so a read returns their
+value of the cycle before the request. An access to FLASH_DATA waits until the byte before it has been
 sent, and a RESET_CONTROL write waits until 32 core cycles have passed since the
 previous one, so that two pulses are not merged on their way to the oscillator
 clock. The register file also counts ROWS_IN (one cycle after the engine takes the

@@ -150,8 +150,37 @@ module register_file #(
     wire [23:0] cause_visible = reset_cause & ~cause_hidden;
 
     wire query_idle = query_state == IDLE || query_state == DONE;
-    wire [2:0] link_a_status = {!link_a_aligned, link_a_clock_present, link_a_aligned};
-    wire [2:0] link_b_status = {!link_b_aligned, link_b_clock_present, link_b_aligned};
+
+    // The status of the link halves, the drain and the MDIO master is read through
+    // flops, because those units are placed far from the register file. A read returns
+    // the value of the cycle before the request.
+    reg [31:0] link_a_crc;
+    reg [31:0] link_a_replay;
+    reg [31:0] link_a_frames;
+    reg [31:0] link_b_crc;
+    reg [31:0] link_b_replay;
+    reg [31:0] link_b_frames;
+    reg [2:0]  link_a_status;
+    reg [2:0]  link_b_status;
+    reg [31:0] groups_out;
+    reg [31:0] rows_out;
+    reg [15:0] result_next;
+    reg [16:0] mdio_status;
+
+    always @(posedge clock) begin
+        link_a_crc <= link_a_crc_errors;
+        link_a_replay <= link_a_replay_requests;
+        link_a_frames <= link_a_frames_accepted;
+        link_b_crc <= link_b_crc_errors;
+        link_b_replay <= link_b_replay_requests;
+        link_b_frames <= link_b_frames_accepted;
+        link_a_status <= {!link_a_aligned, link_a_clock_present, link_a_aligned};
+        link_b_status <= {!link_b_aligned, link_b_clock_present, link_b_aligned};
+        groups_out <= groups_sent;
+        rows_out <= rows_sent;
+        result_next <= next_sequence;
+        mdio_status <= {mdio_busy, mdio_read_data};
+    end
 
     // read values
     reg [31:0] read_value;
@@ -165,23 +194,23 @@ module register_file #(
             QUERY_STATE: read_value = {29'd0, query_state};
             QUERY_STATUS: read_value = {24'd0, query_status};
             ROWS_IN: read_value = rows_in;
-            GROUPS_OUT: read_value = groups_sent;
-            ROWS_OUT: read_value = rows_sent;
+            GROUPS_OUT: read_value = groups_out;
+            ROWS_OUT: read_value = rows_out;
             EVICTIONS: read_value = evictions;
             ECC_CORRECTED: read_value = ecc_corrected;
             LINK_A_STATUS: read_value = {29'd0, link_a_status};
-            LINK_A_CRC: read_value = link_a_crc_errors;
-            LINK_A_REPLAY: read_value = link_a_replay_requests;
-            LINK_A_FRAMES: read_value = link_a_frames_accepted;
+            LINK_A_CRC: read_value = link_a_crc;
+            LINK_A_REPLAY: read_value = link_a_replay;
+            LINK_A_FRAMES: read_value = link_a_frames;
             LINK_B_STATUS: read_value = {29'd0, link_b_status};
-            LINK_B_CRC: read_value = link_b_crc_errors;
-            LINK_B_REPLAY: read_value = link_b_replay_requests;
-            LINK_B_FRAMES: read_value = link_b_frames_accepted;
+            LINK_B_CRC: read_value = link_b_crc;
+            LINK_B_REPLAY: read_value = link_b_replay;
+            LINK_B_FRAMES: read_value = link_b_frames;
             RESULT_ACK: read_value = {16'd0, result_ack};
-            RESULT_NEXT: read_value = {16'd0, next_sequence};
+            RESULT_NEXT: read_value = {16'd0, result_next};
             RESET_CAUSE: read_value = {8'd0, cause_visible};
             MDIO_CONTROL: read_value = {1'b0, mdio_write, 4'd0, mdio_phy, mdio_register, mdio_write_data};
-            MDIO_STATUS: read_value = {mdio_busy, 15'd0, mdio_read_data};
+            MDIO_STATUS: read_value = {mdio_status[16], 15'd0, mdio_status[15:0]};
             FLASH_CONTROL: read_value = {31'd0, flash_select};
             FLASH_DATA: read_value = {24'd0, flash_received_byte};
             FLASH_STATUS: read_value = {30'd0, flash_refused, flash_busy};

@@ -79,7 +79,11 @@ module dispatcher (
     wire b_eligible = b_valid && !b_ended;
     assign take_a = run && !flush && room && a_eligible && (!b_eligible || !prefer_b);
     assign take_b = run && !flush && room && b_eligible && !take_a;
-    assign merge_ready = merge && !pipeline_flush && room;
+    // merge_ready leaves from a flop that looks at the count after this cycle,
+    // so that the spill unit's read of the SDRAM FIFO does not wait on this unit. An
+    // entry taken in the first cycle of a flush is dropped with the pipeline.
+    reg  merge_ready_flop;
+    assign merge_ready = merge_ready_flop;
     wire take_merge = merge_valid && merge_ready;
 
     wire [137:0] taken = take_a ? a_entry : b_entry;
@@ -243,6 +247,8 @@ module dispatcher (
     wire accept = out_valid && (in_token ? token_left == 6'd0 : |(out_select & engine_in_ready));
     assign fifo_ready = !out_valid || accept;
     assign engine_in_valid = {6{out_valid}} & out_select;
+    wire [FIFO_BITS:0] reserved_next = pipeline_flush ? 0
+                                     : reserved + (take || take_merge) - accept - tag_error - filtered;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -260,9 +266,15 @@ module dispatcher (
             end else if (in_token) begin
                 out_select <= token_left;
             end
-            reserved <= reserved + (take || take_merge) - accept - tag_error - filtered;
+            reserved <= reserved_next;
         end
     end
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            merge_ready_flop <= 1'b0;
+        else
+            merge_ready_flop <= merge && !pipeline_flush && reserved_next != FIFO_DEPTH;
 
     // counted a cycle after the accept, so that the engines' in_ready ends here
     always @(posedge clock or negedge reset_n)
