@@ -6,7 +6,7 @@ RTL_LIST ?= flow/rtl.f
 RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
 export RTL_LIST
 
-.PHONY: FORCE ci ci-tests lint test test-model test-units synth pack pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
+.PHONY: FORCE ci ci-tests lint test test-model test-units synth pack place pnr pnr-seeds ooc pinplan pincheck flowcheck mutants model model-planted clean
 
 # tests, planted faults and synthesis run side by side, and the tests' closing line is repeated last
 ci: pincheck flowcheck lint
@@ -126,6 +126,17 @@ pnr-seed-%: build/synth/card_top.json
 	exit $$status
 
 pnr: pnr-seed-$(SEED)
+
+# placement alone, with the worst core paths estimated from the placed netlist
+place: build/synth/card_top.json
+	rm -rf build/place/seed$(SEED)
+	mkdir -p build/place/seed$(SEED)
+	nextpnr-ecp5 -q $(DEVICE) --json $< --lpf constraints/card.lpf $(PNR_FLAGS) $(FLOORPLAN) --seed $(SEED) \
+	    --no-route --write build/place/seed$(SEED)/placed.json -l build/place/seed$(SEED)/place.log
+	grep 'Max frequency' build/place/seed$(SEED)/place.log
+	$(PYTHON) scripts/placed_paths.py build/place/seed$(SEED)/placed.json --paths 20 \
+	    > build/place/seed$(SEED)/paths.txt
+	grep '^[0-9]' build/place/seed$(SEED)/paths.txt
 
 pnr-seeds: build/synth/card_top.json
 	$(MAKE) -k -j$(SEED_JOBS) $(addprefix pnr-seed-,$(SEEDS)) || true

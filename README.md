@@ -34,7 +34,8 @@ Outside CI:
 
 | Target | Run |
 |---|---|
-| make pnr SEED=n | full placement (with the link floorplan) and routing of the card, summary and placement PNG |
+| make pnr SEED=n | full placement (with the floorplan of flow/floorplan.py) and routing of the card, summary and placement PNG |
+| make place SEED=n | placement alone, with the worst core paths estimated from the placed netlist (scripts/placed_paths.py) |
 | make pnr-seeds | the committed seed 1 and seeds 2, 3 and 4 side by side |
 | make ooc UNIT=module | one unit out of context, each clock a third above its frequency |
 | make test-long | full-rate runs for the row rate |
