@@ -14,7 +14,7 @@ ICARUS := iverilog -g2005 -Wall -Wno-timescale -I. -s spill_merge_tb
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I. \
 	--top-module spill_merge_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
-.PHONY: test four-state compile verilator main capacity controller planted
+.PHONY: test four-state compile verilator main capacity controller planted capacity-full
 
 # behavioral controller under Verilator, and the four-state runs under Icarus
 test:
@@ -55,3 +55,18 @@ controller:
 planted: $(BUILD)/verilator/spill_merge_tb
 	$(ICARUS) -P spill_merge_tb.CHUNKS=$(SMALL_CHUNKS) -o $(BUILD)/capacity.vvp $(BENCH) $(UNIT)
 	python3 planted.py $(BUILD) > $(BUILD)/planted.log; status=$$?; cat $(BUILD)/planted.log; exit $$status
+
+# scenario 5 on the full store of 65,024 chunks, outside CI
+FULL_TIMEOUT ?= 1800
+
+capacity-full:
+	mkdir -p $(BUILD)/full
+	verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I. \
+		--top-module spill_merge_tb -GFULL_STORE=1 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+		--Mdir $(BUILD)/full -o spill_merge_tb $(BENCH) $(UNIT) > $(BUILD)/full-build.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/full-build.log; false)
+	start=$$(date +%s); \
+	timeout $(FULL_TIMEOUT) $(BUILD)/full/spill_merge_tb +seed=$(SEED) | grep -v '^- ' > $(BUILD)/capacity-full.log; \
+	echo "  wall time $$(( $$(date +%s) - start )) s" >> $(BUILD)/capacity-full.log
+	cat $(BUILD)/capacity-full.log
+	python3 summary.py $(BUILD)/capacity-full.log

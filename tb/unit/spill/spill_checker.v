@@ -3,6 +3,7 @@ module spill_checker #(
     parameter CHUNKS = 65024,
     parameter CHUNK_SLOTS = 4096,
     parameter MAX_FRAGMENTS = 8192,
+    parameter STREAM = 65536,
     parameter PASS_LIMIT = 512
 ) (
     input  wire         clock,
@@ -60,7 +61,6 @@ module spill_checker #(
     localparam HEADER_BASE = 1024;
     localparam COMMANDS = 32768;
     localparam WORDS = 262144;
-    localparam STREAM = 65536;
     localparam READS = 4096;
 
     integer cycle = 0;

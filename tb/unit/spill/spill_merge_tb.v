@@ -3,11 +3,12 @@ module spill_merge_tb;
 
     parameter CHUNKS = 65024;
     parameter SEED = 1;
+    parameter FULL_STORE = 0;
 
 `include "group_hash.vh"
 
     localparam MAX_GROUPS = 2048;
-    localparam MODEL_CHUNKS = 2048;
+    localparam MODEL_CHUNKS = FULL_STORE ? CHUNKS : 2048;
     localparam MEMORY_WORDS = 256 * (512 + MODEL_CHUNKS);
 
     integer seed;
@@ -241,7 +242,8 @@ module spill_merge_tb;
     localparam REAL = 0;
 `endif
 
-    spill_checker #(.CHUNKS(CHUNKS), .CHUNK_SLOTS(CHUNKS < MODEL_CHUNKS ? CHUNKS : MODEL_CHUNKS)) monitor (
+    spill_checker #(.CHUNKS(CHUNKS), .CHUNK_SLOTS(CHUNKS < MODEL_CHUNKS ? CHUNKS : MODEL_CHUNKS),
+        .MAX_FRAGMENTS(FULL_STORE ? 4 * CHUNKS : 8192), .STREAM(FULL_STORE ? 524288 : 65536)) monitor (
         .clock(clock), .reset_n(reset_n), .clear(clear), .domain_reset(domain_reset), .query_limit(query_limit),
         .spilled(spilled), .overflow(overflow), .merge_start(merge_start), .merge_done(merge_done),
         .spill_request(spill_request), .spill_grant(checked_grant), .spill_valid(spill_valid),

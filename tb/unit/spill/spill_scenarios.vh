@@ -314,6 +314,16 @@
 
     // four partitions that take every chunk with a tail of one fragment, and a fifth
     integer capacity_partition [0:4];
+    integer capacity_start;
+    integer capacity_dropped;
+
+    // the engine models queue 64 scripted fragments each, so a full store is fed as they leave
+    task script_room(input integer g);
+        begin
+            while (engines.script_count[group_engine[g]] >= engines.SCRIPT_DEPTH - 1)
+                @(posedge clock);
+        end
+    endtask
 
     task capacity_query(input integer resident);
         integer part;
@@ -324,6 +334,8 @@
         reg     repeated;
         begin
             arm(5, 128, 128, 12);
+            capacity_start = cycle;
+            capacity_dropped = monitor.fragments_dropped;
             for (part = 0; part < 5; part = part + 1) begin
                 repeated = 1'b1;
                 while (repeated) begin
@@ -339,8 +351,10 @@
             for (part = 0; part < 4; part = part + 1) begin
                 chunks = CHUNKS / 4 + (part < CHUNKS % 4 ? 1 : 0);
                 fragments = 4 * chunks - 3 - (part < resident ? 1 : 0);
-                for (item = 0; item < fragments; item = item + 1)
+                for (item = 0; item < fragments; item = item + 1) begin
+                    script_room(2 * part + item % 2);
                     script_fragment(2 * part + item % 2, random_range(1, query_limit + 2));
+                end
             end
             for (part = 0; part < resident; part = part + 1)
                 script_heap(2 * part + 1, random_range(1, 7));
@@ -359,6 +373,21 @@
         end
     endfunction
 
+    // the merge of a full store takes about 100 cycles per chunk
+    localparam CAPACITY_CYCLES = CHUNKS < 1000 ? 2000000 : 400 * CHUNKS;
+
+    task capacity_figures(input integer guaranteed);
+        begin
+            if (monitor.overflow_fragment < 0)
+                $display("  %0d fragments stored, formula %0d, no overflow, %0d cycles", monitor.fragment_count,
+                    guaranteed, cycle - capacity_start);
+            else
+                $display("  %0d fragments stored, formula %0d, overflow at fragment %0d, %0d dropped, %0d cycles",
+                    monitor.fragment_count, guaranteed, monitor.overflow_fragment,
+                    monitor.fragments_dropped - capacity_dropped, cycle - capacity_start);
+        end
+    endtask
+
     task scenario_overflow;
         integer guaranteed;
         integer reads;
@@ -372,8 +401,9 @@
             if (plant == "overflow_count")
                 script_fragment(8, 2);
             guaranteed = 4 * CHUNKS - 3 * 4 - 3;
-            finish_query(2000000);
+            finish_query(CAPACITY_CYCLES);
             judge_results;
+            capacity_figures(guaranteed);
             $sformat(line, "s5 no overflow at 4 x %0d - 3 x 4 - 3 = %0d evictions, tails of one fragment, exact",
                 CHUNKS, guaranteed);
             check(exact && !overflow && monitor.chunk_counter == 512 + CHUNKS && tails_single(0) &&
@@ -387,7 +417,8 @@
             wait_fragments(guaranteed + 1, 400000);
             for (item = 0; item < 6; item = item + 1)
                 script_fragment(random_range(0, 9), random_range(1, 4));
-            finish_query(2000000);
+            finish_query(CAPACITY_CYCLES);
+            capacity_figures(guaranteed);
             $sformat(line, "s5 overflow at eviction %0d of the run, %0d fragments dropped, longest wait %0d cycles",
                 guaranteed + 1, monitor.fragments_dropped, overflow_wait);
             check(!timed_out && status == 2 && overflow && monitor.predicted_overflow &&
@@ -398,7 +429,8 @@
             script_fragment(8, 3);
             guaranteed = 4 * CHUNKS - 3 * 4 - 3;
             reads = monitor.reads_issued;
-            finish_query(2000000);
+            finish_query(CAPACITY_CYCLES);
+            capacity_figures(guaranteed);
             $sformat(line, "s5 overflow in the flush at %0d + 1 evictions: merge ends before its first pass", guaranteed);
             check(!timed_out && status == 2 && overflow && monitor.overflow_fragment == guaranteed + 4 &&
                 records == 0 && monitor.reads_issued == reads && !monitor.passes_started, line);
@@ -582,7 +614,7 @@
         timed_out = 1'b0;
 
         scenario_hash;
-        if (CHUNKS < 1000) begin
+        if (CHUNKS < 1000 || FULL_STORE) begin
             if (only < 0 || only == 5) scenario_overflow;
         end else if (REAL) begin
             if (only < 0 || only == 1) scenario_few_groups;
@@ -604,8 +636,11 @@
         $finish(0);
     end
 
+    // the full store runs for about half a second of simulated time
+    localparam real TIME_LIMIT = FULL_STORE ? 2.0e9 : 6.0e7;
+
     initial begin
-        #60000000;
+        #(TIME_LIMIT);
         $display("FAIL time-out of the whole bench (seed %0d, cycle %0d)", first_seed, cycle);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish(0);
