@@ -152,10 +152,10 @@ QUERY_TAG is written only in idle or done.
 Hash and dispatch
 -----------------
 
-Each half's row port ends in a two-entry side register (``dispatch_side``) whose
-``row_ready`` comes from a flop, so that the take decision made across the die does not
-reach the link FIFO in the same cycle. The side registers fill whenever they have
-room. The dispatcher takes one entry per core clock from them, alternating when both
+Each half's row port ends in two two-entry side registers (``dispatch_side``) in
+series, one placed beside the half's link FIFO and one beside the take logic. Each has
+its ``row_ready`` from a flop, so that no path runs across the die and back in one
+cycle. The side registers fill whenever they have room. The dispatcher takes one entry per core clock from them, alternating when both
 halves have one, and only while the query state is run. After a half's end marker it
 takes nothing more from that half until the next arm. An entry whose tag is not the
 query tag is dropped and raises the protocol error.

@@ -242,6 +242,7 @@ module card_top #(
     // heap engines
     wire [4:0]            query_limit;
     wire                  engine_clear;
+    wire                  engine_clear_next;
     wire [ENGINES-1:0]    engine_busy;
     wire [ENGINES-1:0]    engine_token_out;
     wire [ENGINES-1:0]    engine_drain_start;
@@ -274,6 +275,17 @@ module card_top #(
     genvar engine;
     generate
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : engines
+            // Each engine has its own copy of the clear flop, which the placer puts
+            // beside it. The keep stops synthesis from merging the six copies.
+            reg clear;
+
+            (* keep *)
+            always @(posedge clk_core or negedge reset_core_n)
+                if (!reset_core_n)
+                    clear <= 1'b0;
+                else
+                    clear <= engine_clear_next;
+
             heap_engine heap (
                 .clock(clk_core),
                 .reset_n(reset_core_n),
@@ -285,7 +297,7 @@ module card_top #(
                 .in_set(in_set),
                 .in_tag(in_tag),
                 .query_limit(query_limit),
-                .clear(engine_clear),
+                .clear(clear),
                 .busy(engine_busy[engine]),
                 .token_out(engine_token_out[engine]),
                 .drain_start(engine_drain_start[engine]),
@@ -544,6 +556,7 @@ module card_top #(
         .dispatch_flush(dispatch_flush),
         .dispatch_tag_error(dispatch_tag_error),
         .engine_clear(engine_clear),
+        .engine_clear_next(engine_clear_next),
         .engine_busy(engine_busy),
         .engine_token_out(engine_token_out),
         .engine_ecc_fatal(engine_ecc_fatal),

@@ -33,6 +33,7 @@ module query_control (
     input  wire       dispatch_tag_error,
 
     output reg        engine_clear,
+    output wire       engine_clear_next,
     input  wire [5:0] engine_busy,
     input  wire [5:0] engine_token_out,
     input  wire [5:0] engine_ecc_fatal,
@@ -163,6 +164,9 @@ module query_control (
 
     wire abort_now = started && active && abort_code != STATUS_NONE;
 
+    // The card keeps a copy of engine_clear beside each engine, loaded from this.
+    assign engine_clear_next = started && (abort_now || can_arm && arm || state == MERGE && merge_clear);
+
     // end of query, two tokens from every engine
     reg [11:0] tokens;
     integer    engine;
@@ -198,7 +202,7 @@ module query_control (
         end else begin
             link_a_retrain <= 1'b0;
             link_b_retrain <= 1'b0;
-            engine_clear <= 1'b0;
+            engine_clear <= engine_clear_next;
             spill_clear <= query_start || abort_now;
             merge_start <= 1'b0;
             drain_go <= 1'b0;
@@ -232,7 +236,6 @@ module query_control (
             end else if (abort_now) begin
                 state <= ABORT;
                 status <= abort_code;
-                engine_clear <= 1'b1;
                 clear_wait <= CLEAR_WAIT;
                 link_a_retrain <= 1'b1;
                 link_b_retrain <= 1'b1;
@@ -243,7 +246,6 @@ module query_control (
                         if (arm) begin
                             state <= ARMED;
                             status <= STATUS_NONE;
-                            engine_clear <= 1'b1;
                             clear_wait <= CLEAR_WAIT;
                             tokens <= 12'd0;
                         end
@@ -267,8 +269,6 @@ module query_control (
                         end
                     end
                     MERGE: begin
-                        if (merge_clear)
-                            engine_clear <= 1'b1;
                         if (merge_done) begin
                             state <= DRAIN;
                             if (spill_overflow)

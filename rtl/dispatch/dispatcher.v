@@ -53,15 +53,36 @@ module dispatcher (
     wire         take_a;
     wire         take_b;
 
+    // Each half has two side registers: one beside its link FIFO and one beside the
+    // take logic, with ready from a flop in each, so that no path crosses the die twice.
+    wire         a_far_valid;
+    wire         a_far_ready;
+    wire [137:0] a_far_entry;
+    wire         b_far_valid;
+    wire         b_far_ready;
+    wire [137:0] b_far_entry;
+
     dispatch_side side_a (
         .clock(clock), .reset_n(reset_n), .flush(flush),
         .row_valid(link_a_row_valid), .row_ready(link_a_row_ready), .row_entry(link_a_row_entry),
+        .entry_valid(a_far_valid), .entry(a_far_entry), .entry_take(a_far_ready)
+    );
+
+    dispatch_side near_a (
+        .clock(clock), .reset_n(reset_n), .flush(flush),
+        .row_valid(a_far_valid), .row_ready(a_far_ready), .row_entry(a_far_entry),
         .entry_valid(a_valid), .entry(a_entry), .entry_take(take_a)
     );
 
     dispatch_side side_b (
         .clock(clock), .reset_n(reset_n), .flush(flush),
         .row_valid(link_b_row_valid), .row_ready(link_b_row_ready), .row_entry(link_b_row_entry),
+        .entry_valid(b_far_valid), .entry(b_far_entry), .entry_take(b_far_ready)
+    );
+
+    dispatch_side near_b (
+        .clock(clock), .reset_n(reset_n), .flush(flush),
+        .row_valid(b_far_valid), .row_ready(b_far_ready), .row_entry(b_far_entry),
         .entry_valid(b_valid), .entry(b_entry), .entry_take(take_b)
     );
 

@@ -208,6 +208,13 @@ module engine_sift (
     wire [3:0] right_first;
     wire [3:0] child_wins;
 
+`ifndef SYNTHESIS
+    // active entries follow
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && in_run && !clear && entry_active[3:0] != 4'd0 && !follow)
+            $fatal(1, "engine_sift: active stages %b in a cycle without follow", entry_active[3:0]);
+`endif
+
     genvar stage;
     generate
         for (stage = 0; stage < 4; stage = stage + 1) begin : compare
@@ -292,6 +299,13 @@ module engine_sift (
     assign access_fixed = corrected[63:0];
     assign access_error = fix_syndrome != 8'd0;
     assign access_uncorrectable = corrected_bad;
+
+`ifndef SYNTHESIS
+    // select low outside run
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && state != RUN && access_select !== 3'd0)
+            $fatal(1, "engine_sift: access_select %0d in sift state %0d", access_select, state);
+`endif
 
     // the abort is decided for all words at once from the syndromes alone, by the
     // same rule as the corrector (odd with a pointer past position 71, or even and non-zero)

@@ -453,6 +453,14 @@ module heap_engine (
         .control_heap(control_heap), .overflow_heap(s1_overflow_heap),
         .match(s1_directory_match), .heap(s1_found_heap));
 
+`ifndef SYNTHESIS
+    // no way match under control
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && control_owns && s1_directory_match !== 4'd0)
+            $fatal(1, "heap_engine: directory ways %b match while the control port owns the read",
+                   s1_directory_match);
+`endif
+
     // heap of the first matching way, tried first by a row with several matches
     integer way_index;
 

@@ -472,7 +472,7 @@ module tb_dispatcher;
         push_rows(HALF_ROWS, 4, 1, 8'h5A);
         repeat (50) @(posedge clock);
         check(rows_received == 0 && take_count == 0, "no take outside run");
-        check(head_a == 2 && head_b == 2, "side registers hold two entries each");
+        check(head_a == 4 && head_b == 4, "side registers hold four entries each");
 
         // full rate, both halves, no stalls
         push_rows(4, 1020, 0, 8'h5A);
@@ -578,7 +578,7 @@ module tb_dispatcher;
         repeat (40) @(posedge clock);
         $display("  flush: %0d rows received, %0d reserved, %0d taken before, %0d after", rows_received, dut.reserved,
                  taken_before, head_a);
-        check(rows_received == 0 && dut.reserved == 0 && head_a == taken_before + 2, "flush drops entries in flight");
+        check(rows_received == 0 && dut.reserved == 0 && head_a == taken_before + 4, "flush drops entries in flight");
 
         // merge: re-injected entries in place of the halves, not counted, no tag check
         clear_scoreboard;
