@@ -43,6 +43,7 @@ KEYWORDS = {
     "clock_stop_time": [HALF, INTEGER, INTEGER],
     "garbage": [HALF, INTEGER, INTEGER, INTEGER],
     "reset": [DOMAIN, INTEGER, TRIGGER, INTEGER, INTEGER],
+    "lock_loss": [r"[12]", INTEGER, TRIGGER, INTEGER, INTEGER],
     "abort": [INTEGER, TRIGGER, INTEGER],
     "drop_response": [INTEGER, TRIGGER, INTEGER],
     "drop_result": [INTEGER, INTEGER],

@@ -85,6 +85,13 @@ module EHXPLLL #(
     reg clock_os3 = 1'b0;
     reg locked = 1'b0;
 
+    // lock loss, set by a testbench through the hierarchical name of the instance
+    // While it is set the model behaves as under RST, with LOCK low and the outputs
+    // stopped low, which the device may also do while unlocked. Afterwards it measures
+    // the input again and locks as at power-up.
+    reg lock_loss = 1'b0;
+    wire halted = RST || lock_loss;
+
     realtime last_edge = 0.0;
     realtime input_period = 0.0;
     realtime vco_period = 0.0;
@@ -93,8 +100,8 @@ module EHXPLLL #(
     integer generation = 0;
 
     // input measurement and lock
-    always @(posedge CLKI or posedge RST) begin
-        if (RST) begin
+    always @(posedge CLKI or posedge halted) begin
+        if (halted) begin
             input_edges = 0;
             locked <= 1'b0;
             generation = generation + 1;
@@ -136,11 +143,11 @@ module EHXPLLL #(
             my_generation = generation;
             offset = phase_offset(coarse, fine, divider) * vco_period / 8.0;
             half_cycles = 0;
-            while (my_generation == generation && !RST) begin
+            while (my_generation == generation && !halted) begin
                 edge_time = start_time + offset + half_cycles * divider * vco_period / 2.0;
                 if (edge_time > $realtime)
                     #(edge_time - $realtime);
-                if (my_generation == generation && !RST) begin
+                if (my_generation == generation && !halted) begin
                     case (output_index)
                         0: clock_op = half_cycles % 2 == 0;
                         1: clock_os = half_cycles % 2 == 0;
@@ -161,25 +168,25 @@ module EHXPLLL #(
 
     always begin
         @(generation);
-        if (CLKOP_ENABLE == "ENABLED" && vco_period > 0.0 && !RST)
+        if (CLKOP_ENABLE == "ENABLED" && vco_period > 0.0 && !halted)
             run_output(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, 0);
     end
 
     always begin
         @(generation);
-        if (CLKOS_ENABLE == "ENABLED" && vco_period > 0.0 && !RST)
+        if (CLKOS_ENABLE == "ENABLED" && vco_period > 0.0 && !halted)
             run_output(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, 1);
     end
 
     always begin
         @(generation);
-        if (CLKOS2_ENABLE == "ENABLED" && vco_period > 0.0 && !RST)
+        if (CLKOS2_ENABLE == "ENABLED" && vco_period > 0.0 && !halted)
             run_output(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, 2);
     end
 
     always begin
         @(generation);
-        if (CLKOS3_ENABLE == "ENABLED" && vco_period > 0.0 && !RST)
+        if (CLKOS3_ENABLE == "ENABLED" && vco_period > 0.0 && !halted)
             run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 3);
     end
 

@@ -19,6 +19,9 @@ module rgmii_host #(
     input  wire [31:0] b_sent_query,
     input  wire [31:0] b_sent_rows,
 
+    output reg        core_pll_lock_loss,
+    output reg        eth_pll_lock_loss,
+
     output reg        finished,
     output reg [31:0] errors
 );
@@ -82,6 +85,13 @@ module rgmii_host #(
     integer reset_row [0:MAX_EVENTS-1];
     integer reset_gap [0:MAX_EVENTS-1];
     reg     reset_done [0:MAX_EVENTS-1];
+    integer lock_loss_count;
+    integer lock_loss_pll [0:MAX_EVENTS-1];
+    integer lock_loss_query [0:MAX_EVENTS-1];
+    integer lock_loss_half [0:MAX_EVENTS-1];
+    integer lock_loss_row [0:MAX_EVENTS-1];
+    integer lock_loss_time [0:MAX_EVENTS-1];
+    reg     lock_loss_done [0:MAX_EVENTS-1];
     integer abort_count;
     integer abort_query [0:MAX_EVENTS-1];
     integer abort_half [0:MAX_EVENTS-1];
@@ -186,6 +196,7 @@ module rgmii_host #(
             drift_ppm = 0.0;
             drift_period_ps = 1.0e8;
             reset_count = 0;
+            lock_loss_count = 0;
             abort_count = 0;
             drop_response_count = 0;
             drop_result_count = 0;
@@ -227,6 +238,19 @@ module rgmii_host #(
                     reset_gap[reset_count] = values[2];
                     reset_done[reset_count] = 0;
                     reset_count = reset_count + 1;
+                end else if (item == "lock_loss") begin
+                    count = $fscanf(file, "%d %d %s %d %d", values[0], values[1], name, values[2], values[3]);
+                    if (count != 5 || (values[0] != 1 && values[0] != 2)) begin
+                        $display("host: ERROR malformed lock_loss line in %0s", path);
+                        $finish;
+                    end
+                    lock_loss_pll[lock_loss_count] = values[0];
+                    lock_loss_query[lock_loss_count] = values[1];
+                    lock_loss_half[lock_loss_count] = trigger_source(name);
+                    lock_loss_row[lock_loss_count] = values[2];
+                    lock_loss_time[lock_loss_count] = values[3];
+                    lock_loss_done[lock_loss_count] = 0;
+                    lock_loss_count = lock_loss_count + 1;
                 end else if (item == "abort") begin
                     count = $fscanf(file, "%d %s %d", values[0], name, values[1]);
                     abort_query[abort_count] = values[0];
@@ -470,6 +494,14 @@ module rgmii_host #(
 
     // a transmit or core reset cuts the frame on the wire, which the host drops like any bad frame
     reg        transmit_reset;
+    integer    frames_cut;
+
+    task drop_cut_frame(input [8*48-1:0] message);
+        begin
+            frames_cut = frames_cut + 1;
+            $display("%0t ps: host: %0s", $time, message);
+        end
+    endtask
 
     always @(posedge rgmii_txc) begin
         rise_valid = rgmii_tx_ctl;
@@ -493,7 +525,7 @@ module rgmii_host #(
                 if (!frame_error)
                     take_frame;
                 else if (transmit_reset)
-                    $display("%0t ps: host: frame with TX_ER during a reset dropped", $time);
+                    drop_cut_frame("frame with TX_ER during a reset dropped");
                 else
                     fail("transmit error signalled on TX_CTL");
                 frame_length = 0;
@@ -518,7 +550,7 @@ module rgmii_host #(
                 fail("frame longer than 2,048 bytes");
             end else if (length < 64) begin
                 if (transmit_reset)
-                    $display("%0t ps: host: frame cut by the transmit reset dropped", $time);
+                    drop_cut_frame("frame cut by the transmit reset dropped");
                 else
                     fail("frame shorter than 64 bytes");
             end else begin
@@ -534,7 +566,7 @@ module rgmii_host #(
                 if (crc != {frame_byte[8 + length - 1], frame_byte[8 + length - 2],
                             frame_byte[8 + length - 3], frame_byte[8 + length - 4]}) begin
                     if (transmit_reset)
-                        $display("%0t ps: host: frame cut by the transmit reset dropped", $time);
+                        drop_cut_frame("frame cut by the transmit reset dropped");
                     else
                         fail("bad FCS on a frame from the card");
                 end else begin
@@ -752,34 +784,16 @@ module rgmii_host #(
         end
     endfunction
 
-    // domain reset with an access right behind it
-    task domain_reset(input integer event_index);
-        reg [15:0] reset_sequence;
+    // an access right behind a reset, of which only the access is retried
+    task reset_access(input [31:0] pattern);
         reg [15:0] access_sequence;
-        reg reset_answered;
         reg access_answered;
         integer attempt;
         integer seen;
         real start;
-        reg [31:0] pattern;
         begin
-            $display("%0t ps: host: reset of domain bit %0d, access %0d ns behind", $time,
-                     reset_bit[event_index], reset_gap[event_index]);
-            request_sequence = request_sequence + 1;
-            reset_sequence = request_sequence;
-            op_write[0] = 1;
-            op_address[0] = RESET_CONTROL;
-            op_data[0] = 32'h1 << reset_bit[event_index];
-            build_request(1, reset_sequence);
-            transmit_reset = reset_bit[event_index] == 2 || reset_bit[event_index] == 5;
-            watch_sequence = reset_sequence;
-            watch_answered = 0;
-            send_payload(14);
-            #(reset_gap[event_index] * 1000);
-
             request_sequence = request_sequence + 1;
             access_sequence = request_sequence;
-            pattern = 32'hC0DE0000 + event_index;
             op_write[0] = 0;
             op_address[0] = ID;
             op_data[0] = 0;
@@ -792,7 +806,6 @@ module rgmii_host #(
             build_request(3, access_sequence);
             send_payload(30);
 
-            // collect both responses, retrying only the access
             access_answered = 0;
             for (attempt = 0; attempt <= RETRIES && !access_answered; attempt = attempt + 1) begin
                 if (attempt > 0) begin
@@ -812,8 +825,6 @@ module rgmii_host #(
                     end
                 end
             end
-            transmit_reset = 0;
-            reset_answered = watch_answered;
             if (!access_answered) begin
                 fail("no response to the access behind a reset");
                 finish_run;
@@ -823,11 +834,60 @@ module rgmii_host #(
                 fail("ID read behind a reset is wrong");
             if (op_result[2] != pattern)
                 fail("SCRATCH read behind a reset does not hold the value written");
-            if (!reset_answered && reset_bit[event_index] != 5)
+        end
+    endtask
+
+    // domain reset with an access right behind it
+    task domain_reset(input integer event_index);
+        reg [15:0] reset_sequence;
+        begin
+            $display("%0t ps: host: reset of domain bit %0d, access %0d ns behind", $time,
+                     reset_bit[event_index], reset_gap[event_index]);
+            request_sequence = request_sequence + 1;
+            reset_sequence = request_sequence;
+            op_write[0] = 1;
+            op_address[0] = RESET_CONTROL;
+            op_data[0] = 32'h1 << reset_bit[event_index];
+            build_request(1, reset_sequence);
+            transmit_reset = reset_bit[event_index] == 2 || reset_bit[event_index] == 5;
+            watch_sequence = reset_sequence;
+            watch_answered = 0;
+            send_payload(14);
+            #(reset_gap[event_index] * 1000);
+
+            reset_access(32'hC0DE0000 + event_index);
+            transmit_reset = 0;
+            if (!watch_answered && reset_bit[event_index] != 5)
                 fail("reset write got no response, which only a transmit reset may cut");
-            if (!reset_answered)
+            if (!watch_answered)
                 $display("%0t ps: host: reset write unanswered", $time);
             requests_extra = requests_extra + 2;
+        end
+    endtask
+
+    // Both PLLs reset a domain that can cut a frame on the wire, so frames with a bad FCS
+    // or TX_ER are dropped until the access behind the loss is answered. A loss made while
+    // a frame is on the wire must cut it.
+    task pll_lock_loss(input integer event_index);
+        integer cut_before;
+        begin
+            cut_before = frames_cut;
+            $display("%0t ps: host: PLL %0d unlocked for %0d ns", $time, lock_loss_pll[event_index],
+                     lock_loss_time[event_index]);
+            transmit_reset = 1;
+            if (lock_loss_pll[event_index] == 1)
+                core_pll_lock_loss = 1;
+            else
+                eth_pll_lock_loss = 1;
+            #(lock_loss_time[event_index] * 1000);
+            core_pll_lock_loss = 0;
+            eth_pll_lock_loss = 0;
+
+            reset_access(32'hC0DE0100 + event_index);
+            transmit_reset = 0;
+            if (lock_loss_half[event_index] == 3 && frames_cut == cut_before)
+                fail("the frame on the wire was not cut by the lock loss");
+            requests_extra = requests_extra + 1;
         end
     endtask
 
@@ -1110,6 +1170,9 @@ module rgmii_host #(
             for (event_index = 0; event_index < reset_count; event_index = event_index + 1)
                 if (reset_query[event_index] == query && !reset_done[event_index])
                     fail("reset event never ran");
+            for (event_index = 0; event_index < lock_loss_count; event_index = event_index + 1)
+                if (lock_loss_query[event_index] == query && !lock_loss_done[event_index])
+                    fail("lock loss never ran");
             for (event_index = 0; event_index < drop_response_count; event_index = event_index + 1)
                 if (drop_response_query[event_index] == query && !drop_response_done[event_index])
                     fail("response drop never ran");
@@ -1137,6 +1200,9 @@ module rgmii_host #(
             for (index = 0; index < reset_count; index = index + 1)
                 if (reset_query[index] == query && !reset_done[index] && reset_half[index] == 3)
                     waiting_for_wire = 1;
+            for (index = 0; index < lock_loss_count; index = index + 1)
+                if (lock_loss_query[index] == query && !lock_loss_done[index] && lock_loss_half[index] == 3)
+                    waiting_for_wire = 1;
             for (index = 0; index < abort_count; index = index + 1)
                 if (abort_query[index] == query && !abort_done[index] && abort_half[index] == 3)
                     waiting_for_wire = 1;
@@ -1163,6 +1229,12 @@ module rgmii_host #(
                     reset_done[index] = 1;
                     domain_reset(index);
                 end
+            for (index = 0; index < lock_loss_count; index = index + 1)
+                if (lock_loss_query[index] == query && !lock_loss_done[index]
+                        && reached(query, lock_loss_half[index], lock_loss_row[index])) begin
+                    lock_loss_done[index] = 1;
+                    pll_lock_loss(index);
+                end
             for (index = 0; index < drop_response_count; index = index + 1)
                 if (drop_response_query[index] == query && !drop_response_done[index]
                         && reached(query, drop_response_half[index], drop_response_row[index])) begin
@@ -1175,6 +1247,8 @@ module rgmii_host #(
     initial begin
         queries_released = 0;
         queries_finished = 0;
+        core_pll_lock_loss = 0;
+        eth_pll_lock_loss = 0;
         finished = 0;
         errors = 0;
         frame_length = 0;
@@ -1187,6 +1261,7 @@ module rgmii_host #(
         watch_sequence = 0;
         watch_answered = 0;
         transmit_reset = 0;
+        frames_cut = 0;
         result_query = -1;
         result_tag = 8'h00;
         previous_tag = 8'h00;

@@ -52,6 +52,8 @@ module tb_top;
     wire [31:0] b_errors;
     wire [31:0] host_errors;
     wire        host_finished;
+    wire        core_pll_lock_loss;
+    wire        eth_pll_lock_loss;
     reg         report;
 
     pullup (mdio_io);
@@ -189,9 +191,28 @@ module tb_top;
         .a_sent_rows(a_sent_rows),
         .b_sent_query(b_sent_query),
         .b_sent_rows(b_sent_rows),
+        .core_pll_lock_loss(core_pll_lock_loss),
+        .eth_pll_lock_loss(eth_pll_lock_loss),
         .finished(host_finished),
         .errors(host_errors)
     );
+
+    // pll lock loss
+    // The gate-level run, the only build that defines NO_INCLUDES, reads a flat netlist
+    // that keeps the instance names of synthesis as escaped names.
+`ifdef NO_INCLUDES
+    always @(core_pll_lock_loss)
+        dut.\clocks.core_pll .lock_loss = core_pll_lock_loss;
+
+    always @(eth_pll_lock_loss)
+        dut.\clocks.eth_pll .lock_loss = eth_pll_lock_loss;
+`else
+    always @(core_pll_lock_loss)
+        dut.clocks.core_pll.lock_loss = core_pll_lock_loss;
+
+    always @(eth_pll_lock_loss)
+        dut.clocks.eth_pll.lock_loss = eth_pll_lock_loss;
+`endif
 
     // case settings for the card itself
     real    osc_ppm;
