@@ -176,8 +176,21 @@ module query_control (
     // halves must read aligned after a retrain has had time to take effect
     reg [5:0] retrain_hold;
     reg [3:0] clear_wait;
-    wire      engines_idle = clear_wait == 4'd0 && engine_busy == 6'd0;
-    wire      links_ready = retrain_hold == 6'd0 && link_a_aligned && link_b_aligned;
+    // engine and link status, also through flops because of where they come from
+    reg [5:0] busy_seen;
+    reg       aligned_seen;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            busy_seen <= 6'd0;
+            aligned_seen <= 1'b0;
+        end else begin
+            busy_seen <= engine_busy;
+            aligned_seen <= link_a_aligned && link_b_aligned;
+        end
+
+    wire      engines_idle = clear_wait == 4'd0 && busy_seen == 6'd0;
+    wire      links_ready = retrain_hold == 6'd0 && aligned_seen;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
