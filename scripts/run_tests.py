@@ -188,7 +188,7 @@ def prepare(case, folder, log):
         raise CaseError("expect failed")
 
 
-def simulate(case, folder, log, simulator, binary):
+def simulate(case, folder, log, simulator, binary, options=()):
     plusargs = [f"+case={case.path}", f"+rows_a={os.path.join(folder, 'half_a.rows')}",
                 f"+rows_b={os.path.join(folder, 'half_b.rows')}", f"+dump={os.path.join(folder, 'dump.txt')}",
                 f"+verilator+coverage+file+{os.path.join(folder, 'coverage.dat')}"]
@@ -196,6 +196,7 @@ def simulate(case, folder, log, simulator, binary):
         command = ["vvp", "-n", binary] + plusargs
     else:
         command = [binary] + plusargs
+    command += options
     simulation_log = os.path.join(folder, "simulation.log")
     code = run(command, simulation_log, case.timeout, cwd=folder)
     with open(simulation_log) as stream:
@@ -222,7 +223,7 @@ def compare(folder, log):
         raise CaseError(f"check failed: {last_lines(log, 2)}")
 
 
-def run_case(case, simulator, binary, work):
+def run_case(case, simulator, binary, work, options=()):
     folder = os.path.join(work, case.name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -230,7 +231,7 @@ def run_case(case, simulator, binary, work):
     start = time.monotonic()
     try:
         prepare(case, folder, log)
-        simulate(case, folder, log, simulator, binary)
+        simulate(case, folder, log, simulator, binary, options)
         compare(folder, log)
         return True, f"{time.monotonic() - start:.0f} s"
     except CaseError as error:
@@ -293,6 +294,8 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="Verilator line coverage of rtl/, summed over the cases")
     parser.add_argument("--build-options", default="", metavar="OPTIONS",
                         help="options added to the simulator's build command, such as -DNAME")
+    parser.add_argument("--run-options", default="", metavar="OPTIONS",
+                        help="options added to every simulation command, such as +verilator+rand+reset+2")
     parser.add_argument("--time-factor", type=float, default=1.0,
                         help="factor on the wall-clock limits of the build and of every case (default 1)")
     args = parser.parse_args()
@@ -322,7 +325,9 @@ def main():
 
     passed = failed = known = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = {pool.submit(run_case, case, args.simulator, binary, work): case for case in cases}
+        run_options = shlex.split(args.run_options)
+        futures = {pool.submit(run_case, case, args.simulator, binary, work, run_options): case
+                   for case in cases}
         for future in concurrent.futures.as_completed(futures):
             case = futures[future]
             good, detail = future.result()

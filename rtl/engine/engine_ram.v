@@ -18,6 +18,19 @@ module engine_ram #(
     (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:(1 << ADDRESS_BITS) - 1];
 
+`ifndef SYNTHESIS
+    // The words start at zero, as the bitstream leaves the block RAM, so that a
+    // four-state simulation reads no unknown word from an address not yet written.
+    // After a reset without reconfiguration the old contents remain instead.
+    // Synthesis is not shown the initial values, because the block RAM starts at
+    // zero without them and they would change how the engine is mapped.
+    integer word;
+
+    initial
+        for (word = 0; word < (1 << ADDRESS_BITS); word = word + 1)
+            memory[word] = {WIDTH{1'b0}};
+`endif
+
     always @(posedge clock) begin
         if (write_enable)
             memory[write_address] <= write_data;

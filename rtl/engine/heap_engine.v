@@ -843,6 +843,29 @@ module heap_engine (
         end
     end
 
+`ifndef SYNTHESIS
+    // The FIFO, the metadata and the registers that address the memories during a
+    // clear start at zero, as the bitstream leaves them. Unknown values there would
+    // reach the sift compares and the late selects in a four-state simulation,
+    // though the hardware result never depends on them. After a reset without
+    // reconfiguration they keep earlier values, which are defined but arbitrary.
+    // Synthesis is not shown the initial values, because flops and RAMs start at
+    // zero without them and init attributes change how the engine is mapped.
+    integer start;
+
+    initial begin
+        for (start = 0; start < 16; start = start + 1) begin
+            row_group[start] = 26'd0;
+            row_data[start] = 128'd0;
+        end
+        for (start = 0; start < 128; start = start + 1)
+            metadata[start] = 25'd0;
+        access_heap = 7'd0;
+        control_heap = 7'd0;
+        control_set = 9'd0;
+    end
+`endif
+
     // commits, eviction, read-out, clear and repair
 
     localparam EVICT_WAIT  = 2'd0;
