@@ -1359,6 +1359,20 @@ distributed RAM, and the Ethernet port needs three EBRs (receive FIFO, transmit 
 and request store). The user I/O count leaves out the three configuration pins of
 the flash, which the Pinout document counts as well.
 
+Floorplan
+~~~~~~~~~
+
+The placement constraints are in the pre-place script of the flow. Each link half
+and its far side register in the dispatcher are held beside the half's pins (columns
+1 to 22 or 104 to 125, rows 8 to 52), and the Ethernet port beside the RGMII pins
+(columns 1 to 26, rows 40 to 70). The 28 EBRs of each heap engine are held in a sixth
+of the die: a third of its width (columns 2 to 41, 42 to 81 or 82 to 124) and the
+upper or lower half (rows 0 to 58 with the EBR rows 22 and 46, or 59 to 95 with rows
+70 and 82), each holding 34 or 36 EBRs. The engine's logic is not constrained and
+follows its EBRs. The signals between units that the path estimate of ``make place``
+found on the worst core paths leave a flop and end in a flop, with a few LUTs at most
+between, so that such a path crosses the die once.
+
 The requirements' rule that shares an IR-drop limit between the levels of a hierarchy
 has no meaning for an FPGA image, whose supply network is fixed by the device.
 

@@ -48,7 +48,8 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the third full-size placement (2026-12-21-third-full-size-pnr), the engine timing,
+the fourth full-size placement (2026-12-22-fourth-full-size-pnr), the spill store
+overflow at full size, the third full-size placement, the engine timing,
 the unit timing, the second full-size placement, the spill and merge unit, the
 four-state run, the synthesis fit and the protocol model checks.
 
@@ -56,12 +57,13 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 42 passed, 0 failed, groups_700 (spill and merge) among them | `make ci` through `.ci/run` on a clean clone of b7a82fd with an empty HOME, 14 min 10 s |
+| top-level testbench, CI set (Verilator) | 44 passed, 0 failed, groups_700 (spill and merge) and the two PLL lock-loss cases among them | `make ci` through `.ci/run` on a clean clone of 206d4fd with an empty HOME, 12 min 9 s |
 | unit testbenches | link 49, engine 2,575 (sift, engine and replay benches, replay on seeds 1 to 3), Ethernet 99, drain 88, control and dispatch 164, SDRAM 24, spill and merge 42 checks passed | same run |
 | model unit tests | 37 passed | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M11 caught in 426 s) |
-| fit | 70,029 of 83,640 logic cells (83.7%), 42,341 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins (69,847 at 2cc1c86, before the two refactors after it) | pack step of the same run |
+| fit | 70,391 of 83,640 logic cells (84.2%), 43,295 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, clk_core routed on global 7 | pack check of the same run, and the routing logs of 0f06a4d |
+| spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
@@ -70,51 +72,55 @@ Met, with the run that shows it:
 | protocol model checks | link 5.2 M states in 239 s, engine 1.47 M and 1.65 M states in about 125 s each, 4 link and 13 engine planted variants caught | `make model`, `make model-planted` (runs/ model checks) |
 | line coverage of rtl/ over the CI set | 93.2% (2,957 of 3,172 lines) | `make test-coverage` on fda7d83 (the RTL of 463106a) |
 | gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on the netlists of 463106a and 2cc1c86 |
-| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on c910aa6 (runs/ four-state run) |
-| link half clocks after placement | 152 to 180 MHz for link A, 156 to 174 MHz for link B on seeds 1 to 3 (150 MHz target) | placement estimates of 0f06a4d with the link floorplan |
+| four-state run | no unknown control output after the first frame, in both Icarus cases (85 s and 96 s) | `make test-icarus` on 206d4fd (runs/ four-state run) |
 
 ## Known issues
 
-1. The full-size run has no routed result. The card of 0f06a4d packs into 72,554 of
-   83,640 logic cells (86.7%) and 187 of 208 block RAMs, above the 70% density that
-   the static placer spreads to, and router1 still had 137,000 to 205,000 of its
-   310,600 arcs to route on seeds 1 to 4 after 107 minutes and 100,000 to 137,000
-   after 233 minutes on seeds 1, 2 and 4, falling by fewer than 300 a minute. Router2 diverged after five iterations on seeds 1 and 2 (overuse 64,000
-   to 72,000, spread over the whole die and carried by the six engines), and the
-   HeAP placer with a density target of 0.8 failed to legalize a carry chain. So
-   there is no routed fmax per clock, no bitstream from a full run and no routed
-   picture; the picture in runs/ is the placement of seed 1 (run record
-   2026-12-21-third-full-size-pnr). Putting clk_core back on the global network
-   (it had been left on the fabric) did not make routing faster. A build-folder
-   experiment with the error injection datapath tied off (81.8% full) had 90,000
-   to 133,000 arcs left after an hour, about half the full card's figure, and 45,000
-   to 68,000 after 130 minutes, still slowing.
-2. The core clock is not met. The heap engine reaches 100.25 and 96.56 MHz out of
-   context on seeds 1 and 2 (463106a, runs/ engine timing) against the 117 MHz
-   margin target. Its worst paths are the metadata read into the S4 decision (9.97
-   and 10.36 ns), the key compares into the probe selects and the sift step (9.68 ns,
-   4.10 ns of it the block RAM's clock-to-output). Faster figures need a change of the
-   engine's cycle behaviour, for example an output register on the level memories
-   (about 6.0 ns for the sift step). The card's post-placement estimate stays at 39
-   to 44 MHz on four seeds (0f06a4d), which nextpnr cannot explain before routing.
-   Combinational paths between units were found in the netlist: engine `in_ready`
-   from the engine's `clear` input, and the spill clear of query control from the
-   error inputs. The third, from every engine's `in_ready` to every `in_valid` of the
-   dispatcher, was removed in f02d1bf (not yet placed).
-3. A heap engine of 0f06a4d packs into 10,087 logic cells out of context
-   (`nextpnr-ecp5 --pack-only`), and at 463106a it takes 10,048 LUTs with the
-   hierarchy kept, 1.8 times the requirements' estimate. The six engines are about
-   60,500 of the card's 72,554 cells (0f06a4d). The ECC_INJECT datapath was 818 of
-   them per engine (measured with `inject_arm` tied low, run record
-   2026-12-21-third-full-size-pnr). Since 2cc1c86 it holds its flip patterns in
-   flip-flops and takes about 120 (9,436 packed cells per engine against 10,100,
-   out of context), which brings the card from 73,582 cells (88.0%, 463106a) to 69,847 (83.5%, pack step of the CI run on 2cc1c86).
-   That card has not been placed. The engine's area has to come down further before
-   the card can route; the sift (4,466 LUT4, 412 CCU2C and 2,717 flip-flops of the
-   engine at 0f06a4d) is the largest part.
-4. Link B reaches only 145 MHz after placement on seed 4 (the other seeds and link A
-   are above 150 MHz with the floorplan). These are estimates, not routed figures.
-   The link's SCLK logic alone passes its 200 MHz margin target by 0.2% and 0.7%.
+1. The full-size run has no routed result. The card packs into 70,029 to 70,352 of
+   83,640 logic cells (83.7 to 84.1%) and 187 of 208 block RAMs, above the 70% density
+   that the static placer spreads to. This round (run record
+   2026-12-22-fourth-full-size-pnr) made every crossing between units start and end
+   at a flop and floorplanned the engines' block RAMs, which cut the placer's
+   wirelength by a fifth and left about half as many arcs to route at every time:
+   on c8394ae, router1 had 53,611 to 67,255 of its 317,000 arcs left after 80 minutes
+   where 9e7203a had 170,570 to 206,642. It then slowed to a few hundred arcs a
+   minute and stopped converging (40,162 left on the best seed after 111 minutes). Router2 on
+   the same placement went from an overuse of 151,360 to 46,506 in seven iterations
+   and then rose again, as it had on earlier netlists. So there is still no routed
+   fmax per clock, no bitstream from a full run and no routed picture; the picture in
+   runs/ is a placement. The remaining fill is the engines' (6 x about 9,400 logic
+   cells).
+2. The core clock is not met, and no routed figure exists for it. After placement
+   nextpnr estimates 46 to 59 MHz for clk_core on seeds 1 to 4 of c8394ae and
+   ee00ea8 (40 to 51 MHz on 9e7203a) against 87.5 MHz. `make place` and
+   scripts/placed_paths.py trace the estimate: the worst paths of every netlist so
+   far crossed the die two to four times through LUTs that synthesis had spread over
+   several units, and each one found was moved onto flop-to-flop crossings (55f884d,
+   c8394ae, ee00ea8, e739695). e739695, placed alone on seed 3, gives 65.7 MHz, and
+   its worst estimated paths lie inside the engines, from the S4 syndromes through
+   the error decision into the memory write enables and the injection flip
+   registers (not routed). The heap engine
+   alone reaches 100.25 and 96.56 MHz out of context on seeds 1 and 2 (463106a, runs/
+   engine timing) against the 117 MHz margin target. Its worst paths are the
+   metadata read into the S4 decision, the key compares into the probe selects and
+   the sift step (9.68 ns, 4.10 ns of it the block RAM's clock-to-output); in the
+   card the S4 error decision also reaches the flip registers of error injection
+   through their sync reset. Faster figures need a change of the engine's cycle
+   behaviour, for example an output register on the level memories (about 6.0 ns for
+   the sift step).
+3. A heap engine packs into about 9,400 logic cells out of context (2cc1c86), 1.7
+   times the requirements' estimate, and the six engines are about 56,500 of the
+   card's 70,000. Synthesized alone (7,805 LUT4 and 567 CCU2C at b7a82fd), the sift
+   takes 4,162 LUT4 and 421 CCU2C: its eight syndrome decoders about 670 LUT4, the
+   level write ports with their injection flips about 740 and the winner select
+   about 600, measured by replacing each with a trivial stand-in. The four SEC-DED
+   correctors of the probe and the sift take about 60 LUT4 beyond their XORs, so
+   sharing them saves nothing. No cut large enough to bring the card near 70% has
+   been found that keeps the function.
+4. Link A and link B reach 142.9 to 187.8 MHz after placement on ee00ea8 and 159.9
+   to 173.6 MHz on c8394ae (150 MHz target; link B falls below it on seed 2 of
+   ee00ea8, link A on seed 3). These are estimates, not routed figures. The link's
+   SCLK logic alone passes its 200 MHz margin target by 0.2% and 0.7%.
 5. Hold: nextpnr's final timing analysis checks min delay against the cells' hold
    times and prints a violation count only when it is not zero, and the report script
    fails on any such line. No design with a known hold violation was run to show that
@@ -130,10 +136,12 @@ Met, with the run that shows it:
    DELAYF uses one fixed tap with no eye scan.
 7. Not built or not run: the multiboot image (ecpmulti is not called by the flow,
    because it needs a routed golden and update bitstream), a flash model for the
-   flash guard, loss of PLL lock in simulation, the gate-level run of any case but
-   few_groups, overflow at the full
-   65,024 chunks (the spill bench runs it on a store of 10 chunks), and the later
-   bottom-N and row-count change (R14).
+   flash guard, the gate-level run of any case but few_groups, overflow at the full
+   65,024 chunks with the SDRAM controller and devices (the spill bench's
+   capacity-full target runs it with the behavioral port model, at N = 5 and with
+   four partitions only), the lock-loss cases in Icarus, a PLL that keeps running
+   at a wrong frequency while unlocked, and the later bottom-N and row-count change
+   (R14).
 8. The model checks run at the smallest sizes (N = 2, two heaps, one way per set).
    At that size neither the scoreboard nor the eviction's wait for the sift pipeline
    can be shown to be needed: the model passes without them, because its sift writes
@@ -152,13 +160,19 @@ Met, with the run that shows it:
    EVICTIONS also counts evictions of abandoned merge passes. Since c4d7a72 the
    error events of the engine's control reads (eviction and read-out) pulse two
    cycles later than before, which no document states. Three timing changes of
-   463106a rest on rules that no check states: the engine holds the sift's
-   `access_select` low outside its run state (the sift bench always drives it low),
-   every directory way misses while the control port owns the read, and an active
-   sift entry never meets a cycle in which its stage does not follow its own address.
-   The benches pass with them, but no assertion checks them. The function that
-   places a data bit at its Hamming position is written three times, once in each
-   SEC-DED module, where one include file could serve.
+   463106a rest on rules that are now checked on every clock by simulation
+   assertions (access_select zero outside the sift's run state, no directory way
+   match while the control port owns the read, follow in every cycle with an active
+   sift entry), and none fired in the engine benches or the CI set. Since 55f884d an
+   engine drops a row offered in the cycle of a clear request and a retire frees its
+   FIFO entry for the port a cycle later; a card-level assertion checks that a row
+   meets a clear only at an abort, but no bench offers a row in that cycle to an
+   engine alone. Since 206d4fd the engine's memories and three clear-sweep registers
+   start at zero in simulation only, as the bitstream leaves them. The gate-level
+   build reaches the PLL models through escaped instance names, chosen by the
+   NO_INCLUDES define that only that build sets. The function that places a data
+   bit at its Hamming position is written three times, once in each SEC-DED module,
+   where one include file could serve.
 10. Line coverage shows the SEC-DED modules at 0%: the only lines Verilator
    instruments there are constant functions evaluated at elaboration, and the
    continuous assignments that do the work carry no line points. Corrections are seen
