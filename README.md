@@ -71,7 +71,7 @@ Met, with the run that shows it:
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | protocol model checks | link 5.2 M states in 239 s, engine 1.47 M and 1.65 M states in about 125 s each, 4 link and 13 engine planted variants caught | `make model`, `make model-planted` (runs/ model checks) |
 | line coverage of rtl/ over the CI set | 93.2% (2,957 of 3,172 lines) | `make test-coverage` on fda7d83 (the RTL of 463106a) |
-| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on the netlists of 463106a and 2cc1c86 |
+| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on the netlists of 463106a, 2cc1c86 and 206d4fd |
 | four-state run | no unknown control output after the first frame, in both Icarus cases (85 s and 96 s) | `make test-icarus` on 206d4fd (runs/ four-state run) |
 
 ## Known issues

@@ -58,6 +58,10 @@ The same floorplan with every engine cell held in a strip of a sixth of the widt
 made the static placer's final legalisation run for more than 30 minutes without
 end, and was dropped.
 
+The placement of c8394ae on seed 4, the seed that routed furthest, is drawn in
+2026-12-22-fourth-full-size-placement.png (`--no-route --textcfg` and
+scripts/placement_png.py; darker tiles hold more used slices, block RAM rows in blue).
+
 ## Post-placement estimates
 
 MHz, from the nextpnr logs (not timing results):
