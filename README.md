@@ -62,7 +62,8 @@ Met, with the run that shows it:
 | model unit tests | 37 passed | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run (M11 caught in 426 s) |
 | fit | 70,391 of 83,640 logic cells (84.2%), 43,295 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
-| global clocks | 8 promoted clocks, clk_core routed on global 7 | pack check of the same run, and the routing logs of 0f06a4d |
+| global clocks | 8 promoted clocks, every one routed on a global network | pack check of the same run, and the routed full-size run of c8394ae, seed 4 |
+| full-size place and route | routed, bitstream packed; clk_eth_tx 188.11, rgmii_rxc 185.87, clk_sdram 166.78, link_a_sclk 193.50, link_b_sclk 173.61 MHz (all met); clk_core 74.81 MHz (not met, known issue 2); no hold violation reported | `make pnr-seeds` on c8394ae, seed 4 only (runs/ fourth full-size placement) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
@@ -76,30 +77,32 @@ Met, with the run that shows it:
 
 ## Known issues
 
-1. The full-size run has no routed result. The card packs into 70,029 to 70,352 of
-   83,640 logic cells (83.7 to 84.1%) and 187 of 208 block RAMs, above the 70% density
-   that the static placer spreads to. This round (run record
-   2026-12-22-fourth-full-size-pnr) made every crossing between units start and end
-   at a flop and floorplanned the engines' block RAMs, which cut the placer's
-   wirelength by a fifth and left about half as many arcs to route at every time:
-   on c8394ae, router1 had 53,611 to 67,255 of its 317,000 arcs left after 80 minutes
-   where 9e7203a had 170,570 to 206,642. It then slowed to a few hundred arcs a
-   minute and stopped converging (40,162 left on the best seed after 111 minutes). Router2 on
-   the same placement went from an overuse of 151,360 to 46,506 in seven iterations
-   and then rose again, as it had on earlier netlists. So there is still no routed
-   fmax per clock, no bitstream from a full run and no routed picture; the picture in
-   runs/ is a placement. The remaining fill is the engines' (6 x about 9,400 logic
-   cells).
-2. The core clock is not met, and no routed figure exists for it. After placement
-   nextpnr estimates 46 to 59 MHz for clk_core on seeds 1 to 4 of c8394ae and
-   ee00ea8 (40 to 51 MHz on 9e7203a) against 87.5 MHz. `make place` and
+1. Only one seed of the full-size card has routed. Seed 4 of c8394ae routed in 3 h 29
+   min of router1 (run record 2026-12-22-fourth-full-size-pnr) and its bitstream
+   packs; seeds 1 to 3 of c8394ae were stopped unrouted, and seeds 1, 2 and 4 of
+   ee00ea8 still had about 30,000 of 317,000 arcs left after 165 minutes. The
+   requirements ask for every clock met on the committed seed and one other, which no
+   netlist has. The card packs into 70,041 to 70,391 of 83,640 logic cells (83.7 to
+   84.2%), above the 70% density the static placer spreads to. This round made every
+   crossing between units that the path estimate found start and end at a flop and
+   floorplanned the engines' block RAMs, which cut the placer's wirelength by a fifth
+   and left about a third as many arcs at 80 minutes (53,611 to 67,255 on c8394ae
+   against 170,570 to 206,642 on 9e7203a). Router2 on seed 1 of c8394ae fell from an
+   overuse of 151,360 to 46,506 in seven iterations and then rose again. The
+   remaining fill is the engines' (6 x about 9,400 logic cells).
+2. The core clock is not met. Routed, seed 4 of c8394ae reaches 74.81 MHz against
+   87.5 MHz (every other clock passes there, hold shows no violation). Its worst
+   path (13.37 ns) runs from the SDRAM read FIFO's block RAM output through the spill
+   reader's parse of the rank words. After placement nextpnr estimates 46 to 59 MHz
+   for clk_core on seeds 1 to 4 of c8394ae and ee00ea8 (40 to 51 MHz on 9e7203a),
+   and 53.83 MHz for the placement that then routed at 74.81 MHz. `make place` and
    scripts/placed_paths.py trace the estimate: the worst paths of every netlist so
    far crossed the die two to four times through LUTs that synthesis had spread over
    several units, and each one found was moved onto flop-to-flop crossings (55f884d,
    c8394ae, ee00ea8, e739695). e739695, placed alone on seed 3, gives 65.7 MHz, and
    its worst estimated paths lie inside the engines, from the S4 syndromes through
    the error decision into the memory write enables and the injection flip
-   registers (not routed). The heap engine
+   registers, placed but not routed; these follow the spill reader. The heap engine
    alone reaches 100.25 and 96.56 MHz out of context on seeds 1 and 2 (463106a, runs/
    engine timing) against the 117 MHz margin target. Its worst paths are the
    metadata read into the S4 decision, the key compares into the probe selects and
@@ -117,9 +120,9 @@ Met, with the run that shows it:
    correctors of the probe and the sift take about 60 LUT4 beyond their XORs, so
    sharing them saves nothing. No cut large enough to bring the card near 70% has
    been found that keeps the function.
-4. Link A and link B reach 142.9 to 187.8 MHz after placement on ee00ea8 and 159.9
-   to 173.6 MHz on c8394ae (150 MHz target; link B falls below it on seed 2 of
-   ee00ea8, link A on seed 3). These are estimates, not routed figures. The link's
+4. Link A and link B reach 193.50 and 173.61 MHz routed on seed 4 of c8394ae, but
+   only 142.9 to 187.8 MHz after placement on the seeds of ee00ea8 (150 MHz target;
+   link B falls below it on seed 2, link A on seed 3), which have not routed. The link's
    SCLK logic alone passes its 200 MHz margin target by 0.2% and 0.7%.
 5. Hold: nextpnr's final timing analysis checks min delay against the cells' hold
    times and prints a violation count only when it is not zero, and the report script
@@ -135,7 +138,8 @@ Met, with the run that shows it:
    assumed 25 ps, and the 600 Mb/s link sampling window is not analysed.
    DELAYF uses one fixed tap with no eye scan.
 7. Not built or not run: the multiboot image (ecpmulti is not called by the flow,
-   because it needs a routed golden and update bitstream), a flash model for the
+   because it needs a routed golden and a routed update bitstream, and only one
+   golden image has routed), a flash model for the
    flash guard, the gate-level run of any case but few_groups, overflow at the full
    65,024 chunks with the SDRAM controller and devices (the spill bench's
    capacity-full target runs it with the behavioral port model, at N = 5 and with

@@ -58,9 +58,9 @@ The same floorplan with every engine cell held in a strip of a sixth of the widt
 made the static placer's final legalisation run for more than 30 minutes without
 end, and was dropped.
 
-The placement of c8394ae on seed 4, the seed that routed furthest, is drawn in
-2026-12-22-fourth-full-size-placement.png (`--no-route --textcfg` and
-scripts/placement_png.py; darker tiles hold more used slices, block RAM rows in blue).
+The routed placement of c8394ae on seed 4 is drawn in
+2026-12-22-fourth-full-size-placement.png (scripts/placement_png.py on the routed
+configuration; darker tiles hold more used slices, block RAM rows in blue).
 
 ## Post-placement estimates
 
@@ -102,10 +102,62 @@ Router2 was run on the placement of c8394ae, seed 1 (`--router router2 --threads
 Overused wires fell from 151,360 to 46,506 in seven iterations and then rose to
 54,469 by the tenth, as on earlier netlists, and the run was stopped.
 
+## Routed result
+
+Seed 4 of c8394ae finished routing after 12,550 s of router1 (3 h 29 min), with
+40,162 arcs left at 111 minutes, 21,387 at 169 minutes and 9,678 at 194 minutes. It
+is the first routed full-size card. ecppack packed its bitstream (1,877,287 bytes,
+`--compress`). From its summary (scripts/pnr_report.py on report.json and the log):
+
+```
+clock              target MHz constraint MHz  fmax MHz  slack ns  result
+clk_core                87.50          87.50     74.81    -1.938  FAIL
+clk_eth_tx             125.00         125.00    188.11     2.684  pass
+clk_osc                 25.00          25.00    235.52    35.754  pass
+clk_sdram              100.00         100.00    166.78     4.004  pass
+link_a_sclk            150.00         150.01    193.50     1.499  pass
+link_b_sclk            150.00         150.01    173.61     0.907  pass
+rgmii_rxc              125.00         125.00    185.87     2.620  pass
+no path inside the domain, not checked: clk_sdram_capture, link_a_eclk, link_b_eclk
+hold: 0 violations reported by nextpnr's min-delay check of the routed design
+globals: every promoted clock is routed on a global network
+```
+
+The routed core clock (74.81 MHz) is well above the placer's estimate for the same
+placement (53.83 MHz). Every clock but clk_core meets its target on this seed. The
+worst core path (13.37 ns, 7.05 ns of it logic) starts at the SDRAM read FIFO's block
+RAM output (4.10 ns clock-to-output) and runs through the spill reader's parse of
+the rank words (the non-zero test of a rank and the count of non-zero slots) into a
+flop of the spill unit. It is no longer a path between units or inside an engine.
+The longest routed crossings between clock domains are 8.15 ns (clk_core to
+link_a_sclk) and 7.41 ns (clk_core to link_b_sclk).
+
+Fit of the routed netlist, synthesized per unit with the hierarchy kept (`make synth`
+on c8394ae; LUTs count LUT4 plus two per CCU2C), against the requirements' estimate
+and the plan's block RAMs:
+
+| Unit | Count | LUTs each | Estimate, all instances | EBRs each | Planned EBRs |
+|---|---|---|---|---|---|
+| link receiver half | 2 | 2,069 | 3,000 | 4 | 4 |
+| hash and dispatch | 1 | 1,323 | 2,500 | 0 | 6 |
+| heap engine | 6 | 9,418 | 33,000 | 28 | 126 |
+| spill and merge | 1 | 1,834 | 3,000 | 4 | 6 |
+| SDRAM controller | 1 | 510 | 1,500 | 2 | 2 |
+| result drain | 1 | 1,814 | 1,500 | 2 | 2 |
+| Ethernet port | 1 | 1,441 | 2,500 | 3 | 4 |
+| control (register file, query control, resets, flash) | 1 | 1,164 | 800 | 0 | 0 |
+
+The flattened netlist packs into 70,041 logic cells (83.7%), 42,729 flip-flops and
+187 EBRs. The other three seeds of c8394ae were stopped unrouted (seeds 1 and 2 at
+54,136 and 47,883 arcs after 110 minutes, seed 3 at 98,822 after 50 minutes), and
+seeds 1, 2 and 4 of ee00ea8 had 29,091 to 30,623 arcs left after about 165 minutes
+when this record was written (seed 3 was stopped at 61 minutes with 97,432).
+
 ## Next
 
-The card stops converging at about 40,000 to 50,000 arcs on its best seeds, with
-nothing but engines left to cut. The next steps are an engine that fits in fewer
-cells (the level write ports and the winner select of the sift are the candidates
-that keep the function) and, for the core clock, the routed path list that a
-finished run will give.
+One seed in four routes in three and a half hours, so the card is still close to
+what router1 can route. For the core clock the next step is the spill reader's parse
+of the SDRAM read data behind a flop, then the engine paths that e739695's estimate
+puts next (S4 error decision into the write enables and injection flips). For
+routing time, an engine that fits in fewer cells (the level write ports and the
+winner select of the sift are the candidates that keep the function).
