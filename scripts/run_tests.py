@@ -60,6 +60,12 @@ KEYWORDS = {
     "request": [INTEGER, INTEGER],
     "cause_race": [INTEGER],
     "ack_back": [INTEGER, INTEGER, INTEGER],
+    "at": [INTEGER, TRIGGER, INTEGER, INTEGER],
+    "request_pair": [INTEGER],
+    "cause_delay": [INTEGER],
+    "retry_moved": [INTEGER],
+    "final_ack_abort": [INTEGER],
+    "host_move": [INTEGER, TRIGGER, INTEGER],
 }
 
 

@@ -29,6 +29,7 @@ module rgmii_host #(
 
     localparam [47:0] CARD_MAC = 48'h02_00_00_00_00_01;
     localparam [47:0] HOST_MAC = 48'h02_00_00_00_00_FE;
+    localparam [47:0] MOVED_HOST_MAC = 48'h02_00_00_00_00_FD;
     localparam [15:0] ETHERTYPE = 16'h88B5;
 
     localparam [11:0] ID = 12'h000;
@@ -55,11 +56,14 @@ module rgmii_host #(
     localparam [11:0] RESULT_REFUSED = 12'h023;
     localparam [11:0] RESET_CONTROL = 12'h028;
     localparam [11:0] RESET_CAUSE = 12'h029;
+    localparam [11:0] MAC_LOW = 12'h040;
+    localparam [11:0] MAC_HIGH = 12'h041;
     localparam [11:0] ECC_INJECT = 12'h050;
 
     localparam [31:0] ID_VALUE = 32'h514F4331;
 
     localparam STATE_IDLE = 0;
+    localparam STATE_ARMED = 1;
     localparam STATE_RUN = 2;
     localparam STATE_DRAIN = 4;
     localparam STATE_DONE = 5;
@@ -126,6 +130,29 @@ module rgmii_host #(
     integer ack_back_frames [0:MAX_EVENTS-1];
     integer ack_back_step [0:MAX_EVENTS-1];
     reg     ack_back_done [0:MAX_EVENTS-1];
+    integer at_count;
+    integer at_query [0:MAX_EVENTS-1];
+    integer at_half [0:MAX_EVENTS-1];
+    integer at_row [0:MAX_EVENTS-1];
+    integer at_first [0:MAX_EVENTS-1];
+    integer at_length [0:MAX_EVENTS-1];
+    reg     at_done [0:MAX_EVENTS-1];
+    integer at_pending;
+    reg     write_deferred [0:MAX_ACCESSES-1];
+    integer pair_count;
+    integer pair_query [0:MAX_EVENTS-1];
+    integer delay_count;
+    integer delay_query [0:MAX_EVENTS-1];
+    integer moved_count;
+    integer moved_query [0:MAX_EVENTS-1];
+    integer final_abort_count;
+    integer final_abort_query [0:MAX_EVENTS-1];
+    reg     final_abort_done [0:MAX_EVENTS-1];
+    integer host_move_count;
+    integer host_move_query [0:MAX_EVENTS-1];
+    integer host_move_half [0:MAX_EVENTS-1];
+    integer host_move_row [0:MAX_EVENTS-1];
+    reg     host_move_done [0:MAX_EVENTS-1];
     integer check_count;
     integer check_query [0:MAX_EVENTS-1];
     reg [11:0] check_address [0:MAX_EVENTS-1];
@@ -218,6 +245,13 @@ module rgmii_host #(
             group_pending = 1;
             cause_race_count = 0;
             ack_back_count = 0;
+            at_count = 0;
+            at_pending = 0;
+            pair_count = 0;
+            delay_count = 0;
+            moved_count = 0;
+            final_abort_count = 0;
+            host_move_count = 0;
             check_count = 0;
             tail_us = 0;
             query_timeout = 4.0e9;
@@ -312,6 +346,14 @@ module rgmii_host #(
                     write_value[write_count] = values[2];
                     write_group[write_count] = group_pending;
                     group_pending = 1;
+                    write_deferred[write_count] = at_pending > 0;
+                    if (at_pending > 0) begin
+                        if (item == "wait" || values[0] != at_query[at_count - 1]) begin
+                            $display("host: ERROR an at line takes write and read lines of its own query in %0s", path);
+                            $finish;
+                        end
+                        at_pending = at_pending - 1;
+                    end
                     write_count = write_count + 1;
                 end else if (item == "request") begin
                     count = $fscanf(file, "%d %d", values[0], values[1]);
@@ -320,6 +362,45 @@ module rgmii_host #(
                         $finish;
                     end
                     group_pending = values[1];
+                end else if (item == "at") begin
+                    count = $fscanf(file, "%d %s %d %d", values[0], name, values[1], values[2]);
+                    if (count != 4 || values[2] < 1 || values[2] > 64 || at_pending > 0) begin
+                        $display("host: ERROR malformed at line in %0s", path);
+                        $finish;
+                    end
+                    at_query[at_count] = values[0];
+                    at_half[at_count] = trigger_source(name);
+                    at_row[at_count] = values[1];
+                    at_first[at_count] = write_count;
+                    at_length[at_count] = values[2];
+                    at_done[at_count] = 0;
+                    at_count = at_count + 1;
+                    at_pending = values[2];
+                    group_pending = values[2];
+                end else if (item == "request_pair") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    pair_query[pair_count] = values[0];
+                    pair_count = pair_count + 1;
+                end else if (item == "cause_delay") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    delay_query[delay_count] = values[0];
+                    delay_count = delay_count + 1;
+                end else if (item == "retry_moved") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    moved_query[moved_count] = values[0];
+                    moved_count = moved_count + 1;
+                end else if (item == "final_ack_abort") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    final_abort_query[final_abort_count] = values[0];
+                    final_abort_done[final_abort_count] = 0;
+                    final_abort_count = final_abort_count + 1;
+                end else if (item == "host_move") begin
+                    count = $fscanf(file, "%d %s %d", values[0], name, values[1]);
+                    host_move_query[host_move_count] = values[0];
+                    host_move_half[host_move_count] = trigger_source(name);
+                    host_move_row[host_move_count] = values[1];
+                    host_move_done[host_move_count] = 0;
+                    host_move_count = host_move_count + 1;
                 end else if (item == "cause_race") begin
                     count = $fscanf(file, "%d", values[0]);
                     cause_race_query[cause_race_count] = values[0];
@@ -351,6 +432,10 @@ module rgmii_host #(
                 count = $fgets(rest, file);
             end
             $fclose(file);
+            if (at_pending > 0) begin
+                $display("host: ERROR an at line is not followed by enough write and read lines in %0s", path);
+                $finish;
+            end
 
             // tags and limits come from half A
             path = 0;
@@ -403,6 +488,14 @@ module rgmii_host #(
 
     reg [7:0] payload [0:1599];
 
+    // The card's address changes with MAC_LOW and MAC_HIGH writes, and a frame from the
+    // card must come from the address before the latest change or the one after it.
+    reg [47:0] card_address;
+    reg [47:0] card_address_before;
+    reg [47:0] host_address;
+    reg [47:0] host_address_before;
+    reg        host_moving;
+
     task send_payload(input integer length);
         integer index;
         integer frame_length;
@@ -414,8 +507,8 @@ module rgmii_host #(
                 wire_byte[index] = 8'h55;
             wire_byte[7] = 8'hD5;
             for (index = 0; index < 6; index = index + 1) begin
-                wire_byte[8 + index] = CARD_MAC[47 - 8 * index -: 8];
-                wire_byte[14 + index] = HOST_MAC[47 - 8 * index -: 8];
+                wire_byte[8 + index] = card_address[47 - 8 * index -: 8];
+                wire_byte[14 + index] = host_address[47 - 8 * index -: 8];
             end
             wire_byte[20] = ETHERTYPE[15:8];
             wire_byte[21] = ETHERTYPE[7:0];
@@ -609,6 +702,7 @@ module rgmii_host #(
         integer length;
         reg [31:0] crc;
         reg [47:0] destination;
+        reg [47:0] source;
         reg [15:0] ethertype;
         begin
             frames_received = frames_received + 1;
@@ -637,13 +731,24 @@ module rgmii_host #(
                     else
                         fail("bad FCS on a frame from the card");
                 end else begin
-                    for (index = 0; index < 6; index = index + 1)
+                    for (index = 0; index < 6; index = index + 1) begin
                         destination[47 - 8 * index -: 8] = frame_byte[8 + index];
+                        source[47 - 8 * index -: 8] = frame_byte[14 + index];
+                    end
                     ethertype = {frame_byte[20], frame_byte[21]};
-                    if (destination != HOST_MAC || ethertype != ETHERTYPE)
+                    if ((destination != host_address && !(host_moving && destination == host_address_before))
+                            || ethertype != ETHERTYPE) begin
+                        $display("%0t ps: host: frame for %012x, kind %02x, number %0d", $time, destination,
+                                 frame_byte[22], {frame_byte[24], frame_byte[25]});
                         fail("frame for another address or EtherType");
-                    else
+                    end else if (source != card_address && source != card_address_before) begin
+                        $display("%0t ps: host: frame from %012x, kind %02x, number %0d, card at %012x or %012x",
+                                 $time, source, frame_byte[22], {frame_byte[24], frame_byte[25]}, card_address,
+                                 card_address_before);
+                        fail("frame from a source address that the card never held");
+                    end else begin
                         take_payload(length - 18);
+                    end
                 end
             end
         end
@@ -668,6 +773,11 @@ module rgmii_host #(
                         response[index] = frame_byte[22 + index];
                     response_length = length;
                     responses = responses + 1;
+                    for (index = 0; index < 2; index = index + 1)
+                        if (saved_order[index] == 0 && {frame_byte[24], frame_byte[25]} == saved_sequence[index]) begin
+                            saved_order[index] = responses;
+                            saved_data[index] = {frame_byte[32], frame_byte[33], frame_byte[34], frame_byte[35]};
+                        end
                     if ({frame_byte[24], frame_byte[25]} == watch_sequence)
                         watch_answered = 1;
                 end
@@ -716,6 +826,11 @@ module rgmii_host #(
             end
         end
     endtask
+
+    // responses kept by sequence number while two requests are in flight
+    reg [15:0] saved_sequence [0:1];
+    integer    saved_order [0:1];
+    reg [31:0] saved_data [0:1];
 
     // register requests
     reg        op_write [0:63];
@@ -794,6 +909,24 @@ module rgmii_host #(
         end
     endtask
 
+    task follow_card_address(input integer op_count);
+        integer index;
+        reg [47:0] written;
+        begin
+            written = card_address;
+            for (index = 0; index < op_count; index = index + 1)
+                if (op_write[index] && op_address[index] == MAC_LOW)
+                    written[31:0] = op_data[index];
+                else if (op_write[index] && op_address[index] == MAC_HIGH)
+                    written[47:32] = op_data[index][15:0];
+            if (written != card_address) begin
+                $display("%0t ps: host: card address %012x after this request", $time, written);
+                card_address_before = card_address;
+                card_address = written;
+            end
+        end
+    endtask
+
     task transact(input integer op_count);
         integer attempt;
         reg arrived;
@@ -809,6 +942,8 @@ module rgmii_host #(
                     build_request(op_count, request_sequence);
                 end
                 send_payload(6 + 8 * op_count);
+                if (attempt == 0)
+                    follow_card_address(op_count);
                 await_response(request_sequence, RESPONSE_TIMEOUT, arrived);
             end
             if (!arrived) begin
@@ -1016,6 +1151,7 @@ module rgmii_host #(
     real query_start;
     reg query_over;
     reg aborted;
+    integer abort_index;
 
     // The testbench makes a PLL 2 lock loss right after the next RESET_CAUSE read that the
     // card completes while cause_trigger is set, and clears it (tb_top).
@@ -1096,6 +1232,186 @@ module rgmii_host #(
                 fail("RESULT_ACK moved backwards");
             if (op_result[3] != acks_refused)
                 fail("RESULT_REFUSED does not count the refused RESULT_ACK writes");
+        end
+    endtask
+
+    // two requests in flight, then the first sent again once the second has executed
+    task request_pair(input integer query);
+        reg [15:0] first;
+        reg [15:0] second;
+        reg [31:0] pattern;
+        reg arrived;
+        real start;
+        begin
+            pattern = 32'hA5A50000 + query;
+            request_sequence = request_sequence + 1;
+            first = request_sequence;
+            request_sequence = request_sequence + 1;
+            second = request_sequence;
+            request_total = request_total + 3;
+            saved_sequence[0] = first;
+            saved_sequence[1] = second;
+            saved_order[0] = 0;
+            saved_order[1] = 0;
+            $display("%0t ps: host: requests %0d and %0d in flight together", $time, first, second);
+
+            op_write[0] = 1;
+            op_address[0] = SCRATCH;
+            op_data[0] = pattern;
+            op_write[1] = 0;
+            op_address[1] = ID;
+            op_data[1] = 0;
+            build_request(2, first);
+            send_payload(22);
+            op_write[0] = 0;
+            op_address[0] = SCRATCH;
+            op_data[0] = 0;
+            op_write[1] = 1;
+            op_address[1] = SCRATCH;
+            op_data[1] = ~pattern;
+            build_request(2, second);
+            send_payload(22);
+
+            start = $realtime;
+            while ((saved_order[0] == 0 || saved_order[1] == 0) && $realtime - start < RESPONSE_TIMEOUT)
+                #8000;
+            if (saved_order[0] == 0 || saved_order[1] == 0) begin
+                fail("no response to one of two requests in flight");
+                finish_run;
+            end
+            if (saved_order[0] > saved_order[1])
+                fail("responses of two requests in flight arrived out of order");
+            if (saved_data[1] != pattern)
+                fail("a request did not see the write of the request before it");
+
+            // not the last request, so it executes again
+            op_write[0] = 1;
+            op_address[0] = SCRATCH;
+            op_data[0] = pattern;
+            op_write[1] = 0;
+            op_address[1] = ID;
+            op_data[1] = 0;
+            build_request(2, first);
+            $display("%0t ps: host: request %0d sent again after request %0d", $time, first, second);
+            send_payload(22);
+            await_response(first, RESPONSE_TIMEOUT, arrived);
+            if (!arrived) begin
+                fail("no response to an older request sent again");
+                finish_run;
+            end
+            check_response(2, first);
+            read_register(SCRATCH, value);
+            if (value != pattern)
+                fail("an older request sent again was answered from a stored response");
+        end
+    endtask
+
+    // RESET_CAUSE read between a core reset write and the reset
+    task cause_delay;
+        reg [31:0] during;
+        reg [31:0] after;
+        begin
+            $display("%0t ps: host: RESET_CAUSE read in the core reset delay", $time);
+            transmit_reset = 1;
+            cuts_allowed = 1;
+            write_register(RESET_CONTROL, 32'h4);
+            #(5.0e6);
+            read_register(RESET_CAUSE, during);
+            #(60.0e6);
+            reset_access(32'hC0DE0200);
+            transmit_reset = 0;
+            read_register(RESET_CAUSE, after);
+            requests_extra = requests_extra + 1;
+            $display("%0t ps: host: RESET_CAUSE reads %06x in the delay and %06x after the reset", $time, during, after);
+            if (during[10])
+                fail("a RESET_CAUSE read in the core reset delay returned the core reset before it started");
+            if (!after[10])
+                fail("the core reset is missing from the first RESET_CAUSE read after it");
+        end
+    endtask
+
+    // a lost response, retried from another source address
+    task retry_moved(input integer query);
+        reg [31:0] old_value;
+        reg [31:0] new_value;
+        reg arrived;
+        integer attempt;
+        begin
+            read_register(SCRATCH, old_value);
+            new_value = old_value ^ (32'h3C3C0000 + query + 1);
+            request_sequence = request_sequence + 1;
+            request_total = request_total + 1;
+            op_write[0] = 0;
+            op_address[0] = SCRATCH;
+            op_data[0] = 0;
+            op_write[1] = 1;
+            op_address[1] = SCRATCH;
+            op_data[1] = new_value;
+            drop_sequence = request_sequence;
+            drop_armed = 1;
+            drop_happened = 0;
+            build_request(2, request_sequence);
+            send_payload(22);
+            await_response(request_sequence, RESPONSE_TIMEOUT, arrived);
+            drop_armed = 0;
+            if (!drop_happened)
+                fail("the response planned for dropping never came");
+
+            host_address = MOVED_HOST_MAC;
+            arrived = 0;
+            for (attempt = 0; attempt <= RETRIES && !arrived; attempt = attempt + 1) begin
+                retry_total = retry_total + 1;
+                $display("%0t ps: host: request %0d sent again from %012x", $time, request_sequence, host_address);
+                build_request(2, request_sequence);
+                send_payload(22);
+                await_response(request_sequence, RESPONSE_TIMEOUT, arrived);
+            end
+            if (!arrived) begin
+                fail("no response to a retry from another source address");
+                finish_run;
+            end
+            check_response(2, request_sequence);
+            if (op_result[0] != old_value)
+                fail("retry of a request was executed again instead of answered from the stored response");
+            read_register(SCRATCH, value);
+            if (value != new_value)
+                fail("SCRATCH does not hold the value written by the retried request");
+        end
+    endtask
+
+    // the host moves to another address while results are sent
+    task host_move;
+        begin
+            $display("%0t ps: host: moves to %012x", $time, MOVED_HOST_MAC);
+            host_address_before = host_address;
+            host_moving = 1;
+            host_address = MOVED_HOST_MAC;
+            read_register(ID, value);
+            host_moving = 0;
+        end
+    endtask
+
+    // the final RESULT_ACK and an abort in one request
+    task final_ack_abort(input integer event_index);
+        begin
+            final_abort_done[event_index] = 1;
+            $display("%0t ps: host: RESULT_ACK %0d past the end frame, then abort", $time, acked);
+            op_write[0] = 1;
+            op_address[0] = RESULT_ACK;
+            op_data[0] = acked;
+            op_write[1] = 1;
+            op_address[1] = QUERY_CONTROL;
+            op_data[1] = 32'h2;
+            op_write[2] = 0;
+            op_address[2] = QUERY_STATE;
+            op_data[2] = 0;
+            op_write[3] = 0;
+            op_address[3] = QUERY_STATUS;
+            op_data[3] = 0;
+            transact(4);
+            $display("%0t ps: host: state %0d, status %02x after the abort", $time, op_result[2], op_result[3]);
+            if (op_result[2] != STATE_DONE || op_result[3] != end_status)
+                fail("an abort after the final RESULT_ACK changed the outcome of the query");
         end
     endtask
 
@@ -1220,10 +1536,22 @@ module rgmii_host #(
             for (event_index = 0; event_index < cause_race_count; event_index = event_index + 1)
                 if (cause_race_query[event_index] == query)
                     cause_race;
+            for (event_index = 0; event_index < pair_count; event_index = event_index + 1)
+                if (pair_query[event_index] == query)
+                    request_pair(query);
+            for (event_index = 0; event_index < delay_count; event_index = event_index + 1)
+                if (delay_query[event_index] == query) begin
+                    cause_delay;
+                    wait_idle_or_done;
+                end
+            for (event_index = 0; event_index < moved_count; event_index = event_index + 1)
+                if (moved_query[event_index] == query)
+                    retry_moved(query);
 
             // writes, reads and waits in the order of the case file
             for (event_index = 0; event_index < write_count; event_index = event_index + 1)
-                if (write_query[event_index] == query && write_group[event_index] > 1) begin
+                if (write_deferred[event_index]) begin
+                end else if (write_query[event_index] == query && write_group[event_index] > 1) begin
                     send_group(event_index, write_group[event_index]);
                     event_index = event_index + write_group[event_index] - 1;
                 end else if (write_query[event_index] == query && write_kind[event_index] == 2'd0) begin
@@ -1317,7 +1645,14 @@ module rgmii_host #(
                     #8000;
                 end else if (in_order > acked) begin
                     acked = in_order;
-                    write_register(RESULT_ACK, acked);
+                    abort_index = -1;
+                    for (event_index = 0; event_index < final_abort_count; event_index = event_index + 1)
+                        if (final_abort_query[event_index] == query && !final_abort_done[event_index])
+                            abort_index = event_index;
+                    if (end_sequence >= 0 && acked > end_sequence && abort_index >= 0)
+                        final_ack_abort(abort_index);
+                    else
+                        write_register(RESULT_ACK, acked);
                 end else if (gap_seen) begin
                     gap_seen = 0;
                     if (highest_seen > in_order) begin
@@ -1372,6 +1707,15 @@ module rgmii_host #(
             for (event_index = 0; event_index < ack_back_count; event_index = event_index + 1)
                 if (ack_back_query[event_index] == query && !ack_back_done[event_index])
                     fail("backward RESULT_ACK write never ran");
+            for (event_index = 0; event_index < at_count; event_index = event_index + 1)
+                if (at_query[event_index] == query && !at_done[event_index])
+                    fail("request of an at line never ran");
+            for (event_index = 0; event_index < final_abort_count; event_index = event_index + 1)
+                if (final_abort_query[event_index] == query && !final_abort_done[event_index])
+                    fail("abort after the final RESULT_ACK never ran");
+            for (event_index = 0; event_index < host_move_count; event_index = event_index + 1)
+                if (host_move_query[event_index] == query && !host_move_done[event_index])
+                    fail("host move never ran");
             for (event_index = 0; event_index < drop_result_count; event_index = event_index + 1)
                 if (drop_result_query[event_index] == query && !drop_result_done[event_index] && !aborted)
                     fail("planned result frame drop never happened");
@@ -1406,6 +1750,12 @@ module rgmii_host #(
                 if (drop_response_query[index] == query && !drop_response_done[index]
                         && drop_response_half[index] == 3)
                     waiting_for_wire = 1;
+            for (index = 0; index < at_count; index = index + 1)
+                if (at_query[index] == query && !at_done[index] && at_half[index] == 3)
+                    waiting_for_wire = 1;
+            for (index = 0; index < host_move_count; index = index + 1)
+                if (host_move_query[index] == query && !host_move_done[index] && host_move_half[index] == 3)
+                    waiting_for_wire = 1;
         end
     endfunction
 
@@ -1436,6 +1786,17 @@ module rgmii_host #(
                         && reached(query, drop_response_half[index], drop_response_row[index])) begin
                     drop_response_done[index] = 1;
                     response_drop(query);
+                end
+            for (index = 0; index < at_count; index = index + 1)
+                if (at_query[index] == query && !at_done[index] && reached(query, at_half[index], at_row[index])) begin
+                    at_done[index] = 1;
+                    send_group(at_first[index], at_length[index]);
+                end
+            for (index = 0; index < host_move_count; index = index + 1)
+                if (host_move_query[index] == query && !host_move_done[index]
+                        && reached(query, host_move_half[index], host_move_row[index])) begin
+                    host_move_done[index] = 1;
+                    host_move;
                 end
             for (index = 0; index < ack_back_count; index = index + 1)
                 if (ack_back_query[index] == query && !ack_back_done[index] && acked >= ack_back_frames[index]) begin
@@ -1483,6 +1844,15 @@ module rgmii_host #(
         retry_total = 0;
         requests_extra = 0;
         end_status = 0;
+        card_address = CARD_MAC;
+        card_address_before = CARD_MAC;
+        host_address = HOST_MAC;
+        host_address_before = HOST_MAC;
+        host_moving = 0;
+        saved_order[0] = 1;
+        saved_order[1] = 1;
+        saved_sequence[0] = 0;
+        saved_sequence[1] = 0;
 
         trace = $test$plusargs("trace");
         read_files;
