@@ -355,8 +355,10 @@ The source address of the latest good request is the host address, to which
 responses and results are sent. A response is sent from the card's address at the
 time the response was built. The sequence number is compared before the request is
 checked. A request whose sequence number equals that of the last good request gets
-the stored response again, byte for byte and whatever the new request holds, and no
-operation is repeated. It also becomes the latest good request for the host address.
+the stored response again, whatever the new request holds, and no operation is
+repeated. The response is sent to the source of the new request and is otherwise
+identical byte for byte. The new request also becomes the latest good request for
+the host address.
 After a reset of the core domain no response is stored and no host is known, so the
 first request always executes.
 
@@ -510,10 +512,10 @@ drain and keep their values after it ends or is aborted. At the end of a query
 GROUPS_OUT and ROWS_OUT equal the counts of the end frame.
 
 The link counters count since the half's reset, which includes a loss of its
-forwarded clock. The core copies all three from the half by a handshake, a new copy
-about every 0.16 us, so a read returns a value that the half held. They read 0 while
-the half is in reset, when LINK_x_STATUS shows training, and after a core reset until
-the first copy.
+forwarded clock, and keep counting through a retrain. The core copies all three from
+the half by a handshake, a new copy about every 0.16 us, so a read returns a value
+that the half held. They read 0 only while the half is in reset and after a core
+reset, in both cases until the first copy.
 
 Reset registers
 ~~~~~~~~~~~~~~~
@@ -547,12 +549,13 @@ Bit    Cause
 4d+3   zero
 ====== ======================================================================
 
-A read of RESET_CAUSE takes the bits from the reset controller, which runs on the
-oscillator clock, and waits for them for up to 0.4 us. It returns every cause set
-before the take and clears those bits. A cause set in the oscillator cycle of the take
-or later stays set for the next read, so each cause is returned by exactly one read.
-When a core reset starts before a read has been answered, the taken bits are set again
-and the next read returns them as well.
+A cause is set when its reset starts, which for a core reset asked for by
+RESET_CONTROL is at the end of the delay. A read of RESET_CAUSE takes the bits from
+the reset controller, which runs on the oscillator clock, and waits for them for up
+to 0.4 us. It returns every cause set before the take and clears those bits. A cause
+set in the oscillator cycle of the take or later stays set for the next read, so each
+cause is returned by exactly one read. When a core reset starts before a read has
+been answered, the taken bits are set again and the next read returns them as well.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -581,7 +584,7 @@ during the last byte sent. A FLASH_DATA access completes only after the byte bef
 it has been sent, so a request may list whole commands without polling. Writing
 select 0 ends the command and raises the chip select once the byte being sent has
 left, even when select is written 1 again before that, and the chip select then
-stays high for at least 8 core cycles.
+stays high for at least 8 core cycles. FLASH_STATUS shows busy until then.
 
 The first byte of a command is its opcode. Only these opcodes are sent: 0x03, 0x0B
 (read), 0x05, 0x35 (status), 0x9F, 0x90, 0xAB, 0x4B, 0x5A (identification), 0x06,
@@ -723,6 +726,7 @@ order of records in the result            free. It depends on hash placement and
 resend written while a frame is sent      the frame runs to its last word. Sending then continues
                                           from the resend number, or from RESULT_ACK when that is
                                           later.
+two resends before the frame has left     the later one is taken.
 RESULT_ACK past the frames received       the frames in between are skipped, because the send
                                           pointer moves up to RESULT_ACK. The host must write only
                                           the count of frames it has received in order.
@@ -730,9 +734,47 @@ RESULT_ACK lower than its last value      refused and counted in RESULT_REFUSED.
                                           its value, and no frame that it has passed is sent again.
                                           A resend from a number before RESULT_ACK continues from
                                           RESULT_ACK.
-abort during merge or drain               building stops and all frames are dropped. A frame that
+RESULT_ACK written outside a query        taken, and cleared again at the next arm. It sends and
+                                          builds nothing.
+RESULT_ACK written in armed or run        taken, so the drain later skips the frames below it, as
+                                          for a RESULT_ACK past the frames received.
+request from a new host address           every frame that leaves after the response to that
+                                          request goes to the new address, frames built earlier
+                                          and frames sent again included.
+========================================= ===========================================================
+
+Abort and the end of a query
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A query has ended when RESULT_ACK passes its end frame, or when it is aborted. The
+host sees the end in QUERY_STATE. After the end the query no longer takes an abort
+cause, so its status can only change at the next arm or at a core reset.
+
+========================================= ===========================================================
+Case                                      Outcome
+========================================= ===========================================================
+abort in armed or run                     the query moves to abort with the status of the cause. The
+                                          row FIFOs and the dispatcher are emptied, rows still sent
+                                          for the query are dropped by the source rules, and no
+                                          result frame is built.
+abort in merge or drain                   building stops and all frames are dropped. A frame that
                                           has begun to leave is sent whole. No end frame follows,
                                           and the state moves to done with the abort status.
+abort before RESULT_ACK passes end frame  the query is aborted, also after its end frame was sent.
+                                          The host must drop the end frame it holds and take the
+                                          status from QUERY_STATUS.
+abort after RESULT_ACK passed end frame   ignored, also when it follows the RESULT_ACK write in the
+                                          same request. The status stays that of the end frame.
+                                          This holds for every abort cause, the links included.
+abort as both end markers leave engines   the abort is taken and no result is sent.
+arm and abort written together            in idle or done the query is armed and then aborted, and
+                                          it ends in done with 0x30 without taking a row. In an
+                                          active query the arm is ignored and the abort is taken.
+abort and a core reset                    the core reset ends every query with 0x42, also one that
+                                          an abort has already ended in the 40.96 us before the
+                                          reset.
+the spill store after an abort            empty. Fragments of the aborted query never reach the
+                                          result of a later one.
 ========================================= ===========================================================
 
 Register requests
@@ -740,10 +782,28 @@ Register requests
 
 Requests are executed one at a time in the order they arrive. A request that arrives
 while another executes waits in the receive FIFO, and a frame for which the FIFO has
-no room is dropped whole. A request whose sequence number equals that of the last
-good request is answered from the stored response and executes nothing. Within a
-request each operation completes before the next is issued, so a read sees the
-writes listed before it.
+no room is dropped whole. Within a request each operation completes before the next
+is issued, so a read sees the writes listed before it.
+
+========================================= ===========================================================
+Case                                      Outcome
+========================================= ===========================================================
+two requests in flight                    executed in the order they arrive, and answered in that
+                                          order. The later one sees every write of the earlier.
+request sent again, no request between    answered from the stored response, and no operation is
+                                          repeated.
+request sent again after a later request  executed again, because only the response of the last
+                                          good request is stored. A host that may retry a request
+                                          must wait for its response before it sends the next.
+retry from another source address         the stored response is sent to the source of the retry,
+                                          which becomes the host address. Nothing else in the
+                                          response changes.
+malformed request between two requests    answered with status 1. It is not stored and does not
+                                          change the host address, so a retry of the request before
+                                          it still gets the stored response.
+request during a core reset               lost together with the stored response. A retry executes
+                                          again.
+========================================= ===========================================================
 
 ========================== ===============================================================
 Register                   Write during a query
@@ -760,16 +820,28 @@ RESULT_RESEND              takes effect when the frame being sent has left. It i
                            only in merge and drain.
 RESET_CONTROL              takes effect in any state. A link or SDRAM bit aborts an active
                            query with 0x40, 0x41 or 0x43, and a core bit ends it with 0x42
-                           after the delay.
+                           after the delay. A write with bits 5:0 zero does nothing.
 MDIO_CONTROL               ignored while busy, otherwise taken at once. It does not affect
                            the query.
 FLASH_CONTROL, FLASH_DATA  taken at once. They do not affect the query.
-MAC_LOW, MAC_HIGH          take effect at once for the destination filter and for frames
-                           built later. Result frames already built and the stored response
-                           keep the address they were built with.
+MAC_LOW, MAC_HIGH          written in one request, they change the card address as a whole
+                           once the request has executed. Every frame comes from the address
+                           before the request or the one after it, never from a mix of the
+                           two, and the response of the request comes from the new address.
+                           Frames built earlier keep the source address they were built with,
+                           also when they are sent again. The destination filter takes the
+                           new address for every frame that arrives after the request.
 ECC_INJECT                 ignored while arm is set. Otherwise the flip lands on the first
                            write of the chosen memory four or more core cycles later.
 ========================== ===============================================================
+
+A host that writes only one of MAC_LOW and MAC_HIGH in a request gives the card an
+address made of the new half and the old one until the other half is written.
+
+Flash commands from different requests meet only through select. A command stays open
+from one request to the next until select is written 0, so a second host command must
+not start before the first has ended. A core reset raises the chip select at once,
+and the flash drops a program or erase cut in a byte.
 
 Resets
 ~~~~~~
@@ -812,3 +884,29 @@ preamble and FCS, so no part of a cut frame arrives as a frame of its own.
 After a core reset the first request always executes, because no response is
 stored. A RESET_CONTROL write that asks for a core reset is answered before the
 reset starts.
+
+Register accesses that meet a reset in progress, or a link counter that meets a
+retrain, give these outcomes.
+
+========================================= ===========================================================
+Case                                      Outcome
+========================================= ===========================================================
+RESET_CAUSE read in a reset pulse         the RESET_CONTROL cause of a link half, the SDRAM or an
+                                          Ethernet domain is returned, because it is set when the
+                                          pulse starts.
+RESET_CAUSE read in the core reset delay  the core cause is not returned. It is set when the core
+                                          reset starts, and the first read after the reset returns
+                                          it.
+RESET_CAUSE read just before a core reset the taken causes are set again, so the next read returns
+                                          them too.
+second core bit written in the delay      the delay starts again from the second write.
+requests in the core reset delay          executed as usual. A response still in the card when the
+                                          reset starts is lost.
+link counters during a retrain            they keep counting, because a retrain does not reset the
+                                          half.
+link counters during a reset of the half  they read 0 until the half has left its reset and the
+                                          core has taken the first copy.
+three link counters in one request        each read returns a copy that the half held. Two reads can
+                                          return different copies, so the counters need not agree
+                                          with each other.
+========================================= ===========================================================
