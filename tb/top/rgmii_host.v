@@ -612,6 +612,12 @@ module rgmii_host #(
     reg [7:0]  received_byte;
 
     reg [7:0]  response [0:1599];
+
+    // responses kept by sequence number while two requests are in flight
+    reg [15:0] saved_sequence [0:1];
+    integer    saved_order [0:1];
+    reg [31:0] saved_data [0:1];
+
     integer    response_length;
     integer    responses;
     reg [15:0] drop_sequence;
@@ -826,11 +832,6 @@ module rgmii_host #(
             end
         end
     endtask
-
-    // responses kept by sequence number while two requests are in flight
-    reg [15:0] saved_sequence [0:1];
-    integer    saved_order [0:1];
-    reg [31:0] saved_data [0:1];
 
     // register requests
     reg        op_write [0:63];
