@@ -838,10 +838,10 @@ ECC_INJECT                 ignored while arm is set. Otherwise the flip lands on
 A host that writes only one of MAC_LOW and MAC_HIGH in a request gives the card an
 address made of the new half and the old one until the other half is written.
 
-Flash commands from different requests meet only through select. A command stays open
-from one request to the next until select is written 0, so a second host command must
-not start before the first has ended. A core reset raises the chip select at once,
-and the flash drops a program or erase cut in a byte.
+Flash commands of different requests meet only through select. A command stays open
+from one request to the next until select is written 0, so a request must not begin a
+command while the command of an earlier request is open. A core reset raises the chip
+select at once, and the flash drops a program or erase cut in a byte.
 
 Resets
 ~~~~~~
