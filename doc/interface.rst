@@ -839,8 +839,8 @@ A host that writes only one of MAC_LOW and MAC_HIGH in a request gives the card 
 address made of the new half and the old one until the other half is written.
 
 Flash commands of different requests meet only through select. A command stays open
-from one request to the next until select is written 0, so a request must not begin a
-command while the command of an earlier request is open. A core reset raises the chip
+from one request to the next until select is written 0. Bytes that a later request
+sends while it is open, an intended opcode included, continue that command. A core reset raises the chip
 select at once, and the flash drops a program or erase cut in a byte.
 
 Resets
