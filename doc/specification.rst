@@ -646,31 +646,48 @@ of data chunks (65,024).
 Write path
 ~~~~~~~~~~
 
-``spill_grant`` is a register. The unit raises one grant at a time when no fragment
-is in progress, the table is not being cleared, ``initialized`` is high and no merge
-pass runs. It goes to the first requesting engine after the engine served last, in
-the order 0 to 5 and around, and stays until that engine starts. All grants are low
-from the cycle after the start until the fragment has been sent to the SDRAM
-controller. The unit takes a beat of the started engine in every cycle in which its
+``spill_grant`` is a register. The write path holds at most two fragments: one being
+sent to the SDRAM controller, and one being received, placed or waiting to be sent.
+The unit raises one grant at a time when it holds no fragment that is being received,
+placed or waiting, the table is not being cleared, ``initialized`` is high and no merge
+pass runs. The grant goes to the first requesting engine after the engine served
+last, in the order 0 to 5 and around, and stays until that engine starts. All grants
+are low from the cycle after the start until the fragment's write command is first
+presented to the controller, or until the fragment is dropped. A grant can therefore
+rise while the fragment before is still being sent.
+
+The unit takes a beat of the started engine in every cycle in which its
 ``spill_valid`` is high, the start cycle included, up to the beat with
 ``spill_last``. Beat 0 carries the key and f, and beat k + 1 carries slot k. The beat
-of the started engine is taken into flops first and goes a cycle later into a
-fragment buffer of 32 words of 64 bits in two EBRs.
+is taken into flops first and goes a cycle later into the free one of two fragment
+buffers of 32 words of 64 bits. Both buffers are halves of one 64-word memory in two
+EBRs.
 
 The hash is computed while the beats arrive. After the last beat the table entry of
-the partition is read and written back, and then the unit sends two write commands
-with their words in the same order: the fragment (2 + 2N words at its slot) and one
-header word (word 2c for fragment 0, word 2c + 1 otherwise). A fragment reaches the
-controller only once it is complete and placed, and it is then sent to its last word
-even through a clear. The controller holds a write command until all its words have
-arrived, so a write cut short would take the words of the next one.
+the partition is read and written back, so fragments are placed in the order of their
+starts. A placed fragment waits until both commands of the fragment before have been
+accepted and all its words taken. The unit then sends two write commands with their
+words in the same order: the fragment (2 + 2N words at its slot) and one header word
+(word 2c for fragment 0, word 2c + 1 otherwise). Fragments therefore reach the
+controller in the order of their starts, and the words of two fragments never
+interleave.
 
-At N = 31 a fragment keeps the write path busy for 32 beats, 3 cycles of lookup, 65
-words and the next grant, about 105 core cycles or 830,000 fragments per second. In
-the SDRAM a fragment costs 69 cycles for its write, 7 for its header word, 68 for its
-read at merge and a quarter of the 7-cycle header read of its chunk, 146 cycles in
-all. With refresh that is 679,000 evictions per second, above the requirement's
-540,000.
+A fragment reaches the controller only once it is complete and placed, and it is then
+sent to its last word even through a clear. A clear drops the fragment that is being
+received or placed or that waits to be sent. The controller holds a write command
+until all its words have arrived, so a write cut short would take the words of the
+next one.
+
+At N = 31 the receiving side needs about 41 core cycles per fragment: a cycle for the
+grant and one for the start, four more to the engine's header beat, 32 beats, the
+beat register and 3 cycles of lookup and placement. Sending takes about 68 cycles, 65
+words after two cycles of buffer read-ahead and a cycle to hand the next fragment
+over. The two overlap, so the write path takes a fragment about every 68 cycles, 1.29
+M fragments per second. The SDRAM writes a fragment in 69 cycles and its header word
+in 7, 1.3 M per second at 100 MHz, so during the run the two limits are close. Over
+the whole query a fragment also costs 68 SDRAM cycles for its read at merge and a
+quarter of the 7-cycle header read of its chunk, 146 cycles in all. With refresh that
+is 679,000 evictions per second, above the requirement's 540,000.
 
 Merge
 ~~~~~
