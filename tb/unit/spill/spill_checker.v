@@ -95,7 +95,6 @@ module spill_checker #(
     reg        fragment_active = 1'b0;
     integer    active_engine = 0;
     integer    active_beats = 0;
-    integer    awaited_command = -1;
     reg [63:0] capture_key;
     integer    capture_fill;
     reg [63:0] capture_slot [0:31];
@@ -125,6 +124,10 @@ module spill_checker #(
     reg        expect_optional [0:COMMANDS-1];
     reg        expect_dropped [0:COMMANDS-1];
     reg        expect_stale [0:COMMANDS-1];
+    reg        expect_lead [0:COMMANDS-1];
+    integer    expect_owner [0:COMMANDS-1];
+    reg        expect_presented [0:COMMANDS-1];
+    reg        expect_offered [0:COMMANDS-1];
     reg [31:0] expect_word [0:WORDS-1];
     integer    command_tail = 0;
     integer    command_head = 0;
@@ -133,6 +136,14 @@ module spill_checker #(
     integer    word_offset = 0;
     integer    writes_seen = 0;
     integer    words_seen = 0;
+    integer    cleared_from = 0;
+    integer    cleared_to = 0;
+    reg        command_waiting = 1'b0;
+    reg [23:0] waiting_address;
+    reg [6:0]  waiting_length;
+    integer    most_held = 0;
+    integer    overlapped_grants = 0;
+    integer    waiting_count = 0;
 
     // read commands in flight, for the words that come back
     reg [23:0] read_address [0:READS-1];
@@ -217,15 +228,39 @@ module spill_checker #(
         end
     endfunction
 
+    // a write has started once its command was presented or a word of it taken
+    function entry_started(input integer item);
+        begin
+            entry_started = item < command_head || item < word_command || (item == word_command && word_offset > 0) ||
+                expect_presented[item % COMMANDS];
+        end
+    endfunction
+
+    function entry_done(input integer item);
+        begin
+            entry_done = expect_dropped[item % COMMANDS] || (item < command_head && item < word_command);
+        end
+    endfunction
+
     // store and expectations at a clear or reset
     task store_clear(input all_writes_lost);
         begin
             // writes of the cleared store keep their addresses and lengths, not their content
+            cleared_from = command_tail;
+            cleared_to = command_tail;
             for (index = command_head < word_command ? command_head : word_command; index < command_tail; index = index + 1) begin
-                expect_stale[index % COMMANDS] = 1'b1;
-                if (all_writes_lost || (index >= command_head && index >= word_command &&
-                        !(index == word_command && word_offset > 0)))
-                    expect_optional[index % COMMANDS] = 1'b1;
+                if (!expect_dropped[index % COMMANDS]) begin
+                    expect_stale[index % COMMANDS] = 1'b1;
+                    if (all_writes_lost || (!entry_started(index) && entry_started(expect_owner[index % COMMANDS]))) begin
+                        expect_optional[index % COMMANDS] = 1'b1;
+                    end else if (!entry_started(index)) begin
+                        // a fragment that had not reached the controller is dropped by the clear
+                        expect_dropped[index % COMMANDS] = 1'b1;
+                        if (cleared_from == command_tail)
+                            cleared_from = index;
+                        cleared_to = index + 1;
+                    end
+                end
             end
             if (all_writes_lost) begin
                 command_head = command_tail;
@@ -242,14 +277,13 @@ module spill_checker #(
             fragment_count = 0;
             overflow_fragment = -1;
             fragment_active = 1'b0;
-            awaited_command = -1;
             merge_active = 1'b0;
             pass_active = 1'b0;
             passes_started = 1'b0;
         end
     endtask
 
-    task add_command(input [23:0] address, input integer length);
+    task add_command(input [23:0] address, input integer length, input lead);
         begin
             expect_address[command_tail % COMMANDS] = address;
             expect_length[command_tail % COMMANDS] = length;
@@ -257,6 +291,10 @@ module spill_checker #(
             expect_optional[command_tail % COMMANDS] = 1'b0;
             expect_dropped[command_tail % COMMANDS] = 1'b0;
             expect_stale[command_tail % COMMANDS] = 1'b0;
+            expect_lead[command_tail % COMMANDS] = lead;
+            expect_owner[command_tail % COMMANDS] = lead ? command_tail : command_tail - 1;
+            expect_presented[command_tail % COMMANDS] = 1'b0;
+            expect_offered[command_tail % COMMANDS] = 1'b0;
             command_tail = command_tail + 1;
         end
     endtask
@@ -298,7 +336,6 @@ module spill_checker #(
             end
             if (predicted_overflow) begin
                 fragments_dropped = fragments_dropped + 1;
-                awaited_command = -1;
             end else begin
                 chunk = part_tail[partition];
                 slot = chunk_count[chunk - FIRST_CHUNK];
@@ -310,8 +347,7 @@ module spill_checker #(
                 for (position = 0; position < 32; position = position + 1)
                     fragment_slot[fragment_count * 32 + position] = position < query_limit ? capture_slot[position] : 64'h0;
 
-                awaited_command = command_tail;
-                add_command(256 * chunk + 64 * slot, 2 + 2 * query_limit);
+                add_command(256 * chunk + 64 * slot, 2 + 2 * query_limit, 1'b1);
                 add_word(capture_key[63:32]);
                 add_word(capture_key[31:0]);
                 for (position = 0; position < query_limit; position = position + 1) begin
@@ -319,13 +355,13 @@ module spill_checker #(
                     add_word(capture_slot[position][31:0]);
                 end
                 if (slot == 0) begin
-                    add_command(2 * chunk, 1);
+                    add_command(2 * chunk, 1, 1'b0);
                     add_word({11'h0, capture_fill[4:0], chunk_prev[chunk - FIRST_CHUNK][15:0]});
                 end else begin
                     header = 32'h0;
                     for (position = 1; position <= slot; position = position + 1)
                         header = header | (fragment_fill[chunk_fragment[(chunk - FIRST_CHUNK) * 4 + position]] << (5 * (position - 1)));
-                    add_command(2 * chunk + 1, 1);
+                    add_command(2 * chunk + 1, 1, 1'b0);
                     add_word(header);
                 end
                 fragment_count = fragment_count + 1;
@@ -605,17 +641,118 @@ module spill_checker #(
                 $sformat(text, "write %h of %0d words", command_address, command_length);
                 violation("unexpected write command", text);
             end else begin
+                expect_presented[command_head % COMMANDS] = 1'b1;
                 command_head = command_head + 1;
             end
-            check_gone;
         end
     endtask
 
-    // a fragment has gone when its command and all its words have been taken
-    task check_gone;
+    // fragments placed whose write command has not yet been presented
+    function integer fragments_waiting;
+        input dummy;
+        integer item;
         begin
-            if (awaited_command >= 0 && command_head > awaited_command && word_command > awaited_command)
-                awaited_command = -1;
+            fragments_waiting = 0;
+            for (item = command_head; item < command_tail; item = item + 1)
+                if (expect_lead[item % COMMANDS] && !expect_dropped[item % COMMANDS] && !expect_presented[item % COMMANDS])
+                    fragments_waiting = fragments_waiting + 1;
+        end
+    endfunction
+
+    // fragments placed and not yet gone, both commands accepted and every word taken
+    function integer fragments_held;
+        input dummy;
+        integer item;
+        begin
+            fragments_held = 0;
+            for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1)
+                if (expect_lead[item % COMMANDS] && !expect_dropped[item % COMMANDS] &&
+                        !(entry_done(item) && (item + 1 >= command_tail || entry_done(item + 1))))
+                    fragments_held = fragments_held + 1;
+        end
+    endfunction
+
+    // an earlier write that is neither done nor droppable, or -1
+    function integer unfinished_before;
+        input integer item;
+        input words_only;
+        integer earlier;
+        begin
+            unfinished_before = -1;
+            for (earlier = command_head < word_command ? command_head : word_command; earlier < item; earlier = earlier + 1)
+                if (unfinished_before < 0 && !expect_dropped[earlier % COMMANDS] &&
+                        !(expect_optional[earlier % COMMANDS] && !entry_started(earlier)) &&
+                        (words_only ? earlier >= word_command : earlier >= command_head))
+                    unfinished_before = earlier;
+        end
+    endfunction
+
+    task order_violation(input integer item, input integer earlier, input [8*40-1:0] what);
+        begin
+            $sformat(text, "%0s of the write at %h while the write at %h is not done", what,
+                expect_address[item % COMMANDS], expect_address[earlier % COMMANDS]);
+            if (expect_stale[earlier % COMMANDS] && !expect_stale[item % COMMANDS])
+                violation("write cut short by a clear", text);
+            else
+                violation("fragment sent before the one before has gone", text);
+        end
+    endtask
+
+    // a write command presented, checked once when it first appears
+    task observe_presented_write;
+        integer item;
+        integer earlier;
+        reg found;
+        begin
+            found = 1'b0;
+            item = command_head;
+            while (!found && item < command_tail) begin
+                if (expect_address[item % COMMANDS] == command_address && expect_length[item % COMMANDS] == command_length &&
+                        !expect_dropped[item % COMMANDS])
+                    found = 1'b1;
+                else if (expect_dropped[item % COMMANDS] || (expect_optional[item % COMMANDS] && !entry_started(item)))
+                    item = item + 1;
+                else
+                    item = command_tail;
+            end
+            if (found && !expect_presented[item % COMMANDS]) begin
+                expect_presented[item % COMMANDS] = 1'b1;
+                if (expect_lead[item % COMMANDS]) begin
+                    earlier = unfinished_before(item, 1'b0);
+                    if (earlier < 0)
+                        earlier = unfinished_before(item, 1'b1);
+                    if (earlier >= 0)
+                        order_violation(item, earlier, "command");
+                end
+            end else if (!found) begin
+                for (item = cleared_from; item < cleared_to; item = item + 1)
+                    if (!found && expect_address[item % COMMANDS] == command_address &&
+                            expect_length[item % COMMANDS] == command_length && expect_lead[item % COMMANDS]) begin
+                        found = 1'b1;
+                        $sformat(text, "write %h of %0d words", command_address, command_length);
+                        violation("fragment sent after a clear dropped it", text);
+                    end
+            end
+        end
+    endtask
+
+    // the first word of a write offered, before the commands of the fragment before were accepted
+    task observe_offered_word;
+        integer item;
+        integer earlier;
+        begin
+            item = word_command;
+            if (word_offset == 0)
+                while (item < command_tail && (expect_dropped[item % COMMANDS] ||
+                        (expect_optional[item % COMMANDS] && !entry_started(item))))
+                    item = item + 1;
+            if (item < command_tail && !expect_offered[item % COMMANDS] && !expect_stale[item % COMMANDS] &&
+                    (word_offset == 0 || item != word_command)) begin
+                expect_offered[item % COMMANDS] = 1'b1;
+                earlier = unfinished_before(expect_owner[item % COMMANDS], 1'b0);
+                if (earlier >= 0)
+                    order_violation(item, earlier, "word");
+            end
         end
     endtask
 
@@ -650,32 +787,22 @@ module spill_checker #(
                 word_command = word_command + 1;
                 word_offset = 0;
             end
-            check_gone;
         end
     endtask
 
-    // a new fragment is granted only when every earlier one has gone, so writes left
-    // over from before a clear are either complete or never sent
+    // at the next start, writes from before a clear that never started are taken as left out,
+    // except the header of a fragment whose write is still running
     task retire_optional;
         integer item;
+        integer owner;
         begin
-            for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1)
-                if (expect_optional[item % COMMANDS] && !expect_dropped[item % COMMANDS]) begin
-                    if (item < command_head || item < word_command || (item == word_command && word_offset > 0)) begin
-                        $sformat(text, "write at %h from before the clear not finished", expect_address[item % COMMANDS]);
-                        violation("write cut short by a clear", text);
-                    end
+            for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1) begin
+                owner = expect_owner[item % COMMANDS];
+                if (expect_optional[item % COMMANDS] && !expect_dropped[item % COMMANDS] && !entry_started(item) &&
+                        !(owner != item && entry_started(owner) && !entry_done(owner)))
                     expect_dropped[item % COMMANDS] = 1'b1;
-                end
-            if (command_head < command_tail && expect_dropped[command_head % COMMANDS]) begin
-                while (command_head < command_tail && expect_dropped[command_head % COMMANDS])
-                    command_head = command_head + 1;
             end
-            if (word_command < command_tail && expect_dropped[word_command % COMMANDS]) begin
-                word_offset = 0;
-                while (word_command < command_tail && expect_dropped[word_command % COMMANDS])
-                    word_command = word_command + 1;
-            end
+            skip_dropped_commands;
         end
     endtask
 
@@ -762,6 +889,7 @@ module spill_checker #(
             previous_request = 6'h0;
             previous_initialized = 1'b0;
             started_at_previous = 1'b0;
+            command_waiting = 1'b0;
             last_served = -1;
             pending_at_clear = 1'b0;
             merge_active = 1'b0;
@@ -784,14 +912,28 @@ module spill_checker #(
             if (merge_valid === 1'b1 && (^{merge_end, merge_key, merge_rank, merge_mask, merge_pattern}) === 1'bx)
                 violation("unknown merge entry", "merge entry unknown with merge_valid");
 
+            // write path order, seen as commands and words are first offered
+            if (command_valid && command_write && !(command_waiting && command_address == waiting_address &&
+                    command_length == waiting_length))
+                observe_presented_write;
+            if (write_valid)
+                observe_offered_word;
+
             // grants
+            waiting_count = fragments_waiting(1'b0);
+            if (spill_grant != 6'h0 && previous_grant == 6'h0 && fragments_held(1'b0) > 0)
+                overlapped_grants = overlapped_grants + 1;
             if (ones(spill_grant) > 1) begin
                 $sformat(text, "spill_grant %b", spill_grant);
                 violation("one grant at a time", text);
             end
-            if ((fragment_active || started_at_previous || awaited_command >= 0) && spill_grant != 6'h0) begin
-                $sformat(text, "spill_grant %b while the fragment of engine %0d has not gone", spill_grant, active_engine);
-                violation("grants low until the fragment has gone", text);
+            if ((fragment_active || started_at_previous) && spill_grant != 6'h0) begin
+                $sformat(text, "spill_grant %b while the fragment of engine %0d is received", spill_grant, active_engine);
+                violation("grants low while a fragment is received", text);
+            end else if (spill_grant != 6'h0 && waiting_count > 0) begin
+                $sformat(text, "spill_grant %b while %0d placed fragments wait for the controller", spill_grant,
+                    waiting_count);
+                violation("grants low until the fragment is presented", text);
             end
             for (engine = 0; engine < 6; engine = engine + 1) begin
                 if (spill_grant[engine] && !previous_grant[engine]) begin
@@ -838,6 +980,13 @@ module spill_checker #(
             for (engine = 0; engine < 6; engine = engine + 1) begin
                 if (spill_request[engine] && spill_grant[engine]) begin
                     retire_optional;
+                    count = fragments_held(1'b0) + fragment_active + 1;
+                    if (count > most_held)
+                        most_held = count;
+                    if (count > 2) begin
+                        $sformat(text, "engine %0d starts while %0d fragments are in the write path", engine, count - 1);
+                        violation("at most two fragments in the write path", text);
+                    end
                     started_at_previous = 1'b1;
                     fragment_active = 1'b1;
                     active_engine = engine;
@@ -1032,6 +1181,9 @@ module spill_checker #(
                 end
             end
 
+            command_waiting = command_valid && !command_ready && command_write;
+            waiting_address = command_address;
+            waiting_length = command_length;
             previous_grant = spill_grant;
             previous_request = spill_request;
             previous_initialized = initialized;

@@ -128,11 +128,62 @@ module spill_merge_tb;
     reg [5:0] grant_delayed = 6'h0;
     always @(posedge clock) grant_delayed <= spill_grant;
     wire [5:0] checked_grant = plant == "held_grant" ? seen_grant | grant_delayed : seen_grant;
-    wire checked_command_valid = plant == "reset_output" && !reset_n ? 1'b1 : command_valid;
-    wire [6:0] checked_length = plant == "length" && command_write && command_address >= 24'd131072 ?
+    wire [6:0] planted_length = plant == "length" && command_write && command_address >= 24'd131072 ?
         command_length + 7'd2 : command_length;
-    wire [23:0] checked_address = plant == "read_address" && !command_write ? command_address + 24'h100000 :
+    wire [23:0] planted_address = plant == "read_address" && !command_write ? command_address + 24'h100000 :
         command_address;
+
+    // the monitor sees the command port 1,000 cycles late, as if the unit granted ahead of its writes
+    reg [33:0] command_line [0:999];
+    reg [33:0] command_late = 34'h0;
+    integer    command_position = 0;
+    always @(posedge clock) begin
+        command_late <= command_line[command_position];
+        command_line[command_position] <= {command_valid && reset_n, command_ready, command_write, planted_address,
+            planted_length};
+        command_position <= (command_position + 1) % 1000;
+    end
+    integer line_index;
+    initial
+        for (line_index = 0; line_index < 1000; line_index = line_index + 1)
+            command_line[line_index] = 34'h0;
+    wire late_commands = plant == "command_late";
+    wire checked_command_valid = late_commands ? command_late[33] :
+        plant == "reset_output" && !reset_n ? 1'b1 : command_valid;
+    wire checked_command_ready = late_commands ? command_late[32] : command_ready;
+    wire checked_command_write = late_commands ? command_late[31] : command_write;
+    wire [23:0] checked_address = late_commands ? command_late[30:7] : planted_address;
+    wire [6:0] checked_length = late_commands ? command_late[6:0] : planted_length;
+
+    // the monitor sees the write words 100 cycles late, so the next fragment seems to start too early
+    reg [32:0] word_line [0:99];
+    reg [32:0] word_late = 33'h0;
+    integer    word_position = 0;
+    always @(posedge clock) begin
+        word_late <= word_line[word_position];
+        word_line[word_position] <= {write_valid && write_ready && reset_n, write_data};
+        word_position <= (word_position + 1) % 100;
+    end
+    initial
+        for (line_index = 0; line_index < 100; line_index = line_index + 1)
+            word_line[line_index] = 33'h0;
+    wire late_words = plant == "words_late";
+    wire checked_write_valid = late_words ? word_late[32] : write_valid;
+    wire checked_write_ready = late_words ? word_late[32] : write_ready;
+    wire [31:0] checked_write_data = late_words ? word_late[31:0] : write_data;
+
+    // the monitor alone sees a clear while a placed fragment waits for the controller
+    reg plant_clear = 1'b0;
+    reg plant_clear_done = 1'b0;
+    always @(negedge clock) begin
+        plant_clear <= 1'b0;
+        if (plant == "clear_waiting" && !plant_clear_done && reset_n && monitor.waiting_count > 0 &&
+                !monitor.fragment_active) begin
+            plant_clear <= 1'b1;
+            plant_clear_done <= 1'b1;
+        end
+    end
+    wire checked_clear = clear || plant_clear;
     wire [63:0] checked_rank = plant == "end_rank" && merge_end ? 64'h1 : merge_rank;
     wire [53:0] seen_mask = plant == "mask" ? merge_mask | 54'h2 : merge_mask;
     assign unit_engine_busy = plant == "busy_low" ? 6'h0 : engine_busy;
@@ -244,7 +295,7 @@ module spill_merge_tb;
 
     spill_checker #(.CHUNKS(CHUNKS), .CHUNK_SLOTS(CHUNKS < MODEL_CHUNKS ? CHUNKS : MODEL_CHUNKS),
         .MAX_FRAGMENTS(FULL_STORE ? 4 * CHUNKS : 8192), .STREAM(FULL_STORE ? 524288 : 65536)) monitor (
-        .clock(clock), .reset_n(reset_n), .clear(clear), .domain_reset(domain_reset), .query_limit(query_limit),
+        .clock(clock), .reset_n(reset_n), .clear(checked_clear), .domain_reset(domain_reset), .query_limit(query_limit),
         .spilled(spilled), .overflow(overflow), .merge_start(merge_start), .merge_done(merge_done),
         .spill_request(spill_request), .spill_grant(checked_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data), .spill_fill(spill_fill),
@@ -252,9 +303,9 @@ module spill_merge_tb;
         .pass_clear(pass_clear), .pass_go(pass_go), .pass_done(pass_done),
         .merge_valid(merge_valid), .merge_ready(merge_ready), .merge_end(merge_end), .merge_key(merge_key),
         .merge_rank(checked_rank), .merge_mask(seen_mask), .merge_pattern(merge_pattern),
-        .command_valid(checked_command_valid), .command_ready(command_ready), .command_write(command_write),
-        .command_address(checked_address), .command_length(checked_length),
-        .write_valid(write_valid), .write_ready(write_ready), .write_data(write_data),
+        .command_valid(checked_command_valid), .command_ready(checked_command_ready),
+        .command_write(checked_command_write), .command_address(checked_address), .command_length(checked_length),
+        .write_valid(checked_write_valid), .write_ready(checked_write_ready), .write_data(checked_write_data),
         .read_valid(read_valid), .read_ready(read_ready), .read_data(read_data), .initialized(initialized)
     );
 

@@ -631,7 +631,8 @@
         $sformat(line, "s7 port rules over every scenario (%0d violations, %0d entries and %0d write words checked)",
             monitor.violations, monitor.entries_checked, monitor.words_seen);
         check(monitor.violations == 0, line);
-        $display("  %0d core cycles, %0d fragments started", cycle, monitor.fragments_started);
+        $display("  %0d core cycles, %0d fragments started, %0d granted while another was sent, at most %0d in the write path",
+            cycle, monitor.fragments_started, monitor.overlapped_grants, monitor.most_held);
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);
     end
