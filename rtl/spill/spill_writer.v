@@ -45,7 +45,7 @@ module spill_writer #(
     localparam LOOKUP  = 3'd2;
     localparam ENTRY   = 3'd3;
     localparam PLACE   = 3'd4;
-    localparam SEND    = 3'd5;
+    localparam WAIT    = 3'd5;
 
     reg [2:0] state;
 
@@ -130,9 +130,11 @@ module spill_writer #(
         end
     endfunction
 
-    // fragment buffer, 32 words of 64 bits
+    // two fragment buffers of 32 words in one memory, one taking beats while the other is sent
     (* no_rw_check, ram_style = "block" *)
-    reg [63:0] buffer [0:31];
+    reg [63:0] buffer [0:63];
+    reg        receive_half;
+    reg        send_half;
     reg [4:0]  beat_index;
     reg [4:0]  buffer_address;
     reg [63:0] buffer_data;
@@ -140,8 +142,8 @@ module spill_writer #(
 
     always @(posedge clock) begin
         if (beat)
-            buffer[beat_address] <= beat_data;
-        buffer_data <= buffer[buffer_address];
+            buffer[{receive_half, beat_address}] <= beat_data;
+        buffer_data <= buffer[{send_half, buffer_address}];
     end
 
     // group hash, one round per cycle
@@ -167,9 +169,9 @@ module spill_writer #(
 
     reg  [16:0] next_chunk;
     reg  [4:0]  fill;
-    reg  [15:0] chunk;
-    reg  [1:0]  slot;
-    reg  [31:0] header_word;
+    reg  [15:0] placed_chunk;
+    reg  [1:0]  placed_slot;
+    reg  [31:0] placed_header;
 
     wire [1:0]  place_slot = new_chunk ? 2'd0 : entry_count + 2'd1;
     wire [15:0] place_chunk = new_chunk ? next_chunk[15:0] : entry_tail;
@@ -185,6 +187,10 @@ module spill_writer #(
     // words and commands of one fragment
     // seven bits, because the header word follows as word 2N + 2, which is 64 at N = 31
     wire [6:0] fragment_words = {1'b0, query_limit, 1'b0} + 7'd2;
+    reg        sending;
+    reg  [15:0] chunk;
+    reg  [1:0]  slot;
+    reg  [31:0] header_word;
     reg  [6:0] issue_word;
     reg  [6:0] fetched_word;
     reg        fetched;
@@ -192,6 +198,7 @@ module spill_writer #(
     reg        header_sent;
     reg        header_command;
 
+    wire handover = state == WAIT && !sending && !clear;
     wire advance = !write_valid || write_ready;
     wire sent_last = write_valid && write_ready && !issuing && !fetched;
     wire commands_done = header_command && !command_valid;
@@ -203,7 +210,7 @@ module spill_writer #(
             buffer_address = fetched_word[5:1];
     end
 
-    assign idle = state == IDLE && spill_grant == 6'd0;
+    assign idle = state == IDLE && spill_grant == 6'd0 && !sending;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -225,6 +232,12 @@ module spill_writer #(
             new_chunk <= 1'b0;
             store_full <= END_CHUNK == FIRST_CHUNK;
             next_chunk <= FIRST_CHUNK;
+            placed_chunk <= 16'd0;
+            placed_slot <= 2'd0;
+            placed_header <= 32'd0;
+            receive_half <= 1'b0;
+            send_half <= 1'b0;
+            sending <= 1'b0;
             chunk <= 16'd0;
             slot <= 2'd0;
             header_word <= 32'd0;
@@ -308,73 +321,86 @@ module spill_writer #(
                         overflow <= 1'b1;
                         state <= IDLE;
                     end else begin
-                        chunk <= place_chunk;
-                        slot <= place_slot;
+                        placed_chunk <= place_chunk;
+                        placed_slot <= place_slot;
                         if (new_chunk) begin
                             next_chunk <= next_chunk + 17'd1;
                             store_full <= next_chunk == END_CHUNK - 17'd1;
                         end
                         case (place_slot)
-                            2'd0:    header_word <= {11'd0, fill, entry_tail};
-                            2'd1:    header_word <= {27'd0, fill};
-                            2'd2:    header_word <= {22'd0, fill, entry_fill1};
-                            default: header_word <= {17'd0, fill, entry_fill2, entry_fill1};
+                            2'd0:    placed_header <= {11'd0, fill, entry_tail};
+                            2'd1:    placed_header <= {27'd0, fill};
+                            2'd2:    placed_header <= {22'd0, fill, entry_fill1};
+                            default: placed_header <= {17'd0, fill, entry_fill2, entry_fill1};
                         endcase
-                        command_valid <= 1'b1;
-                        command_address <= {place_chunk, place_slot, 6'd0};
-                        command_length <= fragment_words;
-                        issue_word <= 7'd0;
-                        issuing <= 1'b1;
-                        fetched <= 1'b0;
-                        header_sent <= 1'b0;
-                        header_command <= 1'b0;
-                        state <= SEND;
+                        state <= WAIT;
                     end
 
-                SEND: begin
-                    // a controller reset has dropped the words already sent
-                    if (!initialized) begin
-                        command_valid <= 1'b0;
-                        write_valid <= 1'b0;
-                        issuing <= 1'b0;
-                        fetched <= 1'b0;
+                // placed, until the fragment before has gone
+                WAIT:
+                    if (clear || !sending)
                         state <= IDLE;
-                    end else begin
-                        if (command_valid && command_ready) begin
-                            if (header_command) begin
-                                command_valid <= 1'b0;
-                            end else begin
-                                header_command <= 1'b1;
-                                command_address <= {7'd0, chunk, slot != 2'd0};
-                                command_length <= 7'd1;
-                            end
-                        end
-
-                        // words: the buffer is read a cycle ahead, the header word last
-                        if (advance) begin
-                            write_valid <= fetched;
-                            if (fetched)
-                                write_data <= fetched_word == fragment_words ? header_word :
-                                              fetched_word[0] ? buffer_data[31:0] : buffer_data[63:32];
-                            fetched <= issuing;
-                            fetched_word <= issue_word;
-                            if (issuing) begin
-                                issue_word <= issue_word + 7'd1;
-                                if (issue_word == fragment_words)
-                                    issuing <= 1'b0;
-                            end
-                        end
-
-                        if (sent_last)
-                            header_sent <= 1'b1;
-                        if ((header_sent || sent_last) && commands_done)
-                            state <= IDLE;
-                    end
-                end
 
                 default:
                     state <= IDLE;
             endcase
+
+            // send side, which ignores a clear
+            if (handover) begin
+                receive_half <= !receive_half;
+                send_half <= receive_half;
+                chunk <= placed_chunk;
+                slot <= placed_slot;
+                header_word <= placed_header;
+                command_valid <= 1'b1;
+                command_address <= {placed_chunk, placed_slot, 6'd0};
+                command_length <= fragment_words;
+                issue_word <= 7'd0;
+                issuing <= 1'b1;
+                fetched <= 1'b0;
+                header_sent <= 1'b0;
+                header_command <= 1'b0;
+                sending <= 1'b1;
+            end else if (sending) begin
+                // a controller reset has dropped the words already sent
+                if (!initialized) begin
+                    command_valid <= 1'b0;
+                    write_valid <= 1'b0;
+                    issuing <= 1'b0;
+                    fetched <= 1'b0;
+                    sending <= 1'b0;
+                end else begin
+                    if (command_valid && command_ready) begin
+                        if (header_command) begin
+                            command_valid <= 1'b0;
+                        end else begin
+                            header_command <= 1'b1;
+                            command_address <= {7'd0, chunk, slot != 2'd0};
+                            command_length <= 7'd1;
+                        end
+                    end
+
+                    // words: the buffer is read a cycle ahead, the header word last
+                    if (advance) begin
+                        write_valid <= fetched;
+                        if (fetched)
+                            write_data <= fetched_word == fragment_words ? header_word :
+                                          fetched_word[0] ? buffer_data[31:0] : buffer_data[63:32];
+                        fetched <= issuing;
+                        fetched_word <= issue_word;
+                        if (issuing) begin
+                            issue_word <= issue_word + 7'd1;
+                            if (issue_word == fragment_words)
+                                issuing <= 1'b0;
+                        end
+                    end
+
+                    if (sent_last)
+                        header_sent <= 1'b1;
+                    if ((header_sent || sent_last) && commands_done)
+                        sending <= 1'b0;
+                end
+            end
         end
     end
 
