@@ -913,6 +913,7 @@ module spill_checker #(
                 violation("unknown merge entry", "merge entry unknown with merge_valid");
 
             // write path order, seen as commands and words are first offered
+            waiting_count = fragments_waiting(1'b0);
             if (command_valid && command_write && !(command_waiting && command_address == waiting_address &&
                     command_length == waiting_length))
                 observe_presented_write;
@@ -920,7 +921,7 @@ module spill_checker #(
                 observe_offered_word;
 
             // grants
-            waiting_count = fragments_waiting(1'b0);
+            // the grant is a register, so it stays low in the cycle in which the waiting command first appears
             if (spill_grant != 6'h0 && previous_grant == 6'h0 && fragments_held(1'b0) > 0)
                 overlapped_grants = overlapped_grants + 1;
             if (ones(spill_grant) > 1) begin
