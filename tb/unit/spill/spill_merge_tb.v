@@ -168,7 +168,15 @@ module spill_merge_tb;
         for (line_index = 0; line_index < 100; line_index = line_index + 1)
             word_line[line_index] = 33'h0;
     wire late_words = plant == "words_late";
-    wire checked_write_valid = late_words ? word_late[32] : write_valid;
+
+    // the monitor misses the words after a clear that hits a write, as if the unit cut the write short
+    integer hidden_cycles = 0;
+    always @(negedge clock)
+        if (plant == "clear_cut" && clear && monitor.word_offset > 0)
+            hidden_cycles <= 1000;
+        else if (hidden_cycles > 0)
+            hidden_cycles <= hidden_cycles - 1;
+    wire checked_write_valid = late_words ? word_late[32] : write_valid && hidden_cycles == 0;
     wire checked_write_ready = late_words ? word_late[32] : write_ready;
     wire [31:0] checked_write_data = late_words ? word_late[31:0] : write_data;
 
@@ -504,7 +512,12 @@ module spill_merge_tb;
     reg     timed_out = 1'b0;
 
     task pulse_clear;
+        integer start;
         begin
+            start = cycle;
+            if (plant == "clear_cut" && monitor.command_head < monitor.command_tail)
+                while (monitor.word_offset < 3 && cycle - start < 2000)
+                    @(posedge clock);
             @(posedge clock);
             clear <= 1'b1;
             @(posedge clock);
