@@ -144,6 +144,9 @@ module spill_checker #(
     integer    most_held = 0;
     integer    overlapped_grants = 0;
     integer    waiting_count = 0;
+    integer    held_count = 0;
+    integer    dropped_at_clear = 0;
+    integer    sent_through_clear = 0;
 
     // read commands in flight, for the words that come back
     reg [23:0] read_address [0:READS-1];
@@ -251,11 +254,15 @@ module spill_checker #(
             for (index = command_head < word_command ? command_head : word_command; index < command_tail; index = index + 1) begin
                 if (!expect_dropped[index % COMMANDS]) begin
                     expect_stale[index % COMMANDS] = 1'b1;
+                    if (!all_writes_lost && expect_lead[index % COMMANDS] && entry_started(index) && !entry_done(index))
+                        sent_through_clear = sent_through_clear + 1;
                     if (all_writes_lost || (!entry_started(index) && entry_started(expect_owner[index % COMMANDS]))) begin
                         expect_optional[index % COMMANDS] = 1'b1;
                     end else if (!entry_started(index)) begin
                         // a fragment that had not reached the controller is dropped by the clear
                         expect_dropped[index % COMMANDS] = 1'b1;
+                        if (expect_lead[index % COMMANDS])
+                            dropped_at_clear = dropped_at_clear + 1;
                         if (cleared_from == command_tail)
                             cleared_from = index;
                         cleared_to = index + 1;
@@ -914,6 +921,7 @@ module spill_checker #(
 
             // write path order, seen as commands and words are first offered
             waiting_count = fragments_waiting(1'b0);
+            held_count = fragments_held(1'b0);
             if (command_valid && command_write && !(command_waiting && command_address == waiting_address &&
                     command_length == waiting_length))
                 observe_presented_write;
@@ -922,7 +930,7 @@ module spill_checker #(
 
             // grants
             // the grant is a register, so it stays low in the cycle in which the waiting command first appears
-            if (spill_grant != 6'h0 && previous_grant == 6'h0 && fragments_held(1'b0) > 0)
+            if (spill_grant != 6'h0 && previous_grant == 6'h0 && held_count > 0)
                 overlapped_grants = overlapped_grants + 1;
             if (ones(spill_grant) > 1) begin
                 $sformat(text, "spill_grant %b", spill_grant);

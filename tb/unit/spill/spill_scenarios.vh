@@ -466,6 +466,8 @@
     task scenario_abort;
         integer entries;
         integer start;
+        integer dropped;
+        integer held;
         begin
             begin_scenario;
 
@@ -476,6 +478,23 @@
             repeat (random_range(0, 60)) @(posedge clock);
             abort;
             follow_query("s6 abort while spilling: the next query is exact");
+
+            // abort while a placed fragment waits behind the one being sent
+            randomize_latencies;
+            arm(random_range(20, 31), 3, 128, 150);
+            random_rows(600, 3);
+            wait_fragments(10, 400000);
+            dropped = monitor.dropped_at_clear;
+            start = cycle;
+            while (!(monitor.waiting_count > 0 && monitor.held_count >= 2) && cycle - start < 20000)
+                @(posedge clock);
+            while (monitor.waiting_count == 0 && cycle - start < 40000)
+                @(posedge clock);
+            held = monitor.held_count;
+            abort;
+            $sformat(line, "s6 abort with %0d placed fragments in the write path drops the one that waits", held);
+            check(monitor.dropped_at_clear > dropped, line);
+            follow_query("s6 abort while a fragment waits: the next query is exact");
 
             randomize_latencies;
             arm(random_range(2, 31), 3, 128, 150);
@@ -633,6 +652,8 @@
         check(monitor.violations == 0, line);
         $display("  %0d core cycles, %0d fragments started, %0d granted while another was sent, at most %0d in the write path",
             cycle, monitor.fragments_started, monitor.overlapped_grants, monitor.most_held);
+        $display("  clears: %0d fragments finished, %0d placed fragments dropped", monitor.sent_through_clear,
+            monitor.dropped_at_clear);
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);
     end
