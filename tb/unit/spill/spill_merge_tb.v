@@ -134,10 +134,11 @@ module spill_merge_tb;
         command_address;
 
     // the monitor sees the command port 1,000 cycles late, as if the unit granted ahead of its writes
+    wire late_commands = plant == "command_late";
     reg [33:0] command_line [0:999];
     reg [33:0] command_late = 34'h0;
     integer    command_position = 0;
-    always @(posedge clock) begin
+    always @(posedge clock) if (late_commands) begin
         command_late <= command_line[command_position];
         command_line[command_position] <= {command_valid && reset_n, command_ready, command_write, planted_address,
             planted_length};
@@ -147,7 +148,6 @@ module spill_merge_tb;
     initial
         for (line_index = 0; line_index < 1000; line_index = line_index + 1)
             command_line[line_index] = 34'h0;
-    wire late_commands = plant == "command_late";
     wire checked_command_valid = late_commands ? command_late[33] :
         plant == "reset_output" && !reset_n ? 1'b1 : command_valid;
     wire checked_command_ready = late_commands ? command_late[32] : command_ready;
@@ -156,10 +156,11 @@ module spill_merge_tb;
     wire [6:0] checked_length = late_commands ? command_late[6:0] : planted_length;
 
     // the monitor sees the write words 100 cycles late, so the next fragment seems to start too early
+    wire late_words = plant == "words_late";
     reg [32:0] word_line [0:99];
     reg [32:0] word_late = 33'h0;
     integer    word_position = 0;
-    always @(posedge clock) begin
+    always @(posedge clock) if (late_words) begin
         word_late <= word_line[word_position];
         word_line[word_position] <= {write_valid && write_ready && reset_n, write_data};
         word_position <= (word_position + 1) % 100;
@@ -167,7 +168,6 @@ module spill_merge_tb;
     initial
         for (line_index = 0; line_index < 100; line_index = line_index + 1)
             word_line[line_index] = 33'h0;
-    wire late_words = plant == "words_late";
 
     // the monitor misses the words after a clear that hits a write, as if the unit cut the write short
     integer hidden_cycles = 0;
