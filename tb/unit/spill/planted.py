@@ -15,6 +15,7 @@ PLANTS = [
     ("words_late", "main", 3, "fragment sent before the one before has gone"),
     ("clear_waiting", "main", 1, "fragment sent after a clear dropped it"),
     ("clear_cut", "main", 6, "write cut short by a clear"),
+    ("read_early", "main", 1, "read before the last write"),
     ("reset_output", "capacity", 99, "output in reset"),
     ("length", "main", 1, "fragment write length"),
     ("read_address", "main", 1, "read outside the taken"),

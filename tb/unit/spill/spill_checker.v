@@ -145,6 +145,7 @@ module spill_checker #(
     integer    overlapped_grants = 0;
     integer    waiting_count = 0;
     integer    held_count = 0;
+    reg        early_read_seen = 1'b0;
     integer    dropped_at_clear = 0;
     integer    sent_through_clear = 0;
 
@@ -927,6 +928,13 @@ module spill_checker #(
                 observe_presented_write;
             if (write_valid)
                 observe_offered_word;
+            if (command_valid && !command_write && merge_active && (held_count > 0 || fragment_active) &&
+                    !early_read_seen) begin
+                early_read_seen = 1'b1;
+                $sformat(text, "read %h presented with %0d fragments not yet written", command_address,
+                    held_count + fragment_active);
+                violation("read before the last write", text);
+            end
 
             // grants
             // the grant is a register, so it stays low in the cycle in which the waiting command first appears
@@ -1074,6 +1082,7 @@ module spill_checker #(
                 if (merge_active)
                     violation("merge_start in a merge", "merge_start while a merge runs");
                 merge_active = 1'b1;
+                early_read_seen = 1'b0;
                 flush_waiting = 6'h3f;
                 flush_seen = 1'b0;
                 pass_active = 1'b0;

@@ -134,6 +134,18 @@ module spill_merge_tb;
         command_address;
 
     // the monitor sees the command port 1,000 cycles late, as if the unit granted ahead of its writes
+    // the monitor alone sees a read presented in a merge while a fragment is still to be written
+    reg early_read = 1'b0;
+    reg early_read_done = 1'b0;
+    always @(negedge clock) begin
+        early_read <= 1'b0;
+        if (plant == "read_early" && !early_read_done && monitor.merge_active && monitor.held_count > 0 &&
+                !command_valid) begin
+            early_read <= 1'b1;
+            early_read_done <= 1'b1;
+        end
+    end
+
     wire late_commands = plant == "command_late";
     reg [33:0] command_line [0:999];
     reg [33:0] command_late = 34'h0;
@@ -149,9 +161,9 @@ module spill_merge_tb;
         for (line_index = 0; line_index < 1000; line_index = line_index + 1)
             command_line[line_index] = 34'h0;
     wire checked_command_valid = late_commands ? command_late[33] :
-        plant == "reset_output" && !reset_n ? 1'b1 : command_valid;
-    wire checked_command_ready = late_commands ? command_late[32] : command_ready;
-    wire checked_command_write = late_commands ? command_late[31] : command_write;
+        plant == "reset_output" && !reset_n ? 1'b1 : command_valid || early_read;
+    wire checked_command_ready = late_commands ? command_late[32] : command_ready && !early_read;
+    wire checked_command_write = late_commands ? command_late[31] : command_write && !early_read;
     wire [23:0] checked_address = late_commands ? command_late[30:7] : planted_address;
     wire [6:0] checked_length = late_commands ? command_late[6:0] : planted_length;
 
