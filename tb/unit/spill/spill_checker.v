@@ -124,7 +124,7 @@ module spill_checker #(
     reg        expect_optional [0:COMMANDS-1];
     reg        expect_dropped [0:COMMANDS-1];
     reg        expect_stale [0:COMMANDS-1];
-    reg        expect_lead [0:COMMANDS-1];
+    reg        expect_data [0:COMMANDS-1];
     integer    expect_owner [0:COMMANDS-1];
     reg        expect_presented [0:COMMANDS-1];
     reg        expect_offered [0:COMMANDS-1];
@@ -255,14 +255,14 @@ module spill_checker #(
             for (index = command_head < word_command ? command_head : word_command; index < command_tail; index = index + 1) begin
                 if (!expect_dropped[index % COMMANDS]) begin
                     expect_stale[index % COMMANDS] = 1'b1;
-                    if (!all_writes_lost && expect_lead[index % COMMANDS] && entry_started(index) && !entry_done(index))
+                    if (!all_writes_lost && expect_data[index % COMMANDS] && entry_started(index) && !entry_done(index))
                         sent_through_clear = sent_through_clear + 1;
                     if (all_writes_lost || (!entry_started(index) && entry_started(expect_owner[index % COMMANDS]))) begin
                         expect_optional[index % COMMANDS] = 1'b1;
                     end else if (!entry_started(index)) begin
                         // a fragment that had not reached the controller is dropped by the clear
                         expect_dropped[index % COMMANDS] = 1'b1;
-                        if (expect_lead[index % COMMANDS])
+                        if (expect_data[index % COMMANDS])
                             dropped_at_clear = dropped_at_clear + 1;
                         if (cleared_from == command_tail)
                             cleared_from = index;
@@ -291,7 +291,7 @@ module spill_checker #(
         end
     endtask
 
-    task add_command(input [23:0] address, input integer length, input lead);
+    task add_command(input [23:0] address, input integer length, input data_write);
         begin
             expect_address[command_tail % COMMANDS] = address;
             expect_length[command_tail % COMMANDS] = length;
@@ -299,8 +299,8 @@ module spill_checker #(
             expect_optional[command_tail % COMMANDS] = 1'b0;
             expect_dropped[command_tail % COMMANDS] = 1'b0;
             expect_stale[command_tail % COMMANDS] = 1'b0;
-            expect_lead[command_tail % COMMANDS] = lead;
-            expect_owner[command_tail % COMMANDS] = lead ? command_tail : command_tail - 1;
+            expect_data[command_tail % COMMANDS] = data_write;
+            expect_owner[command_tail % COMMANDS] = data_write ? command_tail : command_tail - 1;
             expect_presented[command_tail % COMMANDS] = 1'b0;
             expect_offered[command_tail % COMMANDS] = 1'b0;
             command_tail = command_tail + 1;
@@ -662,7 +662,7 @@ module spill_checker #(
         begin
             fragments_waiting = 0;
             for (item = command_head; item < command_tail; item = item + 1)
-                if (expect_lead[item % COMMANDS] && !expect_dropped[item % COMMANDS] && !expect_presented[item % COMMANDS])
+                if (expect_data[item % COMMANDS] && !expect_dropped[item % COMMANDS] && !expect_presented[item % COMMANDS])
                     fragments_waiting = fragments_waiting + 1;
         end
     endfunction
@@ -674,7 +674,7 @@ module spill_checker #(
         begin
             fragments_held = 0;
             for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1)
-                if (expect_lead[item % COMMANDS] && !expect_dropped[item % COMMANDS] &&
+                if (expect_data[item % COMMANDS] && !expect_dropped[item % COMMANDS] &&
                         !(entry_done(item) && (item + 1 >= command_tail || entry_done(item + 1))))
                     fragments_held = fragments_held + 1;
         end
@@ -725,7 +725,7 @@ module spill_checker #(
             end
             if (found && !expect_presented[item % COMMANDS]) begin
                 expect_presented[item % COMMANDS] = 1'b1;
-                if (expect_lead[item % COMMANDS]) begin
+                if (expect_data[item % COMMANDS]) begin
                     earlier = unfinished_before(item, 1'b0);
                     if (earlier < 0)
                         earlier = unfinished_before(item, 1'b1);
@@ -735,7 +735,7 @@ module spill_checker #(
             end else if (!found) begin
                 for (item = cleared_from; item < cleared_to; item = item + 1)
                     if (!found && expect_address[item % COMMANDS] == command_address &&
-                            expect_length[item % COMMANDS] == command_length && expect_lead[item % COMMANDS]) begin
+                            expect_length[item % COMMANDS] == command_length && expect_data[item % COMMANDS]) begin
                         found = 1'b1;
                         $sformat(text, "write %h of %0d words", command_address, command_length);
                         violation("fragment sent after a clear dropped it", text);
