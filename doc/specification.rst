@@ -811,20 +811,22 @@ low.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesized alone (``yosys synth_ecp5 -nowidelut -abc9``, top ``spill_merge``, the
-files of this landing over commit 98bb490), the unit takes 1,628 LUT4, 94 CCU2C (1,816
-LUTs), 714 flip-flops, no distributed RAM and 4 EBRs: two for the partition table and
-two for the fragment buffer. Placed and routed out of context (``nextpnr-ecp5 --85k
---package CABGA381 --speed 8 --out-of-context --freq 117 --placer static``, seed 1) it
-reaches 126.2 MHz against the 117 MHz target. The worst path runs in the chain reader,
-from a rank word through the count of non-zero slots to the number of zero entries
-still owed to the fragment.
+Synthesized alone (``make ooc UNIT=spill_merge``, which runs ``yosys synth_ecp5
+-nowidelut -abc9`` with top ``spill_merge``, on commit 1bc3d0c), the unit takes 1,663
+LUT4, 94 CCU2C (1,851 LUTs), 898 flip-flops, no distributed RAM and 4 EBRs: two for
+the partition table and two for the memory of both fragment buffers. Placed and
+routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 117 --placer static``) it reaches 121.6 MHz on seed 1 and
+129.6 MHz on seed 2 against the 117 MHz target. On both seeds the worst path starts
+at the read port of the partition table, and on seed 1 it runs through the merge
+sequencer's test of the tail field.
 
-In the routed card that path started at the SDRAM read FIFO's block RAM output and
-was the worst core path (13.37 ns, fourth full-size run). The chain reader therefore
-registers each read word with its zero test before parsing it, and a skid register
-behind that stage keeps ``read_ready`` on flops. A read word reaches the parser one
-cycle later than before, and the parse rate stays one word per cycle.
+In the routed card the chain reader's path from a read word through the count of
+non-zero slots to the zero entries still owed started at the SDRAM read FIFO's block
+RAM output and was the worst core path (13.37 ns, fourth full-size run). The chain
+reader therefore registers each read word with its zero test before parsing it, and a
+skid register behind that stage keeps ``read_ready`` on flops. A read word reaches the
+parser one cycle later than before, and the parse rate stays one word per cycle.
 
 SDRAM controller
 ----------------
@@ -1735,14 +1737,16 @@ which gives about 723,000 evictions per second before the chunk-header traffic o
 the spill unit. With that traffic a fragment costs 146 SDRAM cycles and the rate is
 679,000 per second (Spill and merge, Write path).
 
-During the run the SDRAM only takes fragment writes, and the limit is the spill
-unit's write path. An evicting engine stops issue while it waits for its grant and
-reads its fragment out, and once its 16-entry input FIFO is full the dispatcher stalls
-every engine. In the top-level testbench at N = 8 the row rate stays within 0.1% of
-70.58 M rows/s up to 0.56 M evictions per second and falls below 70 M rows/s at about
-0.9 M per second. At N = 31 it falls as soon as evictions run, to about 61 M rows/s at
-540,000 per second, so the requirement's full rate is not met there (run record of the
-row rate under eviction, 2026-12-22). Every result stayed exact, the credits
+During the run the SDRAM only takes fragment writes. An evicting engine stops issue
+while it waits for its grant and reads its fragment out, and once its 16-entry input
+FIFO is full the dispatcher stalls every engine. At N = 31 and 0.69 M evictions per
+second an engine is stopped for about 58 cycles per eviction, of which 13 are spent
+waiting for its grant. In the top-level testbench at N = 8 the row rate stays within
+0.5% of 70.58 M rows/s up to 1.1 M evictions per second and is 69.7 M rows/s at 1.5 M
+per second. At N = 31 it is 70.05 M rows/s at 0.23 M evictions per second, about 67.5
+M rows/s at 540,000 per second and 64.7 M rows/s at 0.69 M per second, so the
+requirement's full rate is not met there (run record of the row rate under eviction
+with two fragment buffers, 2026-12-22). Every result stayed exact, the credits
 throttling the source.
 
 The capacity of the spill store, 256,256 evictions guaranteed against the external
