@@ -74,7 +74,7 @@ Met, with the run that shows it:
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
 | spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card) |
-| row rate under eviction, N = 8 | 70.40 M rows/s at 0.613 M evictions/s (within 0.1% of 70.58 M up to 0.56 M/s), results exact | `make test-long` and `make test-evict-sweep` on 5d7a2e0 (runs/ row rate under eviction) |
+| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers) |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
 | row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
@@ -158,13 +158,15 @@ Met, with the run that shows it:
    unlocked; and the later bottom-N and row-count change (R14). The fixes of
    eaa637b (weaknesses, flash access, link reset copies, RGMII DELAYG) are not in
    the netlist being routed.
-9. The row rate under eviction is not met at N = 31. With 256-byte fragments it
-   falls as soon as evictions run: 68.1 M rows/s at 0.22 M evictions/s, about 61 M
-   at 540,000/s and 57.5 M at 0.60 M/s, with no row lost and exact results
-   (rate_evict_n31, a listed miss in `make test-long`, on 5d7a2e0; runs/ row rate
-   under eviction). The spill unit writes one fragment at a time, about 105 core
-   cycles at N = 31, the evicting engine waits for it, and its full input FIFO then
-   stalls the dispatcher for every engine.
+9. The row rate under eviction is not met at N = 31. With the spill unit's two
+   fragment buffers (1bc3d0c) it holds 70 M rows/s up to about 0.23 M evictions/s,
+   is about 67.5 M at 540,000/s and 64.8 M at 0.68 M/s, with no row lost and exact
+   results (rate_evict_n31, a listed miss in `make test-long`; runs/ row rate under
+   eviction with two fragment buffers). An evicting engine is still stopped for
+   about 58 cycles per eviction at N = 31, 13 of them waiting for its grant and the
+   rest its own pipeline drain, read-out and write-back, and its full input FIFO then
+   stalls the dispatcher for every engine. A ring of four buffers gained only 0.5 to
+   0.9 M rows/s and was not kept.
 10. The model checks run at the smallest sizes (N = 2, two heaps, one way per set).
    At that size neither the scoreboard nor the eviction's wait for the sift pipeline
    can be shown to be needed: the model passes without them, because its sift writes
