@@ -646,31 +646,48 @@ of data chunks (65,024).
 Write path
 ~~~~~~~~~~
 
-``spill_grant`` is a register. The unit raises one grant at a time when no fragment
-is in progress, the table is not being cleared, ``initialized`` is high and no merge
-pass runs. It goes to the first requesting engine after the engine served last, in
-the order 0 to 5 and around, and stays until that engine starts. All grants are low
-from the cycle after the start until the fragment has been sent to the SDRAM
-controller. The unit takes a beat of the started engine in every cycle in which its
+``spill_grant`` is a register. The write path holds at most two fragments: one being
+sent to the SDRAM controller, and one being received, placed or waiting to be sent.
+The unit raises one grant at a time when it holds no fragment that is being received,
+placed or waiting, the table is not being cleared, ``initialized`` is high and no merge
+pass runs. The grant goes to the first requesting engine after the engine served
+last, in the order 0 to 5 and around, and stays until that engine starts. All grants
+are low from the cycle after the start until the fragment's write command is first
+presented to the controller, or until the fragment is dropped. A grant can therefore
+rise while the fragment before is still being sent.
+
+The unit takes a beat of the started engine in every cycle in which its
 ``spill_valid`` is high, the start cycle included, up to the beat with
 ``spill_last``. Beat 0 carries the key and f, and beat k + 1 carries slot k. The beat
-of the started engine is taken into flops first and goes a cycle later into a
-fragment buffer of 32 words of 64 bits in two EBRs.
+is taken into flops first and goes a cycle later into the free one of two fragment
+buffers of 32 words of 64 bits. Both buffers are halves of one 64-word memory in two
+EBRs.
 
 The hash is computed while the beats arrive. After the last beat the table entry of
-the partition is read and written back, and then the unit sends two write commands
-with their words in the same order: the fragment (2 + 2N words at its slot) and one
-header word (word 2c for fragment 0, word 2c + 1 otherwise). A fragment reaches the
-controller only once it is complete and placed, and it is then sent to its last word
-even through a clear. The controller holds a write command until all its words have
-arrived, so a write cut short would take the words of the next one.
+the partition is read and written back, so fragments are placed in the order of their
+starts. A placed fragment waits until both commands of the fragment before have been
+accepted and all its words taken. The unit then sends two write commands with their
+words in the same order: the fragment (2 + 2N words at its slot) and one header word
+(word 2c for fragment 0, word 2c + 1 otherwise). Fragments therefore reach the
+controller in the order of their starts, and the words of two fragments never
+interleave.
 
-At N = 31 a fragment keeps the write path busy for 32 beats, 3 cycles of lookup, 65
-words and the next grant, about 105 core cycles or 830,000 fragments per second. In
-the SDRAM a fragment costs 69 cycles for its write, 7 for its header word, 68 for its
-read at merge and a quarter of the 7-cycle header read of its chunk, 146 cycles in
-all. With refresh that is 679,000 evictions per second, above the requirement's
-540,000.
+A fragment reaches the controller only once it is complete and placed, and it is then
+sent to its last word even through a clear. A clear drops the fragment that is being
+received or placed or that waits to be sent. The controller holds a write command
+until all its words have arrived, so a write cut short would take the words of the
+next one.
+
+At N = 31 the receiving side needs about 41 core cycles per fragment: a cycle for the
+grant and one for the start, four more to the engine's header beat, 32 beats, the
+beat register and 3 cycles of lookup and placement. Sending takes about 68 cycles, 65
+words after two cycles of buffer read-ahead and a cycle to hand the next fragment
+over. The two overlap, so the write path takes a fragment about every 68 cycles, 1.29
+M fragments per second. The SDRAM writes a fragment in 69 cycles and its header word
+in 7, 1.3 M per second at 100 MHz, so during the run the two limits are close. Over
+the whole query a fragment also costs 68 SDRAM cycles for its read at merge and a
+quarter of the 7-cycle header read of its chunk, 146 cycles in all. With refresh that
+is 679,000 evictions per second, above the requirement's 540,000.
 
 Merge
 ~~~~~
@@ -794,20 +811,22 @@ low.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesized alone (``yosys synth_ecp5 -nowidelut -abc9``, top ``spill_merge``, the
-files of this landing over commit 98bb490), the unit takes 1,628 LUT4, 94 CCU2C (1,816
-LUTs), 714 flip-flops, no distributed RAM and 4 EBRs: two for the partition table and
-two for the fragment buffer. Placed and routed out of context (``nextpnr-ecp5 --85k
---package CABGA381 --speed 8 --out-of-context --freq 117 --placer static``, seed 1) it
-reaches 126.2 MHz against the 117 MHz target. The worst path runs in the chain reader,
-from a rank word through the count of non-zero slots to the number of zero entries
-still owed to the fragment.
+Synthesized alone (``make ooc UNIT=spill_merge``, which runs ``yosys synth_ecp5
+-nowidelut -abc9`` with top ``spill_merge``, on commit 1bc3d0c), the unit takes 1,663
+LUT4, 94 CCU2C (1,851 LUTs), 898 flip-flops, no distributed RAM and 4 EBRs: two for
+the partition table and two for the memory of both fragment buffers. Placed and
+routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 117 --placer static``) it reaches 121.6 MHz on seed 1 and
+129.6 MHz on seed 2 against the 117 MHz target. On both seeds the worst path starts
+at the read port of the partition table, and on seed 1 it runs through the merge
+sequencer's test of the tail field.
 
-In the routed card that path started at the SDRAM read FIFO's block RAM output and
-was the worst core path (13.37 ns, fourth full-size run). The chain reader therefore
-registers each read word with its zero test before parsing it, and a skid register
-behind that stage keeps ``read_ready`` on flops. A read word reaches the parser one
-cycle later than before, and the parse rate stays one word per cycle.
+In the routed card the chain reader's path from a read word through the count of
+non-zero slots to the zero entries still owed started at the SDRAM read FIFO's block
+RAM output and was the worst core path (13.37 ns, fourth full-size run). The chain
+reader therefore registers each read word with its zero test before parsing it, and a
+skid register behind that stage keeps ``read_ready`` on flops. A read word reaches the
+parser one cycle later than before, and the parse rate stays one word per cycle.
 
 SDRAM controller
 ----------------
@@ -1718,14 +1737,16 @@ which gives about 723,000 evictions per second before the chunk-header traffic o
 the spill unit. With that traffic a fragment costs 146 SDRAM cycles and the rate is
 679,000 per second (Spill and merge, Write path).
 
-During the run the SDRAM only takes fragment writes, and the limit is the spill
-unit's write path. An evicting engine stops issue while it waits for its grant and
-reads its fragment out, and once its 16-entry input FIFO is full the dispatcher stalls
-every engine. In the top-level testbench at N = 8 the row rate stays within 0.1% of
-70.58 M rows/s up to 0.56 M evictions per second and falls below 70 M rows/s at about
-0.9 M per second. At N = 31 it falls as soon as evictions run, to about 61 M rows/s at
-540,000 per second, so the requirement's full rate is not met there (run record of the
-row rate under eviction, 2026-12-22). Every result stayed exact, the credits
+During the run the SDRAM only takes fragment writes. An evicting engine stops issue
+while it waits for its grant and reads its fragment out, and once its 16-entry input
+FIFO is full the dispatcher stalls every engine. At N = 31 and 0.69 M evictions per
+second an engine is stopped for about 58 cycles per eviction, of which 13 are spent
+waiting for its grant. In the top-level testbench at N = 8 the row rate stays within
+0.5% of 70.58 M rows/s up to 1.1 M evictions per second and is 69.7 M rows/s at 1.5 M
+per second. At N = 31 it is 70.05 M rows/s at 0.23 M evictions per second, about 67.5
+M rows/s at 540,000 per second and 64.7 M rows/s at 0.69 M per second, so the
+requirement's full rate is not met there (run record of the row rate under eviction
+with two fragment buffers, 2026-12-22). Every result stayed exact, the credits
 throttling the source.
 
 The capacity of the spill store, 256,256 evictions guaranteed against the external
