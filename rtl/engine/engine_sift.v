@@ -278,22 +278,31 @@ module engine_sift (
 
     wire detected = running && !fatal && |word_error;
 
-    // One corrector, shared by the rollback and the engine's slot reads. Its word
-    // select is registered from the engine's select for the next cycle and the next
-    // rollback word. The engine holds its select at zero outside RUN, and the
-    // rollback word is zero in RUN, so the two are ORed ahead of the register.
-    reg  [2:0]  fix_select;
+    // One corrector, shared by the rollback and the engine's slot reads. The engine
+    // holds its select at zero outside RUN, and the rollback word is zero in RUN, so
+    // the two selects are ORed.
     wire [2:0]  rollback_word_next = state == ROLLBACK ? 3'd1 : state == WRITE ? rollback_word + 3'd1
                                    : rollback_word;
+    wire [2:0]  fix_select_next = access_select_next | (clear ? 3'd0 : rollback_word_next);
 
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            fix_select <= 3'd0;
+    // The word and its syndrome are selected into a register at the edge that loads
+    // held_word and held_syndrome, from the raw words while they follow, so that only
+    // the decode and the flip lie between a flop and the level write data.
+    reg  [71:0] fix_word;
+    reg  [7:0]  fix_syndrome;
+
+    always @(posedge clock) begin
+        if (running)
+            fix_word <= fix_select_next[0] ? raw_right[fix_select_next[2:1]] : raw_left[fix_select_next[2:1]];
         else
-            fix_select <= access_select_next | (clear ? 3'd0 : rollback_word_next);
+            fix_word <= held_word[fix_select_next];
 
-    wire [71:0] fix_word = held_word[fix_select];
-    wire [7:0]  fix_syndrome = held_syndrome[fix_select];
+        if (running && !clear)
+            fix_syndrome <= word_syndrome[fix_select_next];
+        else
+            fix_syndrome <= held_syndrome[fix_select_next];
+    end
+
     wire [71:0] corrected;
     wire        corrected_bad;
 
@@ -311,6 +320,26 @@ module engine_sift (
     assign access_uncorrectable = corrected_bad;
 
 `ifndef SYNTHESIS
+    // fix registers against the held words
+    reg [2:0] fix_select;
+    reg       fix_checked;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            fix_select <= 3'd0;
+            fix_checked <= 1'b0;
+        end else begin
+            fix_select <= fix_select_next;
+            fix_checked <= 1'b1;
+        end
+
+    // The held syndromes keep their value through a reset while the fix register
+    // loads, so the check starts a cycle after the reset ends.
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && fix_checked
+            && (fix_word !== held_word[fix_select] || fix_syndrome !== held_syndrome[fix_select]))
+            $fatal(1, "engine_sift: fix register differs from held word %0d", fix_select);
+
     // select low outside run
     reg [2:0] access_select;
 
