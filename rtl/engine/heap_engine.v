@@ -143,19 +143,39 @@ module heap_engine (
     // A retire frees its entry for the port a cycle later, and a row offered in the
     // cycle of a clear request is dropped with the rest of the FIFO.
     reg  in_ready_flop;
+    reg  in_ready_port;
     wire row_write = in_valid && in_ready_flop && !clear_start;
     wire [4:0] write_pointer_next = write_pointer + {4'd0, row_write};
     wire fifo_full_next = write_pointer_next[3:0] == retire_pointer[3:0]
                        && write_pointer_next[4] != retire_pointer[4];
     wire clearing_next = clear_start || clearing && clear_count != 11'd1025;
+    wire in_ready_next = !clearing_next && !fifo_full_next;
 
+    // The port copy drives only in_ready and the other copy only the FIFO write, so
+    // the placer can put each beside its loads. Both keeps are needed, because with
+    // one the merge keeps that copy and drops the other.
+    (* keep *)
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            in_ready_port <= 1'b0;
+        else
+            in_ready_port <= in_ready_next;
+
+    (* keep *)
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
             in_ready_flop <= 1'b0;
         else
-            in_ready_flop <= !clearing_next && !fifo_full_next;
+            in_ready_flop <= in_ready_next;
 
-    assign in_ready = in_ready_flop;
+    assign in_ready = in_ready_port;
+
+`ifndef SYNTHESIS
+    // ready copies equal
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && in_ready_port !== in_ready_flop)
+            $fatal(1, "heap_engine: in_ready copies differ, port %b, own %b", in_ready_port, in_ready_flop);
+`endif
 
     always @(posedge clock)
         if (row_write) begin
