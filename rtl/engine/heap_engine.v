@@ -1029,10 +1029,6 @@ module heap_engine (
     wire [5:0] issue_place = slot_place(evict_step[4:0] + 5'd1);
     wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd3);
 
-    // the sift registers this select and ORs it with its own rollback select, so it
-    // is held at zero outside the slot reads
-    assign access_select_next = evicting && evict_phase == EVICT_READ ? taken_place[2:0] : 3'd0;
-
     // the directory word is checked no earlier than step 12
     reg  [5:0] evict_last;
     reg  [5:0] evict_end;
@@ -1041,6 +1037,36 @@ module heap_engine (
         evict_last <= {1'b0, limit} + 6'd3;
         evict_end <= limit > 5'd9 ? {1'b0, limit} + 6'd3 : 6'd12;
     end
+
+    // The sift selects its corrector word with this ahead of a register, so it
+    // leaves a flop loaded with the select of the next cycle. It is held at zero
+    // outside the slot reads, because the sift ORs it with its rollback select.
+    reg  [2:0] select_ahead;
+    wire [4:0] step_ahead = evict_phase == EVICT_READ ? evict_step[4:0] + 5'd1 : 5'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] place_ahead = slot_place(step_ahead - 5'd3);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       read_ahead = evicting && !clear_start && !clearing
+                         && (evict_phase == EVICT_WAIT && spill_request && spill_grant
+                             || evict_phase == EVICT_READ && evict_step != evict_end);
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            select_ahead <= 3'd0;
+        else
+            select_ahead <= read_ahead ? place_ahead[2:0] : 3'd0;
+
+    assign access_select_next = select_ahead;
+
+`ifndef SYNTHESIS
+    // select ahead against the eviction state
+    wire [2:0] select_now = evicting && evict_phase == EVICT_READ ? taken_place[2:0] : 3'd0;
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && select_ahead !== select_now)
+            $fatal(1, "heap_engine: corrector select %0d ahead of the eviction select %0d", select_ahead,
+                   select_now);
+`endif
 
     always @(*) begin
         evict_way_bit = 96'd0;
