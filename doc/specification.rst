@@ -505,6 +505,13 @@ probe handles a correctable error in the directory, key store, root or metadata 
 squashing the row and every younger row, writing the corrected word back at S4 and
 re-issuing.
 
+The corrector's word and syndrome are selected into a register at the edge that loads
+the held words, from the raw words while the sift runs, so only the decode and the
+flip lie behind a flop. The engine's slot select for that register comes from a flop
+of its own, loaded a cycle ahead from the eviction state. Two simulation checks stop
+the run when the register differs from the held word of the select, or when the early
+select differs from the one decoded from the eviction step.
+
 Eviction
 ~~~~~~~~
 
@@ -549,13 +556,15 @@ cycles and runs at arm, after an abort and after the engine's reset. A clear req
 may arrive while the engine is busy. It abandons any read-out, eviction or flush and
 any fragment in flight, empties the input FIFO (all three pointers return to zero)
 and the probe and sift pipelines, and drops any end token not yet reported.
-``in_ready`` comes from a flop. It is low from the engine's reset and from the cycle
-after a clear request until the clear has finished. A row offered in the cycle of the
-request is dropped with the rest of the FIFO. The card offers a row in that cycle only
-at an abort, when the dispatcher is flushed in the same cycle. Outside a clear,
-``in_ready`` is high when the FIFO was not full at the start of the cycle, counting
-the retires of the cycle before it, so an entry freed by a retire is offered to the
-port one cycle later than it could be.
+``in_ready`` comes from a flop that drives the port alone. A second flop with the same
+next state gates the FIFO write, so that each can be placed beside its loads, and a
+simulation check stops the run when the two differ. ``in_ready`` is low from the
+engine's reset and from the cycle after a clear request until the clear has finished.
+A row offered in the cycle of the request is dropped with the rest of the FIFO. The
+card offers a row in that cycle only at an abort, when the dispatcher is flushed in
+the same cycle. Outside a clear, ``in_ready`` is high when the FIFO was not full at
+the start of the cycle, counting the retires of the cycle before it, so an entry freed
+by a retire is offered to the port one cycle later than it could be.
 
 Spill and merge
 ---------------
