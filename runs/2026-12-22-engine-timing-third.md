@@ -5,9 +5,9 @@ The heap engine was timed alone against the 117 MHz margin target on commit
 e0bbc98 with the changes of this record. Every run used `make ooc UNIT=heap_engine`
 with `SEED=1` and `SEED=2` (Yosys `synth_ecp5 -nowidelut -abc9`, nextpnr-ecp5 0.11
 with `--out-of-context --freq 117 --placer static --threads 1`), the two seeds placed
-side by side in two clones of the same commit. Each run took about 4 min. The path
-figures are those of the critical path section of each `pnr.log`. nextpnr prints only
-the worst path, so no path behind it was measured in this round.
+side by side in two clones of the same commit. Each run took about 4 min. The worst
+path of each run is that of the critical path section of its `pnr.log`. nextpnr prints
+no other path, so the paths behind it come from a walk of the routed netlist (below).
 
 ## Cause
 
@@ -65,7 +65,7 @@ every cycle, and the two `in_ready` flops must be equal.
 | 13cdfa6 | 98.11 | 99.08 | 7,762 | 567 | 5,682 | 28 | 55 |
 | dd0d3d8, select from the eviction step | 84.50 | 78.47 | | | | | |
 | e0bbc98, select ahead | 100.50 | 102.10 | 8,608 | 569 | 5,763 | 28 | 55 |
-| word select behind the select flop (trial, not committed) | 101.28 | 97.91 | 7,937 | 567 | 5,694 | 28 | 55 |
+| word select behind the select flop (trial, not kept) | 101.28 | 97.91 | 7,937 | 567 | 5,694 | 28 | 55 |
 
 Cell counts are those of the out-of-context synthesis (`stat`, whole hierarchy). The
 cell counts of dd0d3d8 were not kept. A tree with the same logic as e0bbc98 in another
@@ -138,8 +138,8 @@ engine (seed 1, the Icarus or Verilator build of the bench named):
 | fix word taken from the left held word of each level | sift, Verilator | stopped at 582.9 us, "fix register differs from held word 1" |
 | fix syndrome loaded in a clear cycle | engine, Verilator | not caught, 347 passed |
 
-The last copy differs from the design only in the cycle after a clear in which the
-selected raw word has another syndrome than the held one. No bench reaches that case,
+The last copy differs from the design only in the cycle after a clear cycle in which
+the syndrome of the selected raw word differs from the held one. No bench reaches that case,
 and no consumer reads the syndrome in that cycle.
 
 ## Not run
