@@ -142,9 +142,32 @@ The last copy differs from the design only in the cycle after a clear cycle in w
 the syndrome of the selected raw word differs from the held one. No bench reaches that case,
 and no consumer reads the syndrome in that cycle.
 
+## Card placement
+
+The card of e0bbc98 was placed alone with `make place SEED=3` (about 20 min with its
+synthesis). nextpnr estimates clk_core at 53.78 MHz after placement, against 58.25 MHz
+for 545cbed and 54.90 MHz for 4f4f12b on the same seed. These are estimates from the
+placed netlist, not timing results. Three of the twenty worst estimated paths end in
+the new fix word registers, inside their own engine:
+
+```
+20.13 ns to engines[3].heap.sift.fix_word_TRELLIS_FF_Q_4.DI, through engines[3] > engines[3]
+18.00 ns to engines[1].heap.sift.fix_word_TRELLIS_FF_Q_17.DI, through engines[1] > engines[1]
+17.01 ns to engines[4].heap.sift.fix_word_TRELLIS_FF_Q_18.DI, through engines[4] > engines[4]
+```
+
+The path of engine 3 starts at a flop of the engine's clear logic (X43/Y37) and runs
+through the select into the word select beside the level memories (X21/Y91). The worst
+estimated paths of engine 3 into `commit2_data` and `spill_data` are 12.99 and 15.88
+ns. On the card the select of the registered word therefore spans the engine's spread
+block RAMs, and the trial, whose word select stays behind a local select flop, may do
+better there. It has not been placed on the card. None of the eight worst estimated
+paths into the dispatcher starts at a flop named after an engine's `in_ready`, but
+merged flops carry other names, so the walk does not settle the take.
+
 ## Not run
 
-The card was not placed or routed with these changes, so the dispatcher take and the
-corrector paths on the card have no new figure. Seeds 3 and 4 out of context, the long
-set and row rates, the gate-level smoke test, the four-state run and `make model` were
-not run.
+The card was not routed with these changes, so the dispatcher take and the corrector
+paths on the routed card have no new figure. Seeds 3 and 4 out of context, the long set
+and row rates, the gate-level smoke test, the four-state run and `make model` were not
+run.
