@@ -113,7 +113,8 @@ last row of the result table keeps the word select behind a registered select an
 registers only the syndrome, so the decode runs beside the word select. It costs 175
 LUT4 and 12 flip-flops, and on seed 1 its corrector paths are within 0.5 ns of those
 of e0bbc98. Its worst paths are also the sift step (9.87 and 10.21 ns), so these two
-seeds do not tell the two apart.
+seeds do not tell the two apart. The trial passed the engine benches (355 checks in
+Icarus, 3,301 in Verilator) and was not run through the CI set or the planted faults.
 
 ## Checks
 
