@@ -102,8 +102,9 @@ Its figures use assumed cell delays, so they rank paths and are not timing resul
 | fix syndrome register | 10.37 | 9.87 |
 | fix word register | 10.09 | |
 
-The output side of the corrector is thus about 1.5 ns shorter than the 10.09 to 10.19
-ns of 13cdfa6, but the inputs of the new registers (raw words through the syndrome
+The walk puts the output side of the corrector at 8.3 to 8.5 ns, against the 10.09 to
+10.19 ns that nextpnr reported on 13cdfa6 (the two methods differ by 0.5 ns on the
+worst path of e0bbc98), but the inputs of the new registers (raw words through the syndrome
 decoders and the select, and the select through the word select) are now within 0.4
 ns of the worst path, beside the rollback error test that shares the decoders.
 
