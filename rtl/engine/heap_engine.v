@@ -143,19 +143,39 @@ module heap_engine (
     // A retire frees its entry for the port a cycle later, and a row offered in the
     // cycle of a clear request is dropped with the rest of the FIFO.
     reg  in_ready_flop;
+    reg  in_ready_port;
     wire row_write = in_valid && in_ready_flop && !clear_start;
     wire [4:0] write_pointer_next = write_pointer + {4'd0, row_write};
     wire fifo_full_next = write_pointer_next[3:0] == retire_pointer[3:0]
                        && write_pointer_next[4] != retire_pointer[4];
     wire clearing_next = clear_start || clearing && clear_count != 11'd1025;
+    wire in_ready_next = !clearing_next && !fifo_full_next;
 
+    // The port copy drives only in_ready and the other copy only the FIFO write, so
+    // the placer can put each beside its loads. Both keeps are needed, because with
+    // one the merge keeps that copy and drops the other.
+    (* keep *)
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            in_ready_port <= 1'b0;
+        else
+            in_ready_port <= in_ready_next;
+
+    (* keep *)
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
             in_ready_flop <= 1'b0;
         else
-            in_ready_flop <= !clearing_next && !fifo_full_next;
+            in_ready_flop <= in_ready_next;
 
-    assign in_ready = in_ready_flop;
+    assign in_ready = in_ready_port;
+
+`ifndef SYNTHESIS
+    // ready copies equal
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && in_ready_port !== in_ready_flop)
+            $fatal(1, "heap_engine: in_ready copies differ, port %b, own %b", in_ready_port, in_ready_flop);
+`endif
 
     always @(posedge clock)
         if (row_write) begin
@@ -1009,10 +1029,6 @@ module heap_engine (
     wire [5:0] issue_place = slot_place(evict_step[4:0] + 5'd1);
     wire [5:0] taken_place = slot_place(evict_step[4:0] - 5'd3);
 
-    // the sift registers this select and ORs it with its own rollback select, so it
-    // is held at zero outside the slot reads
-    assign access_select_next = evicting && evict_phase == EVICT_READ ? taken_place[2:0] : 3'd0;
-
     // the directory word is checked no earlier than step 12
     reg  [5:0] evict_last;
     reg  [5:0] evict_end;
@@ -1021,6 +1037,36 @@ module heap_engine (
         evict_last <= {1'b0, limit} + 6'd3;
         evict_end <= limit > 5'd9 ? {1'b0, limit} + 6'd3 : 6'd12;
     end
+
+    // The sift selects its corrector word with this ahead of a register, so it
+    // leaves a flop loaded with the select of the next cycle. It is held at zero
+    // outside the slot reads, because the sift ORs it with its rollback select.
+    reg  [2:0] select_ahead;
+    wire [4:0] step_ahead = evict_phase == EVICT_READ ? evict_step[4:0] + 5'd1 : 5'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] place_ahead = slot_place(step_ahead - 5'd3);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       read_ahead = evicting && !clear_start && !clearing
+                         && (evict_phase == EVICT_WAIT && spill_request && spill_grant
+                             || evict_phase == EVICT_READ && evict_step != evict_end);
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            select_ahead <= 3'd0;
+        else
+            select_ahead <= read_ahead ? place_ahead[2:0] : 3'd0;
+
+    assign access_select_next = select_ahead;
+
+`ifndef SYNTHESIS
+    // select ahead against the eviction state
+    wire [2:0] select_now = evicting && evict_phase == EVICT_READ ? taken_place[2:0] : 3'd0;
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && select_ahead !== select_now)
+            $fatal(1, "heap_engine: corrector select %0d ahead of the eviction select %0d", select_ahead,
+                   select_now);
+`endif
 
     always @(*) begin
         evict_way_bit = 96'd0;
