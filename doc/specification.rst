@@ -505,12 +505,14 @@ probe handles a correctable error in the directory, key store, root or metadata 
 squashing the row and every younger row, writing the corrected word back at S4 and
 re-issuing.
 
-The corrector's word and syndrome are selected into a register at the edge that loads
-the held words, from the raw words while the sift runs, so only the decode and the
-flip lie behind a flop. The engine's slot select for that register comes from a flop
-of its own, loaded a cycle ahead from the eviction state. Two simulation checks stop
-the run when the register differs from the held word of the select, or when the early
-select differs from the one decoded from the eviction step.
+The corrector's syndrome is selected into a register at the edge that loads the held
+words, from the word syndromes while the sift runs, so the decode runs beside the
+select of the held word instead of behind it. The word select and the syndrome
+register take their select from a flop loaded a cycle ahead, and the engine's slot
+select comes from a flop of its own, also loaded a cycle ahead from the eviction
+state. Two simulation checks stop the run when the syndrome register differs from the
+held syndrome of the select, or when the early slot select differs from the one
+decoded from the eviction step.
 
 Eviction
 ~~~~~~~~

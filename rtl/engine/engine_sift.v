@@ -285,18 +285,21 @@ module engine_sift (
                                    : rollback_word;
     wire [2:0]  fix_select_next = access_select_next | (clear ? 3'd0 : rollback_word_next);
 
-    // The word and its syndrome are selected into a register at the edge that loads
-    // held_word and held_syndrome, from the raw words while they follow, so that only
-    // the decode and the flip lie between a flop and the level write data.
-    reg  [71:0] fix_word;
+    // The syndrome is selected into a register at the edge that loads held_syndrome,
+    // from the word syndromes while they follow, so that the decode runs beside the
+    // word select instead of behind it.
+    reg  [2:0]  fix_select;
     reg  [7:0]  fix_syndrome;
 
-    always @(posedge clock) begin
-        if (running)
-            fix_word <= fix_select_next[0] ? raw_right[fix_select_next[2:1]] : raw_left[fix_select_next[2:1]];
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            fix_select <= 3'd0;
         else
-            fix_word <= held_word[fix_select_next];
+            fix_select <= fix_select_next;
 
+    wire [71:0] fix_word = held_word[fix_select];
+
+    always @(posedge clock) begin
         if (running && !clear)
             fix_syndrome <= word_syndrome[fix_select_next];
         else
@@ -320,25 +323,20 @@ module engine_sift (
     assign access_uncorrectable = corrected_bad;
 
 `ifndef SYNTHESIS
-    // fix registers against the held words
-    reg [2:0] fix_select;
+    // fix syndrome against the held syndromes
     reg       fix_checked;
 
     always @(posedge clock or negedge reset_n)
-        if (!reset_n) begin
-            fix_select <= 3'd0;
+        if (!reset_n)
             fix_checked <= 1'b0;
-        end else begin
-            fix_select <= fix_select_next;
+        else
             fix_checked <= 1'b1;
-        end
 
     // The held syndromes keep their value through a reset while the fix register
     // loads, so the check starts a cycle after the reset ends.
     always @(posedge clock or negedge reset_n)
-        if (reset_n && fix_checked
-            && (fix_word !== held_word[fix_select] || fix_syndrome !== held_syndrome[fix_select]))
-            $fatal(1, "engine_sift: fix register differs from held word %0d", fix_select);
+        if (reset_n && fix_checked && fix_syndrome !== held_syndrome[fix_select])
+            $fatal(1, "engine_sift: fix syndrome differs from held syndrome %0d", fix_select);
 
     // select low outside run
     reg [2:0] access_select;
