@@ -173,3 +173,12 @@ The card was not routed with these changes, so the dispatcher take and the corre
 paths on the routed card have no new figure. Seeds 3 and 4 out of context, the long set
 and row rates, the gate-level smoke test, the four-state run and `make model` were not
 run.
+
+## Kept for the card
+
+The card takes the trial's structure (61d7cb3): the word select stays behind a select
+flop loaded a cycle ahead, and only the syndrome is registered ahead. The registered
+word of e0bbc98 would add about 5,000 LUT4 to a card at 84% fill, its placement
+estimate was below that of 545cbed, and out of context the two are within the spread
+of the seeds. The check of the kept structure compares the syndrome register with the
+held syndrome of the select. The word checks of the table above belong to e0bbc98.
