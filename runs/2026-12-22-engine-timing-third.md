@@ -182,3 +182,7 @@ word of e0bbc98 would add about 5,000 LUT4 to a card at 84% fill, its placement
 estimate was below that of 545cbed, and out of context the two are within the spread
 of the seeds. The check of the kept structure compares the syndrome register with the
 held syndrome of the select. The word checks of the table above belong to e0bbc98.
+A copy of the kept structure whose syndrome register takes the even word of each level
+(`word_syndrome[{select[2:1], 1'b0}]`) passes the sift bench in Icarus (8 passed) and
+stops the engine bench in Verilator at 11,985.6 us, seed 1, "fix syndrome differs from
+held syndrome 5".
