@@ -98,6 +98,10 @@ module reset_controller #(
     reg [3:0]  core_pulse_count;
     integer    pulsed;
 
+    // the core cause is set when the reset starts, so that a read in the delay leaves it
+    wire core_delay_done = core_waiting && core_delay_next == CORE_RESET_DELAY &&
+                           !(control_arrived && control_domains[CORE]);
+
     always @(posedge clock_oscillator) begin
         if (!power_up_done) begin
             pulse_domains <= 6'd0;
@@ -123,7 +127,7 @@ module reset_controller #(
                 core_delay_count <= 10'd0;
             end else if (core_waiting) begin
                 core_delay_count <= core_delay_count + 1'b1;
-                if (core_delay_next == CORE_RESET_DELAY) begin
+                if (core_delay_done) begin
                     core_waiting <= 1'b0;
                     core_pulse <= 1'b1;
                     core_pulse_count <= 4'd0;
@@ -203,8 +207,10 @@ module reset_controller #(
         if (give_back)
             cause_next = cause_next | taken_bits;
         for (domain = 0; domain < 6; domain = domain + 1)
-            if (control_arrived && control_domains[domain])
+            if (control_arrived && control_domains[domain] && domain != CORE)
                 cause_next[4*domain + CAUSE_CONTROL] = 1'b1;
+        if (core_delay_done)
+            cause_next[4*CORE + CAUSE_CONTROL] = 1'b1;
         if (core_locked_last && !core_locked) begin
             cause_next[4*CORE + CAUSE_CLOCK_LOST] = 1'b1;
             cause_next[4*SDRAM + CAUSE_CLOCK_LOST] = 1'b1;
