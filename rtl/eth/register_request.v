@@ -41,6 +41,7 @@ module register_request (
     localparam BUS           = 3'd4;
     localparam HEADER        = 3'd5;
     localparam SEND          = 3'd6;
+    localparam READDRESS     = 3'd7;
 
     reg [2:0]  state;
     reg        receive_bank;
@@ -102,6 +103,11 @@ module register_request (
                 write_address = {receive_bank, 5'd0, header_index};
                 write_value = header_word;
             end
+            READDRESS: begin
+                write_enable = 1'b1;
+                write_address = {stored_bank, 5'd0, header_index};
+                write_value = header_word;
+            end
             default: ;
         endcase
     end
@@ -150,12 +156,14 @@ module register_request (
                         header_index <= 3'd0;
 
                         // the sequence number is compared before the request is parsed
+                        // A retry rewrites the first two header words of the stored
+                        // response, because it can come from another source address.
                         if (stored_valid && request_sequence == stored_sequence) begin
                             host_mac <= request_source;
                             host_known <= 1'b1;
                             response_bank <= stored_bank;
                             response_length <= stored_length;
-                            state <= SEND;
+                            state <= READDRESS;
                         end else if (request_malformed) begin
                             response_bank <= receive_bank;
                             response_length <= 8'd5;
@@ -203,6 +211,12 @@ module register_request (
                             host_known <= 1'b1;
                         end
                     end
+                end
+
+                READDRESS: begin
+                    header_index <= header_index + 1'b1;
+                    if (header_index == 3'd1)
+                        state <= SEND;
                 end
 
                 default:
