@@ -424,6 +424,7 @@ module card_top #(
     wire [31:0] groups_sent;
     wire [31:0] rows_sent;
     wire [47:0] card_mac;
+    wire [47:0] card_address;
     wire [47:0] host_mac;
     wire        result_valid;
     wire        result_ready;
@@ -457,7 +458,7 @@ module card_top #(
         .engine_out_key(engine_out_key),
         .engine_out_fill(engine_out_fill),
         .engine_out_rank(engine_out_rank),
-        .card_mac(card_mac),
+        .card_mac(card_address),
         .host_mac(host_mac),
         .result_valid(result_valid),
         .result_ready(result_ready),
@@ -520,6 +521,7 @@ module card_top #(
         .result_last(result_last),
         .result_bytes(result_bytes),
         .card_mac(card_mac),
+        .card_address(card_address),
         .host_mac(host_mac),
         .host_known(host_known),
         .mdio_start(mdio_start),

@@ -155,6 +155,7 @@ module result_drain (
     reg         engines_finished;
     reg  [31:0] crc;
     reg  [15:0] made;
+    reg  [47:0] frame_card;
     reg  [1:0]  slot_of [0:3];
     reg  [8:0]  length_of [0:3];
 
@@ -199,8 +200,8 @@ module result_drain (
         endcase
         case (word_select)
             4'd0:    word_data = host_mac[47:16];
-            4'd1:    word_data = {host_mac[15:0], card_mac[47:32]};
-            4'd2:    word_data = card_mac[31:0];
+            4'd1:    word_data = {host_mac[15:0], frame_card[47:32]};
+            4'd2:    word_data = frame_card[31:0];
             4'd3:    word_data = {ETHERTYPE, state == OPEN ? KIND_DATA : KIND_END, tag};
             4'd4:    word_data = {build_sequence, status, 8'd0};
             4'd5:    word_data = groups_sent;
@@ -254,6 +255,7 @@ module result_drain (
             row_low <= 1'b0;
             build_sequence <= 16'd0;
             made <= 16'd0;
+            frame_card <= 48'd0;
             make_slot <= 2'd0;
             frame_open <= 1'b0;
             write_offset <= 10'd0;
@@ -378,6 +380,7 @@ module result_drain (
                             end
                         end else if (window_open && !slot_busy) begin
                             header_index <= 3'd0;
+                            frame_card <= card_mac;
                             state <= OPEN;
                         end
 
@@ -418,8 +421,10 @@ module result_drain (
                     end
 
                     END_WAIT:
-                        if (window_open && !slot_busy)
+                        if (window_open && !slot_busy) begin
+                            frame_card <= card_mac;
                             state <= END_WRITE;
+                        end
 
                     END_WRITE: begin
                         header_index <= header_index + 1'b1;

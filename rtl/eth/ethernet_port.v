@@ -36,6 +36,7 @@ module ethernet_port #(
     input  wire [1:0]  result_bytes,
 
     input  wire [47:0] card_mac,
+    output wire [47:0] card_address,
     output wire [47:0] host_mac,
     output wire        host_known,
 
@@ -149,7 +150,7 @@ module ethernet_port #(
 
     ethernet_frame_filter frame_filter (
         .clock(clock_core), .reset_n(rx_path_reset_n),
-        .card_mac(card_mac),
+        .card_mac(card_address),
         .rx_valid(rx_read_valid), .rx_ready(rx_read_ready), .rx_data(rx_read_data),
         .store_free(store_free), .store_write(store_write), .store_address(store_address),
         .store_data(store_data),
@@ -167,7 +168,7 @@ module ethernet_port #(
 
     register_request request_processor (
         .clock(clock_core), .reset_n(core_reset_n),
-        .card_mac(card_mac), .host_mac(host_mac), .host_known(host_known),
+        .card_mac(card_mac), .card_address(card_address), .host_mac(host_mac), .host_known(host_known),
         .store_free(store_free), .store_write(store_write), .store_address(store_address),
         .store_data(store_data),
         .request_valid(request_valid), .request_sequence(request_sequence),

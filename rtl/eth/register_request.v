@@ -3,6 +3,7 @@ module register_request (
     input  wire        reset_n,
 
     input  wire [47:0] card_mac,
+    output reg  [47:0] card_address,
     output reg  [47:0] host_mac,
     output reg         host_known,
 
@@ -73,8 +74,8 @@ module register_request (
     always @(*) begin
         case (header_index)
             3'd0:    header_word = source[47:16];
-            3'd1:    header_word = {source[15:0], card_mac[47:32]};
-            3'd2:    header_word = card_mac[31:0];
+            3'd1:    header_word = {source[15:0], card_address[47:32]};
+            3'd2:    header_word = card_address[31:0];
             3'd3:    header_word = {ETHERTYPE, KIND_RESPONSE, 7'd0, malformed};
             default: header_word = {sequence_number, 9'd0, count};
         endcase
@@ -121,6 +122,18 @@ module register_request (
     assign store_free = state == IDLE;
     assign response_valid = state == SEND;
     assign transmit_data = read_value;
+
+    // card address as a whole
+    // The copy is held while a request executes, because MAC_HIGH and MAC_LOW are
+    // written one at a time. It leaves reset with the register file.
+    wire executing = state == FETCH_COMMAND || state == FETCH_DATA || state == ISSUE || state == BUS;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            card_address <= 48'd0;
+        else if (!executing)
+            card_address <= card_mac;
+    end
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
