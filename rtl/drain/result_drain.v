@@ -199,8 +199,8 @@ module result_drain (
             default: word_select = {1'b0, header_index};
         endcase
         case (word_select)
-            4'd0:    word_data = host_mac[47:16];
-            4'd1:    word_data = {host_mac[15:0], frame_card[47:32]};
+            4'd0:    word_data = 32'd0;
+            4'd1:    word_data = {16'd0, frame_card[47:32]};
             4'd2:    word_data = frame_card[31:0];
             4'd3:    word_data = {ETHERTYPE, state == OPEN ? KIND_DATA : KIND_END, tag};
             4'd4:    word_data = {build_sequence, status, 8'd0};
@@ -457,9 +457,12 @@ module result_drain (
     reg  [8:0]  send_remaining;
     reg         read_in_flight;
     reg         read_in_flight_last;
+    reg  [1:0]  read_position;
+    reg  [1:0]  read_in_flight_header;
     reg  [1:0]  queue_level;
-    reg  [32:0] queue_head;
-    reg  [32:0] queue_next;
+    reg  [34:0] queue_head;
+    reg  [34:0] queue_next;
+    reg  [15:0] send_host_low;
 
     wire [15:0] send_past_ack = send_sequence - result_ack;
     wire        send_in_window = send_past_ack < 16'd3;
@@ -487,12 +490,17 @@ module result_drain (
             store_read_address <= 10'd0;
             read_in_flight <= 1'b0;
             read_in_flight_last <= 1'b0;
+            read_position <= 2'd0;
+            read_in_flight_header <= 2'd0;
         end else begin
             read_in_flight <= store_read;
             if (store_read) begin
                 store_read_address <= store_read_address + 1'b1;
                 send_remaining <= send_remaining - 1'b1;
                 read_in_flight_last <= send_remaining == 9'd1;
+                read_in_flight_header <= {read_position == 2'd1, read_position == 2'd0};
+                if (read_position != 2'd2)
+                    read_position <= read_position + 1'b1;
             end
 
             if (resend) begin
@@ -521,33 +529,51 @@ module result_drain (
                 send_slot <= start_slot;
                 store_read_address <= slot_base(start_slot);
                 send_remaining <= length_of[send_sequence[1:0]];
+                read_position <= 2'd0;
             end
         end
     end
 
     // two-word queue behind the block RAM output
+    wire [34:0] read_entry = {read_in_flight_header, read_in_flight_last, store_read_data};
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             queue_level <= 2'd0;
-            queue_head <= 33'd0;
-            queue_next <= 33'd0;
+            queue_head <= 35'd0;
+            queue_next <= 35'd0;
         end else begin
             queue_level <= queue_level + {1'b0, push} - {1'b0, pop};
             if (pop) begin
                 if (queue_level == 2'd2)
                     queue_head <= queue_next;
                 else if (push)
-                    queue_head <= {read_in_flight_last, store_read_data};
+                    queue_head <= read_entry;
             end else if (push && queue_level == 2'd0) begin
-                queue_head <= {read_in_flight_last, store_read_data};
+                queue_head <= read_entry;
             end
             if (push && (queue_level == 2'd2 || (queue_level == 2'd1 && !pop)))
-                queue_next <= {read_in_flight_last, store_read_data};
+                queue_next <= read_entry;
         end
     end
 
+    // destination address
+    // The host address is put in as the first word leaves rather than when the frame
+    // is built, so that frames built or sent again after a host move reach the new host.
+    // The low half is held from that word, so one frame never carries parts of two.
+    wire head_first = queue_head[33];
+    wire head_second = queue_head[34];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            send_host_low <= 16'd0;
+        else if (pop && head_first)
+            send_host_low <= host_mac[15:0];
+    end
+
     assign result_valid = queue_level != 2'd0;
-    assign result_data = queue_head[31:0];
+    assign result_data = head_first ? host_mac[47:16] :
+                         head_second ? {send_host_low, queue_head[15:0]} : queue_head[31:0];
     assign result_last = queue_head[32];
     assign result_bytes = 2'd0;
 
