@@ -438,7 +438,8 @@ send pointer that falls behind RESULT_ACK moves up to it.
 A write of RESULT_RESEND = s takes effect when the frame being sent, if any, has
 left. Sending then continues from s, or from RESULT_ACK when s is before it. When s
 has not been built yet, the card waits for it. A frame sent again is identical byte
-for byte to its first copy. The query leaves the drain state when RESULT_ACK has
+for byte to its first copy, except for the destination address after a request from
+a new host address. The query leaves the drain state when RESULT_ACK has
 passed the end frame.
 
 A full result frame takes 1,388 byte times on the wire with preamble, FCS and gap

@@ -1023,9 +1023,13 @@ frame's payload stays at or below 1,350 bytes, otherwise the frame is closed and
 record starts the next one. The record count is written when the frame closes. The
 end frame is a frame by itself. Each result frame is a whole number of words (a
 data frame is 20 + 12r + 8n bytes for r records of n rows in all, the end frame 32
-bytes), so ``bytes`` is always 0 on the last word. The MAC addresses and the query
-tag are taken when a frame is written into the store (the tag at ``drain_go``), so a
-frame sent again is identical to its first copy.
+bytes), so ``bytes`` is always 0 on the last word. The card address and the query
+tag are taken when a frame is written into the store (the card address once per
+frame as its header is written, the tag at ``drain_go``). The destination address is
+not stored. The sender puts ``host_mac`` into a frame as its first word leaves the
+queue and holds the low half for the second word, so a frame built before a host
+move, or sent again after it, goes to the new host and is otherwise identical to its
+first copy.
 
 The sender finds a frame by the low two bits of its sequence number in a four-entry
 table of slot and length, reads it from the store and passes it through a two-word
@@ -1077,7 +1081,13 @@ request is 133 words, so each bank holds one. Operations are read from the store
 issued on the register bus one at a time, and the read data are written back in
 place. The response header is then written in front, and the frame is passed to the
 transmit arbiter from the store. The stored sequence number is compared before the
-request is parsed.
+request is parsed. A retry rewrites the first two header words of the stored response
+with its own source address before the response is sent again.
+
+The processor also keeps the card address (``card_address``), a copy of
+``card_mac`` that is held while a request executes and taken again once it has
+executed. The frame filter, the response header and the drain use this copy, so a
+request that writes MAC_LOW and MAC_HIGH changes the address as a whole.
 
 Transmit
 ~~~~~~~~
@@ -1463,7 +1473,8 @@ synchronizer in the controller.
 A RESET_CONTROL write pulses each named domain for 16 oscillator cycles. The core
 pulse starts 1,024 oscillator cycles (40.96 us) after the write, so that the register
 response of that write has left the card before the core reset clears the Ethernet
-FIFOs. The longest wait is a full result frame already on the wire (12.3 us)
+FIFOs. The RESET_CONTROL cause of a domain is set when its pulse starts, for the core
+at the end of the delay. The longest wait is a full result frame already on the wire (12.3 us)
 followed by the longest response (532 bytes, 4.4 us). The controller also keeps the
 RESET_CAUSE bits and ``core_cold``, which tells the query control whether the core
 left a power-up reset. ``core_cold`` is synchronized outside the core reset, so that
@@ -1924,6 +1935,8 @@ mdio_in                                 in    1          async   synchronized in
 phy_reset_n                             out   1          core    low for 2^20 core cycles after
                                                                  configuration
 card_mac                                in    48         core    from MAC_LOW and MAC_HIGH
+card_address                            out   48         core    ``card_mac``, held while a request
+                                                                 executes
 host_mac, host_known                    out   48, 1      core    source of the latest good request
 mdio_start                              in    1          core    pulse, ignored while busy
 mdio_write, mdio_phy, mdio_register     in    1, 5, 5    core    held with mdio_start
