@@ -3,6 +3,7 @@ module register_request (
     input  wire        reset_n,
 
     input  wire [47:0] card_mac,
+    output reg  [47:0] card_address,
     output reg  [47:0] host_mac,
     output reg         host_known,
 
@@ -41,6 +42,7 @@ module register_request (
     localparam BUS           = 3'd4;
     localparam HEADER        = 3'd5;
     localparam SEND          = 3'd6;
+    localparam READDRESS     = 3'd7;
 
     reg [2:0]  state;
     reg        receive_bank;
@@ -72,8 +74,8 @@ module register_request (
     always @(*) begin
         case (header_index)
             3'd0:    header_word = source[47:16];
-            3'd1:    header_word = {source[15:0], card_mac[47:32]};
-            3'd2:    header_word = card_mac[31:0];
+            3'd1:    header_word = {source[15:0], card_address[47:32]};
+            3'd2:    header_word = card_address[31:0];
             3'd3:    header_word = {ETHERTYPE, KIND_RESPONSE, 7'd0, malformed};
             default: header_word = {sequence_number, 9'd0, count};
         endcase
@@ -102,6 +104,11 @@ module register_request (
                 write_address = {receive_bank, 5'd0, header_index};
                 write_value = header_word;
             end
+            READDRESS: begin
+                write_enable = 1'b1;
+                write_address = {stored_bank, 5'd0, header_index};
+                write_value = header_word;
+            end
             default: ;
         endcase
     end
@@ -115,6 +122,18 @@ module register_request (
     assign store_free = state == IDLE;
     assign response_valid = state == SEND;
     assign transmit_data = read_value;
+
+    // card address as a whole
+    // The copy is held while a request executes, because MAC_HIGH and MAC_LOW are
+    // written one at a time. It leaves reset with the register file.
+    wire executing = state == FETCH_COMMAND || state == FETCH_DATA || state == ISSUE || state == BUS;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            card_address <= 48'd0;
+        else if (!executing)
+            card_address <= card_mac;
+    end
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -150,12 +169,14 @@ module register_request (
                         header_index <= 3'd0;
 
                         // the sequence number is compared before the request is parsed
+                        // A retry rewrites the first two header words of the stored
+                        // response, because it can come from another source address.
                         if (stored_valid && request_sequence == stored_sequence) begin
                             host_mac <= request_source;
                             host_known <= 1'b1;
                             response_bank <= stored_bank;
                             response_length <= stored_length;
-                            state <= SEND;
+                            state <= READDRESS;
                         end else if (request_malformed) begin
                             response_bank <= receive_bank;
                             response_length <= 8'd5;
@@ -203,6 +224,12 @@ module register_request (
                             host_known <= 1'b1;
                         end
                     end
+                end
+
+                READDRESS: begin
+                    header_index <= header_index + 1'b1;
+                    if (header_index == 3'd1)
+                        state <= SEND;
                 end
 
                 default:
