@@ -678,12 +678,14 @@ received or placed or that waits to be sent. The controller holds a write comman
 until all its words have arrived, so a write cut short would take the words of the
 next one.
 
-At N = 31 the receiving side needs about 41 core cycles per fragment: a cycle for the
+At N = 31 the receiving side needs about 42 core cycles per fragment: a cycle for the
 grant and one for the start, four more to the engine's header beat, 32 beats, the
-beat register and 3 cycles of lookup and placement. Sending takes about 68 cycles, 65
-words after two cycles of buffer read-ahead and a cycle to hand the next fragment
-over. The two overlap, so the write path takes a fragment about every 68 cycles, 1.29
-M fragments per second. The SDRAM writes a fragment in 69 cycles and its header word
+beat register, 3 cycles of lookup and placement and one to hand the fragment over.
+Sending takes about 68 cycles, 65 words after two cycles of buffer read-ahead and a
+cycle to hand the next fragment over. The two overlap, and in the top-level testbench
+the write path took a fragment every 70 cycles while all engines were flushing, 1.25
+M fragments per second (run record of the row rate under eviction with two fragment
+buffers, 2026-12-22). The SDRAM writes a fragment in 69 cycles and its header word
 in 7, 1.3 M per second at 100 MHz, so during the run the two limits are close. Over
 the whole query a fragment also costs 68 SDRAM cycles for its read at merge and a
 quarter of the 7-cycle header read of its chunk, 146 cycles in all. With refresh that
