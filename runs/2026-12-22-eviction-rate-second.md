@@ -105,10 +105,11 @@ eviction and the row rate rose to 65.57 M rows/s at 0.700 M/s, and at p = 200 to
 The spill unit bench's old monitor flagged the new writer at once. Its rule that every
 grant stays low until the fragment before has gone fired 5,694 times in the main run,
 with every other check passing. The monitor was then brought to the new text of the
-Write path subsection (ca8edf4 to 3b10a73), and on 3b10a73 `make -C tb/unit/spill test`
-gave 44 passed, 0 failed, with 5,928 grants in the main run rising while another
-fragment was being sent and at most two fragments in the write path.
-`make -C tb/unit/spill planted` caught all 21 planted faults.
+Write path subsection (ca8edf4 to 1b59582). On ec6eded, which merges them,
+`make -C tb/unit/spill test` gave 44 passed, 0 failed, with 5,928 grants in the main
+run rising while another fragment was being sent, at most two fragments in the write
+path, and at the clears 4 fragments finished and 3 placed fragments dropped.
+`make -C tb/unit/spill planted` caught all 22 planted faults.
 
 Three faults were also planted in a scratch copy of the writer of 1bc3d0c, and the
 main run of the bench failed on each:
