@@ -158,9 +158,12 @@ KNOWN-MISS rate_evict_n31: at N = 31 the row rate falls to about 57 M rows/s at 
 
 The reason of the known miss was then changed to the new figures.
 
-Not run or not checked: the card has not been synthesized, placed or routed with the
-new writer, and the full-size runs of 4f4f12b showed spill writer paths among the
-worst routed core paths. One seed per point, no stalls, skew or drifting clocks, and
+`make pack` on d941858 (the RTL of 1bc3d0c) synthesized the card and packed it into
+70,246 of 83,640 logic cells (84.0%) with 43,199 flip-flops and 187 of 208 EBRs.
+
+Not run or not checked: the card has not been placed or routed with the new writer,
+and the full-size runs of 4f4f12b showed spill writer paths among the worst routed
+core paths. One seed per point, no stalls, skew or drifting clocks, and
 no whole-card spill overflow run (`make test-overflow`) on the new writer. The
-full-store unit run on the new writer is recorded in the spill unit bench's README. The probe counts of the
-ring of four and of N = 31 at p = 600 were not taken for engine cycles evicting.
+full-store unit run on the new writer is recorded in the spill unit bench's README.
+The ring of four and N = 31 at p = 600 were not counted for engine cycles evicting.
