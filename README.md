@@ -63,11 +63,11 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 51 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases and the cases of the four weaknesses fixed in eaa637b | `make ci` through `.ci/run` on a clean clone of 908f59e with an empty HOME, 13 min 44 s |
-| unit testbenches | link 49, engine 3,301 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3; the pipeline bench of 687 checks since 4f4f12b, run on 607a637 before the CI run), Ethernet 107, drain 88, control and dispatch 164, SDRAM 24, spill and merge 42, SEC-DED 67,328 checks passed | same run |
+| top-level testbench, CI set (Verilator) | 57 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, register_pairs and abort_results, and the four cases of requests that meet fixed in 0e917a4 (reset_cause_delay, retry_new_source, mac_during_drain, host_move_results) | `make ci` on 0e917a4 in a fresh clone, 7 min (606ce3b adds documents only) |
+| unit testbenches | link 49, engine 3,301 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 164, SDRAM 24, spill and merge 44, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
-| fit | 70,271 of 83,640 logic cells (84.0%), 42,990 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| fit | 71,326 of 83,640 logic cells (85.3%), 43,392 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
 | full-size place and route | all four seeds routed and packed; every clock but clk_core met on every seed (clk_core 71.38, 79.16, 81.09, 77.56 MHz, known issue 1); no hold violation reported | `make pnr-seeds` on 4f4f12b (runs/ sixth full-size placement) |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
@@ -102,11 +102,14 @@ Met, with the run that shows it:
    loaded machine; with other jobs beside it, seeds of earlier netlists took 3.5 h or
    more. The card packs into 70,394 of 83,640 logic cells (84.2%) and the router2
    heatmap of 5d7a2e0 put 88% of the overuse on the engines' nets, with no hot spot.
-2. The heap engine alone reaches 98.11 and 99.08 MHz out of context on seeds 1 and 2
-   (4f4f12b, run record 2026-12-22-engine-timing-second) against the 117 MHz margin
-   target. Its sift step is 9.5 to 10.3 ns there, 4.10 ns of it the block RAM's
-   clock-to-output, and the rollback error test and the shared corrector are of the
-   same size. Since 4f4f12b an accept or an allocation leaves S4 empty for five
+2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
+   2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
+   run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
+   margin target. The corrector's output side left the worst paths; the sift step
+   (9.9 to 10.2 ns, 4.26 ns of it the block RAM's clock-to-output) and the rollback
+   error test through the syndrome decoders now limit it. A variant that registers
+   the corrected word's select ahead (e0bbc98, 100.50 and 102.10 MHz) cost 846 LUT4
+   per engine and was not kept. Since 4f4f12b an accept or an allocation leaves S4 empty for five
    cycles instead of four; rate_hot and rate_random still give 70.59 and 70.35 M
    rows/s on that engine.
 3. A heap engine packs into about 9,400 logic cells out of context (2cc1c86), 1.7
@@ -214,3 +217,30 @@ Met, with the run that shows it:
    elaboration and count as 16 lines not hit in the coverage figure. The unit bench
    tb/unit/secded checks every single and double flip of the three codes (67,328
    checks) but is not part of `make test-coverage`.
+14. Requests that meet (doc/interface.rst, Ordering and concurrency). Four outcomes
+   that the RTL did not give were fixed in 0e917a4, each with a case that failed on
+   acdb107 and passes since (tb/top/README.rst, Requests that meet). Still open: an
+   abort cause from the links in the three core cycles after the RESULT_ACK write
+   that passes the end frame still aborts the query, and no case reaches that
+   window; a copy of query_control that clears the spill unit only at arm passes
+   every case of the CI set, because the next arm does the same clear; the check
+   of two requests in flight has not been seen to fail; several table rows (arm and
+   abort written together, an abort meeting a core reset, RESULT_ACK in armed or
+   run, two resends, a second core write in the delay, the link counters through a
+   retrain or a half reset) rest on reading the RTL, with no case. The frame filter
+   takes a new card address only once the request that wrote it has executed, so a
+   frame to the new address that arrives during that request is dropped. The unit
+   benches of the Ethernet port, drain and control have no case of the new
+   behaviour, which only the top-level cases check.
+15. The spill unit's two fragment buffers (1bc3d0c) were checked by the spill unit
+   bench, whose checker was brought up to the new write-path rule from the
+   specification (44 checks, 22 planted faults caught), by the CI set and by the
+   rate runs. The checker lets a header write be left out when a clear cuts a
+   fragment, which is looser than the specification's rule that a fragment is sent
+   to its last word through a clear. The clear that drops a waiting fragment is
+   forced once per main run and otherwise met by chance, and not in the runs with
+   the SDRAM controller. `make test-overflow` has not been run on the new writer.
+16. The engine's new simulation checks (in_ready copies equal, early corrector
+   select, syndrome register against the held syndrome) were each seen to stop a
+   bench on a broken copy, but a copy that loads the syndrome register in a clear
+   cycle passes every engine bench, because no bench reaches that cycle.
