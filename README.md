@@ -34,6 +34,7 @@ Outside CI:
 
 | Target | Run |
 |---|---|
+| make release | `make ci`, then the long, coverage, Icarus, gate-level, model and whole-card overflow runs, then `make pnr-seeds`; every result of a release from the committed files (about 5 h on 15 cores) |
 | make pnr SEED=n | full placement (with the floorplan of flow/floorplan.py) and routing of the card, summary and placement PNG |
 | make place SEED=n | placement alone, with the worst core paths estimated from the placed netlist (scripts/placed_paths.py) |
 | make pnr-seeds | the committed seed 1 and seeds 2, 3 and 4 side by side, each with its routed net delays, routing arcs per region (scripts/route_usage.py) and summary |
