@@ -122,9 +122,9 @@ open until its test exists and passes.
      - passes: 28 EBRs per
        engine, 187 of 208 in
        the routed card
-       (4f4f12b, seeds 1 to 4,
-       run record of the
-       sixth full-size
+       (606ce3b, seeds 1 and
+       4, run record of the
+       eighth full-size
        placement)
    * - R12
      - medium
@@ -146,14 +146,16 @@ open until its test exists and passes.
      - Three compares in parallel, engines placed along the EBR rows.
      - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
      - open: the
-       engine reaches 98.1
-       and 99.1 MHz out of
-       context (4f4f12b), the
-       routed card 81.09 MHz
-       at best (4f4f12b, seed
-       3, run record of the
-       sixth full-size
-       placement)
+       engine reaches 101.3
+       and 97.9 MHz out of
+       context (61d7cb3); the
+       routed card meets
+       87.5 MHz on seed 1 of
+       606ce3b (87.77 MHz)
+       but not on seed 4
+       (83.89 MHz), run record
+       of the eighth
+       full-size placement
    * - R14
      - medium
      - With a per-group row count, every row updates its group, so a hot group would

@@ -1840,6 +1840,10 @@ follows its EBRs. The signals between units that the path estimate of ``make pla
 found on the worst core paths leave a flop and end in a flop, with a few LUTs at most
 between, so that such a path crosses the die once.
 
+.. figure:: ../runs/2026-12-22-eighth-full-size-placement.png
+
+   Placement of the card of release 1.0 (606ce3b, seed 1).
+
 The requirements' rule that shares an IR-drop limit between the levels of a hierarchy
 has no meaning for an FPGA image, whose supply network is fixed by the device.
 

@@ -54,7 +54,7 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the sixth full-size placement (2026-12-22-sixth-full-size-pnr), the second engine timing, the fifth and fourth full-size
+release 1.0, the eighth, seventh and sixth full-size placement, the third and second engine timing, the row rate under eviction with two fragment buffers, the fifth and fourth full-size
 placement, the row rate under eviction, the spill store overflow at full size on the
 whole card, the flash image, the link sampling window, the hold check, the crossings,
 the spill store overflow at full size, the engine timing, the unit timing, the spill
@@ -70,39 +70,49 @@ Met, with the run that shows it:
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
 | fit | 71,326 of 83,640 logic cells (85.3%), 43,392 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
-| full-size place and route | all four seeds routed and packed; every clock but clk_core met on every seed (clk_core 71.38, 79.16, 81.09, 77.56 MHz, known issue 1); no hold violation reported | `make pnr-seeds` on 4f4f12b (runs/ sixth full-size placement) |
+| full-size place and route | committed seed 1 meets every clock (clk_core 87.77 MHz), no hold violation, crossings pass; seed 4 83.89 MHz, seeds 2 and 3 unfinished (known issue 1) | `make pnr-seeds` on 606ce3b (runs/ eighth full-size placement) |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
-| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card) |
-| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers) |
+| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run (5d7a2e0); the same three cases pass with the two fragment buffers (overflow_below 256,764 evictions counted, exact) | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card), and on 606ce3b, 1 h 19 min (runs/ release 1.0) |
+| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers); `make test-long` on 606ce3b gives the same figures |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
-| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on d0869d2 |
+| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 606ce3b (runs/ release 1.0), as on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | link sampling window | one fixed DELAYF tap leaves 0.188 ns each side of every lane under the assumed skews; the IDDRX2F model checks 0.320 ns setup and hold, and a lane 550 ps off fails | specification, Sampling window, and the lane_offset case (runs/ link sampling window) |
-| protocol model checks | link 5.2 M states in 144 s, engine 1.57 M and 1.76 M states in about 92 s each, 4 link and 14 engine planted variants caught | `make model`, `make model-planted` on 4f4f12b |
-| line coverage of rtl/ over the CI set | 95.0% (3,162 of 3,328 lines) | `make test-coverage` on 4f4f12b |
-| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 4f4f12b (12 min) |
-| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 4f4f12b (runs/ four-state run for the method) |
+| protocol model checks | link 5.21 M states in 158 s, engine 1.57 M and 1.76 M states in 95 and 96 s, 4 link and 14 engine planted variants caught | `make model`, `make model-planted` on 606ce3b (runs/ release 1.0) |
+| line coverage of rtl/ over the CI set | 95.2% (3,243 of 3,407 lines) | `make test-coverage` on 606ce3b (runs/ release 1.0) |
+| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 606ce3b (14 min, runs/ release 1.0) |
+| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 606ce3b (runs/ four-state run for the method) |
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section; its RTL, constraints, flow scripts
+and testbenches are those of 606ce3b, on which every release run was made (run record
+2026-12-22-release-1.0). Met: clean-clone CI (57 of 57 cases), line coverage 95.2%,
+the gate-level smoke test, the four-state run, the row rates without evictions and
+at N = 8 under eviction, the whole-card overflow run, the model checks, every clock
+on the committed seed with hold and crossings, pins and I/O standards, the timing
+budgets with their assumed figures, and the pack. Not met: timing on a second seed
+(known issue 1), the heap engine's out-of-context margin (2), the row rate at N = 31
+under eviction (9), and every other item of the known issues below.
 
 ## Known issues
 
-1. The core clock is not met. On 4f4f12b all four seeds route (router1 1 h 48 min to
-   2 h 13 min) and clk_core reaches 71.38, 79.16, 81.09 and 77.56 MHz on seeds 1 to 4
-   against 87.5 MHz; every other clock is met on every seed and no hold violation is
-   reported (run record 2026-12-22-sixth-full-size-pnr). The earlier best was 74.81
-   MHz (c8394ae, seed 4); the round of 5d7a2e0 was stopped unrouted by a machine
-   shutdown. The worst routed paths of 4f4f12b start at the one QUERY_LIMIT register
-   and end in the engines' metadata and level write data and the spill writer and
-   reader; 607a637 gives each engine and the spill unit a copy of its own, which has
-   not been routed. The corrector's select into `commit2_data` and `spill_data`
-   (10.09 to 10.19 ns out of context) and the dispatcher's take from the engines'
-   `in_ready` flops come next. Routing time is about two hours per seed on a lightly
-   loaded machine; with other jobs beside it, seeds of earlier netlists took 3.5 h or
-   more. The card packs into 70,394 of 83,640 logic cells (84.2%) and the router2
-   heatmap of 5d7a2e0 put 88% of the overuse on the engines' nets, with no hot spot.
+1. Timing sign-off is not shown. On 606ce3b (release 1.0) the committed seed 1 meets
+   every clock, clk_core at 87.77 MHz, hold and crossings included, but seed 4 reaches
+   83.89 MHz and seeds 2 and 3 had not finished routing after 3 h 20 min of router1
+   (run record 2026-12-22-eighth-full-size-pnr). On 13cdfa6 seed 3 met every clock
+   (87.66 MHz) and seeds 1, 2 and 4 missed with 84.03, 83.45 and 84.30 MHz, seed 1
+   also clk_sdram at 99.23 MHz (run record 2026-12-22-seventh-full-size-pnr). The
+   earlier attempts reached 74.81 MHz (c8394ae) and 81.09 MHz (4f4f12b). The misses
+   are about 0.5 ns, in the sift step (level RAM through the compare into the next
+   level's address, 11.86 to 11.98 ns) and the probe pipeline, with each engine's 28
+   EBRs spread over a sixth of the die. Routing took 2 h 18 min to 4 h 47 min per
+   seed with two rounds on the machine, against the two hours aimed at. The card
+   packs into 71,326 of 83,640 logic cells (85.3%).
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
    2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
    run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
@@ -240,7 +250,7 @@ Met, with the run that shows it:
    fragment, which is looser than the specification's rule that a fragment is sent
    to its last word through a clear. The clear that drops a waiting fragment is
    forced once per main run and otherwise met by chance, and not in the runs with
-   the SDRAM controller. `make test-overflow` has not been run on the new writer.
+   the SDRAM controller. `make test-overflow` passes on the new writer (606ce3b).
 16. The engine's new simulation checks (in_ready copies equal, early corrector
    select, syndrome register against the held syndrome) were each seen to stop a
    bench on a broken copy, but a copy that loads the syndrome register in a clear
