@@ -64,7 +64,7 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 57 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, register_pairs and abort_results, and the four cases of requests that meet fixed in 0e917a4 (reset_cause_delay, retry_new_source, mac_during_drain, host_move_results) | `make ci` on 0e917a4 in a fresh clone, 7 min (606ce3b adds documents only) |
+| top-level testbench, CI set (Verilator) | 57 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, register_pairs and abort_results, and the four cases of requests that meet fixed in 0e917a4 (reset_cause_delay, retry_new_source, mac_during_drain, host_move_results) | `.ci/run` on a clean clone of 657edbd with an empty HOME, 6 min 35 s (hardware sources of 606ce3b) |
 | unit testbenches | link 49, engine 3,301 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 164, SDRAM 24, spill and merge 44, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
@@ -108,8 +108,10 @@ under eviction (9), and every other item of the known issues below.
    (87.66 MHz) and seeds 1, 2 and 4 missed with 84.03, 83.45 and 84.30 MHz, seed 1
    also clk_sdram at 99.23 MHz (run record 2026-12-22-seventh-full-size-pnr). The
    earlier attempts reached 74.81 MHz (c8394ae) and 81.09 MHz (4f4f12b). The misses
-   are about 0.5 ns, in the sift step (level RAM through the compare into the next
-   level's address, 11.86 to 11.98 ns) and the probe pipeline, with each engine's 28
+   are about 0.5 ns. nextpnr's worst path is the sift step (level RAM through the
+   compare into the next level's address, 11.86 and 11.98 ns) on seeds 2 and 4 of
+   13cdfa6, and the rollback error test (a raw level word through a syndrome decoder
+   into the sift's run enable, 11.92 ns) on seed 4 of 606ce3b, with each engine's 28
    EBRs spread over a sixth of the die. Routing took 2 h 18 min to 4 h 47 min per
    seed with two rounds on the machine, against the two hours aimed at. The card
    packs into 71,326 of 83,640 logic cells (85.3%).

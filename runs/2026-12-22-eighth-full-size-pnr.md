@@ -36,7 +36,10 @@ was written at 02:25, after 3 h 20 min of router1, with 29,120 and 8,968 overuse
 wires left, and their processes end with the session. The sign-off needs the
 committed seed and one other, so it is not shown for this netlist.
 
-The walk of seed 1 has no corrector path among the worst: its top paths end in the
+nextpnr's worst core path on seed 4 (11.92 ns, 2.19 ns of logic) runs from engine 1's
+registered raw level 3 word through a syndrome decoder into the sift's run enable,
+the rollback error test. The walk of seed 1 has no corrector path among its 18
+listed paths: its top paths end in the
 probe's S2 retry, S4 key check and S2 found-heap flops (11.95 to 11.84 ns, walk
 estimate) and the sift's rollback enable. The worst walk path into each engine's
 level RAMs is 10.33 to 11.15 ns.
