@@ -532,6 +532,29 @@ module engine_tb;
         end
     endtask
 
+    // clear raised in the cycle of the last row offered, which the engine drops
+    task abort;
+        begin
+            clear = 1'b1;
+            @(negedge clock);
+            clear = 1'b0;
+            @(negedge clock);
+            while (busy)
+                @(negedge clock);
+        end
+    endtask
+
+    function integer heap_of;
+        input integer group;
+        integer heap;
+        begin
+            heap_of = -1;
+            for (heap = 0; heap < 128; heap = heap + 1)
+                if (dut.metadata[heap][0] && dut.key_store.memory[heap][63:0] == key_of(group))
+                    heap_of = heap;
+        end
+    endfunction
+
     task wait_tokens;
         integer timeout;
         begin
@@ -587,6 +610,7 @@ module engine_tb;
     integer previous;
     integer cycles;
     integer memory;
+    integer flip_heap;
     reg [63:0] rank;
 
     task layout_random;
@@ -855,6 +879,48 @@ module engine_tb;
                 $display("  memory %0d: %0d fatal events", memory, fatal_events - previous);
                 check(fatal_events > previous, "double flip reported as uncorrectable");
             end
+        end
+
+        // abort in a stream of rejected rows that alternate between two heaps, one with a
+        // flipped level 1 word that no sift reads, so the sift's syndromes change every cycle
+        if (run(0)) begin
+            for (count = 0; count < 2; count = count + 1) begin
+                gap_percent = 0;
+                group_set[600] = 9'd40;
+                group_tag[600] = 16'd600;
+                group_set[601] = 9'd41;
+                group_tag[601] = 16'd601;
+                start_query(2);
+                send_row(600, 64'd10);
+                send_row(600, 64'd20);
+                send_row(601, 64'd10);
+                send_row(601, 64'd20);
+                send_token;
+                wait_tokens;
+
+                // at N = 2 the accept moves the old child up and writes the new row to the left word
+                arm_injection(3'd3, 1'b0);
+                send_row(600, 64'd1000);
+                send_token;
+                wait_tokens;
+                flip_heap = heap_of(600);
+                check(!inject_arm && flip_heap >= 0 && ^dut.sift.bank[1].left.memory[flip_heap] === 1'b1,
+                      "flip placed in the left level 1 word of the heap");
+
+                previous = fixed_events;
+                for (row = 0; row < 300 + count; row = row + 1)
+                    send_row(600 + row % 2, 64'd1);
+                while (driven_count < sent_count - 1)
+                    @(negedge clock);
+                abort;
+                check(fixed_events == previous && committed_count > 200,
+                      "abort clear meets the flipped word in a row stream");
+            end
+
+            start_query(2);
+            for (row = 0; row < 400; row = row + 1)
+                send_row(600 + row % 2, {$random(seed), $random(seed)});
+            end_query("query after aborts in a row stream");
         end
 
         // after the fatal cases a clear brings back a clean engine
