@@ -15,6 +15,8 @@ PLANTS = [
     ("words_late", "main", 3, "fragment sent before the one before has gone"),
     ("clear_waiting", "main", 1, "fragment sent after a clear dropped it"),
     ("clear_cut", "main", 6, "write cut short by a clear"),
+    ("header_left", "main", 6, "header write left out at a clear"),
+    ("clear_word", "main", 6, "write data"),
     ("read_early", "main", 1, "read before the last write"),
     ("reset_output", "capacity", 99, "output in reset"),
     ("length", "main", 1, "fragment write length"),

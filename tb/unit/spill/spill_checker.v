@@ -121,9 +121,9 @@ module spill_checker #(
     reg [23:0] expect_address [0:COMMANDS-1];
     integer    expect_length [0:COMMANDS-1];
     integer    expect_first [0:COMMANDS-1];
-    reg        expect_optional [0:COMMANDS-1];
     reg        expect_dropped [0:COMMANDS-1];
     reg        expect_stale [0:COMMANDS-1];
+    reg        expect_kept [0:COMMANDS-1];
     reg        expect_data [0:COMMANDS-1];
     integer    expect_owner [0:COMMANDS-1];
     reg        expect_presented [0:COMMANDS-1];
@@ -148,6 +148,7 @@ module spill_checker #(
     reg        early_read_seen = 1'b0;
     integer    dropped_at_clear = 0;
     integer    sent_through_clear = 0;
+    integer    headers_owed_at_clear = 0;
 
     // read commands in flight, for the words that come back
     reg [23:0] read_address [0:READS-1];
@@ -249,24 +250,27 @@ module spill_checker #(
     // store and expectations at a clear or reset
     task store_clear(input all_writes_lost);
         begin
-            // writes of the cleared store keep their addresses and lengths, not their content
+            // A fragment whose data write has started is sent whole, header included, and
+            // one that had not reached the controller is dropped. A reset of the controller
+            // ends every write.
             cleared_from = command_tail;
             cleared_to = command_tail;
             for (index = command_head < word_command ? command_head : word_command; index < command_tail; index = index + 1) begin
-                if (!expect_dropped[index % COMMANDS]) begin
+                if (!all_writes_lost && !expect_dropped[index % COMMANDS]) begin
                     expect_stale[index % COMMANDS] = 1'b1;
-                    if (!all_writes_lost && expect_data[index % COMMANDS] && entry_started(index) && !entry_done(index))
-                        sent_through_clear = sent_through_clear + 1;
-                    if (all_writes_lost || (!entry_started(index) && entry_started(expect_owner[index % COMMANDS]))) begin
-                        expect_optional[index % COMMANDS] = 1'b1;
-                    end else if (!entry_started(index)) begin
-                        // a fragment that had not reached the controller is dropped by the clear
+                    if (!entry_started(expect_owner[index % COMMANDS])) begin
                         expect_dropped[index % COMMANDS] = 1'b1;
                         if (expect_data[index % COMMANDS])
                             dropped_at_clear = dropped_at_clear + 1;
                         if (cleared_from == command_tail)
                             cleared_from = index;
                         cleared_to = index + 1;
+                    end else begin
+                        expect_kept[index % COMMANDS] = 1'b1;
+                        if (!entry_done(index) && (expect_data[index % COMMANDS] || entry_done(index - 1)))
+                            sent_through_clear = sent_through_clear + 1;
+                        if (!expect_data[index % COMMANDS] && !entry_started(index))
+                            headers_owed_at_clear = headers_owed_at_clear + 1;
                     end
                 end
             end
@@ -296,9 +300,9 @@ module spill_checker #(
             expect_address[command_tail % COMMANDS] = address;
             expect_length[command_tail % COMMANDS] = length;
             expect_first[command_tail % COMMANDS] = word_tail;
-            expect_optional[command_tail % COMMANDS] = 1'b0;
             expect_dropped[command_tail % COMMANDS] = 1'b0;
             expect_stale[command_tail % COMMANDS] = 1'b0;
+            expect_kept[command_tail % COMMANDS] = 1'b0;
             expect_data[command_tail % COMMANDS] = data_write;
             expect_owner[command_tail % COMMANDS] = data_write ? command_tail : command_tail - 1;
             expect_presented[command_tail % COMMANDS] = 1'b0;
@@ -633,15 +637,16 @@ module spill_checker #(
                 if (expect_address[command_head % COMMANDS] == command_address &&
                         expect_length[command_head % COMMANDS] == command_length) begin
                     matched = 1'b1;
-                end else if (expect_optional[command_head % COMMANDS] &&
-                        !(word_command == command_head && word_offset > 0) && word_command <= command_head) begin
-                    expect_dropped[command_head % COMMANDS] = 1'b1;
-                    skip_dropped_commands;
                 end else begin
                     $sformat(text, "write %h of %0d words expected, %h of %0d seen",
                         expect_address[command_head % COMMANDS], expect_length[command_head % COMMANDS],
                         command_address, command_length);
-                    violation("write command order", text);
+                    if (!expect_kept[command_head % COMMANDS])
+                        violation("write command order", text);
+                    else if (expect_data[command_head % COMMANDS])
+                        violation("write cut short by a clear", text);
+                    else
+                        violation("header write left out at a clear", text);
                     matched = 1'b1;
                 end
             end
@@ -689,7 +694,6 @@ module spill_checker #(
             unfinished_before = -1;
             for (earlier = command_head < word_command ? command_head : word_command; earlier < item; earlier = earlier + 1)
                 if (unfinished_before < 0 && !expect_dropped[earlier % COMMANDS] &&
-                        !(expect_optional[earlier % COMMANDS] && !entry_started(earlier)) &&
                         (words_only ? earlier >= word_command : earlier >= command_head))
                     unfinished_before = earlier;
         end
@@ -699,7 +703,9 @@ module spill_checker #(
         begin
             $sformat(text, "%0s of the write at %h while the write at %h is not done", what,
                 expect_address[item % COMMANDS], expect_address[earlier % COMMANDS]);
-            if (expect_stale[earlier % COMMANDS] && !expect_stale[item % COMMANDS])
+            if (expect_stale[earlier % COMMANDS] && !expect_stale[item % COMMANDS] && !expect_data[earlier % COMMANDS])
+                violation("header write left out at a clear", text);
+            else if (expect_stale[earlier % COMMANDS] && !expect_stale[item % COMMANDS])
                 violation("write cut short by a clear", text);
             else
                 violation("fragment sent before the one before has gone", text);
@@ -718,7 +724,7 @@ module spill_checker #(
                 if (expect_address[item % COMMANDS] == command_address && expect_length[item % COMMANDS] == command_length &&
                         !expect_dropped[item % COMMANDS])
                     found = 1'b1;
-                else if (expect_dropped[item % COMMANDS] || (expect_optional[item % COMMANDS] && !entry_started(item)))
+                else if (expect_dropped[item % COMMANDS])
                     item = item + 1;
                 else
                     item = command_tail;
@@ -751,8 +757,7 @@ module spill_checker #(
         begin
             item = word_command;
             if (word_offset == 0)
-                while (item < command_tail && (expect_dropped[item % COMMANDS] ||
-                        (expect_optional[item % COMMANDS] && !entry_started(item))))
+                while (item < command_tail && expect_dropped[item % COMMANDS])
                     item = item + 1;
             if (item < command_tail && !expect_offered[item % COMMANDS] && !expect_stale[item % COMMANDS] &&
                     (word_offset == 0 || item != word_command)) begin
@@ -775,13 +780,10 @@ module spill_checker #(
                     $sformat(text, "word %h", write_data);
                     violation("unexpected write word", text);
                     done = 1'b1;
-                end else if (expect_stale[word_command % COMMANDS] ||
+                end else if (expect_stale[word_command % COMMANDS] && !expect_kept[word_command % COMMANDS] ||
                         write_data === expect_word[(expect_first[word_command % COMMANDS] + word_offset) % WORDS]) begin
                     done = 1'b1;
                     word_offset = word_offset + 1;
-                end else if (expect_optional[word_command % COMMANDS] && word_offset == 0 && word_command >= command_head) begin
-                    expect_dropped[word_command % COMMANDS] = 1'b1;
-                    skip_dropped_commands;
                 end else begin
                     $sformat(text, "word %0d of the write at %h: %h expected, %h seen", word_offset,
                         expect_address[word_command % COMMANDS],
@@ -798,19 +800,19 @@ module spill_checker #(
         end
     endtask
 
-    // at the next start, writes from before a clear that never started are taken as left out,
-    // except the header of a fragment whose write is still running
-    task retire_optional;
+    // writes that a clear found started and that have not ended
+    task check_owed;
         integer item;
-        integer owner;
         begin
-            for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1) begin
-                owner = expect_owner[item % COMMANDS];
-                if (expect_optional[item % COMMANDS] && !expect_dropped[item % COMMANDS] && !entry_started(item) &&
-                        !(owner != item && entry_started(owner) && !entry_done(owner)))
-                    expect_dropped[item % COMMANDS] = 1'b1;
-            end
-            skip_dropped_commands;
+            for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1)
+                if (expect_kept[item % COMMANDS] && !entry_done(item)) begin
+                    $sformat(text, "write at %h of %0d words not ended", expect_address[item % COMMANDS],
+                        expect_length[item % COMMANDS]);
+                    if (expect_data[item % COMMANDS])
+                        violation("write cut short by a clear", text);
+                    else
+                        violation("header write left out at a clear", text);
+                end
         end
     endtask
 
@@ -996,7 +998,6 @@ module spill_checker #(
             // starts and beats
             for (engine = 0; engine < 6; engine = engine + 1) begin
                 if (spill_request[engine] && spill_grant[engine]) begin
-                    retire_optional;
                     count = fragments_held(1'b0) + fragment_active + 1;
                     if (count > most_held)
                         most_held = count;

@@ -123,7 +123,15 @@ module spill_merge_tb;
     wire plant_zero_drop = plant == "zero_entries" && unit_merge_valid && !merge_end && merge_rank == 64'h0;
     assign merge_valid = unit_merge_valid && !plant_zero_drop;
     assign unit_merge_ready = merge_ready || plant_zero_drop;
-    assign write_data = plant == "write_word" && write_words == 100 ? unit_write_data ^ 32'h1 : unit_write_data;
+    // the first word after a clear that meets a write is flipped
+    reg clear_word = 1'b0;
+    always @(posedge clock)
+        if (plant == "clear_word" && clear && (command_valid || monitor.word_offset > 0))
+            clear_word <= 1'b1;
+        else if (write_valid && write_ready)
+            clear_word <= 1'b0;
+    assign write_data = plant == "write_word" && write_words == 100 || clear_word ? unit_write_data ^ 32'h1 :
+        unit_write_data;
     wire [5:0] seen_grant = plant == "two_grants" && spill_grant[0] ? spill_grant | 6'h8 : spill_grant;
     reg [5:0] grant_delayed = 6'h0;
     always @(posedge clock) grant_delayed <= spill_grant;
@@ -160,8 +168,29 @@ module spill_merge_tb;
     initial
         for (line_index = 0; line_index < 1000; line_index = line_index + 1)
             command_line[line_index] = 34'h0;
+    // the monitor misses the header write of a fragment whose data command a clear met, as if the unit left it out
+    reg header_hidden = 1'b0;
+    reg header_command_hidden = 1'b0;
+    reg header_word_hidden = 1'b0;
+    wire hide_header_command = header_hidden && !header_command_hidden && command_write && command_address < 24'd131072;
+    wire hide_header_word = header_hidden && !header_word_hidden &&
+        !monitor.expect_data[monitor.word_command % 32768];
+    always @(posedge clock) begin
+        if (plant == "header_left" && clear && command_valid && command_write && command_address >= 24'd131072) begin
+            header_hidden <= 1'b1;
+            header_command_hidden <= 1'b0;
+            header_word_hidden <= 1'b0;
+        end
+        if (hide_header_command && command_valid && command_ready)
+            header_command_hidden <= 1'b1;
+        if (hide_header_word && write_valid && write_ready)
+            header_word_hidden <= 1'b1;
+        if (header_command_hidden && header_word_hidden)
+            header_hidden <= 1'b0;
+    end
+
     wire checked_command_valid = late_commands ? command_late[33] :
-        plant == "reset_output" && !reset_n ? 1'b1 : command_valid || early_read;
+        plant == "reset_output" && !reset_n ? 1'b1 : command_valid && !hide_header_command || early_read;
     wire checked_command_ready = late_commands ? command_late[32] : command_ready && !early_read;
     wire checked_command_write = late_commands ? command_late[31] : command_write && !early_read;
     wire [23:0] checked_address = late_commands ? command_late[30:7] : planted_address;
@@ -188,7 +217,7 @@ module spill_merge_tb;
             hidden_cycles <= 1000;
         else if (hidden_cycles > 0)
             hidden_cycles <= hidden_cycles - 1;
-    wire checked_write_valid = late_words ? word_late[32] : write_valid && hidden_cycles == 0;
+    wire checked_write_valid = late_words ? word_late[32] : write_valid && hidden_cycles == 0 && !hide_header_word;
     wire checked_write_ready = late_words ? word_late[32] : write_ready;
     wire [31:0] checked_write_data = late_words ? word_late[31:0] : write_data;
 
@@ -743,6 +772,7 @@ module spill_merge_tb;
 
     task end_scenario(input [8*40-1:0] name);
         begin
+            monitor.check_owed;
             $sformat(line, "%0s: port rules (%0d violations)", name, monitor.violations - violations_at_start);
             check(monitor.violations == violations_at_start, line);
             recover;

@@ -463,6 +463,31 @@
         end
     endtask
 
+    // abort in a cycle in which a header command or a data command waits for the controller
+    integer owed;
+    integer finished;
+
+    task abort_at_waiting_command(input header);
+        integer start;
+        begin
+            randomize_latencies;
+            arm(random_range(1, 31), 3, 128, 150 / SIZE_DIVIDER);
+            random_rows(600 / SIZE_DIVIDER, 3);
+            wait_fragments(10, 400000);
+            owed = monitor.headers_owed_at_clear;
+            finished = monitor.sent_through_clear;
+            start = cycle;
+            @(negedge clock);
+            while (!(command_valid && command_write && (command_address < 24'd131072) == header && !command_ready) &&
+                    cycle - start < 40000)
+                @(negedge clock);
+            clear = 1'b1;
+            @(negedge clock);
+            clear = 1'b0;
+            repeat (random_range(1030, 3000)) @(posedge clock);
+        end
+    endtask
+
     task scenario_abort;
         integer entries;
         integer start;
@@ -471,18 +496,20 @@
         begin
             begin_scenario;
 
-            randomize_latencies;
-            arm(random_range(1, 31), 3, 128, 150);
-            random_rows(600, 3);
-            wait_fragments(25, 400000);
-            repeat (random_range(0, 60)) @(posedge clock);
-            abort;
-            follow_query("s6 abort while spilling: the next query is exact");
+            if (!REAL) begin
+                randomize_latencies;
+                arm(random_range(1, 31), 3, 128, 150);
+                random_rows(600, 3);
+                wait_fragments(25, 400000);
+                repeat (random_range(0, 60)) @(posedge clock);
+                abort;
+                follow_query("s6 abort while spilling: the next query is exact");
+            end
 
             // abort while a placed fragment waits behind the one being sent
             randomize_latencies;
-            arm(random_range(20, 31), 3, 128, 150);
-            random_rows(600, 3);
+            arm(random_range(20, 31), 3, 128, 150 / SIZE_DIVIDER);
+            random_rows(600 / SIZE_DIVIDER, 3);
             wait_fragments(10, 400000);
             dropped = monitor.dropped_at_clear;
             start = cycle;
@@ -496,29 +523,41 @@
             check(monitor.dropped_at_clear > dropped, line);
             follow_query("s6 abort while a fragment waits: the next query is exact");
 
-            randomize_latencies;
-            arm(random_range(2, 31), 3, 128, 150);
-            random_rows(500, 3);
-            end_run;
-            start_merge;
-            start = cycle;
-            while (!(monitor.pass_active && monitor.pass_position > 40) && cycle - start < 2000000)
-                @(posedge clock);
-            repeat (random_range(0, 30)) @(posedge clock);
-            abort;
-            follow_query("s6 abort in a merge pass: the next query is exact");
+            abort_at_waiting_command(1'b1);
+            check(monitor.sent_through_clear > finished, "s6 abort while a header command waits: the fragment is sent whole");
+            follow_query("s6 abort while a header command waits: the next query is exact");
 
-            randomize_latencies;
-            arm(random_range(1, 31), 3, 128, 150);
-            random_rows(500, 3);
-            end_run;
-            start_merge;
-            start = cycle;
-            while (!monitor.flush_seen && cycle - start < 1000)
-                @(posedge clock);
-            repeat (random_range(3, 80)) @(posedge clock);
-            abort;
-            follow_query("s6 abort in the flush: the next query is exact");
+            // The controller and devices take a data command almost at once, so the abort
+            // that meets one waiting runs with the behavioral model only.
+            if (!REAL) begin
+                abort_at_waiting_command(1'b0);
+                check(monitor.headers_owed_at_clear > owed, "s6 abort while a data command waits: its header follows");
+                follow_query("s6 abort while a data command waits: the next query is exact");
+
+                randomize_latencies;
+                arm(random_range(2, 31), 3, 128, 150);
+                random_rows(500, 3);
+                end_run;
+                start_merge;
+                start = cycle;
+                while (!(monitor.pass_active && monitor.pass_position > 40) && cycle - start < 2000000)
+                    @(posedge clock);
+                repeat (random_range(0, 30)) @(posedge clock);
+                abort;
+                follow_query("s6 abort in a merge pass: the next query is exact");
+
+                randomize_latencies;
+                arm(random_range(1, 31), 3, 128, 150);
+                random_rows(500, 3);
+                end_run;
+                start_merge;
+                start = cycle;
+                while (!monitor.flush_seen && cycle - start < 1000)
+                    @(posedge clock);
+                repeat (random_range(3, 80)) @(posedge clock);
+                abort;
+                follow_query("s6 abort in the flush: the next query is exact");
+            end
 
             end_scenario("s6");
         end
@@ -637,6 +676,7 @@
             if (only < 0 || only == 5) scenario_overflow;
         end else if (REAL) begin
             if (only < 0 || only == 1) scenario_few_groups;
+            if (only < 0 || only == 6) scenario_abort;
             if (only < 0 || only == 8) scenario_resets;
         end else begin
             if (only < 0 || only == 1) scenario_few_groups;
@@ -652,8 +692,8 @@
         check(monitor.violations == 0, line);
         $display("  %0d core cycles, %0d fragments started, %0d granted while another was sent, at most %0d in the write path",
             cycle, monitor.fragments_started, monitor.overlapped_grants, monitor.most_held);
-        $display("  clears: %0d fragments finished, %0d placed fragments dropped", monitor.sent_through_clear,
-            monitor.dropped_at_clear);
+        $display("  clears: %0d fragments finished, %0d of them before their header command, %0d placed fragments dropped",
+            monitor.sent_through_clear, monitor.headers_owed_at_clear, monitor.dropped_at_clear);
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);
     end
