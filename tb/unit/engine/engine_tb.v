@@ -533,9 +533,13 @@ module engine_tb;
     endtask
 
     // clear raised in the cycle of the last row offered, which the engine drops
+    reg syndrome_changed;
+
     task abort;
         begin
             clear = 1'b1;
+            syndrome_changed = dut.sift.running && dut.sift.fix_select_next == 3'd0
+                            && dut.sift.word_syndrome[0] !== dut.sift.held_syndrome[0];
             @(negedge clock);
             clear = 1'b0;
             @(negedge clock);
@@ -913,8 +917,8 @@ module engine_tb;
                 while (driven_count < sent_count - 1)
                     @(negedge clock);
                 abort;
-                check(fixed_events == previous && committed_count > 200,
-                      "abort clear meets the flipped word in a row stream");
+                check(fixed_events == previous && committed_count > 200 && syndrome_changed,
+                      "abort clear meets a syndrome that differs from the held one");
             end
 
             start_query(2);
