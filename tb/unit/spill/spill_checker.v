@@ -250,9 +250,8 @@ module spill_checker #(
     // store and expectations at a clear or reset
     task store_clear(input all_writes_lost);
         begin
-            // A fragment whose data write has started is sent whole, header included, and
-            // one that had not reached the controller is dropped. A reset of the controller
-            // ends every write.
+            // a fragment whose data write has started is sent whole, header included, any
+            // other is dropped, and a reset of the controller ends every write
             cleared_from = command_tail;
             cleared_to = command_tail;
             for (index = command_head < word_command ? command_head : word_command; index < command_tail; index = index + 1) begin

@@ -527,8 +527,8 @@
             check(monitor.sent_through_clear > finished, "s6 abort while a header command waits: the fragment is sent whole");
             follow_query("s6 abort while a header command waits: the next query is exact");
 
-            // The controller and devices take a data command almost at once, so the abort
-            // that meets one waiting runs with the behavioral model only.
+            // the controller and devices take a data command almost at once, so the abort
+            // that meets one waiting runs with the behavioral model only
             if (!REAL) begin
                 abort_at_waiting_command(1'b0);
                 check(monitor.headers_owed_at_clear > owed, "s6 abort while a data command waits: its header follows");
