@@ -8,8 +8,11 @@ from model.casefiles import CaseError, read_case, write_results
 def expected_results(queries):
     results = []
     for query in queries:
-        status = qoc.STATUS_DONE if query.status is None else query.status
-        results.append(qoc.query_result(query.tag, qoc.top_n(query.rows, query.limit), status))
+        # a stated status ends the query without records, 0x01 included
+        if query.status is None:
+            results.append(qoc.query_result(query.tag, qoc.top_n(query.rows, query.limit)))
+        else:
+            results.append(qoc.QueryResult(query.tag, query.status, 0, 0, []))
     return results
 
 
