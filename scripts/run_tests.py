@@ -66,6 +66,9 @@ KEYWORDS = {
     "retry_moved": [INTEGER],
     "final_ack_abort": [INTEGER],
     "host_move": [INTEGER, TRIGGER, INTEGER],
+    "resend_pair": [INTEGER, TRIGGER, INTEGER, INTEGER, INTEGER],
+    "retrain_counters": [INTEGER, TRIGGER, INTEGER],
+    "ack_cause": [INTEGER, INTEGER],
 }
 
 

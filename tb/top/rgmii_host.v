@@ -67,6 +67,7 @@ module rgmii_host #(
     localparam STATE_RUN = 2;
     localparam STATE_DRAIN = 4;
     localparam STATE_DONE = 5;
+    localparam STATE_ABORT = 6;
 
     // timing in ps
     localparam real RESPONSE_TIMEOUT = 60.0e6;
@@ -153,6 +154,22 @@ module rgmii_host #(
     integer host_move_half [0:MAX_EVENTS-1];
     integer host_move_row [0:MAX_EVENTS-1];
     reg     host_move_done [0:MAX_EVENTS-1];
+    integer resend_pair_count;
+    integer resend_pair_query [0:MAX_EVENTS-1];
+    integer resend_pair_half [0:MAX_EVENTS-1];
+    integer resend_pair_row [0:MAX_EVENTS-1];
+    integer resend_pair_first [0:MAX_EVENTS-1];
+    integer resend_pair_second [0:MAX_EVENTS-1];
+    reg     resend_pair_done [0:MAX_EVENTS-1];
+    integer retrain_count;
+    integer retrain_query [0:MAX_EVENTS-1];
+    integer retrain_half [0:MAX_EVENTS-1];
+    integer retrain_row [0:MAX_EVENTS-1];
+    reg     retrain_done [0:MAX_EVENTS-1];
+    integer ack_cause_count;
+    integer ack_cause_query [0:MAX_EVENTS-1];
+    integer ack_cause_delay [0:MAX_EVENTS-1];
+    reg     ack_cause_done [0:MAX_EVENTS-1];
     integer check_count;
     integer check_query [0:MAX_EVENTS-1];
     reg [11:0] check_address [0:MAX_EVENTS-1];
@@ -252,6 +269,9 @@ module rgmii_host #(
             moved_count = 0;
             final_abort_count = 0;
             host_move_count = 0;
+            resend_pair_count = 0;
+            retrain_count = 0;
+            ack_cause_count = 0;
             check_count = 0;
             tail_us = 0;
             query_timeout = 4.0e9;
@@ -401,6 +421,36 @@ module rgmii_host #(
                     host_move_row[host_move_count] = values[1];
                     host_move_done[host_move_count] = 0;
                     host_move_count = host_move_count + 1;
+                end else if (item == "resend_pair") begin
+                    count = $fscanf(file, "%d %s %d %d %d", values[0], name, values[1], values[2], values[3]);
+                    if (count != 5 || values[2] < 0 || values[3] < 0) begin
+                        $display("host: ERROR malformed resend_pair line in %0s", path);
+                        $finish;
+                    end
+                    resend_pair_query[resend_pair_count] = values[0];
+                    resend_pair_half[resend_pair_count] = trigger_source(name);
+                    resend_pair_row[resend_pair_count] = values[1];
+                    resend_pair_first[resend_pair_count] = values[2];
+                    resend_pair_second[resend_pair_count] = values[3];
+                    resend_pair_done[resend_pair_count] = 0;
+                    resend_pair_count = resend_pair_count + 1;
+                end else if (item == "retrain_counters") begin
+                    count = $fscanf(file, "%d %s %d", values[0], name, values[1]);
+                    retrain_query[retrain_count] = values[0];
+                    retrain_half[retrain_count] = trigger_source(name);
+                    retrain_row[retrain_count] = values[1];
+                    retrain_done[retrain_count] = 0;
+                    retrain_count = retrain_count + 1;
+                end else if (item == "ack_cause") begin
+                    count = $fscanf(file, "%d %d", values[0], values[1]);
+                    if (count != 2 || values[1] < 1 || values[1] > 8) begin
+                        $display("host: ERROR malformed ack_cause line in %0s", path);
+                        $finish;
+                    end
+                    ack_cause_query[ack_cause_count] = values[0];
+                    ack_cause_delay[ack_cause_count] = values[1];
+                    ack_cause_done[ack_cause_count] = 0;
+                    ack_cause_count = ack_cause_count + 1;
                 end else if (item == "cause_race") begin
                     count = $fscanf(file, "%d", values[0]);
                     cause_race_query[cause_race_count] = values[0];
@@ -642,6 +692,8 @@ module rgmii_host #(
     integer    frames_received;
     reg [7:0]  end_status;
     integer    requests_extra;
+    integer    watch_frame;
+    integer    watch_copies;
 
     // A transmit or core reset cuts the frame on the wire, which the host drops like any
     // bad frame. It cuts one frame at most, and what reaches the host is the head of that
@@ -815,6 +867,8 @@ module rgmii_host #(
                         query_results = query_results + 1;
                         last_result_time = $realtime;
                         result_seen[sequence_number] = 1;
+                        if (sequence_number == watch_frame)
+                            watch_copies = watch_copies + 1;
                         if (frame_byte[22] == 8'h11) begin
                             end_sequence = sequence_number;
                             end_status = frame_byte[26];
@@ -1153,6 +1207,7 @@ module rgmii_host #(
     reg query_over;
     reg aborted;
     integer abort_index;
+    integer cause_index;
 
     // The testbench makes a PLL 2 lock loss right after the next RESET_CAUSE read that the
     // card completes while cause_trigger is set, and clears it (tb_top).
@@ -1416,6 +1471,123 @@ module rgmii_host #(
         end
     endtask
 
+    // two resends in one request, of which the later must be taken
+    task resend_pair(input integer event_index);
+        begin
+            resend_pair_done[event_index] = 1;
+            $display("%0t ps: host: RESULT_RESEND %0d, then %0d in the same request", $time,
+                     resend_pair_first[event_index], resend_pair_second[event_index]);
+            watch_frame = resend_pair_second[event_index];
+            watch_copies = 0;
+            op_write[0] = 1;
+            op_address[0] = RESULT_RESEND;
+            op_data[0] = resend_pair_first[event_index];
+            op_write[1] = 1;
+            op_address[1] = RESULT_RESEND;
+            op_data[1] = resend_pair_second[event_index];
+            transact(2);
+        end
+    endtask
+
+    // link counters read right behind an abort and then until its retrain has ended
+    task retrain_counters(input integer event_index);
+        reg [31:0] frames_a;
+        reg [31:0] frames_b;
+        reg [31:0] now_state;
+        reg [31:0] now_a;
+        reg [31:0] now_b;
+        integer reads;
+        begin
+            retrain_done[event_index] = 1;
+            op_write[0] = 0;
+            op_address[0] = LINK_A_FRAMES;
+            op_data[0] = 0;
+            op_write[1] = 0;
+            op_address[1] = LINK_B_FRAMES;
+            op_data[1] = 0;
+            op_write[2] = 1;
+            op_address[2] = QUERY_CONTROL;
+            op_data[2] = 32'h2;
+            op_write[3] = 0;
+            op_address[3] = QUERY_STATE;
+            op_data[3] = 0;
+            op_write[4] = 0;
+            op_address[4] = LINK_A_FRAMES;
+            op_data[4] = 0;
+            op_write[5] = 0;
+            op_address[5] = LINK_B_FRAMES;
+            op_data[5] = 0;
+            transact(6);
+            frames_a = op_result[0];
+            frames_b = op_result[1];
+            now_state = op_result[3];
+            now_a = op_result[4];
+            now_b = op_result[5];
+            $display("%0t ps: host: link frames %0d and %0d, abort, state %0d, link frames %0d and %0d", $time,
+                     frames_a, frames_b, now_state, now_a, now_b);
+            if (now_state != STATE_ABORT)
+                fail("the abort before the link counter reads was not taken");
+            if (frames_a == 0 || frames_b == 0)
+                fail("a link counter read 0 in a query that had sent frames");
+
+            reads = 0;
+            while (reads == 0 || now_state == STATE_ABORT && reads < 64) begin
+                if (now_a == 0 || now_b == 0 || now_a < frames_a || now_b < frames_b)
+                    fail("a link counter was cleared or went back in the retrain of an abort");
+                frames_a = now_a;
+                frames_b = now_b;
+                op_write[0] = 0;
+                op_address[0] = QUERY_STATE;
+                op_data[0] = 0;
+                op_write[1] = 0;
+                op_address[1] = LINK_A_FRAMES;
+                op_data[1] = 0;
+                op_write[2] = 0;
+                op_address[2] = LINK_B_FRAMES;
+                op_data[2] = 0;
+                transact(3);
+                now_state = op_result[0];
+                now_a = op_result[1];
+                now_b = op_result[2];
+                reads = reads + 1;
+            end
+            $display("%0t ps: host: state %0d, link frames %0d and %0d after %0d reads", $time, now_state, now_a,
+                     now_b, reads);
+            if (now_a == 0 || now_b == 0 || now_a < frames_a || now_b < frames_b)
+                fail("a link counter was cleared or went back in the retrain of an abort");
+            if (now_state == STATE_ABORT)
+                fail("the abort did not end within 64 reads");
+        end
+    endtask
+
+    // a CRC burst of half A a few core cycles behind the final RESULT_ACK write (tb_top)
+    reg     ack_cause_armed;
+    integer ack_cause_cycles;
+
+    task final_ack_cause(input integer event_index);
+        begin
+            ack_cause_done[event_index] = 1;
+            $display("%0t ps: host: RESULT_ACK %0d past the end frame, CRC burst of half A %0d core cycles behind",
+                     $time, acked, ack_cause_delay[event_index]);
+            ack_cause_cycles = ack_cause_delay[event_index];
+            ack_cause_armed = 1;
+            write_register(RESULT_ACK, acked);
+            if (ack_cause_armed)
+                fail("the testbench saw no RESULT_ACK write on the register bus");
+            ack_cause_armed = 0;
+            op_write[0] = 0;
+            op_address[0] = QUERY_STATE;
+            op_data[0] = 0;
+            op_write[1] = 0;
+            op_address[1] = QUERY_STATUS;
+            op_data[1] = 0;
+            transact(2);
+            $display("%0t ps: host: state %0d, status %02x behind the CRC burst", $time, op_result[0], op_result[1]);
+            if (op_result[0] != STATE_DONE || op_result[1] != end_status)
+                fail("a link abort cause after the final RESULT_ACK changed the outcome of the query");
+        end
+    endtask
+
     task finish_run;
         begin
             $fclose(dump);
@@ -1650,8 +1822,14 @@ module rgmii_host #(
                     for (event_index = 0; event_index < final_abort_count; event_index = event_index + 1)
                         if (final_abort_query[event_index] == query && !final_abort_done[event_index])
                             abort_index = event_index;
+                    cause_index = -1;
+                    for (event_index = 0; event_index < ack_cause_count; event_index = event_index + 1)
+                        if (ack_cause_query[event_index] == query && !ack_cause_done[event_index])
+                            cause_index = event_index;
                     if (end_sequence >= 0 && acked > end_sequence && abort_index >= 0)
                         final_ack_abort(abort_index);
+                    else if (end_sequence >= 0 && acked > end_sequence && cause_index >= 0)
+                        final_ack_cause(cause_index);
                     else
                         write_register(RESULT_ACK, acked);
                 end else if (gap_seen) begin
@@ -1720,6 +1898,18 @@ module rgmii_host #(
             for (event_index = 0; event_index < drop_result_count; event_index = event_index + 1)
                 if (drop_result_query[event_index] == query && !drop_result_done[event_index] && !aborted)
                     fail("planned result frame drop never happened");
+            for (event_index = 0; event_index < resend_pair_count; event_index = event_index + 1)
+                if (resend_pair_query[event_index] == query && !resend_pair_done[event_index])
+                    fail("the two resends never ran");
+                else if (resend_pair_query[event_index] == query && watch_copies == 0)
+                    fail("the frame of the later of two resends was not sent again");
+            watch_frame = -1;
+            for (event_index = 0; event_index < retrain_count; event_index = event_index + 1)
+                if (retrain_query[event_index] == query && !retrain_done[event_index])
+                    fail("link counter reads around an abort never ran");
+            for (event_index = 0; event_index < ack_cause_count; event_index = event_index + 1)
+                if (ack_cause_query[event_index] == query && !ack_cause_done[event_index])
+                    fail("CRC burst behind the final RESULT_ACK never ran");
 
             for (event_index = 0; event_index < check_count; event_index = event_index + 1)
                 if (check_query[event_index] == query) begin
@@ -1756,6 +1946,12 @@ module rgmii_host #(
                     waiting_for_wire = 1;
             for (index = 0; index < host_move_count; index = index + 1)
                 if (host_move_query[index] == query && !host_move_done[index] && host_move_half[index] == 3)
+                    waiting_for_wire = 1;
+            for (index = 0; index < resend_pair_count; index = index + 1)
+                if (resend_pair_query[index] == query && !resend_pair_done[index] && resend_pair_half[index] == 3)
+                    waiting_for_wire = 1;
+            for (index = 0; index < retrain_count; index = index + 1)
+                if (retrain_query[index] == query && !retrain_done[index] && retrain_half[index] == 3)
                     waiting_for_wire = 1;
         end
     endfunction
@@ -1799,6 +1995,14 @@ module rgmii_host #(
                     host_move_done[index] = 1;
                     host_move;
                 end
+            for (index = 0; index < resend_pair_count; index = index + 1)
+                if (resend_pair_query[index] == query && !resend_pair_done[index]
+                        && reached(query, resend_pair_half[index], resend_pair_row[index]))
+                    resend_pair(index);
+            for (index = 0; index < retrain_count; index = index + 1)
+                if (retrain_query[index] == query && !retrain_done[index]
+                        && reached(query, retrain_half[index], retrain_row[index]))
+                    retrain_counters(index);
             for (index = 0; index < ack_back_count; index = index + 1)
                 if (ack_back_query[index] == query && !ack_back_done[index] && acked >= ack_back_frames[index]) begin
                     ack_back_done[index] = 1;
@@ -1827,6 +2031,10 @@ module rgmii_host #(
         frames_cut = 0;
         cuts_allowed = 0;
         cause_trigger = 0;
+        ack_cause_armed = 0;
+        ack_cause_cycles = 0;
+        watch_frame = -1;
+        watch_copies = 0;
         acks_refused = 0;
         result_query = -1;
         result_tag = 8'h00;

@@ -240,6 +240,21 @@ module tb_top;
             #200000;
             dut.clocks.eth_pll.lock_loss = 1'b0;
         end
+
+    // The CRC burst pulse of half A is forced on the core side of its crossing, because
+    // the way through the link from the pins takes no fixed number of core cycles. Cycle
+    // 1 is the one that follows the clock edge at which RESULT_ACK takes the write.
+    always @(posedge dut.clk_core)
+        if (host.ack_cause_armed && dut.reg_valid && !dut.reg_ready && dut.reg_write && dut.reg_address == 12'h020) begin
+            host.ack_cause_armed = 1'b0;
+            repeat (host.ack_cause_cycles - 1)
+                @(posedge dut.clk_core);
+            #1;
+            force dut.link_a_crc_burst = 1'b1;
+            @(posedge dut.clk_core);
+            #1;
+            release dut.link_a_crc_burst;
+        end
 `endif
 
     // case settings for the card itself
