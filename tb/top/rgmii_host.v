@@ -1471,21 +1471,25 @@ module rgmii_host #(
         end
     endtask
 
-    // two resends in one request, of which the later must be taken
+    // Two resends while a frame is sent, of which the later must be taken. The resend of
+    // frame 0 before them starts that frame, because the drain may be idle otherwise.
     task resend_pair(input integer event_index);
         begin
             resend_pair_done[event_index] = 1;
-            $display("%0t ps: host: RESULT_RESEND %0d, then %0d in the same request", $time,
+            $display("%0t ps: host: RESULT_RESEND 0, %0d and %0d in one request", $time,
                      resend_pair_first[event_index], resend_pair_second[event_index]);
             watch_frame = resend_pair_second[event_index];
             watch_copies = 0;
             op_write[0] = 1;
             op_address[0] = RESULT_RESEND;
-            op_data[0] = resend_pair_first[event_index];
+            op_data[0] = 0;
             op_write[1] = 1;
             op_address[1] = RESULT_RESEND;
-            op_data[1] = resend_pair_second[event_index];
-            transact(2);
+            op_data[1] = resend_pair_first[event_index];
+            op_write[2] = 1;
+            op_address[2] = RESULT_RESEND;
+            op_data[2] = resend_pair_second[event_index];
+            transact(3);
         end
     endtask
 
