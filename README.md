@@ -64,8 +64,8 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 57 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, register_pairs and abort_results, and the four cases of requests that meet fixed in 0e917a4 (reset_cause_delay, retry_new_source, mac_during_drain, host_move_results) | `.ci/run` on a clean clone of 657edbd with an empty HOME, 6 min 35 s (hardware sources of 606ce3b) |
-| unit testbenches | link 49, engine 3,301 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 164, SDRAM 24, spill and merge 44, SEC-DED 67,328 checks passed | same run |
+| top-level testbench, CI set (Verilator) | 63 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters) | `.ci/run` on a clean clone of bca1956 with an empty HOME, 7 min 11 s (hardware sources of 606ce3b) |
+| unit testbenches | link 49, engine 3,317 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 164, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
 | fit | 71,326 of 83,640 logic cells (85.3%), 43,392 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
@@ -230,30 +230,43 @@ under eviction (9), and every other item of the known issues below.
    elaboration and count as 16 lines not hit in the coverage figure. The unit bench
    tb/unit/secded checks every single and double flip of the three codes (67,328
    checks) but is not part of `make test-coverage`.
-14. Requests that meet (doc/interface.rst, Ordering and concurrency). Four outcomes
-   that the RTL did not give were fixed in 0e917a4, each with a case that failed on
-   acdb107 and passes since (tb/top/README.rst, Requests that meet). Still open: an
-   abort cause from the links in the three core cycles after the RESULT_ACK write
-   that passes the end frame still aborts the query, and no case reaches that
-   window; a copy of query_control that clears the spill unit only at arm passes
-   every case of the CI set, because the next arm does the same clear; the check
-   of two requests in flight has not been seen to fail; several table rows (arm and
-   abort written together, an abort meeting a core reset, RESULT_ACK in armed or
-   run, two resends, a second core write in the delay, the link counters through a
-   retrain or a half reset) rest on reading the RTL, with no case. The frame filter
-   takes a new card address only once the request that wrote it has executed, so a
-   frame to the new address that arrives during that request is dropped. The unit
-   benches of the Ethernet port, drain and control have no case of the new
-   behaviour, which only the top-level cases check.
-15. The spill unit's two fragment buffers (1bc3d0c) were checked by the spill unit
-   bench, whose checker was brought up to the new write-path rule from the
-   specification (44 checks, 22 planted faults caught), by the CI set and by the
-   rate runs. The checker lets a header write be left out when a clear cuts a
-   fragment, which is looser than the specification's rule that a fragment is sent
-   to its last word through a clear. The clear that drops a waiting fragment is
-   forced once per main run and otherwise met by chance, and not in the runs with
-   the SDRAM controller. `make test-overflow` passes on the new writer (606ce3b).
-16. The engine's new simulation checks (in_ready copies equal, early corrector
-   select, syndrome register against the held syndrome) were each seen to stop a
-   bench on a broken copy, but a copy that loads the syndrome register in a clear
-   cycle passes every engine bench, because no bench reaches that cycle.
+14. Requests that meet (Query offload card interface, section Ordering and
+   concurrency). Four outcomes that the RTL did not give were fixed in 0e917a4, each
+   with a case that failed on acdb107 and passes since. Six more cases of the CI set
+   (arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice,
+   link_counters) check rows that had rested on reading the RTL, each failing on a
+   copy of the RTL with one fault, and the check of two requests in flight fails on
+   two copies of the frame filter (tb/top/README.rst, Requests that meet). Still
+   open: a CRC burst of a link half that reaches query control in the first core
+   cycle after RESULT_ACK takes the write that passes the end frame still aborts the
+   query, which ends with 0x12 in place of the end frame's status. The case ack_cause
+   fails on it and is kept in the weakness set (`make test-weakness`, 0 passed, 1
+   failed on af6f995); bursts in the second and third cycle are ignored. RESULT_ACK
+   written in armed has no case, because armed lasts a few core cycles. A copy of
+   query_control that clears the spill unit only at arm cannot be told from the RTL
+   at the pins, because nothing acts on the spill unit between an abort and the next
+   arm. ack_cause forces the core-side CRC burst net through its hierarchical name, so
+   it does not build at gate level. The frame filter takes a new card address only
+   once the request that wrote it has executed, so a frame to the new address that
+   arrives during that request is dropped. The unit benches of the Ethernet port,
+   drain and control have no case of the new behaviour, which only the top-level
+   cases check.
+15. The spill unit's two fragment buffers (1bc3d0c) are checked by the spill unit
+   bench, the CI set and the rate runs. Since 488c807 the bench's checker holds the
+   specification's rule that a fragment that has reached the controller is sent to
+   its last word through a clear, both its data write and its header write, also when
+   the clear meets its data command still waiting. The writer passes (53 checks on
+   seeds 1 to 8, 24 planted faults caught, two of which the earlier checker let
+   through). The aborts that drop a waiting fragment and that meet a waiting header
+   command are forced in the main run and in the run with the SDRAM controller. The
+   abort at a waiting data command is forced with the behavioural controller only,
+   because the SDRAM controller takes a data command almost at once. After a missing
+   header the checker does not resynchronize, so its first violation is the one that
+   counts. The window of an SDRAM domain reset until initialized falls is not checked.
+16. A copy of the engine that loads the corrector's syndrome register in a clear
+   cycle passed every engine bench until the row-stream aborts of the engine bench
+   (4887d27), which stop it in Icarus and in Verilator (tb/unit/engine/README.rst).
+   The case covers the corrector select of the sift's run, not a clear during an
+   eviction's slot read. Three engine simulation checks (follow with active stages,
+   access_select zero outside run, no directory match while the control port reads)
+   have no broken copy recorded.
