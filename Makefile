@@ -110,8 +110,8 @@ pack: build/synth/card_top.json
 # placement and routing
 PNR_FLAGS := --placer static --threads 1
 FLOORPLAN := --pre-place flow/floorplan.py
-SEED ?= 1
-SEEDS := $(SEED) 2 3 4
+SEED ?= 4
+SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 SEED_JOBS ?= 4
 
 # a timing failure still leaves the report, so the summary is written before the exit status is returned

@@ -1832,17 +1832,24 @@ Floorplan
 The placement constraints are in the pre-place script of the flow. Each link half
 and its far side register in the dispatcher are held beside the half's pins (columns
 1 to 22 or 104 to 125, rows 8 to 52), and the Ethernet port beside the RGMII pins
-(columns 1 to 26, rows 40 to 70). The 28 EBRs of each heap engine are held in a sixth
-of the die: a third of its width (columns 2 to 41, 42 to 81 or 82 to 124) and the
-upper or lower half (rows 0 to 58 with the EBR rows 22 and 46, or 59 to 95 with rows
-70 and 82), each holding 34 or 36 EBRs. The engine's logic is not constrained and
-follows its EBRs. The signals between units that the path estimate of ``make place``
-found on the worst core paths leave a flop and end in a flop, with a few LUTs at most
-between, so that such a path crosses the die once.
+(columns 1 to 26, rows 40 to 70). Each heap engine owns a sixth of the die: a third
+of its width (columns 2 to 41, 42 to 81 or 82 to 124) and the upper or lower half,
+with the EBR rows 22 and 46 or 70 and 82, 34 or 36 EBRs in all. Its 28 EBRs are
+placed one by one in the order of the sift. Levels 2, 3 and 4 and the metadata RAM
+fill one row, each level's left RAMs beside its right RAMs, and level 1 sits across
+from level 2 in the other row with the root level, the key store and the directory.
+Only the step from level 1 to level 2 then crosses between the rows. The free EBRs
+of each sixth are left at the end that faces the units with EBRs of their own (the
+link halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and
+the drain's frame store), which the placer places. The engine's logic is not
+constrained and follows its EBRs. The signals between units that the path estimate
+of ``make place`` found on the worst core paths leave a flop and end in a flop, with
+a few LUTs at most between, so that such a path crosses the die once.
 
-.. figure:: ../runs/2026-12-22-eighth-full-size-placement.png
+.. figure:: ../runs/2026-12-23-ninth-full-size-placement.png
 
-   Placement of the card of release 1.0 (606ce3b, seed 1).
+   Placement of the card with its engine RAMs in sift order (hardware sources of
+   606ce3b, committed seed 4).
 
 The requirements' rule that shares an IR-drop limit between the levels of a hierarchy
 has no meaning for an FPGA image, whose supply network is fixed by the device.
@@ -2095,8 +2102,8 @@ with the wrong sign. It does not check hold between PLL outputs, CLKDIVF outputs
 input clocks. The report fails on any hold violation that nextpnr prints and on any
 pair of clocks joined by fabric logic, which the card must not have. The worst routed
 path between each pair of clocks is listed from the report for the crossing bounds.
-The committed seed is 1. The seed run places and routes seeds 1 to 4 with the static
-placer and passes when seed 1 and at least one other seed meet every clock. An
+The committed seed is 4. The seed run places and routes seeds 1 to 4 with the static
+placer and passes when seed 4 and at least one other seed meet every clock. An
 out-of-context run constrains every clock of the unit a third above its frequency: 117 MHz for clk_core, 200 MHz for a link SCLK, 133 MHz for clk_sdram and
 clk_sdram_capture, 167 MHz for clk_eth_tx and rgmii_rxc and 33.3 MHz for clk_osc. A
 unit with more than one clock names them in its pre-pack script under flow/ooc. The

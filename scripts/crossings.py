@@ -304,6 +304,7 @@ def check(rows, paths, groups=None):
     lines = []
 
     # every structural crossing belongs to a row of its clocks
+    endpoint_rows = collections.defaultdict(set)
     if groups is not None:
         used = collections.Counter()
         unlisted = collections.defaultdict(list)
@@ -313,6 +314,8 @@ def check(rows, paths, groups=None):
                 unlisted[(source, target)].append(group)
             for row in found:
                 used[row["id"]] += 1
+                for endpoint in group["targets"]:
+                    endpoint_rows[endpoint].add(row["id"])
         for (source, target), members in sorted(unlisted.items()):
             example = members[0]
             failures.append("netlist: %d crossing endpoints %s -> %s in no row, for example %s from %s"
@@ -331,8 +334,12 @@ def check(rows, paths, groups=None):
             failures.append("log: %s -> %s (%.2f ns, %s to %s) is in no row"
                             % (pair[0], pair[1], report["delay"], report["source"], report["sink"]))
             continue
+        # A synchronizer flop can take its name from a net of another instance (the
+        # output of a reset synchronizer named after the reset input it drives), so a
+        # sink that no row names is looked up among the netlist's crossing endpoints.
         owner = [row for row in candidates if within(report["sink"], row["instances"])] \
-            or [row for row in candidates if within(report["source"], row["instances"])]
+            or [row for row in candidates if within(report["source"], row["instances"])] \
+            or [row for row in candidates if row["id"] in endpoint_rows.get(report["sink"], ())]
         if not owner:
             failures.append("log: worst %s -> %s path (%.2f ns, %s to %s) is in no row of that pair"
                             % (pair[0], pair[1], report["delay"], report["source"], report["sink"]))

@@ -9,10 +9,10 @@ ROOT = Path(__file__).resolve().parent.parent
 REQUIRED = [
     ("Makefile", r"^DEVICE := --85k --package CABGA381 --speed 8$", "device LFE5U-85F, CABGA381, speed 8"),
     ("Makefile", r"^PNR_FLAGS := --placer static --threads 1$", "static placer on one thread"),
-    ("Makefile", r"^FLOORPLAN := --pre-place flow/floorplan.py$", "floorplan of the link halves"),
+    ("Makefile", r"^FLOORPLAN := --pre-place flow/floorplan.py$", "floorplan of the link halves, the Ethernet port and the engine RAMs"),
     ("Makefile", r"\$\(PNR_FLAGS\) \$\(FLOORPLAN\) --seed", "full placement with the floorplan"),
-    ("Makefile", r"^SEED \?= 1$", "committed seed 1"),
-    ("Makefile", r"^SEEDS := \$\(SEED\) 2 3 4$", "seeds 2, 3 and 4 beside the committed one"),
+    ("Makefile", r"^SEED \?= 4$", "committed seed 4"),
+    ("Makefile", r"^SEEDS := \$\(SEED\) \$\(filter-out \$\(SEED\),1 2 3 4\)$", "seeds 1 to 4, the committed one first"),
     ("Makefile", r"^OOC_FREQ \?= 117$", "out-of-context target of 117 MHz"),
     ("Makefile", r"^ci: pincheck flowcheck lint$", "ci runs pincheck, flowcheck and lint first"),
     ("Makefile", r"^ci-tests: test mutants$", "ci runs the tests and the planted faults"),
