@@ -162,7 +162,9 @@ module query_control (
             abort_code = STATUS_NONE;
     end
 
-    wire abort_now = started && active && abort_code != STATUS_NONE;
+    // A cause is dropped while drain_finished is high. The query ended when RESULT_ACK
+    // passed its end frame, one cycle before the drain reports it.
+    wire abort_now = started && active && !drain_finished && abort_code != STATUS_NONE;
 
     // The card keeps a copy of engine_clear beside each engine, loaded from this.
     assign engine_clear_next = started && (abort_now || can_arm && arm || state == MERGE && merge_clear);

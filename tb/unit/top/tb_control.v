@@ -466,6 +466,8 @@ module tb_control;
     integer start_count;
     integer cycles;
     integer core_reset_cycle;
+    integer early;
+    reg     finish_seen;
 
     initial begin
         // power-up
@@ -712,6 +714,34 @@ module tb_control;
         wait_state(3'd5, 1000);
         read_register(12'h009);
         check(read_data == 32'h30, "host abort during drain");
+
+        // cause beside the drain's end
+        // The stand-in raises drain_finished 20 edges after the one that takes drain_go. A
+        // cause that reaches its flop together with drain_finished comes after the end of
+        // the query and must leave no trace, one that comes a cycle earlier aborts it.
+        for (early = 0; early < 2; early = early + 1) begin
+            start_query;
+            pulse_tokens(6'h3f);
+            pulse_tokens(6'h3f);
+            wait (drain_go);
+            @(posedge clk_core);
+            repeat (19 - early) @(posedge clk_core);
+            #1 link_a_crc_burst = 1'b1;
+            clear_pulses = 0;
+            retrain_pulses_a = 0;
+            spill_clears = 0;
+            @(posedge clk_core);
+            #1 link_a_crc_burst = 1'b0;
+            finish_seen = drain_finished;
+            wait_state(3'd5, 1000);
+            read_register(12'h009);
+            if (early == 0)
+                check(finish_seen && read_data == 32'h01 && clear_pulses == 0 && retrain_pulses_a == 0 &&
+                      spill_clears == 0, "cause with drain_finished dropped, status 0x01");
+            else
+                check(!finish_seen && read_data == 32'h12 && clear_pulses == 1 && retrain_pulses_a == 1 &&
+                      spill_clears == 1, "cause a cycle before drain_finished aborts");
+        end
 
         // per-domain resets: length, other domains untouched, cause, core still answering
         for (domain = 0; domain < 6; domain = domain + 1) begin
