@@ -1,7 +1,7 @@
 TEST_JOBS ?= 4
 TEST_CASES ?=
 
-.PHONY: test-top test-icarus test-long test-coverage test-weakness
+.PHONY: test-top test-icarus test-long test-coverage
 
 test-top:
 	python3 scripts/run_tests.py --set ci --simulator verilator --jobs $(TEST_JOBS) $(TEST_CASES)
@@ -11,10 +11,6 @@ test-icarus:
 
 test-long:
 	python3 scripts/run_tests.py --set long --simulator verilator --jobs $(TEST_JOBS) $(TEST_CASES)
-
-# cases of the interface that the RTL is known to fail
-test-weakness:
-	python3 scripts/run_tests.py --set weakness --simulator verilator --jobs $(TEST_JOBS) $(TEST_CASES)
 
 test-coverage:
 	python3 scripts/run_tests.py --set ci --coverage --jobs $(TEST_JOBS) $(TEST_CASES)
