@@ -1282,6 +1282,11 @@ In merge the control pulses ``merge_start`` with the state change and turns each
 moves to drain, the drain status becomes 0x02 if the flush overflowed, and
 ``merge_end`` tells the drain, in the cycle after, to send the end frame.
 
+The drain pulses ``drain_finished`` in the cycle after it finds RESULT_ACK past the end
+frame, and the state moves from drain to done on it. An abort cause that is decided in
+that cycle reached its flop after the query had ended, so every abort cause is dropped
+while ``drain_finished`` is high and the query keeps the status of its end frame.
+
 Abort clears the engines, retrains both halves, flushes the dispatcher, holds the
 drain in abort and clears the spill unit. It ends, in done, when the engines have
 finished clearing and both halves report aligned, at the earliest 64 core cycles
