@@ -163,8 +163,11 @@ module query_control (
     end
 
     // A cause is dropped while drain_finished is high. The query ended when RESULT_ACK
-    // passed its end frame, one cycle before the drain reports it.
-    wire abort_now = started && active && !drain_finished && abort_code != STATUS_NONE;
+    // passed its end frame, one cycle before the drain reports it. abort_cause is kept
+    // because without it synthesis joins drain_finished early in the abort logic, and
+    // the deepest paths to the state and the engine clear copies grow by one LUT.
+    (* keep *) wire abort_cause = started && active && abort_code != STATUS_NONE;
+    wire abort_now = abort_cause && !drain_finished;
 
     // The card keeps a copy of engine_clear beside each engine, loaded from this.
     assign engine_clear_next = started && (abort_now || can_arm && arm || state == MERGE && merge_clear);
