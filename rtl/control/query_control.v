@@ -164,8 +164,8 @@ module query_control (
 
     // A cause is dropped while drain_finished is high. The query ended when RESULT_ACK
     // passed its end frame, one cycle before the drain reports it. abort_cause is kept
-    // because without it synthesis joins drain_finished early in the abort logic, and
-    // the deepest paths to the state and the engine clear copies grow by one LUT.
+    // so that synthesis joins drain_finished, which comes from the drain, near the end
+    // of the abort logic rather than at its start.
     (* keep *) wire abort_cause = started && active && abort_code != STATUS_NONE;
     wire abort_now = abort_cause && !drain_finished;
 
