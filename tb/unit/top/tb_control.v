@@ -718,7 +718,7 @@ module tb_control;
         // cause beside the drain's end
         // The stand-in raises drain_finished 20 edges after the one that takes drain_go. A
         // cause that reaches its flop together with drain_finished comes after the end of
-        // the query and must leave no trace, one that comes a cycle earlier aborts it.
+        // the query and must leave no trace. One that comes a cycle earlier aborts it.
         for (early = 0; early < 2; early = early + 1) begin
             start_query;
             pulse_tokens(6'h3f);
