@@ -162,7 +162,12 @@ module query_control (
             abort_code = STATUS_NONE;
     end
 
-    wire abort_now = started && active && abort_code != STATUS_NONE;
+    // A cause is dropped while drain_finished is high. The query ended when RESULT_ACK
+    // passed its end frame, one cycle before the drain reports it. abort_cause is kept
+    // so that synthesis joins drain_finished, which comes from the drain, near the end
+    // of the abort logic rather than at its start.
+    (* keep *) wire abort_cause = started && active && abort_code != STATUS_NONE;
+    wire abort_now = abort_cause && !drain_finished;
 
     // The card keeps a copy of engine_clear beside each engine, loaded from this.
     assign engine_clear_next = started && (abort_now || can_arm && arm || state == MERGE && merge_clear);
