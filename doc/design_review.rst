@@ -121,11 +121,13 @@ open until its test exists and passes.
      - Utilization of the full-size placement and routing run, per unit.
      - passes: 28 EBRs per
        engine, 187 of 208 in
-       the routed card
-       (606ce3b, seeds 1 and
-       4, run record of the
-       eighth full-size
-       placement)
+       the routed card, each
+       engine's placed one by
+       one in sift order
+       (hardware of 606ce3b,
+       flow of 423486b, run
+       record of the ninth
+       full-size placement)
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -146,15 +148,20 @@ open until its test exists and passes.
      - Three compares in parallel, engines placed along the EBR rows.
      - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
      - open: the
-       engine reaches 101.3
-       and 97.9 MHz out of
-       context (61d7cb3); the
-       routed card meets
-       87.5 MHz on seed 1 of
-       606ce3b (87.77 MHz)
-       but not on seed 4
-       (83.89 MHz), run record
-       of the eighth
+       engine reaches 101.6
+       and 100.8 MHz out of
+       context with its EBRs
+       in sift order (run
+       record engine RAM
+       layout); the routed
+       card with the EBRs
+       along the rows in sift
+       order meets 87.5 MHz
+       on the committed seed
+       4 (87.94 MHz) but not
+       on seeds 1 to 3 (81.55
+       to 83.88 MHz), run
+       record of the ninth
        full-size placement
    * - R14
      - medium

@@ -37,7 +37,7 @@ Outside CI:
 | make release | `make ci`, then the long, coverage, Icarus, gate-level, model and whole-card overflow runs, then `make pnr-seeds`; every result of a release from the committed files (about 5 h on 15 cores) |
 | make pnr SEED=n | full placement (with the floorplan of flow/floorplan.py) and routing of the card, summary and placement PNG |
 | make place SEED=n | placement alone, with the worst core paths estimated from the placed netlist (scripts/placed_paths.py) |
-| make pnr-seeds | the committed seed 1 and seeds 2, 3 and 4 side by side, each with its routed net delays, routing arcs per region (scripts/route_usage.py) and summary |
+| make pnr-seeds | the committed seed 4 and seeds 1, 2 and 3 side by side, each with its routed net delays, routing arcs per region (scripts/route_usage.py) and summary |
 | make crossings SEED=n | every clock crossing of the routed seed against its bound in flow/crossings.tsv |
 | make hold-check | three small routed designs that show what nextpnr's hold check reports |
 | make flash SEED=n | golden and update images from the routed configuration of that seed, combined with ecpmulti (update at 0x400000) and checked by scripts/flash_image.py |
@@ -54,6 +54,7 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
+the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
 release 1.0, the eighth, seventh and sixth full-size placement, the third and second engine timing, the row rate under eviction with two fragment buffers, the fifth and fourth full-size
 placement, the row rate under eviction, the spill store overflow at full size on the
 whole card, the flash image, the link sampling window, the hold check, the crossings,
@@ -70,7 +71,7 @@ Met, with the run that shows it:
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
 | fit | 71,326 of 83,640 logic cells (85.3%), 43,392 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
-| full-size place and route | committed seed 1 meets every clock (clk_core 87.77 MHz), no hold violation, crossings pass; seed 4 83.89 MHz, seeds 2 and 3 unfinished (known issue 1) | `make pnr-seeds` on 606ce3b (runs/ eighth full-size placement) |
+| full-size place and route | committed seed 4 meets every clock (clk_core 87.94 MHz), no hold violation, crossings pass; seeds 1, 2 and 3 reach 81.55, 83.33 and 83.88 MHz (known issue 1); router1 2 h 25 min to 2 h 38 min per seed | `make pnr-seeds` on the hardware sources of 606ce3b with the flow of 423486b (runs/ ninth full-size placement); the query control fix of 3e8e830 is not in that netlist |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
@@ -94,27 +95,28 @@ and testbenches are those of 606ce3b, on which every release run was made (run r
 2026-12-22-release-1.0). Met: clean-clone CI (57 of 57 cases), line coverage 95.2%,
 the gate-level smoke test, the four-state run, the row rates without evictions and
 at N = 8 under eviction, the whole-card overflow run, the model checks, every clock
-on the committed seed with hold and crossings, pins and I/O standards, the timing
+on the committed seed of that commit (seed 1) with hold and crossings, pins and I/O standards, the timing
 budgets with their assumed figures, and the pack. Not met: timing on a second seed
 (known issue 1), the heap engine's out-of-context margin (2), the row rate at N = 31
 under eviction (9), and every other item of the known issues below.
 
 ## Known issues
 
-1. Timing sign-off is not shown. On 606ce3b (release 1.0) the committed seed 1 meets
-   every clock, clk_core at 87.77 MHz, hold and crossings included, but seed 4 reaches
-   83.89 MHz and seeds 2 and 3 had not finished routing after 3 h 20 min of router1
-   (run record 2026-12-22-eighth-full-size-pnr). On 13cdfa6 seed 3 met every clock
-   (87.66 MHz) and seeds 1, 2 and 4 missed with 84.03, 83.45 and 84.30 MHz, seed 1
-   also clk_sdram at 99.23 MHz (run record 2026-12-22-seventh-full-size-pnr). The
-   earlier attempts reached 74.81 MHz (c8394ae) and 81.09 MHz (4f4f12b). The misses
-   are about 0.5 ns. nextpnr's worst path is the sift step (level RAM through the
-   compare into the next level's address, 11.86 and 11.98 ns) on seeds 2 and 4 of
-   13cdfa6, and the rollback error test (a raw level word through a syndrome decoder
-   into the sift's run enable, 11.92 ns) on seed 4 of 606ce3b, with each engine's 28
-   EBRs spread over a sixth of the die. Routing took 2 h 18 min to 4 h 47 min per
-   seed with two rounds on the machine, against the two hours aimed at. The card
-   packs into 71,326 of 83,640 logic cells (85.3%).
+1. Timing sign-off is not shown. With the engine EBRs in sift order (ninth round, on
+   the hardware sources of 606ce3b) the committed seed 4 meets every clock, clk_core
+   at 87.94 MHz, hold and crossings included, and seeds 1, 2 and 3 reach 81.55, 83.33
+   and 83.88 MHz (run record 2026-12-23-ninth-full-size-pnr). With the earlier
+   floorplan the same netlist met every clock on seed 1 (87.77 MHz) and gave 78.80
+   and 83.89 MHz on seeds 3 and 4, while seed 2 did not finish routing in 3 h 20 min
+   (run records of the eighth and ninth rounds). Earlier rounds reached 74.81 MHz
+   (c8394ae), 81.09 MHz (4f4f12b) and 87.66 MHz on one seed of four (13cdfa6). The
+   misses of the ninth round are 0.5 to 0.8 ns, in the probe's S4 decision of engine
+   4 (the root syndrome through the corrector's odd test and the key and allocation
+   decision into an S4 enable, 11.92 and 12.26 ns with 10.1 to 10.4 ns of routing)
+   and in the core reset, one flop whose net crosses the die into every unit (12.00
+   ns). Router1 takes 2 h 25 min to 2 h 38 min per seed with the EBRs in sift order,
+   against 3 to 3.5 h before. The card packs into 71,326 of 83,640 logic cells
+   (85.3%).
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
    2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
    run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
@@ -122,7 +124,13 @@ under eviction (9), and every other item of the known issues below.
    (9.9 to 10.2 ns, 4.26 ns of it the block RAM's clock-to-output) and the rollback
    error test through the syndrome decoders now limit it. A variant that registers
    the corrected word's select ahead (e0bbc98, 100.50 and 102.10 MHz) cost 846 LUT4
-   per engine and was not kept. Since 4f4f12b an accept or an allocation leaves S4 empty for five
+   per engine and was not kept. Held in the card's box with its EBRs in sift order it
+   reaches 101.61 and 100.83 MHz (93.89 and 97.38 MHz in the box without an order),
+   and a split of each 66-bit compare into two chains gave 96.39 and 99.58 MHz and was
+   not kept (run record 2026-12-23-engine-ram-layout). The gap is in the engine: the
+   sift step has 6.1 to 6.7 ns of logic (4.10 to 4.26 ns of it the EBR's
+   clock-to-output) before any routing, and one level per core cycle leaves no
+   register to put between. Since 4f4f12b an accept or an allocation leaves S4 empty for five
    cycles instead of four; rate_hot and rate_random still give 70.59 and 70.35 M
    rows/s on that engine.
 3. A heap engine packs into about 9,400 logic cells out of context (2cc1c86), 1.7
@@ -158,9 +166,10 @@ under eviction (9), and every other item of the known issues below.
    0.5 to 1.5 ns clock insertion (0.9 ns short without it). The SDRAM read window
    depends on the sign of the capture clock's insertion, which nextpnr does not
    report. nextpnr times no path between a pin and its I/O register.
-7. Clock crossings: on seed 3 of 4f4f12b every crossing passes its bound (83 rows,
-   the core reset reaches the link halves' synchronizers in at most 2.78 and 4.70 ns
-   against 6.67 ns). nextpnr prints only the worst path of each clock pair, so one
+7. Clock crossings: on every seed of the ninth round every crossing passes its
+   bound (83 rows, 22 clock pairs). On seed 1 the check first failed on a reset
+   synchronizer flop that synthesis had named after the net it drives, and it now
+   finds such a flop's row through the netlist (run record of the ninth round). nextpnr prints only the worst path of each clock pair, so one
    slow path leaves every other crossing of its pair unshown, and the output pins of
    the flash, MDC and the SDRAM turnaround are not bounded by nextpnr.
 8. Not built or not run: the hand-over to the update image and the fallback to the
@@ -171,9 +180,9 @@ under eviction (9), and every other item of the known issues below.
    gate-level run of any case but few_groups; the full-size spill overflow at N = 31
    and with groups of several fragments (the whole-card runs use N = 8 and one
    fragment per group); the lock-loss and flash cases in Icarus; a PLL that keeps running at a wrong frequency while
-   unlocked; and the later bottom-N and row-count change (R14). The fixes of
-   eaa637b (weaknesses, flash access, link reset copies, RGMII DELAYG) are not in
-   the netlist being routed.
+   unlocked; the later bottom-N and row-count change (R14); and placement and
+   routing of the query control fix of 3e8e830, which the routed netlist of the ninth
+   round does not have.
 9. The row rate under eviction is not met at N = 31. With the spill unit's two
    fragment buffers (1bc3d0c) it holds 70 M rows/s up to about 0.23 M evictions/s,
    is about 67.5 M at 540,000/s and 64.8 M at 0.68 M/s, with no row lost and exact
@@ -236,21 +245,22 @@ under eviction (9), and every other item of the known issues below.
    (arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice,
    link_counters) check rows that had rested on reading the RTL, each failing on a
    copy of the RTL with one fault, and the check of two requests in flight fails on
-   two copies of the frame filter (tb/top/README.rst, Requests that meet). Still
-   open: a CRC burst of a link half that reaches query control in the first core
-   cycle after RESULT_ACK takes the write that passes the end frame still aborts the
-   query, which ends with 0x12 in place of the end frame's status. The case ack_cause
-   fails on it and is kept in the weakness set (`make test-weakness`, 0 passed, 1
-   failed on af6f995); bursts in the second and third cycle are ignored. RESULT_ACK
+   two copies of the frame filter (tb/top/README.rst, Requests that meet). A CRC
+   burst in the first core cycle after RESULT_ACK takes the write that passes the end
+   frame aborted the query on 05e1268 (status 0x12 in place of 0x01). Query control
+   drops an abort cause in the cycle of drain_finished since 3e8e830, and the case
+   ack_cause passes in the CI set (run record 2026-12-23-abort-after-final-ack). That
+   fix adds paths from drain_finished to the engine clear copies (three LUT4) and has
+   not been placed and routed. ack_cause forces the core-side CRC burst net through
+   its hierarchical name, so it does not build at gate level, and a cause at the edge
+   of the write itself is checked only by the control bench. Still open: RESULT_ACK
    written in armed has no case, because armed lasts a few core cycles. A copy of
    query_control that clears the spill unit only at arm cannot be told from the RTL
    at the pins, because nothing acts on the spill unit between an abort and the next
-   arm. ack_cause forces the core-side CRC burst net through its hierarchical name, so
-   it does not build at gate level. The frame filter takes a new card address only
-   once the request that wrote it has executed, so a frame to the new address that
-   arrives during that request is dropped. The unit benches of the Ethernet port,
-   drain and control have no case of the new behaviour, which only the top-level
-   cases check.
+   arm. The frame filter takes a new card address only once the request that wrote it
+   has executed, so a frame to the new address that arrives during that request is
+   dropped. The unit benches of the Ethernet port and the drain have no case of the
+   new behaviour, which only the top-level cases check.
 15. The spill unit's two fragment buffers (1bc3d0c) are checked by the spill unit
    bench, the CI set and the rate runs. Since 488c807 the bench's checker holds the
    specification's rule that a fragment that has reached the controller is sent to
