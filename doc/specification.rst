@@ -1505,7 +1505,11 @@ is unlocked, and the Ethernet transmit domain while PLL 2 is unlocked. A link ha
 is held in reset while its forwarded clock is missing. The link halves and the
 Ethernet domains receive their reset straight from a flop of the controller and
 synchronize it themselves. The core and SDRAM resets are released through a
-synchronizer in the controller.
+synchronizer in the controller. Each heap engine takes the core reset from a copy in
+a flop beside it, set with the core reset and released one core cycle after it, as
+each engine's clear and query limit come from copies of their own. The engine
+accepts no row while it is in reset, and it clears its memories for 1,026 cycles
+after every reset.
 
 A RESET_CONTROL write pulses each named domain for 16 oscillator cycles. The core
 pulse starts 1,024 oscillator cycles (40.96 us) after the write, so that the register

@@ -292,9 +292,21 @@ module card_top #(
                     limit <= query_limit;
                 end
 
+            // The engine's reset comes from a copy of its own, which the core reset
+            // sets at once and releases a cycle later. One flop whose net reached every
+            // engine's enables across the die limited a routed seed.
+            reg reset_n;
+
+            (* keep *)
+            always @(posedge clk_core or negedge reset_core_n)
+                if (!reset_core_n)
+                    reset_n <= 1'b0;
+                else
+                    reset_n <= 1'b1;
+
             heap_engine heap (
                 .clock(clk_core),
-                .reset_n(reset_core_n),
+                .reset_n(reset_n),
                 .in_valid(engine_in_valid[engine]),
                 .in_ready(engine_in_ready[engine]),
                 .in_token(in_token),
