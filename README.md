@@ -107,7 +107,7 @@ under eviction (9), and every other item of the known issues below.
    at 87.94 MHz, hold and crossings included, and seeds 1, 2 and 3 reach 81.55, 83.33
    and 83.88 MHz (run record 2026-12-23-ninth-full-size-pnr). With the earlier
    floorplan the same netlist met every clock on seed 1 (87.77 MHz) and gave 78.80
-   and 83.89 MHz on seeds 3 and 4, while seed 2 did not finish routing in 3 h 20 min
+   and 83.89 MHz on seeds 3 and 4, while seed 2 did not finish routing in 3 h 29 min
    (run records of the eighth and ninth rounds). Earlier rounds reached 74.81 MHz
    (c8394ae), 81.09 MHz (4f4f12b) and 87.66 MHz on one seed of four (13cdfa6). The
    misses of the ninth round are 0.5 to 0.8 ns, in the probe's S4 decision of engine

@@ -38,15 +38,16 @@ other seed, so it is not shown.
 
 The eighth round's floorplan gave seed 1 and seed 4 again to the last figure (87.77
 and 83.89 MHz, the same fmax lines in the log), so placement and routing are repeatable
-on this machine. Seed 4 took 3 h 4 min of router1, against 3 h 2 min in the eighth
-round with more load, so the routing time of that floorplan is the design's and not
-the machine's. Seed 3 of the eighth round had finished after the eighth record was
-written, at 78.80 MHz. Seed 2 still had 29,000 overused wires after 3 h 20 min of
-router1 in both rounds and had not finished when this record was written.
+on this machine. Seed 4 took 3 h 4 min of router1 and seed 1 3 h 26 min, against 3 h 2
+min and 3 h 14 min in the eighth round with more load, so the routing time of that
+floorplan is the design's and not the machine's. Seed 3 of the eighth round had
+finished after the eighth record was written, at 78.80 MHz. Seed 2 still had 28,831
+overused wires after 3 h 29 min of router1 and was stopped, with seed 3 (6,691 left),
+to free the machine for the next round.
 
 | Floorplan | clk_core, seeds 1 to 4 (MHz) | Router1, seeds 1 to 4 |
 |---|---|---|
-| EBRs in a box (606ce3b, eighth round and this one) | 87.77, unrouted, 78.80, 83.89 | 3 h 14 min, over 3 h 40 min, 3 h 31 min, 3 h 2 min |
+| EBRs in a box (606ce3b, eighth round and this one) | 87.77, unrouted, 78.80, 83.89 | 3 h 14 min, stopped at 3 h 29 min, 3 h 31 min, 3 h 2 min |
 | EBRs in sift order (this record) | 81.55, 83.33, 83.88, 87.94 | 2 h 38 min, 2 h 28 min, 2 h 32 min, 2 h 25 min |
 
 At the same router time (2,865 s) the sift-order seeds had 60,600 to 64,800 arcs left
