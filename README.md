@@ -71,7 +71,7 @@ Met, with the run that shows it:
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
 | fit | 71,326 of 83,640 logic cells (85.3%), 43,392 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
-| full-size place and route | committed seed 4 meets every clock (clk_core 87.94 MHz), no hold violation, crossings pass; seeds 1, 2 and 3 reach 81.55, 83.33 and 83.88 MHz (known issue 1); router1 2 h 25 min to 2 h 38 min per seed | `make pnr-seeds` on the hardware sources of 606ce3b with the flow of 423486b (runs/ ninth full-size placement); the query control fix of 3e8e830 is not in that netlist |
+| full-size place and route | committed seed 4 meets every clock (clk_core 87.94 MHz), no hold violation, crossings pass; seeds 1, 2 and 3 reach 81.55, 83.33 and 83.88 MHz (known issue 1); router1 2 h 25 min to 2 h 38 min per seed | `make pnr-seeds` on the hardware sources of 606ce3b with the flow of 423486b (runs/ ninth full-size placement); the query control fix of 3e8e830 and the engine reset copies of 392f223 are not in that netlist |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
@@ -113,8 +113,9 @@ under eviction (9), and every other item of the known issues below.
    misses of the ninth round are 0.5 to 0.8 ns, in the probe's S4 decision of engine
    4 (the root syndrome through the corrector's odd test and the key and allocation
    decision into an S4 enable, 11.92 and 12.26 ns with 10.1 to 10.4 ns of routing)
-   and in the core reset, one flop whose net crosses the die into every unit (12.00
-   ns). Router1 takes 2 h 25 min to 2 h 38 min per seed with the EBRs in sift order,
+   and in the core reset, one flop whose net crossed the die into every unit (12.00
+   ns); each engine takes the core reset from a copy beside it since 392f223, which
+   has not been routed yet. Router1 takes 2 h 25 min to 2 h 38 min per seed with the EBRs in sift order,
    against 3 to 3.5 h before. The card packs into 71,326 of 83,640 logic cells
    (85.3%).
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
@@ -181,8 +182,8 @@ under eviction (9), and every other item of the known issues below.
    and with groups of several fragments (the whole-card runs use N = 8 and one
    fragment per group); the lock-loss and flash cases in Icarus; a PLL that keeps running at a wrong frequency while
    unlocked; the later bottom-N and row-count change (R14); and placement and
-   routing of the query control fix of 3e8e830, which the routed netlist of the ninth
-   round does not have.
+   routing of the query control fix of 3e8e830 and of the engine reset copies of
+   392f223, which the routed netlist of the ninth round does not have.
 9. The row rate under eviction is not met at N = 31. With the spill unit's two
    fragment buffers (1bc3d0c) it holds 70 M rows/s up to about 0.23 M evictions/s,
    is about 67.5 M at 540,000/s and 64.8 M at 0.68 M/s, with no row lost and exact
