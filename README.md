@@ -65,11 +65,11 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 63 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters) | `.ci/run` on a clean clone of bca1956 with an empty HOME, 7 min 11 s (hardware sources of 606ce3b) |
-| unit testbenches | link 49, engine 3,317 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 164, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
+| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of fd1b109 with an empty HOME, 7 min 21 s |
+| unit testbenches | link 49, engine 3,317 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 166, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
-| fit | 71,326 of 83,640 logic cells (85.3%), 43,392 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| fit | 71,094 of 83,640 logic cells (85.0%), 43,398 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
 | full-size place and route | committed seed 4 meets every clock (clk_core 87.94 MHz), no hold violation, crossings pass; seeds 1, 2 and 3 reach 81.55, 83.33 and 83.88 MHz (known issue 1); router1 2 h 25 min to 2 h 38 min per seed | `make pnr-seeds` on the hardware sources of 606ce3b with the flow of 423486b (runs/ ninth full-size placement); the query control fix of 3e8e830 and the engine reset copies of 392f223 are not in that netlist |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
@@ -116,8 +116,8 @@ under eviction (9), and every other item of the known issues below.
    and in the core reset, one flop whose net crossed the die into every unit (12.00
    ns); each engine takes the core reset from a copy beside it since 392f223, which
    has not been routed yet. Router1 takes 2 h 25 min to 2 h 38 min per seed with the EBRs in sift order,
-   against 3 to 3.5 h before. The card packs into 71,326 of 83,640 logic cells
-   (85.3%).
+   against 3 to 3.5 h before. The routed netlist packs into 71,326 of 83,640
+   logic cells (85.3%).
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
    2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
    run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
