@@ -128,7 +128,8 @@ under eviction (9), and every other item of the known issues below.
    per engine and was not kept. Held in the card's box with its EBRs in sift order it
    reaches 101.61 and 100.83 MHz (93.89 and 97.38 MHz in the box without an order),
    and a split of each 66-bit compare into two chains gave 96.39 and 99.58 MHz and was
-   not kept (run record 2026-12-23-engine-ram-layout). The gap is in the engine: the
+   not kept, as was a trial that decides the S4 error flags at S3 (94.07 and 96.17
+   MHz, run record 2026-12-23-engine-ram-layout). The gap is in the engine: the
    sift step has 6.1 to 6.7 ns of logic (4.10 to 4.26 ns of it the EBR's
    clock-to-output) before any routing, and one level per core cycle leaves no
    register to put between. Since 4f4f12b an accept or an allocation leaves S4 empty for five

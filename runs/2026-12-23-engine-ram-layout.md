@@ -66,3 +66,23 @@ RAM's address, and no run has routed them in less than 3.3 ns. Reaching 117 MHz 
 need a pipeline change, such as the block RAM's output register, which adds a cycle to
 every level and breaks the one-level-per-cycle rule. At 87.5 MHz (11.43 ns) the same step leaves 4.7 to 5.3 ns of
 routing.
+
+## S4 error flags decided at S3 (not kept)
+
+The ninth full-size round then missed on the probe's S4 decision, which starts at the
+S4 syndrome registers and passes the correctors' uncorrectable tests. A trial on the
+hardware sources of 392f223 registered the error and uncorrectable flags of the key, root, directory and
+metadata words at S3, from the syndromes that S4 takes, with a simulation check that
+the flags equal the decode of the S4 syndromes in every cycle. It passed the CI set
+(64 cases) and the engine benches in Verilator. Placed as "level 1 across" on seeds 1 and 2,
+the engine fell to 94.07 and 96.17 MHz, because the flags now sit behind the block RAM's
+clock-to-output and the syndrome decoders:
+
+```
+Info:   clk-to-q  4.26  4.26 Source key_store.memory.0.0.DOB4
+Info: 5.52 ns logic, 5.11 ns routing
+Info:      setup  0.00 10.63 Source s4_key_bad_TRELLIS_FF_Q.DI
+```
+
+The S4 decision needs a cut that leaves the decoders where they are. The trial was not
+kept and was not routed in the card.
