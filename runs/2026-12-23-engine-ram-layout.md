@@ -71,12 +71,12 @@ routing.
 
 The ninth full-size round then missed on the probe's S4 decision, which starts at the
 S4 syndrome registers and passes the correctors' uncorrectable tests. A trial on the
-hardware sources of 392f223 registered the error and uncorrectable flags of the key, root, directory and
-metadata words at S3, from the syndromes that S4 takes, with a simulation check that
-the flags equal the decode of the S4 syndromes in every cycle. It passed the CI set
-(64 cases) and the engine benches in Verilator. Placed as "level 1 across" on seeds 1 and 2,
-the engine fell to 94.07 and 96.17 MHz, because the flags now sit behind the block RAM's
-clock-to-output and the syndrome decoders:
+hardware sources of 392f223 registered the error and uncorrectable flags of the key,
+root, directory and metadata words at S3, from the syndromes that S4 takes, with a
+simulation check that the flags equal the decode of the S4 syndromes in every cycle.
+It passed the CI set (64 cases) and the engine benches in Verilator. Placed as "level
+1 across" on seeds 1 and 2, the engine fell to 94.07 and 96.17 MHz, because the flags
+now sit behind the block RAM's clock-to-output and the syndrome decoders:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source key_store.memory.0.0.DOB4
