@@ -90,8 +90,8 @@ Met, with the run that shows it:
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section; its RTL, constraints, flow scripts
-and testbenches are those of 606ce3b, on which every release run was made (run record
+Release 1.0 is commit 657edbd; its RTL, constraints, flow scripts and testbenches
+are those of 606ce3b, on which every release run was made (run record
 2026-12-22-release-1.0). Met: clean-clone CI (57 of 57 cases), line coverage 95.2%,
 the gate-level smoke test, the four-state run, the row rates without evictions and
 at N = 8 under eviction, the whole-card overflow run, the model checks, every clock
