@@ -54,7 +54,7 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
+the release checks on the RTL of 392f223, the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
 release 1.0, the eighth, seventh and sixth full-size placement, the third and second engine timing, the row rate under eviction with two fragment buffers, the fifth and fourth full-size
 placement, the row rate under eviction, the spill store overflow at full size on the
 whole card, the flash image, the link sampling window, the hold check, the crossings,
@@ -65,7 +65,7 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of fd1b109 with an empty HOME, 7 min 21 s |
+| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of 7573c3c with an empty HOME, 7 min 22 s (RTL of 392f223) |
 | unit testbenches | link 49, engine 3,317 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 166, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
@@ -75,18 +75,18 @@ Met, with the run that shows it:
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
-| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run (5d7a2e0); the same three cases pass with the two fragment buffers (overflow_below 256,764 evictions counted, exact) | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card), and on 606ce3b, 1 h 19 min (runs/ release 1.0) |
-| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers); `make test-long` on 606ce3b gives the same figures |
+| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run (5d7a2e0); the same three cases pass with the two fragment buffers (overflow_below 256,764 evictions counted, exact) | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card), on 606ce3b, 1 h 19 min (runs/ release 1.0), and on 7573c3c, 1 h 14 min (runs/ release checks on the RTL of 392f223) |
+| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers); `make test-long` on 606ce3b and on 7573c3c gives the same figures |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
-| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 606ce3b (runs/ release 1.0), as on d0869d2 |
+| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223), as on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | link sampling window | one fixed DELAYF tap leaves 0.188 ns each side of every lane under the assumed skews; the IDDRX2F model checks 0.320 ns setup and hold, and a lane 550 ps off fails | specification, Sampling window, and the lane_offset case (runs/ link sampling window) |
-| protocol model checks | link 5.21 M states in 158 s, engine 1.57 M and 1.76 M states in 95 and 96 s, 4 link and 14 engine planted variants caught | `make model`, `make model-planted` on 606ce3b (runs/ release 1.0) |
-| line coverage of rtl/ over the CI set | 95.2% (3,243 of 3,407 lines) | `make test-coverage` on 606ce3b (runs/ release 1.0) |
-| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 606ce3b (14 min, runs/ release 1.0) |
-| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 606ce3b (runs/ four-state run for the method) |
+| protocol model checks | link 5.21 M states, engine 1.57 M and 1.76 M states, 4 link and 14 engine planted variants caught | `make model`, `make model-planted` on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223) |
+| line coverage of rtl/ over the CI set | 95.2% (3,247 of 3,411 lines) | `make test-coverage` on 7573c3c (runs/ release checks on the RTL of 392f223); 3,243 of 3,407 on 606ce3b |
+| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 606ce3b (runs/ release 1.0) and on 7573c3c (15 min, runs/ release checks on the RTL of 392f223) |
+| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 606ce3b and on 7573c3c (runs/ four-state run for the method) |
 
 ## Release 1.0
 
