@@ -67,6 +67,8 @@ placed = 0
 for engine, ((x0, y0, x1, y1), (full_y, other_y, order)) in enumerate(zip(engine_boxes, ram_rows)):
     prefix = "engines[%d].heap." % engine
     for y, names in ((full_y, full_row), (other_y, other_row)):
+        if not y0 <= y <= y1:
+            raise RuntimeError("floorplan: row %d outside the box of engine %d" % (y, engine))
         row = sorted(site for site in sites[y] if x0 <= site[0] <= x1)
         if order == "down":
             row.reverse()
