@@ -450,7 +450,12 @@ the rows in S1 to S3 and moves the issue pointer to the S4 index + 1, while the 
 goes back to S2. A squash at S4 in the same cycle overrides a retry at S3, and a read
 error at S4 takes precedence over a retry at S4: the row is kept, its corrected words
 are queued and it issues again, so a way is never tried on a word that was not
-checked. No row issues in a cycle with a squash. Squashed rows
+checked. No row issues in a cycle with a squash. An eviction or a read error decided at
+S4 in cycle t reaches the eviction and repair sequencers in cycle t+1, from flops
+loaded at the end of cycle t and from the S4 registers, which hold an evicting row
+through cycle t+1. The uncorrectable test of a read error is also made from those
+flops, so it stays off the S4 decision. No row issues and no end token leaves in cycle
+t+1, and a repair or an eviction then stops issue until it ends. Squashed rows
 go on as bubbles and do nothing at S4. An accept, an allocation or an eviction can
 change the directory, the free-heap pool, the overflow store or the root of any later
 row, so every younger row is redone. A hot group whose rows are rejected at the root

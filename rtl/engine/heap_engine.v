@@ -698,6 +698,31 @@ module heap_engine (
         else
             pool_pop <= s4_allocate && !clear_start;
 
+    // An eviction or a read error decided at S4 in cycle t takes effect on the
+    // eviction and repair sequencers in cycle t+1, from these flops and from the S4
+    // registers, which hold the row through cycle t+1 for an eviction. The
+    // uncorrectable test and the sequencer enables are then off the S4 decision.
+    // No row issues and no token leaves in cycle t+1.
+    reg       evict_next;
+    reg       error_next;
+    reg       error_next_bad;
+    reg [3:0] error_next_words;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            evict_next <= 1'b0;
+            error_next <= 1'b0;
+        end else begin
+            evict_next <= s4_evict && !clear_start;
+            error_next <= s4_error && !clear_start;
+        end
+
+    always @(posedge clock) begin
+        error_next_bad <= s4_bad;
+        error_next_words <= {s4_directory_error, s4_found && s4_key_error, s4_found && s4_root_error,
+                             s4_found && s4_metadata_error};
+    end
+
     // Every decision but a reject squashes S1 to S3, and so does a retry, which also
     // sends the S4 row back to S2. An evicted or failed row issues again.
     wire       s4_act = s4_valid && !stall && (s4_decision != REJECT || s4_error);
@@ -725,7 +750,7 @@ module heap_engine (
 
     // issue, the busy check of the issuing row takes effect in S1
     wire issue_open = !clearing && !reading && !flushing && !evicting && !repairing && !stall
-                   && !launch_pending;
+                   && !launch_pending && !evict_next && !error_next;
     wire issue = issue_open && head_waiting && !head_token;
     wire s1_bounce = s1_valid && s1_busy;
 
@@ -740,6 +765,7 @@ module heap_engine (
 
     // end token
     wire token_leaves = !clearing && !reading && !flushing && !evicting && !repairing
+                     && !evict_next && !error_next
                      && head_waiting && head_token && retire_pointer == issue_pointer
                      && probe_empty && sift_empty;
 
@@ -974,11 +1000,12 @@ module heap_engine (
         slot_bad <= access_uncorrectable;
     end
 
-    // The repair words follow S4 until a repair starts and are then held, so that
-    // the error decision reaches only the repair flags. No other read error can
-    // reach S4 while a repair waits, because the failing row squashed the rest.
+    // The repair words follow S4 until the cycle after a read error and are then
+    // held, so that the error decision reaches only the repair flags. No other read
+    // error can reach S4 while a repair waits, because the failing row squashed the
+    // rest.
     always @(posedge clock)
-        if (!repairing) begin
+        if (!repairing && !error_next) begin
             repair_set <= s4_set;
             repair_heap <= s4_heap;
             repair_word <= {s4_word_fixed_check, s4_word_fixed};
@@ -1226,7 +1253,7 @@ module heap_engine (
                     overflow_heap[s4_spill] <= free_heap;
                 end
 
-                if (s4_evict) begin
+                if (evict_next) begin
                     evicting <= 1'b1;
                     event_evict <= 1'b1;
                     evict_phase <= EVICT_WAIT;
@@ -1237,18 +1264,15 @@ module heap_engine (
                     victim_pointer <= victim_pointer + 7'd1;
                 end
 
-                // probe read error
-                if (s4_error) begin
-                    if (s4_bad) begin
+                // probe read error of the cycle before
+                if (error_next) begin
+                    if (error_next_bad) begin
                         probe_fatal <= 1'b1;
                         probe_bad <= 1'b1;
                     end else begin
                         probe_fixed <= 1'b1;
                         repairing <= 1'b1;
-                        repair_directory <= s4_directory_error;
-                        repair_key <= s4_found && s4_key_error;
-                        repair_root <= s4_found && s4_root_error;
-                        repair_metadata <= s4_found && s4_metadata_error;
+                        {repair_directory, repair_key, repair_root, repair_metadata} <= error_next_words;
                     end
                 end
 
@@ -1361,7 +1385,7 @@ module heap_engine (
                     flush_heap <= 8'd0;
                 end
 
-                if (flushing && !evicting) begin
+                if (flushing && !evicting && !evict_next) begin
                     case (flush_phase)
                         FLUSH_NEXT: begin
                             if (flush_heap == 8'd128) begin
@@ -1391,7 +1415,7 @@ module heap_engine (
                 end
 
                 // read-out
-                if (drain_start && !reading && !evicting) begin
+                if (drain_start && !reading && !evicting && !evict_next) begin
                     reading <= 1'b1;
                     read_phase <= READ_NEXT;
                     read_heap <= 8'd0;
