@@ -1849,9 +1849,9 @@ and its far side register in the dispatcher are held beside the half's pins (col
 (columns 1 to 26, rows 40 to 70). Each heap engine owns a sixth of the die: a third
 of its width (columns 2 to 41, 42 to 81 or 82 to 124) and the upper or lower half,
 with the EBR rows 22 and 46 or 70 and 82, 34 or 36 EBRs in all. Its 28 EBRs are
-placed one by one in the order of the sift. Levels 2, 3 and 4 and the metadata RAM
-fill one row, each level's left RAMs beside its right RAMs, and level 1 sits across
-from level 2 in the other row with the root level, the key store and the directory.
+placed one by one in the order of the sift. Levels 2, 3 and 4 fill one row, each
+level's left RAMs beside its right RAMs, and level 1 sits across from level 2 in the
+other row with the root level, the key store, the metadata and the directory.
 Only the step from level 1 to level 2 then crosses between the rows. The free EBRs
 of each sixth are left at the end that faces the units with EBRs of their own (the
 link halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and
