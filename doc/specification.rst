@@ -397,7 +397,9 @@ heap address, and their words reach S3 together. A read in the cycle of a write 
 the same heap can return the old word, and no bypass is needed: every probe write
 belongs to an accept or an allocation, which squashes every younger row, and the
 writes of a repair, an eviction or a clear are made only while the probe pipeline is
-empty and no launch waits. A row carries
+empty and no launch waits. A repair writes in the cycle after it ends, and no row
+issues in that cycle, since the row that failed would read the directory word being
+written. A row carries
 its FIFO index, set and tag through the stages, and its key and rank are read from
 the input FIFO at its index at S3.
 

@@ -748,9 +748,11 @@ module heap_engine (
             launch_pending <= !clear_start && (s4_accept || s4_allocate || launch_pending && sift_hold);
         end
 
-    // issue, the busy check of the issuing row takes effect in S1
+    // Issue, the busy check of the issuing row takes effect in S1. A repair writes the
+    // directory in the cycle after it ends, so no row issues in that cycle, because its
+    // directory read would meet the write.
     wire issue_open = !clearing && !reading && !flushing && !evicting && !repairing && !stall
-                   && !launch_pending && !evict_next && !error_next;
+                   && !launch_pending && !evict_next && !error_next && !control_directory_write;
     wire issue = issue_open && head_waiting && !head_token;
     wire s1_bounce = s1_valid && s1_busy;
 
