@@ -102,6 +102,17 @@ type
     rank : rank_t;
   end;
 
+  -- the words a read error at S4 found, held until the repair writes them back
+  repair_t : record
+    set : set_t;
+    ways : ways_t;
+    found : boolean;
+    heap : heap_t;
+    key : group_t;
+    root : rank_t;
+    fill : fill_t;
+  end;
+
 var
   -- replay buffer by arrival index, the token at index sent
   row_group : array [row_t] of group_t;
@@ -130,9 +141,16 @@ var
   sift : array [0..1] of sift_t;
   ending : array [0..1] of score_t;
 
+  -- an eviction or read error decided at S4 in the cycle before
+  evict_pending : boolean;
+  error_pending : boolean;
+
   evicting : boolean;
   evict_case : evict_t;
   evict_set : set_t;
+
+  repairing : boolean;
+  repair : repair_t;
 
   -- the directory word before the last S4 write, read by one planted variant
   stale : record
@@ -627,6 +645,9 @@ var
   retry : boolean;
   held : boolean;
   writing : boolean;
+  evict_now : boolean;
+  error_now : boolean;
+  blocked : boolean;
   next_issue : entry_t;
   issue_ways : ways_t;
   s : set_t;
@@ -639,11 +660,18 @@ begin
 
   -- the token leaves on the pointers as they stand at the start of the cycle
   if token_sent & issue = sent & (retire = sent | PLANTED = 4)
-     & sift_empty() & !commit.valid & !evicting then
+     & sift_empty() & !commit.valid & !evicting & !repairing
+     & !evict_pending & !error_pending then
     check_results();
     token_left := true;
     return;
   end;
+
+  -- eviction and read error decisions of the cycle before
+  evict_now := evict_pending;
+  error_now := error_pending;
+  evict_pending := false;
+  error_pending := false;
 
   -- the cycle after an accept or allocation writes its tables and issues no row
   writing := commit.valid;
@@ -747,7 +775,8 @@ begin
       next_issue := s4.row + 1;
 
     case EVICT:
-      evicting := true;
+      assert !evicting & !evict_now "eviction decided while another is pending or in progress";
+      evict_pending := true;
       evict_case := s4.victim;
       evict_set := s;
       squash := true;
@@ -760,12 +789,15 @@ begin
       if PLANTED = 8 then
         retire_row(s4.row);
       else
-        -- the words read are still current, because a change after the read squashes the row
-        directory[s] := s4.ways;
-        if s4.match < WAYS + OVERFLOW then
-          key_store[s4.heap] := s4.key;
-          slots[s4.heap][0] := s4.root;
-          fill[s4.heap] := s4.fill;
+        error_pending := true;
+        repair.set := s;
+        repair.ways := s4.ways;
+        repair.found := s4.match < WAYS + OVERFLOW;
+        if repair.found then
+          repair.heap := s4.heap;
+          repair.key := s4.key;
+          repair.root := s4.root;
+          repair.fill := s4.fill;
         end;
         squash := true;
         next_issue := s4.row;
@@ -779,9 +811,11 @@ begin
   end;
 
   -- issue
+  blocked := (evict_now & PLANTED != 15) | (error_now & PLANTED != 16);
   undefine fresh;
   fresh.valid := false;
-  if !squash & !retry & !held & !evicting & issue < sent & (!writing | PLANTED = 14) then
+  if !squash & !retry & !held & !blocked & !evicting & !repairing & issue < sent
+     & (!writing | PLANTED = 14) then
     fresh.valid := true;
     fresh.squashed := false;
     fresh.row := issue;
@@ -838,6 +872,14 @@ begin
     end;
   end;
   pipe[1] := fresh;
+
+  -- sequencers started from the decisions of the cycle before
+  if evict_now then
+    evicting := true;
+  end;
+  if error_now then
+    repairing := true;
+  end;
 
   -- fields that S4 no longer needs
   if pipe[4].valid & !pipe[4].squashed then
@@ -937,9 +979,13 @@ begin
     sift[i].valid := false;
     ending[i].valid := false;
   end;
+  evict_pending := false;
+  error_pending := false;
   evicting := false;
   undefine evict_case;
   undefine evict_set;
+  repairing := false;
+  undefine repair;
   undefine stale;
   stale.valid := false;
 
@@ -1012,11 +1058,54 @@ ruleset v : heap_t do
   end;
 end;
 
+-- repair, once the probe and sift pipelines are empty
+
+function repair_ready() : boolean;
+begin
+  return repairing & probe_empty() & sift_empty();
+end;
+
+function repair_current() : boolean;
+begin
+  for w : way_index do
+    if directory[repair.set][w].valid != repair.ways[w].valid then
+      return false;
+    end;
+    if repair.ways[w].valid then
+      if directory[repair.set][w].tag != repair.ways[w].tag
+         | directory[repair.set][w].heap != repair.ways[w].heap then
+        return false;
+      end;
+    end;
+  end;
+  if repair.found then
+    if free[repair.heap] then
+      return false;
+    end;
+    if key_store[repair.heap] != repair.key | slots[repair.heap][0] != repair.root
+       | fill[repair.heap] != repair.fill then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- The memories hold true values and the error belongs to the read, so the repair
+-- would write back what they already hold. It only checks that they still do.
+rule "repair writes the corrected words"
+  repair_ready()
+==>
+begin
+  assert repair_current() "repair overwrites a word changed since its read";
+  repairing := false;
+  undefine repair;
+end;
+
 -- inputs are written with the clock edge and seen from the next cycle
 
 function can_clock(read_error : boolean) : boolean;
 begin
-  if token_left | evict_ready() then
+  if token_left | evict_ready() | repair_ready() then
     return false;
   end;
   if read_error then
