@@ -28,3 +28,5 @@ model-planted:
 	$(MODEL_RUN) engine-evict-keeps-way models/engine.m "every way points at a live heap of its set and tag" PLANTED=12
 	$(MODEL_RUN) engine-no-overflow-match models/engine.m "one heap per group" PLANTED=13
 	$(MODEL_RUN) engine-issue-in-write models/engine.m "every live heap has exactly one way" PLANTED=14
+	$(MODEL_RUN) engine-issue-after-evict models/engine.m "eviction decided while another is pending or in progress" PLANTED=15
+	$(MODEL_RUN) engine-issue-after-error models/engine.m "repair overwrites a word changed since its read" PLANTED=16
