@@ -83,7 +83,7 @@ Met, with the run that shows it:
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | link sampling window | one fixed DELAYF tap leaves 0.188 ns each side of every lane under the assumed skews; the IDDRX2F model checks 0.320 ns setup and hold, and a lane 550 ps off fails | specification, Sampling window, and the lane_offset case (runs/ link sampling window) |
-| protocol model checks | link 5.21 M states, engine 1.57 M and 1.76 M states, 4 link and 14 engine planted variants caught | `make model`, `make model-planted` on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223) |
+| protocol model checks | link 5.21 M states, engine 1.69 M and 1.89 M states, 4 link and 16 engine planted variants caught, with the eviction and the repair started a cycle after S4 as in the engine of b66e535 | `make model`, `make model-planted` on fc71058 (runs/ protocol model checks); the earlier model gave 1.57 M and 1.76 M states and caught 14 engine variants on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223) |
 | line coverage of rtl/ over the CI set | 95.2% (3,247 of 3,411 lines) | `make test-coverage` on 7573c3c (runs/ release checks on the RTL of 392f223); 3,243 of 3,407 on 606ce3b |
 | gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 606ce3b (runs/ release 1.0) and on 7573c3c (15 min, runs/ release checks on the RTL of 392f223) |
 | four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 606ce3b and on 7573c3c (runs/ four-state run for the method) |

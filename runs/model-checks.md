@@ -17,7 +17,7 @@ models/link.m is one link half as messages (section Link). It contains the trans
 
 A modulus of twice the credit count is the smallest that keeps the duplicate window of the specification exact. Sequence numbers in flight then lie within one credit window either side of the expected number.
 
-models/engine.m is one heap engine, cycle by cycle (section Heap engine, with the replay rules of sections Squash and replay, Scoreboard and End token). It contains the input FIFO as the replay buffer with its write, issue and retire pointers, the issue cycle with the scoreboard compare, the S1 to S4 registers, the directory, overflow store, key store, metadata, heap slots and free pool, the two sift stages of a 2-slot heap with their scoreboard entries, and the eviction step. Rows arrive one per clock at any gap while the FIFO has room, up to 4 rows of 3 groups with rank words 0 to 2, and then the end token, which takes a FIFO entry of its own. A correctable error can strike the S2 reads of any one row, once per run, and it stands for an error in the directory word that the row read at S1 as well. The eviction victim is any heap that the rule allows, so every round-robin position is covered.
+models/engine.m is one heap engine, cycle by cycle (section Heap engine, with the replay rules of sections Squash and replay, Scoreboard and End token). It contains the input FIFO as the replay buffer with its write, issue and retire pointers, the issue cycle with the scoreboard compare, the S1 to S4 registers, the directory, overflow store, key store, metadata, heap slots and free pool, the two sift stages of a 2-slot heap with their scoreboard entries, the eviction step and the repair of a read error. An eviction or a read error decided at S4 starts its sequencer in the next cycle, in which no row issues, and both sequencers wait for the probe and sift pipelines to be empty. Rows arrive one per clock at any gap while the FIFO has room, up to 4 rows of 3 groups with rank words 0 to 2, and then the end token, which takes a FIFO entry of its own. A correctable error can strike the S2 reads of any one row, once per run, and it stands for an error in the directory word that the row read at S1 as well. The eviction victim is any heap that the rule allows, so every round-robin position is covered.
 
 | Size | Model | Hardware |
 |---|---|---|
@@ -45,10 +45,12 @@ Two reductions keep the state count down. Squashed rows leave the model at once 
 
 | Command | Configuration | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| make model | link | 5,209,514 | 34,096,621 | 244 s | no error |
-| make model | engine, one set | 1,468,218 | 3,305,629 | 125 s | no error |
-| make model | engine, two sets | 1,649,442 | 3,652,375 | 123 s | no error |
-| make model-planted | all seventeen variants below | | | 330 s in total | each caught |
+| make model | link | 5,209,514 | 34,096,621 | 155 s | no error |
+| make model | engine, one set | 1,685,904 | 3,672,406 | 104 s | no error |
+| make model | engine, two sets | 1,887,648 | 4,047,610 | 106 s | no error |
+| make model-planted | all twenty variants below | | | 464 s in total | each caught |
+
+These figures are from `make model` and `make model-planted` on commit fc71058, run side by side on one core each. `make model` took 383 s in total.
 
 The properties checked are listed below.
 
@@ -65,6 +67,8 @@ The properties checked are listed below.
 | engine | every row below the retire pointer has retired, and the retire pointer never passes the issue pointer | invariants |
 | engine | when the token leaves, every row has retired and each group's kept rows plus its spilled fragments are the top N of its rows | assertions at token exit |
 | engine | no allocation from an empty pool, and no FIFO write over an entry that has not retired | assertions |
+| engine | an eviction is never decided at S4 while another is pending or in progress | assertion at S4 |
+| engine | the words a repair writes back still hold the values that the failing row read | assertion at the repair |
 | engine | the token leaves from every state | liveness |
 
 The pointer invariants carry the order property. A row that retires while an older row has not would need that older row behind it in the pipeline, and a row that takes effect twice would need the issue pointer behind the retire pointer. The liveness property is written as "the token has left, or it has not been sent and the FIFO has room". The token can be sent from every state of the second kind, so this is as strong as asking that the token leave from every state, and it leaves fewer states for rumur to prove after the search.
@@ -126,17 +130,32 @@ The specification leaves the following open, and the model had to decide each on
 * Cycles without issue. No row issues in a cycle with a squash at S4, with a retry at S3, or with a busy row dropped in S1. The specification states the first. The second follows from the retry's squash of S1, and the third from the drop taking one cycle from the row behind it.
 * Scoreboard clear. An entry "cleared in the cycle after the last write" is taken to still block a compare made in that cycle. A row of the same group right behind an accept is then dropped in S1 once and issues for good three cycles after the launch when the sift ends at stage 0. When the sift ends at stage 1, the row is dropped twice and issues five cycles after the launch.
 * Read error and retry. A row whose read had an error takes the read-error decision at S3 whatever it would have decided, a retry included. Acting on a word with an error, even only to choose the next way, would be wrong.
-* Repair write. The specification gives three rules for the corrected words. They are "queued" in the table of section Squash and replay, written back "at S4" in section Sift pipeline, and written only while the probe pipeline is empty in section Probe pipeline. The repeated row issues in the cycle after the read error and reads the directory one cycle later, so a repair that waits for an empty probe pipeline has one cycle, and none if bubbles count as rows. The specification should either stop issue until the repair is written, as an eviction does, or write the repair in the cycle after the read error. The model writes at S4. Its memories hold true values and the error belongs to the read, so the model checks the squash and the repeat of the row but cannot see when the repair lands.
+* Repair write. The specification gave three rules for the corrected words. They were "queued" in the table of section Squash and replay, written back "at S4" in section Sift pipeline, and written only while the probe pipeline is empty in section Probe pipeline. Section Squash and replay now starts the repair in the cycle after the read error and stops issue until it ends, and the model follows that (next section). The engine also waits for an empty sift pipeline, and so does the model. Its memories hold true values and the error belongs to the read, so the repair writes nothing in the model. It checks instead that the words it holds are still those in the tables.
 * Input FIFO. `in_ready` is taken from the write and retire pointers as they stand at the start of the cycle, so an entry freed by a retire is offered in the next cycle. The end token takes an entry until it leaves. The specification does not say whether the token counts against the 16 entries.
 * Free pool. An allocation takes the lowest free heap rather than the head of a FIFO. Free heaps hold only sentinels and no way points at them, so the order changes only heap numbers.
 * Victim words. Section Eviction takes the victim's root, key and f from the S4 registers of the probe. The row that starts an eviction is a miss, and at S2 it read the heap of its first tag match, if it had one, rather than the victim. The model reads the victim's words directly, and the specification should say how the eviction gets them.
 
 Two stalls that the specification states are never needed at these sizes. The one-set layout passes without the scoreboard (SCOREBOARD = 0), and also with the eviction started before the sift pipeline is empty (SIFT_DRAIN = 0), which explores exactly the states of the normal run:
 
-    engine-no-scoreboard: pass, 1365069 states, 3165688 rules fired in 112s.
-    engine-no-sift-drain: pass, 1468218 states, 3305629 rules fired in 132s.
+    engine-no-scoreboard: pass, 1582755 states, 3532465 rules fired in 89s.
+    engine-no-sift-drain: pass, 1685904 states, 3672406 rules fired in 102s.
 
-Each launch squashes every younger row, so the next launch or eviction comes at least five cycles later, and a 2-slot sift has ended by then. By the same count a full-size sift of five stages has ended too, and a later sift of the same heap starts five cycles behind it and moves one level per cycle. Without a rollback the scoreboard therefore only delays rows. It is needed while a rollback stalls the sift pipeline, and section Sift pipeline does not say what S4 does with an accept or an allocation during the ten rollback cycles, when stage 0 cannot take a launch. The model leaves the rollback out. These two runs used `models/run_model.sh` directly and are not part of `make model`.
+Each launch squashes every younger row, so the next launch or eviction comes at least five cycles later, and a 2-slot sift has ended by then. By the same count a full-size sift of five stages has ended too, and a later sift of the same heap starts five cycles behind it and moves one level per cycle. Without a rollback the scoreboard therefore only delays rows. It is needed while a rollback stalls the sift pipeline, and section Sift pipeline does not say what S4 does with an accept or an allocation during the ten rollback cycles, when stage 0 cannot take a launch. The model leaves the rollback out. These two runs used `models/run_model.sh` directly on fc71058 and are not part of `make model`. The eviction without the drain still starts only once the probe pipeline is empty, and the repair always waits for the sift pipeline.
+
+## Eviction and read error a cycle after S4
+
+Section Squash and replay has an eviction or a read error decided at S4 in cycle t reach its sequencer in cycle t+1, from flops and the held S4 registers. No row issues and no end token leaves in cycle t+1. The model keeps either decision in a pending flag for one clock, issues no row in that clock, and starts the eviction or the repair at its end. From then on issue stays closed until the eviction or the repair has ended, and both wait for empty probe and sift pipelines. Before this change the model started the eviction at S4 and wrote the repair there.
+
+Two assertions were added with the change. The first fails when an eviction is decided at S4 while another is pending or in progress. It holds in the correct model because the evicting row squashes S1 to S3 in cycle t, no row issues in cycle t or t+1, and from t+2 issue is closed until the eviction, which needs an empty probe pipeline. No row can reach S4 from t+1 until the eviction has ended. The second is made when the repair runs, and fails when the directory word of the set, or the key, root or f of the heap that the row matched, no longer holds what the row read. A row that issued before the repair could have changed them, and the repair would then write back a stale word.
+
+| Engine model | One set | Two sets |
+|---|---|---|
+| eviction started and repair written at S4 (b66e535) | 1,574,142 states, 92 s | 1,761,414 states, 93 s |
+| both a cycle later, repair waits for empty pipelines (fc71058) | 1,685,904 states, 104 s | 1,887,648 states, 106 s |
+
+The first row is from `models/run_model.sh` with the arguments of `make model`, on the model of b66e535, and the second from `make model` on fc71058.
+
+The end token's wait in cycle t+1 cannot be seen in the model. The kept row holds the issue pointer below the token, so the token cannot leave in cycle t+1 in any case. The same holds in the engine, where a token leaves only from the issue pointer. A variant that let the token leave in cycle t+1 would pass, so there is none.
 
 ## Planted bugs
 
@@ -145,31 +164,41 @@ Each launch squashes every younger row, so the next launch or eviction comes at 
 | a replayed frame takes a new credit (link PLANTED = 1) | invariant "transmitter holds at most the credit window", 3,959 states | two replays carry the credit counter round the modulus, so the credit check passes again and the transmitter holds three frames against two credits |
 | the end marker returns no credit (link PLANTED = 2) | invariant "credit count matches the row FIFO", 10,266 states | after the first query's end marker is read, the FIFO is empty but one credit is still out |
 | training resets only the receiver (link PLANTED = 3) | invariant "both ends count from the same training", 8,574 states | after an abort the receiver expects 0 while the transmitter resumes at 1 |
-| an accept squashes only rows of its own set and tag (engine PLANTED = 1) | invariant "row in flight at or beyond the issue pointer", 587,927 states | r1 (G0) accepts at S4 while r2 (G2) is in S1. r2 goes on to S2, and the issue pointer returns to r2, which would issue twice |
-| a retry does not squash S2 (engine PLANTED = 2) | invariant "probe pipeline out of FIFO order", 1,065,902 states | r2 (G1) retries from G0's way, and r3 moves to S3 ahead of it |
-| an evict sets the issue pointer to S4 index + 1 (engine PLANTED = 3) | invariant "issue pointer passed a row that is neither in flight nor retired", 863,352 states | r2 (G1) finds the set and the overflow store full, evicts and is skipped |
+| an accept squashes only rows of its own set and tag (engine PLANTED = 1) | invariant "row in flight at or beyond the issue pointer", 633,235 states | r1 (G0) accepts at S4 while r2 (G2) is in S1. r2 goes on to S2, and the issue pointer returns to r2, which would issue twice |
+| a retry does not squash S2 (engine PLANTED = 2) | invariant "probe pipeline out of FIFO order", 1,232,125 states | r2 (G1) retries from G0's way, and r3 moves to S3 ahead of it |
+| an evict sets the issue pointer to S4 index + 1 (engine PLANTED = 3) | invariant "issue pointer passed a row that is neither in flight nor retired", 956,625 states | r2 (G1) finds the set and the overflow store full, evicts and is skipped |
 | the token leaves when the issue pointer reaches it (engine PLANTED = 4) | assertion "end token left ahead of a row", 221 states | one row and the token, and the row is still in S1 |
-| a squashed row advances the retire pointer at S4 (engine PLANTED = 5) | invariant "retire pointer passed a row that has not taken effect", 282,985 states | r0 allocates and r1 is squashed in S3. As a bubble at S4 it moves the retire pointer to 2 |
+| a squashed row advances the retire pointer at S4 (engine PLANTED = 5) | invariant "retire pointer passed a row that has not taken effect", 282,976 states | r0 allocates and r1 is squashed in S3. As a bubble at S4 it moves the retire pointer to 2 |
 | `in_ready` counts entries from the issue pointer (engine PLANTED = 6) | assertion "input FIFO overflow", 23,466 states | four rows and the token arrive back to back, and the token is written over r0 while r0 is still in the probe pipeline |
-| an accept sets the issue pointer to S4 index (engine PLANTED = 7) | invariant "issue pointer behind the retire pointer", 587,772 states | the accepted row retires and would issue again |
-| a read error retires the row as a reject (engine PLANTED = 8) | assertion "kept rows differ from the top N sent", 202,742 states | the only row of G0 has a read error, so G0 ends with no row |
-| the directory write reaches the RAM two cycles after S4 (engine PLANTED = 9) | invariant "every live heap has exactly one way", 440,310 states | r0 (G0) takes way 0 of set 0, r1 (G2) reads the old word in S1 and takes way 0 as well |
-| a miss ignores the pool at S3 (engine PLANTED = 10, two sets) | assertion "allocation from an empty heap pool", 928,087 states | G0 and G1 hold both heaps, and G2 finds the free way of set 1 |
-| a reject does not advance the retire pointer (engine PLANTED = 11, no read error) | liveness "end token leaves", 543,540 states | the retire pointer never reaches the token |
-| an eviction leaves the victim's way valid (engine PLANTED = 12) | invariant "every way points at a live heap of its set and tag", 922,144 states | the way points at a heap back in the pool |
-| S2 does not match the overflow store (engine PLANTED = 13) | invariant "one heap per group", 1,305,985 states | G2 in the overflow way misses its heap, evicts G0 from way 0 and takes a second heap |
+| an accept sets the issue pointer to S4 index (engine PLANTED = 7) | invariant "issue pointer behind the retire pointer", 632,925 states | the accepted row retires and would issue again |
+| a read error retires the row as a reject (engine PLANTED = 8) | assertion "kept rows differ from the top N sent", 202,733 states | the only row of G0 has a read error, so G0 ends with no row |
+| the directory write reaches the RAM two cycles after S4 (engine PLANTED = 9) | invariant "every live heap has exactly one way", 597,921 states | r0 (G0) takes way 0 of set 0, r1 (G2) reads the old word in S1 and takes way 0 as well |
+| a miss ignores the pool at S3 (engine PLANTED = 10, two sets) | assertion "allocation from an empty heap pool", 1,096,454 states | G0 and G1 hold both heaps, and G2 finds the free way of set 1 |
+| a reject does not advance the retire pointer (engine PLANTED = 11, no read error) | liveness "end token leaves", 601,740 states | the retire pointer never reaches the token |
+| an eviction leaves the victim's way valid (engine PLANTED = 12) | invariant "every way points at a live heap of its set and tag", 1,100,767 states | the way points at a heap back in the pool |
+| S2 does not match the overflow store (engine PLANTED = 13) | invariant "one heap per group", 1,514,084 states | G2 in the overflow way misses its heap, evicts G0 from way 0 and takes a second heap |
+| a row may issue in the write cycle of an accept or allocation (engine PLANTED = 14) | invariant "every live heap has exactly one way", 630,798 states | r0 (G0) allocates way 0, and r1 (G0) issues in the write cycle, reads the empty word and takes a second heap |
+| a row may issue in the cycle after an eviction decision (engine PLANTED = 15) | assertion "eviction decided while another is pending or in progress", 1,294,289 states | r0 (G0) takes way 0 and r1 (G2) the overflow way. r2 (G1) evicts, issues again in the next cycle and reaches S4 while the eviction waits for the probe pipeline, so it decides a second eviction |
+| a row may issue in the cycle after a read error (engine PLANTED = 16) | assertion "repair overwrites a word changed since its read", 632,178 states | r0 (G0) reads with an error, issues again in the next cycle and allocates way 0 while the repair waits, so the directory word the repair holds is stale |
+
+The state counts are from `make model-planted` on fc71058. The counterexamples of variants 1 to 13 were read on earlier models and were not read again on this one.
 
 The second planted bug passed at first. The liveness check could complete a query through a retrain, which repairs the leaked credit, and so hid the leak. The "faults stop" event and the credit invariant were added, and the bug is now caught.
+
+Variant 16 has no counterpart in the model as it was before fc71058, which wrote the repair at S4. Its memories hold true values, so a row that issued in the cycle after a read error read the same words as one that waited, and the variant would have passed. With the repair made when the pipelines are empty, the row that issues early can change the words before they are written back, and that is what the variant shows.
 
 ## Not checked
 
 The models leave out the following, and the results above say nothing about them:
 
 * the CRC burst count and the frame-count mismatch abort (the model asserts the count always matches), frames of more than one FIFO entry, the second link half and the deskew of 16 blocks
-* the rollback of the sift pipeline, the timing of the probe's repair write, uncorrectable errors and more than one read error per query
+* the rollback of the sift pipeline, uncorrectable errors and more than one read error per query
+* a bad word that stays in a memory until its repair. The error belongs to one read, so a row that reads the same word again before the repair has landed reads a good word in the model.
+* the cycle in which the repair's writes reach the memories. In the engine the directory write is made in the cycle after repairing ends, which is also the first cycle in which the repeated row can issue, so its directory read of the same set meets the write and can return the old word. This was found by reading the RTL of b66e535 and was not simulated.
+* the S4 registers that hold an evicting row through cycle t+1. The model takes the victim case and set from S4 in cycle t.
 * drain read-out, clear, flush, and a spill side that is slow to grant
 * more than 4 rows, heaps larger than N = 2 with sifts of more than two stages, and more than one way per set. Only the end token ever waits for a free FIFO entry.
-* the eviction step in hardware takes several cycles. The model takes it between two clocks, which is only exact because issue is stopped and both pipelines are empty.
+* the eviction and the repair in hardware take several cycles. The model takes each between two clocks, which is only exact because issue is stopped and both pipelines are empty.
 * that the scoreboard and the eviction's wait for the sift pipeline are needed (section Replay from the input FIFO)
 
 A link model with a forward depth of 1 passed in 80 s with 1,881,456 states. It is not part of `make model`.
