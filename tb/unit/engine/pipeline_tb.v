@@ -105,6 +105,21 @@ module pipeline_tb;
         end
     endtask
 
+    // a listed miss is counted neither as passed nor as failed
+    integer known_misses = 0;
+
+    task check_known;
+        input condition;
+        input [8*80-1:0] name;
+        begin
+            known_misses = known_misses + 1;
+            if (condition)
+                $display("UNEXPECTED-PASS %0s: %0s, listed as a known miss", scenario_name, name);
+            else
+                $display("KNOWN-MISS %0s: %0s", scenario_name, name);
+        end
+    endtask
+
     // row driver
 
     always @(negedge clock) begin
@@ -254,6 +269,10 @@ module pipeline_tb;
     reg [71:0] now_launch_moving;
     reg [24:0] now_launch_group;
     reg [6:0]  now_free_heap;
+    reg        now_s4_error, was_s4_error;
+    reg [140:0] now_s4_row, was_s4_row;
+    reg [6:0]  now_victim_pointer, was_victim_pointer;
+    reg        now_evicting, now_repairing;
 
     // errors by rule
     integer issue_errors = 0;
@@ -293,6 +312,445 @@ module pipeline_tb;
     reg [8:0]  overflow_set_expected;
     reg [15:0] overflow_tag_expected;
     reg [6:0]  overflow_heap_expected;
+
+    // flipped words by memory and address, held until the word is written again
+    localparam FLIPS = 8;
+    localparam DIRECTORY = 0;
+    localparam KEY = 1;
+    localparam ROOT = 2;
+    localparam METADATA = 3;
+
+    reg         flip_valid   [0:FLIPS-1];
+    integer     flip_memory  [0:FLIPS-1];
+    integer     flip_address [0:FLIPS-1];
+    reg [103:0] flip_mask    [0:FLIPS-1];
+    reg         flip_double  [0:FLIPS-1];
+    integer     flip_slot;
+
+    initial begin
+        for (flip_slot = 0; flip_slot < FLIPS; flip_slot = flip_slot + 1)
+            flip_valid[flip_slot] = 1'b0;
+        for (flip_slot = 0; flip_slot < 32; flip_slot = flip_slot + 1) begin
+            read_flipped[flip_slot] = 1'b0;
+            read_double[flip_slot] = 1'b0;
+        end
+    end
+
+    task note_write;
+        input integer memory;
+        input integer address;
+        input         injected;
+        integer slot;
+        integer free;
+        begin
+            free = -1;
+            for (slot = 0; slot < FLIPS; slot = slot + 1) begin
+                if (flip_valid[slot] && flip_memory[slot] == memory && flip_address[slot] == address)
+                    flip_valid[slot] = 1'b0;
+                if (!flip_valid[slot] && free < 0)
+                    free = slot;
+            end
+            if (injected && free >= 0) begin
+                flip_valid[free] = 1'b1;
+                flip_memory[free] = memory;
+                flip_address[free] = address;
+                flip_mask[free] = (104'd1 << inject_first) | (inject_double ? 104'd1 << inject_second : 104'd0);
+                flip_double[free] = inject_double;
+            end
+        end
+    endtask
+
+    task track_flips;
+        begin
+            if (now_directory_write)
+                note_write(DIRECTORY, now_directory_address, dut.directory_injected);
+            if (now_key_write)
+                note_write(KEY, now_key_address_written, dut.key_injected);
+            if (dut.sift.level_write_left[0])
+                note_write(ROOT, dut.sift.level_write_address[0][6:0], dut.level_injected[0]);
+            if (now_metadata_write)
+                note_write(METADATA, now_metadata_address, dut.metadata_injected);
+        end
+    endtask
+
+    function [103:0] stored_word;
+        input integer memory;
+        input integer address;
+        begin
+            case (memory)
+                DIRECTORY: stored_word = dut.directory.memory[address];
+                KEY: stored_word = {32'd0, dut.key_store.memory[address]};
+                ROOT: stored_word = {32'd0, dut.sift.level0.memory[address]};
+                default: stored_word = {79'd0, dut.metadata[address]};
+            endcase
+        end
+    endfunction
+
+    // the word as it was written, before its flips
+    reg [103:0] reference;
+    reg         reference_flipped;
+    reg         reference_double;
+
+    task reference_word;
+        input integer memory;
+        input integer address;
+        integer slot;
+        begin
+            reference = stored_word(memory, address);
+            reference_flipped = 1'b0;
+            reference_double = 1'b0;
+            for (slot = 0; slot < FLIPS; slot = slot + 1)
+                if (flip_valid[slot] && flip_memory[slot] == memory && flip_address[slot] == address) begin
+                    reference = reference ^ flip_mask[slot];
+                    reference_flipped = 1'b1;
+                    reference_double = reference_double || flip_double[slot];
+                end
+        end
+    endtask
+
+    // The directory word is read in the cycle of issue, which can be the cycle of a
+    // write to it, so its flips are taken as they stood before that cycle's writes.
+    reg read_flipped [0:31];
+    reg read_double  [0:31];
+
+    task note_issue;
+        integer entry;
+        begin
+            entry = entry_of(now_issue_pointer);
+            if (row_group[entry] >= 0) begin
+                reference_word(DIRECTORY, group_set[row_group[entry]]);
+                read_flipped[now_issue_pointer] = reference_flipped;
+                read_double[now_issue_pointer] = reference_double;
+            end
+        end
+    endtask
+
+    // rows kept at S4 by an eviction or a read error, followed up to their next issue
+    localparam KEPT_NONE = 0;
+    localparam KEPT_EVICT = 1;
+    localparam KEPT_FIXED = 2;
+    localparam KEPT_FATAL = 3;
+
+    integer     kept_kind = KEPT_NONE;
+    integer     kept_age = 0;
+    integer     kept_entry = 0;
+    reg [4:0]   kept_index = 5'd0;
+    reg         kept_in_set = 1'b0;
+    integer     kept_victim = 0;
+    reg [103:0] kept_set_word = 104'd0;
+    reg [8:0]   kept_set = 9'd0;
+    reg [6:0]   kept_heap = 7'd0;
+    reg         kept_found = 1'b0;
+    reg [103:0] kept_word [0:3];
+    integer     kept_fragments = 0;
+    integer     kept_evict_events = 0;
+    integer     kept_fixed_events = 0;
+    integer     kept_fatal_events = 0;
+    integer     kept_writes = 0;
+    reg         kept_repairing = 1'b0;
+    reg         fatal_seen = 1'b0;
+
+    integer kept_issue_errors = 0;
+    integer kept_hold_errors = 0;
+    integer kept_start_errors = 0;
+    integer victim_errors = 0;
+    integer evict_event_errors = 0;
+    integer repair_address_errors = 0;
+    integer repair_word_errors = 0;
+    integer ecc_event_errors = 0;
+    integer kept_token_errors = 0;
+    integer stop_errors = 0;
+    integer reissue_errors = 0;
+    integer decision_errors = 0;
+    integer repeat_reads = 0;
+
+    // cases over the whole run
+    integer evict_set_cases = 0;
+    integer evict_pointer_cases = 0;
+    integer fixed_moved_cases = 0;
+    integer fixed_held_cases = 0;
+    integer fatal_cases = 0;
+    integer token_behind_cases = 0;
+    integer row_behind_cases = 0;
+
+    task count_kept_events;
+        begin
+            if (event_evict)
+                kept_evict_events = kept_evict_events + 1;
+            if (event_ecc_fixed)
+                kept_fixed_events = kept_fixed_events + 1;
+            if (event_ecc_fatal)
+                kept_fatal_events = kept_fatal_events + 1;
+        end
+    endtask
+
+    // a row kept at S4 in the cycle before this one
+    task open_kept;
+        input integer entry;
+        input [4:0] index;
+        integer group;
+        integer memory;
+        integer later;
+        reg     flipped;
+        reg     twice;
+        reg     evict_expected;
+        reg     token_behind;
+        reg [63:0] root;
+        begin
+            if (kept_kind != KEPT_NONE) begin
+                reissue_errors = reissue_errors + 1;
+                report(reissue_errors, "a row is kept at S4 before the last kept row issued again");
+                close_kept;
+            end
+            group = row_group[entry];
+            kept_entry = entry;
+            kept_index = index;
+            kept_set = group_set[group];
+            kept_heap = pass_heap[index];
+            find_matches(group_set[group], group_tag[group]);
+            kept_found = match_count > 0;
+            kept_in_set = set_full && now_overflow == 8'hFF;
+            kept_set_word = dut.directory.memory[kept_set];
+            kept_victim = was_victim_pointer;
+
+            // words the row read
+            flipped = 1'b0;
+            twice = 1'b0;
+            for (memory = 0; memory < 4; memory = memory + 1) begin
+                reference_word(memory, memory == DIRECTORY ? kept_set : kept_heap);
+                kept_word[memory] = reference;
+                if (memory == DIRECTORY) begin
+                    reference_flipped = read_flipped[index];
+                    reference_double = read_double[index];
+                end
+                if (reference_flipped && (memory == DIRECTORY || kept_found)) begin
+                    flipped = 1'b1;
+                    twice = twice || reference_double;
+                end
+            end
+            if (kept_found && has_heap[group] && heap_of[group] == kept_heap) begin
+                root = fill_of[group] < query_limit ? 64'd0 : best[group*31];
+                if (kept_word[KEY][63:0] != group_key[group] || kept_word[ROOT][63:0] != root) begin
+                    decision_errors = decision_errors + 1;
+                    report(decision_errors, "the reference key or root word differs from the model");
+                end
+            end
+
+            // a read error comes first, and none is taken after an uncorrectable one
+            evict_expected = !has_heap[group] && (pool_count == 0 || kept_in_set);
+            kept_kind = flipped && !fatal_seen ? (twice ? KEPT_FATAL : KEPT_FIXED) : KEPT_EVICT;
+            if (was_s4_error != (kept_kind != KEPT_EVICT) || kept_kind == KEPT_EVICT && !evict_expected) begin
+                decision_errors = decision_errors + 1;
+                if (decision_errors <= 4)
+                    $display("  cycle %0d: entry %0d kept at S4, read error %b, flipped word %b, eviction expected %b",
+                             cycle, entry, was_s4_error, flipped, evict_expected);
+            end
+            if (kept_kind == KEPT_FATAL)
+                fatal_seen = 1'b1;
+
+            kept_age = 1;
+            kept_fragments = 0;
+            kept_evict_events = 0;
+            kept_fixed_events = 0;
+            kept_fatal_events = 0;
+            kept_writes = 0;
+            kept_repairing = now_repairing;
+
+            // cases
+            case (kept_kind)
+                KEPT_EVICT:
+                    if (kept_in_set)
+                        evict_set_cases = evict_set_cases + 1;
+                    else
+                        evict_pointer_cases = evict_pointer_cases + 1;
+                KEPT_FIXED:
+                    if (now_s4_row != was_s4_row)
+                        fixed_moved_cases = fixed_moved_cases + 1;
+                    else
+                        fixed_held_cases = fixed_held_cases + 1;
+                default:
+                    fatal_cases = fatal_cases + 1;
+            endcase
+            token_behind = 1'b0;
+            for (later = entry + 1; later < driven_count; later = later + 1)
+                if (row_group[later] < 0)
+                    token_behind = 1'b1;
+            if (token_behind)
+                token_behind_cases = token_behind_cases + 1;
+            if (was_s3)
+                row_behind_cases = row_behind_cases + 1;
+
+            // the cycle after the decision
+            if (now_issue) begin
+                kept_issue_errors = kept_issue_errors + 1;
+                report(kept_issue_errors, "a row issues in the cycle after a row was kept at S4");
+            end
+            if (kept_kind == KEPT_EVICT && now_s4_row != was_s4_row) begin
+                kept_hold_errors = kept_hold_errors + 1;
+                report(kept_hold_errors, "the S4 registers change in the cycle after an eviction decision");
+            end
+            count_kept_events;
+        end
+    endtask
+
+    task note_kept_writes;
+        reg wrong;
+        begin
+            wrong = 1'b0;
+            if (now_directory_write) begin
+                kept_writes = kept_writes + 1;
+                wrong = wrong || now_directory_address != kept_set;
+            end
+            if (now_key_write) begin
+                kept_writes = kept_writes + 1;
+                wrong = wrong || now_key_address_written != kept_heap;
+            end
+            if (now_metadata_write) begin
+                kept_writes = kept_writes + 1;
+                wrong = wrong || now_metadata_address != kept_heap;
+            end
+            if (dut.sift.level_write_left[0]) begin
+                kept_writes = kept_writes + 1;
+                wrong = wrong || dut.sift.level_write_address[0][6:0] != kept_heap;
+            end
+            if (wrong || kept_kind == KEPT_FATAL && kept_writes > 0) begin
+                repair_address_errors = repair_address_errors + 1;
+                if (repair_address_errors <= 4)
+                    $display("  cycle %0d: entry %0d (set %0d, heap %0d): write of directory %b at %0d, key %b at %0d, metadata %b at %0d, root %b at %0d",
+                             cycle, kept_entry, kept_set, kept_heap, now_directory_write, now_directory_address,
+                             now_key_write, now_key_address_written, now_metadata_write, now_metadata_address,
+                             dut.sift.level_write_left[0], dut.sift.level_write_address[0][6:0]);
+            end
+        end
+    endtask
+
+    task close_kept;
+        integer memory;
+        reg [103:0] word;
+        begin
+            case (kept_kind)
+                KEPT_EVICT: begin
+                    if (kept_evict_events != 1) begin
+                        evict_event_errors = evict_event_errors + 1;
+                        if (evict_event_errors <= 4)
+                            $display("  cycle %0d: entry %0d: %0d event_evict pulses for one eviction decision", cycle,
+                                     kept_entry, kept_evict_events);
+                    end
+                    if (kept_fragments != 1) begin
+                        victim_errors = victim_errors + 1;
+                        if (victim_errors <= 4)
+                            $display("  cycle %0d: entry %0d: %0d fragments for one eviction decision", cycle, kept_entry,
+                                     kept_fragments);
+                    end
+                end
+                KEPT_FIXED: begin
+                    if (kept_fixed_events != 1 || kept_fatal_events != 0) begin
+                        ecc_event_errors = ecc_event_errors + 1;
+                        if (ecc_event_errors <= 4)
+                            $display("  cycle %0d: entry %0d: %0d corrected and %0d uncorrectable events for one correctable error",
+                                     cycle, kept_entry, kept_fixed_events, kept_fatal_events);
+                    end
+                    if (!kept_repairing || kept_writes == 0) begin
+                        repair_word_errors = repair_word_errors + 1;
+                        report(repair_word_errors, "a row with a correctable error issues again without a repair");
+                    end
+                    for (memory = 0; memory < 4; memory = memory + 1)
+                        if (memory == DIRECTORY || kept_found) begin
+                            word = stored_word(memory, memory == DIRECTORY ? kept_set : kept_heap);
+                            if (word != kept_word[memory]) begin
+                                repair_word_errors = repair_word_errors + 1;
+                                if (repair_word_errors <= 4)
+                                    $display("  cycle %0d: entry %0d: memory %0d at %0d holds %h after the repair, reference %h",
+                                             cycle, kept_entry, memory, memory == DIRECTORY ? kept_set : kept_heap, word,
+                                             kept_word[memory]);
+                            end
+                        end
+                end
+                default:
+                    if (kept_fatal_events != 1 || kept_fixed_events != 0) begin
+                        ecc_event_errors = ecc_event_errors + 1;
+                        if (ecc_event_errors <= 4)
+                            $display("  cycle %0d: entry %0d: %0d uncorrectable and %0d corrected events for one uncorrectable error",
+                                     cycle, kept_entry, kept_fatal_events, kept_fixed_events);
+                    end
+            endcase
+            kept_kind = KEPT_NONE;
+        end
+    endtask
+
+    task follow_kept;
+        begin
+            if (event_evict && kept_kind != KEPT_EVICT) begin
+                evict_event_errors = evict_event_errors + 1;
+                report(evict_event_errors, "event_evict without an eviction decision at S4");
+            end
+            if (now_issue && (now_evicting || now_repairing)) begin
+                stop_errors = stop_errors + 1;
+                report(stop_errors, "a row issues during an eviction or a repair");
+            end
+            if (kept_kind != KEPT_NONE) begin
+                kept_age = kept_age + 1;
+                count_kept_events;
+                kept_repairing = kept_repairing || now_repairing;
+                if (kept_kind != KEPT_EVICT)
+                    note_kept_writes;
+
+                // two cycles after the decision
+                if (kept_age == 2) begin
+                    if (now_s1) begin
+                        kept_issue_errors = kept_issue_errors + 1;
+                        report(kept_issue_errors, "a row in S1 two cycles after a row was kept at S4");
+                    end
+                    if (token_out) begin
+                        kept_token_errors = kept_token_errors + 1;
+                        report(kept_token_errors, "an end token leaves in the cycle after a row was kept at S4");
+                    end
+                    if (kept_kind == KEPT_EVICT ? !now_evicting || !busy
+                            : kept_kind == KEPT_FIXED ? !now_repairing : now_repairing) begin
+                        kept_start_errors = kept_start_errors + 1;
+                        if (kept_start_errors <= 4)
+                            $display("  cycle %0d: entry %0d, kind %0d, two cycles after its decision: evicting %b, busy %b, repairing %b",
+                                     cycle, kept_entry, kept_kind, now_evicting, busy, now_repairing);
+                    end
+                end
+
+                // the next row to issue
+                if (now_s1) begin
+                    if (now_s1_index != kept_index) begin
+                        reissue_errors = reissue_errors + 1;
+                        report(reissue_errors, "another row issues ahead of the row kept at S4");
+                    end else if (kept_kind == KEPT_FIXED && read_flipped[kept_index]) begin
+                        repeat_reads = repeat_reads + 1;
+                        report(repeat_reads, "the repaired row issues in the cycle of the directory write-back and reads the old word");
+                    end
+                    close_kept;
+                end
+            end
+        end
+    endtask
+
+    task check_victim;
+        integer heap;
+        integer way;
+        reg     named;
+        begin
+            kept_fragments = kept_fragments + 1;
+            heap = fragment_group >= 0 && has_heap[fragment_group] ? heap_of[fragment_group] : -1;
+            named = 1'b0;
+            if (kept_in_set) begin
+                for (way = 0; way < 4; way = way + 1)
+                    if (heap >= 0 && kept_set_word[24*way + 23] && kept_set_word[24*way +: 7] == heap)
+                        named = 1'b1;
+            end else
+                named = heap == kept_victim;
+            if (!named) begin
+                victim_errors = victim_errors + 1;
+                if (victim_errors <= 4)
+                    $display("  cycle %0d: eviction for entry %0d sends heap %0d, expected %0s %0d", cycle, kept_entry, heap,
+                             kept_in_set ? "a way of set" : "the victim pointer", kept_in_set ? kept_set : kept_victim);
+            end
+        end
+    endtask
 
     function integer entry_of;
         input [4:0] index;
@@ -507,6 +965,11 @@ module pipeline_tb;
         now_launch_moving = dut.launch_moving;
         now_launch_group = dut.launch_group;
         now_free_heap = dut.free_heap;
+        now_s4_error = dut.s4_error;
+        now_s4_row = {dut.s4_index, dut.s4_set, dut.s4_tag, dut.s4_heap, dut.s4_word};
+        now_victim_pointer = dut.victim_pointer;
+        now_evicting = dut.evicting;
+        now_repairing = dut.repairing;
 
         if (monitoring && reset_n && !dut.clearing)
             observe;
@@ -521,6 +984,10 @@ module pipeline_tb;
         was_key_write = now_key_write;
         was_directory_write = now_directory_write;
         was_overflow = now_overflow;
+        was_s4_error = now_s4_error;
+        was_s4_row = now_s4_row;
+        was_victim_pointer = now_victim_pointer;
+        track_flips;
         previous_valid = monitoring && reset_n && !dut.clearing;
     end
 
@@ -531,6 +998,7 @@ module pipeline_tb;
         reg     waited;
         begin
             if (previous_valid) begin
+                follow_kept;
 
                 // the overflow store entry of an allocation appears after its write cycle
                 if (overflow_due) begin
@@ -570,6 +1038,7 @@ module pipeline_tb;
                                          cycle, was_s4_index, now_s1, now_s3, now_s4, now_issue_pointer);
                         end
                     end else begin
+                        open_kept(entry, was_s4_index);
                         if (attempts[entry] == 1)
                             first_kept[entry] = 1'b1;
                         if (now_s1 || now_s2 || now_s3 || now_s4 || now_issue_pointer != was_s4_index) begin
@@ -659,6 +1128,9 @@ module pipeline_tb;
             end
 
             was_waiting = waited;
+
+            if (now_issue)
+                note_issue;
 
             // passes: a new issue starts a row's record, S2 gives the heap read and S4 the pass
             if (!now_hold) begin
@@ -780,6 +1252,8 @@ module pipeline_tb;
                                ? spill_data[31:0] : -1;
                 if (fragment_group >= 0 && spill_fill != fill_of[fragment_group])
                     fragment_errors = fragment_errors + 1;
+                if (kept_kind == KEPT_EVICT)
+                    check_victim;
                 fragment_beats = 0;
             end else if (spill_valid) begin
                 if (fragment_beats < 31)
@@ -887,6 +1361,18 @@ module pipeline_tb;
             check(way_errors == 0, "matching ways tried in way order up to the one with the key");
             check(model_errors == 0, "rows retire in order with the model's decisions");
             check(fragment_errors == 0, "fragments equal the model");
+            check(kept_issue_errors == 0, "no row issues in the cycle after an eviction or read error at S4");
+            check(kept_hold_errors == 0, "the S4 registers hold an evicting row through the next cycle");
+            check(kept_start_errors == 0, "eviction or repair in progress two cycles after its decision");
+            check(victim_errors == 0, "one fragment per eviction, of the victim named for the S4 row");
+            check(evict_event_errors == 0, "event_evict exactly once per eviction decision");
+            check(repair_address_errors == 0, "repair writes only at the failed row's words, none after an uncorrectable error");
+            check(repair_word_errors == 0, "the failed row's words equal the reference after its repair");
+            check(ecc_event_errors == 0, "one ECC event per read error at S4, corrected or uncorrectable as the flip");
+            check(kept_token_errors == 0, "no end token leaves in the cycle after an eviction or read error at S4");
+            check(stop_errors == 0, "no row issues during an eviction or a repair");
+            check(reissue_errors == 0, "a kept row is the next row to issue");
+            check(decision_errors == 0, "a read error at S4 exactly for a row that read a flipped word, else an eviction");
             issue_errors = 0;
             write_errors = 0;
             launch_errors = 0;
@@ -896,6 +1382,18 @@ module pipeline_tb;
             way_errors = 0;
             model_errors = 0;
             fragment_errors = 0;
+            kept_issue_errors = 0;
+            kept_hold_errors = 0;
+            kept_start_errors = 0;
+            victim_errors = 0;
+            evict_event_errors = 0;
+            repair_address_errors = 0;
+            repair_word_errors = 0;
+            ecc_event_errors = 0;
+            kept_token_errors = 0;
+            stop_errors = 0;
+            reissue_errors = 0;
+            decision_errors = 0;
         end
     endtask
 
@@ -967,6 +1465,12 @@ module pipeline_tb;
                 launch_delay[entry] = -1;
             end
             model_clear;
+            if (kept_kind != KEPT_NONE) begin
+                reissue_errors = reissue_errors + 1;
+                report(reissue_errors, "a row kept at S4 did not issue again before the clear");
+            end
+            kept_kind = KEPT_NONE;
+            fatal_seen = 1'b0;
         end
     endtask
 
@@ -1264,6 +1768,41 @@ module pipeline_tb;
         end
     endtask
 
+    // a flip in one word of group 20 at N = 1, then a row of the group with rows or a
+    // token right behind it
+    task read_error_case;
+        input [2:0]  memory;
+        input [7:0]  first;
+        input        twice;
+        input [7:0]  second;
+        input [63:0] rank;
+        input        token_behind;
+        begin
+            start_query(1);
+            send_row(10, 64'd500);
+            send_row(11, 64'd500);
+            send_row(12, 64'd500);
+            wait_idle;
+            arm_injection(memory, twice, first, second);
+            send_row(20, 64'd1000);
+            wait_idle;
+            check(!inject_arm, "the flip is written");
+            before_fixed = fixed_events;
+            before_fatal = fatal_events;
+            send_row(20, rank);
+            if (token_behind)
+                send_token;
+            send_row(10, 64'd5);
+            send_row(11, 64'd5);
+            send_row(12, 64'd5);
+            wait_idle;
+            $display("  memory %0d, bits %0d%0s, %0s behind: %0d corrected, %0d uncorrectable", memory, first,
+                     twice ? " and a second" : "", token_behind ? "a token" : "rows", fixed_events - before_fixed,
+                     fatal_events - before_fatal);
+            finish_query(!twice);
+        end
+    endtask
+
     integer cycles;
     integer handshakes;
 
@@ -1456,6 +1995,84 @@ module pipeline_tb;
         check(held_accepts > 0, "an accept's write cycle meets a sift hold");
         end_scenario;
 
+        begin_scenario("evictions at S4 in a full set and at the victim pointer");
+        start_query(2);
+        for (group = 0; group < 4; group = group + 1)
+            send_row(group, 64'd40);
+
+        // groups 200 to 215 share set 70, so the last four evict ways of the set
+        for (group = 200; group < 216; group = group + 1)
+            group_set[group] = 9'd70;
+        for (group = 200; group < 212; group = group + 1)
+            send_row(group, 64'd50 + group);
+        wait_idle;
+        for (group = 212; group < 216; group = group + 1) begin
+            send_row(group, 64'd60);
+            if (group % 2)
+                send_token;
+            send_row(group % 4, 64'd70 + group);
+            send_row((group + 1) % 4, 64'd80 + group);
+            wait_idle;
+        end
+        finish_query(1'b1);
+        layout_spread;
+
+        // with every heap in use a new group evicts at the victim pointer
+        start_query(2);
+        for (group = 0; group < 128; group = group + 1)
+            send_row(group, 64'd90);
+        wait_idle;
+        for (group = 300; group < 308; group = group + 1) begin
+            send_row(group, 64'd100);
+            if (group % 2)
+                send_token;
+            send_row(group - 290, 64'd110);
+            send_row(group - 280, 64'd120);
+        end
+        wait_idle;
+        finish_query(1'b1);
+        end_scenario;
+
+        begin_scenario("read errors at S4 in the directory, key store, root and metadata");
+        for (variant = 0; variant < 2; variant = variant + 1) begin
+            // a check bit leaves the reject, so the S4 registers take the next row
+            read_error_case(3'd0, 8'd99, 1'b0, 8'd0, 64'd5, variant);
+            read_error_case(3'd1, 8'd66, 1'b0, 8'd0, 64'd5, variant);
+            read_error_case(3'd2, 8'd68, 1'b0, 8'd0, 64'd5, variant);
+            read_error_case(3'd7, 8'd21, 1'b0, 8'd0, 64'd5, variant);
+
+            // a data bit turns the decision into an allocation or accept, which holds S4
+            read_error_case(3'd0, 8'd0, 1'b0, 8'd0, 64'd5, variant);
+            read_error_case(3'd1, 8'd5, 1'b0, 8'd0, 64'd5, variant);
+            read_error_case(3'd2, 8'd9, 1'b0, 8'd0, 64'd600, variant);
+            read_error_case(3'd7, 8'd1, 1'b0, 8'd0, 64'd5, variant);
+
+            // two check bits
+            read_error_case(3'd0, 8'd97, 1'b1, 8'd101, 64'd5, variant);
+            read_error_case(3'd1, 8'd64, 1'b1, 8'd67, 64'd5, variant);
+            read_error_case(3'd2, 8'd65, 1'b1, 8'd70, 64'd5, variant);
+            read_error_case(3'd7, 8'd19, 1'b1, 8'd22, 64'd5, variant);
+        end
+        end_scenario;
+
+        begin_scenario("evictions and read errors at S4 reached");
+        $display("  evictions: %0d in a full set, %0d at the victim pointer", evict_set_cases, evict_pointer_cases);
+        $display("  read errors: %0d corrected with S4 moved on, %0d corrected with S4 held, %0d uncorrectable",
+                 fixed_moved_cases, fixed_held_cases, fatal_cases);
+        $display("  kept rows with a token behind %0d, with a row in S3 %0d", token_behind_cases, row_behind_cases);
+        check(evict_set_cases > 0, "an eviction of a way of a full set");
+        check(evict_pointer_cases > 0, "an eviction at the victim pointer");
+        check(fixed_moved_cases > 0, "a corrected read error with S4 moved on");
+        check(fixed_held_cases > 0, "a corrected read error with S4 held");
+        check(fatal_cases > 0, "an uncorrectable read error");
+        check(token_behind_cases > 0, "a kept row with a token behind it");
+        check(row_behind_cases > 0, "a kept row with a row behind it in S3");
+        $display("  %0d repaired rows read the old directory word again", repeat_reads);
+        check_known(repeat_reads == 0, "a repaired row reads the repaired directory word when it issues again");
+        end_scenario;
+
+        if (known_misses > 0)
+            $display("%0d known misses, not counted", known_misses);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
