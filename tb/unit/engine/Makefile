@@ -13,7 +13,7 @@ INCLUDE := -I$(ROOT)/rtl
 
 SEED ?= 1
 
-.PHONY: test test-verilator sift engine lint replay replay-build pipeline pipeline-build
+.PHONY: test test-verilator sift engine lint replay replay-build pipeline pipeline-build broken
 
 test: sift engine
 	python3 summary.py $(BUILD)/sift.log $(BUILD)/engine.log
@@ -76,3 +76,7 @@ pipeline: pipeline-build
 	rm -f $(BUILD)/pipeline.log
 	$(BUILD)/verilator/pipeline/pipeline_tb > $(BUILD)/pipeline.log || true
 	python3 summary.py $(BUILD)/pipeline.log
+
+# copies of heap_engine.v with one rule broken each, run through pipeline_tb
+broken:
+	python3 broken_copies.py --build $(BUILD) --engine $(ENGINE) $(COPIES)

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# name, edits of heap_engine.v as (old, new), whether pipeline_tb must fail
+COPIES = [
+    ("issue-open", [("&& !launch_pending && !evict_next && !error_next;", "&& !launch_pending;")], True),
+    ("repair-hold", [("if (!repairing && !error_next) begin", "if (!repairing) begin")], True),
+    ("token-leaves", [("                     && !evict_next && !error_next\n", "")], False),
+    ("evict-late", [("    reg       evict_next;\n", "    reg       evict_next;\n    reg       evict_late;\n"),
+                    ("            evict_next <= s4_evict && !clear_start;\n",
+                     "            evict_next <= s4_evict && !clear_start;\n            evict_late <= evict_next;\n"),
+                    ("                if (evict_next) begin\n", "                if (evict_late) begin\n")], True),
+    ("victim-pointer-only", [("evict_heap <= !s4_in_set ? victim_pointer", "evict_heap <= 1'b1 ? victim_pointer")], True),
+    ("victim-pointer-next", [("evict_heap <= !s4_in_set ? victim_pointer", "evict_heap <= !s4_in_set ? victim_pointer + 7'd1")],
+     True),
+    ("s4-free-on-evict", [("wire s4_hold = s4_valid && s4_decision != REJECT;",
+                           "wire s4_hold = s4_valid && s4_decision != REJECT && s4_decision != EVICT;")], True),
+    ("evict-event-twice", [("                                evict_phase <= EVICT_READ;\n",
+                            "                                evict_phase <= EVICT_READ;\n"
+                            "                                event_evict <= 1'b1;\n")], True),
+    ("fatal-from-s4", [("if (error_next_bad) begin", "if (s4_bad) begin")], True),
+    ("error-skips-row", [("wire [4:0] s4_replay = s4_error || s4_decision == EVICT",
+                          "wire [4:0] s4_replay = s4_decision == EVICT")], True),
+    ("issue-in-repair", [("!evicting && !repairing && !stall\n", "!evicting && !stall\n")], True),
+    ("token-after-error", [("token_out <= token_leaves;", "token_out <= token_leaves || error_next;")], True),
+    ("metadata-error-ignored", [("(s4_key_error || s4_root_error || s4_metadata_error)", "(s4_key_error || s4_root_error)")],
+     True),
+    ("no-injection", [("wire        inject_ready = inject_open && pattern_ready;", "wire        inject_ready = 1'b0;")],
+     True),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--engine", required=True)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    here = os.path.dirname(os.path.abspath(__file__))
+    source = open(os.path.join(args.engine, "heap_engine.v")).read()
+    chosen = [copy for copy in COPIES if not args.names or copy[0] in args.names]
+    if args.names and len(chosen) != len(args.names):
+        print("FAIL broken_copies: unknown copy name")
+        print("0 passed, 1 failed")
+        return 1
+
+    passed = failed = 0
+    for name, edits, expect_caught in chosen:
+        engine = os.path.join(args.build, "broken", name, "engine")
+        build = os.path.join(args.build, "broken", name, "unit")
+        shutil.rmtree(os.path.join(args.build, "broken", name), ignore_errors=True)
+        shutil.copytree(args.engine, engine)
+        text = source
+        for old, new in edits:
+            if text.count(old) != 1:
+                print(f"FAIL {name}: edit does not match exactly once: {old.strip()}")
+                text = None
+                break
+            text = text.replace(old, new)
+        if text is None:
+            failed += 1
+            continue
+        open(os.path.join(engine, "heap_engine.v"), "w").write(text)
+
+        subprocess.run(["make", "-C", here, "pipeline", f"ENGINE={engine}", f"BUILD={build}"],
+                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        if not os.path.isfile(os.path.join(build, "verilator", "pipeline", "pipeline_tb")):
+            print(f"FAIL {name}: the copy did not build")
+            failed += 1
+            continue
+        try:
+            lines = open(os.path.join(build, "pipeline.log")).read().splitlines()
+        except OSError:
+            print(f"FAIL {name}: no log")
+            failed += 1
+            continue
+
+        failures = [line for line in lines if line.startswith("FAIL") and not line.endswith("checks failed")]
+        details = [line for line in lines if line.startswith("  cycle ")]
+        closing = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line)]
+        caught = bool(failures) or not closing or not closing[-1].endswith(" 0 failed")
+        result = closing[-1] if closing else "no closing line"
+        if caught == expect_caught:
+            passed += 1
+            print(f"PASS {name}: {'caught' if caught else 'not caught, as listed'}, {result}")
+        else:
+            failed += 1
+            print(f"FAIL {name}: {'caught, listed as not caught' if caught else 'not caught'}, {result}")
+        if failures:
+            print(f"  first failure: {failures[0]}")
+        if details:
+            print(f"  first report: {details[0].strip()}")
+        checks = []
+        for line in failures:
+            check = re.sub(r" \(cycle \d+\)$", "", line.split(": ", 1)[-1])
+            if check not in checks:
+                checks.append(check)
+        for check in checks:
+            print(f"  failed: {check}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
