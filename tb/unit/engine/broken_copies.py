@@ -8,7 +8,8 @@ import sys
 
 # name, edits of heap_engine.v as (old, new), whether pipeline_tb must fail
 COPIES = [
-    ("issue-open", [("&& !launch_pending && !evict_next && !error_next;", "&& !launch_pending;")], True),
+    ("issue-open", [("&& !launch_pending && !evict_next && !error_next &&", "&& !launch_pending &&")], True),
+    ("issue-in-repair-write", [(" && !control_directory_write;", ";")], True),
     ("repair-hold", [("if (!repairing && !error_next) begin", "if (!repairing) begin")], True),
     ("token-leaves", [("                     && !evict_next && !error_next\n", "")], False),
     ("evict-late", [("    reg       evict_next;\n", "    reg       evict_next;\n    reg       evict_late;\n"),

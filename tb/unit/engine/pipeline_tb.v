@@ -105,21 +105,6 @@ module pipeline_tb;
         end
     endtask
 
-    // a listed miss is counted neither as passed nor as failed
-    integer known_misses = 0;
-
-    task check_known;
-        input condition;
-        input [8*80-1:0] name;
-        begin
-            known_misses = known_misses + 1;
-            if (condition)
-                $display("UNEXPECTED-PASS %0s: %0s, listed as a known miss", scenario_name, name);
-            else
-                $display("KNOWN-MISS %0s: %0s", scenario_name, name);
-        end
-    endtask
-
     // row driver
 
     always @(negedge clock) begin
@@ -2102,11 +2087,9 @@ module pipeline_tb;
         check(token_behind_cases > 0, "a kept row with a token behind it");
         check(row_behind_cases > 0, "a kept row with a row behind it in S3");
         $display("  %0d repaired rows read the old directory word again", repeat_reads);
-        check_known(repeat_reads == 0, "a repaired row reads the repaired directory word when it issues again");
+        check(repeat_reads == 0, "a repaired row reads the repaired directory word when it issues again");
         end_scenario;
 
-        if (known_misses > 0)
-            $display("%0d known misses, not counted", known_misses);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

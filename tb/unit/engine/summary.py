@@ -12,7 +12,7 @@ for path in sys.argv[1:]:
         failed += 1
         continue
     for line in lines:
-        if line.startswith(("FAIL", "KNOWN-MISS", "UNEXPECTED-PASS")):
+        if line.startswith("FAIL"):
             print(f"{path}: {line}")
     closing = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line)]
     if not closing:

@@ -194,7 +194,7 @@ The models leave out the following, and the results above say nothing about them
 * the CRC burst count and the frame-count mismatch abort (the model asserts the count always matches), frames of more than one FIFO entry, the second link half and the deskew of 16 blocks
 * the rollback of the sift pipeline, uncorrectable errors and more than one read error per query
 * a bad word that stays in a memory until its repair. The error belongs to one read, so a row that reads the same word again before the repair has landed reads a good word in the model.
-* the cycle in which the repair's writes reach the memories. In the engine the directory write is made in the cycle after repairing ends, which is also the first cycle in which the repeated row can issue, so its directory read of the same set meets the write. The engine bench (`make -C tb/unit/engine engine`, seed 1, RTL of b66e535) counts 2 corrected events for a single flip in the directory and 1 for a flip in each other memory. A copy of that bench with a monitor added, which is not committed, showed the repeated row reading set 223 in the cycle of the repair write, taking a second correctable error on the old word and, after a second repair, reading the set once more. The bench's RAM returns the old word on such a read. What the block RAM returns was not looked up. Section Probe pipeline needs no bypass because a repair writes only while the probe pipeline is empty, and that reasoning does not cover the directory read of a row in its cycle of issue.
+* the cycle in which the repair's writes reach the memories. In the engine the directory write is made in the cycle after repairing ends. Up to b66e535 that was also the first cycle in which the repeated row could issue, so its directory read of the same set met the write. The engine bench (`make -C tb/unit/engine engine`, seed 1, RTL of b66e535) counted 2 corrected events for a single flip in the directory and 1 for a flip in each other memory. A copy of that bench with a monitor added, which is not committed, showed the repeated row reading set 223 in the cycle of the repair write, taking a second correctable error on the old word and, after a second repair, reading the set once more. Since ec87fef no row issues in the cycle of the directory write, and the same bench counts 1 corrected event for each memory. The model still cannot show the collision.
 * the S4 registers that hold an evicting row through cycle t+1. The model takes the victim case and set from S4 in cycle t.
 * drain read-out, clear, flush, and a spill side that is slow to grant
 * more than 4 rows, heaps larger than N = 2 with sifts of more than two stages, and more than one way per set. Only the end token ever waits for a free FIFO entry.
