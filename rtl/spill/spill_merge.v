@@ -198,6 +198,7 @@ module spill_merge #(
     reg  [3:0] shift;
     reg        abandoning;
     reg  [4:0] clear_wait;
+    reg  [5:0] busy_seen;
 
     wire [9:0]  pass_limit = PASS_FRAGMENTS[9:0] >> shift;
     wire [15:0] entry_tail = table_data[15:0];
@@ -227,6 +228,7 @@ module spill_merge #(
             shift <= 4'd0;
             abandoning <= 1'b0;
             clear_wait <= 5'd0;
+            busy_seen <= 6'd0;
         end else begin
             merge_done <= 1'b0;
             flush_start <= 1'b0;
@@ -236,6 +238,7 @@ module spill_merge #(
             reader_abandon <= 1'b0;
             reader_marker <= 1'b0;
 
+            busy_seen <= engine_busy;
             flush_seen <= flush_seen | flush_done;
             token_seen <= token_seen | token_out;
             if (clear_wait != 5'd0)
@@ -344,7 +347,10 @@ module spill_merge #(
                         end
 
                     CLEAR:
-                        if (clear_wait == 5'd0 && engine_busy == 6'd0 && !reader_busy) begin
+                        // The engines' busy flags cross the die, so they are taken from a flop.
+                        // The clear reaches the engines about four cycles after pass_clear,
+                        // well inside the wait of 16.
+                        if (clear_wait == 5'd0 && busy_seen == 6'd0 && !reader_busy) begin
                             if (!abandoning) begin
                                 state <= ADVANCE;
                             end else begin
