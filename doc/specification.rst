@@ -741,7 +741,8 @@ engines, which take them like rows. When every engine has reported the token, th
 unit pulses ``pass_go``, the drain reads the six engines out (Result drain) and
 answers with ``pass_done``, and the unit pulses ``pass_clear``, which clears the
 engines and the dispatcher pipeline. The next pass starts when ``busy`` of every
-engine is low, at least 16 cycles after the clear. After the pass that takes
+engine is low, as registered in the unit a cycle later, and at least 16 cycles after
+the clear. After the pass that takes
 partition 1,023, or when a pass finds no fragment left, the unit pulses
 ``merge_done``, the state moves to drain and the drain sends the end frame.
 
