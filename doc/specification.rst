@@ -528,13 +528,14 @@ An eviction stops issue. The row that started it stays at the issue pointer and 
 younger rows are squashed (Squash and replay). When the probe and sift pipelines are
 empty, the engine raises ``spill_request`` and waits for the start of its fragment.
 The victim is a way of the row's set when the set and the overflow store are full,
-the way given by the two low bits of the engine's round-robin victim pointer, and
-otherwise the heap at that pointer. The pointer steps by one with every eviction that
-a row starts, and ``event_evict`` is high for one cycle, in cycle t+2 of an eviction
-decided at S4 in cycle t. The victim's key, f
-and N slots are read and sent as one fragment, the slots are written back as
-sentinels, the way is freed and the heap returns to the pool. Issue then resumes at
-the row that started the eviction.
+and any of its four ways will do, since each holds a live heap of that set.
+Otherwise it is the heap at the engine's round-robin victim pointer. The engine takes
+the way at the two low bits of the pointer. The pointer steps by one with every
+eviction that a row starts, and ``event_evict`` is high for one cycle, in cycle t+2
+of an eviction decided at S4 in cycle t. The victim's key, f and N slots are read and
+sent as one fragment, the slots are written back as sentinels, the way is freed and
+the heap returns to the pool. Issue then resumes at the row that started the
+eviction.
 
 The read begins in the cycle after the start. The victim's slots are read one per
 cycle through the sift's corrector. Slot k (1 to N-1) is addressed at step k of the
