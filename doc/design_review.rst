@@ -123,11 +123,13 @@ open until its test exists and passes.
        engine, 187 of 208 in
        the routed card, each
        engine's placed one by
-       one in sift order
-       (hardware of 606ce3b,
-       flow of 423486b, run
-       record of the ninth
-       full-size placement)
+       one in sift order, the
+       metadata RAM beside
+       the key store (fa9d1f7
+       and ac8d88c, run record
+       of the tenth to
+       thirteenth full-size
+       placement)
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -148,21 +150,28 @@ open until its test exists and passes.
      - Three compares in parallel, engines placed along the EBR rows.
      - Out-of-context engine run at 117 MHz; full-size run at 87.5 MHz.
      - open: the
-       engine reaches 101.6
-       and 100.8 MHz out of
-       context with its EBRs
-       in sift order (run
-       record engine RAM
-       layout); the routed
-       card with the EBRs
-       along the rows in sift
-       order meets 87.5 MHz
-       on the committed seed
-       4 (87.94 MHz) but not
-       on seeds 1 to 3 (81.55
-       to 83.88 MHz), run
-       record of the ninth
-       full-size placement
+       engine reaches 102.2
+       and 102.7 MHz out of
+       context (b66e535, EBRs
+       in sift order, run
+       record S4 decision),
+       limited by the sift
+       step; the routed card
+       meets 87.5 MHz on the
+       committed seed 4 of
+       fa9d1f7 (88.40 MHz),
+       not on seeds 1 to 3
+       (80.91 to 82.50 MHz),
+       and on no seed of
+       ac8d88c (78.78 to
+       83.26 MHz), limited by
+       the spill merge, not
+       the sift step (9.84 to
+       11.25 ns estimated into
+       the level RAMs); run
+       record of the tenth to
+       thirteenth full-size
+       placement
    * - R14
      - medium
      - With a per-group row count, every row updates its group, so a hot group would

@@ -54,7 +54,8 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the release checks on the RTL of 392f223, the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
+the tenth to thirteenth full-size placement, the S4 decision, the release checks on
+the RTL of ec87fef and ac8d88c, the release checks on the RTL of 392f223, the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
 release 1.0, the eighth, seventh and sixth full-size placement, the third and second engine timing, the row rate under eviction with two fragment buffers, the fifth and fourth full-size
 placement, the row rate under eviction, the spill store overflow at full size on the
 whole card, the flash image, the link sampling window, the hold check, the crossings,
@@ -65,28 +66,28 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of 7573c3c with an empty HOME, 7 min 22 s (RTL of 392f223) |
-| unit testbenches | link 49, engine 3,317 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3), Ethernet 107, drain 88, control and dispatch 166, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
+| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of CI_COMMIT with an empty HOME, CI_TIME |
+| unit testbenches | link 49, engine 3,806 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3, the pipeline bench with the rows kept at S4), Ethernet 107, drain 88, control and dispatch 166, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
-| fit | 71,094 of 83,640 logic cells (85.0%), 43,398 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| fit | 71,212 of 83,640 logic cells (85.1%), 43,440 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
-| full-size place and route | committed seed 4 meets every clock (clk_core 87.94 MHz), no hold violation, crossings pass; seeds 1, 2 and 3 reach 81.55, 83.33 and 83.88 MHz (known issue 1); router1 2 h 25 min to 2 h 38 min per seed | `make pnr-seeds` on the hardware sources of 606ce3b with the flow of 423486b (runs/ ninth full-size placement); the query control fix of 3e8e830 and the engine reset copies of 392f223 are not in that netlist |
+| full-size place and route | committed seed 4 meets every clock (clk_core 88.40 MHz), no hold violation, crossings pass, on fa9d1f7; seeds 1, 2 and 3 of that commit reach 80.91 to 82.50 MHz, and no seed of ec87fef (73.18 to 82.26 MHz) or of the current hardware, ac8d88c (78.78 to 83.26 MHz), meets clk_core (known issue 1); router1 1 h 43 min to 1 h 57 min per seed | `make pnr-seeds` on fa9d1f7, ec87fef and ac8d88c (runs/ tenth to thirteenth full-size placement); on the hardware of 606ce3b seed 4 met at 87.94 MHz (runs/ ninth full-size placement) |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
-| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run (5d7a2e0); the same three cases pass with the two fragment buffers (overflow_below 256,764 evictions counted, exact) | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card), on 606ce3b, 1 h 19 min (runs/ release 1.0), and on 7573c3c, 1 h 14 min (runs/ release checks on the RTL of 392f223) |
-| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers); `make test-long` on 606ce3b and on 7573c3c gives the same figures |
+| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed 256,256 evictions, overflow 0x02 at 256,260 in the flush and during a run (5d7a2e0); the same three cases pass with the two fragment buffers (overflow_below 256,764 evictions counted, exact) | `make test-overflow` on 5d7a2e0, 2 h 13 min (runs/ spill store overflow at full size, whole card), on 606ce3b, 1 h 19 min (runs/ release 1.0), on 7573c3c, 1 h 14 min (runs/ release checks on the RTL of 392f223), and on 3ac19d2 and ac8d88c, 1 h 7 min and 1 h 9 min (runs/ release checks on the RTL of ec87fef and ac8d88c) |
+| row rate under eviction, N = 8 | 70.35 M rows/s at 0.612 M evictions/s (within 0.5% of 70.58 M up to 1.1 M/s), results exact | `make test-long` and `make test-evict-sweep` on 1bc3d0c (runs/ row rate under eviction with two fragment buffers); `make test-long` on 606ce3b, 7573c3c, 3ac19d2 and ac8d88c gives the same figures |
 | units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa |
-| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223), as on d0869d2 |
+| row rate, one hot group | 70.59 M rows/s (200,000 rows) | `make test-long` on 606ce3b (runs/ release 1.0), on 7573c3c (runs/ release checks on the RTL of 392f223) and on 3ac19d2 and ac8d88c (runs/ release checks on the RTL of ec87fef and ac8d88c), as on d0869d2 |
 | row rate, 500 random groups | 70.35 M rows/s | same run |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | spill and merge | groups_700 exact, overflow at the guaranteed count of a 10-chunk store, sub-pass splits, rank-zero rows with f < N | top-level CI set and the spill unit bench |
 | link sampling window | one fixed DELAYF tap leaves 0.188 ns each side of every lane under the assumed skews; the IDDRX2F model checks 0.320 ns setup and hold, and a lane 550 ps off fails | specification, Sampling window, and the lane_offset case (runs/ link sampling window) |
-| protocol model checks | link 5.21 M states, engine 1.69 M and 1.89 M states, 4 link and 16 engine planted variants caught, with the eviction and the repair started a cycle after S4 as in the engine of b66e535 | `make model`, `make model-planted` on fc71058 (runs/ protocol model checks); the earlier model gave 1.57 M and 1.76 M states and caught 14 engine variants on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223) |
-| line coverage of rtl/ over the CI set | 95.2% (3,247 of 3,411 lines) | `make test-coverage` on 7573c3c (runs/ release checks on the RTL of 392f223); 3,243 of 3,407 on 606ce3b |
-| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 606ce3b (runs/ release 1.0) and on 7573c3c (15 min, runs/ release checks on the RTL of 392f223) |
-| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 606ce3b and on 7573c3c (runs/ four-state run for the method) |
+| protocol model checks | link 5.21 M states, engine 1.69 M and 1.89 M states, 4 link and 16 engine planted variants caught, with the eviction and the repair started a cycle after S4 as in the engine of b66e535 | `make model`, `make model-planted` on fc71058 (runs/ protocol model checks) and on 3ac19d2 (runs/ release checks on the RTL of ec87fef and ac8d88c); the earlier model gave 1.57 M and 1.76 M states and caught 14 engine variants on 606ce3b (runs/ release 1.0) and on 7573c3c (runs/ release checks on the RTL of 392f223) |
+| line coverage of rtl/ over the CI set | 95.2% (3,257 of 3,421 lines) | `make test-coverage` on ac8d88c (runs/ release checks on the RTL of ec87fef and ac8d88c); 3,247 of 3,411 on 7573c3c, 3,243 of 3,407 on 606ce3b |
+| gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` on 606ce3b (runs/ release 1.0), on 7573c3c (runs/ release checks on the RTL of 392f223), and on 3ac19d2 and ac8d88c (14 min, runs/ release checks on the RTL of ec87fef and ac8d88c) |
+| four-state run | no unknown control output after the first frame, in both Icarus cases | `make test-icarus` on 606ce3b, 7573c3c, 3ac19d2 and ac8d88c (runs/ four-state run for the method) |
 
 ## Release 1.0
 
@@ -102,22 +103,27 @@ under eviction (9), and every other item of the known issues below.
 
 ## Known issues
 
-1. Timing sign-off is not shown. With the engine EBRs in sift order (ninth round, on
-   the hardware sources of 606ce3b) the committed seed 4 meets every clock, clk_core
-   at 87.94 MHz, hold and crossings included, and seeds 1, 2 and 3 reach 81.55, 83.33
-   and 83.88 MHz (run record 2026-12-23-ninth-full-size-pnr). With the earlier
-   floorplan the same netlist met every clock on seed 1 (87.77 MHz) and gave 78.80
-   and 83.89 MHz on seeds 3 and 4, while seed 2 did not finish routing in 3 h 29 min
-   (run records of the eighth and ninth rounds). Earlier rounds reached 74.81 MHz
-   (c8394ae), 81.09 MHz (4f4f12b) and 87.66 MHz on one seed of four (13cdfa6). The
-   misses of the ninth round are 0.5 to 0.8 ns, in the probe's S4 decision of engine
-   4 (the root syndrome through the corrector's odd test and the key and allocation
-   decision into an S4 enable, 11.92 and 12.26 ns with 10.1 to 10.4 ns of routing)
-   and in the core reset, one flop whose net crossed the die into every unit (12.00
-   ns); each engine takes the core reset from a copy beside it since 392f223, which
-   has not been routed yet. Router1 takes 2 h 25 min to 2 h 38 min per seed with the EBRs in sift order,
-   against 3 to 3.5 h before. The routed netlist packs into 71,326 of 83,640
-   logic cells (85.3%).
+1. Timing sign-off is not shown. The committed seed 4 meets every clock on fa9d1f7
+   (clk_core 88.40 MHz, hold and crossings included), and seeds 1, 2 and 3 of that
+   commit reach 82.27, 80.91 and 82.50 MHz. On the current hardware (ac8d88c) no seed
+   meets clk_core: 79.78, 78.78, 81.62 and 83.26 MHz on seeds 1 to 4, and ec87fef gave
+   82.26, 75.84, 73.18 and 75.91 MHz (run record 2026-12-23-tenth-to-thirteenth-full-size-pnr).
+   The best two seeds of one netlist and flow are 88.40 and 82.50 MHz on fa9d1f7, and
+   87.77 and 83.89 MHz on the hardware of 606ce3b with the earlier floorplan (eighth
+   and ninth rounds). Since the S4 eviction
+   and read error reach their sequencers a cycle later (b66e535) the probe's S4
+   decision is off the worst paths. What limits every failing seed of fa9d1f7, ec87fef
+   and ac8d88c is the spill merge's state logic, which reads the busy flags of six
+   engines spread over the die and its own partition table RAM: 12.12 to 13.67 ns,
+   about 10 to 11.7 ns of it routing. A flop on the busy flags (ac8d88c) was placed by
+   the engine, not by the merge, and did not shorten the crossing. The next change is
+   to hold the merge, its partition RAM and a flop on each engine flag it reads in one
+   region beside the dispatcher. Behind it are the sift's rollback test into its run
+   state and the dispatcher's take (about 12 ns estimated). Six rounds since c8394ae
+   (4f4f12b, 13cdfa6, 606ce3b twice, fa9d1f7 and ac8d88c, with ec87fef) have missed
+   87.5 MHz on a second seed. Router1 takes 1 h 43 min to 1 h 57 min per seed since
+   fa9d1f7. The routed netlist of ac8d88c packs into 71,293 of 83,640 logic cells
+   (85.2%).
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
    2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
    run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
@@ -129,7 +135,10 @@ under eviction (9), and every other item of the known issues below.
    reaches 101.61 and 100.83 MHz (93.89 and 97.38 MHz in the box without an order),
    and a split of each 66-bit compare into two chains gave 96.39 and 99.58 MHz and was
    not kept, as was a trial that decides the S4 error flags at S3 (94.07 and 96.17
-   MHz, run record 2026-12-23-engine-ram-layout). The gap is in the engine: the
+   MHz, run record 2026-12-23-engine-ram-layout). With the S4 eviction and read error
+   taken a cycle later (b66e535) and the metadata RAM beside the key store it reaches
+   102.16 and 102.65 MHz, limited by the sift step from level 1 to level 2 on both
+   seeds (run record 2026-12-23-s4-decision). The gap is in the engine: the
    sift step has 6.1 to 6.7 ns of logic (4.10 to 4.26 ns of it the EBR's
    clock-to-output) before any routing, and one level per core cycle leaves no
    register to put between. Since 4f4f12b an accept or an allocation leaves S4 empty for five
@@ -168,8 +177,8 @@ under eviction (9), and every other item of the known issues below.
    0.5 to 1.5 ns clock insertion (0.9 ns short without it). The SDRAM read window
    depends on the sign of the capture clock's insertion, which nextpnr does not
    report. nextpnr times no path between a pin and its I/O register.
-7. Clock crossings: on every seed of the ninth round every crossing passes its
-   bound (83 rows, 22 clock pairs). On seed 1 the check first failed on a reset
+7. Clock crossings: on every seed of the ninth and of the eleventh to thirteenth
+   rounds every crossing passes its bound (83 rows, 22 clock pairs). On seed 1 the check first failed on a reset
    synchronizer flop that synthesis had named after the net it drives, and it now
    finds such a flop's row through the netlist (run record of the ninth round). nextpnr prints only the worst path of each clock pair, so one
    slow path leaves every other crossing of its pair unshown, and the output pins of
@@ -182,9 +191,7 @@ under eviction (9), and every other item of the known issues below.
    gate-level run of any case but few_groups; the full-size spill overflow at N = 31
    and with groups of several fragments (the whole-card runs use N = 8 and one
    fragment per group); the lock-loss and flash cases in Icarus; a PLL that keeps running at a wrong frequency while
-   unlocked; the later bottom-N and row-count change (R14); and placement and
-   routing of the query control fix of 3e8e830 and of the engine reset copies of
-   392f223, which the routed netlist of the ninth round does not have.
+   unlocked; and the later bottom-N and row-count change (R14).
 9. The row rate under eviction is not met at N = 31. With the spill unit's two
    fragment buffers (1bc3d0c) it holds 70 M rows/s up to about 0.23 M evictions/s,
    is about 67.5 M at 540,000/s and 64.8 M at 0.68 M/s, with no row lost and exact
@@ -198,6 +205,9 @@ under eviction (9), and every other item of the known issues below.
    At that size neither the scoreboard nor the eviction's wait for the sift pipeline
    can be shown to be needed: the model passes without them, because its sift writes
    at its first stage. Sift rollback, read-out, clear and flush are not modelled.
+   The model's repair writes nothing, because its memories hold true values, so it
+   cannot show the repair's write meeting a read (run record of the protocol model
+   checks).
    The link model's L1 timing window cannot be forced from the pins.
 11. Weaknesses found and not fixed: A RESET_CAUSE read now waits up to about 0.4 us
    and is exact, but a read answered just before a core reset can return a cause a
@@ -231,7 +241,11 @@ under eviction (9), and every other item of the known issues below.
    engine alone. Since 206d4fd the engine's memories and three clear-sweep registers
    start at zero in simulation only, as the bitstream leaves them. The gate-level
    build reaches the PLL models through escaped instance names, chosen by the
-   NO_INCLUDES define that only that build sets.
+   NO_INCLUDES define that only that build sets. The end-token terms of the S4 rule
+   (b66e535) cannot change the token condition, because the row kept at S4 holds the
+   issue pointer below any token, so no bench can check them; the waits of the flush
+   walk and the read-out start for an eviction decided in the cycle before are not
+   exercised by any bench.
 12. The engine's internal issue signal is high in squash cycles, although no row
    enters S1 then; the pipeline bench checks the empty S1, and an assertion on the
    signal itself would fire. The pipeline bench's rollback case depends on today's
@@ -252,8 +266,8 @@ under eviction (9), and every other item of the known issues below.
    frame aborted the query on 05e1268 (status 0x12 in place of 0x01). Query control
    drops an abort cause in the cycle of drain_finished since 3e8e830, and the case
    ack_cause passes in the CI set (run record 2026-12-23-abort-after-final-ack). That
-   fix adds paths from drain_finished to the engine clear copies (three LUT4) and has
-   not been placed and routed. ack_cause forces the core-side CRC burst net through
+   fix adds paths from drain_finished to the engine clear copies (three LUT4), which
+   are placed and routed since the eleventh round. ack_cause forces the core-side CRC burst net through
    its hierarchical name, so it does not build at gate level, and a cause at the edge
    of the write itself is checked only by the control bench. Still open: RESULT_ACK
    written in armed has no case, because armed lasts a few core cycles. A copy of

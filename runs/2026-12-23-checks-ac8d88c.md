@@ -20,7 +20,7 @@ ac8d88c.
 | planted model bugs | 3ac19d2 | `make model-planted` | 20 variants caught, each with its message | 7 min 16 s |
 | gate-level smoke | 3ac19d2, ac8d88c | `make test-gate` | few_groups on the synthesized card gives the RTL's dump | 12 min 30 s, 13 min 50 s |
 | whole-card overflow | 3ac19d2 | `make test-overflow` | overflow_below (no overflow, results exact; 256,764 evictions and 257,024 spill fragments), overflow_above (256,260 evictions) and overflow_run (260,352 evictions) with the overflow status pass | 1 h 7 min |
-| whole-card overflow | ac8d88c | `make test-overflow` | RESULT_AC8 | TIME_AC8 |
+| whole-card overflow | ac8d88c | `make test-overflow` | the same three cases pass with the same counts | 1 h 9 min |
 | spill unit bench | ac8d88c | `make -C tb/unit/spill test`, `make -C tb/unit/spill planted` | 53 passed; 24 planted faults caught, busy_low among them ("next pass too early") | 30 s, 12 s |
 
 The models describe the engine and the link, not the spill merge, so they were not

@@ -70,4 +70,57 @@ The placement picture of seed 4 of fa9d1f7 is 2026-12-23-eleventh-full-size-plac
 
 ## Thirteenth round
 
-(to be filled)
+```
+ac8d88c            target MHz     seed1     seed2     seed3     seed4
+clk_core                87.50     79.78     78.78     81.62     83.26
+clk_eth_tx             125.00    195.39    182.85    184.91    190.80
+clk_osc                 25.00    197.98    217.86    200.60    207.43
+clk_sdram              100.00    141.32    102.45    134.08    139.96
+link_a_sclk            150.00    191.94    167.08    192.42    198.41
+link_b_sclk            150.00    165.95    186.32    191.64    197.67
+rgmii_rxc              125.00    196.43    219.68    215.38    196.27
+```
+
+No seed meets clk_core. Every seed has no hold violation and passes the crossings
+check, and every other clock passes. Router1 took 1 h 44 min to 1 h 51 min per seed
+(6,250 to 6,645 s). The fit is 71,293 logic cells (85.2%) and 43,440 flip-flops, the
+same flip-flop count as fa9d1f7: synthesis merged the merge's new busy flops with
+query control's copy of the same flags.
+
+The busy flags did not leave the worst paths. On seeds 1, 2 and 4 the worst path
+now starts at the new busy flop (12.01 to 12.69 ns, 10.4 to 11.0 ns of it routing):
+the cell `busy_TRELLIS_FF_DI_Q_TRELLIS_FF_Q` is the flop whose input is an engine's
+busy flag, and the placer put it beside engine 2 at (80,52), so the flag still
+crosses the die after the flop, through the OR of the six flags, into the merge's
+CLEAR test. On seed 3 the worst path starts at the merge's own partition table RAM,
+placed at row 82 while the state logic sits at row 14 (12.25 ns, 4.26 ns of it the
+EBR's clock-to-output).
+
+```
+Info:   clk-to-q  0.40  0.40 Source engines[2].heap.busy_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:    routing  3.24  7.54 Net engine_clear_next_LUT4_Z_B_..._S1_LUT4_C_Z_LUT4_Z_C[1] (80,47) -> (45,11)
+Info:    routing  1.60 12.69 Net engine_clear_next_LUT4_Z_B_..._LUT4_D_Z (47,32) -> (50,50)
+Info: 1.65 ns logic, 11.04 ns routing
+```
+
+(seed 2; the cell and net names are those synthesis gave and do not name the unit).
+The next paths are the dispatcher's take (12.01 to 12.80 ns estimated) and the spill
+reader's stage (12.20 ns).
+
+## Outcome
+
+| Commit | clk_core, seeds 1 to 4 (MHz) | Worst path family |
+|---|---|---|
+| 606ce3b, ninth round | 81.55, 83.33, 83.88, 87.94 | S4 decision, core reset |
+| fa9d1f7 | 82.27, 80.91, 82.50, 88.40 | engine busy into the spill merge |
+| ec87fef | 82.26, 75.84, 73.18, 75.91 | engine busy into the spill merge |
+| ac8d88c | 79.78, 78.78, 81.62, 83.26 | engine flop and partition RAM into the spill merge |
+
+The S4 change did what it was for, and the committed seed 4 met every clock again on
+fa9d1f7. The spill merge took over as the limit: its state logic reads the flags of
+six engines spread over the die and its own table RAM, and a single flop on the way
+does not help when the placer puts it at the source. The fix that follows is to
+place the merge, its partition RAM and a flop on each engine flag it reads in one
+region beside the dispatcher, so that the flop is at the merge and the crossing of
+the die is a whole cycle. This is the sixth round since c8394ae that misses 87.5 MHz
+on a second seed.
