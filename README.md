@@ -66,11 +66,11 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of CI_COMMIT with an empty HOME, CI_TIME |
+| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of 419c8e0 with an empty HOME, 5 min 46 s (RTL of ac8d88c) |
 | unit testbenches | link 49, engine 3,806 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3, the pipeline bench with the rows kept at S4), Ethernet 107, drain 88, control and dispatch 166, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
-| fit | 71,212 of 83,640 logic cells (85.1%), 43,440 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| fit | 71,293 of 83,640 logic cells (85.2%), 43,440 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
 | full-size place and route | committed seed 4 meets every clock (clk_core 88.40 MHz), no hold violation, crossings pass, on fa9d1f7; seeds 1, 2 and 3 of that commit reach 80.91 to 82.50 MHz, and no seed of ec87fef (73.18 to 82.26 MHz) or of the current hardware, ac8d88c (78.78 to 83.26 MHz), meets clk_core (known issue 1); router1 1 h 43 min to 1 h 57 min per seed | `make pnr-seeds` on fa9d1f7, ec87fef and ac8d88c (runs/ tenth to thirteenth full-size placement); on the hardware of 606ce3b seed 4 met at 87.94 MHz (runs/ ninth full-size placement) |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |

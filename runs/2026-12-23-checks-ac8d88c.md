@@ -11,6 +11,7 @@ ac8d88c.
 | Check | Commit | Command | Result | Time |
 |---|---|---|---|---|
 | CI | 3ac19d2 | `.ci/run` on a clean clone with an empty HOME | 64 of 64 top-level cases, every unit bench (engine 3,806), planted faults, synthesis, pack (71,212 logic cells, 85.1%): pass | 6 min 24 s |
+| CI | 419c8e0 (RTL of ac8d88c) | `.ci/run` on a clean clone with an empty HOME | 64 of 64, every unit bench, 11 of 14 planted faults caught and 3 listed as equivalent, pack (71,293 logic cells, 85.2%): pass | 5 min 46 s |
 | row rates | 3ac19d2 | `make test-long TEST_JOBS=2` | rate_hot 70.59 M rows/s, rate_random 70.35 M, rate_evict 70.41 M at 0.612 M evictions/s (N = 8); rate_evict_n31 a listed miss at about 65 M rows/s | 3 min 17 s |
 | row rates | ac8d88c | `make test-long TEST_JOBS=2` | the same figures | 3 min 25 s |
 | line coverage | 3ac19d2 | `make test-coverage TEST_JOBS=2` | 3,255 of 3,419 lines of rtl/, 95.2% | 2 min 58 s |
