@@ -742,8 +742,10 @@ engines, which take them like rows. When every engine has reported the token, th
 unit pulses ``pass_go``, the drain reads the six engines out (Result drain) and
 answers with ``pass_done``, and the unit pulses ``pass_clear``, which clears the
 engines and the dispatcher pipeline. The next pass starts when ``busy`` of every
-engine is low, as registered in the unit a cycle later, and at least 16 cycles after
-the clear. After the pass that takes
+engine is low and at least 16 cycles after the clear. The unit joins the six busy flags
+in one flop and takes that again into a flop of its own, so it sees them two cycles
+late; the clear reaches the engines about four cycles after ``pass_clear``, and their
+busy flags reach the unit's flop two cycles after that, inside the wait of 16. After the pass that takes
 partition 1,023, or when a pass finds no fragment left, the unit pulses
 ``merge_done``, the state moves to drain and the drain sends the end frame.
 
@@ -845,6 +847,13 @@ routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 129.6 MHz on seed 2 against the 117 MHz target. On both seeds the worst path starts
 at the read port of the partition table, and on seed 1 it runs through the merge
 sequencer's test of the tail field.
+
+The merge sequencer spends three cycles on each partition it looks up: one for the
+read of the partition table, one in which the tail field is tested for zero into a
+flop, and one that acts on that test. The table's block RAMs can be placed far from
+the sequencer in the card, and the tested flop keeps their output out of its state
+logic. A pass over all 1,024 partitions then spends 3,072 cycles on look-ups, about
+35 us at 87.5 MHz.
 
 In the routed card the chain reader's path from a read word through the count of
 non-zero slots to the zero entries still owed started at the SDRAM read FIFO's block

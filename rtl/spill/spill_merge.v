@@ -62,6 +62,7 @@ module spill_merge #(
     localparam DRAIN   = 4'd10;
     localparam CLEAR   = 4'd11;
     localparam ADVANCE = 4'd12;
+    localparam LOOK    = 4'd13;
 
     localparam LAST_PARTITION = 10'd1023;
     localparam LAST_SHIFT = 4'd9;
@@ -198,12 +199,13 @@ module spill_merge #(
     reg  [3:0] shift;
     reg        abandoning;
     reg  [4:0] clear_wait;
-    reg  [5:0] busy_seen;
+    reg        busy_any;
+    reg        busy_seen;
+    reg        entry_empty;
 
     wire [9:0]  pass_limit = PASS_FRAGMENTS[9:0] >> shift;
-    wire [15:0] entry_tail = table_data[15:0];
     wire [53:0] mask_top = merge_mask & ~(merge_mask >> 1);
-    wire        watching = state >= TABLE && state <= TOKENS;
+    wire        watching = state >= TABLE && state <= TOKENS || state == LOOK;
     wire        evicting = watching && spill_request != 6'd0;
 
     always @(posedge clock or negedge reset_n) begin
@@ -228,7 +230,9 @@ module spill_merge #(
             shift <= 4'd0;
             abandoning <= 1'b0;
             clear_wait <= 5'd0;
-            busy_seen <= 6'd0;
+            busy_any <= 1'b0;
+            busy_seen <= 1'b0;
+            entry_empty <= 1'b0;
         end else begin
             merge_done <= 1'b0;
             flush_start <= 1'b0;
@@ -238,7 +242,14 @@ module spill_merge #(
             reader_abandon <= 1'b0;
             reader_marker <= 1'b0;
 
-            busy_seen <= engine_busy;
+            // The six flags are joined in one flop, wherever the placer puts it, and
+            // taken again into a flop of the merge's own, so that the wires across the
+            // die end at flops and not in the state logic.
+            busy_any <= engine_busy != 6'd0;
+            busy_seen <= busy_any;
+            // the chain head read from the partition table is tested in the cycle after
+            // it arrives, because the table's block RAM may be placed far from this logic
+            entry_empty <= table_data[15:0] == 16'd0;
             flush_seen <= flush_seen | flush_done;
             token_seen <= token_seen | token_out;
             if (clear_wait != 5'd0)
@@ -291,10 +302,13 @@ module spill_merge #(
                     end
 
                     TABLE:
+                        state <= LOOK;
+
+                    LOOK:
                         state <= ENTRY;
 
                     ENTRY:
-                        if (entry_tail == 16'd0) begin
+                        if (entry_empty) begin
                             state <= NEXT;
                         end else begin
                             if (pass_taken)
@@ -347,10 +361,11 @@ module spill_merge #(
                         end
 
                     CLEAR:
-                        // The engines' busy flags cross the die, so they are taken from a flop.
-                        // The clear reaches the engines about four cycles after pass_clear,
-                        // well inside the wait of 16.
-                        if (clear_wait == 5'd0 && busy_seen == 6'd0 && !reader_busy) begin
+                        // The engines' busy flags cross the die, so they are seen two cycles
+                        // late, through busy_any and busy_seen. The clear reaches the engines
+                        // about four cycles after pass_clear and their busy flags reach
+                        // busy_seen two cycles after that, well inside the wait of 16.
+                        if (clear_wait == 5'd0 && !busy_seen && !reader_busy) begin
                             if (!abandoning) begin
                                 state <= ADVANCE;
                             end else begin
