@@ -268,8 +268,15 @@ module dispatcher (
     wire accept = out_valid && (in_token ? token_left == 6'd0 : |(out_select & engine_in_ready));
     assign fifo_ready = !out_valid || accept;
     assign engine_in_valid = {6{out_valid}} & out_select;
-    wire [FIFO_BITS:0] reserved_next = pipeline_flush ? 0
-                                     : reserved + (take || take_merge) - accept - tag_error - filtered;
+    // The engines' in_ready flops are across the die, so accept is joined last: both
+    // counts after this cycle are formed without it and accept selects one. The keeps
+    // stop synthesis from folding accept back into the sums.
+    wire [FIFO_BITS:0] reserved_kept = reserved + (take || take_merge) - tag_error - filtered;
+    (* keep *) wire [FIFO_BITS:0] reserved_if_accept = pipeline_flush ? 0 : reserved_kept - 1'b1;
+    (* keep *) wire [FIFO_BITS:0] reserved_if_wait = pipeline_flush ? 0 : reserved_kept;
+    (* keep *) wire merge_room_if_accept = merge && !pipeline_flush && reserved_if_accept != FIFO_DEPTH;
+    (* keep *) wire merge_room_if_wait = merge && !pipeline_flush && reserved_if_wait != FIFO_DEPTH;
+    wire [FIFO_BITS:0] reserved_next = accept ? reserved_if_accept : reserved_if_wait;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -295,7 +302,7 @@ module dispatcher (
         if (!reset_n)
             merge_ready_flop <= 1'b0;
         else
-            merge_ready_flop <= merge && !pipeline_flush && reserved_next != FIFO_DEPTH;
+            merge_ready_flop <= accept ? merge_room_if_accept : merge_room_if_wait;
 
     // counted a cycle after the accept, so that the engines' in_ready ends here
     always @(posedge clock or negedge reset_n)

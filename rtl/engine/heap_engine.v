@@ -145,11 +145,19 @@ module heap_engine (
     reg  in_ready_flop;
     reg  in_ready_port;
     wire row_write = in_valid && in_ready_flop && !clear_start;
-    wire [4:0] write_pointer_next = write_pointer + {4'd0, row_write};
-    wire fifo_full_next = write_pointer_next[3:0] == retire_pointer[3:0]
-                       && write_pointer_next[4] != retire_pointer[4];
     wire clearing_next = clear_start || clearing && clear_count != 11'd1025;
-    wire in_ready_next = !clearing_next && !fifo_full_next;
+    // in_valid comes from the dispatcher across the die, so it is joined last: the
+    // ready after a write and the ready after none are formed without it. The keeps
+    // stop synthesis from folding in_valid back into the pointer sum.
+    wire [4:0] write_pointer_after = write_pointer + 5'd1;
+    wire full_after_write = write_pointer_after[3:0] == retire_pointer[3:0]
+                         && write_pointer_after[4] != retire_pointer[4];
+    wire full_after_none = write_pointer[3:0] == retire_pointer[3:0]
+                        && write_pointer[4] != retire_pointer[4];
+    (* keep *) wire ready_if_none = !clearing_next && !full_after_none;
+    (* keep *) wire ready_if_offer = in_ready_flop && !clear_start ? !clearing_next && !full_after_write
+                                                                   : ready_if_none;
+    wire in_ready_next = in_valid ? ready_if_offer : ready_if_none;
 
     // The port copy drives only in_ready and the other copy only the FIFO write, so
     // the placer can put each beside its loads. Both keeps are needed, because with

@@ -30,6 +30,11 @@ module sync_fifo #(
     wire write_enable = write_valid && write_ready;
     wire read_enable = read_valid && read_ready;
 
+    // read_ready may come from far away, so it selects between two levels formed
+    // without it; the keeps stop synthesis from folding it back into the sums
+    (* keep *) wire [ADDRESS_BITS:0] level_if_read = level + write_enable - 1'b1;
+    (* keep *) wire [ADDRESS_BITS:0] level_if_none = level + write_enable;
+
     always @(posedge clock) begin
         if (write_enable)
             memory[write_pointer] <= write_data;
@@ -49,7 +54,7 @@ module sync_fifo #(
                 write_pointer <= write_pointer + 1'b1;
             if (read_enable)
                 read_pointer <= read_pointer + 1'b1;
-            level <= level + write_enable - read_enable;
+            level <= read_enable ? level_if_read : level_if_none;
         end
     end
 
