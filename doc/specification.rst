@@ -1330,7 +1330,9 @@ value of the cycle before the request. An access to FLASH_DATA waits until the b
 sent, and a RESET_CONTROL write waits until 32 core cycles have passed since the
 previous one, so that two pulses are not merged on their way to the oscillator
 clock. The register file also counts ROWS_IN (one cycle after the engine takes the
-row, from a flop of the dispatcher), EVICTIONS and ECC_CORRECTED, holds the
+row, from a flop of the dispatcher), EVICTIONS and ECC_CORRECTED (each a cycle after
+its engine events, which it takes into flops first because the engines are spread
+over the die), holds the
 ECC_INJECT fields and drives one ``inject_arm`` per engine. A RESET_CAUSE read raises
 ``cause_clear_request`` and waits. The reset controller takes the cause bits named by
 ``cause_clear_mask`` (every defined bit) into a register of its own in one oscillator

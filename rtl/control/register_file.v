@@ -241,6 +241,20 @@ module register_file #(
         end
     end
 
+    // The engines' event pulses come from across the die, so they are taken into flops
+    // here before they are counted, and each counter runs a cycle behind its events.
+    reg [5:0] evict_seen;
+    reg [5:0] fixed_seen;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            evict_seen <= 6'd0;
+            fixed_seen <= 6'd0;
+        end else begin
+            evict_seen <= engine_evict;
+            fixed_seen <= engine_ecc_fixed;
+        end
+
     // query registers and counters
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -283,13 +297,13 @@ module register_file #(
                 ack_refused <= 32'd0;
             end else begin
                 rows_in <= rows_in + row_dispatched;
-                evictions <= evictions + {29'd0, count_of(engine_evict)};
+                evictions <= evictions + {29'd0, count_of(evict_seen)};
                 if (write_to(RESULT_ACK) && ack_backwards)
                     ack_refused <= ack_refused + 1'b1;
                 else if (write_to(RESULT_ACK))
                     result_ack <= data[15:0];
             end
-            ecc_corrected <= ecc_corrected + {29'd0, count_of(engine_ecc_fixed)};
+            ecc_corrected <= ecc_corrected + {29'd0, count_of(fixed_seen)};
         end
     end
 
