@@ -889,7 +889,11 @@ Command and data paths
 
 The core side reaches the SDRAM domain through three ``async_fifo`` instances: a
 command FIFO of 16 commands and write and read FIFOs of 512 words (one EBR each).
-Write words may be sent before or after their command. A write command is held on
+Write words may be sent before or after their command. The write FIFO's full flag is
+a flop, because the spill unit that fills it may be placed far from the controller: it
+holds whether the FIFO is full after the cycle, found from the read pointer seen in
+that cycle. The read pointer only moves on, so the flag may stay high a cycle longer
+than the FIFO is full and never shows room that is not there. A write command is held on
 the core side until all its words are in the write FIFO, so a write burst does not
 wait for data. A read command starts only when the read FIFO has room for 66 words
 beyond those already in it or on their way, so no read data is dropped and

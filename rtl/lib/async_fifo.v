@@ -1,6 +1,8 @@
 module async_fifo #(
     parameter WIDTH = 32,
-    parameter ADDRESS_BITS = 4
+    parameter ADDRESS_BITS = 4,
+    // 1: write_ready leaves from a flop, for a writer across the die
+    parameter REGISTERED_FULL = 0
 ) (
     input  wire             reset_n,
 
@@ -53,11 +55,35 @@ module async_fifo #(
     // write side, full found by comparing Gray codes so that no conversion sits before write_ready
     wire [ADDRESS_BITS:0] read_pointer_gray_synced;
     wire [ADDRESS_BITS:0] write_pointer_next = write_pointer + 1'b1;
-    wire write_full = write_pointer_gray ==
+    wire [ADDRESS_BITS:0] read_pointer_gray_full =
         {~read_pointer_gray_synced[ADDRESS_BITS:ADDRESS_BITS-1], read_pointer_gray_synced[ADDRESS_BITS-2:0]};
+    wire write_full_now = write_pointer_gray == read_pointer_gray_full;
+    wire write_full;
+    wire write_enable = write_valid && write_ready;
+
+    generate
+        if (REGISTERED_FULL) begin : registered_full
+            // Full after this cycle, from the read pointer seen in this cycle. The read
+            // pointer only moves on, so the flop may read full a cycle longer than the
+            // FIFO is, and never reads room that is not there. write_valid comes from
+            // the writer, so it selects last between two results formed without it.
+            (* keep *) wire full_if_write = to_gray(write_pointer_next) == read_pointer_gray_full;
+            (* keep *) wire full_if_none = write_full_now;
+            reg full_flop;
+
+            always @(posedge write_clock or negedge write_reset_n)
+                if (!write_reset_n)
+                    full_flop <= 1'b0;
+                else
+                    full_flop <= write_enable ? full_if_write : full_if_none;
+
+            assign write_full = full_flop;
+        end else begin : combinational_full
+            assign write_full = write_full_now;
+        end
+    endgenerate
 
     assign write_ready = read_side_up && !write_full;
-    wire write_enable = write_valid && write_ready;
 
     always @(posedge write_clock) begin
         if (write_enable)

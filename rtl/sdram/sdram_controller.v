@@ -62,7 +62,8 @@ module sdram_controller (
     wire        data_ready;
     wire [31:0] data_word;
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(32), .ADDRESS_BITS(DATA_ADDRESS_BITS)) write_fifo (
+    // the spill writer that fills this FIFO may be placed far from it
+    async_fifo #(.WIDTH(32), .ADDRESS_BITS(DATA_ADDRESS_BITS), .REGISTERED_FULL(1)) write_fifo (
         .reset_n(reset_n),
         .write_clock(clock_core),
         .write_valid(write_valid && write_ready),
