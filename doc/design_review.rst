@@ -125,11 +125,10 @@ open until its test exists and passes.
        engine's placed one by
        one in sift order, the
        metadata RAM beside
-       the key store (fa9d1f7
-       and ac8d88c, run record
-       of the tenth to
-       thirteenth full-size
-       placement)
+       the key store (98aa7fb,
+       run record of the
+       fourteenth to sixteenth
+       full-size placement)
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -157,20 +156,18 @@ open until its test exists and passes.
        record S4 decision),
        limited by the sift
        step; the routed card
-       meets 87.5 MHz on the
-       committed seed 4 of
-       fa9d1f7 (88.40 MHz),
-       not on seeds 1 to 3
-       (80.91 to 82.50 MHz),
-       and on no seed of
-       ac8d88c (78.78 to
-       83.26 MHz), limited by
-       the spill merge, not
-       the sift step (9.84 to
-       11.25 ns estimated into
-       the level RAMs); run
-       record of the tenth to
-       thirteenth full-size
+       meets 87.5 MHz on seed
+       1 of 98aa7fb (87.73
+       MHz), not on seeds 2 to
+       4 (76.94 to 82.60 MHz),
+       limited by the spill
+       merge's request test,
+       not the sift step
+       (9.92 to 11.15 ns
+       estimated into the
+       level RAMs); run record
+       of the fourteenth to
+       sixteenth full-size
        placement
    * - R14
      - medium

@@ -54,7 +54,7 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the tenth to thirteenth full-size placement, the S4 decision, the release checks on
+the fourteenth to sixteenth full-size placement, the tenth to thirteenth full-size placement, the S4 decision, the release checks on
 the RTL of ec87fef and ac8d88c, the release checks on the RTL of 392f223, the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
 release 1.0, the eighth, seventh and sixth full-size placement, the third and second engine timing, the row rate under eviction with two fragment buffers, the fifth and fourth full-size
 placement, the row rate under eviction, the spill store overflow at full size on the
@@ -72,7 +72,7 @@ Met, with the run that shows it:
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
 | fit | 71,293 of 83,640 logic cells (85.2%), 43,440 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
-| full-size place and route | committed seed 4 meets every clock (clk_core 88.40 MHz), no hold violation, crossings pass, on fa9d1f7; seeds 1, 2 and 3 of that commit reach 80.91 to 82.50 MHz, and no seed of ec87fef (73.18 to 82.26 MHz) or of the current hardware, ac8d88c (78.78 to 83.26 MHz), meets clk_core (known issue 1); router1 1 h 43 min to 1 h 57 min per seed | `make pnr-seeds` on fa9d1f7, ec87fef and ac8d88c (runs/ tenth to thirteenth full-size placement); on the hardware of 606ce3b seed 4 met at 87.94 MHz (runs/ ninth full-size placement) |
+| full-size place and route | on 98aa7fb seed 1 meets every clock (clk_core 87.73 MHz), no hold violation, crossings pass, and seeds 2, 3 and the committed seed 4 reach 82.60, 81.04 and 76.94 MHz (known issue 1); on fa9d1f7 the committed seed 4 met (88.40 MHz) and seeds 1 to 3 did not; router1 1 h 51 min to 2 h 18 min per seed | `make pnr-seeds` on 98aa7fb (runs/ fourteenth to sixteenth full-size placement) and on fa9d1f7 (runs/ tenth to thirteenth full-size placement) |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
@@ -103,27 +103,26 @@ under eviction (9), and every other item of the known issues below.
 
 ## Known issues
 
-1. Timing sign-off is not shown. The committed seed 4 meets every clock on fa9d1f7
-   (clk_core 88.40 MHz, hold and crossings included), and seeds 1, 2 and 3 of that
-   commit reach 82.27, 80.91 and 82.50 MHz. On the current hardware (ac8d88c) no seed
-   meets clk_core: 79.78, 78.78, 81.62 and 83.26 MHz on seeds 1 to 4, and ec87fef gave
-   82.26, 75.84, 73.18 and 75.91 MHz (run record 2026-12-23-tenth-to-thirteenth-full-size-pnr).
-   The best two seeds of one netlist and flow are 88.40 and 82.50 MHz on fa9d1f7, and
-   87.77 and 83.89 MHz on the hardware of 606ce3b with the earlier floorplan (eighth
-   and ninth rounds). Since the S4 eviction
-   and read error reach their sequencers a cycle later (b66e535) the probe's S4
-   decision is off the worst paths. What limits every failing seed of fa9d1f7, ec87fef
-   and ac8d88c is the spill merge's state logic, which reads the busy flags of six
-   engines spread over the die and its own partition table RAM: 12.12 to 13.67 ns,
-   about 10 to 11.7 ns of it routing. A flop on the busy flags (ac8d88c) was placed by
-   the engine, not by the merge, and did not shorten the crossing. The next change is
-   to hold the merge, its partition RAM and a flop on each engine flag it reads in one
-   region beside the dispatcher. Behind it are the sift's rollback test into its run
-   state and the dispatcher's take (about 12 ns estimated). Six rounds since c8394ae
-   (4f4f12b, 13cdfa6, 606ce3b twice, fa9d1f7 and ac8d88c, with ec87fef) have missed
-   87.5 MHz on a second seed. Router1 takes 1 h 43 min to 1 h 57 min per seed since
-   fa9d1f7. The routed netlist of ac8d88c packs into 71,293 of 83,640 logic cells
-   (85.2%).
+1. Timing sign-off is not shown: no commit has met every clock on two seeds of one
+   round. On 98aa7fb seed 1 meets every clock (clk_core 87.73 MHz, hold and crossings
+   included) and seeds 2, 3 and the committed seed 4 reach 82.60, 81.04 and 76.94 MHz
+   (run record 2026-12-23-fourteenth-to-sixteenth-full-size-pnr). Before that the
+   committed seed 4 met on fa9d1f7 (88.40 MHz) with seeds 1 to 3 at 80.91 to 82.50 MHz,
+   and the hardware of 606ce3b met on one seed at 87.77 and 87.94 MHz in two rounds.
+   98aa7fb takes the engines' busy flags and the partition table's tail test into flops
+   before the spill merge's state logic, lets the far ready and valid of the dispatcher
+   and the engines select last, and registers the event pulses and the SDRAM write
+   FIFO's full flag, which removed every worst-path family of ac8d88c. What limits
+   seeds 2 to 4 of 98aa7fb is one family: an engine's spill request flop, across the
+   die (5.3 to 5.5 ns), into the merge's combinational abandon test and on through its
+   state logic (12.11 to 13.00 ns). d48ba4e takes the requests into flops at the merge
+   and simplifies the writer's round robin that reads the same flags; its round had
+   not finished when this was written. Behind that family, the engines' own paths (the
+   sift's rollback test and the token test) reach 12.05 to 12.76 ns estimated on the
+   failing seeds, about 11.6 to 12.3 ns in nextpnr. Router1 takes 1 h 51 min to
+   2 h 18 min per seed. The routed netlist of 98aa7fb packs into 71,070 of 83,640 logic
+   cells (85.0%). A region of the floorplan for the spill unit left nextpnr's legaliser
+   running for 20 to 45 minutes on every seed and was dropped; the cause was not found.
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
    2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
    run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
@@ -245,7 +244,11 @@ under eviction (9), and every other item of the known issues below.
    (b66e535) cannot change the token condition, because the row kept at S4 holds the
    issue pointer below any token, so no bench can check them; the waits of the flush
    walk and the read-out start for an eviction decided in the cycle before are not
-   exercised by any bench.
+   exercised by any bench. The spill merge's wait for its request flops before a
+   pass's read-out (8af3b44) cannot change the outcome, since an engine passes no
+   token while it evicts, and no bench or planted fault checks it. The dispatcher
+   and engine input rewrites of 01e1601 are meant to keep every cycle as before; the
+   benches pass, and a formal equivalence run of the dispatcher did not decide.
 12. The engine's internal issue signal is high in squash cycles, although no row
    enters S1 then; the pipeline bench checks the empty S1, and an assertion on the
    signal itself would fire. The pipeline bench's rollback case depends on today's
