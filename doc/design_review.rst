@@ -156,12 +156,15 @@ open until its test exists and passes.
        record S4 decision),
        limited by the sift
        step; the routed card
-       meets 87.5 MHz on seed
-       1 of 98aa7fb (87.73
-       MHz), not on seeds 2 to
-       4 (76.94 to 82.60 MHz),
-       limited by the spill
-       merge's request test,
+       meets 87.5 MHz on the
+       committed seed 6 and on
+       seed 1 of 98aa7fb
+       (89.87 and 87.73 MHz),
+       not on seeds 2 to 5, 7
+       and 8 (76.94 to 86.40
+       MHz), limited by the
+       spill merge's request
+       test,
        not the sift step
        (9.92 to 11.15 ns
        estimated into the

@@ -37,7 +37,7 @@ Outside CI:
 | make release | `make ci`, then the long, coverage, Icarus, gate-level, model and whole-card overflow runs, then `make pnr-seeds`; every result of a release from the committed files (about 5 h on 15 cores) |
 | make pnr SEED=n | full placement (with the floorplan of flow/floorplan.py) and routing of the card, summary and placement PNG |
 | make place SEED=n | placement alone, with the worst core paths estimated from the placed netlist (scripts/placed_paths.py) |
-| make pnr-seeds | the committed seed 4 and seeds 1, 2 and 3 side by side, each with its routed net delays, routing arcs per region (scripts/route_usage.py) and summary |
+| make pnr-seeds | the committed seed 6 and seeds 1 to 4 side by side, each with its routed net delays, routing arcs per region (scripts/route_usage.py) and summary |
 | make crossings SEED=n | every clock crossing of the routed seed against its bound in flow/crossings.tsv |
 | make hold-check | three small routed designs that show what nextpnr's hold check reports |
 | make flash SEED=n | golden and update images from the routed configuration of that seed, combined with ecpmulti (update at 0x400000) and checked by scripts/flash_image.py |
@@ -54,7 +54,7 @@ Outside CI:
 ## Status
 
 Figures below name the commit or run that made them. The run records are in runs/:
-the fourteenth to sixteenth full-size placement, the tenth to thirteenth full-size placement, the S4 decision, the release checks on
+the fourteenth to sixteenth full-size placement, the release checks on f048a41 and its revert, the tenth to thirteenth full-size placement, the S4 decision, the release checks on
 the RTL of ec87fef and ac8d88c, the release checks on the RTL of 392f223, the ninth full-size placement, the engine RAM layout, the abort after the final RESULT_ACK,
 release 1.0, the eighth, seventh and sixth full-size placement, the third and second engine timing, the row rate under eviction with two fragment buffers, the fifth and fourth full-size
 placement, the row rate under eviction, the spill store overflow at full size on the
@@ -66,13 +66,13 @@ Met, with the run that shows it:
 
 | Item | Figure | Run |
 |---|---|---|
-| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of 419c8e0 with an empty HOME, 5 min 46 s (RTL of ac8d88c) |
+| top-level testbench, CI set (Verilator) | 64 passed, 0 failed, among them groups_700 (spill and merge), the PLL lock-loss cases, lane_offset, the flash cases, and the cases of requests that meet (register_pairs, abort_results, reset_cause_delay, retry_new_source, mac_during_drain, host_move_results, arm_abort, abort_core_reset, result_ack_run, resend_pair, core_reset_twice, link_counters, ack_cause) | `.ci/run` on a clean clone of cddfa58 with an empty HOME, 8 min 55 s (RTL of 98aa7fb, as the current commit) |
 | unit testbenches | link 49, engine 3,806 (sift, engine, replay and pipeline benches, replay on seeds 1 to 3, the pipeline bench with the rows kept at S4), Ethernet 107, drain 88, control and dispatch 166, SDRAM 24, spill and merge 53, SEC-DED 67,328 checks passed | same run |
 | model unit tests | 37 passed, and the flash image check's self-test | same run |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent with their reasons in tests/mutants.tsv | same run |
-| fit | 71,293 of 83,640 logic cells (85.2%), 43,440 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
+| fit | 71,070 of 83,640 logic cells (85.0%), 43,457 flip-flops, 187 of 208 EBRs, 117 of 205 user I/O plus three flash pins | pack step of the same run |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check, and the routed run of c8394ae, seed 4 |
-| full-size place and route | on 98aa7fb seed 1 meets every clock (clk_core 87.73 MHz), no hold violation, crossings pass, and seeds 2, 3 and the committed seed 4 reach 82.60, 81.04 and 76.94 MHz (known issue 1); on fa9d1f7 the committed seed 4 met (88.40 MHz) and seeds 1 to 3 did not; router1 1 h 51 min to 2 h 18 min per seed | `make pnr-seeds` on 98aa7fb (runs/ fourteenth to sixteenth full-size placement) and on fa9d1f7 (runs/ tenth to thirteenth full-size placement) |
+| full-size place and route | the netlist of the current RTL meets every clock, with no hold violation and the crossings passing, on the committed seed 6 (clk_core 89.87 MHz) and on seed 1 (87.73 MHz); seeds 2, 3, 4, 5, 7 and 8 reach 82.60, 81.04, 76.94, 86.40, 81.08 and 83.76 MHz (known issue 1); router1 1 h 51 min to 2 h 27 min per seed | `make pnr-seeds` (seeds 1 to 4) and `make pnr-seed-5` to `pnr-seed-8` on 98aa7fb, whose RTL, constraints and flow are those of the current commit (runs/ fourteenth to sixteenth full-size placement); the round was not repeated on the current commit |
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | boot flash image | golden at 0 and update at 0x400000, 2,361,443 bytes each, told apart by USERCODE, layout check passes and fails on an update at 0x380000 | `make flash SEED=4` on the routed configuration of c8394ae (runs/ flash image) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush, 43.9 M cycles, 115 s | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69, seed 1 (runs/ spill overflow at full size) |
@@ -103,26 +103,26 @@ under eviction (9), and every other item of the known issues below.
 
 ## Known issues
 
-1. Timing sign-off is not shown: no commit has met every clock on two seeds of one
-   round. On 98aa7fb seed 1 meets every clock (clk_core 87.73 MHz, hold and crossings
-   included) and seeds 2, 3 and the committed seed 4 reach 82.60, 81.04 and 76.94 MHz
-   (run record 2026-12-23-fourteenth-to-sixteenth-full-size-pnr). Before that the
-   committed seed 4 met on fa9d1f7 (88.40 MHz) with seeds 1 to 3 at 80.91 to 82.50 MHz,
-   and the hardware of 606ce3b met on one seed at 87.77 and 87.94 MHz in two rounds.
-   98aa7fb takes the engines' busy flags and the partition table's tail test into flops
-   before the spill merge's state logic, lets the far ready and valid of the dispatcher
-   and the engines select last, and registers the event pulses and the SDRAM write
-   FIFO's full flag, which removed every worst-path family of ac8d88c. What limits
-   seeds 2 to 4 of 98aa7fb is one family: an engine's spill request flop, across the
-   die (5.3 to 5.5 ns), into the merge's combinational abandon test and on through its
-   state logic (12.11 to 13.00 ns). d48ba4e takes the requests into flops at the merge
-   and simplifies the writer's round robin that reads the same flags; its round had
-   not finished when this was written. Behind that family, the engines' own paths (the
-   sift's rollback test and the token test) reach 12.05 to 12.76 ns estimated on the
-   failing seeds, about 11.6 to 12.3 ns in nextpnr. Router1 takes 1 h 51 min to
-   2 h 18 min per seed. The routed netlist of 98aa7fb packs into 71,070 of 83,640 logic
-   cells (85.0%). A region of the floorplan for the spill unit left nextpnr's legaliser
-   running for 20 to 45 minutes on every seed and was dropped; the cause was not found.
+1. Timing sign-off is shown on two seeds of one netlist, but with little margin and
+   on two of eight seeds. The netlist of 98aa7fb, whose RTL, constraints and flow the
+   current commit has, meets every clock with hold and crossings on seed 6 (clk_core
+   89.87 MHz, 0.302 ns slack), now the committed seed, and on seed 1 (87.73 MHz, 0.031
+   ns). Seeds 2, 3, 4, 5, 7 and 8 miss clk_core at 82.60, 81.04, 76.94, 86.40, 81.08
+   and 83.76 MHz (run record 2026-12-23-fourteenth-to-sixteenth-full-size-pnr). The
+   round was run with seed 4 committed and seeds 5 to 8 beside it; it was not repeated
+   on the current commit, whose netlist is the same. What limits the six failing seeds
+   is one family: an engine's spill request flop, across the die (5.3 to 5.5 ns), into
+   the spill merge's combinational abandon test and on through its state logic (11.57
+   to 13.00 ns). Two commits that take the requests into flops at the merge and
+   simplify the writer's round robin (8af3b44 and d48ba4e) pass the CI set; their
+   round had not finished when the current commit was made, so they are reverted here
+   and not yet measured. Behind that family, the engines' own paths (the sift's
+   rollback test and the token test) reach 12.0 to 12.8 ns estimated on the failing
+   seeds, about 11.6 to 12.4 ns in nextpnr, so the margin of the card rests on the
+   engine (known issue 2). Router1 takes 1 h 51 min to 2 h 27 min per seed. The routed
+   netlist packs into 71,070 of 83,640 logic cells (85.0%). A region of the floorplan
+   for the spill unit left nextpnr's legaliser running for 20 to 45 minutes on every
+   seed and was dropped; the cause was not found.
 2. The heap engine alone reaches 101.28 and 97.91 MHz out of context on seeds 1 and
    2 with the corrector structure kept in 61d7cb3 (98.11 and 99.08 MHz on 4f4f12b;
    run records 2026-12-22-engine-timing-second and -third) against the 117 MHz
@@ -244,9 +244,7 @@ under eviction (9), and every other item of the known issues below.
    (b66e535) cannot change the token condition, because the row kept at S4 holds the
    issue pointer below any token, so no bench can check them; the waits of the flush
    walk and the read-out start for an eviction decided in the cycle before are not
-   exercised by any bench. The spill merge's wait for its request flops before a
-   pass's read-out (8af3b44) cannot change the outcome, since an engine passes no
-   token while it evicts, and no bench or planted fault checks it. The dispatcher
+   exercised by any bench. The dispatcher
    and engine input rewrites of 01e1601 are meant to keep every cycle as before; the
    benches pass, and a formal equivalence run of the dispatcher did not decide.
 12. The engine's internal issue signal is high in squash cycles, although no row

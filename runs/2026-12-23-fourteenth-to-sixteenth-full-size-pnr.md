@@ -92,7 +92,6 @@ seed 3   10.25 10.50 10.72  9.92 10.72 10.49
 seed 4   10.70 10.57 10.53 10.55 10.49 10.71
 ```
 
-The placement picture of seed 1 is 2026-12-23-fifteenth-full-size-placement.png.
 
 Checks on the RTL of 98aa7fb before the round: `make lint` clean, `make test` (top-level
 CI set 64 passed, engine 3,806, spill 53 and every other unit bench passed), spill
@@ -100,6 +99,31 @@ planted faults 24 of 24 caught. A yosys equivalence run of the old and new dispa
 (`equiv_make`, `equiv_simple`, `equiv_induct` with `-seq 2`) left one of 7,475 cells
 unproven (`stage_valid[4]`), and with `-seq 6` did not finish within 25 minutes; it
 is not counted as a proof, and the cycle-equal claim of 01e1601 rests on the benches.
+
+### Seeds 5 to 8 of the same netlist
+
+The same netlist (identical `card_top.json`, checked by its MD5 sum) was placed and
+routed on seeds 5 to 8 side by side with the round, with `make -k -j4 pnr-seed-5
+pnr-seed-6 pnr-seed-7 pnr-seed-8`, to see how the seeds spread:
+
+```
+98aa7fb            target MHz     seed5     seed6     seed7     seed8
+clk_core                87.50     86.40     89.87     81.08     83.76
+clk_eth_tx             125.00    188.93    184.09    184.91    168.01
+clk_osc                 25.00    155.35    136.35    152.67    150.33
+clk_sdram              100.00    141.68    142.43    108.35     98.77
+link_a_sclk            150.00    181.13    168.10    176.49    181.79
+link_b_sclk            150.00    179.95    186.05    183.82    171.61
+rgmii_rxc              125.00    173.67    199.04    176.15    188.64
+result                             FAIL      pass      FAIL      FAIL
+```
+
+Seed 6 meets every clock (clk_core by 0.302 ns), with no hold violation and the
+crossings check passing. Router1 took 7,765 to 8,801 s per seed, with eight place and
+route runs and the simulations sharing the machine. The worst core path of seeds 5, 7
+and 8 is the request family of seeds 2 to 4 (11.57, 12.33 and 11.94 ns). Two of the
+eight seeds of 98aa7fb meet every clock: 1 and 6. The placement picture of seed 6 is
+2026-12-23-fifteenth-full-size-placement.png.
 
 ## Sixteenth round (d48ba4e)
 
@@ -110,4 +134,23 @@ The RTL of the round is that of d48ba4e but for one comment. Checks before the r
 `make lint` clean, `make test` passed (64 top-level cases), spill unit bench 53 passed,
 planted faults 24 of 24 caught.
 
-Result: the round was still routing when this record was written.
+The round had not finished when the work was landed: after 6,800 s of router1 every
+seed still had 19,000 to 22,000 overused wires, where the fifteenth round's seeds had
+about 2,000 at the same time, with eight place and route runs and the release
+simulations sharing the machine. It has no result here.
+
+## Outcome
+
+| Commit | clk_core (MHz) | Worst path family of the failing seeds |
+|---|---|---|
+| ac8d88c | 79.78, 78.78, 81.62, 83.26 (seeds 1 to 4) | busy flop and partition RAM into the spill merge |
+| 98aa7fb | 87.73, 82.60, 81.04, 76.94, 86.40, 89.87, 81.08, 83.76 (seeds 1 to 8) | spill requests into the merge's abandon test |
+| d48ba4e | not finished | |
+
+The flops of 98aa7fb removed every worst-path family of ac8d88c, and two of the eight
+seeds of its netlist meet every clock with hold and crossings. The committed seed is
+now 6, with seed 1 as the second. Since the sixteenth round has no result, the
+commit that lands reverts 8af3b44 and d48ba4e, so that the RTL, constraints and flow
+are those of 98aa7fb and `make pnr-seeds` places the netlist that was measured; the
+round was not repeated on that commit. The reverted changes pass the CI set and wait
+for their round.
