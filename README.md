@@ -54,11 +54,9 @@ Outside CI:
 
 ## Status
 
-Every figure in this table comes from `make release` on a clean clone of 756949b,
-with build/ empty at the start (run record 2026-12-24-release-run), unless its
-row names another run. That run's crossings check failed on every seed (known issue
-7), so 756949b is not a release; the commits since it change the crossings table, the
-place-and-route verdict, the release target, documents and models, not the RTL.
+Every figure in this table comes from `make release` on a clean clone of 7d28305,
+release 1.1, with build/ empty at the start (run record 2026-12-24-release-1.1), unless
+its row names another run.
 
 | Item | Figure | Command and target |
 |---|---|---|
@@ -75,9 +73,9 @@ place-and-route verdict, the release target, documents and models, not the RTL.
 | line coverage of rtl/ over the CI set | 95.5% (3,385 of 3,546 lines) | `make test-coverage`, 90% |
 | gate-level smoke test | few_groups on the synthesized card gives the same dump as the RTL | `make test-gate` |
 | four-state run | no unknown control output after the first frame, in both Icarus cases (few_groups, retrain_early) | `make test-icarus` |
-| protocol model checks | link 5.21 M states, engine 1.69 M and 1.89 M states; 4 link and 16 engine planted variants caught | `make model`, `make model-planted` |
-| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed count (overflow_below, 256,765 evictions counted), overflow status 0x02 above it in the flush (overflow_above, 256,260) and during a run (overflow_run, 260,352) | `make test-overflow` |
-| full-size place and route | every clock with no hold violation on the committed seed 4 (clk_core 89.03 MHz) and on seed 3 (89.70 MHz); seeds 1 and 2 reach 85.27 and 84.01 MHz (known issue 1); the crossings check failed on every seed for a missing row, and passes on all four with the row added (known issue 7); router1 2 h 6 min to 2 h 17 min per seed | `make pnr-seeds`, every clock on the committed seed and one of three others |
+| protocol model checks | link 5.21 M states, engine 2.11 M, 2.32 M and 0.57 M states (one set, two sets, one slot); 4 link and 20 engine planted variants caught | `make model`, `make model-planted` |
+| spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed count (overflow_below, 256,765 evictions counted, 4,562 s), overflow status 0x02 above it in the flush (overflow_above, 256,260) and during a run (overflow_run, 260,352) | `make test-overflow` |
+| full-size place and route | every clock with no hold violation on the committed seed 4 (clk_core 89.03 MHz) and on seed 3 (89.70 MHz); seeds 1 and 2 reach 85.27 and 84.01 MHz (known issue 1); crossings pass on all four seeds (85 rows, 22 clock pairs); router1 2 h 5 min to 2 h 17 min per seed | `make pnr-seeds`, every clock on the committed seed and one of three others |
 | boot flash image | golden at 0 and update at 0x400000 from seed 4, identities 0x514F4347 and 0x514F4355 read back from the bitstreams, layout check passes | `make flash` |
 
 Figures from other runs:
@@ -95,11 +93,16 @@ Figures from other runs:
 
 ## Release 1.1
 
-Release 1.1 is not recorded yet. The release run on 756949b passed every check but
-the crossings check of the place-and-route seeds, which failed for a missing row of
-the new reconfiguration output, and the release target did not fail on it (run
-record 2026-12-24-release-run). Both faults are fixed, and the release run is to
-be repeated on the commit with the fixes.
+Release 1.1 is commit 7d28305, on which `make release` ran from a clean clone with an
+empty build folder and passed every check (run record 2026-12-24-release-1.1). Met:
+clean-clone CI (73 cases, lock_loss_eth a listed miss), line coverage 95.5%, the
+gate-level smoke test, the four-state run, every row rate of the long set and the
+eviction sweep, the row rate at N = 31 at 0.562 M evictions/s (rate_evict_n31_540,
+70.45 M rows/s), the model checks, the whole-card overflow run, every clock with hold
+and crossings on the committed seed 4 and on seed 3, the IMAGE identity of both flash
+images, the reconfiguration request and the error byte of a cut frame. Not met: timing
+on seeds 1 and 2 (known issue 1), the heap engine's out-of-context margin (2),
+lock_loss_eth (9), and every other item of the known issues below.
 
 ## Release 1.0
 
@@ -115,20 +118,18 @@ under eviction (9), and every other item of the known issues below.
 
 ## Known issues
 
-1. Timing sign-off has little margin. In the release run on 756949b, whose RTL the
-   current commit has, every clock is met with no hold violation on the committed
-   seed 4 (clk_core 89.03 MHz) and on seed 3 (89.70 MHz); seeds 1 and 2 miss clk_core
-   at 85.27 and 84.01 MHz (run record 2026-12-24-release-run). The crossings check of
-   that run failed (known issue 7), so sign-off on this RTL stands on the re-check of
-   its routings, not on a passing run. The seeds that fail stop inside an engine, on
-   the sift step and the sift's rollback test, so the margin of the card rests on the
-   engine (known issue 2). On c28794c the seventeenth round repeated the sixteenth
-   exactly (90.65, 86.71, 87.44 and 89.18 MHz on seeds 4, 1, 2 and 3), and on 98aa7fb
-   seed 8 missed clk_sdram as well (98.77 MHz against 100 MHz); no seed of the
-   release run or the seventeenth round misses it. Router1 takes 1 h 51 min to 2 h 42
-   min per seed. The routed netlist packs into 71,525 of 83,640 logic cells (85.5%).
-   A region of the floorplan for the spill unit left nextpnr's legaliser running for
-   20 to 45 minutes on every seed and was dropped; the cause was not found.
+1. Timing sign-off has little margin. In the release 1.1 run on 7d28305 every clock is
+   met with no hold violation and every crossing passes on the committed seed 4
+   (clk_core 89.03 MHz) and on seed 3 (89.70 MHz); seeds 1 and 2 miss clk_core at
+   85.27 and 84.01 MHz (run record 2026-12-24-release-1.1). The seeds that fail stop
+   inside an engine, on the sift's word syndrome and the free-heap pool's write data,
+   so the margin of the card rests on the engine (known issue 2). On c28794c the
+   seventeenth round gave 90.65, 86.71, 87.44 and 89.18 MHz on seeds 4, 1, 2 and 3,
+   and on 98aa7fb seed 8 missed clk_sdram as well (98.77 MHz against 100 MHz); no seed
+   of either release run or the seventeenth round misses it. Router1 takes 1 h 51 min
+   to 2 h 42 min per seed. The routed netlist packs into 71,525 of 83,640 logic cells
+   (85.5%). A region of the floorplan for the spill unit left nextpnr's legaliser
+   running for 20 to 45 minutes on every seed and was dropped; the cause was not found.
 2. The heap engine alone misses its 117 MHz out-of-context margin target. With its
    block RAMs where the card's floorplan puts them it reaches 98.03 to 99.58 MHz on
    seeds 1 to 4 of c28794c and 98.43 to 100.13 MHz on seeds 1 to 3 of aa06a01, and
@@ -177,14 +178,13 @@ under eviction (9), and every other item of the known issues below.
    depends on the sign of the capture clock's insertion, which nextpnr does not
    report. nextpnr times no path between a pin and its I/O register.
 7. Clock crossings: the release run on 756949b failed the crossings check on all four
-   seeds, because the new reconfiguration output (reconfigure_n, clk_core to a pin)
-   had no row in flow/crossings.tsv, and its place-and-route verdict and exit status
-   did not show it. Row P5 now covers the pin, a seed passes the verdict only with its
-   crossings passed, and the seed rule writes its summary after a failing crossings
-   check. With P5, the check on that run's routed logs passes on all four seeds (85
-   rows, 22 clock pairs); no new routing has been run with it (run record
-   2026-12-24-release-run). On seed 1 of the ninth round the check first failed on a
-   reset synchronizer flop that synthesis had named after the net it drives, and it
+   seeds, because the reconfiguration output (reconfigure_n, clk_core to a pin) had no
+   row in flow/crossings.tsv, and its place-and-route verdict and exit status did not
+   show it (run record 2026-12-24-release-run). Row P5 now covers the pin, a seed
+   passes the verdict only with its crossings passed, and the seed rule writes its
+   summary after a failing crossings check; the release 1.1 run passes the check on
+   all four seeds (85 rows, 22 clock pairs). On seed 1 of the ninth round the check
+   first failed on a reset synchronizer flop that synthesis had named after the net it drives, and it
    now finds such a flop's row through the netlist. nextpnr prints only the worst path
    of each clock pair, so one slow path leaves every other crossing of its pair
    unshown, and the output pins of the flash, MDC, reconfigure_n and the SDRAM
