@@ -314,6 +314,7 @@ module card_top (
                 .in_token(in_token),
                 .in_key(in_key),
                 .in_rank(in_rank),
+                .in_count(32'd1),
                 .in_set(in_set),
                 .in_tag(in_tag),
                 .query_limit(limit),
@@ -326,7 +327,7 @@ module card_top (
                 .event_ecc_fixed(engine_ecc_fixed[engine]),
                 .event_ecc_fatal(engine_ecc_fatal[engine]),
                 .inject_arm(inject_arm[engine]),
-                .inject_memory(inject_memory),
+                .inject_memory({1'b0, inject_memory}),
                 .inject_double(inject_double),
                 .inject_first(inject_first),
                 .inject_second(inject_second),
@@ -337,6 +338,9 @@ module card_top (
                 .out_key(engine_out_key[64*engine +: 64]),
                 .out_fill(engine_out_fill[5*engine +: 5]),
                 .out_rank(engine_out_rank[64*engine +: 64]),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .out_count(),
+                /* verilator lint_on PINCONNECTEMPTY */
                 .spill_request(spill_request[engine]),
                 .spill_grant(spill_grant[engine]),
                 .spill_valid(spill_valid[engine]),
@@ -344,6 +348,9 @@ module card_top (
                 .spill_last(spill_last[engine]),
                 .spill_data(spill_data[64*engine +: 64]),
                 .spill_fill(spill_fill[5*engine +: 5]),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .spill_count(),
+                /* verilator lint_on PINCONNECTEMPTY */
                 .flush_start(flush_start),
                 .flush_done(flush_done[engine])
             );

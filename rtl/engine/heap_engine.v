@@ -7,6 +7,7 @@ module heap_engine (
     input  wire          in_token,
     input  wire [63:0]   in_key,
     input  wire [63:0]   in_rank,
+    input  wire [31:0]   in_count,
     input  wire [8:0]    in_set,
     input  wire [15:0]   in_tag,
 
@@ -21,7 +22,7 @@ module heap_engine (
     output wire          event_ecc_fatal,
 
     input  wire          inject_arm,
-    input  wire [2:0]    inject_memory,
+    input  wire [3:0]    inject_memory,
     input  wire          inject_double,
     input  wire [7:0]    inject_first,
     input  wire [7:0]    inject_second,
@@ -33,6 +34,7 @@ module heap_engine (
     output reg  [63:0]   out_key,
     output reg  [4:0]    out_fill,
     output reg  [63:0]   out_rank,
+    output reg  [31:0]   out_count,
 
     output reg           spill_request,
     input  wire          spill_grant,
@@ -41,6 +43,7 @@ module heap_engine (
     output reg           spill_last,
     output reg  [63:0]   spill_data,
     output reg  [4:0]    spill_fill,
+    output reg  [31:0]   spill_count,
     input  wire          flush_start,
     output reg           flush_done
 );
@@ -51,9 +54,9 @@ module heap_engine (
     localparam EVICT    = 2'd3;
 
     // injection memory numbers
-    localparam MEMORY_DIRECTORY = 3'd0;
-    localparam MEMORY_KEY       = 3'd1;
-    localparam MEMORY_METADATA  = 3'd7;
+    localparam MEMORY_DIRECTORY = 4'd0;
+    localparam MEMORY_KEY       = 4'd1;
+    localparam MEMORY_METADATA  = 4'd7;
 
     wire [4:0] limit = query_limit;
 
@@ -117,8 +120,8 @@ module heap_engine (
     wire        inject_directory = inject_ready && inject_memory == MEMORY_DIRECTORY;
     wire        inject_key = inject_ready && inject_memory == MEMORY_KEY;
     wire        inject_metadata = inject_ready && inject_memory == MEMORY_METADATA;
-    wire [4:0]  inject_level = inject_ready && inject_memory >= 3'd2 && inject_memory <= 3'd6
-                             ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
+    wire [4:0]  inject_level = inject_ready && inject_memory >= 4'd2 && inject_memory <= 4'd6
+                             ? 5'd1 << (inject_memory - 4'd2) : 5'd0;
 
     // flips of the directory, key store and metadata, loaded in the third cycle of
     // arm, so the first write that can be flipped is in the fourth
@@ -135,6 +138,8 @@ module heap_engine (
     reg  [25:0]  row_group [0:15];
     (* ram_style = "distributed" *)
     reg  [127:0] row_data [0:15];
+    (* ram_style = "distributed" *)
+    reg  [31:0]  row_added [0:15];
     reg  [4:0]   write_pointer;
     reg  [4:0]   issue_pointer;
     reg  [4:0]   retire_pointer;
@@ -189,6 +194,7 @@ module heap_engine (
         if (row_write) begin
             row_group[write_pointer[3:0]] <= {in_token, in_set, in_tag};
             row_data[write_pointer[3:0]] <= {in_key, in_rank};
+            row_added[write_pointer[3:0]] <= in_count;
         end
 
     wire [25:0] head_entry = row_group[issue_pointer[3:0]];
@@ -419,6 +425,7 @@ module heap_engine (
     reg  [4:0]  s4_index;
     reg  [63:0] s4_key;
     reg  [63:0] s4_rank;
+    reg  [31:0] s4_added;
     reg  [8:0]  s4_set;
     reg  [15:0] s4_tag;
     reg  [1:0]  s4_key_halves;
@@ -510,6 +517,7 @@ module heap_engine (
     wire [127:0] s3_entry = row_data[s3_index[3:0]];
     wire [63:0]  s3_key = s3_entry[127:64];
     wire [63:0]  s3_rank = s3_entry[63:0];
+    wire [31:0]  s3_added = row_added[s3_index[3:0]];
 
     // first matching way as a one-hot vector, and the match count up to two, found
     // in S2 from the mask that the row takes into S3
@@ -874,6 +882,7 @@ module heap_engine (
                 s4_index <= s3_index;
                 s4_key <= s3_key;
                 s4_rank <= s3_rank;
+                s4_added <= s3_added;
                 s4_set <= s3_set;
                 s4_tag <= s3_tag;
                 s4_key_halves <= s3_key_halves;
@@ -918,6 +927,7 @@ module heap_engine (
         for (start = 0; start < 16; start = start + 1) begin
             row_group[start] = 26'd0;
             row_data[start] = 128'd0;
+            row_added[start] = 32'd0;
         end
         for (start = 0; start < 128; start = start + 1)
             metadata[start] = 25'd0;
@@ -1378,6 +1388,7 @@ module heap_engine (
                                 spill_valid <= 1'b1;
                                 spill_first <= 1'b1;
                                 spill_fill <= s4_metadata_fixed[5:1];
+                                spill_count <= s4_added;
                             end
 
                             // the slot word from the corrector comes last, into one LUT
@@ -1511,6 +1522,7 @@ module heap_engine (
                                 out_valid <= 1'b1;
                                 out_header <= 1'b1;
                                 out_key <= s4_key_fixed;
+                                out_count <= s4_added;
                                 out_fill <= read_fill;
                                 out_rank <= 64'd0;
                                 report_key <= 1'b1;

@@ -11,6 +11,7 @@ module pipeline_tb;
     reg          in_token = 1'b0;
     reg  [63:0]  in_key = 64'd0;
     reg  [63:0]  in_rank = 64'd0;
+    reg  [31:0]  in_count = 32'd1;
     reg  [8:0]   in_set = 9'd0;
     reg  [15:0]  in_tag = 16'd0;
     reg  [4:0]   query_limit = 5'd4;
@@ -23,7 +24,7 @@ module pipeline_tb;
     wire         event_ecc_fixed;
     wire         event_ecc_fatal;
     reg          inject_arm = 1'b0;
-    reg  [2:0]   inject_memory = 3'd0;
+    reg  [3:0]   inject_memory = 4'd0;
     reg          inject_double = 1'b0;
     reg  [7:0]   inject_first = 8'd0;
     reg  [7:0]   inject_second = 8'd0;
@@ -34,6 +35,7 @@ module pipeline_tb;
     wire [63:0]  out_key;
     wire [4:0]   out_fill;
     wire [63:0]  out_rank;
+    wire [31:0]  out_count;
     wire         spill_request;
     reg          spill_grant = 1'b0;
     wire         spill_valid;
@@ -41,23 +43,25 @@ module pipeline_tb;
     wire         spill_last;
     wire [63:0]  spill_data;
     wire [4:0]   spill_fill;
+    wire [31:0]  spill_count;
     reg          flush_start = 1'b0;
     wire         flush_done;
 
     heap_engine dut (
         .clock(clock), .reset_n(reset_n),
         .in_valid(in_valid), .in_ready(in_ready), .in_token(in_token), .in_key(in_key),
-        .in_rank(in_rank), .in_set(in_set), .in_tag(in_tag),
+        .in_rank(in_rank), .in_count(in_count), .in_set(in_set), .in_tag(in_tag),
         .query_limit(query_limit), .clear(clear), .busy(busy), .token_out(token_out),
         .drain_start(drain_start), .drain_done(drain_done), .event_evict(event_evict),
         .event_ecc_fixed(event_ecc_fixed), .event_ecc_fatal(event_ecc_fatal),
         .inject_arm(inject_arm), .inject_memory(inject_memory), .inject_double(inject_double),
         .inject_first(inject_first), .inject_second(inject_second), .inject_done(inject_done),
         .out_valid(out_valid), .out_ready(out_ready), .out_header(out_header), .out_key(out_key),
-        .out_fill(out_fill), .out_rank(out_rank),
+        .out_fill(out_fill), .out_rank(out_rank), .out_count(out_count),
         .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data),
-        .spill_fill(spill_fill), .flush_start(flush_start), .flush_done(flush_done)
+        .spill_fill(spill_fill), .spill_count(spill_count), .flush_start(flush_start),
+        .flush_done(flush_done)
     );
 
     localparam GROUPS = 512;
