@@ -288,8 +288,11 @@ module heap_engine (
     wire [6:0]  metadata_write_address;
     wire [24:0] metadata_write_word;
     reg         control_metadata_write;
+    reg         control_count_write;
     reg  [6:0]  control_metadata_address;
     reg  [24:0] control_metadata_word;
+    reg  [6:0]  control_count_address;
+    reg  [38:0] control_count_word;
 
     always @(posedge clock) begin
         if (metadata_write)
@@ -319,6 +322,36 @@ module heap_engine (
         .syndrome(metadata_syndrome),
         .error(metadata_error)
     );
+
+    // Row count store. Code bits 35:0 are in one block RAM and bits 38:36 in
+    // distributed RAM beside it, so that the count takes one EBR instead of two.
+    wire        count_write;
+    wire [6:0]  count_write_address;
+    wire [38:0] count_write_word;
+    wire [38:0] count_flip;
+    wire [35:0] count_read_low;
+    reg  [2:0]  count_read_high;
+    (* ram_style = "distributed" *)
+    reg  [2:0]  count_high [0:127];
+
+    engine_ram #(.WIDTH(36), .ADDRESS_BITS(7)) count_store (
+        .clock(clock),
+        .write_enable(count_write),
+        .write_address(count_write_address),
+        .write_data(count_write_word[35:0] ^ count_flip[35:0]),
+        .read_enable(key_read_enable),
+        .read_address(key_read_address),
+        .read_data(count_read_low)
+    );
+
+    always @(posedge clock) begin
+        if (count_write)
+            count_high[count_write_address] <= count_write_word[38:36] ^ count_flip[38:36];
+        if (key_read_enable)
+            count_read_high <= count_high[key_read_address];
+    end
+
+    wire [38:0] count_read_data = {count_read_high, count_read_low};
 
     // overflow store
     reg [7:0]  overflow_valid;
@@ -451,6 +484,9 @@ module heap_engine (
     reg  [7:0]  s4_directory_check;
     reg  [11:0] s4_round_mask;
     reg  [7:0]  s4_spill_free;
+    reg  [38:0] s4_count_raw;
+    reg  [6:0]  s4_count_syndrome;
+    reg  [3:1]  s4_forward_match;
 
     wire stall = sift_hold;
 
@@ -653,6 +689,13 @@ module heap_engine (
         .data(root_read_data[63:0]), .check(root_read_data[71:64]),
         .syndrome(s3_root_syndrome), .error(s3_root_error));
 
+    wire [6:0] s3_count_syndrome;
+    wire       s3_count_error;
+    (* keep_hierarchy *)
+    secded_syndrome #(.DATA_BITS(32), .CHECK_BITS(7)) count_decoder (
+        .data(count_read_data[31:0]), .check(count_read_data[38:32]),
+        .syndrome(s3_count_syndrome), .error(s3_count_error));
+
     // S4 commit
     wire        s4_key_error = s4_key_syndrome != 8'd0;
     wire        s4_root_error = s4_root_syndrome != 8'd0;
@@ -686,15 +729,39 @@ module heap_engine (
         .data_out(s4_metadata_fixed), .check_out(s4_metadata_fixed_check),
         .uncorrectable(s4_metadata_bad));
 
-    wire s4_read_error = s4_directory_error
-                      || s4_found && (s4_key_error || s4_root_error || s4_metadata_error);
-    wire s4_error = s4_valid && !probe_fatal && s4_read_error;
-    wire s4_bad = s4_directory_error && s4_word_bad
-               || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
-                               || s4_metadata_error && s4_metadata_bad);
+    wire [31:0] s4_count_fixed;
+    wire [6:0]  s4_count_fixed_check;
+    wire        s4_count_bad;
+    secded_correct #(.DATA_BITS(32), .CHECK_BITS(7)) s4_count_corrector (
+        .data(s4_count_raw[31:0]), .check(s4_count_raw[38:32]), .syndrome(s4_count_syndrome),
+        .data_out(s4_count_fixed), .check_out(s4_count_fixed_check), .uncorrectable(s4_count_bad));
 
     // decision and retry from the compares registered at S3
     wire       s4_key_differs = s4_key_halves != 2'd0;
+
+    // The forwarding registers hold the final decisions of the last three cycles in
+    // which the probe advanced, newest in 1. A row at S4 read its count word before
+    // any of them was written, so the newest one of its heap replaces that word. The
+    // heap matches come registered from S3, and only the valid bits are joined here.
+    reg  [3:1]  forward_valid;
+    reg  [6:0]  forward_heap_1;
+    reg  [6:0]  forward_heap_2;
+    reg  [31:0] forward_count_1;
+    reg  [31:0] forward_count_2;
+    reg  [31:0] forward_count_3;
+    wire [3:1]  s4_forward = s4_forward_match & forward_valid;
+    wire        s4_forwarded = s4_forward != 3'd0;
+
+    // A row takes its count word only when its key matches and no forwarding register
+    // holds a newer count of its heap. Any other row ignores the word and its syndrome.
+    wire s4_count_error = s4_found && !s4_key_differs && !s4_forwarded && s4_count_syndrome != 7'd0;
+
+    wire s4_read_error = s4_directory_error || s4_count_error
+                      || s4_found && (s4_key_error || s4_root_error || s4_metadata_error);
+    wire s4_error = s4_valid && !probe_fatal && s4_read_error;
+    wire s4_bad = s4_directory_error && s4_word_bad || s4_count_error && s4_count_bad
+               || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
+                               || s4_metadata_error && s4_metadata_bad);
     wire [1:0] s4_decision = s4_key_differs ? {1'b1, !s4_allocate_ok} : {!s4_found, s4_low};
     wire       s4_round = s4_later && s4_key_differs;
 
@@ -714,6 +781,40 @@ module heap_engine (
         else
             pool_pop <= s4_allocate && !clear_start;
 
+    // row count of a final decision
+    reg         count_retire_write;
+    wire [31:0] s4_count_base = s4_decision[1] ? 32'd0
+                              : s4_forward[1] ? forward_count_1
+                              : s4_forward[2] ? forward_count_2
+                              : s4_forward[3] ? forward_count_3 : s4_count_raw[31:0];
+    wire [32:0] s4_count_sum = {1'b0, s4_count_base} + {1'b0, s4_added};
+    wire [31:0] s4_count_next = s4_count_sum[32] ? 32'hFFFFFFFF : s4_count_sum[31:0];
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            forward_valid <= 3'd0;
+            count_retire_write <= 1'b0;
+        end else begin
+            count_retire_write <= s4_retire && !clear_start;
+            if (clear_start)
+                forward_valid <= 3'd0;
+            else if (!stall)
+                forward_valid <= {forward_valid[2:1], s4_retire};
+        end
+
+    always @(posedge clock)
+        if (!stall) begin
+            forward_heap_1 <= s4_decision == ALLOCATE ? free_heap : s4_heap;
+            forward_heap_2 <= forward_heap_1;
+            forward_count_1 <= s4_count_next;
+            forward_count_2 <= forward_count_1;
+            forward_count_3 <= forward_count_2;
+        end
+
+    wire [6:0] forward_check_1;
+    secded_encode #(.DATA_BITS(32), .CHECK_BITS(7)) count_encoder (
+        .data(forward_count_1), .check(forward_check_1));
+
     // An eviction or a read error decided at S4 in cycle t takes effect on the
     // eviction and repair sequencers in cycle t+1, from these flops and from the S4
     // registers, which hold the row through cycle t+1 for an eviction. The
@@ -722,7 +823,7 @@ module heap_engine (
     reg       evict_next;
     reg       error_next;
     reg       error_next_bad;
-    reg [3:0] error_next_words;
+    reg [4:0] error_next_words;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -735,7 +836,7 @@ module heap_engine (
 
     always @(posedge clock) begin
         error_next_bad <= s4_bad;
-        error_next_words <= {s4_directory_error, s4_found && s4_key_error, s4_found && s4_root_error,
+        error_next_words <= {s4_count_error, s4_directory_error, s4_found && s4_key_error, s4_found && s4_root_error,
                              s4_found && s4_metadata_error};
     end
 
@@ -909,6 +1010,9 @@ module heap_engine (
                 s4_directory_check <= s3_directory_check;
                 s4_round_mask <= s3_round_mask;
                 s4_spill_free <= s3_spill_free;
+                s4_count_raw <= count_read_data;
+                s4_count_syndrome <= s3_count_syndrome;
+                s4_forward_match <= {s3_heap == forward_heap_2, s3_heap == forward_heap_1, s3_heap == s4_heap};
             end
         end
     end
@@ -1020,6 +1124,8 @@ module heap_engine (
     reg [71:0]  repair_key_word;
     reg [71:0]  repair_root_word;
     reg [24:0]  repair_metadata_word;
+    reg         repair_count;
+    reg [38:0]  repair_count_word;
 
     reg         probe_fixed;
     reg         probe_bad;
@@ -1072,6 +1178,7 @@ module heap_engine (
             repair_key_word <= {s4_key_fixed_check, s4_key_fixed};
             repair_root_word <= {s4_root_fixed_check, s4_root_fixed};
             repair_metadata_word <= {s4_metadata_fixed_check, s4_metadata_fixed};
+            repair_count_word <= {s4_count_fixed_check, s4_count_fixed};
         end
 
     assign event_ecc_fixed = sift_fixed || probe_fixed || control_fixed;
@@ -1186,6 +1293,13 @@ module heap_engine (
     assign metadata_write_word = control_metadata_write ? control_metadata_word
                                : {metadata_new_check, metadata_new};
 
+    // A repair writes only while the probe is empty, so it never meets the write of a
+    // final decision.
+    assign count_write = count_retire_write || control_count_write;
+    assign count_write_address = control_count_write ? control_count_address : forward_heap_1;
+    assign count_write_word = control_count_write ? control_count_word : {forward_check_1, forward_count_1};
+    assign count_flip = 39'd0;
+
     wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
     assign launch_valid = launch_pending || read_launch;
     assign launch_heap = reading ? read_heap[6:0] : s4_decision == ALLOCATE ? free_heap : s4_heap;
@@ -1235,6 +1349,8 @@ module heap_engine (
             repair_key <= 1'b0;
             repair_root <= 1'b0;
             repair_metadata <= 1'b0;
+            repair_count <= 1'b0;
+            control_count_write <= 1'b0;
         end else begin
             token_out <= token_leaves;
             drain_done <= 1'b0;
@@ -1247,6 +1363,7 @@ module heap_engine (
             control_directory_write <= 1'b0;
             control_key_write <= 1'b0;
             control_metadata_write <= 1'b0;
+            control_count_write <= 1'b0;
             root_write <= 1'b0;
             probe_fixed <= 1'b0;
             probe_bad <= 1'b0;
@@ -1288,6 +1405,7 @@ module heap_engine (
                 repair_key <= 1'b0;
                 repair_root <= 1'b0;
                 repair_metadata <= 1'b0;
+                repair_count <= 1'b0;
             end else if (clearing) begin
                 // clear sweep
                 clear_count <= clear_count + 11'd1;
@@ -1333,7 +1451,7 @@ module heap_engine (
                     end else begin
                         probe_fixed <= 1'b1;
                         repairing <= 1'b1;
-                        {repair_directory, repair_key, repair_root, repair_metadata} <= error_next_words;
+                        {repair_count, repair_directory, repair_key, repair_root, repair_metadata} <= error_next_words;
                     end
                 end
 
@@ -1351,6 +1469,9 @@ module heap_engine (
                     control_metadata_write <= repair_metadata;
                     control_metadata_address <= repair_heap;
                     control_metadata_word <= repair_metadata_word;
+                    control_count_write <= repair_count;
+                    control_count_address <= repair_heap;
+                    control_count_word <= repair_count_word;
                 end
 
                 // eviction
@@ -1576,7 +1697,7 @@ module heap_engine (
 
     // unused decoder outputs
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{s3_key_error, s3_root_error, metadata_error, pool_ready, pool_level,
+    wire unused = ^{s3_key_error, s3_root_error, s3_count_error, metadata_error, pool_ready, pool_level,
                     evict_metadata[5:0], issue_place[2:0], taken_place[5:3]};
     /* verilator lint_on UNUSEDSIGNAL */
 
