@@ -1133,6 +1133,7 @@ module heap_engine (
     reg         control_bad;
     reg         report_metadata;
     reg         report_key;
+    reg         report_count;
     reg         report_root;
     reg         report_directory;
     reg         report_slot;
@@ -1144,10 +1145,12 @@ module heap_engine (
     // a control read is checked in the cycle after its report strobe, while its word
     // is still held, so that the corrector flags reach no sequencer
     wire report_error = report_metadata && s4_metadata_error || report_key && s4_key_error
+                     || report_count && s4_count_syndrome != 7'd0
                      || report_root && s4_root_error || report_directory && s4_directory_error
                      || report_slot && slot_error;
     wire report_bad = report_metadata && s4_metadata_error && s4_metadata_bad
                    || report_key && s4_key_error && s4_key_bad
+                   || report_count && s4_count_syndrome != 7'd0 && s4_count_bad
                    || report_root && s4_root_error && s4_root_bad
                    || report_directory && s4_directory_error && s4_word_bad
                    || report_slot && slot_error && slot_bad;
@@ -1340,6 +1343,7 @@ module heap_engine (
             probe_bad <= 1'b0;
             report_metadata <= 1'b0;
             report_key <= 1'b0;
+            report_count <= 1'b0;
             report_root <= 1'b0;
             report_directory <= 1'b0;
             report_slot <= 1'b0;
@@ -1369,6 +1373,7 @@ module heap_engine (
             probe_bad <= 1'b0;
             report_metadata <= 1'b0;
             report_key <= 1'b0;
+            report_count <= 1'b0;
             report_root <= 1'b0;
             report_directory <= 1'b0;
             report_slot <= 1'b0;
@@ -1503,13 +1508,14 @@ module heap_engine (
                                 control_set <= s4_metadata_fixed[14:6];
                                 report_metadata <= 1'b1;
                                 report_key <= 1'b1;
+                                report_count <= 1'b1;
                                 report_root <= 1'b1;
                                 evict_beats <= 1'b1;
                                 evict_root_step <= 1'b1;
                                 spill_valid <= 1'b1;
                                 spill_first <= 1'b1;
                                 spill_fill <= s4_metadata_fixed[5:1];
-                                spill_count <= s4_added;
+                                spill_count <= s4_count_fixed;
                             end
 
                             // the slot word from the corrector comes last, into one LUT
@@ -1643,10 +1649,11 @@ module heap_engine (
                                 out_valid <= 1'b1;
                                 out_header <= 1'b1;
                                 out_key <= s4_key_fixed;
-                                out_count <= s4_added;
+                                out_count <= s4_count_fixed;
                                 out_fill <= read_fill;
                                 out_rank <= 64'd0;
                                 report_key <= 1'b1;
+                                report_count <= 1'b1;
                                 read_phase <= READ_WAIT;
                             end
                         end
