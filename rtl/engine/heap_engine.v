@@ -57,6 +57,7 @@ module heap_engine (
     localparam MEMORY_DIRECTORY = 4'd0;
     localparam MEMORY_KEY       = 4'd1;
     localparam MEMORY_METADATA  = 4'd7;
+    localparam MEMORY_COUNT     = 4'd8;
 
     wire [4:0] limit = query_limit;
 
@@ -120,17 +121,20 @@ module heap_engine (
     wire        inject_directory = inject_ready && inject_memory == MEMORY_DIRECTORY;
     wire        inject_key = inject_ready && inject_memory == MEMORY_KEY;
     wire        inject_metadata = inject_ready && inject_memory == MEMORY_METADATA;
+    wire        inject_count = inject_ready && inject_memory == MEMORY_COUNT;
     wire [4:0]  inject_level = inject_ready && inject_memory >= 4'd2 && inject_memory <= 4'd6
                              ? 5'd1 << (inject_memory - 4'd2) : 5'd0;
 
-    // flips of the directory, key store and metadata, loaded in the third cycle of
-    // arm, so the first write that can be flipped is in the fourth
+    // flips of the directory, key store, metadata and row count, loaded in the third
+    // cycle of arm, so the first write that can be flipped is in the fourth
     wire [103:0] directory_flip;
     wire [71:0]  key_flip;
     wire [24:0]  metadata_flip;
+    wire [38:0]  count_flip;
     wire         directory_injected;
     wire         key_injected;
     wire         metadata_injected;
+    wire         count_injected;
 
     // input FIFO, kept as the replay buffer until each row retires
 
@@ -313,6 +317,10 @@ module heap_engine (
         .clock(clock), .select(inject_metadata), .pattern(inject_mask[24:0]), .write(metadata_write),
         .flip(metadata_flip), .written(metadata_injected));
 
+    engine_flip #(.WIDTH(39)) count_flips (
+        .clock(clock), .select(inject_count), .pattern(inject_mask[38:0]), .write(count_write),
+        .flip(count_flip), .written(count_injected));
+
     wire [5:0]  metadata_syndrome;
     wire        metadata_error;
 
@@ -328,7 +336,6 @@ module heap_engine (
     wire        count_write;
     wire [6:0]  count_write_address;
     wire [38:0] count_write_word;
-    wire [38:0] count_flip;
     wire [35:0] count_read_low;
     reg  [2:0]  count_read_high;
     (* ram_style = "distributed" *)
@@ -1301,7 +1308,6 @@ module heap_engine (
     assign count_write = count_retire_write || control_count_write;
     assign count_write_address = control_count_write ? control_count_address : forward_heap_1;
     assign count_write_word = control_count_write ? control_count_word : {forward_check_1, forward_count_1};
-    assign count_flip = 39'd0;
 
     wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
     assign launch_valid = launch_pending || read_launch;
@@ -1382,7 +1388,8 @@ module heap_engine (
             // error injection
             if (!inject_arm)
                 inject_taken <= 1'b0;
-            if (directory_injected || key_injected || metadata_injected || level_injected != 5'd0) begin
+            if (directory_injected || key_injected || metadata_injected || count_injected
+                || level_injected != 5'd0) begin
                 inject_taken <= 1'b1;
                 inject_done <= 1'b1;
             end
