@@ -1025,13 +1025,13 @@ module heap_engine (
     end
 
 `ifndef SYNTHESIS
-    // The FIFO, the metadata and the registers that address the memories during a
-    // clear start at zero, as the bitstream leaves them. Unknown values there would
-    // reach the sift compares and the probe decision in a four-state simulation,
-    // though the hardware result never depends on them. After a reset without
-    // reconfiguration they keep earlier values, which are defined but arbitrary.
-    // Synthesis is not shown the initial values, because flops and RAMs start at
-    // zero without them and init attributes change how the engine is mapped.
+    // The FIFO, the metadata, the count bits in distributed RAM and the registers that
+    // address the memories during a clear start at zero, as the bitstream leaves them.
+    // Unknown values there would reach the sift compares and the probe decision in a
+    // four-state simulation, though the hardware result never depends on them. After a
+    // reset without reconfiguration they keep earlier values, which are defined but
+    // arbitrary. Synthesis is not shown the initial values, because flops and RAMs
+    // start at zero without them and init attributes change how the engine is mapped.
     integer start;
 
     initial begin
@@ -1040,8 +1040,10 @@ module heap_engine (
             row_data[start] = 128'd0;
             row_added[start] = 32'd0;
         end
-        for (start = 0; start < 128; start = start + 1)
+        for (start = 0; start < 128; start = start + 1) begin
             metadata[start] = 25'd0;
+            count_high[start] = 3'd0;
+        end
         access_heap = 7'd0;
         control_heap = 7'd0;
         control_set = 9'd0;
