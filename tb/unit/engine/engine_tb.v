@@ -100,10 +100,12 @@ module engine_tb;
     reg [63:0] record_key  [0:RECORDS-1];
     integer    record_fill [0:RECORDS-1];
     integer    record_beats [0:RECORDS-1];
+    reg [31:0] record_rows [0:RECORDS-1];
     reg [63:0] record_rank [0:RECORDS*31-1];
     integer    fragment_count;
     reg [63:0] fragment_key  [0:FRAGMENTS-1];
     integer    fragment_fill [0:FRAGMENTS-1];
+    reg [31:0] fragment_rows [0:FRAGMENTS-1];
     reg [63:0] fragment_slot [0:FRAGMENTS*31-1];
 
     integer passed = 0;
@@ -296,6 +298,7 @@ module engine_tb;
             if (out_header) begin
                 record_key[record_count] = out_key;
                 record_fill[record_count] = out_fill;
+                record_rows[record_count] = out_count;
                 record_beats[record_count] = 0;
                 record_count = record_count + 1;
             end else if (record_count > 0) begin
@@ -308,6 +311,7 @@ module engine_tb;
         if (reset_n && spill_valid && spill_first) begin
             fragment_key[fragment_count] = spill_data;
             fragment_fill[fragment_count] = spill_fill;
+            fragment_rows[fragment_count] = spill_count;
             for (spill_index = 0; spill_index < 31; spill_index = spill_index + 1)
                 fragment_slot[fragment_count * 31 + spill_index] = 64'd0;
             fragment_beats = 0;
@@ -328,6 +332,8 @@ module engine_tb;
     reg [63:0] held_rank [0:GROUPS*31-1];
     integer    held_count [0:GROUPS-1];
     integer    held_sources [0:GROUPS-1];
+    integer    sent_rows [0:GROUPS-1];
+    integer    held_rows [0:GROUPS-1];
 
     task keep_best;
         input integer group;
@@ -382,11 +388,16 @@ module engine_tb;
             end
 
             // reference
-            for (group = 0; group < GROUPS; group = group + 1)
+            for (group = 0; group < GROUPS; group = group + 1) begin
                 best_count[group] = 0;
+                sent_rows[group] = 0;
+                held_rows[group] = 0;
+            end
             for (row = 0; row < sent_count; row = row + 1)
-                if (row_group[row] >= 0)
+                if (row_group[row] >= 0) begin
                     keep_best(row_group[row], row_rank[row]);
+                    sent_rows[row_group[row]] = sent_rows[row_group[row]] + 1;
+                end
             for (group = 0; group < GROUPS; group = group + 1) begin
                 sort_best(group);
                 held_count[group] = best_count[group];
@@ -404,6 +415,7 @@ module engine_tb;
                     $display("  record with unknown key %h", record_key[index]);
                 end else begin
                     held_sources[group] = held_sources[group] + 1;
+                    held_rows[group] = held_rows[group] + record_rows[index];
                     if (held_sources[group] > 1 && fragment_count == 0)
                         mismatches = mismatches + 1;
                     if (record_beats[index] != record_fill[index])
@@ -421,6 +433,7 @@ module engine_tb;
                     mismatches = mismatches + 1;
                 else begin
                     held_sources[group] = held_sources[group] + 1;
+                    held_rows[group] = held_rows[group] + fragment_rows[index];
                     nonzero = 0;
                     for (slot = 0; slot < query_limit; slot = slot + 1)
                         if (fragment_slot[index*31 + slot] != 64'd0) begin
@@ -436,6 +449,12 @@ module engine_tb;
                 sort_best(group);
                 if ((held_count[group] > 0) != (held_sources[group] > 0))
                     mismatches = mismatches + 1;
+                if (held_rows[group] != sent_rows[group]) begin
+                    if (mismatches < 4)
+                        $display("  group %0d counts %0d rows, %0d sent", group, held_rows[group],
+                                 sent_rows[group]);
+                    mismatches = mismatches + 1;
+                end
                 if (best_count[group] != held_count[group]) begin
                     if (mismatches < 4)
                         $display("  group %0d holds %0d rows, expected %0d", group, best_count[group],

@@ -167,6 +167,7 @@ module pipeline_tb;
     reg        has_heap [0:GROUPS-1];
     integer    heap_of  [0:GROUPS-1];
     integer    fill_of  [0:GROUPS-1];
+    integer    rows_of  [0:GROUPS-1];
     reg [63:0] best     [0:GROUPS*31-1];
     integer    pool     [0:255];
     integer    pool_first;
@@ -178,6 +179,7 @@ module pipeline_tb;
             for (group = 0; group < GROUPS; group = group + 1) begin
                 has_heap[group] = 1'b0;
                 fill_of[group] = 0;
+                rows_of[group] = 0;
             end
             for (group = 0; group < 128; group = group + 1)
                 pool[group] = group;
@@ -863,6 +865,7 @@ module pipeline_tb;
             else
                 chosen = ALLOCATE;
             decision[entry] = chosen;
+            rows_of[group] = chosen == ALLOCATE ? 1 : rows_of[group] + 1;
 
             if (chosen == REJECT) begin
                 if (now_metadata_write || now_key_write || now_directory_write) begin
@@ -1205,6 +1208,7 @@ module pipeline_tb;
     integer    record_count = 0;
     reg [63:0] record_key  [0:RECORDS-1];
     integer    record_fill [0:RECORDS-1];
+    integer    record_rows [0:RECORDS-1];
     integer    record_beats [0:RECORDS-1];
     reg [63:0] record_rank [0:RECORDS*31-1];
 
@@ -1272,7 +1276,8 @@ module pipeline_tb;
             if (spill_valid && spill_first) begin
                 fragment_group = spill_data[31:0] < GROUPS && group_key[spill_data[31:0]] == spill_data
                                ? spill_data[31:0] : -1;
-                if (fragment_group >= 0 && spill_fill != fill_of[fragment_group])
+                if (fragment_group >= 0 && (spill_fill != fill_of[fragment_group]
+                                            || spill_count != rows_of[fragment_group]))
                     fragment_errors = fragment_errors + 1;
                 if (kept_kind == KEPT_EVICT)
                     check_victim;
@@ -1294,6 +1299,7 @@ module pipeline_tb;
                     if (record_count < RECORDS) begin
                         record_key[record_count] = out_key;
                         record_fill[record_count] = out_fill;
+                        record_rows[record_count] = out_count;
                         record_beats[record_count] = 0;
                     end
                     record_count = record_count + 1;
@@ -1333,11 +1339,12 @@ module pipeline_tb;
                         repeated = repeated + 1;
                         $display("  group %0d returned %0d times", group, group_records[group]);
                     end else if (!has_heap[group] || record_fill[record] != fill_of[group]
-                                 || record_beats[record] != fill_of[group]) begin
+                                 || record_beats[record] != fill_of[group] || record_rows[record] != rows_of[group]) begin
                         errors = errors + 1;
                         if (errors <= 4)
-                            $display("  group %0d: f %0d with %0d entries, model f %0d", group, record_fill[record],
-                                     record_beats[record], has_heap[group] ? fill_of[group] : 0);
+                            $display("  group %0d: f %0d with %0d entries and %0d rows, model f %0d and %0d rows", group,
+                                     record_fill[record], record_beats[record], record_rows[record],
+                                     has_heap[group] ? fill_of[group] : 0, rows_of[group]);
                     end else
                         for (slot = 0; slot < fill_of[group]; slot = slot + 1)
                             if (record_rank[record*31 + slot] != best[group*31 + slot]) begin
@@ -1355,7 +1362,7 @@ module pipeline_tb;
                         $display("  group %0d not returned", group);
                 end
             check(repeated == 0, "every group is read out exactly once");
-            check(errors == 0, "read-out equals the model, f and every rank");
+            check(errors == 0, "read-out equals the model, f, row count and every rank");
         end
     endtask
 

@@ -100,12 +100,14 @@ module replay_tb;
     reg [63:0] record_key   [0:RECORDS-1];
     integer    record_fill  [0:RECORDS-1];
     integer    record_beats [0:RECORDS-1];
+    reg [31:0] record_rows  [0:RECORDS-1];
     reg [63:0] record_rank  [0:RECORDS*31-1];
     reg        record_open = 1'b0;
     integer    fragment_count = 0;
     reg [63:0] fragment_key   [0:FRAGMENTS-1];
     integer    fragment_fill  [0:FRAGMENTS-1];
     reg        fragment_flush [0:FRAGMENTS-1];
+    reg [31:0] fragment_rows  [0:FRAGMENTS-1];
     reg [63:0] fragment_slot  [0:FRAGMENTS*31-1];
 
     // first entry of the current epoch, which starts at a clear or after a flush
@@ -295,6 +297,7 @@ module replay_tb;
                     if (fragment_count < FRAGMENTS) begin
                         fragment_key[fragment_count] = spill_data;
                         fragment_fill[fragment_count] = spill_fill;
+                        fragment_rows[fragment_count] = spill_count;
                         fragment_flush[fragment_count] = flushing;
                     end
                 end else begin
@@ -319,6 +322,7 @@ module replay_tb;
                     if (record_count < RECORDS) begin
                         record_key[record_count] = out_key;
                         record_fill[record_count] = out_fill;
+                        record_rows[record_count] = out_count;
                         record_beats[record_count] = 0;
                     end
                     record_count = record_count + 1;
@@ -369,6 +373,7 @@ module replay_tb;
     integer    order [0:ROWS-1];
     integer    group_first  [0:GROUPS-1];
     integer    group_length [0:GROUPS-1];
+    integer    group_counted [0:GROUPS-1];
     integer    group_placed [0:GROUPS-1];
     integer    group_final  [0:GROUPS-1];
     reg        possible [0:ROWS+GROUPS-1];
@@ -499,6 +504,7 @@ module replay_tb;
         integer sentinel_errors;
         integer record_errors;
         integer resident_errors;
+        integer count_errors;
         integer evicted;
         reg     matched;
         begin
@@ -507,6 +513,7 @@ module replay_tb;
             sentinel_errors = 0;
             record_errors = readout_errors;
             resident_errors = 0;
+            count_errors = 0;
             match_errors = 0;
             evicted = 0;
             if (fragment_count > FRAGMENTS || record_count > RECORDS) begin
@@ -517,6 +524,7 @@ module replay_tb;
             // rows of the epoch by group
             for (group = 0; group < GROUPS; group = group + 1) begin
                 group_length[group] = 0;
+                group_counted[group] = 0;
                 group_placed[group] = 0;
                 group_final[group] = 0;
             end
@@ -549,6 +557,7 @@ module replay_tb;
                     if (header_errors <= 4)
                         $display("  fragment %0d: key %h, f %0d", index, fragment_key[index], fill);
                 end else begin
+                    group_counted[group] = group_counted[group] + fragment_rows[index];
                     for (slot = 1; slot < query_limit; slot = slot + 1)
                         if (fragment_slot[index * 31 + (slot - 1) / 2] > fragment_slot[index * 31 + slot])
                             heap_errors = heap_errors + 1;
@@ -585,6 +594,7 @@ module replay_tb;
                         $display("  record %0d: key %h, f %0d, %0d entries", index, record_key[index], fill,
                                  record_beats[index]);
                 end else begin
+                    group_counted[group] = group_counted[group] + record_rows[index];
                     for (slot = 0; slot < fill; slot = slot + 1) begin
                         want[slot] = record_rank[index * 31 + slot];
                         if (slot > 0 && want[slot] < want[slot - 1])
@@ -606,6 +616,12 @@ module replay_tb;
 
             // a group that is not returned at the end must have had every row spilled
             for (group = 0; group < GROUPS; group = group + 1) begin
+                if (group_counted[group] != group_length[group]) begin
+                    count_errors = count_errors + 1;
+                    if (count_errors <= 3)
+                        $display("  group %0d counts %0d rows, %0d sent in the epoch", group,
+                                 group_counted[group], group_length[group]);
+                end
                 if (group_final[group] > 1)
                     resident_errors = resident_errors + 1;
                 if (group_final[group] == 0 && !possible[group_first[group] + group + group_length[group]]) begin
@@ -623,6 +639,7 @@ module replay_tb;
             check(record_errors == 0, "records carry a known key and f entries in ascending rank");
             check(match_errors == 0, "fragments and records equal the model's top N of their rows");
             check(resident_errors == 0, "every group is returned once, by its fragments and its final heap");
+            check(count_errors == 0, "the row counts of each group's fragments and record add up to its rows");
             check(evicted == evict_events - epoch_evictions, "every eviction hands exactly one fragment over");
             $display("  epoch: %0d rows, %0d evictions, %0d fragments, %0d records", sent_count - epoch_row,
                      evict_events - epoch_evictions, fragment_count - epoch_fragment, record_count - epoch_record);
