@@ -317,10 +317,6 @@ module heap_engine (
         .clock(clock), .select(inject_metadata), .pattern(inject_mask[24:0]), .write(metadata_write),
         .flip(metadata_flip), .written(metadata_injected));
 
-    engine_flip #(.WIDTH(39)) count_flips (
-        .clock(clock), .select(inject_count), .pattern(inject_mask[38:0]), .write(count_write),
-        .flip(count_flip), .written(count_injected));
-
     wire [5:0]  metadata_syndrome;
     wire        metadata_error;
 
@@ -359,6 +355,10 @@ module heap_engine (
     end
 
     wire [38:0] count_read_data = {count_read_high, count_read_low};
+
+    engine_flip #(.WIDTH(39)) count_flips (
+        .clock(clock), .select(inject_count), .pattern(inject_mask[38:0]), .write(count_write),
+        .flip(count_flip), .written(count_injected));
 
     // overflow store
     reg [7:0]  overflow_valid;
