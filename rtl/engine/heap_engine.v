@@ -745,6 +745,8 @@ module heap_engine (
 
     // decision and retry from the compares registered at S3
     wire       s4_key_differs = s4_key_halves != 2'd0;
+    wire [1:0] s4_decision = s4_key_differs ? {1'b1, !s4_allocate_ok} : {!s4_found, s4_low};
+    wire       s4_round = s4_later && s4_key_differs;
 
     // The forwarding registers hold the final decisions of the last three cycles in
     // which the probe advanced, newest in 1. A row at S4 read its count word before
@@ -769,8 +771,6 @@ module heap_engine (
     wire s4_bad = s4_directory_error && s4_word_bad || s4_count_error && s4_count_bad
                || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
                                || s4_metadata_error && s4_metadata_bad);
-    wire [1:0] s4_decision = s4_key_differs ? {1'b1, !s4_allocate_ok} : {!s4_found, s4_low};
-    wire       s4_round = s4_later && s4_key_differs;
 
     wire s4_commit = s4_valid && !s4_error && !stall && !s4_round;
     wire s4_accept = s4_commit && s4_decision == ACCEPT;
@@ -843,8 +843,8 @@ module heap_engine (
 
     always @(posedge clock) begin
         error_next_bad <= s4_bad;
-        error_next_words <= {s4_count_error, s4_directory_error, s4_found && s4_key_error, s4_found && s4_root_error,
-                             s4_found && s4_metadata_error};
+        error_next_words <= {s4_count_error, s4_directory_error, s4_found && s4_key_error,
+                             s4_found && s4_root_error, s4_found && s4_metadata_error};
     end
 
     // Every decision but a reject squashes S1 to S3, and so does a retry, which also
@@ -1019,7 +1019,8 @@ module heap_engine (
                 s4_spill_free <= s3_spill_free;
                 s4_count_raw <= count_read_data;
                 s4_count_syndrome <= s3_count_syndrome;
-                s4_forward_match <= {s3_heap == forward_heap_2, s3_heap == forward_heap_1, s3_heap == s4_heap};
+                s4_forward_match <= {s3_heap == forward_heap_2, s3_heap == forward_heap_1,
+                                     s3_heap == s4_heap};
             end
         end
     end
@@ -1309,7 +1310,8 @@ module heap_engine (
     // final decision.
     assign count_write = count_retire_write || control_count_write;
     assign count_write_address = control_count_write ? control_count_address : forward_heap_1;
-    assign count_write_word = control_count_write ? control_count_word : {forward_check_1, forward_count_1};
+    assign count_write_word = control_count_write ? control_count_word
+                            : {forward_check_1, forward_count_1};
 
     wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
     assign launch_valid = launch_pending || read_launch;
@@ -1465,7 +1467,8 @@ module heap_engine (
                     end else begin
                         probe_fixed <= 1'b1;
                         repairing <= 1'b1;
-                        {repair_count, repair_directory, repair_key, repair_root, repair_metadata} <= error_next_words;
+                        {repair_count, repair_directory, repair_key, repair_root, repair_metadata}
+                            <= error_next_words;
                     end
                 end
 
