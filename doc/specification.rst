@@ -367,7 +367,7 @@ directory      512       4 x {valid, tag 16, heap 7},     3
 key store      128       key, 64 + 8                      2
 metadata       128       {valid, f 5, set 9, overflow,    1
                          way 3}, 19 + 6
-row count      128       row count, 32 + 7                2
+row count      128       row count, 32 + 7                1
 level 0        128       root rank, 64 + 8                2
 level 1        2 x 128   left and right children          4
 level 2        2 x 256                                    4
@@ -375,8 +375,12 @@ level 3        2 x 512                                    4
 level 4        2 x 1,024                                  8
 ============== ========= ================================ ======
 
-That is 30 EBRs per engine and 180 for six. The row count store has a write port of
+That is 29 EBRs per engine and 174 for six. The row count store has a write port of
 its own, so that a reject can write it without taking the write cycle of an accept.
+Its code bits 35 to 0 are kept in one EBR (512 x 36, 128 words used) and bits 38 to
+36 in a 128 x 3 distributed RAM beside it, which the same port writes at the same
+address and which is read at S2 with the EBR word, so that the store takes one EBR
+instead of two.
 The input FIFO and the free-heap pool are in distributed RAM. An overflow store of
 eight fully associative ways per engine, each ``{valid, set 9, tag 16, heap 7}``, is
 held in registers.
@@ -520,8 +524,11 @@ and the clamp into flops, with no block RAM output on it.
 
 A row of a hot group at one row per clock thus takes the count of the row just ahead
 of it, and no row is squashed for a count. Heaps change owner only through an
-eviction or a clear, which empty the probe pipeline first, so a forwarding register
-never refers to another group than the row that matches it.
+eviction or a clear. A clear empties the forwarding registers. An eviction empties
+the probe pipeline and lasts more than three cycles in which the probe advances, so
+every final decision on the victim has left the forwarding registers before the heap
+is allocated again. A forwarding register therefore never refers to another group
+than the row that matches it.
 
 A row whose base is forwarded ignores the count word it read and that word's
 syndrome. The word raises no read error, and an uncorrectable syndrome in it does not
@@ -531,12 +538,16 @@ metadata: a correctable error is a read error at S4, and the repair writes the
 corrected count word. No newer count of that heap can be in flight then, because a
 final decision on it in the three cycles before would have given the row a forwarded
 base and the read error squashes every younger row, so the repair writes the newest
-count and never the corrected word over a newer one. A repair started by another word
-of a forwarded row does not write the count word. An uncorrectable count word in a
-row without a forwarded base aborts the query with the ECC status code. An allocation
-ignores the count word and its syndrome. An eviction, a flush and a read-out read a
-count word only after every count write to its heap has been made, and treat its
-errors like those of the key and the metadata.
+count and never the corrected word over a newer one. The repair writes the count word
+only when that word raised the read error, so a repair started by another word does
+not write it, whether the row's base was forwarded or not. A repair writes while the
+probe pipeline is empty, so its count write never meets that of a final decision. An
+uncorrectable count word in a row without a forwarded base aborts the query with the
+ECC status code. A row that uses no count ignores the count word and its syndrome.
+That is an allocation, and any row whose key differs from that of its way (a retry
+or an eviction). An eviction, a flush and a read-out read a count word only after
+every count write to its heap has been made, and treat its errors like those of the
+key and the metadata.
 
 The count saturates at 2^32 - 1 (0xFFFFFFFF), which one group reaches after about
 61 s at the full row rate. A saturated count stays there, and the drain marks it in
@@ -650,8 +661,8 @@ the root N times: each pop reads the root and launches a sift with the all-ones 
 as moving entry, and waits for the sift to end before the next pop. The pops come
 out in ascending rank. The first N - f are sentinels, or real rows equal to them in
 every bit, and are not sent. The engine sends a header beat (key, f and the row count,
-read and corrected with the metadata) and then the f remaining entries, and the
-drain reverses them.
+read and corrected through the S4 registers of the probe) and then the f remaining
+entries, and the drain reverses them.
 
 Clear
 ~~~~~
@@ -2091,7 +2102,7 @@ spill capacity, N of 30 or less  260,096 - 1,024 x 3 - 768           256,256 evi
 spill capacity, N = 31           256,000 - 1,024 x 3 - 768           252,160 evictions
 resident groups                  6 x 128                             768
 spill-free groups                binomial tail, below                600 in 99.3% of queries
-EBRs                             2 x 4 + 6 x 30 + 4 + 3 + 2 + 2 + 1  200 of 208
+EBRs                             2 x 4 + 6 x 29 + 4 + 3 + 2 + 2 + 1  194 of 208
 user I/O                         22 + 22 + 58 + 15 + 1               118 of 205
 ================================ =================================== =======================
 
@@ -2180,10 +2191,10 @@ injection datapath took about 800 logic cells at that commit. It now holds each
 memory's flip pattern in flip-flops, so that the flip folds into the write-data LUTs,
 and takes about 120 (9,436 packed cells against 9,318 with ``inject_arm`` tied low,
 out-of-context packs of ``heap_engine`` at commit 2cc1c86). Its 28 EBRs are those of
-the memories table, the metadata included and the row count store not yet built. The
-previous engine, with its re-issue queue, metadata in distributed RAM and a 1,984-bit
-fragment register, took 11,471 LUTs and 147 distributed-RAM cells, and the card
-packed into 82,577 cells (98.7%).
+the memories table without the row count store. The previous engine, with its
+re-issue queue, metadata in distributed RAM and a 1,984-bit fragment register, took
+11,471 LUTs and 147 distributed-RAM cells, and the card packed into 82,577 cells
+(98.7%).
 
 Each link half needs four EBRs rather than the plan's two, because no EBR port is
 wider than 36 bits and a row FIFO entry is 144 bits. The dispatcher keeps its FIFO in
@@ -2191,23 +2202,44 @@ distributed RAM, and the Ethernet port needs three EBRs (receive FIFO, transmit 
 and request store). The user I/O count leaves out the three configuration pins of
 the flash, which the Pinout document counts as well.
 
-The bottom order and the row count are specified and not built, so the figures above
-are those of the RTL without them. The change adds to each engine the row count store
-(2 EBRs), its encoder and corrector, three forwarding registers of a heap number and
-a count, the 33-bit add and clamp, 32 count bits in every input FIFO entry and the
-count of the eviction and read-out header beats. It adds to the drain the rank
-decoding, the saturation flag and one more word per record, to the dispatcher the
-order's XOR and the count field, and to the spill unit the count words of its
+The figures above are those of the RTL without the bottom order and the row count.
+The change adds to each engine the row count store (one EBR and a 128 x 3
+distributed RAM), its encoder and corrector, three forwarding registers of a heap
+number and a count, the 33-bit add and clamp, 32 count bits in every input FIFO entry
+and the count of the eviction and read-out header beats. It adds to the drain the
+rank decoding, the saturation flag and one more word per record, to the dispatcher
+the order's XOR and the count field, and to the spill unit the count words of its
 buffers, its commands and its reader. The requirements allow the engines and the
 drain to grow by under a tenth, so the budget is at most 11,052 LUTs per engine and
-1,995 for the drain against the figures of the table, and 30 EBRs per engine. The
-plan of the change allows 199 of 208 EBRs for the card, which left out the identity
-RAM of the register file (Flash access and boot, Images), so the table's 200 is one
-over it until the identity word moves into the spare words of another RAM. The routed card of d48ba4e packs into 71,130 of 83,640 logic cells
-(85.0%, run record of the fourteenth to sixteenth full-size placement), and a tenth
-more in the six engines, about 5,650 cells of their 56,500, and in the drain would
-take it to about 92%. That is a closure risk for placement and routing, though the
-budget allows it.
+1,995 for the drain against the figures of the table, and 29 EBRs per engine. The
+card then takes 194 of 208 EBRs, the identity RAM of the register file (Flash access
+and boot, Images) included (Derived budgets).
+
+The engine with the row count was synthesized and placed alone (``make ooc
+UNIT=heap_engine`` on 7f5bcb6, seeds 4 and 1) beside the engine of 7d28305, which
+has none (run record of the row count in the heap engine):
+
+============================== ============== ===========
+Figure                         7d28305        7f5bcb6
+============================== ============== ===========
+LUTs (LUT4 + 2 per CCU2C)      9,201          9,523
+flip-flops                     5,710          6,093
+distributed RAM cells          63             79
+EBRs                           28             29
+packed logic cells             9,817          10,243
+fmax on seed 4                 100.95 MHz     100.70 MHz
+fmax on seed 1                 96.88 MHz      102.46 MHz
+============================== ============== ===========
+
+The engine grows by 322 LUTs (3.5%), within its budget, and stays below the 117 MHz
+margin target. Three of the four runs are limited by the sift step, and the engine of
+7f5bcb6 on seed 4 by the scoreboard compare from the issue pointer into S1, a path
+that the count does not touch.
+
+The routed card of d48ba4e packs into 71,130 of 83,640 logic cells (85.0%, run record
+of the fourteenth to sixteenth full-size placement), and a tenth more in the six
+engines, about 5,650 cells of their 56,500, and in the drain would take it to about
+92%. That is a closure risk for placement and routing, though the budget allows it.
 
 Floorplan
 ~~~~~~~~~
@@ -2222,9 +2254,10 @@ placed one by one in the order of the sift. Levels 2, 3 and 4 fill one row, each
 level's left RAMs beside its right RAMs, and level 1 sits across from level 2 in the
 other row with the root level, the key store, the metadata and the directory.
 Only the step from level 1 to level 2 then crosses between the rows. The row count
-store, once built, goes into the second row beside the metadata, which brings the
-engine to 30 EBRs and leaves 4 free in each sixth of the left and middle thirds and 6
-in each sixth of the right third, 28 in all for the 19 EBRs of the other units. The free EBRs
+store's EBR belongs in the second row beside the metadata, which brings the engine to
+29 EBRs and leaves 5 free in each sixth of the left and middle thirds and 7 in each
+sixth of the right third, 34 in all for the 20 EBRs of the other units. The pre-place
+script does not place it yet, so the placer chooses its site. The free EBRs
 of each sixth are left at the end that faces the units with EBRs of their own (the
 link halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and
 the drain's frame store), which the placer places. The engine's logic is not
