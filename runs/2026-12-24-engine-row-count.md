@@ -115,10 +115,20 @@ above is on that commit. The anchors
 of `broken_copies.py` and of the engine rows of `tests/mutants.tsv` were checked
 again on 7f5bcb6 and each matches exactly once.
 
+A short Icarus bench kept outside the tree drove the engine of 7f5bcb6 with counts
+other than 1 and with count store flips, and passed all 11 of its checks: a count
+that starts at 0xFFFFFFF0 and one that reaches 0xFFFFFFFF exactly stop there,
+entries of count 0, 0 and 7 give 7, three groups rejected in turn at one row per
+clock count 201 rows each with no squash, a single flip read without a forwarded
+base is corrected once and the count stays exact, a double flip on a hot group is
+overwritten with no abort, and a double flip read without a forwarded base gives
+`event_ecc_fatal`. The copy with two forwarding registers counts 101 rows in each
+of the three groups.
+
 ## Not run
 
 The card was not synthesized or placed with the new engine, and the floorplan's
 pre-place script does not place the count store's EBR, so the placer chooses its
-site. Seeds 2 and 3 were not placed. No bench here drives a count other than 1,
-injects into the count store or saturates a count. Those cases belong to the count
-testbenches, which are not part of these runs.
+site. Seeds 2 and 3 were not placed. No committed bench drives a count other than
+1, injects into the count store or saturates a count. Those cases belong to the
+count testbenches, which are not part of these runs.
