@@ -13,7 +13,8 @@ INCLUDE := -I$(ROOT)/rtl
 
 SEED ?= 1
 
-.PHONY: test test-verilator sift engine lint replay replay-build pipeline pipeline-build broken
+.PHONY: test test-verilator sift engine lint replay replay-build pipeline pipeline-build broken \
+	count count-build broken-count
 
 test: sift engine
 	python3 summary.py $(BUILD)/sift.log $(BUILD)/engine.log
@@ -34,7 +35,7 @@ lint:
 	verilator --lint-only -Wall $(INCLUDE) --top-module heap_engine $(HEAP)
 
 # the same benches compiled by Verilator, for long runs and other seeds
-test-verilator: replay-build pipeline
+test-verilator: replay-build pipeline count
 	mkdir -p $(BUILD)/verilator
 	rm -f $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log $(REPLAY_LOGS)
 	verilator --binary --timing $(INCLUDE) -Wno-fatal -Wno-lint -Wno-style --Mdir $(BUILD)/verilator/sift \
@@ -49,7 +50,8 @@ test-verilator: replay-build pipeline
 	for seed in $(REPLAY_SEEDS); do \
 		$(BUILD)/verilator/replay/replay_tb +seed=$$seed > $(BUILD)/replay-seed$$seed.log || true; \
 		python3 summary.py $(BUILD)/replay-seed$$seed.log || exit 1; done
-	python3 summary.py $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log $(REPLAY_LOGS) $(BUILD)/pipeline.log
+	python3 summary.py $(BUILD)/sift-verilator.log $(BUILD)/engine-verilator.log $(REPLAY_LOGS) $(BUILD)/pipeline.log \
+		$(BUILD)/count.log
 
 # replay and spill bench, Verilator only
 REPLAY_SEEDS ?= 1 2 3
@@ -80,3 +82,22 @@ pipeline: pipeline-build
 # copies of heap_engine.v with one rule broken each, run through pipeline_tb
 broken:
 	python3 broken_copies.py --build $(BUILD) --engine $(ENGINE) $(COPIES)
+
+# row count bench, Verilator only, on any RTL tree (COUNT_RTL=<tree>/rtl)
+COUNT_RTL ?= $(ROOT)/rtl
+COUNT_ENGINE ?= $(COUNT_RTL)/engine
+
+count-build:
+	mkdir -p $(BUILD)/verilator
+	verilator --binary --timing -I$(COUNT_RTL) -y $(COUNT_RTL)/lib -Wno-fatal -Wno-lint -Wno-style \
+		--Mdir $(BUILD)/verilator/count --top-module count_tb -o count_tb count_tb.v \
+		$(wildcard $(COUNT_ENGINE)/*.v) > $(BUILD)/verilator/count-build.log
+
+count: count-build
+	rm -f $(BUILD)/count.log
+	$(BUILD)/verilator/count/count_tb +seed=$(SEED) > $(BUILD)/count.log || true
+	python3 summary.py $(BUILD)/count.log
+
+# copies of the engine with one row count rule broken each, run through count_tb
+broken-count:
+	python3 broken_copies.py --build $(BUILD) --engine $(COUNT_ENGINE) --rtl $(COUNT_RTL) --bench count $(COPIES)
