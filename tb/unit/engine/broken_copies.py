@@ -35,17 +35,51 @@ COPIES = [
      True),
 ]
 
+# row count rules, each copy run through count_tb, which must fail
+COUNT_COPIES = [
+    ("count-squashed-pass", [("    reg         count_retire_write;\n",
+                              "    reg         count_retire_write;\n"
+                              "    reg         s3_squashed;\n"
+                              "    reg         s4_squashed;\n"
+                              "    wire        count_final = s4_retire\n"
+                              "                           || s4_squashed && !s4_valid && !stall && s4_decision != EVICT;\n"),
+                             ("            count_retire_write <= s4_retire && !clear_start;\n",
+                              "            count_retire_write <= count_final && !clear_start;\n"),
+                             ("                forward_valid <= {forward_valid[2:1], s4_retire};\n",
+                              "                forward_valid <= {forward_valid[2:1], count_final};\n"),
+                             ("    // the heap of a row in S2 comes late from the directory",
+                              "    always @(posedge clock)\n"
+                              "        if (!stall) begin\n"
+                              "            s3_squashed <= s4_act && !back && s2_valid;\n"
+                              "            if (!s4_hold)\n"
+                              "                s4_squashed <= s3_squashed;\n"
+                              "        end\n\n"
+                              "    // the heap of a row in S2 comes late from the directory")]),
+    ("count-repair-forwarded", [("wire s4_count_error = s4_found && !s4_key_differs && !s4_forwarded && s4_count_syndrome",
+                                 "wire s4_count_error = s4_found && !s4_key_differs && s4_count_syndrome")]),
+    ("count-two-forwards", [("wire [3:1]  s4_forward = s4_forward_match & forward_valid;",
+                             "wire [3:1]  s4_forward = s4_forward_match & {1'b0, forward_valid[2:1]};")]),
+]
+
+BENCHES = {
+    "pipeline": (COPIES, "pipeline_tb"),
+    "count": ([(name, edits, True) for name, edits in COUNT_COPIES], "count_tb"),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--engine", required=True)
+    parser.add_argument("--rtl", help="tree of the library modules, for the count bench")
+    parser.add_argument("--bench", choices=sorted(BENCHES), default="pipeline")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
     here = os.path.dirname(os.path.abspath(__file__))
     source = open(os.path.join(args.engine, "heap_engine.v")).read()
-    chosen = [copy for copy in COPIES if not args.names or copy[0] in args.names]
+    copies, top = BENCHES[args.bench]
+    chosen = [copy for copy in copies if not args.names or copy[0] in args.names]
     if args.names and len(chosen) != len(args.names):
         print("FAIL broken_copies: unknown copy name")
         print("0 passed, 1 failed")
@@ -69,14 +103,19 @@ def main():
             continue
         open(os.path.join(engine, "heap_engine.v"), "w").write(text)
 
-        subprocess.run(["make", "-C", here, "pipeline", f"ENGINE={engine}", f"BUILD={build}"],
-                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        if not os.path.isfile(os.path.join(build, "verilator", "pipeline", "pipeline_tb")):
+        command = ["make", "-C", here, args.bench, f"BUILD={build}"]
+        if args.bench == "count":
+            tree = args.rtl or os.path.dirname(os.path.normpath(args.engine))
+            command += [f"COUNT_ENGINE={engine}", f"COUNT_RTL={tree}"]
+        else:
+            command += [f"ENGINE={engine}"]
+        subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        if not os.path.isfile(os.path.join(build, "verilator", args.bench, top)):
             print(f"FAIL {name}: the copy did not build")
             failed += 1
             continue
         try:
-            lines = open(os.path.join(build, "pipeline.log")).read().splitlines()
+            lines = open(os.path.join(build, f"{args.bench}.log")).read().splitlines()
         except OSError:
             print(f"FAIL {name}: no log")
             failed += 1
