@@ -59,6 +59,12 @@ COUNT_COPIES = [
                                  "wire s4_count_error = s4_found && !s4_key_differs && s4_count_syndrome")]),
     ("count-two-forwards", [("wire [3:1]  s4_forward = s4_forward_match & forward_valid;",
                              "wire [3:1]  s4_forward = s4_forward_match & {1'b0, forward_valid[2:1]};")]),
+    ("count-reject-squashes", [("wire       s4_act = s4_valid && !stall && (s4_decision != REJECT || s4_error);",
+                                "wire       s4_act = s4_valid && !stall;")]),
+    ("count-key-differs", [("wire s4_count_error = s4_found && !s4_key_differs && !s4_forwarded",
+                            "wire s4_count_error = s4_found && !s4_forwarded")]),
+    ("count-no-injection", [("wire        inject_count = inject_ready && inject_memory == MEMORY_COUNT;",
+                             "wire        inject_count = 1'b0;")]),
 ]
 
 BENCHES = {
@@ -138,7 +144,7 @@ def main():
             print(f"  first report: {details[0].strip()}")
         checks = []
         for line in failures:
-            check = re.sub(r" \(cycle \d+\)$", "", line.split(": ", 1)[-1])
+            check = re.sub(r" \((cycle|at) \d+\)$", "", line.split(": ", 1)[-1].removeprefix("FAIL "))
             if check not in checks:
                 checks.append(check)
         for check in checks:

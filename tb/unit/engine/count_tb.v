@@ -1015,24 +1015,41 @@ module count_tb;
             end
         end
 
-        // an allocation ignores a stale count word and its syndrome
+        // Rows whose key differs from the way they read ignore its count word. Group 761
+        // shares set and tag with group 760, whose count word holds a flip, so its first
+        // row reads that word and allocates, and its next rows read it and go round.
         if (run(0)) begin
-            start_query(1);
-            for (group = 740; group < 868; group = group + 1)
-                send_row(group, 64'd9);
-            sync;
-            arm_count_flip(1'b1, 2, 9);
-            fatal_before = fatal_events;
-            send_row(800, 64'd1);
-            sync;
-            check(!inject_arm, "double flip placed in a count word before the clear");
-            start_query(1);
-            for (group = 870; group < 998; group = group + 1)
-                send_row(group, 64'd9);
-            for (group = 870; group < 998; group = group + 1)
-                send_row(group, 64'd1);
-            end_query("allocations over a flipped count word");
-            check(fatal_events == fatal_before, "an allocation ignores the count word it read");
+            for (index = 0; index < 2; index = index + 1) begin
+                start_query(1);
+                group_set[760] = 9'd90;
+                group_tag[760] = 16'h5A5A;
+                group_set[761] = 9'd90;
+                group_tag[761] = 16'h5A5A;
+                send_row(760, 64'd9);
+                send_row(760, 64'd1);
+                sync;
+                arm_count_flip(index == 1, 4 + 9 * index, 35);
+                fixed_before = fixed_events;
+                fatal_before = fatal_events;
+                send_row(760, 64'd1);
+                sync;
+                check(!inject_arm, "flip placed in the count word of a resident group");
+                send_row(761, 64'd9);
+                sync;
+                for (row = 0; row < 3; row = row + 1)
+                    send_row_after(8, 761, 64'd1);
+                sync;
+                $display("  %0s flip read by rows of another key: %0d corrected, %0d uncorrectable",
+                         index == 1 ? "double" : "single", fixed_events - fixed_before, fatal_events - fatal_before);
+                check(fixed_events == fixed_before && fatal_events == fatal_before,
+                      "rows of another key ignore the count word they read");
+                if (index == 0) begin
+                    send_row(760, 64'd1);
+                    end_query("count exact after rows of another key read a flipped word");
+                    check(fixed_events == fixed_before + 1, "the owner's next row corrects the flipped word");
+                end else
+                    abort;
+            end
         end
 
         // A hot group through a sift rollback. The flip is placed in the level 4 leaf that
