@@ -909,7 +909,9 @@ module count_tb;
                 placement = index % 6;
                 start_query(1);
                 fill_groups(700, 4);
-                arm_count_flip(index >= 6, 3 + 7 * index % 36, 1 + 5 * index % 38);
+                // bit 38 lies in the top three code bits, which the store keeps in a RAM of their own
+                arm_count_flip(index >= 6, index == 4 ? 38 : index == 5 ? 31 : 3 + 7 * index % 36,
+                               1 + 5 * index % 38);
                 fixed_before = fixed_events;
                 fatal_before = fatal_events;
                 inject_before = inject_events;
