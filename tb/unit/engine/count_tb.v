@@ -71,7 +71,7 @@ module count_tb;
     localparam SATURATED = 32'hFFFFFFFF;
     localparam COUNT_STORE = 4'd8;
 
-    // every group has its own key, set and tag
+    // group keys, sets and tags
     reg [8:0]  group_set [0:GROUPS-1];
     reg [15:0] group_tag [0:GROUPS-1];
 
@@ -82,7 +82,7 @@ module count_tb;
         end
     endfunction
 
-    // entries of the current query in order, an end token has group -1
+    // queued entries, tokens as group -1
     integer    entry_group [0:ENTRIES-1];
     reg [63:0] entry_rank  [0:ENTRIES-1];
     reg [31:0] entry_count [0:ENTRIES-1];
@@ -94,7 +94,7 @@ module count_tb;
     integer    tokens_queued = 0;
     integer    tokens_seen = 0;
 
-    // read-out records and fragments as they leave the engine
+    // records and fragments
     integer    records = 0;
     reg [63:0] record_key  [0:RECORDS-1];
     integer    record_fill [0:RECORDS-1];
@@ -145,7 +145,7 @@ module count_tb;
         end
     endtask
 
-    // driver, one entry per clock unless a gap or a delay is asked for
+    // entry driver
 
     always @(posedge clock) begin
         cycle <= cycle + 1;
@@ -306,7 +306,6 @@ module count_tb;
         end
     endtask
 
-    // flushed: the heaps left at the end were sent as fragments, not read out
     task check_counts;
         input [8*72-1:0] name;
         input flushed;
@@ -449,18 +448,7 @@ module count_tb;
         end
     endtask
 
-    // the count that the model gives one group at the end of the query
-    function [31:0] rows_of;
-        input integer group;
-        integer index;
-        begin
-            rows_of = 32'd0;
-            for (index = 0; index < queued; index = index + 1)
-                if (entry_group[index] == group)
-                    rows_of = saturate(rows_of, entry_count[index]);
-        end
-    endfunction
-
+    // read-out count of one group
     function [31:0] record_of;
         input integer group;
         integer index;
@@ -502,7 +490,7 @@ module count_tb;
         end
     endtask
 
-    // entries not yet taken are dropped, as the card drops them at an abort
+    // entries not yet taken are dropped, as at an abort of the card
     task abort;
         begin
             queued = taken;
@@ -594,7 +582,7 @@ module count_tb;
         end
     endtask
 
-    // rows taken at the input port in a window of cycles, with rows waiting throughout
+    // input rate over a window
     task measure_rate;
         input integer window;
         output integer rows;
@@ -607,8 +595,7 @@ module count_tb;
         end
     endtask
 
-    // the next count store write flips one or two bits of the stored code word, which
-    // has 39 bits
+    // count store flip, 39-bit code word
     task arm_count_flip;
         input twice;
         input integer first;
@@ -653,7 +640,7 @@ module count_tb;
         end
     endtask
 
-    // one resident heap per group, full at N and a root above every reject rank below
+    // full heaps with high roots
     task fill_groups;
         input integer first;
         input integer number;
@@ -687,7 +674,7 @@ module count_tb;
         while (busy)
             @(negedge clock);
 
-        // a hot group rejected at the root keeps one row per clock
+        // hot group rejected at the root
         if (run(0)) begin
             start_query(8);
             for (row = 0; row < 8; row = row + 1)
@@ -703,7 +690,7 @@ module count_tb;
             check(records == 1 && record_of(7) == 32'd3008, "hot group read-out count equals the rows sent");
         end
 
-        // groups interleaved at one row per clock, a row of a group every 2 to 5 cycles
+        // interleaved hot groups
         if (run(0)) begin
             for (period = 2; period <= 5; period = period + 1) begin
                 start_query(4);
@@ -719,7 +706,7 @@ module count_tb;
             end
         end
 
-        // rejects spread at random over six groups, so the distance between rows of a group varies
+        // rejects over six groups
         if (run(0)) begin
             start_query(3);
             fill_groups(30, 6);
@@ -728,7 +715,7 @@ module count_tb;
             end_query("rejects at random over six groups");
         end
 
-        // accepts, rejects and allocations, read out at N = 1, 8 and 31
+        // mixed decisions at N = 1, 8 and 31
         if (run(0)) begin
             for (index = 0; index < 3; index = index + 1) begin
                 limit = index == 0 ? 1 : index == 1 ? 8 : 31;
@@ -743,7 +730,7 @@ module count_tb;
             end
         end
 
-        // a hot group between accepts of other groups, back to back
+        // hot group between accepts
         if (run(0)) begin
             start_query(8);
             fill_groups(50, 1);
@@ -755,7 +742,7 @@ module count_tb;
             end_query("hot group between accepts of other groups");
         end
 
-        // twelve groups fill one set and the overflow store, then sixteen groups evict ways of a set
+        // one set and the overflow store
         if (run(0)) begin
             start_query(3);
             for (group = 100; group < 112; group = group + 1) begin
@@ -783,7 +770,7 @@ module count_tb;
             spill_ready_percent = 100;
         end
 
-        // groups on one set and tag with different keys, so rows retry on the next way
+        // tag matches with different keys
         if (run(0)) begin
             start_query(6);
             for (group = 200; group < 204; group = group + 1) begin
@@ -799,7 +786,7 @@ module count_tb;
             end_query("retries on tag matches with different keys");
         end
 
-        // evictions at the victim pointer and in full sets, fragments against the rows since allocation
+        // evictions
         if (run(0)) begin
             start_query(7);
             layout_random;
@@ -826,7 +813,7 @@ module count_tb;
             end_query("200 groups with eviction, N = 31");
             check(fragments > 0, "evictions at N = 31");
 
-            // a hot group among new groups that keep evicting
+            // hot group among evictions
             start_query(2);
             fill_groups(600, 1);
             for (row = 0; row < 6000; row = row + 1)
@@ -837,7 +824,7 @@ module count_tb;
             end_query("hot group among evicting groups, N = 2");
         end
 
-        // re-injected fragments: zero counts, then the fragment's count on its last entry
+        // re-injected fragments
         if (run(0)) begin
             for (index = 0; index < 2; index = index + 1) begin
                 start_query(8);
@@ -856,7 +843,7 @@ module count_tb;
             end
         end
 
-        // saturation at 2^32 - 1
+        // saturation
         if (run(0)) begin
             start_query(4);
             send_entry(400, 64'd5, 32'hFFFF_FFF0);
@@ -883,7 +870,7 @@ module count_tb;
                   && record_of(405) == 32'hFFFF_FFFE && record_of(406) == SATURATED,
                   "counts stop at 0xFFFFFFFF and stay there");
 
-            // a saturated heap evicted, and the same heaps allocated again after a clear
+            // saturated heaps evicted, then reused
             start_query(1);
             for (group = 400; group < 528; group = group + 1)
                 send_entry(group, 64'd9, 32'hFFFF_FFF8);
@@ -967,7 +954,7 @@ module count_tb;
             end
         end
 
-        // a flipped count word read by the read-out and by a flush
+        // count word flips at read-out and flush
         if (run(0)) begin
             for (index = 0; index < 4; index = index + 1) begin
                 start_query(2);
