@@ -82,4 +82,4 @@ The remaining checks were seen to fail in scratch runs that were not committed. 
 
 ## Not run
 
-The Makefile target runs Verilator only, and the Icarus run above was made by hand (`iverilog -g2005 -y <tree>/rtl/lib` with the engine files, then `vvp -n`). Icarus stops at the elaboration of `heap_engine.v` at 66aa8b1 and d819a45, because `count_write` is used at line 321 before its declaration at line 336, and `make test` compiles the same file with Icarus for `engine_tb` (not run here). At 7f5bcb6 the engine elaborates. Commit c6a89c3 changes only comments and drops an unused function, and the broken copies, seeds 2 to 4 and the Icarus run were not repeated for it. The single flips that are read and corrected lie at code bits 3 and 38 at S4, 4 for the owner's row after the rows of another key, 6 at read-out and 16 at flush. The double flips that are read lie at bits 9 and 31 and at 37 and 13 at S4, 26 and 24 at read-out and 36 and 21 at flush, so two of them have a bit in each RAM of the store. No other positions were tried. The bench does not check `busy`, `event_evict` timing or fragment rank words, which the other engine benches check. Forwarding through a sift hold was reached with only register 1 valid. A hold with all three forwarding registers valid for the heap at S4 was not reached.
+The Makefile target runs Verilator only, and the Icarus run above was made by hand (`iverilog -g2005 -y <tree>/rtl/lib` with the engine files, then `vvp -n`). Icarus stops at the elaboration of `heap_engine.v` at 66aa8b1 and d819a45, because `count_write` is used at line 321 before its declaration at line 336, and `make test` compiles the same file with Icarus for `engine_tb` (not run here). At 7f5bcb6 the engine elaborates. Commit c6a89c3 changes only comments and drops an unused function, and the broken copies, seeds 2 to 4 and the Icarus run were not repeated for it. The single flips that are read and corrected lie at code bits 3 and 38 at S4, 4 for the owner's row after the rows of another key, 6 at read-out and 16 at flush. The double flips that are read lie at bits 9 and 31 and at 37 and 13 at S4, 26 and 24 at read-out and 36 and 21 at flush, so two of them have a bit in each RAM of the store. No other positions were tried. The bench does not check `busy`, `event_evict` timing or fragment rank words, which the other engine benches check. Forwarding through a sift hold was reached with only register 1 valid. A hold with all three forwarding registers valid for the heap at S4 was not reached. The rule that a repair started by another word leaves the count word alone is not tested. A row without a forwarded base read the newest count, so writing it back changes nothing at the ports. A forwarded row never meets a fresh flip in its key, root or metadata, because those words are written only by accepts and allocations, which squash the rows behind them. Commit eb91d32 changes only the specification after 7f5bcb6, so the figures above also hold for its RTL.
