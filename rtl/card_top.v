@@ -112,6 +112,7 @@ module card_top (
     // link halves, A on the left and B on the right
     wire         dispatch_run;
     wire [7:0]   query_tag;
+    wire         query_order;
     wire         link_a_row_valid;
     wire         link_a_row_ready;
     wire [137:0] link_a_row_entry;
@@ -205,6 +206,10 @@ module card_top (
     wire               in_token;
     wire [63:0]        in_key;
     wire [63:0]        in_rank;
+    // no engine takes the count field or the fourth memory bit yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0]        in_count;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [8:0]         in_set;
     wire [15:0]        in_tag;
 
@@ -215,6 +220,7 @@ module card_top (
         .start(query_start),
         .flush(dispatch_flush),
         .query_tag(query_tag),
+        .query_order(query_order),
         .merge(dispatch_merge),
         .merge_flush(pass_clear),
         .merge_valid(merge_valid),
@@ -222,6 +228,7 @@ module card_top (
         .merge_end(merge_end),
         .merge_key(merge_key),
         .merge_rank(merge_rank),
+        .merge_count(32'd0),
         .merge_mask(merge_mask),
         .merge_pattern(merge_pattern),
         .link_a_row_valid(link_a_row_valid),
@@ -235,6 +242,7 @@ module card_top (
         .in_token(in_token),
         .in_key(in_key),
         .in_rank(in_rank),
+        .in_count(in_count),
         .in_set(in_set),
         .in_tag(in_tag),
         .row_dispatched(row_dispatched),
@@ -253,7 +261,9 @@ module card_top (
     wire [ENGINES-1:0]    engine_ecc_fixed;
     wire [ENGINES-1:0]    engine_ecc_fatal;
     wire [ENGINES-1:0]    inject_arm;
-    wire [2:0]            inject_memory;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]            inject_memory;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire                  inject_double;
     wire [7:0]            inject_first;
     wire [7:0]            inject_second;
@@ -326,7 +336,7 @@ module card_top (
                 .event_ecc_fixed(engine_ecc_fixed[engine]),
                 .event_ecc_fatal(engine_ecc_fatal[engine]),
                 .inject_arm(inject_arm[engine]),
-                .inject_memory(inject_memory),
+                .inject_memory(inject_memory[2:0]),
                 .inject_double(inject_double),
                 .inject_first(inject_first),
                 .inject_second(inject_second),
@@ -558,6 +568,9 @@ module card_top (
     wire [7:0] query_status;
     wire       arm;
     wire       abort_request;
+    wire [4:0] setting_limit;
+    wire [7:0] setting_tag;
+    wire       setting_order;
 
     query_control control (
         .clock(clk_core),
@@ -571,6 +584,12 @@ module card_top (
         .query_state(query_state),
         .query_status(query_status),
         .query_start(query_start),
+        .setting_limit(setting_limit),
+        .setting_tag(setting_tag),
+        .setting_order(setting_order),
+        .query_limit(query_limit),
+        .query_tag(query_tag),
+        .query_order(query_order),
         .link_a_aligned(link_a_aligned),
         .link_a_clock_present(link_a_clock_present),
         .link_a_crc_burst(link_a_crc_burst),
@@ -631,8 +650,9 @@ module card_top (
         .query_start(query_start),
         .arm(arm),
         .abort_request(abort_request),
-        .query_limit(query_limit),
-        .query_tag(query_tag),
+        .setting_limit(setting_limit),
+        .setting_tag(setting_tag),
+        .setting_order(setting_order),
         .row_dispatched(row_dispatched),
         .engine_evict(engine_evict),
         .engine_ecc_fixed(engine_ecc_fixed),
@@ -734,13 +754,21 @@ module card_top (
     );
 
 `ifndef SYNTHESIS
-    // the limit copies lag the register by a cycle, which no query may see
-    localparam QUERY_IDLE = 3'd0;
-    localparam QUERY_DONE = 3'd5;
+    // The arm copies change only with an arm, and the limit copies of the engines and
+    // the spill unit follow a cycle later, in the first cycle of armed.
+    localparam QUERY_ARMED = 3'd1;
 
-    always @(posedge clk_core)
-        if (reset_core_n && query_limit != spill_limit && query_state != QUERY_IDLE && query_state != QUERY_DONE)
+    reg [13:0] settings_before;
+    reg        arm_before;
+
+    always @(posedge clk_core) begin
+        settings_before <= {query_limit, query_tag, query_order};
+        arm_before <= query_start || !reset_core_n;
+        if (reset_core_n && !arm_before && {query_limit, query_tag, query_order} != settings_before)
+            $fatal(1, "card_top: query settings changed without an arm");
+        if (reset_core_n && query_limit != spill_limit && query_state != QUERY_ARMED)
             $fatal(1, "card_top: query limit changed while a query runs");
+    end
 
     // an engine drops a row offered in the cycle of its clear, which only an abort may cause
     always @(posedge clk_core)

@@ -13,6 +13,13 @@ module query_control (
     output wire [7:0] query_status,
     output wire       query_start,
 
+    input  wire [4:0] setting_limit,
+    input  wire [7:0] setting_tag,
+    input  wire       setting_order,
+    output reg  [4:0] query_limit,
+    output reg  [7:0] query_tag,
+    output reg        query_order,
+
     input  wire       link_a_aligned,
     input  wire       link_a_clock_present,
     input  wire       link_a_crc_burst,
@@ -93,6 +100,19 @@ module query_control (
     wire active = state == ARMED || state == RUN || state == MERGE || state == DRAIN;
     wire can_arm = state == IDLE || state == DONE;
     assign query_start = started && arm && can_arm;
+
+    // Every unit takes the settings from these copies, so a register write during a
+    // query reaches only the next one.
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            query_limit <= 5'd1;
+            query_tag <= 8'd0;
+            query_order <= 1'b0;
+        end else if (query_start) begin
+            query_limit <= setting_limit;
+            query_tag <= setting_tag;
+            query_order <= setting_order;
+        end
 
     // The abort causes come from every side of the die, so each is taken into a flop
     // here first and an abort is decided one cycle after its cause.

@@ -14,8 +14,9 @@ module register_file (
     input  wire        query_start,
     output reg         arm,
     output reg         abort_request,
-    output reg  [4:0]  query_limit,
-    output reg  [7:0]  query_tag,
+    output reg  [4:0]  setting_limit,
+    output reg  [7:0]  setting_tag,
+    output reg         setting_order,
 
     input  wire        row_dispatched,
     input  wire [5:0]  engine_evict,
@@ -64,7 +65,7 @@ module register_file (
     output wire [47:0] card_mac,
 
     output wire [5:0]  inject_arm,
-    output reg  [2:0]  inject_memory,
+    output reg  [3:0]  inject_memory,
     output reg         inject_double,
     output reg  [7:0]  inject_first,
     output reg  [7:0]  inject_second,
@@ -77,6 +78,7 @@ module register_file (
     localparam QUERY_CONTROL = 12'h004;
     localparam QUERY_LIMIT = 12'h005;
     localparam QUERY_TAG = 12'h006;
+    localparam QUERY_ORDER = 12'h007;
     localparam QUERY_STATE = 12'h008;
     localparam QUERY_STATUS = 12'h009;
     localparam ROWS_IN = 12'h00A;
@@ -107,9 +109,6 @@ module register_file (
     localparam MAC_LOW = 12'h040;
     localparam MAC_HIGH = 12'h041;
     localparam ECC_INJECT = 12'h050;
-
-    localparam IDLE = 3'd0;
-    localparam DONE = 3'd5;
 
     localparam RECONFIGURE_KEY = 32'h424F4F54;
     localparam [12:0] PULSE_START = 13'd4096;
@@ -161,8 +160,6 @@ module register_file (
 
     // sequence numbers wrap, so a write before RESULT_ACK is found from the sign of the step
     wire ack_backwards = data[15:0] - result_ack >= 16'h8000;
-
-    wire query_idle = query_state == IDLE || query_state == DONE;
 
     // The status of the link halves, the drain and the MDIO master is read through
     // flops, because those units are placed far from the register file. A read returns
@@ -234,8 +231,9 @@ module register_file (
             ID: read_value = 32'h514F4331;
             IMAGE_ADDRESS: read_value = identity_word;
             SCRATCH: read_value = scratch;
-            QUERY_LIMIT: read_value = {27'd0, query_limit};
-            QUERY_TAG: read_value = {24'd0, query_tag};
+            QUERY_LIMIT: read_value = {27'd0, setting_limit};
+            QUERY_TAG: read_value = {24'd0, setting_tag};
+            QUERY_ORDER: read_value = {31'd0, setting_order};
             QUERY_STATE: read_value = {29'd0, query_state};
             QUERY_STATUS: read_value = {24'd0, query_status};
             ROWS_IN: read_value = rows_in;
@@ -264,7 +262,7 @@ module register_file (
             MAC_LOW: read_value = mac_low;
             MAC_HIGH: read_value = {16'd0, mac_high};
             ECC_INJECT: read_value = {inject_second, inject_first, 6'd0, inject_double, inject_armed,
-                                      1'b0, inject_memory, 1'b0, inject_engine};
+                                      inject_memory, 1'b0, inject_engine};
             default: read_value = 32'd0;
         endcase
     end
@@ -301,8 +299,9 @@ module register_file (
             scratch <= 32'd0;
             arm <= 1'b0;
             abort_request <= 1'b0;
-            query_limit <= 5'd1;
-            query_tag <= 8'd0;
+            setting_limit <= 5'd1;
+            setting_tag <= 8'd0;
+            setting_order <= 1'b0;
             rows_in <= 32'd0;
             evictions <= 32'd0;
             ecc_corrected <= 32'd0;
@@ -319,10 +318,13 @@ module register_file (
 
             if (write_to(SCRATCH))
                 scratch <= data;
-            if (write_to(QUERY_LIMIT) && query_idle && data[4:0] != 5'd0 && data[31:5] == 27'd0)
-                query_limit <= data[4:0];
-            if (write_to(QUERY_TAG) && query_idle)
-                query_tag <= data[7:0];
+            // settings of the next query, copied by the control at arm
+            if (write_to(QUERY_LIMIT) && data[4:0] != 5'd0 && data[31:5] == 27'd0)
+                setting_limit <= data[4:0];
+            if (write_to(QUERY_TAG))
+                setting_tag <= data[7:0];
+            if (write_to(QUERY_ORDER))
+                setting_order <= data[0];
             if (write_to(RESULT_RESEND))
                 resend_sequence <= data[15:0];
             if (write_to(MAC_LOW))
@@ -395,7 +397,7 @@ module register_file (
             flash_send <= 1'b0;
             flash_send_byte <= 8'd0;
             inject_engine <= 3'd0;
-            inject_memory <= 3'd0;
+            inject_memory <= 4'd0;
             inject_armed <= 1'b0;
             inject_double <= 1'b0;
             inject_first <= 8'd0;
@@ -420,8 +422,8 @@ module register_file (
                     inject_armed <= 1'b0;
             end else if (write_to(ECC_INJECT)) begin
                 inject_engine <= data[2:0];
-                inject_memory <= data[6:4];
-                inject_armed <= data[8] && data[2:0] < 3'd6;
+                inject_memory <= data[7:4];
+                inject_armed <= data[8] && data[2:0] < 3'd6 && data[7:4] < 4'd9;
                 inject_double <= data[9];
                 inject_first <= data[23:16];
                 inject_second <= data[31:24];

@@ -6,6 +6,7 @@ module dispatcher (
     input  wire         start,
     input  wire         flush,
     input  wire [7:0]   query_tag,
+    input  wire         query_order,
 
     input  wire         merge,
     input  wire         merge_flush,
@@ -14,6 +15,7 @@ module dispatcher (
     input  wire         merge_end,
     input  wire [63:0]  merge_key,
     input  wire [63:0]  merge_rank,
+    input  wire [31:0]  merge_count,
     input  wire [53:0]  merge_mask,
     input  wire [53:0]  merge_pattern,
 
@@ -30,6 +32,7 @@ module dispatcher (
     output reg          in_token,
     output reg  [63:0]  in_key,
     output reg  [63:0]  in_rank,
+    output reg  [31:0]  in_count,
     output reg  [8:0]   in_set,
     output reg  [15:0]  in_tag,
 
@@ -142,6 +145,7 @@ module dispatcher (
     reg        stage_token [0:5];
     reg [63:0] stage_key [0:5];
     reg [63:0] stage_rank [0:5];
+    reg [31:0] stage_count [0:5];
     reg [31:0] stage_left [0:4];
     reg [31:0] stage_right [0:4];
 
@@ -149,12 +153,15 @@ module dispatcher (
     wire        entry_end = merge ? merge_end : taken_end;
     wire [63:0] entry_key = merge ? (merge_end ? 64'd0 : merge_key) :
                             taken_end ? {63'd0, take_b} : taken[127:64];
-    wire [63:0] entry_rank = merge ? merge_rank : taken_end ? 64'd0 : {taken[63:32], ~taken[31:0]};
+    wire [63:0] entry_rank = merge ? merge_rank : taken_end ? 64'd0 :
+                             {taken[63:32] ^ {32{query_order}}, ~taken[31:0]};
+    wire [31:0] entry_count = entry_end ? 32'd0 : merge ? merge_count : 32'd1;
 
     always @(posedge clock) begin
         stage_token[0] <= entry_end;
         stage_key[0] <= entry_key;
         stage_rank[0] <= entry_rank;
+        stage_count[0] <= entry_count;
         stage_left[0] <= entry_key[63:32];
         stage_right[0] <= entry_key[31:0];
     end
@@ -174,6 +181,7 @@ module dispatcher (
                 stage_token[round+1] <= stage_token[round];
                 stage_key[round+1] <= stage_key[round];
                 stage_rank[round+1] <= stage_rank[round];
+                stage_count[round+1] <= stage_count[round];
                 stage_left[round+1] <= stage_right[round];
                 stage_right[round+1] <= stage_left[round] ^ round_value;
             end
@@ -215,6 +223,7 @@ module dispatcher (
         stage_token[5] <= stage_token[4];
         stage_key[5] <= stage_key[4];
         stage_rank[5] <= stage_rank[4];
+        stage_count[5] <= stage_count[4];
         stage_engine <= engine_of(hash[15:0]);
         stage_set <= hash[24:16];
         stage_tag <= hash[40:25];
@@ -240,7 +249,7 @@ module dispatcher (
     end
 
     // output FIFO and the register that feeds all six engines
-    localparam FIFO_WIDTH = 1 + 64 + 64 + 9 + 16 + 3;
+    localparam FIFO_WIDTH = 1 + 64 + 64 + 32 + 9 + 16 + 3;
 
     wire                  fifo_valid;
     wire                  fifo_ready;
@@ -254,7 +263,8 @@ module dispatcher (
     sync_fifo #(.WIDTH(FIFO_WIDTH), .ADDRESS_BITS(FIFO_BITS)) output_fifo (
         .clock(clock), .reset_n(reset_n), .clear(pipeline_flush),
         .write_valid(stage_valid[5]), .write_ready(fifo_write_ready),
-        .write_data({stage_token[5], stage_key[5], stage_rank[5], stage_set, stage_tag, stage_engine}),
+        .write_data({stage_token[5], stage_key[5], stage_rank[5], stage_count[5], stage_set, stage_tag,
+                     stage_engine}),
         .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_data),
         .level(fifo_level)
     );
@@ -313,7 +323,7 @@ module dispatcher (
 
     always @(posedge clock) begin
         if (fifo_ready)
-            {in_token, in_key, in_rank, in_set, in_tag} <= fifo_data[FIFO_WIDTH-1:3];
+            {in_token, in_key, in_rank, in_count, in_set, in_tag} <= fifo_data[FIFO_WIDTH-1:3];
     end
 
 endmodule

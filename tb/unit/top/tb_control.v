@@ -88,6 +88,12 @@ module tb_control;
     wire       query_start;
     wire       arm;
     wire       abort_request;
+    wire [4:0] setting_limit;
+    wire [7:0] setting_tag;
+    wire       setting_order;
+    wire [4:0] query_limit;
+    wire [7:0] query_tag;
+    wire       query_order;
 
     // engines stay busy for a while after a clear
     reg  [5:0] engine_busy = 6'd0;
@@ -107,6 +113,8 @@ module tb_control;
         .link_b_reset_write(reset_pulse && reset_domains[1]),
         .sdram_reset_write(reset_pulse && reset_domains[3]),
         .query_state(query_state), .query_status(query_status), .query_start(query_start),
+        .setting_limit(setting_limit), .setting_tag(setting_tag), .setting_order(setting_order),
+        .query_limit(query_limit), .query_tag(query_tag), .query_order(query_order),
         .link_a_aligned(link_a_aligned), .link_a_clock_present(link_a_clock_present),
         .link_a_crc_burst(link_a_crc_burst), .link_a_align_lost(link_a_align_lost),
         .link_a_protocol_error(link_a_protocol_error), .link_a_retrain(link_a_retrain),
@@ -137,8 +145,6 @@ module tb_control;
     reg  [31:0] reg_write_data = 32'd0;
     wire        reg_ready;
     wire [31:0] reg_read_data;
-    wire [4:0]  query_limit;
-    wire [7:0]  query_tag;
     wire [15:0] result_ack;
     wire        resend;
     wire [15:0] resend_sequence;
@@ -155,7 +161,7 @@ module tb_control;
     wire [7:0]  flash_received_byte;
     wire [47:0] card_mac;
     wire [5:0]  inject_arm;
-    wire [2:0]  inject_memory;
+    wire [3:0]  inject_memory;
     wire        inject_double;
     wire [7:0]  inject_first;
     wire [7:0]  inject_second;
@@ -167,7 +173,8 @@ module tb_control;
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
         .reg_write_data(reg_write_data), .reg_ready(reg_ready), .reg_read_data(reg_read_data),
         .query_state(query_state), .query_status(query_status), .query_start(query_start),
-        .arm(arm), .abort_request(abort_request), .query_limit(query_limit), .query_tag(query_tag),
+        .arm(arm), .abort_request(abort_request),
+        .setting_limit(setting_limit), .setting_tag(setting_tag), .setting_order(setting_order),
         .row_dispatched(row_dispatched), .engine_evict(engine_evict), .engine_ecc_fixed(engine_ecc_fixed),
         .groups_sent(32'd5), .rows_sent(32'd9), .next_sequence(16'd4),
         .result_ack(result_ack), .resend(resend), .resend_sequence(resend_sequence),
@@ -294,6 +301,66 @@ module tb_control;
 
     task read_register(input [11:0] address);
         bus(1'b0, address, 32'd0);
+    endtask
+
+    // one request: each operation is issued in the cycle after the previous reg_ready,
+    // sooner than the register request processor can
+    reg         op_write [0:7];
+    reg  [11:0] op_address [0:7];
+    reg  [31:0] op_data [0:7];
+    reg  [31:0] op_result [0:7];
+
+    task operation(input integer index, input write, input [11:0] address, input [31:0] value);
+        begin
+            op_write[index] = write;
+            op_address[index] = address;
+            op_data[index] = value;
+        end
+    endtask
+
+    task request(input integer count);
+        integer op;
+        integer wait_cycles;
+        begin
+            @(posedge clk_core);
+            #1;
+            for (op = 0; op < count; op = op + 1) begin
+                reg_valid = 1'b1;
+                reg_write = op_write[op];
+                reg_address = op_address[op];
+                reg_write_data = op_data[op];
+                wait_cycles = 0;
+                @(posedge clk_core);
+                #1;
+                while (!reg_ready && wait_cycles < 2000) begin
+                    @(posedge clk_core);
+                    #1;
+                    wait_cycles = wait_cycles + 1;
+                end
+                op_result[op] = reg_read_data;
+            end
+            reg_valid = 1'b0;
+        end
+    endtask
+
+    // settings: register values, then the copies of the arm
+    task check_settings(input [4:0] limit, input [7:0] tag, input order, input [4:0] copy_limit,
+                        input [7:0] copy_tag, input copy_order, input [8*56-1:0] name);
+        reg [31:0] limit_read;
+        reg [31:0] tag_read;
+        begin
+            read_register(12'h005);
+            limit_read = read_data;
+            read_register(12'h006);
+            tag_read = read_data;
+            read_register(12'h007);
+            check(limit_read == {27'd0, limit} && tag_read == {24'd0, tag} && read_data == {31'd0, order}
+                  && query_limit == copy_limit && query_tag == copy_tag && query_order == copy_order, name);
+            if (limit_read != {27'd0, limit} || tag_read != {24'd0, tag} || read_data != {31'd0, order}
+                || query_limit != copy_limit || query_tag != copy_tag || query_order != copy_order)
+                $display("  registers %0d %h %0d, copies %0d %h %0d", limit_read, tag_read, read_data,
+                         query_limit, query_tag, query_order);
+        end
     endtask
 
     // event pulses, one core cycle long
@@ -486,6 +553,7 @@ module tb_control;
     integer core_reset_cycle;
     integer early;
     reg     finish_seen;
+    reg     inject_kept;
 
     initial begin
         // power-up
@@ -527,16 +595,24 @@ module tb_control;
         check(read_data == 32'hA5A5_0F0F, "SCRATCH");
         read_register(12'h07F);
         check(read_data == 32'd0, "unused address reads 0");
+        check_settings(5'd1, 8'h00, 1'b0, 5'd1, 8'h00, 1'b0, "settings and copies after power-up: 1, 0, 0");
         write_register(12'h005, 32'd17);
         read_register(12'h005);
-        check(read_data == 32'd17 && query_limit == 5'd17, "QUERY_LIMIT write");
+        check(read_data == 32'd17 && query_limit == 5'd1, "QUERY_LIMIT write, copy kept until arm");
         write_register(12'h005, 32'd0);
         write_register(12'h005, 32'd40);
+        write_register(12'h005, 32'h0000_0103);
         read_register(12'h005);
-        check(read_data == 32'd17, "QUERY_LIMIT ignores 0 and 40");
+        check(read_data == 32'd17, "QUERY_LIMIT ignores 0, 40 and 0x103");
         write_register(12'h006, 32'h1C3);
         read_register(12'h006);
-        check(read_data == 32'hC3 && query_tag == 8'hC3, "QUERY_TAG");
+        check(read_data == 32'hC3 && query_tag == 8'h00, "QUERY_TAG bits 7:0, copy kept until arm");
+        write_register(12'h007, 32'hFFFF_FFFE);
+        read_register(12'h007);
+        check(read_data == 32'd0, "QUERY_ORDER ignores bits 31:1");
+        write_register(12'h007, 32'h8000_0003);
+        read_register(12'h007);
+        check(read_data == 32'd1 && query_order == 1'b0, "QUERY_ORDER bit 0, copy kept until arm");
         read_register(12'h011);
         check(read_data == 32'd11, "LINK_A_CRC");
         read_register(12'h01B);
@@ -555,10 +631,14 @@ module tb_control;
         link_b_aligned = 1'b0;
         clear_pulses = 0;
         write_register(12'h004, 32'h1);
+        check(query_limit == 5'd17 && query_tag == 8'hC3 && query_order == 1'b1, "arm copies the three settings");
         repeat (200) @(posedge clk_core);
         check(query_state == 3'd1 && clear_pulses == 1, "armed: engines cleared, waits for half B");
         read_register(12'h018);
         check(read_data == 32'd6, "LINK_B_STATUS training while not aligned");
+        write_register(12'h005, 32'd12);
+        write_register(12'h007, 32'd0);
+        check_settings(5'd12, 8'hC3, 1'b0, 5'd17, 8'hC3, 1'b1, "settings taken in armed, copies kept");
         link_b_aligned = 1'b1;
         wait_state(3'd2, 100);
         check(query_state == 3'd2 && dispatch_run, "run once both halves are aligned");
@@ -566,11 +646,12 @@ module tb_control;
         // registers during the query
         write_register(12'h005, 32'd9);
         write_register(12'h006, 32'h11);
-        read_register(12'h005);
-        check(read_data == 32'd17 && query_tag == 8'hC3, "QUERY_LIMIT and QUERY_TAG ignored while running");
+        write_register(12'h005, 32'd32);
+        check_settings(5'd9, 8'h11, 1'b0, 5'd17, 8'hC3, 1'b1, "settings taken in run, copies kept");
         clear_pulses = 0;
         write_register(12'h004, 32'h1);
-        check(query_state == 3'd2 && clear_pulses == 0, "arm ignored while running");
+        check(query_state == 3'd2 && clear_pulses == 0 && query_limit == 5'd17 && query_tag == 8'hC3,
+              "arm ignored while running, copies kept");
         repeat (10) begin
             @(posedge clk_core);
             #1 row_dispatched = 1'b1;
@@ -605,6 +686,8 @@ module tb_control;
         check(query_state == 3'd4 && drain_go_pulses == 1 && drain_status == 8'h01, "drain after all tokens");
         read_register(12'h009);
         check(read_data == 32'h00, "status 0 while the query runs");
+        write_register(12'h006, 32'h22);
+        check(query_state == 3'd4 && query_tag == 8'hC3, "QUERY_TAG written in drain, copy kept");
         wait_state(3'd5, 200);
         read_register(12'h009);
         check(query_state == 3'd5 && read_data == 32'h01, "done with status 0x01");
@@ -630,6 +713,10 @@ module tb_control;
         check(clear_pulses == 1 && query_state == 3'd3, "merge: a pass clear clears the engines");
         repeat (200) @(posedge clk_core);
         check(query_state == 3'd3 && end_pulses == 0, "merge: no drain state before merge_done");
+        write_register(12'h005, 32'd31);
+        write_register(12'h006, 32'h66);
+        write_register(12'h007, 32'h1);
+        check_settings(5'd31, 8'h66, 1'b1, 5'd9, 8'h22, 1'b0, "settings taken in merge, copies kept");
         end_pulses = 0;
         #1 merge_done = 1'b1;
         @(posedge clk_core);
@@ -644,6 +731,7 @@ module tb_control;
         // overflow in run, and overflow in the flush of a merge
         start_query;
         check(!spill_spilled && !spill_overflow, "spill marks cleared at arm");
+        check(query_limit == 5'd31 && query_tag == 8'h66 && query_order == 1'b1, "next arm takes the settings of merge");
         spill_spilled = 1'b1;
         spill_overflow = 1'b1;
         merge_start_pulses = 0;
@@ -718,6 +806,9 @@ module tb_control;
         #1 link_a_align_lost = 1'b0;
         repeat (300) @(posedge clk_core);
         check(query_state == 3'd6, "abort waits while half A is not aligned");
+        write_register(12'h005, 32'd5);
+        write_register(12'h007, 32'h0);
+        check_settings(5'd5, 8'h66, 1'b0, 5'd31, 8'h66, 1'b1, "settings taken in abort, copies kept");
         link_a_aligned = 1'b1;
         wait_state(3'd5, 100);
         read_register(12'h009);
@@ -830,10 +921,30 @@ module tb_control;
         check(read_data[11:8] == 4'd4, "RESET_CAUSE core bit");
         read_register(12'h002);
         check(read_data == 32'd0, "SCRATCH cleared by the core reset");
+        check_settings(5'd1, 8'h00, 1'b0, 5'd1, 8'h00, 1'b0, "core reset: settings and copies 1, 0, 0");
         start_query;
         finish_query;
         read_register(12'h009);
         check(read_data == 32'h01, "good query after a core reset");
+
+        // settings and arm in one request: the arm takes the writes before it only
+        operation(0, 1'b1, 12'h005, 32'd3);
+        operation(1, 1'b1, 12'h006, 32'h9A);
+        operation(2, 1'b1, 12'h007, 32'h1);
+        operation(3, 1'b1, 12'h004, 32'h1);
+        operation(4, 1'b1, 12'h005, 32'd4);
+        operation(5, 1'b1, 12'h006, 32'h9B);
+        operation(6, 1'b1, 12'h007, 32'h0);
+        operation(7, 1'b0, 12'h005, 32'd0);
+        request(8);
+        check(op_result[7] == 32'd4 && query_state == 3'd1, "one request: armed, limit reads the later write");
+        check_settings(5'd4, 8'h9B, 1'b0, 5'd3, 8'h9A, 1'b1, "one request: copies of the writes before the arm");
+        wait_state(3'd2, 1000);
+        finish_query;
+        start_query;
+        check(query_limit == 5'd4 && query_tag == 8'h9B && query_order == 1'b0,
+              "one request: the next arm takes the writes after it");
+        finish_query;
 
         // clock presence is reported as a reset cause of the half
         read_register(12'h029);
@@ -846,7 +957,7 @@ module tb_control;
 
         // error injection
         write_register(12'h050, 32'h0302_0121);
-        check(inject_arm == 6'b000010 && inject_memory == 3'd2 && inject_first == 8'h02 && !inject_double,
+        check(inject_arm == 6'b000010 && inject_memory == 4'd2 && inject_first == 8'h02 && !inject_double,
               "ECC_INJECT arms engine 1");
         write_register(12'h050, 32'h0000_0105);
         check(inject_arm == 6'b000010, "ECC_INJECT write ignored while armed");
@@ -858,6 +969,23 @@ module tb_control;
         check(inject_arm == 6'd0 && read_data[8] == 1'b0, "ECC_INJECT arm cleared by inject_done");
         write_register(12'h050, 32'h0000_0306);
         check(inject_arm == 6'd0, "ECC_INJECT engine 6 never arms");
+        write_register(12'h050, 32'h2511_0385);
+        read_register(12'h050);
+        check(inject_arm == 6'b100000 && inject_memory == 4'd8 && inject_double && inject_first == 8'h11
+              && inject_second == 8'h25 && read_data == 32'h2511_0385, "ECC_INJECT memory 8, the row count store");
+        @(posedge clk_core);
+        #1 inject_done = 6'b100000;
+        @(posedge clk_core);
+        #1 inject_done = 6'd0;
+        inject_kept = 1'b1;
+        for (cycles = 9; cycles < 16; cycles = cycles + 1) begin
+            write_register(12'h050, {8'h07, 8'h30, 7'd0, 1'b1, cycles[3:0], 4'd3});
+            read_register(12'h050);
+            if (inject_arm != 6'd0 || inject_memory != cycles[3:0]
+                || read_data != {8'h07, 8'h30, 7'd0, 1'b0, cycles[3:0], 4'd3})
+                inject_kept = 1'b0;
+        end
+        check(inject_kept, "ECC_INJECT memory 9 to 15 stored, arm left clear");
 
         // mdio
         write_register(12'h030, {1'b1, 1'b1, 4'd0, 5'd3, 5'd9, 16'h1234});

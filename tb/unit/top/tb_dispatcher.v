@@ -13,6 +13,7 @@ module tb_dispatcher;
     reg         start = 1'b0;
     reg         flush = 1'b0;
     reg  [7:0]  query_tag = 8'h5A;
+    reg         query_order = 1'b0;
 
     reg         merge = 1'b0;
     reg         merge_flush = 1'b0;
@@ -21,6 +22,7 @@ module tb_dispatcher;
     reg         merge_end = 1'b0;
     reg  [63:0] merge_key = 64'd0;
     reg  [63:0] merge_rank = 64'd0;
+    reg  [31:0] merge_count = 32'd0;
     reg  [53:0] merge_mask = 54'd0;
     reg  [53:0] merge_pattern = 54'd0;
 
@@ -36,6 +38,7 @@ module tb_dispatcher;
     wire        in_token;
     wire [63:0] in_key;
     wire [63:0] in_rank;
+    wire [31:0] in_count;
     wire [8:0]  in_set;
     wire [15:0] in_tag;
     wire        row_dispatched;
@@ -43,14 +46,15 @@ module tb_dispatcher;
 
     dispatcher dut (
         .clock(clock), .reset_n(reset_n),
-        .run(run), .start(start), .flush(flush), .query_tag(query_tag),
+        .run(run), .start(start), .flush(flush), .query_tag(query_tag), .query_order(query_order),
         .merge(merge), .merge_flush(merge_flush), .merge_valid(merge_valid), .merge_ready(merge_ready),
-        .merge_end(merge_end), .merge_key(merge_key), .merge_rank(merge_rank),
+        .merge_end(merge_end), .merge_key(merge_key), .merge_rank(merge_rank), .merge_count(merge_count),
         .merge_mask(merge_mask), .merge_pattern(merge_pattern),
         .link_a_row_valid(link_a_row_valid), .link_a_row_ready(link_a_row_ready), .link_a_row_entry(link_a_row_entry),
         .link_b_row_valid(link_b_row_valid), .link_b_row_ready(link_b_row_ready), .link_b_row_entry(link_b_row_entry),
         .engine_in_valid(engine_in_valid), .engine_in_ready(engine_in_ready),
-        .in_token(in_token), .in_key(in_key), .in_rank(in_rank), .in_set(in_set), .in_tag(in_tag),
+        .in_token(in_token), .in_key(in_key), .in_rank(in_rank), .in_count(in_count), .in_set(in_set),
+        .in_tag(in_tag),
         .row_dispatched(row_dispatched), .tag_error(tag_error)
     );
 
@@ -107,8 +111,8 @@ module tb_dispatcher;
         link_b_row_entry = queue_b[head_b % 4096];
     end
 
-    // re-injected entries of a merge pass: end flag, key and rank
-    reg [128:0] queue_m [0:4095];
+    // re-injected entries of a merge pass: end flag, key, rank and count
+    reg [160:0] queue_m [0:4095];
     integer     count_m = 0;
     integer     head_m = 0;
 
@@ -117,8 +121,13 @@ module tb_dispatcher;
             head_m = head_m + 1;
         #1;
         merge_valid = head_m < count_m && ($random % 100 + 100) % 100 < valid_percent;
-        {merge_end, merge_key, merge_rank} = queue_m[head_m % 4096];
+        {merge_end, merge_key, merge_rank, merge_count} = queue_m[head_m % 4096];
     end
+
+    // a fragment's count comes with its last entry only
+    function [31:0] merge_count_of(input integer index);
+        merge_count_of = index % 3 == 2 ? index * 32'd977 + 32'd13 : 32'd0;
+    endfunction
 
     // sub-pass bits of vector i, h[51] upwards and then from h[0]
     function [53:0] subpass(input integer index);
@@ -149,6 +158,8 @@ module tb_dispatcher;
     integer rows_received = 0;
     integer bad_fields = 0;
     integer bad_order = 0;
+    integer bad_counts = 0;
+    integer token_bad_counts = 0;
     integer duplicates = 0;
     integer dispatched_pulses = 0;
     integer tag_errors = 0;
@@ -183,6 +194,8 @@ module tb_dispatcher;
             rows_received = 0;
             bad_fields = 0;
             bad_order = 0;
+            bad_counts = 0;
+            token_bad_counts = 0;
             duplicates = 0;
             dispatched_pulses = 0;
             tag_errors = 0;
@@ -210,7 +223,7 @@ module tb_dispatcher;
         integer     floor;
         integer     row;
         reg [137:0] entry;
-        reg [128:0] merge_entry;
+        reg [160:0] merge_entry;
         reg         done;
         begin
             rows_not_delivered = 0;
@@ -219,8 +232,8 @@ module tb_dispatcher;
             for (position = marker_position[source] - 1; position >= floor && !done; position = position - 1) begin
                 if (source == 2) begin
                     merge_entry = queue_m[position % 4096];
-                    row = merge_entry[31:0];
-                    if (merge_entry[128])
+                    row = merge_entry[63:32];
+                    if (merge_entry[160])
                         done = 1'b1;
                     else if (((subpass(row) ^ merge_pattern) & merge_mask) == 54'd0
                              && vectors[row][31:28] == engine_number && !received[row])
@@ -283,6 +296,8 @@ module tb_dispatcher;
         end
 
         if (engine_in_valid != 6'd0 && in_token) begin
+            if (in_count != 32'd0)
+                token_bad_counts = token_bad_counts + 1;
             for (engine = 0; engine < 6; engine = engine + 1)
                 if (engine_in_valid[engine] && engine_in_ready[engine]) begin
                     tokens_taken[engine][in_key[0]] = tokens_taken[engine][in_key[0]] + 1;
@@ -309,11 +324,14 @@ module tb_dispatcher;
                 if (received[index])
                     duplicates = duplicates + 1;
                 received[index] = 1'b1;
+                if (in_count != (merge ? merge_count_of(index) : 32'd1))
+                    bad_counts = bad_counts + 1;
                 for (engine = 0; engine < 6; engine = engine + 1)
                     if (engine_in_valid[engine]) begin
                         if (engine != vectors[index][31:28] || in_key != vectors[index][159:96]
                             || in_set != vectors[index][24:16] || in_tag != vectors[index][15:0]
-                            || in_rank[63:32] != {index[15:0] * 16'd3 + 16'd7, 16'hC000}) begin
+                            || in_rank[63:32] != ({index[15:0] * 16'd3 + 16'd7, 16'hC000}
+                                                  ^ {32{query_order && !merge}})) begin
                             if (bad_fields < 3)
                                 $display("  row %0d at engine %0d: key %h set %h tag %h rank %h, expected %h",
                                          index, engine, in_key, in_set, in_tag, in_rank, vectors[index]);
@@ -362,7 +380,8 @@ module tb_dispatcher;
         integer row;
         begin
             for (row = first; row < first + count; row = row + 1) begin
-                queue_m[count_m % 4096] = {1'b0, vector_key(row), row[15:0] * 16'd3 + 16'd7, 16'hC000, row[31:0]};
+                queue_m[count_m % 4096] = {1'b0, vector_key(row), row[15:0] * 16'd3 + 16'd7, 16'hC000, row[31:0],
+                                           merge_count_of(row)};
                 count_m = count_m + 1;
             end
         end
@@ -371,7 +390,7 @@ module tb_dispatcher;
     task push_merge_end;
         begin
             marker_position[2] = count_m;
-            queue_m[count_m % 4096] = {1'b1, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0};
+            queue_m[count_m % 4096] = {1'b1, 64'hFFFF_FFFF_FFFF_FFFF, 64'd0, 32'd0};
             count_m = count_m + 1;
         end
     endtask
@@ -486,6 +505,7 @@ module tb_dispatcher;
         check(bad_fields == 0, "engine, set, tag, key and rank fields");
         check(bad_order == 0, "order kept per half and engine");
         check(dispatched_pulses == 2048, "row_dispatched pulses");
+        check(bad_counts == 0, "count field 1 for every row");
         alternating = 1;
         for (step = 0; step < 64; step = step + 1)
             if (take_history[step] != (step % 2 == 0 ? 2'b01 : 2'b10))
@@ -539,6 +559,7 @@ module tb_dispatcher;
         check(rows_behind_token == 0, "rows ahead of a token reach their engines first");
         check(tokens_spread > 0, "engines take a token in different cycles");
         check(valid_follows_ready == 0, "in_valid independent of in_ready");
+        check(token_bad_counts == 0 && bad_counts == 0, "count field 0 for every token and 1 for every row");
         $display("  %0d tokens taken in one cycle, %0d over several", tokens_whole, tokens_spread);
         check(all_received(0, 40) && !received[40] && all_received(HALF_ROWS, 30),
               "rows after an end marker wait for the next query");
@@ -559,6 +580,23 @@ module tb_dispatcher;
         push_rows(4, 3, 0, 8'h5A);
         wait_drained(5000);
         check(tag_errors == 1 && !received[3] && all_received(0, 3) && all_received(4, 3), "tag mismatch");
+
+        // lowest order
+        clear_scoreboard;
+        restart_queues;
+        query_order = 1'b1;
+        for (engine = 0; engine < 6; engine = engine + 1)
+            ready_percent[engine] = 70;
+        push_rows(0, 500, 0, 8'h5A);
+        push_end(0, 8'h5A);
+        push_rows(HALF_ROWS, 500, 1, 8'h5A);
+        push_end(1, 8'h5A);
+        wait_drained(20000);
+        check(rows_received == 1000 && all_received(0, 500) && all_received(HALF_ROWS, 500) && duplicates == 0,
+              "lowest order: every row delivered once");
+        check(bad_fields == 0 && bad_order == 0, "lowest order: rank words {~value, ~row_id}");
+        check(bad_counts == 0 && token_bad_counts == 0 && tokens_each(0, 1) && tokens_each(1, 1),
+              "lowest order: count field 1 for a row, 0 for a token");
 
         // flush empties the pipeline
         clear_scoreboard;
@@ -600,6 +638,8 @@ module tb_dispatcher;
         repeat (20) @(posedge clock);
         check(rows_received == 900 && all_received(100, 900) && duplicates == 0 && bad_fields == 0
               && bad_order == 0, "merge: every entry delivered once, fields and order");
+        check(bad_counts == 0 && token_bad_counts == 0 && query_order,
+              "merge: rank word kept in the lowest order, count field from merge_count");
         check(dispatched_pulses == 0 && head_a == taken_before, "merge: entries not counted, halves not taken");
         check(tokens_each(0, 1) && tokens_each(1, 0) && token_bad_keys == 0,
               "merge: end marker is a token with key 0, taken once per engine");
@@ -611,8 +651,8 @@ module tb_dispatcher;
         merge_pattern = 54'h2;
         push_merge(1000, 1000);
         wait_drained(40000);
-        check(filtered_ok(1000, 1000) && rows_received > 150 && rows_received < 350 && bad_fields == 0,
-              "merge: filter on h[52:51] = 10");
+        check(filtered_ok(1000, 1000) && rows_received > 150 && rows_received < 350 && bad_fields == 0
+              && bad_counts == 0, "merge: filter on h[52:51] = 10");
         $display("  %0d of 1000 entries passed the two-bit filter", rows_received);
         check(dut.reserved == 0, "merge: dropped entries leave the count");
         clear_scoreboard;
