@@ -9,6 +9,7 @@ module result_drain (
     input  wire         pass_go,
     output reg          pass_done,
     input  wire [7:0]   query_tag,
+    input  wire         query_order,
     input  wire [15:0]  result_ack,
     input  wire         resend,
     input  wire [15:0]  resend_sequence,
@@ -25,6 +26,7 @@ module result_drain (
     input  wire [5:0]   engine_out_header,
     input  wire [383:0] engine_out_key,
     input  wire [29:0]  engine_out_fill,
+    input  wire [191:0] engine_out_count,
     input  wire [383:0] engine_out_rank,
 
     input  wire [47:0]  card_mac,
@@ -57,10 +59,11 @@ module result_drain (
     localparam ACK_WAIT     = 4'd10;
     localparam PASS_WAIT    = 4'd11;
 
-    localparam EMIT_KEY_HIGH = 2'd0;
-    localparam EMIT_KEY_LOW  = 2'd1;
-    localparam EMIT_FILL     = 2'd2;
-    localparam EMIT_ROWS     = 2'd3;
+    localparam EMIT_KEY_HIGH = 3'd0;
+    localparam EMIT_KEY_LOW  = 3'd1;
+    localparam EMIT_FILL     = 3'd2;
+    localparam EMIT_COUNT    = 3'd3;
+    localparam EMIT_ROWS     = 3'd4;
 
     // bytes in frame order, each least significant bit first
     function [31:0] crc32_word;
@@ -101,6 +104,7 @@ module result_drain (
     reg         pass_pending;
     reg         end_pending;
     reg  [7:0]  tag;
+    reg         order;
     reg  [7:0]  status;
 
     // frame store, 1,024 words in two block RAMs
@@ -134,9 +138,11 @@ module result_drain (
     // record being collected
     reg  [63:0] key;
     reg  [4:0]  fill;
+    reg  [31:0] row_count;
+    reg         saturated;
     reg  [4:0]  rank_count;
     reg  [63:0] ranks [0:30];
-    reg  [1:0]  emit_step;
+    reg  [2:0]  emit_step;
     reg  [4:0]  row_index;
     reg         row_low;
     wire [63:0] row_rank = ranks[row_index];
@@ -169,7 +175,7 @@ module result_drain (
 
     wire [15:0] ahead_of_ack = build_sequence - result_ack;
     wire        window_open = ahead_of_ack[15] || ahead_of_ack < 16'd3;
-    wire [9:0]  record_words = {4'd0, fill, 1'b0} + 10'd3;
+    wire [9:0]  record_words = {4'd0, fill, 1'b0} + 10'd4;
     wire        record_fits = write_offset + record_words <= SLOT_WORDS;
 
     // sender state
@@ -193,6 +199,7 @@ module result_drain (
                     EMIT_KEY_HIGH: word_select = 4'd8;
                     EMIT_KEY_LOW:  word_select = 4'd9;
                     EMIT_FILL:     word_select = 4'd10;
+                    EMIT_COUNT:    word_select = 4'd11;
                     default:       word_select = row_low ? 4'd13 : 4'd12;
                 endcase
             CLOSE:   word_select = 4'd15;
@@ -209,8 +216,9 @@ module result_drain (
             4'd7:    word_data = ~crc;
             4'd8:    word_data = key[63:32];
             4'd9:    word_data = key[31:0];
-            4'd10:   word_data = {3'd0, fill, 24'd0};
-            4'd12:   word_data = row_rank[63:32];
+            4'd10:   word_data = {3'd0, fill, 7'd0, saturated, 16'd0};
+            4'd11:   word_data = row_count;
+            4'd12:   word_data = row_rank[63:32] ^ {32{order}};
             4'd13:   word_data = ~row_rank[31:0];
             default: word_data = {build_sequence, record_count, 8'd0};
         endcase
@@ -245,10 +253,13 @@ module result_drain (
             pass_done <= 1'b0;
             key <= 64'd0;
             tag <= 8'd0;
+            order <= 1'b0;
             status <= 8'd0;
             engine <= 3'd0;
             engine_done_seen <= 1'b0;
             fill <= 5'd0;
+            row_count <= 32'd0;
+            saturated <= 1'b0;
             rank_count <= 5'd0;
             emit_step <= EMIT_KEY_HIGH;
             row_index <= 5'd0;
@@ -304,6 +315,7 @@ module result_drain (
                         if (go_pending && !sending) begin
                             go_pending <= 1'b0;
                             tag <= query_tag;
+                            order <= query_order;
                             status <= drain_status;
                             merging <= drain_merge;
                             engine <= 3'd0;
@@ -344,6 +356,8 @@ module result_drain (
                             if (beat_header) begin
                                 key <= engine_out_key[64 * engine +: 64];
                                 fill <= engine_out_fill[5 * engine +: 5];
+                                row_count <= engine_out_count[32 * engine +: 32];
+                                saturated <= &engine_out_count[32 * engine +: 32];
                                 rank_count <= 5'd0;
                                 if (engine_out_fill[5 * engine +: 5] != 5'd0)
                                     state <= RANKS;

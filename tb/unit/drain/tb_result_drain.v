@@ -21,6 +21,7 @@ module tb_result_drain;
     reg          pass_go = 1'b0;
     wire         pass_done;
     reg  [7:0]   query_tag = 8'h00;
+    reg          query_order = 1'b0;
     reg  [15:0]  result_ack = 16'd0;
     reg          resend = 1'b0;
     reg  [15:0]  resend_sequence = 16'd0;
@@ -36,6 +37,7 @@ module tb_result_drain;
     reg  [5:0]   engine_out_header = 6'd0;
     reg  [383:0] engine_out_key = 384'd0;
     reg  [29:0]  engine_out_fill = 30'd0;
+    reg  [191:0] engine_out_count = 192'd0;
     reg  [383:0] engine_out_rank = 384'd0;
     reg  [47:0]  card_mac = 48'h020000000001;
     reg  [47:0]  host_mac = 48'h3C4A92E1D07F;
@@ -47,7 +49,7 @@ module tb_result_drain;
 
     result_drain drain (
         .clock(clock), .reset_n(reset_n),
-        .drain_go(drain_go), .drain_status(drain_status), .query_tag(query_tag),
+        .drain_go(drain_go), .drain_status(drain_status), .query_tag(query_tag), .query_order(query_order),
         .drain_merge(drain_merge), .merge_end(merge_end), .pass_go(pass_go), .pass_done(pass_done),
         .result_ack(result_ack), .resend(resend), .resend_sequence(resend_sequence), .abort(abort),
         .drain_finished(drain_finished), .next_sequence(next_sequence),
@@ -55,7 +57,8 @@ module tb_result_drain;
         .engine_drain_start(engine_drain_start), .engine_drain_done(engine_drain_done),
         .engine_out_valid(engine_out_valid), .engine_out_ready(engine_out_ready),
         .engine_out_header(engine_out_header), .engine_out_key(engine_out_key),
-        .engine_out_fill(engine_out_fill), .engine_out_rank(engine_out_rank),
+        .engine_out_fill(engine_out_fill), .engine_out_count(engine_out_count),
+        .engine_out_rank(engine_out_rank),
         .card_mac(card_mac), .host_mac(host_mac),
         .result_valid(result_valid), .result_ready(result_ready), .result_data(result_data),
         .result_last(result_last), .result_bytes(result_bytes)
@@ -83,8 +86,8 @@ module tb_result_drain;
         chance = ($unsigned($random(seed)) % 100) < percent;
     endfunction
 
-    // engine stand-ins, bit 69 header, 68:64 f, 63:0 key or rank
-    reg [69:0] beats [0:6*ENGINE_BEATS-1];
+    // engine stand-ins, bit 101 header, 100:96 f, 95:64 row count, 63:0 key or rank
+    reg [101:0] beats [0:6*ENGINE_BEATS-1];
     integer    beat_count [0:5];
     integer    start_count [0:5];
     integer    done_early = 0;
@@ -136,8 +139,12 @@ module tb_result_drain;
                         done_wait = $unsigned($random(seed)) % 4;
                     end else if ((!engine_out_valid[e] || engine_out_ready[e]) && chance(valid_percent)) begin
                         engine_out_valid[e] <= 1'b1;
-                        engine_out_header[e] <= beats[e * ENGINE_BEATS + position][69];
-                        engine_out_fill[5 * e +: 5] <= beats[e * ENGINE_BEATS + position][68:64];
+                        engine_out_header[e] <= beats[e * ENGINE_BEATS + position][101];
+                        engine_out_fill[5 * e +: 5] <= beats[e * ENGINE_BEATS + position][100:96];
+                        // the count is valid with the header beat only
+                        engine_out_count[32 * e +: 32] <= beats[e * ENGINE_BEATS + position][101] ?
+                                                          beats[e * ENGINE_BEATS + position][95:64] :
+                                                          $random(seed);
                         engine_out_key[64 * e +: 64] <= beats[e * ENGINE_BEATS + position][63:0];
                         engine_out_rank[64 * e +: 64] <= beats[e * ENGINE_BEATS + position][63:0];
                         if (done_early && position == read_end - 1) begin
@@ -187,7 +194,8 @@ module tb_result_drain;
 
     reg [63:0] sorted [0:31];
 
-    task add_heap(input integer engine_index, input [63:0] key, input integer fill, input integer pattern);
+    task add_heap(input integer engine_index, input [63:0] key, input integer fill, input integer pattern,
+                  input [31:0] row_count);
         integer i;
         integer j;
         reg [63:0] rank;
@@ -209,11 +217,11 @@ module tb_result_drain;
                 end
                 sorted[j] = rank;
             end
-            beats[engine_index * ENGINE_BEATS + beat_count[engine_index]] = {1'b1, fill[4:0], key};
+            beats[engine_index * ENGINE_BEATS + beat_count[engine_index]] = {1'b1, fill[4:0], row_count, key};
             beat_count[engine_index] = beat_count[engine_index] + 1;
-            $fwrite(heaps_file, "H %016h", key);
+            $fwrite(heaps_file, "H %016h %08h", key, row_count);
             for (i = 0; i < fill; i = i + 1) begin
-                beats[engine_index * ENGINE_BEATS + beat_count[engine_index]] = {1'b0, 5'd0, sorted[i]};
+                beats[engine_index * ENGINE_BEATS + beat_count[engine_index]] = {1'b0, 5'd0, 32'd0, sorted[i]};
                 beat_count[engine_index] = beat_count[engine_index] + 1;
                 $fwrite(heaps_file, " %016h", sorted[i]);
             end
@@ -221,12 +229,21 @@ module tb_result_drain;
         end
     endtask
 
+    // row counts of f, up to f + 99,999, and one in eight near or at saturation
     task add_random_heaps(input integer engine_index, input integer count, input integer fill);
-        integer k;
+        integer    k;
+        integer    heap_fill;
+        reg [31:0] row_count;
         begin
-            for (k = 0; k < count; k = k + 1)
-                add_heap(engine_index, {$random(seed), $random(seed)},
-                         fill == 0 ? 1 + $unsigned($random(seed)) % 31 : fill, 0);
+            for (k = 0; k < count; k = k + 1) begin
+                heap_fill = fill == 0 ? 1 + $unsigned($random(seed)) % 31 : fill;
+                case ($unsigned($random(seed)) % 8)
+                    0: row_count = heap_fill;
+                    1: row_count = 32'hFFFFFFFF - $unsigned($random(seed)) % 2;
+                    default: row_count = heap_fill + $unsigned($random(seed)) % 100000;
+                endcase
+                add_heap(engine_index, {$random(seed), $random(seed)}, heap_fill, 0, row_count);
+            end
         end
     endtask
 
@@ -238,6 +255,7 @@ module tb_result_drain;
     integer   expected_groups;
     integer   expected_rows;
     reg [31:0] expected_crc;
+    reg        expected_order;
 
     function [31:0] crc_byte(input [31:0] crc, input [7:0] value);
         integer i;
@@ -302,8 +320,9 @@ module tb_result_drain;
         integer row;
         reg [63:0] key;
         reg [63:0] rank;
+        reg [31:0] row_count;
         begin
-            if (frame_open && payload + 12 + 8 * fill > PAYLOAD_LIMIT) begin
+            if (frame_open && payload + 16 + 8 * fill > PAYLOAD_LIMIT) begin
                 close_data_frame;
                 frame_open = 0;
             end
@@ -314,6 +333,7 @@ module tb_result_drain;
                 record_count = 0;
             end
             key = beats[first_beat][63:0];
+            row_count = beats[first_beat][95:64];
             put_record_byte(key[63:56]);
             put_record_byte(key[55:48]);
             put_record_byte(key[47:40]);
@@ -323,11 +343,15 @@ module tb_result_drain;
             put_record_byte(key[15:8]);
             put_record_byte(key[7:0]);
             put_record_byte(fill[7:0]);
+            put_record_byte({7'd0, row_count == 32'hFFFFFFFF});
             put_record_byte(8'd0);
             put_record_byte(8'd0);
-            put_record_byte(8'd0);
+            put_record_byte(row_count[31:24]);
+            put_record_byte(row_count[23:16]);
+            put_record_byte(row_count[15:8]);
+            put_record_byte(row_count[7:0]);
             for (row = fill; row >= 1; row = row - 1) begin
-                rank = beats[first_beat + row][63:0];
+                rank = beats[first_beat + row][63:0] ^ {{32{expected_order}}, 32'd0};
                 put_record_byte(rank[63:56]);
                 put_record_byte(rank[55:48]);
                 put_record_byte(rank[47:40]);
@@ -337,7 +361,7 @@ module tb_result_drain;
                 put_record_byte(~rank[15:8]);
                 put_record_byte(~rank[7:0]);
             end
-            payload = payload + 12 + 8 * fill;
+            payload = payload + 16 + 8 * fill;
             record_count = record_count + 1;
             expected_groups = expected_groups + 1;
             expected_rows = expected_rows + fill;
@@ -356,6 +380,7 @@ module tb_result_drain;
             expected_groups = 0;
             expected_rows = 0;
             expected_crc = 32'hFFFFFFFF;
+            expected_order = query_order;
             frame_open = 0;
             payload = 0;
             if (drain_status == 8'h01) begin
@@ -364,7 +389,7 @@ module tb_result_drain;
                         beat = drain_merge && pass > 0 ? pass_end[PASSES_MAX * engine_index + pass - 1] : 0;
                         last_beat = drain_merge ? pass_end[PASSES_MAX * engine_index + pass] : beat_count[engine_index];
                         while (beat < last_beat) begin
-                            fill = beats[engine_index * ENGINE_BEATS + beat][68:64];
+                            fill = beats[engine_index * ENGINE_BEATS + beat][100:96];
                             if (fill != 0)
                                 put_record(engine_index * ENGINE_BEATS + beat, fill);
                             beat = beat + 1 + fill;
@@ -402,6 +427,7 @@ module tb_result_drain;
     integer    resend_now = -1;
     integer    dumping = 1;
     reg        drop_first [0:FRAMES_MAX-1];
+    integer    seen_length [0:FRAMES_MAX-1];
     integer    drops = 0;
     integer    stale_below = -1;
     integer    stale_after = 0;
@@ -424,6 +450,8 @@ module tb_result_drain;
         begin
             number = {received[16], received[17]};
             frames_seen = frames_seen + 1;
+            if (number < FRAMES_MAX)
+                seen_length[number] = received_length;
             mismatch = -1;
             if (number >= frame_total) begin
                 mismatch = 0;
@@ -542,7 +570,7 @@ module tb_result_drain;
             query_tag = tag;
             drain_status = status;
             build_expected;
-            $fwrite(heaps_file, "Q %02h %02h\n", tag, status);
+            $fwrite(heaps_file, "Q %02h %02h %0d\n", tag, status, query_order);
             for (i = 0; i < FRAMES_MAX; i = i + 1)
                 drop_first[i] = 1'b0;
             in_order = 0;
@@ -662,11 +690,11 @@ module tb_result_drain;
 
         // mixed heaps on every engine, one engine empty
         clear_engines;
-        add_heap(0, 64'h0123456789ABCDEF, 31, 0);
-        add_heap(0, 64'h0000000000000001, 1, 0);
-        add_heap(0, 64'hFFFFFFFFFFFFFFFF, 5, 1);
+        add_heap(0, 64'h0123456789ABCDEF, 31, 0, 32'hFFFFFFFF);
+        add_heap(0, 64'h0000000000000001, 1, 0, 32'd1);
+        add_heap(0, 64'hFFFFFFFFFFFFFFFF, 5, 1, 32'hFFFFFFFE);
         add_random_heaps(2, 12, 0);
-        add_heap(3, 64'h8000000000000000, 31, 2);
+        add_heap(3, 64'h8000000000000000, 31, 2, 32'h80000000);
         add_random_heaps(4, 150, 1);
         add_random_heaps(5, 10, 0);
         start_query(8'h5A, 8'h01);
@@ -678,15 +706,42 @@ module tb_result_drain;
         valid_percent = 100;
         ready_percent = 100;
         add_random_heaps(1, 20, 0);
-        add_heap(1, 64'h00000000DEADBEEF, 0, 0);
+        add_heap(1, 64'h00000000DEADBEEF, 0, 0, 32'd7);
         add_random_heaps(1, 2, 0);
         add_random_heaps(5, 7, 31);
-        add_heap(5, 64'h00000000FEEDF00D, 0, 0);
+        add_heap(5, 64'h00000000FEEDF00D, 0, 0, 32'hFFFFFFFF);
         start_query(8'h5B, 8'h01);
         finish_query("done with the last beat", 200000);
         done_early = 0;
         valid_percent = 70;
         ready_percent = 80;
+
+        // lowest order, and an order input that changes after drain_go
+        clear_engines;
+        query_order = 1'b1;
+        add_heap(0, 64'h0123456789ABCDEF, 31, 0, 32'd31);
+        add_heap(2, 64'h0000000000000002, 5, 2, 32'hFFFFFFFF);
+        add_random_heaps(3, 20, 0);
+        add_random_heaps(5, 6, 31);
+        start_query(8'h5C, 8'h01);
+        wait_cycles(3);
+        query_order = 1'b0;
+        finish_query("lowest order", 200000);
+
+        // frame fit on 16 + 8f bytes per record: 1,350 payload bytes fit, 1,352 do not
+        clear_engines;
+        add_random_heaps(0, 5, 31);
+        add_random_heaps(4, 1, 1);
+        start_query(8'h5D, 8'h01);
+        finish_query("records of 1,350 payload bytes", 200000);
+        check(next_sequence == 2 && seen_length[0] == 14 + PAYLOAD_LIMIT, "one data frame of exactly 1,350 payload bytes");
+        clear_engines;
+        add_random_heaps(0, 5, 31);
+        add_random_heaps(4, 1, 2);
+        start_query(8'h5E, 8'h01);
+        finish_query("records of 1,352 payload bytes", 200000);
+        check(next_sequence == 3 && seen_length[0] == 14 + 6 + 5 * (16 + 8 * 31) && seen_length[1] == 14 + 6 + 16 + 8 * 2,
+              "a record that passes 1,350 bytes starts the next frame");
 
         // no acknowledgment for a while, then in order
         clear_engines;
@@ -745,16 +800,18 @@ module tb_result_drain;
         add_random_heaps(3, 4, 31);
         close_pass;
         add_random_heaps(5, 9, 0);
-        add_heap(1, 64'h0000000000000042, 0, 0);
+        add_heap(1, 64'h0000000000000042, 0, 0, 32'd0);
         close_pass;
         add_random_heaps(0, 3, 2);
         add_random_heaps(2, 20, 0);
         close_pass;
         passes_done = 0;
         pass_gap = 300;
+        query_order = 1'b1;
         start_query(8'h36, 8'h01);
         merge_passes(3);
-        finish_query("merge in three passes", 400000);
+        finish_query("merge in three passes, lowest order", 400000);
+        query_order = 1'b0;
         check(pass_errors == 0 && passes_done == 3, "merge: pass_done once per pass, no read-out between passes");
 
         // merge whose flush overflowed, no pass and the status of merge_end
@@ -764,7 +821,7 @@ module tb_result_drain;
         query_tag = 8'h37;
         drain_status = 8'h02;
         build_expected;
-        $fwrite(heaps_file, "Q %02h %02h\n", query_tag, drain_status);
+        $fwrite(heaps_file, "Q %02h %02h %0d\n", query_tag, drain_status, query_order);
         in_order = 0;
         frames_seen = 0;
         finished_count = 0;
@@ -839,7 +896,7 @@ module tb_result_drain;
         query_tag = 8'h51;
         drain_status = 8'h01;
         build_expected;
-        $fwrite(heaps_file, "Q %02h %02h\n", query_tag, drain_status);
+        $fwrite(heaps_file, "Q %02h %02h %0d\n", query_tag, drain_status, query_order);
         in_order = 0;
         frames_seen = 0;
         frame_errors = 0;
