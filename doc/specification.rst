@@ -264,13 +264,14 @@ halves have one, and only while the query state is run. After a half's end marke
 takes nothing more from that half until the next arm. An entry whose tag is not the
 query tag is dropped and raises the protocol error.
 
-A taken entry passes one cycle of tag check, four hash rounds and one cycle that
-forms the engine, set and tag fields and the rank word of the query's order
-(``query_order``), ``{value ^ {32{query_order}}, ~row_id}``, and sets the count field
-of a row to 1. It then enters a 16-entry FIFO and the register that drives all six
-engines. An entry is counted from its take until an engine accepts it, or for one
-cycle when it is dropped for its tag, and no entry is taken while 16 are counted. The
-hash pipeline therefore never stalls, and the dispatcher sustains one entry per core
+As an entry is taken, its tag is checked, and a row is given the rank word of the
+query's order (``query_order``), ``{value ^ {32{query_order}}, ~row_id}``, and a
+count field of 1. An end marker gets rank word 0 and count field 0. The entry then
+passes one register, four hash rounds and one cycle that forms the engine, set and
+tag fields, and enters a 16-entry FIFO and the register that drives all six engines.
+An entry is counted from its take until an engine accepts it, or for one cycle when
+it is dropped for its tag, and no entry is taken while 16 are counted. The hash
+pipeline therefore never stalls, and the dispatcher sustains one entry per core
 clock.
 
 The group hash is a four-round Feistel network on the two 32-bit halves of the key,
@@ -306,11 +307,12 @@ entries are counted, and without a tag check. A re-injected entry keeps its rank
 as it is and takes its count field from ``merge_count``. ``merge_ready`` comes from a
 flop that counts the entries after the current cycle, so an entry taken in the first
 cycle of a flush is dropped with the pipeline. An entry carries its rank word, and an
-entry with ``merge_end`` becomes an end token with key 0. It passes the hash rounds
-like a row, and at the last stage an entry whose hash fails the sub-pass filter
-(``merge_mask``, ``merge_pattern``, Spill and merge) is dropped, its count with it.
-Re-injected entries are not counted in ROWS_IN. A ``merge_flush`` pulse empties the
-hash pipeline, the FIFO and the output register, but not the side registers.
+entry with ``merge_end`` becomes an end token with key 0 and count field 0. It passes
+the hash rounds like a row, and at the last stage an entry whose hash fails the
+sub-pass filter (``merge_mask``, ``merge_pattern``, Spill and merge) is dropped, its
+count with it. Re-injected entries are not counted in ROWS_IN. A ``merge_flush``
+pulse empties the hash pipeline, the FIFO and the output register, but not the side
+registers.
 
 ================== ================== ====== ===== ====== =========
 Key                h                  engine set   tag    partition
@@ -340,7 +342,7 @@ key      64     group key
 rank     64     rank word in the order of the query
 count    32     added to the row count at the entry's final
                 decision: 1 for a row, a fragment's count or 0
-                for a re-injected entry
+                for a re-injected entry, 0 for an end token
 set      9      directory set
 tag      16     directory tag
 ======== ====== =============================================
@@ -1526,12 +1528,15 @@ the register file, in the cycle in which it takes the arm, and drives
 until the next arm. The copies are the only settings that a unit sees, so writes of
 the registers during a query reach no unit, and in particular the chain reader parses
 fragments with the N they were written with. After a core reset the copies read 1, 0
-and 0, like the registers. At arm the engines are cleared and the dispatcher again
-accepts entries from both halves. The state moves from armed to run when the engines
-have finished clearing (``busy`` low and at least eight cycles after the clear
-pulse), both halves report aligned and 64 core cycles have passed since the last
-retrain request. The query ends when every engine has reported two tokens, and
-``drain_go`` is then pulsed in every case:
+and 0, like the registers. The engines and the spill unit take N through flops of
+their own, which follow the copy one cycle later, in the first cycle of armed while
+the engines clear. A simulation check of ``card_top`` stops when the copies change
+without an arm or when those flops differ from the copy outside armed. At arm the
+engines are cleared and the dispatcher again accepts entries from both halves. The
+state moves from armed to run when the engines have finished clearing (``busy`` low
+and at least eight cycles after the clear pulse), both halves report aligned and 64
+core cycles have passed since the last retrain request. The query ends when every
+engine has reported two tokens, and ``drain_go`` is then pulsed in every case:
 
 ===================================== ======== ============ ===========================
 Spill unit at the end of run          Next     Drain status Drain
