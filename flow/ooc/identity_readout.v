@@ -21,7 +21,7 @@ module identity_readout (
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_address(reg_address),
         .reg_write_data(reg_write_data), .reg_ready(reg_ready), .reg_read_data(reg_read_data),
         .query_state(3'd0), .query_status(8'd0), .query_start(1'b0),
-        .arm(), .abort_request(), .query_limit(), .query_tag(),
+        .arm(), .abort_request(), .setting_limit(), .setting_tag(), .setting_order(),
         .row_dispatched(1'b0), .engine_evict(6'd0), .engine_ecc_fixed(6'd0),
         .groups_sent(32'd0), .rows_sent(32'd0), .next_sequence(16'd0),
         .result_ack(), .resend(), .resend_sequence(),
