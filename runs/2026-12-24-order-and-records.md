@@ -131,7 +131,10 @@ ties the counts to 0, so the pack does not show the drain's growth.
 
 The full `make ci` was not run as one command. Its parts were run one by one on 874ec7d:
 `make pincheck flowcheck lint` pass, `make test` and `make synth` give the results above,
-and `make pack` fits. Not run: the Icarus, coverage, gate-level and long runs, place
+and `make pack` fits. On those commits the top of `make flash-ooc` still named the register
+file's old outputs, and yosys `hierarchy -check` stops on it (no port named query_tag).
+The top names the new outputs since 887df44, and `make flash-ooc` then passes its layout
+check. Not run: the Icarus, coverage, gate-level and long runs, place
 and route, and timing of the new paths (the drain's count select, the wider dispatcher
 FIFO). The lowest order and a setting written in the same request as the arm are checked
 by the unit benches only. The row count of a record is checked against real counts only
