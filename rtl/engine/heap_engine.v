@@ -34,7 +34,7 @@ module heap_engine (
     output reg  [63:0]   out_key,
     output reg  [4:0]    out_fill,
     output reg  [63:0]   out_rank,
-    output reg  [31:0]   out_count,
+    output wire [31:0]   out_count,
 
     output reg           spill_request,
     input  wire          spill_grant,
@@ -1124,6 +1124,10 @@ module heap_engine (
     reg [4:0]   read_fill;
     reg [1:0]   read_delay;
 
+    // The header beat carries the row count in the low half of out_rank, so that the
+    // drain selects it with the ranks and needs no bus of its own.
+    assign out_count = out_rank[31:0];
+
     reg         repair_directory;
     reg         repair_key;
     reg         repair_root;
@@ -1661,9 +1665,8 @@ module heap_engine (
                                 out_valid <= 1'b1;
                                 out_header <= 1'b1;
                                 out_key <= s4_key_fixed;
-                                out_count <= s4_count_fixed;
                                 out_fill <= read_fill;
-                                out_rank <= 64'd0;
+                                out_rank <= {32'd0, s4_count_fixed};
                                 report_key <= 1'b1;
                                 report_count <= 1'b1;
                                 read_phase <= READ_WAIT;
