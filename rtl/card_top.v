@@ -396,6 +396,7 @@ module card_top (
         .spill_last(spill_last),
         .spill_data(spill_data),
         .spill_fill(spill_fill),
+        .spill_count(192'd0),
         .flush_start(flush_start),
         .flush_done(flush_done),
         .token_out(engine_token_out),
@@ -408,6 +409,9 @@ module card_top (
         .merge_end(merge_end),
         .merge_key(merge_key),
         .merge_rank(merge_rank),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .merge_count(),
+        /* verilator lint_on PINCONNECTEMPTY */
         .merge_mask(merge_mask),
         .merge_pattern(merge_pattern),
         .command_valid(sdram_command_valid),

@@ -18,6 +18,7 @@ module spill_merge #(
     input  wire [5:0]   spill_last,
     input  wire [383:0] spill_data,
     input  wire [29:0]  spill_fill,
+    input  wire [191:0] spill_count,
     output reg          flush_start,
     input  wire [5:0]   flush_done,
     input  wire [5:0]   token_out,
@@ -32,6 +33,7 @@ module spill_merge #(
     output wire         merge_end,
     output wire [63:0]  merge_key,
     output wire [63:0]  merge_rank,
+    output wire [31:0]  merge_count,
     output reg  [53:0]  merge_mask,
     output reg  [53:0]  merge_pattern,
 
@@ -129,6 +131,7 @@ module spill_merge #(
         .spill_last(spill_last),
         .spill_data(spill_data),
         .spill_fill(spill_fill),
+        .spill_count(spill_count),
         .spilled(spilled),
         .overflow(overflow),
         .idle(writer_idle),
@@ -180,7 +183,8 @@ module spill_merge #(
         .entry_ready(merge_ready),
         .entry_end(merge_end),
         .entry_key(merge_key),
-        .entry_rank(merge_rank)
+        .entry_rank(merge_rank),
+        .entry_count(merge_count)
     );
 
     // the two never overlap, the writer goes first if they did

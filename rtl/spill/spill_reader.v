@@ -25,27 +25,33 @@ module spill_reader (
     input  wire        entry_ready,
     output reg         entry_end,
     output reg  [63:0] entry_key,
-    output wire [63:0] entry_rank
+    output wire [63:0] entry_rank,
+    output reg  [31:0] entry_count
 );
 
-    localparam ISSUE_IDLE     = 2'd0;
-    localparam ISSUE_HEADER   = 2'd1;
-    localparam ISSUE_FRAGMENT = 2'd2;
-    localparam ISSUE_LINK     = 2'd3;
+    localparam ISSUE_IDLE     = 3'd0;
+    localparam ISSUE_HEADER   = 3'd1;
+    localparam ISSUE_TABLE    = 3'd2;
+    localparam ISSUE_FRAGMENT = 3'd3;
+    localparam ISSUE_LINK     = 3'd4;
 
-    localparam PARSE_IDLE      = 3'd0;
-    localparam PARSE_HEADER    = 3'd1;
-    localparam PARSE_FILLS     = 3'd2;
-    localparam PARSE_KEY_HIGH  = 3'd3;
-    localparam PARSE_KEY_LOW   = 3'd4;
-    localparam PARSE_RANK_HIGH = 3'd5;
-    localparam PARSE_RANK_LOW  = 3'd6;
-    localparam PARSE_ZEROS     = 3'd7;
+    localparam PARSE_IDLE      = 4'd0;
+    localparam PARSE_HEADER    = 4'd1;
+    localparam PARSE_FILLS     = 4'd2;
+    localparam PARSE_TABLE     = 4'd3;
+    localparam PARSE_KEY_HIGH  = 4'd4;
+    localparam PARSE_KEY_LOW   = 4'd5;
+    localparam PARSE_RANK_HIGH = 4'd6;
+    localparam PARSE_RANK_LOW  = 4'd7;
+    localparam PARSE_COUNT     = 4'd8;
+    localparam PARSE_ZEROS     = 4'd9;
 
-    wire [6:0] fragment_words = {1'b0, query_limit, 1'b0} + 7'd2;
+    // 2N + 3 words with the row count last, or 64 at N = 31 with the count in the table
+    wire       wide = &query_limit;
+    wire [6:0] fragment_words = wide ? 7'd64 : {1'b0, query_limit, 1'b0} + 7'd3;
 
     // chain reads, at most one chunk ahead of the words parsed
-    reg [1:0]  issue_state;
+    reg [2:0]  issue_state;
     reg [15:0] issue_chunk;
     reg [1:0]  issue_last;
     reg [1:0]  issue_fragment;
@@ -71,7 +77,7 @@ module spill_reader (
     end
 
     // parser
-    reg  [2:0]  parse_state;
+    reg  [3:0]  parse_state;
     reg         discarding;
     reg  [1:0]  parse_last;
     reg  [1:0]  parse_fragment;
@@ -82,6 +88,12 @@ module spill_reader (
     reg  [31:0] rank_high;
     reg  [31:0] rank_low;
     wire [4:0]  fill = fills[5*parse_fragment +: 5];
+
+    // row counts, fragment 0 of the chunk in the low word
+    reg  [127:0] counts;
+    reg  [1:0]   table_word;
+    reg          one_short;
+    reg          holding;
 
     reg         rank_high_zero;
 
@@ -163,9 +175,14 @@ module spill_reader (
             rank_high <= 32'd0;
             rank_high_zero <= 1'b1;
             rank_low <= 32'd0;
+            counts <= 128'd0;
+            table_word <= 2'd0;
+            one_short <= 1'b0;
+            holding <= 1'b0;
             entry_valid <= 1'b0;
             entry_end <= 1'b0;
             entry_key <= 64'd0;
+            entry_count <= 32'd0;
         end else if (abandon) begin
             // a command already offered is withdrawn, one being taken is counted
             issue_state <= ISSUE_IDLE;
@@ -173,6 +190,7 @@ module spill_reader (
             link_known <= 1'b0;
             parse_state <= PARSE_IDLE;
             discarding <= 1'b1;
+            holding <= 1'b0;
             entry_valid <= 1'b0;
             entry_end <= 1'b0;
         end else begin
@@ -199,6 +217,14 @@ module spill_reader (
                         command_address <= {7'd0, issue_chunk, 1'b0};
                         command_length <= 7'd2;
                         issue_fragment <= 2'd0;
+                        issue_state <= wide ? ISSUE_TABLE : ISSUE_FRAGMENT;
+                    end
+
+                ISSUE_TABLE:
+                    if (load_command) begin
+                        command_valid <= 1'b1;
+                        command_address <= {6'b111111, issue_chunk, 2'd0};
+                        command_length <= 7'd4;
                         issue_state <= ISSUE_FRAGMENT;
                     end
 
@@ -233,6 +259,7 @@ module spill_reader (
             if (marker) begin
                 entry_valid <= 1'b1;
                 entry_end <= 1'b1;
+                entry_count <= 32'd0;
                 rank_high <= 32'd0;
                 rank_high_zero <= 1'b1;
                 rank_low <= 32'd0;
@@ -250,7 +277,15 @@ module spill_reader (
                     PARSE_FILLS: begin
                         fills[19:5] <= stage_data[14:0];
                         parse_fragment <= 2'd0;
-                        parse_state <= PARSE_KEY_HIGH;
+                        table_word <= 2'd0;
+                        parse_state <= wide ? PARSE_TABLE : PARSE_KEY_HIGH;
+                    end
+
+                    PARSE_TABLE: begin
+                        counts <= {stage_data, counts[127:32]};
+                        table_word <= table_word + 2'd1;
+                        if (table_word == 2'd3)
+                            parse_state <= PARSE_KEY_HIGH;
                     end
 
                     PARSE_KEY_HIGH: begin
@@ -262,27 +297,55 @@ module spill_reader (
                         entry_key[31:0] <= stage_data;
                         slot <= 5'd0;
                         nonzero <= 5'd0;
+                        one_short <= fill == 5'd1;
                         parse_state <= PARSE_RANK_HIGH;
                     end
 
                     PARSE_RANK_HIGH: begin
-                        rank_high <= stage_data;
-                        rank_high_zero <= stage_zero;
+                        if (!holding) begin
+                            rank_high <= stage_data;
+                            rank_high_zero <= stage_zero;
+                        end
                         parse_state <= PARSE_RANK_LOW;
                     end
 
-                    default: begin
-                        rank_low <= stage_data;
-                        if (rank_nonzero)
-                            entry_valid <= 1'b1;
-                        nonzero <= nonzero_next;
+                    // A slot that brings the non-zero slots up to f is the fragment's last
+                    // entry. Below N = 31 its count is still to come, so the entry is held
+                    // and the slots after it, which are all zero, are passed over.
+                    PARSE_RANK_LOW: begin
+                        if (!holding) begin
+                            rank_low <= stage_data;
+                            if (rank_nonzero) begin
+                                one_short <= nonzero + 5'd2 == fill;
+                                if (one_short && !wide) begin
+                                    holding <= 1'b1;
+                                end else begin
+                                    entry_valid <= 1'b1;
+                                    entry_count <= one_short ? counts[31:0] : 32'd0;
+                                end
+                            end
+                            nonzero <= nonzero_next;
+                        end
                         slot <= slot + 5'd1;
                         if (!last_slot)
                             parse_state <= PARSE_RANK_HIGH;
+                        else if (!wide)
+                            parse_state <= PARSE_COUNT;
                         else begin
                             zeros <= fill > nonzero_next ? fill - nonzero_next : 5'd0;
                             parse_state <= PARSE_ZEROS;
                         end
+                    end
+
+                    default: begin
+                        counts[31:0] <= stage_data;
+                        if (holding) begin
+                            holding <= 1'b0;
+                            entry_valid <= 1'b1;
+                            entry_count <= stage_data;
+                        end
+                        zeros <= fill > nonzero ? fill - nonzero : 5'd0;
+                        parse_state <= PARSE_ZEROS;
                     end
                 endcase
 
@@ -290,11 +353,13 @@ module spill_reader (
             if (parse_state == PARSE_ZEROS && entry_free) begin
                 if (zeros != 5'd0) begin
                     entry_valid <= 1'b1;
+                    entry_count <= zeros == 5'd1 ? counts[31:0] : 32'd0;
                     rank_high <= 32'd0;
                     rank_high_zero <= 1'b1;
                     rank_low <= 32'd0;
                     zeros <= zeros - 5'd1;
                 end else begin
+                    counts <= {32'd0, counts[127:32]};
                     parse_fragment <= parse_fragment + 2'd1;
                     if (!last_fragment)
                         parse_state <= PARSE_KEY_HIGH;

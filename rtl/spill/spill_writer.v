@@ -14,6 +14,7 @@ module spill_writer #(
     input  wire [5:0]   spill_last,
     input  wire [383:0] spill_data,
     input  wire [29:0]  spill_fill,
+    input  wire [191:0] spill_count,
 
     output reg          spilled,
     output reg          overflow,
@@ -39,6 +40,9 @@ module spill_writer #(
 
     localparam FIRST_CHUNK = 17'd512;
     localparam [16:0] END_CHUNK = FIRST_CHUNK + CHUNKS[16:0];
+    // at N = 31 the count table takes the top 1,024 chunks
+    localparam WIDE_CHUNKS = CHUNKS < 64000 ? CHUNKS : 64000;
+    localparam [16:0] WIDE_END_CHUNK = FIRST_CHUNK + WIDE_CHUNKS[16:0];
 
     localparam IDLE    = 3'd0;
     localparam RECEIVE = 3'd1;
@@ -60,6 +64,7 @@ module spill_writer #(
     reg         select_last;
     reg  [63:0] select_data;
     reg  [4:0]  select_fill;
+    reg  [31:0] select_count;
     integer     engine;
 
     always @(*) begin
@@ -68,6 +73,7 @@ module spill_writer #(
         select_last = 1'b0;
         select_data = 64'd0;
         select_fill = 5'd0;
+        select_count = 32'd0;
         for (engine = 0; engine < 6; engine = engine + 1)
             if (select[engine]) begin
                 select_valid = select_valid | spill_valid[engine];
@@ -75,6 +81,7 @@ module spill_writer #(
                 select_last = select_last | spill_last[engine];
                 select_data = select_data | spill_data[64*engine +: 64];
                 select_fill = select_fill | spill_fill[5*engine +: 5];
+                select_count = select_count | spill_count[32*engine +: 32];
             end
     end
 
@@ -85,6 +92,7 @@ module spill_writer #(
     reg         beat_last;
     reg  [63:0] beat_data;
     reg  [4:0]  beat_fill;
+    reg  [31:0] beat_count;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
@@ -97,6 +105,7 @@ module spill_writer #(
         beat_last <= select_last;
         beat_data <= select_data;
         beat_fill <= select_fill;
+        beat_count <= select_count;
     end
 
     // Round robin from the engine served last: the lowest requesting engine above the
@@ -162,17 +171,20 @@ module spill_writer #(
     reg  [4:0]  entry_fill1;
     reg  [4:0]  entry_fill2;
     reg         new_chunk;
-    reg         store_full;
+    reg         narrow_full;
+    reg         wide_full;
 
     reg  [16:0] next_chunk;
     reg  [4:0]  fill;
+    reg  [31:0] received_count;
     reg  [15:0] placed_chunk;
     reg  [1:0]  placed_slot;
     reg  [31:0] placed_header;
 
     wire [1:0]  place_slot = new_chunk ? 2'd0 : entry_count + 2'd1;
     wire [15:0] place_chunk = new_chunk ? next_chunk[15:0] : entry_tail;
-    wire        no_chunk = new_chunk && store_full;
+    wire        wide = &query_limit;
+    wire        no_chunk = new_chunk && (wide ? wide_full : narrow_full);
 
     assign table_read = state == LOOKUP && hashed;
     assign table_address = partition;
@@ -181,24 +193,29 @@ module spill_writer #(
                                place_slot == 2'd1 ? fill : entry_fill1,
                                place_slot, place_chunk};
 
-    // words and commands of one fragment
-    // seven bits, because the header word follows as word 2N + 2, which is 64 at N = 31
-    wire [6:0] fragment_words = {1'b0, query_limit, 1'b0} + 7'd2;
+    // words of one fragment: key and slots from the buffer, then the row count and the
+    // header word at N of 30 or less, or the header word and the count table word at N = 31
+    wire [6:0] tail_word = {1'b0, query_limit, 1'b0} + 7'd2;
+    wire [6:0] last_word = tail_word + 7'd1;
+    wire [6:0] data_length = wide ? tail_word : last_word;
     reg        sending;
     reg  [15:0] chunk;
     reg  [1:0]  slot;
     reg  [31:0] header_word;
+    reg  [31:0] count_word;
     reg  [6:0] issue_word;
     reg  [6:0] fetched_word;
     reg        fetched;
     reg        issuing;
     reg        header_sent;
-    reg        header_command;
+    reg  [1:0] command_step;
 
     wire handover = state == WAIT && !sending && !clear;
     wire advance = !write_valid || write_ready;
     wire sent_last = write_valid && write_ready && !issuing && !fetched;
-    wire commands_done = header_command && !command_valid;
+    wire commands_done = command_step != 2'd0 && !command_valid;
+    wire fetched_count = fetched_word == (wide ? last_word : tail_word);
+    wire fetched_header = fetched_word == (wide ? tail_word : last_word);
 
     always @(*) begin
         if (advance && issuing)
@@ -227,8 +244,10 @@ module spill_writer #(
             entry_fill1 <= 5'd0;
             entry_fill2 <= 5'd0;
             new_chunk <= 1'b0;
-            store_full <= END_CHUNK == FIRST_CHUNK;
+            narrow_full <= END_CHUNK == FIRST_CHUNK;
+            wide_full <= WIDE_END_CHUNK == FIRST_CHUNK;
             next_chunk <= FIRST_CHUNK;
+            received_count <= 32'd0;
             placed_chunk <= 16'd0;
             placed_slot <= 2'd0;
             placed_header <= 32'd0;
@@ -238,12 +257,13 @@ module spill_writer #(
             chunk <= 16'd0;
             slot <= 2'd0;
             header_word <= 32'd0;
+            count_word <= 32'd0;
             issue_word <= 7'd0;
             fetched_word <= 7'd0;
             fetched <= 1'b0;
             issuing <= 1'b0;
             header_sent <= 1'b0;
-            header_command <= 1'b0;
+            command_step <= 2'd0;
             command_valid <= 1'b0;
             command_address <= 24'd0;
             command_length <= 7'd0;
@@ -263,13 +283,15 @@ module spill_writer #(
                     hash_right <= beat_data[31:0];
                     hash_round <= 3'd0;
                     fill <= beat_fill;
+                    received_count <= beat_count;
                 end
             end
 
             if (clear) begin
                 spilled <= 1'b0;
                 overflow <= 1'b0;
-                store_full <= END_CHUNK == FIRST_CHUNK;
+                narrow_full <= END_CHUNK == FIRST_CHUNK;
+                wide_full <= WIDE_END_CHUNK == FIRST_CHUNK;
                 next_chunk <= FIRST_CHUNK;
             end
 
@@ -322,7 +344,8 @@ module spill_writer #(
                         placed_slot <= place_slot;
                         if (new_chunk) begin
                             next_chunk <= next_chunk + 17'd1;
-                            store_full <= next_chunk == END_CHUNK - 17'd1;
+                            narrow_full <= next_chunk == END_CHUNK - 17'd1;
+                            wide_full <= next_chunk == WIDE_END_CHUNK - 17'd1;
                         end
                         case (place_slot)
                             2'd0:    placed_header <= {11'd0, fill, entry_tail};
@@ -349,14 +372,16 @@ module spill_writer #(
                 chunk <= placed_chunk;
                 slot <= placed_slot;
                 header_word <= placed_header;
+                // no beat of the next fragment arrives before the grant that follows the hand-over
+                count_word <= received_count;
                 command_valid <= 1'b1;
                 command_address <= {placed_chunk, placed_slot, 6'd0};
-                command_length <= fragment_words;
+                command_length <= data_length;
                 issue_word <= 7'd0;
                 issuing <= 1'b1;
                 fetched <= 1'b0;
                 header_sent <= 1'b0;
-                header_command <= 1'b0;
+                command_step <= 2'd0;
                 sending <= 1'b1;
             end else if (sending) begin
                 // a controller reset has dropped the words already sent
@@ -367,27 +392,30 @@ module spill_writer #(
                     fetched <= 1'b0;
                     sending <= 1'b0;
                 end else begin
+                    // data, header word, and at N = 31 the count table word
                     if (command_valid && command_ready) begin
-                        if (header_command) begin
-                            command_valid <= 1'b0;
-                        end else begin
-                            header_command <= 1'b1;
+                        command_step <= command_step + 2'd1;
+                        command_length <= 7'd1;
+                        if (command_step == 2'd0)
                             command_address <= {7'd0, chunk, slot != 2'd0};
-                            command_length <= 7'd1;
-                        end
+                        else if (command_step == 2'd1 && wide)
+                            command_address <= {6'b111111, chunk, slot};
+                        else
+                            command_valid <= 1'b0;
                     end
 
-                    // words: the buffer is read a cycle ahead, the header word last
+                    // words, with the buffer read a cycle ahead
                     if (advance) begin
                         write_valid <= fetched;
                         if (fetched)
-                            write_data <= fetched_word == fragment_words ? header_word :
+                            write_data <= fetched_count ? count_word :
+                                          fetched_header ? header_word :
                                           fetched_word[0] ? buffer_data[31:0] : buffer_data[63:32];
                         fetched <= issuing;
                         fetched_word <= issue_word;
                         if (issuing) begin
                             issue_word <= issue_word + 7'd1;
-                            if (issue_word == fragment_words)
+                            if (issue_word == last_word)
                                 issuing <= 1'b0;
                         end
                     end
