@@ -16,6 +16,7 @@ module engine_models #(
     output wire [5:0]   spill_last,
     output wire [383:0] spill_data,
     output wire [29:0]  spill_fill,
+    output wire [191:0] spill_count,
     input  wire         flush_start,
     output reg  [5:0]   flush_done,
     output reg  [5:0]   token_out,
@@ -41,6 +42,7 @@ module engine_models #(
     reg        queue_token [0:6*QUEUE_DEPTH-1];
     reg [63:0] queue_key [0:6*QUEUE_DEPTH-1];
     reg [63:0] queue_rank [0:6*QUEUE_DEPTH-1];
+    reg [31:0] queue_rows [0:6*QUEUE_DEPTH-1];
     integer    queue_head [0:5];
     integer    queue_count [0:5];
 
@@ -48,6 +50,7 @@ module engine_models #(
     reg        heap_valid [0:6*MAX_HEAPS-1];
     reg [63:0] heap_key [0:6*MAX_HEAPS-1];
     integer    heap_fill [0:6*MAX_HEAPS-1];
+    reg [31:0] heap_rows [0:6*MAX_HEAPS-1];
     reg [63:0] heap_slot [0:6*MAX_HEAPS*32-1];
     integer    heaps_used [0:5];
     integer    victim_pointer [0:5];
@@ -62,11 +65,13 @@ module engine_models #(
     reg        pending_valid [0:5];
     reg [63:0] pending_key [0:5];
     reg [63:0] pending_rank [0:5];
+    reg [31:0] pending_rows [0:5];
     reg        flush_wanted [0:5];
 
     // fragment being sent
     reg [63:0] fragment_key [0:5];
     integer    fragment_fill [0:5];
+    reg [31:0] fragment_rows [0:5];
     reg [63:0] fragment_slot [0:6*32-1];
     integer    beat_index [0:5];
     reg        header_at_start [0:5];
@@ -75,6 +80,7 @@ module engine_models #(
     localparam SCRIPT_DEPTH = 64;
     reg [63:0] script_key [0:6*SCRIPT_DEPTH-1];
     integer    script_fill [0:6*SCRIPT_DEPTH-1];
+    reg [31:0] script_rows [0:6*SCRIPT_DEPTH-1];
     reg [63:0] script_slot [0:6*SCRIPT_DEPTH*32-1];
     integer    script_head [0:5];
     integer    script_count [0:5];
@@ -85,6 +91,7 @@ module engine_models #(
     reg [5:0]   beat_last;
     reg [383:0] beat_data;
     reg [29:0]  beat_fill;
+    reg [191:0] beat_rows;
     wire [5:0]  start_beat;
 
     genvar lane;
@@ -96,6 +103,7 @@ module engine_models #(
             assign spill_last[lane] = start_beat[lane] ? 1'b0 : beat_last[lane];
             assign spill_data[64*lane +: 64] = start_beat[lane] ? fragment_key[lane] : beat_data[64*lane +: 64];
             assign spill_fill[5*lane +: 5] = start_beat[lane] ? fragment_fill[lane] : beat_fill[5*lane +: 5];
+            assign spill_count[32*lane +: 32] = start_beat[lane] ? fragment_rows[lane] : beat_rows[32*lane +: 32];
         end
     endgenerate
 
@@ -107,6 +115,7 @@ module engine_models #(
     reg        entry_token;
     reg [63:0] entry_key;
     reg [63:0] entry_rank;
+    reg [31:0] entry_rows;
 
     function integer random_range;
         input integer low;
@@ -123,6 +132,7 @@ module engine_models #(
             readout_busy[e] = 1'b0;
             fragment_key[e] = 64'h0;
             fragment_fill[e] = 0;
+            fragment_rows[e] = 32'h0;
         end
         spill_request = 6'h0;
         beat_valid = 6'h0;
@@ -130,6 +140,7 @@ module engine_models #(
         beat_last = 6'h0;
         beat_data = 384'h0;
         beat_fill = 30'h0;
+        beat_rows = 192'h0;
         flush_done = 6'h0;
         token_out = 6'h0;
         busy = 6'h0;
@@ -137,14 +148,15 @@ module engine_models #(
             wipe(e, 0);
     end
 
-    // queue access for the testbench and the dispatcher model
-    task push_entry(input integer engine, input token, input [63:0] key, input [63:0] rank);
+    // queue access for the testbench and the dispatcher model, with the row count of the entry
+    task push_entry(input integer engine, input token, input [63:0] key, input [63:0] rank, input [31:0] rows);
         integer slot;
         begin
             slot = engine * QUEUE_DEPTH + (queue_head[engine] + queue_count[engine]) % QUEUE_DEPTH;
             queue_token[slot] = token;
             queue_key[slot] = key;
             queue_rank[slot] = rank;
+            queue_rows[slot] = rows;
             queue_count[engine] = queue_count[engine] + 1;
         end
     endtask
@@ -171,6 +183,7 @@ module engine_models #(
     // heap insert on the work buffer, sentinels are zero
     reg [63:0] work_slot [0:31];
     integer    work_fill;
+    reg [31:0] work_rows;
 
     task work_insert(input [63:0] rank);
         integer position;
@@ -178,6 +191,7 @@ module engine_models #(
         integer stop;
         reg [63:0] swap;
         begin
+            work_rows = work_rows + 32'h1;
             if (work_fill < limit || rank > work_slot[0]) begin
                 if (work_fill < limit)
                     work_fill = work_fill + 1;
@@ -209,6 +223,7 @@ module engine_models #(
         integer slot;
         begin
             work_fill = 0;
+            work_rows = 32'h0;
             for (slot = 0; slot < 32; slot = slot + 1)
                 work_slot[slot] = 64'h0;
         end
@@ -229,7 +244,7 @@ module engine_models #(
         end
     endtask
 
-    task allocate_and_insert(input integer engine, input [63:0] key, input [63:0] rank);
+    task allocate_and_insert(input integer engine, input [63:0] key, input [63:0] rank, input [31:0] rows);
         integer slot;
         begin
             slot = 0;
@@ -238,6 +253,7 @@ module engine_models #(
             heap_valid[engine * MAX_HEAPS + slot] = 1'b1;
             heap_key[engine * MAX_HEAPS + slot] = key;
             heap_fill[engine * MAX_HEAPS + slot] = 0;
+            heap_rows[engine * MAX_HEAPS + slot] = rows;
             for (index = 0; index < 32; index = index + 1)
                 heap_slot[(engine * MAX_HEAPS + slot) * 32 + index] = 64'h0;
             heaps_used[engine] = heaps_used[engine] + 1;
@@ -250,6 +266,7 @@ module engine_models #(
         begin
             fragment_key[engine] = heap_key[engine * MAX_HEAPS + slot];
             fragment_fill[engine] = heap_fill[engine * MAX_HEAPS + slot];
+            fragment_rows[engine] = heap_rows[engine * MAX_HEAPS + slot];
             for (index = 0; index < 32; index = index + 1)
                 fragment_slot[engine * 32 + index] = index < limit ?
                     heap_slot[(engine * MAX_HEAPS + slot) * 32 + index] : 64'h0;
@@ -269,6 +286,7 @@ module engine_models #(
             slot = engine * SCRIPT_DEPTH + (script_head[engine] + script_count[engine]) % SCRIPT_DEPTH;
             script_key[slot] = key;
             script_fill[slot] = work_fill;
+            script_rows[slot] = work_rows;
             for (position = 0; position < 32; position = position + 1)
                 script_slot[slot * 32 + position] = work_slot[position];
             script_count[engine] = script_count[engine] + 1;
@@ -285,6 +303,7 @@ module engine_models #(
             heap_valid[engine * MAX_HEAPS + slot] = 1'b1;
             heap_key[engine * MAX_HEAPS + slot] = key;
             heap_fill[engine * MAX_HEAPS + slot] = work_fill;
+            heap_rows[engine * MAX_HEAPS + slot] = work_rows;
             for (position = 0; position < 32; position = position + 1)
                 heap_slot[(engine * MAX_HEAPS + slot) * 32 + position] = work_slot[position];
             heaps_used[engine] = heaps_used[engine] + 1;
@@ -298,6 +317,7 @@ module engine_models #(
             slot = engine * SCRIPT_DEPTH + script_head[engine];
             fragment_key[engine] = script_key[slot];
             fragment_fill[engine] = script_fill[slot];
+            fragment_rows[engine] = script_rows[slot];
             for (position = 0; position < 32; position = position + 1)
                 fragment_slot[engine * 32 + position] = script_slot[slot * 32 + position];
             script_head[engine] = (script_head[engine] + 1) % SCRIPT_DEPTH;
@@ -316,6 +336,7 @@ module engine_models #(
             entry_token = queue_token[slot];
             entry_key = queue_key[slot];
             entry_rank = queue_rank[slot];
+            entry_rows = queue_rows[slot];
             queue_head[engine] = (queue_head[engine] + 1) % QUEUE_DEPTH;
             queue_count[engine] = queue_count[engine] - 1;
             if (entry_token) begin
@@ -325,14 +346,17 @@ module engine_models #(
                 for (heap = 0; heap < MAX_HEAPS; heap = heap + 1)
                     if (found < 0 && heap_valid[engine * MAX_HEAPS + heap] && heap_key[engine * MAX_HEAPS + heap] == entry_key)
                         found = heap;
+                // every entry adds its count, also one that does not enter the heap
                 if (found >= 0) begin
                     sift_insert(engine, found, entry_rank);
+                    heap_rows[engine * MAX_HEAPS + found] = heap_rows[engine * MAX_HEAPS + found] + entry_rows;
                 end else if (heaps_used[engine] < heap_limit[engine]) begin
-                    allocate_and_insert(engine, entry_key, entry_rank);
+                    allocate_and_insert(engine, entry_key, entry_rank, entry_rows);
                 end else begin
                     pending_valid[engine] = 1'b1;
                     pending_key[engine] = entry_key;
                     pending_rank[engine] = entry_rank;
+                    pending_rows[engine] = entry_rows;
                     heap = victim_pointer[engine];
                     while (!heap_valid[engine * MAX_HEAPS + heap])
                         heap = (heap + 1) % MAX_HEAPS;
@@ -404,7 +428,7 @@ module engine_models #(
                                     state[e] = FLUSH_NEXT;
                                 end else begin
                                     if (pending_valid[e])
-                                        allocate_and_insert(e, pending_key[e], pending_rank[e]);
+                                        allocate_and_insert(e, pending_key[e], pending_rank[e], pending_rows[e]);
                                     pending_valid[e] = 1'b0;
                                     state[e] = IDLE;
                                 end
@@ -451,6 +475,8 @@ module engine_models #(
             beat_first[engine] <= beat_index[engine] == 0;
             beat_last[engine] <= beat_index[engine] == limit;
             beat_fill[5*engine +: 5] <= fragment_fill[engine];
+            // the count is valid with beat 0 only, so every other beat carries a wrong one
+            beat_rows[32*engine +: 32] <= beat_index[engine] == 0 ? fragment_rows[engine] : ~fragment_rows[engine];
             beat_data[64*engine +: 64] <= beat_index[engine] == 0 ? fragment_key[engine] :
                 fragment_slot[engine * 32 + beat_index[engine] - 1];
             beat_index[engine] = beat_index[engine] + 1;

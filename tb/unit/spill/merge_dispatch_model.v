@@ -11,6 +11,7 @@ module merge_dispatch_model #(
     input  wire        merge_end,
     input  wire [63:0] merge_key,
     input  wire [63:0] merge_rank,
+    input  wire [31:0] merge_count,
     input  wire [53:0] merge_mask,
     input  wire [53:0] merge_pattern
 );
@@ -28,6 +29,7 @@ module merge_dispatch_model #(
     reg        entry_token [0:DEPTH-1];
     reg [63:0] entry_key [0:DEPTH-1];
     reg [63:0] entry_rank [0:DEPTH-1];
+    reg [31:0] entry_rows [0:DEPTH-1];
     integer    entry_engine [0:DEPTH-1];
     integer    entry_ready_at [0:DEPTH-1];
     integer    head = 0;
@@ -65,6 +67,7 @@ module merge_dispatch_model #(
                         entry_token[slot] = 1'b0;
                         entry_key[slot] = merge_key;
                         entry_rank[slot] = merge_rank;
+                        entry_rows[slot] = merge_count;
                         entry_engine[slot] = hash_engine(hash);
                         entry_ready_at[slot] = cycle + LATENCY;
                         count = count + 1;
@@ -80,12 +83,13 @@ module merge_dispatch_model #(
                                 room = 1'b0;
                         if (room) begin
                             for (engine = 0; engine < 6; engine = engine + 1)
-                                spill_merge_tb.engines.push_entry(engine, 1'b1, 64'h0, 64'h0);
+                                spill_merge_tb.engines.push_entry(engine, 1'b1, 64'h0, 64'h0, 32'h0);
                             head = (head + 1) % DEPTH;
                             count = count - 1;
                         end
                     end else if (spill_merge_tb.engines.queue_count[entry_engine[head]] < 16) begin
-                        spill_merge_tb.engines.push_entry(entry_engine[head], 1'b0, entry_key[head], entry_rank[head]);
+                        spill_merge_tb.engines.push_entry(entry_engine[head], 1'b0, entry_key[head], entry_rank[head],
+                            entry_rows[head]);
                         head = (head + 1) % DEPTH;
                         count = count - 1;
                     end

@@ -28,6 +28,8 @@ PLANTS = [
     ("overflow_count", "capacity", 5, "FAIL s5 no overflow"),
     ("initialized", "main", 99, "grant before initialized"),
     ("clear_hidden", "main", 1, "grant while the table is cleared"),
+    ("count_entry", "main", 1, "merge count"),
+    ("count_zero", "main", 1, "row count"),
 ]
 
 build = sys.argv[1]

@@ -30,6 +30,12 @@ module sdram_port_model #(
 
     reg [31:0] memory [0:MEMORY_WORDS-1];
 
+    // the top 1,024 chunks, where the count table lies at N = 31, kept apart when the
+    // memory above is smaller
+    localparam TOP_BASE = 16515072;
+    localparam TOP_WORDS = 262144;
+    reg [31:0] top_memory [0:TOP_WORDS-1];
+
     integer seed = SEED;
     integer init_cycles = INIT_CYCLES;
     integer init_left = INIT_CYCLES;
@@ -67,7 +73,29 @@ module sdram_port_model #(
         initialized = 1'b0;
         for (index = 0; index < MEMORY_WORDS; index = index + 1)
             memory[index] = $random(seed);
+        for (index = 0; index < TOP_WORDS; index = index + 1)
+            top_memory[index] = $random(seed);
     end
+
+    task store(input integer address, input [31:0] value);
+        begin
+            if (address < MEMORY_WORDS)
+                memory[address] = value;
+            else if (address >= TOP_BASE)
+                top_memory[address - TOP_BASE] = value;
+        end
+    endtask
+
+    function [31:0] fetch(input integer address);
+        begin
+            if (address < MEMORY_WORDS)
+                fetch = memory[address];
+            else if (address >= TOP_BASE)
+                fetch = top_memory[address - TOP_BASE];
+            else
+                fetch = 32'hDEADBEEF;
+        end
+    endfunction
 
     function integer random_range;
         input integer low;
@@ -126,8 +154,7 @@ module sdram_port_model #(
                     delay = delay - 1;
                 end else if (queue_write[queue_head] && write_count >= queue_length[queue_head]) begin
                     for (index = 0; index < queue_length[queue_head]; index = index + 1) begin
-                        if (queue_address[queue_head] + index < MEMORY_WORDS)
-                            memory[queue_address[queue_head] + index] = write_fifo[write_head];
+                        store(queue_address[queue_head] + index, write_fifo[write_head]);
                         write_head = (write_head + 1) % FIFO_DEPTH;
                         write_count = write_count - 1;
                     end
@@ -137,10 +164,7 @@ module sdram_port_model #(
                 end else if (!queue_write[queue_head] && read_count + queue_length[queue_head] <= FIFO_DEPTH) begin
                     for (index = 0; index < queue_length[queue_head]; index = index + 1) begin
                         slot = (read_head + read_count) % FIFO_DEPTH;
-                        if (queue_address[queue_head] + index < MEMORY_WORDS)
-                            read_fifo[slot] = memory[queue_address[queue_head] + index];
-                        else
-                            read_fifo[slot] = 32'hDEADBEEF;
+                        read_fifo[slot] = fetch(queue_address[queue_head] + index);
                         read_count = read_count + 1;
                     end
                     queue_head = (queue_head + 1) % COMMAND_DEPTH;

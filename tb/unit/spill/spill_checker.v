@@ -23,6 +23,7 @@ module spill_checker #(
     input  wire [5:0]   spill_last,
     input  wire [383:0] spill_data,
     input  wire [29:0]  spill_fill,
+    input  wire [191:0] spill_count,
     input  wire         flush_start,
     input  wire [5:0]   flush_done,
     input  wire [5:0]   token_out,
@@ -37,6 +38,7 @@ module spill_checker #(
     input  wire         merge_end,
     input  wire [63:0]  merge_key,
     input  wire [63:0]  merge_rank,
+    input  wire [31:0]  merge_count,
     input  wire [53:0]  merge_mask,
     input  wire [53:0]  merge_pattern,
 
@@ -59,6 +61,8 @@ module spill_checker #(
     localparam FIRST_CHUNK = 512;
     localparam DATA_BASE = 131072;
     localparam HEADER_BASE = 1024;
+    localparam COUNT_BASE = 16515072;
+    localparam WIDE_CHUNKS = CHUNKS < 64000 ? CHUNKS : 64000;
     localparam COMMANDS = 32768;
     localparam WORDS = 262144;
     localparam READS = 4096;
@@ -97,6 +101,7 @@ module spill_checker #(
     integer    active_beats = 0;
     reg [63:0] capture_key;
     integer    capture_fill;
+    reg [31:0] capture_rows;
     reg [63:0] capture_slot [0:31];
 
     // store prediction
@@ -115,6 +120,7 @@ module spill_checker #(
     integer    fragment_count = 0;
     reg [63:0] fragment_key [0:MAX_FRAGMENTS-1];
     integer    fragment_fill [0:MAX_FRAGMENTS-1];
+    reg [31:0] fragment_rows [0:MAX_FRAGMENTS-1];
     reg [63:0] fragment_slot [0:32*MAX_FRAGMENTS-1];
 
     // expected write commands and their words
@@ -125,6 +131,7 @@ module spill_checker #(
     reg        expect_stale [0:COMMANDS-1];
     reg        expect_kept [0:COMMANDS-1];
     reg        expect_data [0:COMMANDS-1];
+    reg        expect_count [0:COMMANDS-1];
     integer    expect_owner [0:COMMANDS-1];
     reg        expect_presented [0:COMMANDS-1];
     reg        expect_offered [0:COMMANDS-1];
@@ -174,6 +181,7 @@ module spill_checker #(
     integer    stream_length = 0;
     reg [63:0] stream_key [0:STREAM-1];
     reg [63:0] stream_rank [0:STREAM-1];
+    reg [31:0] stream_count [0:STREAM-1];
     reg        pass_end_seen = 1'b0;
     reg [5:0]  pass_tokens = 6'h0;
     reg        pass_go_seen = 1'b0;
@@ -206,6 +214,7 @@ module spill_checker #(
     integer    subpasses_completed = 0;
     integer    deepest_split = 0;
     integer    entries_checked = 0;
+    integer    counted_entries = 0;
 
     integer index;
     integer engine;
@@ -268,7 +277,7 @@ module spill_checker #(
                         expect_kept[index % COMMANDS] = 1'b1;
                         if (!entry_done(index) && (expect_data[index % COMMANDS] || entry_done(index - 1)))
                             sent_through_clear = sent_through_clear + 1;
-                        if (!expect_data[index % COMMANDS] && !entry_started(index))
+                        if (!expect_data[index % COMMANDS] && !expect_count[index % COMMANDS] && !entry_started(index))
                             headers_owed_at_clear = headers_owed_at_clear + 1;
                     end
                 end
@@ -294,7 +303,9 @@ module spill_checker #(
         end
     endtask
 
-    task add_command(input [23:0] address, input integer length, input data_write);
+    // a fragment's writes: its data, its header word and at N = 31 its count word
+    task add_command(input [23:0] address, input integer length, input data_write, input count_write,
+            input integer owner);
         begin
             expect_address[command_tail % COMMANDS] = address;
             expect_length[command_tail % COMMANDS] = length;
@@ -303,7 +314,8 @@ module spill_checker #(
             expect_stale[command_tail % COMMANDS] = 1'b0;
             expect_kept[command_tail % COMMANDS] = 1'b0;
             expect_data[command_tail % COMMANDS] = data_write;
-            expect_owner[command_tail % COMMANDS] = data_write ? command_tail : command_tail - 1;
+            expect_count[command_tail % COMMANDS] = count_write;
+            expect_owner[command_tail % COMMANDS] = owner;
             expect_presented[command_tail % COMMANDS] = 1'b0;
             expect_offered[command_tail % COMMANDS] = 1'b0;
             command_tail = command_tail + 1;
@@ -318,9 +330,17 @@ module spill_checker #(
     endtask
 
     // placement of a complete fragment by the rules of the store
+    function integer data_length;
+        input integer limit;
+        begin
+            data_length = limit == 31 ? 64 : 3 + 2 * limit;
+        end
+    endfunction
+
     task place_fragment;
         reg [31:0] header;
         integer position;
+        integer owner;
         begin
             hash = group_hash(capture_key);
             partition = hash_partition(hash);
@@ -331,7 +351,7 @@ module spill_checker #(
             if (capture_fill > nonzero && capture_fill < query_limit && nonzero > 0)
                 fragments_zero_mix = fragments_zero_mix + 1;
             if (!predicted_overflow && (part_tail[partition] == 0 || chunk_count[part_tail[partition] - FIRST_CHUNK] == 4)) begin
-                if (chunk_counter == FIRST_CHUNK + CHUNKS) begin
+                if (chunk_counter == FIRST_CHUNK + (query_limit == 31 ? WIDE_CHUNKS : CHUNKS)) begin
                     predicted_overflow = 1'b1;
                     overflow_fragment = fragments_started;
                 end else if (chunk_counter - FIRST_CHUNK >= CHUNK_SLOTS || fragment_count >= MAX_FRAGMENTS) begin
@@ -355,25 +375,33 @@ module spill_checker #(
                 part_fragments[partition] = part_fragments[partition] + 1;
                 fragment_key[fragment_count] = capture_key;
                 fragment_fill[fragment_count] = capture_fill;
+                fragment_rows[fragment_count] = capture_rows;
                 for (position = 0; position < 32; position = position + 1)
                     fragment_slot[fragment_count * 32 + position] = position < query_limit ? capture_slot[position] : 64'h0;
 
-                add_command(256 * chunk + 64 * slot, 2 + 2 * query_limit, 1'b1);
+                owner = command_tail;
+                add_command(256 * chunk + 64 * slot, data_length(query_limit), 1'b1, 1'b0, owner);
                 add_word(capture_key[63:32]);
                 add_word(capture_key[31:0]);
                 for (position = 0; position < query_limit; position = position + 1) begin
                     add_word(capture_slot[position][63:32]);
                     add_word(capture_slot[position][31:0]);
                 end
+                if (query_limit != 31)
+                    add_word(capture_rows);
                 if (slot == 0) begin
-                    add_command(2 * chunk, 1, 1'b0);
+                    add_command(2 * chunk, 1, 1'b0, 1'b0, owner);
                     add_word({11'h0, capture_fill[4:0], chunk_prev[chunk - FIRST_CHUNK][15:0]});
                 end else begin
                     header = 32'h0;
                     for (position = 1; position <= slot; position = position + 1)
                         header = header | (fragment_fill[chunk_fragment[(chunk - FIRST_CHUNK) * 4 + position]] << (5 * (position - 1)));
-                    add_command(2 * chunk + 1, 1, 1'b0);
+                    add_command(2 * chunk + 1, 1, 1'b0, 1'b0, owner);
                     add_word(header);
+                end
+                if (query_limit == 31) begin
+                    add_command(COUNT_BASE + 4 * chunk + slot, 1, 1'b0, 1'b1, owner);
+                    add_word(capture_rows);
                 end
                 fragment_count = fragment_count + 1;
             end
@@ -395,15 +423,19 @@ module spill_checker #(
                         if (fragment_slot[fragment * 32 + position] != 64'h0) begin
                             stream_key[stream_length % STREAM] = fragment_key[fragment];
                             stream_rank[stream_length % STREAM] = fragment_slot[fragment * 32 + position];
+                            stream_count[stream_length % STREAM] = 32'h0;
                             stream_length = stream_length + 1;
                             zeros = zeros - 1;
                         end
                     while (zeros > 0) begin
                         stream_key[stream_length % STREAM] = fragment_key[fragment];
                         stream_rank[stream_length % STREAM] = 64'h0;
+                        stream_count[stream_length % STREAM] = 32'h0;
                         stream_length = stream_length + 1;
                         zeros = zeros - 1;
                     end
+                    // the fragment's last entry carries its row count
+                    stream_count[(stream_length - 1) % STREAM] = fragment_rows[fragment];
                 end
                 chunk = chunk_prev[chunk - FIRST_CHUNK];
             end
@@ -545,6 +577,8 @@ module spill_checker #(
             entries_checked = entries_checked + 1;
             if (merge_end && merge_rank !== 64'h0)
                 violation("end marker rank", "merge_rank is not 0 with merge_end");
+            if (merge_end && merge_count !== 32'h0)
+                violation("merge count", "merge_count is not 0 with merge_end");
             if (!pass_mismatch) begin
                 if (pass_position == stream_length) begin
                     if (!merge_end) begin
@@ -560,6 +594,14 @@ module spill_checker #(
                         pass_first, pass_last, pass_position, stream_length, stream_key[pass_position % STREAM],
                         stream_rank[pass_position % STREAM], merge_key, merge_rank, merge_end);
                     violation("merge stream", text);
+                end else if (merge_count !== stream_count[pass_position % STREAM]) begin
+                    pass_mismatch = 1'b1;
+                    $sformat(text, "pass %0d to %0d entry %0d of %0d, key %h rank %h: count %0d expected, %0d seen",
+                        pass_first, pass_last, pass_position, stream_length, merge_key, merge_rank,
+                        stream_count[pass_position % STREAM], merge_count);
+                    violation("merge count", text);
+                end else if (merge_count != 32'h0) begin
+                    counted_entries = counted_entries + 1;
                 end
             end
             pass_position = pass_position + 1;
@@ -573,6 +615,7 @@ module spill_checker #(
 
     task check_command;
         integer column;
+        integer alignment;
         begin
             stale_match = 1'b0;
             for (index = command_head; index < command_tail; index = index + 1)
@@ -584,9 +627,21 @@ module spill_checker #(
                 $sformat(text, "address %h length %0d", command_address, command_length);
                 violation("command length or row", text);
             end
+            alignment = 1;
+            while (alignment < command_length)
+                alignment = 2 * alignment;
+            if (command_address % alignment != 0) begin
+                $sformat(text, "address %h length %0d", command_address, command_length);
+                violation("command alignment", text);
+            end
             if (command_write) begin
-                if (command_address >= DATA_BASE && command_address < 256 * (FIRST_CHUNK + CHUNKS)) begin
-                    if (command_address % 64 != 0 || (command_length != 2 + 2 * query_limit && !stale_match)) begin
+                if (query_limit == 31 && command_address >= COUNT_BASE) begin
+                    if (command_length != 1) begin
+                        $sformat(text, "count write at %h of %0d words", command_address, command_length);
+                        violation("count write length", text);
+                    end
+                end else if (command_address >= DATA_BASE && command_address < 256 * (FIRST_CHUNK + CHUNKS)) begin
+                    if (command_address % 64 != 0 || (command_length != data_length(query_limit) && !stale_match)) begin
                         $sformat(text, "fragment write at %h of %0d words, N = %0d", command_address, command_length,
                             query_limit);
                         violation("fragment write length", text);
@@ -601,7 +656,14 @@ module spill_checker #(
                     violation("write outside the store", text);
                 end
             end else if (!(pending_at_clear && command_address == pending_address)) begin
-                if (command_address >= DATA_BASE) begin
+                if (query_limit == 31 && command_address >= COUNT_BASE) begin
+                    chunk = (command_address - COUNT_BASE) / 4;
+                    if (chunk < FIRST_CHUNK || chunk >= chunk_counter || command_address % 4 != 0 || command_length != 4) begin
+                        $sformat(text, "count read at %h of %0d words, %0d chunks taken", command_address,
+                            command_length, chunk_counter - FIRST_CHUNK);
+                        violation("read outside the taken counts", text);
+                    end
+                end else if (command_address >= DATA_BASE) begin
                     chunk = command_address / 256;
                     if (chunk >= chunk_counter || command_address % 256 + command_length > 256) begin
                         $sformat(text, "read at %h of %0d words, %0d chunks taken", command_address, command_length,
@@ -644,6 +706,8 @@ module spill_checker #(
                         violation("write command order", text);
                     else if (expect_data[command_head % COMMANDS])
                         violation("write cut short by a clear", text);
+                    else if (expect_count[command_head % COMMANDS])
+                        violation("count write left out at a clear", text);
                     else
                         violation("header write left out at a clear", text);
                     matched = 1'b1;
@@ -671,15 +735,25 @@ module spill_checker #(
         end
     endfunction
 
-    // fragments placed and not yet gone, both commands accepted and every word taken
+    // a fragment has gone once every command it owns is accepted and every word taken
+    function fragment_gone(input integer item);
+        integer other;
+        begin
+            fragment_gone = entry_done(item);
+            for (other = item + 1; other < command_tail && expect_owner[other % COMMANDS] == item; other = other + 1)
+                if (!entry_done(other))
+                    fragment_gone = 1'b0;
+        end
+    endfunction
+
+    // fragments placed and not yet gone
     function integer fragments_held;
         input dummy;
         integer item;
         begin
             fragments_held = 0;
             for (item = command_head < word_command ? command_head : word_command; item < command_tail; item = item + 1)
-                if (expect_data[item % COMMANDS] && !expect_dropped[item % COMMANDS] &&
-                        !(entry_done(item) && (item + 1 >= command_tail || entry_done(item + 1))))
+                if (expect_data[item % COMMANDS] && !expect_dropped[item % COMMANDS] && !fragment_gone(item))
                     fragments_held = fragments_held + 1;
         end
     endfunction
@@ -809,6 +883,8 @@ module spill_checker #(
                         expect_length[item % COMMANDS]);
                     if (expect_data[item % COMMANDS])
                         violation("write cut short by a clear", text);
+                    else if (expect_count[item % COMMANDS])
+                        violation("count write left out at a clear", text);
                     else
                         violation("header write left out at a clear", text);
                 end
@@ -872,7 +948,8 @@ module spill_checker #(
                 if (write_valid && write_ready)
                     $display("trace %0d: write word %h", cycle, write_data);
                 if (merge_valid && merge_ready)
-                    $display("trace %0d: merge entry end %b key %h rank %h", cycle, merge_end, merge_key, merge_rank);
+                    $display("trace %0d: merge entry end %b key %h rank %h count %0d", cycle, merge_end, merge_key,
+                        merge_rank, merge_count);
                 if (merge_start || merge_done || flush_start || flush_done != 6'h0 || pass_go || pass_done || pass_clear)
                     $display("trace %0d: merge_start %b merge_done %b flush_start %b flush_done %b pass_go %b pass_done %b pass_clear %b",
                         cycle, merge_start, merge_done, flush_start, flush_done, pass_go, pass_done, pass_clear);
@@ -918,7 +995,7 @@ module spill_checker #(
                 violation("unknown command", "command fields unknown with command_valid");
             if (write_valid === 1'b1 && (^write_data) === 1'bx)
                 violation("unknown write data", "write_data unknown with write_valid");
-            if (merge_valid === 1'b1 && (^{merge_end, merge_key, merge_rank, merge_mask, merge_pattern}) === 1'bx)
+            if (merge_valid === 1'b1 && (^{merge_end, merge_key, merge_rank, merge_count, merge_mask, merge_pattern}) === 1'bx)
                 violation("unknown merge entry", "merge entry unknown with merge_valid");
 
             // write path order, seen as commands and words are first offered
@@ -1016,6 +1093,7 @@ module spill_checker #(
                 if (active_beats == 0) begin
                     capture_key = spill_data[64 * active_engine +: 64];
                     capture_fill = spill_fill[5 * active_engine +: 5];
+                    capture_rows = spill_count[32 * active_engine +: 32];
                     if (!spill_first[active_engine])
                         violation("testbench engine", "first beat without spill_first");
                 end else if (active_beats <= 32) begin

@@ -63,6 +63,7 @@ module spill_merge_tb;
     wire [5:0]   spill_last;
     wire [383:0] spill_data;
     wire [29:0]  spill_fill;
+    wire [191:0] spill_count;
     wire         flush_start;
     wire [5:0]   flush_done;
     wire [5:0]   token_out;
@@ -79,6 +80,8 @@ module spill_merge_tb;
     wire         merge_end;
     wire [63:0]  merge_key;
     wire [63:0]  merge_rank;
+    wire [31:0]  unit_merge_count;
+    wire [31:0]  merge_count;
     wire [53:0]  merge_mask;
     wire [53:0]  merge_pattern;
 
@@ -105,10 +108,12 @@ module spill_merge_tb;
         .spilled(spilled), .overflow(overflow), .merge_start(merge_start), .merge_done(merge_done),
         .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data), .spill_fill(spill_fill),
+        .spill_count(spill_count),
         .flush_start(flush_start), .flush_done(flush_done), .token_out(token_out), .engine_busy(unit_engine_busy),
         .pass_clear(pass_clear), .pass_go(pass_go), .pass_done(pass_done),
         .merge_valid(unit_merge_valid), .merge_ready(unit_merge_ready), .merge_end(merge_end),
-        .merge_key(merge_key), .merge_rank(merge_rank), .merge_mask(merge_mask), .merge_pattern(merge_pattern),
+        .merge_key(merge_key), .merge_rank(merge_rank), .merge_count(unit_merge_count), .merge_mask(merge_mask),
+        .merge_pattern(merge_pattern),
         .command_valid(command_valid), .command_ready(command_ready), .command_write(command_write),
         .command_address(command_address), .command_length(command_length),
         .write_valid(write_valid), .write_ready(write_ready), .write_data(unit_write_data),
@@ -234,6 +239,13 @@ module spill_merge_tb;
     end
     wire checked_clear = clear || plant_clear;
     wire [63:0] checked_rank = plant == "end_rank" && merge_end ? 64'h1 : merge_rank;
+    // the count one entry late, on the entry after the fragment's last, or no count at the dispatcher
+    reg [31:0] count_before = 32'h0;
+    always @(posedge clock)
+        if (unit_merge_valid && unit_merge_ready)
+            count_before <= unit_merge_count;
+    assign merge_count = plant == "count_entry" ? count_before : unit_merge_count;
+    wire [31:0] dispatched_count = plant == "count_zero" ? 32'h0 : merge_count;
     wire [53:0] seen_mask = plant == "mask" ? merge_mask | 54'h2 : merge_mask;
     assign unit_engine_busy = plant == "busy_low" ? 6'h0 : engine_busy;
     assign unit_clear = plant == "clear_hidden" ? 1'b0 : clear;
@@ -245,13 +257,14 @@ module spill_merge_tb;
         .clock(clock), .reset_n(reset_n), .clear(engine_clear), .query_limit(query_limit),
         .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data), .spill_fill(spill_fill),
+        .spill_count(spill_count),
         .flush_start(flush_start), .flush_done(flush_done), .token_out(token_out), .busy(engine_busy)
     );
 
     merge_dispatch_model dispatcher (
         .clock(clock), .reset_n(reset_n), .clear(engine_clear),
         .merge_valid(merge_valid), .merge_ready(merge_ready), .merge_end(merge_end), .merge_key(merge_key),
-        .merge_rank(merge_rank), .merge_mask(seen_mask), .merge_pattern(merge_pattern)
+        .merge_rank(merge_rank), .merge_count(dispatched_count), .merge_mask(seen_mask), .merge_pattern(merge_pattern)
     );
 
 `ifdef REAL_SDRAM
@@ -348,10 +361,11 @@ module spill_merge_tb;
         .spilled(spilled), .overflow(overflow), .merge_start(merge_start), .merge_done(merge_done),
         .spill_request(spill_request), .spill_grant(checked_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data), .spill_fill(spill_fill),
+        .spill_count(spill_count),
         .flush_start(flush_start), .flush_done(flush_done), .token_out(token_out), .engine_busy(engine_busy),
         .pass_clear(pass_clear), .pass_go(pass_go), .pass_done(pass_done),
         .merge_valid(merge_valid), .merge_ready(merge_ready), .merge_end(merge_end), .merge_key(merge_key),
-        .merge_rank(checked_rank), .merge_mask(seen_mask), .merge_pattern(merge_pattern),
+        .merge_rank(checked_rank), .merge_count(merge_count), .merge_mask(seen_mask), .merge_pattern(merge_pattern),
         .command_valid(checked_command_valid), .command_ready(checked_command_ready),
         .command_write(checked_command_write), .command_address(checked_address), .command_length(checked_length),
         .write_valid(checked_write_valid), .write_ready(checked_write_ready), .write_data(checked_write_data),
@@ -365,14 +379,16 @@ module spill_merge_tb;
     integer    group_engine [0:MAX_GROUPS-1];
     integer    group_partition [0:MAX_GROUPS-1];
 
-    // expected top N of every group, highest first
+    // expected top N and row count of every group, highest first
     integer    reference_fill [0:MAX_GROUPS-1];
     reg [63:0] reference_rank [0:32*MAX_GROUPS-1];
+    reg [31:0] reference_rows [0:MAX_GROUPS-1];
 
     // records from the read-outs
     integer    result_count [0:MAX_GROUPS-1];
     integer    result_fill [0:MAX_GROUPS-1];
     reg [63:0] result_rank [0:32*MAX_GROUPS-1];
+    reg [31:0] result_rows [0:MAX_GROUPS-1];
     integer    records = 0;
     integer    foreign_records = 0;
 
@@ -383,8 +399,10 @@ module spill_merge_tb;
             group_count = count;
             for (g = 0; g < MAX_GROUPS; g = g + 1) begin
                 reference_fill[g] = 0;
+                reference_rows[g] = 32'h0;
                 result_count[g] = 0;
                 result_fill[g] = 0;
+                result_rows[g] = 32'h0;
             end
             records = 0;
             foreign_records = 0;
@@ -416,6 +434,7 @@ module spill_merge_tb;
     task reference_insert(input integer g, input [63:0] rank);
         integer position;
         begin
+            reference_rows[g] = reference_rows[g] + 32'h1;
             if (reference_fill[g] < query_limit) begin
                 position = reference_fill[g];
                 reference_fill[g] = reference_fill[g] + 1;
@@ -437,7 +456,7 @@ module spill_merge_tb;
     task add_row(input integer g, input [31:0] value, input [31:0] row_id);
         begin
             reference_insert(g, {value, ~row_id});
-            engines.push_entry(group_engine[g], 1'b0, group_key[g], {value, ~row_id});
+            engines.push_entry(group_engine[g], 1'b0, group_key[g], {value, ~row_id}, 32'h1);
         end
     endtask
 
@@ -456,7 +475,7 @@ module spill_merge_tb;
     // read-out of the six engines, as the drain does it
     reg [63:0] sorted [0:31];
 
-    task record(input [63:0] key, input integer fill);
+    task record(input [63:0] key, input integer fill, input [31:0] rows);
         integer g;
         integer position;
         begin
@@ -469,6 +488,7 @@ module spill_merge_tb;
             end else begin
                 result_count[g] = result_count[g] + 1;
                 result_fill[g] = fill;
+                result_rows[g] = rows;
                 for (position = 0; position < fill; position = position + 1)
                     result_rank[32 * g + position] = sorted[position];
             end
@@ -504,7 +524,8 @@ module spill_merge_tb;
                                     sorted[other] = sorted[position];
                                     sorted[position] = swap;
                                 end
-                        record(engines.heap_key[e * 128 + heap], engines.heap_fill[e * 128 + heap]);
+                        record(engines.heap_key[e * 128 + heap], engines.heap_fill[e * 128 + heap],
+                            engines.heap_rows[e * 128 + heap]);
                         @(posedge clock);
                     end
                 engines.readout_busy[e] = 1'b0;
@@ -608,8 +629,8 @@ module spill_merge_tb;
             @(posedge clock);
             start = tokens_seen;
             for (e = 0; e < 6; e = e + 1) begin
-                engines.push_entry(e, 1'b1, 64'h0, 64'h0);
-                engines.push_entry(e, 1'b1, 64'h0, 64'h0);
+                engines.push_entry(e, 1'b1, 64'h0, 64'h0, 32'h0);
+                engines.push_entry(e, 1'b1, 64'h0, 64'h0, 32'h0);
             end
             wait_until_tokens(start + 12, 400000);
         end
@@ -652,10 +673,11 @@ module spill_merge_tb;
         end
     endtask
 
-    // every group exactly once with its exact top N
+    // every group exactly once with its exact top N and row count
     integer bad_groups;
     integer lost_groups;
     integer doubled_groups;
+    integer miscounted_groups;
 
     task compare_results;
         integer g;
@@ -665,6 +687,7 @@ module spill_merge_tb;
             bad_groups = 0;
             lost_groups = 0;
             doubled_groups = 0;
+            miscounted_groups = 0;
             for (g = 0; g < group_count; g = g + 1) begin
                 if (reference_fill[g] == 0) begin
                     if (result_count[g] != 0)
@@ -679,6 +702,12 @@ module spill_merge_tb;
                     if (doubled_groups <= 3)
                         $display("  group %0d key %h in %0d records", g, group_key[g], result_count[g]);
                 end else begin
+                    if (result_rows[g] !== reference_rows[g]) begin
+                        miscounted_groups = miscounted_groups + 1;
+                        if (miscounted_groups <= 3)
+                            $display("  group %0d key %h: row count %0d expected, %0d seen", g, group_key[g],
+                                reference_rows[g], result_rows[g]);
+                    end
                     same = result_fill[g] == reference_fill[g];
                     for (position = 0; position < reference_fill[g]; position = position + 1)
                         if (result_rank[32 * g + position] !== reference_rank[32 * g + position])
@@ -705,10 +734,11 @@ module spill_merge_tb;
         begin
             compare_results;
             exact = !timed_out && status == 1 && bad_groups == 0 && lost_groups == 0 &&
-                doubled_groups == 0 && foreign_records == 0;
+                doubled_groups == 0 && foreign_records == 0 && miscounted_groups == 0;
             if (!exact)
-                $display("  status %0d, time-out %b, %0d wrong, %0d lost, %0d doubled, %0d unknown, %0d records",
-                    status, timed_out, bad_groups, lost_groups, doubled_groups, foreign_records, records);
+                $display("  status %0d, time-out %b, %0d wrong, %0d lost, %0d doubled, %0d unknown, %0d miscounted, %0d records",
+                    status, timed_out, bad_groups, lost_groups, doubled_groups, foreign_records, miscounted_groups,
+                    records);
         end
     endtask
 

@@ -266,17 +266,17 @@
     endtask
 
     // scenario 4: passes that evict, halving and sub-passes
-    task scenario_abandoned;
+    task abandoned_query(input integer limit);
         integer g;
         integer crowded;
         integer halvings;
         integer splits;
         integer subpasses;
         integer abandoned;
+        integer counted;
         begin
-            begin_scenario;
             randomize_latencies;
-            arm(3, 3, 3, 46);
+            arm(limit, 3, 3, 46);
             crowded = random_range(0, 1023);
             for (g = 36; g < 46; g = g + 1)
                 place_group(g, crowded, 0);
@@ -284,17 +284,32 @@
             splits = monitor.splits;
             subpasses = monitor.subpasses_completed;
             abandoned = monitor.passes_abandoned;
+            counted = monitor.counted_entries;
             random_rows(300, 3);
             for (g = 36; g < 46; g = g + 1)
                 add_row(g, random_value(0), $random(seed));
             finish_query(1500000);
             judge_results;
-            $sformat(line, "s4 abandoned passes: exact (%0d abandoned, %0d completed sub-passes, split depth %0d)",
-                monitor.passes_abandoned - abandoned, monitor.subpasses_completed - subpasses, monitor.deepest_split);
+            $sformat(line, "s4 abandoned passes at N = %0d: exact (%0d abandoned, %0d halvings, %0d completed sub-passes, split depth %0d)",
+                limit, monitor.passes_abandoned - abandoned, monitor.halvings - halvings,
+                monitor.subpasses_completed - subpasses, monitor.deepest_split);
             check(exact && monitor.passes_abandoned > abandoned, line);
-            check(monitor.halvings > halvings, "s4 a pass of several partitions is repeated with half the limit");
-            $sformat(line, "s4 partition %0d with 10 groups of engine 0 merged in sub-passes", crowded);
+            if (limit == 3)
+                check(monitor.halvings > halvings, "s4 a pass of several partitions is repeated with half the limit");
+            $sformat(line, "s4 N = %0d: partition %0d with 10 groups of engine 0 merged in sub-passes", limit, crowded);
             check(monitor.splits > splits && monitor.subpasses_completed - subpasses >= 2, line);
+            $sformat(line, "s4 N = %0d: row count of every group summed over its fragments (%0d fragments, %0d counts merged)",
+                limit, monitor.fragment_count, monitor.counted_entries - counted);
+            check(!timed_out && miscounted_groups == 0 && lost_groups == 0 && monitor.counted_entries > counted, line);
+        end
+    endtask
+
+    task scenario_abandoned;
+        begin
+            begin_scenario;
+            abandoned_query(3);
+            abandoned_query(30);
+            abandoned_query(31);
             end_scenario("s4");
         end
     endtask
@@ -687,8 +702,8 @@
             if (only < 0 || only == 8) scenario_resets;
         end
 
-        $sformat(line, "s7 port rules over every scenario (%0d violations, %0d entries and %0d write words checked)",
-            monitor.violations, monitor.entries_checked, monitor.words_seen);
+        $sformat(line, "s7 port rules over every scenario (%0d violations, %0d entries, %0d counts and %0d write words checked)",
+            monitor.violations, monitor.entries_checked, monitor.counted_entries, monitor.words_seen);
         check(monitor.violations == 0, line);
         $display("  %0d core cycles, %0d fragments started, %0d granted while another was sent, at most %0d in the write path",
             cycle, monitor.fragments_started, monitor.overlapped_grants, monitor.most_held);
