@@ -83,6 +83,7 @@ module sdr_sdram #(
     realtime   activate_time [0:3];
     realtime   precharge_time [0:3];
     realtime   write_time [0:3];
+    integer    last_column [0:3];
 
     // read output, index 0 is driven on this edge
     reg        output_valid [0:3];
@@ -113,6 +114,7 @@ module sdr_sdram #(
             activate_time[index] = -1.0e9;
             precharge_time[index] = -1.0e9;
             write_time[index] = -1.0e9;
+            last_column[index] = -1;
             output_valid[index] = 1'b0;
             output_word[index] = 16'hxxxx;
         end
@@ -247,6 +249,7 @@ module sdr_sdram #(
                     fail("tRRD", now - last_activate_time);
                 check_retention(ba, a);
                 bank_active[bank] = 1'b1;
+                last_column[bank] = -1;
                 open_row[bank] = a;
                 activate_time[bank] = now;
                 last_activate_time = now;
@@ -260,6 +263,13 @@ module sdr_sdram #(
                     fail("tRCD", now - activate_time[bank]);
                 if (a[10])
                     fail("auto precharge is not modelled", 0.0);
+                // The simulation stops on a column at or below the one before in the same
+                // activation. The controller opens a row for each command and steps the column
+                // by one, so such a burst has run past column 511 and wrapped inside its row.
+                if (bank_active[bank] && last_column[bank] >= 0 && a[8:0] <= last_column[bank])
+                    $fatal(1, "%m at %0.3f ns: burst wrapped inside row %0d of bank %0d, column %0d after %0d",
+                        $realtime, open_row[bank], bank, a[8:0], last_column[bank]);
+                last_column[bank] = a[8:0];
                 if (command == WRITE) begin
                     writes = writes + 1;
                     write_edge = 1'b1;

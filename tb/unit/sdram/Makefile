@@ -6,13 +6,22 @@ RTL := $(addprefix $(ROOT)/rtl/sdram/, sdram_controller.v sdram_sequencer.v sdra
 	$(addprefix $(ROOT)/sim/prim/, ODDRX1F.v IDDRX1F.v)
 SOURCES := sdram_controller_tb.v $(ROOT)/tb/models/sdr_sdram.v $(RTL)
 
-.PHONY: test verilator lint
+.PHONY: test row-check verilator lint
 
 test:
 	mkdir -p $(BUILD)
 	iverilog -g2005 -Wall -Wno-timescale -s sdram_controller_tb -o $(BUILD)/sdram_controller_tb.vvp $(SOURCES)
 	vvp -n $(BUILD)/sdram_controller_tb.vvp | tee $(BUILD)/icarus.log
 	tail -n 1 $(BUILD)/icarus.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
+	$(MAKE) row-check
+
+# a write across the end of a row must stop the simulation in the device model
+row-check:
+	mkdir -p $(BUILD)
+	iverilog -g2005 -Wall -Wno-timescale -s sdram_controller_tb -o $(BUILD)/row_check.vvp $(SOURCES)
+	vvp -n $(BUILD)/row_check.vvp +cross_row > $(BUILD)/row-check.log 2>&1; echo "exit status $$?" >> $(BUILD)/row-check.log
+	grep -m 1 'burst wrapped inside row' $(BUILD)/row-check.log
+	! grep -q 'exit status 0' $(BUILD)/row-check.log
 
 verilator:
 	mkdir -p $(BUILD)/verilator

@@ -422,6 +422,13 @@ module sdram_controller_tb;
             "power-up: PRECHARGE ALL, 8 AUTO REFRESH, LOAD MODE REGISTER");
         check(device_low.last_precharge_all_time - released >= INIT_WAIT, "power-up: 200 us wait");
 
+        // a burst past the end of its row, on which the device model must stop
+        if ($test$plusargs("cross_row")) begin
+            write_burst({15'h0123, 9'd510}, 7'd4);
+            wait_drained(200000.0, drained);
+            check(1'b0, "burst across the end of a row stopped by the device model");
+        end
+
         // random fragments, read back in random order with stalls on both data ports
         write_gaps = 1'b1;
         read_stalls = 1'b1;
