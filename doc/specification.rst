@@ -769,6 +769,8 @@ The alignment is the power of two of which the first word is a multiple, and
 this rule. A header of six words at word 6c, for example, puts chunk 1,621's header
 at words 9,726 to 9,731. Word 9,726 is column 510 of its row, so the read wraps to
 columns 0 to 3 and returns words of chunk 1,536 without any error being raised.
+The SDRAM device model of the testbenches therefore stops the simulation on a burst
+that wraps inside its row.
 
 Partition table and chunks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,14 +905,17 @@ A zero slot is either a sentinel or a real row of rank word zero, and only f tel
 how many of them are real. The last entry of a fragment carries the fragment's row
 count in ``merge_count`` and every other entry carries 0, so the engine adds the
 count once and counts no re-injected entry as a row. A fragment has at least one
-entry, because f is at least 1. At N of 30 or less the count word follows the last
-slot, so the reader holds each entry until it knows whether another entry of the
-fragment follows, at the latest until the count word has been parsed. The entries
-keep their order and the parse rate stays one word per cycle. At N = 31 the count is
-known before the fragment is read. A group's row count in the result is then the sum
-of the counts of its fragments, saturated at 2^32 - 1. After the last fragment of the
-pass the unit sends an entry with ``merge_end`` high, which becomes an end token for
-all six engines. The dispatcher hashes the entries, applies the sub-pass filter and
+entry, because f is at least 1. Every non-zero slot holds a real row, so the slot
+that brings the number of non-zero slots up to f is the last entry, and no later
+slot is non-zero. When fewer slots than f are non-zero, the last of the zero entries
+is the last entry. At N = 31 the count is known before the fragment is read. At N of
+30 or less the count word follows the last slot, so the reader holds a last entry
+that comes from a slot until the count word has been parsed and passes over the zero
+slots after it. Every other entry leaves at once, the entries keep their order and
+the parse rate stays one word per cycle. A group's row count in the result is then
+the sum of the counts of its fragments, saturated at 2^32 - 1. After the last
+fragment of the pass the unit sends an entry with ``merge_end`` high, which becomes
+an end token for all six engines. The dispatcher hashes the entries, applies the sub-pass filter and
 routes them to the engines, which take them like rows. When every engine has reported
 the token, the unit pulses ``pass_go``, the drain reads the six engines out (Result
 drain) and answers with ``pass_done``, and the unit pulses ``pass_clear``, which
