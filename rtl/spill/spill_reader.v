@@ -26,7 +26,7 @@ module spill_reader (
     output reg         entry_end,
     output reg  [63:0] entry_key,
     output wire [63:0] entry_rank,
-    output reg  [31:0] entry_count
+    output wire [31:0] entry_count
 );
 
     localparam ISSUE_IDLE     = 3'd0;
@@ -89,11 +89,14 @@ module spill_reader (
     reg  [31:0] rank_low;
     wire [4:0]  fill = fills[5*parse_fragment +: 5];
 
-    // row counts, fragment 0 of the chunk in the low word
+    // row counts, the current fragment's in the low word
     reg  [127:0] counts;
     reg  [1:0]   table_word;
     reg          one_short;
     reg          holding;
+    reg          entry_last;
+
+    assign entry_count = entry_last ? counts[31:0] : 32'd0;
 
     reg         rank_high_zero;
 
@@ -150,6 +153,21 @@ module spill_reader (
     wire        last_slot = slot == query_limit - 5'd1;
     wire        last_fragment = parse_fragment == parse_last;
 
+    // The count words are loaded and shifted only when the entry register is free or
+    // being emptied, so the count of a last entry stays in place until it is taken.
+    wire table_take = take && parse_state == PARSE_TABLE;
+    wire count_take = take && parse_state == PARSE_COUNT;
+    wire fragment_done = parse_state == PARSE_ZEROS && entry_free && zeros == 5'd0;
+
+    always @(posedge clock) begin
+        if (table_take)
+            counts[127:96] <= stage_data;
+        if (table_take || fragment_done)
+            counts[95:32] <= counts[127:64];
+        if (table_take || fragment_done || count_take)
+            counts[31:0] <= count_take ? stage_data : counts[63:32];
+    end
+
     assign busy = issue_state != ISSUE_IDLE || parse_state != PARSE_IDLE || discarding ||
                   command_valid || entry_valid;
 
@@ -175,14 +193,13 @@ module spill_reader (
             rank_high <= 32'd0;
             rank_high_zero <= 1'b1;
             rank_low <= 32'd0;
-            counts <= 128'd0;
             table_word <= 2'd0;
             one_short <= 1'b0;
             holding <= 1'b0;
             entry_valid <= 1'b0;
             entry_end <= 1'b0;
             entry_key <= 64'd0;
-            entry_count <= 32'd0;
+            entry_last <= 1'b0;
         end else if (abandon) begin
             // a command already offered is withdrawn, one being taken is counted
             issue_state <= ISSUE_IDLE;
@@ -259,7 +276,7 @@ module spill_reader (
             if (marker) begin
                 entry_valid <= 1'b1;
                 entry_end <= 1'b1;
-                entry_count <= 32'd0;
+                entry_last <= 1'b0;
                 rank_high <= 32'd0;
                 rank_high_zero <= 1'b1;
                 rank_low <= 32'd0;
@@ -282,7 +299,6 @@ module spill_reader (
                     end
 
                     PARSE_TABLE: begin
-                        counts <= {stage_data, counts[127:32]};
                         table_word <= table_word + 2'd1;
                         if (table_word == 2'd3)
                             parse_state <= PARSE_KEY_HIGH;
@@ -321,7 +337,7 @@ module spill_reader (
                                     holding <= 1'b1;
                                 end else begin
                                     entry_valid <= 1'b1;
-                                    entry_count <= one_short ? counts[31:0] : 32'd0;
+                                    entry_last <= one_short;
                                 end
                             end
                             nonzero <= nonzero_next;
@@ -338,11 +354,10 @@ module spill_reader (
                     end
 
                     default: begin
-                        counts[31:0] <= stage_data;
                         if (holding) begin
                             holding <= 1'b0;
                             entry_valid <= 1'b1;
-                            entry_count <= stage_data;
+                            entry_last <= 1'b1;
                         end
                         zeros <= fill > nonzero ? fill - nonzero : 5'd0;
                         parse_state <= PARSE_ZEROS;
@@ -353,13 +368,12 @@ module spill_reader (
             if (parse_state == PARSE_ZEROS && entry_free) begin
                 if (zeros != 5'd0) begin
                     entry_valid <= 1'b1;
-                    entry_count <= zeros == 5'd1 ? counts[31:0] : 32'd0;
+                    entry_last <= zeros == 5'd1;
                     rank_high <= 32'd0;
                     rank_high_zero <= 1'b1;
                     rank_low <= 32'd0;
                     zeros <= zeros - 5'd1;
                 end else begin
-                    counts <= {32'd0, counts[127:32]};
                     parse_fragment <= parse_fragment + 2'd1;
                     if (!last_fragment)
                         parse_state <= PARSE_KEY_HIGH;
