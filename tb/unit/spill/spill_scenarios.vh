@@ -340,15 +340,27 @@
         end
     endtask
 
+    // N of the capacity queries, and the data chunks that the unit may take at that N
+    integer capacity_limit = 5;
+
+    function integer data_chunks;
+        input integer limit;
+        begin
+            data_chunks = limit == 31 && CHUNKS > 64000 ? 64000 : CHUNKS;
+        end
+    endfunction
+
     task capacity_query(input integer resident);
         integer part;
         integer other;
         integer chunks;
         integer fragments;
         integer item;
+        integer store;
         reg     repeated;
         begin
-            arm(5, 128, 128, 12);
+            arm(capacity_limit, 128, 128, 12);
+            store = data_chunks(capacity_limit);
             capacity_start = cycle;
             capacity_dropped = monitor.fragments_dropped;
             for (part = 0; part < 5; part = part + 1) begin
@@ -364,7 +376,7 @@
                 place_group(2 * part + 1, capacity_partition[part], -1);
             end
             for (part = 0; part < 4; part = part + 1) begin
-                chunks = CHUNKS / 4 + (part < CHUNKS % 4 ? 1 : 0);
+                chunks = store / 4 + (part < store % 4 ? 1 : 0);
                 fragments = 4 * chunks - 3 - (part < resident ? 1 : 0);
                 for (item = 0; item < fragments; item = item + 1) begin
                     script_room(2 * part + item % 2);
@@ -388,8 +400,9 @@
         end
     endfunction
 
-    // the merge of a full store takes about 100 cycles per chunk
+    // the merge of a full store takes about 100 cycles per chunk at N = 5
     localparam CAPACITY_CYCLES = CHUNKS < 1000 ? 2000000 : 400 * CHUNKS;
+    integer capacity_cycles;
 
     task capacity_figures(input integer guaranteed);
         begin
@@ -407,32 +420,35 @@
         integer guaranteed;
         integer reads;
         integer item;
+        integer store;
         begin
             begin_scenario;
             randomize_latencies;
+            store = data_chunks(capacity_limit);
+            capacity_cycles = CHUNKS < 1000 || capacity_limit != 31 ? CAPACITY_CYCLES : 3 * CAPACITY_CYCLES;
 
             // exactly the guaranteed count with three heaps flushed
             capacity_query(3);
             if (plant == "overflow_count")
                 script_fragment(8, 2);
-            guaranteed = 4 * CHUNKS - 3 * 4 - 3;
-            finish_query(CAPACITY_CYCLES);
+            guaranteed = 4 * store - 3 * 4 - 3;
+            finish_query(capacity_cycles);
             judge_results;
             capacity_figures(guaranteed);
-            $sformat(line, "s5 no overflow at 4 x %0d - 3 x 4 - 3 = %0d evictions, tails of one fragment, exact",
-                CHUNKS, guaranteed);
-            check(exact && !overflow && monitor.chunk_counter == 512 + CHUNKS && tails_single(0) &&
+            $sformat(line, "s5 no overflow at 4 x %0d - 3 x 4 - 3 = %0d evictions, tails of one fragment, exact (N = %0d)",
+                store, guaranteed, capacity_limit);
+            check(exact && !overflow && monitor.chunk_counter == 512 + store && tails_single(0) &&
                 monitor.fragment_count == guaranteed + 3, line);
 
             // one eviction more in a fifth partition during the run, then six that find no chunk
             capacity_query(0);
-            guaranteed = 4 * CHUNKS - 3 * 4;
+            guaranteed = 4 * store - 3 * 4;
             wait_fragments(guaranteed, 400000);
             script_fragment(8, 3);
             wait_fragments(guaranteed + 1, 400000);
             for (item = 0; item < 6; item = item + 1)
                 script_fragment(random_range(0, 9), random_range(1, 4));
-            finish_query(CAPACITY_CYCLES);
+            finish_query(capacity_cycles);
             capacity_figures(guaranteed);
             $sformat(line, "s5 overflow at eviction %0d of the run, %0d fragments dropped, longest wait %0d cycles",
                 guaranteed + 1, monitor.fragments_dropped, overflow_wait);
@@ -442,9 +458,9 @@
             // one eviction more during the run, found by the flush
             capacity_query(3);
             script_fragment(8, 3);
-            guaranteed = 4 * CHUNKS - 3 * 4 - 3;
+            guaranteed = 4 * store - 3 * 4 - 3;
             reads = monitor.reads_issued;
-            finish_query(CAPACITY_CYCLES);
+            finish_query(capacity_cycles);
             capacity_figures(guaranteed);
             $sformat(line, "s5 overflow in the flush at %0d + 1 evictions: merge ends before its first pass", guaranteed);
             check(!timed_out && status == 2 && overflow && monitor.overflow_fragment == guaranteed + 4 &&
@@ -669,6 +685,8 @@
         if ($value$plusargs("plant=%s", plant))
             $display("planted fault %0s", plant);
         dispatcher.plant_filter = plant == "filter";
+        if (!$value$plusargs("capacity_limit=%d", capacity_limit))
+            capacity_limit = 5;
         if (!$value$plusargs("only=%d", only))
             only = -1;
         $display("seed %0d, CHUNKS %0d, %0s SDRAM", seed, CHUNKS, REAL ? "controller and device" : "behavioral");
