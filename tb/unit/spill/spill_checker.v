@@ -524,6 +524,8 @@ module spill_checker #(
                     end
                 end
             end
+            if (stream_length > STREAM)
+                violation("testbench capacity", "more entries in a pass than the testbench keeps");
         end
     endtask
 

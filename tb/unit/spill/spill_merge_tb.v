@@ -356,7 +356,7 @@ module spill_merge_tb;
 `endif
 
     spill_checker #(.CHUNKS(CHUNKS), .CHUNK_SLOTS(CHUNKS < MODEL_CHUNKS ? CHUNKS : MODEL_CHUNKS),
-        .MAX_FRAGMENTS(FULL_STORE ? 4 * CHUNKS : 8192), .STREAM(FULL_STORE ? 524288 : 65536)) monitor (
+        .MAX_FRAGMENTS(FULL_STORE ? 4 * CHUNKS : 8192), .STREAM(FULL_STORE ? 2097152 : 65536)) monitor (
         .clock(clock), .reset_n(reset_n), .clear(checked_clear), .domain_reset(domain_reset), .query_limit(query_limit),
         .spilled(spilled), .overflow(overflow), .merge_start(merge_start), .merge_done(merge_done),
         .spill_request(spill_request), .spill_grant(checked_grant), .spill_valid(spill_valid),
