@@ -1052,6 +1052,14 @@ routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 at the read port of the partition table, and on seed 1 it runs through the merge
 sequencer's test of the tail field.
 
+With the row count (commit 8e024a9) the same run gives 1,951 LUT4, 105 CCU2C (2,161
+LUTs), 1,141 flip-flops and 4 EBRs, and 130.9 MHz on seed 1 and 131.6 MHz on seed 2.
+The 234 flip-flops added are mostly the count of each fragment buffer, the four
+count words of a chunk in the reader and the count of the beat register. Most of
+the 349 LUTs added over commit 7d28305 (1,812 LUTs in the same run) are the six-way
+select of the engines' counts and the reader's count words. The worst paths of these
+two runs were not analyzed.
+
 The merge sequencer spends three cycles on each partition it looks up: one for the
 read of the partition table, one in which the tail field is tested for zero into a
 flop, and one that acts on that test. The table's block RAMs can be placed far from

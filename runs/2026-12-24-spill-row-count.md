@@ -14,9 +14,9 @@ are passed over. `merge_count` carries the count on that entry and 0 on every ot
 entry and on `merge_end`. In card_top, `spill_count` is tied to 0 and `merge_count`
 is left open until integration.
 
-The specification (Spill and merge, Merge) said that the reader holds each entry
-until it knows whether another entry follows. That did not say how the reader knows
-it, and holding every entry would need a second entry register. The text now names
+The Query offload card specification (Spill and merge, Merge) said that the reader
+holds each entry until it knows whether another entry follows. That did not say how
+the reader knows it, and holding every entry would need a second entry register. The text now names
 the last entry from f and says that only that entry is held.
 
 ## Bench
@@ -39,7 +39,7 @@ PASS s4 N = 31: row count of every group summed over its fragments (227 fragment
 PASS s7 port rules over every scenario (0 violations, 12216 entries, 7643 counts and 322617 write words checked)
 ```
 
-| Run | 7d28305 | this record's commit |
+| Run | 7d28305 | 555b79e |
 |---|---|---|
 | `make -C tb/unit/spill test` | 53 passed (seed 1) | 67 passed, seeds 1 to 4 |
 | `make -C tb/unit/spill planted` | 24 caught, 0 missed | 26 caught, 0 missed |
@@ -105,9 +105,10 @@ test` runs it after the bench, which passes its 24 checks with the check active.
 
 ## Card and synthesis
 
-`make test TEST_JOBS=2` on 7fdd811 passed in 9 min 42 s: the model unit tests, every
-unit bench (SDRAM 24, spill 60) and the CI set of the top-level testbench with 73
-passed, 0 failed and lock_loss_eth a listed miss. groups_700 wrote 715 fragments.
+`make test TEST_JOBS=2` on 555b79e passed in 8 min 33 s: the 57 model unit tests,
+every unit bench (SDRAM 24 and the row check, spill 67) and the CI set of the
+top-level testbench with 73 passed, 0 failed and lock_loss_eth a listed miss.
+groups_700 wrote 715 fragments. `make lint` passes on the same commit.
 
 `make ooc UNIT=spill_merge` (synth_ecp5 -nowidelut -abc9, nextpnr at 117 MHz):
 
@@ -116,13 +117,15 @@ passed, 0 failed and lock_loss_eth a listed miss. groups_700 wrote 715 fragments
 | 7d28305 | 1,608 | 102 | 1,812 | 907 | 4 | 138.50 MHz | 134.21 MHz |
 | 8e024a9 | 1,951 | 105 | 2,161 | 1,141 | 4 | 130.87 MHz | 131.58 MHz |
 
-The first version of the reader (c7c9db4) took 820 LUT4 against 370 before the
-change, in a synthesis with the hierarchy kept, because its 128 count bits were
+In a synthesis with the hierarchy kept (`synth_ecp5 -top spill_merge -nowidelut
+-abc9 -noflatten` on the three files of rtl/spill), the first version of the reader
+(c7c9db4) took 820 LUT4 against 370 on 7d28305, because its 128 count bits were
 loaded in three places of the parser's state logic. With the count words in a block
 of their own, loaded and shifted by enables, and `merge_count` formed from a
 last-entry flag, it takes 515. The writer grew from 732 to 923 LUT4, mostly for the
-six-way select of the 32-bit count. The unit's 2,161 LUTs are under the
-requirements' 3,000, but 349 above the figure of the Resources table.
+six-way select of the 32-bit count. The unit grows by 349 LUTs to 2,161, under the
+requirements' 3,000 for it, and the specification's Resources table still shows the
+unit at 1,838 from an earlier commit.
 
 ## Not run or not measured
 
