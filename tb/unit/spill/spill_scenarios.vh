@@ -266,17 +266,17 @@
     endtask
 
     // scenario 4: passes that evict, halving and sub-passes
-    task scenario_abandoned;
+    task abandoned_query(input integer limit);
         integer g;
         integer crowded;
         integer halvings;
         integer splits;
         integer subpasses;
         integer abandoned;
+        integer counted;
         begin
-            begin_scenario;
             randomize_latencies;
-            arm(3, 3, 3, 46);
+            arm(limit, 3, 3, 46);
             crowded = random_range(0, 1023);
             for (g = 36; g < 46; g = g + 1)
                 place_group(g, crowded, 0);
@@ -284,17 +284,32 @@
             splits = monitor.splits;
             subpasses = monitor.subpasses_completed;
             abandoned = monitor.passes_abandoned;
+            counted = monitor.counted_entries;
             random_rows(300, 3);
             for (g = 36; g < 46; g = g + 1)
                 add_row(g, random_value(0), $random(seed));
             finish_query(1500000);
             judge_results;
-            $sformat(line, "s4 abandoned passes: exact (%0d abandoned, %0d completed sub-passes, split depth %0d)",
-                monitor.passes_abandoned - abandoned, monitor.subpasses_completed - subpasses, monitor.deepest_split);
+            $sformat(line, "s4 abandoned passes at N = %0d: exact (%0d abandoned, %0d halvings, %0d completed sub-passes, split depth %0d)",
+                limit, monitor.passes_abandoned - abandoned, monitor.halvings - halvings,
+                monitor.subpasses_completed - subpasses, monitor.deepest_split);
             check(exact && monitor.passes_abandoned > abandoned, line);
-            check(monitor.halvings > halvings, "s4 a pass of several partitions is repeated with half the limit");
-            $sformat(line, "s4 partition %0d with 10 groups of engine 0 merged in sub-passes", crowded);
+            if (limit == 3)
+                check(monitor.halvings > halvings, "s4 a pass of several partitions is repeated with half the limit");
+            $sformat(line, "s4 N = %0d: partition %0d with 10 groups of engine 0 merged in sub-passes", limit, crowded);
             check(monitor.splits > splits && monitor.subpasses_completed - subpasses >= 2, line);
+            $sformat(line, "s4 N = %0d: row count of every group summed over its fragments (%0d fragments, %0d counts merged)",
+                limit, monitor.fragment_count, monitor.counted_entries - counted);
+            check(!timed_out && miscounted_groups == 0 && lost_groups == 0 && monitor.counted_entries > counted, line);
+        end
+    endtask
+
+    task scenario_abandoned;
+        begin
+            begin_scenario;
+            abandoned_query(3);
+            abandoned_query(30);
+            abandoned_query(31);
             end_scenario("s4");
         end
     endtask
@@ -325,15 +340,27 @@
         end
     endtask
 
+    // N of the capacity queries, and the data chunks that the unit may take at that N
+    integer capacity_limit = 5;
+
+    function integer data_chunks;
+        input integer limit;
+        begin
+            data_chunks = limit == 31 && CHUNKS > 64000 ? 64000 : CHUNKS;
+        end
+    endfunction
+
     task capacity_query(input integer resident);
         integer part;
         integer other;
         integer chunks;
         integer fragments;
         integer item;
+        integer store;
         reg     repeated;
         begin
-            arm(5, 128, 128, 12);
+            arm(capacity_limit, 128, 128, 12);
+            store = data_chunks(capacity_limit);
             capacity_start = cycle;
             capacity_dropped = monitor.fragments_dropped;
             for (part = 0; part < 5; part = part + 1) begin
@@ -349,7 +376,7 @@
                 place_group(2 * part + 1, capacity_partition[part], -1);
             end
             for (part = 0; part < 4; part = part + 1) begin
-                chunks = CHUNKS / 4 + (part < CHUNKS % 4 ? 1 : 0);
+                chunks = store / 4 + (part < store % 4 ? 1 : 0);
                 fragments = 4 * chunks - 3 - (part < resident ? 1 : 0);
                 for (item = 0; item < fragments; item = item + 1) begin
                     script_room(2 * part + item % 2);
@@ -373,8 +400,9 @@
         end
     endfunction
 
-    // the merge of a full store takes about 100 cycles per chunk
+    // the merge of a full store takes about 100 cycles per chunk at N = 5
     localparam CAPACITY_CYCLES = CHUNKS < 1000 ? 2000000 : 400 * CHUNKS;
+    integer capacity_cycles;
 
     task capacity_figures(input integer guaranteed);
         begin
@@ -392,32 +420,35 @@
         integer guaranteed;
         integer reads;
         integer item;
+        integer store;
         begin
             begin_scenario;
             randomize_latencies;
+            store = data_chunks(capacity_limit);
+            capacity_cycles = CHUNKS < 1000 || capacity_limit != 31 ? CAPACITY_CYCLES : 3 * CAPACITY_CYCLES;
 
             // exactly the guaranteed count with three heaps flushed
             capacity_query(3);
             if (plant == "overflow_count")
                 script_fragment(8, 2);
-            guaranteed = 4 * CHUNKS - 3 * 4 - 3;
-            finish_query(CAPACITY_CYCLES);
+            guaranteed = 4 * store - 3 * 4 - 3;
+            finish_query(capacity_cycles);
             judge_results;
             capacity_figures(guaranteed);
-            $sformat(line, "s5 no overflow at 4 x %0d - 3 x 4 - 3 = %0d evictions, tails of one fragment, exact",
-                CHUNKS, guaranteed);
-            check(exact && !overflow && monitor.chunk_counter == 512 + CHUNKS && tails_single(0) &&
+            $sformat(line, "s5 no overflow at 4 x %0d - 3 x 4 - 3 = %0d evictions, tails of one fragment, exact (N = %0d)",
+                store, guaranteed, capacity_limit);
+            check(exact && !overflow && monitor.chunk_counter == 512 + store && tails_single(0) &&
                 monitor.fragment_count == guaranteed + 3, line);
 
             // one eviction more in a fifth partition during the run, then six that find no chunk
             capacity_query(0);
-            guaranteed = 4 * CHUNKS - 3 * 4;
+            guaranteed = 4 * store - 3 * 4;
             wait_fragments(guaranteed, 400000);
             script_fragment(8, 3);
             wait_fragments(guaranteed + 1, 400000);
             for (item = 0; item < 6; item = item + 1)
                 script_fragment(random_range(0, 9), random_range(1, 4));
-            finish_query(CAPACITY_CYCLES);
+            finish_query(capacity_cycles);
             capacity_figures(guaranteed);
             $sformat(line, "s5 overflow at eviction %0d of the run, %0d fragments dropped, longest wait %0d cycles",
                 guaranteed + 1, monitor.fragments_dropped, overflow_wait);
@@ -427,9 +458,9 @@
             // one eviction more during the run, found by the flush
             capacity_query(3);
             script_fragment(8, 3);
-            guaranteed = 4 * CHUNKS - 3 * 4 - 3;
+            guaranteed = 4 * store - 3 * 4 - 3;
             reads = monitor.reads_issued;
-            finish_query(CAPACITY_CYCLES);
+            finish_query(capacity_cycles);
             capacity_figures(guaranteed);
             $sformat(line, "s5 overflow in the flush at %0d + 1 evictions: merge ends before its first pass", guaranteed);
             check(!timed_out && status == 2 && overflow && monitor.overflow_fragment == guaranteed + 4 &&
@@ -654,6 +685,8 @@
         if ($value$plusargs("plant=%s", plant))
             $display("planted fault %0s", plant);
         dispatcher.plant_filter = plant == "filter";
+        if (!$value$plusargs("capacity_limit=%d", capacity_limit))
+            capacity_limit = 5;
         if (!$value$plusargs("only=%d", only))
             only = -1;
         $display("seed %0d, CHUNKS %0d, %0s SDRAM", seed, CHUNKS, REAL ? "controller and device" : "behavioral");
@@ -687,8 +720,8 @@
             if (only < 0 || only == 8) scenario_resets;
         end
 
-        $sformat(line, "s7 port rules over every scenario (%0d violations, %0d entries and %0d write words checked)",
-            monitor.violations, monitor.entries_checked, monitor.words_seen);
+        $sformat(line, "s7 port rules over every scenario (%0d violations, %0d entries, %0d counts and %0d write words checked)",
+            monitor.violations, monitor.entries_checked, monitor.counted_entries, monitor.words_seen);
         check(monitor.violations == 0, line);
         $display("  %0d core cycles, %0d fragments started, %0d granted while another was sent, at most %0d in the write path",
             cycle, monitor.fragments_started, monitor.overlapped_grants, monitor.most_held);
