@@ -1,6 +1,7 @@
 import argparse
 import sys
 
+from model import qoc
 from model.casefiles import CaseError, read_results
 
 SHOWN = 10
@@ -41,11 +42,21 @@ def compare(expected, received):
     return differences
 
 
+def uncounted(results):
+    for result in results:
+        for record in result.records:
+            if record.count is None:
+                return f"query {result.tag:02x} group {record.key:016x} has no row count"
+    return None
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.check",
                                      description="Compare an expected and a received results file.")
     parser.add_argument("expected")
     parser.add_argument("received")
+    parser.add_argument("--records", choices=sorted(qoc.RECORD_FORMATS), default="plain",
+                        help="with counted, every record of both files must carry its row count")
     args = parser.parse_args(argv)
 
     try:
@@ -57,6 +68,12 @@ def main(argv=None):
     if not expected:
         print(f"check: {args.expected} holds no query", file=sys.stderr)
         return 2
+    if qoc.RECORD_FORMATS[args.records] == qoc.RECORD_COUNTED:
+        for path, results in ((args.expected, expected), (args.received, received)):
+            missing = uncounted(results)
+            if missing:
+                print(f"check: {path}: {missing}", file=sys.stderr)
+                return 2
 
     differences = compare(expected, received)
     if differences:

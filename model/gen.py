@@ -7,8 +7,8 @@ from itertools import accumulate
 from model import qoc
 from model.casefiles import HalfQuery, split_frames, write_row_file
 
-RANK_ZERO = (0, 0xFFFFFFFF)
 PARTITIONS = 1024
+ORDERS = {"highest": qoc.ORDER_HIGHEST, "lowest": qoc.ORDER_LOWEST}
 
 
 def _value(rng):
@@ -58,6 +58,15 @@ def _random_keys(rng, count):
     return sorted({rng.getrandbits(64) for _ in range(count)})
 
 
+def _best_first(value, order):
+    # a value that ranks high in the highest order ranks as high in the lowest once inverted
+    return value ^ qoc.MASK32 if order == qoc.ORDER_LOWEST else value
+
+
+def _rank_zero(order):
+    return qoc.row_of_rank(0, order)
+
+
 # patterns
 
 def random_groups(rng, rows, limit, groups):
@@ -66,14 +75,15 @@ def random_groups(rng, rows, limit, groups):
     return [_query(rng, limit or 4, _random_rows(rng, keys, rows, weights))]
 
 
-def hot_group(rng, rows, limit, groups):
+def hot_group(rng, rows, limit, groups, order=qoc.ORDER_HIGHEST):
     # each half leads with its N best rows and the rest rank below all of them
     limit = limit or 4
     key = rng.getrandbits(64)
     halves = []
     for share in (rows // 2, rows - rows // 2):
-        head = [(key, 0xF0000000 | rng.getrandbits(28), rng.getrandbits(32)) for _ in range(min(limit, share))]
-        tail = [(key, rng.getrandbits(31), rng.getrandbits(32)) for _ in range(share - len(head))]
+        head = [(key, _best_first(0xF0000000 | rng.getrandbits(28), order), rng.getrandbits(32))
+                for _ in range(min(limit, share))]
+        tail = [(key, _best_first(rng.getrandbits(31), order), rng.getrandbits(32)) for _ in range(share - len(head))]
         halves.append(split_frames(head + tail))
     return [(limit, halves[0], halves[1])]
 
@@ -122,14 +132,14 @@ def shared_set(rng, rows, limit, groups):
     return [_query(rng, limit or 4, _random_rows(rng, keys, rows))]
 
 
-def rank_zero(rng, rows, limit, groups):
+def rank_zero(rng, rows, limit, groups, order=qoc.ORDER_HIGHEST):
     limit = limit or 8
     rows_out = []
     for _ in range(groups or _default_groups(rows, 12, 4)):
         key = rng.getrandbits(64)
         zeros = rng.randint(1, limit + 2)
         others = rng.choice((0, rng.randint(0, limit - 1), rng.randint(limit, 2 * limit)))
-        group = [(key,) + RANK_ZERO] * zeros + [(key, rng.getrandbits(32), rng.getrandbits(32)) for _ in range(others)]
+        group = [(key,) + _rank_zero(order)] * zeros + [(key, rng.getrandbits(32), rng.getrandbits(32)) for _ in range(others)]
         rng.shuffle(group)
         rows_out += group
     return [_query(rng, limit, rows_out)]
@@ -229,6 +239,67 @@ def many_queries(rng, rows, limit, groups):
     return queries
 
 
+def ties(rng, rows, limit, groups):
+    # few values and few row ids per group, with the extreme rows of both orders, so that
+    # equal values rank by row id and the row of rank word zero of either order is real
+    limit = limit or 4
+    extremes = [(0, qoc.MASK32), (qoc.MASK32, qoc.MASK32), (0, 0), (qoc.MASK32, 0)]
+    rows_out = []
+    for _ in range(groups or _default_groups(rows, 3 * limit, 4)):
+        key = rng.getrandbits(64)
+        values = [rng.getrandbits(32) for _ in range(rng.randint(1, 3))]
+        row_ids = [rng.getrandbits(32) for _ in range(rng.randint(2, limit + 4))] + [0, qoc.MASK32]
+        size = rng.choice((rng.randint(1, limit), rng.randint(limit + 1, 3 * limit + 2)))
+        group = [(key, rng.choice(values), rng.choice(row_ids)) for _ in range(size)]
+        group += [(key,) + row for row in rng.sample(extremes, rng.randint(1, len(extremes)))]
+        rng.shuffle(group)
+        rows_out += group
+    for order in (qoc.ORDER_HIGHEST, qoc.ORDER_LOWEST):
+        rows_out += [(rng.getrandbits(64),) + _rank_zero(order)] * rng.randint(1, 2)
+    return [_query(rng, limit, rows_out)]
+
+
+def revisit(rng, rows, limit, groups):
+    # more groups than the engines hold, each visited in several rounds with a burst of
+    # rows, so that a group is evicted between visits and spills several fragments
+    limit = limit or 8
+    keys = _random_keys(rng, groups or 1000)
+    total = max(3, rows // len(keys))
+    bursts = {}
+    for key in keys:
+        cuts = sorted(rng.sample(range(1, total), 2))
+        bursts[key] = [end - start for start, end in zip([0] + cuts, cuts + [total])]
+    halves = ([], [])
+    for visit in range(3):
+        order = list(keys)
+        rng.shuffle(order)
+        for key in order:
+            half = halves[rng.getrandbits(1)]
+            half.extend((key, _value(rng), rng.getrandbits(32)) for _ in range(bursts[key][visit]))
+    return [(limit, split_frames(halves[0]), split_frames(halves[1]))]
+
+
+def count_flip(rng, rows, limit, groups):
+    # the hot group is alone on engine 0, and its first row is the first row of the query
+    # on that engine, followed by a gap of rows for other engines on both halves
+    limit = limit or 4
+    hot = qoc.keys_on_engine(1, rng, 0)[0]
+    others = []
+    while len(others) < (groups or 40):
+        key = rng.getrandbits(64)
+        if qoc.hash_fields(key).engine != 0:
+            others.append(key)
+    gap = 12 * qoc.ROWS_PER_FRAME
+    halves = ([(hot, _value(rng), rng.getrandbits(32))], [])
+    for half in halves:
+        half.extend((rng.choice(others), _value(rng), rng.getrandbits(32)) for _ in range(gap))
+    tail = [(hot if rng.random() < 0.6 else rng.choice(others), _value(rng), rng.getrandbits(32))
+            for _ in range(max(0, rows - 1 - 2 * gap))]
+    for row in tail:
+        halves[rng.getrandbits(1)].append(row)
+    return [(limit, split_frames(halves[0]), split_frames(halves[1]))]
+
+
 PATTERNS = {
     "random": (random_groups, "random groups of uneven size"),
     "hot": (hot_group, "one group, rejected at the root after the first N rows of each half"),
@@ -244,7 +315,18 @@ PATTERNS = {
     "many-queries": (many_queries, "34 small queries back to back"),
     "evict": (evict_stream, "300 hot groups, and every period-th row for the next of many cold groups"),
     "spill-store": (spill_store, "one fragment per group over all 1,024 partitions, each tail chunk holding one"),
+    "ties": (ties, "few values and row ids per group, with the extreme rows of both orders"),
+    "revisit": (revisit, "groups visited in rounds of bursts, more than the engines hold, so each spills often"),
+    "count-flip": (count_flip, "a hot group alone on engine 0, its first row followed by a gap"),
 }
+
+# patterns whose rows depend on the order of the query
+ORDER_AWARE = {"hot", "rank-zero"}
+
+
+def partitions_used(queries):
+    keys = {row[0] for _, *halves in queries for half in halves for frame in half for row in frame}
+    return len({qoc.hash_fields(key).partition for key in keys})
 
 
 def main(argv=None):
@@ -256,6 +338,7 @@ def main(argv=None):
     parser.add_argument("--groups", type=int, help="number of groups (the pattern chooses if omitted)")
     parser.add_argument("--period", type=int, help="rows per cold row (evict pattern, default 100)")
     parser.add_argument("--tag", type=lambda text: int(text, 16), default=0x01, help="first query tag, hex")
+    parser.add_argument("--order", choices=sorted(ORDERS), default="highest", help="order of every query")
     parser.add_argument("--out", required=True, help="folder for half_a.rows and half_b.rows")
     args = parser.parse_args(argv)
     if args.limit is not None and not 1 <= args.limit <= qoc.LIMIT_MAX:
@@ -269,10 +352,13 @@ def main(argv=None):
 
     rng = random.Random(args.seed)
     function, _ = PATTERNS[args.pattern]
+    order = ORDERS[args.order]
+    options = {}
     if args.period is not None:
-        queries = function(rng, args.rows, args.limit, args.groups, args.period)
-    else:
-        queries = function(rng, args.rows, args.limit, args.groups)
+        options["period"] = args.period
+    if args.pattern in ORDER_AWARE:
+        options["order"] = order
+    queries = function(rng, args.rows, args.limit, args.groups, **options)
 
     comment = f"generated by model/gen.py: {args.pattern} seed {args.seed} rows {args.rows}"
     if args.limit is not None:
@@ -281,9 +367,11 @@ def main(argv=None):
         comment += f" groups {args.groups}"
     if args.period is not None:
         comment += f" period {args.period}"
+    if order != qoc.ORDER_HIGHEST:
+        comment += f" order {args.order}"
     os.makedirs(args.out, exist_ok=True)
     for half in (0, 1):
-        half_queries = [HalfQuery((args.tag + index) & 0xFF, limit, None, frames[half])
+        half_queries = [HalfQuery((args.tag + index) & 0xFF, limit, None, frames[half], order)
                         for index, (limit, *frames) in enumerate(queries)]
         write_row_file(os.path.join(args.out, ("half_a.rows", "half_b.rows")[half]), half_queries, [comment])
     total = sum(len(frame) for _, *frames in queries for half in frames for frame in half)
@@ -291,6 +379,8 @@ def main(argv=None):
     if args.pattern == "spill-store":
         _, chunks = spill_store_layout(args.groups or PARTITIONS)
         print(f"gen: {args.groups or PARTITIONS} fragments need {chunks} chunks")
+    if args.pattern == "revisit":
+        print(f"gen: groups in {partitions_used(queries)} partitions, so at least as many chunks")
     return 0
 
 

@@ -1,0 +1,158 @@
+import contextlib
+import importlib.util
+import io
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import check, expect, gen, qoc
+from model.casefiles import read_results, read_row_file
+
+LOWEST = qoc.ORDER_LOWEST
+HIGHEST = qoc.ORDER_HIGHEST
+
+
+def run(tool, *arguments):
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output), contextlib.redirect_stderr(output):
+        code = tool.main([str(argument) for argument in arguments])
+    return code, output.getvalue()
+
+
+def runner():
+    spec = importlib.util.spec_from_file_location("run_tests", ROOT / "scripts" / "run_tests.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+class PatternTest(unittest.TestCase):
+    def setUp(self):
+        self.directory = tempfile.TemporaryDirectory()
+        self.folder = Path(self.directory.name)
+
+    def tearDown(self):
+        self.directory.cleanup()
+
+    def generate(self, pattern, *options, records="plain"):
+        folder = self.folder / "_".join([pattern] + [str(option).strip("-") for option in options])
+        code, text = run(gen, pattern, "--out", folder, *options)
+        self.assertEqual(code, 0, text)
+        halves = [read_row_file(folder / "half_a.rows"), read_row_file(folder / "half_b.rows")]
+        code, text = run(expect, folder / "half_a.rows", folder / "half_b.rows", "-o", folder / "expected.results",
+                         "--records", records)
+        self.assertEqual(code, 0, text)
+        return halves, read_results(folder / "expected.results"), folder
+
+    def test_order_option(self):
+        halves, _, folder = self.generate("back-to-back", "--seed", 3, "--order", "lowest")
+        self.assertEqual({query.order for half in halves for query in half}, {LOWEST})
+        self.assertEqual((folder / "half_b.rows").read_text().count("\nO 1\n"), 2)
+        halves, _, folder = self.generate("back-to-back", "--seed", 3)
+        self.assertEqual({query.order for half in halves for query in half}, {HIGHEST})
+        self.assertNotIn("\nO ", (folder / "half_a.rows").read_text())
+
+    def test_hot_group_leads_with_its_best_rows_in_either_order(self):
+        for order in ("highest", "lowest"):
+            halves, results, _ = self.generate("hot", "--seed", 4, "--rows", 400, "--limit", 5, "--order", order)
+            for half in halves:
+                rows = [row for frame in half[0].frames for row in frame]
+                ranks = [qoc.rank_word(value, row_id, halves[0][0].order) for _, value, row_id in rows]
+                self.assertLess(max(ranks[5:]), min(ranks[:5]), order)
+            self.assertEqual(len(results[0].records), 1)
+
+    def test_rank_zero_rows_of_each_order_are_returned(self):
+        for order, pattern in ((HIGHEST, "rank-zero"), (LOWEST, "rank-zero"), (HIGHEST, "ties"), (LOWEST, "ties")):
+            for limit in (1, 8, 31):
+                _, results, _ = self.generate(pattern, "--seed", 5, "--rows", 300, "--limit", limit,
+                                              "--order", "lowest" if order == LOWEST else "highest")
+                rows = [row for record in results[0].records for row in record.rows]
+                self.assertIn(qoc.row_of_rank(0, order), rows, f"{pattern} N = {limit}")
+
+    def test_ties_decide_by_row_id(self):
+        for limit in (1, 31):
+            for order in ("highest", "lowest"):
+                halves, results, _ = self.generate("ties", "--seed", 6, "--rows", 900, "--limit", limit,
+                                                   "--order", order)
+                rows = [row for half in halves for frame in half[0].frames for row in frame]
+                best = {record.key: record.rows[0] for record in results[0].records}
+                # a group whose best row has a twin value with a higher row id
+                tied = [key for key, value, row_id in rows if key in best
+                        and value == best[key][0] and row_id > best[key][1]]
+                self.assertTrue(tied, f"N = {limit}, {order}")
+                self.assertTrue(any(len(record.rows) < limit for record in results[0].records) or limit == 1)
+                self.assertTrue(any(len([row for row in rows if row[0] == record.key]) > limit
+                                    for record in results[0].records))
+
+    def test_revisit_sends_each_group_in_three_bursts(self):
+        halves, results, _ = self.generate("revisit", "--seed", 7, "--rows", 6000, "--groups", 200,
+                                           "--limit", 30, records="counted")
+        self.assertEqual(len(results[0].records), 200)
+        self.assertTrue(all(record.count == 30 for record in results[0].records))
+        keys = {record.key for record in results[0].records}
+        for half in halves:
+            rows = [row for frame in half[0].frames for row in frame]
+            runs = {}
+            for index, (key, _, _) in enumerate(rows):
+                if index == 0 or rows[index - 1][0] != key:
+                    runs[key] = runs.get(key, 0) + 1
+            self.assertLessEqual(max(runs.values()), 3)
+        code, text = run(gen, "revisit", "--seed", 7, "--rows", 6000, "--groups", 200, "--out", self.folder / "again")
+        partitions = len({qoc.hash_fields(key).partition for key in keys})
+        self.assertIn(f"groups in {partitions} partitions", text)
+
+    def test_count_flip_leaves_a_gap_behind_the_first_row(self):
+        halves, results, _ = self.generate("count-flip", "--seed", 8, "--rows", 800, "--groups", 40,
+                                           records="counted")
+        rows = [[row for frame in half[0].frames for row in frame] for half in halves]
+        hot = rows[0][0][0]
+        self.assertEqual(qoc.hash_fields(hot).engine, 0)
+        for index, half in enumerate(rows):
+            on_engine = [position for position, row in enumerate(half) if qoc.hash_fields(row[0]).engine == 0]
+            self.assertEqual({half[position][0] for position in on_engine}, {hot})
+            later = [position for position in on_engine if position > 0]
+            self.assertGreaterEqual(min(later), 12 * qoc.ROWS_PER_FRAME + (index == 0), index)
+        counts = {record.key: record.count for record in results[0].records}
+        self.assertGreater(counts[hot], 200)
+
+
+class CountedCheckTest(unittest.TestCase):
+    def test_counted_check_needs_every_count(self):
+        with tempfile.TemporaryDirectory() as name:
+            folder = Path(name)
+            counted = "Q 01 status 01 groups 1 rows 1\nG 0000000000000001 1 3\nV 00000005 00000007\n"
+            (folder / "counted.results").write_text(counted)
+            (folder / "plain.results").write_text(counted.replace(" 1 3\n", " 1\n"))
+            for expected, received, code in (("counted", "counted", 0), ("counted", "plain", 2),
+                                             ("plain", "counted", 2)):
+                result, text = run(check, folder / f"{expected}.results", folder / f"{received}.results",
+                                   "--records", "counted")
+                self.assertEqual(result, code, text)
+            result, text = run(check, folder / "plain.results", folder / "plain.results")
+            self.assertEqual(result, 0, text)
+
+
+class CaseFileTest(unittest.TestCase):
+    def test_every_case_parses(self):
+        module = runner()
+        for path in sorted((ROOT / "tests" / "cases").glob("*.case")):
+            module.Case(str(path))
+
+    def test_state_trigger_and_kept_settings(self):
+        module = runner()
+        with tempfile.TemporaryDirectory() as name:
+            path = Path(name) / "new.case"
+            path.write_text("set ci\ngen random\nat 0 s 3 1\nread 0 005 00000003\nkeep_settings 1\n")
+            module.Case(str(path))
+            for bad in ("at 0 x 3 1", "keep_settings", "keep_settings a", "reset core 0 s 3 10"):
+                path.write_text(f"set ci\ngen random\n{bad}\n")
+                with self.assertRaises(module.CaseError, msg=bad):
+                    module.Case(str(path))
+
+
+if __name__ == "__main__":
+    unittest.main()
