@@ -18,10 +18,14 @@ INCLUDE = os.path.join(ROOT, "rtl")
 
 HALF = r"[ab]"
 TRIGGER = r"[abrw]"
+AT_TRIGGER = r"[abrws]"
 INTEGER = r"-?\d+"
 HEX = r"[0-9a-fA-F]+"
 CLOCK = r"(a|b|host|osc)"
 DOMAIN = r"(link_a|link_b|core|sdram|eth_rx|eth_tx)"
+
+# group record of the card: plain until the row count is built, counted after
+RECORDS_DEFAULT = "plain"
 
 # keyword: list of field patterns, or None for free text of one field or more
 KEYWORDS = {
@@ -61,7 +65,8 @@ KEYWORDS = {
     "request": [INTEGER, INTEGER],
     "cause_race": [INTEGER],
     "ack_back": [INTEGER, INTEGER, INTEGER],
-    "at": [INTEGER, TRIGGER, INTEGER, INTEGER],
+    "at": [INTEGER, AT_TRIGGER, INTEGER, INTEGER],
+    "keep_settings": [INTEGER],
     "request_pair": [INTEGER],
     "cause_delay": [INTEGER],
     "retry_moved": [INTEGER],
@@ -168,7 +173,7 @@ def rows_with_statuses(sources, target, statuses, tags):
     return query + 1
 
 
-def prepare(case, folder, log):
+def prepare(case, folder, log, records):
     python = sys.executable
     sources = {"a": [], "b": []}
     tag = 1
@@ -205,7 +210,8 @@ def prepare(case, folder, log):
         raise CaseError(f"status line for query {unknown[0]}, the case has {counts[0]}")
 
     command = [python, "-m", "model.expect", os.path.join(folder, "half_a.rows"),
-               os.path.join(folder, "half_b.rows"), "-o", os.path.join(folder, "expected.results")]
+               os.path.join(folder, "half_b.rows"), "-o", os.path.join(folder, "expected.results"),
+               "--records", records]
     if run(command, log, 120) != 0:
         raise CaseError("expect failed")
 
@@ -237,26 +243,29 @@ def simulate(case, folder, log, simulator, binary, options=()):
     return [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)]
 
 
-def compare(folder, log):
+def compare(folder, log, records):
     python = sys.executable
     received = os.path.join(folder, "received.results")
-    if run([python, "-m", "model.frames2results", os.path.join(folder, "dump.txt"), "-o", received], log, 120) != 0:
+    command = [python, "-m", "model.frames2results", os.path.join(folder, "dump.txt"), "-o", received,
+               "--records", records, "--rows", os.path.join(folder, "half_a.rows")]
+    if run(command, log, 120) != 0:
         raise CaseError(f"frames2results failed: {last_lines(log, 1)}")
-    code = run([python, "-m", "model.check", os.path.join(folder, "expected.results"), received], log, 120)
+    code = run([python, "-m", "model.check", os.path.join(folder, "expected.results"), received,
+                "--records", records], log, 120)
     if code != 0:
         raise CaseError(f"check failed: {last_lines(log, 2)}")
 
 
-def run_case(case, simulator, binary, work, options=()):
+def run_case(case, simulator, binary, work, options=(), records=RECORDS_DEFAULT):
     folder = os.path.join(work, case.name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     log = os.path.join(folder, "case.log")
     start = time.monotonic()
     try:
-        prepare(case, folder, log)
+        prepare(case, folder, log, records)
         figures = simulate(case, folder, log, simulator, binary, options)
-        compare(folder, log)
+        compare(folder, log, records)
         return True, ", ".join([f"{time.monotonic() - start:.0f} s"] + figures)
     except CaseError as error:
         return False, f"{error} (log {os.path.relpath(log, ROOT)})"
@@ -320,6 +329,8 @@ def main():
                         help="options added to the simulator's build command, such as -DNAME")
     parser.add_argument("--run-options", default="", metavar="OPTIONS",
                         help="options added to every simulation command, such as +verilator+rand+reset+2")
+    parser.add_argument("--records", choices=("plain", "counted"), default=RECORDS_DEFAULT,
+                        help=f"group record expected from the card (default {RECORDS_DEFAULT})")
     parser.add_argument("--time-factor", type=float, default=1.0,
                         help="factor on the wall-clock limits of the build and of every case (default 1)")
     args = parser.parse_args()
@@ -350,7 +361,7 @@ def main():
     passed = failed = known = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         run_options = shlex.split(args.run_options)
-        futures = {pool.submit(run_case, case, args.simulator, binary, work, run_options): case
+        futures = {pool.submit(run_case, case, args.simulator, binary, work, run_options, args.records): case
                    for case in cases}
         for future in concurrent.futures.as_completed(futures):
             case = futures[future]
