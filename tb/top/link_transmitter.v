@@ -223,7 +223,7 @@ module link_transmitter #(
                     query_first_row[query_total] = row_total;
                     query_open = 1;
                     query_row_frames = 0;
-                end else if (item == "N" || item == "S") begin
+                end else if (item == "N" || item == "O" || item == "S") begin
                     count = $fscanf(file, "%h", value);
                 end else if (item == "R") begin
                     count = $fscanf(file, "%h %h %h", row_key[row_total], row_value[row_total], row_id[row_total]);

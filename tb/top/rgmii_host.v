@@ -37,6 +37,7 @@ module rgmii_host #(
     localparam [11:0] QUERY_CONTROL = 12'h004;
     localparam [11:0] QUERY_LIMIT = 12'h005;
     localparam [11:0] QUERY_TAG = 12'h006;
+    localparam [11:0] QUERY_ORDER = 12'h007;
     localparam [11:0] QUERY_STATE = 12'h008;
     localparam [11:0] QUERY_STATUS = 12'h009;
     localparam [11:0] ROWS_IN = 12'h00A;
@@ -65,6 +66,7 @@ module rgmii_host #(
     localparam STATE_IDLE = 0;
     localparam STATE_ARMED = 1;
     localparam STATE_RUN = 2;
+    localparam STATE_MERGE = 3;
     localparam STATE_DRAIN = 4;
     localparam STATE_DONE = 5;
     localparam STATE_ABORT = 6;
@@ -78,6 +80,8 @@ module rgmii_host #(
     // queries from half A's row file
     reg [7:0] query_tag [0:MAX_QUERIES-1];
     integer   query_limit [0:MAX_QUERIES-1];
+    integer   query_order [0:MAX_QUERIES-1];
+    reg       query_kept [0:MAX_QUERIES-1];
     integer   query_total;
 
     // case events
@@ -235,6 +239,8 @@ module rgmii_host #(
                 trigger_source = 2;
             else if (name == "w")
                 trigger_source = 3;
+            else if (name == "s")
+                trigger_source = 4;
             else
                 trigger_source = 0;
         end
@@ -276,6 +282,8 @@ module rgmii_host #(
             tail_us = 0;
             query_timeout = 4.0e9;
             reset_cause_expected = 32'h00111111;
+            for (count = 0; count < MAX_QUERIES; count = count + 1)
+                query_kept[count] = 0;
 
             path = 0;
             if ($value$plusargs("case=%s", path) == 0) begin
@@ -388,6 +396,10 @@ module rgmii_host #(
                         $display("host: ERROR malformed at line in %0s", path);
                         $finish;
                     end
+                    if (trigger_source(name) == 4 && (values[1] < STATE_ARMED || values[1] > STATE_DRAIN)) begin
+                        $display("host: ERROR an at line waits for state 1 to 4 in %0s", path);
+                        $finish;
+                    end
                     at_query[at_count] = values[0];
                     at_half[at_count] = trigger_source(name);
                     at_row[at_count] = values[1];
@@ -397,6 +409,13 @@ module rgmii_host #(
                     at_count = at_count + 1;
                     at_pending = values[2];
                     group_pending = values[2];
+                end else if (item == "keep_settings") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    if (count != 1 || values[0] < 0 || values[0] >= MAX_QUERIES) begin
+                        $display("host: ERROR malformed keep_settings line in %0s", path);
+                        $finish;
+                    end
+                    query_kept[values[0]] = 1;
                 end else if (item == "request_pair") begin
                     count = $fscanf(file, "%d", values[0]);
                     pair_query[pair_count] = values[0];
@@ -487,7 +506,7 @@ module rgmii_host #(
                 $finish;
             end
 
-            // tags and limits come from half A
+            // tags, limits and orders come from half A
             path = 0;
             if ($value$plusargs("rows_a=%s", path) == 0) begin
                 $display("host: ERROR no row file given (+rows_a=)");
@@ -504,9 +523,13 @@ module rgmii_host #(
                     count = $fscanf(file, "%h", values[0]);
                     query_tag[query_total] = values[0];
                     query_limit[query_total] = 0;
+                    query_order[query_total] = 0;
                 end else if (item == "N") begin
                     count = $fscanf(file, "%d", values[0]);
                     query_limit[query_total] = values[0];
+                end else if (item == "O") begin
+                    count = $fscanf(file, "%d", values[0]);
+                    query_order[query_total] = values[0];
                 end else if (item == "E") begin
                     query_total = query_total + 1;
                 end
@@ -667,6 +690,9 @@ module rgmii_host #(
     reg [15:0] saved_sequence [0:1];
     integer    saved_order [0:1];
     reg [31:0] saved_data [0:1];
+
+    // states read from QUERY_STATE in the current query, for the s trigger
+    reg [7:0]  states_seen;
 
     integer    response_length;
     integer    responses;
@@ -1035,6 +1061,8 @@ module rgmii_host #(
                 reached = result_query == query && query_results >= row;
             else if (half == 3)
                 reached = result_query == query && query_results_started >= row;
+            else if (half == 4)
+                reached = result_query == query && states_seen[row];
             else if (half == 0)
                 reached = a_sent_query > query || (a_sent_query == query && a_sent_rows >= row);
             else
@@ -1625,6 +1653,7 @@ module rgmii_host #(
             add_read(12'h004, 32'h0);
             add_read(12'h005, 32'h1);
             add_read(12'h006, 32'h0);
+            add_read(12'h007, 32'h0);
             add_read(12'h008, 32'h0);
             add_read(12'h009, 32'h0);
             add_read(12'h00A, 32'h0);
@@ -1701,6 +1730,48 @@ module rgmii_host #(
         end
     endtask
 
+    task settings_write(input integer query);
+        begin
+            op_write[0] = 1;
+            op_address[0] = QUERY_LIMIT;
+            op_data[0] = query_limit[query];
+            op_write[1] = 1;
+            op_address[1] = QUERY_TAG;
+            op_data[1] = query_tag[query];
+            op_write[2] = 1;
+            op_address[2] = QUERY_ORDER;
+            op_data[2] = query_order[query];
+            op_write[3] = 0;
+            op_address[3] = QUERY_LIMIT;
+            op_data[3] = 0;
+            op_write[4] = 0;
+            op_address[4] = QUERY_TAG;
+            op_data[4] = 0;
+            op_write[5] = 0;
+            op_address[5] = QUERY_ORDER;
+            op_data[5] = 0;
+            transact(6);
+            if (op_result[3] != query_limit[query] || op_result[4] != query_tag[query]
+                    || op_result[5] != query_order[query])
+                fail("QUERY_LIMIT, QUERY_TAG or QUERY_ORDER does not read back");
+        end
+    endtask
+
+    task settings_read;
+        begin
+            op_write[0] = 0;
+            op_address[0] = QUERY_LIMIT;
+            op_data[0] = 0;
+            op_write[1] = 0;
+            op_address[1] = QUERY_TAG;
+            op_data[1] = 0;
+            op_write[2] = 0;
+            op_address[2] = QUERY_ORDER;
+            op_data[2] = 0;
+            transact(3);
+        end
+    endtask
+
     task run_query(input integer query);
         begin
             wait_idle_or_done;
@@ -1747,22 +1818,18 @@ module rgmii_host #(
                     #(write_value[event_index] * 1.0e6);
                 end
 
-            // limit and tag, then arm
-            op_write[0] = 1;
-            op_address[0] = QUERY_LIMIT;
-            op_data[0] = query_limit[query];
-            op_write[1] = 1;
-            op_address[1] = QUERY_TAG;
-            op_data[1] = query_tag[query];
-            op_write[2] = 0;
-            op_address[2] = QUERY_LIMIT;
-            op_data[2] = 0;
-            op_write[3] = 0;
-            op_address[3] = QUERY_TAG;
-            op_data[3] = 0;
-            transact(4);
-            if (op_result[2] != query_limit[query] || op_result[3] != query_tag[query])
-                fail("QUERY_LIMIT or QUERY_TAG does not read back");
+            // settings, then arm
+            if (query_kept[query]) begin
+                settings_read;
+                $display("%0t ps: host: settings kept from the query before read %0d, %02x, %0d", $time,
+                         op_result[0], op_result[1], op_result[2]);
+                if (op_result[0] != query_limit[query] || op_result[1] != query_tag[query]
+                        || op_result[2] != query_order[query]) begin
+                    fail("QUERY_LIMIT, QUERY_TAG or QUERY_ORDER written in the query before was not kept");
+                    settings_write(query);
+                end
+            end else
+                settings_write(query);
 
             if (query > 0) begin
                 previous_tag = result_tag;
@@ -1780,6 +1847,7 @@ module rgmii_host #(
             acks_refused = 0;
             query_results = 0;
             query_results_started = 0;
+            states_seen = 8'd0;
 
             op_write[0] = 1;
             op_address[0] = QUERY_CONTROL;
@@ -1791,8 +1859,8 @@ module rgmii_host #(
             if (op_result[1] == STATE_IDLE || op_result[1] == STATE_DONE)
                 fail("arm was not taken");
             query_start = $realtime;
-            $display("%0t ps: host: query %0d armed, tag %02x, N %0d", $time, query, query_tag[query],
-                     query_limit[query]);
+            $display("%0t ps: host: query %0d armed, tag %02x, N %0d, order %0d", $time, query, query_tag[query],
+                     query_limit[query], query_order[query]);
 
             // error injection before any row is sent
             for (event_index = 0; event_index < ecc_count; event_index = event_index + 1)
@@ -1822,8 +1890,11 @@ module rgmii_host #(
 
                 if (waiting_for_wire(query)) begin
                     #8000;
-                end else if (in_order > acked) begin
+                end else if (in_order > acked && !(waiting_for_state(query) && end_sequence >= 0
+                                                   && acked >= end_sequence)) begin
                     acked = in_order;
+                    if (waiting_for_state(query) && end_sequence >= 0 && acked > end_sequence)
+                        acked = end_sequence;
                     abort_index = -1;
                     for (event_index = 0; event_index < final_abort_count; event_index = event_index + 1)
                         if (final_abort_query[event_index] == query && !final_abort_done[event_index])
@@ -1851,9 +1922,11 @@ module rgmii_host #(
                     if (status[7:0] != end_status)
                         fail("QUERY_STATUS differs from the end frame status");
                     query_over = 1;
-                end else if ($realtime - last_poll > POLL_INTERVAL) begin
+                end else if ($realtime - last_poll > POLL_INTERVAL || waiting_for_state(query)) begin
                     last_poll = $realtime;
                     read_register(QUERY_STATE, state);
+                    if (state < 8)
+                        states_seen[state] = 1'b1;
                     if (state == STATE_IDLE || state == STATE_DONE) begin
                         read_register(QUERY_STATUS, status);
                         $display("%0t ps: host: query %0d ended without an end frame, status %02x", $time,
@@ -1962,6 +2035,18 @@ module rgmii_host #(
         end
     endfunction
 
+    // The host polls QUERY_STATE without a pause and keeps the end frame unacknowledged
+    // while an at line waits for a state, so that drain lasts until it is seen.
+    function waiting_for_state(input integer query);
+        integer index;
+        begin
+            waiting_for_state = 0;
+            for (index = 0; index < at_count; index = index + 1)
+                if (at_query[index] == query && !at_done[index] && at_half[index] == 4)
+                    waiting_for_state = 1;
+        end
+    endfunction
+
     task events_due(input integer query);
         integer index;
         begin
@@ -2044,6 +2129,7 @@ module rgmii_host #(
         watch_copies = 0;
         acks_refused = 0;
         result_query = -1;
+        states_seen = 8'd0;
         result_tag = 8'h00;
         previous_tag = 8'h00;
         previous_frames = 0;
