@@ -80,8 +80,8 @@ class PatternTest(unittest.TestCase):
                                                    "--order", order)
                 rows = [row for half in halves for frame in half[0].frames for row in frame]
                 best = {record.key: record.rows[0] for record in results[0].records}
-                # a group whose best row has a twin value with a higher row id
-                tied = [key for key, value, row_id in rows if key in best
+                # a group whose best row has a twin value with a higher row id, apart from the extremes
+                tied = [key for key, value, row_id in rows if key in best and value not in (0, qoc.MASK32)
                         and value == best[key][0] and row_id > best[key][1]]
                 self.assertTrue(tied, f"N = {limit}, {order}")
                 self.assertTrue(any(len(record.rows) < limit for record in results[0].records) or limit == 1)
