@@ -18,7 +18,7 @@ INCLUDE = os.path.join(ROOT, "rtl")
 
 HALF = r"[ab]"
 TRIGGER = r"[abrw]"
-AT_TRIGGER = r"[abrws]"
+AT_TRIGGER = r"[abrwse]"
 INTEGER = r"-?\d+"
 HEX = r"[0-9a-fA-F]+"
 CLOCK = r"(a|b|host|osc)"

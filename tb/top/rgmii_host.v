@@ -241,6 +241,8 @@ module rgmii_host #(
                 trigger_source = 3;
             else if (name == "s")
                 trigger_source = 4;
+            else if (name == "e")
+                trigger_source = 5;
             else
                 trigger_source = 0;
         end
@@ -396,8 +398,9 @@ module rgmii_host #(
                         $display("host: ERROR malformed at line in %0s", path);
                         $finish;
                     end
-                    if (trigger_source(name) == 4 && (values[1] < STATE_ARMED || values[1] > STATE_DRAIN)) begin
-                        $display("host: ERROR an at line waits for state 1 to 4 in %0s", path);
+                    if ((trigger_source(name) == 4 && (values[1] < STATE_ARMED || values[1] > STATE_DRAIN))
+                            || (trigger_source(name) == 5 && values[1] < 1)) begin
+                        $display("host: ERROR an at line waits for state 1 to 4 or for end frame copy 1 or later in %0s", path);
                         $finish;
                     end
                     at_query[at_count] = values[0];
@@ -691,8 +694,10 @@ module rgmii_host #(
     integer    saved_order [0:1];
     reg [31:0] saved_data [0:1];
 
-    // states read from QUERY_STATE in the current query, for the s trigger
+    // states read from QUERY_STATE and copies of the end frame received in the current
+    // query, for the s and e triggers
     reg [7:0]  states_seen;
+    integer    end_copies;
 
     integer    response_length;
     integer    responses;
@@ -899,6 +904,7 @@ module rgmii_host #(
                         if (frame_byte[22] == 8'h11) begin
                             end_sequence = sequence_number;
                             end_status = frame_byte[26];
+                            end_copies = end_copies + 1;
                         end
                         if (sequence_number > in_order)
                             gap_seen = 1;
@@ -1063,6 +1069,8 @@ module rgmii_host #(
                 reached = result_query == query && query_results_started >= row;
             else if (half == 4)
                 reached = result_query == query && states_seen[row];
+            else if (half == 5)
+                reached = result_query == query && end_copies >= row;
             else if (half == 0)
                 reached = a_sent_query > query || (a_sent_query == query && a_sent_rows >= row);
             else
@@ -1848,6 +1856,7 @@ module rgmii_host #(
             query_results = 0;
             query_results_started = 0;
             states_seen = 8'd0;
+            end_copies = 0;
 
             op_write[0] = 1;
             op_address[0] = QUERY_CONTROL;
@@ -2036,13 +2045,15 @@ module rgmii_host #(
     endfunction
 
     // The host polls QUERY_STATE without a pause and keeps the end frame unacknowledged
-    // while an at line waits for a state, so that drain lasts until it is seen.
+    // while an at line waits for a state or the end frame, so that drain lasts until it
+    // is seen. A wait for a state ends once a later state has been read.
     function waiting_for_state(input integer query);
         integer index;
         begin
             waiting_for_state = 0;
             for (index = 0; index < at_count; index = index + 1)
-                if (at_query[index] == query && !at_done[index] && at_half[index] == 4)
+                if (at_query[index] == query && !at_done[index] && (at_half[index] == 5
+                        || (at_half[index] == 4 && (states_seen >> (at_row[index] + 1)) == 8'd0)))
                     waiting_for_state = 1;
         end
     endfunction
@@ -2130,6 +2141,7 @@ module rgmii_host #(
         acks_refused = 0;
         result_query = -1;
         states_seen = 8'd0;
+        end_copies = 0;
         result_tag = 8'h00;
         previous_tag = 8'h00;
         previous_frames = 0;
