@@ -146,7 +146,8 @@ class CaseFileTest(unittest.TestCase):
         module = runner()
         with tempfile.TemporaryDirectory() as name:
             path = Path(name) / "new.case"
-            path.write_text("set ci\ngen random\nat 0 s 3 1\nread 0 005 00000003\nkeep_settings 1\n")
+            path.write_text("set ci\ngen random\nat 0 s 3 1\nread 0 005 00000003\nat 0 e 2 1\nread 0 006 00000001\n"
+                            "keep_settings 1\n")
             module.Case(str(path))
             for bad in ("at 0 x 3 1", "keep_settings", "keep_settings a", "reset core 0 s 3 10"):
                 path.write_text(f"set ci\ngen random\n{bad}\n")
