@@ -150,3 +150,14 @@ flush.
 * The SDRAM model assertion on a command that crosses a row (design review row L1)
   was not written, because that model is not part of this work.
 * tb/top/link_transmitter.v was changed to skip `O` lines. tb_top.v needed no change.
+
+## Checks run
+
+| Command | Commit | Result |
+|---|---|---|
+| `make test-model` | ea3e214 | 66 passed, flash image self-test 13 of 13 |
+| `make lint` | ea3e214 | no warnings |
+| `python3 scripts/run_tests.py --set ci --jobs 3` | ea3e214 | 75 passed, 7 failed (the new cases above), lock_loss_eth a known miss, 4 min 7 s |
+| `python3 scripts/run_tests.py --simulator icarus few_groups count_flip_single --jobs 2` | ea3e214 | 2 passed |
+
+The unit benches (`make test-units`) were not run, because no RTL changed.
