@@ -195,6 +195,7 @@ module card_top (
     wire               merge_end;
     wire [63:0]        merge_key;
     wire [63:0]        merge_rank;
+    wire [31:0]        merge_count;
     wire [53:0]        merge_mask;
     wire [53:0]        merge_pattern;
     wire               dispatch_flush;
@@ -225,7 +226,7 @@ module card_top (
         .merge_end(merge_end),
         .merge_key(merge_key),
         .merge_rank(merge_rank),
-        .merge_count(32'd0),
+        .merge_count(merge_count),
         .merge_mask(merge_mask),
         .merge_pattern(merge_pattern),
         .link_a_row_valid(link_a_row_valid),
@@ -276,6 +277,7 @@ module card_top (
     wire [ENGINES-1:0]    spill_last;
     wire [64*ENGINES-1:0] spill_data;
     wire [5*ENGINES-1:0]  spill_fill;
+    wire [32*ENGINES-1:0] spill_count;
     wire                  flush_start;
     wire [ENGINES-1:0]    flush_done;
 
@@ -353,9 +355,7 @@ module card_top (
                 .spill_last(spill_last[engine]),
                 .spill_data(spill_data[64*engine +: 64]),
                 .spill_fill(spill_fill[5*engine +: 5]),
-                /* verilator lint_off PINCONNECTEMPTY */
-                .spill_count(),
-                /* verilator lint_on PINCONNECTEMPTY */
+                .spill_count(spill_count[32*engine +: 32]),
                 .flush_start(flush_start),
                 .flush_done(flush_done[engine])
             );
@@ -408,7 +408,7 @@ module card_top (
         .spill_last(spill_last),
         .spill_data(spill_data),
         .spill_fill(spill_fill),
-        .spill_count(192'd0),
+        .spill_count(spill_count),
         .flush_start(flush_start),
         .flush_done(flush_done),
         .token_out(engine_token_out),
@@ -421,9 +421,7 @@ module card_top (
         .merge_end(merge_end),
         .merge_key(merge_key),
         .merge_rank(merge_rank),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .merge_count(),
-        /* verilator lint_on PINCONNECTEMPTY */
+        .merge_count(merge_count),
         .merge_mask(merge_mask),
         .merge_pattern(merge_pattern),
         .command_valid(sdram_command_valid),

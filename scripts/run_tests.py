@@ -25,7 +25,7 @@ CLOCK = r"(a|b|host|osc)"
 DOMAIN = r"(link_a|link_b|core|sdram|eth_rx|eth_tx)"
 
 # group record of the card: plain until the row count is built, counted after
-RECORDS_DEFAULT = "plain"
+RECORDS_DEFAULT = "counted"
 
 # keyword: list of field patterns, or None for free text of one field or more
 KEYWORDS = {
