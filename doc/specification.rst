@@ -2208,8 +2208,8 @@ flip-flops and carry chains. A heap engine is 1.8 times its estimate. Its error
 injection datapath took about 800 logic cells at that commit. It now holds each
 memory's flip pattern in flip-flops, so that the flip folds into the write-data LUTs,
 and takes about 120 (9,436 packed cells against 9,318 with ``inject_arm`` tied low,
-out-of-context packs of ``heap_engine`` at commit 2cc1c86). Its 28 EBRs are those of
-the memories table without the row count store. The previous engine, with its
+out-of-context packs of ``heap_engine`` at commit 2cc1c86). It had 28 EBRs then, the
+memories table without the row count store. The previous engine, with its
 re-issue queue, metadata in distributed RAM and a 1,984-bit fragment register, took
 11,471 LUTs and 147 distributed-RAM cells, and the card packed into 82,577 cells
 (98.7%).
@@ -2267,15 +2267,13 @@ and its far side register in the dispatcher are held beside the half's pins (col
 1 to 22 or 104 to 125, rows 8 to 52), and the Ethernet port beside the RGMII pins
 (columns 1 to 26, rows 40 to 70). Each heap engine owns a sixth of the die: a third
 of its width (columns 2 to 41, 42 to 81 or 82 to 124) and the upper or lower half,
-with the EBR rows 22 and 46 or 70 and 82, 34 or 36 EBRs in all. Its 28 EBRs are
+with the EBR rows 22 and 46 or 70 and 82, 34 or 36 EBRs in all. Its 29 EBRs are
 placed one by one in the order of the sift. Levels 2, 3 and 4 fill one row, each
 level's left RAMs beside its right RAMs, and level 1 sits across from level 2 in the
-other row with the root level, the key store, the metadata and the directory.
-Only the step from level 1 to level 2 then crosses between the rows. The row count
-store's EBR belongs in the second row beside the metadata, which brings the engine to
-29 EBRs and leaves 5 free in each sixth of the left and middle thirds and 7 in each
-sixth of the right third, 34 in all for the 20 EBRs of the other units. The pre-place
-script does not place it yet, so the placer chooses its site. The free EBRs
+other row with the root level, the key store, the row count store, the metadata and
+the directory. Only the step from level 1 to level 2 then crosses between the rows.
+That leaves 5 free EBRs in each sixth of the left and middle thirds and 7 in each
+sixth of the right third, 34 in all for the 20 EBRs of the other units. The free EBRs
 of each sixth are left at the end that faces the units with EBRs of their own (the
 link halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and
 the drain's frame store), which the placer places. The engine's logic is not

@@ -20,14 +20,14 @@ for name, box, prefixes, cell_type in regions:
         raise RuntimeError("floorplan: no cell matches %s" % ", ".join(prefixes))
     print("floorplan: %d cells in %s" % (count, name))
 
-# The 28 block RAMs of each heap engine are placed one by one in a third of the die's
+# The 29 block RAMs of each heap engine are placed one by one in a third of the die's
 # width and one of its halves, which has two block RAM rows (y 22 and 46, or 70 and 82)
 # with 17 or 18 block RAMs each. The sift step runs from one level's RAMs through the
 # compare into the read address of the next level, so each level's left and right RAMs
 # sit side by side and the levels follow each other along the row: levels 2, 3 and 4
 # fill one row, and level 1 sits across from level 2 in the other row with the probe's
-# RAMs (the root level, the key store, the metadata and the directory), so that only
-# the step from level 1 to level 2 crosses between rows. The metadata RAM sits with
+# RAMs (the root level, the key store, the row count, the metadata and the directory),
+# so that only the step from level 1 to level 2 crosses between rows. The metadata RAM sits with
 # the probe because its write data comes from the S4 registers. The free places of
 # each box are left at the end that faces the other units with block RAMs (the link
 # halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and the
@@ -43,8 +43,8 @@ full_row = (words("sift.bank[2].left", 2) + words("sift.bank[2].right", 2)
             + words("sift.bank[3].left", 2) + words("sift.bank[3].right", 2)
             + words("sift.bank[4].left", 4) + words("sift.bank[4].right", 4))
 other_row = (words("sift.bank[1].left", 2) + words("sift.bank[1].right", 2)
-             + words("sift.level0", 2) + words("key_store", 2) + ["metadata.0.0"]
-             + words("directory", 3))
+             + words("sift.level0", 2) + words("key_store", 2) + words("count_store", 1)
+             + ["metadata.0.0"] + words("directory", 3))
 
 engine_boxes = [(2, 0, 41, 58), (42, 0, 81, 58), (82, 0, 124, 58),
                 (2, 59, 41, 95), (42, 59, 81, 95), (82, 59, 124, 95)]
