@@ -130,7 +130,10 @@ open until its test exists and passes.
        the key store (756949b,
        run record of the
        release run on
-       756949b)
+       756949b); 29 per
+       engine and 194 in the
+       pack since the row
+       count store
    * - R12
      - medium
      - The guaranteed spill capacity ignored the 768 resident heaps spilled at query
@@ -183,8 +186,15 @@ open until its test exists and passes.
        planted variant that counts a squashed pass (``make model-planted``); engine
        unit scenario of one heap rejected on consecutive cycles; long case
        ``rate_hot`` after the change, at the rate it has today.
-     - open: specified, not
-       built
+     - passes: engine bench
+       hot group of 2,000
+       rows in 2,000 cycles;
+       rate_hot 70.59 M rows/s
+       in both orders; engine
+       model on 9acbf2f
+       (run record of the
+       order and row count
+       integration)
    * - S1
      - high
      - Rows of two new groups in one set, with different tags, enter the probe on
@@ -245,8 +255,17 @@ open until its test exists and passes.
        checking every count against the model; an assertion in the SDRAM model that
        stops the run on a command that crosses a row, seen to fail once on a planted
        crossing.
-     - open: specified, not
-       built
+     - passes:
+       spill_count_n30 and
+       spill_count_n31 (about
+       2,030 fragments in at
+       least 630 chunks
+       each); SDRAM model row
+       check fails on a
+       planted crossing (run
+       records of the spill
+       row count and of the
+       integration)
    * - L2
      - medium
      - A hot group at one row per clock. Row r0 writes count c+1 with a flipped bit,
@@ -262,10 +281,17 @@ open until its test exists and passes.
        followed by rows of its heap one and four cycles later; top-level cases
        ``count_flip_single`` and ``count_flip_double`` (ECC_INJECT memory 8 on a hot
        group), checking the counts, ECC_CORRECTED and the status against the
-       interface's rule for count words, with the testbench taking from the engine's
-       nets whether the flipped word was read before it was overwritten.
-     - open: specified, not
-       built
+       interface's rule for count words, with the flip placed so that a row without
+       a forwarded count reads it; the engine count bench also flips words that are
+       overwritten first or read with a forwarded count.
+     - passes:
+       count_flip_single,
+       count_flip_double, the
+       engine count bench
+       and its planted
+       copies (run record of
+       the engine count
+       bench)
    * - L3
      - medium
      - Only the order was held through drain. A query with N = 8 spills and enters
@@ -278,8 +304,11 @@ open until its test exists and passes.
        each writing all three settings in that state, checking that the records of
        the running query are those of its arm and that the next query uses the new
        settings.
-     - open: specified, not
-       built
+     - passes: the three
+       cases in the CI set
+       (run record of the
+       order and row count
+       integration)
    * - L4
      - low
      - A count table for every N leaves 64,000 chunks and 252,160 guaranteed
@@ -292,5 +321,7 @@ open until its test exists and passes.
        at N = 30 and ``overflow_below_n31`` and ``overflow_above_n31`` at N = 31,
        at exactly the guaranteed count and beyond it; spill unit bench at 10 chunks
        at both N.
-     - open: specified, not
-       built
+     - open: the four
+       overflow cases are
+       written and not run
+       to their end
