@@ -7,6 +7,7 @@ module heap_engine (
     input  wire          in_token,
     input  wire [63:0]   in_key,
     input  wire [63:0]   in_rank,
+    input  wire [31:0]   in_count,
     input  wire [8:0]    in_set,
     input  wire [15:0]   in_tag,
 
@@ -21,7 +22,7 @@ module heap_engine (
     output wire          event_ecc_fatal,
 
     input  wire          inject_arm,
-    input  wire [2:0]    inject_memory,
+    input  wire [3:0]    inject_memory,
     input  wire          inject_double,
     input  wire [7:0]    inject_first,
     input  wire [7:0]    inject_second,
@@ -33,6 +34,7 @@ module heap_engine (
     output reg  [63:0]   out_key,
     output reg  [4:0]    out_fill,
     output reg  [63:0]   out_rank,
+    output wire [31:0]   out_count,
 
     output reg           spill_request,
     input  wire          spill_grant,
@@ -41,6 +43,7 @@ module heap_engine (
     output reg           spill_last,
     output reg  [63:0]   spill_data,
     output reg  [4:0]    spill_fill,
+    output reg  [31:0]   spill_count,
     input  wire          flush_start,
     output reg           flush_done
 );
@@ -51,9 +54,10 @@ module heap_engine (
     localparam EVICT    = 2'd3;
 
     // injection memory numbers
-    localparam MEMORY_DIRECTORY = 3'd0;
-    localparam MEMORY_KEY       = 3'd1;
-    localparam MEMORY_METADATA  = 3'd7;
+    localparam MEMORY_DIRECTORY = 4'd0;
+    localparam MEMORY_KEY       = 4'd1;
+    localparam MEMORY_METADATA  = 4'd7;
+    localparam MEMORY_COUNT     = 4'd8;
 
     wire [4:0] limit = query_limit;
 
@@ -117,17 +121,20 @@ module heap_engine (
     wire        inject_directory = inject_ready && inject_memory == MEMORY_DIRECTORY;
     wire        inject_key = inject_ready && inject_memory == MEMORY_KEY;
     wire        inject_metadata = inject_ready && inject_memory == MEMORY_METADATA;
-    wire [4:0]  inject_level = inject_ready && inject_memory >= 3'd2 && inject_memory <= 3'd6
-                             ? 5'd1 << (inject_memory - 3'd2) : 5'd0;
+    wire        inject_count = inject_ready && inject_memory == MEMORY_COUNT;
+    wire [4:0]  inject_level = inject_ready && inject_memory >= 4'd2 && inject_memory <= 4'd6
+                             ? 5'd1 << (inject_memory - 4'd2) : 5'd0;
 
-    // flips of the directory, key store and metadata, loaded in the third cycle of
-    // arm, so the first write that can be flipped is in the fourth
+    // flips of the directory, key store, metadata and row count, loaded in the third
+    // cycle of arm, so the first write that can be flipped is in the fourth
     wire [103:0] directory_flip;
     wire [71:0]  key_flip;
     wire [24:0]  metadata_flip;
+    wire [38:0]  count_flip;
     wire         directory_injected;
     wire         key_injected;
     wire         metadata_injected;
+    wire         count_injected;
 
     // input FIFO, kept as the replay buffer until each row retires
 
@@ -135,6 +142,8 @@ module heap_engine (
     reg  [25:0]  row_group [0:15];
     (* ram_style = "distributed" *)
     reg  [127:0] row_data [0:15];
+    (* ram_style = "distributed" *)
+    reg  [31:0]  row_added [0:15];
     reg  [4:0]   write_pointer;
     reg  [4:0]   issue_pointer;
     reg  [4:0]   retire_pointer;
@@ -189,6 +198,7 @@ module heap_engine (
         if (row_write) begin
             row_group[write_pointer[3:0]] <= {in_token, in_set, in_tag};
             row_data[write_pointer[3:0]] <= {in_key, in_rank};
+            row_added[write_pointer[3:0]] <= in_count;
         end
 
     wire [25:0] head_entry = row_group[issue_pointer[3:0]];
@@ -282,8 +292,11 @@ module heap_engine (
     wire [6:0]  metadata_write_address;
     wire [24:0] metadata_write_word;
     reg         control_metadata_write;
+    reg         control_count_write;
     reg  [6:0]  control_metadata_address;
     reg  [24:0] control_metadata_word;
+    reg  [6:0]  control_count_address;
+    reg  [38:0] control_count_word;
 
     always @(posedge clock) begin
         if (metadata_write)
@@ -313,6 +326,39 @@ module heap_engine (
         .syndrome(metadata_syndrome),
         .error(metadata_error)
     );
+
+    // Row count store. Code bits 35:0 are in one block RAM and bits 38:36 in
+    // distributed RAM beside it, so that the count takes one EBR instead of two.
+    wire        count_write;
+    wire [6:0]  count_write_address;
+    wire [38:0] count_write_word;
+    wire [35:0] count_read_low;
+    reg  [2:0]  count_read_high;
+    (* ram_style = "distributed" *)
+    reg  [2:0]  count_high [0:127];
+
+    engine_ram #(.WIDTH(36), .ADDRESS_BITS(7)) count_store (
+        .clock(clock),
+        .write_enable(count_write),
+        .write_address(count_write_address),
+        .write_data(count_write_word[35:0] ^ count_flip[35:0]),
+        .read_enable(key_read_enable),
+        .read_address(key_read_address),
+        .read_data(count_read_low)
+    );
+
+    always @(posedge clock) begin
+        if (count_write)
+            count_high[count_write_address] <= count_write_word[38:36] ^ count_flip[38:36];
+        if (key_read_enable)
+            count_read_high <= count_high[key_read_address];
+    end
+
+    wire [38:0] count_read_data = {count_read_high, count_read_low};
+
+    engine_flip #(.WIDTH(39)) count_flips (
+        .clock(clock), .select(inject_count), .pattern(inject_mask[38:0]), .write(count_write),
+        .flip(count_flip), .written(count_injected));
 
     // overflow store
     reg [7:0]  overflow_valid;
@@ -419,6 +465,7 @@ module heap_engine (
     reg  [4:0]  s4_index;
     reg  [63:0] s4_key;
     reg  [63:0] s4_rank;
+    reg  [31:0] s4_added;
     reg  [8:0]  s4_set;
     reg  [15:0] s4_tag;
     reg  [1:0]  s4_key_halves;
@@ -444,6 +491,9 @@ module heap_engine (
     reg  [7:0]  s4_directory_check;
     reg  [11:0] s4_round_mask;
     reg  [7:0]  s4_spill_free;
+    reg  [38:0] s4_count_raw;
+    reg  [6:0]  s4_count_syndrome;
+    reg  [3:1]  s4_forward_match;
 
     wire stall = sift_hold;
 
@@ -510,6 +560,7 @@ module heap_engine (
     wire [127:0] s3_entry = row_data[s3_index[3:0]];
     wire [63:0]  s3_key = s3_entry[127:64];
     wire [63:0]  s3_rank = s3_entry[63:0];
+    wire [31:0]  s3_added = row_added[s3_index[3:0]];
 
     // first matching way as a one-hot vector, and the match count up to two, found
     // in S2 from the mask that the row takes into S3
@@ -645,6 +696,13 @@ module heap_engine (
         .data(root_read_data[63:0]), .check(root_read_data[71:64]),
         .syndrome(s3_root_syndrome), .error(s3_root_error));
 
+    wire [6:0] s3_count_syndrome;
+    wire       s3_count_error;
+    (* keep_hierarchy *)
+    secded_syndrome #(.DATA_BITS(32), .CHECK_BITS(7)) count_decoder (
+        .data(count_read_data[31:0]), .check(count_read_data[38:32]),
+        .syndrome(s3_count_syndrome), .error(s3_count_error));
+
     // S4 commit
     wire        s4_key_error = s4_key_syndrome != 8'd0;
     wire        s4_root_error = s4_root_syndrome != 8'd0;
@@ -678,17 +736,41 @@ module heap_engine (
         .data_out(s4_metadata_fixed), .check_out(s4_metadata_fixed_check),
         .uncorrectable(s4_metadata_bad));
 
-    wire s4_read_error = s4_directory_error
-                      || s4_found && (s4_key_error || s4_root_error || s4_metadata_error);
-    wire s4_error = s4_valid && !probe_fatal && s4_read_error;
-    wire s4_bad = s4_directory_error && s4_word_bad
-               || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
-                               || s4_metadata_error && s4_metadata_bad);
+    wire [31:0] s4_count_fixed;
+    wire [6:0]  s4_count_fixed_check;
+    wire        s4_count_bad;
+    secded_correct #(.DATA_BITS(32), .CHECK_BITS(7)) s4_count_corrector (
+        .data(s4_count_raw[31:0]), .check(s4_count_raw[38:32]), .syndrome(s4_count_syndrome),
+        .data_out(s4_count_fixed), .check_out(s4_count_fixed_check), .uncorrectable(s4_count_bad));
 
     // decision and retry from the compares registered at S3
     wire       s4_key_differs = s4_key_halves != 2'd0;
     wire [1:0] s4_decision = s4_key_differs ? {1'b1, !s4_allocate_ok} : {!s4_found, s4_low};
     wire       s4_round = s4_later && s4_key_differs;
+
+    // The forwarding registers hold the final decisions of the last three cycles in
+    // which the probe advanced, newest in 1. A row at S4 read its count word before
+    // any of them was written, so the newest one of its heap replaces that word. The
+    // heap matches come registered from S3, and only the valid bits are joined here.
+    reg  [3:1]  forward_valid;
+    reg  [6:0]  forward_heap_1;
+    reg  [6:0]  forward_heap_2;
+    reg  [31:0] forward_count_1;
+    reg  [31:0] forward_count_2;
+    reg  [31:0] forward_count_3;
+    wire [3:1]  s4_forward = s4_forward_match & forward_valid;
+    wire        s4_forwarded = s4_forward != 3'd0;
+
+    // A row takes its count word only when its key matches and no forwarding register
+    // holds a newer count of its heap. Any other row ignores the word and its syndrome.
+    wire s4_count_error = s4_found && !s4_key_differs && !s4_forwarded && s4_count_syndrome != 7'd0;
+
+    wire s4_read_error = s4_directory_error || s4_count_error
+                      || s4_found && (s4_key_error || s4_root_error || s4_metadata_error);
+    wire s4_error = s4_valid && !probe_fatal && s4_read_error;
+    wire s4_bad = s4_directory_error && s4_word_bad || s4_count_error && s4_count_bad
+               || s4_found && (s4_key_error && s4_key_bad || s4_root_error && s4_root_bad
+                               || s4_metadata_error && s4_metadata_bad);
 
     wire s4_commit = s4_valid && !s4_error && !stall && !s4_round;
     wire s4_accept = s4_commit && s4_decision == ACCEPT;
@@ -706,6 +788,40 @@ module heap_engine (
         else
             pool_pop <= s4_allocate && !clear_start;
 
+    // row count of a final decision
+    reg         count_retire_write;
+    wire [31:0] s4_count_base = s4_decision[1] ? 32'd0
+                              : s4_forward[1] ? forward_count_1
+                              : s4_forward[2] ? forward_count_2
+                              : s4_forward[3] ? forward_count_3 : s4_count_raw[31:0];
+    wire [32:0] s4_count_sum = {1'b0, s4_count_base} + {1'b0, s4_added};
+    wire [31:0] s4_count_next = s4_count_sum[32] ? 32'hFFFFFFFF : s4_count_sum[31:0];
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            forward_valid <= 3'd0;
+            count_retire_write <= 1'b0;
+        end else begin
+            count_retire_write <= s4_retire && !clear_start;
+            if (clear_start)
+                forward_valid <= 3'd0;
+            else if (!stall)
+                forward_valid <= {forward_valid[2:1], s4_retire};
+        end
+
+    always @(posedge clock)
+        if (!stall) begin
+            forward_heap_1 <= s4_decision == ALLOCATE ? free_heap : s4_heap;
+            forward_heap_2 <= forward_heap_1;
+            forward_count_1 <= s4_count_next;
+            forward_count_2 <= forward_count_1;
+            forward_count_3 <= forward_count_2;
+        end
+
+    wire [6:0] forward_check_1;
+    secded_encode #(.DATA_BITS(32), .CHECK_BITS(7)) count_encoder (
+        .data(forward_count_1), .check(forward_check_1));
+
     // An eviction or a read error decided at S4 in cycle t takes effect on the
     // eviction and repair sequencers in cycle t+1, from these flops and from the S4
     // registers, which hold the row through cycle t+1 for an eviction. The
@@ -714,7 +830,7 @@ module heap_engine (
     reg       evict_next;
     reg       error_next;
     reg       error_next_bad;
-    reg [3:0] error_next_words;
+    reg [4:0] error_next_words;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -727,8 +843,8 @@ module heap_engine (
 
     always @(posedge clock) begin
         error_next_bad <= s4_bad;
-        error_next_words <= {s4_directory_error, s4_found && s4_key_error, s4_found && s4_root_error,
-                             s4_found && s4_metadata_error};
+        error_next_words <= {s4_count_error, s4_directory_error, s4_found && s4_key_error,
+                             s4_found && s4_root_error, s4_found && s4_metadata_error};
     end
 
     // Every decision but a reject squashes S1 to S3, and so does a retry, which also
@@ -874,6 +990,7 @@ module heap_engine (
                 s4_index <= s3_index;
                 s4_key <= s3_key;
                 s4_rank <= s3_rank;
+                s4_added <= s3_added;
                 s4_set <= s3_set;
                 s4_tag <= s3_tag;
                 s4_key_halves <= s3_key_halves;
@@ -900,27 +1017,34 @@ module heap_engine (
                 s4_directory_check <= s3_directory_check;
                 s4_round_mask <= s3_round_mask;
                 s4_spill_free <= s3_spill_free;
+                s4_count_raw <= count_read_data;
+                s4_count_syndrome <= s3_count_syndrome;
+                s4_forward_match <= {s3_heap == forward_heap_2, s3_heap == forward_heap_1,
+                                     s3_heap == s4_heap};
             end
         end
     end
 
 `ifndef SYNTHESIS
-    // The FIFO, the metadata and the registers that address the memories during a
-    // clear start at zero, as the bitstream leaves them. Unknown values there would
-    // reach the sift compares and the probe decision in a four-state simulation,
-    // though the hardware result never depends on them. After a reset without
-    // reconfiguration they keep earlier values, which are defined but arbitrary.
-    // Synthesis is not shown the initial values, because flops and RAMs start at
-    // zero without them and init attributes change how the engine is mapped.
+    // The FIFO, the metadata, the count bits in distributed RAM and the registers that
+    // address the memories during a clear start at zero, as the bitstream leaves them.
+    // Unknown values there would reach the sift compares and the probe decision in a
+    // four-state simulation, though the hardware result never depends on them. After a
+    // reset without reconfiguration they keep earlier values, which are defined but
+    // arbitrary. Synthesis is not shown the initial values, because flops and RAMs
+    // start at zero without them and init attributes change how the engine is mapped.
     integer start;
 
     initial begin
         for (start = 0; start < 16; start = start + 1) begin
             row_group[start] = 26'd0;
             row_data[start] = 128'd0;
+            row_added[start] = 32'd0;
         end
-        for (start = 0; start < 128; start = start + 1)
+        for (start = 0; start < 128; start = start + 1) begin
             metadata[start] = 25'd0;
+            count_high[start] = 3'd0;
+        end
         access_heap = 7'd0;
         control_heap = 7'd0;
         control_set = 9'd0;
@@ -1000,6 +1124,10 @@ module heap_engine (
     reg [4:0]   read_fill;
     reg [1:0]   read_delay;
 
+    // The header beat carries the row count in the low half of out_rank, so that the
+    // drain selects it with the ranks and needs no bus of its own.
+    assign out_count = out_rank[31:0];
+
     reg         repair_directory;
     reg         repair_key;
     reg         repair_root;
@@ -1010,6 +1138,8 @@ module heap_engine (
     reg [71:0]  repair_key_word;
     reg [71:0]  repair_root_word;
     reg [24:0]  repair_metadata_word;
+    reg         repair_count;
+    reg [38:0]  repair_count_word;
 
     reg         probe_fixed;
     reg         probe_bad;
@@ -1017,6 +1147,7 @@ module heap_engine (
     reg         control_bad;
     reg         report_metadata;
     reg         report_key;
+    reg         report_count;
     reg         report_root;
     reg         report_directory;
     reg         report_slot;
@@ -1028,10 +1159,12 @@ module heap_engine (
     // a control read is checked in the cycle after its report strobe, while its word
     // is still held, so that the corrector flags reach no sequencer
     wire report_error = report_metadata && s4_metadata_error || report_key && s4_key_error
+                     || report_count && s4_count_syndrome != 7'd0
                      || report_root && s4_root_error || report_directory && s4_directory_error
                      || report_slot && slot_error;
     wire report_bad = report_metadata && s4_metadata_error && s4_metadata_bad
                    || report_key && s4_key_error && s4_key_bad
+                   || report_count && s4_count_syndrome != 7'd0 && s4_count_bad
                    || report_root && s4_root_error && s4_root_bad
                    || report_directory && s4_directory_error && s4_word_bad
                    || report_slot && slot_error && slot_bad;
@@ -1062,6 +1195,7 @@ module heap_engine (
             repair_key_word <= {s4_key_fixed_check, s4_key_fixed};
             repair_root_word <= {s4_root_fixed_check, s4_root_fixed};
             repair_metadata_word <= {s4_metadata_fixed_check, s4_metadata_fixed};
+            repair_count_word <= {s4_count_fixed_check, s4_count_fixed};
         end
 
     assign event_ecc_fixed = sift_fixed || probe_fixed || control_fixed;
@@ -1176,6 +1310,13 @@ module heap_engine (
     assign metadata_write_word = control_metadata_write ? control_metadata_word
                                : {metadata_new_check, metadata_new};
 
+    // A repair writes only while the probe is empty, so it never meets the write of a
+    // final decision.
+    assign count_write = count_retire_write || control_count_write;
+    assign count_write_address = control_count_write ? control_count_address : forward_heap_1;
+    assign count_write_word = control_count_write ? control_count_word
+                            : {forward_check_1, forward_count_1};
+
     wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
     assign launch_valid = launch_pending || read_launch;
     assign launch_heap = reading ? read_heap[6:0] : s4_decision == ALLOCATE ? free_heap : s4_heap;
@@ -1216,6 +1357,7 @@ module heap_engine (
             probe_bad <= 1'b0;
             report_metadata <= 1'b0;
             report_key <= 1'b0;
+            report_count <= 1'b0;
             report_root <= 1'b0;
             report_directory <= 1'b0;
             report_slot <= 1'b0;
@@ -1225,6 +1367,8 @@ module heap_engine (
             repair_key <= 1'b0;
             repair_root <= 1'b0;
             repair_metadata <= 1'b0;
+            repair_count <= 1'b0;
+            control_count_write <= 1'b0;
         end else begin
             token_out <= token_leaves;
             drain_done <= 1'b0;
@@ -1237,11 +1381,13 @@ module heap_engine (
             control_directory_write <= 1'b0;
             control_key_write <= 1'b0;
             control_metadata_write <= 1'b0;
+            control_count_write <= 1'b0;
             root_write <= 1'b0;
             probe_fixed <= 1'b0;
             probe_bad <= 1'b0;
             report_metadata <= 1'b0;
             report_key <= 1'b0;
+            report_count <= 1'b0;
             report_root <= 1'b0;
             report_directory <= 1'b0;
             report_slot <= 1'b0;
@@ -1250,7 +1396,8 @@ module heap_engine (
             // error injection
             if (!inject_arm)
                 inject_taken <= 1'b0;
-            if (directory_injected || key_injected || metadata_injected || level_injected != 5'd0) begin
+            if (directory_injected || key_injected || metadata_injected || count_injected
+                || level_injected != 5'd0) begin
                 inject_taken <= 1'b1;
                 inject_done <= 1'b1;
             end
@@ -1278,6 +1425,7 @@ module heap_engine (
                 repair_key <= 1'b0;
                 repair_root <= 1'b0;
                 repair_metadata <= 1'b0;
+                repair_count <= 1'b0;
             end else if (clearing) begin
                 // clear sweep
                 clear_count <= clear_count + 11'd1;
@@ -1323,7 +1471,8 @@ module heap_engine (
                     end else begin
                         probe_fixed <= 1'b1;
                         repairing <= 1'b1;
-                        {repair_directory, repair_key, repair_root, repair_metadata} <= error_next_words;
+                        {repair_count, repair_directory, repair_key, repair_root, repair_metadata}
+                            <= error_next_words;
                     end
                 end
 
@@ -1341,6 +1490,9 @@ module heap_engine (
                     control_metadata_write <= repair_metadata;
                     control_metadata_address <= repair_heap;
                     control_metadata_word <= repair_metadata_word;
+                    control_count_write <= repair_count;
+                    control_count_address <= repair_heap;
+                    control_count_word <= repair_count_word;
                 end
 
                 // eviction
@@ -1372,12 +1524,14 @@ module heap_engine (
                                 control_set <= s4_metadata_fixed[14:6];
                                 report_metadata <= 1'b1;
                                 report_key <= 1'b1;
+                                report_count <= 1'b1;
                                 report_root <= 1'b1;
                                 evict_beats <= 1'b1;
                                 evict_root_step <= 1'b1;
                                 spill_valid <= 1'b1;
                                 spill_first <= 1'b1;
                                 spill_fill <= s4_metadata_fixed[5:1];
+                                spill_count <= s4_count_fixed;
                             end
 
                             // the slot word from the corrector comes last, into one LUT
@@ -1512,8 +1666,9 @@ module heap_engine (
                                 out_header <= 1'b1;
                                 out_key <= s4_key_fixed;
                                 out_fill <= read_fill;
-                                out_rank <= 64'd0;
+                                out_rank <= {32'd0, s4_count_fixed};
                                 report_key <= 1'b1;
+                                report_count <= 1'b1;
                                 read_phase <= READ_WAIT;
                             end
                         end
@@ -1564,7 +1719,7 @@ module heap_engine (
 
     // unused decoder outputs
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{s3_key_error, s3_root_error, metadata_error, pool_ready, pool_level,
+    wire unused = ^{s3_key_error, s3_root_error, s3_count_error, metadata_error, pool_ready, pool_level,
                     evict_metadata[5:0], issue_place[2:0], taken_place[5:3]};
     /* verilator lint_on UNUSEDSIGNAL */
 

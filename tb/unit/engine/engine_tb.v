@@ -11,6 +11,7 @@ module engine_tb;
     reg          in_token = 1'b0;
     reg  [63:0]  in_key = 64'd0;
     reg  [63:0]  in_rank = 64'd0;
+    reg  [31:0]  in_count = 32'd1;
     reg  [8:0]   in_set = 9'd0;
     reg  [15:0]  in_tag = 16'd0;
     reg  [4:0]   query_limit = 5'd31;
@@ -23,7 +24,7 @@ module engine_tb;
     wire         event_ecc_fixed;
     wire         event_ecc_fatal;
     reg          inject_arm = 1'b0;
-    reg  [2:0]   inject_memory = 3'd0;
+    reg  [3:0]   inject_memory = 4'd0;
     reg          inject_double = 1'b0;
     reg  [7:0]   inject_first = 8'd0;
     reg  [7:0]   inject_second = 8'd0;
@@ -34,6 +35,7 @@ module engine_tb;
     wire [63:0]  out_key;
     wire [4:0]   out_fill;
     wire [63:0]  out_rank;
+    wire [31:0]  out_count;
     wire         spill_request;
     reg          spill_grant = 1'b0;
     reg          fragment_open = 1'b0;
@@ -42,23 +44,25 @@ module engine_tb;
     wire         spill_last;
     wire [63:0]  spill_data;
     wire [4:0]   spill_fill;
+    wire [31:0]  spill_count;
     reg          flush_start = 1'b0;
     wire         flush_done;
 
     heap_engine dut (
         .clock(clock), .reset_n(reset_n),
         .in_valid(in_valid), .in_ready(in_ready), .in_token(in_token), .in_key(in_key),
-        .in_rank(in_rank), .in_set(in_set), .in_tag(in_tag),
+        .in_rank(in_rank), .in_count(in_count), .in_set(in_set), .in_tag(in_tag),
         .query_limit(query_limit), .clear(clear), .busy(busy), .token_out(token_out),
         .drain_start(drain_start), .drain_done(drain_done), .event_evict(event_evict),
         .event_ecc_fixed(event_ecc_fixed), .event_ecc_fatal(event_ecc_fatal),
         .inject_arm(inject_arm), .inject_memory(inject_memory), .inject_double(inject_double),
         .inject_first(inject_first), .inject_second(inject_second), .inject_done(inject_done),
         .out_valid(out_valid), .out_ready(out_ready), .out_header(out_header), .out_key(out_key),
-        .out_fill(out_fill), .out_rank(out_rank),
+        .out_fill(out_fill), .out_rank(out_rank), .out_count(out_count),
         .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data),
-        .spill_fill(spill_fill), .flush_start(flush_start), .flush_done(flush_done)
+        .spill_fill(spill_fill), .spill_count(spill_count), .flush_start(flush_start),
+        .flush_done(flush_done)
     );
 
     localparam GROUPS = 1024;
@@ -96,10 +100,12 @@ module engine_tb;
     reg [63:0] record_key  [0:RECORDS-1];
     integer    record_fill [0:RECORDS-1];
     integer    record_beats [0:RECORDS-1];
+    reg [31:0] record_rows [0:RECORDS-1];
     reg [63:0] record_rank [0:RECORDS*31-1];
     integer    fragment_count;
     reg [63:0] fragment_key  [0:FRAGMENTS-1];
     integer    fragment_fill [0:FRAGMENTS-1];
+    reg [31:0] fragment_rows [0:FRAGMENTS-1];
     reg [63:0] fragment_slot [0:FRAGMENTS*31-1];
 
     integer passed = 0;
@@ -292,6 +298,7 @@ module engine_tb;
             if (out_header) begin
                 record_key[record_count] = out_key;
                 record_fill[record_count] = out_fill;
+                record_rows[record_count] = out_count;
                 record_beats[record_count] = 0;
                 record_count = record_count + 1;
             end else if (record_count > 0) begin
@@ -304,6 +311,7 @@ module engine_tb;
         if (reset_n && spill_valid && spill_first) begin
             fragment_key[fragment_count] = spill_data;
             fragment_fill[fragment_count] = spill_fill;
+            fragment_rows[fragment_count] = spill_count;
             for (spill_index = 0; spill_index < 31; spill_index = spill_index + 1)
                 fragment_slot[fragment_count * 31 + spill_index] = 64'd0;
             fragment_beats = 0;
@@ -324,6 +332,8 @@ module engine_tb;
     reg [63:0] held_rank [0:GROUPS*31-1];
     integer    held_count [0:GROUPS-1];
     integer    held_sources [0:GROUPS-1];
+    integer    sent_rows [0:GROUPS-1];
+    integer    held_rows [0:GROUPS-1];
 
     task keep_best;
         input integer group;
@@ -378,11 +388,16 @@ module engine_tb;
             end
 
             // reference
-            for (group = 0; group < GROUPS; group = group + 1)
+            for (group = 0; group < GROUPS; group = group + 1) begin
                 best_count[group] = 0;
+                sent_rows[group] = 0;
+                held_rows[group] = 0;
+            end
             for (row = 0; row < sent_count; row = row + 1)
-                if (row_group[row] >= 0)
+                if (row_group[row] >= 0) begin
                     keep_best(row_group[row], row_rank[row]);
+                    sent_rows[row_group[row]] = sent_rows[row_group[row]] + 1;
+                end
             for (group = 0; group < GROUPS; group = group + 1) begin
                 sort_best(group);
                 held_count[group] = best_count[group];
@@ -400,6 +415,7 @@ module engine_tb;
                     $display("  record with unknown key %h", record_key[index]);
                 end else begin
                     held_sources[group] = held_sources[group] + 1;
+                    held_rows[group] = held_rows[group] + record_rows[index];
                     if (held_sources[group] > 1 && fragment_count == 0)
                         mismatches = mismatches + 1;
                     if (record_beats[index] != record_fill[index])
@@ -417,6 +433,7 @@ module engine_tb;
                     mismatches = mismatches + 1;
                 else begin
                     held_sources[group] = held_sources[group] + 1;
+                    held_rows[group] = held_rows[group] + fragment_rows[index];
                     nonzero = 0;
                     for (slot = 0; slot < query_limit; slot = slot + 1)
                         if (fragment_slot[index*31 + slot] != 64'd0) begin
@@ -432,6 +449,12 @@ module engine_tb;
                 sort_best(group);
                 if ((held_count[group] > 0) != (held_sources[group] > 0))
                     mismatches = mismatches + 1;
+                if (held_rows[group] != sent_rows[group]) begin
+                    if (mismatches < 4)
+                        $display("  group %0d counts %0d rows, %0d sent", group, held_rows[group],
+                                 sent_rows[group]);
+                    mismatches = mismatches + 1;
+                end
                 if (best_count[group] != held_count[group]) begin
                     if (mismatches < 4)
                         $display("  group %0d holds %0d rows, expected %0d", group, best_count[group],

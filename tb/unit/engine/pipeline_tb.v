@@ -11,6 +11,7 @@ module pipeline_tb;
     reg          in_token = 1'b0;
     reg  [63:0]  in_key = 64'd0;
     reg  [63:0]  in_rank = 64'd0;
+    reg  [31:0]  in_count = 32'd1;
     reg  [8:0]   in_set = 9'd0;
     reg  [15:0]  in_tag = 16'd0;
     reg  [4:0]   query_limit = 5'd4;
@@ -23,7 +24,7 @@ module pipeline_tb;
     wire         event_ecc_fixed;
     wire         event_ecc_fatal;
     reg          inject_arm = 1'b0;
-    reg  [2:0]   inject_memory = 3'd0;
+    reg  [3:0]   inject_memory = 4'd0;
     reg          inject_double = 1'b0;
     reg  [7:0]   inject_first = 8'd0;
     reg  [7:0]   inject_second = 8'd0;
@@ -34,6 +35,7 @@ module pipeline_tb;
     wire [63:0]  out_key;
     wire [4:0]   out_fill;
     wire [63:0]  out_rank;
+    wire [31:0]  out_count;
     wire         spill_request;
     reg          spill_grant = 1'b0;
     wire         spill_valid;
@@ -41,23 +43,25 @@ module pipeline_tb;
     wire         spill_last;
     wire [63:0]  spill_data;
     wire [4:0]   spill_fill;
+    wire [31:0]  spill_count;
     reg          flush_start = 1'b0;
     wire         flush_done;
 
     heap_engine dut (
         .clock(clock), .reset_n(reset_n),
         .in_valid(in_valid), .in_ready(in_ready), .in_token(in_token), .in_key(in_key),
-        .in_rank(in_rank), .in_set(in_set), .in_tag(in_tag),
+        .in_rank(in_rank), .in_count(in_count), .in_set(in_set), .in_tag(in_tag),
         .query_limit(query_limit), .clear(clear), .busy(busy), .token_out(token_out),
         .drain_start(drain_start), .drain_done(drain_done), .event_evict(event_evict),
         .event_ecc_fixed(event_ecc_fixed), .event_ecc_fatal(event_ecc_fatal),
         .inject_arm(inject_arm), .inject_memory(inject_memory), .inject_double(inject_double),
         .inject_first(inject_first), .inject_second(inject_second), .inject_done(inject_done),
         .out_valid(out_valid), .out_ready(out_ready), .out_header(out_header), .out_key(out_key),
-        .out_fill(out_fill), .out_rank(out_rank),
+        .out_fill(out_fill), .out_rank(out_rank), .out_count(out_count),
         .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data),
-        .spill_fill(spill_fill), .flush_start(flush_start), .flush_done(flush_done)
+        .spill_fill(spill_fill), .spill_count(spill_count), .flush_start(flush_start),
+        .flush_done(flush_done)
     );
 
     localparam GROUPS = 512;
@@ -163,6 +167,7 @@ module pipeline_tb;
     reg        has_heap [0:GROUPS-1];
     integer    heap_of  [0:GROUPS-1];
     integer    fill_of  [0:GROUPS-1];
+    integer    rows_of  [0:GROUPS-1];
     reg [63:0] best     [0:GROUPS*31-1];
     integer    pool     [0:255];
     integer    pool_first;
@@ -174,6 +179,7 @@ module pipeline_tb;
             for (group = 0; group < GROUPS; group = group + 1) begin
                 has_heap[group] = 1'b0;
                 fill_of[group] = 0;
+                rows_of[group] = 0;
             end
             for (group = 0; group < 128; group = group + 1)
                 pool[group] = group;
@@ -859,6 +865,7 @@ module pipeline_tb;
             else
                 chosen = ALLOCATE;
             decision[entry] = chosen;
+            rows_of[group] = chosen == ALLOCATE ? 1 : rows_of[group] + 1;
 
             if (chosen == REJECT) begin
                 if (now_metadata_write || now_key_write || now_directory_write) begin
@@ -1201,6 +1208,7 @@ module pipeline_tb;
     integer    record_count = 0;
     reg [63:0] record_key  [0:RECORDS-1];
     integer    record_fill [0:RECORDS-1];
+    integer    record_rows [0:RECORDS-1];
     integer    record_beats [0:RECORDS-1];
     reg [63:0] record_rank [0:RECORDS*31-1];
 
@@ -1268,7 +1276,8 @@ module pipeline_tb;
             if (spill_valid && spill_first) begin
                 fragment_group = spill_data[31:0] < GROUPS && group_key[spill_data[31:0]] == spill_data
                                ? spill_data[31:0] : -1;
-                if (fragment_group >= 0 && spill_fill != fill_of[fragment_group])
+                if (fragment_group >= 0 && (spill_fill != fill_of[fragment_group]
+                                            || spill_count != rows_of[fragment_group]))
                     fragment_errors = fragment_errors + 1;
                 if (kept_kind == KEPT_EVICT)
                     check_victim;
@@ -1290,6 +1299,7 @@ module pipeline_tb;
                     if (record_count < RECORDS) begin
                         record_key[record_count] = out_key;
                         record_fill[record_count] = out_fill;
+                        record_rows[record_count] = out_count;
                         record_beats[record_count] = 0;
                     end
                     record_count = record_count + 1;
@@ -1329,11 +1339,12 @@ module pipeline_tb;
                         repeated = repeated + 1;
                         $display("  group %0d returned %0d times", group, group_records[group]);
                     end else if (!has_heap[group] || record_fill[record] != fill_of[group]
-                                 || record_beats[record] != fill_of[group]) begin
+                                 || record_beats[record] != fill_of[group] || record_rows[record] != rows_of[group]) begin
                         errors = errors + 1;
                         if (errors <= 4)
-                            $display("  group %0d: f %0d with %0d entries, model f %0d", group, record_fill[record],
-                                     record_beats[record], has_heap[group] ? fill_of[group] : 0);
+                            $display("  group %0d: f %0d with %0d entries and %0d rows, model f %0d and %0d rows", group,
+                                     record_fill[record], record_beats[record], record_rows[record],
+                                     has_heap[group] ? fill_of[group] : 0, rows_of[group]);
                     end else
                         for (slot = 0; slot < fill_of[group]; slot = slot + 1)
                             if (record_rank[record*31 + slot] != best[group*31 + slot]) begin
@@ -1351,7 +1362,7 @@ module pipeline_tb;
                         $display("  group %0d not returned", group);
                 end
             check(repeated == 0, "every group is read out exactly once");
-            check(errors == 0, "read-out equals the model, f and every rank");
+            check(errors == 0, "read-out equals the model, f, row count and every rank");
         end
     endtask
 

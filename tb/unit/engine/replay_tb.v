@@ -11,6 +11,7 @@ module replay_tb;
     reg          in_token = 1'b0;
     reg  [63:0]  in_key = 64'd0;
     reg  [63:0]  in_rank = 64'd0;
+    reg  [31:0]  in_count = 32'd1;
     reg  [8:0]   in_set = 9'd0;
     reg  [15:0]  in_tag = 16'd0;
     reg  [4:0]   query_limit = 5'd31;
@@ -23,7 +24,7 @@ module replay_tb;
     wire         event_ecc_fixed;
     wire         event_ecc_fatal;
     reg          inject_arm = 1'b0;
-    reg  [2:0]   inject_memory = 3'd0;
+    reg  [3:0]   inject_memory = 4'd0;
     reg          inject_double = 1'b0;
     reg  [7:0]   inject_first = 8'd0;
     reg  [7:0]   inject_second = 8'd0;
@@ -34,6 +35,7 @@ module replay_tb;
     wire [63:0]  out_key;
     wire [4:0]   out_fill;
     wire [63:0]  out_rank;
+    wire [31:0]  out_count;
     wire         spill_request;
     reg          spill_grant = 1'b0;
     wire         spill_valid;
@@ -41,23 +43,25 @@ module replay_tb;
     wire         spill_last;
     wire [63:0]  spill_data;
     wire [4:0]   spill_fill;
+    wire [31:0]  spill_count;
     reg          flush_start = 1'b0;
     wire         flush_done;
 
     heap_engine dut (
         .clock(clock), .reset_n(reset_n),
         .in_valid(in_valid), .in_ready(in_ready), .in_token(in_token), .in_key(in_key),
-        .in_rank(in_rank), .in_set(in_set), .in_tag(in_tag),
+        .in_rank(in_rank), .in_count(in_count), .in_set(in_set), .in_tag(in_tag),
         .query_limit(query_limit), .clear(clear), .busy(busy), .token_out(token_out),
         .drain_start(drain_start), .drain_done(drain_done), .event_evict(event_evict),
         .event_ecc_fixed(event_ecc_fixed), .event_ecc_fatal(event_ecc_fatal),
         .inject_arm(inject_arm), .inject_memory(inject_memory), .inject_double(inject_double),
         .inject_first(inject_first), .inject_second(inject_second), .inject_done(inject_done),
         .out_valid(out_valid), .out_ready(out_ready), .out_header(out_header), .out_key(out_key),
-        .out_fill(out_fill), .out_rank(out_rank),
+        .out_fill(out_fill), .out_rank(out_rank), .out_count(out_count),
         .spill_request(spill_request), .spill_grant(spill_grant), .spill_valid(spill_valid),
         .spill_first(spill_first), .spill_last(spill_last), .spill_data(spill_data),
-        .spill_fill(spill_fill), .flush_start(flush_start), .flush_done(flush_done)
+        .spill_fill(spill_fill), .spill_count(spill_count), .flush_start(flush_start),
+        .flush_done(flush_done)
     );
 
     localparam GROUPS = 1024;
@@ -96,12 +100,14 @@ module replay_tb;
     reg [63:0] record_key   [0:RECORDS-1];
     integer    record_fill  [0:RECORDS-1];
     integer    record_beats [0:RECORDS-1];
+    reg [31:0] record_rows  [0:RECORDS-1];
     reg [63:0] record_rank  [0:RECORDS*31-1];
     reg        record_open = 1'b0;
     integer    fragment_count = 0;
     reg [63:0] fragment_key   [0:FRAGMENTS-1];
     integer    fragment_fill  [0:FRAGMENTS-1];
     reg        fragment_flush [0:FRAGMENTS-1];
+    reg [31:0] fragment_rows  [0:FRAGMENTS-1];
     reg [63:0] fragment_slot  [0:FRAGMENTS*31-1];
 
     // first entry of the current epoch, which starts at a clear or after a flush
@@ -291,6 +297,7 @@ module replay_tb;
                     if (fragment_count < FRAGMENTS) begin
                         fragment_key[fragment_count] = spill_data;
                         fragment_fill[fragment_count] = spill_fill;
+                        fragment_rows[fragment_count] = spill_count;
                         fragment_flush[fragment_count] = flushing;
                     end
                 end else begin
@@ -315,6 +322,7 @@ module replay_tb;
                     if (record_count < RECORDS) begin
                         record_key[record_count] = out_key;
                         record_fill[record_count] = out_fill;
+                        record_rows[record_count] = out_count;
                         record_beats[record_count] = 0;
                     end
                     record_count = record_count + 1;
@@ -365,6 +373,7 @@ module replay_tb;
     integer    order [0:ROWS-1];
     integer    group_first  [0:GROUPS-1];
     integer    group_length [0:GROUPS-1];
+    integer    group_counted [0:GROUPS-1];
     integer    group_placed [0:GROUPS-1];
     integer    group_final  [0:GROUPS-1];
     reg        possible [0:ROWS+GROUPS-1];
@@ -495,6 +504,7 @@ module replay_tb;
         integer sentinel_errors;
         integer record_errors;
         integer resident_errors;
+        integer count_errors;
         integer evicted;
         reg     matched;
         begin
@@ -503,6 +513,7 @@ module replay_tb;
             sentinel_errors = 0;
             record_errors = readout_errors;
             resident_errors = 0;
+            count_errors = 0;
             match_errors = 0;
             evicted = 0;
             if (fragment_count > FRAGMENTS || record_count > RECORDS) begin
@@ -513,6 +524,7 @@ module replay_tb;
             // rows of the epoch by group
             for (group = 0; group < GROUPS; group = group + 1) begin
                 group_length[group] = 0;
+                group_counted[group] = 0;
                 group_placed[group] = 0;
                 group_final[group] = 0;
             end
@@ -545,6 +557,7 @@ module replay_tb;
                     if (header_errors <= 4)
                         $display("  fragment %0d: key %h, f %0d", index, fragment_key[index], fill);
                 end else begin
+                    group_counted[group] = group_counted[group] + fragment_rows[index];
                     for (slot = 1; slot < query_limit; slot = slot + 1)
                         if (fragment_slot[index * 31 + (slot - 1) / 2] > fragment_slot[index * 31 + slot])
                             heap_errors = heap_errors + 1;
@@ -581,6 +594,7 @@ module replay_tb;
                         $display("  record %0d: key %h, f %0d, %0d entries", index, record_key[index], fill,
                                  record_beats[index]);
                 end else begin
+                    group_counted[group] = group_counted[group] + record_rows[index];
                     for (slot = 0; slot < fill; slot = slot + 1) begin
                         want[slot] = record_rank[index * 31 + slot];
                         if (slot > 0 && want[slot] < want[slot - 1])
@@ -602,6 +616,12 @@ module replay_tb;
 
             // a group that is not returned at the end must have had every row spilled
             for (group = 0; group < GROUPS; group = group + 1) begin
+                if (group_counted[group] != group_length[group]) begin
+                    count_errors = count_errors + 1;
+                    if (count_errors <= 3)
+                        $display("  group %0d counts %0d rows, %0d sent in the epoch", group,
+                                 group_counted[group], group_length[group]);
+                end
                 if (group_final[group] > 1)
                     resident_errors = resident_errors + 1;
                 if (group_final[group] == 0 && !possible[group_first[group] + group + group_length[group]]) begin
@@ -619,6 +639,7 @@ module replay_tb;
             check(record_errors == 0, "records carry a known key and f entries in ascending rank");
             check(match_errors == 0, "fragments and records equal the model's top N of their rows");
             check(resident_errors == 0, "every group is returned once, by its fragments and its final heap");
+            check(count_errors == 0, "the row counts of each group's fragments and record add up to its rows");
             check(evicted == evict_events - epoch_evictions, "every eviction hands exactly one fragment over");
             $display("  epoch: %0d rows, %0d evictions, %0d fragments, %0d records", sent_count - epoch_row,
                      evict_events - epoch_evictions, fragment_count - epoch_fragment, record_count - epoch_record);
