@@ -321,7 +321,11 @@ open until its test exists and passes.
        at N = 30 and ``overflow_below_n31`` and ``overflow_above_n31`` at N = 31,
        at exactly the guaranteed count and beyond it; spill unit bench at 10 chunks
        at both N.
-     - open: the four
-       overflow cases are
-       written and not run
-       to their end
+     - open:
+       overflow_above_n30
+       and
+       overflow_above_n31
+       pass; the runs at the
+       guaranteed counts had
+       not ended (run record
+       of the integration)

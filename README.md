@@ -3,8 +3,9 @@
 FPGA image and board pinout of the query offload card: a per-group top-N heap
 filter on an LFE5U-85F-8 in CABGA381. Rows arrive on two LVDS link halves, are
 hashed on their 64-bit group key and dispatched to six heap engines that keep each
-group's N best rows (N up to 31) in block RAM with SEC-DED. Results and the register
-bus run over RGMII gigabit Ethernet.
+group's N best rows (N up to 31), highest or lowest as each query asks, in block RAM
+with SEC-DED, together with the group's row count. Results and the register bus run
+over RGMII gigabit Ethernet.
 
 | Document | Content |
 |---|---|
@@ -45,7 +46,7 @@ Outside CI:
 | make ooc UNIT=module | one unit out of context, each clock a third above its frequency |
 | make test-long | full-rate runs for the row rate, with and without evictions |
 | make test-evict-sweep | the row rate against the eviction rate, at N = 8 and 31 |
-| make test-overflow | the full spill store on the whole card with the SDRAM devices (about 2 h 13 min) |
+| make test-overflow | the full spill store on the whole card with the SDRAM devices, at N = 8, 30 and 31 (each run at the guaranteed count takes well over an hour) |
 | make test-coverage | line coverage of rtl/ over the CI cases |
 | make test-icarus | the short cases in Icarus |
 | make test-gate | the smoke case on the synthesized netlist (Verilator, about 19 minutes) |
@@ -56,7 +57,9 @@ Outside CI:
 
 Every figure in this table comes from `make release` on a clean clone of 7d28305,
 release 1.1, with build/ empty at the start (run record 2026-12-24-release-1.1), unless
-its row names another run.
+its row names another run. The RTL of the current commit adds the query order and the
+row count to that of release 1.1; its own figures are in the next table, and its
+release run has not been made (known issue 17).
 
 | Item | Figure | Command and target |
 |---|---|---|
@@ -77,6 +80,24 @@ its row names another run.
 | spill store overflow, whole card | SDRAM controller and both device models, N = 8, all 1,024 partitions: no overflow and exact at the guaranteed count (overflow_below, 256,765 evictions counted, 4,562 s), overflow status 0x02 above it in the flush (overflow_above, 256,260) and during a run (overflow_run, 260,352) | `make test-overflow` |
 | full-size place and route | every clock with no hold violation on the committed seed 4 (clk_core 89.03 MHz) and on seed 3 (89.70 MHz); seeds 1 and 2 reach 85.27 and 84.01 MHz (known issue 1); crossings pass on all four seeds (85 rows, 22 clock pairs); router1 2 h 5 min to 2 h 17 min per seed | `make pnr-seeds`, every clock on the committed seed and one of three others |
 | boot flash image | golden at 0 and update at 0x400000 from seed 4, identities 0x514F4347 and 0x514F4355 read back from the bitstreams, layout check passes | `make flash` |
+
+Figures of the current RTL, with the query order and the row count, from `make release`
+on a clean clone of 55f433d, which had not ended when this commit was made (its
+place-and-route seeds and overflow runs were still running), and from the run record
+2026-12-24-order-and-row-count-integration where a row says so:
+
+| Item | Figure | Command and target |
+|---|---|---|
+| top-level testbench, CI set | 82 passed, lock_loss_eth a listed miss; among them bottom_ties_1, bottom_ties_31, rank_zero_orders, order_alternate, settings_run, settings_merge, settings_drain, count_flip_single and count_flip_double | `make ci` |
+| unit testbenches | engine 4,212 with 238 row count checks (count_tb), drain 111, control and dispatch 198, spill and merge 67, SDRAM 24 with the row check | `make ci` |
+| fit | 75,268 of 83,640 logic cells (90.0%), 194 of 208 EBRs; by unit in synthesis (integration record), a heap engine 10,023 LUTs (+4.2% on release 1.1) and 29 EBRs, the drain 2,011 LUTs (+7.4%), the spill unit 2,162 (+17.3%) | pack step of `make ci`, `make synth`; under a tenth for the engines and the drain, at most 199 EBRs |
+| row rates with counts | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35 and rate_random_lowest 70.54 M rows/s, rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, rate_evict_n31 70.45 M, rate_evict 70.43 M: 9 passed with the two below | `make test-long`, 70 M |
+| counts through spill and merge | spill_count_n30 and spill_count_n31: about 2,030 fragments in at least 630 chunks each, every count exact | `make test-long` |
+| eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31 | `make test-evict-sweep` |
+| line coverage | 95.2% (3,508 of 3,685 lines of rtl/) | `make test-coverage`, 90% |
+| four-state and gate-level runs | few_groups and retrain_early in Icarus, few_groups on the synthesized card | `make test-icarus`, `make test-gate` |
+| model checks | link 5.21 M, engine 2.11 M, 2.32 M and 0.57 M states; 24 planted variants caught | `make model`, `make model-planted` |
+| overflow at N = 30 and 31 | overflow_above_n30 (256,260 evictions) and overflow_above_n31 (252,164) end with the overflow status; the runs at the guaranteed counts had not ended (known issue 17) | `make test-overflow` cases on 90fb8e9 (integration record) |
 
 Figures from other runs:
 
@@ -184,8 +205,8 @@ under eviction (9), and every other item of the known issues below.
    passes the verdict only with its crossings passed, and the seed rule writes its
    summary after a failing crossings check; the release 1.1 run passes the check on
    all four seeds (85 rows, 22 clock pairs). On seed 1 of the ninth round the check
-   first failed on a reset synchronizer flop that synthesis had named after the net it drives, and it
-   now finds such a flop's row through the netlist. nextpnr prints only the worst path
+   first failed on a reset synchronizer flop that synthesis had named after the net it
+   drives, and it now finds such a flop's row through the netlist. nextpnr prints only the worst path
    of each clock pair, so one slow path leaves every other crossing of its pair
    unshown, and the output pins of the flash, MDC, reconfigure_n and the SDRAM
    turnaround are not bounded by nextpnr.
@@ -200,7 +221,8 @@ under eviction (9), and every other item of the known issues below.
    gate-level run of any case but few_groups; the full-size spill overflow at N = 31
    and with groups of several fragments (the whole-card runs use N = 8 and one
    fragment per group); the lock-loss and flash cases in Icarus; a PLL that keeps running at a wrong frequency while
-   unlocked; and the later bottom-N and row-count change (known issue 17).
+   unlocked; and the release checks of the query order and the row count (known
+   issue 17).
 9. A PLL 2 lock loss stops clk_eth_tx inside a frame, so that frame still ends
    without a byte with TX_ER (lock_loss_eth, a listed miss of the CI set since the
    host model checks every cut frame). A transmit reset ends its cut frame with the
@@ -316,19 +338,24 @@ under eviction (9), and every other item of the known issues below.
    eviction's slot read. Three engine simulation checks (follow with active stages,
    access_select zero outside run, no directory match while the control port reads)
    have no broken copy recorded.
-17. The later change (bottom-N ordering and a per-group row count) is specified and
-   modelled, not built. The documents describe it as the card's design (Query offload
-   card interface: QUERY_ORDER, the counted group record, the settings taken at arm,
-   the result rate with the larger records; specification: the rank word at the
-   dispatcher, the row count store, its forwarding and repair rules, the fragment's
-   count word at N of 30 or less and the count table at N = 31 with 252,160
-   guaranteed evictions, the drain's decoding; design review L1 to L4 and R14, all
-   open). The RTL of this commit has none of it: QUERY_ORDER reads 0, writes of N and
-   the tag outside idle are ignored as before (the case register_pairs expects that),
-   the record is 12 + 8f bytes, ECC_INJECT has no code for a count store, and the
-   spill store keeps one layout for every N. The bit-exact model gives the counted
-   record behind an option whose default is the present record, and the engine
-   pipeline model checks the count against the retired rows with four planted
-   count variants caught (run record 2026-12-24-later-change-models). The
-   specification's EBR plan for the change reaches 200 of 208 with the identity RAM,
-   one above the 199 of the change's plan.
+17. The query order and the row count are built in every unit and pass CI and the unit
+   benches (run record 2026-12-24-order-and-row-count-integration), and the release run
+   on 55f433d passed every check it had finished when this commit was made, but
+   release 2.0 is not recorded. Timing closure is not shown: `make pnr-seeds` on the
+   RTL of 90fb8e9 had, after 2 h 12 min of routing, 38,000 to 49,000 arcs left unrouted
+   on each of its four seeds, where the release 1.1 run had 89 on seed 4 at 2 h 17 min,
+   and it had not ended; the fill is 90.0% against 85.5%, so routing congestion is now
+   the risk before timing. The whole-card overflow runs at exactly the guaranteed
+   counts (overflow_below_n30 at 256,256 evictions and overflow_below_n31 at 252,160)
+   had run 2 h 25 min without ending. The spill unit grows by 17.3%, mostly for the
+   six-way select of the 32-bit count. Weaknesses: the Python model packs and accepts data frames of up to
+   1,500 payload bytes where the interface and the drain keep to 1,350, and no case has
+   a frame between the two; the overflow cases above the guaranteed count add four
+   fragments, because by the Capacity arithmetic the first three evictions past the
+   guarantee find free tail slots; count_flip_double shows the abort of a flipped count
+   word read without a forwarded count, while the flip that a newer count overwrites
+   first is shown only by the engine count bench, and both count_flip cases assume that
+   the halves start together and that no sift hold lasts 96 rows; the SDRAM model's row
+   check assumes a row opened for every command; a row whose key word and count word
+   both have errors may take two repairs; transmit_cut_fcs now cuts the first FCS byte,
+   the latest that the oscillator phase of that case reaches.

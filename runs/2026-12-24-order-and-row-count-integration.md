@@ -60,14 +60,38 @@ The placed-netlist estimate of seed 4 gives clk_core 62.39 MHz, with paths from 
 and the spill unit through several engines' logic. The estimate has read low on every
 earlier round, so the full place and route, not the estimate, decides closure.
 
+## Runs that had not ended
+
+The four overflow cases at N = 30 and 31 were started on 90fb8e9 with `make
+test-overflow OVERFLOW_JOBS=4` and four case names. The two above the guaranteed count
+passed:
+
+```
+PASS overflow_above_n30 (1666 s, 256260 evictions, 257028 spill fragments)
+PASS overflow_above_n31 (1721 s, 252164 evictions, 252932 spill fragments)
+```
+
+overflow_below_n30 and overflow_below_n31 had run 2 h 25 min without ending when this
+record was last written; the release 1.1 run took 4,562 s for overflow_below at N = 8
+on a machine with less other work.
+
+`make pnr-seeds` on 90fb8e9 started at 07:51. Its placement passed the floorplan, and
+after about 7,950 s of router1 the four seeds still had 38,212 (seed 2), 43,257
+(seed 4), 44,370 (seed 3) and 48,601 (seed 1) arcs unrouted. Seed 4 of the release 1.1
+run had 46,124 left at 3,711 s and 89 at 8,217 s. The card now packs into 90.0% of the
+logic cells against 85.5%, and the router is slower by more than half, so congestion
+is now the first risk of closure. No timing figure of the new RTL exists yet.
+
+`make release` on a clean clone of 55f433d started at 08:54. By 10:20 it had passed
+CI (82 cases), test-long (9 cases, with spill_count_n30 and spill_count_n31), the
+eviction sweep (17), coverage (95.2%, 3,508 of 3,685 lines), the four-state and
+gate-level runs and the model checks (24 planted variants caught); its overflow runs
+and place-and-route seeds were still running.
+
 ## Not run and open
 
-- The whole-card overflow runs at N = 30 and N = 31 (overflow_below_n30,
-  overflow_above_n30, overflow_below_n31, overflow_above_n31) were started on 90fb8e9
-  and had not ended when this record was written.
-- Place and route of the new RTL on four seeds had not ended when this record was written.
-- The coverage, Icarus, gate-level and model runs of a release were not run on this RTL.
-- The model checks were run on the engine pipeline model of 9acbf2f, which this RTL
+- The place-and-route and overflow runs above.
+- The model checks ran on the engine pipeline model of 9acbf2f, which this RTL
   follows; the model has not changed since.
 
 Weaknesses found and not fixed:
