@@ -82,7 +82,7 @@ run had 46,124 left at 3,711 s and 89 at 8,217 s. The card now packs into 90.0% 
 logic cells against 85.5%, and the router is slower by more than half, so congestion
 is now the first risk of closure. No timing figure of the new RTL exists yet.
 
-`make release` on a clean clone of 55f433d started at 08:54. By 10:20 it had passed
+`make release` on a clean clone of 55f433d started at 08:54. By 10:15 it had passed
 CI (82 cases), test-long (9 cases, with spill_count_n30 and spill_count_n31), the
 eviction sweep (17), coverage (95.2%, 3,508 of 3,685 lines), the four-state and
 gate-level runs and the model checks (24 planted variants caught); its overflow runs
