@@ -6,7 +6,7 @@ RTL_LIST ?= flow/rtl.f
 RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
 export RTL_LIST
 
-.PHONY: FORCE ci ci-tests lint test test-model test-units synth pack place pnr pnr-seeds release release-checks crossings hold-check ooc pinplan pincheck flowcheck mutants model model-planted clean
+.PHONY: FORCE ci ci-tests lint test test-model test-units synth pack place pnr pnr-seeds release release-checks release-overflow crossings hold-check ooc pinplan pincheck flowcheck mutants model model-planted clean
 
 # tests, planted faults and synthesis run side by side, and the tests' closing line is repeated last
 ci: pincheck flowcheck lint
@@ -160,16 +160,25 @@ pnr-seeds: build/synth/card_top.json
 
 # every result of a release from committed files; the simulations run beside the
 # place-and-route seeds, and the flash image is built from the committed seed
+# The overflow set runs from the start, all of its cases side by side, beside the other
+# checks and the seeds: its cases at N = 30 and 31 below the guaranteed count take about
+# four hours each, as long as the routing of a seed, and after the other checks they
+# ended the release hours after the seeds.
+RELEASE_OVERFLOW_JOBS ?= 7
+
 release: ci
 	status=0; \
-	$(MAKE) -k -j2 release-checks pnr-seeds || status=$$?; \
+	$(MAKE) -k -j3 release-checks release-overflow pnr-seeds || status=$$?; \
 	$(MAKE) flash || status=$$?; \
 	exit $$status
 
 # -j1 gives the checks a job server of their own, so that they cannot take the slot
 # of the place-and-route seeds
 release-checks:
-	$(MAKE) -j1 -k test-long test-evict-sweep test-coverage test-icarus test-gate model model-planted test-overflow
+	$(MAKE) -j1 -k test-long test-evict-sweep test-coverage test-icarus test-gate model model-planted
+
+release-overflow:
+	$(MAKE) -j1 test-overflow OVERFLOW_JOBS=$(RELEASE_OVERFLOW_JOBS)
 
 # every crossing of the routed seed against its bound, the netlist naming every crossing endpoint
 crossings:
