@@ -38,6 +38,9 @@ BROADCAST_MAC = 0xFFFFFFFFFFFF
 ETHERNET_HEADER_BYTES = 14
 MIN_PAYLOAD = 46
 MAX_PAYLOAD = 1500
+# a result data or end frame holds at most 1,350 payload bytes, the size of a slot of
+# the drain's frame store (Query offload card interface, Result frames)
+RESULT_PAYLOAD_LIMIT = 1350
 
 KIND_REGISTER_REQUEST = 0x01
 KIND_REGISTER_RESPONSE = 0x02
@@ -489,7 +492,7 @@ def result_frames(result, record_format=RECORD_PLAIN):
     size = RESULT_HEADER_BYTES
     for record in result.records:
         length = record_header_bytes(record_format) + ROW_BYTES * len(record.rows)
-        if pending and size + length > MAX_PAYLOAD:
+        if pending and size + length > RESULT_PAYLOAD_LIMIT:
             frames.append(result_data_frame(result.tag, len(frames), pending, record_format))
             pending, size = [], RESULT_HEADER_BYTES
         pending.append(record)
@@ -502,7 +505,7 @@ def result_frames(result, record_format=RECORD_PLAIN):
 
 
 def parse_result_frame(payload, record_format=RECORD_PLAIN, order=ORDER_HIGHEST):
-    if len(payload) > MAX_PAYLOAD:
+    if len(payload) > RESULT_PAYLOAD_LIMIT:
         raise FormatError(f"payload of {len(payload)} bytes")
     if len(payload) < RESULT_HEADER_BYTES:
         raise FormatError("result frame shorter than its header")

@@ -225,8 +225,20 @@ class ResultFrameTest(unittest.TestCase):
         for groups in (0, 1, 5, 6, 40):
             result = sample_result(rng, groups)
             frames = qoc.result_frames(result)
-            self.assertTrue(all(len(frame) <= qoc.MAX_PAYLOAD for frame in frames))
+            self.assertTrue(all(len(frame) <= qoc.RESULT_PAYLOAD_LIMIT for frame in frames))
             self.assertEqual(qoc.parse_result_query(frames), result)
+
+    def test_frames_between_the_limit_and_the_ethernet_maximum(self):
+        # eight records of 20 rows take 6 + 8 x 172 = 1,382 bytes, within the Ethernet
+        # maximum of 1,500 but above the 1,350 of a result frame: seven go in the first frame
+        records = [qoc.Record(key, ((1, 2),) * 20) for key in range(8)]
+        frames = qoc.result_frames(qoc.query_result(1, records))
+        self.assertEqual([frame[4] for frame in frames[:-1]], [7, 1])
+        self.assertEqual(len(frames[0]), 6 + 7 * 172)
+        whole = qoc.result_data_frame(1, 0, records)
+        self.assertEqual(len(whole), 1382)
+        with self.assertRaisesRegex(qoc.FormatError, "payload of 1382 bytes"):
+            qoc.parse_result_frame(whole)
 
     def test_five_full_records_per_frame(self):
         records = [qoc.Record(key, ((1, 2),) * 31) for key in range(6)]

@@ -144,7 +144,7 @@ class CountedRecordTest(unittest.TestCase):
             rows = [(rng.getrandbits(8), rng.getrandbits(32), rng.getrandbits(32)) for _ in range(3000)]
             result = qoc.query_result(0x44, qoc.top_n(rows, 31, order, COUNTED))
             frames = qoc.result_frames(result, COUNTED)
-            self.assertTrue(all(len(frame) <= qoc.MAX_PAYLOAD for frame in frames))
+            self.assertTrue(all(len(frame) <= qoc.RESULT_PAYLOAD_LIMIT for frame in frames))
             self.assertEqual(qoc.parse_result_query(frames, COUNTED, order), result)
 
         records = [qoc.Record(key, ((1, 2),) * 31, 40) for key in range(6)]

@@ -348,9 +348,7 @@ under eviction (9), and every other item of the known issues below.
    the risk before timing. The whole-card overflow runs at exactly the guaranteed
    counts (overflow_below_n30 at 256,256 evictions and overflow_below_n31 at 252,160)
    had run 2 h 25 min without ending. The spill unit grows by 17.3%, mostly for the
-   six-way select of the 32-bit count. Weaknesses: the Python model packs and accepts data frames of up to
-   1,500 payload bytes where the interface and the drain keep to 1,350, and no case has
-   a frame between the two; the overflow cases above the guaranteed count add four
+   six-way select of the 32-bit count. Weaknesses: the overflow cases above the guaranteed count add four
    fragments, because by the Capacity arithmetic the first three evictions past the
    guarantee find free tail slots; count_flip_double shows the abort of a flipped count
    word read without a forwarded count, while the flip that a newer count overwrites
