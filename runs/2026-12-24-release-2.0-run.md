@@ -1,0 +1,76 @@
+# Release run of the query order and the row count, on 8a485e4
+
+`make release` ran in a fresh clone of 8a485e4 with build/ a new, empty folder under
+/var/cache and an empty HOME, on one machine with 15 cores, Yosys 0.69, nextpnr-ecp5
+0.11, Verilator 5.046, Icarus Verilog 13 and rumur from Debian. It started at 14:41 UTC.
+Its RTL is that of 55f433d, the merge of the query order and the row count; the commits
+between change the release target, the model's result frame limit, documents and
+records.
+
+The release target now runs the overflow set from its start, all seven cases side by
+side (`release-overflow`, 5218397), beside the other checks and the four seeds. On the
+run of 55f433d the overflow set came last in the serial checks and waited about 2 h
+30 min for them, and its cases below the guaranteed count at N = 30 and 31 would then
+have ended hours after the seeds.
+
+## Checks that ended
+
+| Check | Command | Result |
+|---|---|---|
+| CI | `make ci`, the first step | pin plan, flow settings, lint, 67 model unit tests and the flash check's self-test (13 faults caught), every unit bench (engine 4,212 with count_tb's 238, drain 111, control and dispatch 198, spill and merge 67, SDRAM 24 with the row check), 82 top-level cases passed with lock_loss_eth a listed miss, 11 of 14 planted faults caught and 3 shown equivalent, synthesis, pack (75,268 logic cells, 90.0%, 46,161 flip-flops, 194 EBRs) |
+| row rates | `make test-long` | rate_hot and rate_hot_lowest 70.59, rate_random 70.35, rate_random_lowest 70.54, rate_evict 70.43 M rows/s (N = 8, 0.341 M evictions/s), rate_evict_n31 70.45 M (0.442 M/s), rate_evict_n31_540 70.45 M rows/s from the first eviction at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact (2,031 and 2,030 fragments): 9 passed |
+| eviction sweep | `make test-evict-sweep` | 17 passed; N = 8 up to 1.391 M evictions/s and N = 31 up to 0.680 M/s, every point 70.47 M rows/s or more from the first eviction |
+| line coverage | `make test-coverage` | 3,508 of 3,685 lines of rtl/, 95.2% (target 90%) |
+| four-state | `make test-icarus` | few_groups and retrain_early pass |
+| gate-level smoke | `make test-gate` | the RAM check and few_groups on the synthesized card pass |
+| model checks | `make model`, `make model-planted` | link 5.21 M states, engine 2.11 M, 2.32 M and 0.57 M states (one set, two sets, one slot) pass; 4 link and 20 engine planted variants caught |
+| whole-card overflow | `make test-overflow` (7 side by side) | overflow_below exact at 256,767 evictions (5,751 s), overflow_above 256,260 (882 s), overflow_run 260,352 (891 s), overflow_above_n30 256,260 (2,179 s) and overflow_above_n31 252,164 (2,249 s), each of the last four with the overflow status |
+
+The figures of the CI, long, sweep, coverage, four-state, gate-level and model steps
+are those of the partial run on 55f433d to the last digit, as the RTL is the same.
+overflow_below counts 256,767 evictions against 256,765 in release 1.1. The cause of
+the difference was not looked into; the EVICTIONS register also counts the evictions
+of abandoned merge passes, whose number depends on the timing of the merge (README,
+known issues), and the case passes on its exact results and the absence of the
+overflow status, not on that count.
+
+## Runs that had not ended
+
+Place and route: `make pnr-seeds` (seeds 4, 1, 2 and 3, router1, one core each)
+started at about 14:52. The static placer and the floorplan passed on every seed, with
+an HPWL after legalisation of 753,584 to 763,257 against 691,634 on seed 4 of release
+1.1. After about 11,000 s of routing the seeds still had these arcs unrouted:
+
+| Seed | 4 | 1 | 2 | 3 |
+|---|---|---|---|---|
+| arcs unrouted | 32,345 | 38,678 | 31,548 | 31,786 |
+| at (s of routing) | 10,961 | 11,066 | 11,092 | 11,035 |
+
+The overflow cases at the guaranteed counts, overflow_below_n30 and overflow_below_n31,
+were still draining their results at the same time: their result dumps had grown to
+9.1 and 8.6 MB of the about 14 MB that 257,024 counted records take in the dump's hex.
+
+## Runs of the earlier session that a stop ended
+
+The machine's session ended at 11:09 and stopped two runs on the same RTL (the RTL of
+90fb8e9 and 55f433d), whose last figures are:
+
+- `make pnr-seeds` on 90fb8e9, started at 07:51: after 11,125 to 11,189 s of router1,
+  seed 1 had 36,855 arcs unrouted, seed 2 26,495, seed 3 31,594 and seed 4 31,705.
+  Seed 4 of release 1.1 routed completely in 8,234 s.
+- `make release` on a clean clone of 55f433d, started at 08:54: besides the checks in
+  the integration record, overflow_above (789 s), overflow_above_n30 (2,079 s) and
+  overflow_above_n31 (2,128 s) passed; the overflow cases below the guaranteed counts
+  at N = 8, 30 and 31, and the four seeds (55,000 to 60,000 arcs left after about
+  6,600 s of routing, on a machine loaded by the simulations), had not ended.
+- overflow_below_n30 and overflow_below_n31 on 90fb8e9, started at 07:52, had not
+  ended after 3 h 17 min.
+
+Because a routed seed now takes longer than the whole release took before, the
+release target was changed to start the overflow set at once (5218397).
+
+## Other runs on the same netlist
+
+Seeds 5 and 6 of the same netlist (`make pnr-seed-5 pnr-seed-6` in a build folder of
+its own, at the lowest CPU priority, from 15:30) were run to learn whether other
+seeds close. They are not part of the release's checks.
