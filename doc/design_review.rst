@@ -326,6 +326,11 @@ open until its test exists and passes.
        and
        overflow_above_n31
        pass; the runs at the
-       guaranteed counts had
-       not ended (run record
-       of the integration)
+       guaranteed counts
+       failed in the PLL
+       model after 4 h 17 min
+       of the release run on
+       8a485e4, and have not
+       run on the fixed model
+       (run record of the
+       release 2.0 run)

@@ -144,7 +144,12 @@ module EHXPLLL #(
             offset = phase_offset(coarse, fine, divider) * vco_period / 8.0;
             half_cycles = 0;
             while (my_generation == generation && !halted) begin
-                edge_time = start_time + offset + half_cycles * divider * vco_period / 2.0;
+                // The count is made real before it meets the divider. As an integer
+                // product the two passed 2^31 after 2^31 half VCO periods (1.534 s at
+                // 700 MHz), and the edges then fell in the past, so that the loop ran
+                // without advancing time. Below that the product and the edges are the
+                // same as before, because a double holds the product exactly.
+                edge_time = start_time + offset + $itor(half_cycles) * divider * vco_period / 2.0;
                 if (edge_time > $realtime)
                     #(edge_time - $realtime);
                 if (my_generation == generation && !halted) begin

@@ -6,10 +6,10 @@ DISPATCH := $(LIB)/sync_fifo.v $(LIB)/group_hash_round.v $(ROOT)/rtl/dispatch/di
 CONTROL := $(LIB)/sync_bits.v $(LIB)/sync_reset.v $(LIB)/sync_pulse.v \
 	$(wildcard $(ROOT)/rtl/control/*.v) $(ROOT)/sim/prim/EHXPLLL.v $(ROOT)/sim/prim/USRMCLK.v
 
-.PHONY: test test-verilator dispatcher control
+.PHONY: test test-verilator dispatcher control pll
 
-test: dispatcher control
-	@python3 summary.py $(BUILD)/dispatcher.log $(BUILD)/control.log
+test: dispatcher control pll
+	@python3 summary.py $(BUILD)/dispatcher.log $(BUILD)/control.log $(BUILD)/pll.log
 
 dispatcher: $(BUILD)/hash_vectors.hex
 	rm -f $(BUILD)/dispatcher.log
@@ -22,6 +22,14 @@ control:
 	rm -f $(BUILD)/control.log
 	iverilog -g2005 -Wall -o $(BUILD)/control.vvp tb_control.v $(CONTROL)
 	vvp -n $(BUILD)/control.vvp > $(BUILD)/control.log || true
+
+# the PLL model to 1.61 s of simulated time (about a minute in Icarus); a model that stops
+# advancing time hangs, and the time-out then leaves the log without its closing line
+pll:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/pll.log
+	iverilog -g2005 -Wall -o $(BUILD)/pll.vvp tb_pll_long.v $(ROOT)/sim/prim/EHXPLLL.v
+	timeout 300 vvp -n $(BUILD)/pll.vvp > $(BUILD)/pll.log || true
 
 $(BUILD)/hash_vectors.hex: hash_vectors.py
 	mkdir -p $(BUILD)

@@ -83,15 +83,15 @@ release run has not been made (known issue 17).
 
 Figures of the current RTL, with the query order and the row count, from `make release`
 on a clean clone of 8a485e4 (run record 2026-12-24-release-2.0-run), which had not
-ended when this commit was made (its place-and-route seeds and two overflow cases were
-still running), and from the run record 2026-12-24-order-and-row-count-integration
+ended when this commit was made (its place-and-route seeds were still routing, and two
+overflow cases had failed in the PLL model, which this commit fixes), and from the run record 2026-12-24-order-and-row-count-integration
 where a row says so. The RTL of 8a485e4 is that of 55f433d, and every figure that the
 partial run on 55f433d had made is the same to the last digit:
 
 | Item | Figure | Command and target |
 |---|---|---|
 | top-level testbench, CI set | 82 passed, lock_loss_eth a listed miss; among them bottom_ties_1, bottom_ties_31, rank_zero_orders, order_alternate, settings_run, settings_merge, settings_drain, count_flip_single and count_flip_double | `make ci` |
-| unit testbenches | engine 4,212 with 238 row count checks (count_tb), drain 111, control and dispatch 198, spill and merge 67, SDRAM 24 with the row check | `make ci` |
+| unit testbenches | engine 4,212 with 238 row count checks (count_tb), drain 111, control and dispatch 198 (202 since the PLL bench was added after that run), spill and merge 67, SDRAM 24 with the row check | `make ci` |
 | model unit tests | 67 passed, among them the result frame limit of 1,350 payload bytes, and the flash image check's self-test (13 of 13 faults caught) | `make ci` |
 | fit | 75,268 of 83,640 logic cells (90.0%), 194 of 208 EBRs; by unit in synthesis (integration record), a heap engine 10,023 LUTs (+4.2% on release 1.1) and 29 EBRs, the drain 2,011 LUTs (+7.4%), the spill unit 2,162 (+17.3%) | pack step of `make ci`, `make synth`; under a tenth for the engines and the drain, at most 199 EBRs |
 | row rates with counts | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35 and rate_random_lowest 70.54 M rows/s, rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, rate_evict_n31 70.45 M, rate_evict 70.43 M: 9 passed with the two below | `make test-long`, 70 M |
@@ -100,7 +100,7 @@ partial run on 55f433d had made is the same to the last digit:
 | line coverage | 95.2% (3,508 of 3,685 lines of rtl/) | `make test-coverage`, 90% |
 | four-state and gate-level runs | few_groups and retrain_early in Icarus, few_groups on the synthesized card | `make test-icarus`, `make test-gate` |
 | model checks | link 5.21 M, engine 2.11 M, 2.32 M and 0.57 M states; 24 planted variants caught | `make model`, `make model-planted` |
-| whole-card overflow | overflow_below (N = 8) exact at 256,767 evictions (5,751 s); overflow_above (256,260), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below_n30 and overflow_below_n31 at the guaranteed counts had not ended (known issue 17) | `make test-overflow`, seven cases side by side |
+| whole-card overflow | overflow_below (N = 8) exact at 256,767 evictions (5,751 s); overflow_above (256,260), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below_n30 and overflow_below_n31 at the guaranteed counts failed in the PLL model, since fixed, and have not been run again (known issue 17) | `make test-overflow`, seven cases side by side |
 
 Figures from other runs:
 
@@ -347,11 +347,14 @@ under eviction (9), and every other item of the known issues below.
    release 2.0 is not recorded. Timing closure is not shown. Routing is the slow step:
    on the RTL of 90fb8e9 router1 still had 26,495 to 36,855 arcs unrouted on its four
    seeds after 3 h 6 min, when the machine's session ended, and the seeds of the
-   release run on 8a485e4 had 31,548 to 38,678 after 3 h 4 min; release 1.1 routed in
+   release run on 8a485e4 had 5,923 to 19,233 after 5 h; release 1.1 routed in
    2 h 5 min to 2 h 17 min per seed. The fill is 90.0% of the logic cells against 85.5%.
    The whole-card overflow runs at exactly the guaranteed counts (overflow_below_n30 at
-   256,256 evictions and overflow_below_n31 at 252,160) take about five hours each and
-   had not ended. The spill unit grows by 17.3%, mostly for the
+   256,256 evictions and overflow_below_n31 at 252,160) failed in that run after 4 h
+   17 min, during the drain, when the PLL model's edge times overflowed a 32-bit
+   product at 1.534 s of simulated time; the model is fixed and a bench of the PLL to
+   1.61 s catches the old one, but the two cases have not been run on the fixed model
+   (run record 2026-12-24-release-2.0-run). The spill unit grows by 17.3%, mostly for the
    six-way select of the 32-bit count. Weaknesses: the overflow cases above the guaranteed count add four
    fragments, because by the Capacity arithmetic the first three evictions past the
    guarantee find free tail slots; count_flip_double shows the abort of a flipped count

@@ -39,16 +39,49 @@ overflow status, not on that count.
 Place and route: `make pnr-seeds` (seeds 4, 1, 2 and 3, router1, one core each)
 started at about 14:52. The static placer and the floorplan passed on every seed, with
 an HPWL after legalisation of 753,584 to 763,257 against 691,634 on seed 4 of release
-1.1. After about 11,000 s of routing the seeds still had these arcs unrouted:
+1.1. The seeds still had these arcs unrouted when this record was written:
 
 | Seed | 4 | 1 | 2 | 3 |
 |---|---|---|---|---|
-| arcs unrouted | 32,345 | 38,678 | 31,548 | 31,786 |
-| at (s of routing) | 10,961 | 11,066 | 11,092 | 11,035 |
+| arcs unrouted after about 11,000 s | 32,345 | 38,678 | 31,548 | 31,786 |
+| arcs unrouted after about 18,000 s | 15,707 | 19,233 | 5,923 | 10,742 |
 
-The overflow cases at the guaranteed counts, overflow_below_n30 and overflow_below_n31,
-were still draining their results at the same time: their result dumps had grown to
-9.1 and 8.6 MB of the about 14 MB that 257,024 counted records take in the dump's hex.
+## The overflow cases at the guaranteed counts fail in the PLL model
+
+overflow_below_n30 and overflow_below_n31 both failed at 19:10, 26 s apart, after 4 h
+17 min, while the card was draining their results (frame 4,573 and frame 4,402 of about
+5,240):
+
+```
+203033071429 ps: tb: flush after 256256 evictions and 256256 fragments
+%Error-DIDNOTCONVERGE: .../tb/top/tb_top.v:3: Inactive region did not converge after '--converge-limit' of 100 tries
+FAIL overflow_below_n30: simulation exited with 1 without a verdict
+211436100000 ps: tb: flush after 252160 evictions and 252160 fragments
+FAIL overflow_below_n31: simulation exited with 1 without a verdict
+```
+
+Both simulations had reached the same simulated time at nearly the same wall time.
+The PLL model (sim/prim/EHXPLLL.v) computed each output edge as
+`start_time + offset + half_cycles * divider * vco_period / 2.0`, and both Verilator
+and Icarus evaluate `half_cycles * divider` as a 32-bit integer product: a four-line
+test printed -1,184,354,559,990 ps for an edge due at 1,500,000,000,010 ps in both. The
+product passes 2^31 after 2^31 half VCO periods, 1.534 s at the 700 MHz VCO of the core
+PLL. The edge times then fall in the past, the model's loop toggles the clocks without
+advancing time, and Verilator stops on the endless zero-time events. The cases at
+N = 30 and 31 reach that time because draining 257,024 groups from a full spill store
+takes more than 1.3 s of simulated time; overflow_below at N = 8 ended before it.
+
+The model now makes the count real before the product (`$itor(half_cycles)`), which
+gives the same edges below 2^31 because a double holds the product exactly. A new
+bench, tb_pll_long in the control unit benches, runs a PLL with the same VCO and an
+output divider of 128 to 1.61 s and counts the rising edges in 10 ms windows at 1.00 and
+1.60 s (54,687 each) and the period at 1.61 s (182,857 ps). On the old model it stops at
+the first window: Icarus ran without advancing time until the 600 s time-out, and the
+log had no closing line. With the fix it passes its 4 checks in about a minute.
+
+The two cases were not run again: each takes more than four hours, so their result
+on the fixed model waits for the next release run. This release run therefore cannot
+make release 2.0.
 
 ## Runs of the earlier session that a stop ended
 
@@ -73,4 +106,6 @@ release target was changed to start the overflow set at once (5218397).
 
 Seeds 5 and 6 of the same netlist (`make pnr-seed-5 pnr-seed-6` in a build folder of
 its own, at the lowest CPU priority, from 15:30) were run to learn whether other
-seeds close. They are not part of the release's checks.
+seeds close. Seed 6 was stopped at 19:06 to leave the machine to the release's seeds;
+seed 5 had 25,812 arcs unrouted after 13,613 s. They are not part of the release's
+checks.
