@@ -46,6 +46,43 @@ an HPWL after legalisation of 753,584 to 763,257 against 691,634 on seed 4 of re
 | arcs unrouted after about 11,000 s | 32,345 | 38,678 | 31,548 | 31,786 |
 | arcs unrouted after about 18,000 s | 15,707 | 19,233 | 5,923 | 10,742 |
 
+Seeds 2 and 3 then finished (`make pnr-seed-2` and `-3` of the release, summaries
+by scripts/pnr_report.py). Neither meets clk_core; every other clock passes, with no hold
+violation, and the crossings check passes on both (85 rows, 22 clock pairs):
+
+```
+clock              target MHz     seed2     seed3   release 1.1 seed2  seed3
+clk_core                87.50     82.98     85.15              84.01  89.70
+clk_eth_tx             125.00    188.75    182.08             188.32 187.13
+clk_osc                 25.00    135.54    139.74             185.01 234.08
+clk_sdram              100.00    109.63    109.79             129.75 120.34
+link_a_sclk            150.00    196.81    174.98             194.02 198.37
+link_b_sclk            150.00    189.07    183.32             191.35 174.76
+rgmii_rxc              125.00    200.48    162.50             195.58 181.13
+router1 (s)                      20,272    21,204
+```
+
+Both worst clk_core paths are in engine 4's free-heap pool, as on seed 2 of release 1.1,
+and both are mostly routing:
+
+```
+seed 2  Source engines[4].heap.free_pool.write_data_..._TRELLIS_FF_Q.Q
+        Sink   engines[4].heap.s3_target_..._TRELLIS_FF_Q_1.DI
+        3.67 ns logic, 8.39 ns routing; one net from (62,64) to (87,92), 2.74 ns
+seed 3  Source engines[4].heap.clear_count_TRELLIS_FF_Q_3.Q
+        Sink   engines[4].heap.free_pool.level_if_none_..._TRELLIS_FF_Q_1.DI
+        3.42 ns logic, 8.32 ns routing
+```
+
+On seed 2 the path leaves engine 4's block RAM columns (x 42 to 81) for x 87 to 95,
+where engine 5's RAMs are, so the placer put part of engine 4's pool logic among engine
+5's. The floorplan places only the engines' block RAMs. The engine's pool logic has
+not been changed since release 1.1; the congestion of the fuller die is the likely
+cause of the longer routes, but no run has tested that.
+
+The placement of seed 2, drawn by scripts/placement_png.py from its routed netlist, is
+runs/2026-12-24-release-2.0-run-seed2-placement.png.
+
 ## The overflow cases at the guaranteed counts fail in the PLL model
 
 overflow_below_n30 and overflow_below_n31 both failed at 19:10, 26 s apart, after 4 h
