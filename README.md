@@ -100,7 +100,7 @@ partial run on 55f433d had made is the same to the last digit:
 | line coverage | 95.2% (3,508 of 3,685 lines of rtl/) | `make test-coverage`, 90% |
 | four-state and gate-level runs | few_groups and retrain_early in Icarus, few_groups on the synthesized card | `make test-icarus`, `make test-gate` |
 | model checks | link 5.21 M, engine 2.11 M, 2.32 M and 0.57 M states; 24 planted variants caught | `make model`, `make model-planted` |
-| full-size place and route | seeds 2 and 3 miss clk_core at 82.98 and 85.15 MHz, with every other clock, 0 hold violations and crossings passing (85 rows); router1 20,272 and 21,204 s; seeds 4 and 1 not finished (known issue 17) | `make pnr-seeds`, every clock on the committed seed and one of three others |
+| full-size place and route | the committed seed 4 misses clk_core at 85.69 MHz and clk_sdram at 99.29 MHz; seeds 2 and 3 miss clk_core at 82.98 and 85.15 MHz; every other clock passes, 0 hold violations and crossings pass (85 rows) on all three; router1 23,205, 20,272 and 21,204 s; seed 1 not finished (known issue 17) | `make pnr-seeds`, every clock on the committed seed and one of three others |
 | whole-card overflow | overflow_below (N = 8) exact at 256,767 evictions (5,751 s); overflow_above (256,260), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below_n30 and overflow_below_n31 at the guaranteed counts failed in the PLL model, since fixed, and have not been run again (known issue 17) | `make test-overflow`, seven cases side by side |
 
 Figures from other runs:
@@ -346,10 +346,12 @@ under eviction (9), and every other item of the known issues below.
    benches (run record 2026-12-24-order-and-row-count-integration), and the release run
    on 8a485e4 passed every check it had finished when this commit was made, but
    release 2.0 is not recorded. Timing is not closed: in the release run on 8a485e4
-   seeds 2 and 3 routed after 5 h 38 min and 5 h 53 min and miss clk_core at 82.98 and
-   85.15 MHz (87.50 MHz target; 84.01 and 89.70 MHz in release 1.1), both on engine 4's
-   free-heap pool with over 8.3 ns of routing, while every other clock, hold and the
-   crossings pass; seeds 4 and 1 had not finished routing. Release 1.1 routed in 2 h
+   the committed seed 4 and seeds 2 and 3 routed after 6 h 27 min, 5 h 38 min and 5 h
+   53 min and miss clk_core at 85.69, 82.98 and 85.15 MHz (87.50 MHz target; 89.03,
+   84.01 and 89.70 MHz in release 1.1), each on engine 4's free-heap pool with over
+   8 ns of routing; seed 4 also misses clk_sdram at 99.29 MHz (100 MHz), from the
+   SDRAM write FIFO's block RAM to the DQ register. Hold and the crossings pass on all
+   three; seed 1 had not finished routing. Release 1.1 routed in 2 h
    5 min to 2 h 17 min per seed. The fill is 90.0% of the logic cells against 85.5%.
    The whole-card overflow runs at exactly the guaranteed counts (overflow_below_n30 at
    256,256 evictions and overflow_below_n31 at 252,160) failed in that run after 4 h

@@ -80,6 +80,17 @@ where engine 5's RAMs are, so the placer put part of engine 4's pool logic among
 not been changed since release 1.1; the congestion of the fuller die is the likely
 cause of the longer routes, but no run has tested that.
 
+Seed 4, the committed seed, finished after 23,205 s of router1 (6 h 27 min). It misses
+clk_core at 85.69 MHz (slack -0.241 ns; 89.03 MHz in release 1.1) on the same engine 4
+free-heap pool path (from free_pool.write_data to free_pool.level_if_none, 3.59 ns
+logic, 8.08 ns routing), and clk_sdram at 99.29 MHz (slack -0.072 ns; 139.31 MHz in
+release 1.1), from the SDRAM write FIFO's block RAM output (sdram.write_fifo, 4.26 ns
+clock-to-output) to the sequencer's DQ output register (4.26 ns logic, 5.81 ns
+routing). Every other clock passes (link_b_sclk 165.23 MHz is the lowest margin),
+there is no hold violation, and the crossings check passes (85 rows). Seed 1 had 8,706
+arcs left after 22,434 s and had not finished when this record was written, so
+`make release` had not ended either.
+
 The placement of seed 2, drawn by scripts/placement_png.py from its routed netlist, is
 runs/2026-12-24-release-2.0-run-seed2-placement.png.
 
