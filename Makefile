@@ -29,6 +29,7 @@ pincheck:
 
 flowcheck:
 	$(PYTHON) scripts/flow_check.py
+	$(PYTHON) scripts/crossings_table.py --check
 
 # planted faults, each of which its check must catch
 mutants:

@@ -1672,126 +1672,206 @@ Clock crossings
 
 Every crossing is an asynchronous FIFO with Gray-coded pointers, a level
 synchronizer (``sync_bits``, two flops) for quasi-static values and Gray codes, a
-toggle synchronizer (``sync_pulse``) for events, or a reset synchronizer
-(``sync_reset``). Every ``async_fifo`` also holds one ``sync_reset`` per side and a
-two-flop flag per side that keeps it closed until the other side has left reset.
-The routed-delay bound of each crossing is one period of the faster clock. The
-routed figure of each is taken from the full-size run.
+toggle synchronizer (``sync_pulse``) for events, a reset synchronizer
+(``sync_reset``), or a value that its source holds while a synchronized event or
+acknowledge crosses. Every ``async_fifo`` also holds one ``sync_reset`` per side and
+a two-flop flag per side that keeps it closed until the other side has left reset.
+The routed delay of a crossing is bounded by one period of the faster clock of its
+pair, except in the rows listed below the table.
 
-Link half A is shown. Half B is the same with ``link_b`` in place of ``link_a``.
+The crossing table of the flow (flow/crossings.tsv) holds every crossing with its
+bound, and the crossing check compares it with the worst routed path of each clock
+pair of the full-size run and with every crossing endpoint of the synthesized
+netlist. The table below is written from it by scripts/crossings_table.py, and
+``make flowcheck`` fails when the two differ. Rows B1 to B21 of link half B are rows
+A1 to A21 with ``link_b`` in place of ``link_a`` and are not printed. Instances are
+named from ``card_top``, and bounds are in ns.
 
-============ ======= ==================== =============== ================== =========================== =====
-Source       Target  Signal               Synchronizer    File               Instance                    Bound
-============ ======= ==================== =============== ================== =========================== =====
-SCLK A       core    row FIFO entries     async_fifo      link_rx_core.v     link_a.core.row_fifo        6.67
-                                          144 x 256
-core         SCLK A  frames read P, Gray, sync_bits       link_rx_core.v     link_a.core.credit_sync     6.67
-                     16 bits
-core         SCLK A  statistics request   sync_bits       link_rx_core.v     link_a.core.                6.67
-                                                                             statistics_request_sync
-SCLK A       core    statistics           sync_bits       link_rx_core.v     link_a.core.                6.67
-                     acknowledge                                             statistics_acknowledge_sync
-SCLK A       core    statistics, 3 x 32   none, held      link_rx_core.v     link_a.core.statistics_held 6.67
-                     bits                 while the
-                                          acknowledge is
-                                          high
-osc, core    core    half in reset        sync_bits       link_rx_core.v     link_a.core.half_down_sync  6.67
-SCLK A       core    aligned              sync_bits       link_rx_core.v     link_a.core.aligned_sync    6.67
-SCLK A       core    CRC burst event      sync_pulse      link_rx_core.v     link_a.core.burst_sync      6.67
-SCLK A       core    alignment lost event sync_pulse      link_rx_core.v     link_a.core.lost_sync       6.67
-SCLK A       core    protocol error event sync_pulse      link_rx_core.v     link_a.core.protocol_sync   6.67
-core         SCLK A  retrain              sync_pulse      link_rx_core.v     link_a.core.retrain_sync    6.67
-core         SCLK A  query run and tag    sync_bits       link_rx_core.v     link_a.core.query_sync      6.67
-SCLK A       core    clock monitor toggle sync_bits       link_rx_monitor.v  link_a.core.monitor.        6.67
-                                                                             toggle_sync
-osc, core    SCLK A  half reset and       sync_reset      link_rx_core.v     link_a.core.half_reset_sync 6.67
-                     clock present
-core         SCLK A  core reset, forces   sync_reset      link_rx_core.v     link_a.core.core_reset_sync 6.67
-                     training
-SCLK A, core core    row FIFO reset, for  sync_reset      link_rx_core.v     link_a.core.read_reset_sync 6.67
-                     the count P
-PLL          osc     PLL 1 and PLL 2      sync_bits       reset_controller.v resets.status_sync          none
-                     lock
-core         osc     clock present of     sync_bits       reset_controller.v resets.status_sync          11.43
-                     both halves
-core         osc     RESET_CONTROL event  sync_pulse      reset_controller.v resets.control_sync         11.43
-core         osc     RESET_CONTROL        none, held 32   reset_controller.v resets.control_domains      11.43
-                     domain mask          core cycles
-core         osc     RESET_CAUSE take     sync_bits       reset_controller.v resets.clear_request_sync   11.43
-                     request
-core         osc     RESET_CAUSE take     none, constant  reset_controller.v resets.cause_clear_mask     11.43
-                     mask
-osc          core    RESET_CAUSE take     sync_bits       reset_controller.v resets.acknowledge_sync     11.43
-                     acknowledge
-osc          core    RESET_CAUSE taken    sync_bits, held reset_controller.v resets.cause_sync           11.43
-                     bits                 while the
-                                          acknowledge is
-                                          high
-osc          core    core_cold            sync_bits,      reset_controller.v resets.cold_sync            11.43
-                                          no reset
-osc          core    core reset           sync_reset      reset_controller.v resets.core_reset_sync      11.43
-osc          SDRAM   SDRAM reset          sync_reset      reset_controller.v resets.sdram_reset_sync     10.00
-Eth rx       core    received words       async_fifo      ethernet_port.v    ethernet.receive_fifo       8.00
-                                          512 x 36
-core         Eth tx  transmitted words    async_fifo      ethernet_port.v    ethernet.transmit_fifo      8.00
-                                          512 x 35
-core         Eth tx  frame tokens         async_fifo      ethernet_port.v    ethernet.token_fifo         8.00
-                                          16 x 1
-Eth tx       core    frame sent event     sync_pulse      ethernet_port.v    ethernet.frame_sent_sync    8.00
-pin          core    MDIO input           sync_bits       mdio_master.v      ethernet.management.        none
-                                                                             mdio_in_sync
-core         core    core reset           sync_reset      ethernet_port.v    ethernet.core_reset_sync    11.43
-osc          Eth rx  receive reset        sync_reset      ethernet_port.v    ethernet.rx_reset_sync      8.00
-osc          Eth tx  transmit reset       sync_reset      ethernet_port.v    ethernet.tx_reset_sync      8.00
-osc          Eth tx  transmit stop, MAC   sync_bits       ethernet_port.v    ethernet.tx_stop_sync       8.00
-                     flush
-osc, core    core    receive path         sync_reset      ethernet_port.v    ethernet.rx_path_reset_sync 11.43
-                     reset
-osc          core    transmit path up     sync_bits       ethernet_port.v    ethernet.tx_path_sync       11.43
-core         Eth tx  transmit path up,    sync_bits       ethernet_port.v    ethernet.tx_path_mac_sync   8.00
-                     MAC flush
-core         SDRAM   commands             async_fifo      sdram_controller.v sdram.command_fifo          10.00
-                                          16 x 32
-core         SDRAM   write data           async_fifo      sdram_controller.v sdram.write_fifo            10.00
-                                          512 x 32
-SDRAM        core    read data            async_fifo      sdram_controller.v sdram.read_fifo             10.00
-                                          512 x 32
-SDRAM        core    initialized          sync_bits       sdram_controller.v sdram.initialized_sync      10.00
-core, SDRAM  core    controller reset     sync_reset      sdram_controller.v sdram.core_reset_sync       10.00
-core, SDRAM  SDRAM   controller reset     sync_reset      sdram_controller.v sdram.sdram_reset_sync      10.00
-SDRAM fall   capture write data to the    fixed phase,    sdram_io.v         sdram.io.dq_retimed to      5.5
-                     DQ ODDRX1F           6.07 ns                            sdram.io.dq_flops
-capture      SDRAM   captured read        fixed phase,    sdram_io.v         sdram.io.input_flops to     8.4
-                     data                 8.93 ns                            sdram.io.capture_data
-============ ======= ==================== =============== ================== =========================== =====
+.. crossing table generated by scripts/crossings_table.py from flow/crossings.tsv
 
-Files are in rtl/, and instances are named from ``card_top``. Bounds are in ns, one
-period of the faster clock of the pair, and the routed figure of each crossing comes
-from the full-size run. The two crossings marked none start at an asynchronous input
-and have no routed bound. The two fixed-phase crossings of the SDRAM controller have
-the tighter bounds that its timing budget leaves. The domain mask of RESET_CONTROL
-has no synchronizer, because the register file holds it while its event crosses, and
-the take mask of RESET_CAUSE is a constant. The link statistics cross without a
-synchronizer from a holding register that does not change while its acknowledge is
-high, and the core takes them one cycle after the acknowledge has passed its two
-flops. The controller resets of the SDRAM controller come from the AND of the core
-and SDRAM resets, so either one resets both sides.
+=== ================= ================= ====================== ============= ======================================= =====
+ID  Source            Target            Signal                 Synchronizer  Instances                               Bound
+=== ================= ================= ====================== ============= ======================================= =====
+A1  link_a_sclk       clk_core          row FIFO entries,      async_fifo    link_a.core.row_fifo                    6.67
+                                        write pointer and      144 x 256
+                                        write-side flag
+A2  clk_core          link_a_sclk       row FIFO read pointer, async_fifo    link_a.core.row_fifo                    6.67
+                                        read-side flag and     144 x 256
+                                        reset
+A3  clk_core          link_a_sclk       frames read P, Gray,   sync_bits     link_a.core.credit_sync                 6.67
+                                        16 bits
+A4  link_a_sclk       clk_core          statistics, 3 x 32     none, held    link_a.core.statistics_held             6.67
+                                        bits, held while the
+                                        acknowledge is high
+A19 clk_core          link_a_sclk       statistics request     sync_bits     link_a.core.statistics_request_sync     6.67
+A20 link_a_sclk       clk_core          statistics acknowledge sync_bits     link_a.core.statistics_acknowledge_sync 6.67
+A21 clk_osc           clk_core          half in reset, for the sync_bits     link_a.core.half_down_sync              11.43
+                                        statistics
+A5  link_a_sclk       clk_core          aligned                sync_bits     link_a.core.aligned_sync                6.67
+A6  link_a_sclk       clk_core          CRC burst event        sync_pulse    link_a.core.burst_sync                  6.67
+A7  link_a_sclk       clk_core          alignment lost event   sync_pulse    link_a.core.lost_sync                   6.67
+A8  link_a_sclk       clk_core          protocol error event   sync_pulse    link_a.core.protocol_sync               6.67
+A9  clk_core          link_a_sclk       retrain                sync_pulse    link_a.core.retrain_sync                6.67
+A10 clk_core          link_a_sclk       query run and tag      sync_bits     link_a.core.query_sync                  6.67
+A11 link_a_sclk       clk_core          clock monitor toggle   sync_bits     link_a.core.monitor.toggle_sync         6.67
+A12 clk_osc           link_a_sclk       half reset             sync_reset    link_a.core.half_reset_sync             6.67
+A13 clk_core          link_a_sclk       clock present, into    sync_reset    link_a.core.half_reset_sync             6.67
+                                        the half reset
+A14 clk_core          link_a_sclk       core reset, forces     sync_reset    link_a.core.core_reset_sync             6.67
+                                        training
+A15 link_a_sclk       clk_core          row FIFO reset, for    sync_reset    link_a.core.read_reset_sync             6.67
+                                        the count P
+A16 clk_osc           clk_core          half reset, into the   sync_reset    link_a.core.burst_sync,                 11.43
+                                        core-side resets of                  link_a.core.lost_sync,
+                                        the event                            link_a.core.protocol_sync,
+                                        synchronizers                        link_a.core.retrain_sync
+A17 clk_osc           link_a_sclk       half reset, into the   sync_reset    link_a.core.burst_sync,                 6.67
+                                        SCLK-side resets of                  link_a.core.lost_sync,
+                                        the event                            link_a.core.protocol_sync,
+                                        synchronizers                        link_a.core.retrain_sync
+A18 clk_core          link_a_sclk       core reset, into the   sync_reset    link_a.core.burst_sync,                 6.67
+                                        SCLK-side resets of                  link_a.core.lost_sync,
+                                        the event                            link_a.core.protocol_sync,
+                                        synchronizers                        link_a.core.retrain_sync
+R1  pll               clk_osc           PLL 1 and PLL 2 lock   sync_bits     resets.status_sync                      none
+R2  clk_core          clk_osc           clock present of both  sync_bits     resets.status_sync                      11.43
+                                        halves
+R3  clk_core          clk_osc           RESET_CONTROL event    sync_pulse    resets.control_sync                     11.43
+R4  clk_core          clk_osc           RESET_CONTROL domain   none, held 32 resets.pulse_domains,                   11.43
+                                        mask                   core cycles   resets.pulse_counts,
+                                                                             resets.core_delay_count,
+                                                                             resets.core_pulse,
+                                                                             resets.core_waiting
+R5  clk_core          clk_osc           RESET_CAUSE clear      sync_bits     resets.clear_request_sync               11.43
+                                        request
+R6  clk_core          clk_osc           RESET_CAUSE clear mask none, held    resets.cause_bits                       11.43
+                                                               with the
+                                                               request
+R7  clk_osc           clk_core          RESET_CAUSE clear      sync_bits     resets.acknowledge_sync                 11.43
+                                        acknowledge
+R8  clk_osc           clk_core          RESET_CAUSE bits       sync_bits     resets.cause_sync                       11.43
+R9  clk_osc           clk_core          core_cold              sync_bits, no resets.cold_sync                        11.43
+                                                               reset
+R10 clk_osc           clk_core          core reset             sync_reset    resets.core_reset_sync                  11.43
+R11 clk_osc           clk_sdram         SDRAM reset            sync_reset    resets.sdram_reset_sync,                10.00
+                                                                             reset_sdram_n
+R12 clk_osc           clk_core          power-up reset, into   sync_reset    resets.control_sync                     11.43
+                                        the core-side reset of
+                                        the RESET_CONTROL
+                                        event synchronizer
+E1  rgmii_rxc         clk_core          received words, write  async_fifo    ethernet.receive_fifo                   8.00
+                                        pointer and write-side 512 x 36
+                                        flag
+E2  clk_core          rgmii_rxc         receive FIFO read      async_fifo    ethernet.receive_fifo                   8.00
+                                        pointer, read-side     512 x 36
+                                        flag and core reset
+E3  clk_core          clk_eth_tx        transmitted words,     async_fifo    ethernet.transmit_fifo                  8.00
+                                        write pointer,         512 x 35
+                                        write-side flag and
+                                        core reset
+E4  clk_eth_tx        clk_core          transmit FIFO read     async_fifo    ethernet.transmit_fifo                  8.00
+                                        pointer and read-side  512 x 35
+                                        flag
+E5  clk_core          clk_eth_tx        frame tokens, write    async_fifo 16 ethernet.token_fifo                     8.00
+                                        pointer and core reset x 1
+E6  clk_eth_tx        clk_core          token FIFO read        async_fifo 16 ethernet.token_fifo                     8.00
+                                        pointer                x 1
+E7  clk_eth_tx        clk_core          frame sent event       sync_pulse    ethernet.frame_sent_sync                8.00
+E8  async             clk_core          MDIO input             sync_bits     ethernet.management.mdio_in_sync        none
+E9  clk_osc           rgmii_rxc         receive reset          sync_reset    ethernet.rx_reset_sync                  8.00
+E10 clk_osc           clk_eth_tx        transmit reset         sync_reset    ethernet.tx_reset_sync                  8.00
+E11 clk_osc           clk_core          receive path reset     sync_reset    ethernet.rx_path_reset_sync             11.43
+E12 clk_osc           clk_core          transmit path up       sync_bits     ethernet.tx_path_sync                   11.43
+E13 clk_osc           rgmii_rxc         receive reset, into    sync_reset    ethernet.receive_fifo                   8.00
+                                        the receive FIFO
+E14 clk_core          clk_eth_tx        transmit path up, MAC  sync_bits     ethernet.tx_path_mac_sync               8.00
+                                        flush
+E15 clk_osc           clk_eth_tx        transmit stop, MAC     sync_bits     ethernet.tx_stop_sync                   8.00
+                                        flush
+S1  clk_core          clk_sdram         commands, write        async_fifo 16 sdram.command_fifo                      10.00
+                                        pointer and write-side x 32
+                                        flag
+S2  clk_sdram         clk_core          command FIFO read      async_fifo 16 sdram.command_fifo                      10.00
+                                        pointer and read-side  x 32
+                                        flag
+S3  clk_core          clk_sdram         write data, write      async_fifo    sdram.write_fifo                        10.00
+                                        pointer and write-side 512 x 32
+                                        flag
+S4  clk_sdram         clk_core          write FIFO read        async_fifo    sdram.write_fifo                        10.00
+                                        pointer and read-side  512 x 32
+                                        flag
+S5  clk_sdram         clk_core          read data, write       async_fifo    sdram.read_fifo                         10.00
+                                        pointer                512 x 32
+S6  clk_core          clk_sdram         read FIFO read pointer async_fifo    sdram.read_fifo                         10.00
+                                                               512 x 32
+S7  clk_sdram         clk_core          initialized            sync_bits     sdram.initialized_sync                  10.00
+S8  clk_sdram         clk_core          controller reset       sync_reset    sdram.core_reset_sync                   10.00
+S9  clk_core          clk_sdram         controller reset       sync_reset    sdram.sdram_reset_sync                  10.00
+S10 negedge clk_sdram clk_sdram_capture write data to the DQ   fixed phase,  sdram.io.dq_retimed,                    5.50
+                                        ODDRX1F                6.07 ns       sdram.io.dq_flops
+S11 clk_sdram_capture clk_sdram         captured read data     fixed phase,  sdram.io.input_flops,                   8.40
+                                                               8.93 ns       sdram.io.capture_data
+P1  async             clk_core          flash MISO             none, sampled flash, flash_miso                       none
+                                                               at the SPI
+                                                               clock
+P2  clk_core          async             flash chip select and  none, output  flash_cs_n, flash_mosi                  none
+                                        MOSI                   pin
+P3  clk_core          async             MDC, MDIO output and   none, output  mdio_mdc, mdio_io, phy_reset_n          none
+                                        PHY reset              pin
+P4  clk_sdram         async             DQ output enable       none, fabric  sdram_dq                                none
+                                                               flop to the
+                                                               pad
+P5  clk_core          async             reconfiguration        none, output  reconfigure_n                           none
+                                        request                pin
+=== ================= ================= ====================== ============= ======================================= =====
+
+Rows whose bound is not one period of the faster clock:
+
+=== ===== ============================================================
+ID  Bound Reason
+=== ===== ============================================================
+R1  none  asynchronous PLL output, not timed
+E8  none  asynchronous input pin
+S10 5.50  SDRAM timing budget, falling clk_sdram to the DQ ODDRX1F
+S11 8.40  SDRAM timing budget, IDDRX1F Q0 to the clk_sdram flop
+P1  none  sampled at the rising SPI clock edge, four core cycles after
+          the flash drives it (Flash access and boot)
+P2  none  output pin, SPI at clk_core divided by 8 (Flash access and
+          boot)
+P3  none  output pin, MDC at clk_core divided by 36 (Management and
+          PHY reset)
+P4  none  bus turnaround in the SDRAM timing budget, the enable leads
+          and trails the data by one cycle
+P5  none  output pin, open drain onto PROGRAMN, low for 1,024 core
+          cycles (Flash access and boot, Reconfiguration request)
+=== ===== ============================================================
+
+.. end of the generated crossing table
+
+The fixed-phase crossings of the SDRAM controller (S10 and S11) have the tighter
+bounds that its timing budget leaves. The rows from ``pll`` and ``async`` start at a
+PLL lock output or an input pin, and the rows to ``async`` end at an output pin, so
+none of them has a routed bound. nextpnr reports the latter as paths to or from
+asynchronous I/O.
+
+The domain mask of RESET_CONTROL has no synchronizer, because the register file
+holds it for 32 core cycles while its event crosses (R4). The mask also sets the
+RESET_CONTROL causes, so the clk_core paths into ``resets.cause_bits`` (R6) start at
+the same held mask. The take mask of RESET_CAUSE is a constant of the register file
+(0x777777) and makes no path. The link statistics cross without a synchronizer from
+a holding register that does not change while its acknowledge is high (A4), and the
+core takes them one cycle after the acknowledge has passed its two flops. The
+controller resets of the SDRAM controller come from the AND of the core and SDRAM
+resets, so either one resets both sides.
 
 Each ``async_fifo`` also crosses back, with its read pointer and read-side flag, to
 its write clock, and the reset of each side enters the other side's reset
 synchronizer. The half reset and the core reset enter the reset synchronizers on both
-sides of every ``sync_pulse`` of a half, which makes crossings from clk_osc to the
-core, from clk_osc to SCLK and from the core to SCLK. The core reset enters a half's
+sides of every ``sync_pulse`` of a half (A16 to A18). The core reset enters a half's
 crossings from a copy in a flop of the half (``reset_core_local_n``), asserted with
 the core reset and released one core cycle after it. On the routed card of c8394ae
 the shared core reset net reached the halves' core reset synchronizers at 8.15 and
-7.41 ns through one LUT at the centre of the die (run record of the crossings). The same bound of one period of
-the faster clock applies to all of them. nextpnr also reports the flash pins, the MDIO
-pins, the PHY reset and the SDRAM DQ output enable as paths to or from asynchronous
-I/O, which have no bound here. The crossing table of the flow (flow/crossings.tsv)
-holds every crossing of both kinds with its bound, and the crossing check compares it
-with the worst routed path of each clock pair and with every crossing endpoint of the
-synthesized netlist.
+7.41 ns through one LUT at the centre of the die (run record of the crossings).
 
 Reset controller
 ----------------
