@@ -253,8 +253,9 @@ Back channel
 Each half sends 64-bit words back to back on its back-channel pair, most
 significant bit first, from the end of the half's reset. One bit lasts two SCLK
 cycles. The data line changes on the falling edge of the back-channel clock and is
-sampled on the rising edge. The clock output stays low while the half is in reset
-or its forwarded clock is stopped.
+sampled on the rising edge. Both outputs are low while the half is in reset with its
+forwarded clock running, and keep their last level while the forwarded clock is
+stopped.
 
 ====== ============ ==================================================
 Bits   Field        Meaning
