@@ -358,8 +358,9 @@ Offset  Bytes Field
 
 Operations are issued to the register bus one at a time, in the order of the
 request. The response repeats the operations with the read data filled in, and
-writes echo their data. The zero byte of an operation and any bytes after the last
-operation are ignored. The longest request is 14 + 6 + 64 x 8 = 532 bytes.
+writes echo their data. The zero byte of an operation is ignored, and the response
+repeats that byte as received. Any bytes after the last operation are ignored. The
+longest request is 14 + 6 + 64 x 8 = 532 bytes.
 
 A request is malformed when any of these holds:
 
