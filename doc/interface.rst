@@ -273,10 +273,14 @@ Bits   Field        Meaning
 ====== ============ ==================================================
 
 For example, the word with aligned set, replay count 1, limit 0x0020 and
-acknowledgment 0 is 0x5A500020000000E3. Every field is cumulative or idempotent, so
-a transmitter discards a word with a bad CRC-8 and keeps its last good values. The
-word in flight at a reset of the half is cut short, and the transmitter must hunt
-for the sync byte with a good CRC-8 again.
+acknowledgment 0 is 0x5A500020000000E3. While train is set, limit and ack carry no
+meaning, and a word with train set can still hold the values from before the
+training, for example after a core reset. The transmitter takes limit and ack from
+the first good word with train clear and aligned set, which carries a limit of 32
+and an ack of 0. Every field is cumulative or idempotent, so a transmitter discards
+a word with a bad CRC-8 and keeps its last good values. The word in flight at a
+reset of the half is cut short, and the transmitter must hunt for the sync byte with
+a good CRC-8 again.
 
 Source rules
 ~~~~~~~~~~~~
@@ -289,12 +293,12 @@ rule a transmitter that is still finishing its training when a query is armed an
 aborted does not see the abort, and sends a frame of the aborted query into the next
 one.
 
-After a reset the transmitter sends nothing until it sees the training request.
-It then sends training blocks and leaves training on the first good word with the
-request clear and the aligned flag set. It takes the replay count and the credit
-limit from that word, which carries an acknowledgment of 0. A reset of the
-transmitter stops its forwarded clock for at least 2 us, longer than the receiver's
-loss detection, so the receiver is held in reset and retrains when the clock returns.
+After a reset the transmitter sends nothing until it sees the training request. It
+then sends training blocks and leaves training on the first good word with the
+request clear and the aligned flag set, from which it takes the replay count, the
+credit limit and the acknowledgment. A reset of the transmitter stops its forwarded
+clock for at least 2 us, longer than the receiver's loss detection, so the receiver
+is held in reset and retrains when the clock returns.
 
 A back-channel word takes 0.85 us. The credit round trip is under 2 us, about nine
 full frames against the 32 frames of the credit limit.
