@@ -944,9 +944,14 @@ abort in armed or run                     the query moves to abort with the stat
                                           row FIFOs and the dispatcher are emptied, rows still sent
                                           for the query are dropped by the source rules, and no
                                           result frame is built.
-abort in merge or drain                   building stops and all frames are dropped. A frame that
-                                          has begun to leave is sent whole. No end frame follows,
-                                          and the state moves to done with the abort status.
+abort in merge or drain                   building stops and every frame that has not begun to leave
+                                          is dropped. A frame has begun to leave once the drain reads
+                                          it from its frame store, and it is sent whole. It can reach
+                                          the host after the response to an abort written by the
+                                          host, and it can be the end frame, which the host drops as
+                                          for an abort before RESULT_ACK passes the end frame. No end
+                                          frame is built after the abort, and the state moves to done
+                                          with the abort status.
 abort before RESULT_ACK passes end frame  the query is aborted, also after its end frame was sent.
                                           The host must drop the end frame it holds and take the
                                           status from QUERY_STATUS.

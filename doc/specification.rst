@@ -1330,12 +1330,13 @@ of f, not of the row counts) as they are written into a frame. All three are set
 at ``drain_go``.
 
 While ``abort`` is high the drain stops building at once, drops all frames and reads
-no engine. A frame that has begun to leave is sent to its last word, because the
-transmit arbiter takes whole frames. ``drain_go`` is taken only while the drain is
-idle, and when a frame of an aborted query is still leaving, the new query starts
-after its last word. A core reset clears the drain. ``result_valid``, ``out_ready``
-and ``drain_start`` are low while it is in reset, and a ``drain_go`` in the first
-cycle after the reset is taken.
+no engine. A frame that the sender has begun to read from the store is sent to its
+last word, because the transmit arbiter takes whole frames. A register response that
+waits when the arbiter is free goes ahead of it. ``drain_go`` is taken only while
+the drain is idle, and when a frame of an aborted query is still leaving, the new
+query starts after its last word. A core reset clears the drain. ``result_valid``,
+``out_ready`` and ``drain_start`` are low while it is in reset, and a ``drain_go``
+in the first cycle after the reset is taken.
 
 Ethernet port
 -------------
