@@ -521,12 +521,18 @@ frame s only while ``s < RESULT_ACK + 3`` and sends frame s when it has been bui
 and ``RESULT_ACK <= s < RESULT_ACK + 3``, in sequence order and each frame whole. A
 send pointer that falls behind RESULT_ACK moves up to it.
 
-A write of RESULT_RESEND = s takes effect when the frame being sent, if any, has
-left. Sending then continues from s, or from RESULT_ACK when s is before it. When s
-has not been built yet, the card waits for it. A frame sent again is identical byte
-for byte to its first copy, except for the destination address after a request from
-a new host address. The query leaves the drain state when RESULT_ACK has
-passed the end frame.
+A write of RESULT_RESEND = s takes effect once the drain has read the frame being
+sent, if any, from its frame store. Sending then continues from s, or from
+RESULT_ACK when s is before it. When s has not been built yet, the card waits for
+it. The frame being sent is the one that the drain reads from its store, which can
+follow the frame on the wire, so that frame can arrive twice. For example,
+RESULT_RESEND 3 and then 2, written while frame 1 is on the wire and the drain reads
+frame 2, give frames 2, 2 and 3 after frame 1. A write outside merge and drain is
+ignored, and the next drain starts from frame 0.
+
+A frame sent again is identical byte for byte to its first copy, except for the
+destination address after a request from a new host address. The query leaves the
+drain state when RESULT_ACK has passed the end frame.
 
 A full result frame takes 1,388 byte times on the wire with preamble, FCS and gap
 (11.1 us). Frame s + 3 can be built only after RESULT_ACK has passed frame s, so the
@@ -594,7 +600,8 @@ Address Name            Kind Reset         Meaning
 0x01B   LINK_B_FRAMES   RO   0             as half A
 0x020   RESULT_ACK      RW   0             bits 15:0 result frame acknowledgment,
                                            cleared at arm, a write before it refused
-0x021   RESULT_RESEND   WO                 bits 15:0 resend from this sequence number
+0x021   RESULT_RESEND   WO                 bits 15:0 resend from this sequence number,
+                                           a write outside merge and drain ignored
 0x022   RESULT_NEXT     RO   0             bits 15:0 result frames built
 0x023   RESULT_REFUSED  RO   0             RESULT_ACK writes refused, cleared at arm
 0x028   RESET_CONTROL   WO                 bits 5:0 domains to reset
@@ -884,7 +891,9 @@ order of records in the result            free. It depends on hash placement and
 resend written while a frame is sent      the frame runs to its last word. Sending then continues
                                           from the resend number, or from RESULT_ACK when that is
                                           later.
-two resends before the frame has left     the later one is taken.
+two resends while a frame is sent         the later one is taken once the drain has read the frame
+                                          being sent, which can be the frame after the one on the
+                                          wire, so that frame can arrive twice.
 RESULT_ACK past the frames received       the frames in between are skipped, because the send
                                           pointer moves up to RESULT_ACK. The host must write only
                                           the count of frames it has received in order.
@@ -1008,8 +1017,8 @@ QUERY_LIMIT, QUERY_TAG,    taken at once in every state and used from the next a
 QUERY_ORDER                running query keeps the copies of its arm (Query settings)
 RESULT_ACK                 takes effect at once in any state, unless it is before RESULT_ACK,
                            when it is refused. It is cleared at arm.
-RESULT_RESEND              takes effect when the frame being sent has left. It is of use
-                           only in merge and drain.
+RESULT_RESEND              takes effect once the drain has read the frame being sent. A
+                           write outside merge and drain is ignored.
 RESET_CONTROL              takes effect in any state. A link or SDRAM bit aborts an active
                            query with 0x40, 0x41 or 0x43, and a core bit ends it with 0x42
                            after the delay. A write with bits 5:0 zero does nothing.
