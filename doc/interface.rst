@@ -781,6 +781,11 @@ Bits    Field           Meaning
 31:24   second          bit position of the second flip
 ======= =============== ==========================================================
 
+The stored code word holds the data in its low bits and the check bits above them.
+It is 104 bits wide in the directory, 72 in the key store and the levels, 25 in the
+metadata and 39 in the row count store. A position at or past the width flips
+nothing, so a double flip with one such position acts as a single flip.
+
 A write while arm is set is ignored. A write that sets arm with engine 6 or 7, or
 with memory 9 to 15, stores the other fields and leaves arm clear. The flip lands on
 the first write of the chosen memory that is made four or more core cycles after the
