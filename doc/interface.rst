@@ -175,8 +175,8 @@ A valid header is a word of type 1 with a count from 1 to 8, or of type 2 with a
 count of 0. The receiver does not check the tag, which is checked in the core. A row
 frame's body is four words per row: ``key[63:32]``, ``key[31:0]``, ``value``,
 ``row_id``. An end frame's body is one word whose bits 15:0 hold the number of row
-frames the half sent in the query, with bits 31:16 zero. The CRC word is
-CRC-32/MPEG-2 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no
+frames the half sent in the query modulo 65,536, with bits 31:16 zero. The CRC word
+is CRC-32/MPEG-2 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no
 final inversion) over the header and body words, each word most significant bit
 first.
 
@@ -242,10 +242,11 @@ End of query
 
 The end frame enters the row FIFO behind the rows sent before it. The receiver
 compares the frame count it carries with the number of row frames accepted since
-training or since the previous accepted end frame, and a mismatch aborts the query
-with the protocol error 0x21. A query has ended when the end markers of both halves
-have passed all rows ahead of them through all six heap engines. A half can carry
-no rows in a query and then sends only its end frame, with a count of 0.
+training or since the previous accepted end frame, modulo 65,536, and a mismatch
+aborts the query with the protocol error 0x21. A query has ended when the end
+markers of both halves have passed all rows ahead of them through all six heap
+engines. A half can carry no rows in a query and then sends only its end frame, with
+a count of 0.
 
 Back channel
 ~~~~~~~~~~~~
