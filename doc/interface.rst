@@ -538,15 +538,17 @@ drain state when RESULT_ACK has passed the end frame.
 
 A full result frame takes 1,388 byte times on the wire with preamble, FCS and gap
 (11.1 us). Frame s + 3 can be built only after RESULT_ACK has passed frame s, so the
-line stays busy when the host's turnaround (from the end of frame s on the wire to
-its RESULT_ACK write) plus the time to build frame s + 3 is at most two frame times
-(22.2 us). Building a record takes 4 + 2f core cycles (0.75 us for 31 rows) after the
-engine has read it out.
+window holds the drain back when the host's turnaround (from the end of frame s on
+the wire to its RESULT_ACK write) is longer than the time the drain takes to build
+frames s + 1 and s + 2, less the time frame s takes to leave once it is built. A full
+frame passes into the transmit FIFO in 5.9 us (two words every three core cycles)
+and then takes 11.1 us on the wire, and the fastest build of a full frame is 12.8 us
+(f = 1, below), so a turnaround of up to 8.6 us never holds the drain back.
 
-With the line busy, the result rate is set by the record size. A frame of r records
-of f rows each is 20 + r(16 + 8f) bytes from the destination address, and 24 byte
-times more on the wire for FCS, preamble and gap, at 8 ns per byte time on the 1 Gb/s
-line. These are the rates when every record holds f rows:
+The line limits the result rate by the record size. A frame of r records of f rows
+each is 20 + r(16 + 8f) bytes from the destination address, and 24 byte times more
+on the wire for FCS, preamble and gap, at 8 ns per byte time on the 1 Gb/s line.
+These are the line limits when every record holds f rows:
 
 === ================= ============= ========= ======== ============ ==============
 f   Records per frame Payload bytes Wire time Frames/s Records/s    Result rows/s
@@ -561,9 +563,45 @@ f   Records per frame Payload bytes Wire time Frames/s Records/s    Result rows/
 
 The records per frame are ``floor(1,344 / (16 + 8f))``, since the payload header
 takes 6 of the 1,350 bytes. At f = 31 the 1,326 payload bytes use 97.2% of the wire
-time of the frame. The result rows leave at most at 14.2 M/s, a fifth of the 70.6 M
-rows/s that the link halves deliver, so a query whose groups keep many rows each can
-take longer to send than to receive.
+time of the frame.
+
+The read-out of the engines is slower than the line at every f, so it sets the rate
+that the card reaches. An engine reads a heap out in 12(N - 1) + 20 core cycles,
+whatever the heap's f, because it pops the root N times and each pop waits for its
+sift (Query offload card specification, Heap engine, Read-out). The drain writes a
+record of f rows into a frame in 4 + 2f cycles and takes the next beat only after
+that, so a record of f = N rows takes 12(N - 1) + max(20, 2N + 8) cycles. A frame
+adds up to 7 cycles for its header, and each heap of an engine that holds no group
+adds 5 cycles, less what the drain's write hides. These are the read-out limits when
+every record holds f = N rows, every heap holds a group and the host acknowledges
+at once:
+
+=== ================= ============ ==============
+f   Cycles per record Records/s    Result rows/s
+=== ================= ============ ==============
+1   20                4.38 M       4.38 M
+4   56                1.56 M       6.25 M
+8   108               810,000      6.48 M
+16  220               398,000      6.36 M
+30  416               210,000      6.31 M
+31  430               203,000      6.31 M
+=== ================= ============ ==============
+
+The cycle counts are derived from the RTL of b6c9c16 cycle by cycle. The top-level
+case rate_random (N = 8 and f = 8 in all of its 500 groups, run on b6c9c16 with
+``python3 scripts/run_tests.py --run-options +trace rate_random``) received its data
+frames of 16 records 19.83 us apart while the drain read one engine, which is
+807,000 records/s and 108.4 cycles per record with the header of each frame. Over
+the whole query they came 20.23 us apart (791,000 records/s), because an engine
+hands out its heaps in order after a clear, so its unused heaps come last in its
+read-out and add 2 to 3 us at each change of engine. In merge each pass reads the
+engines out at the same rates, and no record is built while a pass reads its
+fragments, sends them through the engines and clears them (1,026 cycles), so a merge
+sends its records in bursts at these rates and more slowly on average.
+
+The result rows leave at most at about 6.5 M/s, less than half of what the line
+carries and a tenth of the 70.6 M rows/s that the link halves deliver, so a query
+whose groups keep many rows each can take longer to send than to receive.
 
 Registers
 ---------

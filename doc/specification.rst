@@ -666,6 +666,16 @@ every bit, and are not sent. The engine sends a header beat (key, f and the row 
 read and corrected through the S4 registers of the probe) and then the f remaining
 entries, and the drain reverses them.
 
+The sift keeps a launched entry in its seven entry places whatever level it ends at,
+and a pop waits until the sift is empty, so pops are launched 12 cycles apart: eight
+cycles of wait from the launch, two for the root read, one for the beat and one for
+the launch. From the last launch of one heap to the first of the next the engine
+takes 20 cycles (eight of wait, four for the metadata, three for the key and the
+header beat, and five as for a pop), and it passes over a heap that is not valid in
+5 cycles. A heap is therefore read out in 12(N - 1) + 20 cycles, whatever its f,
+when the drain takes every beat at once. The header beat and each row beat wait
+while the beat before them is still held.
+
 Clear
 ~~~~~
 
