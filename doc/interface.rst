@@ -175,8 +175,8 @@ A valid header is a word of type 1 with a count from 1 to 8, or of type 2 with a
 count of 0. The receiver does not check the tag, which is checked in the core. A row
 frame's body is four words per row: ``key[63:32]``, ``key[31:0]``, ``value``,
 ``row_id``. An end frame's body is one word whose bits 15:0 hold the number of row
-frames the half sent in the query, with bits 31:16 zero. The CRC word is
-CRC-32/MPEG-2 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no
+frames the half sent in the query modulo 65,536, with bits 31:16 zero. The CRC word
+is CRC-32/MPEG-2 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no
 final inversion) over the header and body words, each word most significant bit
 first.
 
@@ -242,10 +242,11 @@ End of query
 
 The end frame enters the row FIFO behind the rows sent before it. The receiver
 compares the frame count it carries with the number of row frames accepted since
-training or since the previous accepted end frame, and a mismatch aborts the query
-with the protocol error 0x21. A query has ended when the end markers of both halves
-have passed all rows ahead of them through all six heap engines. A half can carry
-no rows in a query and then sends only its end frame, with a count of 0.
+training or since the previous accepted end frame, modulo 65,536, and a mismatch
+aborts the query with the protocol error 0x21. A query has ended when the end
+markers of both halves have passed all rows ahead of them through all six heap
+engines. A half can carry no rows in a query and then sends only its end frame, with
+a count of 0.
 
 Back channel
 ~~~~~~~~~~~~
@@ -253,8 +254,9 @@ Back channel
 Each half sends 64-bit words back to back on its back-channel pair, most
 significant bit first, from the end of the half's reset. One bit lasts two SCLK
 cycles. The data line changes on the falling edge of the back-channel clock and is
-sampled on the rising edge. The clock output stays low while the half is in reset
-or its forwarded clock is stopped.
+sampled on the rising edge. Both outputs are low while the half is in reset with its
+forwarded clock running, and keep their last level while the forwarded clock is
+stopped.
 
 ====== ============ ==================================================
 Bits   Field        Meaning
@@ -272,10 +274,14 @@ Bits   Field        Meaning
 ====== ============ ==================================================
 
 For example, the word with aligned set, replay count 1, limit 0x0020 and
-acknowledgment 0 is 0x5A500020000000E3. Every field is cumulative or idempotent, so
-a transmitter discards a word with a bad CRC-8 and keeps its last good values. The
-word in flight at a reset of the half is cut short, and the transmitter must hunt
-for the sync byte with a good CRC-8 again.
+acknowledgment 0 is 0x5A500020000000E3. While train is set, limit and ack carry no
+meaning, and a word with train set can still hold the values from before the
+training, for example after a core reset. The transmitter takes limit and ack from
+the first good word with train clear and aligned set, which carries a limit of 32
+and an ack of 0. Every field is cumulative or idempotent, so a transmitter discards
+a word with a bad CRC-8 and keeps its last good values. The word in flight at a
+reset of the half is cut short, and the transmitter must hunt for the sync byte with
+a good CRC-8 again.
 
 Source rules
 ~~~~~~~~~~~~
@@ -288,12 +294,12 @@ rule a transmitter that is still finishing its training when a query is armed an
 aborted does not see the abort, and sends a frame of the aborted query into the next
 one.
 
-After a reset the transmitter sends nothing until it sees the training request.
-It then sends training blocks and leaves training on the first good word with the
-request clear and the aligned flag set. It takes the replay count and the credit
-limit from that word, which carries an acknowledgment of 0. A reset of the
-transmitter stops its forwarded clock for at least 2 us, longer than the receiver's
-loss detection, so the receiver is held in reset and retrains when the clock returns.
+After a reset the transmitter sends nothing until it sees the training request. It
+then sends training blocks and leaves training on the first good word with the
+request clear and the aligned flag set, from which it takes the replay count, the
+credit limit and the acknowledgment. A reset of the transmitter stops its forwarded
+clock for at least 2 us, longer than the receiver's loss detection, so the receiver
+is held in reset and retrains when the clock returns.
 
 A back-channel word takes 0.85 us. The credit round trip is under 2 us, about nine
 full frames against the 32 frames of the credit limit.
@@ -310,7 +316,8 @@ MAC_HIGH (reset value 02:00:00:00:00:01), and the EtherType is 0x88B5.
 
 A received frame is accepted when it starts with any number of preamble bytes (0x55)
 and the SFD (0xD5) after RX_DV has been low, its FCS is good, RX_ER is not asserted
-in any of its bytes, it is at least 64 bytes long with the FCS, and the receive FIFO
+in any byte from the first preamble byte to the last FCS byte, it is at least 64
+bytes long with the FCS, and the receive FIFO
 (2,048 bytes) has room for it. There is no upper length limit, but only the first
 1,024 bytes are kept. A frame is a register request when its destination is the
 card's address or the broadcast address, its EtherType is 0x88B5 and its kind is
@@ -357,8 +364,9 @@ Offset  Bytes Field
 
 Operations are issued to the register bus one at a time, in the order of the
 request. The response repeats the operations with the read data filled in, and
-writes echo their data. The zero byte of an operation and any bytes after the last
-operation are ignored. The longest request is 14 + 6 + 64 x 8 = 532 bytes.
+writes echo their data. The zero byte of an operation is ignored, and the response
+repeats that byte as received. Any bytes after the last operation are ignored. The
+longest request is 14 + 6 + 64 x 8 = 532 bytes.
 
 A request is malformed when any of these holds:
 
@@ -515,24 +523,32 @@ frame s only while ``s < RESULT_ACK + 3`` and sends frame s when it has been bui
 and ``RESULT_ACK <= s < RESULT_ACK + 3``, in sequence order and each frame whole. A
 send pointer that falls behind RESULT_ACK moves up to it.
 
-A write of RESULT_RESEND = s takes effect when the frame being sent, if any, has
-left. Sending then continues from s, or from RESULT_ACK when s is before it. When s
-has not been built yet, the card waits for it. A frame sent again is identical byte
-for byte to its first copy, except for the destination address after a request from
-a new host address. The query leaves the drain state when RESULT_ACK has
-passed the end frame.
+A write of RESULT_RESEND = s takes effect once the drain has read the frame being
+sent, if any, from its frame store. Sending then continues from s, or from
+RESULT_ACK when s is before it. When s has not been built yet, the card waits for
+it. The frame being sent is the one that the drain reads from its store, which can
+follow the frame on the wire, so that frame can arrive twice. For example,
+RESULT_RESEND 3 and then 2, written while frame 1 is on the wire and the drain reads
+frame 2, give frames 2, 2 and 3 after frame 1. A write outside merge and drain is
+ignored, and the next drain starts from frame 0.
+
+A frame sent again is identical byte for byte to its first copy, except for the
+destination address after a request from a new host address. The query leaves the
+drain state when RESULT_ACK has passed the end frame.
 
 A full result frame takes 1,388 byte times on the wire with preamble, FCS and gap
 (11.1 us). Frame s + 3 can be built only after RESULT_ACK has passed frame s, so the
-line stays busy when the host's turnaround (from the end of frame s on the wire to
-its RESULT_ACK write) plus the time to build frame s + 3 is at most two frame times
-(22.2 us). Building a record takes 4 + 2f core cycles (0.75 us for 31 rows) after the
-engine has read it out.
+window holds the drain back when the host's turnaround (from the end of frame s on
+the wire to its RESULT_ACK write) is longer than the time the drain takes to build
+frames s + 1 and s + 2, less the time frame s takes to leave once it is built. A full
+frame passes into the transmit FIFO in 5.9 us (two words every three core cycles)
+and then takes 11.1 us on the wire, and the fastest build of a full frame is 12.8 us
+(f = 1, below), so a turnaround of up to 8.6 us never holds the drain back.
 
-With the line busy, the result rate is set by the record size. A frame of r records
-of f rows each is 20 + r(16 + 8f) bytes from the destination address, and 24 byte
-times more on the wire for FCS, preamble and gap, at 8 ns per byte time on the 1 Gb/s
-line. These are the rates when every record holds f rows:
+The line limits the result rate by the record size. A frame of r records of f rows
+each is 20 + r(16 + 8f) bytes from the destination address, and 24 byte times more
+on the wire for FCS, preamble and gap, at 8 ns per byte time on the 1 Gb/s line.
+These are the line limits when every record holds f rows:
 
 === ================= ============= ========= ======== ============ ==============
 f   Records per frame Payload bytes Wire time Frames/s Records/s    Result rows/s
@@ -547,9 +563,45 @@ f   Records per frame Payload bytes Wire time Frames/s Records/s    Result rows/
 
 The records per frame are ``floor(1,344 / (16 + 8f))``, since the payload header
 takes 6 of the 1,350 bytes. At f = 31 the 1,326 payload bytes use 97.2% of the wire
-time of the frame. The result rows leave at most at 14.2 M/s, a fifth of the 70.6 M
-rows/s that the link halves deliver, so a query whose groups keep many rows each can
-take longer to send than to receive.
+time of the frame.
+
+The read-out of the engines is slower than the line at every f, so it sets the rate
+that the card reaches. An engine reads a heap out in 12(N - 1) + 20 core cycles,
+whatever the heap's f, because it pops the root N times and each pop waits for its
+sift (Query offload card specification, Heap engine, Read-out). The drain writes a
+record of f rows into a frame in 4 + 2f cycles and takes the next beat only after
+that, so a record of f = N rows takes 12(N - 1) + max(20, 2N + 8) cycles. A frame
+adds up to 7 cycles for its header, and each heap of an engine that holds no group
+adds 5 cycles, less what the drain's write hides. These are the read-out limits when
+every record holds f = N rows, every heap holds a group and the host acknowledges
+at once:
+
+=== ================= ============ ==============
+f   Cycles per record Records/s    Result rows/s
+=== ================= ============ ==============
+1   20                4.38 M       4.38 M
+4   56                1.56 M       6.25 M
+8   108               810,000      6.48 M
+16  220               398,000      6.36 M
+30  416               210,000      6.31 M
+31  430               203,000      6.31 M
+=== ================= ============ ==============
+
+The cycle counts are derived from the RTL of b6c9c16 cycle by cycle. The top-level
+case rate_random (N = 8 and f = 8 in all of its 500 groups, run on b6c9c16 with
+``python3 scripts/run_tests.py --run-options +trace rate_random``) received its data
+frames of 16 records 19.83 us apart while the drain read one engine, which is
+807,000 records/s and 108.4 cycles per record with the header of each frame. Over
+the whole query they came 20.23 us apart (791,000 records/s), because an engine
+hands out its heaps in order after a clear, so its unused heaps come last in its
+read-out and add 2 to 3 us at each change of engine. In merge each pass reads the
+engines out at the same rates, and no record is built while a pass reads its
+fragments, sends them through the engines and clears them (1,026 cycles), so a merge
+sends its records in bursts at these rates and more slowly on average.
+
+The result rows leave at most at about 6.5 M/s, less than half of what the line
+carries and a tenth of the 70.6 M rows/s that the link halves deliver, so a query
+whose groups keep many rows each can take longer to send than to receive.
 
 Registers
 ---------
@@ -588,7 +640,8 @@ Address Name            Kind Reset         Meaning
 0x01B   LINK_B_FRAMES   RO   0             as half A
 0x020   RESULT_ACK      RW   0             bits 15:0 result frame acknowledgment,
                                            cleared at arm, a write before it refused
-0x021   RESULT_RESEND   WO                 bits 15:0 resend from this sequence number
+0x021   RESULT_RESEND   WO                 bits 15:0 resend from this sequence number,
+                                           a write outside merge and drain ignored
 0x022   RESULT_NEXT     RO   0             bits 15:0 result frames built
 0x023   RESULT_REFUSED  RO   0             RESULT_ACK writes refused, cleared at arm
 0x028   RESET_CONTROL   WO                 bits 5:0 domains to reset
@@ -768,6 +821,11 @@ Bits    Field           Meaning
 31:24   second          bit position of the second flip
 ======= =============== ==========================================================
 
+The stored code word holds the data in its low bits and the check bits above them.
+It is 104 bits wide in the directory, 72 in the key store and the levels, 25 in the
+metadata and 39 in the row count store. A position at or past the width flips
+nothing, so a double flip with one such position acts as a single flip.
+
 A write while arm is set is ignored. A write that sets arm with engine 6 or 7, or
 with memory 9 to 15, stores the other fields and leaves arm clear. The flip lands on
 the first write of the chosen memory that is made four or more core cycles after the
@@ -878,7 +936,9 @@ order of records in the result            free. It depends on hash placement and
 resend written while a frame is sent      the frame runs to its last word. Sending then continues
                                           from the resend number, or from RESULT_ACK when that is
                                           later.
-two resends before the frame has left     the later one is taken.
+two resends while a frame is sent         the later one is taken once the drain has read the frame
+                                          being sent, which can be the frame after the one on the
+                                          wire, so that frame can arrive twice.
 RESULT_ACK past the frames received       the frames in between are skipped, because the send
                                           pointer moves up to RESULT_ACK. The host must write only
                                           the count of frames it has received in order.
@@ -938,9 +998,14 @@ abort in armed or run                     the query moves to abort with the stat
                                           row FIFOs and the dispatcher are emptied, rows still sent
                                           for the query are dropped by the source rules, and no
                                           result frame is built.
-abort in merge or drain                   building stops and all frames are dropped. A frame that
-                                          has begun to leave is sent whole. No end frame follows,
-                                          and the state moves to done with the abort status.
+abort in merge or drain                   building stops and every frame that has not begun to leave
+                                          is dropped. A frame has begun to leave once the drain reads
+                                          it from its frame store, and it is sent whole. It can reach
+                                          the host after the response to an abort written by the
+                                          host, and it can be the end frame, which the host drops as
+                                          for an abort before RESULT_ACK passes the end frame. No end
+                                          frame is built after the abort, and the state moves to done
+                                          with the abort status.
 abort before RESULT_ACK passes end frame  the query is aborted, also after its end frame was sent.
                                           The host must drop the end frame it holds and take the
                                           status from QUERY_STATUS.
@@ -997,8 +1062,8 @@ QUERY_LIMIT, QUERY_TAG,    taken at once in every state and used from the next a
 QUERY_ORDER                running query keeps the copies of its arm (Query settings)
 RESULT_ACK                 takes effect at once in any state, unless it is before RESULT_ACK,
                            when it is refused. It is cleared at arm.
-RESULT_RESEND              takes effect when the frame being sent has left. It is of use
-                           only in merge and drain.
+RESULT_RESEND              takes effect once the drain has read the frame being sent. A
+                           write outside merge and drain is ignored.
 RESET_CONTROL              takes effect in any state. A link or SDRAM bit aborts an active
                            query with 0x40, 0x41 or 0x43, and a core bit ends it with 0x42
                            after the delay. A write with bits 5:0 zero does nothing.
