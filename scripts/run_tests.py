@@ -27,6 +27,9 @@ DOMAIN = r"(link_a|link_b|core|sdram|eth_rx|eth_tx)"
 # group record of the card: plain until the row count is built, counted after
 RECORDS_DEFAULT = "counted"
 
+# lines of rtl/ that the coverage run must hit, in percent
+COVERAGE_TARGET = 90
+
 # keyword: list of field patterns, or None for free text of one field or more
 KEYWORDS = {
     "set": None,
@@ -419,9 +422,11 @@ def line_coverage(work, names):
             covered = sum(1 for hits in points if hits)
             stream.write(f"{name} {covered} of {len(points)} lines {100.0 * covered / len(points):.1f} %\n")
     covered = sum(1 for hits in lines.values() if hits)
+    met = 100 * covered >= COVERAGE_TARGET * len(lines)
     print(f"coverage: {covered} of {len(lines)} lines of rtl/ hit, {100.0 * covered / len(lines):.1f} %, "
+          f"{'at or above' if met else 'below'} the target of {COVERAGE_TARGET} %, "
           f"per file in {os.path.relpath(report, ROOT)}")
-    return True
+    return met
 
 
 if __name__ == "__main__":
