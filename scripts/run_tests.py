@@ -36,6 +36,7 @@ KEYWORDS = {
     "gen": None,
     "rows": [r"\S+", r"\S+"],
     "known_miss": None,
+    "known_error": None,
     "status": [INTEGER, HEX],
     "timeout": [INTEGER],
     "deadline": [INTEGER],
@@ -95,6 +96,7 @@ class Case:
         self.generators = []
         self.statuses = {}
         self.known_miss = None
+        self.known_errors = []
         self.timeout = 300
         with open(path) as stream:
             for number, line in enumerate(stream, 1):
@@ -103,6 +105,8 @@ class Case:
             raise CaseError(f"{path}: no gen or rows line")
         if not self.sets:
             raise CaseError(f"{path}: no set line")
+        if (self.known_miss is None) != (not self.known_errors):
+            raise CaseError(f"{path}: a known_miss line needs its known_error lines, and they need it")
 
     def _line(self, where, fields):
         if not fields:
@@ -126,6 +130,8 @@ class Case:
             self.generators.append([os.path.join(os.path.dirname(self.path), name) for name in arguments])
         elif keyword == "known_miss":
             self.known_miss = " ".join(arguments)
+        elif keyword == "known_error":
+            self.known_errors.append(" ".join(arguments))
         elif keyword == "status":
             self.statuses[int(arguments[0])] = int(arguments[1], 16)
         elif keyword == "timeout":
@@ -240,10 +246,35 @@ def simulate(case, folder, log, simulator, binary, options=()):
     errors = [line for line in lines if "ERROR" in line]
     if code != 0 or not verdicts:
         raise CaseError(f"simulation exited with {code} without a verdict: {errors[0] if errors else last_lines(simulation_log, 2)}")
+    missed = False
     if not verdicts[-1].startswith("tb: PASS"):
-        raise CaseError(f"{verdicts[-1]}: {errors[0] if errors else ''}")
+        if not case.known_errors:
+            raise CaseError(f"{verdicts[-1]}: {errors[0] if errors else ''}")
+        excused(verdicts[-1], errors, case.known_errors)
+        missed = True
     figure = re.compile(r"[0-9.]+ M (rows|evictions)/s|[1-9][0-9]* evictions, [0-9]+ spill fragments")
-    return [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)]
+    return [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)], missed
+
+
+def excused(verdict, errors, known_errors):
+    """Raise unless the failing verdict counts exactly the known errors, each printed once."""
+    counted = re.fullmatch(r"tb: FAIL, (\d+) errors, at .*", verdict)
+    if not counted:
+        raise CaseError(f"verdict not understood: {verdict}")
+    printed = [" ".join(line.split("ERROR", 1)[1].split()) for line in errors]
+    unknown = list(printed)
+    absent = []
+    for message in known_errors:
+        if message in unknown:
+            unknown.remove(message)
+        else:
+            absent.append(message)
+    if unknown:
+        raise CaseError(f"{verdict}, beside the known miss: {unknown[0]}")
+    if absent:
+        raise CaseError(f"{verdict}, and the known error '{absent[0]}' did not occur")
+    if int(counted.group(1)) != len(known_errors):
+        raise CaseError(f"{verdict}, and only {len(known_errors)} of them are known errors")
 
 
 def compare(folder, log, records):
@@ -260,6 +291,7 @@ def compare(folder, log, records):
 
 
 def run_case(case, simulator, binary, work, options=(), records=RECORDS_DEFAULT):
+    """Return PASS, MISS (only the known errors, and the records match) or FAIL, with a detail."""
     folder = os.path.join(work, case.name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -267,13 +299,13 @@ def run_case(case, simulator, binary, work, options=(), records=RECORDS_DEFAULT)
     start = time.monotonic()
     try:
         prepare(case, folder, log, records)
-        figures = simulate(case, folder, log, simulator, binary, options)
+        figures, missed = simulate(case, folder, log, simulator, binary, options)
         compare(folder, log, records)
-        return True, ", ".join([f"{time.monotonic() - start:.0f} s"] + figures)
+        return "MISS" if missed else "PASS", ", ".join([f"{time.monotonic() - start:.0f} s"] + figures)
     except CaseError as error:
-        return False, f"{error} (log {os.path.relpath(log, ROOT)})"
+        return "FAIL", f"{error} (log {os.path.relpath(log, ROOT)})"
     except OSError as error:
-        return False, f"{error}"
+        return "FAIL", f"{error}"
 
 
 def sources(rtl_list):
@@ -368,19 +400,19 @@ def main():
                    for case in cases}
         for future in concurrent.futures.as_completed(futures):
             case = futures[future]
-            good, detail = future.result()
-            if case.known_miss is not None:
-                known += 1
-                if good:
-                    print(f"UNEXPECTED-PASS {case.name}: marked as a known miss ({case.known_miss}) but passed")
-                else:
-                    print(f"KNOWN-MISS {case.name}: {case.known_miss}")
-            elif good:
-                passed += 1
-                print(f"PASS {case.name} ({detail})")
-            else:
+            verdict, detail = future.result()
+            if verdict == "FAIL":
                 failed += 1
                 print(f"FAIL {case.name}: {detail}")
+            elif case.known_miss is not None:
+                known += 1
+                if verdict == "PASS":
+                    print(f"UNEXPECTED-PASS {case.name}: marked as a known miss ({case.known_miss}) but passed")
+                else:
+                    print(f"KNOWN-MISS {case.name}: {case.known_miss} ({detail})")
+            else:
+                passed += 1
+                print(f"PASS {case.name} ({detail})")
             sys.stdout.flush()
 
     if args.coverage and not line_coverage(work, [case.name for case in cases]):

@@ -154,6 +154,42 @@ class CaseFileTest(unittest.TestCase):
                 with self.assertRaises(module.CaseError, msg=bad):
                     module.Case(str(path))
 
+    def test_known_miss_needs_its_errors(self):
+        module = runner()
+        with tempfile.TemporaryDirectory() as name:
+            path = Path(name) / "miss.case"
+            path.write_text("set ci\ngen random\nknown_miss no byte with TX_ER\nknown_error frame cut\n")
+            self.assertEqual(module.Case(str(path)).known_errors, ["frame cut"])
+            for bad in ("known_miss no byte with TX_ER", "known_error frame cut"):
+                path.write_text(f"set ci\ngen random\n{bad}\n")
+                with self.assertRaises(module.CaseError, msg=bad):
+                    module.Case(str(path))
+
+
+class KnownMissTest(unittest.TestCase):
+    KNOWN = ["frame shorter than 64 bytes, cut without a byte with TX_ER",
+             "the frame on the wire was not cut by the lock loss"]
+    ERRORS = ["124786000 ps: host: ERROR frame shorter than 64 bytes, cut without a byte with TX_ER",
+              "126488000 ps: host: ERROR the frame on the wire was not cut by the lock loss"]
+
+    def test_exactly_the_known_errors_are_excused(self):
+        runner().excused("tb: FAIL, 2 errors, at 277.2 us", self.ERRORS, self.KNOWN)
+
+    def test_any_other_error_fails(self):
+        module = runner()
+        verdicts = (
+            ("tb: FAIL, 3 errors, at 277.2 us",
+             self.ERRORS + ["200000000 ps: host: ERROR register check after the query failed"]),
+            ("tb: FAIL, 2 errors, at 2000.0 us", self.ERRORS[:1] + ["tb: ERROR simulated time limit of 2000 us reached"]),
+            ("tb: FAIL, 1 errors, at 277.2 us", self.ERRORS[:1]),
+            ("tb: FAIL, 3 errors, at 277.2 us", self.ERRORS),
+            ("tb: FAIL, 2 errors, at 277.2 us", self.ERRORS[:1] * 2),
+            ("tb: FAIL at 277.2 us", self.ERRORS),
+        )
+        for verdict, errors in verdicts:
+            with self.assertRaises(module.CaseError, msg=f"{verdict} {errors}"):
+                module.excused(verdict, errors, self.KNOWN)
+
 
 if __name__ == "__main__":
     unittest.main()

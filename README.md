@@ -47,7 +47,7 @@ Outside CI:
 | make test-long | full-rate runs for the row rate, with and without evictions |
 | make test-evict-sweep | the row rate against the eviction rate, at N = 8 and 31 |
 | make test-overflow | the full spill store on the whole card with the SDRAM devices, at N = 8, 30 and 31 (each run at the guaranteed count takes well over an hour) |
-| make test-coverage | line coverage of rtl/ over the CI cases |
+| make test-coverage | line coverage of rtl/ over the CI cases, which fails below its target |
 | make test-icarus | the short cases in Icarus |
 | make test-gate | the smoke case on the synthesized netlist (Verilator, about 19 minutes) |
 | make model | Murphi models of the link protocol and the engine pipeline |
