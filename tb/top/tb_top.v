@@ -467,9 +467,18 @@ module tb_top;
         finish_run;
 
     // unknown control outputs, seen only by a four-state simulator
-    wire [14:0] control_outputs = {link_a_bc_data, link_b_bc_data, sdram_cke, sdram_cs_n, sdram_ras_n,
-                                   sdram_cas_n, sdram_we_n, sdram_dqm, rgmii_tx_ctl, mdio_mdc, phy_reset_n,
-                                   flash_cs_n};
+    // An unknown enable of mdio_io or reconfigure_n shows as x on the pin. The DQ enable is
+    // taken inside the card, because the SDRAM devices drive DQ too and leave it floating.
+`ifdef NO_INCLUDES
+    wire dq_output_enable = 1'b0;
+`else
+    wire dq_output_enable = dut.sdram_dq_output_enable;
+`endif
+
+    wire [38:0] control_outputs = {link_a_bc_clk, link_a_bc_data, link_b_bc_clk, link_b_bc_data, sdram_clk,
+                                   sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba,
+                                   sdram_a, sdram_dqm, dq_output_enable, rgmii_txc, rgmii_tx_ctl, mdio_mdc,
+                                   mdio_io, phy_reset_n, flash_clock, flash_cs_n, flash_mosi, reconfigure_n};
 
     // the first frame the card sends marks the end of its resets
     reg tx_ctl_low = 0;
@@ -480,7 +489,8 @@ module tb_top;
         tx_ctl_low = rgmii_tx_ctl === 1'b0;
     end
 
-    always @(posedge clk_osc or posedge rgmii_txc)
+    // reconfigure_n is also checked at every change, since the pulse checks compare it with 0 and 1 only
+    always @(posedge clk_osc or posedge rgmii_txc or reconfigure_n)
         if (card_responding && ^control_outputs === 1'bx) begin
             if (unknown_outputs == 0)
                 $display("%0t ps: tb: ERROR unknown control output %b", $time, control_outputs);

@@ -48,7 +48,7 @@ Outside CI:
 | make test-evict-sweep | the row rate against the eviction rate, at N = 8 and 31 |
 | make test-overflow | the full spill store on the whole card with the SDRAM devices, at N = 8, 30 and 31 (each run at the guaranteed count takes well over an hour) |
 | make test-coverage | line coverage of rtl/ over the CI cases, which fails below its target |
-| make test-icarus | the short cases in Icarus |
+| make test-icarus | the short cases in Icarus, which fail on an unknown level at any control output after the first frame the card sends |
 | make test-gate | the smoke case on the synthesized netlist (Verilator, about 19 minutes) |
 | make model | Murphi models of the link protocol and the engine pipeline |
 | make model-planted | the same models with planted protocol bugs, each of which must fail |
