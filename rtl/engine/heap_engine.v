@@ -209,8 +209,8 @@ module heap_engine (
     // free heap pool
 
     reg        pool_pop;
-    wire       pool_push;
-    wire [6:0] pool_push_heap;
+    reg        pool_push;
+    reg  [6:0] pool_push_heap;
     wire [6:0] pool_head;
     wire       pool_nonempty;
     wire       pool_ready;
@@ -1723,9 +1723,17 @@ module heap_engine (
                     evict_metadata[5:0], issue_place[2:0], taken_place[5:3]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // free pool pushes
-    assign pool_push = clearing && clear_count >= 11'd1 && clear_count <= 11'd128
-                    || evicting && evict_phase == EVICT_WRITE && evict_step == 6'd0;
-    assign pool_push_heap = clearing ? clear_count[6:0] - 7'd1 : evict_heap;
+    // Free pool pushes are made a cycle late from flops, so that the clear counter and the
+    // eviction state do not reach the pool's level adder in one cycle. A push decided in
+    // the cycle of a clear request is dropped, as the pool's own clear would drop it.
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            pool_push <= 1'b0;
+        else
+            pool_push <= !clear_start && (clearing && clear_count >= 11'd1 && clear_count <= 11'd128
+                                          || evicting && evict_phase == EVICT_WRITE && evict_step == 6'd0);
+
+    always @(posedge clock)
+        pool_push_heap <= clearing ? clear_count[6:0] - 7'd1 : evict_heap;
 
 endmodule
