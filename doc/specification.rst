@@ -1383,9 +1383,11 @@ result frame, and writes them into an ``async_fifo`` of 512 words of 35 bits. A 
 ``async_fifo`` of 16 x 1 carries one token per complete frame to clk_eth_tx. The
 transmit MAC starts a frame only when its token has arrived, so the longest frame
 (1,514 bytes, 379 words) is in the FIFO before its first byte leaves. It copies each
-word into a register and computes the CRC one stage after the byte is chosen. A word
-missing in mid-frame is sent with TX_ER, so the PHY corrupts the frame. The data and
-control pins leave through ODDRX1F on clk_eth_tx, and rgmii_txc through ODDRX1F on
+word into a register and computes the CRC one stage after the byte is chosen. Every
+word of a frame is in the FIFO before its token, so the word register is found empty
+in mid-frame only when the FIFO has been cleared under the MAC. The MAC then ends the
+frame at that byte, which it sends with TX_ER, as described for ``flush`` below. The
+data and control pins leave through ODDRX1F on clk_eth_tx, and rgmii_txc through ODDRX1F on
 clk_eth_tx with D0 = 1 and D1 = 0 followed by the fixed output delay (DELAYG) of its
 I/O cell, set to 80 steps. At the assumed step of 25 ps the TXC edges come 2 ns (90
 degrees) after the data. ``result_ready`` is low while the transmit path
@@ -1406,10 +1408,15 @@ MAC takes no token and no word, and a frame that it is sending ends with one byt
 with both TX_EN and TX_ER asserted, which puts TX_CTL high at the rising TXC edge
 and low at the falling edge. TX_EN is low from the next byte on. The PHY sends that
 byte as an error, so the partner drops the frame at any length. A frame whose first
-preamble byte has not been staged yet is dropped without a byte on the wire. After a
-core reset the MAC would otherwise go on sending the frame with TX_ER until new
-words arrive, send the start of the next frame as its tail and keep every later
-token one frame behind its data.
+preamble byte has not been staged yet is dropped without a byte on the wire. The
+flush also drops a word held from before the reset, which would otherwise start the
+next frame, and it cuts a frame in its padding or FCS, where the MAC needs no word.
+
+A core reset clears the transmit FIFOs at once, and ``flush`` follows up to three
+clk_eth_tx cycles later through ``tx_path_mac_sync``. A MAC that runs out of words in
+that time ends the frame at its first empty byte, and the flush then finds it between
+frames and sends nothing. The frame therefore ends with exactly one error byte,
+whichever of the two comes first.
 
 ``stop_eth_tx_n`` falls two oscillator cycles (80 ns) before the transmit reset, so
 the error byte has left the MAC before the reset reaches it, and the reset, still

@@ -132,13 +132,17 @@ module ethernet_tx_mac (
                         state <= DATA;
                 end
 
-                // an empty word register here breaks store and forward, so the byte
-                // goes out with TX_ER and the PHY corrupts the frame
+                // Every word of a frame is in the FIFO before its token, so an empty
+                // word register here means the FIFO was cleared under the MAC. The frame
+                // ends at once with one TX_ER byte, because the flush that follows the
+                // FIFO reset comes a few cycles later and would add a second one.
                 DATA: begin
                     stage_en <= 1'b1;
                     stage_byte <= data_byte;
                     if (underrun) begin
                         stage_er <= 1'b1;
+                        count <= 4'd0;
+                        state <= GAP;
                     end else begin
                         stage_crc <= 1'b1;
                         length <= length_next;

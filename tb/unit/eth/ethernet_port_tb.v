@@ -953,8 +953,9 @@ module ethernet_port_tb;
         fork
             send_result(1200, 13, 0);
             begin
+                // at this time the MAC runs out of words before its flush arrives
                 wait (host_in_frame);
-                #2000;
+                #2012;
                 cutting = 1'b1;
                 line_errors_before = line_errors;
                 pulse_reset(0);
@@ -963,7 +964,7 @@ module ethernet_port_tb;
         expect_no_frame(3000, "frame cut by a core reset is not received whole");
         cutting = 1'b0;
         check(card_bad == 3, "one frame cut by the core reset");
-        check(line_errors > line_errors_before, "frame cut by a core reset ends with TX_ER");
+        check(line_errors == line_errors_before + 1, "frame cut by a core reset ends with one TX_ER byte");
         line_errors_cut = line_errors_cut + line_errors - line_errors_before;
         operation_kind[0] = 0; operation_address[0] = 16'h002; operation_data[0] = 32'h0;
         predict(1);
