@@ -310,11 +310,11 @@ MAC_HIGH (reset value 02:00:00:00:00:01), and the EtherType is 0x88B5.
 
 A received frame is accepted when it starts with any number of preamble bytes (0x55)
 and the SFD (0xD5) after RX_DV has been low, its FCS is good, RX_ER is not asserted
-in any of its bytes, it is at least 64 bytes long with the FCS, and the receive FIFO
-(2,048 bytes) has room for it. There is no upper length limit, but only the first
-1,024 bytes are kept. A frame is a register request when its destination is the
-card's address or the broadcast address, its EtherType is 0x88B5 and its kind is
-0x01. Every other frame is dropped.
+in any of its bytes (preamble and SFD included), it is at least 64 bytes long with
+the FCS, and the receive FIFO (2,048 bytes) has room for it. There is no upper length
+limit, but only the first 1,024 bytes are kept. A frame is a register request when
+its destination is the card's address or the broadcast address, its EtherType is
+0x88B5 and its kind is 0x01. Every other frame is dropped.
 
 A transmitted frame has seven preamble bytes and the SFD, is padded with zero bytes
 to 60 bytes before the FCS, and is followed by at least 12 idle byte times. A frame

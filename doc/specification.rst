@@ -1350,12 +1350,13 @@ Receive
 
 The receive pins pass IDDRX1F on rgmii_rxc, which is used directly as clk_eth_rx. Q0
 is the rising-edge bit and holds the low nibble. The receive MAC on clk_eth_rx finds
-the SFD, checks and strips the FCS, drops runts and frames with RX_ER, packs bytes
-into words and writes them into an ``async_fifo`` of 512 words of 36 bits (2,048
-bytes). A frame that finds the FIFO full is ended with ``error`` on its last word and
-dropped. The frame filter in the core domain registers each FIFO word before its
-checks, drops each frame with ``error`` on its last word, and writes a register
-request into the request store.
+the SFD, checks and strips the FCS, drops runts and frames with RX_ER in any byte
+from the first preamble byte to the last FCS byte, packs bytes into words and writes
+them into an ``async_fifo`` of 512 words of 36 bits (2,048 bytes). A frame that
+finds the FIFO full is ended with ``error`` on its last word and dropped. The frame
+filter in the core domain registers each FIFO word before its checks, drops each
+frame with ``error`` on its last word, and writes a register request into the request
+store.
 
 Register requests
 ~~~~~~~~~~~~~~~~~

@@ -75,9 +75,14 @@ module ethernet_rx_mac (
             if (frame_start) begin
                 crc <= 32'hFFFFFFFF;
                 length <= 7'd0;
-                line_error <= 1'b0;
                 held_count <= 3'd0;
             end
+
+            // receive errors from the first preamble byte, seen in IDLE, to the last FCS byte
+            if (state == IDLE)
+                line_error <= rx_er;
+            else if (rx_dv)
+                line_error <= line_error | rx_er;
 
             case (state)
                 IDLE:
@@ -96,7 +101,6 @@ module ethernet_rx_mac (
                         crc <= crc_next;
                         if (!length[6])
                             length <= length + 1'b1;
-                        line_error <= line_error | rx_er;
                         held <= {held[23:0], rx_data};
                         if (held_count == 3'd4) begin
                             emit_valid <= 1'b1;
