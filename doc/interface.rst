@@ -665,8 +665,11 @@ RESET_CONTROL is at the end of the delay. A read of RESET_CAUSE takes the bits f
 the reset controller, which runs on the oscillator clock, and waits for them for up
 to 0.4 us. It returns every cause set before the take and clears those bits. A cause
 set in the oscillator cycle of the take or later stays set for the next read, so each
-cause is returned by exactly one read. When a core reset starts before a read has
-been answered, the taken bits are set again and the next read returns them as well.
+cause is returned by exactly one read. A core reset that starts before the response
+carrying a read has left the card loses that response, and the bits it took are set
+again, so the next read returns them as well. A cause can be returned by two reads
+when the core reset starts less than 0.26 us after the response has left, or while
+the response of a RESET_CAUSE read in a later request is still in the card.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -1089,7 +1092,7 @@ RESET_CAUSE read in a reset pulse         the RESET_CONTROL cause of a link half
 RESET_CAUSE read in the core reset delay  the core cause is not returned. It is set when the core
                                           reset starts, and the first read after the reset returns
                                           it.
-RESET_CAUSE read just before a core reset the taken causes are set again, so the next read returns
+RESET_CAUSE response lost in a core reset the taken causes are set again, so the next read returns
                                           them too.
 second core bit written in the delay      the delay starts again from the second write.
 requests in the core reset delay          executed as usual. A response still in the card when the

@@ -1376,6 +1376,16 @@ The processor also keeps the card address (``card_address``), a copy of
 executed. The frame filter, the response header and the drain use this copy, so a
 request that writes MAC_LOW and MAC_HIGH changes the address as a whole.
 
+The port tells the reset controller through ``cause_response_pending`` whether
+RESET_CAUSE bits that a request has taken are still in the card. The signal is a flop
+of the core clock. It rises with ``cause_clear_request`` and falls once the response
+of that request has been sent whole. The port counts the whole frames in the transmit
+path (tokens written less frame-sent events, cleared while the transmit path is
+down). The response is the last of them when it is queued, so it has left when as
+many frame-sent events have followed. A response lost in a transmit reset keeps the
+signal high until the next response has been sent, which is the stored one when the
+host retries.
+
 Transmit
 ~~~~~~~~
 
@@ -1623,9 +1633,20 @@ cycle, clears them in the same cycle, and raises the acknowledge. Causes that ar
 in that cycle or later are set after the clear, so they stay for the next read. The
 register file returns the taken bits two core cycles after it sees the acknowledge
 and drops the request, and the next RESET_CAUSE read waits until the acknowledge has
-fallen. A read takes about 0.2 us. When the core reset starts while the acknowledge
-is high, the controller sets the taken bits again, so a read cut by the core reset
-loses no cause, and one answered just before it can return a cause a second time. A
+fallen. A read takes about 0.2 us. The controller also keeps every taken bit in
+``lent_bits`` until the response that carries it has left the card, which it learns
+from ``cause_response_pending`` (Ethernet port, Register requests). ``lent_bits`` is
+cleared when that signal is low and no take is open. Every core reset sets the bits
+of ``lent_bits`` again, and no take starts while the core reset is requested, so a
+read cut by the core reset loses no cause. A cause can still be returned a second
+time in two cases. The first is a core reset that starts less than 0.26 us after the
+response has left, which is the time the release takes to reach ``lent_bits``: one
+clk_eth_tx cycle for the frame-sent toggle, three core cycles through its
+synchronizer and one for the flop of the port, three oscillator cycles through
+``response_pending_sync`` and one for ``lent_bits``, and one oscillator cycle from the
+request of the core reset to the reset (254 ns). The second is a core reset while the
+response of a RESET_CAUSE read in a later request is still in the card, because the
+bits of all requests in flight are kept together. A
 RESULT_ACK write whose value is before RESULT_ACK (the difference modulo 65,536 is
 32,768 or more) is refused and counted in RESULT_REFUSED. The drain therefore sees
 RESULT_ACK move only forward within a query, and it never sends a frame whose slot it
@@ -1731,6 +1752,8 @@ core         osc     RESET_CAUSE take     none, constant  reset_controller.v res
                      mask
 osc          core    RESET_CAUSE take     sync_bits       reset_controller.v resets.acknowledge_sync     11.43
                      acknowledge
+core         osc     RESET_CAUSE response sync_bits       reset_controller.v resets.                     11.43
+                     pending                                                 response_pending_sync
 osc          core    RESET_CAUSE taken    sync_bits, held reset_controller.v resets.cause_sync           11.43
                      bits                 while the
                                           acknowledge is

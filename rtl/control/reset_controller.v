@@ -17,6 +17,7 @@ module reset_controller #(
     input  wire        cause_clear_request,
     input  wire [23:0] cause_clear_mask,
     output wire        cause_clear_acknowledge,
+    input  wire        cause_response_pending,
     output wire [23:0] cause,
 
     output wire        core_cold,
@@ -200,10 +201,21 @@ module reset_controller #(
         .in(cause_clear_request), .out(clear_requested)
     );
 
-    wire take = clear_requested && !clear_acknowledge;
+    // No take while the core reset is requested, so that every take is covered by the
+    // give-back below.
+    wire take = clear_requested && !clear_acknowledge && !request[CORE];
 
-    // a core reset while a take is open can lose its read, so the bits are set again
-    wire give_back = clear_acknowledge && request[CORE];
+    // Taken bits are also kept in lent_bits until the response that carries them has
+    // left the card. A core reset before that loses the response, so it sets them again.
+    wire       response_pending;
+    reg [23:0] lent_bits;
+    sync_bits #(.WIDTH(1)) response_pending_sync (
+        .clock(clock_oscillator), .reset_n(power_up_reset_n),
+        .in(cause_response_pending), .out(response_pending)
+    );
+
+    wire lent_returned = !response_pending && !clear_requested && !clear_acknowledge;
+    wire give_back = request[CORE];
 
     integer domain;
     reg [23:0] cause_next;
@@ -213,7 +225,7 @@ module reset_controller #(
         if (take)
             cause_next = cause_next & ~cause_clear_mask;
         if (give_back)
-            cause_next = cause_next | taken_bits;
+            cause_next = cause_next | lent_bits;
         for (domain = 0; domain < 6; domain = domain + 1)
             if (control_arrived && control_domains[domain] && domain != CORE)
                 cause_next[4*domain + CAUSE_CONTROL] = 1'b1;
@@ -235,6 +247,7 @@ module reset_controller #(
         if (!power_up_done) begin
             cause_bits <= {6{4'd1 << CAUSE_POWER_UP}};
             taken_bits <= 24'd0;
+            lent_bits <= 24'd0;
             clear_acknowledge <= 1'b0;
             request_last <= 6'h3f;
             core_locked_last <= 1'b0;
@@ -249,6 +262,10 @@ module reset_controller #(
             end else if (!clear_requested) begin
                 clear_acknowledge <= 1'b0;
             end
+            if (take)
+                lent_bits <= lent_bits | (cause_bits & cause_clear_mask);
+            else if (lent_returned)
+                lent_bits <= 24'd0;
             request_last <= request;
             core_locked_last <= core_locked;
             eth_locked_last <= eth_locked;

@@ -49,6 +49,9 @@ module ethernet_port #(
     output wire        mdio_busy,
     output wire [15:0] mdio_read_data,
 
+    input  wire        cause_clear_request,
+    output reg         cause_response_pending,
+
     output wire        event_frame_received,
     output wire        event_frame_dropped,
     output wire        event_frame_sent
@@ -248,6 +251,46 @@ module ethernet_port #(
         .source_clock(clock_eth_tx), .source_pulse(frame_sent),
         .target_clock(clock_core), .target_pulse(event_frame_sent)
     );
+
+    // reset causes in flight
+    // A request that took RESET_CAUSE bits is followed until its response has been sent
+    // whole. The frames in the transmit path are counted, so the response is the last of
+    // those counted when it is queued. A response lost in a transmit reset is waited for
+    // again, because a retry sends it from the store.
+    reg [4:0] frames_queued;
+    reg [4:0] frames_ahead;
+    reg       cause_in_request;
+    reg       cause_queued;
+
+    wire frame_queued = token_write_valid && token_write_ready;
+    wire [4:0] frames_queued_next = frames_queued + {4'd0, frame_queued} - {4'd0, event_frame_sent};
+    wire cause_response_queued = response_done && cause_in_request;
+    wire cause_response_lost = cause_queued && !tx_path_up;
+    wire cause_response_sent = cause_queued && event_frame_sent && frames_ahead == 5'd1;
+
+    wire cause_in_request_next = cause_clear_request || cause_response_lost ||
+                                 (cause_in_request && !cause_response_queued);
+    wire cause_queued_next = cause_response_queued ||
+                             (cause_queued && !cause_response_lost && !cause_response_sent);
+
+    always @(posedge clock_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            frames_queued <= 5'd0;
+            frames_ahead <= 5'd0;
+            cause_in_request <= 1'b0;
+            cause_queued <= 1'b0;
+            cause_response_pending <= 1'b0;
+        end else begin
+            frames_queued <= tx_path_up ? frames_queued_next : 5'd0;
+            if (cause_response_queued)
+                frames_ahead <= frames_queued_next;
+            else if (cause_queued && event_frame_sent)
+                frames_ahead <= frames_ahead - 1'b1;
+            cause_in_request <= cause_in_request_next;
+            cause_queued <= cause_queued_next;
+            cause_response_pending <= cause_in_request_next || cause_queued_next;
+        end
+    end
 
     // transmit pins
     generate

@@ -91,6 +91,7 @@ module ethernet_port_tb;
         .mdio_start(mdio_start), .mdio_write(mdio_write), .mdio_phy(mdio_phy),
         .mdio_register(mdio_register), .mdio_write_data(mdio_write_data),
         .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
+        .cause_clear_request(1'b0), .cause_response_pending(),
         .event_frame_received(event_frame_received), .event_frame_dropped(event_frame_dropped),
         .event_frame_sent(event_frame_sent)
     );

@@ -40,7 +40,8 @@ module tb_control;
         .control_pulse(reset_pulse), .control_domains(reset_domains),
         .link_a_clock_present(link_a_clock_present), .link_b_clock_present(link_b_clock_present),
         .cause_clear_request(cause_clear_request), .cause_clear_mask(cause_clear_mask),
-        .cause_clear_acknowledge(cause_clear_acknowledge), .cause(reset_cause), .core_cold(core_cold),
+        .cause_clear_acknowledge(cause_clear_acknowledge), .cause_response_pending(1'b0),
+        .cause(reset_cause), .core_cold(core_cold),
         .reset_link_a_n(reset_link_a_n), .reset_link_b_n(reset_link_b_n), .reset_core_n(reset_core_n),
         .reset_sdram_n(reset_sdram_n), .reset_eth_rx_n(reset_eth_rx_n), .reset_eth_tx_n(reset_eth_tx_n)
     );

@@ -242,10 +242,11 @@ under eviction (9), and every other item of the known issues below.
    checks).
    The link model's L1 timing window cannot be forced from the pins.
 11. Weaknesses found and not fixed: A RESET_CAUSE read now waits up to about 0.4 us
-   and is exact, but a read answered just before a core reset can return a cause a
-   second time. The transmit path reset is taken on core edges, which the Ethernet
-   unit bench checks, but the race it closes cannot be shown in a zero-delay
-   simulation. A fault that sends the error byte of a transmit reset even before the
+   and is exact, but a cause can be returned a second time when a core reset starts
+   less than 0.26 us after the response carrying it has left the card, or while the
+   response of a RESET_CAUSE read in a later request is still in the card. The
+   transmit path reset is taken on core edges, which the Ethernet unit bench checks,
+   but the race it closes cannot be shown in a zero-delay simulation. A fault that sends the error byte of a transmit reset even before the
    first preamble byte is caught by no case, because every reset that cuts nothing
    finds the transmit MAC idle, and the case of a cut in the FCS depends on the reset
    latency to the byte. The link statistics cross by a handshake from a holding register whose routed delay
