@@ -1361,12 +1361,13 @@ Receive
 
 The receive pins pass IDDRX1F on rgmii_rxc, which is used directly as clk_eth_rx. Q0
 is the rising-edge bit and holds the low nibble. The receive MAC on clk_eth_rx finds
-the SFD, checks and strips the FCS, drops runts and frames with RX_ER, packs bytes
-into words and writes them into an ``async_fifo`` of 512 words of 36 bits (2,048
-bytes). A frame that finds the FIFO full is ended with ``error`` on its last word and
-dropped. The frame filter in the core domain registers each FIFO word before its
-checks, drops each frame with ``error`` on its last word, and writes a register
-request into the request store.
+the SFD, checks and strips the FCS, drops runts and frames with RX_ER in any byte
+from the first preamble byte to the last FCS byte, packs bytes into words and writes
+them into an ``async_fifo`` of 512 words of 36 bits (2,048 bytes). A frame that
+finds the FIFO full is ended with ``error`` on its last word and dropped. The frame
+filter in the core domain registers each FIFO word before its checks, drops each
+frame with ``error`` on its last word, and writes a register request into the request
+store.
 
 Register requests
 ~~~~~~~~~~~~~~~~~
@@ -1386,6 +1387,16 @@ The processor also keeps the card address (``card_address``), a copy of
 executed. The frame filter, the response header and the drain use this copy, so a
 request that writes MAC_LOW and MAC_HIGH changes the address as a whole.
 
+The port tells the reset controller through ``cause_response_pending`` whether
+RESET_CAUSE bits that a request has taken are still in the card. The signal is a flop
+of the core clock. It rises with ``cause_clear_request`` and falls once the response
+of that request has been sent whole. The port counts the whole frames in the transmit
+path (tokens written less frame-sent events, cleared while the transmit path is
+down). The response is the last of them when it is queued, so it has left when as
+many frame-sent events have followed. A response lost in a transmit reset keeps the
+signal high until the next response has been sent, which is the stored one when the
+host retries.
+
 Transmit
 ~~~~~~~~
 
@@ -1394,9 +1405,11 @@ result frame, and writes them into an ``async_fifo`` of 512 words of 35 bits. A 
 ``async_fifo`` of 16 x 1 carries one token per complete frame to clk_eth_tx. The
 transmit MAC starts a frame only when its token has arrived, so the longest frame
 (1,514 bytes, 379 words) is in the FIFO before its first byte leaves. It copies each
-word into a register and computes the CRC one stage after the byte is chosen. A word
-missing in mid-frame is sent with TX_ER, so the PHY corrupts the frame. The data and
-control pins leave through ODDRX1F on clk_eth_tx, and rgmii_txc through ODDRX1F on
+word into a register and computes the CRC one stage after the byte is chosen. Every
+word of a frame is in the FIFO before its token, so the word register is found empty
+in mid-frame only when the FIFO has been cleared under the MAC. The MAC then ends the
+frame at that byte, which it sends with TX_ER, as described for ``flush`` below. The
+data and control pins leave through ODDRX1F on clk_eth_tx, and rgmii_txc through ODDRX1F on
 clk_eth_tx with D0 = 1 and D1 = 0 followed by the fixed output delay (DELAYG) of its
 I/O cell, set to 80 steps. At the assumed step of 25 ps the TXC edges come 2 ns (90
 degrees) after the data. ``result_ready`` is low while the transmit path
@@ -1417,10 +1430,15 @@ MAC takes no token and no word, and a frame that it is sending ends with one byt
 with both TX_EN and TX_ER asserted, which puts TX_CTL high at the rising TXC edge
 and low at the falling edge. TX_EN is low from the next byte on. The PHY sends that
 byte as an error, so the partner drops the frame at any length. A frame whose first
-preamble byte has not been staged yet is dropped without a byte on the wire. After a
-core reset the MAC would otherwise go on sending the frame with TX_ER until new
-words arrive, send the start of the next frame as its tail and keep every later
-token one frame behind its data.
+preamble byte has not been staged yet is dropped without a byte on the wire. The
+flush also drops a word held from before the reset, which would otherwise start the
+next frame, and it cuts a frame in its padding or FCS, where the MAC needs no word.
+
+A core reset clears the transmit FIFOs at once, and ``flush`` follows up to three
+clk_eth_tx cycles later through ``tx_path_mac_sync``. A MAC that runs out of words in
+that time ends the frame at its first empty byte, and the flush then finds it between
+frames and sends nothing. The frame therefore ends with exactly one error byte,
+whichever of the two comes first.
 
 ``stop_eth_tx_n`` falls two oscillator cycles (80 ns) before the transmit reset, so
 the error byte has left the MAC before the reset reaches it, and the reset, still
@@ -1626,9 +1644,20 @@ cycle, clears them in the same cycle, and raises the acknowledge. Causes that ar
 in that cycle or later are set after the clear, so they stay for the next read. The
 register file returns the taken bits two core cycles after it sees the acknowledge
 and drops the request, and the next RESET_CAUSE read waits until the acknowledge has
-fallen. A read takes about 0.2 us. When the core reset starts while the acknowledge
-is high, the controller sets the taken bits again, so a read cut by the core reset
-loses no cause, and one answered just before it can return a cause a second time. A
+fallen. A read takes about 0.2 us. The controller also keeps every taken bit in
+``lent_bits`` until the response that carries it has left the card, which it learns
+from ``cause_response_pending`` (Ethernet port, Register requests). ``lent_bits`` is
+cleared when that signal is low and no take is open. Every core reset sets the bits
+of ``lent_bits`` again, and no take starts while the core reset is requested, so a
+read cut by the core reset loses no cause. A cause can still be returned a second
+time in two cases. The first is a core reset that starts less than 0.26 us after the
+response has left, which is the time the release takes to reach ``lent_bits``: one
+clk_eth_tx cycle for the frame-sent toggle, three core cycles through its
+synchronizer and one for the flop of the port, three oscillator cycles through
+``response_pending_sync`` and one for ``lent_bits``, and one oscillator cycle from the
+request of the core reset to the reset (254 ns). The second is a core reset while the
+response of a RESET_CAUSE read in a later request is still in the card, because the
+bits of all requests in flight are kept together. A
 RESULT_ACK write whose value is before RESULT_ACK (the difference modulo 65,536 is
 32,768 or more) is refused and counted in RESULT_REFUSED. The drain therefore sees
 RESULT_ACK move only forward within a query, and it never sends a frame whose slot it
@@ -1770,6 +1799,8 @@ R12 clk_osc           clk_core          power-up reset, into   sync_reset    res
                                         the core-side reset of
                                         the RESET_CONTROL
                                         event synchronizer
+R13 clk_core          clk_osc           RESET_CAUSE response   sync_bits     resets.response_pending_sync            11.43
+                                        pending
 E1  rgmii_rxc         clk_core          received words, write  async_fifo    ethernet.receive_fifo                   8.00
                                         pointer and write-side 512 x 36
                                         flag
