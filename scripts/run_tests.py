@@ -77,6 +77,9 @@ KEYWORDS = {
     "ack_cause": [INTEGER, INTEGER],
     "reconfigure_pulses": [INTEGER],
     "transmit_cut": [r"(preamble|data|fcs|none)"],
+    "core_cut": [INTEGER, TRIGGER, INTEGER, INTEGER],
+    "cause_cut": [INTEGER, INTEGER],
+    "rx_error": [INTEGER, r"[0-7]", INTEGER],
 }
 
 

@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 
 module pin_monitor #(
-    parameter MAX_CUTS = 8
+    parameter MAX_CUTS = 32
 ) (
     inout  wire        reconfigure_n,
     input  wire        flash_cs_n,
@@ -304,6 +304,49 @@ module pin_monitor #(
         end
     endfunction
 
+    // The last whole frames are kept, because a core reset drops every later copy of the
+    // frame it cuts, and an earlier copy is then the only one that gives its length.
+    localparam KEPT_FRAMES = 8;
+
+    reg [7:0] kept_bytes [0:KEPT_FRAMES*2048-1];
+    integer   kept_length [0:KEPT_FRAMES-1];
+    integer   kept_next = 0;
+    integer   kept_index;
+
+    initial
+        for (kept_index = 0; kept_index < KEPT_FRAMES; kept_index = kept_index + 1)
+            kept_length[kept_index] = 0;
+
+    task keep_frame(input integer length);
+        integer index;
+        begin
+            for (index = 0; index < length; index = index + 1)
+                kept_bytes[2048 * kept_next + index] = frame[index];
+            kept_length[kept_next] = length;
+            kept_next = (kept_next + 1) % KEPT_FRAMES;
+        end
+    endtask
+
+    task match_kept(input integer cut);
+        integer slot;
+        integer index;
+        reg     same;
+        begin
+            for (slot = 0; slot < KEPT_FRAMES; slot = slot + 1)
+                if (cut_index[cut] >= 26 && cut_index[cut] <= kept_length[slot]) begin
+                    same = 1;
+                    for (index = 0; index < cut_index[cut]; index = index + 1)
+                        if (kept_bytes[2048 * slot + index] != frame[index])
+                            same = 0;
+                    if (same) begin
+                        cut_frame_length[cut] = kept_length[slot];
+                        $display("%0t ps: pins: cut %0d is the head of an earlier whole frame of %0d bytes", $time,
+                                 cut, kept_length[slot]);
+                    end
+                end
+        end
+    endtask
+
     // a later whole copy of a cut frame gives its length, so a cut in the FCS can be told
     task match_copies(input integer length);
         integer cut;
@@ -346,6 +389,7 @@ module pin_monitor #(
                         cut_bytes[2048 * cuts + index] = frame[index];
                     cut_index[cuts] = error_index;
                     cut_frame_length[cuts] = -1;
+                    match_kept(cuts);
                 end
                 cuts = cuts + 1;
                 after_cut = 1;
@@ -358,6 +402,7 @@ module pin_monitor #(
                              frame_length, frame[22]);
                 after_cut = 0;
                 match_copies(frame_length);
+                keep_frame(frame_length);
             end
             frame_length = 0;
             error_index = -1;

@@ -2,7 +2,7 @@
 
 module rgmii_host #(
     parameter MAX_QUERIES = 256,
-    parameter MAX_EVENTS = 16,
+    parameter MAX_EVENTS = 128,
     parameter MAX_ACCESSES = 512,
     parameter MAX_RESULT_FRAMES = 8192
 ) (
@@ -174,6 +174,19 @@ module rgmii_host #(
     integer ack_cause_query [0:MAX_EVENTS-1];
     integer ack_cause_delay [0:MAX_EVENTS-1];
     reg     ack_cause_done [0:MAX_EVENTS-1];
+    integer core_cut_count;
+    integer core_cut_query [0:MAX_EVENTS-1];
+    integer core_cut_half [0:MAX_EVENTS-1];
+    integer core_cut_row [0:MAX_EVENTS-1];
+    integer core_cut_lead [0:MAX_EVENTS-1];
+    reg     core_cut_done [0:MAX_EVENTS-1];
+    integer cause_cut_count;
+    integer cause_cut_query [0:MAX_EVENTS-1];
+    integer cause_cut_lead [0:MAX_EVENTS-1];
+    integer rx_error_count;
+    integer rx_error_query [0:MAX_EVENTS-1];
+    integer rx_error_preamble [0:MAX_EVENTS-1];
+    integer rx_error_byte [0:MAX_EVENTS-1];
     integer check_count;
     integer check_query [0:MAX_EVENTS-1];
     reg [11:0] check_address [0:MAX_EVENTS-1];
@@ -280,6 +293,9 @@ module rgmii_host #(
             resend_pair_count = 0;
             retrain_count = 0;
             ack_cause_count = 0;
+            core_cut_count = 0;
+            cause_cut_count = 0;
+            rx_error_count = 0;
             check_count = 0;
             tail_us = 0;
             query_timeout = 4.0e9;
@@ -473,6 +489,38 @@ module rgmii_host #(
                     ack_cause_delay[ack_cause_count] = values[1];
                     ack_cause_done[ack_cause_count] = 0;
                     ack_cause_count = ack_cause_count + 1;
+                end else if (item == "core_cut") begin
+                    count = $fscanf(file, "%d %s %d %d", values[0], name, values[1], values[2]);
+                    if (count != 4 || values[2] < 0 || core_cut_count == MAX_EVENTS) begin
+                        $display("host: ERROR malformed core_cut line or more than %0d in %0s", MAX_EVENTS, path);
+                        $finish;
+                    end
+                    core_cut_query[core_cut_count] = values[0];
+                    core_cut_half[core_cut_count] = trigger_source(name);
+                    core_cut_row[core_cut_count] = values[1];
+                    core_cut_lead[core_cut_count] = values[2];
+                    core_cut_done[core_cut_count] = 0;
+                    core_cut_count = core_cut_count + 1;
+                end else if (item == "cause_cut") begin
+                    count = $fscanf(file, "%d %d", values[0], values[1]);
+                    if (count != 2 || values[1] < 0 || values[1] > 20000 || cause_cut_count == MAX_EVENTS) begin
+                        $display("host: ERROR malformed cause_cut line or more than %0d in %0s", MAX_EVENTS, path);
+                        $finish;
+                    end
+                    cause_cut_query[cause_cut_count] = values[0];
+                    cause_cut_lead[cause_cut_count] = values[1];
+                    cause_cut_count = cause_cut_count + 1;
+                end else if (item == "rx_error") begin
+                    count = $fscanf(file, "%d %d %d", values[0], values[1], values[2]);
+                    if (count != 3 || values[1] < 0 || values[1] > 7 || values[2] == 0 || values[2] < -4
+                            || rx_error_count == MAX_EVENTS) begin
+                        $display("host: ERROR malformed rx_error line or more than %0d in %0s", MAX_EVENTS, path);
+                        $finish;
+                    end
+                    rx_error_query[rx_error_count] = values[0];
+                    rx_error_preamble[rx_error_count] = values[1];
+                    rx_error_byte[rx_error_count] = values[2];
+                    rx_error_count = rx_error_count + 1;
                 end else if (item == "cause_race") begin
                     count = $fscanf(file, "%d", values[0]);
                     cause_race_query[cause_race_count] = values[0];
@@ -561,6 +609,12 @@ module rgmii_host #(
     reg       wire_busy;
     integer   wire_gap;
     real      wire_done_time;
+    real      wire_start_time;
+
+    // preamble length and the byte sent with RX_ER (from 1, negative from the FCS end)
+    integer   wire_preamble;
+    integer   marked_byte;
+    integer   wire_error;
 
     reg [7:0] payload [0:1599];
 
@@ -602,6 +656,12 @@ module rgmii_host #(
             for (index = 0; index < 4; index = index + 1)
                 wire_byte[8 + frame_length + index] = crc[8 * index +: 8];
             wire_length = 8 + frame_length + 4;
+
+            // shorter preamble
+            for (index = 0; index < wire_length - 7 + wire_preamble; index = index + 1)
+                wire_byte[index] = wire_byte[index + 7 - wire_preamble];
+            wire_length = wire_length - 7 + wire_preamble;
+            wire_error = marked_byte > 0 ? marked_byte - 1 : marked_byte < 0 ? wire_length + marked_byte : -1;
             if (trace)
                 $display("%0t ps: host: frame out, request %0d, %0d operations", $time, {payload[2], payload[3]},
                          payload[5]);
@@ -630,6 +690,7 @@ module rgmii_host #(
     real    quarter;
     reg [7:0] line_byte;
     reg     line_valid;
+    reg     line_error;
     initial begin
         rgmii_rxc = 0;
         rgmii_rx_ctl = 0;
@@ -637,15 +698,21 @@ module rgmii_host #(
         wire_start = 0;
         wire_busy = 0;
         wire_gap = 0;
+        wire_start_time = 0.0;
+        wire_preamble = 7;
+        marked_byte = 0;
+        wire_error = -1;
         edge_time = 0.0;
         #1;
         forever begin
             line_valid = 0;
+            line_error = 0;
             line_byte = 8'h00;
             if (wire_gap > 0) begin
                 wire_gap = wire_gap - 1;
             end else if (wire_busy) begin
                 line_valid = 1;
+                line_error = wire_index == wire_error;
                 line_byte = wire_byte[wire_index];
                 wire_index = wire_index + 1;
                 if (wire_index == wire_length) begin
@@ -655,8 +722,10 @@ module rgmii_host #(
             end else if (wire_start) begin
                 wire_start = 0;
                 wire_busy = 1;
+                wire_start_time = $realtime;
                 wire_index = 1;
                 line_valid = 1;
+                line_error = wire_error == 0;
                 line_byte = wire_byte[0];
             end
 
@@ -669,7 +738,7 @@ module rgmii_host #(
             edge_time = edge_time + quarter;
             #(edge_time - $realtime);
             rgmii_rxd = line_byte[7:4];
-            rgmii_rx_ctl = line_valid;
+            rgmii_rx_ctl = line_valid && !line_error;
             edge_time = edge_time + quarter;
             #(edge_time - $realtime);
             rgmii_rxc = 0;
@@ -735,6 +804,7 @@ module rgmii_host #(
     reg        transmit_reset;
     integer    frames_cut;
     integer    cuts_allowed;
+    reg [7:0]  cut_kind;
 
     task drop_cut_frame(input [8*48-1:0] message);
         integer index;
@@ -745,6 +815,7 @@ module rgmii_host #(
                 if (frame_byte[index] != (index == 7 ? 8'hD5 : 8'h55))
                     headless = 1;
             frames_cut = frames_cut + 1;
+            cut_kind = error_position > 22 ? frame_byte[22] : 8'h00;
             $display("%0t ps: host: %0s, %0d bytes", $time, message, frame_length);
             if (headless)
                 fail("cut frame from the card without preamble and SFD");
@@ -1423,6 +1494,147 @@ module rgmii_host #(
         end
     endtask
 
+    // The core bit of RESET_CONTROL, and RESULT_RESEND timed so that the frame it sends is on
+    // the wire when the core reset starts, 40.96 us after the write reached the card.
+    task core_cut(input integer event_index);
+        integer cut_before;
+        real due;
+        begin
+            core_cut_done[event_index] = 1;
+            cut_before = frames_cut;
+            transmit_reset = 1;
+            cuts_allowed = 1;
+            write_register(RESET_CONTROL, 32'h4);
+            due = wire_start_time + 40.96e6;
+            if (due - core_cut_lead[event_index] * 1000.0 < $realtime)
+                fail("the resend of a core cut is due before the reset write was answered");
+            else
+                #(due - core_cut_lead[event_index] * 1000.0 - $realtime);
+            $display("%0t ps: host: RESULT_RESEND %0d, %0d ns before the core reset is due", $time, acked,
+                     core_cut_lead[event_index]);
+
+            // the response may be lost in the reset, so it is not waited for
+            request_sequence = request_sequence + 1;
+            request_total = request_total + 1;
+            op_write[0] = 1;
+            op_address[0] = RESULT_RESEND;
+            op_data[0] = acked;
+            build_request(1, request_sequence);
+            send_payload(14);
+            #(due + 3.0e6 - $realtime);
+            reset_access(32'hC0DE0300 + event_index);
+            transmit_reset = 0;
+            requests_extra = requests_extra + 1;
+            if (frames_cut == cut_before)
+                fail("the core reset cut no frame on the wire");
+            else if (cut_kind != 8'h10)
+                fail("the core reset cut a frame other than a result data frame");
+        end
+    endtask
+
+    // A RESET_CAUSE read that reaches the card shortly before a core reset. Its response
+    // may be lost in the reset, and every cause must still be returned by exactly one read.
+    task cause_cut(input integer event_index);
+        reg [15:0] read_sequence;
+        reg [31:0] early;
+        reg [31:0] after;
+        reg [31:0] later;
+        reg        answered;
+        integer    retries;
+        real       due;
+        begin
+            transmit_reset = 1;
+            cuts_allowed = 1;
+            read_register(RESET_CAUSE, value);
+            write_register(RESET_CONTROL, 32'h10);
+            #(3.0e6);
+            retries = retry_total;
+            write_register(RESET_CONTROL, 32'h4);
+            due = wire_start_time + 40.96e6;
+            if (retry_total != retries)
+                fail("the core reset write of a cause cut was sent again, so its time is unknown");
+
+            request_sequence = request_sequence + 1;
+            request_total = request_total + 1;
+            read_sequence = request_sequence;
+            saved_sequence[0] = read_sequence;
+            saved_order[0] = 0;
+            op_write[0] = 0;
+            op_address[0] = RESET_CAUSE;
+            op_data[0] = 0;
+            build_request(1, read_sequence);
+            if (due - cause_cut_lead[event_index] * 1000.0 < $realtime)
+                fail("the RESET_CAUSE read of a cause cut is due before the reset write was answered");
+            else
+                #(due - cause_cut_lead[event_index] * 1000.0 - $realtime);
+            send_payload(14);
+            $display("%0t ps: host: RESET_CAUSE read %0d sent %0d ns before the core reset is due", $time,
+                     read_sequence, $rtoi((due - wire_start_time) / 1000.0));
+            #(due + 3.0e6 - $realtime);
+            reset_access(32'hC0DE0400 + event_index);
+            answered = saved_order[0] != 0;
+            early = saved_data[0];
+            saved_order[0] = 1;
+            read_register(RESET_CAUSE, after);
+            read_register(RESET_CAUSE, later);
+            transmit_reset = 0;
+            requests_extra = requests_extra + 1;
+
+            if (answered)
+                $display("%0t ps: host: RESET_CAUSE reads %06x before the reset, %06x and %06x after it", $time,
+                         early, after, later);
+            else
+                $display("%0t ps: host: RESET_CAUSE read before the reset unanswered, %06x and %06x after it",
+                         $time, after, later);
+            if (answered && early[10])
+                fail("a RESET_CAUSE read returned the core reset before it started");
+            if (!after[10])
+                fail("the core reset is missing from the first RESET_CAUSE read after it");
+            if (!after[18] && !(answered && early[18]))
+                fail("the Ethernet receive cause taken by a read cut by the core reset was lost");
+            if (after[18] && answered && early[18])
+                fail("the Ethernet receive cause was returned before and after the core reset");
+            if (later[18] || later[10])
+                fail("a RESET_CAUSE bit was returned by two reads");
+        end
+    endtask
+
+    // A request sent with RX_ER on one byte must be dropped, and the clean request after it
+    // answered at once.
+    task rx_error(input integer event_index);
+        reg [31:0] kept;
+        reg [15:0] marked_sequence;
+        reg        arrived;
+        integer    retries;
+        begin
+            read_register(SCRATCH, kept);
+            request_sequence = request_sequence + 1;
+            request_total = request_total + 1;
+            marked_sequence = request_sequence;
+            op_write[0] = 1;
+            op_address[0] = SCRATCH;
+            op_data[0] = kept ^ (32'h6E000000 + event_index + 1);
+            build_request(1, marked_sequence);
+            $display("%0t ps: host: request %0d with %0d preamble bytes and RX_ER on byte %0d", $time,
+                     marked_sequence, rx_error_preamble[event_index], rx_error_byte[event_index]);
+            wire_preamble = rx_error_preamble[event_index];
+            marked_byte = rx_error_byte[event_index];
+            send_payload(14);
+            wire_preamble = 7;
+            marked_byte = 0;
+            await_response(marked_sequence, 20.0e6, arrived);
+            if (arrived)
+                fail("a request with RX_ER on one of its bytes was answered");
+
+            retries = retry_total;
+            read_register(SCRATCH, value);
+            if (retry_total != retries)
+                fail("the clean request after a request with RX_ER was not answered at once");
+            if (value != kept)
+                fail("a request with RX_ER on one of its bytes wrote SCRATCH");
+        end
+    endtask
+
     // a lost response, retried from another source address
     task retry_moved(input integer query);
         reg [31:0] old_value;
@@ -1805,6 +2017,14 @@ module rgmii_host #(
             for (event_index = 0; event_index < moved_count; event_index = event_index + 1)
                 if (moved_query[event_index] == query)
                     retry_moved(query);
+            for (event_index = 0; event_index < cause_cut_count; event_index = event_index + 1)
+                if (cause_cut_query[event_index] == query) begin
+                    cause_cut(event_index);
+                    wait_idle_or_done;
+                end
+            for (event_index = 0; event_index < rx_error_count; event_index = event_index + 1)
+                if (rx_error_query[event_index] == query)
+                    rx_error(event_index);
 
             // writes, reads and waits in the order of the case file
             for (event_index = 0; event_index < write_count; event_index = event_index + 1)
@@ -1998,6 +2218,9 @@ module rgmii_host #(
             for (event_index = 0; event_index < ack_cause_count; event_index = event_index + 1)
                 if (ack_cause_query[event_index] == query && !ack_cause_done[event_index])
                     fail("CRC burst behind the final RESULT_ACK never ran");
+            for (event_index = 0; event_index < core_cut_count; event_index = event_index + 1)
+                if (core_cut_query[event_index] == query && !core_cut_done[event_index])
+                    fail("core cut never ran");
 
             for (event_index = 0; event_index < check_count; event_index = event_index + 1)
                 if (check_query[event_index] == query) begin
@@ -2040,6 +2263,9 @@ module rgmii_host #(
                     waiting_for_wire = 1;
             for (index = 0; index < retrain_count; index = index + 1)
                 if (retrain_query[index] == query && !retrain_done[index] && retrain_half[index] == 3)
+                    waiting_for_wire = 1;
+            for (index = 0; index < core_cut_count; index = index + 1)
+                if (core_cut_query[index] == query && !core_cut_done[index] && core_cut_half[index] == 3)
                     waiting_for_wire = 1;
         end
     endfunction
@@ -2105,6 +2331,10 @@ module rgmii_host #(
                 if (retrain_query[index] == query && !retrain_done[index]
                         && reached(query, retrain_half[index], retrain_row[index]))
                     retrain_counters(index);
+            for (index = 0; index < core_cut_count; index = index + 1)
+                if (core_cut_query[index] == query && !core_cut_done[index]
+                        && reached(query, core_cut_half[index], core_cut_row[index]))
+                    core_cut(index);
             for (index = 0; index < ack_back_count; index = index + 1)
                 if (ack_back_query[index] == query && !ack_back_done[index] && acked >= ack_back_frames[index]) begin
                     ack_back_done[index] = 1;
@@ -2132,6 +2362,7 @@ module rgmii_host #(
         watch_answered = 0;
         transmit_reset = 0;
         frames_cut = 0;
+        cut_kind = 8'h00;
         cuts_allowed = 0;
         cause_trigger = 0;
         ack_cause_armed = 0;
