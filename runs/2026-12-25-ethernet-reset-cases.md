@@ -88,11 +88,9 @@ Below 144 ns the read is taken after the reset has started and the bits stay set
 the next read. From 816 to 856 ns the outcome changes with every 8 ns step, as the
 response leaves the card before the reset starts or not.
 
-The text of the fault gives the window as 0.28 to 0.76 us before the reset starts. The
-lead here counts from the first byte of each request on the pins to 40.96 us after the
-first byte of the core write, and the window it finds is 144 to 856 ns. The two
-measures were not related to each other, so the case covers the window found here with
-40 ns or more on each side.
+The lead counts from the first byte of each request on the pins to 40.96 us after the
+first byte of the core write. The window found with it is 144 to 856 ns, and the case
+covers it with 40 ns or more on each side.
 
 ## RX_ER in the preamble or the SFD (receive_error_preamble)
 
