@@ -720,9 +720,12 @@ to 0.4 us. It returns every cause set before the take and clears those bits. A c
 set in the oscillator cycle of the take or later stays set for the next read, so each
 cause is returned by exactly one read. A core reset that starts before the response
 carrying a read has left the card loses that response, and the bits it took are set
-again, so the next read returns them as well. A cause can be returned by two reads
-when the core reset starts less than 0.26 us after the response has left, or while
-the response of a RESET_CAUSE read in a later request is still in the card.
+again, so the next read returns them as well. A read made during the delay of a core
+reset asked for by RESET_CONTROL returns 0 and takes nothing, so the first read after
+the reset returns every cause. After a lock loss of PLL 1, whose core reset has no
+delay, a cause can be returned by two reads when the reset starts less than 0.26 us
+after the response has left, or while the response of a RESET_CAUSE read in a later
+request is still in the card.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -1154,9 +1157,9 @@ Case                                      Outcome
 RESET_CAUSE read in a reset pulse         the RESET_CONTROL cause of a link half, the SDRAM or an
                                           Ethernet domain is returned, because it is set when the
                                           pulse starts.
-RESET_CAUSE read in the core reset delay  the core cause is not returned. It is set when the core
-                                          reset starts, and the first read after the reset returns
-                                          it.
+RESET_CAUSE read in the core reset delay  it returns 0 and takes nothing. The core cause is set
+                                          when the core reset starts, and the first read after the
+                                          reset returns it with every other cause.
 RESET_CAUSE response lost in a core reset the taken causes are set again, so the next read returns
                                           them too.
 second core bit written in the delay      the delay starts again from the second write.

@@ -1649,15 +1649,19 @@ fallen. A read takes about 0.2 us. The controller also keeps every taken bit in
 from ``cause_response_pending`` (Ethernet port, Register requests). ``lent_bits`` is
 cleared when that signal is low and no take is open. Every core reset sets the bits
 of ``lent_bits`` again, and no take starts while the core reset is requested, so a
-read cut by the core reset loses no cause. A cause can still be returned a second
-time in two cases. The first is a core reset that starts less than 0.26 us after the
-response has left, which is the time the release takes to reach ``lent_bits``: one
-clk_eth_tx cycle for the frame-sent toggle, three core cycles through its
-synchronizer and one for the flop of the port, three oscillator cycles through
-``response_pending_sync`` and one for ``lent_bits``, and one oscillator cycle from the
-request of the core reset to the reset (254 ns). The second is a core reset while the
-response of a RESET_CAUSE read in a later request is still in the card, because the
-bits of all requests in flight are kept together. A
+read cut by the core reset loses no cause. During the delay of a core reset asked for
+by RESET_CONTROL the controller acknowledges a read with no bits and takes nothing,
+so its causes stay for the first read after the reset. Without this, a response that
+left the card less than 0.26 us before the reset would not yet have released
+``lent_bits`` (one clk_eth_tx cycle for the frame-sent toggle, three core cycles
+through its synchronizer and one for the flop of the port, three oscillator cycles
+through ``response_pending_sync`` and one for ``lent_bits``, and one oscillator cycle
+from the request of the core reset to the reset, 254 ns), and its causes would be
+returned twice. A core reset that is not asked for by RESET_CONTROL (a lock loss of
+PLL 1) has no delay, so a cause can still be returned twice when it starts less than
+0.26 us after the response has left, or while the response of a RESET_CAUSE read in a
+later request is still in the card, because the bits of all requests in flight are
+kept together. A
 RESULT_ACK write whose value is before RESULT_ACK (the difference modulo 65,536 is
 32,768 or more) is refused and counted in RESULT_REFUSED. The drain therefore sees
 RESULT_ACK move only forward within a query, and it never sends a frame whose slot it

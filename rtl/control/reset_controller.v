@@ -202,8 +202,12 @@ module reset_controller #(
     );
 
     // No take while the core reset is requested, so that every take is covered by the
-    // give-back below.
-    wire take = clear_requested && !clear_acknowledge && !request[CORE];
+    // give-back below. In the delay of a RESET_CONTROL core reset a read is answered
+    // with no cause and takes nothing, because its response could leave the card just
+    // before the reset, where the give-back could not tell that it had left.
+    wire open_request = clear_requested && !clear_acknowledge && !request[CORE];
+    wire take = open_request && !core_waiting;
+    wire decline = open_request && core_waiting;
 
     // Taken bits are also kept in lent_bits until the response that carries them has
     // left the card. A core reset before that loses the response, so it sets them again.
@@ -258,6 +262,9 @@ module reset_controller #(
             cause_bits <= cause_next;
             if (take) begin
                 taken_bits <= cause_bits & cause_clear_mask;
+                clear_acknowledge <= 1'b1;
+            end else if (decline) begin
+                taken_bits <= 24'd0;
                 clear_acknowledge <= 1'b1;
             end else if (!clear_requested) begin
                 clear_acknowledge <= 1'b0;

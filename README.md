@@ -243,10 +243,11 @@ under eviction (9), and every other item of the known issues below.
    cannot show the repair's write meeting a read (run record of the protocol model
    checks).
    The link model's L1 timing window cannot be forced from the pins.
-11. Weaknesses found and not fixed: A RESET_CAUSE read now waits up to about 0.4 us
-   and is exact, but a cause can be returned a second time when a core reset starts
-   less than 0.26 us after the response carrying it has left the card, or while the
-   response of a RESET_CAUSE read in a later request is still in the card. The
+11. Weaknesses found and not fixed: A RESET_CAUSE read waits up to about 0.4 us. After
+   a lock loss of PLL 1, whose core reset has no delay, a cause can be returned a
+   second time when the reset starts less than 0.26 us after the response carrying it
+   has left the card, or while the response of a RESET_CAUSE read in a later request
+   is still in the card; no case makes a lock loss in that window. The
    transmit path reset is taken on core edges, which the Ethernet unit bench checks,
    but the race it closes cannot be shown in a zero-delay simulation. A fault that sends the error byte of a transmit reset even before the
    first preamble byte is caught by no case, because every reset that cuts nothing
