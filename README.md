@@ -372,13 +372,3 @@ under eviction (9), and every other item of the known issues below.
    check assumes a row opened for every command; a row whose key word and count word
    both have errors may take two repairs; transmit_cut_fcs now cuts the first FCS byte,
    the latest that the oscillator phase of that case reaches.
-18. Three cases of the ci set fail on the current RTL, each on a fault that it was
-   written for (run record Ethernet and reset fault cases), so `make ci` fails until the
-   RTL is repaired. In core_reset_cut 7 of 26 core resets end the cut frame with two
-   bytes with TX_EN and TX_ER, because the transmit FIFOs are cleared two clk_eth_tx
-   cycles before the MAC flush and the MAC sends an underrun byte in between. In
-   reset_cause_cut a RESET_CAUSE read whose response a core reset loses takes the
-   Ethernet receive cause with it, at 87 of 99 leads from 144 to 856 ns, because the
-   taken bits are given back only until the register file has them. In
-   receive_error_preamble a request with RX_ER on a preamble byte or the SFD is answered
-   and executed, because the receive MAC looks at RX_ER only after the SFD.
