@@ -4,7 +4,8 @@ from itertools import chain
 
 from model.qoc import COUNT_MAX, LIMIT_MAX, ORDER_HIGHEST, ORDER_LOWEST, ROWS_PER_FRAME, QueryResult, Record
 
-HalfQuery = namedtuple("HalfQuery", "tag limit status frames order", defaults=(ORDER_HIGHEST,))
+# marks are (frame index, line) pairs of P and W lines, each written before its frame
+HalfQuery = namedtuple("HalfQuery", "tag limit status frames order marks", defaults=(ORDER_HIGHEST, ()))
 Query = namedtuple("Query", "tag limit status rows order", defaults=(ORDER_HIGHEST,))
 
 _HEX = re.compile(r"[0-9a-fA-F]+\Z")
@@ -43,7 +44,7 @@ def read_row_file(path):
     frame = []
     for where, fields in item_lines(path):
         item, arguments = fields[0], fields[1:]
-        expected = {"Q": 1, "N": 1, "O": 1, "S": 1, "R": 3, "F": 0, "E": 0}.get(item)
+        expected = {"Q": 1, "N": 1, "O": 1, "S": 1, "R": 3, "F": 0, "E": 0, "P": 1, "W": 0}.get(item)
         if expected is None:
             raise CaseError(f"{where}: unknown item '{item}'")
         if len(arguments) != expected:
@@ -52,7 +53,7 @@ def read_row_file(path):
             if query is not None:
                 raise CaseError(f"{where}: query 0x{query['tag']:02x} has no E")
             query = {"tag": hex_field(arguments[0], 2, where), "limit": None, "status": None,
-                     "order": None, "frames": [], "started": False}
+                     "order": None, "frames": [], "marks": [], "started": False}
             continue
         if query is None:
             raise CaseError(f"{where}: '{item}' outside a query")
@@ -82,11 +83,18 @@ def read_row_file(path):
         if frame and (item != "R" or len(frame) == ROWS_PER_FRAME):
             query["frames"].append(frame)
             frame = []
+        if item == "P":
+            if decimal_field(arguments[0], where) < 1:
+                raise CaseError(f"{where}: a pause needs a quiet time of 1 us or more")
+            query["marks"].append((len(query["frames"]), f"P {int(arguments[0])}"))
+        if item == "W":
+            query["marks"].append((len(query["frames"]), "W"))
         if item == "E":
             if query["limit"] is None:
                 raise CaseError(f"{where}: query 0x{query['tag']:02x} has no N line")
             order = ORDER_HIGHEST if query["order"] is None else query["order"]
-            queries.append(HalfQuery(query["tag"], query["limit"], query["status"], query["frames"], order))
+            queries.append(HalfQuery(query["tag"], query["limit"], query["status"], query["frames"], order,
+                                     tuple(query["marks"])))
             query = None
     if query is not None:
         raise CaseError(f"{path}: query 0x{query['tag']:02x} has no E")
@@ -114,12 +122,19 @@ def write_row_file(path, queries, comments=()):
             lines.append(f"O {query.order}")
         if query.status is not None:
             lines.append(f"S {query.status:02x}")
+        marks = {}
+        for index, line in query.marks:
+            if not 0 <= index <= len(query.frames):
+                raise ValueError(f"mark before frame {index} of {len(query.frames)}")
+            marks.setdefault(index, []).append(line)
         for index, frame in enumerate(query.frames):
             if not 1 <= len(frame) <= ROWS_PER_FRAME:
                 raise ValueError(f"frame of {len(frame)} rows")
+            lines += marks.get(index, [])
             lines += [f"R {key:016x} {value:08x} {row_id:08x}" for key, value, row_id in frame]
-            if len(frame) < ROWS_PER_FRAME and index < len(query.frames) - 1:
+            if len(frame) < ROWS_PER_FRAME and index < len(query.frames) - 1 and index + 1 not in marks:
                 lines.append("F")
+        lines += marks.get(len(query.frames), [])
         lines.append("E")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")

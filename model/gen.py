@@ -192,6 +192,55 @@ def evict_stream(rng, rows, limit, groups, period=100):
     return [_query(rng, limit or 8, rows_out)]
 
 
+FILL_NEW_GROUPS = 848
+PAUSE_QUIET_US = 20
+
+
+def filling(rng, rows, limit, groups, period=140, values="random"):
+    # New groups and three rows of each busy group fill every engine, and after a pause
+    # the busy heaps grow towards N while every period-th row is a new group. The rate
+    # window starts at the first frame after the pause.
+    busy_count = groups or 300
+    keys = _random_keys(rng, FILL_NEW_GROUPS + busy_count + rows // period)
+    if len(keys) != FILL_NEW_GROUPS + busy_count + rows // period:
+        raise ValueError("two groups drew the same key")
+    rng.shuffle(keys)
+    fill_new = keys[:FILL_NEW_GROUPS]
+    busy = keys[FILL_NEW_GROUPS:FILL_NEW_GROUPS + busy_count]
+    window_new = keys[FILL_NEW_GROUPS + busy_count:]
+    per_engine = [0] * qoc.ENGINES
+    for key in fill_new + busy:
+        per_engine[qoc.hash_fields(key).engine] += 1
+    if min(per_engine) < qoc.HEAPS_PER_ENGINE:
+        raise ValueError(f"the fill leaves an engine with {min(per_engine)} groups, not full")
+
+    # fill, the busy groups last so that their heaps are resident at the pause
+    fill = [(key, rng.getrandbits(32), rng.getrandbits(32)) for key in fill_new]
+    for _ in range(3):
+        rng.shuffle(busy)
+        fill += [(key, rng.getrandbits(32), rng.getrandbits(32)) for key in busy]
+    fill_halves = (fill[0::2], fill[1::2])
+
+    # window, new groups alternating between the halves and busy rows on the shorter half
+    halves = ([], [])
+    for index in range(rows):
+        if index % period == period - 1:
+            new = index // period
+            halves[new % 2].append((window_new[new], rng.getrandbits(32), rng.getrandbits(32)))
+            continue
+        value = qoc.MASK32 - index if values == "descending" else rng.getrandbits(32)
+        half = halves[0] if len(halves[0]) <= len(halves[1]) else halves[1]
+        half.append((rng.choice(busy), value, rng.getrandbits(32)))
+
+    frames = []
+    marks = []
+    for fill_half, half in zip(fill_halves, halves):
+        fill_frames = split_frames(fill_half)
+        frames.append(fill_frames + split_frames(half))
+        marks.append(((len(fill_frames), f"P {PAUSE_QUIET_US}"), (len(fill_frames), "W")))
+    return [(limit or 31, frames[0], frames[1], marks)]
+
+
 def spill_store_layout(groups):
     """Fragments per partition, each partition's tail chunk left with one fragment."""
     if groups < PARTITIONS:
@@ -318,6 +367,7 @@ PATTERNS = {
     "ties": (ties, "few values and row ids per group, with the extreme rows of both orders"),
     "revisit": (revisit, "groups visited in rounds of bursts, more than the engines hold, so each spills often"),
     "count-flip": (count_flip, "a hot group alone on engine 0, its first row followed by a gap"),
+    "filling": (filling, "every engine filled, a pause, then busy heaps growing while every period-th row is a new group"),
 }
 
 # patterns whose rows depend on the order of the query
@@ -325,7 +375,7 @@ ORDER_AWARE = {"hot", "rank-zero"}
 
 
 def partitions_used(queries):
-    keys = {row[0] for _, *halves in queries for half in halves for frame in half for row in frame}
+    keys = {row[0] for query in queries for half in query[1:3] for frame in half for row in frame}
     return len({qoc.hash_fields(key).partition for key in keys})
 
 
@@ -336,7 +386,10 @@ def main(argv=None):
     parser.add_argument("--rows", type=int, default=240, help="about this many rows in the case")
     parser.add_argument("--limit", type=int, help="N, 1 to 31 (the pattern chooses if omitted)")
     parser.add_argument("--groups", type=int, help="number of groups (the pattern chooses if omitted)")
-    parser.add_argument("--period", type=int, help="rows per cold row (evict pattern, default 100)")
+    parser.add_argument("--period", type=int,
+                        help="rows per cold or new row (evict pattern, default 100, filling pattern, default 140)")
+    parser.add_argument("--values", choices=("random", "descending"),
+                        help="values of the busy rows after the pause (filling pattern, default random)")
     parser.add_argument("--tag", type=lambda text: int(text, 16), default=0x01, help="first query tag, hex")
     parser.add_argument("--order", choices=sorted(ORDERS), default="highest", help="order of every query")
     parser.add_argument("--out", required=True, help="folder for half_a.rows and half_b.rows")
@@ -345,8 +398,10 @@ def main(argv=None):
         parser.error("--limit must be 1 to 31")
     if args.rows < 1 or (args.groups is not None and args.groups < 1):
         parser.error("--rows and --groups must be positive")
-    if args.period is not None and (args.period < 1 or args.pattern != "evict"):
-        parser.error("--period must be positive and is taken by the evict pattern only")
+    if args.period is not None and (args.period < 1 or args.pattern not in ("evict", "filling")):
+        parser.error("--period must be positive and is taken by the evict and filling patterns only")
+    if args.values is not None and args.pattern != "filling":
+        parser.error("--values is taken by the filling pattern only")
     if args.pattern == "spill-store" and args.groups is not None and args.groups < PARTITIONS:
         parser.error(f"spill-store needs at least {PARTITIONS} groups")
 
@@ -358,6 +413,8 @@ def main(argv=None):
         options["period"] = args.period
     if args.pattern in ORDER_AWARE:
         options["order"] = order
+    if args.values is not None:
+        options["values"] = args.values
     queries = function(rng, args.rows, args.limit, args.groups, **options)
 
     comment = f"generated by model/gen.py: {args.pattern} seed {args.seed} rows {args.rows}"
@@ -367,14 +424,18 @@ def main(argv=None):
         comment += f" groups {args.groups}"
     if args.period is not None:
         comment += f" period {args.period}"
+    if args.values is not None:
+        comment += f" values {args.values}"
     if order != qoc.ORDER_HIGHEST:
         comment += f" order {args.order}"
     os.makedirs(args.out, exist_ok=True)
+    # a query may carry the marks of each half as a fourth item
     for half in (0, 1):
-        half_queries = [HalfQuery((args.tag + index) & 0xFF, limit, None, frames[half], order)
-                        for index, (limit, *frames) in enumerate(queries)]
+        half_queries = [HalfQuery((args.tag + index) & 0xFF, query[0], None, query[1 + half], order,
+                                  query[3][half] if len(query) > 3 else ())
+                        for index, query in enumerate(queries)]
         write_row_file(os.path.join(args.out, ("half_a.rows", "half_b.rows")[half]), half_queries, [comment])
-    total = sum(len(frame) for _, *frames in queries for half in frames for frame in half)
+    total = sum(len(frame) for query in queries for half in query[1:3] for frame in half)
     print(f"gen: {args.pattern}, {len(queries)} queries, {total} rows in {args.out}")
     if args.pattern == "spill-store":
         _, chunks = spill_store_layout(args.groups or PARTITIONS)

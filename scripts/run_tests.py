@@ -237,10 +237,11 @@ def simulate(case, folder, log, simulator, binary, options=()):
     errors = [line for line in lines if "ERROR" in line]
     if code != 0 or not verdicts:
         raise CaseError(f"simulation exited with {code} without a verdict: {errors[0] if errors else last_lines(simulation_log, 2)}")
-    if not verdicts[-1].startswith("tb: PASS"):
-        raise CaseError(f"{verdicts[-1]}: {errors[0] if errors else ''}")
     figure = re.compile(r"[0-9.]+ M (rows|evictions)/s|[1-9][0-9]* evictions, [0-9]+ spill fragments")
-    return [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)]
+    figures = [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)]
+    if not verdicts[-1].startswith("tb: PASS"):
+        raise CaseError(f"{verdicts[-1]}: {errors[0] if errors else ''} ({', '.join(figures)})")
+    return figures
 
 
 def compare(folder, log, records):
@@ -369,9 +370,9 @@ def main():
             if case.known_miss is not None:
                 known += 1
                 if good:
-                    print(f"UNEXPECTED-PASS {case.name}: marked as a known miss ({case.known_miss}) but passed")
+                    print(f"UNEXPECTED-PASS {case.name}: marked as a known miss ({case.known_miss}) but passed ({detail})")
                 else:
-                    print(f"KNOWN-MISS {case.name}: {case.known_miss}")
+                    print(f"KNOWN-MISS {case.name}: {case.known_miss}: {detail}")
             elif good:
                 passed += 1
                 print(f"PASS {case.name} ({detail})")

@@ -14,12 +14,20 @@ module link_transmitter #(
 
     input  wire [31:0] queries_released,
     input  wire [31:0] queries_finished,
+    input  wire [31:0] pauses_released,
     input  wire        report,
     output reg  [31:0] sent_query,
     output reg  [31:0] sent_rows,
     output reg  [31:0] rows_total,
     output reg  [63:0] first_row_ps,
     output reg  [63:0] last_row_ps,
+    output reg  [63:0] last_row_end_ps,
+    output reg  [31:0] pause_number,
+    output reg  [31:0] pause_quiet_us,
+    output reg  [63:0] window_first_ps,
+    output reg  [31:0] window_rows,
+    output reg         window_open,
+    output reg         window_marked,
     output reg  [31:0] errors
 );
 
@@ -36,6 +44,8 @@ module link_transmitter #(
     reg [3:0]  frame_rows [0:MAX_FRAMES-1];
     reg [15:0] frame_row_frames [0:MAX_FRAMES-1];
     reg [31:0] frame_query [0:MAX_FRAMES-1];
+    reg [15:0] frame_pause_us [0:MAX_FRAMES-1];
+    reg        frame_window [0:MAX_FRAMES-1];
     reg [7:0]  query_tag [0:MAX_QUERIES-1];
     reg [31:0] query_first_frame [0:MAX_QUERIES-1];
     reg [31:0] query_first_row [0:MAX_QUERIES-1];
@@ -105,6 +115,10 @@ module link_transmitter #(
     integer    lose_left;
     integer    garbage_left;
     integer    stall_left;
+    integer    pauses_passed;
+    integer    pause_frame;
+    reg        pause_due;
+    reg        window_armed;
 
     // frame being sent
     reg        in_frame;
@@ -114,6 +128,8 @@ module link_transmitter #(
     reg [15:0] frame_sequence;
     reg        frame_corrupt;
     reg        frame_lost;
+    reg        frame_first_time;
+    reg        row_frame_ending;
     reg [31:0] frame_crc;
     integer    training_word;
 
@@ -125,6 +141,7 @@ module link_transmitter #(
     integer    timeouts;
     integer    trainings;
     integer    words_sent;
+    integer    credit_wait_words;
 
     function [31:0] crc32_word(input [31:0] crc_in, input [31:0] word);
         integer bit_index;
@@ -186,6 +203,8 @@ module link_transmitter #(
         integer value;
         integer open_rows;
         integer query_row_frames;
+        integer pending_pause;
+        reg pending_window;
         reg query_open;
         begin
             path = 0;
@@ -209,6 +228,8 @@ module link_transmitter #(
             open_rows = 0;
             query_open = 0;
             query_row_frames = 0;
+            pending_pause = 0;
+            pending_window = 0;
             while ($fscanf(file, "%s", item) == 1) begin
                 if (row_total >= MAX_ROWS || frame_total >= MAX_FRAMES - 1 || query_total >= MAX_QUERIES - 1) begin
                     $display("link %0s: ERROR %0s is larger than the model's tables", HALF, path);
@@ -235,6 +256,10 @@ module link_transmitter #(
                         frame_type[frame_total] = 2'd1;
                         frame_first_row[frame_total] = row_total;
                         frame_query[frame_total] = query_total;
+                        frame_pause_us[frame_total] = pending_pause;
+                        frame_window[frame_total] = pending_window;
+                        pending_pause = 0;
+                        pending_window = 0;
                     end
                     open_rows = open_rows + 1;
                     row_total = row_total + 1;
@@ -244,7 +269,18 @@ module link_transmitter #(
                         query_row_frames = query_row_frames + 1;
                         open_rows = 0;
                     end
-                end else if (item == "F" || item == "E") begin
+                end else if (item == "F" || item == "E" || item == "P" || item == "W") begin
+                    if (item == "P") begin
+                        count = $fscanf(file, "%d", pending_pause);
+                        if (count != 1 || pending_pause < 1 || pending_pause > 65535 || !query_open) begin
+                            $display("link %0s: ERROR malformed pause after row %0d in %0s", HALF, row_total, path);
+                            $finish;
+                        end
+                    end
+                    if (item == "W") begin
+                        pending_window = 1;
+                        window_marked = 1;
+                    end
                     if (open_rows != 0) begin
                         frame_rows[frame_total] = open_rows;
                         frame_total = frame_total + 1;
@@ -257,6 +293,10 @@ module link_transmitter #(
                         frame_rows[frame_total] = 4'd0;
                         frame_row_frames[frame_total] = query_row_frames;
                         frame_query[frame_total] = query_total;
+                        frame_pause_us[frame_total] = pending_pause;
+                        frame_window[frame_total] = pending_window;
+                        pending_pause = 0;
+                        pending_window = 0;
                         frame_total = frame_total + 1;
                         query_total = query_total + 1;
                         query_open = 0;
@@ -494,9 +534,20 @@ module link_transmitter #(
                 lose_left = lose_left - 1;
                 frames_lost = frames_lost + 1;
             end
+            frame_first_time = first_time;
+            if (first_time && frame_type[file_index] == 2'd2)
+                window_open = 0;
             if (first_time) begin
                 frames_first = frames_first + 1;
+                if (frame_window[file_index])
+                    window_armed = 1;
                 if (frame_type[file_index] == 2'd1) begin
+                    if (window_armed && window_first_ps == 0) begin
+                        window_first_ps = $time;
+                        window_open = 1;
+                    end
+                    if (window_first_ps != 0)
+                        window_rows = window_rows + frame_rows[file_index];
                     if (rows_total == 0)
                         first_row_ps = $time;
                     sent_rows = sent_rows + frame_rows[file_index];
@@ -605,6 +656,19 @@ module link_transmitter #(
                             send_sequence = acked;
                     end
 
+                    // pause before the next frame, shown to the testbench once every frame is acknowledged
+                    pause_due = current_query < query_total && file_frame < query_first_frame[current_query + 1]
+                                && frame_pause_us[file_frame] != 0 && pause_frame != file_frame;
+                    if (pause_due && pauses_released > pauses_passed) begin
+                        pauses_passed = pauses_passed + 1;
+                        pause_frame = file_frame;
+                        pause_due = 0;
+                        $display("%0t ps: link %0s: pause %0d ended", $time, HALF, pauses_passed);
+                    end
+                    pause_number = (pause_due && next_sequence == acked && send_sequence == next_sequence)
+                                   ? pauses_passed + 1 : 0;
+                    pause_quiet_us = pause_due ? frame_pause_us[file_frame] : 0;
+
                     for (event_index = 0; event_index < garbage_count; event_index = event_index + 1)
                         if (!garbage_done[event_index] && sent_query == garbage_query[event_index]
                                 && sent_rows >= garbage_row[event_index]) begin
@@ -621,7 +685,7 @@ module link_transmitter #(
                     end else if (send_sequence != next_sequence) begin
                         start_frame(buffer_frame[send_sequence], send_sequence, 0);
                         send_sequence = send_sequence + 1;
-                    end else if (current_query < query_total && current_query < queries_released
+                    end else if (!pause_due && current_query < query_total && current_query < queries_released
                                  && bc_run && bc_tag == query_tag[current_query]
                                  && file_frame < query_first_frame[current_query + 1]
                                  && credit_available(limit, next_sequence)) begin
@@ -631,6 +695,10 @@ module link_transmitter #(
                         next_sequence = next_sequence + 1;
                         send_sequence = next_sequence;
                         file_frame = file_frame + 1;
+                    end else if (window_armed && !pause_due && current_query < query_total
+                                 && current_query < queries_released && bc_run && bc_tag == query_tag[current_query]
+                                 && file_frame < query_first_frame[current_query + 1]) begin
+                        credit_wait_words = credit_wait_words + 1;
                     end
 
                     // next query once every frame of this one is made or dropped
@@ -647,6 +715,7 @@ module link_transmitter #(
                     if (word_index == word_last) begin
                         word = frame_lost ? IDLE_WORD : frame_crc ^ (frame_corrupt ? 32'h00010000 : 32'h0);
                         in_frame = 0;
+                        row_frame_ending = frame_first_time && frame_type[frame_now] == 2'd1;
                         random_state = next_random(random_state);
                         if (stall_permille > 0 && random_state % 1000 < stall_permille) begin
                             random_state = next_random(random_state);
@@ -827,6 +896,20 @@ module link_transmitter #(
         rows_total = 0;
         first_row_ps = 0;
         last_row_ps = 0;
+        last_row_end_ps = 0;
+        pause_number = 0;
+        pause_quiet_us = 0;
+        pauses_passed = 0;
+        pause_frame = -1;
+        pause_due = 0;
+        window_armed = 0;
+        window_first_ps = 0;
+        window_rows = 0;
+        window_open = 0;
+        window_marked = 0;
+        credit_wait_words = 0;
+        frame_first_time = 0;
+        row_frame_ending = 0;
         for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1)
             lane_history[lane_index] = 0;
 
@@ -855,6 +938,10 @@ module link_transmitter #(
                     lane_bits[lane_index] = word[4 * lane_index + bit_index];
                 send_bit(lane_bits);
             end
+            if (row_frame_ending) begin
+                row_frame_ending = 0;
+                last_row_end_ps = $time;
+            end
         end
     end
 
@@ -863,6 +950,9 @@ module link_transmitter #(
                  HALF, frames_first, frames_replayed, frames_corrupted, frames_lost, timeouts, trainings, bc_good, bc_bad);
         $display("link %0s: query %0d, next sequence %0d, acknowledged %0d, limit %0d, run %0d, tag %02x, training %0d",
                  HALF, current_query, next_sequence, acked, limit, bc_run, bc_tag, training);
+        if (window_armed)
+            $display("link %0s: %0d rows in the rate window, %0d words (%0.1f us) waiting for credit", HALF,
+                     window_rows, credit_wait_words, credit_wait_words * 4.0 * NOMINAL_BIT_PS / 1.0e6);
     end
 
 endmodule

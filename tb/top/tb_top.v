@@ -50,6 +50,21 @@ module tb_top;
     wire [63:0] a_last_row;
     wire [63:0] b_first_row;
     wire [63:0] b_last_row;
+    wire [63:0] a_last_row_end;
+    wire [63:0] b_last_row_end;
+    wire [31:0] a_pause_number;
+    wire [31:0] b_pause_number;
+    wire [31:0] a_pause_quiet;
+    wire [31:0] b_pause_quiet;
+    wire [63:0] a_window_first;
+    wire [63:0] b_window_first;
+    wire [31:0] a_window_rows;
+    wire [31:0] b_window_rows;
+    wire        a_window_open;
+    wire        b_window_open;
+    wire        a_window_marked;
+    wire        b_window_marked;
+    reg  [31:0] pauses_released = 0;
     wire [31:0] a_errors;
     wire [31:0] b_errors;
     wire [31:0] host_errors;
@@ -195,12 +210,20 @@ module tb_top;
         .bc_data(link_a_bc_data),
         .queries_released(queries_released),
         .queries_finished(queries_finished),
+        .pauses_released(pauses_released),
         .report(report),
         .sent_query(a_sent_query),
         .sent_rows(a_sent_rows),
         .rows_total(a_rows_total),
         .first_row_ps(a_first_row),
         .last_row_ps(a_last_row),
+        .last_row_end_ps(a_last_row_end),
+        .pause_number(a_pause_number),
+        .pause_quiet_us(a_pause_quiet),
+        .window_first_ps(a_window_first),
+        .window_rows(a_window_rows),
+        .window_open(a_window_open),
+        .window_marked(a_window_marked),
         .errors(a_errors)
     );
 
@@ -211,12 +234,20 @@ module tb_top;
         .bc_data(link_b_bc_data),
         .queries_released(queries_released),
         .queries_finished(queries_finished),
+        .pauses_released(pauses_released),
         .report(report),
         .sent_query(b_sent_query),
         .sent_rows(b_sent_rows),
         .rows_total(b_rows_total),
         .first_row_ps(b_first_row),
         .last_row_ps(b_last_row),
+        .last_row_end_ps(b_last_row_end),
+        .pause_number(b_pause_number),
+        .pause_quiet_us(b_pause_quiet),
+        .window_first_ps(b_window_first),
+        .window_rows(b_window_rows),
+        .window_open(b_window_open),
+        .window_marked(b_window_marked),
         .errors(b_errors)
     );
 
@@ -286,6 +317,37 @@ module tb_top;
             release dut.link_a_crc_burst;
         end
 `endif
+
+    // pauses of the row files
+    // A pause ends once both halves wait at it with every frame acknowledged and the
+    // SDRAM devices have taken no write command for its quiet time. During the run the
+    // card writes only fragments there.
+    real last_write = 0.0;
+    real pause_since = 0.0;
+    real quiet_from;
+
+    always @(posedge board_clk)
+        if (board_cke && !board_cs_n && !board_cas_n && !board_we_n) begin
+            if (board_ras_n)
+                last_write = $realtime;
+            else
+                $display("%0t ps: tb: SDRAM mode register loaded", $time);
+        end
+
+    always @(posedge clk_osc)
+        if (a_pause_number != pauses_released + 1 || b_pause_number != pauses_released + 1) begin
+            pause_since = 0.0;
+        end else begin
+            if (pause_since == 0.0)
+                pause_since = $realtime;
+            quiet_from = (last_write > pause_since) ? last_write : pause_since;
+            if ($realtime - quiet_from >= a_pause_quiet * 1.0e6) begin
+                $display("%0t ps: tb: pause %0d ends, both halves waiting from %0.1f us, last SDRAM write at %0.1f us",
+                         $time, pauses_released + 1, pause_since / 1.0e6, last_write / 1.0e6);
+                pauses_released = pauses_released + 1;
+                pause_since = 0.0;
+            end
+        end
 
     // case settings for the card itself
     real    osc_ppm;
@@ -364,6 +426,8 @@ module tb_top;
     integer evictions_at_last_row = 0;
     integer fragments = 0;
     integer rows_at_first_eviction = 0;
+    integer evictions_at_window_start = -1;
+    integer evictions_at_window_end = 0;
     real    first_eviction = 0.0;
 
 `ifndef NO_INCLUDES
@@ -386,6 +450,16 @@ module tb_top;
     always @(a_last_row or b_last_row)
         evictions_at_last_row = evictions;
 
+    always @(a_window_first or b_window_first)
+        if (evictions_at_window_start < 0 && (a_window_first != 0 || b_window_first != 0)) begin
+            evictions_at_window_start = evictions;
+            $display("%0t ps: tb: rate window starts after %0d evictions and %0d fragments", $time, evictions,
+                     fragments);
+        end
+
+    always @(a_last_row_end or b_last_row_end)
+        evictions_at_window_end = evictions;
+
     always @(posedge dut.flush_start)
         $display("%0t ps: tb: flush after %0d evictions and %0d fragments", $time, evictions, fragments);
 
@@ -403,6 +477,37 @@ module tb_top;
     reg [63:0] first;
     reg [63:0] last;
 
+    // The window runs from the start of the first row frame after a W line of the row
+    // files to the end of the last row frame, and its rates replace those of the whole run.
+    task check_window;
+        begin
+            first = (a_window_first == 0 || (b_window_first != 0 && b_window_first < a_window_first))
+                    ? b_window_first : a_window_first;
+            last = (a_last_row_end > b_last_row_end) ? a_last_row_end : b_last_row_end;
+            span = last - first;
+            if (a_window_first == 0 || b_window_first == 0 || span <= 0.0) begin
+                $display("tb: ERROR rate window not measured, half a from %0d ps, half b from %0d ps, last row ends at %0d ps",
+                         a_window_first, b_window_first, last);
+                errors = errors + 1;
+            end else begin
+                rate = (a_window_rows + b_window_rows) / span * 1.0e6;
+                $display("tb: %0d rows in the window from %0.1f us to %0.1f us, %0.2f M rows/s (minimum %0.2f)",
+                         a_window_rows + b_window_rows, first / 1.0e6, last / 1.0e6, rate, rate_minimum);
+                if (rate < rate_minimum) begin
+                    $display("tb: ERROR row rate %0.2f M rows/s in the window, below the minimum", rate);
+                    errors = errors + 1;
+                end
+                rate = (evictions_at_window_end - evictions_at_window_start) / span * 1.0e6;
+                $display("tb: %0d evictions in the window, %0.3f M evictions/s (minimum %0.3f)",
+                         evictions_at_window_end - evictions_at_window_start, rate, eviction_minimum);
+                if (rate < eviction_minimum) begin
+                    $display("tb: ERROR eviction rate %0.3f M evictions/s in the window, below the minimum", rate);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
     task finish_run;
         begin
             report = 1;
@@ -417,7 +522,9 @@ module tb_top;
                 $display("tb: ERROR %0d SDRAM mode loads, %0d expected", sdram_low.mode_loads, sdram_inits);
                 errors = errors + 1;
             end
-            if (rate_minimum > 0.0) begin
+            if (a_window_first != 0 || b_window_first != 0) begin
+                check_window;
+            end else if (rate_minimum > 0.0) begin
                 first = (a_first_row < b_first_row) ? a_first_row : b_first_row;
                 last = (a_last_row > b_last_row) ? a_last_row : b_last_row;
                 span = last - first;
@@ -444,7 +551,7 @@ module tb_top;
             end
 
             // the eviction rate over the same span, from the event pulses
-            if (eviction_minimum > 0.0) begin
+            if (eviction_minimum > 0.0 && a_window_first == 0 && b_window_first == 0) begin
                 last = (a_last_row > b_last_row) ? a_last_row : b_last_row;
                 span = last - first_eviction;
                 rate = (evictions_at_last_row > 0 && span > 0.0) ? evictions_at_last_row / span * 1.0e6 : 0.0;
@@ -502,14 +609,17 @@ module tb_top;
 `endif
 
 `ifdef SPILL_PROBE
-    // debug only, where the core clocks of the run go while engines evict
+    // debug only, where the core clocks of the run go while engines evict, inside the rate
+    // window where the row files mark one
+    wire probe_counting = dut.query_state == 3'd2
+                          && (a_window_open || b_window_open || !a_window_marked && !b_window_marked);
     integer run_cycles = 0;
     integer request_cycles = 0;
     integer beat_cycles = 0;
     integer blocked_cycles = 0;
 
     always @(posedge dut.clk_core)
-        if (dut.query_state == 3'd2) begin
+        if (probe_counting) begin
             run_cycles = run_cycles + 1;
             request_cycles = request_cycles + $countones(dut.spill_request);
             beat_cycles = beat_cycles + (|dut.spill_valid);
@@ -530,7 +640,7 @@ module tb_top;
     integer halves_empty = 0;
 
     always @(posedge dut.clk_core)
-        if (dut.query_state == 3'd2) begin
+        if (probe_counting) begin
             dispatched_rows = dispatched_rows + (dut.dispatch.accept && !dut.dispatch.in_token);
             if (dut.dispatch.out_valid && !dut.dispatch.accept) begin
                 if (dut.dispatch.in_token)
@@ -567,7 +677,7 @@ module tb_top;
                                                || dut.engines[probed].heap.evict_next;
 
             always @(posedge dut.clk_core)
-                if (dut.query_state == 3'd2) begin
+                if (probe_counting) begin
                     evictions_seen = evictions_seen + dut.engines[probed].heap.event_evict;
                     accepts = accepts + dut.engines[probed].heap.write_accept;
                     allocations = allocations + dut.engines[probed].heap.write_allocate;

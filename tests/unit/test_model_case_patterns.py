@@ -119,6 +119,49 @@ class PatternTest(unittest.TestCase):
         counts = {record.key: record.count for record in results[0].records}
         self.assertGreater(counts[hot], 200)
 
+    def test_filling_fills_every_engine_then_pauses_before_the_window(self):
+        for values in ("random", "descending"):
+            halves, results, folder = self.generate("filling", "--seed", 9, "--rows", 2800, "--period", 140,
+                                                    "--values", values, records="counted")
+            self.assertEqual(len(results[0].records), 848 + 300 + 20)
+            for half in halves:
+                self.assertEqual(half[0].limit, 31)
+                self.assertEqual([line for _, line in half[0].marks], ["P 20", "W"])
+            fill = [[row for frame in half[0].frames[:half[0].marks[0][0]] for row in frame] for half in halves]
+            window = [[row for frame in half[0].frames[half[0].marks[0][0]:] for row in frame] for half in halves]
+            self.assertEqual([len(rows) for rows in fill], [874, 874])
+            self.assertEqual([len(rows) for rows in window], [1400, 1400])
+            self.assertTrue(all(len(frame) == 8 for half in halves for frame in half[0].frames[half[0].marks[0][0]:]))
+
+            per_engine = [0] * qoc.ENGINES
+            for key in {row[0] for rows in fill for row in rows}:
+                per_engine[qoc.hash_fields(key).engine] += 1
+            self.assertGreaterEqual(min(per_engine), qoc.HEAPS_PER_ENGINE)
+
+            # the busy groups are the fill's groups of three rows, and each new group has one row
+            counts = {}
+            for rows in fill + window:
+                for key, _, _ in rows:
+                    counts[key] = counts.get(key, 0) + 1
+            busy = {key for rows in fill for key, _, _ in rows if counts[key] > 1}
+            self.assertEqual(len(busy), 300)
+            new = [[row for row in rows if row[0] not in busy] for rows in window]
+            self.assertEqual([len(rows) for rows in new], [10, 10])
+            self.assertTrue(all(counts[row[0]] == 1 for rows in new for row in rows))
+            if values == "descending":
+                for rows in window:
+                    hot = [value for key, value, _ in rows if key in busy]
+                    self.assertEqual(hot, sorted(hot, reverse=True))
+
+            text = (folder / "half_b.rows").read_text()
+            self.assertIn(f"values {values}", text.splitlines()[0])
+            self.assertIn("\nP 20\nW\nR ", text)
+
+    def test_filling_options_are_its_own(self):
+        for arguments in (("random", "--values", "descending"), ("hot", "--period", "140")):
+            with self.assertRaises(SystemExit, msg=arguments):
+                run(gen, *arguments, "--out", self.folder / "bad")
+
 
 class CountedCheckTest(unittest.TestCase):
     def test_counted_check_needs_every_count(self):

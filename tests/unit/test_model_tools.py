@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import check, expect, frames2results, gen, qoc
-from model.casefiles import CaseError, read_results, read_row_file, write_results
+from model.casefiles import CaseError, read_results, read_row_file, write_results, write_row_file
 
 
 def run(tool, *arguments):
@@ -122,6 +122,18 @@ class ToolTest(unittest.TestCase):
                     "Q 01\nN 2\nR 1 2 3\nE\n", "Q 01\nN 2\nF\nN 3\nE\n", "Q 01\nN 2\n", "Q 01\nN 2\nZ\nE\n"):
             with self.assertRaises(CaseError, msg=bad):
                 read_row_file(write(self.folder / "bad.rows", bad))
+
+    def test_pause_and_window_marks(self):
+        row = "R 0000000000000001 00000001 00000001\n"
+        text = "Q 01\nN 2\n" + row * 3 + "P 20\nW\n" + row * 9 + "E\n"
+        queries = read_row_file(write(self.folder / "marked.rows", text))
+        self.assertEqual([len(frame) for frame in queries[0].frames], [3, 8, 1])
+        self.assertEqual(queries[0].marks, ((1, "P 20"), (1, "W")))
+        write_row_file(self.folder / "again.rows", queries)
+        self.assertEqual((self.folder / "again.rows").read_text(), text)
+        for bad in ("P\n", "P 0\n", "P x\n", "W 1\n"):
+            with self.assertRaises(CaseError, msg=bad):
+                read_row_file(write(self.folder / "bad.rows", "Q 01\nN 2\n" + row + bad + "E\n"))
 
     def test_expect_rejects_mismatched_halves(self):
         half_a = write(self.folder / "a.rows", "Q 01\nN 2\nE\n")
