@@ -1,6 +1,7 @@
 import contextlib
 import importlib.util
 import io
+import random
 import sys
 import tempfile
 import unittest
@@ -156,6 +157,15 @@ class PatternTest(unittest.TestCase):
             text = (folder / "half_b.rows").read_text()
             self.assertIn(f"values {values}", text.splitlines()[0])
             self.assertIn("\nP 20\nW\nR ", text)
+
+    def test_filling_refuses_a_fill_that_leaves_an_engine_with_free_heaps(self):
+        fill = gen.FILL_NEW_GROUPS
+        gen.FILL_NEW_GROUPS = 100
+        try:
+            with self.assertRaises(ValueError):
+                gen.filling(random.Random(9), 1400, 31, 300)
+        finally:
+            gen.FILL_NEW_GROUPS = fill
 
     def test_filling_options_are_its_own(self):
         for arguments in (("random", "--values", "descending"), ("hot", "--period", "140")):

@@ -44,7 +44,7 @@ Outside CI:
 | make flash SEED=n | golden and update images from the routed configuration of that seed, each with its identity word patched by ecpbram, combined with ecpmulti (update at 0x400000) and checked by scripts/flash_image.py |
 | make flash-ooc | the same flash flow on the register file alone behind a small top, to show the identity patching in seconds |
 | make ooc UNIT=module | one unit out of context, each clock a third above its frequency |
-| make test-long | full-rate runs for the row rate, with and without evictions |
+| make test-long | full-rate runs for the row rate, with and without evictions, and while the resident heaps fill |
 | make test-evict-sweep | the row rate against the eviction rate, at N = 8 and 31 |
 | make test-overflow | the full spill store on the whole card with the SDRAM devices, at N = 8, 30 and 31 (each run at the guaranteed count takes well over an hour) |
 | make test-coverage | line coverage of rtl/ over the CI cases |
@@ -368,3 +368,12 @@ under eviction (9), and every other item of the known issues below.
    check assumes a row opened for every command; a row whose key word and count word
    both have errors may take two repairs; transmit_cut_fcs now cuts the first FCS byte,
    the latest that the oscillator phase of that case reaches.
+18. The row rate at N = 31 falls below 70 M rows/s while the heaps of busy groups grow
+   and new groups evict about 0.5 M heaps per second. On b6c9c16 rate_filling_n31_1 to 4
+   give 69.53, 69.71, 66.38 and 69.50 M rows/s over the window after the fill, and
+   rate_filling_n31_descending 66.98 M rows/s, each at 0.47 to 0.50 M evictions/s with
+   results equal to the model; all five are known misses of the long set (run record of
+   the row rate while the resident heaps fill). The dispatcher then waits on the full
+   input FIFO of the engine with the most busy groups, and the loss grows with that
+   engine's share. The four seeds are those that failed among twelve, and the other
+   eight gave 70.02 to 70.59 M rows/s.
