@@ -101,18 +101,28 @@ tb: ERROR row rate 66.38 M rows/s in the window, below the minimum
 tb: 171 evictions in the window, 0.473 M evictions/s (minimum 0.000)
 ```
 
-The spill probe (`-DSPILL_PROBE`), counting inside the window only, gave for seeds
-301 and 302 (the cases' draws 1 and 2 before the reselection):
+The spill probe (`-DSPILL_PROBE`), counting inside the window only, gave:
 
 | Seed | Core cycles | Dispatcher waiting on an engine | On an evicting engine | Accepts |
 |---|---|---|---|---|
 | 301 | 29,750 | 3,112 (10.5%) | 540 | 17,303 |
 | 302 | 30,201 | 3,401 (11.3%) | 844 | 17,310 |
 | 305, descending | 29,750 | 1,968 (6.6%) | 281 | 9,300 |
+| 311 (`rate_filling_n31_3`) | 31,637 | 5,159 (16.3%) | 760 | 17,421 |
+| 311, descending | 31,352 | 4,043 (12.9%) | 529 | 9,300 |
 
-Engine 0 of seed 301 (3,330 accepts) had its input FIFO full for 2,500 cycles of the
-window, and engine 4 of seed 302 (3,525 accepts, the most) for 4,792. Grant waits were
-two cycles per eviction, so the stop of an eviction is its read and write-back.
+Engine 0 of seed 311, with 69 busy groups and 3,991 accepts, had its input FIFO full
+for 8,906 cycles of the window, and no other engine for more than 483. Engine 0 of
+seed 301 (3,330 accepts) had it full for 2,500 cycles and engine 4 of seed 302 (3,525
+accepts) for 4,792. About 85% of the dispatcher's waits fell while the engine it
+waited on was not evicting, so most of the loss is the accepted rows themselves and
+the rows queued behind an eviction. Grant waits were two cycles per eviction, so the
+stop of an eviction is its read and write-back.
+
+```
+probe: dispatcher 23970 rows, 5159 cycles stalled on an engine input (760 on an evicting engine), 0 on a token, 5115 with the count full, 2544 with neither half valid
+probe: engine 0 32 evictions, 3991 accepts, 32 allocations, stopped 85 drain, 64 grant, 1120 read, 256 write, input full 8906, refused 4843
+```
 
 ## Checks of the check
 
@@ -179,6 +189,7 @@ python3 scripts/run_tests.py --simulator verilator --jobs 4 --work build/tb/veri
 python3 scripts/run_tests.py --simulator verilator --jobs 4 --work build/tb/verilator-filling <seeds 314, 315, 319, 320> <descending, seeds 311, 315, 319>, on c28c76a
 python3 scripts/run_tests.py --simulator verilator --jobs 4 --work build/tb/verilator-filling-probe --build-options=-DSPILL_PROBE rate_filling_n31_1 rate_filling_n31_2 rate_filling_n31_descending <N = 8 copy>, with the testbench of c28c76a (seeds 301, 302 and 305)
 python3 scripts/run_tests.py --simulator verilator --jobs 4 --work build/tb/verilator-filling-probe --build-options=-DSPILL_PROBE rate_filling_n31_1 rate_filling_n31_2 <seed 301 with busy rows on random halves> <busy groups filled first> <fill shuffled>, before c28c76a, whose probe still counted the fill
+python3 scripts/run_tests.py --simulator verilator --jobs 2 --work build/tb/verilator-filling-probe --build-options=-DSPILL_PROBE rate_filling_n31_3 rate_filling_n31_descending, on b915b6e (seed 311)
 python3 -m model.frames2results and python3 -m model.check --records counted on the dumps of seeds 302, 309, 311 and 312
 python3 -m unittest discover -s tests/unit
 make test-top TEST_JOBS=4
@@ -191,16 +202,14 @@ python3 scripts/run_tests.py --simulator verilator --jobs 1 --work build/tb/veri
 
 The new cases were run in Verilator only. `make test-coverage`, `make test-gate`, the
 eviction sweep and the overflow set were not run, nor `make ci` as a whole (its lint,
-synthesis and planted faults do not read the testbench). Each draw
-was run once, with nominal clocks and without stalls or skew. The fault as first
-reported gave 66.5 to 68.2 M rows/s on four random draws and 69.1 to 69.7 M rows/s
-with descending values, and 16 to 35% of core cycles with the dispatcher held by a
-full engine FIFO. This testbench gives that range on some seeds only (66.38 to 70.59
-M rows/s over sixteen random draws, 66.98 to 70.59 M rows/s with descending values),
-and 10.5 to 11.3% of cycles held on the two seeds that the probe counted, so the
-reported load may differ in a detail that its description leaves open, such as the
-order of the fill or the halves of the busy rows. Three such variants of seed 301
-were tried as scratch row files: busy rows on random halves (70.22 M rows/s), the
-busy groups filled first (70.30 M rows/s, 557 evictions in the run) and the fill
-shuffled (70.02 M rows/s, 579 evictions), and none failed. The four cases are chosen draws,
-so a mend that passes them should also be run on the passing seeds above.
+synthesis and planted faults do not read the testbench). Each draw was run once, with
+nominal clocks and without stalls or skew.
+
+Half of the random draws pass on b6c9c16, and only seeds 311 and 315 fall below 69 M
+rows/s. The load leaves two details open, the order of the fill and the half
+of each busy row, and three variants of seed 301 were run as scratch row files: busy
+rows on random halves (70.22 M rows/s), the busy groups filled first (70.30 M rows/s,
+557 evictions in the run) and the fill shuffled (70.02 M rows/s, 579 evictions). None
+failed, so the busiest engine's share of busy groups stays the main cause found. The
+four cases are chosen draws, and an RTL change that passes them should also be run on
+the seeds above that pass today.
