@@ -28,9 +28,9 @@ arm at 285.77 us). Every fill made 380 evictions, and since they come in one bur
 SDRAM writes them at about 1.2 M per second, so the pause ends near 647 us.
 
 The first two runs, before c28c76a, showed two testbench faults. The pause watched
-the SDRAM models' write counters by hierarchical name, and Verilator never woke the
-process on them, so the pause ended 20 us after the last acknowledgment with "last
-SDRAM write at 0.0 us". The eviction count at the window start was latched when the
+the SDRAM models' write counters by hierarchical name, and in Verilator the process
+never ran on their changes, so the pause ended 20 us after the last acknowledgment
+with "last SDRAM write at 0.0 us". The eviction count at the window start was latched when the
 window time first changed at time 0, so the window was given all 551 evictions of
 the run (1.62 M evictions/s). The pause now watches the write commands at the devices'
 pins, and the count is latched only for a window time that is not zero.
