@@ -249,14 +249,15 @@ def simulate(case, folder, log, simulator, binary, options=()):
     errors = [line for line in lines if "ERROR" in line]
     if code != 0 or not verdicts:
         raise CaseError(f"simulation exited with {code} without a verdict: {errors[0] if errors else last_lines(simulation_log, 2)}")
+    figure = re.compile(r"[0-9.]+ M (rows|evictions)/s|[1-9][0-9]* evictions, [0-9]+ spill fragments")
+    figures = [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)]
     missed = False
     if not verdicts[-1].startswith("tb: PASS"):
         if not case.known_errors:
-            raise CaseError(f"{verdicts[-1]}: {errors[0] if errors else ''}")
+            raise CaseError(f"{verdicts[-1]}: {errors[0] if errors else ''} ({', '.join(figures)})")
         excused(verdicts[-1], errors, case.known_errors)
         missed = True
-    figure = re.compile(r"[0-9.]+ M (rows|evictions)/s|[1-9][0-9]* evictions, [0-9]+ spill fragments")
-    return [match.group(0) for line in lines if line.startswith("tb: ") for match in figure.finditer(line)], missed
+    return figures, missed
 
 
 def excused(verdict, errors, known_errors):
@@ -410,7 +411,7 @@ def main():
             elif case.known_miss is not None:
                 known += 1
                 if verdict == "PASS":
-                    print(f"UNEXPECTED-PASS {case.name}: marked as a known miss ({case.known_miss}) but passed")
+                    print(f"UNEXPECTED-PASS {case.name}: marked as a known miss ({case.known_miss}) but passed ({detail})")
                 else:
                     print(f"KNOWN-MISS {case.name}: {case.known_miss} ({detail})")
             else:
