@@ -494,6 +494,7 @@ module heap_engine (
     reg  [38:0] s4_count_raw;
     reg  [6:0]  s4_count_syndrome;
     reg  [3:1]  s4_forward_match;
+    reg         s4_same_set;
 
     wire stall = sift_hold;
 
@@ -848,29 +849,47 @@ module heap_engine (
     end
 
     // Every decision but a reject squashes S1 to S3, and so does a retry, which also
-    // sends the S4 row back to S2. An evicted or failed row issues again.
-    wire       s4_act = s4_valid && !stall && (s4_decision != REJECT || s4_error);
+    // sends the S4 row back to S2. An evicted or failed row issues again. An accept
+    // squashes only when the row behind it is of its own set, and the younger rows of
+    // that set further back go in its write cycle.
+    wire       s4_keeps_younger = s4_decision == ACCEPT && !(s3_valid && s4_same_set);
+    wire       s4_act = s4_valid && !stall && (s4_decision != REJECT && !s4_keeps_younger || s4_error);
     wire       s4_retry = s4_act && !s4_error && s4_round;
     wire [4:0] s4_replay = s4_error || s4_decision == EVICT && !s4_round ? s4_index : s4_index + 5'd1;
 
     // Accepts and allocations write the directory, key store, metadata and overflow
-    // store and launch the sift in the cycle after S4, from the S4 registers, which
-    // hold the row for that cycle. No row issues in that cycle, because its directory
-    // read would miss the write, and the launch waits out a sift hold.
+    // store and launch the sift in the cycle after S4. An allocation writes from the
+    // S4 registers, which hold it for that cycle, and the metadata write and the
+    // launch come from the write registers. No row issues in that cycle, because its
+    // directory read would miss the write, and the launch waits out a sift hold.
     reg  write_accept;
     reg  write_allocate;
-    wire s4_hold = s4_valid && s4_decision != REJECT;
+    reg  write_check;
+    wire s4_hold = s4_valid && s4_decision[1];
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
             write_accept <= 1'b0;
             write_allocate <= 1'b0;
+            write_check <= 1'b0;
             launch_pending <= 1'b0;
         end else begin
             write_accept <= s4_accept && !clear_start;
             write_allocate <= s4_allocate && !clear_start;
+            write_check <= !clear_start && (s4_accept || write_check && stall);
             launch_pending <= !clear_start && (s4_accept || s4_allocate || launch_pending && sift_hold);
         end
+
+    // Rows of the accepted set in S1 to S3 are squashed in the first cycle after the
+    // accept without a stall, the oldest with every row behind it. A row back in S2
+    // from a retry at S3 carries no set of its own there, and it is never of the
+    // accepted set, since the accept would then have squashed it.
+    reg  [71:0] write_moving;
+    reg  [24:0] write_group;
+    wire [8:0]  write_set = write_group[24:16];
+    wire        squash_3 = write_check && !stall && s3_valid && s3_set == write_set;
+    wire        squash_2 = write_check && !stall && s2_valid && !s2_retry && s2_set == write_set;
+    wire        squash_1 = write_check && !stall && s1_valid && s1_set == write_set;
 
     // Issue, the busy check of the issuing row takes effect in S1. A repair writes the
     // directory in the cycle after it ends, so no row issues in that cycle, because its
@@ -897,14 +916,18 @@ module heap_engine (
 
     // a token leaves only with the sift empty, so never in a stall
     wire       pointer_step = !stall && (issue || token_leaves);
-    wire [4:0] pointer_chosen = clear_start ? 5'd0 : s4_act ? s4_replay : s3_retry ? s3_index + 5'd1
-                              : s1_bounce && !stall ? s1_index : issue_pointer + {4'd0, pointer_step};
+    wire [4:0] pointer_chosen = clear_start ? 5'd0 : s4_act ? s4_replay : squash_3 ? s3_index
+                              : s3_retry ? s3_index + 5'd1 : squash_2 ? s2_index
+                              : squash_1 || s1_bounce && !stall ? s1_index : issue_pointer + {4'd0, pointer_step};
 
     // S1 to S4 valid bits and the S2 retry flag; a row that goes round is in S2 in the
     // next cycle, and the stages it passed are left empty
-    wire       back = s4_retry || !s4_act && s3_retry;
-    wire [4:0] valid_chosen = clear_start ? 5'd0 : s4_act || s3_retry ? {1'b0, back, back, 1'b0, 1'b0}
-                            : {issue && !s1_bounce, s1_valid && !s1_busy, 1'b0, s2_valid, s3_valid};
+    wire       back = s4_retry || !s4_act && !squash_3 && s3_retry;
+    wire [4:0] valid_chosen = clear_start ? 5'd0
+                            : s4_act || squash_3 || s3_retry ? {1'b0, back, back, 1'b0, 1'b0}
+                            : squash_2 ? {4'd0, s3_valid}
+                            : {issue && !s1_bounce && !squash_1, s1_valid && !s1_busy && !squash_1, 1'b0,
+                               s2_valid, s3_valid};
 
     // the heap of a row in S2 comes late from the directory, so both candidates are
     // registered and chosen on the way to the read addresses
@@ -966,6 +989,9 @@ module heap_engine (
             // S4 holds a copy of the S3 row in every cycle but the one after an S4 act,
             // and a row that went round again takes back its word, set and remaining
             // ways from it
+            // a row that reaches S4 learns here whether the row behind it shares its set
+            s4_same_set <= s3_set == (s2_retry ? s4_set : s2_set);
+
             s3_index <= s2_index;
             s3_heap <= s2_heap;
             s3_retried <= s2_retry;
@@ -1207,6 +1233,7 @@ module heap_engine (
     wire [7:0]  evict_way_check;
     reg  [18:0] metadata_new;
     wire [5:0]  metadata_new_check;
+    reg  [24:0] write_metadata;
 
     // clearing one valid bit flips the check bits of that bit alone
     secded_encode #(.DATA_BITS(96), .CHECK_BITS(8)) way_encoder (
@@ -1304,11 +1331,17 @@ module heap_engine (
     assign key_write_address = control_key_write ? control_key_address : free_heap;
     assign key_write_word = control_key_write ? control_key_word : {s4_key_check, s4_key};
 
+    // the heap of the write cycle is that of the newest forwarding register
+    always @(posedge clock)
+        if (!stall) begin
+            write_moving <= {s4_rank_check, s4_rank};
+            write_group <= s4_group;
+            write_metadata <= {metadata_new_check, metadata_new};
+        end
+
     assign metadata_write = write_accept || write_allocate || control_metadata_write;
-    assign metadata_write_address = control_metadata_write ? control_metadata_address
-                                  : write_allocate ? free_heap : s4_heap;
-    assign metadata_write_word = control_metadata_write ? control_metadata_word
-                               : {metadata_new_check, metadata_new};
+    assign metadata_write_address = control_metadata_write ? control_metadata_address : forward_heap_1;
+    assign metadata_write_word = control_metadata_write ? control_metadata_word : write_metadata;
 
     // A repair writes only while the probe is empty, so it never meets the write of a
     // final decision.
@@ -1319,9 +1352,9 @@ module heap_engine (
 
     wire read_launch = reading && read_phase == READ_LAUNCH && !sift_hold;
     assign launch_valid = launch_pending || read_launch;
-    assign launch_heap = reading ? read_heap[6:0] : s4_decision == ALLOCATE ? free_heap : s4_heap;
-    assign launch_moving = reading ? {ones_check, {64{1'b1}}} : {s4_rank_check, s4_rank};
-    assign launch_group = reading ? 25'd0 : s4_group;
+    assign launch_heap = reading ? read_heap[6:0] : forward_heap_1;
+    assign launch_moving = reading ? {ones_check, {64{1'b1}}} : write_moving;
+    assign launch_group = reading ? 25'd0 : write_group;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

@@ -19,8 +19,8 @@ COPIES = [
     ("victim-pointer-only", [("evict_heap <= !s4_in_set ? victim_pointer", "evict_heap <= 1'b1 ? victim_pointer")], True),
     ("victim-pointer-next", [("evict_heap <= !s4_in_set ? victim_pointer", "evict_heap <= !s4_in_set ? victim_pointer + 7'd1")],
      True),
-    ("s4-free-on-evict", [("wire s4_hold = s4_valid && s4_decision != REJECT;",
-                           "wire s4_hold = s4_valid && s4_decision != REJECT && s4_decision != EVICT;")], True),
+    ("s4-free-on-evict", [("wire s4_hold = s4_valid && s4_decision[1];",
+                           "wire s4_hold = s4_valid && s4_decision == ALLOCATE;")], True),
     ("evict-event-twice", [("                                evict_phase <= EVICT_READ;\n",
                             "                                evict_phase <= EVICT_READ;\n"
                             "                                event_evict <= 1'b1;\n")], True),
@@ -33,6 +33,14 @@ COPIES = [
      True),
     ("no-injection", [("wire        inject_ready = inject_open && pattern_ready;", "wire        inject_ready = 1'b0;")],
      True),
+    ("accept-keeps-set", [("wire       s4_keeps_younger = s4_decision == ACCEPT && !(s3_valid && s4_same_set);",
+                           "wire       s4_keeps_younger = s4_decision == ACCEPT;")], True),
+    ("write-keeps-set", [("wire        squash_3 = write_check && !stall && s3_valid && s3_set == write_set;",
+                          "wire        squash_3 = 1'b0;"),
+                         ("wire        squash_2 = write_check && !stall && s2_valid && !s2_retry && s2_set == write_set;",
+                          "wire        squash_2 = 1'b0;"),
+                         ("wire        squash_1 = write_check && !stall && s1_valid && s1_set == write_set;",
+                          "wire        squash_1 = 1'b0;")], True),
 ]
 
 # row count rules, each copy run through count_tb, which must fail
@@ -59,7 +67,7 @@ COUNT_COPIES = [
                                  "wire s4_count_error = s4_found && !s4_key_differs && s4_count_syndrome")]),
     ("count-two-forwards", [("wire [3:1]  s4_forward = s4_forward_match & forward_valid;",
                              "wire [3:1]  s4_forward = s4_forward_match & {1'b0, forward_valid[2:1]};")]),
-    ("count-reject-squashes", [("wire       s4_act = s4_valid && !stall && (s4_decision != REJECT || s4_error);",
+    ("count-reject-squashes", [("wire       s4_act = s4_valid && !stall && (s4_decision != REJECT && !s4_keeps_younger || s4_error);",
                                 "wire       s4_act = s4_valid && !stall;")]),
     ("count-key-differs", [("wire s4_count_error = s4_found && !s4_key_differs && !s4_forwarded",
                             "wire s4_count_error = s4_found && !s4_forwarded")]),

@@ -298,6 +298,37 @@ module pipeline_tb;
     reg [6:0]  launch_free;
     integer    gap_left = 0;
 
+    // an accept that leaves the rows behind it, and the rows of its set that its write
+    // cycle takes back, by stage
+    reg        keep_write_now = 1'b0;
+    reg        was_keep_write = 1'b0;
+    reg        keep_watch = 1'b0;
+    reg        keep_check = 1'b0;
+    reg [8:0]  keep_set;
+    reg [3:1]  keep_valid;
+    reg [4:0]  keep_index [1:3];
+    reg [3:1]  keep_same;
+    reg [8:0]  keep_check_set;
+    reg        keep_act;
+    reg [4:0]  keep_pointer;
+    reg        keep_bounce;
+    integer    accept_squash_cases = 0;
+    integer    accept_keep_cases = 0;
+    integer    write_squash_cases [1:3];
+
+    initial begin
+        write_squash_cases[1] = 0;
+        write_squash_cases[2] = 0;
+        write_squash_cases[3] = 0;
+    end
+
+    function [8:0] set_at;
+        input [4:0] index;
+        begin
+            set_at = group_set[row_group[entry_of(index)]];
+        end
+    endfunction
+
     // overflow entry due
     reg        overflow_due = 1'b0;
     reg [8:0]  overflow_set_expected;
@@ -934,10 +965,26 @@ module pipeline_tb;
                     end
                 end
 
-                // no row issues in the write cycle, nor until the launch is taken
-                if (now_s1 || now_s2 || now_s3 || now_s4 || now_issue_pointer != index + 5'd1) begin
-                    squash_errors = squash_errors + 1;
-                    report(squash_errors, "an accept or allocation leaves a row in S1 to S4 or a wrong issue pointer");
+                // An allocation, or an accept with a row of its set right behind it, leaves
+                // S1 to S4 empty. Any other accept leaves the rows behind it, and no row
+                // of its set reaches S4 in the write cycle.
+                if (chosen == ALLOCATE || was_s3 && set_at(was_s3_index) == group_set[group]) begin
+                    if (chosen == ACCEPT)
+                        accept_squash_cases = accept_squash_cases + 1;
+                    if (now_s1 || now_s2 || now_s3 || now_s4 || now_issue_pointer != index + 5'd1) begin
+                        squash_errors = squash_errors + 1;
+                        report(squash_errors, "an accept or allocation leaves a row in S1 to S4 or a wrong issue pointer");
+                    end
+                    gap_left = 5;
+                end else begin
+                    accept_keep_cases = accept_keep_cases + 1;
+                    if (now_s4 && set_at(now_s4_index) == group_set[group]) begin
+                        squash_errors = squash_errors + 1;
+                        report(squash_errors, "a row of the accepted set in S4 in the write cycle");
+                    end
+                    keep_watch = 1'b1;
+                    keep_set = group_set[group];
+                    keep_write_now = 1'b1;
                 end
                 if (now_issue_pointer != now_write_pointer)
                     waiting_write_cycles = waiting_write_cycles + 1;
@@ -949,7 +996,6 @@ module pipeline_tb;
                 launch_group_expected = {group_set[group], group_tag[group]};
                 launch_free = now_free_heap;
                 write_hold[entry] = now_hold;
-                gap_left = 5;
             end
             retired_count = retired_count + 1;
         end
@@ -1008,6 +1054,8 @@ module pipeline_tb;
         was_overflow = now_overflow;
         was_s4_error = now_s4_error;
         was_s4_row = now_s4_row;
+        was_keep_write = keep_write_now;
+        keep_write_now = 1'b0;
         track_flips;
         previous_valid = monitoring && reset_n && !dut.clearing;
     end
@@ -1094,7 +1142,8 @@ module pipeline_tb;
                 end
 
                 // probe writes belong to a write cycle, other writes need an empty probe pipeline
-                if ((was_metadata_write || was_key_write || was_directory_write) && (was_s1 || was_s2 || was_s3 || was_s4)) begin
+                if ((was_metadata_write || was_key_write || was_directory_write) && (was_s1 || was_s2 || was_s3 || was_s4)
+                        && !(was_keep_write && !was_key_write && !was_directory_write)) begin
                     write_errors = write_errors + 1;
                     if (write_errors <= 4)
                         $display("  cycle %0d: write of metadata %b key %b directory %b with S1 to S4 %b%b%b%b",
@@ -1122,6 +1171,63 @@ module pipeline_tb;
                 write_errors = write_errors + 1;
                 report(write_errors, "a memory write while a launch waits");
             end
+            // The cycle after the launch of an accept that kept the rows behind it holds no
+            // row of its set, and the issue pointer is at the oldest row it took back.
+            if (keep_check) begin
+                keep_check = 1'b0;
+                if (now_s1 || now_s2 && set_at(now_s2_index) == keep_check_set
+                        || now_s3 && set_at(now_s3_index) == keep_check_set
+                        || now_s4 && set_at(now_s4_index) == keep_check_set) begin
+                    squash_errors = squash_errors + 1;
+                    report(squash_errors, "a row of the accepted set left behind the launch of its accept");
+                end
+                if (!keep_act) begin
+                    if (keep_same[3]) begin
+                        write_squash_cases[3] = write_squash_cases[3] + 1;
+                        if (now_issue_pointer != keep_index[3]) begin
+                            squash_errors = squash_errors + 1;
+                            report(squash_errors, "issue pointer not at the S3 row of the accepted set");
+                        end
+                    end else if (keep_valid[3] && now_s2 && now_s2_index == keep_index[3]) begin
+                        if (now_issue_pointer != keep_index[3] + 5'd1) begin
+                            squash_errors = squash_errors + 1;
+                            report(squash_errors, "issue pointer not behind an S3 retry in a write cycle");
+                        end
+                    end else if (keep_same[2]) begin
+                        write_squash_cases[2] = write_squash_cases[2] + 1;
+                        if (now_issue_pointer != keep_index[2]) begin
+                            squash_errors = squash_errors + 1;
+                            report(squash_errors, "issue pointer not at the S2 row of the accepted set");
+                        end
+                    end else if (keep_same[1] || keep_bounce) begin
+                        if (keep_same[1])
+                            write_squash_cases[1] = write_squash_cases[1] + 1;
+                        if (now_issue_pointer != keep_index[1]) begin
+                            squash_errors = squash_errors + 1;
+                            report(squash_errors, "issue pointer not at the S1 row of the accepted set");
+                        end
+                    end else if (now_issue_pointer != keep_pointer) begin
+                        squash_errors = squash_errors + 1;
+                        report(squash_errors, "issue pointer moved in the launch cycle of an accept");
+                    end
+                end
+            end
+            if (keep_watch && !now_hold) begin
+                keep_watch = 1'b0;
+                keep_check = 1'b1;
+                keep_valid = {now_s3, now_s2, now_s1};
+                keep_index[1] = now_s1_index;
+                keep_index[2] = now_s2_index;
+                keep_index[3] = now_s3_index;
+                keep_same = {now_s3 && set_at(now_s3_index) == keep_set,
+                             now_s2 && !dut.s2_retry && set_at(now_s2_index) == keep_set,
+                             now_s1 && set_at(now_s1_index) == keep_set};
+                keep_check_set = keep_set;
+                keep_act = dut.s4_act;
+                keep_pointer = now_issue_pointer;
+                keep_bounce = now_s1 && dut.s1_busy;
+            end
+
             waited = launch_waits;
             if (launch_waits) begin
                 if (now_issue) begin
@@ -1477,6 +1583,10 @@ module pipeline_tb;
             launch_waits = 1'b0;
             was_waiting = 1'b0;
             launch_start = -1;
+            keep_watch = 1'b0;
+            keep_check = 1'b0;
+            keep_write_now = 1'b0;
+            was_keep_write = 1'b0;
             gap_left = 0;
             overflow_due = 1'b0;
             for (entry = 0; entry < ROWS; entry = entry + 1) begin
@@ -1912,7 +2022,7 @@ module pipeline_tb;
         rows_between(200, 400, cycles, handshakes);
         $display("  200 accepts in %0d cycles, %0d rows taken (%0d.%0d M accepts/s at 87.5 MHz)", cycles, handshakes,
                  87500 * 200 / cycles / 1000, 87500 * 200 / cycles % 1000 / 100);
-        check(cycles == 1200 && handshakes >= 199 && handshakes <= 201, "one accept every six cycles");
+        check(cycles == 400 && handshakes >= 199 && handshakes <= 201, "one accept every two cycles");
         finish_query(1'b1);
 
         start_query(2);
@@ -1933,7 +2043,7 @@ module pipeline_tb;
         check(cycles == 1000 && handshakes >= 999 && handshakes <= 1001, "one reject every cycle");
         rows_between(1260 + 150, 1260 + 450, cycles, handshakes);
         $display("  100 accepts and 200 rejects in %0d cycles, %0d rows taken", cycles, handshakes);
-        check(cycles == 800 && handshakes >= 299 && handshakes <= 301, "an accept and two rejects every eight cycles");
+        check(cycles == 400 && handshakes >= 299 && handshakes <= 301, "an accept and two rejects every four cycles");
         finish_query(1'b1);
         end_scenario;
 
@@ -2014,7 +2124,7 @@ module pipeline_tb;
         held_accepts = 0;
         longest_wait = 0;
         for (level = 4; level <= 6; level = level + 1)
-            for (gap = 0; gap < 3; gap = gap + 1) begin
+            for (gap = 0; gap < 9; gap = gap + 1) begin
                 rollback_case(level, gap, 1'b1);
                 rollback_case(level, gap, 1'b0);
             end
@@ -2098,6 +2208,22 @@ module pipeline_tb;
         check(row_behind_cases > 0, "a kept row with a row behind it in S3");
         $display("  %0d repaired rows read the old directory word again", repeat_reads);
         check(repeat_reads == 0, "a repaired row reads the repaired directory word when it issues again");
+        end_scenario;
+
+        begin_scenario("accepts of four groups in turn, each row above the last");
+        start_query(31);
+        for (row = 0; row < 600; row = row + 1)
+            send_row(440 + {$random} % 4, 64'd1000 + row);
+        wait_idle;
+        finish_query(1'b1);
+        $display("  accepts: %0d with the rows behind squashed, %0d with the rows behind kept", accept_squash_cases,
+                 accept_keep_cases);
+        $display("  rows of the accepted set taken back in the write cycle from S1 %0d, S2 %0d, S3 %0d",
+                 write_squash_cases[1], write_squash_cases[2], write_squash_cases[3]);
+        check(accept_squash_cases > 0, "an accept with a row of its set right behind it squashes");
+        check(accept_keep_cases > 0, "an accept keeps the rows behind it");
+        check(write_squash_cases[1] > 0 && write_squash_cases[2] > 0 && write_squash_cases[3] > 0,
+              "the write cycle takes back a row of the accepted set from S1, S2 and S3");
         end_scenario;
 
         $display("%0d passed, %0d failed", passed, failed);
