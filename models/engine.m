@@ -697,6 +697,9 @@ var
   retry : boolean;
   held : boolean;
   writing : boolean;
+  write_accepted : boolean;
+  write_set : set_t;
+  oldest : 0..3;
   evict_now : boolean;
   error_now : boolean;
   blocked : boolean;
@@ -730,6 +733,11 @@ begin
 
   -- the cycle after an accept or allocation writes its tables and issues no row
   writing := commit.valid;
+  write_accepted := commit.valid & commit.decision = ACCEPT;
+  undefine write_set;
+  if write_accepted then
+    write_set := group_set(commit.group);
+  end;
 
   -- a row issued now reads the directory as it stands before this cycle's writes
   undefine issue_ways;
@@ -834,7 +842,10 @@ begin
       commit.rank := row_rank[s4.row];
       retired_rows[commit.group] := retired_rows[commit.group] + 1;
       retire_row(s4.row);
-      squash := true;
+      -- the younger rows go only when the row behind is of the accepted set
+      if s3.valid & !s3.squashed & PLANTED != 22 then
+        squash := row_set(s3.row) = s;
+      end;
       next_issue := s4.row + 1;
       if PLANTED = 7 then
         next_issue := s4.row;
@@ -910,6 +921,27 @@ begin
     count_write.count := new_count;
   end;
 
+  -- the write cycle of an accept takes the younger rows of its set, the oldest of
+  -- them with every row behind it
+  oldest := 0;
+  if write_accepted & !squash & !retry & PLANTED != 21 then
+    if s1.valid & !s1.squashed then
+      if row_set(s1.row) = write_set then
+        oldest := 1;
+      end;
+    end;
+    if s2.valid & !s2.squashed then
+      if row_set(s2.row) = write_set then
+        oldest := 2;
+      end;
+    end;
+    if s3.valid & !s3.squashed then
+      if row_set(s3.row) = write_set then
+        oldest := 3;
+      end;
+    end;
+  end;
+
   -- issue
   blocked := (evict_now & PLANTED != 15) | (error_now & PLANTED != 16);
   undefine fresh;
@@ -960,7 +992,22 @@ begin
     undefine s4.decision;
     pipe[2] := s4;
     issue := next_issue;
-  elsif held then
+  elsif oldest = 3 then
+    issue := s3.row;
+    drop(s3);
+    drop(s2);
+    drop(s1);
+    pipe[4] := s3;
+    pipe[3] := s2;
+    pipe[2] := s1;
+  elsif oldest = 2 then
+    issue := s2.row;
+    drop(s2);
+    drop(s1);
+    pipe[4] := s3;
+    pipe[3] := s2;
+    pipe[2] := s1;
+  elsif held | oldest = 1 then
     -- a busy row is dropped and the pointer returns to it
     pipe[4] := s3;
     pipe[3] := s2;

@@ -4,11 +4,12 @@ MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) sh models/run_model.sh
 .PHONY: model model-planted
 
 COUNT_CHECK = each group's row count equals its retired rows
+TOP_CHECK = kept rows differ from the top N sent
 
 model:
 	$(MODEL_RUN) link models/link.m pass
 	$(MODEL_RUN) engine-one-set models/engine.m pass LAYOUT=0
-	$(MODEL_RUN) engine-two-sets models/engine.m pass LAYOUT=1
+	$(MODEL_RUN) engine-two-sets models/engine.m pass LAYOUT=1 COUNT_ERRORS=0
 	$(MODEL_RUN) engine-one-slot models/engine.m pass N=1 ERRORS=0
 
 # each variant must fail with its own message
@@ -37,3 +38,5 @@ model-planted:
 	$(MODEL_RUN) engine-repair-old-count models/engine.m "$(COUNT_CHECK)" PLANTED=18
 	$(MODEL_RUN) engine-count-not-forwarded models/engine.m "$(COUNT_CHECK)" PLANTED=19
 	$(MODEL_RUN) engine-forwarded-count-syndrome models/engine.m "$(COUNT_CHECK)" PLANTED=20 ERRORS=0 N=1
+	$(MODEL_RUN) engine-write-keeps-set models/engine.m "$(TOP_CHECK)" PLANTED=21 LAYOUT=1 ERRORS=0 COUNT_ERRORS=0
+	$(MODEL_RUN) engine-accept-keeps-set models/engine.m "$(TOP_CHECK)" PLANTED=22 LAYOUT=1 ERRORS=0 COUNT_ERRORS=0
