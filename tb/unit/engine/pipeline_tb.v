@@ -312,6 +312,8 @@ module pipeline_tb;
     reg        keep_act;
     reg [4:0]  keep_pointer;
     reg        keep_bounce;
+    reg        keep_held;
+    integer    held_squash_cases = 0;
     integer    accept_squash_cases = 0;
     integer    accept_keep_cases = 0;
     integer    write_squash_cases [1:3];
@@ -983,6 +985,7 @@ module pipeline_tb;
                         report(squash_errors, "a row of the accepted set in S4 in the write cycle");
                     end
                     keep_watch = 1'b1;
+                    keep_held = 1'b0;
                     keep_set = group_set[group];
                     keep_write_now = 1'b1;
                 end
@@ -1212,6 +1215,8 @@ module pipeline_tb;
                     end
                 end
             end
+            if (keep_watch && now_hold)
+                keep_held = 1'b1;
             if (keep_watch && !now_hold) begin
                 keep_watch = 1'b0;
                 keep_check = 1'b1;
@@ -1226,6 +1231,8 @@ module pipeline_tb;
                 keep_act = dut.s4_act;
                 keep_pointer = now_issue_pointer;
                 keep_bounce = now_s1 && dut.s1_busy;
+                if (keep_held && keep_same != 3'd0)
+                    held_squash_cases = held_squash_cases + 1;
             end
 
             waited = launch_waits;
@@ -1891,6 +1898,8 @@ module pipeline_tb;
             send_row(400, 64'd2000);
             test_entry = sent_count;
             send_row_after(delay, allocation ? 401 : 402, 64'd500 + delay);
+            if (!allocation)
+                send_row(402, 64'd700 + delay);
             wait_idle;
             check(fixed_events > before_fixed, "the sift finds and corrects the flip");
             if (write_hold[test_entry]) begin
@@ -2132,6 +2141,8 @@ module pipeline_tb;
                  held_allocations, held_accepts, longest_wait);
         check(held_allocations > 0, "an allocation's write cycle meets a sift hold");
         check(held_accepts > 0, "an accept's write cycle meets a sift hold");
+        $display("  write cycles that take back a row of the accepted set after a sift hold: %0d", held_squash_cases);
+        check(held_squash_cases > 0, "a write cycle takes back a row of the accepted set after a sift hold");
         end_scenario;
 
         begin_scenario("evictions at S4 in a full set and at the victim pointer");
