@@ -24,10 +24,10 @@ open until its test exists and passes.
        reads the directory before the first one's allocation is written and takes a
        second heap. On a hit, the second row compares against a root the first is
        about to replace (N = 1, root 10, rows 20 then 15 leave 15).
-     - Speculative probe in strict order. Every accept, allocation, eviction or read
-       error squashes all younger rows, and the input FIFO replays them from the
-       oldest squashed row. A scoreboard holds a row while its group's sift is in
-       flight.
+     - Speculative probe in strict order. Every allocation, eviction or read error
+       squashes all younger rows, an accept squashes the younger rows of its set, and
+       the input FIFO replays them from the oldest squashed row. A scoreboard holds a
+       row while its group's sift is in flight.
      - Engine pipeline model with its replay variants; top-level cases
        ``burst_new_group``, ``burst_accept`` and ``key_sorted``; long case
        ``rate_hot``; engine replay bench scenarios of accepts with rows of the same

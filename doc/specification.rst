@@ -418,19 +418,25 @@ write directory, key store, metadata and overflow store writes and
 
 The directory read of a row is made in its cycle of issue, so that its word is in S1
 and the heap address of S2 comes from a register. An accept or an allocation decided
-at S4 in cycle t makes its writes in the write cycle t+1, from the S4 registers,
-which hold the row for that cycle. No row issues in the write cycle, because its
-directory read would meet the write, so every read issued in cycle t+2 or later sees
-it. The sift is launched in the write cycle, or in the first later cycle without a
-sift hold, and issue stays closed and the free heap register holds until the launch
-is taken. An accept or an allocation therefore leaves S4 empty for five cycles: the
-three squashed stages, the write cycle and the refill of S1. A reject costs nothing.
+at S4 in cycle t makes its writes in the write cycle t+1. The directory, key store
+and overflow store writes of an allocation come from the S4 registers, which hold
+it for that cycle. The metadata write and the sift launch of either come from write
+registers loaded from S4 at the end of cycle t, so that S4 can take the row behind
+an accept in cycle t+1. No row issues in the write cycle, because its directory read
+would meet the write, so every read issued in cycle t+2 or later sees it. The sift is
+launched in the write cycle, or in the first later cycle without a sift hold, and
+issue stays closed and the free heap register holds until the launch is taken. An
+allocation, and an accept with a row of its own set in S3, leave S4 empty for five
+cycles: the three squashed stages, the write cycle and the refill of S1. Any other
+accept leaves S4 empty for one cycle, the one that the write cycle issues no row in,
+and the rows behind it go on (Squash and replay). A reject costs nothing.
 The key store, the root, the metadata and the row count are read at S2 at one heap
 address, and their words reach S3 together. A read in the cycle of a write to the
 same heap can return the old word. Except for the row count, no bypass is needed:
-every other probe write belongs to an accept or an allocation, which squashes every
-younger row, and the writes of a repair, an eviction or a clear are made only while
-the probe pipeline is empty and no launch waits. A reject writes the row count and
+every other probe write belongs to an allocation, which squashes every younger row,
+or to an accept, which squashes every younger row of its set, and the writes of a
+repair, an eviction or a clear are made only while the probe pipeline is empty and
+no launch waits. A reject writes the row count and
 squashes nothing, so the newest count is forwarded instead (Row count). A repair
 writes in the cycle after it ends, and no row issues in that cycle, since the row
 that failed would read the directory word being written. A row carries its FIFO
@@ -469,13 +475,13 @@ FIFO index.
 
 A decision at S4 in cycle t that changes state squashes every row in S1, S2 and S3,
 whatever its set and tag, and moves the issue pointer back so that those rows issue
-again in their order:
+again in their order. An accept does so only when the row in S3 is of its own set:
 
 =============== ============================= ======================================
 Decision at S4  S4 row                        Issue pointer after cycle t
 =============== ============================= ======================================
 reject          retires                       unchanged
-accept          retires, sift launched        S4 index + 1
+accept          retires, sift launched        S4 index + 1, or unchanged (below)
 allocate        retires, sift launched        S4 index + 1
 evict           kept, eviction started        S4 index
 read error      kept, corrected words queued  S4 index
@@ -493,11 +499,24 @@ loaded at the end of cycle t and from the S4 registers, which hold an evicting r
 through cycle t+1. The uncorrectable test of a read error is also made from those
 flops, so it stays off the S4 decision. No row issues and no end token leaves in cycle
 t+1, and a repair or an eviction then stops issue until it ends. Squashed rows
-go on as bubbles and do nothing at S4. An accept, an allocation or an eviction can
-change the directory, the free-heap pool, the overflow store or the root of any later
-row, so every younger row is redone. A hot group whose rows are rejected at the root
-never squashes, and stays at one row per clock, because its row count is forwarded
-from row to row.
+go on as bubbles and do nothing at S4. An allocation or an eviction can change the
+directory, the free-heap pool or the overflow store of any later row, so every
+younger row is redone. An accept changes only its own heap (root, slots, f and row
+count), which no row of another set reads, so only the younger rows of its set are
+redone. A hot group whose rows are rejected at the root never squashes, and stays at
+one row per clock, because its row count is forwarded from row to row.
+
+An accept whose S3 row is of another set leaves the rows behind it, and they are
+squashed in its write cycle instead, from the oldest row of its set. In the first
+cycle after the accept without a sift hold, which is the cycle of its launch, the
+oldest row in S1, S2 or S3 of the accepted row's set is squashed with every row
+behind it, and the issue pointer moves back to that row's index. A squash at S4 in
+that cycle overrides it, and it overrides a retry at S3 when the S3 row is of the
+set. A row in S2 that is back from a retry at S3 is not compared, since it was the S3
+row of the accept and so is of another set. Whether the S3 row shares the set of the
+S4 row is compared as the two rows enter those stages and comes to S4 from a
+register. Sets are compared rather than groups, so a younger row of another group in
+the same set issues again as well, which costs cycles but never changes a result.
 
 Row count
 ~~~~~~~~~
@@ -563,14 +582,17 @@ A row may issue at S1 only when no sift is in flight for its set and tag. The
 scoreboard records set and tag when the sift is launched and clears them in the
 cycle after the sift has written its last level. A row that may not issue holds the
 issue pointer, so rows are never reordered. An older row of the same group still in
-the probe pipeline needs no check, because its accept would squash the younger row.
+the probe pipeline needs no check, because its accept squashes every younger row of
+its set.
 
 The set and tag of the row at the issue pointer are compared with the scoreboard in
 the cycle of issue, and the result travels with the row into S1. A row found busy is
 dropped in S1 before it reaches S2, and the issue pointer returns to its index, which
-takes one cycle from any row issued behind it. A launch in the cycle of issue squashes
-the issuing row, so the scoreboard as it stood at the start of that cycle is enough,
-and the compare stays off the issue enable.
+takes one cycle from any row issued behind it. No row issues from the accept's write
+cycle until its launch is taken, and a row that issued in the cycle of the accept's
+decision is in S1 in the write cycle and is squashed there when it is of the accepted
+set. The scoreboard as it stood at the start of the cycle of issue is therefore
+enough, and the compare stays off the issue enable.
 
 End token
 ~~~~~~~~~
@@ -2164,6 +2186,17 @@ the row rate stayed within 0.5% of 70.58 M rows/s up to 1.1 M evictions per seco
 (run record of the row rate under eviction with two fragment buffers, 2026-12-22).
 Every result stayed exact, the credits throttling the source.
 
+While the heaps of busy groups are still filling, most of their rows are accepted
+rather than rejected at the root. An accept whose S3 row is of another set costs its
+engine two cycles (Heap engine, Probe pipeline), so an engine that has just evicted
+works off the rows queued behind the eviction before its input FIFO fills. When
+every accept cost five cycles, 300 busy groups growing from three rows towards 31
+with a new group in every 140th row, about 0.50 M evictions per second, kept the
+busiest engines' FIFOs full and the dispatcher waiting on one in up to 10.7% of the
+window, and the row rate fell to 69.66 M rows/s. With the accepts that keep the rows
+behind them the same draws run at the link rate (run record of the row rate at
+N = 31 while the resident heaps fill under eviction, 2026-12-25).
+
 The capacity of the spill store, 256,256 evictions guaranteed at N of 30 or less and
 252,160 at N = 31 against the external figure of about 260,000 fragments, is derived
 in Spill and merge, Capacity, and the SDRAM cycles of a fragment with its row count
@@ -2258,6 +2291,13 @@ The routed card of d48ba4e packs into 71,130 of 83,640 logic cells (85.0%, run r
 of the fourteenth to sixteenth full-size placement), and a tenth more in the six
 engines, about 5,650 cells of their 56,500, and in the drain would take it to about
 92%. That is a closure risk for placement and routing, though the budget allows it.
+
+The accepts that keep the rows behind them (Heap engine, Squash and replay) add to
+each engine 122 write-register flip-flops, one registered set compare and three set
+compares in the write cycle. In the card's synthesis a heap engine takes 10,093 LUTs
+against 10,023 before, within the budget of 11,052, and the packed card 75,706 logic
+cells (90.5%) against 75,268 (run record of the row rate at N = 31 while the resident
+heaps fill under eviction, 2026-12-25).
 
 Floorplan
 ~~~~~~~~~

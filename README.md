@@ -103,6 +103,24 @@ partial run on 55f433d had made is the same to the last digit:
 | full-size place and route | the committed seed 4 misses clk_core at 85.69 MHz and clk_sdram at 99.29 MHz; seeds 2 and 3 miss clk_core at 82.98 and 85.15 MHz; every other clock passes, 0 hold violations and crossings pass (85 rows) on all three; router1 23,205, 20,272 and 21,204 s; seed 1 not finished (known issue 17) | `make pnr-seeds`, every clock on the committed seed and one of three others |
 | whole-card overflow | overflow_below (N = 8) exact at 256,767 evictions (5,751 s); overflow_above (256,260), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below_n30 and overflow_below_n31 at the guaranteed counts failed in the PLL model, since fixed, and have not been run again (known issue 17) | `make test-overflow`, seven cases side by side |
 
+Since a0f9c42 an accept whose S3 row is of another set keeps the rows behind it, and
+the engine model follows since 4f363f6 (run record
+2026-12-25-row-rate-filling-heaps). These figures are of that RTL, from the runs of
+that record, which were made with the job counts of one shared session rather than
+with `make release`:
+
+| Item | Figure | Command and target |
+|---|---|---|
+| top-level testbench, CI set | 82 passed, lock_loss_eth a listed miss | the targets of `make ci` in its order, with two test jobs and two mutant jobs |
+| unit testbenches | engine 4,713 (pipeline 1,677, count 238, sift 8, engine 375, replay 805 on each of seeds 1 to 3) on the benches of 4fcbde5, control and dispatch 202 | `make -C tb/unit/engine test-verilator`, `make -C tb/unit/top test` in the CI run |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 equivalent | `scripts/mutants.py run --jobs 2` |
+| fit | 75,706 of 83,640 logic cells (90.5%, 75,268 on b6c9c16), 194 of 208 EBRs; a heap engine 10,093 LUTs in synthesis (10,023 on b6c9c16) | pack step of the CI run, `make build/synth/units_stat.json`; at most 199 EBRs, under a tenth for the engines |
+| row rates | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35 and rate_random_lowest 70.54, rate_evict 70.43 M (0.341 M evictions/s), rate_evict_n31 70.45 M (0.442 M/s), rate_evict_n31_540 70.45 M at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact: 9 passed, each rate as before | `make test-long`, 70 M |
+| eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31 | the cases of `make test-evict-sweep` in two calls of `scripts/run_tests.py --set evict-sweep`, 70 M |
+| row rate while the resident heaps fill | 70.64 M rows/s, the link rate, on seven draws at 0.50 M evictions/s, and on draws with descending busy rows, with every new group on one half, at N = 16 and 8 and with a new group in every 400th row, where b6c9c16 gave 69.66 to 70.64 M rows/s on the draws run on it | scratch load of the run record, 70 M |
+| model checks | engine 2,210,382 states (one set), 2,178,615 (two sets, without the count flip), 581,520 (one slot), link 5,209,514; 26 planted variants caught | `make model`, `make model-planted` |
+| heap engine out of context | 10,322 logic cells, 6,184 flip-flops, 29 EBRs, 100.16 and 97.69 MHz on seeds 4 and 1 (10,340 logic cells, 98.09 and 97.69 MHz on b6c9c16) | `make ooc UNIT=heap_engine`, 117 MHz margin target (known issue 2) |
+
 Figures from other runs:
 
 | Item | Figure | Run |
@@ -169,6 +187,10 @@ under eviction (9), and every other item of the known issues below.
    and the S4 decision: a registered select of the corrected word (846 LUT4 per
    engine), a compare split into two chains, the S4 error flags decided at S3. Since
    4f4f12b an accept or an allocation leaves S4 empty for five cycles instead of four.
+   Since a0f9c42 an accept whose S3 row is of another set keeps the rows behind it and
+   costs two cycles of S4; its metadata write and launch come from registers and its
+   write cycle compares three set fields (run record
+   2026-12-25-row-rate-filling-heaps).
 3. A heap engine packs into about 9,400 logic cells out of context (2cc1c86), 1.7
    times the requirements' estimate, and the six engines are about 56,500 of the
    card's 70,000. Synthesized alone (7,805 LUT4 and 567 CCU2C at b7a82fd), the sift
@@ -239,7 +261,10 @@ under eviction (9), and every other item of the known issues below.
    at its first stage. Sift rollback, read-out, clear and flush are not modelled.
    The model's repair writes nothing, because its memories hold true values, so it
    cannot show the repair's write meeting a read (run record of the protocol model
-   checks).
+   checks). Since the accepts that keep the rows behind them, the two-set
+   configuration runs without the row count flip, because with it the run passed the
+   five-minute limit; the one-set and one-slot configurations keep the flip (run record
+   2026-12-25-row-rate-filling-heaps).
    The link model's L1 timing window cannot be forced from the pins.
 11. Weaknesses found and not fixed: A RESET_CAUSE read now waits up to about 0.4 us
    and is exact, but a read answered just before a core reset can return a cause a
@@ -295,8 +320,9 @@ under eviction (9), and every other item of the known issues below.
 12. The engine's internal issue signal is high in squash cycles, although no row
    enters S1 then; the pipeline bench checks the empty S1, and an assertion on the
    signal itself would fire. The pipeline bench's rollback case depends on today's
-   sift timing (only level-4 flips make the write cycle meet a hold) and fails, not
-   passes, if the engine is retimed. It runs in Verilator only, on one seed.
+   sift timing (level-2 and level-4 flips with the second row 3 to 5 cycles behind
+   make the write cycle meet a hold) and fails, not passes, if the engine is retimed.
+   It runs in Verilator only, on one seed.
 13. The SEC-DED functions in rtl/lib/secded_functions.vh are evaluated at
    elaboration and count as 16 lines not hit in the coverage figure. The unit bench
    tb/unit/secded checks every single and double flip of the three codes (67,328
@@ -368,3 +394,12 @@ under eviction (9), and every other item of the known issues below.
    check assumes a row opened for every command; a row whose key word and count word
    both have errors may take two repairs; transmit_cut_fcs now cuts the first FCS byte,
    the latest that the oscillator phase of that case reaches.
+18. The row rate at N = 31 while the heaps of busy groups fill under eviction (0.50 M
+   evictions/s) fell below 70 M rows/s, because every accept left S4 empty for five
+   cycles and the full input FIFO of a busy engine held the dispatcher for all six.
+   Since a0f9c42 the same draws run at the link rate (run record
+   2026-12-25-row-rate-filling-heaps), but that load ran on a copy of the testbench
+   outside the repository, and no case of the long set holds it yet. The change adds
+   438 logic cells to the packed card (90.5%), and a0f9c42 has not been placed and
+   routed at full size, so its effect on the routing time and on clk_core is not
+   known. The design review has no row of its own for the new squash rule.

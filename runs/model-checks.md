@@ -157,6 +157,31 @@ The first row is from `models/run_model.sh` with the arguments of `make model`, 
 
 The end token's wait in cycle t+1 cannot be seen in the model. The kept row holds the issue pointer below the token, so the token cannot leave in cycle t+1 in any case. The same holds in the engine, where a token leaves only from the issue pointer. A variant that let the token leave in cycle t+1 would pass, so there is none.
 
+## Accepts that keep the rows behind them
+
+Section Squash and replay now lets an accept keep the rows behind it unless its S3 row is of its own set, and its write cycle squashes the younger rows of that set, from the oldest in S1 to S3 with every row behind it (run record of the row rate at N = 31 while the resident heaps fill under eviction, 2026-12-25). The model makes the S3 check on the row's set at S4, and in the write cycle, unless S4 squashes or retries, finds the oldest row of the committed set in S3, S2 or S1 and squashes from it, moving the issue pointer to that row. The model has no sift hold, so its write cycle is always the launch cycle. In the one-set layout every row shares set 0, so an accept keeps the rows behind it only when S3 is empty, and the write cycle then takes the rows of S2 and S1. The two-set layout reaches accepts with a row of the other set behind them.
+
+| Configuration | States before (9acbf2f) | States now | Time now |
+|---|---|---|---|
+| engine, one set | 2,110,779 | 2,210,382 | 240 s |
+| engine, two sets with the count flip | 2,324,955 | about 2,780,000 | past the 300 s limit, in the liveness proof |
+| engine, two sets without the count flip | | 2,178,615 | 192 s |
+| engine, one slot | 567,345 | 581,520 | 44 s |
+| link | 5,209,514 | 5,209,514 | 261 s |
+
+The "now" figures are from `make model` with the models of 4f363f6, run beside `make model-planted` and other jobs on a shared machine, on which the unchanged link model took 261 s against 162 s before. The two-set configuration with the count flip explored about 2.78 M states in 189 s and was stopped by the limit with 1.25 M liveness constraints left, so `make model` now runs the two-set layout without the flip (COUNT_ERRORS = 0). The flip is still checked in the one-set and one-slot configurations, and the count invariant in all three.
+
+Two planted variants follow the new rule. Both need the two-set layout, and both run without read errors and count flips, which they do not need:
+
+| Variant | Failure |
+|---|---|
+| the write cycle squashes no row (engine PLANTED = 21) | assertion "kept rows differ from the top N sent", 545,069 states |
+| an accept never squashes the rows behind it (engine PLANTED = 22) | assertion "kept rows differ from the top N sent", 465,620 states |
+
+With a read error allowed they fail earlier on the repair assertion, because the row behind the accept read the root that the accept's sift replaces.
+
+The model has no sift hold, so a write cycle whose squash waits out a hold is not in it. The pipeline bench reaches that case once, in its rollback scenario.
+
 ## Planted bugs
 
 | Variant | Failure | Counterexample |
