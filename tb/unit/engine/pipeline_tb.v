@@ -1164,7 +1164,7 @@ module pipeline_tb;
             if (gap_left > 0) begin
                 if (now_s4) begin
                     gap_errors = gap_errors + 1;
-                    report(gap_errors, "a row in S4 within five cycles of an accept or allocation");
+                    report(gap_errors, "a row in S4 within five cycles of an allocation or an accept that squashes");
                 end
                 gap_left = gap_left - 1;
             end
@@ -1495,10 +1495,10 @@ module pipeline_tb;
             if (issue_errors > 0)
                 $display("  %0d issues while a write cycle or launch was pending", issue_errors);
             check(issue_errors == 0, "no row issues in a write cycle or before its launch is taken");
-            check(write_errors == 0, "writes in the write cycle exactly, none at S4 or beside a row in the pipeline");
+            check(write_errors == 0, "writes in the write cycle exactly, none at S4, beside rows an accept's metadata");
             check(launch_errors == 0, "launch in the write cycle or the first cycle without a sift hold");
             check(free_errors == 0, "the free heap register holds until the launch is taken");
-            check(gap_errors == 0, "S4 empty for five cycles after an accept or allocation");
+            check(gap_errors == 0, "S4 empty for five cycles after an allocation or an accept that squashes");
             check(squash_errors == 0, "squash and issue pointer after every decision and retry");
             check(way_errors == 0, "matching ways tried in way order up to the one with the key");
             check(model_errors == 0, "rows retire in order with the model's decisions");
