@@ -182,6 +182,8 @@ With a read error allowed they fail earlier on the repair assertion, because the
 
 The model has no sift hold, so a write cycle whose squash waits out a hold is not in it. The pipeline bench reaches that case once, in its rollback scenario.
 
+The scoreboard is still never needed at these sizes. Without it (SCOREBOARD = 0) the model of 4f363f6 passes in the one-set layout (2,089,644 states, 184 s) and in the two-set layout without the count flip (2,090,262 states, 173 s), run with `models/run_model.sh` outside `make model`. A row of the accepted group behind an accept is squashed by the set rule and issues again no earlier than before, so the next launch of that group still comes at least five cycles later.
+
 ## Planted bugs
 
 | Variant | Failure | Counterexample |
