@@ -160,6 +160,8 @@ time on a machine shared with other work:
 | the targets of `make ci` in order (pincheck, flowcheck, lint, `make -j2 test build/synth/card_top.json TEST_JOBS=2`, `scripts/mutants.py run --jobs 2`, `make pack`) | 82 passed, 0 failed, lock_loss_eth a listed miss; planted faults 11 caught, 3 listed equivalent; the pack fits; 1,789 s |
 | `make -C tb/unit/engine test-verilator` | 4,712 passed, 0 failed (pipeline 1,676, count 238, sift 8, engine 375, replay 805 on each of seeds 1 to 3); with the pipeline bench of 4fcbde5, 4,713 passed (pipeline 1,677) |
 | `make -C tb/unit/top test` (control and dispatch), within the CI run | 202 passed, 0 failed |
+| `make -C tb/unit/engine test` (Icarus) | 383 passed, 0 failed (sift 8, engine 375) |
+| `make test-icarus TEST_JOBS=2` | few_groups and retrain_early pass, with no unknown control output |
 | `make model` | link 5,209,514 states (261 s), engine one set 2,210,382 (240 s), two sets without the count flip 2,178,615 (192 s), one slot 581,520 (44 s) |
 | `make model-planted` | 26 variants caught, 24 earlier and the two of the new rule |
 | `make -C tb/unit/engine broken` with the benches of 4fcbde5, and `broken-count` | 17 of 17 copies as listed (every copy caught but token-leaves, which is listed as not caught), 23 min; 6 of 6 count copies caught |
@@ -195,6 +197,5 @@ uses groups 440 to 443.
   a shorter eviction stop was not built.
 * The squash of a write cycle that waits out a sift hold is not in the model, which
   has no hold, and the pipeline bench reaches it once, in its rollback scenario.
-* `make release`, coverage, the Icarus and gate-level runs and the overflow set were not
-  run. The accepts that keep the rows behind them change the architecture of the
+* `make release`, coverage, the gate-level run and the overflow set were not run. The accepts that keep the rows behind them change the architecture of the
   probe (design review R1), and no review of the change by others has been made.
