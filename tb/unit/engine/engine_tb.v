@@ -122,7 +122,21 @@ module engine_tb;
     integer spill_ready_percent = 100;
     integer seed = 1;
     integer only = -1;
+    integer layout_sets = 512;
+    integer layout_tags = 65536;
+    integer token_wait = 400000;
     integer scenario = 0;
+
+    // accepts that keep the rows behind them, and what meets their launch cycle
+    integer keep_accepts = 0;
+    integer write_squashes = 0;
+    integer write_holds = 0;
+    integer write_decisions = 0;
+    integer write_accepts = 0;
+    integer write_allocates = 0;
+    integer write_evicts = 0;
+    integer write_read_errors = 0;
+    integer write_retries_behind = 0;
 
     function run;
         input integer dummy;
@@ -254,6 +268,25 @@ module engine_tb;
             retry_events = retry_events + 1;
         if (dut.s4_retry)
             late_retry_events = late_retry_events + 1;
+        if (dut.s4_accept && dut.s4_keeps_younger)
+            keep_accepts = keep_accepts + 1;
+        if (dut.squash_1 || dut.squash_2 || dut.squash_3)
+            write_squashes = write_squashes + 1;
+        if (dut.write_check && dut.sift_hold)
+            write_holds = write_holds + 1;
+        if (dut.write_check && !dut.sift_hold && dut.s4_valid) begin
+            write_decisions = write_decisions + 1;
+            if (dut.s4_accept)
+                write_accepts = write_accepts + 1;
+            if (dut.s4_allocate)
+                write_allocates = write_allocates + 1;
+            if (dut.s4_evict)
+                write_evicts = write_evicts + 1;
+            if (dut.s4_error)
+                write_read_errors = write_read_errors + 1;
+        end
+        if (dut.write_check && !dut.sift_hold && dut.s2_valid && dut.s2_retry)
+            write_retries_behind = write_retries_behind + 1;
         if (inject_done)
             inject_arm <= 1'b0;
     end
@@ -586,7 +619,7 @@ module engine_tb;
         integer timeout;
         begin
             timeout = 0;
-            while (token_seen < token_count && timeout < 400000) begin
+            while (token_seen < token_count && timeout < token_wait) begin
                 @(negedge clock);
                 timeout = timeout + 1;
             end
@@ -644,8 +677,8 @@ module engine_tb;
         input integer groups;
         begin
             for (group = 0; group < GROUPS; group = group + 1) begin
-                group_set[group] = {$random(seed)} % 512;
-                group_tag[group] = $random(seed);
+                group_set[group] = {$random(seed)} % layout_sets;
+                group_tag[group] = {$random(seed)} % layout_tags;
             end
         end
     endtask
@@ -667,6 +700,14 @@ module engine_tb;
     initial begin
         if ($value$plusargs("seed=%d", seed))
             $display("seed %0d", seed);
+        // Fewer sets and tags than the default put groups on shared sets and tags. The
+        // twelve ways of a set then thrash at N = 31, so the tokens get a longer wait.
+        if ($value$plusargs("sets=%d", layout_sets)) begin
+            $display("layout on %0d sets", layout_sets);
+            token_wait = 8000000;
+        end
+        if ($value$plusargs("tags=%d", layout_tags))
+            $display("layout on %0d tags", layout_tags);
         if ($value$plusargs("only=%d", only))
             $display("scenario %0d only", only);
         reset_query;
@@ -982,6 +1023,46 @@ module engine_tb;
             end_query("clean query after uncorrectable errors");
         end
 
+        // rows above every root, run only when chosen with +only
+        if (run(0) && only >= 0) begin
+            gap_percent = 0;
+            out_ready_percent = 100;
+            spill_ready_percent = 100;
+            start_query(31);
+            for (row = 0; row < 8000; row = row + 1)
+                send_row({$random(seed)} % 300, 64'd1000 + row);
+            end_query("rising ranks, 300 groups, N = 31");
+        end
+
+        if (run(0) && only >= 0) begin
+            gap_percent = 0;
+            out_ready_percent = 100;
+            start_query(31);
+            for (row = 0; row < 6000; row = row + 1)
+                send_row({$random(seed)} % 64, 64'd1000 + row);
+            end_query("rising ranks, 64 groups, N = 31");
+        end
+
+        if (run(0) && only >= 0) begin
+            for (count = 0; count < 3; count = count + 1)
+                for (memory = 0; memory < 8; memory = memory + 1) begin
+                    start_query(count == 0 ? 31 : count == 1 ? 7 : 2);
+                    for (row = 0; row < 1500; row = row + 1) begin
+                        if (row == 400 + 37 * memory)
+                            arm_injection(memory, 1'b0);
+                        send_row({$random(seed)} % 48, 64'd1000 + row);
+                        if (row == 400 + 37 * memory)
+                            while (inject_arm && driven_count < sent_count)
+                                @(negedge clock);
+                    end
+                    end_query("rising ranks, 48 groups, single flip corrected");
+                end
+        end
+
+        $display("accepts keeping the rows behind: %0d, launch cycles that squash: %0d, write cycles in a hold: %0d",
+                 keep_accepts, write_squashes, write_holds);
+        $display("launch cycles with a row at S4: %0d (accept %0d, allocation %0d, eviction %0d, read error %0d), with an S3 retry in S2: %0d",
+                 write_decisions, write_accepts, write_allocates, write_evicts, write_read_errors, write_retries_behind);
         $display("%0d corrected, %0d uncorrectable, %0d evictions", fixed_events, fatal_events, evict_events);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
