@@ -137,6 +137,9 @@ module engine_tb;
     integer write_evicts = 0;
     integer write_read_errors = 0;
     integer write_retries_behind = 0;
+    integer probe_reports = 0;
+    integer over_reports;
+    integer event_misses;
 
     function run;
         input integer dummy;
@@ -268,6 +271,8 @@ module engine_tb;
             retry_events = retry_events + 1;
         if (dut.s4_retry)
             late_retry_events = late_retry_events + 1;
+        if (dut.probe_fixed)
+            probe_reports = probe_reports + 1;
         if (dut.s4_accept && dut.s4_keeps_younger)
             keep_accepts = keep_accepts + 1;
         if (dut.squash_1 || dut.squash_2 || dut.squash_3)
@@ -1057,6 +1062,62 @@ module engine_tb;
                     end
                     end_query("rising ranks, 48 groups, single flip corrected");
                 end
+        end
+
+        // A single flip in a level 1 word of group 600's heap starts a sift rollback when
+        // the next accept of 600 sifts, and a single flip in the key word of group 603
+        // gives its next row a read error at S4. Rejected rows of group 602 are placed
+        // between the two, so that the row of 603 reaches S4 at every offset from the
+        // rollback. Each flipped word must be corrected and reported once.
+        if (run(0)) begin
+            gap_percent = 0;
+            out_ready_percent = 100;
+            group_set[600] = 9'd40;
+            group_tag[600] = 16'd600;
+            group_set[602] = 9'd42;
+            group_tag[602] = 16'd602;
+            group_set[603] = 9'd43;
+            group_tag[603] = 16'd603;
+            over_reports = 0;
+            event_misses = 0;
+            for (count = 0; count < 10; count = count + 1) begin
+                start_query(2);
+                send_row(600, 64'd10);
+                send_row(600, 64'd20);
+                send_row(602, 64'd100);
+                send_row(602, 64'd200);
+                send_token;
+                wait_tokens;
+
+                // at N = 2 the accept writes the new row to the left level 1 word
+                arm_injection(3'd3, 1'b0);
+                send_row(600, 64'd1000);
+                send_token;
+                wait_tokens;
+                arm_injection(3'd1, 1'b0);
+                send_row(603, 64'd5);
+                send_token;
+                wait_tokens;
+                check(!inject_arm, "level 1 and key flips written");
+
+                previous = fixed_events;
+                cycles = probe_reports;
+                send_row(600, 64'd2000);
+                for (row = 0; row < count; row = row + 1)
+                    send_row(602, 64'd1);
+                send_row(603, 64'd7);
+                end_query("sift rollback and a probe read error");
+                if (probe_reports - cycles != 1 || fixed_events - previous != 2) begin
+                    $display("  %0d rows between: %0d probe corrections, %0d event_ecc_fixed pulses", count,
+                             probe_reports - cycles, fixed_events - previous);
+                    if (probe_reports - cycles != 1)
+                        over_reports = over_reports + 1;
+                    if (fixed_events - previous != 2)
+                        event_misses = event_misses + 1;
+                end
+            end
+            check(over_reports == 0, "a probe read error is corrected once, also in a sift hold");
+            check(event_misses == 0, "two corrected words give two event_ecc_fixed pulses");
         end
 
         $display("accepts keeping the rows behind: %0d, launch cycles that squash: %0d, write cycles in a hold: %0d",
