@@ -4,9 +4,10 @@ Design review
 The rows R1 to R14 are the findings of the plan's design review. A second reading of
 the plan and the requirements added the cases S1 to S5. The rows L1 to L4 are the
 findings of the review of the later change, the lowest order and the row count of
-each group, to which R14 belongs as well. Each row gives the failing case, its severity,
-the fix now in the specification and the test or run that covers it. A row stays
-open until its test exists and passes.
+each group, to which R14 belongs as well. The rows A1 to A4 review the heap engine's
+accept rule (section Accept rule of the heap engine). Each row gives the failing
+case, its severity, the fix now in the specification and the test or run that covers
+it. A row stays open until its test exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +335,100 @@ open until its test exists and passes.
        run on the fixed model
        (run record of the
        release 2.0 run)
+
+Accept rule of the heap engine
+------------------------------
+
+Since a0f9c42 an accept squashes the rows behind it only when its S3 row is of its
+set, and the launch cycle takes back the younger rows of that set. The rows A1 to A4
+are the review of that change. Its cases were worked through cycle by cycle against
+the RTL of 7c18bb5 and the specification of 8f188b5, and the runs below name the
+bench commit. No fault was found in the squash rule itself. The faults found are in
+what a row kept behind an accept can now meet (A2, A3) and in one table of the
+specification (A4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 26 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - A1
+     - none
+     - No failing case. Worked through: rows of the accepted set in S1, S2 and S3 of
+       the launch cycle, with and without a sift hold before it, a retry at S3 in
+       the cycle of the accept, a bounced S1 row, a row of the accepted group issued
+       in the accept's cycle or arriving in the write cycle, and two accepts of
+       different sets in consecutive cycles. Behind an accept, a row of another set
+       that allocates, evicts (the victim can be the accepted heap, read after its
+       sift and its metadata and count writes), takes a read error and its repair,
+       or goes round on several matching ways, and rows of the overflow store. Also
+       the free heap register, the row count forwarding, two launches in
+       consecutive cycles and their requeue in a rollback, end tokens, a clear in
+       the accept's cycle and in the write cycle, the read-out and the flush. A
+       retry at S4 cannot meet a launch cycle, because only a row that went round
+       from S3 reaches S4 with a later way, and S4 is empty while it is in S3.
+     - None needed.
+     - ``pipeline_tb`` checks of the accepts that keep the rows behind them.
+       ``engine_tb`` on 0fab2ac, seeds 1 to 15, on the default layout and with
+       ``+sets``/``+tags`` of 4/2, 8/1, 16/2, 32/1 and 64/4, scenarios 0, 1, 2, 11,
+       15, 16, 19 and the rising-rank scenarios 20 to 22 (``+only``): 900 runs,
+       30,510 passed, 0 failed. They counted 5,546,784 accepts keeping the rows
+       behind, 846,266 launch cycles that squash, 742 cycles of a launch waiting
+       out a sift hold and 1,455,436 launch cycles with a row at S4 (1,196,371 accepts, 38,718
+       allocations, 173,522 evictions, 263 read errors).
+     - passes
+   * - A2
+     - low
+     - At N = 2 an accept of group 600 sifts through a level 1 word with a single
+       flip, and three rejected rows behind it a row of group 603, whose key word
+       has a single flip, reaches S4 in the first cycle of the rollback hold. The
+       read error stays at S4 through the ten cycles of the hold, ``error_next``
+       is raised in each, and the one key flip is corrected 11 times, so
+       ECC_CORRECTED counts 12 for two flipped words. Before a0f9c42 the accept
+       left S4 empty through its own rollback, and on c108ad5, main before its
+       merge, the same case counts 2 at every offset.
+     - Raise ``error_next`` only in a cycle without a sift hold, as the eviction
+       flop is, so that a read error is decided once, when its row leaves S4. Not
+       made, the RTL is unchanged.
+     - ``engine_tb`` scenario 23 (default run, or ``+only=23``), 0 to 9 rows
+       between the accept and the row with the flipped key, check "a probe read
+       error is corrected once, also in a sift hold".
+     - open: fails on
+       42cbac7 (3 rows
+       between: 11
+       corrections),
+       passes on c108ad5
+       with the bench's
+       accept rule counts
+       left out
+   * - A3
+     - low
+     - The same case with two rows between puts the sift's correction and the
+       probe's in one cycle. ``event_ecc_fixed`` is the OR of the sift, probe and
+       control corrections, so two corrected words give one pulse and
+       ECC_CORRECTED counts 1.
+     - Report each source, so that the register file adds up to three corrections
+       of an engine in one cycle. Not made.
+     - ``engine_tb`` scenario 23, check "two corrected words give two
+       event_ecc_fixed pulses".
+     - open: fails on
+       42cbac7 (2 rows
+       between: 1 pulse),
+       passes on c108ad5
+       as for A2
+   * - A4
+     - low
+     - The stage table of the specification (Heap engine, Probe pipeline) gives
+       the S4 registers as the source of every write of the write stage and of the
+       launch. Since a0f9c42 S4 takes the next row in the write cycle of an
+       accept, and the metadata write and the launch come from the write
+       registers and the row count write from the newest forwarding register, as
+       the text below the table says.
+     - Name the write registers and the forwarding register in the table.
+     - Reading only.
+     - open

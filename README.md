@@ -409,3 +409,13 @@ under eviction (9), and every other item of the known issues below.
    2026-12-25-row-rate-filling-heaps). The change adds about 440 logic cells to the
    packed card (90.5%), and it has not been placed and routed at full size, so its
    effect on the routing time and on clk_core is not known.
+19. Two ECC counts are wrong since a0f9c42, and engine_tb scenario 23 fails with them
+   (tb/unit/engine/README.rst, Shared sets and read errors behind an accept). A row
+   with a correctable read error that waits at S4 through a sift hold is corrected in
+   every cycle of the hold (11 corrections of one key word), and a sift correction and
+   a probe correction in one cycle give one event_ecc_fixed pulse, so ECC_CORRECTED
+   counts 12 and 1 where two words were flipped. Both need two flips a few cycles
+   apart, and no result is wrong. The engine log ends with 2 failed, so the engine's
+   `make test-verilator`, and with it `make test-units` and CI, stop before the
+   replay bench and the top-level runner until the engine is mended (Design review,
+   A2 and A3; run record 2026-12-25-accept-rule-review).
