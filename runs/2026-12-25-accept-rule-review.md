@@ -39,7 +39,8 @@ a set thrash at N = 31, so the bench waits 8,000,000 cycles with `+sets`.
 `make -C tb/unit/engine test-verilator` on 42cbac7 gave pipeline 1,677, count 238 and
 sift 8 passed with 0 failed, and engine 495 passed, 2 failed, which stops the target
 before the replay bench. `make -C tb/unit/engine replay` then gave 2,415 passed, 0
-failed. Scenario 17 (double flips) was left out of the layouts on fewer sets. There its token
+failed. `make -C tb/unit/engine engine` (Icarus, seed 1) gave engine 495 passed, 2
+failed in 7 min 5 s, with the same two reports and counts. Scenario 17 (double flips) was left out of the layouts on fewer sets. There its token
 wait fails after the uncorrectable errors on the RTL before (b6c9c16) and after the
 change. The bench goes on without the clear that follows an abort on the card, and the
 cause was not examined. The top-level cases were not run.
