@@ -36,6 +36,12 @@ jobs. Scenario 15 on 4 sets and 2 tags timed out on the bench's earlier wait of 
 cycles for the end tokens, on the RTL before and after a0f9c42, because the twelve ways of
 a set thrash at N = 31, so the bench waits 8,000,000 cycles with `+sets`.
 
+Two launches in consecutive cycles, which the accept rule makes possible, reach the
+sift's queue of two pending launches when a rollback follows them. A copy of the bench
+of 42cbac7 under build/ with a monitor of the sift counted 892,417 launches in
+consecutive cycles and 55 rollbacks that queued two launches in 180 runs of scenarios 16
+and 22 (seeds 1 to 15, the six layouts above), which gave 23,940 passed, 0 failed.
+
 `make -C tb/unit/engine test-verilator` on 42cbac7 gave pipeline 1,677, count 238 and
 sift 8 passed with 0 failed, and engine 495 passed, 2 failed, which stops the target
 before the replay bench. `make -C tb/unit/engine replay` then gave 2,415 passed, 0
