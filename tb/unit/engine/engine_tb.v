@@ -122,7 +122,24 @@ module engine_tb;
     integer spill_ready_percent = 100;
     integer seed = 1;
     integer only = -1;
+    integer layout_sets = 512;
+    integer layout_tags = 65536;
+    integer token_wait = 400000;
     integer scenario = 0;
+
+    // accepts that keep the rows behind them, and what meets their launch cycle
+    integer keep_accepts = 0;
+    integer write_squashes = 0;
+    integer write_holds = 0;
+    integer write_decisions = 0;
+    integer write_accepts = 0;
+    integer write_allocates = 0;
+    integer write_evicts = 0;
+    integer write_read_errors = 0;
+    integer write_retries_behind = 0;
+    integer probe_reports = 0;
+    integer over_reports;
+    integer event_misses;
 
     function run;
         input integer dummy;
@@ -254,6 +271,27 @@ module engine_tb;
             retry_events = retry_events + 1;
         if (dut.s4_retry)
             late_retry_events = late_retry_events + 1;
+        if (dut.probe_fixed)
+            probe_reports = probe_reports + 1;
+        if (dut.s4_accept && dut.s4_keeps_younger)
+            keep_accepts = keep_accepts + 1;
+        if (dut.squash_1 || dut.squash_2 || dut.squash_3)
+            write_squashes = write_squashes + 1;
+        if (dut.write_check && dut.sift_hold)
+            write_holds = write_holds + 1;
+        if (dut.write_check && !dut.sift_hold && dut.s4_valid) begin
+            write_decisions = write_decisions + 1;
+            if (dut.s4_accept)
+                write_accepts = write_accepts + 1;
+            if (dut.s4_allocate)
+                write_allocates = write_allocates + 1;
+            if (dut.s4_evict)
+                write_evicts = write_evicts + 1;
+            if (dut.s4_error)
+                write_read_errors = write_read_errors + 1;
+        end
+        if (dut.write_check && !dut.sift_hold && dut.s2_valid && dut.s2_retry)
+            write_retries_behind = write_retries_behind + 1;
         if (inject_done)
             inject_arm <= 1'b0;
     end
@@ -586,7 +624,7 @@ module engine_tb;
         integer timeout;
         begin
             timeout = 0;
-            while (token_seen < token_count && timeout < 400000) begin
+            while (token_seen < token_count && timeout < token_wait) begin
                 @(negedge clock);
                 timeout = timeout + 1;
             end
@@ -644,8 +682,8 @@ module engine_tb;
         input integer groups;
         begin
             for (group = 0; group < GROUPS; group = group + 1) begin
-                group_set[group] = {$random(seed)} % 512;
-                group_tag[group] = $random(seed);
+                group_set[group] = {$random(seed)} % layout_sets;
+                group_tag[group] = {$random(seed)} % layout_tags;
             end
         end
     endtask
@@ -667,6 +705,14 @@ module engine_tb;
     initial begin
         if ($value$plusargs("seed=%d", seed))
             $display("seed %0d", seed);
+        // Fewer sets and tags than the default put groups on shared sets and tags. The
+        // twelve ways of a set then thrash at N = 31, so the tokens get a longer wait.
+        if ($value$plusargs("sets=%d", layout_sets)) begin
+            $display("layout on %0d sets", layout_sets);
+            token_wait = 8000000;
+        end
+        if ($value$plusargs("tags=%d", layout_tags))
+            $display("layout on %0d tags", layout_tags);
         if ($value$plusargs("only=%d", only))
             $display("scenario %0d only", only);
         reset_query;
@@ -982,6 +1028,102 @@ module engine_tb;
             end_query("clean query after uncorrectable errors");
         end
 
+        // rows above every root, run only when chosen with +only
+        if (run(0) && only >= 0) begin
+            gap_percent = 0;
+            out_ready_percent = 100;
+            spill_ready_percent = 100;
+            start_query(31);
+            for (row = 0; row < 8000; row = row + 1)
+                send_row({$random(seed)} % 300, 64'd1000 + row);
+            end_query("rising ranks, 300 groups, N = 31");
+        end
+
+        if (run(0) && only >= 0) begin
+            gap_percent = 0;
+            out_ready_percent = 100;
+            start_query(31);
+            for (row = 0; row < 6000; row = row + 1)
+                send_row({$random(seed)} % 64, 64'd1000 + row);
+            end_query("rising ranks, 64 groups, N = 31");
+        end
+
+        if (run(0) && only >= 0) begin
+            for (count = 0; count < 3; count = count + 1)
+                for (memory = 0; memory < 8; memory = memory + 1) begin
+                    start_query(count == 0 ? 31 : count == 1 ? 7 : 2);
+                    for (row = 0; row < 1500; row = row + 1) begin
+                        if (row == 400 + 37 * memory)
+                            arm_injection(memory, 1'b0);
+                        send_row({$random(seed)} % 48, 64'd1000 + row);
+                        if (row == 400 + 37 * memory)
+                            while (inject_arm && driven_count < sent_count)
+                                @(negedge clock);
+                    end
+                    end_query("rising ranks, 48 groups, single flip corrected");
+                end
+        end
+
+        // A single flip in a level 1 word of group 600's heap starts a sift rollback when
+        // the next accept of 600 sifts, and a single flip in the key word of group 603
+        // gives its next row a read error at S4. Rejected rows of group 602 are placed
+        // between the two, so that the row of 603 reaches S4 at every offset from the
+        // rollback. Each flipped word must be corrected and reported once.
+        if (run(0)) begin
+            gap_percent = 0;
+            out_ready_percent = 100;
+            group_set[600] = 9'd40;
+            group_tag[600] = 16'd600;
+            group_set[602] = 9'd42;
+            group_tag[602] = 16'd602;
+            group_set[603] = 9'd43;
+            group_tag[603] = 16'd603;
+            over_reports = 0;
+            event_misses = 0;
+            for (count = 0; count < 10; count = count + 1) begin
+                start_query(2);
+                send_row(600, 64'd10);
+                send_row(600, 64'd20);
+                send_row(602, 64'd100);
+                send_row(602, 64'd200);
+                send_token;
+                wait_tokens;
+
+                // at N = 2 the accept writes the new row to the left level 1 word
+                arm_injection(3'd3, 1'b0);
+                send_row(600, 64'd1000);
+                send_token;
+                wait_tokens;
+                arm_injection(3'd1, 1'b0);
+                send_row(603, 64'd5);
+                send_token;
+                wait_tokens;
+                check(!inject_arm, "level 1 and key flips written");
+
+                previous = fixed_events;
+                cycles = probe_reports;
+                send_row(600, 64'd2000);
+                for (row = 0; row < count; row = row + 1)
+                    send_row(602, 64'd1);
+                send_row(603, 64'd7);
+                end_query("sift rollback and a probe read error");
+                if (probe_reports - cycles != 1 || fixed_events - previous != 2) begin
+                    $display("  %0d rows between: %0d probe corrections, %0d event_ecc_fixed pulses", count,
+                             probe_reports - cycles, fixed_events - previous);
+                    if (probe_reports - cycles != 1)
+                        over_reports = over_reports + 1;
+                    if (fixed_events - previous != 2)
+                        event_misses = event_misses + 1;
+                end
+            end
+            check(over_reports == 0, "a probe read error is corrected once, also in a sift hold");
+            check(event_misses == 0, "two corrected words give two event_ecc_fixed pulses");
+        end
+
+        $display("accepts keeping the rows behind: %0d, launch cycles that squash: %0d, write cycles in a hold: %0d",
+                 keep_accepts, write_squashes, write_holds);
+        $display("launch cycles with a row at S4: %0d (accept %0d, allocation %0d, eviction %0d, read error %0d), with an S3 retry in S2: %0d",
+                 write_decisions, write_accepts, write_allocates, write_evicts, write_read_errors, write_retries_behind);
         $display("%0d corrected, %0d uncorrectable, %0d evictions", fixed_events, fatal_events, evict_events);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
