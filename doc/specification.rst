@@ -411,9 +411,11 @@ S3    key compare, rank compare against the root, f < N, allocation
       test; each result is registered
 S4    decision from the registered S3 results, squash, retry, new row
       count of a final decision
-write directory, key store, metadata and overflow store writes and
-      sift launch of an accept or an allocation, and the row count
-      write of every final decision, from the S4 registers
+write directory, key store and overflow store writes of an
+      allocation from the S4 registers, metadata write and sift launch
+      of an accept or an allocation from the write registers, and the
+      row count write of every final decision from the newest
+      forwarding register
 ===== ===============================================================
 
 The directory read of a row is made in its cycle of issue, so that its word is in S1
@@ -2499,7 +2501,9 @@ token_out         out   1     pulse, an end token left the engine
 drain_start       in    1     pulse, start read-out
 drain_done        out   1     pulse, read-out finished
 event_evict       out   1     pulse, an eviction started
-event_ecc_fixed   out   1     pulse, a correctable error was fixed
+event_ecc_fixed   out   1     one pulse per corrected word; words
+                              corrected in one cycle leave in the
+                              cycles after it
 event_ecc_fatal   out   1     pulse, uncorrectable error
 ================= ===== ===== ==========================================
 

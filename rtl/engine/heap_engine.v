@@ -839,7 +839,7 @@ module heap_engine (
             error_next <= 1'b0;
         end else begin
             evict_next <= s4_evict && !clear_start;
-            error_next <= s4_error && !clear_start;
+            error_next <= s4_error && !stall && !clear_start;
         end
 
     always @(posedge clock) begin
@@ -1224,7 +1224,19 @@ module heap_engine (
             repair_count_word <= {s4_count_fixed_check, s4_count_fixed};
         end
 
-    assign event_ecc_fixed = sift_fixed || probe_fixed || control_fixed;
+    // The sift, the probe and the control reads can each correct a word in one cycle, so
+    // the corrections are counted and leave as one pulse per cycle.
+    reg  [2:0] fixed_pending;
+    wire [3:0] fixed_total = {1'b0, fixed_pending} + {3'd0, sift_fixed} + {3'd0, probe_fixed}
+                           + {3'd0, control_fixed};
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            fixed_pending <= 3'd0;
+        else if (fixed_total != 4'd0)
+            fixed_pending <= fixed_total > 4'd8 ? 3'd7 : fixed_total[2:0] - 3'd1;
+
+    assign event_ecc_fixed = fixed_total != 4'd0;
     assign event_ecc_fatal = sift_fatal || probe_bad || control_bad;
     assign busy = clearing || reading || evicting;
 
