@@ -345,7 +345,7 @@ are the review of that change. Its cases were worked through cycle by cycle agai
 the RTL of 7c18bb5 and the specification of 8f188b5, and the runs below name the
 bench commit. No fault was found in the squash rule itself. The faults found are in
 what a row kept behind an accept can now meet (A2, A3) and in one table of the
-specification (A4).
+specification (A4), and each is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -392,35 +392,32 @@ specification (A4).
        ECC_CORRECTED counts 12 for two flipped words. Before a0f9c42 the accept
        left S4 empty through its own rollback, and on c108ad5, main before its
        merge, the same case counts 2 at every offset.
-     - Raise ``error_next`` only in a cycle without a sift hold, as the eviction
-       flop is, so that a read error is decided once, when its row leaves S4. Not
-       made, the RTL is unchanged.
+     - ``error_next`` is raised only in a cycle without a sift hold, as the
+       eviction flop is, so that a read error is decided once, when its row
+       leaves S4.
      - ``engine_tb`` scenario 23 (default run, or ``+only=23``), 0 to 9 rows
        between the accept and the row with the flipped key, check "a probe read
        error is corrected once, also in a sift hold".
-     - open: fails on
+     - fixed: fails on
        42cbac7 (3 rows
        between: 11
        corrections),
-       passes on c108ad5
-       with the bench's
-       accept rule counts
-       left out
+       passes on 65145c2
    * - A3
      - low
      - The same case with two rows between puts the sift's correction and the
        probe's in one cycle. ``event_ecc_fixed`` is the OR of the sift, probe and
        control corrections, so two corrected words give one pulse and
        ECC_CORRECTED counts 1.
-     - Report each source, so that the register file adds up to three corrections
-       of an engine in one cycle. Not made.
+     - The engine counts the corrections of each cycle and sends them as one
+       pulse per cycle, up to seven waiting, so the register file's port stays
+       one bit wide.
      - ``engine_tb`` scenario 23, check "two corrected words give two
        event_ecc_fixed pulses".
-     - open: fails on
+     - fixed: fails on
        42cbac7 (2 rows
        between: 1 pulse),
-       passes on c108ad5
-       as for A2
+       passes on 65145c2
    * - A4
      - low
      - The stage table of the specification (Heap engine, Probe pipeline) gives
@@ -429,6 +426,6 @@ specification (A4).
        accept, and the metadata write and the launch come from the write
        registers and the row count write from the newest forwarding register, as
        the text below the table says.
-     - Name the write registers and the forwarding register in the table.
+     - The table names the write registers and the forwarding register.
      - Reading only.
-     - open
+     - fixed in 65145c2
