@@ -83,45 +83,33 @@ release run has not been made (known issue 17).
 | full-size place and route | every clock with no hold violation on the committed seed 4 (clk_core 89.03 MHz) and on seed 3 (89.70 MHz); seeds 1 and 2 reach 85.27 and 84.01 MHz (known issue 1); crossings pass on all four seeds (85 rows, 22 clock pairs); router1 2 h 5 min to 2 h 17 min per seed | `make pnr-seeds`, every clock on the committed seed and one of three others |
 | boot flash image | golden at 0 and update at 0x400000 from seed 4, identities 0x514F4347 and 0x514F4355 read back from the bitstreams, layout check passes | `make flash` |
 
-Figures of the current RTL, with the query order and the row count, from `make release`
-on a clean clone of 8a485e4 (run record 2026-12-24-release-2.0-run), which had not
-ended when this commit was made (its place-and-route seeds were still routing, and two
-overflow cases had failed in the PLL model, which this commit fixes), and from the run record 2026-12-24-order-and-row-count-integration
-where a row says so. The RTL of 8a485e4 is that of 55f433d, and every figure that the
-partial run on 55f433d had made is the same to the last digit:
+Figures of the current RTL, from the checks of the release run one by one on a clean
+clone of 0d6b3c3 with an empty build folder (run record 2026-12-25-checks-without-layout),
+except where a row names another run. The RTL of 0d6b3c3 is that of the current commit.
+It adds to the RTL of the release run on 8a485e4 the registered push of the free-heap
+pool, the accept that keeps the rows of other sets behind it, the read error decided
+outside a sift hold with the ECC corrections counted, and the mends of the Ethernet and
+reset faults (one error byte at a core reset cut, RX_ER from the first preamble byte,
+RESET_CAUSE bits given back until their response has left, and none taken in the delay
+of a core reset). It has not been placed and routed, and `make release` has not been
+run on it (known issue 17).
 
 | Item | Figure | Command and target |
 |---|---|---|
-| top-level testbench, CI set | 82 passed, lock_loss_eth a listed miss; among them bottom_ties_1, bottom_ties_31, rank_zero_orders, order_alternate, settings_run, settings_merge, settings_drain, count_flip_single and count_flip_double | `make ci` |
-| unit testbenches | engine 4,212 with 238 row count checks (count_tb), drain 111, control and dispatch 198 (202 since the PLL bench was added after that run), spill and merge 67, SDRAM 24 with the row check | `make ci` |
-| model unit tests | 67 passed, among them the result frame limit of 1,350 payload bytes, and the flash image check's self-test (13 of 13 faults caught) | `make ci` |
-| fit | 75,268 of 83,640 logic cells (90.0%), 194 of 208 EBRs; by unit in synthesis (integration record), a heap engine 10,023 LUTs (+4.2% on release 1.1) and 29 EBRs, the drain 2,011 LUTs (+7.4%), the spill unit 2,162 (+17.3%) | pack step of `make ci`, `make synth`; under a tenth for the engines and the drain, at most 199 EBRs |
-| row rates with counts | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35 and rate_random_lowest 70.54 M rows/s, rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, rate_evict_n31 70.45 M, rate_evict 70.43 M: 9 passed with the two below | `make test-long`, 70 M |
-| counts through spill and merge | spill_count_n30 and spill_count_n31: about 2,030 fragments in at least 630 chunks each, every count exact | `make test-long` |
+| top-level testbench, CI set | 85 passed, lock_loss_eth a listed miss that excuses only its two host errors; among them core_reset_cut, reset_cause_cut and receive_error_preamble, which fail on b6c9c16 (run record 2026-12-25-ethernet-reset-cases) | `make ci` |
+| unit testbenches | engine 4,835, Ethernet 110, drain 111, control and dispatch 202, link 49, SDRAM 24 and 7, spill and merge 67, SEC-DED 67,328 checks passed | `make ci` |
+| planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent | `make ci` |
+| model unit tests | 74 passed, and the flash image check's self-test | `make ci` |
+| fit | 75,642 of 83,640 logic cells (90.4%), 46,999 flip-flops, 194 of 208 EBRs; a heap engine 10,093 LUTs in synthesis (10,023 on b6c9c16, run record 2026-12-25-row-rate-filling-heaps) | pack step of `make ci`; under a tenth for the engines, at most 199 EBRs |
+| row rates | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35, rate_random_lowest 70.54, rate_evict 70.43 (0.341 M evictions/s), rate_evict_n31 70.45 (0.442 M/s), rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact | `make test-long`, 70 M |
+| row rate while the resident heaps fill | rate_filling_n31_1 to 4 and rate_filling_n31_descending 70.59 M rows/s over the window at 0.503 M evictions/s (69.53, 69.71, 66.38, 69.50 and 66.98 M rows/s on b6c9c16); 13 other draws at 70.59 M rows/s as scratch copies (run record of the row rate while the resident heaps fill) | `make test-long`, 70 M |
 | eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31 | `make test-evict-sweep` |
-| line coverage | 95.2% (3,508 of 3,685 lines of rtl/) | `make test-coverage`, 90% |
-| four-state and gate-level runs | few_groups and retrain_early in Icarus, few_groups on the synthesized card | `make test-icarus`, `make test-gate` |
-| model checks | link 5.21 M, engine 2.11 M, 2.32 M and 0.57 M states; 24 planted variants caught | `make model`, `make model-planted` |
-| full-size place and route | the committed seed 4 misses clk_core at 85.69 MHz and clk_sdram at 99.29 MHz; seeds 2 and 3 miss clk_core at 82.98 and 85.15 MHz; every other clock passes, 0 hold violations and crossings pass (85 rows) on all three; router1 23,205, 20,272 and 21,204 s; seed 1 not finished (known issue 17) | `make pnr-seeds`, every clock on the committed seed and one of three others |
-| whole-card overflow | overflow_below (N = 8) exact at 256,767 evictions (5,751 s); overflow_above (256,260), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below_n30 and overflow_below_n31 at the guaranteed counts failed in the PLL model, since fixed, and have not been run again (known issue 17) | `make test-overflow`, seven cases side by side |
-
-Since a0f9c42 an accept whose S3 row is of another set keeps the rows behind it, and
-the engine model follows since 4f363f6 (run record
-2026-12-25-row-rate-filling-heaps). These figures are of that RTL, from the runs of
-that record, which were made with the job counts of one shared session rather than
-with `make release`:
-
-| Item | Figure | Command and target |
-|---|---|---|
-| top-level testbench, CI set | 82 passed, lock_loss_eth a listed miss | the targets of `make ci` in its order, with two test jobs and two mutant jobs |
-| unit testbenches | engine 4,713 (pipeline 1,677, count 238, sift 8, engine 375, replay 805 on each of seeds 1 to 3) on the benches of 4fcbde5, control and dispatch 202 | `make -C tb/unit/engine test-verilator`, `make -C tb/unit/top test` in the CI run |
-| planted faults | 11 of 14 rows caught, M3, M5 and M10 equivalent | `scripts/mutants.py run --jobs 2` |
-| fit | 75,706 of 83,640 logic cells (90.5%, 75,268 on b6c9c16), 194 of 208 EBRs; a heap engine 10,093 LUTs in synthesis (10,023 on b6c9c16) | pack step of the CI run, `make build/synth/units_stat.json`; at most 199 EBRs, under a tenth for the engines |
-| row rates | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35 and rate_random_lowest 70.54, rate_evict 70.43 M (0.341 M evictions/s), rate_evict_n31 70.45 M (0.442 M/s), rate_evict_n31_540 70.45 M at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact: 9 passed, each rate as before | `make test-long`, 70 M |
-| eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31 | the cases of `make test-evict-sweep` in two calls of `scripts/run_tests.py --set evict-sweep`, 70 M |
-| row rate while the resident heaps fill | 70.64 M rows/s, the link rate, on seven draws at 0.50 M evictions/s, and on draws with descending busy rows, with every new group on one half, at N = 16 and 8 and with a new group in every 400th row, where b6c9c16 gave 69.66 to 70.64 M rows/s on the draws run on it | scratch load of the run record, 70 M |
-| model checks | engine 2,210,382 states (one set), 2,178,615 (two sets, without the count flip), 581,520 (one slot), link 5,209,514; 26 planted variants caught | `make model`, `make model-planted` |
-| heap engine out of context | 10,322 logic cells, 6,184 flip-flops, 29 EBRs, 100.16 and 97.69 MHz on seeds 4 and 1 (10,340 logic cells, 98.09 and 97.69 MHz on b6c9c16) | `make ooc UNIT=heap_engine`, 117 MHz margin target (known issue 2) |
+| line coverage | 95.3% (3,558 of 3,733 lines of rtl/) | `make test-coverage`, fails below 90% |
+| four-state run | few_groups and retrain_early in Icarus, 39 outputs watched for unknowns | `make test-icarus` |
+| gate-level smoke test | the RAM check and few_groups on the synthesized card pass | `make test-gate` |
+| model checks | link 5.21 M states, engine 2.21 M (one set), 2.18 M (two sets, without the count flip) and 0.58 M (one slot); 4 link and 22 engine planted variants caught | `make model`, `make model-planted` |
+| whole-card overflow | overflow_above (256,260 evictions), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below (N = 8) exact without it at 256,767 evictions on 7c18bb5 (7,891 s); overflow_below_n30 and overflow_below_n31 not run (known issue 17) | `make test-overflow` |
+| full-size place and route | not run on this RTL (known issue 17) | `make pnr-seeds` |
 
 Figures from other runs:
 
@@ -135,6 +123,8 @@ Figures from other runs:
 | link sampling window | one fixed DELAYF tap leaves 0.188 ns each side of every lane under the assumed skews; the IDDRX2F model checks 0.320 ns setup and hold, and a lane 550 ps off fails | specification, Sampling window, and the lane_offset case (runs/ link sampling window) |
 | protocol model checks with the later change's row count | engine 2.11 M, 2.32 M and 0.57 M states (one set, two sets, one slot), link 5.21 M; 4 link and 20 engine planted variants caught | `make model`, `make model-planted` on 9acbf2f (runs/ models of the later change) |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check of `make ci`, and the routed seeds of the same run |
+| full-size place and route of the RTL of 8a485e4 (the query order and the row count, before the mends above) | the committed seed 4 misses clk_core at 85.69 MHz and clk_sdram at 99.29 MHz; seeds 2 and 3 miss clk_core at 82.98 and 85.15 MHz; every other clock passes, 0 hold violations and crossings pass (85 rows) on all three; router1 23,205, 20,272 and 21,204 s | `make pnr-seeds` in the release run on 8a485e4 (run record 2026-12-24-release-2.0-run) |
+| heap engine out of context | 10,322 logic cells, 29 EBRs, 100.16 and 97.69 MHz on seeds 4 and 1 of a0f9c42 (10,340 cells, 98.09 and 97.69 MHz on b6c9c16); 96.30 MHz on seed 1 of 4c6a3ad, the registered pool push alone | `make ooc UNIT=heap_engine`, 117 MHz margin target (known issue 2; run record 2026-12-25-row-rate-filling-heaps) |
 
 ## Release 1.1
 
@@ -147,7 +137,11 @@ eviction sweep, the row rate at N = 31 at 0.562 M evictions/s (rate_evict_n31_54
 and crossings on the committed seed 4 and on seed 3, the IMAGE identity of both flash
 images, the reconfiguration request and the error byte of a cut frame. Not met: timing
 on seeds 1 and 2 (known issue 1), the heap engine's out-of-context margin (2),
-lock_loss_eth (9), and every other item of the known issues below.
+lock_loss_eth (9), and every other item of the known issues below. Its coverage
+figure was read from a check that passed at any coverage, its four-state run watched
+15 outputs, and its known miss of lock_loss_eth excused any failure of that case;
+the three checks can fail since b518ac4, e6346cc and 89e77f3 (run record
+2026-12-25-release-checks).
 
 ## Release 1.0
 
@@ -253,7 +247,9 @@ under eviction (9), and every other item of the known issues below.
    issue 17).
 9. A PLL 2 lock loss stops clk_eth_tx inside a frame, so that frame still ends
    without a byte with TX_ER (lock_loss_eth, a listed miss of the CI set since the
-   host model checks every cut frame). A transmit reset ends its cut frame with the
+   host model checks every cut frame). The miss excuses only the two host errors that
+   the case lists; its records and its RESET_CAUSE value are still checked (run record
+   2026-12-25-release-checks). A transmit reset ends its cut frame with the
    error byte (runs/ transmit cut), but after a lock loss the MAC has no clock edge
    to send it on, and the asynchronous reset that must reach every flop leaves no
    state to send it from when the clock returns.
@@ -372,23 +368,24 @@ under eviction (9), and every other item of the known issues below.
    eviction's slot read. Three engine simulation checks (follow with active stages,
    access_select zero outside run, no directory match while the control port reads)
    have no broken copy recorded.
-17. The query order and the row count are built in every unit and pass CI and the unit
-   benches (run record 2026-12-24-order-and-row-count-integration), and the release run
-   on 8a485e4 passed every check it had finished when this commit was made, but
-   release 2.0 is not recorded. Timing is not closed: in the release run on 8a485e4
-   the committed seed 4 and seeds 2 and 3 routed after 6 h 27 min, 5 h 38 min and 5 h
-   53 min and miss clk_core at 85.69, 82.98 and 85.15 MHz (87.50 MHz target; 89.03,
-   84.01 and 89.70 MHz in release 1.1), each on engine 4's free-heap pool with over
-   8 ns of routing; seed 4 also misses clk_sdram at 99.29 MHz (100 MHz), from the
+17. Release 2.0 is not recorded, and the current RTL has not been placed and routed.
+   The last layout is of the RTL of 8a485e4 (run record 2026-12-24-release-2.0-run):
+   the committed seed 4 and seeds 2 and 3 routed after 6 h 27 min, 5 h 38 min and
+   5 h 53 min and miss clk_core at 85.69, 82.98 and 85.15 MHz (87.50 MHz target;
+   89.03, 84.01 and 89.70 MHz in release 1.1), each on engine 4's free-heap pool with
+   over 8 ns of routing; seed 4 also misses clk_sdram at 99.29 MHz (100 MHz), from the
    SDRAM write FIFO's block RAM to the DQ register. Hold and the crossings pass on all
-   three; seed 1 had not finished routing. Release 1.1 routed in 2 h
-   5 min to 2 h 17 min per seed. The fill is 90.0% of the logic cells against 85.5%.
-   The whole-card overflow runs at exactly the guaranteed counts (overflow_below_n30 at
-   256,256 evictions and overflow_below_n31 at 252,160) failed in that run after 4 h
-   17 min, during the drain, when the PLL model's edge times overflowed a 32-bit
-   product at 1.534 s of simulated time; the model is fixed and a bench of the PLL to
-   1.61 s catches the old one, but the two cases have not been run on the fixed model
-   (run record 2026-12-24-release-2.0-run). The spill unit grows by 17.3%, mostly for the
+   three. Since then the pool's push comes from flops (83c4f55), which takes the clear
+   counter and the eviction state off the worst path of seeds 4 and 3, and the accept
+   rule, the Ethernet and reset mends and the counted ECC events bring the packed card
+   to 75,642 logic cells (90.4%, against 90.0% on 8a485e4 and 85.5% in release 1.1). A seed
+   routes for more than five hours at this fill also without the release's simulations
+   beside it (run record 2026-12-25-routing-time-and-engine-regions), and engine
+   regions in the floorplan stalled the placer's legalisation. The whole-card overflow
+   runs at exactly the guaranteed counts (overflow_below_n30 at 256,256 evictions and
+   overflow_below_n31 at 252,160) failed in the release run on 8a485e4 in the PLL
+   model, which is fixed (tb_pll_long), and have not been run since, because each
+   takes more than four hours. The spill unit grows by 17.3%, mostly for the
    six-way select of the 32-bit count. Weaknesses: the overflow cases above the guaranteed count add four
    fragments, because by the Capacity arithmetic the first three evictions past the
    guarantee find free tail slots; count_flip_double shows the abort of a flipped count
@@ -406,16 +403,26 @@ under eviction (9), and every other item of the known issues below.
    resident heaps fill); the four seeds are those that failed among twelve. Since
    a0f9c42 an accept squashes the rows behind it only when its S3 row is of the same
    set, and the five cases run at 70.59 M rows/s on 7c18bb5 (run record
-   2026-12-25-row-rate-filling-heaps). The change adds about 440 logic cells to the
-   packed card (90.5%), and it has not been placed and routed at full size, so its
+   2026-12-25-row-rate-filling-heaps). The change added 438 logic cells to the packed
+   card (90.5% on 7c18bb5), and it has not been placed and routed at full size, so its
    effect on the routing time and on clk_core is not known.
-19. Two ECC counts are wrong since a0f9c42, and engine_tb scenario 23 fails with them
-   (tb/unit/engine/README.rst, Shared sets and read errors behind an accept). A row
-   with a correctable read error that waits at S4 through a sift hold is corrected in
-   every cycle of the hold (11 corrections of one key word), and a sift correction and
-   a probe correction in one cycle give one event_ecc_fixed pulse, so ECC_CORRECTED
-   counts 12 and 1 where two words were flipped. Both need two flips a few cycles
-   apart, and no result is wrong. The engine log ends with 2 failed, so the engine's
-   `make test-verilator`, and with it `make test-units` and CI, stop before the
-   replay bench and the top-level runner until the engine is mended (Design review,
-   A2 and A3; run record 2026-12-25-accept-rule-review).
+19. Weaknesses found in the checks and cases of this round and not fixed: a known
+   error is matched by its text, so another fault of lock_loss_eth that prints the
+   same two host errors would be excused; a case marked as a known miss that passes
+   prints UNEXPECTED-PASS and counts as neither passed nor failed; the four-state run
+   samples at the oscillator and TXC edges (reconfigure_n at every change), does not
+   watch rgmii_txd and sdram_dq, and its two cases leave the flash, MDIO and
+   reconfiguration pins idle. Verilator masks an index past the end of a testbench
+   event table without a message, and only the commands added for the Ethernet and
+   reset cases refuse extra lines. core_reset_cut never cuts on the second byte of a
+   FIFO word, and the checks of a missing core cause and of a core cut of a frame other
+   than a result data frame were never seen failing. A response carrying RESET_CAUSE
+   bits that is lost in an Ethernet transmit reset and never asked for again keeps
+   those bits held until the next response leaves. The accept rule compares sets, not
+   groups, so a row of another group of the accepted set is replayed, which costs
+   cycles and changes no result. engine_tb scenario 17 (double flips) misses its end
+   token wait on layouts with few sets, before and after the accept rule, and the
+   cause was not looked into. Row R6 of flow/crossings.tsv is labelled as the RESET_CAUSE
+   clear mask, a constant, while the clk_core paths into resets.cause_bits come from
+   the held RESET_CONTROL domain mask; scripts/crossings_table.py checks its bounds
+   against clock periods written into the script.

@@ -155,6 +155,20 @@ must therefore follow the response itself.
 Every case of the ci set other than the three new ones gives the verdict of the README
 figures (82 passed, lock_loss_eth a known miss).
 
+## On the mended RTL
+
+The transmit MAC now ends a frame at its first underrun byte (9a5ba45), the receive MAC
+collects RX_ER from the first preamble byte (af13aea), and the reset controller gives
+taken RESET_CAUSE bits back until their response has left the card (a7b4588). With
+those three, `python3 scripts/run_tests.py core_reset_cut reset_cause_cut
+receive_error_preamble` passed core_reset_cut (65 s) and receive_error_preamble (9 s),
+and reset_cause_cut failed with 9 errors, "the Ethernet receive cause was returned
+before and after the core reset", at the leads where the response had left less than
+about 0.26 us before the reset and the give-back had not yet been released. Since
+839c8df a read in the delay of a RESET_CONTROL core reset is acknowledged with no bits
+and takes nothing, and reset_cause_cut passes (80 s). All three pass in the CI set of
+7c18bb5 (run record 2026-12-25-checks-without-layout).
+
 ## Not checked
 
 The checks that the core cause is missing after the reset or returned before it, that

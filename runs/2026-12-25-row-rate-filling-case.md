@@ -182,6 +182,17 @@ The five known misses gave the same figures as the runs above, and their simulat
 took 97 to 132 s each. The nine older cases give the figures of the release run on
 8a485e4, so the changed testbench keeps their rates.
 
+## On the mended RTL
+
+Since a0f9c42 an accept keeps the rows of other sets behind it (run record
+2026-12-25-row-rate-filling-heaps). On 7c18bb5 `make test-long` passed all five cases
+at 70.59 M rows/s over the window, 0.503 M evictions/s (run record
+2026-12-25-checks-without-layout). The other thirteen draws (seeds 301, 303 to 308, 310,
+313 to 315, 319 and 320, as scratch copies of rate_filling_n31_1 with only the seed
+changed, outside the repository) all passed at 70.59 M rows/s on the RTL of 65145c2
+(`python3 scripts/run_tests.py --jobs 3 --work build/scratch/tb <the 13 case files>`,
+13 passed, 0 failed), among them seed 315, which gave below 69 M rows/s on b6c9c16.
+
 ## Runs
 
 ```
