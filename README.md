@@ -108,7 +108,7 @@ run on it (known issue 17).
 | four-state run | few_groups and retrain_early in Icarus, 39 outputs watched for unknowns | `make test-icarus` |
 | gate-level smoke test | the RAM check and few_groups on the synthesized card pass | `make test-gate` |
 | model checks | link 5.21 M states, engine 2.21 M (one set), 2.18 M (two sets, without the count flip) and 0.58 M (one slot); 4 link and 22 engine planted variants caught | `make model`, `make model-planted` |
-| whole-card overflow | overflow_above (256,260 evictions), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below (N = 8) exact without it at 256,767 evictions on 7c18bb5 (7,891 s); overflow_below_n30 and overflow_below_n31 not run (known issue 17) | `make test-overflow` |
+| whole-card overflow | overflow_above (256,260 evictions), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below (N = 8) exact without it at 256,767 evictions (6,833 s); overflow_below_n30 and overflow_below_n31 not run (known issue 17) | `make test-overflow` |
 | full-size place and route | not run on this RTL (known issue 17) | `make pnr-seeds` |
 
 Figures from other runs:

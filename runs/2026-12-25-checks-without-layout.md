@@ -50,7 +50,7 @@ and counts the corrections of a cycle. The same three shells ran on a fresh clon
 | `make test-gate` | RAM check and few_groups on the synthesized card pass |
 | `make test-evict-sweep` | 17 passed, every point 70.47 M rows/s or more from the first eviction |
 | `make model`, `make model-planted` | the state counts of the first run; 26 variants caught |
-| `make test-overflow`, five cases | overflow_above (256,260 evictions, 1,299 s), overflow_run (260,352, 1,348 s), overflow_above_n30 (256,260, 2,893 s) and overflow_above_n31 (252,164, 2,986 s) end with the overflow status; overflow_below had not ended when this record was written |
+| `make test-overflow`, five cases | overflow_above (256,260 evictions, 1,299 s), overflow_run (260,352, 1,348 s), overflow_above_n30 (256,260, 2,893 s) and overflow_above_n31 (252,164, 2,986 s) end with the overflow status; overflow_below (N = 8) exact at the guaranteed count, without the overflow status (256,767 evictions, 6,833 s) |
 
 Not run: place and route (`make pnr-seeds`) and the flash images, which need a routed
 seed; overflow_below_n30 and overflow_below_n31, each over four hours at the guaranteed
