@@ -89,18 +89,20 @@ module link_rx_protocol (
     end
 
     // CRC window of 256 frames
-    reg       window [0:255];
-    reg [7:0] window_index;
-    reg       window_full;
-    reg       window_oldest;
-    reg [8:0] window_bad;
-    reg       burst_seen;
+    // The window shifts on every frame_done, so its last bit is the one written 256 frames
+    // ago. Flops in place of a RAM take no logic cells and need no read address.
+    reg [255:0] window;
+    reg [7:0]   window_index;
+    reg         window_full;
+    reg         window_oldest;
+    reg [8:0]   window_bad;
+    reg         burst_seen;
 
     wire bad_crc = frame_done && !frame_crc_good;
 
     always @(posedge clock) begin
         if (frame_done)
-            window[window_index] <= bad_crc;
+            window <= {window[254:0], bad_crc};
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -114,7 +116,7 @@ module link_rx_protocol (
             crc_burst <= 1'b0;
         end else begin
             crc_drop <= bad_crc;
-            window_oldest <= window_full && window[window_index];
+            window_oldest <= window_full && window[255];
             burst_seen <= window_bad >= BURST;
             crc_burst <= window_bad >= BURST && !burst_seen;
             if (!active) begin
