@@ -42,15 +42,19 @@ module link_rx_commit (
     reg        pending_write;
     reg [3:0]  pending_position;
     reg [31:0] pending_word;
+    reg [31:0] pending_row_id;
     reg [4:0]  pending_select;
     reg [9:0]  pending_flags;
 
+    // A marker is written with zeros in every field but its count, so that the read
+    // side needs no mask. The zeros come from the flops' synchronous reset, not from LUTs.
     always @(posedge clock) begin
         pending_position <= position;
-        pending_word <= body_word;
-        pending_select[0] <= !frame_end && body_index[1:0] == 2'd0;
-        pending_select[1] <= !frame_end && body_index[1:0] == 2'd1;
-        pending_select[2] <= !frame_end && body_index[1:0] == 2'd2;
+        pending_word <= frame_end ? 32'd0 : body_word;
+        pending_row_id <= frame_end ? {16'd0, body_word[15:0]} : body_word;
+        pending_select[0] <= frame_end || body_index[1:0] == 2'd0;
+        pending_select[1] <= frame_end || body_index[1:0] == 2'd1;
+        pending_select[2] <= frame_end || body_index[1:0] == 2'd2;
         pending_select[3] <= frame_end || body_index[1:0] == 2'd3;
         pending_select[4] <= frame_end || body_index[1:0] == 2'd0;
         pending_flags <= {frame_tag, frame_end || row_last, frame_end};
@@ -62,7 +66,7 @@ module link_rx_commit (
         if (pending_write && pending_select[2])
             value[pending_position] <= pending_word;
         if (pending_write && pending_select[3])
-            row_id[pending_position] <= pending_word;
+            row_id[pending_position] <= pending_row_id;
         if (pending_write && pending_select[4])
             flags[pending_position] <= pending_flags;
     end
@@ -90,7 +94,7 @@ module link_rx_commit (
     wire       ready_if_hold = accept ? hold_if_accept : hold_if_not;
 
     assign fifo_valid = entry_ready;
-    assign fifo_data = {6'd0, read_flags, read_flags[0] ? {112'd0, read_row[15:0]} : read_row};
+    assign fifo_data = {6'd0, read_flags, read_row};
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
