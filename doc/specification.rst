@@ -1354,10 +1354,14 @@ drain is ready for them, and an abort forgets them.
 Frame store
 ~~~~~~~~~~~
 
-The f rank beats of a record go into a 31-entry buffer in distributed RAM. The record
-is then written into the frame store one word per cycle: the key in two words, the
-word ``{f, flags, 0x00, 0x00}``, the row count, and then the value and row id of each
-row from the buffer, highest rank first. The drain decodes a rank word r with the
+The f rank beats of a record go into a rank buffer of 32 words of 64 bits in two EBRs.
+The record is then written into the frame store one word per cycle: the key in two
+words, the word ``{f, flags, 0x00, 0x00}``, the row count, and then the value and row id
+of each row from the buffer, highest rank first. The buffer is read one row ahead into
+a register, so that its slow output ends in a flop. The row with the highest rank is
+read as the record is placed and moves to the row register at the record's first word,
+and each later row is read as the row before it moves, two cycles before its first
+word is needed. The drain decodes a rank word r with the
 order that it took at ``drain_go``, as value ``r[63:32] ^ {32{query_order}}`` and row
 id ``~r[31:0]``, and sets bit 0 of the flags when the row count of the header beat is
 0xFFFFFFFF. The record CRC is updated from the registered store word. The frame store
@@ -2299,7 +2303,7 @@ spill capacity, N of 30 or less  260,096 - 1,024 x 3 - 768           256,256 evi
 spill capacity, N = 31           256,000 - 1,024 x 3 - 768           252,160 evictions
 resident groups                  6 x 128                             768
 spill-free groups                binomial tail, below                600 in 99.3% of queries
-EBRs                             2 x 4 + 6 x 29 + 4 + 3 + 2 + 2 + 1  194 of 208
+EBRs                             2 x 4 + 6 x 29 + 4 + 3 + 2 + 4 + 1  196 of 208
 user I/O                         22 + 22 + 58 + 15 + 1               118 of 205
 ================================ =================================== =======================
 
@@ -2421,7 +2425,8 @@ buffers, its commands and its reader. The requirements allow the engines and the
 drain to grow by under a tenth, so the budget is at most 11,052 LUTs per engine and
 1,995 for the drain against the figures of the table, and 29 EBRs per engine. The
 card then takes 194 of 208 EBRs, the identity RAM of the register file (Flash access
-and boot, Images) included (Derived budgets).
+and boot, Images) included. The drain's rank buffer has since moved from distributed
+RAM into two EBRs, so the card takes 196 (Derived budgets).
 
 The engine with the row count was synthesized and placed alone (``make ooc
 UNIT=heap_engine`` on 7f5bcb6, seeds 4 and 1) beside the engine of 7d28305, which
@@ -2470,7 +2475,7 @@ level's left RAMs beside its right RAMs, and level 1 sits across from level 2 in
 other row with the root level, the key store, the row count store, the metadata and
 the directory. Only the step from level 1 to level 2 then crosses between the rows.
 That leaves 5 free EBRs in each sixth of the left and middle thirds and 7 in each
-sixth of the right third, 34 in all for the 20 EBRs of the other units. The free EBRs
+sixth of the right third, 34 in all for the 22 EBRs of the other units. The free EBRs
 of each sixth are left at the end that faces the units with EBRs of their own (the
 link halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and
 the drain's frame store), which the placer places. The engine's logic is not

@@ -140,15 +140,9 @@ module result_drain (
     reg  [31:0] row_count;
     reg         saturated;
     reg  [4:0]  rank_count;
-    reg  [63:0] ranks [0:30];
     reg  [2:0]  emit_step;
     reg  [4:0]  row_index;
     reg         row_low;
-    wire [63:0] row_rank = ranks[row_index];
-
-    always @(posedge clock)
-        if (state == RANKS && beat)
-            ranks[rank_count] <= engine_out_rank[64 * engine +: 64];
 
     // frame being built
     reg  [15:0] build_sequence;
@@ -176,6 +170,29 @@ module result_drain (
     wire        window_open = ahead_of_ack[15] || ahead_of_ack < 16'd3;
     wire [9:0]  record_words = {4'd0, fill, 1'b0} + 10'd4;
     wire        record_fits = write_offset + record_words <= SLOT_WORDS;
+
+    // rank buffer
+    // The block RAM is read a row ahead into rank_fetched and copied to row_rank as
+    // row_index moves, so that its slow output reaches a flop and not the word select.
+    (* ram_style = "block" *)
+    reg  [63:0] ranks [0:31];
+    reg  [63:0] rank_fetched;
+    reg  [63:0] row_rank;
+    wire        record_placed = state == PLACE && frame_open && record_fits;
+    wire        record_first_word = state == EMIT && emit_step == EMIT_KEY_HIGH;
+    wire        row_done = state == EMIT && emit_step == EMIT_ROWS && row_low;
+    wire        rank_fetch = record_placed || record_first_word || row_done;
+    wire [4:0]  rank_fetch_index = record_placed ? fill - 1'b1 :
+                                   record_first_word ? row_index - 1'b1 : row_index - 5'd2;
+
+    always @(posedge clock) begin
+        if (state == RANKS && beat)
+            ranks[rank_count] <= engine_out_rank[64 * engine +: 64];
+        if (rank_fetch)
+            rank_fetched <= ranks[rank_fetch_index];
+        if (record_first_word || row_done)
+            row_rank <= rank_fetched;
+    end
 
     // sender state
     reg         sending;
