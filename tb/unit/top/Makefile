@@ -6,9 +6,9 @@ DISPATCH := $(LIB)/sync_fifo.v $(LIB)/group_hash_round.v $(ROOT)/rtl/dispatch/di
 CONTROL := $(LIB)/sync_bits.v $(LIB)/sync_reset.v $(LIB)/sync_pulse.v \
 	$(wildcard $(ROOT)/rtl/control/*.v) $(ROOT)/sim/prim/EHXPLLL.v $(ROOT)/sim/prim/USRMCLK.v
 
-.PHONY: test test-verilator dispatcher control pll
+.PHONY: test test-verilator dispatcher control pll hash-proof
 
-test: dispatcher control pll
+test: dispatcher control pll hash-proof
 	@python3 summary.py $(BUILD)/dispatcher.log $(BUILD)/control.log $(BUILD)/pll.log
 
 dispatcher: $(BUILD)/hash_vectors.hex
@@ -30,6 +30,13 @@ pll:
 	rm -f $(BUILD)/pll.log
 	iverilog -g2005 -Wall -o $(BUILD)/pll.vvp tb_pll_long.v $(ROOT)/sim/prim/EHXPLLL.v
 	timeout 300 vvp -n $(BUILD)/pll.vvp > $(BUILD)/pll.log || true
+
+# simulation adds the hash round's XOR to a plain sum, and synthesis folds it into the
+# CCU2C chain, so a SAT proof shows the two equal for every input and round
+hash-proof:
+	mkdir -p $(BUILD)
+	cd $(ROOT) && yosys -q -l $(BUILD)/hash_round_proof.log tb/unit/top/hash_round_proof.ys
+	grep -q 'SAT proof finished - no model found: SUCCESS' $(BUILD)/hash_round_proof.log
 
 $(BUILD)/hash_vectors.hex: hash_vectors.py
 	mkdir -p $(BUILD)
