@@ -124,11 +124,59 @@ module result_drain (
     end
 
     // engine selection
+    // The six-way select takes three LUTs per bit instead of four. Each of its steps
+    // passes a select bit on to the next when its own inputs are not chosen, which needs
+    // engine_low (engine below 2) from a flop of its own and holds because engines 6 and
+    // 7 never occur.
+    function select_bit(input [5:0] value, input [2:0] number, input low);
+        reg upper;
+        reg middle;
+        begin
+            upper = number[2] ? (number[0] ? value[5] : value[4]) : number[0];
+            middle = number[1] ? (upper ? value[3] : value[2]) : upper;
+            select_bit = low ? (middle ? value[1] : value[0]) : middle;
+        end
+    endfunction
+
     reg  [2:0]  engine;
+    reg         engine_low;
     reg         engine_done_seen;
     wire        taking = state == HEADER || state == RANKS;
-    wire        beat_valid = engine_out_valid[engine];
-    wire        beat_header = engine_out_header[engine];
+    wire        beat_valid = select_bit(engine_out_valid, engine, engine_low);
+    wire        beat_header = select_bit(engine_out_header, engine, engine_low);
+    wire [63:0] engine_key;
+    wire [63:0] engine_rank;
+    wire [4:0]  engine_fill;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin : word_bits
+            wire [5:0] key_column;
+            wire [5:0] rank_column;
+            genvar source;
+            for (source = 0; source < 6; source = source + 1) begin : sources
+                assign key_column[source] = engine_out_key[64 * source + bit_index];
+                assign rank_column[source] = engine_out_rank[64 * source + bit_index];
+            end
+            assign engine_key[bit_index] = select_bit(key_column, engine, engine_low);
+            assign engine_rank[bit_index] = select_bit(rank_column, engine, engine_low);
+        end
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : fill_bits
+            wire [5:0] fill_column;
+            genvar source;
+            for (source = 0; source < 6; source = source + 1) begin : sources
+                assign fill_column[source] = engine_out_fill[5 * source + bit_index];
+            end
+            assign engine_fill[bit_index] = select_bit(fill_column, engine, engine_low);
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (engine > LAST_ENGINE || engine_low != (engine < 3'd2))
+            $fatal(1, "result_drain: engine %0d with engine_low %0d", engine, engine_low);
+`endif
+
     wire        beat = taking && beat_valid;
 
     assign engine_drain_start = state == ENGINE_START ? 6'd1 << engine : 6'd0;
@@ -187,7 +235,7 @@ module result_drain (
 
     always @(posedge clock) begin
         if (state == RANKS && beat)
-            ranks[rank_count] <= engine_out_rank[64 * engine +: 64];
+            ranks[rank_count] <= engine_rank;
         if (rank_fetch)
             rank_fetched <= ranks[rank_fetch_index];
         if (record_first_word || row_done)
@@ -272,6 +320,7 @@ module result_drain (
             order <= 1'b0;
             status <= 8'd0;
             engine <= 3'd0;
+            engine_low <= 1'b1;
             engine_done_seen <= 1'b0;
             fill <= 5'd0;
             row_count <= 32'd0;
@@ -306,7 +355,7 @@ module result_drain (
 
             if (state == ENGINE_START)
                 engine_done_seen <= 1'b0;
-            else if (engine_drain_done[engine])
+            else if (select_bit(engine_drain_done, engine, engine_low))
                 engine_done_seen <= 1'b1;
 
             if (drain_go && state == IDLE)
@@ -335,6 +384,7 @@ module result_drain (
                             status <= drain_status;
                             merging <= drain_merge;
                             engine <= 3'd0;
+                            engine_low <= 1'b1;
                             build_sequence <= 16'd0;
                             made <= 16'd0;
                             make_slot <= 2'd0;
@@ -356,6 +406,7 @@ module result_drain (
                         if (pass_pending) begin
                             pass_pending <= 1'b0;
                             engine <= 3'd0;
+                            engine_low <= 1'b1;
                             state <= ENGINE_START;
                         end else if (end_pending) begin
                             end_pending <= 1'b0;
@@ -370,12 +421,12 @@ module result_drain (
                     HEADER:
                         if (beat) begin
                             if (beat_header) begin
-                                key <= engine_out_key[64 * engine +: 64];
-                                fill <= engine_out_fill[5 * engine +: 5];
-                                row_count <= engine_out_rank[64 * engine +: 32];
-                                saturated <= &engine_out_rank[64 * engine +: 32];
+                                key <= engine_key;
+                                fill <= engine_fill;
+                                row_count <= engine_rank[31:0];
+                                saturated <= &engine_rank[31:0];
                                 rank_count <= 5'd0;
-                                if (engine_out_fill[5 * engine +: 5] != 5'd0)
+                                if (engine_fill != 5'd0)
                                     state <= RANKS;
                             end
                         end else if (engine_done_seen) begin
@@ -387,6 +438,7 @@ module result_drain (
                                 state <= frame_open ? CLOSE : END_WAIT;
                             end else begin
                                 engine <= next_engine;
+                                engine_low <= next_engine < 3'd2;
                                 state <= ENGINE_START;
                             end
                         end
