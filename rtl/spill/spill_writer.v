@@ -62,28 +62,69 @@ module spill_writer #(
     reg         select_valid;
     reg         select_first;
     reg         select_last;
-    reg  [63:0] select_data;
-    reg  [4:0]  select_fill;
-    reg  [31:0] select_count;
     integer     engine;
 
     always @(*) begin
         select_valid = 1'b0;
         select_first = 1'b0;
         select_last = 1'b0;
-        select_data = 64'd0;
-        select_fill = 5'd0;
-        select_count = 32'd0;
         for (engine = 0; engine < 6; engine = engine + 1)
             if (select[engine]) begin
                 select_valid = select_valid | spill_valid[engine];
                 select_first = select_first | spill_first[engine];
                 select_last = select_last | spill_last[engine];
-                select_data = select_data | spill_data[64*engine +: 64];
-                select_fill = select_fill | spill_fill[5*engine +: 5];
-                select_count = select_count | spill_count[32*engine +: 32];
             end
     end
+
+    // The data of a beat are used only when the beat is valid, so they need no zero when
+    // no engine is selected. They take a six-way select of three LUTs per bit instead of
+    // four, whose steps pass a select bit on to the next when their own inputs are not
+    // chosen. That needs a flop for engines 0 and 1 and holds because engines 6 and 7
+    // never occur.
+    reg  [2:0]  grant_number;
+    reg         grant_low;
+    reg  [2:0]  owner_number;
+    reg         owner_low;
+    wire [2:0]  select_number = state == RECEIVE ? owner_number : grant_number;
+    wire        select_low = state == RECEIVE ? owner_low : grant_low;
+
+    function select_bit(input [5:0] value, input [2:0] number, input low);
+        reg upper;
+        reg middle;
+        begin
+            upper = number[2] ? (number[0] ? value[5] : value[4]) : number[0];
+            middle = number[1] ? (upper ? value[3] : value[2]) : upper;
+            select_bit = low ? (middle ? value[1] : value[0]) : middle;
+        end
+    endfunction
+
+    wire [605:0] source_words;
+    wire [100:0] select_word;
+
+    genvar source;
+    genvar bit_index;
+    generate
+        for (source = 0; source < 6; source = source + 1) begin : sources
+            assign source_words[101*source +: 101] =
+                {spill_count[32*source +: 32], spill_fill[5*source +: 5], spill_data[64*source +: 64]};
+        end
+        for (bit_index = 0; bit_index < 101; bit_index = bit_index + 1) begin : select_bits
+            wire [5:0] column = {source_words[505 + bit_index], source_words[404 + bit_index],
+                                 source_words[303 + bit_index], source_words[202 + bit_index],
+                                 source_words[101 + bit_index], source_words[bit_index]};
+            assign select_word[bit_index] = select_bit(column, select_number, select_low);
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (select != 6'd0 && (select != 6'd1 << select_number || select_low != (select_number < 3'd2)))
+            $fatal(1, "spill_writer: select %b with engine number %0d and low %0d", select, select_number, select_low);
+`endif
+
+    wire [63:0] select_data = select_word[63:0];
+    wire [4:0]  select_fill = select_word[68:64];
+    wire [31:0] select_count = select_word[100:69];
 
     // The selected beat is taken into flops before it is used, because the engines'
     // spill ports are spread over the die. A fragment therefore lands a cycle later.
@@ -231,6 +272,10 @@ module spill_writer #(
             state <= IDLE;
             spill_grant <= 6'd0;
             owner <= 6'd0;
+            grant_number <= 3'd0;
+            grant_low <= 1'b1;
+            owner_number <= 3'd0;
+            owner_low <= 1'b1;
             above_served <= 6'd0;
             spilled <= 1'b0;
             overflow <= 1'b0;
@@ -300,6 +345,8 @@ module spill_writer #(
                     if (start) begin
                         spill_grant <= 6'd0;
                         owner <= spill_grant;
+                        owner_number <= grant_number;
+                        owner_low <= grant_low;
                         above_served <= above_mask(engine_number(spill_grant));
                         if (!clear) begin
                             spilled <= 1'b1;
@@ -309,6 +356,8 @@ module spill_writer #(
                         spill_grant <= 6'd0;
                     end else if (spill_grant == 6'd0 && chosen) begin
                         spill_grant <= choice;
+                        grant_number <= engine_number(choice);
+                        grant_low <= choice[1:0] != 2'd0;
                     end
                 end
 
