@@ -28,6 +28,28 @@ module link_rx_align (
     // lane 0 is placed at 8 to 11 bits of delay and every other lane within -8..+7 of it
     wire [4:0] reference_delay = {3'b010, lane_block_end[0][1:0]};
 
+    // The delay selects take a LUT less per bit than a plain mux. Each step passes a
+    // select bit on to the next when its own inputs are not chosen, which needs delay_low
+    // (a whole-cycle delay below 2) from a flop of its own and holds because no delay
+    // reaches 20 bits.
+    function whole_cycles(input [22:0] bits, input integer position, input [2:0] cycles, input low);
+        reg upper;
+        reg middle;
+        begin
+            upper = cycles[2] ? bits[16 + position] : cycles[0];
+            middle = cycles[1] ? (upper ? bits[12 + position] : bits[8 + position]) : upper;
+            whole_cycles = low ? (middle ? bits[4 + position] : bits[position]) : middle;
+        end
+    endfunction
+
+    function bit_step(input [6:0] bits, input integer position, input [1:0] shift);
+        reg lower;
+        begin
+            lower = shift[1] ? shift[0] : (shift[0] ? bits[position + 1] : bits[position]);
+            bit_step = shift[1] ? (lower ? bits[position + 3] : bits[position + 2]) : lower;
+        end
+    endfunction
+
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
@@ -35,12 +57,15 @@ module link_rx_align (
             reg        seen;
             reg [3:0]  block_end;
             reg [4:0]  delay;
+            reg        delay_low;
+            integer    position;
             reg [6:0]  coarse;
             reg [3:0]  nibble;
             reg [3:0]  match;
 
             wire [1:0] match_offset = match[3] ? 2'd3 : match[2] ? 2'd2 : match[1] ? 2'd1 : 2'd0;
             wire [3:0] skew = block_end - lane_block_end[0];
+            wire [4:0] delay_next = reference_delay + {skew[3], skew};
 
             assign lane_seen[lane] = seen;
             assign lane_block_end[lane] = block_end;
@@ -52,6 +77,7 @@ module link_rx_align (
                     seen <= 1'b0;
                     block_end <= 4'd0;
                     delay <= 5'd0;
+                    delay_low <= 1'b1;
                     coarse <= 7'd0;
                     nibble <= 4'd0;
                 end else begin
@@ -71,23 +97,16 @@ module link_rx_align (
                     if (state == SEARCH && |match)
                         block_end <= {~match_phase, match_offset};
 
-                    if (measure)
-                        delay <= reference_delay + {skew[3], skew};
+                    if (measure) begin
+                        delay <= delay_next;
+                        delay_low <= delay_next[4:3] == 2'd0;
+                    end
 
                     // whole cycles first, then bits
-                    case (delay[4:2])
-                        3'd0:    coarse <= history[6:0];
-                        3'd1:    coarse <= history[10:4];
-                        3'd2:    coarse <= history[14:8];
-                        3'd3:    coarse <= history[18:12];
-                        default: coarse <= history[22:16];
-                    endcase
-                    case (delay[1:0])
-                        2'd0: nibble <= coarse[3:0];
-                        2'd1: nibble <= coarse[4:1];
-                        2'd2: nibble <= coarse[5:2];
-                        2'd3: nibble <= coarse[6:3];
-                    endcase
+                    for (position = 0; position < 7; position = position + 1)
+                        coarse[position] <= whole_cycles(history, position, delay[4:2], delay_low);
+                    for (position = 0; position < 4; position = position + 1)
+                        nibble[position] <= bit_step(coarse, position, delay[1:0]);
                 end
             end
 
