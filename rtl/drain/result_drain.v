@@ -172,8 +172,15 @@ module result_drain (
     endgenerate
 
 `ifndef SYNTHESIS
+    // checked from the first reset on, because the flops start unknown or zero
+    reg engine_checked;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            engine_checked <= 1'b1;
+
     always @(posedge clock)
-        if (engine > LAST_ENGINE || engine_low != (engine < 3'd2))
+        if (engine_checked && (engine > LAST_ENGINE || engine_low != (engine < 3'd2)))
             $fatal(1, "result_drain: engine %0d with engine_low %0d", engine, engine_low);
 `endif
 

@@ -117,8 +117,16 @@ module spill_writer #(
     endgenerate
 
 `ifndef SYNTHESIS
+    // checked from the first reset on, because the flops start unknown or zero
+    reg select_checked;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            select_checked <= 1'b1;
+
     always @(posedge clock)
-        if (select != 6'd0 && (select != 6'd1 << select_number || select_low != (select_number < 3'd2)))
+        if (select_checked && select != 6'd0 &&
+                (select != 6'd1 << select_number || select_low != (select_number < 3'd2)))
             $fatal(1, "spill_writer: select %b with engine number %0d and low %0d", select, select_number, select_low);
 `endif
 
