@@ -89,10 +89,13 @@ first reset because Verilator starts the flops at zero.
 
 ## Not run
 
+`make test-gate` on the branch head passed (the RAM check, 40,000 cycles, and
+few_groups on the synthesized card, 1 passed, 17 min 36 s). It is the only simulation of
+the hash round's CCU2C chain inside the card.
+
 No layout was made, so the routing time and the card's timing at this fill are not
-known. The release checks (long runs, coverage, the four-state run, the gate-level
-smoke test, models, overflow, flash images) were not run. The gate-level test is the
-only simulation of the hash round's CCU2C chain inside the card. The two new EBRs are
+known. The other release checks (long runs, coverage, the four-state run, models,
+overflow, flash images) were not run. The two new EBRs are
 placed by the placer in the free sites beside the engine boxes, and `make flash`, which
 looks up the identity RAM among all EBRs, was not run with them.
 
