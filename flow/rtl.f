@@ -22,6 +22,7 @@ rtl/engine/engine_flip.v
 rtl/engine/engine_sift.v
 rtl/engine/engine_match.v
 rtl/engine/engine_equal.v
+rtl/engine/engine_group_equal.v
 rtl/engine/heap_engine.v
 rtl/drain/result_drain.v
 rtl/sdram/sdram_io.v

@@ -516,8 +516,12 @@ module heap_engine (
     genvar way;
     generate
         for (way = 0; way < 8; way = way + 1) begin : overflow_way
-            assign head_overflow_match[way] = overflow_valid[way] && overflow_set[way] == head_group[24:16]
-                                           && overflow_tag[way] == head_group[15:0];
+            wire equal;
+
+            engine_group_equal compare (
+                .a({overflow_set[way], overflow_tag[way]}), .b(head_group), .equal(equal));
+
+            assign head_overflow_match[way] = overflow_valid[way] && equal;
         end
     endgenerate
 
@@ -899,12 +903,23 @@ module heap_engine (
     wire issue = issue_open && head_waiting && !head_token;
     wire s1_bounce = s1_valid && s1_busy;
 
+    wire [8:0] busy_equal;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 9; entry = entry + 1) begin : busy_entry
+            engine_group_equal compare (
+                .a(busy_group[25*entry +: 25]), .b(head_group), .equal(busy_equal[entry]));
+        end
+    endgenerate
+
     reg head_busy;
-    integer entry;
+    integer busy_index;
+
     always @(*) begin
         head_busy = 1'b0;
-        for (entry = 0; entry < 9; entry = entry + 1)
-            if (busy_valid[entry] && busy_group[25*entry +: 25] == head_group)
+        for (busy_index = 0; busy_index < 9; busy_index = busy_index + 1)
+            if (busy_valid[busy_index] && busy_equal[busy_index])
                 head_busy = 1'b1;
     end
 

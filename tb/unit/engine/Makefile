@@ -5,7 +5,7 @@ ENGINE := $(ROOT)/rtl/engine
 
 SECDED := $(LIB)/secded_encode.v $(LIB)/secded_syndrome.v $(LIB)/secded_correct.v
 SIFT := $(SECDED) $(ENGINE)/engine_ram.v $(ENGINE)/engine_flip.v $(ENGINE)/engine_sift.v
-HEAP := $(SIFT) $(LIB)/sync_fifo.v $(ENGINE)/engine_match.v $(ENGINE)/engine_equal.v \
+HEAP := $(SIFT) $(LIB)/sync_fifo.v $(ENGINE)/engine_match.v $(ENGINE)/engine_equal.v $(ENGINE)/engine_group_equal.v \
 	$(ENGINE)/heap_engine.v
 
 # the SEC-DED modules include their shared functions from rtl/
