@@ -1336,10 +1336,10 @@ module heap_engine (
     always @(*) begin
         evict_way_bit = 96'd0;
         case (evict_way)
-            2'd0: evict_way_bit[23] = s4_word_fixed[23];
-            2'd1: evict_way_bit[47] = s4_word_fixed[47];
-            2'd2: evict_way_bit[71] = s4_word_fixed[71];
-            default: evict_way_bit[95] = s4_word_fixed[95];
+            2'd0: evict_way_bit[23] = repair_word[23];
+            2'd1: evict_way_bit[47] = repair_word[47];
+            2'd2: evict_way_bit[71] = repair_word[71];
+            default: evict_way_bit[95] = repair_word[95];
         endcase
 
         if (s4_decision == ALLOCATE)
@@ -1347,6 +1347,32 @@ module heap_engine (
         else
             metadata_new = {s4_metadata[18:6], s4_fill_next, 1'b1};
     end
+
+    // The control word of the directory loads in every cycle, because it is written
+    // only in the cycle after a load that raises control_directory_write. An eviction
+    // takes the set's corrected word from the repair copy, which lags S4 by a cycle.
+    // The word has then stood in S4 since the read steps, and no repair runs during an
+    // eviction, so a repair and an eviction load from the same register.
+    always @(posedge clock)
+        if (clear_start || clearing)
+            control_directory_word <= 104'd0;
+        else
+            control_directory_word <= {repair_word[103:96] ^ (evicting ? evict_way_check : 8'd0),
+                                       repair_word[95:0] ^ (evicting ? evict_way_bit : 96'd0)};
+
+`ifndef SYNTHESIS
+    // repair copy at the eviction write
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && !clear_start && !clearing && evicting && evict_phase == EVICT_WRITE && evict_step == 6'd0
+                && !evict_metadata[15] && repair_word !== {s4_word_fixed_check, s4_word_fixed})
+            $fatal(1, "heap_engine: repair copy %h differs from the directory word %h at the eviction write",
+                   repair_word, {s4_word_fixed_check, s4_word_fixed});
+
+    // no repair end in an eviction
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && !clear_start && !clearing && repairing && probe_empty && sift_empty && evicting)
+            $fatal(1, "heap_engine: a repair ends during an eviction");
+`endif
 
     // memory write ports
     assign directory_write = write_allocate && !s4_overflow || control_directory_write;
@@ -1493,7 +1519,6 @@ module heap_engine (
                 access_count <= clear_count[9:0];
                 control_directory_write <= clear_count < 11'd512;
                 control_directory_address <= clear_count[8:0];
-                control_directory_word <= 104'd0;
                 control_metadata_write <= clear_count < 11'd128;
                 control_metadata_address <= clear_count[6:0];
                 control_metadata_word <= 25'd0;
@@ -1540,7 +1565,6 @@ module heap_engine (
                     repairing <= 1'b0;
                     control_directory_write <= repair_directory;
                     control_directory_address <= repair_set;
-                    control_directory_word <= repair_word;
                     control_key_write <= repair_key;
                     control_key_address <= repair_heap;
                     control_key_word <= repair_key_word;
@@ -1626,8 +1650,6 @@ module heap_engine (
                                 else begin
                                     control_directory_write <= 1'b1;
                                     control_directory_address <= evict_metadata[14:6];
-                                    control_directory_word <= {s4_word_fixed_check ^ evict_way_check,
-                                                               s4_word_fixed ^ evict_way_bit};
                                 end
                                 control_metadata_write <= 1'b1;
                                 control_metadata_address <= evict_heap;
