@@ -495,16 +495,20 @@ module engine_sift (
                         event_fixed <= 1'b1;
                     end
 
-                    // every stage goes back two cycles and the two launches
-                    // made since then are queued again in order
+                    // Every stage goes back two cycles and the two launches made
+                    // since then are queued again in order, the older in pending 0.
+                    // When only the newer one was valid, the first write cycle moves
+                    // it to pending 0, so that pending 0 takes no select of its own.
                     entry_valid <= {2'b00, earlier_active};
                     commit1_valid <= 5'd0;
                     commit2_valid <= {4'd0, word_repair[0]} << 1;
-                    pending_valid <= {entry_valid[1] && entry_valid[0], entry_valid[1] || entry_valid[0]};
+                    pending_valid <= {entry_valid[0], entry_valid[1]};
                 end
 
                 // corrected words go back one per cycle, word w is level w/2 + 1
                 WRITE: begin
+                    if (pending_valid == 2'b10)
+                        pending_valid <= 2'b01;
                     rollback_word <= rollback_word + 3'd1;
                     if (rollback_word == 3'd7) begin
                         state <= WRITE_END;
@@ -605,9 +609,9 @@ module engine_sift (
             entry_position[3] <= entry_position[5] >> 1;
             entry_position[4] <= entry_position[6];
 
-            pending_heap[0] <= entry_valid[1] ? entry_heap[1] : entry_heap[0];
-            pending_moving[0] <= entry_valid[1] ? entry_moving[1] : entry_moving[0];
-            pending_group[0] <= entry_valid[1] ? entry_group[1] : entry_group[0];
+            pending_heap[0] <= entry_heap[1];
+            pending_moving[0] <= entry_moving[1];
+            pending_group[0] <= entry_group[1];
             pending_heap[1] <= entry_heap[0];
             pending_moving[1] <= entry_moving[0];
             pending_group[1] <= entry_group[0];
@@ -619,6 +623,11 @@ module engine_sift (
             commit2_address[4] <= ({3'b000, entry_heap[5]} << 3) | ({6'd0, entry_position[5]} >> 1);
         end else if (in_write) begin
             commit2_bank <= {4{rollback_word[0]}} << 1;
+            if (pending_valid == 2'b10) begin
+                pending_heap[0] <= pending_heap[1];
+                pending_moving[0] <= pending_moving[1];
+                pending_group[0] <= pending_group[1];
+            end
         end
     end
 
