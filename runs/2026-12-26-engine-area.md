@@ -85,6 +85,7 @@ any of the 22 outputs differs. The copy is not committed.
 | copy whose eviction decision also raises `repairing` | same | stopped at 1,108.4 us, "a repair ends during an eviction" |
 | copy of f11608b printing each rollback, over the engine benches | `make -C tb/unit/engine test-verilator ENGINE=<copy> BUILD=<dir>` | 76 rollbacks with no launch queued, 5 with only the newer one, 11 with only the older one, 7 with both |
 | sift and engine benches in Icarus, f11608b | `make -C tb/unit/engine test` | 505 passed, 0 failed (sift 8, engine 497), 8 min 31 s |
+| broken copies of the engine, f11608b | `make -C tb/unit/engine broken` | 17 of 17 as listed (16 caught, `token-leaves` not caught as listed), 27 min 14 s |
 | lint | `make lint`, `make -C tb/unit/engine lint` | no warning |
 | CI | `make ci TEST_JOBS=4` | top-level set 85 passed, 0 failed, lock_loss_eth a listed miss; every unit bench passed (engine 4,835); planted faults 11 caught, 3 listed as equivalent; ramcheck passes; 20 min 13 s |
 | card synthesis and pack | `make synth`, `make pack` within `make ci` | 72,639 of 83,640 logic cells (86.8%) against 75,680 (90.5%) on d801657, 194 EBRs; heap engine 9,563 LUTs in build/synth/units.txt (8,399 LUT4, 582 CCU2C, 79 DPR16X4) against 10,065 |
@@ -111,8 +112,7 @@ the stages step back two places and the corrector is shared.
 
 ## Not run
 
-The card was not placed or routed. `make broken`, the
-planted faults outside CI, the gate-level and four-state runs and `make model` were not
+The card was not placed or routed. The planted faults outside CI, the gate-level and four-state runs and `make model` were not
 run. No formal equivalence check was made, so the claim of unchanged port behaviour
 rests on the lockstep benches. Seed 1 of 2f14f99 and seeds 2 and 3 of the first two
 changes were not run.
