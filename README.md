@@ -30,7 +30,8 @@ The test command is:
 It runs the pin-plan check, the flow-settings check, the check that the
 specification's crossing table is the one scripts/crossings_table.py writes from
 flow/crossings.tsv, Verilator lint, the tests (model unit tests, every unit
-testbench, then the top-level cases in Verilator), the planted-fault check, Yosys
+testbench with a SAT proof that the group hash round's carry-chain form equals its plain
+sum, then the top-level cases in Verilator), the planted-fault check, Yosys
 synthesis of the whole card, a check that the SDRAM write FIFO's block RAM output
 drives only its fabric register in the synthesized netlist
 (scripts/ram_output_check.py) and nextpnr packing for the device. `.ci/run` installs
@@ -94,9 +95,11 @@ free-heap pool, the accept that keeps the rows of other sets behind it, the read
 decided outside a sift hold with the ECC corrections counted, and the mends of the
 Ethernet and reset faults (one error byte at a core reset cut, RX_ER from the first
 preamble byte, RESET_CAUSE bits given back until their response has left, and none taken
-in the delay of a core reset). The current commit adds the SDRAM write data register
-(d801657) to the RTL of c31b046; its own figures are in the SDRAM rows. The release
-run's place and route had not ended when this commit was made (known issue 17).
+in the delay of a core reset). The current commit adds to the RTL of c31b046 the SDRAM
+write data register (d801657) and the logic cell cuts of 09304e5 in the heap engines and
+the units beside them (run records 2026-12-26-engine-area and 2026-12-26-unit-area),
+whose own figures are in the rows that name them. The release run's place and route had
+not ended when this commit was made (known issue 17).
 
 | Item | Figure | Command and target |
 |---|---|---|
@@ -105,7 +108,7 @@ run's place and route had not ended when this commit was made (known issue 17).
 | SDRAM write credit proof | a write command enters the command FIFO at least two clk_core cycles after its last word, by k-induction, on d801657 | `make -C tb/unit/sdram proof` |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent | `make ci` |
 | model unit tests | 74 passed, and the flash image check's self-test | `make ci` |
-| fit | 75,642 of 83,640 logic cells (90.4%), 46,999 flip-flops, 194 of 208 EBRs; 75,680 cells (90.5%) and 47,033 flip-flops on d801657 (clean-clone `.ci/run`); a heap engine 10,093 LUTs in synthesis (10,023 on b6c9c16, run record 2026-12-25-row-rate-filling-heaps) | pack step of `make ci`; under a tenth for the engines, at most 199 EBRs |
+| fit | 71,584 of 83,640 logic cells (85.6%), 47,664 flip-flops, 196 of 208 EBRs on 09304e5 (clean-clone `.ci/run`); 75,642 cells (90.4%), 46,999 flip-flops and 194 EBRs on c31b046, 75,680 cells (90.5%) on d801657; a heap engine 9,563 LUTs in synthesis on 09304e5 (10,065 on d801657, 10,023 on b6c9c16) | pack step of `make ci`; under a tenth for the engines, at most 199 EBRs |
 | row rates | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35, rate_random_lowest 70.54, rate_evict 70.43 (0.341 M evictions/s), rate_evict_n31 70.45 (0.442 M/s), rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact | `make test-long`, 70 M |
 | row rate while the resident heaps fill | rate_filling_n31_1 to 4 and rate_filling_n31_descending 70.59 M rows/s over the window at 0.503 M evictions/s (69.53, 69.71, 66.38, 69.50 and 66.98 M rows/s on b6c9c16); 13 other draws at 70.59 M rows/s as scratch copies (run record of the row rate while the resident heaps fill) | `make test-long`, 70 M |
 | eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31 | `make test-evict-sweep` |
@@ -123,13 +126,13 @@ Figures from other runs:
 | hold check | nextpnr reports a real hold violation on one clock net and the report script fails on it | `make hold-check` (runs/ hold check) |
 | identity patching | the golden and update images read back 0x514F4347 and 0x514F4355 from the patched configurations and from the bitstreams, and the flash check fails on an update carrying the golden identity | `make flash-ooc` on 701b024 (runs/ image identity) |
 | spill store overflow, full size | no overflow at 4 x 65,024 - 3 x 4 - 3 = 260,081 evictions (merge exact), overflow at eviction 260,085 during a run and in the flush | `make -C tb/unit/spill capacity-full` on the spill RTL of 6b2dd69 (runs/ spill overflow at full size) |
-| units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa; SDRAM controller 194.51 and 192.12 MHz on seeds 1 and 2 of d801657 (run record 2026-12-25-sdram-write-register); heap engine in known issue 2 |
+| units alone out of context | every unit but the heap engine above its margin target (117 MHz core, 200 MHz link SCLK, 133 MHz SDRAM, 167 MHz RGMII) on seeds 1 and 2 | runs/ unit timing, over f91c2fa; SDRAM controller 194.51 and 192.12 MHz on seeds 1 and 2 of d801657 (run record 2026-12-25-sdram-write-register); after the cuts of 09304e5 the link half's SCLK 205.17 and 214.13 MHz, its core 168.27 and 163.21, the drain 136.31 and 139.14, the dispatcher 129.97 and 138.83 and the spill unit 147.69 and 135.72 MHz on seeds 1 and 2 (run record 2026-12-26-unit-area); heap engine in known issue 2 |
 | SDRAM fragment throughput | 92.6% of 3.2 Gb/s with refresh (target 70%) | SDRAM unit testbench |
 | link sampling window | one fixed DELAYF tap leaves 0.188 ns each side of every lane under the assumed skews; the IDDRX2F model checks 0.320 ns setup and hold, and a lane 550 ps off fails | specification, Sampling window, and the lane_offset case (runs/ link sampling window) |
 | protocol model checks with the later change's row count | engine 2.11 M, 2.32 M and 0.57 M states (one set, two sets, one slot), link 5.21 M; 4 link and 20 engine planted variants caught | `make model`, `make model-planted` on 9acbf2f (runs/ models of the later change) |
 | global clocks | 8 promoted clocks, every one routed on a global network | pack check of `make ci`, and the routed seeds of the same run |
 | full-size place and route of the RTL of 8a485e4 (the query order and the row count, before the mends above) | the committed seed 4 misses clk_core at 85.69 MHz and clk_sdram at 99.29 MHz; seeds 2 and 3 miss clk_core at 82.98 and 85.15 MHz; every other clock passes, 0 hold violations and crossings pass (85 rows) on all three; router1 23,205, 20,272 and 21,204 s | `make pnr-seeds` in the release run on 8a485e4 (run record 2026-12-24-release-2.0-run) |
-| heap engine out of context | 10,336 logic cells, 29 EBRs, 101.91 and 104.26 MHz on seeds 4 and 1 of d801657 (run record 2026-12-25-release-run-c31b046); 10,322 cells, 100.16 and 97.69 MHz on seeds 4 and 1 of a0f9c42 (10,340 cells, 98.09 and 97.69 MHz on b6c9c16); 96.30 MHz on seed 1 of 4c6a3ad, the registered pool push alone | `make ooc UNIT=heap_engine`, 117 MHz margin target (known issue 2; run record 2026-12-25-row-rate-filling-heaps) |
+| heap engine out of context | 9,802 logic cells, 29 EBRs, 96.54, 95.57, 100.20 and 99.35 MHz on seeds 4, 1, 2 and 3 of f11608b, the engine RTL of 09304e5 (run record 2026-12-26-engine-area); 10,336 logic cells, 101.91 and 104.26 MHz on seeds 4 and 1 of d801657 (run record 2026-12-25-release-run-c31b046) and 98.36 and 97.86 MHz on seeds 2 and 3 of 7f2278b, the same engine RTL; 10,322 cells, 100.16 and 97.69 MHz on seeds 4 and 1 of a0f9c42 (10,340 cells, 98.09 and 97.69 MHz on b6c9c16); 96.30 MHz on seed 1 of 4c6a3ad, the registered pool push alone | `make ooc UNIT=heap_engine`, 117 MHz margin target (known issue 2; run record 2026-12-25-row-rate-filling-heaps) |
 
 ## Release 1.1
 
@@ -191,10 +194,23 @@ under eviction (9), and every other item of the known issues below.
    Since a0f9c42 an accept whose S3 row is of another set keeps the rows behind it and
    costs two cycles of S4; its metadata write and launch come from registers and its
    write cycle compares three set fields (run record
-   2026-12-25-row-rate-filling-heaps).
-3. A heap engine packs into about 9,400 logic cells out of context (2cc1c86), 1.7
-   times the requirements' estimate, and the six engines are about 56,500 of the
-   card's 70,000. Synthesized alone (7,805 LUT4 and 567 CCU2C at b7a82fd), the sift
+   2026-12-25-row-rate-filling-heaps). The area cut of 09304e5 leaves the sift step as
+   it is, but moves the block RAMs the placer chooses: over seeds 1 to 4 the engine
+   averages 97.92 MHz against 100.60 MHz before, worse on seeds 4 and 1 (96.54 and
+   95.57 MHz) and better on seeds 2 and 3 (run record 2026-12-26-engine-area).
+3. A heap engine packs into 9,802 logic cells out of context on 09304e5 (10,336 on
+   d801657), 1.8 times the requirements' estimate, and the card into 71,584 of 83,640
+   (85.6%). The cut of 09304e5 (run records 2026-12-26-engine-area and
+   2026-12-26-unit-area) took 534 cells from each engine, short of the 600 it aimed at,
+   and 1,009 from the other units, short of 1,200: kept 25-bit group compares, the
+   directory control word from its repair copy alone, the rollback's launches queued
+   in place, the link's CRC window in a shift register, the drain's rank buffer in two
+   block RAMs and narrower six-way selects. The largest groups left in an engine are
+   the sift's commit data with its corrector (about 1,160 LUT4) and the block RAM
+   write ports (about 1,130); the rollback multiplexers (870 to 1,030 LUT4) stay while
+   the stages step back two places. Beside the engines, the dispatcher's output FIFO
+   and the link commit rings would need more block RAMs than the 199 allowed.
+   Earlier, at 2cc1c86, an engine packed into about 9,400 cells. Synthesized alone (7,805 LUT4 and 567 CCU2C at b7a82fd), the sift
    takes 4,162 LUT4 and 421 CCU2C: its eight syndrome decoders about 670 LUT4, the
    level write ports with their injection flips about 740 and the winner select
    about 600, measured by replacing each with a trivial stand-in. The four SEC-DED
@@ -444,3 +460,16 @@ under eviction (9), and every other item of the known issues below.
    count and on copies of the controller with more synchronizer stages; no testbench
    models a synchronizer that resolves late, and the credit proof leaves the FIFOs and
    the sequencer free and runs outside CI, because `.ci/run` installs no SymbiYosys.
+20. Weaknesses of the logic cell cut of 09304e5: unchanged port behaviour of the
+   engine, the link, the drain and the spill writer rests on lockstep runs against the
+   previous RTL in the unit benches (and, for the first three unit cuts, the CI set),
+   not on a formal check, and a lockstep copy with overflow way 5 never matching was
+   not caught by the pipeline bench. The directory control word relies on a property
+   of reachable states that two simulation checks guard. The three-LUT six-way selects
+   of the drain and the spill writer hold only for engine numbers up to 5 and delays up
+   to 18 bits, which only simulation checks enforce. The group hash round is built as a
+   CCU2C chain for synthesis and as a plain sum for simulation; the SAT proof in CI and
+   the gate-level smoke test are what tie them together. scripts/ram_output_check.py
+   checks one RAM at a time, so the output register of the drain's new rank buffer was
+   checked by hand and is not checked in CI. `make flash`, which finds the identity
+   RAM among every EBR of the routed card, has not run with the drain's two new EBRs.
