@@ -117,7 +117,7 @@ not ended when this commit was made (known issue 17).
 | gate-level smoke test | the RAM check and few_groups on the synthesized card pass | `make test-gate` |
 | model checks | link 5.21 M states, engine 2.21 M (one set), 2.18 M (two sets, without the count flip) and 0.58 M (one slot); 4 link and 22 engine planted variants caught | `make model`, `make model-planted` |
 | whole-card overflow | overflow_above (256,260 evictions), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below (N = 8) exact without it at 256,767 evictions (8,007 s); overflow_below_n30 and overflow_below_n31 had not ended (known issue 17) | `make test-overflow` |
-| full-size place and route | of c31b046: every seed placed, and after about 18,400 s of router1 seeds 4, 1, 2 and 3 still had 29,000 to 32,000 arcs to route; no timing result (known issue 17) | `make pnr-seeds` in the release run |
+| full-size place and route | of c31b046: every seed placed, and after about 18,400 s of router1 seeds 4, 1, 2 and 3 still had 29,000 to 32,000 arcs to route; of the RTL of 09304e5: 74,103 to 85,441 arcs left after 5,400 s (run record 2026-12-26-routing-after-area-cut); no timing result (known issue 17) | `make pnr-seeds` in the release run, and alone on 09304e5 |
 
 Figures from other runs:
 
@@ -402,15 +402,25 @@ under eviction (9), and every other item of the known issues below.
    commit was made (run record 2026-12-25-release-run-c31b046), but its four seeds were
    still routing after 18,400 s with 29,000 to 32,000 arcs left each, about twice as many
    as seed 4 on 8a485e4 at that time, which points at about eight hours of routing per
-   seed. The packed card has 75,680 logic cells on d801657 (90.5%, against 90.0% on
-   8a485e4 and 85.5% in release 1.1). The routing time is set by the design, not by the
-   release's simulations beside it (run record
-   2026-12-25-routing-time-and-engine-regions), router2 stalls at about 60,000 overused
-   wires with its default, slower-growing and wider-box settings (run record of router2
-   with other congestion and bounding-box settings), and engine regions in the
-   floorplan stalled the placer's legalisation. A release run therefore takes eight
-   hours or more from its start, and the fill has to come down, or the routing demand of
-   the engines, before a layout can be had in that time.
+   seed. The routing time is set by the design, not by the release's simulations beside
+   it (run record 2026-12-25-routing-time-and-engine-regions), router2 stalls at about
+   60,000 overused wires with its default, slower-growing and wider-box settings (run
+   record of router2 with other congestion and bounding-box settings), engine regions
+   in the floorplan stalled the placer's legalisation, and neither placement without
+   timing weights, the HeAP placer nor placement without the floorplan routes sooner;
+   router2's overuse on d801657 is spread over the whole die and tens of thousands of
+   nets (run record 2026-12-26-routing-congestion). The logic cell cut of 09304e5
+   brought the card from 75,680 cells (90.5%) to 71,584 (85.6%), the fill of release
+   1.1, but its four seeds still had 74,103 to 85,441 arcs to route after 5,400 s, as
+   many as d801657, while the netlist of release 1.1, placed and routed again on this
+   machine with the same placement as then, runs well ahead (108,688 arcs left after
+   1,800 s against 129,232 to 148,208, and 15 to 20% fewer left after the same number of
+   routed arcs; run record 2026-12-26-routing-after-area-cut). At the same fill the current placement has 7.6%
+   more wire than release 1.1, most of it in the engines' nets to other units and in
+   the spill unit, the drain and the dispatcher, which collect from all six engines.
+   A release run therefore still takes eight hours or more from its start, and the
+   placement of those units and paths, not the fill alone, has to change before a
+   layout can be had in a session.
    overflow_below_n30 and overflow_below_n31, at exactly the guaranteed counts, were
    still draining their results after 4 h 34 min in that run and have no result yet;
    they failed in the PLL model in the release run on 8a485e4, which is fixed
