@@ -420,7 +420,7 @@ under eviction (9), and every other item of the known issues below.
    the spill unit, the drain and the dispatcher, which collect from all six engines.
    A release run therefore still takes eight hours or more from its start, and the
    placement of those units and paths, not the fill alone, has to change before a
-   layout can be had in a session.
+   layout can be had in a few hours.
    overflow_below_n30 and overflow_below_n31, at exactly the guaranteed counts, were
    still draining their results after 4 h 34 min in that run and have no result yet;
    they failed in the PLL model in the release run on 8a485e4, which is fixed

@@ -80,7 +80,7 @@ shown directly.
 ## Outcome
 
 The cut of 09304e5 stays, because it costs nothing in function and lowers the fill, but
-it does not by itself make a layout fit in a session. The next step is the placement
+it does not by itself make a layout route in a few hours. The next step is the placement
 of the engines' outputs and of the units that collect them: where the spill unit and
 the drain sit against the six engine boxes, and the engines' out ports. The seeds of
 09304e5 and the run of 7d28305 were still routing when this record was written, so
