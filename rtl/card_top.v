@@ -82,7 +82,8 @@ module card_top (
     wire        cause_clear_request;
     wire [23:0] cause_clear_mask;
     wire        cause_clear_acknowledge;
-    wire        cause_response_pending;
+    wire [23:0] cause_returned;
+    wire [23:0] cause_held;
     wire        link_a_clock_present;
     wire        link_b_clock_present;
 
@@ -99,7 +100,7 @@ module card_top (
         .cause_clear_request(cause_clear_request),
         .cause_clear_mask(cause_clear_mask),
         .cause_clear_acknowledge(cause_clear_acknowledge),
-        .cause_response_pending(cause_response_pending),
+        .cause_held(cause_held),
         .cause(reset_cause),
         .core_cold(core_cold),
         .reset_link_a_n(reset_link_a_n),
@@ -563,8 +564,8 @@ module card_top (
         .mdio_write_data(mdio_write_data),
         .mdio_busy(mdio_busy),
         .mdio_read_data(mdio_read_data),
-        .cause_clear_request(cause_clear_request),
-        .cause_response_pending(cause_response_pending),
+        .cause_returned(cause_returned),
+        .cause_held(cause_held),
         .event_frame_received(frame_received),
         .event_frame_dropped(frame_dropped),
         .event_frame_sent(frame_sent)
@@ -687,6 +688,7 @@ module card_top (
         .cause_clear_request(cause_clear_request),
         .cause_clear_mask(cause_clear_mask),
         .cause_clear_acknowledge(cause_clear_acknowledge),
+        .cause_returned(cause_returned),
         .mdio_start(mdio_start),
         .mdio_write(mdio_write),
         .mdio_phy(mdio_phy),

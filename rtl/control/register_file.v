@@ -45,6 +45,7 @@ module register_file (
     output reg         cause_clear_request,
     output wire [23:0] cause_clear_mask,
     input  wire        cause_clear_acknowledge,
+    output wire [23:0] cause_returned,
 
     output reg         mdio_start,
     output reg         mdio_write,
@@ -157,6 +158,10 @@ module register_file (
 
     // a read takes every defined cause bit, bit 4d+3 is always zero
     assign cause_clear_mask = 24'h777777;
+
+    // The bits of a RESET_CAUSE read go to the Ethernet port in the cycle that drops the
+    // take request, so that the port holds them before the reset controller lets go.
+    assign cause_returned = read && reg_address == RESET_CAUSE ? reset_cause & cause_clear_mask : 24'd0;
 
     // sequence numbers wrap, so a write before RESULT_ACK is found from the sign of the step
     wire ack_backwards = data[15:0] - result_ack >= 16'h8000;

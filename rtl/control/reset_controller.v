@@ -17,7 +17,7 @@ module reset_controller #(
     input  wire        cause_clear_request,
     input  wire [23:0] cause_clear_mask,
     output wire        cause_clear_acknowledge,
-    input  wire        cause_response_pending,
+    input  wire [23:0] cause_held,
     output wire [23:0] cause,
 
     output wire        core_cold,
@@ -142,11 +142,17 @@ module reset_controller #(
         end
     end
 
+    // A core reset request lasts at least until the cycle of the give-back below, also
+    // for a lock loss that the synchronizer shows for a single cycle.
+    localparam [2:0] GIVE_BACK_AGE = 3'd4;
+    reg [2:0] core_request_age;
+    wire core_request_held = core_request_age != 3'd0 && core_request_age <= GIVE_BACK_AGE;
+
     // domain reset requests
     wire [5:0] request;
     assign request[LINK_A] = !power_up_done || pulse_domains[LINK_A];
     assign request[LINK_B] = !power_up_done || pulse_domains[LINK_B];
-    assign request[CORE] = !power_up_done || !core_locked || core_pulse;
+    assign request[CORE] = !power_up_done || !core_locked || core_pulse || core_request_held;
     assign request[SDRAM] = !power_up_done || !core_locked || pulse_domains[SDRAM];
     assign request[ETH_RX] = !power_up_done || pulse_domains[ETH_RX];
     assign request[ETH_TX] = !power_up_done || !eth_locked || pulse_domains[ETH_TX];
@@ -203,23 +209,28 @@ module reset_controller #(
 
     // No take while the core reset is requested, so that every take is covered by the
     // give-back below. In the delay of a RESET_CONTROL core reset a read is answered
-    // with no cause and takes nothing, because its response could leave the card just
-    // before the reset, where the give-back could not tell that it had left.
+    // with no cause and takes nothing, so that the first read after the reset returns
+    // every cause.
     wire open_request = clear_requested && !clear_acknowledge && !request[CORE];
     wire take = open_request && !core_waiting;
     wire decline = open_request && core_waiting;
 
-    // Taken bits are also kept in lent_bits until the response that carries them has
-    // left the card. A core reset before that loses the response, so it sets them again.
-    wire       response_pending;
-    reg [23:0] lent_bits;
-    sync_bits #(.WIDTH(1)) response_pending_sync (
+    // Taken bits stay in lent_bits until the register file has dropped its request.
+    // From the cycle of that drop the Ethernet port holds the bits whose response is
+    // still in the card (cause_held), and its flops keep their value through a core
+    // reset. lent_bits are kept while the core reset is requested, because the reset
+    // can drop the request before the port has the bits.
+    reg  [23:0] lent_bits;
+    wire [23:0] held_bits;
+    sync_bits #(.WIDTH(24)) held_sync (
         .clock(clock_oscillator), .reset_n(power_up_reset_n),
-        .in(cause_response_pending), .out(response_pending)
+        .in(cause_held), .out(held_bits)
     );
 
-    wire lent_returned = !response_pending && !clear_requested && !clear_acknowledge;
-    wire give_back = request[CORE];
+    // The held bits are taken four cycles into the core reset request. The core reset
+    // has then been asserted for three cycles, so the port's flops and both stages of
+    // held_sync are settled, and the core leaves its reset only after this cycle.
+    wire give_back = core_request_age == GIVE_BACK_AGE;
 
     integer domain;
     reg [23:0] cause_next;
@@ -229,7 +240,7 @@ module reset_controller #(
         if (take)
             cause_next = cause_next & ~cause_clear_mask;
         if (give_back)
-            cause_next = cause_next | lent_bits;
+            cause_next = cause_next | lent_bits | held_bits;
         for (domain = 0; domain < 6; domain = domain + 1)
             if (control_arrived && control_domains[domain] && domain != CORE)
                 cause_next[4*domain + CAUSE_CONTROL] = 1'b1;
@@ -253,6 +264,7 @@ module reset_controller #(
             taken_bits <= 24'd0;
             lent_bits <= 24'd0;
             clear_acknowledge <= 1'b0;
+            core_request_age <= 3'd0;
             request_last <= 6'h3f;
             core_locked_last <= 1'b0;
             eth_locked_last <= 1'b0;
@@ -270,9 +282,15 @@ module reset_controller #(
                 clear_acknowledge <= 1'b0;
             end
             if (take)
-                lent_bits <= lent_bits | (cause_bits & cause_clear_mask);
-            else if (lent_returned)
+                lent_bits <= cause_bits & cause_clear_mask;
+            else if (!clear_requested && !request[CORE])
                 lent_bits <= 24'd0;
+
+            if (!request[CORE])
+                core_request_age <= 3'd0;
+            else if (core_request_age <= GIVE_BACK_AGE)
+                core_request_age <= core_request_age + 1'b1;
+
             request_last <= request;
             core_locked_last <= core_locked;
             eth_locked_last <= eth_locked;

@@ -49,8 +49,8 @@ module ethernet_port #(
     output wire        mdio_busy,
     output wire [15:0] mdio_read_data,
 
-    input  wire        cause_clear_request,
-    output reg         cause_response_pending,
+    input  wire [23:0] cause_returned,
+    output wire [23:0] cause_held,
 
     output wire        event_frame_received,
     output wire        event_frame_dropped,
@@ -252,45 +252,78 @@ module ethernet_port #(
         .target_clock(clock_core), .target_pulse(event_frame_sent)
     );
 
-    // reset causes in flight
-    // A request that took RESET_CAUSE bits is followed until its response has been sent
-    // whole. The frames in the transmit path are counted, so the response is the last of
-    // those counted when it is queued. A response lost in a transmit reset is waited for
-    // again, because a retry sends it from the store.
+    // RESET_CAUSE bits still in the card
+    // Frames are numbered as their tokens are written and as they are sent. A returned bit
+    // is held unnumbered until the response of its request is queued, then with the number
+    // of that frame, and it is let go when that frame has been sent. A later read of the
+    // same bit numbers it again, since frames leave in order. Five bits suffice, because at
+    // most 17 frames are in the transmit path. A transmit path reset drops the queued
+    // frames, and their bits wait for the next response queued.
+
+    // The reset controller reads cause_held during a core reset, so these flops have no
+    // reset. They change only while core_running is high, which the reset clears at once,
+    // and they are cleared in the first cycle after the reset.
+    reg [1:0] core_running;
+    always @(posedge clock_core or negedge reset_core_n) begin
+        if (!reset_core_n)
+            core_running <= 2'b00;
+        else
+            core_running <= {core_running[0], 1'b1};
+    end
+
+    wire cause_track = core_running == 2'b11;
+    wire cause_clear = core_running == 2'b01;
+
     reg [4:0] frames_queued;
-    reg [4:0] frames_ahead;
-    reg       cause_in_request;
-    reg       cause_queued;
+    reg [4:0] frames_sent;
+    wire      frame_queued = token_write_valid && token_write_ready;
 
-    wire frame_queued = token_write_valid && token_write_ready;
-    wire [4:0] frames_queued_next = frames_queued + {4'd0, frame_queued} - {4'd0, event_frame_sent};
-    wire cause_response_queued = response_done && cause_in_request;
-    wire cause_response_lost = cause_queued && !tx_path_up;
-    wire cause_response_sent = cause_queued && event_frame_sent && frames_ahead == 5'd1;
-
-    wire cause_in_request_next = cause_clear_request || cause_response_lost ||
-                                 (cause_in_request && !cause_response_queued);
-    wire cause_queued_next = cause_response_queued ||
-                             (cause_queued && !cause_response_lost && !cause_response_sent);
-
-    always @(posedge clock_core or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge clock_core) begin
+        if (cause_clear || (cause_track && !tx_path_up)) begin
             frames_queued <= 5'd0;
-            frames_ahead <= 5'd0;
-            cause_in_request <= 1'b0;
-            cause_queued <= 1'b0;
-            cause_response_pending <= 1'b0;
-        end else begin
-            frames_queued <= tx_path_up ? frames_queued_next : 5'd0;
-            if (cause_response_queued)
-                frames_ahead <= frames_queued_next;
-            else if (cause_queued && event_frame_sent)
-                frames_ahead <= frames_ahead - 1'b1;
-            cause_in_request <= cause_in_request_next;
-            cause_queued <= cause_queued_next;
-            cause_response_pending <= cause_in_request_next || cause_queued_next;
+            frames_sent <= 5'd0;
+        end else if (cause_track) begin
+            frames_queued <= frames_queued + {4'd0, frame_queued};
+            frames_sent <= frames_sent + {4'd0, event_frame_sent};
         end
     end
+
+    genvar cause_bit;
+    generate
+        for (cause_bit = 0; cause_bit < 24; cause_bit = cause_bit + 1) begin : cause_slot
+            if (cause_bit % 4 == 3) begin : unused
+                assign cause_held[cause_bit] = 1'b0;
+            end else begin : used
+                reg       held;
+                reg       numbered;
+                reg [4:0] frame;
+
+                initial held = 1'b0;
+
+                always @(posedge clock_core) begin
+                    if (cause_clear) begin
+                        held <= 1'b0;
+                        numbered <= 1'b0;
+                    end else if (cause_track) begin
+                        if (cause_returned[cause_bit]) begin
+                            held <= 1'b1;
+                            numbered <= 1'b0;
+                        end else if (!tx_path_up) begin
+                            numbered <= 1'b0;
+                        end else if (held && !numbered && response_done) begin
+                            numbered <= 1'b1;
+                            frame <= frames_queued;
+                        end else if (numbered && event_frame_sent && frame == frames_sent) begin
+                            held <= 1'b0;
+                            numbered <= 1'b0;
+                        end
+                    end
+                end
+
+                assign cause_held[cause_bit] = held;
+            end
+        end
+    endgenerate
 
     // transmit pins
     generate
@@ -331,7 +364,9 @@ module ethernet_port #(
     assign phy_reset_n = phy_reset_count == PHY_RESET_END;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, rx_write_level, tx_write_level, token_write_level, token_read_data};
+    wire unused = &{1'b0, rx_write_level, tx_write_level, token_write_level, token_read_data,
+                    cause_returned[23], cause_returned[19], cause_returned[15], cause_returned[11],
+                    cause_returned[7], cause_returned[3]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -73,6 +73,8 @@ module ethernet_port_tb;
     wire        event_frame_received;
     wire        event_frame_dropped;
     wire        event_frame_sent;
+    reg  [23:0] cause_returned = 24'd0;
+    wire [23:0] cause_held;
 
     ethernet_port #(.PHY_RESET_CYCLES(200)) dut (
         .clock_core(clock_core), .reset_core_n(reset_core_n),
@@ -91,7 +93,7 @@ module ethernet_port_tb;
         .mdio_start(mdio_start), .mdio_write(mdio_write), .mdio_phy(mdio_phy),
         .mdio_register(mdio_register), .mdio_write_data(mdio_write_data),
         .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
-        .cause_clear_request(1'b0), .cause_response_pending(),
+        .cause_returned(cause_returned), .cause_held(cause_held),
         .event_frame_received(event_frame_received), .event_frame_dropped(event_frame_dropped),
         .event_frame_sent(event_frame_sent)
     );
@@ -164,8 +166,8 @@ module ethernet_port_tb;
 
     always @(posedge clock_core) begin
         reg_ready <= 1'b0;
-        // a request may not change or drop before it completes
-        if (bus_pending_last && (!reg_valid || bus_request_last != {reg_write, reg_address, reg_write_data[30:0]}))
+        // a request may not change or drop before it completes, unless a core reset drops it
+        if (bus_pending_last && reset_core_n && (!reg_valid || bus_request_last != {reg_write, reg_address, reg_write_data[30:0]}))
             bus_protocol_errors = bus_protocol_errors + 1;
         bus_pending_last <= reg_valid && !reg_ready;
         bus_request_last <= {reg_write, reg_address, reg_write_data[30:0]};
@@ -186,6 +188,31 @@ module ethernet_port_tb;
                 end
             end
         end
+    end
+
+    // a RESET_CAUSE read returns the low 24 bits of its register, which the register file
+    // passes to the port in the cycle before reg_ready
+    always @(negedge clock_core)
+        cause_returned <= reg_valid && !reg_ready && bus_wait >= bus_latency && !reg_write &&
+                          reg_address == 12'h029 ? registers[12'h029][23:0] : 24'd0;
+
+    // held bits fall only after a frame-sent event or just after a core reset, and stay
+    // unchanged while the core reset is asserted
+    reg [23:0] held_last = 24'd0;
+    reg        sent_last = 1'b0;
+    reg        reset_last = 1'b0;
+    integer    cycles_after_reset = 100;
+    integer    held_dropped_unsent = 0;
+    integer    held_changed_in_reset = 0;
+    always @(negedge clock_core) begin
+        cycles_after_reset = reset_core_n ? cycles_after_reset + 1 : 0;
+        if ((held_last & ~cause_held) != 24'd0 && !sent_last && cycles_after_reset > 4)
+            held_dropped_unsent = held_dropped_unsent + 1;
+        if (!reset_core_n && reset_last && cause_held != held_last)
+            held_changed_in_reset = held_changed_in_reset + 1;
+        held_last = cause_held;
+        sent_last = event_frame_sent;
+        reset_last = !reset_core_n;
     end
 
     // host transmitter
@@ -457,6 +484,30 @@ module ethernet_port_tb;
                         match = 1'b0;
                 check(match, name);
             end
+        end
+    endtask
+
+    // RESET_CAUSE reads of one operation
+    integer cause_reads_before;
+
+    task send_cause_read(input [15:0] sequence_number, input [23:0] bits);
+        begin
+            registers[12'h029] = {8'd0, bits};
+            operation_kind[0] = 0; operation_address[0] = 16'h029; operation_data[0] = 32'h0;
+            build_request(CARD_MAC, sequence_number, 1, 1);
+            cause_reads_before = read_counts[12'h029];
+            host_send(frame_length, 0, -100);
+            while (read_counts[12'h029] == cause_reads_before)
+                @(posedge clock_core);
+        end
+    endtask
+
+    task check_cause_response(input [15:0] sequence_number, input [23:0] bits, input [8*64-1:0] name);
+        begin
+            next_card_frame(200000);
+            check(current_ok && card_frames[current_base+14] == 8'h02 &&
+                  card_frames[current_base+16] == sequence_number[15:8] &&
+                  card_frames[current_base+17] == sequence_number[7:0] && card_word(24) == {8'd0, bits}, name);
         end
     endtask
 
@@ -1000,6 +1051,157 @@ module ethernet_port_tb;
         host_send(frame_length, 0, -100);
         check_response(16'h010D, 8'd0, 1, "request after an overrun");
 
+        // RESET_CAUSE bits held from the read until their response has been sent
+        check(cause_held == 24'd0, "no cause held before any RESET_CAUSE read");
+        registers[12'h029] = 32'h00040000;
+        operation_kind[0] = 0; operation_address[0] = 16'h029; operation_data[0] = 32'h0;
+        build_request(CARD_MAC, 16'h0110, 1, 1);
+        fork
+            host_send(frame_length, 0, -100);
+            begin
+                wait (cause_returned != 24'd0);
+                @(posedge clock_core);
+                #1;
+                check(cause_held == 24'h040000, "cause held from the cycle that ends the read");
+                wait (host_in_frame);
+                check(cause_held == 24'h040000, "cause held while its response is on the wire");
+            end
+        join
+        check_cause_response(16'h0110, 24'h040000, "RESET_CAUSE response");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'd0, "cause let go once its response has been sent");
+
+        // a later read in the card keeps only its own bits
+        fork
+            send_result(1514, 15, 0);
+            begin
+                wait (host_in_frame);
+                send_cause_read(16'h0111, 24'h040000);
+                send_cause_read(16'h0112, 24'h000004);
+                check(cause_held == 24'h040004, "causes of two responses behind a result frame");
+            end
+        join
+        check_result(1514, 15, "result frame ahead of two RESET_CAUSE responses");
+        check_cause_response(16'h0111, 24'h040000, "first of two RESET_CAUSE responses");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'h000004, "causes let go with their response, a later read in the card");
+        check_cause_response(16'h0112, 24'h000004, "second of two RESET_CAUSE responses");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'd0, "causes let go after the second response");
+
+        // a result frame queued while the request executes does not carry its causes
+        registers[12'h029] = 32'h00000400;
+        operation_kind[0] = 0; operation_address[0] = 16'h029; operation_data[0] = 32'h0;
+        operation_kind[1] = 0; operation_address[1] = 16'h002; operation_data[1] = 32'h0;
+        build_request(CARD_MAC, 16'h0118, 2, 2);
+        cause_reads_before = read_counts[12'h029];
+        fork
+            host_send(frame_length, 0, -100);
+            begin
+                while (read_counts[12'h029] == cause_reads_before)
+                    @(posedge clock_core);
+                bus_latency = 20000;
+                send_result(300, 18, 0);
+                bus_latency = 0;
+            end
+        join
+        check_result(300, 18, "result frame queued inside a RESET_CAUSE request");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'h000400, "cause not let go with a result frame queued after the read");
+        next_card_frame(200000);
+        check(current_ok && card_frames[current_base+17] == 8'h18, "response after the result frame");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'd0, "cause let go with its own response");
+
+        // the same bit read again is let go with the later response
+        fork
+            send_result(1514, 16, 0);
+            begin
+                wait (host_in_frame);
+                send_cause_read(16'h0113, 24'h000020);
+                send_cause_read(16'h0114, 24'h000020);
+            end
+        join
+        check_result(1514, 16, "result frame ahead of two reads of one cause");
+        check_cause_response(16'h0113, 24'h000020, "first read of one cause");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'h000020, "cause read again stays held after the first response");
+        check_cause_response(16'h0114, 24'h000020, "second read of one cause");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'd0, "cause read again let go with the second response");
+
+        // core reset while the request that read the cause is still executing
+        registers[12'h029] = 32'h00000200;
+        operation_kind[0] = 0; operation_address[0] = 16'h029; operation_data[0] = 32'h0;
+        operation_kind[1] = 0; operation_address[1] = 16'h002; operation_data[1] = 32'h0;
+        build_request(CARD_MAC, 16'h0115, 2, 2);
+        cause_reads_before = read_counts[12'h029];
+        fork
+            host_send(frame_length, 0, -100);
+            begin
+                while (read_counts[12'h029] == cause_reads_before)
+                    @(posedge clock_core);
+                bus_latency = 20000;
+                repeat (5) @(posedge clock_core);
+                check(cause_held == 24'h000200, "cause held while its request executes");
+                pulse_reset(0);
+                bus_latency = 0;
+                check(held_last == 24'h000200, "cause held until the end of a core reset");
+                repeat (10) @(posedge clock_core);
+                check(cause_held == 24'd0, "held cause cleared after the core reset");
+            end
+        join
+        expect_no_frame(3000, "no response from a request cut by a core reset");
+
+        // core reset while the response waits behind a result frame on the wire
+        fork
+            send_result(1200, 17, 0);
+            begin
+                wait (host_in_frame);
+                send_cause_read(16'h0116, 24'h002000);
+                repeat (5) @(posedge clock_core);
+                check(cause_held == 24'h002000, "cause of a queued response held");
+                cutting = 1'b1;
+                line_errors_before = line_errors;
+                pulse_reset(0);
+                check(held_last == 24'h002000, "cause of a queued response held through a core reset");
+            end
+        join
+        expect_no_frame(3000, "frames in the card lost in a core reset");
+        cutting = 1'b0;
+        check(card_bad == 4, "result frame cut by the core reset");
+        check(line_errors == line_errors_before + 1, "core reset behind a response ends the frame with TX_ER");
+        line_errors_cut = line_errors_cut + line_errors - line_errors_before;
+        check(cause_held == 24'd0, "cause of a lost response cleared after the core reset");
+
+        // a response cut by a transmit reset keeps its causes until the retry has been sent
+        for (operation = 0; operation < 40; operation = operation + 1) begin
+            operation_kind[operation] = 8'd0;
+            operation_address[operation] = operation == 0 ? 16'h029 : 16'h006;
+            operation_data[operation] = 32'h0;
+        end
+        registers[12'h029] = 32'h00100000;
+        build_request(CARD_MAC, 16'h0117, 40, 40);
+        fork
+            host_send(frame_length, 0, -100);
+            begin
+                wait (host_in_frame);
+                #1000;
+                line_errors_before = line_errors;
+                pulse_reset(2);
+            end
+        join
+        expect_no_frame(3000, "response with a cause cut by a transmit reset");
+        check(card_bad == 5, "cut response with a cause seen by the host");
+        line_errors_cut = line_errors_cut + line_errors - line_errors_before;
+        check(cause_held == 24'h100000, "cause of a response cut by a transmit reset stays held");
+        host_send(frame_length, 0, -100);
+        check_cause_response(16'h0117, 24'h100000, "retry of the cut response with a cause");
+        repeat (20) @(posedge clock_core);
+        check(cause_held == 24'd0, "cause let go once the retry has been sent");
+        check(held_dropped_unsent == 0, "held causes fall only after a frame has been sent");
+        check(held_changed_in_reset == 0, "held causes unchanged during a core reset");
+
         // whole run
         check(gap_violations == 0, "inter-frame gap of 12 bytes");
         check(line_errors == line_errors_cut, "no TX_ER but in the frames cut by resets");
@@ -1007,7 +1209,7 @@ module ethernet_port_tb;
         check(underruns == 0, "no transmit underrun");
         check(handshake_between_edges == 0, "result_ready and response_done change only on core edges");
         check(bus_protocol_errors == 0, "register bus requests held until ready");
-        check(card_bad == 3, "no bad frame from the card but the three cut ones");
+        check(card_bad == 5, "no bad frame from the card but the five cut ones");
         check(txc_lag_min > 1.999 && txc_lag_max < 2.001, "TXC rises 2 ns after the data clock edge");
 
         $display("%0d passed, %0d failed", passed, failed);

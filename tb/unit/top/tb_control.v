@@ -33,14 +33,18 @@ module tb_control;
     wire        cause_clear_acknowledge;
     reg         link_a_clock_present = 1'b1;
     reg         link_b_clock_present = 1'b1;
+    wire [23:0] cause_returned;
+    reg  [23:0] cause_held = 24'd0;
+    reg         lock_glitch = 1'b0;
 
     reset_controller resets (
-        .clock_oscillator(clk_osc), .core_pll_locked(core_pll_locked), .eth_pll_locked(eth_pll_locked),
+        .clock_oscillator(clk_osc), .core_pll_locked(core_pll_locked && !lock_glitch),
+        .eth_pll_locked(eth_pll_locked),
         .clock_core(clk_core), .clock_sdram(clk_sdram),
         .control_pulse(reset_pulse), .control_domains(reset_domains),
         .link_a_clock_present(link_a_clock_present), .link_b_clock_present(link_b_clock_present),
         .cause_clear_request(cause_clear_request), .cause_clear_mask(cause_clear_mask),
-        .cause_clear_acknowledge(cause_clear_acknowledge), .cause_response_pending(1'b0),
+        .cause_clear_acknowledge(cause_clear_acknowledge), .cause_held(cause_held),
         .cause(reset_cause), .core_cold(core_cold),
         .reset_link_a_n(reset_link_a_n), .reset_link_b_n(reset_link_b_n), .reset_core_n(reset_core_n),
         .reset_sdram_n(reset_sdram_n), .reset_eth_rx_n(reset_eth_rx_n), .reset_eth_tx_n(reset_eth_tx_n)
@@ -187,7 +191,7 @@ module tb_control;
         .link_b_frames_accepted(link_b_frames_accepted),
         .reset_pulse(reset_pulse), .reset_domains(reset_domains), .reset_cause(reset_cause),
         .cause_clear_request(cause_clear_request), .cause_clear_mask(cause_clear_mask),
-        .cause_clear_acknowledge(cause_clear_acknowledge),
+        .cause_clear_acknowledge(cause_clear_acknowledge), .cause_returned(cause_returned),
         .mdio_start(mdio_start), .mdio_write(mdio_write), .mdio_phy(mdio_phy), .mdio_register(mdio_register),
         .mdio_write_data(mdio_write_data), .mdio_busy(mdio_busy), .mdio_read_data(16'hBEEF),
         .flash_select(flash_select), .flash_send(flash_send), .flash_send_byte(flash_send_byte),
@@ -506,6 +510,56 @@ module tb_control;
         end
     endtask
 
+    // Ethernet port stand-in for the held causes: it takes the returned bits, lets go of
+    // them 20 cycles later as if their response had been sent unless cause_kept is set,
+    // keeps them through a core reset and clears them after it
+    reg        cause_kept = 1'b0;
+    integer    send_delay = 0;
+    reg [1:0]  port_running;
+    always @(posedge clk_core or negedge reset_core_n)
+        if (!reset_core_n)
+            port_running <= 2'b00;
+        else
+            port_running <= {port_running[0], 1'b1};
+    always @(posedge clk_core)
+        if (port_running == 2'b01) begin
+            cause_held <= 24'd0;
+            send_delay <= 0;
+        end else if (port_running == 2'b11) begin
+            if (cause_returned != 24'd0) begin
+                cause_held <= cause_held | cause_returned;
+                send_delay <= 20;
+            end else if (send_delay == 1 && !cause_kept) begin
+                cause_held <= 24'd0;
+                send_delay <= 0;
+            end else if (send_delay > 1) begin
+                send_delay <= send_delay - 1;
+            end
+        end
+
+    // the bits of a RESET_CAUSE read reach cause_returned in the cycle that drops the take
+    // request, and are the bits that the read returns
+    reg        return_due = 1'b0;
+    reg [23:0] return_bits = 24'd0;
+    integer    returns_seen = 0;
+    integer    return_errors = 0;
+    always @(negedge clk_core) begin
+        if (return_due && (!reg_ready || reg_read_data != {8'd0, return_bits} || cause_clear_request))
+            return_errors = return_errors + 1;
+        return_due = registers.read && reg_address == 12'h029;
+        return_bits = cause_returned;
+        if (return_due)
+            returns_seen = returns_seen + 1;
+        else if (cause_returned != 24'd0)
+            return_errors = return_errors + 1;
+    end
+
+    // lent bits at the give-back of a core reset
+    integer lent_given = 0;
+    always @(posedge clk_osc)
+        if (resets.give_back && resets.lent_bits != 24'd0)
+            lent_given = lent_given + 1;
+
     // clock periods and phases from the pll model
     realtime core_edge = 0.0;
     realtime core_period = 0.0;
@@ -550,6 +604,7 @@ module tb_control;
     end
 
     integer start_count;
+    integer offset;
     integer cycles;
     integer core_reset_cycle;
     integer early;
@@ -1074,6 +1129,103 @@ module tb_control;
         check(reconfigure_cycles == 0, "RECONFIGURE cancelled by a core reset");
         read_register(12'h03B);
         check(read_data == 32'h0, "RECONFIGURE reads 0 after the core reset");
+
+        // a cause whose response has left is not given back at a core reset
+        read_register(12'h029);
+        write_register(12'h028, 32'h10);
+        repeat (40) @(posedge clk_osc);
+        read_register(12'h029);
+        check(read_data == 32'h040000 && cause_held == 24'h040000, "RESET_CAUSE read held by the port");
+        repeat (30) @(posedge clk_core);
+        check(cause_held == 24'd0, "port lets go of the cause of a sent response");
+        write_register(12'h028, 32'h4);
+        repeat (3) begin
+            read_register(12'h029);
+            check(read_data == 32'h0, "RESET_CAUSE read in the core reset delay returns 0");
+        end
+        wait (!reset_core_n);
+        wait (reset_core_n);
+        read_register(12'h029);
+        check(read_data == 32'h000400, "sent cause not given back at a core reset");
+
+        // a cause whose response is still in the card is given back
+        write_register(12'h028, 32'h10);
+        repeat (40) @(posedge clk_osc);
+        cause_kept = 1'b1;
+        read_register(12'h029);
+        check(read_data == 32'h040000 && cause_held == 24'h040000, "RESET_CAUSE read held again");
+        write_register(12'h028, 32'h4);
+        wait (!reset_core_n);
+        wait (reset_core_n);
+        repeat (4) @(posedge clk_core);
+        check(cause_held == 24'd0, "port clears its held causes after the core reset");
+        read_register(12'h029);
+        check(read_data == 32'h040400, "held cause given back at a RESET_CONTROL core reset");
+        cause_kept = 1'b0;
+
+        // the same at a lock loss of PLL 1, which stops the core clock
+        write_register(12'h028, 32'h1);
+        repeat (40) @(posedge clk_osc);
+        cause_kept = 1'b1;
+        read_register(12'h029);
+        check(read_data == 32'h000004 && cause_held == 24'h000004, "link A cause held by the port");
+        repeat (10) @(posedge clk_osc);
+        check(resets.lent_bits == 24'd0, "lent bits cleared once the port holds the cause");
+        // changed off the oscillator edge, because a change on it left the model's
+        // outputs stopped
+        #3 clocks.core_pll.lock_loss = 1'b1;
+        repeat (50) @(posedge clk_osc);
+        #3 clocks.core_pll.lock_loss = 1'b0;
+        wait (!reset_core_n);
+        wait (reset_core_n);
+        read_register(12'h029);
+        check(read_data == 32'h002204, "held cause given back at a PLL 1 lock loss");
+        cause_kept = 1'b0;
+
+        // a lock loss seen for one oscillator cycle, with the core clock running
+        write_register(12'h028, 32'h2);
+        repeat (40) @(posedge clk_osc);
+        cause_kept = 1'b1;
+        read_register(12'h029);
+        check(read_data == 32'h000040 && cause_held == 24'h000040, "link B cause held by the port");
+        @(posedge clk_osc);
+        clear_low_cycles;
+        #1 lock_glitch = 1'b1;
+        @(posedge clk_osc);
+        #1 lock_glitch = 1'b0;
+        repeat (20) @(posedge clk_osc);
+        check(low_cycles[2] == 5, "core reset of a one-cycle lock loss lasts 5 cycles");
+        check(cause_held == 24'd0, "port clears its held causes after a short core reset");
+        read_register(12'h029);
+        check(read_data == 32'h002240, "held cause given back at a one-cycle lock loss");
+        cause_kept = 1'b0;
+
+        // a read cut by a core reset at each oscillator cycle around its take
+        lent_given = 0;
+        for (offset = 0; offset < 8; offset = offset + 1) begin
+            write_register(12'h028, 32'h10);
+            repeat (40) @(posedge clk_osc);
+            cause_kept = 1'b1;
+            @(posedge clk_core);
+            #1;
+            reg_valid = 1'b1;
+            reg_write = 1'b0;
+            reg_address = 12'h029;
+            repeat (offset) @(posedge clk_osc);
+            #1 lock_glitch = 1'b1;
+            @(posedge clk_osc);
+            #1 lock_glitch = 1'b0;
+            wait (!reset_core_n);
+            reg_valid = 1'b0;
+            wait (reset_core_n);
+            repeat (4) @(posedge clk_core);
+            read_register(12'h029);
+            check(read_data == 32'h042200, "cause of a read cut by a core reset returned after it");
+            cause_kept = 1'b0;
+            repeat (30) @(posedge clk_core);
+        end
+        check(lent_given > 0, "some cut read gave its lent bits back");
+        check(returns_seen > 10 && return_errors == 0, "returned causes reach the port as the read drops");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
