@@ -718,14 +718,16 @@ RESET_CONTROL is at the end of the delay. A read of RESET_CAUSE takes the bits f
 the reset controller, which runs on the oscillator clock, and waits for them for up
 to 0.4 us. It returns every cause set before the take and clears those bits. A cause
 set in the oscillator cycle of the take or later stays set for the next read, so each
-cause is returned by exactly one read. A core reset that starts before the response
-carrying a read has left the card loses that response, and the bits it took are set
-again, so the next read returns them as well. A read made during the delay of a core
-reset asked for by RESET_CONTROL returns 0 and takes nothing, so the first read after
-the reset returns every cause. After a lock loss of PLL 1, whose core reset has no
-delay, a cause can be returned by two reads when the reset starts less than 0.26 us
-after the response has left, or while the response of a RESET_CAUSE read in a later
-request is still in the card.
+cause is returned by exactly one read. A core reset loses the responses still in the
+card, and the causes that they carry are set again, so the next read returns them as
+well. The causes of responses that have left the card are not set again, whatever
+later reads are in flight. A response lost in an Ethernet transmit reset counts as
+still in the card until the next response has left, which is the stored one when the
+host retries. A read made during the delay of a core reset asked for by RESET_CONTROL
+returns 0 and takes nothing, so the first read after the reset returns every cause. A
+cause is still returned by two reads when the core reset starts, or a lock loss of
+PLL 1 stops the core clock, less than 54 ns after the response that carried it has
+left the card.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -1160,8 +1162,9 @@ RESET_CAUSE read in a reset pulse         the RESET_CONTROL cause of a link half
 RESET_CAUSE read in the core reset delay  it returns 0 and takes nothing. The core cause is set
                                           when the core reset starts, and the first read after the
                                           reset returns it with every other cause.
-RESET_CAUSE response lost in a core reset the taken causes are set again, so the next read returns
-                                          them too.
+RESET_CAUSE response lost in a core reset the causes that it carries are set again, so the next read
+                                          returns them too. Causes of responses that have left are
+                                          not set again, also while later reads are in flight.
 second core bit written in the delay      the delay starts again from the second write.
 requests in the core reset delay          executed as usual. A response still in the card when the
                                           reset starts is lost.

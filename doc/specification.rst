@@ -1444,15 +1444,28 @@ The processor also keeps the card address (``card_address``), a copy of
 executed. The frame filter, the response header and the drain use this copy, so a
 request that writes MAC_LOW and MAC_HIGH changes the address as a whole.
 
-The port tells the reset controller through ``cause_response_pending`` whether
-RESET_CAUSE bits that a request has taken are still in the card. The signal is a flop
-of the core clock. It rises with ``cause_clear_request`` and falls once the response
-of that request has been sent whole. The port counts the whole frames in the transmit
-path (tokens written less frame-sent events, cleared while the transmit path is
-down). The response is the last of them when it is queued, so it has left when as
-many frame-sent events have followed. A response lost in a transmit reset keeps the
-signal high until the next response has been sent, which is the stored one when the
-host retries.
+The port holds the RESET_CAUSE bits whose response is still in the card in
+``cause_held``, which the reset controller sets again at a core reset (section Reset
+controller). The register file passes the bits of each RESET_CAUSE read on
+``cause_returned`` in the cycle in which the read completes. The port numbers the
+frames of the transmit path with five bits, once as their tokens are written and once
+as their frame-sent events arrive. A returned bit is held without a number until the
+response of its request is queued, then with the number of that frame, and it is let
+go when that frame has been sent. A later read of the same bit numbers it again,
+because frames leave in order. At most 17 frames are in the transmit path (16 tokens
+and the frame on the wire), so five bits tell them apart. A transmit path reset drops
+the queued frames and every number, and the held bits then wait for the next response
+queued, which is the stored one when the host retries. A response sent less than 54 ns
+before the transmit path goes down is treated as lost in the same way, because its
+frame-sent event is lost with the path.
+
+The held flops have no reset, so that they keep their value through a core reset. They
+change only while ``core_running`` is set, a flop that the core reset clears at once,
+and they are cleared in the first cycle after the core reset. A held flop whose clock
+edge meets the assertion of the core reset keeps either its old or its new value, and
+the controller reads it only three oscillator cycles later. The units that drive the
+held flops are reset by the same core reset, so a pulse that one of them makes as the
+reset is asserted could still reach a held flop at that edge. No simulation shows this.
 
 Transmit
 ~~~~~~~~
@@ -1701,24 +1714,22 @@ cycle, clears them in the same cycle, and raises the acknowledge. Causes that ar
 in that cycle or later are set after the clear, so they stay for the next read. The
 register file returns the taken bits two core cycles after it sees the acknowledge
 and drops the request, and the next RESET_CAUSE read waits until the acknowledge has
-fallen. A read takes about 0.2 us. The controller also keeps every taken bit in
-``lent_bits`` until the response that carries it has left the card, which it learns
-from ``cause_response_pending`` (Ethernet port, Register requests). ``lent_bits`` is
-cleared when that signal is low and no take is open. Every core reset sets the bits
-of ``lent_bits`` again, and no take starts while the core reset is requested, so a
-read cut by the core reset loses no cause. During the delay of a core reset asked for
-by RESET_CONTROL the controller acknowledges a read with no bits and takes nothing,
-so its causes stay for the first read after the reset. Without this, a response that
-left the card less than 0.26 us before the reset would not yet have released
-``lent_bits`` (one clk_eth_tx cycle for the frame-sent toggle, three core cycles
-through its synchronizer and one for the flop of the port, three oscillator cycles
-through ``response_pending_sync`` and one for ``lent_bits``, and one oscillator cycle
-from the request of the core reset to the reset, 254 ns), and its causes would be
-returned twice. A core reset that is not asked for by RESET_CONTROL (a lock loss of
-PLL 1) has no delay, so a cause can still be returned twice when it starts less than
-0.26 us after the response has left, or while the response of a RESET_CAUSE read in a
-later request is still in the card, because the bits of all requests in flight are
-kept together. A
+fallen. A read takes about 0.2 us. In the cycle in which the register file drops the
+request it passes the returned bits to the Ethernet port on ``cause_returned``, and the
+port holds them from then on (Ethernet port, Register requests). The controller keeps
+the bits of its last take in ``lent_bits`` until it sees the request fall outside a core
+reset request, so every taken bit is held by the controller or by the port at every
+moment. A core reset sets the lent bits and the bits that the port holds again (Reset
+controller), and no take starts while the core reset is requested, so a read cut by the
+core reset loses no cause, and the causes of a response that has left the card are not
+set again, whatever later reads are in flight. During the delay of a core reset asked
+for by RESET_CONTROL the controller acknowledges a read with no bits and takes nothing,
+so its causes stay for the first read after the reset. The port lets a bit go at most
+54 ns after the MAC has sent the last byte of its response (one clk_eth_tx cycle for
+the frame-sent toggle, three core cycles through its synchronizer and one for the held
+flop). A core reset that starts within that time, or a lock loss of PLL 1 that stops
+the core clock within it, still sets the bit again, so the cause is returned by two
+reads. A
 RESULT_ACK write whose value is before RESULT_ACK (the difference modulo 65,536 is
 32,768 or more) is refused and counted in RESULT_REFUSED. The drain therefore sees
 RESULT_ACK move only forward within a query, and it never sends a frame whose slot it
@@ -1860,8 +1871,9 @@ R12 clk_osc           clk_core          power-up reset, into   sync_reset    res
                                         the core-side reset of
                                         the RESET_CONTROL
                                         event synchronizer
-R13 clk_core          clk_osc           RESET_CAUSE response   sync_bits     resets.response_pending_sync            11.43
-                                        pending
+R13 clk_core          clk_osc           RESET_CAUSE bits held  sync_bits     resets.held_sync                        11.43
+                                        in the card, taken
+                                        during a core reset
 E1  rgmii_rxc         clk_core          received words, write  async_fifo    ethernet.receive_fifo                   8.00
                                         pointer and write-side 512 x 36
                                         flag
@@ -2006,6 +2018,20 @@ followed by the longest response (532 bytes, 4.4 us). The controller also keeps 
 RESET_CAUSE bits and ``core_cold``, which tells the query control whether the core
 left a power-up reset. ``core_cold`` is synchronized outside the core reset, so that
 it holds through the reset it describes.
+
+A core reset request lasts at least five oscillator cycles, also for a lock loss of
+PLL 1 that the synchronizer shows for one cycle. In its fifth cycle the controller
+sets again the RESET_CAUSE bits still in ``lent_bits`` and the bits that the
+Ethernet port holds (``cause_held``, through ``held_sync``). The request flop of the
+core reset has then been low for three cycles. The last change of a held flop reaches
+``held_sync`` about 43 ns after that flop falls: the routed bound of R10, about 8 ns
+on the shared core reset net (8.15 ns to the link halves on the routed card of
+c8394ae), one core cycle from ``core_running`` to the held flops, which also covers the
+last edge that they take, and the routed bound of R13. The first stage of
+``held_sync`` samples 80 ns after that flop falls, so both stages hold the still value.
+The core leaves its reset only after that cycle. The held bits cross without a
+code for the same reason, because they are read only while the core reset keeps them
+still.
 
 Resets
 ------

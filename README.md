@@ -285,11 +285,14 @@ under eviction (9), and every other item of the known issues below.
    five-minute limit; the one-set and one-slot configurations keep the flip (run record
    2026-12-25-row-rate-filling-heaps).
    The link model's L1 timing window cannot be forced from the pins.
-11. Weaknesses found and not fixed: A RESET_CAUSE read waits up to about 0.4 us. After
-   a lock loss of PLL 1, whose core reset has no delay, a cause can be returned a
-   second time when the reset starts less than 0.26 us after the response carrying it
-   has left the card, or while the response of a RESET_CAUSE read in a later request
-   is still in the card; no case makes a lock loss in that window. The
+11. Weaknesses found and not fixed: A RESET_CAUSE read waits up to about 0.4 us. A
+   cause can be returned a second time when a core reset starts, or a lock loss of
+   PLL 1 stops the core clock, less than 54 ns after the response carrying it has left
+   the card, and when that response left less than 54 ns before an Ethernet transmit
+   reset and no later response has left before the core reset; no case makes either.
+   The flops that hold those causes through a core reset are driven by units that the
+   same reset clears, and a pulse that one of them makes as the reset is asserted could
+   reach them at that edge, which no simulation shows. The
    transmit path reset is taken on core edges, which the Ethernet unit bench checks,
    but the race it closes cannot be shown in a zero-delay simulation. A fault that sends the error byte of a transmit reset even before the
    first preamble byte is caught by no case, because every reset that cuts nothing
