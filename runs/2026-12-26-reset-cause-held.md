@@ -81,7 +81,9 @@ before the table was written again.
 ## Not run
 
 No layout was made, so the routed delay of R13 and the 43 ns budget of the give-back in
-the specification (Reset controller) are not measured. The planted-fault run, the
-gate-level and four-state runs and the release checks were not run. The control bench's
+the specification (Reset controller) are not measured. Of the planted faults only the
+rows in the changed units' benches ran (`scripts/mutants.py run --jobs 2 M1 M9 M13`, 3
+caught). `make test-icarus` passed (few_groups and retrain_early, no unknown control
+output). The gate-level run and the other release checks were not run. The control bench's
 lock loss changes the PLL model's flag 3 ns after an oscillator edge, because a change on
 the edge left the model's outputs stopped; the cause in the model was not looked for.
