@@ -83,6 +83,7 @@ KEYWORDS = {
     "transmit_cut": [r"(preamble|data|fcs|none)"],
     "core_cut": [INTEGER, TRIGGER, INTEGER, INTEGER],
     "cause_cut": [INTEGER, INTEGER],
+    "cause_burst": [INTEGER, r"(control|lock_loss)", INTEGER, INTEGER, INTEGER],
     "rx_error": [INTEGER, r"[0-7]", INTEGER],
 }
 

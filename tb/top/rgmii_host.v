@@ -183,6 +183,12 @@ module rgmii_host #(
     integer cause_cut_count;
     integer cause_cut_query [0:MAX_EVENTS-1];
     integer cause_cut_lead [0:MAX_EVENTS-1];
+    integer cause_burst_count;
+    integer cause_burst_query [0:MAX_EVENTS-1];
+    reg     cause_burst_loss [0:MAX_EVENTS-1];
+    integer cause_burst_rounds [0:MAX_EVENTS-1];
+    integer cause_burst_seed [0:MAX_EVENTS-1];
+    integer cause_burst_gap [0:MAX_EVENTS-1];
     integer rx_error_count;
     integer rx_error_query [0:MAX_EVENTS-1];
     integer rx_error_preamble [0:MAX_EVENTS-1];
@@ -295,6 +301,7 @@ module rgmii_host #(
             ack_cause_count = 0;
             core_cut_count = 0;
             cause_cut_count = 0;
+            cause_burst_count = 0;
             rx_error_count = 0;
             check_count = 0;
             tail_us = 0;
@@ -510,6 +517,19 @@ module rgmii_host #(
                     cause_cut_query[cause_cut_count] = values[0];
                     cause_cut_lead[cause_cut_count] = values[1];
                     cause_cut_count = cause_cut_count + 1;
+                end else if (item == "cause_burst") begin
+                    count = $fscanf(file, "%d %s %d %d %d", values[0], name, values[1], values[2], values[3]);
+                    if (count != 5 || (name != "control" && name != "lock_loss") || values[1] < 1 || values[2] == 0
+                            || values[3] < 0 || values[3] > 10000 || cause_burst_count == MAX_EVENTS) begin
+                        $display("host: ERROR malformed cause_burst line or more than %0d in %0s", MAX_EVENTS, path);
+                        $finish;
+                    end
+                    cause_burst_query[cause_burst_count] = values[0];
+                    cause_burst_loss[cause_burst_count] = name == "lock_loss";
+                    cause_burst_rounds[cause_burst_count] = values[1];
+                    cause_burst_seed[cause_burst_count] = values[2];
+                    cause_burst_gap[cause_burst_count] = values[3];
+                    cause_burst_count = cause_burst_count + 1;
                 end else if (item == "rx_error") begin
                     count = $fscanf(file, "%d %d %d", values[0], values[1], values[2]);
                     if (count != 3 || values[1] < 0 || values[1] > 7 || values[2] == 0 || values[2] < -4
@@ -626,7 +646,7 @@ module rgmii_host #(
     reg [47:0] host_address_before;
     reg        host_moving;
 
-    task send_payload(input integer length);
+    task start_payload(input integer length);
         integer index;
         integer frame_length;
         reg [31:0] crc;
@@ -666,6 +686,12 @@ module rgmii_host #(
                 $display("%0t ps: host: frame out, request %0d, %0d operations", $time, {payload[2], payload[3]},
                          payload[5]);
             wire_start = 1;
+        end
+    endtask
+
+    task send_payload(input integer length);
+        begin
+            start_payload(length);
             while (wire_start || wire_busy)
                 #8000;
         end
@@ -915,6 +941,20 @@ module rgmii_host #(
         end
     endtask
 
+    // Requests of a cause_burst round by sequence number, counted from the round's first.
+    // Every response in the round must answer one request of it, and only once.
+    localparam ROUND_REQUESTS = 256;
+    reg        round_open;
+    integer    round_first;
+    integer    round_answers;
+    integer    burst_answers;
+    reg        round_burst [0:ROUND_REQUESTS-1];
+    integer    round_operations [0:ROUND_REQUESTS-1];
+    reg        round_answered [0:ROUND_REQUESTS-1];
+    integer    round_order [0:ROUND_REQUESTS-1];
+    reg [31:0] round_value [0:ROUND_REQUESTS-1];
+    real       round_sent [0:ROUND_REQUESTS-1];
+
     task take_payload(input integer length);
         integer index;
         integer event_index;
@@ -941,6 +981,8 @@ module rgmii_host #(
                         end
                     if ({frame_byte[24], frame_byte[25]} == watch_sequence)
                         watch_answered = 1;
+                    if (round_open)
+                        round_response;
                 end
             end else if (frame_byte[22] == 8'h10 || frame_byte[22] == 8'h11) begin
                 sequence_number = {frame_byte[24], frame_byte[25]};
@@ -1018,6 +1060,38 @@ module rgmii_host #(
                 payload[11 + 8 * index] = op_data[index][23:16];
                 payload[12 + 8 * index] = op_data[index][15:8];
                 payload[13 + 8 * index] = op_data[index][7:0];
+            end
+        end
+    endtask
+
+    task round_response;
+        integer offset;
+        integer last;
+        begin
+            offset = {frame_byte[24], frame_byte[25]};
+            offset = offset - round_first;
+            last = request_sequence;
+            if (offset < 0 || offset > last - round_first) begin
+                $display("%0t ps: host: response %0d outside the round's requests %0d to %0d", $time,
+                         {frame_byte[24], frame_byte[25]}, round_first, last);
+                fail("a register response matches no request in flight");
+            end else if (round_answered[offset]) begin
+                $display("%0t ps: host: response %0d came before", $time, {frame_byte[24], frame_byte[25]});
+                fail("a second response to one register request");
+            end else begin
+                round_answered[offset] = 1;
+                round_answers = round_answers + 1;
+                round_order[offset] = round_answers;
+                round_value[offset] = {frame_byte[32], frame_byte[33], frame_byte[34], frame_byte[35]};
+                if (round_burst[offset]) begin
+                    burst_answers = burst_answers + 1;
+                    if (frame_byte[23] != 8'h00 || {frame_byte[26], frame_byte[27]} != round_operations[offset]
+                            || frame_byte[28] != 8'h00 || {frame_byte[30], frame_byte[31]} != {4'h0, RESET_CAUSE}
+                            || (round_operations[offset] == 2 && ({frame_byte[36], frame_byte[37]} != 16'h0100
+                                || {frame_byte[38], frame_byte[39]} != {4'h0, RESET_CONTROL}
+                                || {frame_byte[40], frame_byte[41], frame_byte[42], frame_byte[43]} != 32'h4)))
+                        fail("register response does not match its request");
+                end
             end
         end
     endtask
@@ -1599,6 +1673,167 @@ module rgmii_host #(
         end
     endtask
 
+    function [31:0] next_random(input [31:0] state);
+        reg [31:0] mixed;
+        begin
+            mixed = state ^ (state << 13);
+            mixed = mixed ^ (mixed >> 17);
+            next_random = mixed ^ (mixed << 5);
+        end
+    endfunction
+
+    // The first request of a round takes the Ethernet receive cause, and its response leaves
+    // the card about 40 us before the reset, so no later read may return that cause. The reads
+    // behind it keep a RESET_CAUSE response in the card nearly all the time.
+    localparam BURST_IN_FLIGHT = 3;
+
+    // a read sent this long before the reset must be answered
+    localparam real LOST_LEAD = 4.0e6;
+
+    task cause_burst(input integer event_index);
+        integer    round;
+        integer    index;
+        integer    first_read;
+        integer    reads;
+        integer    lost;
+        integer    flight;
+        reg        lock_loss;
+        reg        sending;
+        reg        twice;
+        reg        other;
+        reg [31:0] draw;
+        reg [31:0] taken;
+        reg [31:0] returned;
+        reg [31:0] expected;
+        real       due;
+        real       next_send;
+        real       lost_lead;
+        begin
+            draw = cause_burst_seed[event_index];
+            lock_loss = cause_burst_loss[event_index];
+            expected = lock_loss ? 32'h002200 : 32'h000400;
+            for (round = 0; round < cause_burst_rounds[event_index]; round = round + 1) begin
+                transmit_reset = 1;
+                cuts_allowed = 1;
+                read_register(RESET_CAUSE, value);
+                if (value != 32'h0)
+                    fail("a RESET_CAUSE read between two rounds returned a cause");
+
+                round_first = request_sequence + 1;
+                round_answers = 0;
+                burst_answers = 0;
+                for (index = 0; index < ROUND_REQUESTS; index = index + 1) begin
+                    round_burst[index] = 0;
+                    round_answered[index] = 0;
+                end
+                round_open = 1;
+                write_register(RESET_CONTROL, 32'h10);
+                #(3.0e6);
+
+                // The take, with the core bit behind it in the same request, and the lone reads
+                // from the end of its frame to the reset. The take is one of those in flight.
+                first_read = request_sequence + 1 - round_first;
+                next_send = $realtime;
+                sending = 0;
+                flight = 0;
+                due = 0.0;
+                while (due == 0.0 || $realtime < due) begin
+                    if (sending && !wire_start && !wire_busy) begin
+                        sending = 0;
+                        if (due == 0.0)
+                            due = wire_start_time + 40.96e6;
+                        draw = next_random(draw);
+                        next_send = $realtime + (draw % (cause_burst_gap[event_index] + 1)) * 1000.0;
+                    end
+                    if (!sending && $realtime >= next_send
+                            && request_sequence + 1 - round_first - first_read - burst_answers < BURST_IN_FLIGHT) begin
+                        if (request_sequence + 1 - round_first >= ROUND_REQUESTS - 4) begin
+                            fail("more requests in a cause_burst round than the host can follow");
+                            finish_run;
+                        end
+                        request_sequence = request_sequence + 1;
+                        request_total = request_total + 1;
+                        round_burst[request_sequence - round_first] = 1;
+                        round_sent[request_sequence - round_first] = $realtime;
+                        op_write[0] = 0;
+                        op_address[0] = RESET_CAUSE;
+                        op_data[0] = 0;
+                        op_write[1] = 1;
+                        op_address[1] = RESET_CONTROL;
+                        op_data[1] = 32'h4;
+                        round_operations[request_sequence - round_first] = due == 0.0 && !lock_loss ? 2 : 1;
+                        build_request(round_operations[request_sequence - round_first], request_sequence);
+                        start_payload(6 + 8 * round_operations[request_sequence - round_first]);
+                        sending = 1;
+                        if (request_sequence + 1 - round_first - first_read - burst_answers > flight)
+                            flight = request_sequence + 1 - round_first - first_read - burst_answers;
+                    end
+                    #8000;
+                end
+                reads = request_sequence - round_first - first_read;
+
+                if (lock_loss) begin
+                    core_pll_lock_loss = 1;
+                    #(2.0e6);
+                    core_pll_lock_loss = 0;
+                    #(3.0e6);
+                end else begin
+                    #(due + 3.0e6 - $realtime);
+                end
+                reset_access(32'hC0DE0500 + round);
+                read_register(RESET_CAUSE, returned);
+                #(5.0e6);
+                round_open = 0;
+                transmit_reset = 0;
+                requests_extra = requests_extra + 1;
+
+                // answered requests first, in order, and the reset loses only the rest
+                taken = round_answered[first_read] ? round_value[first_read] : 32'h0;
+                if (!round_answered[first_read])
+                    fail("the request that took the Ethernet receive cause got no response before the reset");
+                lost = 0;
+                twice = 0;
+                other = 0;
+                lost_lead = 0.0;
+                for (index = first_read + 1; index <= first_read + reads; index = index + 1)
+                    if (!round_answered[index]) begin
+                        if (lost == 0)
+                            lost_lead = due - round_sent[index];
+                        lost = lost + 1;
+                    end else begin
+                        if (lost > 0 || round_order[index] < round_order[index - 1])
+                            fail("responses of requests in flight missing or out of order");
+                        if (round_value[index][18])
+                            twice = 1;
+                        else if (round_value[index] != 32'h0)
+                            other = 1;
+                    end
+
+                if (lost > 0)
+                    $display("%0t ps: host: round %0d: RESET_CAUSE %06x, then %0d reads (%0d in flight at most), %0d answered and %0d lost from %0d ns before the reset, then %06x",
+                             $time, round, taken, reads, flight, reads - lost, lost, $rtoi(lost_lead / 1000.0), returned);
+                else
+                    $display("%0t ps: host: round %0d: RESET_CAUSE %06x, then %0d reads (%0d in flight at most), all answered, then %06x",
+                             $time, round, taken, reads, flight, returned);
+                if (lost_lead > LOST_LEAD)
+                    fail("a RESET_CAUSE read sent 4 us or more before the reset got no response");
+                if (taken != 32'h040000)
+                    fail("the read before the reset did not return exactly the Ethernet receive cause");
+                if (twice)
+                    fail("a RESET_CAUSE read behind the take returned the Ethernet receive cause again");
+                if (other)
+                    fail("a RESET_CAUSE read behind the take returned a cause");
+                if (returned[18] && taken[18])
+                    fail("the Ethernet receive cause returned before the core reset was returned again after it");
+                if ((returned & ~32'h040000) != expected)
+                    fail("the first RESET_CAUSE read after the core reset did not return exactly its cause");
+            end
+            read_register(RESET_CAUSE, value);
+            if (value != 32'h0)
+                fail("a RESET_CAUSE read between two rounds returned a cause");
+        end
+    endtask
+
     // A request sent with RX_ER on one byte must be dropped, and the clean request after it
     // answered at once.
     task rx_error(input integer event_index);
@@ -2022,6 +2257,11 @@ module rgmii_host #(
                     cause_cut(event_index);
                     wait_idle_or_done;
                 end
+            for (event_index = 0; event_index < cause_burst_count; event_index = event_index + 1)
+                if (cause_burst_query[event_index] == query) begin
+                    cause_burst(event_index);
+                    wait_idle_or_done;
+                end
             for (event_index = 0; event_index < rx_error_count; event_index = event_index + 1)
                 if (rx_error_query[event_index] == query)
                     rx_error(event_index);
@@ -2365,6 +2605,7 @@ module rgmii_host #(
         cut_kind = 8'h00;
         cuts_allowed = 0;
         cause_trigger = 0;
+        round_open = 0;
         ack_cause_armed = 0;
         ack_cause_cycles = 0;
         watch_frame = -1;
