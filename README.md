@@ -289,7 +289,11 @@ under eviction (9), and every other item of the known issues below.
    a lock loss of PLL 1, whose core reset has no delay, a cause can be returned a
    second time when the reset starts less than 0.26 us after the response carrying it
    has left the card, or while the response of a RESET_CAUSE read in a later request
-   is still in the card; no case makes a lock loss in that window. The
+   is still in the card. No case makes a lock loss within 0.26 us of such a response.
+   reset_cause_lock_loss makes one while later RESET_CAUSE responses are in the card
+   and fails, and reset_cause_back_to_back fails for the same cause after a
+   RESET_CONTROL core reset with RESET_CAUSE reads back to back (top-level testbench,
+   RESET_CAUSE reads in flight at a core reset). The
    transmit path reset is taken on core edges, which the Ethernet unit bench checks,
    but the race it closes cannot be shown in a zero-delay simulation. A fault that sends the error byte of a transmit reset even before the
    first preamble byte is caught by no case, because every reset that cuts nothing
