@@ -114,5 +114,12 @@ on a bad input here.
 The cases were not run in Icarus. The testbench of 80dc1ab was compiled with `iverilog
 -g2005` without error, and nothing more. The mended RTL was not run here. The host's gap
 is counted from the byte time in which its last byte leaves, and gaps under the 12-byte
-inter-frame gap (96 ns) give that gap, so the gaps at the pins run from 96 to 400 ns. A
-gap of 600 ns, at which the fault was not expected, was not tried.
+inter-frame gap (96 ns) give that gap, so the gaps at the pins run from 96 to 400 ns.
+
+With gaps of 0 to 600 ns the fault did not show. A copy of `reset_cause_back_to_back`
+with 600 in place of 400, run by hand with the Verilator binary of the `ci` run of
+80dc1ab and the case's row files, returned 0x000400 after the reset in all 16 rounds
+(44 to 49 lone reads each, three in flight at most) and ended with `tb: PASS at 1076.8
+us`. The case therefore keeps the 400 ns of the fault's input, and a mend that only
+shortens the time a response is pending could pass it without keeping the rule for
+longer gaps or other phases.
