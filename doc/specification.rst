@@ -2478,7 +2478,11 @@ That leaves 5 free EBRs in each sixth of the left and middle thirds and 7 in eac
 sixth of the right third, 34 in all for the 22 EBRs of the other units. The free EBRs
 of each sixth are left at the end that faces the units with EBRs of their own (the
 link halves' row FIFOs, the SDRAM FIFOs and spill buffers, the Ethernet FIFOs and
-the drain's frame store), which the placer places. The engine's logic is not
+the drain's frame store). The SDRAM FIFOs and the spill unit's partition table are
+placed in the four free EBRs of row 22 in the middle third (columns 42 to 49), beside
+the SDRAM logic under the top pins, and the two EBRs of the spill writer's fragment
+buffer in the middle of rows 46 and 70 (column 42). The placer places the other units'
+EBRs. The engine's logic is not
 constrained and follows its EBRs. The signals between units that the path estimate
 of ``make place`` found on the worst core paths leave a flop and end in a flop, with
 a few LUTs at most between, so that such a path crosses the die once.

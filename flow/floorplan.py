@@ -83,6 +83,28 @@ for engine, ((x0, y0, x1, y1), (full_y, other_y, order)) in enumerate(zip(engine
             ctx.cells[cell_name].setAttr("BEL", str(bel))
             placed += 1
 
+# The SDRAM FIFOs and the spill unit's partition table take the free places of row 22
+# beside the SDRAM logic at the top, and the two block RAMs of the spill writer's
+# fragment buffer the free places in the middle of rows 46 and 70, between the engines
+# it takes beats from and the SDRAM write FIFO. Left to the placer, the write FIFO and the buffer
+# went to row 82 at the bottom, so the FIFO's 32 output bits crossed the die to the DQ
+# registers, and the other units' RAMs sat up to 60 rows from their logic.
+other_rams = [
+    ("sdram.write_fifo.memory.0.0", 49, 22),
+    ("sdram.read_fifo.memory.0.0", 46, 22),
+    ("spill.partitions.0.0", 44, 22),
+    ("spill.partitions.0.1", 42, 22),
+    ("spill.writer.buffer.0.0", 42, 46),
+    ("spill.writer.buffer.0.1", 42, 70),
+]
+
+for cell_name, x, y in other_rams:
+    bel = dict(sites[y]).get(x)
+    if bel is None or cell_name not in ctx.cells:
+        raise RuntimeError("floorplan: no block RAM site %d, %d for %s" % (x, y, cell_name))
+    ctx.cells[cell_name].setAttr("BEL", str(bel))
+print("floorplan: %d other block RAMs placed" % len(other_rams))
+
 engine_rams = 0
 for cell_name, cell in ctx.cells:
     if cell.type == "DP16KD" and cell_name.startswith("engines["):
