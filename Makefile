@@ -6,7 +6,7 @@ RTL_LIST ?= flow/rtl.f
 RTL_FILES := $(shell sed -e 's/#.*//' -e 's|//.*||' $(RTL_LIST))
 export RTL_LIST
 
-.PHONY: FORCE ci ci-tests lint test test-model test-units synth ramcheck pack place pnr pnr-seeds release release-checks release-overflow crossings hold-check ooc pinplan pincheck flowcheck mutants model model-planted clean
+.PHONY: FORCE ci ci-tests lint test test-model test-units synth ramcheck pack place pnr pnr-seeds release release-tests release-checks release-overflow crossings hold-check ooc pinplan pincheck flowcheck mutants model model-planted clean
 
 # tests, planted faults and synthesis run side by side, and the tests' closing line is repeated last
 ci: pincheck flowcheck lint
@@ -172,10 +172,19 @@ pnr-seeds: build/synth/card_top.json
 # ended the release hours after the seeds.
 RELEASE_OVERFLOW_JOBS ?= 7
 
-release: ci
+# Synthesis comes first, so that the seeds start beside CI rather than after it. CI and
+# the other checks share the Verilator build folder, so they run one after the other.
+release:
 	status=0; \
-	$(MAKE) -k -j3 release-checks release-overflow pnr-seeds || status=$$?; \
+	$(MAKE) build/synth/card_top.json || status=$$?; \
+	$(MAKE) -k -j3 release-tests release-overflow pnr-seeds || status=$$?; \
 	$(MAKE) flash || status=$$?; \
+	exit $$status
+
+release-tests:
+	status=0; \
+	$(MAKE) ci || status=$$?; \
+	$(MAKE) release-checks || status=$$?; \
 	exit $$status
 
 # -j1 gives the checks a job server of their own, so that they cannot take the slot

@@ -41,7 +41,7 @@ Outside CI:
 
 | Target | Run |
 |---|---|
-| make release | `make ci`, then the long, eviction-sweep, coverage, Icarus, gate-level, model and whole-card overflow runs beside `make pnr-seeds`, then `make flash` on the committed seed; every result of a release from the committed files |
+| make release | synthesis, then `make pnr-seeds` beside the whole-card overflow runs and beside `make ci` followed by the long, eviction-sweep, coverage, Icarus, gate-level and model runs, then `make flash` on the committed seed; every result of a release from the committed files |
 | make pnr SEED=n | full placement (with the floorplan of flow/floorplan.py) and routing of the card, summary and placement PNG |
 | make place SEED=n | placement alone, with the worst core paths estimated from the placed netlist (scripts/placed_paths.py) |
 | make pnr-seeds | the committed seed 4 and seeds 1 to 3 side by side, each with its routed net delays, routing arcs per region (scripts/route_usage.py) and summary |
