@@ -109,10 +109,20 @@ cause, and a first request without a response before the reset. A missing respon
 the read after the reset is reported by the host's usual retry check, which was not run
 on a bad input here.
 
+## Result with the held causes
+
+The same command on the merge of the held RESET_CAUSE bits (run record of the causes
+held per response) and these cases, before the floorplan commits that join them on
+main, passed both cases:
+
+    PASS reset_cause_lock_loss (9 s)
+    PASS reset_cause_back_to_back (13 s)
+    2 passed, 0 failed
+
 ## Not run
 
 The cases were not run in Icarus. The testbench of 80dc1ab was compiled with `iverilog
--g2005` without error, and nothing more. The mended RTL was not run here. The host's gap
+-g2005` without error, and nothing more. The host's gap
 is counted from the byte time in which its last byte leaves, and gaps under the 12-byte
 inter-frame gap (96 ns) give that gap, so the gaps at the pins run from 96 to 400 ns.
 
