@@ -111,9 +111,8 @@ on a bad input here.
 
 ## Result with the held causes
 
-The same command on the merge of the held RESET_CAUSE bits (run record of the causes
-held per response) and these cases, before the floorplan commits that join them on
-main, passed both cases:
+The same command on 7b8e419, which merges the held RESET_CAUSE bits (run record of the
+causes held per response) with these cases, passed both:
 
     PASS reset_cause_lock_loss (9 s)
     PASS reset_cause_back_to_back (13 s)
