@@ -96,28 +96,31 @@ decided outside a sift hold with the ECC corrections counted, and the mends of t
 Ethernet and reset faults (one error byte at a core reset cut, RX_ER from the first
 preamble byte, RESET_CAUSE bits given back until their response has left, and none taken
 in the delay of a core reset). The current commit adds to the RTL of c31b046 the SDRAM
-write data register (d801657) and the logic cell cuts of 09304e5 in the heap engines and
-the units beside them (run records 2026-12-26-engine-area and 2026-12-26-unit-area),
-whose own figures are in the rows that name them. The release run's place and route had
-not ended when this commit was made (known issue 17).
+write data register (d801657), the logic cell cuts of 09304e5 in the heap engines and
+the units beside them (run records 2026-12-26-engine-area and 2026-12-26-unit-area) and
+the RESET_CAUSE causes held per response (ea9c2e3, run record 2026-12-26-reset-cause-held),
+and to the floorplan the fixed places of the SDRAM and spill block RAMs (62a13a2, run
+record 2026-12-26-wire-by-unit). Their own figures are in the rows that name them, most
+from the clean-clone `.ci/run` on 7f9268d. The release run's place and route had not
+ended when this commit was made (known issue 17).
 
 | Item | Figure | Command and target |
 |---|---|---|
-| top-level testbench, CI set | 85 passed, lock_loss_eth a listed miss that excuses only its two host errors; among them core_reset_cut, reset_cause_cut and receive_error_preamble, which fail on b6c9c16 (run record 2026-12-25-ethernet-reset-cases) | `make ci` |
-| unit testbenches | engine 4,835, Ethernet 110, drain 111, control and dispatch 202, link 49, SDRAM 24 and 7, spill and merge 67, SEC-DED 67,328 checks passed; on d801657 the SDRAM bench gives 27, with no write burst cycle without a word and no write command released less than two core cycles after its last word (run record 2026-12-25-sdram-write-register) | `make ci` |
+| top-level testbench, CI set | 87 passed on 7f9268d (clean-clone `.ci/run`), lock_loss_eth a listed miss that excuses only its two host errors; among them core_reset_cut, reset_cause_cut and receive_error_preamble, which fail on b6c9c16 (run record 2026-12-25-ethernet-reset-cases), and reset_cause_back_to_back and reset_cause_lock_loss, which fail on 2baad8f (run record 2026-12-26-reset-cause-back-to-back) | `make ci` |
+| unit testbenches | engine 4,835, Ethernet 150, drain 111, control and dispatch 228 (7f9268d), link 49, SDRAM 24 and 7, spill and merge 67, SEC-DED 67,328 checks passed; on d801657 the SDRAM bench gives 27, with no write burst cycle without a word and no write command released less than two core cycles after its last word (run record 2026-12-25-sdram-write-register) | `make ci` |
 | SDRAM write credit proof | a write command enters the command FIFO at least two clk_core cycles after its last word, by k-induction, on d801657 | `make -C tb/unit/sdram proof` |
 | planted faults | 11 of 14 rows caught, M3, M5 and M10 shown equivalent | `make ci` |
 | model unit tests | 74 passed, and the flash image check's self-test | `make ci` |
-| fit | 71,584 of 83,640 logic cells (85.6%), 47,664 flip-flops, 196 of 208 EBRs on 09304e5 (clean-clone `.ci/run`); 75,642 cells (90.4%), 46,999 flip-flops and 194 EBRs on c31b046, 75,680 cells (90.5%) on d801657; a heap engine 9,563 LUTs in synthesis on 09304e5 (10,065 on d801657, 10,023 on b6c9c16) | pack step of `make ci`; under a tenth for the engines, at most 199 EBRs |
-| row rates | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35, rate_random_lowest 70.54, rate_evict 70.43 (0.341 M evictions/s), rate_evict_n31 70.45 (0.442 M/s), rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact | `make test-long`, 70 M |
-| row rate while the resident heaps fill | rate_filling_n31_1 to 4 and rate_filling_n31_descending 70.59 M rows/s over the window at 0.503 M evictions/s (69.53, 69.71, 66.38, 69.50 and 66.98 M rows/s on b6c9c16); 13 other draws at 70.59 M rows/s as scratch copies (run record of the row rate while the resident heaps fill) | `make test-long`, 70 M |
-| eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31 | `make test-evict-sweep` |
-| line coverage | 95.3% (3,558 of 3,733 lines of rtl/) | `make test-coverage`, fails below 90% |
-| four-state run | few_groups and retrain_early in Icarus, 39 outputs watched for unknowns | `make test-icarus` |
-| gate-level smoke test | the RAM check and few_groups on the synthesized card pass | `make test-gate` |
-| model checks | link 5.21 M states, engine 2.21 M (one set), 2.18 M (two sets, without the count flip) and 0.58 M (one slot); 4 link and 22 engine planted variants caught | `make model`, `make model-planted` |
+| fit | 71,787 of 83,640 logic cells (85.8%), 47,824 flip-flops, 196 of 208 EBRs on 7f9268d (clean-clone `.ci/run`); 71,584 cells (85.6%) and 47,664 flip-flops on 09304e5; 75,642 cells (90.4%), 46,999 flip-flops and 194 EBRs on c31b046, 75,680 cells (90.5%) on d801657; a heap engine 9,563 LUTs in synthesis on 09304e5 (10,065 on d801657, 10,023 on b6c9c16) | pack step of `make ci`; under a tenth for the engines, at most 199 EBRs |
+| row rates | rate_hot and rate_hot_lowest 70.59 M rows/s, rate_random 70.35, rate_random_lowest 70.54, rate_evict 70.43 (0.341 M evictions/s), rate_evict_n31 70.45 (0.442 M/s), rate_evict_n31_540 70.45 M rows/s at 0.562 M evictions/s, spill_count_n30 and spill_count_n31 exact; the same on 7f9268d (run record 2026-12-26-checks-7f9268d) | `make test-long`, 70 M |
+| row rate while the resident heaps fill | rate_filling_n31_1 to 4 and rate_filling_n31_descending 70.59 M rows/s over the window at 0.503 M evictions/s (69.53, 69.71, 66.38, 69.50 and 66.98 M rows/s on b6c9c16); 13 other draws at 70.59 M rows/s as scratch copies (run record of the row rate while the resident heaps fill); the five cases at 70.59 M rows/s on 7f9268d | `make test-long`, 70 M |
+| eviction sweep | 17 passed, every point 70.47 M rows/s or more from the first eviction, up to 1.391 M evictions/s at N = 8 and 0.680 M/s at N = 31, on c31b046 and on 7f9268d | `make test-evict-sweep` |
+| line coverage | 95.3% (3,637 of 3,818 lines of rtl/) on 7f9268d; 95.3% (3,558 of 3,733) on c31b046 | `make test-coverage`, fails below 90% |
+| four-state run | few_groups and retrain_early in Icarus, 39 outputs watched for unknowns, on c31b046 and on 7f9268d | `make test-icarus` |
+| gate-level smoke test | the RAM check and few_groups on the synthesized card pass, on c31b046 and on 7f9268d | `make test-gate` |
+| model checks | link 5.21 M states, engine 2.21 M (one set), 2.18 M (two sets, without the count flip) and 0.58 M (one slot); 4 link and 22 engine planted variants caught; the same on 7f9268d | `make model`, `make model-planted` |
 | whole-card overflow | overflow_above (256,260 evictions), overflow_run (260,352), overflow_above_n30 (256,260) and overflow_above_n31 (252,164) end with the overflow status; overflow_below (N = 8) exact without it at 256,767 evictions (8,007 s); overflow_below_n30 and overflow_below_n31 had not ended (known issue 17) | `make test-overflow` |
-| full-size place and route | of c31b046: every seed placed, and after about 18,400 s of router1 seeds 4, 1, 2 and 3 still had 29,000 to 32,000 arcs to route; of the RTL of 09304e5: 74,103 to 85,441 arcs left after 5,400 s (run record 2026-12-26-routing-after-area-cut); no timing result (known issue 17) | `make pnr-seeds` in the release run, and alone on 09304e5 |
+| full-size place and route | of c31b046: every seed placed, and after about 18,400 s of router1 seeds 4, 1, 2 and 3 still had 29,000 to 32,000 arcs to route; of the RTL of 09304e5: 74,103 to 85,441 arcs left after 5,400 s (run record 2026-12-26-routing-after-area-cut), and seed 4 of 09304e5 had 25,263 arcs left after 12,758 s with the fixed block RAM places of 62a13a2; of the RTL of 7f9268d, with those places: 60,991 to 62,835 arcs left after 6,735 s on its four seeds (run record 2026-12-26-wire-by-unit); no timing result (known issue 17) | `make pnr-seeds` in the release run, alone on 09304e5 and on 7f9268d |
 
 Figures from other runs:
 
@@ -418,16 +421,25 @@ under eviction (9), and every other item of the known issues below.
    many as d801657, while the netlist of release 1.1, placed and routed again on this
    machine with the same placement as then, runs well ahead (108,688 arcs left after
    1,800 s against 129,232 to 148,208, and 15 to 20% fewer left after the same number of
-   routed arcs; run record 2026-12-26-routing-after-area-cut). At the same fill the current placement has 7.6%
-   more wire than release 1.1, most of it in the engines' nets to other units and in
-   the spill unit, the drain and the dispatcher, which collect from all six engines.
-   A release run therefore still takes eight hours or more from its start, and the
-   placement of those units and paths, not the fill alone, has to change before a
-   layout can be had in a few hours.
+   routed arcs; run record 2026-12-26-routing-after-area-cut). At the same fill the placement of 09304e5 has 7.6%
+   more wire than release 1.1, nearly all of it from the query order and the row count:
+   the count buses between the dispatcher, the engines and the spill unit, the engines'
+   count path, and the block RAMs of the SDRAM controller and the spill unit, which the
+   placer had put at the bottom of the die, away from the SDRAM pins (run record
+   2026-12-26-wire-by-unit). Fixed places for those block RAMs (62a13a2) take 2.9% of the
+   wire away. Seed 4 of 09304e5 placed with them had 57,434 arcs left after 1,000,000
+   routed arcs, against 66,900 to 71,879 for the four seeds without them, and 25,263
+   after 12,758 s of routing, where seed 4 without them had 36,405. Without them,
+   seeds 4 and 3 of 09304e5 still had 27,404 and 24,465 arcs to route after 15,823 s. The
+   four seeds of the current RTL (7f9268d), with the fixed places, had 62,563 to 63,392
+   arcs left after 1,000,000 routed arcs. They were started at 08:44 UTC and had
+   60,991 to 62,835 arcs left after 6,735 s of routing when this commit was made, so no
+   layout of the current RTL has a timing result, and the
+   routing time of a release with the fixed places is not known.
    overflow_below_n30 and overflow_below_n31, at exactly the guaranteed counts, were
-   still draining their results after 4 h 34 min in that run and have no result yet;
-   they failed in the PLL model in the release run on 8a485e4, which is fixed
-   (tb_pll_long).
+   still draining their results after 4 h 34 min in the release run on c31b046 and
+   have no result yet; they failed in the PLL model in the release run on 8a485e4,
+   which is fixed (tb_pll_long). With the seeds, they set the length of a release.
    The spill unit grows by 17.3%, mostly for the
    six-way select of the 32-bit count. Weaknesses: the overflow cases above the guaranteed count add four
    fragments, because by the Capacity arithmetic the first three evictions past the
