@@ -90,7 +90,7 @@ after 12,758 s of routing, which seed 3 without them reached after 14,993 s and 
 them had not reached after 15,853 s. The four seeds of 7f9268d, a netlist with 203 more
 logic cells, have 104,098 to 108,009 arcs left after 600,000 routed arcs and 62,563 to
 63,392 after 1,000,000, against 107,435 to 113,985 and 66,900 to 71,879 for the seeds of
-09304e5 without the places, so part of the lead of seed 4 is that seed's own.
+09304e5 without the places, so part of the advantage of seed 4 is that seed's own.
 
 ## A second copy of the injection pattern
 
